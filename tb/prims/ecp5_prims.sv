@@ -54,11 +54,16 @@ module EHXPLLL #(
                               FEEDBK_PATH == "CLKOS3" ? CLKOS3_DIV : CLKOP_DIV;
   localparam int TICKS_PER_SPAN = CLKFB_DIV * FB_OUT_DIV;
 
-  // phase offset of each output in VCO half cycles
-  localparam int OP_SHIFT = 2 * (CLKOP_CPHASE - (CLKOP_DIV - 1)) + CLKOP_FPHASE / 4;
-  localparam int OS_SHIFT = 2 * (CLKOS_CPHASE - (CLKOS_DIV - 1)) + CLKOS_FPHASE / 4;
-  localparam int OS2_SHIFT = 2 * (CLKOS2_CPHASE - (CLKOS2_DIV - 1)) + CLKOS2_FPHASE / 4;
-  localparam int OS3_SHIFT = 2 * (CLKOS3_CPHASE - (CLKOS3_DIV - 1)) + CLKOS3_FPHASE / 4;
+  // phase offset of each output in eighths of a VCO period, the FPHASE step
+  localparam int OP_SHIFT = 8 * (CLKOP_CPHASE - (CLKOP_DIV - 1)) + CLKOP_FPHASE;
+  localparam int OS_SHIFT = 8 * (CLKOS_CPHASE - (CLKOS_DIV - 1)) + CLKOS_FPHASE;
+  localparam int OS2_SHIFT = 8 * (CLKOS2_CPHASE - (CLKOS2_DIV - 1)) + CLKOS2_FPHASE;
+  localparam int OS3_SHIFT = 8 * (CLKOS3_CPHASE - (CLKOS3_DIV - 1)) + CLKOS3_FPHASE;
+
+  // Step the VCO in half periods unless an FPHASE needs a finer step, to keep the event count low
+  localparam int FPHASE_ALL = CLKOP_FPHASE | CLKOS_FPHASE | CLKOS2_FPHASE | CLKOS3_FPHASE;
+  localparam int STEP_EIGHTHS = FPHASE_ALL % 4 == 0 ? 4 : FPHASE_ALL % 2 == 0 ? 2 : 1;
+  localparam int STEPS_PER_SPAN = 8 * TICKS_PER_SPAN / STEP_EIGHTHS;
 
   realtime last_edge = 0;
   realtime in_period = 0;
@@ -66,7 +71,7 @@ module EHXPLLL #(
   int edge_count = 0;
   int span_generation = 0;
   int stable_spans = 0;
-  longint half_ticks = 0;
+  longint steps = 0;
 
   assign INTLOCK = LOCK;
   assign REFCLK = CLKI;
@@ -80,30 +85,34 @@ module EHXPLLL #(
     LOCK = 0;
   end
 
-  function automatic logic phase_of(input longint half, input int div, input int shift);
+  function automatic logic phase_of(input longint step, input int div, input int shift);
     longint position;
-    position = (half - shift) % (2 * div);
+    position = (step * STEP_EIGHTHS - shift) % (8 * div);
     if (position < 0)
-      position += 2 * div;
-    return position < div;
+      position += 8 * div;
+    return position < 4 * div;
   endfunction
 
   task automatic update_outputs();
     if (LOCK || stable_spans > 0) begin
-      CLKOP = phase_of(half_ticks, CLKOP_DIV, OP_SHIFT);
-      CLKOS = CLKOS_ENABLE == "ENABLED" ? phase_of(half_ticks, CLKOS_DIV, OS_SHIFT) : 1'b0;
-      CLKOS2 = CLKOS2_ENABLE == "ENABLED" ? phase_of(half_ticks, CLKOS2_DIV, OS2_SHIFT) : 1'b0;
-      CLKOS3 = CLKOS3_ENABLE == "ENABLED" ? phase_of(half_ticks, CLKOS3_DIV, OS3_SHIFT) : 1'b0;
+      CLKOP = phase_of(steps, CLKOP_DIV, OP_SHIFT);
+      CLKOS = CLKOS_ENABLE == "ENABLED" ? phase_of(steps, CLKOS_DIV, OS_SHIFT) : 1'b0;
+      CLKOS2 = CLKOS2_ENABLE == "ENABLED" ? phase_of(steps, CLKOS2_DIV, OS2_SHIFT) : 1'b0;
+      CLKOS3 = CLKOS3_ENABLE == "ENABLED" ? phase_of(steps, CLKOS3_DIV, OS3_SHIFT) : 1'b0;
     end
   endtask
 
-  task automatic run_span(input int generation, input realtime half_tick);
-    for (int i = 0; i < 2 * TICKS_PER_SPAN; i++) begin
+  // Time every step from the span start, because a sum of rounded steps drifts by up to half the
+  // time precision a step
+  task automatic run_span(input int generation, input realtime step_time);
+    realtime span_start;
+    span_start = $realtime;
+    for (int i = 0; i < STEPS_PER_SPAN; i++) begin
       if (generation != span_generation || RST)
         return;
       update_outputs();
-      half_ticks++;
-      #(half_tick);
+      steps++;
+      #(span_start + (i + 1) * step_time - $realtime);
     end
   endtask
 
@@ -121,10 +130,10 @@ module EHXPLLL #(
       prev_period = in_period;
       if (stable_spans >= 4)
         LOCK = 1;
-      half_ticks = 2 * longint'(TICKS_PER_SPAN) * (edge_count / CLKI_DIV);
+      steps = longint'(STEPS_PER_SPAN) * (edge_count / CLKI_DIV);
       span_generation++;
       fork
-        run_span(span_generation, in_period * CLKI_DIV / (2.0 * TICKS_PER_SPAN));
+        run_span(span_generation, in_period * CLKI_DIV / STEPS_PER_SPAN);
       join_none
     end
   end

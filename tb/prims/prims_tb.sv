@@ -15,6 +15,7 @@ module prims_tb;
   realtime last_core = 0, last_bx = 0, last_fast = 0;
   realtime core_period = 0, bx_period = 0, fast_period = 0;
   real expect_core = 7.0 * 1000.0 / 600.0;
+  real expect_lag = 3.1875;
 
   always #12.5 bx_clk = ~bx_clk;
 
@@ -29,6 +30,30 @@ module prims_tb;
     .CLKOP(core_clk), .CLKOS(bx_out), .CLKOS2(fast_clk), .CLKOS3(), .LOCK(lock),
     .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
+
+  // Build the SDRAM clock pair as the URC PLL does
+  logic osc_clk = 0;
+  logic sdram_core_clk, sdram_pin_clk, sdram_lock;
+  realtime last_sdram_core = 0, sdram_lag = 0, sdram_period = 0;
+
+  always #20 osc_clk = ~osc_clk;
+
+  EHXPLLL #(
+    .CLKI_DIV(3), .CLKFB_DIV(16), .CLKOP_DIV(5), .CLKOS_DIV(5), .CLKOS_ENABLE("ENABLED"),
+    .CLKOP_CPHASE(4), .CLKOP_FPHASE(0), .CLKOS_CPHASE(6), .CLKOS_FPHASE(1), .FEEDBK_PATH("INT_OP")
+  ) sdram_pll (
+    .CLKI(osc_clk), .CLKFB(1'b0), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(sdram_core_clk), .CLKOS(sdram_pin_clk), .CLKOS2(), .CLKOS3(), .LOCK(sdram_lock),
+    .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  always @(posedge sdram_core_clk) begin
+    sdram_period = $realtime - last_sdram_core;
+    last_sdram_core = $realtime;
+  end
+  always @(posedge sdram_pin_clk) sdram_lag = $realtime - last_sdram_core;
 
   ECLKSYNCB eclk_sync (.ECLKI(fast_clk), .STOP(1'b0), .ECLKO(eclk));
   CLKDIVF divider (.CLKI(eclk), .RST(!lock), .ALIGNWD(1'b0), .CDIVX(sclk));
@@ -56,6 +81,7 @@ module prims_tb;
   logic [3:0] history [9];
   int matched_delay = -1;
   int matched_shift = -1;
+  int gearing_misses = 0;
 
   function automatic logic [3:0] sent_bits(input int delay, input int shift);
     logic [7:0] stream;
@@ -80,12 +106,18 @@ module prims_tb;
   initial begin
     if ($test$plusargs("bad_period"))
       expect_core = 10.0;
+    if ($test$plusargs("bad_phase"))
+      expect_lag = 3.0;
     #2000;
     check("PLL locked", lock);
     check($sformatf("core period %0.3f ns", core_period),
           core_period > expect_core - 0.01 && core_period < expect_core + 0.01);
     check($sformatf("bx period %0.3f ns", bx_period), bx_period > 24.99 && bx_period < 25.01);
     check($sformatf("fast period %0.3f ns", fast_period), fast_period > 3.32 && fast_period < 3.34);
+    check("SDRAM PLL locked", sdram_lock);
+    check($sformatf("SDRAM clock period %0.4f ns", sdram_period), sdram_period > 7.499 && sdram_period < 7.501);
+    check($sformatf("SDRAM pin clock lag %0.4f ns against %0.4f", sdram_lag, expect_lag),
+          sdram_lag > expect_lag - 0.002 && sdram_lag < expect_lag + 0.002);
     for (int delay = 0; delay < 8; delay++)
       for (int shift = 0; shift < 4; shift++)
         if ({q3, q2, q1, q0} == sent_bits(delay, shift) && matched_delay < 0) begin
@@ -98,9 +130,9 @@ module prims_tb;
       @(posedge sclk);
       #0.1;
       if (matched_delay < 0 || {q3, q2, q1, q0} != sent_bits(matched_delay, matched_shift))
-        errors++;
+        gearing_misses++;
     end
-    check("gearing holds over 20 words", errors == 0);
+    check("gearing holds over 20 words", gearing_misses == 0);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0)
       $fatal(1, "prims: %0d failed", errors);
