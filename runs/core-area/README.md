@@ -113,9 +113,12 @@ the close through the switch's free-slot test into a slot's cursor load.
 ## Checks
 
 `make core-lint core-test` passed after every step (timing unit 12 cases,
-aligner 19, aligner rules 7). Two lockstep runs, with a wrapper kept outside
-the repository, compared every output in every cycle against the RTL before
-the change:
+aligner 19, aligner rules 7). Two lockstep runs compared every output in
+every cycle against the RTL before the change. They were first run with a
+wrapper kept outside the repository. The wrapper and the switch bench are now
+in `tb/lockstep/`, and `make lockstep` (`scripts/lockstep.sh`) rebuilds both
+runs from the two revisions, the buffers and switch of `8ca3b35` against the
+aligner of `55d05cd`. That rerun gave the same figures as the first one:
 
 * the aligner and switch, with the old sort buffer, chip FIFO, block RAM,
   queue and switch beside the new ones, under the stimulus of both aligner
@@ -125,6 +128,11 @@ the change:
 * the switch alone under random descriptors, FIFO data and back-pressure
   (400,000 cycles, 982,550 SPs). It failed on a copy without the wait after
   a load.
+
+The two faulty copies were not kept, so that part of the check cannot be
+rerun. The rerun wrapper was seen to stop on a difference: with the link
+tracker of `8ca3b35` in the reference as well, it stops in cycle 0 on the
+reset requests, which that revision raised during reset.
 
 The top-level testbench does not build at the committed revision, because
 its hooks read nine counters that `readout_top` no longer has. With those
