@@ -1,0 +1,191 @@
+// General and Ethernet registers
+
+module eth_registers
+  import regs_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  input  logic                reg_valid,
+  input  logic                reg_write,
+  input  logic [15:0]         reg_address,
+  input  logic [31:0]         reg_wdata,
+  output logic                reg_done,
+  output logic [2:0]          reg_status,
+  output logic [31:0]         reg_rdata,
+
+  input  logic [3:0]          board_addr,
+  output logic [3:0]          board_number,
+
+  input  logic [DOMAINS-1:0]  clock_alive,
+  input  logic [DOMAINS-1:0]  domain_in_reset,
+  input  logic [3:0]          pll_locked,
+
+  output logic [7:0]          soft_reset,
+  output logic                rgmii_rx_reset,
+  output logic [31:0]         bus_timeout,
+
+  input  logic                timeout_pulse,
+  input  logic                rx_frame_pulse,
+  input  logic                rx_error_pulse,
+  input  logic                request_error_pulse,
+  input  logic                tx_frame_pulse,
+  input  logic                dropped_pulse
+);
+
+  localparam logic [31:0] IMAGE_ID = 32'h5043_4631;
+  localparam logic [31:0] IMAGE_VERSION = 32'h0001_0000;
+  localparam logic [31:0] BUS_TIMEOUT_RESET = 32'd1024;
+  localparam logic [31:0] BUS_TIMEOUT_MIN = 32'd64;
+
+  // Sample the address switches at the reset release. The synchronizer has no reset, so its output is
+  // already settled in the first cycle after the release.
+  logic [3:0] board_pins;
+  logic       board_sampled;
+
+  cdc_sync #(.WIDTH(4)) sync_board (
+    .clk(clk),
+    .rst(1'b0),
+    .d  (board_addr),
+    .q  (board_pins)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      board_sampled <= 1'b0;
+      board_number <= '0;
+    end else if (!board_sampled) begin
+      board_sampled <= 1'b1;
+      board_number <= board_pins;
+    end
+  end
+
+  // Bring the PLL locks into eth
+  logic [3:0] locked;
+
+  cdc_sync #(.WIDTH(4)) sync_locks (
+    .clk(clk),
+    .rst(rst),
+    .d  (pll_locked),
+    .q  (locked)
+  );
+
+  // Decode the access
+  logic       access_write;
+  logic       access_read;
+  logic [7:0] index;
+  logic       in_range;
+
+  assign index = reg_address[7:0];
+  assign in_range = reg_address[15:8] == 8'h00 && index <= 8'h0C;
+  assign access_write = reg_valid && reg_write && in_range;
+  assign access_read = reg_valid && !reg_write && in_range;
+
+  function automatic logic writes(input logic [7:0] register);
+    return access_write && index == register;
+  endfunction
+
+  // Configuration registers
+  logic [31:0] scratch;
+  logic [8:0]  reset_seen;
+  logic [3:0]  rgmii_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scratch <= '0;
+      reset_seen <= '1;
+      soft_reset <= '0;
+      rgmii_hold <= '0;
+      bus_timeout <= BUS_TIMEOUT_RESET;
+    end else begin
+      if (writes(8'h03))
+        scratch <= reg_wdata;
+
+      // Set a domain's bit in every cycle it is in reset, after any clear
+      reset_seen <= (writes(8'h05) ? reset_seen & ~reg_wdata[8:0] : reset_seen) | domain_in_reset;
+
+      if (writes(8'h06))
+        soft_reset <= reg_wdata[7:0];
+
+      // Hold the rgmii rx reset request for 16 cycles
+      if (writes(8'h06) && reg_wdata[8])
+        rgmii_hold <= 4'd15;
+      else if (rgmii_hold != 0)
+        rgmii_hold <= rgmii_hold - 4'd1;
+
+      // A time-out below the minimum is stored as the minimum
+      if (writes(8'h07))
+        bus_timeout <= (reg_wdata < BUS_TIMEOUT_MIN) ? BUS_TIMEOUT_MIN : reg_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      rgmii_rx_reset <= 1'b0;
+    else
+      rgmii_rx_reset <= (writes(8'h06) && reg_wdata[8]) || rgmii_hold != 0;
+  end
+
+  // Counters
+  logic [31:0] bus_timeouts;
+  logic [31:0] rx_frames;
+  logic [31:0] rx_errors;
+  logic [31:0] tx_frames;
+  logic [31:0] dropped;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_timeouts <= '0;
+      rx_frames <= '0;
+      rx_errors <= '0;
+      tx_frames <= '0;
+      dropped <= '0;
+    end else begin
+      bus_timeouts <= counter_next(bus_timeouts, writes(8'h08), reg_wdata, 4'(timeout_pulse));
+      rx_frames <= counter_next(rx_frames, writes(8'h09), reg_wdata, 4'(rx_frame_pulse));
+      rx_errors <= counter_next(rx_errors, writes(8'h0A), reg_wdata, 4'(rx_error_pulse) + 4'(request_error_pulse));
+      tx_frames <= counter_next(tx_frames, writes(8'h0B), reg_wdata, 4'(tx_frame_pulse));
+      dropped <= counter_next(dropped, writes(8'h0C), reg_wdata, 4'(dropped_pulse));
+    end
+  end
+
+  // Answer in the next cycle
+  logic [31:0] clock_status;
+
+  assign clock_status = {locked, 3'b0, domain_in_reset, 7'b0, clock_alive};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_done <= 1'b0;
+      reg_status <= STATUS_OK;
+      reg_rdata <= '0;
+    end else begin
+      reg_done <= reg_valid;
+      reg_status <= STATUS_OK;
+      reg_rdata <= '0;
+      if (reg_valid && !in_range)
+        reg_status <= STATUS_NO_REGISTER;
+      else if (reg_valid && reg_write && (index <= 8'h02 || index == 8'h04))
+        reg_status <= STATUS_READ_ONLY;
+      if (access_read) begin
+        case (index)
+          8'h00: reg_rdata <= IMAGE_ID;
+          8'h01: reg_rdata <= IMAGE_VERSION;
+          8'h02: reg_rdata <= {28'd0, board_number};
+          8'h03: reg_rdata <= scratch;
+          8'h04: reg_rdata <= clock_status;
+          8'h05: reg_rdata <= {23'd0, reset_seen};
+          8'h06: reg_rdata <= {23'd0, rgmii_rx_reset, soft_reset};
+          8'h07: reg_rdata <= bus_timeout;
+          8'h08: reg_rdata <= bus_timeouts;
+          8'h09: reg_rdata <= rx_frames;
+          8'h0A: reg_rdata <= rx_errors;
+          8'h0B: reg_rdata <= tx_frames;
+          8'h0C: reg_rdata <= dropped;
+          default: reg_rdata <= '0;
+        endcase
+      end
+    end
+  end
+
+endmodule
