@@ -26,6 +26,10 @@ COMBINATIONAL = {"LUT4", "CCU2C", "PFUMX", "L6MUX21"}
 # Sinks that may take another domain's signal, by the source file of the sink cell
 SYNCHRONIZER_FILES = ("rtl/common/cdc_sync.sv", "rtl/common/reset_sync.sv")
 
+# Register crossings, whose fields are held from the request toggle to its acknowledge and captured only
+# under the synchronized toggle
+HELD_FIELD_FILES = ("rtl/regs/reg_crossing.sv",)
+
 
 def source_file(cell):
     for place in cell.get("attributes", {}).get("src", "").split("|"):
@@ -155,6 +159,8 @@ def main():
                         continue
                     if sink_file in SYNCHRONIZER_FILES:
                         verdict = "synchronizer"
+                    elif sink_file in HELD_FIELD_FILES:
+                        verdict = "held handshake"
                     elif is_fifo_memory_read(source_name, name):
                         verdict = "Gray-pointer memory"
                     else:
