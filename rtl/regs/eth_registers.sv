@@ -70,20 +70,35 @@ module eth_registers
     .q  (locked)
   );
 
-  // Decode the access
-  logic       access_write;
-  logic       access_read;
-  logic [7:0] index;
-  logic       in_range;
+  // Register the access and decode its write strobes, which keeps the decode off the counter adders
+  logic        access_valid;
+  logic        access_write;
+  logic [7:0]  index;
+  logic        in_range;
+  logic [31:0] wdata;
+  // Strobes of the read-only registers stay unused
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [12:0] write_strobe;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign index = reg_address[7:0];
-  assign in_range = reg_address[15:8] == 8'h00 && index <= 8'h0C;
-  assign access_write = reg_valid && reg_write && in_range;
-  assign access_read = reg_valid && !reg_write && in_range;
-
-  function automatic logic writes(input logic [7:0] register);
-    return access_write && index == register;
-  endfunction
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_valid <= 1'b0;
+      access_write <= 1'b0;
+      index <= '0;
+      in_range <= 1'b0;
+      wdata <= '0;
+      write_strobe <= '0;
+    end else begin
+      access_valid <= reg_valid;
+      access_write <= reg_write;
+      index <= reg_address[7:0];
+      in_range <= reg_address[15:8] == 8'h00 && reg_address[7:0] <= 8'h0C;
+      wdata <= reg_wdata;
+      for (int i = 0; i < 13; i++)
+        write_strobe[i] <= reg_valid && reg_write && reg_address == 16'(i);
+    end
+  end
 
   // Configuration registers
   logic [31:0] scratch;
@@ -98,24 +113,24 @@ module eth_registers
       rgmii_hold <= '0;
       bus_timeout <= BUS_TIMEOUT_RESET;
     end else begin
-      if (writes(8'h03))
-        scratch <= reg_wdata;
+      if (write_strobe[3])
+        scratch <= wdata;
 
       // Set a domain's bit in every cycle it is in reset, after any clear
-      reset_seen <= (writes(8'h05) ? reset_seen & ~reg_wdata[8:0] : reset_seen) | domain_in_reset;
+      reset_seen <= (write_strobe[5] ? reset_seen & ~wdata[8:0] : reset_seen) | domain_in_reset;
 
-      if (writes(8'h06))
-        soft_reset <= reg_wdata[7:0];
+      if (write_strobe[6])
+        soft_reset <= wdata[7:0];
 
       // Hold the rgmii rx reset request for 16 cycles
-      if (writes(8'h06) && reg_wdata[8])
+      if (write_strobe[6] && wdata[8])
         rgmii_hold <= 4'd15;
       else if (rgmii_hold != 0)
         rgmii_hold <= rgmii_hold - 4'd1;
 
       // A time-out below the minimum is stored as the minimum
-      if (writes(8'h07))
-        bus_timeout <= (reg_wdata < BUS_TIMEOUT_MIN) ? BUS_TIMEOUT_MIN : reg_wdata;
+      if (write_strobe[7])
+        bus_timeout <= (wdata < BUS_TIMEOUT_MIN) ? BUS_TIMEOUT_MIN : wdata;
     end
   end
 
@@ -123,7 +138,7 @@ module eth_registers
     if (rst)
       rgmii_rx_reset <= 1'b0;
     else
-      rgmii_rx_reset <= (writes(8'h06) && reg_wdata[8]) || rgmii_hold != 0;
+      rgmii_rx_reset <= (write_strobe[6] && wdata[8]) || rgmii_hold != 0;
   end
 
   // Counters
@@ -141,11 +156,11 @@ module eth_registers
       tx_frames <= '0;
       dropped <= '0;
     end else begin
-      bus_timeouts <= counter_next(bus_timeouts, writes(8'h08), reg_wdata, 4'(timeout_pulse));
-      rx_frames <= counter_next(rx_frames, writes(8'h09), reg_wdata, 4'(rx_frame_pulse));
-      rx_errors <= counter_next(rx_errors, writes(8'h0A), reg_wdata, 4'(rx_error_pulse) + 4'(request_error_pulse));
-      tx_frames <= counter_next(tx_frames, writes(8'h0B), reg_wdata, 4'(tx_frame_pulse));
-      dropped <= counter_next(dropped, writes(8'h0C), reg_wdata, 4'(dropped_pulse));
+      bus_timeouts <= counter_next(bus_timeouts, write_strobe[8], wdata, 4'(timeout_pulse));
+      rx_frames <= counter_next(rx_frames, write_strobe[9], wdata, 4'(rx_frame_pulse));
+      rx_errors <= counter_next(rx_errors, write_strobe[10], wdata, 4'(rx_error_pulse) + 4'(request_error_pulse));
+      tx_frames <= counter_next(tx_frames, write_strobe[11], wdata, 4'(tx_frame_pulse));
+      dropped <= counter_next(dropped, write_strobe[12], wdata, 4'(dropped_pulse));
     end
   end
 
@@ -160,14 +175,14 @@ module eth_registers
       reg_status <= STATUS_OK;
       reg_rdata <= '0;
     end else begin
-      reg_done <= reg_valid;
+      reg_done <= access_valid;
       reg_status <= STATUS_OK;
       reg_rdata <= '0;
-      if (reg_valid && !in_range)
+      if (access_valid && !in_range)
         reg_status <= STATUS_NO_REGISTER;
-      else if (reg_valid && reg_write && (index <= 8'h02 || index == 8'h04))
+      else if (access_valid && access_write && (index <= 8'h02 || index == 8'h04))
         reg_status <= STATUS_READ_ONLY;
-      if (access_read) begin
+      if (access_valid && !access_write && in_range) begin
         case (index)
           8'h00: reg_rdata <= IMAGE_ID;
           8'h01: reg_rdata <= IMAGE_VERSION;
