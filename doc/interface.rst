@@ -207,15 +207,17 @@ contributes no SP to the event.
 Link loss and rejoin
 --------------------
 
-A link is in one of three states.
+A link is in one of four states. ``LINK_STATE`` shows each by its code.
 
-============  =====================================================================
-State         Meaning
-============  =====================================================================
-Down          Receive domain in reset or not yet aligned
-Aligned       64 consecutive good alignment columns seen, waiting for a BX reset
-Live          Counts for events from the sequence number at which it became live
-============  =====================================================================
+====  ============  =====================================================================
+Code  State         Meaning
+====  ============  =====================================================================
+0     Down          Receive domain in reset or not yet aligned
+1     Aligned       64 consecutive good alignment columns seen, waiting for a BX reset
+2     Live          Counts for events from the sequence number at which it became live
+3     Dropped       Drop counted, the words it received before the fault still being
+                    read (see below)
+====  ============  =====================================================================
 
 An aligned link becomes live at the next local BX reset, for events from that
 reset's sequence number ``S`` onward, when two conditions hold. It must have
@@ -231,22 +233,55 @@ bit, its stream already belongs to the new epoch, and it feeds events at once. T
 the epoch, because after a reset of the bx domain the local BXID is not the
 front end's until the first BX reset command.
 
-A live link is dropped when:
+Which SPs a link that feeds at once reads before it joins depends on the
+phase of the bunch clock against the receive clocks. An SP whose last symbol
+reaches the pins less than 250 ns before the bunch clock edge that starts the
+BX reset at which its link joins may therefore be read on either side of the
+join. Read before it, the SP is discarded uncounted. Read after it, the SP is
+used like any other, usually as a late hit. An SP at the pins outside this
+window is always read on its own side of the join.
 
-* its forwarded clock stops or its PLL loses lock, seen by the core as a stopped
-  activity counter on a divided copy of the receive clock,
-* any lane shows a code or running-disparity error,
-* an alignment symbol is missing or out of place on any lane,
-* it shows a protocol error in an EE,
-* it sends no EE for 160 BX (4 µs) while its clock and alignment hold (stall).
+A live link is dropped for one of the causes below. Each drop is counted once,
+in the register of the cause that the aligner sees first.
 
-Every drop is seen by the core within 1 µs of its cause at the pins. The
-receiver writes a drop marker into the CDC FIFO behind the last good word, and
-the aligner applies the drop when it reads the marker, so every word received
-before the fault is used. The receiver keeps one FIFO entry free for the
-marker. For a stopped clock or an unlocked PLL the write side of the FIFO is
-frozen, not reset, and the aligner drains the FIFO and then applies the drop.
-Only then are the receive domain and its FIFO reset.
+==================  ========  =====================================================
+Counter             Seen by   Cause
+==================  ========  =====================================================
+``DROPS_CLOCK``     core      Forwarded clock stops or PLL loses lock, seen as a
+                              stopped activity counter on a divided copy of the
+                              receive clock
+``DROPS_CODE``      receiver  Code or running-disparity error on any lane
+``DROPS_ALIGN``     receiver  Alignment symbol missing or out of place on any lane
+``DROPS_RESET``     receiver  Soft reset of the receive domain
+``DROPS_PROTOCOL``  aligner   Protocol error in an EE
+``DROPS_STALL``     aligner   No EE for ``STALL_LIMIT`` BX (160, 4 µs) while clock
+                              and alignment hold, the age backstop, or a receiver
+                              FIFO that fills because the aligner held the link
+==================  ========  =====================================================
+
+Every drop takes effect within 1 µs of its cause at the pins, however many
+words the receiver FIFO holds. The receiver writes a drop marker behind the
+last good word and sends the aligner a drop notice, which overtakes the words
+queued in the FIFO. The notice carries the cause and the number of EEs queued
+ahead of the marker. From the notice on, the link is Dropped: its drop is
+counted, it has no stall time-out, and it counts for no event beyond what the
+queued EEs cover. The aligner goes on reading the queued words, so every SP
+and EE received before the fault is used, and each queued EE covers its
+events as usual. When the last of the counted EEs has been processed, the link
+goes Down, and the SPs after that EE and the marker are discarded unread. For
+a stopped clock or an unlocked PLL the write side of the FIFO is frozen, not
+reset, and the core raises the notice itself when it sees the clock stop,
+with the number of EEs frozen in the FIFO. Only after the link is Down are the
+receive domain and its FIFO reset. The receiver keeps one FIFO entry free for
+the marker.
+
+The link is present in exactly the events covered by EEs that it received
+before the fault, and every later event carries it in its missing mask. A
+held FIFO delays only the events that its queued EEs cover, which could not
+close before those EEs are read, because events close in sequence order.
+Note that an SP read before the notice is used even when no queued EE covers
+its event. It can then only be a late hit, an empty SP or a sort-buffer
+overflow, since the drop empties the sort slots of later events.
 
 A bit error that turns a symbol into another valid symbol is seen as a
 disparity error at the next unbalanced symbol of that lane, at the latest at
@@ -540,7 +575,8 @@ Links, aligner and slots (core domain). Link ``l`` is 0 to 3, slot ``k`` 0 to
 Address              Name              Access  Reset         Domain    Meaning
 ===================  ================  ======  ============  ========  ======================================
 0x0200               LINK_STATE        R       0             core      Bits ``2l+1:2l`` state of link ``l``
-                                                                       (0 Down, 1 Aligned, 2 Live), 11:8
+                                                                       (0 Down, 1 Aligned, 2 Live, 3
+                                                                       Dropped), 11:8
                                                                        clock alive, 15:12 aligned
 0x0201               FLIP              RW      0             core      Bit ``c`` mirrors board chip ``c``
 0x0202               STALL_LIMIT       RW      160           core      BX without an EE before a live link
@@ -562,7 +598,8 @@ Address              Name              Access  Reset         Domain    Meaning
 0x0215 + 16 l        DROPS_CODE        RW      0             core      Drops for a code or disparity error
 0x0216 + 16 l        DROPS_ALIGN       RW      0             core      Drops for an alignment error
 0x0217 + 16 l        DROPS_PROTOCOL    RW      0             core      Drops for an EE protocol error
-0x0218 + 16 l        DROPS_STALL       RW      0             core      Drops as stalled
+0x0218 + 16 l        DROPS_STALL       RW      0             core      Drops as stalled, by the backstop or
+                                                                       for a full receiver FIFO
 0x0219 + 16 l        DROPS_RESET       RW      0             core      Drops for a soft reset of ``rx l``
 0x021A + 16 l        SP_WORDS          RW      0             core      SP words read from the link
 0x021B + 16 l        EE_WORDS          RW      0             core      EE words read from the link
@@ -726,9 +763,9 @@ for links 2 and 3, by its PLL.
   that is not live is simply reset.
 * Live link: a soft reset is applied as a drop with cause reset
   (``DROPS_RESET``). The receiver writes a drop marker behind its last good
-  word and the aligner applies the drop when it reads the marker, or drains
-  the FIFO if the clock is stopped. Only then is the domain reset, so no
-  received EE is lost.
+  word and sends its drop notice, and the aligner reads the queued words up
+  to the last EE ahead of the marker as for any other drop. Only then is the
+  domain reset, so no received EE is lost.
 * Events in flight: events up to the link's last covered event keep its SPs.
   Later events carry the link in their missing mask. The other links and the
   events of the other chips go on without a pause.
@@ -803,9 +840,16 @@ BX reset while a link is rejoining                 A link that becomes Aligned i
                                                    reset. A live link that is still discarding words of
                                                    the previous epoch stays live through a further BX reset
                                                    and follows the epoch rules from its closing EE.
-Drop marker and stall time-out of one link         One drop, counted under the marker's cause. Every word
-                                                   ahead of the marker is used.
-Drop marker and stopped clock of one link          One drop, counted under the marker's cause.
+Drop notice and stall time-out of one link         One drop, counted under the notice's cause. Every word
+                                                   up to the last EE ahead of the marker is used.
+Drop notice and a protocol error or the backstop   One drop, counted under the notice's cause. A protocol
+on the queued words of one link                    error or the backstop ends the reading of the queued
+                                                   words there.
+Drop marker and stopped clock of one link          One drop, counted under the marker's cause when the
+                                                   receiver raised its notice before the clock stopped,
+                                                   and as a clock drop otherwise.
+SP and BX reset at which its link joins            An SP within the join window (`Link loss and rejoin`_)
+                                                   may be read before or after the join.
 EEs of two links closing one event                 The order is free. The close time is the cycle of the
                                                    later EE.
 Drops of two links in one cycle                    The order is free. Each link is judged alone.

@@ -46,6 +46,7 @@ struct AlignerParams {
     int fifo_edge = 448;
     int64_t last_tick = -1;         // no limit when negative
     int backstop_bx = BACKSTOP_BX;
+    Time join_window = 250 * FS_PER_NS;  // SPs at the pins this long before a join may go either side
 };
 
 struct AlignedEvent {
@@ -79,6 +80,8 @@ struct AlignerCounters {
     std::array<int, LINKS> ee_words{};
     int backstop_closes = 0;
     int max_fifo = 0;
+    std::array<int, LINKS> window_before{};  // join-window SPs read before the join
+    std::array<int, LINKS> window_after{};   // join-window SPs read after it as late hits
 };
 
 struct EdgeNote {

@@ -48,6 +48,7 @@ struct CaseDef {
     int stall_limit = STALL_BX;
     int insert_limit = DEFAULT_INSERT_LIMIT;
     int deadline = DEFAULT_DEADLINE;
+    int ee_interval_bx = 0;  // the generator's own interval when 0
     std::vector<Fault> faults;
     std::vector<ResetWindow> resets;
     std::vector<CaseStall> stalls;

@@ -99,6 +99,12 @@ struct LinkRun {
     bool seen_parity = false;
     Time seen_since = 0;
     std::vector<Cover> covers;
+    bool dropping = false;
+    size_t drop_index = 0;
+    size_t drop_record = 0;
+    size_t resume = 0;
+    bool window_open = false;
+    size_t window_last = 0;
 
     int bxid(int64_t seq) const { return int(((seq - epoch) % ORBIT_BX + ORBIT_BX) % ORBIT_BX); }
 };
@@ -114,6 +120,17 @@ public:
             const AlignerParams& params, Time rx_latency)
         : items_(items), timing_(timing), params_(params), rx_latency_(rx_latency) {
         released_.fill(-1);
+
+        // Index the next drop item and the next EE from every position
+        for (int l = 0; l < LINKS; ++l) {
+            size_t size = items_[l].size();
+            next_drop_[l].assign(size + 1, size);
+            next_ee_[l].assign(size + 1, size);
+            for (size_t i = size; i-- > 0;) {
+                next_drop_[l][i] = items_[l][i].kind == ItemKind::Drop ? i : next_drop_[l][i + 1];
+                next_ee_[l][i] = items_[l][i].kind == ItemKind::Ee ? i : next_ee_[l][i + 1];
+            }
+        }
     }
 
     AlignerResult run(int64_t event_count);
@@ -130,11 +147,17 @@ private:
         result_.log.push_back("seq " + std::to_string(seq) + ": " + text);
     }
 
+    enum class SpUse { Late, Empty, Stored };
+
     void join_at_reset(int64_t n);
     bool process_item(int l, const StreamWord& item, int64_t n);
-    void take_sp(int l, uint32_t data, int64_t n);
+    SpUse take_sp(int l, uint32_t data, int64_t n);
     bool take_ee(int l, const StreamWord& item, int64_t n);
     void drop(int l, int64_t n, DropCause cause);
+    void notice(int l, int64_t n, Time end);
+    void flush(int l);
+    bool late_after_join(int l, uint32_t data, int64_t n) const;
+    void finish_drain(int l, int64_t n);
     void release(int chip, int64_t upto);
     void close_ready(int64_t n);
 
@@ -143,7 +166,10 @@ private:
     AlignerParams params_;
     Time rx_latency_;
     std::array<LinkRun, LINKS> links_;
+    std::array<std::vector<size_t>, LINKS> next_drop_;
+    std::array<std::vector<size_t>, LINKS> next_ee_;
     std::array<bool, LINKS> waiting_{};
+    bool window_sp_ = false;
     std::array<std::array<SortSlot, SORT_SLOTS>, CHIPS> sort_;
     std::array<int64_t, CHIPS> released_{};
     std::map<int64_t, std::array<std::vector<Sp>, CHIPS>> fifo_;
@@ -202,6 +228,30 @@ void Aligner::join_at_reset(int64_t n) {
         link.live_from = n;
         link.last_ee = n;
         ++result_.counters.joins[l];
+
+        // Flag the SPs that reach the pins inside the join window, because the
+        // image may read each of them on either side of the join. Only a link
+        // that feeds at once uses them.
+        link.window_open = false;
+        if (!link.discarding) {
+            Time edge_time = params_.bx_origin + n * BX_FS;
+            auto inside = [&](const StreamWord& item) {
+                Time pins = item.time - rx_latency_;
+                return item.kind == ItemKind::Sp && pins >= edge_time - params_.join_window && pins < edge_time;
+            };
+            for (size_t i = link.next; i-- > 0 && items_[l][i].time - rx_latency_ >= edge_time - params_.join_window;) {
+                if (!inside(items_[l][i])) continue;
+                if (late_after_join(l, items_[l][i].data, n))
+                    ++result_.counters.window_before[l];
+                else
+                    edge(n, "link " + std::to_string(l) + " SP within the join window would be stored");
+            }
+            for (size_t i = link.next; i < items_[l].size() && items_[l][i].time - rx_latency_ < edge_time; ++i) {
+                if (!inside(items_[l][i])) continue;
+                link.window_open = true;
+                link.window_last = i;
+            }
+        }
         log(n, "link " + std::to_string(l) + (link.discarding ? " live" : " live, feeding after its closing EE"));
     }
 }
@@ -228,7 +278,7 @@ void Aligner::release(int chip, int64_t upto) {
     released_[chip] = std::max(released_[chip], upto);
 }
 
-void Aligner::take_sp(int l, uint32_t data, int64_t n) {
+Aligner::SpUse Aligner::take_sp(int l, uint32_t data, int64_t n) {
     LinkRun& link = links_[l];
     SpWord word = unpack_sp_word(data);
 
@@ -242,12 +292,12 @@ void Aligner::take_sp(int l, uint32_t data, int64_t n) {
     bool beyond = link.next_reset >= 0 && link.next_reset <= n && seq >= link.next_reset;
     if (distance > EE_MAX_STEP || beyond) {
         ++result_.counters.late_hits[l];
-        return;
+        return SpUse::Late;
     }
 
     if (word.hitmap == 0) {
         ++result_.counters.sp_empty;
-        return;
+        return SpUse::Empty;
     }
 
     // Discard an SP far ahead of the local count, which would release events early
@@ -257,7 +307,7 @@ void Aligner::take_sp(int l, uint32_t data, int64_t n) {
                     " BX ahead of the local count, within the margin of the ahead check");
     if (ahead >= AHEAD_LIMIT) {
         ++result_.counters.late_hits[l];
-        return;
+        return SpUse::Late;
     }
 
     Sp sp = core_sp(word, l, (params_.flip >> (CHIPS_PER_LINK * l + word.chip)) & 1);
@@ -267,7 +317,7 @@ void Aligner::take_sp(int l, uint32_t data, int64_t n) {
     if (seq <= released_[chip]) {
         ++result_.counters.late_hits[l];
         lost_[seq] = true;
-        return;
+        return SpUse::Late;
     }
 
     release(chip, seq - SORT_SLOTS);
@@ -276,9 +326,21 @@ void Aligner::take_sp(int l, uint32_t data, int64_t n) {
     if (int(slot.sps.size()) >= SORT_SLOT_SPS) {
         ++result_.counters.sp_overflow;
         lost_[seq] = true;
-        return;
+        return SpUse::Stored;
     }
     slot.sps.push_back(sp);
+    return SpUse::Stored;
+}
+
+// Tell whether an SP read right after the join at n would be a late hit
+bool Aligner::late_after_join(int l, uint32_t data, int64_t n) const {
+    SpWord word = unpack_sp_word(data);
+    int base = ORBIT_BX - 1;
+    int distance = 1;
+    while (distance <= ORBIT_BX && ((base + distance) % ORBIT_BX) % 512 != word.bxid_low) ++distance;
+    int64_t seq = n - 1 + distance;
+    bool beyond = links_[l].next_reset >= 0 && links_[l].next_reset <= n && seq >= links_[l].next_reset;
+    return distance > EE_MAX_STEP || beyond || seq - n >= AHEAD_LIMIT;
 }
 
 // Returns false while the EE waits for the local sequence number. The
@@ -354,6 +416,10 @@ bool Aligner::take_ee(int l, const StreamWord& item, int64_t n) {
 
 void Aligner::drop(int l, int64_t n, DropCause cause) {
     LinkRun& link = links_[l];
+    if (link.dropping) {
+        finish_drain(l, n);
+        return;
+    }
     if (link.state != LinkState::Live) {
         link.state = LinkState::Down;
         return;
@@ -363,18 +429,54 @@ void Aligner::drop(int l, int64_t n, DropCause cause) {
     result_.drops.push_back({l, n, tick_time(n), cause, link.covered});
     log(n, "link " + std::to_string(l) + " dropped (" + cause_name(cause) + "), covered up to " +
                std::to_string(link.covered));
+    flush(l);
+}
 
-    // Empty the sort slots of both chips that hold events the link never covered.
-    // Chip FIFO entries of those events stay until the event closes, which
-    // discards them because the link is missing.
+// Empty the sort slots of both chips that hold events the link never covered.
+// Chip FIFO entries of those events stay until the event closes, which
+// discards them because the link is missing.
+void Aligner::flush(int l) {
     for (int c = 0; c < CHIPS_PER_LINK; ++c) {
         for (SortSlot& slot : sort_[CHIPS_PER_LINK * l + c]) {
-            if (slot.seq > link.covered) {
+            if (slot.seq > links_[l].covered) {
                 slot.seq = -1;
                 slot.sps.clear();
             }
         }
     }
+}
+
+// The receiver's drop notice overtakes the words queued ahead of its marker.
+// The drop counts at once, and the queued words up to the last EE before the
+// marker are still used.
+void Aligner::notice(int l, int64_t n, Time end) {
+    LinkRun& link = links_[l];
+    if (link.state != LinkState::Live || link.dropping) return;
+    size_t marker = next_drop_[l][link.next];
+    if (marker >= items_[l].size() || items_[l][marker].time >= end) return;
+
+    DropCause cause = items_[l][marker].cause;
+    link.dropping = true;
+    link.drop_index = marker;
+    link.drop_record = result_.drops.size();
+    ++result_.counters.drops[l];
+    result_.drops.push_back({l, n, tick_time(n), cause, link.covered});
+    log(n, "link " + std::to_string(l) + " dropped (" + cause_name(cause) + ") by its notice, covered up to " +
+               std::to_string(link.covered) + ", queued words still read");
+    if (next_ee_[l][link.next] >= marker) finish_drain(l, n);
+}
+
+// Take a dropping link Down once its last EE before the marker is processed
+void Aligner::finish_drain(int l, int64_t n) {
+    LinkRun& link = links_[l];
+    link.dropping = false;
+    link.state = LinkState::Down;
+    link.resume = link.drop_index + 1;
+    waiting_[l] = false;
+    result_.drops[link.drop_record].covered = link.covered;
+    log(n, "link " + std::to_string(l) + " down after its queued words, covered up to " +
+               std::to_string(link.covered));
+    flush(l);
 }
 
 bool Aligner::process_item(int l, const StreamWord& item, int64_t n) {
@@ -394,7 +496,11 @@ bool Aligner::process_item(int l, const StreamWord& item, int64_t n) {
         return true;
     case ItemKind::Sp:
         ++result_.counters.sp_words[l];
-        if (link.state == LinkState::Live && !link.discarding) take_sp(l, item.data, n);
+        if (link.state == LinkState::Live && !link.discarding) {
+            SpUse use = take_sp(l, item.data, n);
+            if (window_sp_ && use == SpUse::Late) ++result_.counters.window_after[l];
+            else if (window_sp_) edge(n, "link " + std::to_string(l) + " SP within the join window stored");
+        }
         return true;
     case ItemKind::Ee: {
         if (!waiting_[l]) ++result_.counters.ee_words[l];
@@ -504,15 +610,26 @@ AlignerResult Aligner::run(int64_t event_count) {
         for (int l = 0; l < LINKS; ++l) {
             LinkRun& link = links_[l];
             while (link.next < items_[l].size() && items_[l][link.next].time < end) {
+                if (link.next < link.resume) {
+                    link.next = link.resume;
+                    continue;
+                }
+                if (link.dropping && next_ee_[l][link.next] >= link.drop_index) {
+                    finish_drain(l, n);
+                    continue;
+                }
+                window_sp_ = link.window_open && link.next <= link.window_last;
                 if (!process_item(l, items_[l][link.next], n)) break;
                 ++link.next;
             }
+            window_sp_ = false;
+            notice(l, n, end);
         }
 
         // Drop a live link that sent no EE for too long
         for (int l = 0; l < LINKS; ++l) {
             LinkRun& link = links_[l];
-            if (link.state != LinkState::Live || n - link.last_ee < params_.stall_bx) continue;
+            if (link.state != LinkState::Live || link.dropping || n - link.last_ee < params_.stall_bx) continue;
             for (size_t i = link.next; i < items_[l].size(); ++i) {
                 if (items_[l][i].kind != ItemKind::Ee) continue;
                 if (seq_of(items_[l][i].time) < n + params_.edge_margin_bx)

@@ -55,6 +55,8 @@ bool load_case(const std::string& path, CaseDef& def, std::string& error) {
         } else if (key == "traffic") {
             ok = bool(words >> def.traffic_from >> def.traffic_to);
             traffic_from_set = traffic_to_set = ok;
+        } else if (key == "ee_interval") {
+            ok = bool(words >> def.ee_interval_bx) && def.ee_interval_bx > 0;
         } else if (key == "one_cluster_per_sp") {
             def.one_per_sp = true;
         } else if (key == "bx_reset") {
@@ -182,6 +184,7 @@ Stimulus build_stimulus(const CaseDef& def, const GeneratorConfig& base, std::ve
     config.flip_mask = def.flip;
     for (int l = 0; l < LINKS; ++l) config.link_skew_ns[size_t(l)] = def.skew_ns[size_t(l)];
     for (double& mean : config.cluster_mean) mean *= def.rate;
+    if (def.ee_interval_bx > 0) config.ee_interval_bx = def.ee_interval_bx;
     int64_t total_bx = def.end_bx + 400;
     config.events = int(total_bx);
     Generator generator(config);

@@ -340,7 +340,13 @@ SystemResult run_system(const Stimulus& stimulus, const SystemParams& params) {
         for (const LinkDrop& drop : last.aligned.drops)
             if (drop.link == l) ++causes[drop.cause];
         std::string suffix = "[" + std::to_string(l) + "]";
-        add("LATE_HITS" + suffix, counters.late_hits[size_t(l)], false);
+        int late = counters.late_hits[size_t(l)];
+        if (counters.window_before[size_t(l)] > 0 || counters.window_after[size_t(l)] > 0)
+            result.counters.push_back("LATE_HITS" + suffix + " " + std::to_string(late) + " range " +
+                                      std::to_string(late - counters.window_after[size_t(l)]) + " " +
+                                      std::to_string(late + counters.window_before[size_t(l)]));
+        else
+            add("LATE_HITS" + suffix, late, false);
         add("DROPS_CLOCK" + suffix, causes[DropCause::Clock], false);
         add("DROPS_CODE" + suffix, causes[DropCause::Code] + causes[DropCause::Disparity], false);
         add("DROPS_ALIGN" + suffix, causes[DropCause::Alignment], false);
@@ -427,7 +433,8 @@ bool write_results(const std::string& dir, const SystemResult& result, std::stri
     {
         std::ofstream out;
         if (!open("counters.txt", out)) return false;
-        out << "# register value, timing marks a figure that depends on the clock phases\n";
+        out << "# register value, timing marks a figure that depends on the clock phases, range low high the\n";
+        out << "# values allowed for SPs that reach the pins inside the join window\n";
         for (const std::string& line : result.counters) out << line << "\n";
     }
 

@@ -193,6 +193,48 @@ int main() {
         check(event && event->close_seq == seq(14) && !(event->missing & 1), "EE for s = 13 processed once s has passed 13");
     }
 
+    std::printf("aligner: a drop notice overtakes an EE that waits for the local sequence number\n");
+    {
+        Fixture fixture;
+        base(fixture);
+        auto& items = fixture.items[0];
+        items.push_back(sp(20.1, 0, 11, 10, 20, 0x01));
+        items.push_back(ee(20.3, 11, true));
+        items.push_back(sp(20.4, 0, 12, 11, 21, 0x01));
+        items.push_back(drop_marker(20.5, DropCause::Disparity));
+        AlignerResult result = fixture.run(40);
+        check(result.drops.size() == 1 && result.drops[0].cause == DropCause::Disparity && result.drops[0].seq == seq(20) &&
+                  result.drops[0].covered == seq(21),
+              "drop counted in the BX of its notice, covered up to the queued EE");
+        const AlignedEvent* covered = find(result, 21);
+        const AlignedEvent* after = find(result, 22);
+        check(covered && !(covered->missing & 1) && covered->chips[0].size() == 1 && covered->close_seq == seq(22),
+              "the queued EE still completes its event");
+        check(after && (after->missing & 1) && after->chips[0].empty(), "the event after the queued EE misses the link");
+        check(result.counters.sp_words[0] == 1, "the SP after the last EE before the marker is not read");
+    }
+
+    std::printf("aligner: an SP within 250 ns before a join is flagged\n");
+    {
+        Fixture fixture;
+        base(fixture);
+        fixture.params.bx_origin = 0;
+        auto& items = fixture.items[1];
+        // Aligned, closing EE read, then SPs of a stale epoch around the join at seq(10)
+        items = {aligned(5), ee(8, 1009, false, true)};
+        Time edge = seq(10) * BX_FS;
+        Time latency = 210 * FS_PER_NS;
+        for (Time offset : {-400, -200, -100, 30}) {
+            StreamWord word = sp(0, 0, 3000, 5, 5, 0x01);
+            word.time = edge + offset * FS_PER_NS + latency;
+            items.push_back(word);
+        }
+        AlignerResult result = align_events(fixture.items, fixture.timing, seq(40), fixture.params, latency);
+        check(result.counters.window_before[1] == 1 && result.counters.window_after[1] == 1,
+              "one window SP read before the join and one after it as a late hit");
+        check(result.counters.late_hits[1] == 2, "SPs read after the join of a stale epoch are late hits");
+    }
+
     std::printf("aligner: an EE two or more BX ahead is a protocol error on arrival\n");
     {
         Fixture fixture;
