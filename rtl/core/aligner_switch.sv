@@ -28,6 +28,8 @@ module aligner_switch
   output sp_t [SLOTS-1:0]        sp,
 
   output logic [15:0]            link_state,
+  output logic [255:0][4:0]      counter_step,
+  output logic [SLOTS-1:0][4:0]  slot_queue_depth,
   input  logic                   counter_read,
   input  logic [5:0]             counter_address,
   output logic                   counter_valid,
@@ -64,6 +66,8 @@ module aligner_switch
     .fifo_free         (fifo_free),
     .stall_limit       (stall_limit),
     .link_state        (link_state),
+    .counter_step      (counter_step),
+    .slot_queue_depth  (slot_queue_depth),
     .counter_read      (counter_read),
     .counter_address   (counter_address),
     .counter_valid     (counter_valid),

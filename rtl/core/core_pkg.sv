@@ -33,6 +33,16 @@ package core_pkg;
   localparam int COVER_QUEUE_LOG2 = 4;
   localparam int RESET_HOLD = 32;
 
+  // Drop causes in bits 2:0 of a receiver's drop marker and notice. Bit 31
+  // marks the notice, and bits 25:16 of a notice hold the number of EEs
+  // still queued in the receiver FIFO behind it.
+  localparam logic [2:0] CAUSE_CODE = 3'd1;
+  localparam logic [2:0] CAUSE_ALIGN = 3'd2;
+  localparam logic [2:0] CAUSE_RESET = 3'd3;
+  localparam logic [2:0] CAUSE_CLOCK = 3'd4;
+  localparam logic [2:0] CAUSE_OVERFLOW = 3'd5;
+  localparam int EE_COUNT_BITS = 10;
+
   function automatic logic seq_after(input logic [SEQ_BITS-1:0] a, input logic [SEQ_BITS-1:0] b);
     logic [SEQ_BITS-1:0] difference;
     difference = a - b;

@@ -30,6 +30,8 @@ module event_aligner
   input  logic [CHIPS-1:0][9:0]            fifo_free,
 
   output logic [15:0]                      link_state,
+  output logic [255:0][4:0]                counter_step,
+  output logic [SLOTS-1:0][4:0]            slot_queue_depth,
   input  logic                             counter_read,
   input  logic [5:0]                       counter_address,
   output logic                             counter_valid,
@@ -153,10 +155,12 @@ module event_aligner
 
   logic [LINKS-1:0]                    late_hit;
   logic [LINKS-1:0]                    empty_sp;
-  logic [LINKS-1:0]                    drop_marker;
   logic [LINKS-1:0]                    drop_clock;
+  logic [LINKS-1:0]                    drop_code;
+  logic [LINKS-1:0]                    drop_align;
   logic [LINKS-1:0]                    drop_protocol;
   logic [LINKS-1:0]                    drop_stall;
+  logic [LINKS-1:0]                    drop_reset;
   logic [LINKS-1:0]                    sp_word;
   logic [LINKS-1:0]                    ee_word;
   logic [LINKS-1:0]                    rejoin;
@@ -204,10 +208,12 @@ module event_aligner
       .backstop_drop(backstop_drop[l]),
       .late_hit     (late_hit[l]),
       .empty_sp     (empty_sp[l]),
-      .drop_marker  (drop_marker[l]),
       .drop_clock   (drop_clock[l]),
+      .drop_code    (drop_code[l]),
+      .drop_align   (drop_align[l]),
       .drop_protocol(drop_protocol[l]),
       .drop_stall   (drop_stall[l]),
+      .drop_reset   (drop_reset[l]),
       .sp_word      (sp_word[l]),
       .ee_word      (ee_word[l]),
       .rejoin       (rejoin[l])
@@ -322,6 +328,7 @@ module event_aligner
     .desc_valid   (desc_valid),
     .desc_ready   (desc_ready),
     .desc         (desc),
+    .queue_depth  (slot_queue_depth),
     .closed_event   (closed_event),
     .closed_no_link (closed_no_link),
     .closed_backstop(closed_backstop)
@@ -335,14 +342,13 @@ module event_aligner
   assign link_state[11:8] = alive_sync;
   assign link_state[15:12] = aligned_sync;
 
-  // Counters, 32 bits and saturating, read by address
-  // Link l uses addresses 8 l to 8 l + 7: LATE_HITS, drops by marker, clock,
-  // protocol and stall, SP_WORDS, EE_WORDS and REJOINS. Then follow SP_EMPTY
-  // (32), SP_OVERFLOW (33), EVENTS_CLOSED (34), EVENTS_NO_LINK (35) and
-  // BACKSTOP_CLOSES (36).
-  localparam int COUNTERS = 8 * LINKS + 5;
-
-  logic [COUNTERS-1:0][4:0] step;
+  // Counter steps by register address & 0xFF
+  // Link l has LATE_HITS to REJOINS at 0x13 + 16 l to 0x1C + 16 l. The
+  // globals are SP_EMPTY (0x04), SP_OVERFLOW (0x05), EVENTS_CLOSED (0x07),
+  // EVENTS_NO_LINK (0x08) and BACKSTOP_CLOSES (0x09). Every other index stays
+  // zero for the counters that the core register block steps itself.
+  localparam int LINK_BASE = 'h10;
+  localparam int LINK_STRIDE = 16;
 
   logic [4:0] overflow_step;
 
@@ -352,27 +358,48 @@ module event_aligner
       overflow_step += 5'(overflow[c][0]) + 5'(overflow[c][1]);
   end
 
-
   always_ff @(posedge clk) begin
-    if (rst) begin
-      step <= '0;
-    end else begin
+    counter_step <= '0;
+    if (!rst) begin
       for (int l = 0; l < LINKS; l++) begin
-        step[8*l] <= 5'(late_hit[l]) + 5'(chip_late[2*l]) + 5'(chip_late[2*l+1]);
-        step[8*l+1] <= 5'(drop_marker[l]);
-        step[8*l+2] <= 5'(drop_clock[l]);
-        step[8*l+3] <= 5'(drop_protocol[l]);
-        step[8*l+4] <= 5'(drop_stall[l]);
-        step[8*l+5] <= 5'(sp_word[l]);
-        step[8*l+6] <= 5'(ee_word[l]);
-        step[8*l+7] <= 5'(rejoin[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 3] <= 5'(late_hit[l]) + 5'(chip_late[2*l]) + 5'(chip_late[2*l+1]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 4] <= 5'(drop_clock[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 5] <= 5'(drop_code[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 6] <= 5'(drop_align[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 7] <= 5'(drop_protocol[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 8] <= 5'(drop_stall[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 9] <= 5'(drop_reset[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 10] <= 5'(sp_word[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 11] <= 5'(ee_word[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 12] <= 5'(rejoin[l]);
       end
-      step[8*LINKS] <= 5'($countones(empty_sp));
-      step[8*LINKS+1] <= overflow_step;
-      step[8*LINKS+2] <= 5'(closed_event);
-      step[8*LINKS+3] <= 5'(closed_no_link);
-      step[8*LINKS+4] <= 5'(closed_backstop);
+      counter_step['h04] <= 5'($countones(empty_sp));
+      counter_step['h05] <= overflow_step;
+      counter_step['h07] <= 5'(closed_event);
+      counter_step['h08] <= 5'(closed_no_link);
+      counter_step['h09] <= 5'(closed_backstop);
     end
+  end
+
+  // Own counter bank, read by address
+  // Link l uses addresses 10 l to 10 l + 9 (LATE_HITS, DROPS_CLOCK, DROPS_CODE,
+  // DROPS_ALIGN, DROPS_PROTOCOL, DROPS_STALL, DROPS_RESET, SP_WORDS, EE_WORDS,
+  // REJOINS), then follow SP_EMPTY (40), SP_OVERFLOW (41), EVENTS_CLOSED (42),
+  // EVENTS_NO_LINK (43) and BACKSTOP_CLOSES (44).
+  localparam int LINK_COUNTERS = 10;
+  localparam int COUNTERS = LINK_COUNTERS * LINKS + 5;
+
+  logic [COUNTERS-1:0][4:0] step;
+
+  always_comb begin
+    for (int l = 0; l < LINKS; l++)
+      for (int k = 0; k < LINK_COUNTERS; k++)
+        step[LINK_COUNTERS*l + k] = counter_step[LINK_BASE + LINK_STRIDE*l + 3 + k];
+    step[LINK_COUNTERS*LINKS] = counter_step['h04];
+    step[LINK_COUNTERS*LINKS + 1] = counter_step['h05];
+    step[LINK_COUNTERS*LINKS + 2] = counter_step['h07];
+    step[LINK_COUNTERS*LINKS + 3] = counter_step['h08];
+    step[LINK_COUNTERS*LINKS + 4] = counter_step['h09];
   end
 
   counter_bank #(

@@ -43,6 +43,7 @@ module event_close
   output logic                                desc_valid,
   input  logic                                desc_ready,
   output descriptor_t                         desc,
+  output logic [SLOTS-1:0][4:0]               queue_depth,
 
   output logic                                closed_event,
   output logic                                closed_no_link,
@@ -400,6 +401,16 @@ module event_close
       if (build_valid && (queued == 2'd2 || (queued == 2'd1 && !pop_desc)))
         second <= built;
       queued <= queued + 2'(build_valid) - 2'(pop_desc);
+    end
+  end
+
+  // Count the closed events that wait for each slot
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SLOTS; k++) begin
+      if (rst)
+        queue_depth[k] <= '0;
+      else
+        queue_depth[k] <= 5'(queued != '0 && head.seq[2:0] == 3'(k)) + 5'(queued == 2'd2 && second.seq[2:0] == 3'(k));
     end
   end
 

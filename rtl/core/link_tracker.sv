@@ -50,10 +50,12 @@ module link_tracker
 
   output logic                            late_hit,
   output logic                            empty_sp,
-  output logic                            drop_marker,
   output logic                            drop_clock,
+  output logic                            drop_code,
+  output logic                            drop_align,
   output logic                            drop_protocol,
   output logic                            drop_stall,
+  output logic                            drop_reset,
   output logic                            sp_word,
   output logic                            ee_word,
   output logic                            rejoin
@@ -163,6 +165,8 @@ module link_tracker
   // Pipeline registers
   logic                  a_valid;
   word_kind_t            a_kind;
+  logic                  a_notice;
+  logic [2:0]            a_cause;
   logic                  a_chip;
   logic [ENTRY_BITS-1:0] a_entry;
   logic                  a_empty;
@@ -174,6 +178,8 @@ module link_tracker
 
   logic                  b_valid;
   word_kind_t            b_kind;
+  logic                  b_notice;
+  logic [2:0]            b_cause;
   logic                  b_chip;
   logic [ENTRY_BITS-1:0] b_entry;
   logic                  b_empty;
@@ -201,13 +207,14 @@ module link_tracker
 
   logic b_free;
   logic hold_intake;
+  logic drain_end;
 
   // Hold new words while an EE or marker is in flight, so that every SP maps
   // with the covered BX that the words ahead of it have left.
   assign hold_intake = (a_valid && a_kind != WORD_SP) || (b_valid && b_kind != WORD_SP);
   assign b_free = !b_valid || b_done;
   assign a_move = a_valid && b_free;
-  assign word_ready = !rst && (!a_valid || a_move) && !hold_intake;
+  assign word_ready = !rst && (!a_valid || a_move) && !hold_intake && !drain_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -229,6 +236,8 @@ module link_tracker
   always_ff @(posedge clk) begin
     if (word_valid && word_ready) begin
       a_kind <= word.kind;
+      a_notice <= word.data[31];
+      a_cause <= word.data[2:0];
       a_chip <= head_chip;
       a_entry <= head_entry;
       a_empty <= head_sp.hitmap == '0;
@@ -241,6 +250,8 @@ module link_tracker
 
     if (a_move) begin
       b_kind <= a_kind;
+      b_notice <= a_notice;
+      b_cause <= a_cause;
       b_chip <= a_chip;
       b_entry <= a_entry;
       b_empty <= a_empty;
@@ -338,8 +349,9 @@ module link_tracker
     late_hit = 1'b0;
     empty_sp = 1'b0;
 
+    // A notice acts when it first shows at the head of the port
     if (b_valid && b_kind == WORD_DROP) begin
-      marker_now = state != DOWN;
+      marker_now = state != DOWN && !b_notice;
     end else if (b_valid && feeding && b_kind == WORD_SP) begin
       if (b_late || b_beyond) begin
         late_hit = 1'b1;
@@ -370,21 +382,71 @@ module link_tracker
   assign store_entry = b_entry;
   assign cover_push = ee_accept;
 
-  // Drops in order of cause, counted for live links only
+  // Drop notice, seen at the head of the port without a handshake, so that
+  // it counts at once even while the link is held. It gives the EEs still
+  // queued behind it, and the link goes Down when those and the EEs already
+  // in the two stages have been processed.
+  logic                     notice_seen;
+  logic                     drain_start;
+  logic                     dropping;
+  logic                     ee_leaving;
+  logic [1:0]               ee_staged;
+  logic [EE_COUNT_BITS-1:0] drain_left;
+  logic                     drained;
+
+  assign notice_seen = word_valid && word.kind == WORD_DROP && word.data[31];
+  assign drain_start = notice_seen && state == LIVE && !dropping;
+  assign drained = dropping && drain_left == '0;
+
+  // Read nothing after the last queued EE
+  assign drain_end = drained || (dropping && drain_left == EE_COUNT_BITS'(1) && ee_leaving);
+  assign ee_leaving = b_valid && b_kind == WORD_EE && b_done;
+  assign ee_staged = 2'(a_valid && a_kind == WORD_EE) + 2'(b_valid && b_kind == WORD_EE);
+
+  always_ff @(posedge clk) begin
+    if (drain_start)
+      drain_left <= word.data[16 +: EE_COUNT_BITS] + EE_COUNT_BITS'(ee_staged) - EE_COUNT_BITS'(ee_leaving);
+    else if (ee_leaving)
+      drain_left <= drain_left - 1'b1;
+  end
+
+  // Drops in order of cause, counted once and for live links only
   logic clock_drained;
   logic stall_now;
   logic drop;
   logic counted;
+  logic [2:0] cause;
 
   assign clock_drained = !clock_alive && !word_valid && !a_valid && !b_valid && state != DOWN;
-  assign stall_now = state == LIVE && quiet >= stall_limit;
-  assign drop = marker_now || protocol_now || clock_drained || stall_now || (backstop_drop && state == LIVE);
-  assign counted = state == LIVE;
+  assign stall_now = state == LIVE && !dropping && quiet >= stall_limit;
+  assign drop = marker_now || protocol_now || clock_drained || stall_now || (backstop_drop && state == LIVE)
+                || drained || (notice_seen && state == ALIGNED);
+  assign counted = state == LIVE && !dropping && (drain_start || drop);
 
-  assign drop_marker = counted && marker_now;
-  assign drop_clock = counted && !marker_now && clock_drained;
-  assign drop_protocol = counted && !marker_now && !clock_drained && protocol_now;
-  assign drop_stall = counted && !marker_now && !clock_drained && !protocol_now && (stall_now || backstop_drop);
+  always_comb begin
+    if (drain_start)
+      cause = word.data[2:0];
+    else if (marker_now)
+      cause = b_cause;
+    else if (clock_drained)
+      cause = CAUSE_CLOCK;
+    else
+      cause = '0;
+  end
+
+  assign drop_clock = counted && cause == CAUSE_CLOCK;
+  assign drop_code = counted && cause == CAUSE_CODE;
+  assign drop_align = counted && cause == CAUSE_ALIGN;
+  assign drop_reset = counted && cause == CAUSE_RESET;
+  assign drop_protocol = counted && cause == '0 && protocol_now;
+  assign drop_stall = counted && (cause == CAUSE_OVERFLOW || (cause == '0 && !protocol_now));
+
+  always_ff @(posedge clk) begin
+    if (rst || drop)
+      dropping <= 1'b0;
+    else if (drain_start)
+      dropping <= 1'b1;
+  end
 
   // Flush the chip queues a cycle after the drop, off the drop's own path
   always_ff @(posedge clk) begin
@@ -512,7 +574,7 @@ module link_tracker
 
   assign rejoin = state == ALIGNED && tick && bx_reset && join_seen && epoch_long && !drop;
   assign live = state == LIVE;
-  assign state_code = state;
+  assign state_code = (state == LIVE && dropping) ? 2'd3 : state;
   // Ask for the receiver reset for the hold time only. A request held until
   // the clock is seen again would keep a receiver whose activity counter
   // stops in reset from ever showing its clock.

@@ -39,6 +39,14 @@ module link_rx
   localparam logic [10:0] ALIGN = {2'b00, SYM_ALIGN};
   localparam int FIFO_DEPTH = 1 << FIFO_DEPTH_LOG2;
 
+  // Drop causes in bits 2:0 of a drop marker, as the aligner's core_pkg has them
+  localparam logic [2:0] CAUSE_CODE = 3'd1;
+  localparam logic [2:0] CAUSE_ALIGN = 3'd2;
+  localparam logic [2:0] CAUSE_RESET = 3'd3;
+  localparam logic [2:0] CAUSE_CLOCK = 3'd4;
+  localparam logic [2:0] CAUSE_OVERFLOW = 3'd5;
+  localparam int EE_COUNT_BITS = 10;
+
   // Reset request from the core
   logic request_core;
   logic request_rx;
@@ -301,10 +309,11 @@ module link_rx
 
   logic        write_now;
   logic [33:0] write_data;
+  logic [2:0]  marker_cause;
 
   always_comb begin
     write_now = 1'b0;
-    write_data = {WORD_DROP, 32'h0};
+    write_data = {WORD_DROP, 29'h0, marker_cause};
     if ((state == LIVE || state == DROP) && pending != 0 && room && !rx_rst) begin
       write_now = 1'b1;
       write_data = pending_word[next_lane];
@@ -319,6 +328,20 @@ module link_rx
     else fifo_valid <= write_now;
   end
 
+  // Count the EEs written, in Gray code for the core
+  logic [EE_COUNT_BITS-1:0] ee_written;
+  logic [EE_COUNT_BITS-1:0] ee_written_gray;
+
+  always_ff @(posedge rx_sclk) begin
+    if (write_reset) begin
+      ee_written <= '0;
+      ee_written_gray <= '0;
+    end else if (write_now && write_data[33:32] == WORD_EE) begin
+      ee_written <= ee_written + 1'b1;
+      ee_written_gray <= (ee_written + 1'b1) ^ ((ee_written + 1'b1) >> 1);
+    end
+  end
+
   always_ff @(posedge rx_sclk) begin
     restart <= 1'b0;
     cause_code <= 1'b0;
@@ -329,6 +352,7 @@ module link_rx
       state <= HUNT;
       good_columns <= '0;
       pending <= '0;
+      marker_cause <= '0;
     end else begin
       if (write_now && pending != 0) pending[next_lane] <= 1'b0;
 
@@ -348,18 +372,25 @@ module link_rx
           end
         end
 
-        // A soft reset ends the stream with a marker like a fault, without a cause
+        // A soft reset ends the stream with a marker like a fault
         LIVE: begin
           if (rx_rst || event_fault || soft_end) begin
             state <= DROP;
             cause_code <= decoded_code && event_fault && !rx_rst;
             cause_disparity <= decoded_disparity && event_fault && !rx_rst;
             cause_align <= (decoded_place && event_fault) || rx_rst;
+            if (rx_rst)
+              marker_cause <= CAUSE_CLOCK;
+            else if (event_fault)
+              marker_cause <= (decoded_code || decoded_disparity) ? CAUSE_CODE : CAUSE_ALIGN;
+            else
+              marker_cause <= CAUSE_RESET;
           end else if (decoded_valid) begin
             if (pending != 0) begin
               state <= DROP;
               pending <= '0;
               cause_overflow <= 1'b1;
+              marker_cause <= CAUSE_OVERFLOW;
             end else begin
               pending <= decoded_keep;
               for (int lane = 0; lane < 3; lane++) pending_word[lane] <= decoded_word[lane];
@@ -368,6 +399,7 @@ module link_rx
             state <= DROP;
             pending <= '0;
             cause_overflow <= 1'b1;
+            marker_cause <= CAUSE_OVERFLOW;
           end
         end
 
@@ -384,6 +416,8 @@ module link_rx
 
   // Crossing into the core
   logic read_reset;
+  logic notice_pending;
+  logic [31:0] notice_word;
   logic [33:0] read_data;
   // The read-side count is not needed, the core pops on word_valid alone
   /* verilator lint_off UNUSEDSIGNAL */
@@ -400,15 +434,16 @@ module link_rx
     .rd_clk(core_clk),
     .rd_rst(read_reset),
     .rd_valid(read_valid),
-    .rd_ready(word_ready && !core_reset_request && !core_rst && !soft_hold),
+    .rd_ready(word_ready && !notice_pending && !core_reset_request && !core_rst && !soft_hold),
     .rd_data(read_data),
     .wr_count(fifo_count),
     .rd_count(read_count)
   );
 
-  // Offer nothing from the cycle the core asks for a reset
-  assign word_valid = read_valid && !core_reset_request && !core_rst && !soft_hold;
-  assign word = read_data;
+  // Offer nothing from the cycle the core asks for a reset. The drop notice
+  // goes out ahead of the queued words, which keep their order behind it.
+  assign word_valid = (notice_pending || read_valid) && !core_reset_request && !core_rst && !soft_hold;
+  assign word = notice_pending ? {WORD_DROP, notice_word} : read_data;
 
   // Status into the core
   logic [2:0] status_core;
@@ -445,7 +480,7 @@ module link_rx
   logic draining;
   logic marker_taken;
 
-  assign marker_taken = word_valid && word_ready && word.kind == WORD_DROP;
+  assign marker_taken = word_valid && word_ready && word.kind == WORD_DROP && !word.data[31];
 
   always_ff @(posedge core_clk) begin
     soft_last <= soft_reset && !core_rst;
@@ -495,6 +530,76 @@ module link_rx
   end
 
   assign clock_alive = idle_cycles != ($bits(idle_cycles))'(DEAD_CYCLES);
+
+  // Drop notice. The receive side raises its flag two cycles after it has
+  // written the marker, so the cause and the Gray count of EEs written are
+  // settled when the flag is seen. A stopped clock raises the notice from the
+  // core side with the count that froze with it.
+  logic notice_rx;
+
+  always_ff @(posedge rx_sclk) begin
+    if (write_reset) notice_rx <= 1'b0;
+    else notice_rx <= state == HALT;
+  end
+
+  logic [3:0]               notice_sync;
+  logic [EE_COUNT_BITS-1:0] count_gray_core;
+  logic [EE_COUNT_BITS-1:0] count_core;
+
+  cdc_sync #(.WIDTH(4)) u_notice_sync (
+    .clk(core_clk),
+    .rst(1'b0),
+    .d({notice_rx, marker_cause}),
+    .q(notice_sync)
+  );
+
+  cdc_sync #(.WIDTH(EE_COUNT_BITS)) u_count_sync (
+    .clk(core_clk),
+    .rst(1'b0),
+    .d(ee_written_gray),
+    .q(count_gray_core)
+  );
+
+  always_comb begin
+    count_core[EE_COUNT_BITS-1] = count_gray_core[EE_COUNT_BITS-1];
+    for (int i = EE_COUNT_BITS - 2; i >= 0; i--)
+      count_core[i] = count_core[i+1] ^ count_gray_core[i];
+  end
+
+  // Count the EEs read from the FIFO, so the notice can tell how many wait behind it
+  logic [EE_COUNT_BITS-1:0] ee_read;
+  logic [EE_COUNT_BITS-1:0] ee_read_next;
+
+  assign ee_read_next = ee_read + EE_COUNT_BITS'(word_valid && word_ready && !notice_pending && word.kind == WORD_EE);
+
+  always_ff @(posedge core_clk) begin
+    if (read_reset) ee_read <= '0;
+    else ee_read <= ee_read_next;
+  end
+
+  // Send one notice per receiver reset
+  logic                     notice_sent;
+  logic [2:0]               notice_cause;
+  logic [EE_COUNT_BITS-1:0] notice_count;
+  logic                     clock_lost;
+
+  assign clock_lost = !clock_alive && streaming_core && !core_rst;
+
+  always_ff @(posedge core_clk) begin
+    if (request_core || read_reset) begin
+      notice_pending <= 1'b0;
+      notice_sent <= 1'b0;
+    end else if (!notice_sent && (notice_sync[3] || clock_lost)) begin
+      notice_pending <= 1'b1;
+      notice_sent <= 1'b1;
+      notice_cause <= notice_sync[3] ? notice_sync[2:0] : CAUSE_CLOCK;
+      notice_count <= count_core - ee_read_next;
+    end else if (word_valid && word_ready) begin
+      notice_pending <= 1'b0;
+    end
+  end
+
+  assign notice_word = {1'b1, 5'd0, notice_count, 13'd0, notice_cause};
 
   // Drop causes
   pulse_sync u_code_pulse (

@@ -3,20 +3,24 @@
 module aligner_rules_tb;
 
   import readout_pkg::*;
+  import core_pkg::*;
 
   localparam int CORE_PERIOD = 11667;
   localparam int HOLD_LIMIT = 40;
   localparam int REJOIN_EPOCH = 448;
 
-  // Counter bank addresses
+  // Counter bank addresses, link l at 10 l + the index below
   localparam int LATE_HITS = 0;
-  localparam int DROPS_MARKER = 1;
-  localparam int DROPS_CLOCK = 2;
-  localparam int DROPS_PROTOCOL = 3;
-  localparam int DROPS_STALL = 4;
-  localparam int REJOINS = 7;
-  localparam int SP_EMPTY = 32;
-  localparam int SP_OVERFLOW = 33;
+  localparam int DROPS_CLOCK = 1;
+  localparam int DROPS_CODE = 2;
+  localparam int DROPS_ALIGN = 3;
+  localparam int DROPS_PROTOCOL = 4;
+  localparam int DROPS_STALL = 5;
+  localparam int DROPS_RESET = 6;
+  localparam int SP_WORDS = 7;
+  localparam int REJOINS = 9;
+  localparam int SP_EMPTY = 40;
+  localparam int SP_OVERFLOW = 41;
 
   // Clock and reset
   logic clk = 1'b0;
@@ -39,6 +43,8 @@ module aligner_rules_tb;
   logic [SLOTS-1:0]        sp_valid;
   sp_t [SLOTS-1:0]         sp;
   logic [15:0]             link_state;
+  logic [255:0][4:0]       counter_step;
+  logic [SLOTS-1:0][4:0]   slot_queue_depth;
   logic                    counter_read = 1'b0;
   logic [5:0]              counter_address = '0;
   logic                    counter_valid;
@@ -65,6 +71,8 @@ module aligner_rules_tb;
     .sp_ready          ('1),
     .sp                (sp),
     .link_state        (link_state),
+    .counter_step      (counter_step),
+    .slot_queue_depth  (slot_queue_depth),
     .counter_read      (counter_read),
     .counter_address   (counter_address),
     .counter_valid     (counter_valid),
@@ -163,6 +171,40 @@ module aligner_rules_tb;
     send_word(l, WORD_SP, {1'b0, 9'(bxid % 512), 7'd20, 6'd10, hitmap, 1'b0});
   endtask
 
+  // Queued words of a link, offered like a receiver FIFO. The receiver's
+  // reset request empties the queue.
+  rx_word_t queued [LINKS][$];
+  bit [LINKS-1:0] queue_mode = '0;
+
+  for (genvar l = 0; l < LINKS; l++) begin : driver
+    initial forever begin
+      @(negedge clk);
+      if (queue_mode[l]) begin
+        if (core_reset_request[l])
+          queued[l].delete();
+        word_valid[l] = queued[l].size() != 0;
+        if (queued[l].size() != 0)
+          word[l] = queued[l][0];
+        @(posedge clk);
+        if (word_valid[l] && word_ready[l])
+          void'(queued[l].pop_front());
+      end
+    end
+  end
+
+  function automatic rx_word_t ee_word(input int bxid, input bit parity);
+    return '{kind: WORD_EE, data: {18'd0, 1'b0, parity, 12'(bxid)}};
+  endfunction
+
+  function automatic rx_word_t sp_word(input int bxid, input int column);
+    return '{kind: WORD_SP, data: {1'b0, 9'(bxid % 512), 7'(column), 6'd10, 8'h01, 1'b0}};
+  endfunction
+
+  // Drop notice: bit 31, EEs still queued behind it in bits 25:16, cause in bits 2:0
+  function automatic rx_word_t notice_word(input int queued_ees, input logic [2:0] cause);
+    return '{kind: WORD_DROP, data: {1'b1, 5'd0, 10'(queued_ees), 13'd0, 3'(cause)}};
+  endfunction
+
   function automatic int state_of(input int l);
     return int'(link_state[2*l +: 2]);
   endfunction
@@ -251,7 +293,7 @@ module aligner_rules_tb;
     end
     if (longest == 0 || longest > HOLD_LIMIT || core_reset_request[0])
       fail($sformatf("reset request after the clock drop lasted %0d cycles, expected 1 to %0d", longest, HOLD_LIMIT));
-    read_counter(8 * 0 + DROPS_CLOCK, value);
+    read_counter(10 * 0 + DROPS_CLOCK, value);
     if (value != 1)
       fail($sformatf("DROPS_CLOCK[0] %0d, expected 1", value));
     finish_case("receiver reset request is bounded");
@@ -295,7 +337,7 @@ module aligner_rules_tb;
       end
     end
 
-    read_counter(8 * 2 + REJOINS, value);
+    read_counter(10 * 2 + REJOINS, value);
     if (value != 1)
       fail($sformatf("REJOINS[2] %0d, expected 1", value));
     finish_case(name);
@@ -323,7 +365,7 @@ module aligner_rules_tb;
     send_sp(1, 40, 8'h00);
     cycles(40);
 
-    read_counter(8 * 1 + LATE_HITS, value);
+    read_counter(10 * 1 + LATE_HITS, value);
     if (value != 1)
       fail($sformatf("LATE_HITS[1] %0d, expected 1 (the SP 16 BX ahead)", value));
     read_counter(SP_EMPTY, value);
@@ -374,16 +416,141 @@ module aligner_rules_tb;
     if (!events.exists(1000) || !events[1000].missing[1])
       fail("event 1000 does not carry link 1 as missing");
 
-    read_counter(8 * 1 + DROPS_PROTOCOL, value);
+    read_counter(10 * 1 + DROPS_PROTOCOL, value);
     if (value != 1)
       fail($sformatf("DROPS_PROTOCOL[1] %0d, expected 1", value));
-    read_counter(8 * 1 + LATE_HITS, value);
+    read_counter(10 * 1 + LATE_HITS, value);
     if (value != 3)
       fail($sformatf("LATE_HITS[1] %0d, expected 3", value));
     read_counter(SP_OVERFLOW, value);
     if (value != 0)
       fail($sformatf("SP_OVERFLOW %0d, expected 0", value));
     finish_case("stale_closing_rejoin");
+  endtask
+
+  // Case: a drop notice while the link is held behind its full cover queue
+  // Link 0 covers only up to 502, so link 1's EEs fill the cover queue and
+  // its EE for BXID 19 waits in the last stage. The notice goes ahead of the
+  // eleven queued EEs, the drop counts at once, and the link goes Down after
+  // its EE for BXID 30. The SPs after that EE are never read.
+  task automatic case_notice_held();
+    int value;
+    longint notice_at;
+    longint seen_at;
+    $display("case: drop notice ahead of a held link");
+    start_run();
+    align_link(0, 1'b0);
+    align_link(1, 1'b0);
+    run_to(499);
+    next_bx(1'b1);
+    cycles(4);
+    if (state_of(0) != 2 || state_of(1) != 2)
+      fail($sformatf("links 0 and 1 in states %0d and %0d after the join, expected Live", state_of(0), state_of(1)));
+    send_ee(0, 2, 1'b1, 1'b0);
+
+    // Queue link 1's words for BXID 1 to 30, then two SPs and the marker
+    queue_mode[1] = 1'b1;
+    for (int b = 1; b <= 30; b++) begin
+      queued[1].push_back(sp_word(b, b));
+      queued[1].push_back(ee_word(b, 1'b1));
+    end
+    queued[1].push_back(sp_word(31, 31));
+    queued[1].push_back(sp_word(32, 32));
+    queued[1].push_back('{kind: WORD_DROP, data: 32'(CAUSE_CODE)});
+    run_to(540);
+    cycles(50);
+    if (queued[1].size() != 2 * 11 + 3)
+      fail($sformatf("%0d words queued on link 1 while held, expected %0d", queued[1].size(), 2 * 11 + 3));
+
+    // Put the notice in front and time it
+    queued[1].push_front(notice_word(11, CAUSE_CODE));
+    notice_at = $time;
+    seen_at = -1;
+    for (int i = 0; i < 20 && seen_at < 0; i++) begin
+      @(posedge clk);
+      #1;
+      if (state_of(1) == 3)
+        seen_at = $time;
+    end
+    if (seen_at < 0)
+      fail("link 1 never showed the dropped state 3 after its notice");
+    else
+      $display("  link 1 shows state 3 %0d cycles after the notice", (seen_at - notice_at) / longint'(CORE_PERIOD));
+    cycles(20);
+    if (state_of(1) != 3)
+      fail($sformatf("link 1 state %0d while its queued words wait, expected 3", state_of(1)));
+
+    // Release the hold, and the queued EEs complete their events
+    send_ee(0, 40, 1'b1, 1'b0);
+    run_to(560);
+    cycles(300);
+    if (state_of(1) != 0)
+      fail($sformatf("link 1 state %0d after its queued EEs, expected Down", state_of(1)));
+    for (int s = 519; s <= 530; s++)
+      if (!events.exists(s) || events[s].missing[1] || events[s].chip_count[2*6 +: 6] != 6'd1)
+        fail($sformatf("event %0d does not hold link 1 with its one SP", s));
+    for (int s = 531; s <= 533; s++)
+      if (!events.exists(s) || !events[s].missing[1] || events[s].chip_count[2*6 +: 6] != 6'd0)
+        fail($sformatf("event %0d does not miss link 1", s));
+
+    read_counter(10 * 1 + DROPS_CODE, value);
+    if (value != 1)
+      fail($sformatf("DROPS_CODE[1] %0d, expected 1", value));
+    for (int k = DROPS_CLOCK; k <= DROPS_RESET; k++) begin
+      if (k == DROPS_CODE)
+        continue;
+      read_counter(10 * 1 + k, value);
+      if (value != 0)
+        fail($sformatf("drop counter %0d of link 1 is %0d, expected 0", k, value));
+    end
+    read_counter(10 * 1 + SP_WORDS, value);
+    if (value != 30)
+      fail($sformatf("SP_WORDS[1] %0d, expected 30 (the SPs after the last EE unread)", value));
+    queue_mode[1] = 1'b0;
+    word_valid[1] = 1'b0;
+    finish_case("drop notice ahead of a held link");
+  endtask
+
+  // Case: notices with nothing left to read, one drop each, counted by cause
+  task automatic case_notice_causes();
+    int value;
+    $display("case: drop notices by cause, nothing queued");
+    start_run();
+    align_link(2, 1'b0);
+    align_link(3, 1'b0);
+    run_to(499);
+    next_bx(1'b1);
+    run_to(510);
+    send_ee(2, 8, 1'b1, 1'b0);
+    send_ee(3, 8, 1'b1, 1'b0);
+    queue_mode[2] = 1'b1;
+    queue_mode[3] = 1'b1;
+    queued[2].push_back(notice_word(0, CAUSE_RESET));
+    queued[2].push_back('{kind: WORD_DROP, data: 32'(CAUSE_RESET)});
+    queued[3].push_back(notice_word(0, CAUSE_OVERFLOW));
+    queued[3].push_back('{kind: WORD_DROP, data: 32'(CAUSE_OVERFLOW)});
+    cycles(10);
+    if (state_of(2) != 0 || state_of(3) != 0)
+      fail($sformatf("links 2 and 3 in states %0d and %0d after their notices, expected Down", state_of(2),
+                     state_of(3)));
+    run_to(530);
+    cycles(100);
+    if (!events.exists(508) || events[508].missing[2] || events[508].missing[3])
+      fail("event 508 lost a link that covered it before its notice");
+    if (!events.exists(509) || !events[509].missing[2] || !events[509].missing[3])
+      fail("event 509 holds a link after its notice");
+    read_counter(10 * 2 + DROPS_RESET, value);
+    if (value != 1)
+      fail($sformatf("DROPS_RESET[2] %0d, expected 1", value));
+    read_counter(10 * 3 + DROPS_STALL, value);
+    if (value != 1)
+      fail($sformatf("DROPS_STALL[3] %0d, expected 1 (receiver FIFO overflow)", value));
+    read_counter(10 * 2 + DROPS_CODE, value);
+    if (value != 0)
+      fail($sformatf("DROPS_CODE[2] %0d, expected 0", value));
+    queue_mode[3:2] = '0;
+    word_valid[3:2] = '0;
+    finish_case("drop notices by cause");
   endtask
 
   // Case: the first event after the release carries the epoch bit
@@ -410,6 +577,8 @@ module aligner_rules_tb;
     case_short_epoch("rejoin after an epoch of 32768 BX or more", 300, 33000, 448);
     case_sp_ahead();
     case_stale_closing();
+    case_notice_held();
+    case_notice_causes();
     case_first_epoch();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)

@@ -51,6 +51,8 @@ module aligner_tb;
   logic [SLOTS-1:0]       sp_ready = '0;
   sp_t [SLOTS-1:0]        sp;
   logic [15:0]            link_state;
+  logic [255:0][4:0]      counter_step;
+  logic [SLOTS-1:0][4:0]  slot_queue_depth;
   logic                   counter_read = 1'b0;
   logic [5:0]             counter_address = '0;
   logic                   counter_valid;
@@ -92,6 +94,8 @@ module aligner_tb;
     .sp_ready          (sp_ready),
     .sp                (sp),
     .link_state        (link_state),
+    .counter_step      (counter_step),
+    .slot_queue_depth  (slot_queue_depth),
     .counter_read      (counter_read),
     .counter_address   (counter_address),
     .counter_valid     (counter_valid),
@@ -406,7 +410,7 @@ module aligner_tb;
     // Drop link 1 right behind an EE that covers its newest BX
     if (n == MARKER_BX + skew[1]) begin
       send_ee(1, MARKER_BX, 1'b1);
-      push_word(1, WORD_DROP, '0);
+      push_word(1, WORD_DROP, 32'd1);
       front_on[1] = 1'b0;
       tb_live[1] = 1'b0;
       $display("[BX %0d] link 1 sends an EE for BX %0d and a drop marker", n, MARKER_BX);
@@ -636,7 +640,8 @@ module aligner_tb;
 
     // Read the counters through the bank's port once the pending counts have been swept in
     repeat (200) @(negedge clk);
-    for (int index = 0; index < 8 * LINKS + 5; index++) begin
+    drops_marker = '0;
+    for (int index = 0; index < 10 * LINKS + 5; index++) begin
       logic [31:0] value;
       counter_address = 6'(index);
       counter_read = 1'b1;
@@ -646,19 +651,19 @@ module aligner_tb;
       end while (!counter_valid);
       value = counter_data;
       counter_read = 1'b0;
-      if (index < 8 * LINKS) begin
-        case (index % 8)
-          0: late_hits[index / 8] = value;
-          1: drops_marker[index / 8] = value;
-          2: drops_clock[index / 8] = value;
-          3: drops_protocol[index / 8] = value;
-          4: drops_stall[index / 8] = value;
-          5: sp_words[index / 8] = value;
-          6: ee_words[index / 8] = value;
-          default: rejoins[index / 8] = value;
+      if (index < 10 * LINKS) begin
+        case (index % 10)
+          0: late_hits[index / 10] = value;
+          1: drops_clock[index / 10] = value;
+          2, 3, 6: drops_marker[index / 10] += value;
+          4: drops_protocol[index / 10] = value;
+          5: drops_stall[index / 10] = value;
+          7: sp_words[index / 10] = value;
+          8: ee_words[index / 10] = value;
+          default: rejoins[index / 10] = value;
         endcase
       end else begin
-        case (index - 8 * LINKS)
+        case (index - 10 * LINKS)
           0: sp_empty = value;
           1: sp_overflow = value;
           2: events_closed = value;

@@ -77,6 +77,7 @@ module link_rx_tb;
   int         word_count = 0;
   sent_word_t sent [$];
   got_word_t  got [$];
+  got_word_t  notices [$];
   bit         corrupt;
 
   fault_t     fault_kind = NONE;
@@ -223,7 +224,11 @@ module link_rx_tb;
   bit random_stalls = 1;
 
   always @(posedge core_clk) begin
-    if (word_valid && word_ready) got.push_back('{word.kind, word.data, $time});
+    // Keep drop notices apart from the stream they overtake
+    if (word_valid && word_ready && word.kind == WORD_DROP && word.data[31])
+      notices.push_back('{word.kind, word.data, $time});
+    else if (word_valid && word_ready)
+      got.push_back('{word.kind, word.data, $time});
     if (random_stalls) word_ready <= $urandom_range(0, 9) != 0;
     pulses_code += int'(code_error_pulse);
     pulses_disparity += int'(disparity_error_pulse);
@@ -286,6 +291,23 @@ module link_rx_tb;
     core_cycles(20);
     core_reset_request = 0;
     got.delete();
+    notices.delete();
+  endtask
+
+  // Check the drop notice: one, no later than the marker, with its cause and the EEs read after it
+  task automatic check_notice(input string what, input int cause, input int marker);
+    int queued_ees;
+    check(notices.size() == 1, $sformatf("%s: %0d drop notices, expected 1", what, notices.size()));
+    if (notices.size() == 0 || marker < 0)
+      return;
+    queued_ees = 0;
+    for (int i = 0; i < marker; i++)
+      if (got[i].kind == WORD_EE && got[i].time_ps > notices[0].time_ps)
+        queued_ees++;
+    check(notices[0].time_ps <= got[marker].time_ps && int'(notices[0].data[2:0]) == cause &&
+          int'(notices[0].data[25:16]) == queued_ees && int'(got[marker].data[2:0]) == cause,
+          $sformatf("%s: notice cause %0d, %0d EEs behind it, marker cause %0d (expected %0d, %0d)", what,
+                    notices[0].data[2:0], notices[0].data[25:16], got[marker].data[2:0], cause, queued_ees));
   endtask
 
   task automatic run_clean(input string what);
@@ -357,6 +379,7 @@ module link_rx_tb;
               $sformatf("%s: %0d words before the marker, %0d expected", what, good, expected_good));
       end
     end
+    check_notice(what, (expect_code != 0 || expect_disparity != 0) ? 1 : 2, marker);
     check(pulses_code - base_code == expect_code, $sformatf("%s: code error pulses", what));
     check(pulses_disparity - base_disparity == expect_disparity, $sformatf("%s: disparity error pulses", what));
     check(pulses_align - base_align == expect_align, $sformatf("%s: alignment error pulses", what));
@@ -455,6 +478,7 @@ module link_rx_tb;
       core_cycles(32);
       core_reset_request = 0;
       got.delete();
+      notices.delete();
       quiet = 1;
       repeat (6000) begin
         @(posedge core_clk);
@@ -484,6 +508,7 @@ module link_rx_tb;
       rx_rst <= 0;
       core_reset_request = 0;
       got.delete();
+      notices.delete();
       wait_aligned("held reset");
       run_clean("held reset rejoin");
     end
@@ -526,6 +551,7 @@ module link_rx_tb;
       count = got.size();
       check(count > 0 && check_stream(count, "mid-traffic reset") == count, "mid-traffic reset: words before the request in order");
       got.delete();
+      notices.delete();
       repeat (40) begin
         @(posedge core_clk);
         quiet &= !word_valid;
@@ -599,6 +625,7 @@ module link_rx_tb;
       core_cycles(100);
       core_reset_request = 0;
       got.delete();
+      notices.delete();
       core_cycles(100);
       check(got.size() == 0 && !word_valid && !aligned, "stopped clock: quiet while the clock is dead");
       rx_running = 1;
