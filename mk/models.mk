@@ -5,6 +5,8 @@ MODELS_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style 
 MODELS_SDRAM := tb/models/sdram_model.sv
 MODELS_SDRAM_TB := $(MODELS_DIR)/sdram/obj/sdram_model_tb
 MODELS_SDRAM_RC_TB := $(MODELS_DIR)/sdram_rc/obj/sdram_model_tb
+MODELS_RGMII := tb/models/rgmii_host_pkg.sv tb/models/rgmii_host.sv
+MODELS_RGMII_TB := $(MODELS_DIR)/rgmii/obj/rgmii_host_tb
 
 # Every case but tRC stops the model as built. With the assumed figures tRC equals tRAS plus tRP, so the
 # tRC case runs on a copy with tRC raised to 75 ns.
@@ -12,10 +14,14 @@ MODELS_SDRAM_STOPS := init-early init-access init_order-refresh init_order-mode 
                       mode-length state-active state-refresh closed_row column tRCD tRP tRAS tRAS-auto tRRD \
                       tRFC tWR tMRD tRAS_max refresh contention contention-bus auto_precharge hold setup clock
 
+# Each fault that the responder can put into a response must stop the host
+MODELS_RGMII_STOPS := crc ip_checksum udp_port tag marker echo preamble gap skew length address
+
 .PHONY: models-lint models-test
 
 models-lint:
 	verilator --lint-only -Wall tb/models/lint.vlt $(MODELS_SDRAM) --top-module sdram_model
+	verilator --lint-only -Wall tb/models/lint.vlt $(MODELS_RGMII) --top-module rgmii_host
 
 $(MODELS_SDRAM_TB): $(MODELS_SDRAM) tb/unit/models/sdram_model_tb.sv
 	@mkdir -p $(@D)
@@ -27,8 +33,15 @@ $(MODELS_SDRAM_RC_TB): $(MODELS_SDRAM) tb/unit/models/sdram_model_tb.sv
 	$(MODELS_VERILATOR) --top-module sdram_model_tb -GMODEL_T_RC=75.0 -Mdir $(@D) -o sdram_model_tb \
 	  $^ > $(@D)/verilate.log 2>&1 || { tail -n 30 $(@D)/verilate.log; exit 1; }
 
-models-test: $(MODELS_SDRAM_TB) $(MODELS_SDRAM_RC_TB)
+$(MODELS_RGMII_TB): $(MODELS_RGMII) tb/unit/models/rgmii_host_tb.sv
+	@mkdir -p $(@D)
+	$(MODELS_VERILATOR) --top-module rgmii_host_tb -Mdir $(@D) -o rgmii_host_tb \
+	  $^ > $(@D)/verilate.log 2>&1 || { tail -n 30 $(@D)/verilate.log; exit 1; }
+
+models-test: $(MODELS_SDRAM_TB) $(MODELS_SDRAM_RC_TB) $(MODELS_RGMII_TB)
 	tb/unit/models/run_cases.sh $(MODELS_DIR)/cases \
 	  "pass sdram-legal $(MODELS_SDRAM_TB) +case=legal" \
 	  $(foreach name,$(MODELS_SDRAM_STOPS),"stop $(name) $(MODELS_SDRAM_TB) +case=$(name)") \
-	  "stop tRC $(MODELS_SDRAM_RC_TB) +case=tRC"
+	  "stop tRC $(MODELS_SDRAM_RC_TB) +case=tRC" \
+	  "pass rgmii-legal $(MODELS_RGMII_TB)" \
+	  $(foreach name,$(MODELS_RGMII_STOPS),"stop $(name) $(MODELS_RGMII_TB) +stop=$(name)")
