@@ -159,6 +159,38 @@ same settings, including the two clock trees
 Board flight time, clock and data, each                  0.5 ±0.1 ns    *assumed*
 =======================================================  =============  ==========
 
+Device timing
+~~~~~~~~~~~~~
+
+No part has been chosen yet, so the command timing below takes, for each
+figure, the worse of two 512 Mbit data sheets of the 133 MHz class: the ISSI
+IS42/45VM32160D data sheet (AC Characteristic table, -75 column, a x32 part)
+and the Alliance Memory AS4C32M16SB data sheet (Electrical Characteristics
+and Recommended A.C. Operating Conditions table, -7 column). The access and
+input figures are those of the table above. Every figure is *assumed*. The
+SDRAM model of the testbench checks exactly these figures.
+
+======================================  ================  ======  ==================
+Figure                                  Value             Cycles  Source
+======================================  ================  ======  ==================
+ACTIVE to READ or WRITE, tRCD           22.5 ns           3       ISSI -75
+PRECHARGE to ACTIVE or REFRESH, tRP     22.5 ns           3       ISSI -75
+ACTIVE to PRECHARGE, tRAS               45 ns to 100 µs   6       ISSI -75
+ACTIVE to ACTIVE of one bank, tRC       67.5 ns           9       ISSI -75
+AUTO REFRESH period, tRFC               110 ns            15      ISSI -75
+ACTIVE to ACTIVE of two banks, tRRD     15 ns             2       ISSI -75
+Last write word to PRECHARGE, tWR       15 ns             2       ISSI -75
+LOAD MODE REGISTER to command, tMRD     2 cycles          2       both
+Refresh                                 8192 in 64 ms             both
+Power-up wait before the first command  100 µs                    both
+Output high impedance, tHZ              5.4 ns                    Alliance -7
+======================================  ================  ======  ==================
+
+Cycles are at 7.5 ns. The start-up sequence is the wait, PRECHARGE ALL, at
+least two AUTO REFRESH and LOAD MODE REGISTER with CAS latency 3 and a
+sequential burst. Refresh averages one command every 7.8125 µs, and the model
+allows at most eight to be postponed.
+
 Write and command
 ~~~~~~~~~~~~~~~~~
 
@@ -203,6 +235,25 @@ The read margins are the smallest and depend almost entirely on the assumed
 FPGA output and input delays. If the data sheet figures move the window, you
 change the two phase parameters of the URC PLL in ``readout_clocking``, or
 trim the phase on the board with the PLL's dynamic phase inputs.
+
+Bus turnaround
+~~~~~~~~~~~~~~
+
+The write data leaves the FPGA with the command, φ before the SDRAM clock
+edge that takes it. A read word is released by tHZ = 5.4 ns after its own
+edge, that is 2.1 ns before the next edge. Because φ = 3.19 ns is more than
+2.1 ns, write data for an edge directly after a read word would meet that word
+on the bus. You must therefore leave one cycle free on ``sdram_dq`` between
+the last read word and the first write word, and mask read words with DQM two
+cycles ahead where a READ is cut short by a WRITE.
+
+In simulation the read data returns with none of the delays outside the
+SDRAM (FPGA clock output, two board flights and the FPGA input), which add
+2.8 to 5.4 ns to the round trip above. The SDRAM model therefore delays its
+read data by 4.1 ns, the middle of that range. A word then lies on the bus
+from φ + 9.5 to φ + 14.1 ns after the controller edge that launched it,
+12.7 to 17.3 ns, and a controller that captures at 15.0 ns, as budgeted
+above, samples it near the middle.
 
 RGMII
 -----

@@ -96,6 +96,16 @@ an export of that commit and has no record of its own in ``runs/``.
      - passes at c4d8805: crossing FIFO (no transfer offered in reset),
        6 cell model checks, timing unit 12 cases, aligner 19 and aligner
        rules 7, engine slot 34,323 checks, link units 704 checks
+   * - Testbench models
+     - The SDRAM model accepts legal command sequences and stops the run on
+       every illegal one, the RGMII host talks to a small responder and stops
+       on every fault in a response, and the PLL model gives the SDRAM pin
+       clock its 3.1875 ns lag.
+     - CI
+     - ``make models-lint``, ``models-test``, ``prims-test``
+     - passes at 7f65982: 41 of 41 model cases (SDRAM legal run with 16
+       checks and 29 illegal cases, RGMII legal run with 27 checks and 11
+       faults), and at ddfc0ad 9 cell model checks with a lag of 3.188 ns
    * - Top-level testbench
      - Every output word equals the model's on each case below, every event
        leaves within 8 µs of its last EE at the pins, every drop is seen
@@ -224,10 +234,121 @@ Model unit tests            15 link and encoder rules planted back into copies o
                             (``make model-mutants`` at 155518a)
 Model rate run              links joined at BX 200, before any epoch of 448 BX, so no link
                             joins (``runs/model-rate``)
+Testbench models            an illegal SDRAM case that goes through, a stop under the wrong
+                            rule, a passing case that stops, a CRC-32 with a wrong polynomial
+                            (the check value fails), a stop case with no fault, and the
+                            previous PLL model, whose pin clock lagged 3.0 ns
 ==========================  ==================================================================
 
 No failing input is recorded for lint, synthesis, the model efficiency run or
 the routed crossing delays.
+
+Testbench models
+----------------
+
+The top-level testbench will reach the SDRAM and the register bus through two
+models in ``tb/models``. Each stops the run with ``$fatal`` and a message that
+names the broken rule in brackets (``[tRCD]``, ``[crc]``), which is what
+``make models-test`` looks for when it runs every illegal case in a
+simulation of its own.
+
+The SDRAM model is a 512 Mbit x32 part with CAS latency 3 and the figures of
+the I/O timing document (section SDRAM). Its memory is sparse, and a word
+never written reads as unknown. It stops the run on:
+
+====================  ==========================================================
+Rule                  Stops on
+====================  ==========================================================
+init                  A command before the power-up wait (``INIT_WAIT``, 100 µs),
+                      or ACTIVE, READ or WRITE before LOAD MODE REGISTER
+init_order            A first command other than PRECHARGE ALL, or LOAD MODE
+                      REGISTER after fewer than two AUTO REFRESH
+mode                  CAS latency other than 3, interleaved burst, a reserved
+                      burst length or reserved bits. Bursts of 1, 2, 4, 8 and
+                      full page and single-word writes are supported.
+state                 ACTIVE to an open bank, REFRESH or LOAD MODE REGISTER with
+                      a bank open, any command to a bank during its auto precharge
+closed_row            READ or WRITE to a bank with no open row
+column                READ or WRITE with A9, A11 or A12 set, a column beyond 511
+tRCD ... tMRD         Each minimum of the Device timing table, and tRAS at the
+                      start of an auto precharge
+tRAS_max              A row open for more than 100 µs
+refresh               More than eight refreshes owed, counting one every
+                      7.8125 µs from the end of start-up, with up to eight
+                      refreshes credited in advance
+contention            A read word on the bus in the cycle before a WRITE, an
+                      unmasked read word at the WRITE or the cycle after it, or
+                      the bus reading other than the model's word while it drives
+auto_precharge        Auto precharge with a full-page burst, or BURST TERMINATE
+                      of a burst with auto precharge
+setup, hold, clock    An input closer than tIS or tIH to the clock, or a clock
+                      period below 7.5 ns
+unknown, write_data   An unknown command input after start-up, or an unknown
+                      unmasked write byte (a four-state simulator only)
+suspend               CKE low during a burst, or self refresh, neither modelled
+====================  ==========================================================
+
+The read data appears ``READ_DELAY`` (4.1 ns) later than the SDRAM pins would
+give it, for the reason given in the I/O timing document (section Bus
+turnaround). Between tOH and tAC the model drives an unknown value, or in a
+two-state simulator such as Verilator the complement of the coming word, so a
+capture outside the window reads wrong data. Verilator resolves two drivers by
+OR and reads an undriven bus as 0, so there the contention rule rests on the
+command timing, and the bus comparison sees only bits that another driver
+pulls to 1. With the assumed figures tRC equals tRAS plus tRP at 7.5 ns, so
+the tRC check can never fire alone. Its case runs on a build with tRC raised
+to 75 ns. A domain reset of the SDRAM controller stops refresh, so a
+testbench that resets it sets ``tolerate_lapse``, after which a refresh or
+tRAS lapse, or unknown write data, prints a note and empties the memory
+instead of stopping the run.
+
+You instantiate it on the SDRAM pins, with ``sdram_clk`` as its clock, and
+shorten the start-up wait to what the controller is built with:
+
+.. code-block:: systemverilog
+
+   sdram_model #(.INIT_WAIT(2000.0)) sdram (
+     .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+     .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
+     .dqm(sdram_dqm), .dq(sdram_dq));
+
+``backdoor_read`` and ``backdoor_write`` reach a word by bank, row and column,
+and ``report`` prints the command counts.
+
+The RGMII host stands in for the PHY and the computer behind it. It drives
+``eth_rxc`` with the data held from 1.0 ns before to 1.0 ns after each edge,
+as a PHY with internal receive delay does, and samples ``eth_txd`` and
+``eth_tx_ctl`` 2.0 ns after each ``eth_txc`` edge. Every frame from the board
+is checked for preamble and start of frame, length, frame check, addresses,
+Ethernet type, ARP fields, IPv4 version, length and header checksum, no
+fragment, UDP ports, length and checksum (zero or correct), the response
+marker, version, count and tag, the echo of every record and the length of
+the block-read words, a gap of at least 12 bytes and data changing within
+0.5 ns of a ``eth_txc`` edge. A fault stops the run, or, with
+``stop_on_error`` cleared, is counted in ``error_count`` and named in
+``last_fault``.
+
+.. code-block:: systemverilog
+
+   rgmii_host host (
+     .rxc(eth_rxc), .rx_ctl(eth_rx_ctl), .rxd(eth_rxd),
+     .txc(eth_txc), .tx_ctl(eth_tx_ctl), .txd(eth_txd));
+
+   host.arp(board, ok);
+   host.reg_write(16'h0003, 32'h12345678, status);
+   host.reg_read(16'h0003, value, status);
+   host.reg_block_read(16'h050A, 360, words, status);
+   host.request(records, results, words, ok);
+
+The record type and its helpers (``make_record``, ``record_status``) and the
+CRC-32 and checksum functions are in ``rgmii_host_pkg``. ``send_frame`` and
+``send_wire`` send any frame, with a bad frame check or an RX_ER byte if
+asked, ``send_unanswered`` sends a datagram that must get no response, and
+``gap_bytes``, ``rx_clock_enable``, ``host_port`` and ``response_timeout``
+change the traffic. The self-test checks the CRC-32 of ``123456789``
+(``CBF43926``) and the checksum of a known IPv4 header (``B861``), because the
+host and its responder share these functions and an error in them would not
+show in the loop.
 
 Top-level cases
 ---------------
