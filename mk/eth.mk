@@ -1,0 +1,35 @@
+# Ethernet MAC: lint, unit test and out-of-context timing
+
+ETH_DIR := $(BUILD)/eth
+ETH_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+ETH_RTL := rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv \
+           rtl/eth/eth_pkg.sv rtl/eth/rgmii_rx.sv rtl/eth/eth_rx.sv rtl/eth/eth_request.sv \
+           rtl/eth/eth_tx.sv rtl/eth/eth_mac.sv
+ETH_SIM := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -O2
+ETH_OOC_FREQ ?= 166
+ETH_OOC_SEEDS ?= 1 2 3
+
+.PHONY: eth-lint eth-test eth-ooc
+
+eth-lint:
+	@echo "eth-lint: verilator"
+	verilator --lint-only -Wall rtl/eth/lint.vlt $(ETH_RTL) $(ETH_CELLS) --top-module eth_mac
+	@echo "eth-lint: yosys read_slang and synth_ecp5"
+	@mkdir -p $(ETH_DIR)
+	TMPDIR=/tmp yosys -q -l $(ETH_DIR)/lint.log \
+	  -p "read_slang -v $(ETH_CELLS) $(ETH_RTL) --top eth_mac; hierarchy -check -top eth_mac; synth_ecp5 -nowidelut -top eth_mac; tee -o $(ETH_DIR)/eth_mac.stat stat"
+	@grep -E "LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD" $(ETH_DIR)/eth_mac.stat
+
+$(ETH_DIR)/tb/eth_mac_tb: $(ETH_RTL) tb/prims/ecp5_prims.sv tb/unit/eth/eth_mac_tb.sv
+	@mkdir -p $(@D)
+	$(ETH_SIM) -Mdir $(@D) -o eth_mac_tb --top-module eth_mac_tb $^ > $(@D)/verilate.log
+
+# A run counts only if it exits cleanly and ends with "N passed, 0 failed".
+eth-test: $(ETH_DIR)/tb/eth_mac_tb
+	@echo "eth-test: eth_mac_tb"
+	@timeout 900 $< > $(ETH_DIR)/tb/run.txt 2>&1; status=$$?; cat $(ETH_DIR)/tb/run.txt; \
+	if [ $$status -eq 0 ] && grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(ETH_DIR)/tb/run.txt | tail -n 1 | grep -Eq '^[0-9]+ passed, 0 failed$$'; then \
+	  echo "1 passed, 0 failed"; \
+	else \
+	  echo "eth-test: eth_mac_tb FAILED (exit $$status)"; echo "0 passed, 1 failed"; exit 1; \
+	fi
