@@ -61,6 +61,23 @@
     end
   end
 
+  // Report each drop notice with the words and EEs still queued behind it in the receiver FIFO
+  localparam int RECEIVER_POSITION [LINKS] = '{0, 2, 1, 3};
+
+  for (genvar position = 0; position < LINKS; position++) begin : notice_watch
+    localparam int LINK = RECEIVER_POSITION[position];
+
+    logic shown = 1'b0;
+
+    always @(posedge dut.core_clk) begin
+      if (origin_valid && dut.word_valid[LINK] && dut.word[LINK].kind == readout_pkg::WORD_DROP && dut.word[LINK].data[31] && !shown)
+        $display("tb: link %0d drop notice (cause %0d) at %0.3f us with %0d words and %0d EEs queued behind it",
+                 LINK, dut.word[LINK].data[2:0], stimulus_us($time), dut.receiver[position].rx.read_count,
+                 dut.word[LINK].data[25:16]);
+      shown <= dut.word_valid[LINK] && dut.word[LINK].kind == readout_pkg::WORD_DROP && dut.word[LINK].data[31];
+    end
+  end
+
   // Report link state changes as the aligner sees them
   logic [15:0] link_state_last = '0;
 
@@ -140,54 +157,53 @@
       end
   end
 
-  // Compare the image's counters with the model's when the stimulus ends. The drop marker counter holds the code,
-  // alignment and reset drops together, and the counters that depend on events still in flight are left out.
-  // Aligner counters live in the counter bank: the RAM total plus the steps still pending for the sweep
-  function automatic longint aligner_counter(input int address);
-    longint value;
-    value = longint'(dut.aligner.aligner.counters.totals.checked.memory[address])
-            + longint'(dut.aligner.aligner.counters.pending[address]);
-    if (dut.aligner.aligner.counters.fetch_read && int'(dut.aligner.aligner.counters.fetch_address) == address)
-      value += longint'(dut.aligner.aligner.counters.fetch_pending);
-    return value;
-  endfunction
+  // Compare the image's counters with the model's when the stimulus ends. The counters that depend on events still
+  // in flight are left out. The aligner's counters are the sums of its counter steps since the last core reset, as
+  // the core register block adds them up, indexed by register address & 0xFF.
+  longint step_totals [256];
 
-  // Link l uses addresses 8 l to 8 l + 7, then the board-wide counters from 32, as the aligner lays them out
+  always @(posedge dut.core_clk)
+    for (int index = 0; index < 256; index++)
+      if (dut.core_rst)
+        step_totals[index] = 0;
+      else
+        step_totals[index] += longint'(dut.aligner.counter_step[index]);
+
   function automatic bit image_counter(input string name, input int link, output longint value);
     case (name)
       "FC_UNKNOWN":      value = dut.fc_unknown;
       "FC_PARITY":       value = dut.fc_parity;
       "BX_RESETS":       value = dut.bx_resets;
-      "LATE_HITS":       value = aligner_counter(8 * link + 0);
-      "DROPS_MARKER":    value = aligner_counter(8 * link + 1);
-      "DROPS_CLOCK":     value = aligner_counter(8 * link + 2);
-      "DROPS_PROTOCOL":  value = aligner_counter(8 * link + 3);
-      "DROPS_STALL":     value = aligner_counter(8 * link + 4);
-      "REJOINS":         value = aligner_counter(8 * link + 7);
-      "SP_EMPTY":        value = aligner_counter(32);
-      "SP_OVERFLOW":     value = aligner_counter(33);
-      "BACKSTOP_CLOSES": value = aligner_counter(36);
+      "LATE_HITS":       value = step_totals['h13 + 16 * link];
+      "DROPS_CLOCK":     value = step_totals['h14 + 16 * link];
+      "DROPS_CODE":      value = step_totals['h15 + 16 * link];
+      "DROPS_ALIGN":     value = step_totals['h16 + 16 * link];
+      "DROPS_PROTOCOL":  value = step_totals['h17 + 16 * link];
+      "DROPS_STALL":     value = step_totals['h18 + 16 * link];
+      "DROPS_RESET":     value = step_totals['h19 + 16 * link];
+      "REJOINS":         value = step_totals['h1C + 16 * link];
+      "SP_EMPTY":        value = step_totals['h04];
+      "SP_OVERFLOW":     value = step_totals['h05];
+      "BACKSTOP_CLOSES": value = step_totals['h09];
       default:           return 0;
     endcase
     return 1;
   endfunction
 
+  // A line "NAME value range low high" accepts any value from low to high, for the SPs of the join window
   task automatic compare_counters();
     string path;
     string line;
     int fd;
-    longint marker [LINKS];
     path = $sformatf("%s/counters.txt", case_dir);
     fd = $fopen(path, "r");
     if (fd == 0) begin
       check_fail($sformatf("cannot open %s", path));
       return;
     end
-    foreach (marker[l])
-      marker[l] = 0;
     while ($fgets(line, fd)) begin
       string full, name, timing;
-      longint expected, got;
+      longint expected, got, low, high;
       int link, fields;
       if (line.len() <= 1 || line[0] == "#")
         continue;
@@ -196,8 +212,16 @@
         check_fail($sformatf("%s: unparsed line %s", path, line));
         continue;
       end
-      if ($sscanf(line, "%s %d %s", full, expected, timing) == 3 && timing == "timing")
-        continue;
+      low = expected;
+      high = expected;
+      if ($sscanf(line, "%s %d %s", full, expected, timing) == 3) begin
+        if (timing == "timing")
+          continue;
+        if (timing != "range" || $sscanf(line, "%s %d %s %d %d", full, expected, timing, low, high) != 5) begin
+          check_fail($sformatf("%s: unparsed line %s", path, line));
+          continue;
+        end
+      end
       name = full;
       link = 0;
       for (int i = 0; i < full.len(); i++)
@@ -205,27 +229,17 @@
           name = full.substr(0, i - 1);
           link = full.substr(i + 1, i + 1).atoi();
         end
-      if (name == "DROPS_CODE" || name == "DROPS_ALIGN" || name == "DROPS_RESET") begin
-        marker[link] += expected;
-        continue;
-      end
       if (!image_counter(name, link, got))
         continue;
-      if (got == expected)
+      if (got >= low && got <= high)
         check_pass();
-      else
+      else if (low == high)
         check_fail_final($sformatf("counter %s: model %0d, image %0d", full, expected, got));
+      else
+        check_fail_final($sformatf("counter %s: model %0d (join window %0d to %0d), image %0d", full, expected, low,
+                                   high, got));
     end
     $fclose(fd);
-    foreach (marker[l]) begin
-      longint got;
-      void'(image_counter("DROPS_MARKER", l, got));
-      if (got == marker[l])
-        check_pass();
-      else
-        check_fail_final($sformatf("counter DROPS_CODE + DROPS_ALIGN + DROPS_RESET [%0d]: model %0d, image drops_marker %0d",
-                             l, marker[l], got));
-    end
     $display("tb: counters compared at the end of the stimulus");
   endtask
 
