@@ -19,6 +19,7 @@ module rgmii_responder
   string inject = "";
   int    errors = 0;
   int    crc_errors = 0;
+  int    rx_errors = 0;
   int    dropped = 0;
   int    requests = 0;
   logic [31:0] scratch = '0;
@@ -34,6 +35,7 @@ module rgmii_responder
   logic       receive_valid;
   logic [7:0] frame[$];
   bit         in_frame = 1'b0;
+  bit         frame_error = 1'b0;
   int         idle_bytes = 100;
 
   always @(posedge rxc) begin
@@ -43,19 +45,23 @@ module rgmii_responder
 
   always @(negedge rxc) begin
     if (rx_ctl != receive_valid)
-      error("rx_er from the host");
+      rx_errors++;
     if (receive_valid) begin
       if (!in_frame && idle_bytes < 12)
         error($sformatf("host gap of %0d bytes", idle_bytes));
       in_frame = 1'b1;
       frame.push_back({rxd, low_half});
+      if (rx_ctl != receive_valid)
+        frame_error = 1'b1;
       idle_bytes = 0;
     end else begin
       if ({rxd, low_half} != 8'hDD)
         error($sformatf("idle status %h", {rxd, low_half}));
       if (in_frame) begin
         in_frame = 1'b0;
-        take(frame);
+        if (!frame_error)
+          take(frame);
+        frame_error = 1'b0;
         frame.delete();
       end
       idle_bytes++;
@@ -397,7 +403,17 @@ module rgmii_host_tb;
       host.send_frame(frame, 1'b1);
       #(2000.0);
       check("frame sent with a bad frame check is refused by the board", board.crc_errors == 1);
+      host.send_frame(frame, 1'b0, 20);
+      #(2000.0);
+      check("frame sent with RX_ER on one byte is seen as an error", board.rx_errors == 1);
     end
+
+    // Stop the receive clock for a while, then go on
+    host.rx_clock_enable = 1'b0;
+    #(5000.0);
+    host.rx_clock_enable = 1'b1;
+    host.reg_read(16'h0003, value, status);
+    check("read after the receive clock stopped for 5 us", status == STATUS_OK && value == 32'h01234567);
 
     // Every fault in a response is counted under its own rule
     host.stop_on_error = 1'b0;

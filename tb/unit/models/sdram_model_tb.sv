@@ -307,13 +307,32 @@ module sdram_model_tb #(
     check("single write mode writes one word with auto precharge",
           memory.backdoor_read(1, 3, 20) === 32'hCAFEF00D && (unknown === 32'hx || !memory.four_state));
 
-    // Refresh every interval for a while with pulled-in refreshes
+    // Power down with every bank idle, then wake with one NOP
     set_mode(3);
+    cke <= 1'b0;
+    idle(10);
+    @(posedge controller_clk);
+    cke <= 1'b1;
+    idle(1);
+    step(ACTIVE, 0, 9);
+    idle(5);
+    step(PRECHARGE, 0, 0);
+    idle(2);
+    check("power-down with the banks idle is accepted", memory.activates == 9);
+
+    // Refresh every interval for a while
     for (int interval = 0; interval < 12; interval++) begin
       refresh_once();
       idle(int'(7800.0 / PERIOD) - 15);
     end
     check("twelve refresh intervals kept", memory.refreshes >= 14);
+
+    // Let refresh lapse as a domain reset does, which only empties the memory
+    memory.tolerate_lapse = 1'b1;
+    idle(int'(90000.0 / PERIOD));
+    check("a tolerated refresh lapse empties the memory and goes on",
+          memory.lapses == 1 && memory.backdoor_read(0, 8191, 0) !== words[12]);
+    memory.tolerate_lapse = 1'b0;
 
     memory.report();
   endtask
