@@ -1,0 +1,358 @@
+// Core register block
+
+module core_registers
+  import readout_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic                   bx_clk,
+  input  logic                   bx_rst,
+  input  logic                   counter_snapshot,
+
+  input  logic                   reg_valid,
+  input  logic                   reg_write,
+  input  logic [15:0]            reg_address,
+  input  logic [31:0]            reg_wdata,
+  output logic                   reg_done,
+  output logic [2:0]             reg_status,
+  output logic [31:0]            reg_rdata,
+
+  output logic [CHIPS-1:0]       flip,
+  output logic [15:0]            stall_limit,
+  output logic [15:0]            insert_limit,
+
+  input  logic [15:0]            link_state,
+  // The aligner's steps at the indices formed here are zero and not read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [255:0][4:0]      counter_step,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [SLOTS-1:0][4:0]  slot_queue_depth,
+  input  logic                   bx_record,
+
+  input  logic [LINKS-1:0]       code_error_pulse,
+  input  logic [LINKS-1:0]       disparity_error_pulse,
+  input  logic [LINKS-1:0]       align_error_pulse,
+
+  input  logic [SLOTS-1:0]       ev_valid,
+  input  logic [SLOTS-1:0]       ev_ready,
+  input  logic [SLOTS-1:0][11:0] ev_bxid,
+  input  logic [SLOTS-1:0][7:0]  sp_hitmap,
+  input  logic [SLOTS-1:0]       slot_busy,
+  input  logic [SLOTS-1:0]       event_pulse,
+  input  logic [SLOTS-1:0]       cluster_pulse,
+  input  logic [SLOTS-1:0]       second_cluster_pulse,
+  input  logic [SLOTS-1:0]       evict_pulse,
+  input  logic [SLOTS-1:0]       split_pulse,
+  input  logic [SLOTS-1:0]       skip_pulse
+);
+
+  localparam logic [2:0] STATUS_OK = 3'd0;
+  localparam logic [2:0] STATUS_NO_REGISTER = 3'd2;
+  localparam logic [2:0] STATUS_READ_ONLY = 3'd3;
+
+  // counter step map
+  localparam int INDEX_EVICTIONS = 'h06;
+  localparam int INDEX_EVENTS_CLOSED = 'h07;
+  localparam int LINK_BASE = 'h10;
+  localparam int LINK_STRIDE = 16;
+  localparam int LINK_COUNTERS = 13;
+  localparam int LINK_CODE_ERRORS = 0;
+  localparam int LINK_DISPARITY_ERRORS = 1;
+  localparam int LINK_ALIGN_ERRORS = 2;
+  localparam int LINK_SP_WORDS = 10;
+  localparam int SLOT_BASE = 'h80;
+  localparam int SLOT_STRIDE = 8;
+  localparam int SLOT_EVENTS = 0;
+  localparam int SLOT_CLUSTERS = 1;
+  localparam int SLOT_EVICTIONS = 2;
+  localparam int SLOT_SKIPPED = 3;
+  localparam int SLOT_BUSY = 4;
+  localparam int SLOT_QUEUE_MAX = 5;
+  localparam int SLOT_SPLITS = 6;
+  localparam int SLOT_LOST = 7;
+
+  function automatic logic [255:0] bank_counters();
+    logic [255:0] used;
+    used = '0;
+    for (int i = 'h04; i <= 'h09; i++)
+      used[i] = 1'b1;
+    for (int l = 0; l < LINKS; l++)
+      for (int k = 0; k < LINK_COUNTERS; k++)
+        used[LINK_BASE + LINK_STRIDE * l + k] = 1'b1;
+    for (int k = 0; k < SLOTS; k++)
+      for (int j = 0; j < SLOT_STRIDE; j++)
+        if (j != SLOT_QUEUE_MAX)
+          used[SLOT_BASE + SLOT_STRIDE * k + j] = 1'b1;
+    return used;
+  endfunction
+
+  function automatic logic [255:0] own_counters();
+    logic [255:0] own;
+    own = '0;
+    own[INDEX_EVICTIONS] = 1'b1;
+    for (int l = 0; l < LINKS; l++)
+      for (int k = LINK_CODE_ERRORS; k <= LINK_ALIGN_ERRORS; k++)
+        own[LINK_BASE + LINK_STRIDE * l + k] = 1'b1;
+    for (int k = 0; k < SLOTS; k++)
+      for (int j = 0; j < SLOT_STRIDE; j++)
+        if (j != SLOT_QUEUE_MAX)
+          own[SLOT_BASE + SLOT_STRIDE * k + j] = 1'b1;
+    return own;
+  endfunction
+
+  localparam logic [255:0] BANK_COUNTERS = bank_counters();
+  localparam logic [255:0] OWN_COUNTERS = own_counters();
+
+  // Clusters an SP holds on its own: the runs in its occupied-row mask
+  function automatic logic [1:0] groups_of(input logic [7:0] hitmap);
+    logic [3:0] rows;
+    rows = hitmap[3:0] | hitmap[7:4];
+    return 2'(rows[0]) + 2'(rows[1] && !rows[0]) + 2'(rows[2] && !rows[1]) + 2'(rows[3] && !rows[2]);
+  endfunction
+
+  // Form the receiver and slot steps, registered once
+  logic [255:0][4:0] own_step;
+
+  always_ff @(posedge clk) begin
+    own_step <= '0;
+    own_step[INDEX_EVICTIONS] <= 5'($countones(evict_pulse));
+    for (int l = 0; l < LINKS; l++) begin
+      own_step[LINK_BASE + LINK_STRIDE * l + LINK_CODE_ERRORS] <= 5'(code_error_pulse[l]);
+      own_step[LINK_BASE + LINK_STRIDE * l + LINK_DISPARITY_ERRORS] <= 5'(disparity_error_pulse[l]);
+      own_step[LINK_BASE + LINK_STRIDE * l + LINK_ALIGN_ERRORS] <= 5'(align_error_pulse[l]);
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_EVENTS] <= 5'(event_pulse[k]);
+      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_CLUSTERS] <= 5'(cluster_pulse[k]) + 5'(second_cluster_pulse[k]);
+      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_EVICTIONS] <= 5'(evict_pulse[k]);
+      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_SKIPPED] <= 5'(skip_pulse[k]);
+      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_BUSY] <= 5'(slot_busy[k]);
+      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_SPLITS] <= 5'(split_pulse[k]);
+      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_LOST] <= skip_pulse[k] ? 5'(groups_of(sp_hitmap[k])) : 5'd0;
+    end
+  end
+
+  logic [255:0][4:0] bank_step;
+
+  always_comb begin
+    for (int i = 0; i < 256; i++)
+      bank_step[i] = OWN_COUNTERS[i] ? own_step[i] : counter_step[i];
+  end
+
+  // Decode the access
+  logic [7:0] index;
+  logic       core_page;
+  logic       monitor_page;
+  logic       is_counter;
+  logic       is_queue_max;
+  logic       is_monitor;
+  logic       monitor_read_only;
+  logic       monitor_write_only;
+
+  assign index = reg_address[7:0];
+  assign core_page = reg_address[15:8] == 8'h02;
+  assign monitor_page = reg_address[15:8] == 8'h06;
+  assign is_counter = core_page && BANK_COUNTERS[index];
+  assign is_queue_max = core_page && index[7:6] == 2'b10 && index[2:0] == 3'(SLOT_QUEUE_MAX);
+  assign is_monitor = monitor_page && index[7:4] == 4'h0
+                   && (index[3:0] <= 4'h5 || index[3:0] == 4'h8 || index[3:0] == 4'h9);
+  assign monitor_read_only = index[3:0] != 4'h0 && index[3:0] != 4'h8;
+  assign monitor_write_only = index[3:0] == 4'h0;
+
+  // Pass counter accesses to the bank and monitor accesses to the monitor a cycle later
+  logic        bank_read;
+  logic        bank_write;
+  logic [7:0]  bank_address;
+  logic [31:0] bank_data;
+  logic        bank_written;
+  logic        bank_valid;
+  logic [31:0] bank_result;
+
+  logic        queue_write;
+  logic [2:0]  queue_slot;
+  logic [31:0] queue_data;
+
+  logic        monitor_valid;
+  logic        monitor_write;
+  logic [3:0]  monitor_index;
+  logic [12:0] monitor_data;
+  logic        monitor_done;
+  logic [31:0] monitor_result;
+
+  logic        direct_done;
+  logic [2:0]  direct_status;
+  logic [31:0] direct_data;
+
+  logic [SLOTS-1:0][31:0] queue_max;
+  logic [31:0]            queue_value;
+
+  always_comb begin
+    queue_value = '0;
+    for (int k = 0; k < SLOTS; k++)
+      if (index[5:3] == 3'(k))
+        queue_value = queue_max[k];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_read <= 1'b0;
+      bank_write <= 1'b0;
+      bank_written <= 1'b0;
+      queue_write <= 1'b0;
+      monitor_valid <= 1'b0;
+      direct_done <= 1'b0;
+    end else begin
+      bank_read <= reg_valid && !reg_write && is_counter;
+      bank_write <= reg_valid && reg_write && is_counter;
+      bank_written <= bank_write;
+      queue_write <= reg_valid && reg_write && is_queue_max;
+      monitor_valid <= reg_valid && is_monitor && !(reg_write && monitor_read_only)
+                    && !(!reg_write && monitor_write_only);
+      direct_done <= reg_valid && !is_counter
+                  && !(is_monitor && !(reg_write && monitor_read_only) && !(!reg_write && monitor_write_only));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_valid) begin
+      bank_address <= index;
+      bank_data <= reg_wdata;
+      queue_slot <= index[5:3];
+      queue_data <= reg_wdata;
+      monitor_write <= reg_write;
+      monitor_index <= index[3:0];
+      monitor_data <= {|reg_wdata[31:12], reg_wdata[11:0]};
+    end
+  end
+
+  // Answer the plain registers at once
+  always_ff @(posedge clk) begin
+    direct_status <= STATUS_NO_REGISTER;
+    direct_data <= '0;
+    if (core_page && index == 8'h00) begin
+      direct_status <= reg_write ? STATUS_READ_ONLY : STATUS_OK;
+      direct_data <= 32'(link_state);
+    end else if (core_page && index == 8'h01) begin
+      direct_status <= STATUS_OK;
+      direct_data <= 32'(flip);
+    end else if (core_page && index == 8'h02) begin
+      direct_status <= STATUS_OK;
+      direct_data <= 32'(stall_limit);
+    end else if (core_page && index == 8'h03) begin
+      direct_status <= STATUS_OK;
+      direct_data <= 32'(insert_limit);
+    end else if (is_queue_max) begin
+      direct_status <= STATUS_OK;
+      direct_data <= queue_value;
+    end else if (is_monitor && monitor_write_only) begin
+      direct_status <= STATUS_OK;
+    end else if (is_monitor && reg_write) begin
+      direct_status <= STATUS_READ_ONLY;
+    end
+    if (reg_write)
+      direct_data <= '0;
+  end
+
+  // Write the configuration registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flip <= '0;
+      stall_limit <= 16'(STALL_BX);
+      insert_limit <= 16'd246;
+    end else if (reg_valid && reg_write && core_page) begin
+      if (index == 8'h01)
+        flip <= reg_wdata[CHIPS-1:0];
+      if (index == 8'h02)
+        stall_limit <= reg_wdata[15:0];
+      if (index == 8'h03)
+        insert_limit <= reg_wdata[15:0];
+    end
+  end
+
+  // Track each slot's longest queue, a write replacing it
+  for (genvar k = 0; k < SLOTS; k++) begin : queues
+    logic [31:0] depth;
+
+    assign depth = 32'(slot_queue_depth[k]);
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        queue_max[k] <= '0;
+      else if (queue_write && queue_slot == 3'(k))
+        queue_max[k] <= depth > queue_data ? depth : queue_data;
+      else if (depth > queue_max[k])
+        queue_max[k] <= depth;
+    end
+  end
+
+  // Count in the bank
+  counter_bank #(
+    .COUNTERS    (256),
+    .STEP_BITS   (5),
+    .PENDING_BITS(14),
+    .USED        (BANK_COUNTERS)
+  ) counters (
+    .clk          (clk),
+    .rst          (rst),
+    .step         (bank_step),
+    .read         (bank_read),
+    .read_address (bank_address),
+    .read_valid   (bank_valid),
+    .read_data    (bank_result),
+    .write        (bank_write),
+    .write_address(bank_address),
+    .write_data   (bank_data)
+  );
+
+  // Monitor
+  logic [LINKS-1:0][4:0] sp_step;
+
+  always_comb begin
+    for (int l = 0; l < LINKS; l++)
+      sp_step[l] = counter_step[LINK_BASE + LINK_STRIDE * l + LINK_SP_WORDS];
+  end
+
+  monitor monitor_unit (
+    .clk                 (clk),
+    .rst                 (rst),
+    .bx_clk              (bx_clk),
+    .bx_rst              (bx_rst),
+    .snapshot_command    (counter_snapshot),
+    .access_valid        (monitor_valid),
+    .access_write        (monitor_write),
+    .access_index        (monitor_index),
+    .access_data         (monitor_data),
+    .access_done         (monitor_done),
+    .access_result       (monitor_result),
+    .bx_record           (bx_record),
+    .sp_step             (sp_step),
+    .event_step          (counter_step[INDEX_EVENTS_CLOSED]),
+    .ev_taken            (ev_valid & ev_ready),
+    .ev_bxid             (ev_bxid),
+    .event_pulse         (event_pulse),
+    .cluster_pulse       (cluster_pulse),
+    .second_cluster_pulse(second_cluster_pulse)
+  );
+
+  // Return one answer per access
+  always_ff @(posedge clk) begin
+    if (rst)
+      reg_done <= 1'b0;
+    else
+      reg_done <= direct_done || bank_valid || bank_written || monitor_done;
+  end
+
+  always_ff @(posedge clk) begin
+    reg_status <= direct_done ? direct_status : STATUS_OK;
+    if (bank_valid)
+      reg_rdata <= bank_result;
+    else if (monitor_done)
+      reg_rdata <= monitor_write ? '0 : monitor_result;
+    else if (direct_done)
+      reg_rdata <= direct_data;
+    else
+      reg_rdata <= '0;
+  end
+
+endmodule

@@ -1,0 +1,469 @@
+// Monitor counters
+
+module monitor
+  import readout_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+
+  input  logic                     bx_clk,
+  input  logic                     bx_rst,
+  input  logic                     snapshot_command,
+
+  input  logic                     access_valid,
+  input  logic                     access_write,
+  input  logic [3:0]               access_index,
+  // Bit 12 stands for every written bit above bit 11.
+  input  logic [12:0]              access_data,
+  output logic                     access_done,
+  output logic [31:0]              access_result,
+
+  input  logic                     bx_record,
+  input  logic [LINKS-1:0][4:0]    sp_step,
+  input  logic [4:0]               event_step,
+  input  logic [SLOTS-1:0]         ev_taken,
+  input  logic [SLOTS-1:0][11:0]   ev_bxid,
+  input  logic [SLOTS-1:0]         event_pulse,
+  input  logic [SLOTS-1:0]         cluster_pulse,
+  input  logic [SLOTS-1:0]         second_cluster_pulse
+);
+
+  localparam logic [11:0] LAST_BXID = 12'(ORBIT_BX - 1);
+  localparam int QUEUE_LOG2 = 5;
+
+  localparam logic [3:0] INDEX_SNAPSHOT = 4'h0;
+  localparam logic [3:0] INDEX_SNAPSHOTS = 4'h1;
+  localparam logic [3:0] INDEX_INTERVAL = 4'h2;
+  localparam logic [3:0] INDEX_SPS = 4'h3;
+  localparam logic [3:0] INDEX_CLUSTERS = 4'h4;
+  localparam logic [3:0] INDEX_EVENTS = 4'h5;
+  localparam logic [3:0] INDEX_BX_ADDR = 4'h8;
+  localparam logic [3:0] INDEX_BX_DATA = 4'h9;
+
+  typedef struct packed {
+    logic        tag;
+    logic [31:0] count;
+  } entry_t;
+
+  function automatic logic [31:0] saturated(input logic [31:0] total, input logic [31:0] step);
+    logic [32:0] sum;
+    sum = {1'b0, total} + {1'b0, step};
+    return sum[32] ? '1 : sum[31:0];
+  endfunction
+
+  // Bring the snapshot command into the core
+  logic command_pulse;
+
+  pulse_sync snapshot_sync (
+    .src_clk  (bx_clk),
+    .src_rst  (bx_rst),
+    .src_pulse(snapshot_command),
+    .dst_clk  (clk),
+    .dst_rst  (rst),
+    .dst_pulse(command_pulse)
+  );
+
+  // Clear state of the per-BX banks
+  // After a reset both banks are cleared before anything is counted. After a
+  // snapshot the new counting bank is swept, and the next snapshot waits for
+  // the sweep, so a bank is always whole when it becomes the read bank.
+  logic        initializing;
+  logic        sweeping;
+  logic [11:0] clear_address;
+  logic        counting;
+  logic [1:0]  bank_tag;
+
+  logic        snapshot_write;
+  logic        snapshot_wanted;
+  logic        snapshot_pending;
+  logic        take;
+
+  assign snapshot_write = access_valid && access_write && access_index == INDEX_SNAPSHOT && access_data[0];
+  assign snapshot_wanted = command_pulse || snapshot_write || snapshot_pending;
+  assign take = snapshot_wanted && !initializing && !sweeping;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      snapshot_pending <= 1'b0;
+    else
+      snapshot_pending <= snapshot_wanted && !take;
+  end
+
+  // Keep the BXIDs and cluster counts of each slot's events in order
+  logic [SLOTS-1:0]                 queue_ready;
+  logic [SLOTS-1:0][11:0]           head_bxid;
+  logic [SLOTS-1:0][9:0]            head_count;
+  logic [SLOTS-1:0]                 queue_pop;
+
+  for (genvar k = 0; k < SLOTS; k++) begin : queues
+    logic [11:0]         bxids [1 << QUEUE_LOG2];
+    logic [9:0]          counts [1 << QUEUE_LOG2];
+    logic [QUEUE_LOG2:0] tail;
+    logic [QUEUE_LOG2:0] finished;
+    logic [QUEUE_LOG2:0] head;
+    logic [9:0]          clusters;
+    logic [1:0]          found;
+
+    assign found = 2'(cluster_pulse[k]) + 2'(second_cluster_pulse[k]);
+
+    always_ff @(posedge clk) begin
+      if (ev_taken[k])
+        bxids[tail[QUEUE_LOG2-1:0]] <= ev_bxid[k];
+      if (event_pulse[k])
+        counts[finished[QUEUE_LOG2-1:0]] <= clusters + 10'(found);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        tail <= '0;
+        finished <= '0;
+        head <= '0;
+        clusters <= '0;
+      end else begin
+        if (ev_taken[k])
+          tail <= tail + 1'b1;
+        if (event_pulse[k])
+          finished <= finished + 1'b1;
+        if (queue_pop[k])
+          head <= head + 1'b1;
+        clusters <= event_pulse[k] ? '0 : clusters + 10'(found);
+      end
+    end
+
+    assign queue_ready[k] = head != finished;
+    assign head_bxid[k] = bxids[head[QUEUE_LOG2-1:0]];
+    assign head_count[k] = counts[head[QUEUE_LOG2-1:0]];
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (!rst && ev_taken[k] && tail - head == (QUEUE_LOG2 + 1)'(1 << QUEUE_LOG2))
+        $fatal(1, "monitor %m: event queue of slot %0d overflows", k);
+    end
+`endif
+  end
+
+  // Pick one finished event a cycle, slots in turn
+  logic                 update_held;
+  logic [11:0]          update_bxid;
+  logic [9:0]           update_count;
+  logic                 update_taken;
+  logic                 pick_valid;
+  logic [2:0]           pick;
+  logic [2:0]           turn;
+  logic [2*SLOTS-1:0]   doubled;
+
+  assign update_taken = update_held && !take;
+
+  always_comb begin
+    doubled = {queue_ready, queue_ready} >> turn;
+    pick_valid = 1'b0;
+    pick = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (doubled[i]) begin
+        pick_valid = 1'b1;
+        pick = turn + 3'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    queue_pop = '0;
+    if (pick_valid && (!update_held || update_taken))
+      queue_pop[pick] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_held <= 1'b0;
+      turn <= '0;
+    end else begin
+      if (queue_pop != '0) begin
+        update_held <= 1'b1;
+        turn <= pick + 1'b1;
+      end else if (update_taken) begin
+        update_held <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop != '0) begin
+      update_bxid <= head_bxid[pick];
+      update_count <= head_count[pick];
+    end
+  end
+
+  // Issue one operation on the counting bank: an update, else a sweep step
+  logic        issue_update;
+  logic        issue_sweep;
+  logic        issue;
+  logic [11:0] issue_address;
+
+  assign issue_update = update_taken && !initializing && update_count != '0;
+  assign issue_sweep = sweeping && !update_taken;
+  assign issue = issue_update || issue_sweep;
+  assign issue_address = issue_update ? update_bxid : clear_address;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      initializing <= 1'b1;
+      sweeping <= 1'b0;
+      clear_address <= '0;
+      counting <= 1'b0;
+      bank_tag <= '0;
+    end else if (take) begin
+      sweeping <= 1'b1;
+      clear_address <= '0;
+      counting <= !counting;
+      bank_tag[!counting] <= !bank_tag[!counting];
+    end else if (initializing || issue_sweep) begin
+      clear_address <= clear_address == LAST_BXID ? '0 : clear_address + 1'b1;
+      if (clear_address == LAST_BXID) begin
+        initializing <= 1'b0;
+        sweeping <= 1'b0;
+      end
+    end
+  end
+
+  // Read, add and write back in three stages
+  logic        fetch_valid;
+  logic        fetch_update;
+  logic        fetch_bank;
+  logic [11:0] fetch_address;
+  logic [9:0]  fetch_count;
+
+  logic        add_valid;
+  logic        add_update;
+  logic        add_bank;
+  logic [11:0] add_address;
+  logic [9:0]  add_count;
+  entry_t      add_entry;
+
+  entry_t [1:0] bank_data;
+  entry_t      previous;
+  logic [31:0] kept;
+  entry_t      result;
+
+  logic        last_valid;
+  logic        last_bank;
+  logic [11:0] last_address;
+  entry_t      last_result;
+  logic        older_valid;
+  logic        older_bank;
+  logic [11:0] older_address;
+  entry_t      older_result;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+      add_valid <= 1'b0;
+      last_valid <= 1'b0;
+      older_valid <= 1'b0;
+    end else begin
+      fetch_valid <= issue;
+      add_valid <= fetch_valid;
+      last_valid <= add_valid;
+      older_valid <= last_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_update <= issue_update;
+    fetch_bank <= counting;
+    fetch_address <= issue_address;
+    fetch_count <= update_count;
+
+    add_update <= fetch_update;
+    add_bank <= fetch_bank;
+    add_address <= fetch_address;
+    add_count <= fetch_count;
+    add_entry <= bank_data[fetch_bank];
+
+    last_bank <= add_bank;
+    last_address <= add_address;
+    last_result <= result;
+    older_bank <= last_bank;
+    older_address <= last_address;
+    older_result <= last_result;
+  end
+
+  // Take the entry from the two results still on their way into the RAM
+  always_comb begin
+    if (last_valid && last_bank == add_bank && last_address == add_address)
+      previous = last_result;
+    else if (older_valid && older_bank == add_bank && older_address == add_address)
+      previous = older_result;
+    else
+      previous = add_entry;
+  end
+
+  // An entry with the other tag is left over from two intervals ago and counts as zero
+  assign kept = previous.tag == bank_tag[add_bank] ? previous.count : '0;
+  assign result.tag = bank_tag[add_bank];
+  assign result.count = add_update ? saturated(kept, 32'(add_count)) : kept;
+
+  // Serve MON_BX_DATA from the read bank once no earlier update is on its way there
+  logic        bx_read_waiting;
+  logic        bx_read_issue;
+  logic        bx_read_fetch;
+  logic        bx_read_bank;
+  logic [11:0] bx_address;
+
+  assign bx_read_issue = bx_read_waiting && !initializing
+                      && !(fetch_valid && fetch_bank != counting)
+                      && !(add_valid && add_bank != counting);
+
+  // Hold both banks of per-BX counts
+  logic [1:0]       bank_write;
+  logic [11:0]      bank_write_address;
+  entry_t           bank_write_entry;
+  logic [1:0][11:0] bank_read_address;
+
+  always_comb begin
+    bank_write_address = initializing ? clear_address : add_address;
+    bank_write_entry = initializing ? '0 : result;
+    for (int b = 0; b < 2; b++) begin
+      bank_write[b] = initializing || (add_valid && add_bank == 1'(b));
+      bank_read_address[b] = counting == 1'(b) ? issue_address : bx_address;
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : banks
+    // A read that meets a write of the same entry is replaced by the
+    // forwarded result, so the RAM needs no collision logic of its own.
+    (* no_rw_check *)
+    entry_t memory [ORBIT_BX];
+
+    always_ff @(posedge clk) begin
+      if (bank_write[b])
+        memory[bank_write_address] <= bank_write_entry;
+    end
+
+    entry_t read_entry;
+
+    always_ff @(posedge clk) begin
+      read_entry <= memory[bank_read_address[b]];
+    end
+
+    assign bank_data[b] = read_entry;
+  end
+
+  // Count the running interval, which starts when the banks are clear
+  logic [31:0] running_bx;
+  logic [31:0] running_sps;
+  logic [31:0] running_clusters;
+  logic [31:0] running_events;
+  logic [31:0] step_bx;
+  logic [31:0] step_sps;
+  logic [31:0] step_clusters;
+  logic [31:0] step_events;
+
+  logic [31:0] snapshots;
+  logic [31:0] interval_bx;
+  logic [31:0] interval_sps;
+  logic [31:0] interval_clusters;
+  logic [31:0] interval_events;
+
+  always_comb begin
+    step_bx = initializing ? '0 : 32'(bx_record);
+    step_sps = '0;
+    for (int l = 0; l < LINKS; l++)
+      step_sps = step_sps + 32'(sp_step[l]);
+    if (initializing)
+      step_sps = '0;
+    step_clusters = update_taken && !initializing ? 32'(update_count) : '0;
+    step_events = initializing ? '0 : 32'(event_step);
+  end
+
+  // Copy the interval at a snapshot, and start the next one with this cycle's updates
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running_bx <= '0;
+      running_sps <= '0;
+      running_clusters <= '0;
+      running_events <= '0;
+      snapshots <= '0;
+      interval_bx <= '0;
+      interval_sps <= '0;
+      interval_clusters <= '0;
+      interval_events <= '0;
+    end else if (take) begin
+      interval_bx <= running_bx;
+      interval_sps <= running_sps;
+      interval_clusters <= running_clusters;
+      interval_events <= running_events;
+      running_bx <= step_bx;
+      running_sps <= step_sps;
+      running_clusters <= step_clusters;
+      running_events <= step_events;
+      snapshots <= saturated(snapshots, 32'd1);
+    end else begin
+      running_bx <= saturated(running_bx, step_bx);
+      running_sps <= saturated(running_sps, step_sps);
+      running_clusters <= saturated(running_clusters, step_clusters);
+      running_events <= saturated(running_events, step_events);
+    end
+  end
+
+  // Answer register accesses
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bx_read_waiting <= 1'b0;
+      bx_read_fetch <= 1'b0;
+      bx_address <= '0;
+    end else begin
+      bx_read_fetch <= bx_read_issue;
+      if (access_valid && !access_write && access_index == INDEX_BX_DATA)
+        bx_read_waiting <= 1'b1;
+      else if (bx_read_issue || (bx_read_waiting && initializing))
+        bx_read_waiting <= 1'b0;
+      if (access_valid && access_write && access_index == INDEX_BX_ADDR)
+        bx_address <= access_data > 13'(LAST_BXID) ? '0 : access_data[11:0];
+      else if (bx_read_waiting && (bx_read_issue || initializing))
+        bx_address <= bx_address == LAST_BXID ? '0 : bx_address + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bx_read_issue)
+      bx_read_bank <= !counting;
+  end
+
+  logic        plain_done;
+  logic [31:0] plain_result;
+  logic        blank_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plain_done <= 1'b0;
+      blank_done <= 1'b0;
+    end else begin
+      plain_done <= access_valid && (access_write || access_index != INDEX_BX_DATA);
+      blank_done <= bx_read_waiting && initializing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (access_index)
+      INDEX_SNAPSHOTS: plain_result <= snapshots;
+      INDEX_INTERVAL:  plain_result <= interval_bx;
+      INDEX_SPS:       plain_result <= interval_sps;
+      INDEX_CLUSTERS:  plain_result <= interval_clusters;
+      INDEX_EVENTS:    plain_result <= interval_events;
+      INDEX_BX_ADDR:   plain_result <= 32'(bx_address);
+      default:         plain_result <= '0;
+    endcase
+  end
+
+  assign access_done = plain_done || blank_done || bx_read_fetch;
+
+  always_comb begin
+    if (bx_read_fetch)
+      access_result = bank_data[bx_read_bank].count;
+    else if (plain_done)
+      access_result = plain_result;
+    else
+      access_result = '0;
+  end
+
+endmodule
