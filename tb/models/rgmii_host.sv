@@ -20,6 +20,8 @@ module rgmii_host
 );
 
   localparam int MINIMUM_GAP = 12;
+
+  // Send in-band status between frames (link up, 1000 Mb/s, full duplex), which the board must ignore
   localparam logic [7:0] IDLE_STATUS = 8'hDD;
 
   // Host identity and test controls

@@ -4,6 +4,9 @@
 
 module sdram_model #(
   parameter real INIT_WAIT = 100000.0,
+
+  // Delay read data by the round trip outside the SDRAM that a zero-delay testbench lacks (FPGA clock
+  // output, two board flights, FPGA input), 2.8 to 5.4 ns in the I/O timing budget
   parameter real READ_DELAY = 4.1,
   parameter bit  CHECK_INPUT_TIMING = 1'b1,
   parameter int  READ_TO_WRITE_GAP = 1,
@@ -46,7 +49,8 @@ module sdram_model #(
   // Allow for the rounding of clock edges in the PLL model
   localparam real SLACK = 0.01;
 
-  // Test controls
+  // Set around a domain reset of the controller, which stops refresh. A refresh or tRAS lapse, or unknown
+  // write data, then empties the memory instead of stopping the run.
   bit tolerate_lapse = 1'b0;
 
   // Statistics
@@ -454,7 +458,6 @@ module sdram_model #(
       end
   endtask
 
-  // Drive the word due at the next edge, or release the bus
   // Drive a word from tAC after its edge until tOH after the next one, and an unknown value in
   // between. A two-state simulator gets the complement of the coming word instead, so a capture outside
   // the valid window still reads wrong data.
