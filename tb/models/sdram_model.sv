@@ -62,8 +62,64 @@ module sdram_model #(
   longint words_read = 0;
   int     lapses = 0;
 
-  // Storage, indexed by {bank, row, column}
+  // Storage, indexed by {bank, row, column}. Icarus has no associative array, so there the words live in
+  // a hash table of 2^20 entries, enough for a short four-state run.
+`ifdef __ICARUS__
+  localparam int TABLE_SIZE = 1 << 20;
+  int          table_key [TABLE_SIZE];
+  logic [31:0] table_value [TABLE_SIZE];
+  int          table_used = 0;
+
+  initial
+    for (int slot = 0; slot < TABLE_SIZE; slot++)
+      table_key[slot] = -1;
+
+  function automatic int table_slot(input int index);
+    int slot;
+    slot = (index * 40503) & (TABLE_SIZE - 1);
+    while (table_key[slot] != -1 && table_key[slot] != index)
+      slot = (slot + 1) & (TABLE_SIZE - 1);
+    return slot;
+  endfunction
+
+  function automatic logic [31:0] memory_read(input int index);
+    int slot;
+    slot = table_slot(index);
+    return table_key[slot] == index ? table_value[slot] : 32'hx;
+  endfunction
+
+  function automatic void memory_write(input int index, input logic [31:0] value);
+    int slot;
+    slot = table_slot(index);
+    if (table_key[slot] != index) begin
+      if (table_used >= TABLE_SIZE / 2)
+        $fatal(1, "sdram_model: hash table full, the run writes too many words for Icarus");
+      table_used++;
+      table_key[slot] = index;
+    end
+    table_value[slot] = value;
+  endfunction
+
+  function automatic void memory_clear();
+    for (int slot = 0; slot < TABLE_SIZE; slot++)
+      table_key[slot] = -1;
+    table_used = 0;
+  endfunction
+`else
   logic [31:0] memory [int];
+
+  function automatic logic [31:0] memory_read(input int index);
+    return memory.exists(index) ? memory[index] : 32'hx;
+  endfunction
+
+  function automatic void memory_write(input int index, input logic [31:0] value);
+    memory[index] = value;
+  endfunction
+
+  function automatic void memory_clear();
+    memory.delete();
+  endfunction
+`endif
 
   // Bank state
   bit     bank_open [BANKS];
@@ -95,8 +151,27 @@ module sdram_model #(
   int     burst_index = 0;
   bit     burst_auto_precharge = 1'b0;
 
-  // Read words by the cycle at which they are valid
-  logic [31:0] read_word [longint];
+  // Read words by the cycle at which they are valid, in a ring longer than the CAS latency
+  localparam int RING = 8;
+  logic [31:0] ring_word [RING];
+  longint      ring_cycle [RING];
+
+  initial
+    for (int slot = 0; slot < RING; slot++)
+      ring_cycle[slot] = -1;
+
+  function automatic int ring_slot(input longint at);
+    return int'(at % longint'(RING));
+  endfunction
+
+  function automatic bit read_due(input longint at);
+    return ring_cycle[ring_slot(at)] == at;
+  endfunction
+
+  function automatic void read_clear(input longint at);
+    if (ring_cycle[ring_slot(at)] == at)
+      ring_cycle[ring_slot(at)] = -1;
+  endfunction
 
   // Command history
   longint cycle = 0;
@@ -136,7 +211,7 @@ module sdram_model #(
   task automatic violation(input string rule, input string message);
     if (tolerate_lapse && (rule == "refresh" || rule == "tRAS_max" || rule == "write_data")) begin
       $display("sdram_model: [%s] %s at %0.3f ns, contents dropped", rule, message, $realtime);
-      memory.delete();
+      memory_clear();
       lapses++;
     end else
       $fatal(1, "sdram_model: [%s] %s at %0.3f ns", rule, message, $realtime);
@@ -186,19 +261,23 @@ module sdram_model #(
       violation("setup", $sformatf("%s changed %0.2f ns before the clock", what, $realtime - changed));
   endtask
 
+  // Test a byte for unknown bits by its parity, because Icarus 13 answers $isunknown of a part-select with
+  // a variable index wrongly
+  function automatic bit unknown_byte(input logic [7:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
   // Memory access
   function automatic int word_index(input int bank, input int row, input int column);
     return (bank << 22) | (row << 9) | column;
   endfunction
 
   function automatic logic [31:0] backdoor_read(input int bank, input int row, input int column);
-    int index;
-    index = word_index(bank, row, column);
-    return memory.exists(index) ? memory[index] : 32'hx;
+    return memory_read(word_index(bank, row, column));
   endfunction
 
   function automatic void backdoor_write(input int bank, input int row, input int column, input logic [31:0] value);
-    memory[word_index(bank, row, column)] = value;
+    memory_write(word_index(bank, row, column), value);
   endfunction
 
   function automatic int burst_address(input int start, input int index);
@@ -212,25 +291,28 @@ module sdram_model #(
     int column;
     int index;
     logic [31:0] word;
+    logic [31:0] data_in;
     column = burst_address(burst_column, burst_index);
     index = word_index(burst_bank, bank_row[burst_bank], column);
     if (burst_write) begin
       data_taken = 1'b1;
       if (dqm != 4'hF) begin
         check_setup(data_change, "write data");
-        word = memory.exists(index) ? memory[index] : 32'hx;
+        word = memory_read(index);
+        data_in = dq;
         for (int lane = 0; lane < 4; lane++)
           if (!dqm[lane]) begin
-            if ($isunknown(dq[8 * lane +: 8]))
+            if (unknown_byte(data_in[8 * lane +: 8]))
               violation("write_data", $sformatf("write data byte %0d is unknown", lane));
-            word[8 * lane +: 8] = dq[8 * lane +: 8];
+            word[8 * lane +: 8] = data_in[8 * lane +: 8];
           end
-        memory[index] = word;
+        memory_write(index, word);
         write_time[burst_bank] = $realtime;
         words_written++;
       end
     end else begin
-      read_word[cycle + CAS_LATENCY] = memory.exists(index) ? memory[index] : 32'hx;
+      ring_word[ring_slot(cycle + CAS_LATENCY)] = memory_read(index);
+      ring_cycle[ring_slot(cycle + CAS_LATENCY)] = cycle + CAS_LATENCY;
       words_read++;
     end
     burst_index++;
@@ -366,11 +448,10 @@ module sdram_model #(
           if (driven_cycle >= cycle - longint'(READ_TO_WRITE_GAP))
             violation("contention", $sformatf("read word driven %0d cycles before the WRITE, %0d free needed",
                                                cycle - driven_cycle, READ_TO_WRITE_GAP));
-          if (read_word.exists(cycle + 1) && dqm_sampled != 4'hF)
+          if (read_due(cycle + 1) && dqm_sampled != 4'hF)
             violation("contention", "WRITE while a read word is due next, dqm was low one cycle before");
           for (longint later = cycle + 1; later <= cycle + CAS_LATENCY; later++)
-            if (read_word.exists(later))
-              read_word.delete(later);
+            read_clear(later);
           writes++;
         end else
           reads++;
@@ -480,7 +561,7 @@ module sdram_model #(
     #(0.5);
     for (int lane = 0; lane < 4; lane++)
       if (enable[lane] && drive_enable[lane] && drive_value[8 * lane +: 8] === value[8 * lane +: 8]
-          && !$isunknown(value[8 * lane +: 8]) && dq[8 * lane +: 8] !== value[8 * lane +: 8])
+          && !unknown_byte(value[8 * lane +: 8]) && dq[8 * lane +: 8] !== value[8 * lane +: 8])
         violation("contention", $sformatf("dq byte %0d reads %h while the model drives %h", lane,
                                            dq[8 * lane +: 8], value[8 * lane +: 8]));
   endtask
@@ -513,10 +594,10 @@ module sdram_model #(
       run_auto_precharge();
 
       if (!cke_sampled) begin
-        if (burst_active || read_word.exists(cycle) || read_word.exists(cycle + 1))
+        if (burst_active || read_due(cycle) || read_due(cycle + 1))
           violation("suspend", "clock suspend during a burst is not modelled");
       end else begin
-        mask_taken = burst_active || read_word.exists(cycle + 1) || read_word.exists(cycle + 2);
+        mask_taken = burst_active || read_due(cycle + 1) || read_due(cycle + 2);
         if (mask_taken)
           check_setup(mask_change, "dqm");
         code = cs_n ? 3'b111 : {ras_n, cas_n, we_n};
@@ -555,10 +636,9 @@ module sdram_model #(
     end
 
     // Drive the word due at the next edge, masked by dqm two cycles ahead
-    next_value = read_word.exists(cycle + 1) ? read_word[cycle + 1] : 32'h0;
-    next_enable = read_word.exists(cycle + 1) ? ~dqm_sampled : 4'h0;
-    if (read_word.exists(cycle))
-      read_word.delete(cycle);
+    next_value = read_due(cycle + 1) ? ring_word[ring_slot(cycle + 1)] : 32'h0;
+    next_enable = read_due(cycle + 1) ? ~dqm_sampled : 4'h0;
+    read_clear(cycle);
     if (next_enable != 4'h0)
       driven_cycle = cycle + 1;
     dqm_sampled = dqm;

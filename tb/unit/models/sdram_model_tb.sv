@@ -71,13 +71,14 @@ module sdram_model_tb #(
   );
 
   // Capture dq on every controller edge, two cycles after the SDRAM edge that launched the word
-  logic [31:0] captured [int];
+  localparam int CAPTURE = 1024;
+  logic [31:0] captured [CAPTURE];
 
   function automatic int cycle_now();
     return int'(($realtime - PERIOD / 2) / PERIOD);
   endfunction
 
-  always @(posedge controller_clk) captured[cycle_now()] = dq;
+  always @(posedge controller_clk) captured[(cycle_now()) % CAPTURE] = dq;
 
   int checks = 0;
   int failures = 0;
@@ -150,9 +151,9 @@ module sdram_model_tb #(
     idle(5);
     wrong = 0;
     for (int index = 0; index < expected.size(); index++)
-      if (captured[start + 4 + index] !== expected[index]) begin
+      if (captured[(start + 4 + index) % CAPTURE] !== expected[index]) begin
         if (wrong < 4)
-          $display("  word %0d read %h, expected %h", index, captured[start + 4 + index], expected[index]);
+          $display("  word %0d read %h, expected %h", index, captured[(start + 4 + index) % CAPTURE], expected[index]);
         wrong++;
       end
     check($sformatf("%s, %0d words", what, expected.size()), wrong == 0);
@@ -167,6 +168,7 @@ module sdram_model_tb #(
     logic [31:0] words [];
     logic [31:0] expected [];
     logic [31:0] unknown;
+    logic [31:0] first;
 
     initialise(3);
     check("initialisation accepted", 1'b1);
@@ -185,7 +187,8 @@ module sdram_model_tb #(
     step(ACTIVE, 0, 5);
     idle(2);
     expected = words;
-    expected[0] = {words[0][31:24], 8'hBB, words[0][15:8], 8'hDD};
+    first = words[0];
+    expected[0] = {first[31:24], 8'hBB, first[15:8], 8'hDD};
     read_burst("burst of 8 with a masked first word", 0, 8, expected);
     step(PRECHARGE, 0, 0);
     idle(2);
@@ -226,9 +229,9 @@ module sdram_model_tb #(
       step(READ, 3, 1);
       idle(8);
       check("read cut by a read: two words of bank 2 then bank 3 from column 1",
-            captured[start + 4] === words[0] && captured[start + 5] === words[1]
-            && captured[start + 6] === words[1] && captured[start + 7] === words[2]
-            && captured[start + 8] === words[3] && captured[start + 9] === words[0]);
+            captured[(start + 4) % CAPTURE] === words[0] && captured[(start + 5) % CAPTURE] === words[1]
+            && captured[(start + 6) % CAPTURE] === words[1] && captured[(start + 7) % CAPTURE] === words[2]
+            && captured[(start + 8) % CAPTURE] === words[3] && captured[(start + 9) % CAPTURE] === words[0]);
     end
 
     // Mask two bytes of the first read word with dqm two cycles ahead
@@ -240,9 +243,10 @@ module sdram_model_tb #(
       start = cycle_now();
       step(NOP, 0, 0, 4'b0011);
       idle(8);
+      first = words[0];
       check("dqm two cycles ahead releases the low bytes of the first word",
-            captured[start + 4] === {words[0][31:16], released[15:0]} && captured[start + 5] === words[1]
-            && captured[start + 7] === words[3]);
+            captured[(start + 4) % CAPTURE] === {first[31:16], released[15:0]} && captured[(start + 5) % CAPTURE] === words[1]
+            && captured[(start + 7) % CAPTURE] === words[3]);
     end
 
     // Turn the bus round from a read to a write with dqm over the two words before the WRITE
@@ -259,7 +263,7 @@ module sdram_model_tb #(
       step(NOP, 0, 0, 4'h0, 1'b1, 32'h0F0F0F0F);
       step(NOP, 0, 0, 4'h0, 1'b1, 32'hF0F0F0F0);
       idle(3);
-      check("read before the turnaround gives its first word", captured[start + 4] === words[0]);
+      check("read before the turnaround gives its first word", captured[(start + 4) % CAPTURE] === words[0]);
       check("write after the turnaround lands from column 2 with the wrap",
             memory.backdoor_read(2, 7, 2) === 32'h12345678 && memory.backdoor_read(2, 7, 3) === 32'h9ABCDEF0
             && memory.backdoor_read(2, 7, 0) === 32'h0F0F0F0F && memory.backdoor_read(2, 7, 1) === 32'hF0F0F0F0);
@@ -344,163 +348,145 @@ module sdram_model_tb #(
     foreach (words[index])
       words[index] = pattern(9, index);
 
-    case (name)
-      "init-early": begin
-        idle(10);
-        step(PRECHARGE, 0, 1 << 10);
-      end
-      "init-access": begin
-        idle(int'(INIT_WAIT / PERIOD) + 2);
-        step(PRECHARGE, 0, 1 << 10);
-        idle(2);
-        step(ACTIVE, 0, 1);
-      end
-      "init_order-refresh": begin
-        idle(int'(INIT_WAIT / PERIOD) + 2);
-        step(REFRESH);
-      end
-      "init_order-mode": begin
-        idle(int'(INIT_WAIT / PERIOD) + 2);
-        step(PRECHARGE, 0, 1 << 10);
-        idle(2);
-        refresh_once();
-        set_mode(3);
-      end
-      "mode-latency": begin
-        initialise(3);
-        step(MODE, 0, (2 << 4) | 3);
-      end
-      "mode-interleaved": begin
-        initialise(3);
-        step(MODE, 0, (3 << 4) | (1 << 3) | 3);
-      end
-      "mode-length": begin
-        initialise(3);
-        step(MODE, 0, (3 << 4) | 5);
-      end
-      "state-active": begin
-        initialise(3);
-        step(ACTIVE, 0, 1);
-        idle(8);
-        step(ACTIVE, 0, 2);
-      end
-      "state-refresh": begin
-        initialise(3);
-        step(ACTIVE, 2, 1);
-        idle(8);
-        step(REFRESH);
-      end
-      "closed_row": begin
-        initialise(3);
-        step(READ, 1, 0);
-      end
-      "column": begin
-        initialise(3);
-        step(ACTIVE, 0, 1);
-        idle(2);
-        step(READ, 0, 1 << 9);
-      end
-      "tRCD": begin
-        initialise(3);
-        step(ACTIVE, 0, 1);
-        idle(1);
-        step(READ, 0, 0);
-      end
-      "tRP": begin
-        initialise(3);
-        step(ACTIVE, 0, 1);
-        idle(20);
-        step(PRECHARGE, 0, 0);
-        idle(1);
-        step(ACTIVE, 0, 2);
-      end
-      "tRAS": begin
-        initialise(3);
-        step(ACTIVE, 0, 1);
-        idle(3);
-        step(PRECHARGE, 0, 0);
-      end
-      "tRAS-auto": begin
-        initialise(0);
-        step(ACTIVE, 0, 1);
-        idle(2);
-        step(READ, 0, 1 << 10);
-        idle(4);
-      end
-      "tRC": begin
-        initialise(3);
-        step(ACTIVE, 0, 1);
-        idle(5);
-        step(PRECHARGE, 0, 0);
-        idle(2);
-        step(ACTIVE, 0, 2);
-      end
-      "tRRD": begin
-        initialise(3);
-        step(ACTIVE, 0, 1);
-        step(ACTIVE, 1, 1);
-      end
-      "tRFC": begin
-        initialise(3);
-        step(REFRESH);
-        idle(10);
-        step(ACTIVE, 0, 1);
-      end
-      "tWR": begin
-        initialise(0);
-        step(ACTIVE, 0, 1);
-        idle(5);
-        step(WRITE, 0, 0, 4'h0, 1'b1, 32'h1);
-        step(PRECHARGE, 0, 0, 4'hF);
-      end
-      "tMRD": begin
-        initialise(3);
-        step(MODE, 0, (3 << 4) | 3);
-        step(ACTIVE, 0, 1);
-      end
-      "tRAS_max": begin
-        initialise(3);
-        repeat (8) refresh_once();
-        step(ACTIVE, 0, 1);
-        idle(int'(101000.0 / PERIOD));
-      end
-      "refresh": begin
-        initialise(3);
-        idle(int'(71000.0 / PERIOD));
-      end
-      "contention": begin
-        initialise(3);
-        step(ACTIVE, 0, 1);
-        idle(2);
-        step(READ, 0, 0);
-        idle(3);
-        step(WRITE, 0, 0, 4'h0, 1'b1, 32'h5);
-      end
-      "contention-bus": begin
-        initialise(3);
-        step(ACTIVE, 0, 1);
-        idle(2);
-        write_burst(0, 0, words);
-        step(READ, 0, 0);
-        repeat (8) step(NOP, 0, 0, 4'h0, 1'b1, 32'hFFFFFFFF);
-      end
-      "auto_precharge": begin
-        initialise(7);
-        step(ACTIVE, 0, 1);
-        idle(2);
-        step(READ, 0, 1 << 10);
-      end
-      "hold", "setup":
-        initialise(3);
-      "clock": begin
-        idle(4);
-        sdram_half = 1.0;
-        idle(1);
-        sdram_half = PERIOD / 2;
-        idle(2);
-      end
-      default: $fatal(1, "unknown case %s", name);
-    endcase
+    if (name == "init-early") begin
+      idle(10);
+      step(PRECHARGE, 0, 1 << 10);
+    end else if (name == "init-access") begin
+      idle(int'(INIT_WAIT / PERIOD) + 2);
+      step(PRECHARGE, 0, 1 << 10);
+      idle(2);
+      step(ACTIVE, 0, 1);
+    end else if (name == "init_order-refresh") begin
+      idle(int'(INIT_WAIT / PERIOD) + 2);
+      step(REFRESH);
+    end else if (name == "init_order-mode") begin
+      idle(int'(INIT_WAIT / PERIOD) + 2);
+      step(PRECHARGE, 0, 1 << 10);
+      idle(2);
+      refresh_once();
+      set_mode(3);
+    end else if (name == "mode-latency") begin
+      initialise(3);
+      step(MODE, 0, (2 << 4) | 3);
+    end else if (name == "mode-interleaved") begin
+      initialise(3);
+      step(MODE, 0, (3 << 4) | (1 << 3) | 3);
+    end else if (name == "mode-length") begin
+      initialise(3);
+      step(MODE, 0, (3 << 4) | 5);
+    end else if (name == "state-active") begin
+      initialise(3);
+      step(ACTIVE, 0, 1);
+      idle(8);
+      step(ACTIVE, 0, 2);
+    end else if (name == "state-refresh") begin
+      initialise(3);
+      step(ACTIVE, 2, 1);
+      idle(8);
+      step(REFRESH);
+    end else if (name == "closed_row") begin
+      initialise(3);
+      step(READ, 1, 0);
+    end else if (name == "column") begin
+      initialise(3);
+      step(ACTIVE, 0, 1);
+      idle(2);
+      step(READ, 0, 1 << 9);
+    end else if (name == "tRCD") begin
+      initialise(3);
+      step(ACTIVE, 0, 1);
+      idle(1);
+      step(READ, 0, 0);
+    end else if (name == "tRP") begin
+      initialise(3);
+      step(ACTIVE, 0, 1);
+      idle(20);
+      step(PRECHARGE, 0, 0);
+      idle(1);
+      step(ACTIVE, 0, 2);
+    end else if (name == "tRAS") begin
+      initialise(3);
+      step(ACTIVE, 0, 1);
+      idle(3);
+      step(PRECHARGE, 0, 0);
+    end else if (name == "tRAS-auto") begin
+      initialise(0);
+      step(ACTIVE, 0, 1);
+      idle(2);
+      step(READ, 0, 1 << 10);
+      idle(4);
+    end else if (name == "tRC") begin
+      initialise(3);
+      step(ACTIVE, 0, 1);
+      idle(5);
+      step(PRECHARGE, 0, 0);
+      idle(2);
+      step(ACTIVE, 0, 2);
+    end else if (name == "tRRD") begin
+      initialise(3);
+      step(ACTIVE, 0, 1);
+      step(ACTIVE, 1, 1);
+    end else if (name == "tRFC") begin
+      initialise(3);
+      step(REFRESH);
+      idle(10);
+      step(ACTIVE, 0, 1);
+    end else if (name == "tWR") begin
+      initialise(0);
+      step(ACTIVE, 0, 1);
+      idle(5);
+      step(WRITE, 0, 0, 4'h0, 1'b1, 32'h1);
+      step(PRECHARGE, 0, 0, 4'hF);
+    end else if (name == "tMRD") begin
+      initialise(3);
+      step(MODE, 0, (3 << 4) | 3);
+      step(ACTIVE, 0, 1);
+    end else if (name == "tRAS_max") begin
+      initialise(3);
+      repeat (8) refresh_once();
+      step(ACTIVE, 0, 1);
+      idle(int'(101000.0 / PERIOD));
+    end else if (name == "refresh") begin
+      initialise(3);
+      idle(int'(71000.0 / PERIOD));
+    end else if (name == "contention") begin
+      initialise(3);
+      step(ACTIVE, 0, 1);
+      idle(2);
+      step(READ, 0, 0);
+      idle(3);
+      step(WRITE, 0, 0, 4'h0, 1'b1, 32'h5);
+    end else if (name == "contention-bus") begin
+      initialise(3);
+      step(ACTIVE, 0, 1);
+      idle(2);
+      write_burst(0, 0, words);
+      step(READ, 0, 0);
+      repeat (8) step(NOP, 0, 0, 4'h0, 1'b1, 32'hFFFFFFFF);
+    end else if (name == "write_data") begin
+      initialise(3);
+      step(ACTIVE, 0, 1);
+      idle(2);
+      step(WRITE, 0, 0, 4'h0, 1'b0);
+    end else if (name == "unknown") begin
+      initialise(3);
+      @(posedge controller_clk);
+      cs_n <= 1'bx;
+    end else if (name == "auto_precharge") begin
+      initialise(7);
+      step(ACTIVE, 0, 1);
+      idle(2);
+      step(READ, 0, 1 << 10);
+    end else if (name == "hold" || name == "setup") begin
+      initialise(3);
+    end else if (name == "clock") begin
+      idle(4);
+      sdram_half = 1.0;
+      idle(1);
+      sdram_half = PERIOD / 2;
+      idle(2);
+    end else
+      $fatal(1, "unknown case %s", name);
     idle(20);
     check($sformatf("illegal case %s went through without a stop", name), 1'b0);
   endtask
