@@ -52,7 +52,6 @@ module sdram_controller #(
   // decision, because of the output register and the round trip of the I/O timing budget.
   localparam int READ_CAPTURE = CAS_LATENCY + 2;
   localparam int SINCE_BITS = 5;
-  localparam logic [SINCE_BITS-1:0] SINCE_MAX = '1;
   localparam int TURNAROUND = CAS_LATENCY + 2;
 
   // {cs_n, ras_n, cas_n, we_n}
@@ -75,19 +74,12 @@ module sdram_controller #(
     START_REFRESH,
     START_MODE,
     OPERATE,
+    ISSUE,
     WRITING,
     READING
   } state_t;
 
   state_t state;
-
-  // Time since each kind of command, in cycles, saturating
-  logic [SINCE_BITS-1:0] since_active;
-  logic [SINCE_BITS-1:0] since_precharge;
-  logic [SINCE_BITS-1:0] since_refresh;
-  logic [SINCE_BITS-1:0] since_mode;
-  logic [SINCE_BITS-1:0] since_write;
-  logic [SINCE_BITS-1:0] since_read;
 
   logic issue_active;
   logic issue_precharge;
@@ -96,29 +88,50 @@ module sdram_controller #(
   logic issue_write_word;
   logic issue_read_word;
 
-  function automatic logic [SINCE_BITS-1:0] step_since(input logic [SINCE_BITS-1:0] since, input logic issued);
-    if (issued)
-      return SINCE_BITS'(1);
-    if (since == SINCE_MAX)
-      return since;
-    return since + 1'b1;
-  endfunction
+  // Command spacing
+  // Each rule is a down counter loaded when its command is issued, and its flag is registered, so the
+  // command decision starts from flip-flops alone.
+  localparam int RULES = 9;
+  localparam int RULE_RCD = 0;
+  localparam int RULE_RAS = 1;
+  localparam int RULE_RC = 2;
+  localparam int RULE_RP = 3;
+  localparam int RULE_RFC = 4;
+  localparam int RULE_MRD = 5;
+  localparam int RULE_WR = 6;
+  localparam int RULE_TURN = 7;
+  localparam int RULE_RELEASE = 8;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      since_active <= SINCE_MAX;
-      since_precharge <= SINCE_MAX;
-      since_refresh <= SINCE_MAX;
-      since_mode <= SINCE_MAX;
-      since_write <= SINCE_MAX;
-      since_read <= SINCE_MAX;
-    end else begin
-      since_active <= step_since(since_active, issue_active);
-      since_precharge <= step_since(since_precharge, issue_precharge);
-      since_refresh <= step_since(since_refresh, issue_refresh);
-      since_mode <= step_since(since_mode, issue_mode);
-      since_write <= step_since(since_write, issue_write_word);
-      since_read <= step_since(since_read, issue_read_word);
+  // Cycles from the command to the first one allowed, or for the release, cycles the bus stays released
+  localparam int RULE_LOAD [RULES] = '{T_RCD - 1, T_RAS - 1, T_RC - 1, T_RP - 1, T_RFC - 1, T_MRD - 1, T_WR - 1,
+                                       TURNAROUND + 1, TURNAROUND};
+
+  logic [RULES-1:0]                 rule_issue;
+  logic [RULES-1:0][SINCE_BITS-1:0] rule_count;
+  logic [RULES-1:0]                 rule_met;
+
+  assign rule_issue = {issue_read_word, issue_read_word, issue_write_word, issue_mode, issue_refresh,
+                       issue_precharge, issue_active, issue_active, issue_active};
+
+  // Count down and judge the next count from the registers first, so the issue only picks a result
+  for (genvar rule = 0; rule < RULES; rule++) begin : spacing
+    logic [SINCE_BITS-1:0] count_down;
+    logic                  met_next;
+
+    assign count_down = rule_count[rule] == '0 ? '0 : rule_count[rule] - 1'b1;
+    assign met_next = rule_count[rule] <= SINCE_BITS'(1);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        rule_count[rule] <= '0;
+        rule_met[rule] <= 1'b1;
+      end else if (rule_issue[rule]) begin
+        rule_count[rule] <= SINCE_BITS'(RULE_LOAD[rule]);
+        rule_met[rule] <= RULE_LOAD[rule] == 0;
+      end else begin
+        rule_count[rule] <= count_down;
+        rule_met[rule] <= met_next;
+      end
     end
   end
 
@@ -131,13 +144,11 @@ module sdram_controller #(
   logic        access_allowed;
   logic        write_turn_allowed;
 
-  assign precharge_allowed = since_active >= SINCE_BITS'(T_RAS) && since_write >= SINCE_BITS'(T_WR);
-  assign activate_allowed = since_precharge >= SINCE_BITS'(T_RP) && since_active >= SINCE_BITS'(T_RC)
-                            && since_refresh >= SINCE_BITS'(T_RFC) && since_mode >= SINCE_BITS'(T_MRD);
-  assign refresh_allowed = !row_open && since_precharge >= SINCE_BITS'(T_RP)
-                           && since_refresh >= SINCE_BITS'(T_RFC) && since_mode >= SINCE_BITS'(T_MRD);
-  assign access_allowed = since_active >= SINCE_BITS'(T_RCD);
-  assign write_turn_allowed = since_read >= SINCE_BITS'(TURNAROUND + 2);
+  assign precharge_allowed = rule_met[RULE_RAS] && rule_met[RULE_WR];
+  assign activate_allowed = rule_met[RULE_RP] && rule_met[RULE_RC] && rule_met[RULE_RFC] && rule_met[RULE_MRD];
+  assign refresh_allowed = !row_open && rule_met[RULE_RP] && rule_met[RULE_RFC] && rule_met[RULE_MRD];
+  assign access_allowed = rule_met[RULE_RCD];
+  assign write_turn_allowed = rule_met[RULE_TURN];
 
   // Refresh timer
   logic [$clog2(REFRESH_INTERVAL)-1:0] refresh_count;
@@ -161,20 +172,129 @@ module sdram_controller #(
 
   // Burst start rule for writes
   // A write burst waits for BURST_START words, or for WRITE_WAIT cycles when fewer come, so the tail of a
-  // capture still reaches the memory.
+  // capture still reaches the memory. The fill test is a cycle old, which only delays a start.
   logic [$clog2(WRITE_WAIT+1)-1:0] write_wait_count;
+  logic                            write_enough;
   logic                            write_wanted;
   logic                            read_wanted;
 
-  assign write_wanted = write_valid && (write_count >= COUNT_BITS'(BURST_START)
-                                        || write_wait_count == ($clog2(WRITE_WAIT+1))'(WRITE_WAIT));
+  assign write_wanted = write_valid && write_enough;
   assign read_wanted = read_enable && read_room;
 
   // Addresses: bank 23:22, row 21:9, column 8:0
   logic [23:0] write_address;
-  logic [14:0] target_row;
 
-  assign target_row = write_wanted ? write_address[23:9] : read_address[23:9];
+  // Compare the open row with both addresses a cycle ahead
+  // The comparisons are registered, so the controller lets one cycle pass after every command or address
+  // change before it decides again (settle).
+  logic write_row_hit;
+  logic read_row_hit;
+  logic write_row_end;
+  logic read_row_end;
+  logic settle;
+
+  always_ff @(posedge clk) begin
+    write_row_hit <= row_open && open_row == write_address[23:9];
+    read_row_hit <= row_open && open_row == read_address[23:9];
+  end
+
+  // Keep a flag for an address at the start of a row, updated with the address
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_row_end <= 1'b1;
+      read_row_end <= 1'b1;
+    end else begin
+      if (write_load)
+        write_row_end <= write_start[8:0] == '0;
+      else if (issue_write_word)
+        write_row_end <= write_address[8:0] == '1;
+      if (read_load)
+        read_row_end <= read_start[8:0] == '0;
+      else if (issue_read_word)
+        read_row_end <= read_address[8:0] == '1;
+    end
+  end
+
+  // Plan the next command from registered state, and issue it in the following cycle
+  // The rules only loosen while no command is issued, and words can only leave the staging registers
+  // through this controller, so the plan still holds a cycle later.
+  typedef enum logic [2:0] {
+    PLAN_NONE,
+    PLAN_PRECHARGE,
+    PLAN_REFRESH,
+    PLAN_ACTIVE,
+    PLAN_WRITE,
+    PLAN_READ
+  } plan_t;
+
+  plan_t plan;
+  logic  plan_write;
+  plan_t plan_kind;
+  logic  plan_for_write;
+
+  always_comb begin
+    plan = PLAN_NONE;
+    if (refresh_pending || (write_wanted && row_open && !write_row_hit)
+        || (!write_wanted && read_wanted && row_open && !read_row_hit)) begin
+      // Close the row for a refresh or another row
+      if (row_open) begin
+        if (precharge_allowed)
+          plan = PLAN_PRECHARGE;
+      end else if (refresh_allowed) begin
+        plan = PLAN_REFRESH;
+      end
+    end else if (write_wanted || read_wanted) begin
+      if (!row_open) begin
+        if (activate_allowed)
+          plan = PLAN_ACTIVE;
+      end else if (write_wanted) begin
+        if (access_allowed && write_turn_allowed)
+          plan = PLAN_WRITE;
+      end else if (access_allowed) begin
+        plan = PLAN_READ;
+      end
+    end
+  end
+
+  assign plan_write = write_wanted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plan_kind <= PLAN_NONE;
+      plan_for_write <= 1'b0;
+    end else if (state == OPERATE) begin
+      plan_kind <= settle ? PLAN_NONE : plan;
+      plan_for_write <= plan_write;
+    end
+  end
+
+  // Address of the planned command, from addresses that hold still until it is issued
+  logic [1:0]  plan_ba;
+  logic [12:0] plan_a;
+
+  always_comb begin
+    plan_ba = '0;
+    plan_a = '0;
+    case (plan_kind)
+      PLAN_PRECHARGE: plan_a[10] = 1'b1;
+      PLAN_ACTIVE: {plan_ba, plan_a} = plan_for_write ? write_address[23:9] : read_address[23:9];
+      PLAN_WRITE: {plan_ba, plan_a} = {write_address[23:22], 4'b0000, write_address[8:0]};
+      PLAN_READ: {plan_ba, plan_a} = {read_address[23:22], 4'b0000, read_address[8:0]};
+      default: ;
+    endcase
+  end
+
+  // Word issue, kept apart from the command decision so a take reaches the staging registers in few levels
+  logic in_writing;
+  logic in_reading;
+  logic write_planned;
+  logic read_planned;
+  logic read_go;
+
+  assign read_go = read_enable && !read_load;
+  assign issue_write_word = write_valid && ((in_writing && !write_row_end && !refresh_pending) || write_planned);
+  assign issue_read_word = read_go && ((in_reading && read_room && !read_row_end && !refresh_pending)
+                                       || read_planned);
 
   // Command decision
   logic [3:0]  next_command;
@@ -183,6 +303,7 @@ module sdram_controller #(
   logic        next_dqm;
   state_t      next_state;
   logic [15:0] init_count;
+  logic        init_done;
   logic        second_refresh;
 
   always_comb begin
@@ -195,14 +316,12 @@ module sdram_controller #(
     issue_precharge = 1'b0;
     issue_refresh = 1'b0;
     issue_mode = 1'b0;
-    issue_write_word = 1'b0;
-    issue_read_word = 1'b0;
 
     case (state)
       POWER_UP: begin
         next_command = COMMAND_INHIBIT;
         next_dqm = 1'b1;
-        if (init_count == '0) begin
+        if (init_done) begin
           next_command = COMMAND_PRECHARGE;
           next_a[10] = 1'b1;
           issue_precharge = 1'b1;
@@ -236,54 +355,50 @@ module sdram_controller #(
 
       START_MODE: begin
         next_dqm = 1'b1;
-        if (since_mode >= SINCE_BITS'(T_MRD))
+        if (rule_met[RULE_MRD])
           next_state = OPERATE;
       end
 
       OPERATE: begin
-        if (refresh_pending || (row_open && (write_wanted || read_wanted) && open_row != target_row)) begin
-          // Close the row for a refresh or another row
-          if (row_open) begin
-            if (precharge_allowed) begin
-              next_command = COMMAND_PRECHARGE;
-              next_a[10] = 1'b1;
-              issue_precharge = 1'b1;
-            end
-          end else if (refresh_allowed) begin
+        if (!settle && plan_kind != PLAN_NONE)
+          next_state = ISSUE;
+      end
+
+      ISSUE: begin
+        next_ba = plan_ba;
+        next_a = plan_a;
+        next_state = OPERATE;
+        case (plan_kind)
+          PLAN_PRECHARGE: begin
+            next_command = COMMAND_PRECHARGE;
+            issue_precharge = 1'b1;
+          end
+          PLAN_REFRESH: begin
             next_command = COMMAND_REFRESH;
             issue_refresh = 1'b1;
           end
-        end else if (write_wanted || read_wanted) begin
-          if (!row_open) begin
-            if (activate_allowed) begin
-              next_command = COMMAND_ACTIVE;
-              next_ba = target_row[14:13];
-              next_a = target_row[12:0];
-              issue_active = 1'b1;
-            end
-          end else if (write_wanted) begin
-            if (access_allowed && write_turn_allowed) begin
+          PLAN_ACTIVE: begin
+            next_command = COMMAND_ACTIVE;
+            issue_active = 1'b1;
+          end
+          // A capture stopped or a readback flushed since the plan drops the access
+          PLAN_WRITE:
+            if (write_valid) begin
               next_command = COMMAND_WRITE;
-              next_ba = write_address[23:22];
-              next_a = {4'b0000, write_address[8:0]};
-              issue_write_word = 1'b1;
               next_state = WRITING;
             end
-          end else if (access_allowed) begin
-            next_command = COMMAND_READ;
-            next_ba = read_address[23:22];
-            next_a = {4'b0000, read_address[8:0]};
-            issue_read_word = 1'b1;
-            next_state = READING;
-          end
-        end
+          PLAN_READ:
+            if (read_go) begin
+              next_command = COMMAND_READ;
+              next_state = READING;
+            end
+          default: ;
+        endcase
       end
 
       WRITING: begin
         // Stop at the end of the row, for a refresh, or when the words run out
-        if (write_valid && write_address[8:0] != '0 && !refresh_pending) begin
-          issue_write_word = 1'b1;
-        end else begin
+        if (!issue_write_word) begin
           next_command = COMMAND_TERMINATE;
           next_dqm = 1'b1;
           next_state = OPERATE;
@@ -291,9 +406,7 @@ module sdram_controller #(
       end
 
       READING: begin
-        if (read_wanted && !read_load && read_address[8:0] != '0 && !refresh_pending) begin
-          issue_read_word = 1'b1;
-        end else begin
+        if (!issue_read_word) begin
           next_command = COMMAND_TERMINATE;
           next_state = OPERATE;
         end
@@ -311,16 +424,24 @@ module sdram_controller #(
       state <= POWER_UP;
       ready <= 1'b0;
       init_count <= 16'(INIT_CYCLES);
+      init_done <= 1'b0;
       second_refresh <= 1'b0;
       row_open <= 1'b0;
       open_row <= '0;
       write_wait_count <= '0;
+      write_enough <= 1'b0;
+      settle <= 1'b1;
+      in_writing <= 1'b0;
+      in_reading <= 1'b0;
+      write_planned <= 1'b0;
+      read_planned <= 1'b0;
       write_address <= '0;
       read_address <= '0;
     end else begin
       state <= next_state;
       if (state == POWER_UP && init_count != '0)
         init_count <= init_count - 1'b1;
+      init_done <= init_count == 16'd1 || init_count == '0;
       if (issue_refresh && state == START_REFRESH)
         second_refresh <= 1'b1;
       if (next_state == OPERATE && state == START_MODE)
@@ -328,12 +449,21 @@ module sdram_controller #(
 
       if (issue_active) begin
         row_open <= 1'b1;
-        open_row <= target_row;
+        open_row <= {plan_ba, plan_a};
       end else if (issue_precharge) begin
         row_open <= 1'b0;
       end
 
-      if (!write_valid || (issue_write_word && state == OPERATE))
+      settle <= next_command != COMMAND_NOP || next_state != state || write_load || read_load;
+      write_enough <= write_count >= COUNT_BITS'(BURST_START)
+                      || write_wait_count == ($clog2(WRITE_WAIT+1))'(WRITE_WAIT);
+
+      in_writing <= next_state == WRITING;
+      in_reading <= next_state == READING;
+      write_planned <= next_state == ISSUE && plan == PLAN_WRITE;
+      read_planned <= next_state == ISSUE && plan == PLAN_READ;
+
+      if (!write_valid || write_planned)
         write_wait_count <= '0;
       else if (state == OPERATE && write_wait_count != ($clog2(WRITE_WAIT+1))'(WRITE_WAIT))
         write_wait_count <= write_wait_count + 1'b1;
@@ -355,7 +485,9 @@ module sdram_controller #(
   // into one flip-flop that no I/O cell can hold. The DQ output registers have no reset, because they share
   // their I/O cell with the input registers.
   localparam int PIN_BITS = 1 + 4 + 2 + 13 + 4;
-  localparam logic [PIN_BITS-1:0] PIN_RESET = {1'b0, COMMAND_INHIBIT, 2'b00, 13'd0, 4'hF};
+  // Keep cke high and the masks set through a reset, so a burst cut by an sdram reset runs on masked and
+  // deselected until the start-up precharge, which the memory treats as ordinary operation.
+  localparam logic [PIN_BITS-1:0] PIN_RESET = {1'b1, COMMAND_INHIBIT, 2'b00, 13'd0, 4'hF};
 
   logic [PIN_BITS-1:0] pin_next;
   logic [PIN_BITS-1:0] pin_q;
@@ -391,7 +523,7 @@ module sdram_controller #(
     if (rst)
       dq_release <= 1'b1;
     else
-      dq_release <= !ready || issue_read_word || state == READING || since_read <= SINCE_BITS'(TURNAROUND);
+      dq_release <= !ready || issue_read_word || state == READING || !rule_met[RULE_RELEASE];
   end
 
   (* syn_useioff *) logic [31:0] dq_in_q;

@@ -51,15 +51,6 @@ module spy_capture #(
   localparam logic [2:0] STATUS_BUSY = 3'd5;
 
   localparam logic [15:0] ADDRESS_CONTROL = 16'h0500;
-  localparam logic [15:0] ADDRESS_ARM = 16'h0501;
-  localparam logic [15:0] ADDRESS_TRIGGER = 16'h0502;
-  localparam logic [15:0] ADDRESS_START = 16'h0503;
-  localparam logic [15:0] ADDRESS_LENGTH = 16'h0504;
-  localparam logic [15:0] ADDRESS_STATUS = 16'h0505;
-  localparam logic [15:0] ADDRESS_WRITTEN = 16'h0506;
-  localparam logic [15:0] ADDRESS_IGNORED = 16'h0507;
-  localparam logic [15:0] ADDRESS_LOST = 16'h0508;
-  localparam logic [15:0] ADDRESS_READ_ADDR = 16'h0509;
 
   localparam logic [24:0] LENGTH_MAX = 25'h1000000;
 
@@ -92,26 +83,51 @@ module spy_capture #(
   logic        readback_active;
   logic [$clog2(FLUSH_CYCLES+1)-1:0] flush_count;
 
-  // Decode the access
+  // Take the access into registers, decoded
+  // Every action below starts from these registers, which keeps the address compare off the capture's own
+  // paths. The answer follows a cycle later, which the register port allows.
+  localparam int SELECTS = 10;
+
+  logic                access_valid;
+  logic                access_write;
+  logic [31:0]         access_wdata;
+  logic [SELECTS-1:0]  access_select;
+  logic [SELECTS-1:0]  access_strobe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_valid <= 1'b0;
+      access_strobe <= '0;
+    end else begin
+      access_valid <= reg_valid;
+      for (int index = 0; index < SELECTS; index++)
+        access_strobe[index] <= reg_valid && reg_write && reg_address == ADDRESS_CONTROL + 16'(index);
+    end
+    access_write <= reg_write;
+    access_wdata <= reg_wdata;
+    for (int index = 0; index < SELECTS; index++)
+      access_select[index] <= reg_address == ADDRESS_CONTROL + 16'(index);
+  end
+
   logic write_control, write_arm, write_trigger, write_start_register, write_length;
   logic write_ignored, write_lost, write_read_address;
   logic arm_request, stop_request, register_trigger;
   logic arm_refused, read_refused;
 
-  assign write_control = reg_valid && reg_write && reg_address == ADDRESS_CONTROL;
-  assign write_arm = reg_valid && reg_write && reg_address == ADDRESS_ARM;
-  assign write_trigger = reg_valid && reg_write && reg_address == ADDRESS_TRIGGER;
-  assign write_start_register = reg_valid && reg_write && reg_address == ADDRESS_START;
-  assign write_length = reg_valid && reg_write && reg_address == ADDRESS_LENGTH;
-  assign write_ignored = reg_valid && reg_write && reg_address == ADDRESS_IGNORED;
-  assign write_lost = reg_valid && reg_write && reg_address == ADDRESS_LOST;
-  assign write_read_address = reg_valid && reg_write && reg_address == ADDRESS_READ_ADDR;
+  assign write_control = access_strobe[0];
+  assign write_arm = access_strobe[1];
+  assign write_trigger = access_strobe[2];
+  assign write_start_register = access_strobe[3];
+  assign write_length = access_strobe[4];
+  assign write_ignored = access_strobe[7];
+  assign write_lost = access_strobe[8];
+  assign write_read_address = access_strobe[9];
 
   assign arm_refused = readback_active || state == CAPTURING || state == INITIALIZING;
   assign read_refused = state == ARMED || state == CAPTURING;
-  assign arm_request = write_arm && reg_wdata[0] && !arm_refused;
-  assign stop_request = write_arm && !reg_wdata[0];
-  assign register_trigger = write_trigger && reg_wdata[0];
+  assign arm_request = write_arm && access_wdata[0] && !arm_refused;
+  assign stop_request = write_arm && !access_wdata[0];
+  assign register_trigger = write_trigger && access_wdata[0];
 
   // Start a capture on the armed source
   logic start_capture;
@@ -135,45 +151,99 @@ module spy_capture #(
   end
 
   // Pass the tap to the memory during a capture and drop its words otherwise
-  logic write_fire;
+  // Two words wait in flip-flops between the tap FIFO and the controller, so the controller's take never
+  // reaches the FIFO's block RAM enables in the same cycle. Only SPY_LENGTH words are let in, so the capture
+  // can end a cycle after its last word without writing more.
+  logic [1:0][31:0] staged;
+  logic [1:0]       staged_count;
+  logic             staged_head;
+  logic [24:0]      admit_left;
+  logic             admit_more;
+  logic             stage_fire;
+  logic             write_fire;
+  logic             last_written;
 
-  assign write_valid = tap_valid && state == CAPTURING;
-  assign write_data = tap_data;
+  assign tap_ready = capture_running ? staged_count != 2'd2 && admit_more : 1'b1;
+  assign stage_fire = tap_valid && capture_running && staged_count != 2'd2 && admit_more;
+  assign write_valid = staged_count != '0 && capture_running;
+  assign write_data = staged[staged_head];
   assign write_count = tap_count;
-  assign tap_ready = state == CAPTURING ? write_ready : 1'b1;
   assign write_fire = write_valid && write_ready;
 
+  always_ff @(posedge clk) begin
+    if (rst || !capture_running) begin
+      staged_count <= '0;
+      staged_head <= 1'b0;
+    end else begin
+      staged_count <= staged_count + 2'(stage_fire) - 2'(write_fire);
+      if (write_fire)
+        staged_head <= !staged_head;
+    end
+    if (stage_fire)
+      staged[staged_head ^ staged_count[0]] <= tap_data;
+  end
+
   // Capture state
+  state_t next_state;
+
+  always_comb begin
+    next_state = state;
+    case (state)
+      INITIALIZING:
+        if (memory_ready)
+          next_state = IDLE;
+      IDLE, DONE:
+        if (arm_request)
+          next_state = ARMED;
+      ARMED:
+        if (stop_request)
+          next_state = IDLE;
+        else if (start_capture)
+          next_state = CAPTURING;
+      CAPTURING:
+        if (stop_request || last_written)
+          next_state = DONE;
+      default:
+        next_state = INITIALIZING;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= INITIALIZING;
+      capture_running <= 1'b0;
       control_link <= '0;
       control_source <= '0;
       start <= '0;
       length <= LENGTH_MAX;
       capture_link <= '0;
       capture_source <= '0;
+      admit_left <= '0;
+      admit_more <= 1'b0;
       remaining <= '0;
       written <= '0;
+      last_written <= 1'b0;
       lost_seen <= 1'b0;
       write_load <= 1'b0;
       write_start <= '0;
     end else begin
+      state <= next_state;
+      capture_running <= next_state == CAPTURING;
       write_load <= 1'b0;
 
       if (write_control) begin
-        control_link <= reg_wdata[1:0];
-        control_source <= reg_wdata[5:4];
+        control_link <= access_wdata[1:0];
+        control_source <= access_wdata[5:4];
       end
       if (write_start_register)
-        start <= reg_wdata[23:0];
+        start <= access_wdata[23:0];
       if (write_length) begin
-        if (reg_wdata == '0)
+        if (access_wdata == '0)
           length <= 25'd1;
-        else if (reg_wdata > 32'(LENGTH_MAX))
+        else if (access_wdata > 32'(LENGTH_MAX))
           length <= LENGTH_MAX;
         else
-          length <= reg_wdata[24:0];
+          length <= access_wdata[24:0];
       end
 
       // Follow the link setting only while no capture is armed, so the tap sees it settled
@@ -183,50 +253,44 @@ module spy_capture #(
       if (lost_step != '0)
         lost_seen <= 1'b1;
 
-      case (state)
-        INITIALIZING:
-          if (memory_ready)
-            state <= IDLE;
-        IDLE, DONE:
-          if (arm_request)
-            state <= ARMED;
-        ARMED:
-          if (stop_request)
-            state <= IDLE;
-          else if (start_capture)
-            state <= CAPTURING;
-        CAPTURING:
-          if (stop_request || (write_fire && remaining == 25'd1))
-            state <= DONE;
-        default:
-          state <= INITIALIZING;
-      endcase
-
       if (arm_request) begin
         capture_link <= control_link;
         capture_source <= control_source;
+        admit_left <= length;
+        admit_more <= 1'b1;
         remaining <= length;
         written <= '0;
+        last_written <= 1'b0;
         lost_seen <= 1'b0;
         write_load <= 1'b1;
         write_start <= start;
-      end else if (write_fire) begin
-        remaining <= remaining - 1'b1;
-        written <= written + 1'b1;
+      end else begin
+        if (stage_fire) begin
+          admit_left <= admit_left - 1'b1;
+          admit_more <= admit_left != 25'd1;
+        end
+        if (write_fire) begin
+          remaining <= remaining - 1'b1;
+          written <= written + 1'b1;
+          last_written <= remaining == 25'd1;
+        end
       end
     end
   end
 
-  assign capture_running = state == CAPTURING;
-
   // Counters
+  // The ignored triggers are counted a cycle late, which still adds them to a value written meanwhile.
+  logic [1:0] ignored_count;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      ignored_count <= '0;
       ignored <= '0;
       lost <= '0;
     end else begin
-      ignored <= add_saturating(write_ignored ? reg_wdata : ignored, 16'(ignored_step));
-      lost <= add_saturating(write_lost ? reg_wdata : lost, lost_step);
+      ignored_count <= ignored_step;
+      ignored <= add_saturating(write_ignored ? access_wdata : ignored, 16'(ignored_count));
+      lost <= add_saturating(write_lost ? access_wdata : lost, lost_step);
     end
   end
 
@@ -250,7 +314,7 @@ module spy_capture #(
       read_load <= start_readback;
       if (start_readback) begin
         readback_active <= 1'b1;
-        read_start <= reg_wdata[23:0];
+        read_start <= access_wdata[23:0];
       end else if (end_readback) begin
         readback_active <= 1'b0;
       end
@@ -264,12 +328,21 @@ module spy_capture #(
   end
 
   assign read_enable = readback_active && !readback_flush && !readback_write_rst;
-  assign read_room = readback_count < COUNT_BITS'(READBACK_DEPTH - 16);
+
+  // Judge the readback room a cycle late, which the 16 spare entries cover
+  always_ff @(posedge clk)
+    read_room <= readback_count < COUNT_BITS'(READBACK_DEPTH - 16);
 
   // Answer the access
+  // The next readback address is the fetch address less the words on their way and in the FIFO, and it is
+  // a few cycles late because the FIFO's read pointer crosses from the eth domain.
+  logic [23:0] words_ahead;
   logic [23:0] next_readback_address;
 
-  assign next_readback_address = read_address - 24'(read_pending) - 24'(readback_count);
+  always_ff @(posedge clk) begin
+    words_ahead <= 24'(read_pending) + 24'(readback_count);
+    next_readback_address <= read_address - words_ahead;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -277,31 +350,31 @@ module spy_capture #(
       reg_status <= STATUS_OK;
       reg_rdata <= '0;
     end else begin
-      reg_done <= reg_valid;
-      if (reg_valid) begin
+      reg_done <= access_valid;
+      if (access_valid) begin
         reg_status <= STATUS_OK;
         reg_rdata <= '0;
-        case (reg_address)
-          ADDRESS_CONTROL: reg_rdata <= {26'd0, control_source, 2'd0, control_link};
-          ADDRESS_ARM: if (reg_write && reg_wdata[0] && arm_refused) reg_status <= STATUS_BUSY;
-          ADDRESS_TRIGGER: ;
-          ADDRESS_START: reg_rdata <= {8'd0, start};
-          ADDRESS_LENGTH: reg_rdata <= {7'd0, length};
-          ADDRESS_STATUS: begin
+        case (1'b1)
+          access_select[0]: reg_rdata <= {26'd0, control_source, 2'd0, control_link};
+          access_select[1]: if (access_write && access_wdata[0] && arm_refused) reg_status <= STATUS_BUSY;
+          access_select[2]: ;
+          access_select[3]: reg_rdata <= {8'd0, start};
+          access_select[4]: reg_rdata <= {7'd0, length};
+          access_select[5]: begin
             reg_rdata <= {22'd0, readback_active, lost_seen, 5'd0, state};
-            if (reg_write)
+            if (access_strobe[5])
               reg_status <= STATUS_READ_ONLY;
           end
-          ADDRESS_WRITTEN: begin
+          access_select[6]: begin
             reg_rdata <= {7'd0, written};
-            if (reg_write)
+            if (access_strobe[6])
               reg_status <= STATUS_READ_ONLY;
           end
-          ADDRESS_IGNORED: reg_rdata <= ignored;
-          ADDRESS_LOST: reg_rdata <= lost;
-          ADDRESS_READ_ADDR: begin
+          access_select[7]: reg_rdata <= ignored;
+          access_select[8]: reg_rdata <= lost;
+          access_select[9]: begin
             reg_rdata <= {8'd0, next_readback_address};
-            if (reg_write && read_refused)
+            if (access_write && read_refused)
               reg_status <= STATUS_BUSY;
           end
           default: reg_status <= STATUS_NO_REGISTER;

@@ -154,13 +154,14 @@ module spy_tap
     .q  (lost_gray_at_sdram)
   );
 
-  assign lost_now = from_gray(lost_gray_at_sdram);
-
+  // Decode the Gray count in one cycle and take the difference in the next
   always_ff @(posedge sdram_clk) begin
     if (read_rst) begin
+      lost_now <= '0;
       lost_seen <= '0;
       lost_step <= '0;
     end else begin
+      lost_now <= from_gray(lost_gray_at_sdram);
       lost_seen <= lost_now;
       lost_step <= lost_now - lost_seen;
     end

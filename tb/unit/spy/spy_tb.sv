@@ -124,12 +124,8 @@ module spy_tb;
     .sdram_dq       (sdram_dq)
   );
 
-  // Memory model, checking every command and timing rule
-`ifdef SPY_SDRAM_MODEL
+  // Memory model, which stops the run on any command, timing, refresh or bus violation
   sdram_model #(.INIT_WAIT(INIT_CYCLES * 7.5 - 100.0)) memory (
-`else
-  sdram_stand_in #(.INIT_WAIT(INIT_CYCLES * 7.5 - 100.0)) memory (
-`endif
     .clk  (sdram_clk),
     .cke  (sdram_cke),
     .cs_n (sdram_cs_n),
@@ -275,10 +271,10 @@ module spy_tb;
     words.delete();
     write_register(SPY_READ_ADDR, address, status);
     complete = status == OK;
-    @(posedge eth_clk);
+    // Choose the ready and take the word between edges, where the FIFO outputs are settled
     while (complete && words.size() < count) begin
-      readback_ready <= $urandom_range(3) != 0;
-      @(posedge eth_clk);
+      @(negedge eth_clk);
+      readback_ready = $urandom_range(3) != 0;
       if (readback_valid && readback_ready) begin
         words.push_back(readback_data);
         stall = 0;
@@ -286,7 +282,8 @@ module spy_tb;
         complete = 1'b0;
       end
     end
-    readback_ready <= 1'b0;
+    @(negedge eth_clk);
+    readback_ready = 1'b0;
   endtask
 
   // Compare a readback with the words a link offered
@@ -560,6 +557,8 @@ module spy_tb;
     write_register(SPY_ARM, 1, status);
     #10000;
     check(capture_running, "capture running before the sdram reset");
+    // The reset stops refresh, so the model may drop its contents until the start-up is done
+    memory.tolerate_lapse = 1'b1;
     @(posedge sdram_core_clk);
     sdram_rst <= 1'b1;
     repeat (10) @(posedge sdram_core_clk);
@@ -570,6 +569,7 @@ module spy_tb;
     check(value == 32'h0100_0000, "sdram reset returns the registers to their reset values");
     wait_state(3'd0, 20, reached);
     check(reached, "memory starts again after the sdram reset");
+    memory.tolerate_lapse = 1'b0;
     capture_and_compare("after sdram reset", 1, 2, 500000, 1500, 1'b0);
 
     // Eth reset alone during a readback
@@ -588,11 +588,7 @@ module spy_tb;
     check(complete && words.size() == 1500, "readback runs again after the eth reset");
 
     // Report
-`ifndef SPY_SDRAM_MODEL
-    check(memory.errors == 0, $sformatf("memory stand-in saw %0d rule violations", memory.errors));
-    $display("spy_tb: memory wrote %0d words, read %0d, %0d refreshes", memory.words_written, memory.words_read,
-             memory.refreshes);
-`endif
+    memory.report();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

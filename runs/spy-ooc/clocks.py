@@ -1,0 +1,5 @@
+ctx.addClock("sdram_core_clk", 177)
+ctx.addClock("sdram_pin_clk", 177)
+ctx.addClock("core_clk", 115)
+ctx.addClock("eth_clk", 167)
+ctx.addClock("bx_clk", 54)
