@@ -60,6 +60,7 @@ module core_registers
   localparam int LINK_CODE_ERRORS = 0;
   localparam int LINK_DISPARITY_ERRORS = 1;
   localparam int LINK_ALIGN_ERRORS = 2;
+  localparam int LINK_LATE_HITS = 3;
   localparam int LINK_SP_WORDS = 10;
   localparam int SLOT_BASE = 'h80;
   localparam int SLOT_STRIDE = 8;
@@ -101,7 +102,25 @@ module core_registers
     return own;
   endfunction
 
+  // Counters whose step is 0 or 1 in every cycle
+  function automatic logic [255:0] single_counters();
+    logic [255:0] single;
+    single = '0;
+    for (int i = 'h07; i <= 'h09; i++)
+      single[i] = 1'b1;
+    for (int l = 0; l < LINKS; l++)
+      for (int k = 0; k < LINK_COUNTERS; k++)
+        if (k != LINK_LATE_HITS)
+          single[LINK_BASE + LINK_STRIDE * l + k] = 1'b1;
+    for (int k = 0; k < SLOTS; k++)
+      for (int j = 0; j < SLOT_STRIDE; j++)
+        if (j != SLOT_CLUSTERS && j != SLOT_QUEUE_MAX && j != SLOT_LOST)
+          single[SLOT_BASE + SLOT_STRIDE * k + j] = 1'b1;
+    return single;
+  endfunction
+
   localparam logic [255:0] BANK_COUNTERS = bank_counters();
+  localparam logic [255:0] SINGLE_COUNTERS = single_counters();
   localparam logic [255:0] OWN_COUNTERS = own_counters();
 
   // Clusters an SP holds on its own: the runs in its occupied-row mask
@@ -287,11 +306,16 @@ module core_registers
   end
 
   // Count in the bank
+  // A sweep of 256 indices lasts at most 342 cycles, because a register
+  // access takes at most one cycle in four, so steps of up to 31 need 14 bits
+  // and single steps 9.
   counter_bank #(
     .COUNTERS    (256),
     .STEP_BITS   (5),
     .PENDING_BITS(14),
-    .USED        (BANK_COUNTERS)
+    .USED        (BANK_COUNTERS),
+    .SINGLE      (SINGLE_COUNTERS),
+    .SINGLE_BITS (9)
   ) counters (
     .clk          (clk),
     .rst          (rst),

@@ -5,6 +5,8 @@ module counter_bank #(
   parameter int                  STEP_BITS = 5,
   parameter int                  PENDING_BITS = 11,
   parameter logic [COUNTERS-1:0] USED = '1,
+  parameter logic [COUNTERS-1:0] SINGLE = '0,
+  parameter int                  SINGLE_BITS = PENDING_BITS,
   localparam int                 ADDRESS_BITS = COUNTERS > 2 ? $clog2(COUNTERS) : 1
 ) (
   input  logic                               clk,
@@ -29,7 +31,8 @@ module counter_bank #(
   // the same three stages, so a read returns the total with every step before
   // its cycle, and a write keeps the step of its cycle. A sweep takes COUNTERS
   // cycles when nothing else runs, and PENDING_BITS must hold the largest step
-  // sum over a sweep stretched by the accesses.
+  // sum over a sweep stretched by the accesses. Indices in SINGLE step by at
+  // most one a cycle and sum in SINGLE_BITS.
   typedef enum logic [1:0] {
     OPERATION_SWEEP,
     OPERATION_READ,
@@ -55,6 +58,7 @@ module counter_bank #(
   logic [ADDRESS_BITS-1:0] fetch_address;
   logic [PENDING_BITS-1:0] fetch_pending;
   logic                    fetch_written;
+  logic                    fetch_single;
   logic [31:0]             fetch_data;
 
   logic                    update_valid;
@@ -62,6 +66,7 @@ module counter_bank #(
   logic [ADDRESS_BITS-1:0] update_address;
   logic [PENDING_BITS-1:0] update_pending;
   logic                    update_written;
+  logic                    update_single;
   logic [31:0]             update_data;
   entry_t                  update_entry;
 
@@ -102,14 +107,16 @@ module counter_bank #(
   // Sum the steps of every used counter
   for (genvar i = 0; i < COUNTERS; i++) begin : gather
     if (USED[i]) begin : used
-      logic [PENDING_BITS-1:0] count;
-      logic                    flushed;
+      localparam int WIDTH = SINGLE[i] ? SINGLE_BITS : PENDING_BITS;
+
+      logic [WIDTH-1:0] count;
+      logic             flushed;
 
       always_ff @(posedge clk) begin
         if (rst)
           count <= '0;
         else
-          count <= count + PENDING_BITS'(step[i]);
+          count <= count + WIDTH'(step[i]);
       end
 
       always_ff @(posedge clk) begin
@@ -119,8 +126,15 @@ module counter_bank #(
           flushed <= 1'b1;
       end
 
-      assign pending[i] = count;
+      assign pending[i] = PENDING_BITS'(count);
       assign written[i] = flushed;
+
+`ifndef SYNTHESIS
+      always_ff @(posedge clk) begin
+        if (!rst && SINGLE[i] && step[i] > STEP_BITS'(1))
+          $fatal(1, "counter_bank %m: step %0d at single-step index %0d", step[i], i);
+      end
+`endif
     end else begin : unused
       assign pending[i] = '0;
       assign written[i] = 1'b0;
@@ -151,12 +165,14 @@ module counter_bank #(
     fetch_address <= issue_address;
     fetch_pending <= pending[issue_address];
     fetch_written <= written[issue_address];
+    fetch_single <= SINGLE[issue_address];
     fetch_data <= write_data;
 
     update_operation <= fetch_operation;
     update_address <= fetch_address;
     update_pending <= fetch_pending;
     update_written <= fetch_written;
+    update_single <= fetch_single;
     update_data <= fetch_data;
     update_entry <= stored;
   end
@@ -174,7 +190,12 @@ module counter_bank #(
       base = '0;
   end
 
-  assign difference = update_pending - base.taken;
+  // A narrow sum wraps at SINGLE_BITS, so its difference is taken there too
+  always_comb begin
+    difference = update_pending - base.taken;
+    if (update_single)
+      difference = difference & PENDING_BITS'((1 << SINGLE_BITS) - 1);
+  end
   assign sum = {1'b0, base.total} + 33'(difference);
   assign result.taken = update_pending;
   assign result.total = update_operation == OPERATION_WRITE ? update_data

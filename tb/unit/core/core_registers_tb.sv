@@ -104,6 +104,14 @@ module core_registers_tb;
     return 1'b0;
   endfunction
 
+  // Counters whose step is never above 1
+  function automatic bit single_index(input int index);
+    if (index >= 'h07 && index <= 'h09) return 1'b1;
+    if (index >= 'h10 && index < 'h50 && index % 16 <= 12 && index % 16 != 3) return 1'b1;
+    if (index >= 'h80 && index < 'hC0 && index % 8 != 1 && index % 8 != 5 && index % 8 != 7) return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit queue_index(input int index);
     return index >= 'h80 && index < 'hC0 && index % 8 == 5;
   endfunction
@@ -337,7 +345,7 @@ module core_registers_tb;
     quiet();
     for (int i = 0; i < 256; i++)
       if (bank_index(i) && !own_index(i) && $urandom_range(99) < density)
-        counter_step[i] = 5'($urandom_range(31));
+        counter_step[i] = single_index(i) ? 5'($urandom_range(1)) : 5'($urandom_range(31));
     code_error_pulse = 4'($urandom);
     disparity_error_pulse = 4'($urandom);
     align_error_pulse = 4'($urandom);
@@ -531,7 +539,7 @@ module core_registers_tb;
     quiet();
     for (int ahead = 1; ahead <= 3; ahead++) begin
       int index;
-      index = 'h30 + ahead;
+      index = 'h33 + ahead;
       counter_step[index] = 5'd1;
       // Let the write issue one to three cycles before the sweep's turn on the same index
       while (int'(dut.counters.sweep) != index - ahead) @(negedge clk);

@@ -192,7 +192,7 @@ module monitor_tb;
     if (traffic) begin
       bx_record = 1'($urandom_range(1));
       for (int l = 0; l < LINKS; l++)
-        counter_step['h1A + 16 * l] = 5'($urandom_range(3));
+        counter_step['h1A + 16 * l] = 5'($urandom_range(1));
       counter_step['h07] = 5'($urandom_range(1));
       for (int k = 0; k < SLOTS; k++) begin
         // Take a new event, or show an offer that the slot does not take
