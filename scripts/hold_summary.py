@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+"""Worst hold slack of every clock, from a nextpnr report and the clock delays of its routed design"""
+
+import argparse
+import json
+import sys
+
+DATABASE = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
+
+# Timing database entries that hold the hold times of each nextpnr cell type
+DATABASE_CELLS = {
+    "TRELLIS_FF": ("SLOGICB",),
+    "TRELLIS_COMB": ("SLOGICB",),
+    "TRELLIS_RAMW": ("SDPRAME", "SRAMWB"),
+    "DP16KD": ("DP16KD",),
+    "MULT18X18D": ("MULT18X18D",),
+    "IOLOGIC": ("IOLOGIC",),
+    "SIOLOGIC": ("IOLOGIC",),
+}
+
+# Flip-flop ports with their own hold time in SLOGICB
+FLOP_PORTS = {"DI": ("DI0", "DI1"), "M": ("M0", "M1"), "CE": ("CE",), "LSR": ("LSR",)}
+
+
+def load_hold_times(path):
+    with open(path) as handle:
+        database = json.load(handle)
+    worst = {}
+    by_pin = {}
+    for kind, prefixes in DATABASE_CELLS.items():
+        values = []
+        for name, entries in database.items():
+            if not name.startswith(prefixes):
+                continue
+            for entry in entries:
+                if entry.get("type") == "SetupHold":
+                    hold = max(entry["hold"]) / 1000.0
+                    values.append(hold)
+                    if kind == "TRELLIS_FF" and isinstance(entry.get("pin"), str):
+                        by_pin[entry["pin"]] = max(by_pin.get(entry["pin"], 0.0), hold)
+        if not values:
+            sys.exit("hold_summary: no hold times for %s in %s" % (kind, path))
+        worst[kind] = max(values)
+    flop = {}
+    for port, pins in FLOP_PORTS.items():
+        if not all(pin in by_pin for pin in pins):
+            sys.exit("hold_summary: no hold time for flip-flop port %s in %s" % (port, path))
+        flop[port] = max(by_pin[pin] for pin in pins)
+    return worst, flop
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
+    parser.add_argument("clock_delays", help="JSON written by flow/clock_delays.py after routing")
+    parser.add_argument("--database", default=DATABASE)
+    args = parser.parse_args()
+
+    try:
+        worst_hold, flop_hold = load_hold_times(args.database)
+        with open(args.report) as handle:
+            nets = json.load(handle)["detailed_net_timings"]
+        with open(args.clock_delays) as handle:
+            clocked = json.load(handle)
+    except (OSError, ValueError, KeyError) as error:
+        sys.exit("hold_summary: cannot read the inputs (%s)" % error)
+
+    clocks = {}
+    unknown = 0
+    for net in nets:
+        launch = net["event"]
+        for endpoint in net["endpoints"]:
+            capture = endpoint["event"]
+            if capture != launch or capture == "<async>":
+                continue
+            clock_net = capture.split(" ", 1)[1]
+            cell = clocked.get(endpoint["cell"])
+            if cell is None:
+                unknown += 1
+                print("hold_summary: no clock delay for %s.%s" % (endpoint["cell"], endpoint["port"]))
+                continue
+            ports = [delay for name, delay in cell["clocks"].values() if name == clock_net]
+            if not ports or cell["type"] not in worst_hold:
+                unknown += 1
+                print("hold_summary: %s (%s) has no clock pin on %s" % (endpoint["cell"], cell["type"], clock_net))
+                continue
+            hold = flop_hold.get(endpoint["port"], worst_hold["TRELLIS_FF"]) if cell["type"] == "TRELLIS_FF" \
+                else worst_hold[cell["type"]]
+            slack = endpoint["delay"][0] - max(ports) - hold
+            entry = clocks.setdefault(clock_net, [float("inf"), "", 0])
+            entry[2] += 1
+            if slack < entry[0]:
+                entry[0] = slack
+                entry[1] = "%s.%s" % (endpoint["cell"], endpoint["port"])
+
+    failed = unknown
+    for clock_net, (slack, where, count) in sorted(clocks.items()):
+        verdict = "ok  " if slack >= 0 else "FAIL"
+        if slack < 0:
+            failed += 1
+        print("hold_summary: %s %-34s worst %6.3f ns over %6d endpoints at %s" % (
+            verdict, clock_net[:34], slack, count, where[:70]))
+    if not clocks:
+        print("hold_summary: the report has no same-clock endpoint")
+        failed += 1
+    print("%d passed, %d failed" % (len(clocks) - sum(1 for value in clocks.values() if value[0] < 0), failed))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
