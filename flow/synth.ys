@@ -1,5 +1,12 @@
 # Full-image synthesis
-read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v -f rtl/files.f --top readout_top
+read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v -f rtl/files.f --top readout_top --keep-hierarchy
+
+# Keep every reset synchronizer as a module of its own, because opt_merge joins identical copies once flattened
+setattr -mod -set keep_hierarchy 1 reset_sync$*
+
 hierarchy -check -top readout_top
-synth_ecp5 -top readout_top -nowidelut -json build/flow/readout_top.json
-tee -o build/flow/synth_stat.txt stat
+synth_ecp5 -top readout_top -nowidelut
+
+# Flatten only after mapping, when no pass merges cells any more
+setattr -mod -unset keep_hierarchy *
+flatten

@@ -122,12 +122,14 @@ module readout_top
   // Give each unit its own copy of the core and tx resets, asserted at once and released two cycles after the
   // domain reset. Every copy has the same depth, so the units of a domain still leave reset in the same cycle,
   // and no reset net has to reach across the die. The timing unit keeps the domain reset itself, because its
-  // release sets which BX has s = 0.
+  // release sets which BX has s = 0. The transmitters synchronize the tx reset themselves, at the same depth.
+  // Synthesis keeps each reset_sync as its own module (flow/synth.ys), because identical copies are merged
+  // otherwise, and scripts/copy_check.py counts them in the netlist.
   localparam int CORE_RESETS = LINKS + SLOTS + 1;
-  localparam int TX_RESETS = SLOTS + OUT_LINKS + 2;
+  localparam int TX_RESETS = SLOTS + 2;
   localparam int CORE_RESET_ALIGNER = LINKS + SLOTS;
-  localparam int TX_RESET_ENCODER = SLOTS + OUT_LINKS;
-  localparam int TX_RESET_STATUS = SLOTS + OUT_LINKS + 1;
+  localparam int TX_RESET_ENCODER = SLOTS;
+  localparam int TX_RESET_STATUS = SLOTS + 1;
 
   logic [CORE_RESETS-1:0] core_rst_unit;
   logic [TX_RESETS-1:0]   tx_rst_unit;
@@ -275,14 +277,7 @@ module readout_top
     .counter_data      (counter_data)
   );
 
-  // Engine slots, each with its own registered copy of the local sequence number, which only ages events
-  logic [15:0]       slot_seq [SLOTS];
-
-  always_ff @(posedge core_clk) begin
-    for (int slot = 0; slot < SLOTS; slot++)
-      slot_seq[slot] <= core_seq;
-  end
-
+  // Engine slots
   logic [SLOTS-1:0]  sum_valid;
   logic [SLOTS-1:0]  sum_ready;
   event_summary_t    summary [SLOTS];
@@ -298,6 +293,18 @@ module readout_top
   logic [SLOTS-1:0]  slot_skip_pulse;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : engine
+    // Give each slot its own registered copy of the local sequence number, which only ages events. Each copy is
+    // cleared by its slot's own reset, which keeps the copies apart in synthesis, and holds the value it would
+    // have had without the clear, because core_seq is zero in the same cycles.
+    logic [15:0] now_seq;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst_unit[LINKS + slot])
+        now_seq <= '0;
+      else
+        now_seq <= core_seq;
+    end
+
     engine_slot slot_engine (
       .clk_core            (core_clk),
       .rst_core            (core_rst_unit[LINKS + slot]),
@@ -307,7 +314,7 @@ module readout_top
       .sp_valid            (sp_valid[slot]),
       .sp_ready            (sp_ready[slot]),
       .sp                  (sp[slot]),
-      .now_seq             (slot_seq[slot]),
+      .now_seq             (now_seq),
       .insert_limit        (cfg_insert_limit),
       .clk_tx              (tx_clk),
       .rst_tx              (tx_rst_unit[slot]),
@@ -360,7 +367,7 @@ module readout_top
     link_tx tx (
       .clk        (tx_clk),
       .eclk       (tx_eclk),
-      .rst        (tx_rst_unit[SLOTS + link]),
+      .rst        (tx_rst),
       .col_request(col_request[link]),
       .column     (column[link]),
       .out_data   (out_data[TX_LANES*link +: TX_LANES]),
