@@ -12,30 +12,50 @@ module link_tx (
 
   import line_code_pkg::*;
 
-  // Two symbols leave every five cycles. Columns are asked for in phases 2
-  // and 4 and arrive one cycle later. Both disparity forms are encoded in
-  // the next cycle and the lane's disparity picks one in the cycle after, so
-  // each code is ready in phase 0 or 2 and the disparity loop stays short.
-  logic [2:0] phase;
-  logic       column_due;
-  logic       choose;
-  logic       started;
+  // Synchronize the domain reset here, so its long route ends in two flops
+  // by the pins instead of in the lane logic
+  logic local_rst;
+
+  reset_sync reset_copy (
+    .clk      (clk),
+    .rst_async(rst),
+    .rst      (local_rst)
+  );
+
+  // Two symbols leave every five cycles. Columns are asked for in phases 1
+  // and 3 and arrive one cycle later, and a register by the lanes takes them
+  // a cycle after that, so the route from the framer ends in a flop. Both
+  // disparity forms are encoded in the next cycle and the lane's disparity
+  // picks one in the cycle after, so each code is ready in phase 0 or 2 and
+  // the disparity loop stays short.
+  logic [2:0]      phase;
+  logic            column_due;
+  logic            encode_due;
+  logic            choose;
+  logic            started;
+  logic [6:0][8:0] column_near;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       phase <= 3'd2;
       column_due <= 1'b0;
+      encode_due <= 1'b0;
       choose <= 1'b0;
       started <= 1'b0;
     end else begin
       phase <= phase == 3'd4 ? 3'd0 : phase + 3'd1;
       column_due <= col_request;
-      choose <= column_due;
+      encode_due <= column_due;
+      choose <= encode_due;
       if (choose) started <= 1'b1;
     end
   end
 
-  assign col_request = !rst && (phase == 3'd2 || phase == 3'd4);
+  always_ff @(posedge clk) begin
+    if (column_due) column_near <= column;
+  end
+
+  assign col_request = !local_rst && (phase == 3'd1 || phase == 3'd3);
 
   for (genvar lane = 0; lane < 7; lane++) begin : g_lane
     logic       rd;
@@ -47,14 +67,14 @@ module link_tx (
 
     // Encode both forms, then select with this lane's own disparity
     always_ff @(posedge clk) begin
-      if (column_due) begin
-        negative <= encode(column[lane], 1'b0);
-        positive <= encode(column[lane], 1'b1);
+      if (encode_due) begin
+        negative <= encode(column_near[lane], 1'b0);
+        positive <= encode(column_near[lane], 1'b1);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (local_rst) begin
         rd <= 1'b0;
       end else if (choose) begin
         code <= rd ? positive[10:1] : negative[10:1];
@@ -65,7 +85,7 @@ module link_tx (
     // Gear 10 bits down to 4, bit a first
     always_ff @(posedge clk) begin
       if (phase == 3'd1) code_tail <= code[1:0];
-      if (rst || !started) begin
+      if (local_rst || !started) begin
         nibble <= '0;
       end else begin
         case (phase)
@@ -81,7 +101,7 @@ module link_tx (
     ODDRX2F oddr (
       .SCLK(clk),
       .ECLK(eclk),
-      .RST(rst),
+      .RST(local_rst),
       .D0(nibble[3]),
       .D1(nibble[2]),
       .D2(nibble[1]),
@@ -94,7 +114,7 @@ module link_tx (
   ODDRX2F clock_oddr (
     .SCLK(clk),
     .ECLK(eclk),
-    .RST(rst),
+    .RST(local_rst),
     .D0(1'b1),
     .D1(1'b0),
     .D2(1'b1),
