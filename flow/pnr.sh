@@ -9,15 +9,19 @@ mkdir -p "$run_dir"
 
 echo "pnr: seed $seed started $(date -u +%H:%M:%S), log in $run_dir/nextpnr.log"
 status=0
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+RUN_DIR="$run_dir" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --lpf constraints/readout.lpf \
   --json "$flow_dir/readout_top.json" \
+  --pre-place flow/floorplan.py \
+  --post-route flow/post_route.py \
   --placer static --seed "$seed" \
   --report "$run_dir/report.json" \
   --detailed-timing-report \
   --placed-svg "$run_dir/placed.svg" \
   --textcfg "$run_dir/readout_top.config" \
-  --log "$run_dir/nextpnr.log" > /dev/null 2>&1 || status=$?
+  --log "$run_dir/nextpnr.log" > "$run_dir/nextpnr.out" 2>&1 || status=$?
+
+grep "^floorplan:" "$run_dir/nextpnr.out" || echo "pnr: seed $seed printed no floorplan lines"
 
 echo "pnr: seed $seed ended $(date -u +%H:%M:%S) with status $status"
 exit $status
