@@ -1,19 +1,75 @@
 #!/usr/bin/env bash
-# Placement picture from a nextpnr placed SVG
+# Placement picture coloured by unit
 set -euo pipefail
 
-placed=$1
+if [ $# -ne 2 ]; then
+  echo "usage: placement_picture.sh PLACEMENT.json PICTURE.png" >&2
+  exit 2
+fi
+placement=$1
 picture=$2
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-# Redraw every used bel as a solid square, because single cells vanish at 800 pixels
-{
-  echo '<svg viewBox="0 0 6392.5 4847.5" width="6392.5" height="4847.5" xmlns="http://www.w3.org/2000/svg">'
-  echo '<rect x="0" y="0" width="6392.5" height="4847.5" fill="#ffffff"/>'
-  echo '<rect x="40" y="40" width="6312" height="4767" fill="#e8e8e8"/>'
-  awk -F'"' '/fill="#FF8080"/ { printf "<rect x=\"%d\" y=\"%d\" width=\"24\" height=\"24\" fill=\"#c00000\"/>\n", $2 - 10, $4 - 10 }' "$placed"
-  echo '</svg>'
-} > "$work/picture.svg"
-convert -density 12 "$work/picture.svg" -resize 800x800 -colors 8 "$picture"
-echo "placement_picture: $(grep -c 'fill="#FF8080"' "$placed") used bels drawn into $picture ($(stat -c %s "$picture") bytes)"
+# Draw one square per used tile in the colour of the unit that owns most of its cells
+python3 - "$placement" "$work/picture.svg" <<'EOF'
+import collections
+import json
+import re
+import sys
+
+UNITS = [
+    ("receivers", r"receiver\[", "#1f77b4"),
+    ("aligner and switch", r"aligner\.", "#ff7f0e"),
+    ("engine slot 0", r"engine\[0\]\.", "#2ca02c"),
+    ("engine slot 1", r"engine\[1\]\.", "#98df8a"),
+    ("engine slot 2", r"engine\[2\]\.", "#17becf"),
+    ("engine slot 3", r"engine\[3\]\.", "#9edae5"),
+    ("engine slot 4", r"engine\[4\]\.", "#8c564b"),
+    ("engine slot 5", r"engine\[5\]\.", "#c49c94"),
+    ("engine slot 6", r"engine\[6\]\.", "#bcbd22"),
+    ("engine slot 7", r"engine\[7\]\.", "#dbdb8d"),
+    ("encoder", r"encoder\.", "#d62728"),
+    ("transmitters", r"transmitter\[", "#e377c2"),
+    ("spy and SDRAM", r"spy", "#9467bd"),
+    ("Ethernet and registers", r"(eth|reg|register)", "#7f7f7f"),
+    ("other", r"", "#404040"),
+]
+SCALE = 8
+
+with open(sys.argv[1]) as handle:
+    cells = json.load(handle)
+if not cells:
+    sys.exit("placement_picture: no placed cells in " + sys.argv[1])
+
+tiles = collections.defaultdict(collections.Counter)
+counts = collections.Counter()
+for name, (x, y, kind, owner) in cells.items():
+    for index, (unit, pattern, colour) in enumerate(UNITS):
+        if re.match(pattern, owner):
+            tiles[(x, y)][index] += 1
+            counts[index] += 1
+            break
+
+width = 127 * SCALE + 260
+height = 96 * SCALE
+out = ['<svg xmlns="http://www.w3.org/2000/svg" width="%d" height="%d">' % (width, height),
+       '<rect x="0" y="0" width="%d" height="%d" fill="#ffffff"/>' % (width, height),
+       '<rect x="0" y="0" width="%d" height="%d" fill="#f2f2f2"/>' % (127 * SCALE, height)]
+for (x, y), owners in sorted(tiles.items()):
+    colour = UNITS[owners.most_common(1)[0][0]][2]
+    out.append('<rect x="%d" y="%d" width="%d" height="%d" fill="%s"/>' % (x * SCALE, y * SCALE, SCALE, SCALE, colour))
+for row, (unit, pattern, colour) in enumerate(UNITS):
+    top = 20 + 24 * row
+    out.append('<rect x="%d" y="%d" width="16" height="16" fill="%s"/>' % (127 * SCALE + 12, top, colour))
+    out.append('<text x="%d" y="%d" font-family="DejaVu Sans" font-size="14">%s (%d)</text>' % (
+        127 * SCALE + 36, top + 13, unit, counts[row]))
+out.append("</svg>")
+with open(sys.argv[2], "w") as handle:
+    handle.write("\n".join(out))
+print("placement_picture: %d cells on %d tiles, %d not named after a unit" % (
+    sum(counts.values()), len(tiles), counts[len(UNITS) - 1]))
+EOF
+
+convert "$work/picture.svg" +dither -colors 64 "$picture"
+echo "placement_picture: wrote $picture ($(stat -c %s "$picture") bytes)"
