@@ -60,7 +60,8 @@ Encoder, reorder       1      tx          24    ``event_summary_t`` and
 Link transmitter       2      tx          4     columns in, lanes out
 Spy capture, SDRAM     1      sdram       8     spy tap in, SDRAM pins
 Ethernet, registers    1      eth         8     RGMII pins, register bus out
-Monitor counters       1      bx, core    16    event summaries in, registers out
+Core registers         1      core, bx    16    counter steps and slot pulses in,
+                                                register port out
 =====================  =====  ==========  ====  =====================================
 
 Link receiver
@@ -122,10 +123,10 @@ because after a reset of the bx domain the local BXID is not the front end's
 until the first BX reset command. Its close, drop, epoch and rejoin protocol
 is checked in Murphi (Protocol checks document).
 
-The link and aligner counters of the register map are 32-bit saturating
-totals in a counter bank, one DP16KD swept one counter a cycle and read by
-address. In flip-flops they formed one of the two widest logic cones of the
-aligner and lay on its worst paths (``runs/core-ooc``, runs C and D).
+The aligner passes the steps of its counters to the core register block
+each cycle (see `Core registers and monitor`_). Its own 32-bit counters in
+flip-flops had formed one of the two widest logic cones of the aligner and
+lay on its worst paths (``runs/core-ooc``, runs C and D).
 
 Eight-way switch
 ~~~~~~~~~~~~~~~~
@@ -210,15 +211,62 @@ handshake, and an access that does not finish within the time-out ends with
 an error, so the bus never hangs. Clock status of every domain is measured
 in the eth domain and can be read without the bunch clock.
 
-Monitor counters
-~~~~~~~~~~~~~~~~
+Core registers and monitor
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This unit is planned and not built yet. It counts SPs, clusters and events
-over snapshot intervals and keeps clusters per BXID in a 3564-entry RAM, as
-"Real-time luminosity and detector monitoring using FPGAs at LHCb
-experiment", section 4.1.3 (RAM counters), describes. Two banks are swapped
-at each counter snapshot, so you read one complete interval while the next
-one is counted.
+The core register block answers the register port of the core domain for
+addresses 0x0200 to 0x02FF and 0x0600 to 0x06FF. It keeps ``FLIP``,
+``STALL_LIMIT``, ``INSERT_LIMIT`` and the queue maxima in flip-flops and the
+other counters of the map in a counter bank. The aligner passes the steps of
+its counters, and the block forms the rest from the receivers' error pulses
+and the slots' pulses, registered once.
+
+The counter bank holds 114 counters of a 256-index map in one RAM. Each
+counter adds its steps into a free-running sum in flip-flops. The RAM keeps,
+for each index, the 32-bit saturating total and the sum at which the total
+was last brought up to date, and a sweep adds the difference to the total,
+one index a cycle. A register access takes the sweep's cycle and brings its
+own index up to date through the same three stages (issue, RAM read, add and
+write back), so a read includes every step before it. The two results still
+on their way into the RAM are forwarded to the add stage, so the RAM needs no
+collision logic. A sweep lasts 256 cycles, or at most 342 while register
+accesses come, because an access takes one cycle and is answered four cycles
+after it arrives. The sums are as wide as 342 cycles of steps need:
+
+=================================================  ============  =========  ====
+Counters                                           Largest step  Sum        Bits
+=================================================  ============  =========  ====
+Every other counter                                1             342        9
+``SP_EMPTY``, ``SP_OVERFLOW``, ``EVICTIONS``,      31            10,602     14
+``LATE_HITS``, ``SLOT_CLUSTERS``, ``SLOT_LOST``
+=================================================  ============  =========  ====
+
+The monitor counts SPs, clusters and events over snapshot intervals and
+keeps clusters per BXID in two 3564-entry RAM banks, swapped at each
+snapshot, as "Real-time luminosity and detector monitoring using FPGAs at
+LHCb experiment", section 4.1.3 (RAM counters), describes. The snapshot
+command arrives from the bx domain through a pulse synchronizer. Each bank
+entry is 32 bits of count and a tag bit, seven DP16KD a bank. At a snapshot
+the tag of the new counting bank flips, so its entries of two intervals ago
+count as zero, and a sweep rewrites them during the interval. The next
+snapshot waits for that sweep, so a bank is whole when it is read.
+
+A slot finishes its events in the order in which it takes them, and it
+writes an event's summary, which gives the event pulse, after the event's
+last cluster. The monitor therefore keeps, for each slot, a queue of the
+BXIDs of the events the slot has taken, and counts the cluster pulses
+between two event pulses as the clusters of the event at the head. It takes
+one finished event a cycle, slots in turn, and adds its count to the BXID's
+entry through the same three stages and forwarding as the counter bank. A
+slot holds at most 17 events between taking and finishing them (16 records
+and the event at its input). A finished event waits at most eight cycles
+while the slots take events no faster than the switch hands them out, one a
+cycle in turn, so the queue of 32 entries keeps room for bursts of finished
+events. This bound is argued, not proved. The testbench holds 24 events in
+one slot, and simulation stops on an overflow.
+
+The block uses 16 DP16KD, 14 for the banks and two for the counter bank,
+whose entries are 46 bits wide.
 
 Resources
 ---------
@@ -509,12 +557,15 @@ pins by the receiver stage and up to one tick of rounding.
 The deadline is used by the encoder. With age ``a``, cluster count ``n`` and
 ``B`` words already waiting for the link, it sets
 
-``FSIZE = min(n, max(0, floor(5 (DEADLINE - a) / 2) - B - 1))``
+``FSIZE = min(n, max(0, floor(5 (D - a) / 2) - B - 1))``, with
+``D = max(0, DEADLINE - 8)``,
 
 because a link sends at least 2.54 words per tick (101.6 M words/s x 25 ns),
 and 2.5 is the nearest cheap multiplier below it. The truncated flag is set
-when ``FSIZE < n``. The default leaves room for what follows the encoder and
-what precedes the close time:
+when ``FSIZE < n``. The 8 ticks taken off ``DEADLINE`` leave room for the
+fill words that complete the event's last frame when no other word follows.
+The default leaves room for what follows the encoder and what precedes the
+close time:
 
 ====================================================  ========
 Term                                                  Time
@@ -531,12 +582,15 @@ Left for the encoder decision                         7.155 µs
 
 The default ``DEADLINE`` is floor(7.155 µs / 25 ns) = 286 ticks.
 
-Note that the frame fill term assumes a link that receives an event every
-50 ns. Before a pause, a frame is completed by fill words only after 0.4 µs
-without a word, and it then takes 0.08 µs to leave, so an event cut at an age
-of 286 ticks just before a pause can leave up to 0.13 µs after 8 µs. No
-top-level case places a pause there, and the default has not been changed
-(Design review document, finding R11).
+The frame fill term assumes a link that receives an event every 50 ns. Before
+a pause, the frame that holds an event's last word is completed by fill words
+instead. The framer waits 62 tx cycles without a word, writes up to seven
+fill words one per cycle and needs about 12 cycles more to send the frame, so
+the frame leaves up to 82 cycles (0.547 µs) after the last event word. That is
+0.197 µs more than the frame fill term, which the cut covers by stopping
+8 ticks (0.2 µs) short of ``DEADLINE`` (Design review document, finding R11).
+The case ``fill_after_cut`` cuts events and then ends the traffic, so the last
+cut events leave in frames completed by fill words.
 
 The insert limit is used by each slot, which stops inserting SPs into an
 event once its age exceeds it. It must leave time for the slot to finish a

@@ -328,9 +328,10 @@ changes did not touch were also entered when the bit-exact model found them.
        0.35 µs frame fill term of the ``DEADLINE`` budget, and takes 0.08 µs
        more to leave, so the truncated event leaves up to 0.13 µs after 8 µs.
      - Medium
-     - None yet. A ``DEADLINE`` default of 281 ticks would cover it, and the
-       default is fixed in the Interface document.
-     - open, no top-level case places a pause there
+     - The encoder cuts events 8 ticks short of ``DEADLINE``, which covers
+       the worst fill wait of 0.547 µs (Design document, section Truncation
+       thresholds). The default stays 286 ticks.
+     - model test ``test_encoder``, top-level case ``fill_after_cut``
 
 Protocol model findings
 -----------------------

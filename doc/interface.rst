@@ -610,7 +610,32 @@ Address              Name              Access  Reset         Domain    Meaning
 0x0283 + 8 k         SLOT_SKIPPED      RW      0             core      SPs skipped by the insert limit
 0x0284 + 8 k         SLOT_BUSY         RW      0             core      Core cycles with an event in the slot
 0x0285 + 8 k         SLOT_QUEUE_MAX    RW      0             core      Most events waiting for the slot
+0x0286 + 8 k         SLOT_SPLITS       RW      0             core      Clusters emitted with the evicted
+                                                                       flag, each a possible part of a
+                                                                       split cluster
+0x0287 + 8 k         SLOT_LOST         RW      0             core      Clusters lost with the SPs skipped
+                                                                       by the insert limit
 ===================  ================  ======  ============  ========  ======================================
+
+``FLIP`` holds bits 7:0, ``STALL_LIMIT`` and ``INSERT_LIMIT`` hold bits 15:0,
+and the other bits read 0. A read of a counter returns every count up to and
+including the core cycle in which the access arrives in the core domain. A
+write takes effect in the next core cycle, and the counts of that cycle are
+added to the written value. ``SLOT_QUEUE_MAX`` is a maximum, not a counter,
+and a write sets it to the larger of the written value and the queue depth
+of that cycle.
+
+A matrix eviction splits a cluster when SPs of the cluster that were removed
+from a matrix would have joined SPs that arrive later. Every cluster part
+that the eviction leaves behind is emitted with the evicted flag (bit 0 of
+the cluster word), and ``SLOT_SPLITS`` counts those words. It is an upper
+bound on the split parts, because an evicted cluster that no later SP would
+have touched is whole. ``SLOT_LOST`` counts, for every SP that a slot skips
+because of the insert limit, the clusters that the SP holds on its own,
+which is one or two, as in the isolated resolver table (Design document,
+section Isolated resolver table). For an isolated SP these are exactly the
+clusters lost. For other SPs the count is an upper bound, because one
+cluster can span several skipped SPs.
 
 Encoder and output links (tx domain). Output link ``m`` is 0 or 1:
 
@@ -618,7 +643,8 @@ Encoder and output links (tx domain). Output link ``m`` is 0 or 1:
 Address              Name              Access  Reset         Domain    Meaning
 ===================  ================  ======  ============  ========  ======================================
 0x0400               DEADLINE          RW      286           tx        Event age in 25 ns ticks by which the
-                                                                       encoder must have passed the last word
+                                                                       encoder must have passed the last word,
+                                                                       8 ticks of which are kept for fill words
 0x0401               TRUNCATED_EVENTS  RW      0             tx        Events sent with the truncated flag
 0x0410 + 8 m         OUT_EVENTS        RW      0             tx        Events sent on link ``m``
 0x0411 + 8 m         OUT_WORDS         RW      0             tx        Header and cluster words sent
@@ -653,22 +679,56 @@ Monitor (core domain):
 =======  ================  ======  ============  ========  ===============================================
 Address  Name              Access  Reset         Domain    Meaning
 =======  ================  ======  ============  ========  ===============================================
-0x0600   MON_SNAPSHOT      W       0             core      Write 1 to take a snapshot, as the fast command
+0x0600   MON_SNAPSHOT      W       0             core      Write 1 (bit 0) to take a snapshot, as the
+                                                           fast command
 0x0601   MON_SNAPSHOTS     R       0             core      Snapshots taken
 0x0602   MON_INTERVAL      R       0             core      BX in the last complete interval
 0x0603   MON_SPS           R       0             core      SPs received in that interval, all links
 0x0604   MON_CLUSTERS      R       0             core      Clusters found in that interval
 0x0605   MON_EVENTS        R       0             core      Events closed in that interval
-0x0608   MON_BX_ADDR       RW      0             core      BXID of the next per-BX counter to read
+0x0608   MON_BX_ADDR       RW      0             core      BXID of the next per-BX counter to read. A
+                                                           write above 3563 sets 0.
 0x0609   MON_BX_DATA       P       none          core      Clusters of BXID ``MON_BX_ADDR`` in that
                                                            interval. Each read advances the BXID, and
                                                            3563 wraps to 0.
 =======  ================  ======  ============  ========  ===============================================
 
-The spy capture, the register bus and the monitor are planned and not built
+The spy capture and the register bus are planned and not built
 yet. The receivers have no registers of their own, because their error
 pulses are counted in the core, so the link counters can be read while a
 receiver is in reset.
+
+Monitor
+-------
+
+The monitor counts over intervals, and a snapshot ends each interval. You
+take a snapshot with the counter snapshot fast command or by writing 1 to
+``MON_SNAPSHOT``. The snapshot copies the counts of the interval that it ends
+into ``MON_INTERVAL``, ``MON_SPS``, ``MON_CLUSTERS`` and ``MON_EVENTS``, and
+keeps the clusters of that interval per BXID in a RAM bank that you read
+through ``MON_BX_ADDR`` and ``MON_BX_DATA``. The next interval is counted in
+the other bank, and the two banks are swapped at every snapshot.
+
+``MON_INTERVAL`` counts the BX records that the core takes from the timing
+unit, ``MON_SPS`` the SP words of all links as ``SP_WORDS`` counts them, and
+``MON_EVENTS`` the events closed as ``EVENTS_CLOSED`` counts them. The
+clusters of an event are counted once its slot has emitted the last of them,
+a few core cycles after, against the BXID of the event. The per-BX counts of
+an interval therefore add up to its ``MON_CLUSTERS``. Every count saturates
+at 0xFFFFFFFF.
+
+To read the per-BX counts you write the first BXID to ``MON_BX_ADDR`` and read
+``MON_BX_DATA``, for example with block reads of up to 360 words, ten of which
+cover the 3564 BXIDs. The BXID wraps from 3563 to 0.
+
+A bank is cleared before it counts. After a reset of the core domain both
+banks are cleared in 3564 core cycles (42 µs). During that time nothing is
+counted and ``MON_BX_DATA`` reads 0, and the first interval starts when the
+banks are clear. After a snapshot the new counting bank is cleared while it
+counts, which takes 3564 core cycles or a little more under traffic. A
+snapshot that you ask for before the clear is done is held and taken when it
+ends, and every request held in that time gives the same single snapshot, so
+snapshots are at least 42 µs apart.
 
 Spy capture
 -----------
@@ -821,10 +881,17 @@ not depend on it, because every order gives the same outputs.
 =================================================  ==========================================================
 Case                                               Outcome
 =================================================  ==========================================================
-Register write and hardware update of one          The counter takes the written value plus the update, so
-counter                                            no count is lost. Writing 0 during an increment reads 1.
-Snapshot and counter update                        The update counts in the new interval.
-Snapshot fast command and ``MON_SNAPSHOT`` write   One snapshot is taken.
+Register write and hardware update of one          The write takes effect in the core cycle after the access
+counter                                            arrives, and an update in that cycle is added to the
+                                                   written value, so no count is lost. Writing 0 during an
+                                                   increment reads 1.
+Register read and hardware update of one counter   The read includes every update up to and including the
+                                                   core cycle in which the access arrives. Later updates
+                                                   count after it.
+Snapshot and counter update                        An update in the core cycle of the snapshot counts in
+                                                   the new interval.
+Snapshot fast command and ``MON_SNAPSHOT`` write   One snapshot is taken when both come in one core cycle,
+                                                   or while the counting bank is still being cleared.
 Reset of a domain while an access to it is         The access ends at once with TIMEOUT. A write may or may
 pending                                            not have taken effect, and the register holds its reset
                                                    value after the reset in either case.

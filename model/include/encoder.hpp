@@ -12,10 +12,14 @@
 namespace readout {
 
 constexpr int DEFAULT_DEADLINE = 286;
+
+// The cut leaves this many ticks of the deadline to the worst fill wait of the event's last frame
+constexpr int FILL_CUT_TICKS = 8;
 constexpr int DEFAULT_INSERT_LIMIT = 246;
 
 // Clusters that may follow the header, from the age in ticks, the cluster
-// count and the words already waiting for the link.
+// count and the words already waiting for the link. The deadline is cut
+// short by FILL_CUT_TICKS.
 int truncated_size(int count, int64_t age, int64_t backlog, int deadline);
 
 // frame packer and transmitter of one output link

@@ -10,8 +10,9 @@
 namespace readout {
 
 int truncated_size(int count, int64_t age, int64_t backlog, int deadline) {
-    int64_t allowed = (5 * (int64_t(deadline) - age)) / 2 - backlog - 1;
-    if (int64_t(deadline) - age < 0) allowed = -1;
+    int64_t cut = std::max<int64_t>(0, int64_t(deadline) - FILL_CUT_TICKS);
+    int64_t allowed = (5 * (cut - age)) / 2 - backlog - 1;
+    if (cut - age < 0) allowed = -1;
     return int(std::min<int64_t>(count, std::max<int64_t>(0, allowed)));
 }
 

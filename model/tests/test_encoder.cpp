@@ -69,11 +69,13 @@ static bool same_events(const std::vector<Sent>& sent, const ReceiverResult& rec
 int main() {
     std::printf("encoder: truncation rule\n");
     check(truncated_size(10, 0, 0, 286) == 10, "young event keeps every cluster");
-    check(truncated_size(10, 280, 0, 286) == 10, "5 (286 - 280) / 2 - 1 = 14 words allowed");
-    check(truncated_size(10, 282, 0, 286) == 9, "5 (286 - 282) / 2 - 1 = 9 words allowed");
-    check(truncated_size(10, 282, 5, 286) == 4, "backlog of 5 words cuts to 4");
+    check(truncated_size(10, 272, 0, 286) == 10, "5 (278 - 272) / 2 - 1 = 14 words allowed");
+    check(truncated_size(10, 274, 0, 286) == 9, "5 (278 - 274) / 2 - 1 = 9 words allowed");
+    check(truncated_size(10, 274, 5, 286) == 4, "backlog of 5 words cuts to 4");
+    check(truncated_size(10, 279, 0, 286) == 0, "the last 8 ticks before the deadline are left to the fill");
     check(truncated_size(10, 300, 0, 286) == 0, "event past the deadline keeps its header only");
     check(truncated_size(0, 300, 50, 286) == 0, "empty event is never truncated");
+    check(truncated_size(10, 0, 0, 5) == 0, "a deadline below the fill allowance keeps headers only");
     check(truncated_size(2000, 0, 0, 1000) == 2000, "count above the allowance of a long deadline");
 
     std::printf("encoder: frames round trip through the receiver\n");

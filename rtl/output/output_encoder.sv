@@ -6,10 +6,11 @@ module output_encoder
   // 8 us less the receiver stage (0.21 us), close time rounding (25 ns), the
   // sequence synchronizer (50 ns), the way to the framer (50 ns), frame fill
   // (0.35 us) and the transmitter (0.16 us) leaves 7.155 us, or 286 ticks.
-  // A frame completed by fill words waits 0.4 us and takes 0.08 us more to
-  // leave, so an event cut at this age just before a pause can leave up to
-  // 0.13 us after 8 us.
-  parameter logic [15:0] DEADLINE_DEFAULT = 16'd286
+  parameter logic [15:0] DEADLINE_DEFAULT = 16'd286,
+  // A frame that fill words complete leaves up to 0.55 us after its last
+  // event word instead of 0.35 us, so the cut stops 8 ticks short of the
+  // deadline.
+  parameter logic [15:0] FILL_CUT_TICKS = 16'd8
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -83,6 +84,13 @@ module output_encoder
     else if (deadline_write) deadline <= deadline_value;
   end
 
+  // Leave the worst fill wait out of the age at which events are cut
+  logic [15:0] cut_deadline;
+
+  always_ff @(posedge clk) begin
+    cut_deadline <= deadline > FILL_CUT_TICKS ? deadline - FILL_CUT_TICKS : '0;
+  end
+
   // Link l takes slots l, l + 2, l + 4 and l + 6
   for (genvar link = 0; link < OUT_LINKS; link++) begin : g_link
     logic [3:0]     link_sum_valid;
@@ -110,7 +118,7 @@ module output_encoder
       .clk(clk),
       .rst(rst),
       .now_seq(now_seq),
-      .deadline(deadline),
+      .deadline(cut_deadline),
       .sum_valid(link_sum_valid),
       .sum_ready(link_sum_ready),
       .summary(link_summary),
