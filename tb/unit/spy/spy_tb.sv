@@ -217,6 +217,13 @@ module spy_tb;
     end
   end
 
+  // Peak fill of the tap FIFO, for the depth derivation
+  int tap_peak = 0;
+
+  always @(posedge sdram_core_clk)
+    if (int'(dut.tap_count) > tap_peak)
+      tap_peak = int'(dut.tap_count);
+
   // Register access as the register crossing makes it
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
                         output logic [2:0] status, output logic [31:0] value);
@@ -437,6 +444,7 @@ module spy_tb;
     capture_and_compare("full rate, wrap", 1, 2, MEMORY_WORDS - 3000, 8000, 1'b0);
     read_register(SPY_LOST, value);
     check(value == 0, "no word lost at the full link rate");
+    $display("spy_tb: tap FIFO peak %0d words while the link delivered at the full core rate", tap_peak);
 
     $display("spy_tb: triggers by source");
     capture_and_compare("register trigger", 2, 0, 12345, 700, 1'b0);
@@ -586,6 +594,32 @@ module spy_tb;
     write_register(SPY_ARM, 0, status);
     read_back(500000, 1500, words, complete);
     check(complete && words.size() == 1500, "readback runs again after the eth reset");
+
+    // Bx reset alone while a fast-command capture is armed
+    $display("spy_tb: bx reset while armed");
+    write_register(SPY_ARM, 0, status);
+    write_register(SPY_IGNORED, 0, status);
+    write_register(SPY_CONTROL, 32'h0000_0013, status);
+    write_register(SPY_LENGTH, 1000000, status);
+    write_register(SPY_ARM, 1, status);
+    check(status == OK, "arm after the readback ends");
+    @(posedge bx_clk);
+    bx_rst <= 1'b1;
+    repeat (5) @(posedge bx_clk);
+    bx_rst <= 1'b0;
+    #2000;
+    read_register(SPY_STATUS, value);
+    check(value[2:0] == 3'd1, "bx reset neither starts nor drops the armed capture");
+    read_register(SPY_IGNORED, value);
+    check(value == 0, "bx reset makes no trigger");
+    @(posedge bx_clk);
+    spy_trigger <= 1'b1;
+    @(posedge bx_clk);
+    spy_trigger <= 1'b0;
+    #500;
+    read_register(SPY_STATUS, value);
+    check(value[2:0] == 3'd2, "fast-command trigger in the first BX after the bx reset starts the capture");
+    write_register(SPY_ARM, 0, status);
 
     // Report
     memory.report();
