@@ -8,7 +8,7 @@ SPY_RTL := rtl/common/readout_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_syn
 SPY_SIM := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --timescale 1ns/1ps -j 3
 SPY_OOC_SEEDS ?= 1 2 3
 
-.PHONY: spy-lint spy-test spy-ooc
+.PHONY: spy-lint spy-test spy-ooc spy-pack
 
 spy-lint:
 	@echo "spy-lint: verilator"
@@ -54,3 +54,15 @@ spy-ooc: $(SPY_BUILD)/ooc/spy_unit.json
 	  echo "$$lines" | sed -E "s/^(Info|ERROR): */spy_unit seed $$seed: /"; \
 	  if echo "$$lines" | grep -q FAIL || grep -q "^ERROR" $$log; then status=1; fi; \
 	done; exit $$status
+
+# Pack the unit on the image's SDRAM pins and count its I/O cells: 23 command, address and mask registers,
+# 32 DQ cells with their output and input registers, and the clock cell (cke is a constant). The other ports of the unit have no
+# pins here, so they are let through unconstrained.
+spy-pack: $(SPY_RTL)
+	@mkdir -p $(SPY_BUILD)/pack
+	TMPDIR=/tmp yosys -q -l $(SPY_BUILD)/pack/synth.log -p "read_slang --allow-use-before-declare -v $(SPY_CELLS) \
+	  $(SPY_RTL) --top spy_unit; synth_ecp5 -top spy_unit -nowidelut -json $(SPY_BUILD)/pack/spy_unit.json"
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(SPY_BUILD)/pack/spy_unit.json \
+	  --lpf constraints/readout.lpf --lpf-allow-unconstrained --pack-only --log $(SPY_BUILD)/pack/pack.log > /dev/null 2>&1
+	@cells=$$(grep -c "IOLOGIC component" $(SPY_BUILD)/pack/pack.log); \
+	echo "spy-pack: $$cells I/O logic cells, 56 expected"; test "$$cells" -eq 56

@@ -484,15 +484,13 @@ module sdram_controller #(
   // Each pin gets its own kept register, because synthesis would otherwise merge equal ones (the byte masks)
   // into one flip-flop that no I/O cell can hold. The DQ output registers have no reset, because they share
   // their I/O cell with the input registers.
-  localparam int PIN_BITS = 1 + 4 + 2 + 13 + 4;
-  // Keep cke high and the masks set through a reset, so a burst cut by an sdram reset runs on masked and
-  // deselected until the start-up precharge, which the memory treats as ordinary operation.
-  localparam logic [PIN_BITS-1:0] PIN_RESET = {1'b1, COMMAND_INHIBIT, 2'b00, 13'd0, 4'hF};
+  localparam int PIN_BITS = 4 + 2 + 13 + 4;
+  localparam logic [PIN_BITS-1:0] PIN_RESET = {COMMAND_INHIBIT, 2'b00, 13'd0, 4'hF};
 
   logic [PIN_BITS-1:0] pin_next;
   logic [PIN_BITS-1:0] pin_q;
 
-  assign pin_next = {1'b1, next_command, next_ba, next_a, {4{next_dqm}}};
+  assign pin_next = {next_command, next_ba, next_a, {4{next_dqm}}};
 
   for (genvar pin = 0; pin < PIN_BITS; pin++) begin : pin_register
     (* syn_useioff *) logic q;
@@ -507,7 +505,11 @@ module sdram_controller #(
     assign pin_q[pin] = q;
   end
 
-  assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm} = pin_q;
+  assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm} = pin_q;
+
+  // Hold cke high, also through a reset, so a burst cut by an sdram reset runs on masked and deselected
+  // until the start-up precharge, which the memory treats as ordinary operation
+  assign sdram_cke = 1'b1;
 
   (* syn_useioff *) logic [31:0] dq_out_q;
 
