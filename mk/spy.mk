@@ -49,7 +49,7 @@ spy-ooc: $(SPY_BUILD)/ooc/spy_unit.json
 	done; wait
 	@status=0; for seed in $(SPY_OOC_SEEDS); do \
 	  log=$(SPY_BUILD)/ooc/seed$$seed.log; \
-	  lines=$$(sed -n "/Routing complete/,$$$$p" $$log | grep "Max frequency for clock"); \
+	  lines=$$(sed -n '/Routing complete/,$$p' $$log | grep "Max frequency for clock"); \
 	  if [ -z "$$lines" ]; then echo "spy_unit seed $$seed: no timing report"; status=1; continue; fi; \
 	  echo "$$lines" | sed -E "s/^(Info|ERROR): */spy_unit seed $$seed: /"; \
 	  if echo "$$lines" | grep -q FAIL || grep -q "^ERROR" $$log; then status=1; fi; \
