@@ -1,0 +1,80 @@
+# Out-of-context timing of the spy unit
+
+The spy unit (`spy_unit`: tap, tap and readback FIFOs, capture control and
+registers, SDRAM controller) was placed and routed alone on the LFE5U-85F
+CABGA756, speed 8. The sdram domain was held at 177 MHz, a third above its
+133.33 MHz, the core side at 115 MHz, the eth side at 167 MHz and the bx side
+at 54 MHz. Seeds 1, 2 and 3 ran side by side, one thread each. You repeat the
+run with:
+
+    $ make spy-ooc
+
+The target runs yosys and then, for each seed:
+
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --threads 1 \
+      --json build/spy/ooc/spy_unit.json --pre-pack runs/spy-ooc/clocks.py --placer static --seed <seed>
+
+An out-of-context placement cannot hold an I/O cell, so `oddr_stub.sv`
+replaces the ODDRX1F of `sdram_clk` by a register, `tribuf -formal` turns
+the DQ tristate into logic, and the `syn_useioff` attribute is dropped
+after synthesis. The pin registers are therefore fabric flip-flops here, and
+the paths to and from the pins are left to the I/O timing budget.
+`make spy-pack` checks separately that every pin register goes into its I/O
+cell on the image's pins.
+
+## Results
+
+Final run, nextpnr-ecp5 0.11.1, at revision e0320cb. Figures are the routed
+Fmax of each clock in MHz.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| sdram_core_clk | 177.02 | 195.66 | 186.32 | 190.91 |
+| core_clk | 115.01 | 233.81 | 230.73 | 231.27 |
+| eth_clk | 167.00 | 198.26 | 189.39 | 195.92 |
+| bx_clk | 54.00 | 886.52 | 718.91 | 1047.12 |
+
+Every clock meets its target on all three seeds. The worst sdram path of seed
+2 runs from the registered plan through the controller's next state into the
+`in_writing` flag, six LUTs and 5.37 ns.
+
+Synthesis gives 1,088 LUT4, 236 carry cells, 1,337 flip-flops and 2 DP16KD
+(tap FIFO and readback FIFO). After placement the unit takes 1,714
+TRELLIS_COMB, against 2,800 LUTs and 8 RAMs in the unit plan.
+
+## How it came to pass
+
+The first complete unit missed badly. Its worst path ran from the tap FIFO's
+synchronized write pointer through the fill count, the burst-start compare,
+the row compare, the command decision, the take of a word, the capture's
+counters and back into the FIFO's block RAM enables.
+
+    Info: Max frequency for clock 'sdram_core_clk': 78.57 MHz (FAIL at 177.02 MHz)
+
+Each fix removed one stage from the longest path:
+
+| Step | sdram_core_clk, seed 1 |
+|---|---|
+| first unit | 78.6 |
+| fill test, row compares and readback room registered, one settle cycle after each command | 125.2 |
+| two tap words staged in flip-flops, command spacing as down counters with registered flags | 126.1 |
+| each command planned a cycle before it is issued | 132.4 |
+| running level and the row-end flags in registers, capture done a cycle after its last word | 136.4 |
+| register access decoded into registers, ignored triggers counted a cycle late | 162.5 |
+| Gray decode of the lost count pipelined, write strobes decoded at the input | 165.1 |
+| issue of a word taken out of the command decision | 195.2 |
+
+Seeds 2 and 3 followed seed 1 within about 8 MHz at every step. After the
+last step `sdram_cke` became a constant, and the final run above gives the
+three seeds at 186.3 to 195.7 MHz.
+
+The first summary of the run printed no figures for a log that was longer
+than the shell's process id, because the make recipe passed `$$` to sed as
+the last line. It now reads to the end of the log.
+
+## Not checked
+
+- Hold is not reported by nextpnr and is unchecked.
+- The pin paths (I/O registers to the SDRAM and back) are not timed by any
+  tool. They rest on the budget of the I/O timing document (section SDRAM).
+- The unit has not been placed and routed inside the full image.
