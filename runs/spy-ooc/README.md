@@ -59,8 +59,9 @@ Each fix removed one stage from the longest path:
 | fill test, row compares and readback room registered, one settle cycle after each command | 125.2 |
 | two tap words staged in flip-flops, command spacing as down counters with registered flags | 126.1 |
 | each command planned a cycle before it is issued | 132.4 |
-| running level and the row-end flags in registers, capture done a cycle after its last word | 136.4 |
-| register access decoded into registers, ignored triggers counted a cycle late | 162.5 |
+| running level, row-end flags and the next spacing flags formed from registers | 136.4 |
+| register access decoded into registers, capture done a cycle after its last word, planned address taken from the held addresses | 147.3 |
+| ignored triggers counted a cycle late | 162.5 |
 | Gray decode of the lost count pipelined, write strobes decoded at the input | 165.1 |
 | issue of a word taken out of the command decision | 195.2 |
 
