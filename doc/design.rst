@@ -190,15 +190,107 @@ pattern. A K28.1 sync column is inserted once every 512 columns.
 Spy capture and SDRAM
 ~~~~~~~~~~~~~~~~~~~~~
 
-This unit is planned and not built yet. The spy tap copies every SP and EE
-word that the aligner reads from the selected link, before any event rule is
-applied, into an async FIFO to the sdram domain. An EE is stored in its spy
-form with a zero hitmap field, and an SP with a zero hitmap is left out, so
-a readback splits into events at the EEs alone. The capture starts on the selected trigger
-and writes the given number of words from the start address. A 133 MHz SDR
-controller writes in full-page bursts and refreshes the 64 MB memory. For
-readback the controller fills a FIFO to the eth domain, and the register bus
-reads it as a block. Capture and readback never run at the same time.
+The spy unit (``spy_unit``) has a tap in the core domain and the capture
+control, its registers and the SDRAM controller in the sdram domain.
+
+The tap registers the read handshake of all four receiver FIFOs, so it adds
+no load to the aligner's own read paths, and takes the words of the link
+chosen at the arm. It keeps SPs with a non-zero hitmap and EEs in their spy
+form (``readout_pkg::spy_ee``) and writes them into a 512-word Gray-pointer
+FIFO, one DP16KD, only while the capture runs. The link and the running level
+reach the core domain through one two-flop synchronizer. The link only
+changes while no capture is armed, so the three bits never change together. A
+word that finds the FIFO full is lost. The tap counts it in a 16-bit Gray
+counter, which the sdram domain decodes into steps of ``SPY_LOST``.
+
+In the sdram domain two tap words wait in flip-flops in front of the
+controller, and only ``SPY_LENGTH`` words are let in, so a capture ends a
+cycle after its last word without writing more. The controller addresses the
+memory with bank 23:22, row 21:9 and column 8:0 of the word address, and the
+mode register sets full-page sequential bursts with CAS latency 3. A write
+burst starts when 32 words wait in the tap FIFO, or after 64 cycles with
+fewer, so the tail of a capture is not held back. It runs until the words run
+out, the row ends or a refresh is due, and a BURST TERMINATE with the masks
+set ends it. One row stays open until another row or a refresh needs the
+bank. A refresh is due every 1000 cycles (7.5 µs), so 8192 of them take
+61.4 ms even when each waits for a burst to end. The command timing of the
+I/O timing document (section Device timing) is given to the controller as
+parameters in cycles, and the start-up wait as ``INIT_CYCLES`` (13,334
+cycles, 100 µs).
+
+The controller plans each command one cycle before it issues it, from
+registered row comparisons and one registered flag per timing rule, and a
+take of a word only reaches the two staging registers. This keeps the
+decision and the pin registers a few LUTs apart, and the unit reaches 186.3
+to 195.7 MHz out of context against 177 MHz (``runs/spy-ooc``).
+
+Command, address and masks leave from I/O-cell registers, one kept register
+per pin, because synthesis would merge equal ones, such as the four masks,
+into a register that no I/O cell can hold. Each DQ pin has its output and
+input registers in its I/O cell. The DQ enable is a fabric register, because
+synthesis places an inverter between any register and the tristate buffer.
+DQ is therefore driven whenever no read data can be on the bus, and released
+from the READ command until five cycles after the last read word. The first
+write word comes two cycles later, which leaves the free cycle that the I/O
+timing document (section Bus turnaround) asks for. ``sdram_cke`` is held
+high, also through a reset, so a burst cut by an sdram reset runs on masked
+and deselected until the start-up precharge. Read data is taken from the
+input register five cycles after the READ decision: CAS latency 3, the output
+register and the round trip of the I/O timing budget.
+
+A write of ``SPY_READ_ADDR`` loads the read address and resets both sides of
+the readback FIFO (512 words, one DP16KD) for eight cycles, so the eth side
+never takes a word fetched from the previous address. The controller then
+reads in full-page bursts while the FIFO has 16 free entries, which covers the
+words still on their way from the memory. ``SPY_READ_ADDR`` reads the fetch
+address less those words and the words in the FIFO.
+
+Tap FIFO depth
+^^^^^^^^^^^^^^
+
+The aligner can read a link's receiver FIFO at the core clock, 85.71 M
+words/s, in bursts of up to 512 words, although a link delivers at most
+43.64 M words/s on average. The controller writes at 133.33 M words/s, less
+these stops:
+
+==================================================  ======  ================
+Stop                                                Cycles  Once every
+==================================================  ======  ================
+Burst end, plan and WRITE                           3       burst, at least
+                                                            32 words
+Row change (tWR, tRP, tRCD, plans)                  about   512 words
+                                                    14
+Refresh (tWR, tRP, tRFC, tRCD, plans)               about   1000 cycles
+                                                    28
+==================================================  ======  ================
+
+It therefore drains at least 133.33 x 32/35 x (1 - 14/526) x (1 - 28/1000)
+= 115 M words/s, more than the 85.71 M words/s of a burst. The most the FIFO
+holds is the 32 words of a burst start, plus the words of the longest stop
+(28 x 85.71 / 133.33 = 18), plus about 3 words of pointer synchronization,
+that is about 53 words. One DP16KD holds 512, almost ten times as many, and
+the full-rate capture of the unit test peaks at 51 words (``make
+spy-test``).
+
+Crossings
+^^^^^^^^^
+
+==========  ==========  ======================================  ==============================
+From        To          What crosses                            Method
+==========  ==========  ======================================  ==============================
+core        sdram       tap words                               Gray-coded FIFO
+core        sdram       count of words lost at the tap          16-bit Gray code through a
+                                                                two-flop synchronizer
+sdram       core        capture link and running level          two-flop synchronizer, changed
+                                                                only while no capture runs
+bx          sdram       spy trigger                             handshake (pulse)
+sdram       eth         readback words                          Gray-coded FIFO
+sdram       eth         readback flush                          reset synchronizer
+==========  ==========  ======================================  ==============================
+
+Each FIFO and the trigger crossing are reset on both sides while either of
+their domains is in reset, because a pointer or toggle cleared on one side
+alone would be read as data or a trigger on the other.
 
 Ethernet and registers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -286,6 +378,7 @@ Engine slot, one        4,100    about 3,900 COMB, 9 DP16KD, 2 MULT18X18D     ``
 Output encoder          3,000    3,855 COMB                                   ``runs/link-ooc``
 Link transmitter, one   900      752 COMB                                     ``runs/link-ooc``
 Timing unit                      134 LUT4, 62 carry cells                     ``runs/core-ooc``
+Spy capture, SDRAM      2,800    1,714 COMB, 1,337 flip-flops, 2 DP16KD       ``runs/spy-ooc``
 ======================  =======  ===========================================  =======================
 
 The plan figures are the architecture's unit totals divided by the unit
