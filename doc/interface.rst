@@ -659,7 +659,7 @@ Address  Name              Access  Reset         Domain    Meaning
 =======  ================  ======  ============  ========  ===============================================
 0x0500   SPY_CONTROL       RW      0             sdram     Bits 1:0 link, 5:4 trigger source (0 register,
                                                            1 fast command, 2 at once)
-0x0501   SPY_ARM           W       0             sdram     Write 1 to arm
+0x0501   SPY_ARM           W       0             sdram     Write 1 to arm, 0 to stop
 0x0502   SPY_TRIGGER       W       0             sdram     Write 1 to trigger (source 0)
 0x0503   SPY_START         RW      0             sdram     First word address
 0x0504   SPY_LENGTH        RW      0x01000000    sdram     Words to capture, 1 to 2^24
@@ -739,7 +739,7 @@ SP and EE word that the aligner reads from the selected link, in order, before
 any event rule is applied. EEs are stored in their spy form (see `Spy form of
 an end-event word`_). Idle words and drop markers are not stored. SPs with a
 zero hitmap are not stored either, because on readback they would look like
-EEs. This unit is planned and not built yet.
+EEs.
 
 To take a capture you:
 
@@ -756,11 +756,37 @@ FIFO full is lost, counted in ``SPY_LOST``, and sets the lost bit of
 ``SPY_STATUS``. If the selected link is dropped during a capture, the capture
 stores nothing while the link is down and goes on when it comes back.
 
+The write of 1 to ``SPY_ARM`` takes the link, trigger source, start and length
+as they are at that moment, clears ``SPY_WRITTEN`` and the lost bit, and arms
+the capture. Writes to ``SPY_CONTROL``, ``SPY_START`` and ``SPY_LENGTH`` made
+later apply to the next arm, and a second write of 1 while armed arms again
+with them. While the memory initializes or a capture runs, the write of 1
+ends with BUSY. ``SPY_LENGTH`` takes 0 as 1 and any value above 2^24 as 2^24.
+
+The tap starts copying about five core cycles after the trigger reaches the
+sdram domain, so the first word stored is one that the aligner reads after
+that. A trigger that starts no capture is counted in ``SPY_IGNORED``: one with
+no capture armed, one during a readback, and one of the other source while a
+capture is armed. Trigger source 3 is reserved, and a capture armed with it
+waits until you stop it.
+
+Writing 0 to ``SPY_ARM`` disarms an armed capture, stops a running one, which
+then shows done and keeps its ``SPY_WRITTEN``, and ends a readback.
+
 To read a capture back you write the first word address into
 ``SPY_READ_ADDR`` and then read ``SPY_READ_DATA`` with block reads (see
 `Register bus`_). Each word read advances the address by one, wrapping at the
 end of the memory. A readback can only start while no capture is armed or
 running, and a capture can only be armed while no readback is active.
+
+A readback is active from the write of ``SPY_READ_ADDR`` until you write 0 to
+``SPY_ARM`` or the sdram domain is reset. The write empties the readback FIFO,
+so the next read of ``SPY_READ_DATA`` returns the word at the new address
+even when words of an earlier address were waiting. A read of
+``SPY_READ_ADDR`` returns the address of the next word that ``SPY_READ_DATA``
+will return, a few cycles late while words are being read. A reset of the
+core domain empties the tap FIFO, and the words in it are lost without being
+counted.
 
 Resets
 ------
