@@ -1,0 +1,49 @@
+# Spy unit test
+
+`make spy-test` builds `tb/unit/spy/spy_tb.sv` with Verilator and runs the
+whole spy unit against the SDRAM model of `tb/models`, which stops the run on
+any command, timing, refresh or bus violation. The start-up wait is cut to
+400 cycles in the unit and in the model. The run takes 616 µs of simulated
+time and under a second.
+
+## Result at dc70aa5
+
+    spy_tb: tap FIFO peak 51 words while the link delivered at the full core rate
+    sdram_model: 196 ACTIVE, 505 READ, 284 WRITE, 83 AUTO REFRESH, 24699 words written, 29372 read
+    85 passed, 0 failed
+
+| Case | What it shows |
+|---|---|
+| start-up | an access in the first cycle after the reset reads state 5, then idle |
+| register rules | READ_ONLY, NO_REGISTER, W reads 0, SPY_LENGTH limits |
+| full rate, wrap | 8,000 words from 2^24 - 3,000 at 85.71 M words/s, across the end of memory, with refresh, read back word for word, none lost |
+| register and fast-command triggers | sources 0 and 1, 700 words each, read back word for word |
+| ignored triggers | no capture armed, the other source armed, during readback |
+| BUSY collisions | SPY_ARM during readback and capture, SPY_READ_ADDR while armed and during capture |
+| link drop | a drop marker and a 20 µs pause of the selected link mid-capture, nothing lost or added |
+| overflow | the SDRAM clocks held for 12 µs, 528 words lost, the readback gaps equal SPY_LOST |
+| core reset | the tap FIFO emptied without a count, the capture completes in order |
+| sdram reset | mid-capture, an access in the first cycle after it, start-up again, a new capture |
+| eth reset | the readback FIFO empties, the readback runs again |
+| bx reset | no trigger is made, the armed capture stays armed, the next fast command starts it |
+
+## Checks seen to fail
+
+Three faults were planted, one at a time, in copies of `rtl/spy` and run with
+the same testbench:
+
+| Fault | Result |
+|---|---|
+| `T_RFC` of 9 cycles instead of 15 | the model stops the run: `[tRFC] command 67.50 ns after AUTO REFRESH at 3306.938 ns` |
+| read data taken a cycle early (`READ_CAPTURE = CAS_LATENCY + 1`) | every readback mismatches, for example 8,000 of 8,000 words |
+| SPs with a zero hitmap stored by the tap | every readback mismatches from the first extra word, for example 7,990 of 8,000 |
+
+The first testbench read the readback port just after the clock edge and
+lost one word in 3,000 to the race. It now takes each word between edges.
+
+## Not checked
+
+- The SDRAM model has no delays on its command inputs, so the write and
+  command budget of the I/O timing document is checked only by arithmetic.
+- The unit is not yet in the top-level testbench, so no readback has crossed
+  the register bus or Ethernet.
