@@ -92,10 +92,11 @@ an export of that commit and has no record of its own in ``runs/``.
        the cycle count of every event.
      - CI
      - ``make common-test``, ``prims-test``, ``core-test``, ``engine-test``,
-       ``link-test``
+       ``link-test``, ``spy-test``
      - passes at c4d8805: crossing FIFO (no transfer offered in reset),
        6 cell model checks, timing unit 12 cases, aligner 19 and aligner
-       rules 7, engine slot 34,323 checks, link units 704 checks
+       rules 7, engine slot 34,323 checks, link units 704 checks. The spy
+       unit passes 85 checks against the SDRAM model at dc70aa5.
    * - Testbench models
      - The SDRAM model accepts legal command sequences and stops the run on
        every illegal one, the RGMII host talks to a small responder and stops
@@ -224,7 +225,9 @@ Top-level testbench         a changed cluster word, a wrong frame K-code, an EE 
                             changed counter, each with its own message (``runs/tb-top``)
 Unit testbenches            a wrong cluster word, a wrong cycle charge, a cut case file and a
                             plain reciprocal table (``make engine-test-bad``,
-                            ``runs/engine-area``), and the planted bugs below
+                            ``runs/engine-area``), the planted bugs below, and three faults
+                            in copies of the spy unit: tRFC of 9 cycles, read data taken a
+                            cycle early and zero-hitmap SPs stored (``runs/spy-test``)
 Planted bugs                a fault that no check catches fails the run, which happened once
                             (fault 1, see `Known misses`_)
 Clock crossings             a register fed straight from another clock
