@@ -33,3 +33,26 @@ eth-test: $(ETH_DIR)/tb/eth_mac_tb
 	else \
 	  echo "eth-test: eth_mac_tb FAILED (exit $$status)"; echo "0 passed, 1 failed"; exit 1; \
 	fi
+
+# Out-of-context place and route, three seeds side by side, one core each. The I/O cells are replaced by
+# fabric registers, because an out-of-context run cannot place them.
+eth-ooc:
+	@mkdir -p $(ETH_DIR)/ooc
+	@echo "eth-ooc: synthesizing eth_mac"
+	TMPDIR=/tmp yosys -q -l $(ETH_DIR)/ooc/synth.log \
+	  -p "read_slang runs/eth-ooc/ddr_stub.sv $(ETH_RTL) --top eth_mac; synth_ecp5 -nowidelut -top eth_mac -json $(ETH_DIR)/ooc/eth_mac.json"
+	@echo "eth-ooc: placing and routing at $(ETH_OOC_FREQ) MHz, seeds $(ETH_OOC_SEEDS)"
+	@for seed in $(ETH_OOC_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --threads 1 --freq $(ETH_OOC_FREQ) \
+	    --placer static --seed $$seed --json $(ETH_DIR)/ooc/eth_mac.json \
+	    --report $(ETH_DIR)/ooc/seed$$seed.json --log $(ETH_DIR)/ooc/seed$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@status=0; for seed in $(ETH_OOC_SEEDS); do \
+	  log=$(ETH_DIR)/ooc/seed$$seed.log; \
+	  lines=$$(sed -n "/Routing complete/,$$$$p" $$log 2>/dev/null | grep "Max frequency for clock"); \
+	  if [ -z "$$lines" ]; then echo "eth-ooc: seed $$seed has no routed timing report"; status=1; continue; fi; \
+	  echo "$$lines" | sed -E "s/^(Info|ERROR|Warning): */seed $$seed: /"; \
+	  if echo "$$lines" | grep -q FAIL || grep -q "^ERROR" $$log; then status=1; fi; \
+	done; \
+	grep -E "TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD" $(ETH_DIR)/ooc/seed1.log | head -n 4; \
+	if [ $$status -eq 0 ]; then echo "1 passed, 0 failed"; else echo "0 passed, 1 failed"; fi; exit $$status

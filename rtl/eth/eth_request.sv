@@ -68,6 +68,9 @@ module eth_request #(
   // Payload memory
   logic [7:0] memory [DEPTH];
   logic [7:0] memory_data;
+  logic [7:0] arriving_data;
+  logic       arriving;
+  logic       arriving_last;
   logic       read_issue;
 
   always_ff @(posedge clk) begin
@@ -75,9 +78,11 @@ module eth_request #(
       memory[write_address] <= payload_data;
   end
 
+  // Give the block RAM output a register of its own, because its clock-to-output delay is long
   always_ff @(posedge clk) begin
     if (read_issue)
       memory_data <= memory[read_pointer[ADDRESS_BITS-1:0]];
+    arriving_data <= memory_data;
   end
 
   // Queue of committed datagrams
@@ -117,7 +122,7 @@ module eth_request #(
     end
   end
 
-  // Stream one datagram at a time through a four-entry output queue
+  // Stream one datagram at a time through a four-entry output queue, two reads behind
   logic                    active;
   logic [10:0]             remaining;
   logic                    in_flight;
@@ -129,7 +134,7 @@ module eth_request #(
   logic                    output_pop;
 
   assign queue_pop = !active && queue_head != queue_tail;
-  assign read_issue = active && remaining != '0 && 3'(output_count) + 3'(in_flight) < 3'd3;
+  assign read_issue = active && remaining != '0 && output_count + 3'(in_flight) + 3'(arriving) < 3'd4;
   assign output_pop = request_valid && request_ready;
 
   always_ff @(posedge clk) begin
@@ -137,10 +142,13 @@ module eth_request #(
       active <= 1'b0;
       remaining <= '0;
       in_flight <= 1'b0;
+      arriving <= 1'b0;
       read_pointer <= '0;
     end else begin
       in_flight <= read_issue;
       in_flight_last <= remaining == 11'd1;
+      arriving <= in_flight;
+      arriving_last <= in_flight_last;
       if (queue_pop) begin
         active <= 1'b1;
         remaining <= head.length;
@@ -166,13 +174,13 @@ module eth_request #(
       output_head <= '0;
       output_tail <= '0;
     end else begin
-      if (in_flight) begin
-        output_queue[output_tail] <= {in_flight_last, memory_data};
+      if (arriving) begin
+        output_queue[output_tail] <= {arriving_last, arriving_data};
         output_tail <= output_tail + 2'd1;
       end
       if (output_pop)
         output_head <= output_head + 2'd1;
-      output_count <= output_count + 3'(in_flight) - 3'(output_pop);
+      output_count <= output_count + 3'(arriving) - 3'(output_pop);
     end
   end
 

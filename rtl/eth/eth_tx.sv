@@ -126,7 +126,9 @@ module eth_tx (
   logic [47:0] dest_mac;
   logic [31:0] dest_ip;
   logic [15:0] dest_port;
-  logic [10:0] payload_length;
+  logic [10:0] payload_end;
+  logic [15:0] ip_total;
+  logic [15:0] udp_total;
   logic [15:0] ip_id;
   logic [10:0] payload_index;
 
@@ -192,58 +194,62 @@ module eth_tx (
       dest_mac <= pending_mac;
       dest_ip <= pending_ip;
       dest_port <= '0;
-      payload_length <= '0;
+      payload_end <= 11'(HEADER_BYTES);
+      ip_total <= '0;
+      udp_total <= '0;
       body_end <= 11'(FRAME_MIN - 5);
     end else if (start_udp) begin
       is_arp <= 1'b0;
       dest_mac <= slot_mac[send_slot];
       dest_ip <= slot_ip[send_slot];
       dest_port <= slot_port[send_slot];
-      payload_length <= slot_length[send_slot];
+      payload_end <= slot_length[send_slot] + 11'(HEADER_BYTES);
+      ip_total <= 16'(slot_length[send_slot]) + 16'd28;
+      udp_total <= 16'(slot_length[send_slot]) + 16'd8;
       body_end <= slot_length[send_slot] < 11'(FRAME_MIN - 4 - HEADER_BYTES) ? 11'(FRAME_MIN - 5)
                                                                              : slot_length[send_slot] + 11'(HEADER_BYTES - 1);
     end
   end
 
-  // Add the IPv4 header words one a cycle during the preamble, then fold the carries
-  logic [15:0] ip_total;
-  logic [15:0] udp_total;
-  logic [19:0] checksum_sum;
-  logic [15:0] checksum;
+  // Add the IPv4 header words one a cycle from the frame start, then fold the carries
+  logic [3:0]  checksum_step;
   logic [15:0] checksum_word;
+  logic [19:0] checksum_sum;
   logic [16:0] checksum_fold;
-
-  assign ip_total = 16'(payload_length) + 16'd28;
-  assign udp_total = 16'(payload_length) + 16'd8;
-
-  always_comb begin
-    case (index[2:0])
-      3'd0: checksum_word = 16'h4500;
-      3'd1: checksum_word = ip_total;
-      3'd2: checksum_word = ip_id;
-      3'd3: checksum_word = 16'h4000;
-      3'd4: checksum_word = {TTL, PROTOCOL_UDP};
-      3'd5: checksum_word = own_ip[31:16];
-      3'd6: checksum_word = own_ip[15:0];
-      default: checksum_word = dest_ip[31:16];
-    endcase
-  end
+  logic [15:0] checksum;
 
   always_ff @(posedge clk) begin
-    if (state == SEND_PREAMBLE) begin
-      checksum_sum <= (index == '0 ? 20'd0 : checksum_sum) + 20'(checksum_word);
-    end else if (state == SEND_BODY) begin
-      if (index == 11'd0)
-        checksum_sum <= checksum_sum + 20'(dest_ip[15:0]);
-      if (index == 11'd1)
-        checksum_fold <= 17'(checksum_sum[15:0]) + 17'(checksum_sum[19:16]);
-      if (index == 11'd2)
-        checksum <= ~(checksum_fold[15:0] + 16'(checksum_fold[16]));
-    end
+    if (state == IDLE)
+      checksum_step <= '0;
+    else if (checksum_step != '1)
+      checksum_step <= checksum_step + 4'd1;
+
+    case (checksum_step)
+      4'd0: checksum_word <= 16'h4500;
+      4'd1: checksum_word <= ip_total;
+      4'd2: checksum_word <= ip_id;
+      4'd3: checksum_word <= 16'h4000;
+      4'd4: checksum_word <= {TTL, PROTOCOL_UDP};
+      4'd5: checksum_word <= own_ip[31:16];
+      4'd6: checksum_word <= own_ip[15:0];
+      4'd7: checksum_word <= dest_ip[31:16];
+      default: checksum_word <= dest_ip[15:0];
+    endcase
+
+    if (checksum_step == 4'd1)
+      checksum_sum <= 20'(checksum_word);
+    else if (checksum_step <= 4'd9)
+      checksum_sum <= checksum_sum + 20'(checksum_word);
+    if (checksum_step == 4'd10)
+      checksum_fold <= 17'(checksum_sum[15:0]) + 17'(checksum_sum[19:16]);
+    if (checksum_step == 4'd11)
+      checksum <= ~(checksum_fold[15:0] + 16'(checksum_fold[16]));
   end
 
-  // Read the payload one byte ahead of its place in the frame
+  // Read the payload three bytes ahead of its place on the line, because the block RAM output is slow and gets
+  // a register of its own
   logic [7:0] memory_data;
+  logic [7:0] payload_byte;
 
   always_ff @(posedge clk) begin
     if (state != SEND_BODY)
@@ -251,12 +257,24 @@ module eth_tx (
     else if (index >= 11'(HEADER_BYTES - 1))
       payload_index <= payload_index + 11'd1;
     memory_data <= memory[{send_slot, payload_index}];
+    payload_byte <= memory_data;
   end
 
-  // Choose each byte of the frame
-  logic [HEADER_BYTES-1:0][7:0] header_udp;
-  logic [HEADER_BYTES-1:0][7:0] header_arp;
-  logic [7:0]                   body_byte;
+  // Pick the header byte and the kind of each byte a cycle ahead of the byte itself
+  typedef enum logic [2:0] {
+    BYTE_NONE,
+    BYTE_PREAMBLE,
+    BYTE_SFD,
+    BYTE_HEADER,
+    BYTE_PAYLOAD,
+    BYTE_PAD,
+    BYTE_CHECK
+  } byte_kind_t;
+
+  logic [0:HEADER_BYTES-1][7:0] header_udp;
+  logic [0:HEADER_BYTES-1][7:0] header_arp;
+  logic [7:0]                   header_byte;
+  byte_kind_t                   kind;
 
   assign header_udp = {dest_mac, own_mac, TYPE_IPV4,
                        8'h45, 8'h00, ip_total, ip_id, 8'h40, 8'h00, TTL, PROTOCOL_UDP, checksum, own_ip, dest_ip,
@@ -264,13 +282,27 @@ module eth_tx (
   assign header_arp = {dest_mac, own_mac, TYPE_ARP,
                        16'h0001, TYPE_IPV4, 8'd6, 8'd4, 16'h0002, own_mac, own_ip, dest_mac, dest_ip};
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (index < 11'(HEADER_BYTES))
-      body_byte = is_arp ? header_arp[6'(HEADER_BYTES - 1) - index[5:0]] : header_udp[6'(HEADER_BYTES - 1) - index[5:0]];
-    else if (!is_arp && index < 11'(HEADER_BYTES) + payload_length)
-      body_byte = memory_data;
+      header_byte <= is_arp ? header_arp[index[5:0]] : header_udp[index[5:0]];
     else
-      body_byte = 8'h00;
+      header_byte <= '0;
+    if (rst) begin
+      kind <= BYTE_NONE;
+    end else begin
+      case (state)
+        SEND_PREAMBLE: kind <= index == 11'd7 ? BYTE_SFD : BYTE_PREAMBLE;
+        SEND_BODY:
+          if (index < 11'(HEADER_BYTES))
+            kind <= BYTE_HEADER;
+          else if (!is_arp && index < payload_end)
+            kind <= BYTE_PAYLOAD;
+          else
+            kind <= BYTE_PAD;
+        SEND_CHECK: kind <= BYTE_CHECK;
+        default: kind <= BYTE_NONE;
+      endcase
+    end
   end
 
   // Register the byte, then add the frame check on the way to the pins
@@ -288,14 +320,20 @@ module eth_tx (
     if (rst) begin
       token <= TOKEN_IDLE;
     end else begin
-      case (state)
-        SEND_PREAMBLE: token <= TOKEN_PREAMBLE;
-        SEND_BODY: token <= TOKEN_DATA;
-        SEND_CHECK: token <= TOKEN_CHECK;
+      case (kind)
+        BYTE_PREAMBLE, BYTE_SFD: token <= TOKEN_PREAMBLE;
+        BYTE_HEADER, BYTE_PAYLOAD, BYTE_PAD: token <= TOKEN_DATA;
+        BYTE_CHECK: token <= TOKEN_CHECK;
         default: token <= TOKEN_IDLE;
       endcase
     end
-    token_byte <= state == SEND_PREAMBLE ? (index == 11'd7 ? SFD : PREAMBLE) : body_byte;
+    case (kind)
+      BYTE_PREAMBLE: token_byte <= PREAMBLE;
+      BYTE_SFD: token_byte <= SFD;
+      BYTE_HEADER: token_byte <= header_byte;
+      BYTE_PAYLOAD: token_byte <= payload_byte;
+      default: token_byte <= '0;
+    endcase
   end
 
   logic [31:0] crc;

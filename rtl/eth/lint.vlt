@@ -7,3 +7,5 @@ lint_off -rule UNUSEDPARAM -file "*rtl/common/readout_pkg.sv"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/eth/rgmii_rx.sv" -match "*_count*"
 // Resets assert asynchronously and release synchronously, so logic may also use them synchronously
 lint_off -rule SYNCASYNCNET -file "*rtl/eth/*"
+// Header bytes are numbered in line order, so the frame index selects them directly
+lint_off -rule ASCRANGE -file "*rtl/eth/eth_tx.sv"
