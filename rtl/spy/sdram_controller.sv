@@ -51,7 +51,7 @@ module sdram_controller #(
   // Data of a read reaches the input register two cycles after CAS latency, counted from the command
   // decision, because of the output register and the round trip of the I/O timing budget.
   localparam int READ_CAPTURE = CAS_LATENCY + 2;
-  localparam int SINCE_BITS = 5;
+  localparam int SPACING_BITS = 5;
   localparam int TURNAROUND = CAS_LATENCY + 2;
 
   // {cs_n, ras_n, cas_n, we_n}
@@ -106,8 +106,14 @@ module sdram_controller #(
   localparam int RULE_LOAD [RULES] = '{T_RCD - 1, T_RAS - 1, T_RC - 1, T_RP - 1, T_RFC - 1, T_MRD - 1, T_WR - 1,
                                        TURNAROUND + 1, TURNAROUND};
 
+  for (genvar rule = 0; rule < RULES; rule++) begin : spacing_check
+    if (RULE_LOAD[rule] < 0 || RULE_LOAD[rule] >= (1 << SPACING_BITS)) begin : too_long
+      $error("sdram_controller: command spacing rule %0d does not fit its counter", rule);
+    end
+  end
+
   logic [RULES-1:0]                 rule_issue;
-  logic [RULES-1:0][SINCE_BITS-1:0] rule_count;
+  logic [RULES-1:0][SPACING_BITS-1:0] rule_count;
   logic [RULES-1:0]                 rule_met;
 
   assign rule_issue = {issue_read_word, issue_read_word, issue_write_word, issue_mode, issue_refresh,
@@ -115,18 +121,18 @@ module sdram_controller #(
 
   // Count down and judge the next count from the registers first, so the issue only picks a result
   for (genvar rule = 0; rule < RULES; rule++) begin : spacing
-    logic [SINCE_BITS-1:0] count_down;
+    logic [SPACING_BITS-1:0] count_down;
     logic                  met_next;
 
     assign count_down = rule_count[rule] == '0 ? '0 : rule_count[rule] - 1'b1;
-    assign met_next = rule_count[rule] <= SINCE_BITS'(1);
+    assign met_next = rule_count[rule] <= SPACING_BITS'(1);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         rule_count[rule] <= '0;
         rule_met[rule] <= 1'b1;
       end else if (rule_issue[rule]) begin
-        rule_count[rule] <= SINCE_BITS'(RULE_LOAD[rule]);
+        rule_count[rule] <= SPACING_BITS'(RULE_LOAD[rule]);
         rule_met[rule] <= RULE_LOAD[rule] == 0;
       end else begin
         rule_count[rule] <= count_down;

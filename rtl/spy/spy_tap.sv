@@ -51,8 +51,10 @@ module spy_tap
   );
 
   // Bring the capture controls into the core domain
-  // The capture changes the link only while it is not running, and raises the running level long after, so
-  // the three bits never cross in the same cycle.
+  // The capture changes the link only while it is not running, at least one sdram cycle before it raises
+  // the running level. A synchronized bit may still arrive one core cycle after another, so the tap waits
+  // one more core cycle after the running level before it copies words, and the link has then settled.
+  logic       running_seen;
   logic       running;
   logic [1:0] link;
 
@@ -60,8 +62,15 @@ module spy_tap
     .clk(core_clk),
     .rst(write_rst),
     .d  ({capture_running, capture_link}),
-    .q  ({running, link})
+    .q  ({running_seen, link})
   );
+
+  always_ff @(posedge core_clk) begin
+    if (write_rst)
+      running <= 1'b0;
+    else
+      running <= running_seen;
+  end
 
   // Register every link's read handshake
   // Taking all four links one cycle late keeps the tap off the aligner's own read paths.
@@ -104,7 +113,7 @@ module spy_tap
     if (write_rst)
       write_valid <= 1'b0;
     else
-      write_valid <= running && taken[link] && keep;
+      write_valid <= running && running_seen && taken[link] && keep;
     write_data <= spy_word;
   end
 
