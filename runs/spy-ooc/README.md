@@ -24,22 +24,22 @@ cell on the image's pins.
 
 ## Results
 
-Final run, nextpnr-ecp5 0.11.1, at revision e0320cb. Figures are the routed
+Final run, nextpnr-ecp5 0.11.1, at revision 7c45a47. Figures are the routed
 Fmax of each clock in MHz.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|
-| sdram_core_clk | 177.02 | 195.66 | 186.32 | 190.91 |
-| core_clk | 115.01 | 233.81 | 230.73 | 231.27 |
-| eth_clk | 167.00 | 198.26 | 189.39 | 195.92 |
-| bx_clk | 54.00 | 886.52 | 718.91 | 1047.12 |
+| sdram_core_clk | 177.02 | 190.08 | 185.67 | 193.95 |
+| core_clk | 115.01 | 221.98 | 209.69 | 218.34 |
+| eth_clk | 167.00 | 198.57 | 192.68 | 192.12 |
+| bx_clk | 54.00 | 886.52 | 889.68 | 896.06 |
 
 Every clock meets its target on all three seeds. The worst sdram path of seed
-2 runs from the registered plan through the controller's next state into the
-`in_writing` flag, six LUTs and 5.37 ns.
+2 runs from the decoded register access through the read data multiplexer
+into `reg_rdata`, six LUTs and 5.39 ns.
 
-Synthesis gives 1,088 LUT4, 236 carry cells, 1,337 flip-flops and 2 DP16KD
-(tap FIFO and readback FIFO). After placement the unit takes 1,714
+Synthesis gives 1,082 LUT4, 236 carry cells, 1,338 flip-flops and 2 DP16KD
+(tap FIFO and readback FIFO). After placement the unit takes 1,706
 TRELLIS_COMB, against 2,800 LUTs and 8 RAMs in the unit plan.
 
 ## How it came to pass
@@ -66,8 +66,9 @@ Each fix removed one stage from the longest path:
 | issue of a word taken out of the command decision | 195.2 |
 
 Seeds 2 and 3 followed seed 1 within about 8 MHz at every step. After the
-last step `sdram_cke` became a constant, and the final run above gives the
-three seeds at 186.3 to 195.7 MHz.
+last step `sdram_cke` became a constant and the tap waits a core cycle longer
+before it copies, and the final run above gives the three seeds at 185.7 to
+194.0 MHz.
 
 The first summary of the run printed no figures for a log that was longer
 than the shell's process id, because the make recipe passed `$$` to sed as
