@@ -6,7 +6,7 @@ any command, timing, refresh or bus violation. The start-up wait is cut to
 400 cycles in the unit and in the model. The run takes 616 µs of simulated
 time and under a second.
 
-## Result at dc70aa5
+## Result at 7c45a47
 
     spy_tb: tap FIFO peak 51 words while the link delivered at the full core rate
     sdram_model: 196 ACTIVE, 505 READ, 284 WRITE, 83 AUTO REFRESH, 24699 words written, 29372 read
