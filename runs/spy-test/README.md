@@ -9,7 +9,7 @@ time and under a second.
 ## Result at 7c45a47
 
     spy_tb: tap FIFO peak 51 words while the link delivered at the full core rate
-    sdram_model: 196 ACTIVE, 505 READ, 284 WRITE, 83 AUTO REFRESH, 24699 words written, 29372 read
+    sdram_model: 195 ACTIVE, 508 READ, 284 WRITE, 83 AUTO REFRESH, 24698 words written, 29371 read
     85 passed, 0 failed
 
 | Case | What it shows |
