@@ -21,15 +21,22 @@ $(SPY_BUILD)/tb/spy_tb: $(SPY_RTL) tb/prims/ecp5_prims.sv tb/models/sdram_model.
 	@mkdir -p $(@D)
 	$(SPY_SIM) --top-module spy_tb -Mdir $(@D) -o spy_tb $^ > $(@D)/verilate.log
 
-# A run counts only if it exits cleanly and ends with "N passed, 0 failed".
-spy-test: $(SPY_BUILD)/tb/spy_tb
-	@echo "spy-test: $<"
-	@timeout 600 $< > $(SPY_BUILD)/tb/run.txt 2>&1; status=$$?; cat $(SPY_BUILD)/tb/run.txt; \
-	if [ $$status -eq 0 ] && grep -Eq '^[0-9]+ passed, 0 failed$$' $(SPY_BUILD)/tb/run.txt; then \
-	  echo "1 passed, 0 failed"; \
-	else \
-	  echo "spy-test: spy_tb FAILED (exit $$status)"; echo "0 passed, 1 failed"; exit 1; \
-	fi
+# Four-state run in Icarus: no unknown control output once the resets are released
+$(SPY_BUILD)/icarus/spy_reset_tb: $(SPY_RTL) tb/prims/ecp5_prims.sv tb/models/sdram_model.sv tb/unit/spy/spy_reset_tb.sv
+	@mkdir -p $(@D)
+	iverilog -g2012 -s spy_reset_tb -o $@ $^ > $(@D)/compile.log 2>&1 || (cat $(@D)/compile.log; exit 1)
+
+# A bench counts only if it exits cleanly and ends with "N passed, 0 failed".
+spy-test: $(SPY_BUILD)/tb/spy_tb $(SPY_BUILD)/icarus/spy_reset_tb
+	@passed=0; failed=0; \
+	for bench in $(SPY_BUILD)/tb/spy_tb "vvp -n $(SPY_BUILD)/icarus/spy_reset_tb"; do \
+	  echo "spy-test: $$bench"; \
+	  timeout 600 $$bench > $(SPY_BUILD)/run.txt 2>&1; status=$$?; cat $(SPY_BUILD)/run.txt; \
+	  if [ $$status -eq 0 ] && grep -Eq '^[0-9]+ passed, 0 failed$$' $(SPY_BUILD)/run.txt; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "spy-test: $$bench FAILED (exit $$status)"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Out-of-context place and route of the whole unit, three seeds side by side. The I/O registers and the DQ
 # tristate cannot be placed out of context, so the SDRAM clock cell is a fabric stand-in, the tristate

@@ -103,11 +103,22 @@ module sdram_controller #(
   localparam int RULE_RELEASE = 8;
 
   // Cycles from the command to the first one allowed, or for the release, cycles the bus stays released
-  localparam int RULE_LOAD [RULES] = '{T_RCD - 1, T_RAS - 1, T_RC - 1, T_RP - 1, T_RFC - 1, T_MRD - 1, T_WR - 1,
-                                       TURNAROUND + 1, TURNAROUND};
+  function automatic int rule_load(input int rule);
+    case (rule)
+      RULE_RCD: return T_RCD - 1;
+      RULE_RAS: return T_RAS - 1;
+      RULE_RC: return T_RC - 1;
+      RULE_RP: return T_RP - 1;
+      RULE_RFC: return T_RFC - 1;
+      RULE_MRD: return T_MRD - 1;
+      RULE_WR: return T_WR - 1;
+      RULE_TURN: return TURNAROUND + 1;
+      default: return TURNAROUND;
+    endcase
+  endfunction
 
   for (genvar rule = 0; rule < RULES; rule++) begin : spacing_check
-    if (RULE_LOAD[rule] < 0 || RULE_LOAD[rule] >= (1 << SPACING_BITS)) begin : too_long
+    if (rule_load(rule) < 0 || rule_load(rule) >= (1 << SPACING_BITS)) begin : too_long
       $error("sdram_controller: command spacing rule %0d does not fit its counter", rule);
     end
   end
@@ -132,8 +143,8 @@ module sdram_controller #(
         rule_count[rule] <= '0;
         rule_met[rule] <= 1'b1;
       end else if (rule_issue[rule]) begin
-        rule_count[rule] <= SPACING_BITS'(RULE_LOAD[rule]);
-        rule_met[rule] <= RULE_LOAD[rule] == 0;
+        rule_count[rule] <= SPACING_BITS'(rule_load(rule));
+        rule_met[rule] <= rule_load(rule) == 0;
       end else begin
         rule_count[rule] <= count_down;
         rule_met[rule] <= met_next;
@@ -269,7 +280,10 @@ module sdram_controller #(
       plan_kind <= PLAN_NONE;
       plan_for_write <= 1'b0;
     end else if (state == OPERATE) begin
-      plan_kind <= settle ? PLAN_NONE : plan;
+      if (settle)
+        plan_kind <= PLAN_NONE;
+      else
+        plan_kind <= plan;
       plan_for_write <= plan_write;
     end
   end
