@@ -1,16 +1,24 @@
 # Spy unit test
 
-`make spy-test` builds `tb/unit/spy/spy_tb.sv` with Verilator and runs the
-whole spy unit against the SDRAM model of `tb/models`, which stops the run on
-any command, timing, refresh or bus violation. The start-up wait is cut to
-400 cycles in the unit and in the model. The run takes 616 µs of simulated
-time and under a second.
+`make spy-test` runs two benches. `tb/unit/spy/spy_tb.sv` is built with
+Verilator and runs the whole spy unit against the SDRAM model of `tb/models`,
+which stops the run on any command, timing, refresh or bus violation. The
+start-up wait is cut to 400 cycles in the unit and in the model. The run
+takes 616 µs of simulated time and under a second. `tb/unit/spy/spy_reset_tb.sv`
+runs in Icarus with four-state values: every input is unknown until the
+resets are asserted, and once they are released no SDRAM command, mask,
+`reg_done`, `capture_running`, tap write or `readback_valid` may be unknown
+while the memory starts and a 200-word capture is written and read back.
 
 ## Result at 7c45a47
 
     spy_tb: tap FIFO peak 51 words while the link delivered at the full core rate
     sdram_model: 195 ACTIVE, 508 READ, 284 WRITE, 83 AUTO REFRESH, 24698 words written, 29371 read
     85 passed, 0 failed
+
+The four-state run at 21e6995:
+
+    7 passed, 0 failed
 
 | Case | What it shows |
 |---|---|
@@ -38,8 +46,15 @@ the same testbench:
 | read data taken a cycle early (`READ_CAPTURE = CAS_LATENCY + 1`) | every readback mismatches, for example 8,000 of 8,000 words |
 | SPs with a zero hitmap stored by the tap | every readback mismatches from the first extra word, for example 7,990 of 8,000 |
 
+In the four-state run, `sdram_cke` tied to an unknown value was counted on
+1,482 cycles and failed the run.
+
 The first testbench read the readback port just after the clock edge and
 lost one word in 3,000 to the race. It now takes each word between edges.
+The first four-state bench gave `$isunknown` the whole group of outputs, and
+Icarus reported four unknown samples whose values, printed in the same
+statement, were all known. The bench now reduces the group with XOR and
+compares with `x`, which finds no unknown value in the same run.
 
 ## Not checked
 
