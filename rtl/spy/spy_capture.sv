@@ -344,6 +344,21 @@ module spy_capture #(
     next_readback_address <= read_address - words_ahead;
   end
 
+  // Select the value read as an OR of the decoded registers, which is flatter than a priority chain
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    read_value |= {32{access_select[0]}} & {26'd0, control_source, 2'd0, control_link};
+    read_value |= {32{access_select[3]}} & {8'd0, start};
+    read_value |= {32{access_select[4]}} & {7'd0, length};
+    read_value |= {32{access_select[5]}} & {22'd0, readback_active, lost_seen, 5'd0, state};
+    read_value |= {32{access_select[6]}} & {7'd0, written};
+    read_value |= {32{access_select[7]}} & ignored;
+    read_value |= {32{access_select[8]}} & lost;
+    read_value |= {32{access_select[9]}} & {8'd0, next_readback_address};
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       reg_done <= 1'b0;
@@ -352,33 +367,15 @@ module spy_capture #(
     end else begin
       reg_done <= access_valid;
       if (access_valid) begin
-        reg_status <= STATUS_OK;
-        reg_rdata <= '0;
-        case (1'b1)
-          access_select[0]: reg_rdata <= {26'd0, control_source, 2'd0, control_link};
-          access_select[1]: if (access_write && access_wdata[0] && arm_refused) reg_status <= STATUS_BUSY;
-          access_select[2]: ;
-          access_select[3]: reg_rdata <= {8'd0, start};
-          access_select[4]: reg_rdata <= {7'd0, length};
-          access_select[5]: begin
-            reg_rdata <= {22'd0, readback_active, lost_seen, 5'd0, state};
-            if (access_strobe[5])
-              reg_status <= STATUS_READ_ONLY;
-          end
-          access_select[6]: begin
-            reg_rdata <= {7'd0, written};
-            if (access_strobe[6])
-              reg_status <= STATUS_READ_ONLY;
-          end
-          access_select[7]: reg_rdata <= ignored;
-          access_select[8]: reg_rdata <= lost;
-          access_select[9]: begin
-            reg_rdata <= {8'd0, next_readback_address};
-            if (access_write && read_refused)
-              reg_status <= STATUS_BUSY;
-          end
-          default: reg_status <= STATUS_NO_REGISTER;
-        endcase
+        reg_rdata <= access_write ? '0 : read_value;
+        if (access_select == '0)
+          reg_status <= STATUS_NO_REGISTER;
+        else if (access_strobe[5] || access_strobe[6])
+          reg_status <= STATUS_READ_ONLY;
+        else if ((access_strobe[1] && access_wdata[0] && arm_refused) || (access_strobe[9] && read_refused))
+          reg_status <= STATUS_BUSY;
+        else
+          reg_status <= STATUS_OK;
       end
     end
   end
