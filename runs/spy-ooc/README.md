@@ -24,22 +24,24 @@ cell on the image's pins.
 
 ## Results
 
-Final run, nextpnr-ecp5 0.11.1, at revision 7c45a47. Figures are the routed
+Final run, nextpnr-ecp5 0.11.1, at revision e9d0076. Figures are the routed
 Fmax of each clock in MHz.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|
-| sdram_core_clk | 177.02 | 190.08 | 185.67 | 193.95 |
-| core_clk | 115.01 | 221.98 | 209.69 | 218.34 |
-| eth_clk | 167.00 | 198.57 | 192.68 | 192.12 |
-| bx_clk | 54.00 | 886.52 | 889.68 | 896.06 |
+| sdram_core_clk | 177.02 | 196.39 | 195.05 | 197.39 |
+| core_clk | 115.01 | 223.36 | 222.12 | 223.66 |
+| eth_clk | 167.00 | 195.39 | 196.46 | 195.01 |
+| bx_clk | 54.00 | 873.36 | 716.33 | 888.10 |
 
-Every clock meets its target on all three seeds. The worst sdram path of seed
-2 runs from the decoded register access through the read data multiplexer
-into `reg_rdata`, six LUTs and 5.39 ns.
+Every clock meets its target on all three seeds. The worst sdram paths now
+start in the shared FIFO: its fill count, a subtraction of the synchronized
+pointer, into the readback room flag and the readback address (seeds 1 and
+2), and the block RAM output into the FIFO's output register (seed 3), about
+5.1 ns each.
 
-Synthesis gives 1,082 LUT4, 236 carry cells, 1,338 flip-flops and 2 DP16KD
-(tap FIFO and readback FIFO). After placement the unit takes 1,706
+Synthesis gives 1,044 LUT4, 236 carry cells, 1,338 flip-flops and 2 DP16KD
+(tap FIFO and readback FIFO). After placement the unit takes 1,672
 TRELLIS_COMB, against 2,800 LUTs and 8 RAMs in the unit plan.
 
 ## How it came to pass
@@ -66,9 +68,16 @@ Each fix removed one stage from the longest path:
 | issue of a word taken out of the command decision | 195.2 |
 
 Seeds 2 and 3 followed seed 1 within about 8 MHz at every step. After the
-last step `sdram_cke` became a constant and the tap waits a core cycle longer
-before it copies, and the final run above gives the three seeds at 185.7 to
-194.0 MHz.
+last step `sdram_cke` became a constant, the tap waits a core cycle longer
+before it copies, and the controller was written so that Icarus reads it.
+At 21e6995 the worst path of seed 1 was the register read multiplexer, a
+priority chain of six LUTs, at 182.3 MHz. The read value is now an OR of the
+decoded registers:
+
+| Revision | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 21e6995, priority chain | 182.28 | 187.27 | 191.90 |
+| e9d0076, OR of decoded registers | 196.39 | 195.05 | 197.39 |
 
 The first summary of the run printed no figures for a log that was longer
 than the shell's process id, because the make recipe passed `$$` to sed as
