@@ -10,13 +10,13 @@ resets are asserted, and once they are released no SDRAM command, mask,
 `reg_done`, `capture_running`, tap write or `readback_valid` may be unknown
 while the memory starts and a 200-word capture is written and read back.
 
-## Result at 7c45a47
+## Result at e9d0076
 
     spy_tb: tap FIFO peak 51 words while the link delivered at the full core rate
     sdram_model: 195 ACTIVE, 508 READ, 284 WRITE, 83 AUTO REFRESH, 24698 words written, 29371 read
     85 passed, 0 failed
 
-The four-state run at 21e6995:
+The four-state run at e9d0076:
 
     7 passed, 0 failed
 
