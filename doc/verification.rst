@@ -96,7 +96,8 @@ an export of that commit and has no record of its own in ``runs/``.
      - passes at c4d8805: crossing FIFO (no transfer offered in reset),
        6 cell model checks, timing unit 12 cases, aligner 19 and aligner
        rules 7, engine slot 34,323 checks, link units 704 checks. The spy
-       unit passes 85 checks against the SDRAM model at 7c45a47.
+       unit passes 85 checks against the SDRAM model and 7 in a four-state
+       Icarus run at e9d0076.
    * - Testbench models
      - The SDRAM model accepts legal command sequences and stops the run on
        every illegal one, the RGMII host talks to a small responder and stops
