@@ -336,12 +336,15 @@ module spy_capture #(
   // Answer the access
   // The next readback address is the fetch address less the words on their way and in the FIFO, and it is
   // a few cycles late because the FIFO's read pointer crosses from the eth domain.
+  logic [23:0] fetch_address;
   logic [23:0] words_ahead;
   logic [23:0] next_readback_address;
 
+  // Take the fetch address and the words ahead of it in the same cycle, so a fetch cannot fall between them
   always_ff @(posedge clk) begin
+    fetch_address <= read_address;
     words_ahead <= 24'(read_pending) + 24'(readback_count);
-    next_readback_address <= read_address - words_ahead;
+    next_readback_address <= fetch_address - words_ahead;
   end
 
   // Select the value read as an OR of the decoded registers, which is flatter than a priority chain

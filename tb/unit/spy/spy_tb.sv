@@ -475,6 +475,18 @@ module spy_tb;
     write_register(SPY_IGNORED, 0, status);
     read_register(SPY_IGNORED, value);
     check(value == 0, "SPY_IGNORED takes the written value");
+    write_register(SPY_IGNORED, 32'hFFFF_FFFF, status);
+    write_register(SPY_TRIGGER, 1, status);
+    read_register(SPY_IGNORED, value);
+    check(value == 32'hFFFF_FFFF, "SPY_IGNORED saturates");
+    write_register(SPY_IGNORED, 0, status);
+
+    // Readback address across the end of memory
+    read_back(MEMORY_WORDS - 10, 25, words, complete);
+    #1000;
+    read_register(SPY_READ_ADDR, value);
+    check(complete && value == 15, $sformatf("SPY_READ_ADDR reads the next address after 25 words, wrapped (%0d)", value));
+    write_register(SPY_ARM, 0, status);
 
     // Collisions with BUSY
     $display("spy_tb: BUSY collisions");
