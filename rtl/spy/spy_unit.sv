@@ -201,7 +201,8 @@ module spy_unit
   );
 
   // Readback FIFO to the eth domain
-  // A flush resets both sides like a domain reset, and the eth side sees the FIFO empty at once.
+  // A flush resets both sides like a domain reset, and the eth side sees the FIFO empty at once. The
+  // controller keeps 16 entries free for the words on their way, so a write never finds the FIFO full.
   logic readback_read_rst;
 
   reset_sync readback_reset_sdram (
@@ -234,8 +235,7 @@ module spy_unit
     .rd_count()
   );
 
-  // Pins
-  // The SDRAM clock keeps running through an sdram reset, because the memory needs it while cke is low.
+  // Drive the SDRAM clock, which runs on through an sdram reset
   ODDRX1F #(.GSR("DISABLED")) sdram_clock_out (
     .SCLK(sdram_pin_clk),
     .RST (1'b0),

@@ -217,8 +217,13 @@ module spy_tb;
     end
   end
 
-  // Peak fill of the tap FIFO, for the depth derivation
+  // Peak fill of the tap FIFO, for the depth derivation, and readback words that find their FIFO full
   int tap_peak = 0;
+  int readback_refused = 0;
+
+  always @(posedge sdram_core_clk)
+    if (dut.read_valid && !dut.readback_write_rst && !dut.readback_fifo.wr_ready)
+      readback_refused++;
 
   always @(posedge sdram_core_clk)
     if (int'(dut.tap_count) > tap_peak)
@@ -634,6 +639,7 @@ module spy_tb;
     write_register(SPY_ARM, 0, status);
 
     // Report
+    check(readback_refused == 0, $sformatf("no readback word found its FIFO full (%0d)", readback_refused));
     memory.report();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
