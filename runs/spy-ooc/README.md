@@ -24,24 +24,22 @@ cell on the image's pins.
 
 ## Results
 
-Final run, nextpnr-ecp5 0.11.1, at revision e9d0076. Figures are the routed
+Final run, nextpnr-ecp5 0.11.1, at revision d7b20eb. Figures are the routed
 Fmax of each clock in MHz.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|
-| sdram_core_clk | 177.02 | 196.39 | 195.05 | 197.39 |
-| core_clk | 115.01 | 223.36 | 222.12 | 223.66 |
-| eth_clk | 167.00 | 195.39 | 196.46 | 195.01 |
-| bx_clk | 54.00 | 873.36 | 716.33 | 888.10 |
+| sdram_core_clk | 177.02 | 191.42 | 192.23 | 193.99 |
+| core_clk | 115.01 | 223.26 | 207.30 | 220.90 |
+| eth_clk | 167.00 | 188.96 | 194.02 | 194.97 |
+| bx_clk | 54.00 | 870.32 | 868.06 | 610.87 |
 
-Every clock meets its target on all three seeds. The worst sdram paths now
-start in the shared FIFO: its fill count, a subtraction of the synchronized
-pointer, into the readback room flag and the readback address (seeds 1 and
-2), and the block RAM output into the FIFO's output register (seed 3), about
-5.1 ns each.
+Every clock meets its target on all three seeds. On every seed the worst
+sdram path is now the tap FIFO's block RAM output into the FIFO's own output
+register, 5.16 to 5.22 ns, in the shared FIFO and not in the spy logic.
 
-Synthesis gives 1,044 LUT4, 236 carry cells, 1,338 flip-flops and 2 DP16KD
-(tap FIFO and readback FIFO). After placement the unit takes 1,672
+Synthesis gives 1,049 LUT4, 236 carry cells, 1,362 flip-flops and 2 DP16KD
+(tap FIFO and readback FIFO). After placement the unit takes 1,669
 TRELLIS_COMB, against 2,800 LUTs and 8 RAMs in the unit plan.
 
 ## How it came to pass
@@ -78,6 +76,7 @@ decoded registers:
 |---|---|---|---|
 | 21e6995, priority chain | 182.28 | 187.27 | 191.90 |
 | e9d0076, OR of decoded registers | 196.39 | 195.05 | 197.39 |
+| d7b20eb, readback address taken in one cycle | 191.42 | 192.23 | 193.99 |
 
 The first summary of the run printed no figures for a log that was longer
 than the shell's process id, because the make recipe passed `$$` to sed as
