@@ -222,8 +222,8 @@ cycles, 100 µs).
 The controller plans each command one cycle before it issues it, from
 registered row comparisons and one registered flag per timing rule, and a
 take of a word only reaches the two staging registers. This keeps the
-decision and the pin registers a few LUTs apart, and the unit reaches 195.1
-to 197.4 MHz out of context against 177 MHz (``runs/spy-ooc``).
+decision and the pin registers a few LUTs apart, and the unit reaches 191.4
+to 194.0 MHz out of context against 177 MHz (``runs/spy-ooc``).
 
 Command, address and masks leave from I/O-cell registers, one kept register
 per pin, because synthesis would merge equal ones, such as the four masks,
@@ -244,7 +244,7 @@ the readback FIFO (512 words, one DP16KD) for eight cycles, so the eth side
 never takes a word fetched from the previous address. The controller then
 reads in full-page bursts while the FIFO has 16 free entries, which covers the
 words still on their way from the memory. ``SPY_READ_ADDR`` reads the fetch
-address less those words and the words in the FIFO.
+address less those words and the words in the FIFO, all taken in one cycle.
 
 Tap FIFO depth
 ^^^^^^^^^^^^^^
@@ -379,7 +379,7 @@ Engine slot, one        4,100    about 3,900 COMB, 9 DP16KD, 2 MULT18X18D     ``
 Output encoder          3,000    3,855 COMB                                   ``runs/link-ooc``
 Link transmitter, one   900      752 COMB                                     ``runs/link-ooc``
 Timing unit                      134 LUT4, 62 carry cells                     ``runs/core-ooc``
-Spy capture, SDRAM      2,800    1,672 COMB, 1,338 flip-flops, 2 DP16KD       ``runs/spy-ooc``
+Spy capture, SDRAM      2,800    1,669 COMB, 1,362 flip-flops, 2 DP16KD       ``runs/spy-ooc``
 ======================  =======  ===========================================  =======================
 
 The plan figures are the architecture's unit totals divided by the unit

@@ -96,8 +96,8 @@ an export of that commit and has no record of its own in ``runs/``.
      - passes at c4d8805: crossing FIFO (no transfer offered in reset),
        6 cell model checks, timing unit 12 cases, aligner 19 and aligner
        rules 7, engine slot 34,323 checks, link units 704 checks. The spy
-       unit passes 85 checks against the SDRAM model and 7 in a four-state
-       Icarus run at e9d0076.
+       unit passes 88 checks against the SDRAM model and 7 in a four-state
+       Icarus run at d7b20eb.
    * - Testbench models
      - The SDRAM model accepts legal command sequences and stops the run on
        every illegal one, the RGMII host talks to a small responder and stops
@@ -226,9 +226,10 @@ Top-level testbench         a changed cluster word, a wrong frame K-code, an EE 
                             changed counter, each with its own message (``runs/tb-top``)
 Unit testbenches            a wrong cluster word, a wrong cycle charge, a cut case file and a
                             plain reciprocal table (``make engine-test-bad``,
-                            ``runs/engine-area``), the planted bugs below, and three faults
+                            ``runs/engine-area``), the planted bugs below, and four faults
                             in copies of the spy unit: tRFC of 9 cycles, read data taken a
-                            cycle early and zero-hitmap SPs stored (``runs/spy-test``)
+                            cycle early, zero-hitmap SPs stored and too little readback room
+                            (``runs/spy-test``)
 Planted bugs                a fault that no check catches fails the run, which happened once
                             (fault 1, see `Known misses`_)
 Clock crossings             a register fed straight from another clock
