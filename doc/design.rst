@@ -200,9 +200,9 @@ form (``readout_pkg::spy_ee``) and writes them into a 512-word Gray-pointer
 FIFO, one DP16KD, only while the capture runs. The link and the running level
 reach the core domain through one two-flop synchronizer. The link only
 changes while no capture runs, and the tap starts one core cycle after it sees
-the running level, by which time the link has settled. A
-word that finds the FIFO full is lost. The tap counts it in a 16-bit Gray
-counter, which the sdram domain decodes into steps of ``SPY_LOST``.
+the running level, by which time the link has settled. A word that finds the
+FIFO full is lost. The tap counts it in a 16-bit Gray counter, which the sdram
+domain decodes into steps of ``SPY_LOST``.
 
 In the sdram domain two tap words wait in flip-flops in front of the
 controller, and only ``SPY_LENGTH`` words are let in, so a capture ends a
