@@ -6,6 +6,9 @@ COREREGS_RTL := rtl/common/readout_pkg.sv rtl/common/cdc_sync.sv rtl/common/puls
 COREREGS_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -j 3
 COREREGS_OOC_FREQ ?= 115
 COREREGS_OOC_SEEDS ?= 1 2 3
+# The static placer held the RAM overlap at 25% without converging on this
+# block, so the heap placer is used.
+COREREGS_OOC_PLACER ?= heap
 
 .PHONY: coreregs-lint coreregs-test coreregs-synth coreregs-ooc
 
@@ -53,7 +56,7 @@ coreregs-ooc:
 	@for seed in $(COREREGS_OOC_SEEDS); do \
 	  echo "coreregs-ooc: seed $$seed"; \
 	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq $(COREREGS_OOC_FREQ) \
-	    --seed $$seed --placer static --json $(COREREGS_DIR)/ooc/core_registers.json \
+	    --seed $$seed --placer $(COREREGS_OOC_PLACER) --json $(COREREGS_DIR)/ooc/core_registers.json \
 	    --report $(COREREGS_DIR)/ooc/seed$$seed.json \
 	    > $(COREREGS_DIR)/ooc/pnr_seed$$seed.log 2>&1 & \
 	done; wait

@@ -179,7 +179,7 @@ module core_registers
   assign monitor_read_only = index[3:0] != 4'h0 && index[3:0] != 4'h8;
   assign monitor_write_only = index[3:0] == 4'h0;
 
-  // Pass counter accesses to the bank and monitor accesses to the monitor a cycle later
+  // Pass counter accesses to the bank at once and monitor accesses a cycle later
   logic        bank_read;
   logic        bank_write;
   logic [7:0]  bank_address;
@@ -187,6 +187,11 @@ module core_registers
   logic        bank_written;
   logic        bank_valid;
   logic [31:0] bank_result;
+
+  assign bank_read = reg_valid && !reg_write && is_counter;
+  assign bank_write = reg_valid && reg_write && is_counter;
+  assign bank_address = index;
+  assign bank_data = reg_wdata;
 
   logic        queue_write;
   logic [2:0]  queue_slot;
@@ -215,15 +220,11 @@ module core_registers
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      bank_read <= 1'b0;
-      bank_write <= 1'b0;
       bank_written <= 1'b0;
       queue_write <= 1'b0;
       monitor_valid <= 1'b0;
       direct_done <= 1'b0;
     end else begin
-      bank_read <= reg_valid && !reg_write && is_counter;
-      bank_write <= reg_valid && reg_write && is_counter;
       bank_written <= bank_write;
       queue_write <= reg_valid && reg_write && is_queue_max;
       monitor_valid <= reg_valid && is_monitor && !(reg_write && monitor_read_only)
@@ -235,8 +236,6 @@ module core_registers
 
   always_ff @(posedge clk) begin
     if (reg_valid) begin
-      bank_address <= index;
-      bank_data <= reg_wdata;
       queue_slot <= index[5:3];
       queue_data <= reg_wdata;
       monitor_write <= reg_write;

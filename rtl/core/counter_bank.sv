@@ -44,20 +44,32 @@ module counter_bank #(
     logic [31:0]             total;
   } entry_t;
 
-  logic [PENDING_BITS-1:0] pending [COUNTERS];
-  logic [COUNTERS-1:0]     written;
+  // The sums are selected in two steps of up to 16, one in each of the first
+  // two stages, to keep the wide multiplexer off a single cycle.
+  localparam int PART_BITS = ADDRESS_BITS < 4 ? ADDRESS_BITS : 4;
+  localparam int PARTS = 1 << (ADDRESS_BITS - PART_BITS);
+  localparam int PART_INDEX_BITS = ADDRESS_BITS > PART_BITS ? ADDRESS_BITS - PART_BITS : 1;
+
+  logic [PENDING_BITS-1:0] pending [1 << ADDRESS_BITS];
+  logic                    written [1 << ADDRESS_BITS];
   logic [ADDRESS_BITS-1:0] sweep;
 
   logic                    read_taken;
-  logic                    issue;
+  logic                    chosen;
+  operation_t              chosen_operation;
+  logic [ADDRESS_BITS-1:0] chosen_address;
+
+  logic                    issue_valid;
   operation_t              issue_operation;
   logic [ADDRESS_BITS-1:0] issue_address;
+  logic [31:0]             issue_data;
 
   logic                    fetch_valid;
   operation_t              fetch_operation;
   logic [ADDRESS_BITS-1:0] fetch_address;
-  logic [PENDING_BITS-1:0] fetch_pending;
-  logic                    fetch_written;
+  logic [PENDING_BITS-1:0] part_pending [PARTS];
+  logic [PARTS-1:0]        part_written;
+  logic [PART_INDEX_BITS-1:0] part_index;
   logic                    fetch_single;
   logic [31:0]             fetch_data;
 
@@ -69,6 +81,8 @@ module counter_bank #(
   logic                    update_single;
   logic [31:0]             update_data;
   entry_t                  update_entry;
+  logic                    from_last;
+  logic                    from_older;
 
   entry_t                  stored;
   entry_t                  base;
@@ -79,35 +93,36 @@ module counter_bank #(
   logic                    last_valid;
   logic [ADDRESS_BITS-1:0] last_address;
   entry_t                  last_result;
-  logic                    older_valid;
-  logic [ADDRESS_BITS-1:0] older_address;
   entry_t                  older_result;
 
   // Take a read only when no read is on its way, so a caller may hold read
   // until read_valid
-  assign read_taken = read && !(fetch_valid && fetch_operation == OPERATION_READ)
+  assign read_taken = read && !(issue_valid && issue_operation == OPERATION_READ)
+                   && !(fetch_valid && fetch_operation == OPERATION_READ)
                    && !(update_valid && update_operation == OPERATION_READ);
 
   // Choose the access, or the sweep's index when it is used
   always_comb begin
-    issue_operation = OPERATION_SWEEP;
-    issue_address = sweep;
-    issue = USED[sweep];
+    chosen_operation = OPERATION_SWEEP;
+    chosen_address = sweep;
+    chosen = USED[sweep];
     if (write) begin
-      issue_operation = OPERATION_WRITE;
-      issue_address = write_address;
-      issue = 1'b1;
+      chosen_operation = OPERATION_WRITE;
+      chosen_address = write_address;
+      chosen = 1'b1;
     end else if (read_taken) begin
-      issue_operation = OPERATION_READ;
-      issue_address = read_address;
-      issue = 1'b1;
+      chosen_operation = OPERATION_READ;
+      chosen_address = read_address;
+      chosen = 1'b1;
     end
   end
 
   // Sum the steps of every used counter
-  for (genvar i = 0; i < COUNTERS; i++) begin : gather
-    if (USED[i]) begin : used
-      localparam int WIDTH = SINGLE[i] ? SINGLE_BITS : PENDING_BITS;
+  for (genvar i = 0; i < (1 << ADDRESS_BITS); i++) begin : gather
+    localparam bit IN_USE = i < COUNTERS ? USED[i % COUNTERS] : 1'b0;
+
+    if (IN_USE) begin : used
+      localparam int WIDTH = SINGLE[i % COUNTERS] ? SINGLE_BITS : PENDING_BITS;
 
       logic [WIDTH-1:0] count;
       logic             flushed;
@@ -116,7 +131,7 @@ module counter_bank #(
         if (rst)
           count <= '0;
         else
-          count <= count + WIDTH'(step[i]);
+          count <= count + WIDTH'(step[i % COUNTERS]);
       end
 
       always_ff @(posedge clk) begin
@@ -131,7 +146,7 @@ module counter_bank #(
 
 `ifndef SYNTHESIS
       always_ff @(posedge clk) begin
-        if (!rst && SINGLE[i] && step[i] > STEP_BITS'(1))
+        if (!rst && SINGLE[i % COUNTERS] && step[i % COUNTERS] > STEP_BITS'(1))
           $fatal(1, "counter_bank %m: step %0d at single-step index %0d", step[i], i);
       end
 `endif
@@ -149,40 +164,56 @@ module counter_bank #(
       sweep <= (sweep == ADDRESS_BITS'(COUNTERS - 1)) ? '0 : sweep + 1'b1;
   end
 
-  // Fetch the running sum while the RAM reads the entry
+  // Issue, fetch and update in turn
   always_ff @(posedge clk) begin
     if (rst) begin
+      issue_valid <= 1'b0;
       fetch_valid <= 1'b0;
       update_valid <= 1'b0;
     end else begin
-      fetch_valid <= issue;
+      issue_valid <= chosen;
+      fetch_valid <= issue_valid;
       update_valid <= fetch_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    issue_operation <= chosen_operation;
+    issue_address <= chosen_address;
+    issue_data <= write_data;
+  end
+
+  assign part_index = PART_INDEX_BITS'(fetch_address >> PART_BITS);
+
+  // Take the running sums in the issue cycle, one of each part
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < PARTS; part++) begin
+      part_pending[part] <= pending[(part << PART_BITS) + int'(issue_address[PART_BITS-1:0])];
+      part_written[part] <= written[(part << PART_BITS) + int'(issue_address[PART_BITS-1:0])];
+    end
     fetch_operation <= issue_operation;
     fetch_address <= issue_address;
-    fetch_pending <= pending[issue_address];
-    fetch_written <= written[issue_address];
     fetch_single <= SINGLE[issue_address];
-    fetch_data <= write_data;
+    fetch_data <= issue_data;
 
     update_operation <= fetch_operation;
     update_address <= fetch_address;
-    update_pending <= fetch_pending;
-    update_written <= fetch_written;
+    update_pending <= part_pending[part_index];
+    update_written <= part_written[part_index];
     update_single <= fetch_single;
     update_data <= fetch_data;
     update_entry <= stored;
+    from_last <= update_valid && update_address == fetch_address;
+    from_older <= last_valid && last_address == fetch_address;
   end
 
-  // Take the entry from the two results still on their way into the RAM
+  // Take the entry from the two results still on their way into the RAM,
+  // matched a cycle ahead
   // An index never written since the reset starts from zero, as its sum does.
   always_comb begin
-    if (last_valid && last_address == update_address)
+    if (from_last)
       base = last_result;
-    else if (older_valid && older_address == update_address)
+    else if (from_older)
       base = older_result;
     else if (update_written)
       base = update_entry;
@@ -202,19 +233,15 @@ module counter_bank #(
                       : sum[32] ? '1 : sum[31:0];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       last_valid <= 1'b0;
-      older_valid <= 1'b0;
-    end else begin
+    else
       last_valid <= update_valid;
-      older_valid <= last_valid;
-    end
   end
 
   always_ff @(posedge clk) begin
     last_address <= update_address;
     last_result <= result;
-    older_address <= last_address;
     older_result <= last_result;
   end
 

@@ -238,6 +238,8 @@ module monitor
   logic [11:0] add_address;
   logic [9:0]  add_count;
   entry_t      add_entry;
+  logic        from_last;
+  logic        from_older;
 
   entry_t [1:0] bank_data;
   entry_t      previous;
@@ -248,9 +250,6 @@ module monitor
   logic        last_bank;
   logic [11:0] last_address;
   entry_t      last_result;
-  logic        older_valid;
-  logic        older_bank;
-  logic [11:0] older_address;
   entry_t      older_result;
 
   always_ff @(posedge clk) begin
@@ -258,12 +257,10 @@ module monitor
       fetch_valid <= 1'b0;
       add_valid <= 1'b0;
       last_valid <= 1'b0;
-      older_valid <= 1'b0;
     end else begin
       fetch_valid <= issue;
       add_valid <= fetch_valid;
       last_valid <= add_valid;
-      older_valid <= last_valid;
     end
   end
 
@@ -278,20 +275,21 @@ module monitor
     add_address <= fetch_address;
     add_count <= fetch_count;
     add_entry <= bank_data[fetch_bank];
+    from_last <= add_valid && add_bank == fetch_bank && add_address == fetch_address;
+    from_older <= last_valid && last_bank == fetch_bank && last_address == fetch_address;
 
     last_bank <= add_bank;
     last_address <= add_address;
     last_result <= result;
-    older_bank <= last_bank;
-    older_address <= last_address;
     older_result <= last_result;
   end
 
-  // Take the entry from the two results still on their way into the RAM
+  // Take the entry from the two results still on their way into the RAM,
+  // matched a cycle ahead
   always_comb begin
-    if (last_valid && last_bank == add_bank && last_address == add_address)
+    if (from_last)
       previous = last_result;
-    else if (older_valid && older_bank == add_bank && older_address == add_address)
+    else if (from_older)
       previous = older_result;
     else
       previous = add_entry;

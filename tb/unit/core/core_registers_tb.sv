@@ -537,16 +537,16 @@ module core_registers_tb;
 
     start("a write just ahead of the sweep at its counter");
     quiet();
-    for (int ahead = 1; ahead <= 3; ahead++) begin
+    for (int ahead = 0; ahead <= 3; ahead++) begin
       int index;
-      index = 'h33 + ahead;
+      index = 'h34 + ahead;
       counter_step[index] = 5'd1;
-      // Let the write issue one to three cycles before the sweep's turn on the same index
+      // Let the write issue one to four cycles before the sweep's turn on the same index
       while (int'(dut.counters.sweep) != index - ahead) @(negedge clk);
       reg_valid = 1'b1;
       reg_write = 1'b1;
       reg_address = 16'('h0200 + index);
-      reg_wdata = 32'(1000 * ahead);
+      reg_wdata = 32'(1000 * (ahead + 1));
       @(negedge clk);
       reg_valid = 1'b0;
       cycles(8);
