@@ -56,9 +56,10 @@ module lane_deskew #(
       if (lane_valid[lane]) memory[write_pointer[DEPTH_LOG2-1:0]] <= {lane_symbol[lane] == ALIGN, lane_symbol[lane]};
     end
 
+    // Count the stored symbols in a register of their own, so the empty test
+    // is a zero test instead of a pointer subtraction in front of the load
     assign next = memory[read_pointer[DEPTH_LOG2-1:0]];
-    assign stored = write_pointer - read_pointer;
-    assign empty = write_pointer == read_pointer;
+    assign empty = stored == '0;
     assign load = !empty && (!held_valid || pop[lane]);
 
     // The crowded flag is a cycle late, which only moves the give-up point
@@ -67,11 +68,17 @@ module lane_deskew #(
       if (clear) begin
         write_pointer <= '0;
         read_pointer <= '0;
+        stored <= '0;
         held_valid <= 1'b0;
         crowded <= 1'b0;
       end else begin
         if (lane_valid[lane]) write_pointer <= write_pointer + 1'b1;
         if (load) read_pointer <= read_pointer + 1'b1;
+        case ({lane_valid[lane], load})
+          2'b10: stored <= stored + 1'b1;
+          2'b01: stored <= stored - 1'b1;
+          default: ;
+        endcase
         crowded <= stored >= (DEPTH_LOG2 + 1)'(DEPTH - 2);
 
         // A write into a full memory that is not being read loses a symbol

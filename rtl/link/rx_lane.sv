@@ -48,20 +48,35 @@ module rx_lane (
   logic        locked;
   logic [8:0]  shift;
   logic [12:0] shift_next;
+  logic [12:0] shift_ahead;
+  logic [3:0]  comma_ahead;
+  logic [1:0]  comma_offset_ahead;
   logic [3:0]  comma;
   logic [1:0]  comma_offset;
 
   assign shift_next = {shift, bits};
 
+  // Search the windows of the next cycle, which the shift register and the
+  // pin register already hold, and register the result, so the search and
+  // the gearbox that uses it fall in different cycles. Both registers load
+  // every cycle, so the registered result is exactly the search of the
+  // current windows.
+  assign shift_ahead = {shift_next[8:0], pin_bits};
+
   always_comb begin
-    comma_offset = '0;
+    comma_offset_ahead = '0;
     for (int offset = 0; offset < 4; offset++) begin
-      comma[offset] = 1'b0;
+      comma_ahead[offset] = 1'b0;
       for (int index = 0; index < 4; index++)
-        comma[offset] |= shift_next[offset +: 10] == COMMA[index];
+        comma_ahead[offset] |= shift_ahead[offset +: 10] == COMMA[index];
     end
     for (int offset = 0; offset < 4; offset++)
-      if (comma[offset]) comma_offset = 2'(offset);
+      if (comma_ahead[offset]) comma_offset_ahead = 2'(offset);
+  end
+
+  always_ff @(posedge clk) begin
+    comma <= comma_ahead;
+    comma_offset <= comma_offset_ahead;
   end
 
   // 4 to 10 gearbox. A code leaves when the bits held plus the four new ones
@@ -109,6 +124,41 @@ module rx_lane (
     end
   end
 
+  // Tell a balanced code and a code with more ones than zeros apart with
+  // full adders written as gates. Synthesis builds a count of ones from
+  // carry chains, which is too slow for the disparity loop.
+  function automatic logic [1:0] code_weight(input logic [9:0] bits_in);
+    logic [2:0] sum;
+    logic [2:0] carry;
+    logic       total_sum;
+    logic       total_carry;
+    logic       last_carry;
+    logic [4:0] pairs;
+    logic       three;
+    logic       two;
+
+    for (int group = 0; group < 3; group++) begin
+      sum[group] = bits_in[3 * group] ^ bits_in[3 * group + 1] ^ bits_in[3 * group + 2];
+      carry[group] = (bits_in[3 * group] & bits_in[3 * group + 1]) | (bits_in[3 * group] & bits_in[3 * group + 2]) |
+                     (bits_in[3 * group + 1] & bits_in[3 * group + 2]);
+    end
+    total_sum = sum[0] ^ sum[1] ^ sum[2];
+    total_carry = (sum[0] & sum[1]) | (sum[0] & sum[2]) | (sum[1] & sum[2]);
+    last_carry = total_sum & bits_in[9];
+
+    // The code holds (total_sum ^ bits_in[9]) + 2 x (ones among pairs) ones
+    pairs = {carry, total_carry, last_carry};
+    three = 1'b0;
+    two = 1'b0;
+    for (int first = 0; first < 5; first++)
+      for (int second = first + 1; second < 5; second++) begin
+        two |= pairs[first] & pairs[second];
+        for (int third = second + 1; third < 5; third++)
+          three |= pairs[first] & pairs[second] & pairs[third];
+      end
+    return {three, two && !three && (total_sum ^ bits_in[9])};
+  endfunction
+
   // Decode, disparity before each code
   logic       rd;
   logic       stage_valid;
@@ -120,7 +170,7 @@ module rx_lane (
     if (clear) begin
       rd <= 1'b0;
     end else if (code_valid) begin
-      rd <= disparity_after(code, rd);
+      rd <= code_weight(code)[0] ? rd : code_weight(code)[1];
       stage_code <= code;
       stage_valid <= 1'b1;
 
