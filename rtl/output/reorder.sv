@@ -274,9 +274,19 @@ module reorder
   assign finish = accept && last;
   assign queue_pop = queue_count != 0 && move == IDLE;
 
+  // Judge each slot from registers first and pick one at the end, so the
+  // queue head's slot, read from LUT RAM, only drives the last multiplexer
+  logic [3:0] slot_busy;
+  logic [1:0] blocked_slot;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++)
+      slot_busy[index] = discarding[index] || (retire && retire_slot == 2'(index));
+    blocked_slot = move == IDLE ? head.slot : active.slot;
+  end
+
   always_ff @(posedge clk) begin
-    if (move == IDLE) blocked <= discarding[head.slot] || (retire && retire_slot == head.slot);
-    else blocked <= discarding[active.slot] || (retire && retire_slot == active.slot);
+    blocked <= slot_busy[blocked_slot];
   end
 
   always_ff @(posedge clk) begin
