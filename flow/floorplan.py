@@ -138,6 +138,14 @@ for cell_name in cells:
         assign("tx_shared", cell_name)
 
 
+# Aligner and switch in one block between the receivers and the middle of the die, because the placer otherwise
+# spreads them over half of it and their own nets set the core clock
+region("aligner", 22, 6, 70, 90)
+for cell_name in cells:
+    if cell_name.startswith("aligner."):
+        assign("aligner", cell_name)
+
+
 # A unit on the top banks exists when its pins are driven by logic rather than tied off
 def driven(port):
     cell = cells.get(port + "$tr_io")
