@@ -9,6 +9,7 @@ REGS_TB := tb/unit/regs/register_bus_tb.sv
 REGS_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -j 3
 REGS_OOC_FREQ ?= 166
 REGS_OOC_SEEDS ?= 1 2 3
+REGS_OOC_LIMIT ?= 900
 
 .PHONY: regs-lint regs-synth regs-test regs-ooc
 
@@ -42,7 +43,8 @@ regs-test: $(REGS_DIR)/tb/register_bus_tb
 	if [ $$status -eq 0 ] && grep -Eq '^[0-9]+ passed, 0 failed$$' $$bench.out; then echo "regs-test: passed"; \
 	else echo "regs-test: $$bench FAILED (exit $$status)"; exit 1; fi
 
-# Out-of-context place and route of the eth side with its crossings, one core per seed
+# Out-of-context place and route of the eth side with its crossings, one core per seed. A seed that runs
+# past REGS_OOC_LIMIT seconds leaves no report and counts as failed.
 regs-ooc:
 	@mkdir -p $(REGS_DIR)/ooc
 	TMPDIR=/tmp yosys -q -l $(REGS_DIR)/ooc/synth.log \
@@ -50,7 +52,7 @@ regs-ooc:
 	@rm -f $(REGS_DIR)/ooc/seed*.json
 	@for seed in $(REGS_OOC_SEEDS); do \
 	  echo "regs-ooc: seed $$seed"; \
-	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq $(REGS_OOC_FREQ) \
+	  timeout $(REGS_OOC_LIMIT) nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq $(REGS_OOC_FREQ) \
 	    --seed $$seed --placer static --json $(REGS_DIR)/ooc/register_bus.json \
 	    --report $(REGS_DIR)/ooc/seed$$seed.json --detailed-timing-report \
 	    > $(REGS_DIR)/ooc/pnr_seed$$seed.log 2>&1 & \

@@ -87,6 +87,20 @@ module reg_request
 
   assign fill_write = request_valid && fill_accept && !fill_count[11] && (fill_count[1:0] == 2'd3 || request_last);
 
+  // Store each word a cycle later, which takes the buffer choice off the memory inputs
+  logic [1:0]  fill_store;
+  logic [8:0]  fill_store_address;
+  logic [31:0] fill_store_data;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      fill_store <= '0;
+    else
+      fill_store <= {fill_write && fill_buffer, fill_write && !fill_buffer};
+    fill_store_address <= fill_count[10:2];
+    fill_store_data <= fill_word_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_frame <= 1'b0;
@@ -160,10 +174,12 @@ module reg_request
   logic [8:0]  response_words;
   logic [31:0] timer;
   logic [2:0]  target;
+  logic        expired;
   logic        to_readback;
   logic [8:0]  send_address;
   logic [1:0]  send_byte;
   logic        send_loaded;
+  logic        send_final;
   logic [31:0] send_word;
   logic        run_write;
   logic [8:0]  run_write_address;
@@ -185,15 +201,14 @@ module reg_request
                        && buffer_length[run_buffer] == expected_length
                        && buffer_received[run_buffer] == {1'b0, expected_length};
 
-  // Record checks: a block read must be the last record, ask for 1 to 360 words and fit the response
-  logic        last_record;
-  logic [9:0]  block_end;
-  logic        block_good;
+  // Record checks, registered a state ahead of their use: a block read must be the last record, ask for 1
+  // to 360 words and fit the response
+  logic       last_record;
+  logic [9:0] block_limit;
+  logic       block_count_good;
+  logic       block_good;
 
-  assign last_record = record == records - 8'd1;
-  assign block_end = 10'd2 + {1'b0, records, 1'b0} + access_wdata[9:0];
-  assign block_good = last_record && access_wdata != 32'd0 && access_wdata <= 32'(MAX_BLOCK_WORDS)
-                      && block_end <= 10'(RESPONSE_WORDS);
+  assign block_good = last_record && block_count_good;
 
   // Target of an address
   logic       decode_none;
@@ -212,13 +227,23 @@ module reg_request
     endcase
   end
 
-  logic       done;
-  logic [2:0] done_status;
-  logic [31:0] done_rdata;
+  // Register the answer of the selected target
+  logic [TARGETS-1:0] target_select;
+  logic               done;
+  logic [2:0]         done_status;
+  logic [31:0]        done_rdata;
 
-  assign done = access_done[target];
-  assign done_status = access_status[target];
-  assign done_rdata = access_rdata[target];
+  always_ff @(posedge clk) begin
+    done <= |(access_done & target_select);
+    done_status <= '0;
+    done_rdata <= '0;
+    for (int i = 0; i < TARGETS; i++) begin
+      if (target_select[i]) begin
+        done_status <= access_status[i];
+        done_rdata <= access_rdata[i];
+      end
+    end
+  end
 
   assign readback_ready = state == RUN_WAIT && to_readback && !access_write && !readback_dead;
 
@@ -240,6 +265,7 @@ module reg_request
       error_pulse <= 1'b0;
       after_fetch <= RUN_IDLE;
       send_loaded <= 1'b0;
+      send_final <= 1'b0;
       send_word <= '0;
       send_byte <= '0;
       send_address <= '0;
@@ -254,6 +280,11 @@ module reg_request
       to_readback <= 1'b0;
       timer <= '0;
       header_passed <= 1'b0;
+      block_limit <= '0;
+      last_record <= 1'b0;
+      block_count_good <= 1'b0;
+      target_select <= '0;
+      expired <= 1'b0;
       status <= STATUS_OK;
       value <= '0;
       operation <= '0;
@@ -294,7 +325,9 @@ module reg_request
           record_address <= 9'd2;
           block <= 1'b0;
           response_words <= 9'd2 + {word[7:0], 1'b0};
+          block_limit <= 10'(RESPONSE_WORDS - 2) - {1'b0, word[7:0], 1'b0};
           header_passed <= header_good;
+          last_record <= word[7:0] == 8'd1;
           state <= RUN_CHECK;
         end
 
@@ -321,6 +354,7 @@ module reg_request
 
         RUN_DATA: begin
           access_wdata <= word;
+          block_count_good <= word != 32'd0 && word <= 32'(MAX_BLOCK_WORDS) && word[9:0] <= block_limit;
           value <= '0;
           state <= RUN_DECIDE;
         end
@@ -353,8 +387,10 @@ module reg_request
         // Send one access to its target
         RUN_DISPATCH: begin
           target <= decode_target;
+          target_select <= decode_none ? '0 : TARGETS'(1) << decode_target;
           to_readback <= access_address == SPY_READ_DATA_ADDRESS;
-          timer <= bus_timeout - 32'd1;
+          timer <= bus_timeout - 32'd2;
+          expired <= 1'b0;
           if (decode_none) begin
             status <= STATUS_NO_REGISTER;
             value <= '0;
@@ -386,7 +422,7 @@ module reg_request
             value <= done_status == STATUS_OK ? done_rdata : 32'd0;
             timeout_pulse <= done_status == STATUS_TIMEOUT;
             state <= block ? RUN_BLOCK_WORD : RUN_STATUS;
-          end else if (timer == 32'd0) begin
+          end else if (expired) begin
             status <= STATUS_TIMEOUT;
             value <= '0;
             timeout_pulse <= 1'b1;
@@ -394,6 +430,7 @@ module reg_request
             state <= block ? RUN_BLOCK_WORD : RUN_STATUS;
           end else begin
             timer <= timer - 32'd1;
+            expired <= timer == 32'd0;
           end
         end
 
@@ -440,6 +477,7 @@ module reg_request
 
         RUN_NEXT: begin
           record <= record + 8'd1;
+          last_record <= record + 8'd2 == records;
           record_address <= record_address + 9'd2;
           ram_read <= 1'b1;
           state <= RUN_FETCH;
@@ -448,6 +486,7 @@ module reg_request
             send_address <= 9'd0;
             send_byte <= 2'd0;
             send_loaded <= 1'b0;
+            send_final <= 1'b0;
             after_fetch <= RUN_SEND;
           end else begin
             ram_read_address <= record_address + 9'd2;
@@ -469,6 +508,7 @@ module reg_request
             end else if (send_byte == 2'd3) begin
               send_word <= word;
               send_address <= send_address + 9'd1;
+              send_final <= send_address + 9'd2 == response_words;
               ram_read <= 1'b1;
               ram_read_address <= send_address + 9'd2;
             end
@@ -487,7 +527,7 @@ module reg_request
   end
 
   assign response_valid = state == RUN_SEND && send_loaded;
-  assign response_last = send_address == response_words - 9'd1 && send_byte == 2'd3;
+  assign response_last = send_final && send_byte == 2'd3;
 
   always_comb begin
     case (send_byte)
@@ -503,18 +543,17 @@ module reg_request
   assign response_port = buffer_port[run_buffer];
   assign response_length = {response_words, 2'b00};
 
-  // Buffer memories: the stream writes the buffer it fills, and the runner the one it runs
+  // Buffer memories: the stream writes the buffer it fills, and the runner the one it runs. The runner never
+  // reads and writes in one cycle, so the memories need no read-during-write bypass.
   for (genvar b = 0; b < 2; b++) begin : buffer
-    logic filling;
-
-    assign filling = fill_write && fill_buffer == 1'(b);
-    assign ram_write[b] = filling || (run_write && run_buffer == 1'(b));
-    assign ram_write_address[b] = filling ? fill_count[10:2] : run_write_address;
-    assign ram_write_data[b] = filling ? fill_word_next : run_write_data;
+    assign ram_write[b] = fill_store[b] || (run_write && run_buffer == 1'(b));
+    assign ram_write_address[b] = fill_store[b] ? fill_store_address : run_write_address;
+    assign ram_write_data[b] = fill_store[b] ? fill_store_data : run_write_data;
 
     block_ram #(
       .WIDTH     (32),
-      .DEPTH_LOG2(9)
+      .DEPTH_LOG2(9),
+      .DISJOINT  (1'b1)
     ) storage (
       .clk          (clk),
       .write        (ram_write[b]),
