@@ -476,7 +476,9 @@ record+1   31:0          Write data, word count of a block read (1 to 360), or 0
 =========  ============  ==========================================================
 
 The response repeats words 0 and 1 and every record with its status. For a
-read the second word holds the value read, and for a write the value written.
+read the second word holds the value read, or 0 when the read failed, and for
+a write the value written. A block read refused with BAD_REQUEST adds no
+words to the response.
 A block read reads the same address as many times as its count, which suits
 the port registers (``SPY_READ_DATA``, ``MON_BX_DATA``), and its record is
 followed by the words read. The response must fit in 1472 bytes, so a
@@ -500,7 +502,9 @@ Code    Name         Meaning
 An access to a domain whose clock is stopped or which is in reset ends at once
 with TIMEOUT. An access that is stuck for another reason ends after
 ``BUS_TIMEOUT`` (default 1024 eth cycles, 8.2 µs) with TIMEOUT, and the next
-record runs normally. A block read that ends early returns zero for the words
+record runs normally. A domain takes one access at a time, so a later access
+to the same domain waits, within its own ``BUS_TIMEOUT``, until the domain
+has answered the one that timed out. A block read that ends early returns zero for the words
 it did not read. Every time-out is counted in ``BUS_TIMEOUTS``. The board holds
 one request while it runs another and drops a third, counting it in
 ``ETH_DROPPED``. A request that is sent twice runs twice. A datagram whose
@@ -539,13 +543,14 @@ Address  Name              Access  Reset         Domain    Meaning
 0x0002   BOARD             R       pins          eth       ``board_addr`` in bits 3:0
 0x0003   SCRATCH           RW      0             eth       Free for tests of the bus
 0x0004   CLOCK_STATUS      R       none          eth       Bits 8:0 clock alive per domain, 24:16 domain
-                                                           in reset, 31:28 PLL locked (LRC, ULC, LLC,
-                                                           URC)
+                                                           in reset, 31:28 PLL locked (bit 28 LRC, 29
+                                                           ULC, 30 LLC, 31 URC)
 0x0005   RESET_SEEN        W1C     0x000001FF    eth       Bit set when its domain has been in reset
 0x0006   SOFT_RESET        RW      0             eth       Bits 7:0 hold their domain in reset while set.
                                                            Bit 8 resets the rgmii rx domain for 16
                                                            cycles and clears itself.
-0x0007   BUS_TIMEOUT       RW      1024          eth       Access time-out in eth cycles, at least 64
+0x0007   BUS_TIMEOUT       RW      1024          eth       Access time-out in eth cycles, at least 64.
+                                                           A smaller value written is stored as 64.
 0x0008   BUS_TIMEOUTS      RW      0             eth       Accesses ended with TIMEOUT
 0x0009   ETH_RX_FRAMES     RW      0             eth       Frames received for this board
 0x000A   ETH_RX_ERRORS     RW      0             eth       Frames dropped for a bad frame check, length
@@ -566,6 +571,8 @@ Address  Name              Access  Reset         Domain    Meaning
 0x0101   FC_UNKNOWN        RW      0             bx        Fast-command frames with an unknown code
 0x0102   FC_PARITY         RW      0             bx        Fast-command frames with a parity error
 0x0103   BX_RESETS         RW      0             bx        BX reset commands
+0x0104   FC_CORRECTED      RW      0             bx        Fast-command frames corrected
+0x0105   BX_FLYWHEEL       RW      0             bx        BX resets supplied by the flywheel
 =======  ================  ======  ============  ========  ===============================================
 
 Links, aligner and slots (core domain). Link ``l`` is 0 to 3, slot ``k`` 0 to
