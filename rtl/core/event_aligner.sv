@@ -161,6 +161,7 @@ module event_aligner
   logic [LINKS-1:0]                    drop_protocol;
   logic [LINKS-1:0]                    drop_stall;
   logic [LINKS-1:0]                    drop_reset;
+  logic [LINKS-1:0]                    drop_overflow;
   logic [LINKS-1:0]                    sp_word;
   logic [LINKS-1:0]                    ee_word;
   logic [LINKS-1:0]                    rejoin;
@@ -214,6 +215,7 @@ module event_aligner
       .drop_protocol(drop_protocol[l]),
       .drop_stall   (drop_stall[l]),
       .drop_reset   (drop_reset[l]),
+      .drop_overflow(drop_overflow[l]),
       .sp_word      (sp_word[l]),
       .ee_word      (ee_word[l]),
       .rejoin       (rejoin[l])
@@ -343,7 +345,7 @@ module event_aligner
   assign link_state[15:12] = aligned_sync;
 
   // Counter steps by register address & 0xFF
-  // Link l has LATE_HITS to REJOINS at 0x13 + 16 l to 0x1C + 16 l. The
+  // Link l has LATE_HITS to DROPS_OVERFLOW at 0x13 + 16 l to 0x1D + 16 l. The
   // globals are SP_EMPTY (0x04), SP_OVERFLOW (0x05), EVENTS_CLOSED (0x07),
   // EVENTS_NO_LINK (0x08) and BACKSTOP_CLOSES (0x09). Every other index stays
   // zero for the counters that the core register block steps itself.
@@ -372,6 +374,7 @@ module event_aligner
         counter_step[LINK_BASE + LINK_STRIDE*l + 10] <= 5'(sp_word[l]);
         counter_step[LINK_BASE + LINK_STRIDE*l + 11] <= 5'(ee_word[l]);
         counter_step[LINK_BASE + LINK_STRIDE*l + 12] <= 5'(rejoin[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 13] <= 5'(drop_overflow[l]);
       end
       counter_step['h04] <= 5'($countones(empty_sp));
       counter_step['h05] <= overflow_step;
@@ -382,11 +385,11 @@ module event_aligner
   end
 
   // Own counter bank, read by address
-  // Link l uses addresses 10 l to 10 l + 9 (LATE_HITS, DROPS_CLOCK, DROPS_CODE,
+  // Link l uses addresses 11 l to 11 l + 10 (LATE_HITS, DROPS_CLOCK, DROPS_CODE,
   // DROPS_ALIGN, DROPS_PROTOCOL, DROPS_STALL, DROPS_RESET, SP_WORDS, EE_WORDS,
-  // REJOINS), then follow SP_EMPTY (40), SP_OVERFLOW (41), EVENTS_CLOSED (42),
-  // EVENTS_NO_LINK (43) and BACKSTOP_CLOSES (44).
-  localparam int LINK_COUNTERS = 10;
+  // REJOINS, DROPS_OVERFLOW), then follow SP_EMPTY (44), SP_OVERFLOW (45),
+  // EVENTS_CLOSED (46), EVENTS_NO_LINK (47) and BACKSTOP_CLOSES (48).
+  localparam int LINK_COUNTERS = 11;
   localparam int COUNTERS = LINK_COUNTERS * LINKS + 5;
 
   logic [COUNTERS-1:0][4:0] step;

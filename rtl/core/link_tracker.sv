@@ -56,6 +56,7 @@ module link_tracker
   output logic                            drop_protocol,
   output logic                            drop_stall,
   output logic                            drop_reset,
+  output logic                            drop_overflow,
   output logic                            sp_word,
   output logic                            ee_word,
   output logic                            rejoin
@@ -207,14 +208,15 @@ module link_tracker
 
   logic b_free;
   logic hold_intake;
-  logic drain_end;
+  logic closing_hold;
+  logic trailing;
 
   // Hold new words while an EE or marker is in flight, so that every SP maps
   // with the covered BX that the words ahead of it have left.
   assign hold_intake = (a_valid && a_kind != WORD_SP) || (b_valid && b_kind != WORD_SP);
   assign b_free = !b_valid || b_done;
   assign a_move = a_valid && b_free;
-  assign word_ready = !rst && (!a_valid || a_move) && !hold_intake && !drain_end;
+  assign word_ready = !rst && (!a_valid || a_move) && !hold_intake && !closing_hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -359,11 +361,11 @@ module link_tracker
         empty_sp = 1'b1;
       end else if (b_ahead) begin
         late_hit = 1'b1;
-      end else begin
+      end else if (!trailing) begin
         store_wanted = 1'b1;
         b_done = !store_full[b_chip];
       end
-    end else if (b_valid && feeding && b_kind == WORD_EE) begin
+    end else if (b_valid && feeding && !trailing && b_kind == WORD_EE) begin
       if (b_ee_epoch != parity || b_ee_bad || b_ee_early) begin
         protocol_now = 1'b1;
       end else if (!ee_due) begin
@@ -384,29 +386,26 @@ module link_tracker
 
   // Drop notice, seen at the head of the port without a handshake, so that
   // it counts at once even while the link is held. It gives the EEs still
-  // queued behind it, and the link goes Down when those and the EEs already
-  // in the two stages have been processed.
+  // queued behind it. Once those and the EEs already in the two stages have
+  // been processed, the link trails: it counts for no later event, and the
+  // words up to the marker are read without effect on any event.
   logic                     notice_seen;
   logic                     drain_start;
   logic                     dropping;
   logic                     ee_leaving;
   logic [1:0]               ee_staged;
   logic [EE_COUNT_BITS-1:0] drain_left;
-  logic                     drained;
 
   assign notice_seen = word_valid && word.kind == WORD_DROP && word.data[31];
   assign drain_start = notice_seen && state == LIVE && !dropping;
-  assign drained = dropping && drain_left == '0;
-
-  // Read nothing after the last queued EE
-  assign drain_end = drained || (dropping && drain_left == EE_COUNT_BITS'(1) && ee_leaving);
+  assign trailing = dropping && drain_left == '0;
   assign ee_leaving = b_valid && b_kind == WORD_EE && b_done;
   assign ee_staged = 2'(a_valid && a_kind == WORD_EE) + 2'(b_valid && b_kind == WORD_EE);
 
   always_ff @(posedge clk) begin
     if (drain_start)
       drain_left <= word.data[16 +: EE_COUNT_BITS] + EE_COUNT_BITS'(ee_staged) - EE_COUNT_BITS'(ee_leaving);
-    else if (ee_leaving)
+    else if (ee_leaving && drain_left != '0)
       drain_left <= drain_left - 1'b1;
   end
 
@@ -420,7 +419,7 @@ module link_tracker
   assign clock_drained = !clock_alive && !word_valid && !a_valid && !b_valid && state != DOWN;
   assign stall_now = state == LIVE && !dropping && quiet >= stall_limit;
   assign drop = marker_now || protocol_now || clock_drained || stall_now || (backstop_drop && state == LIVE)
-                || drained || (notice_seen && state == ALIGNED);
+                || (notice_seen && state == ALIGNED);
   assign counted = state == LIVE && !dropping && (drain_start || drop);
 
   always_comb begin
@@ -439,7 +438,8 @@ module link_tracker
   assign drop_align = counted && cause == CAUSE_ALIGN;
   assign drop_reset = counted && cause == CAUSE_RESET;
   assign drop_protocol = counted && cause == '0 && protocol_now;
-  assign drop_stall = counted && (cause == CAUSE_OVERFLOW || (cause == '0 && !protocol_now));
+  assign drop_stall = counted && cause == '0 && !protocol_now;
+  assign drop_overflow = counted && cause == CAUSE_OVERFLOW;
 
   always_ff @(posedge clk) begin
     if (rst || drop)
@@ -472,11 +472,36 @@ module link_tracker
   logic join_seen;
   logic join_closing;
   logic join_parity;
+  logic joining;
 
   assign aligned_ee = b_valid && state == ALIGNED && b_kind == WORD_EE;
   assign join_seen = seen_ee || aligned_ee;
   assign join_closing = aligned_ee ? b_ee_closing : seen_closing;
   assign join_parity = aligned_ee ? b_ee_epoch : seen_parity;
+  assign joining = state == ALIGNED && tick && bx_reset && join_seen && epoch_long;
+
+  // Hold the FIFO after a closing EE read while aligned, so that no word of
+  // the new epoch is read before the join. The EE counts for the join only at
+  // a BX reset within 16 BX, and is stale after that or after a reset at
+  // which the link does not join.
+  localparam int CLOSING_HOLD_BX = 16;
+
+  logic [4:0] hold_ticks;
+  logic       stale;
+
+  assign stale = closing_hold && tick && (bx_reset ? !joining : hold_ticks == 5'(CLOSING_HOLD_BX - 1));
+
+  always_ff @(posedge clk) begin
+    if (rst || drop || state != ALIGNED || stale) begin
+      closing_hold <= 1'b0;
+      hold_ticks <= '0;
+    end else if (aligned_ee && b_ee_closing) begin
+      closing_hold <= 1'b1;
+      hold_ticks <= '0;
+    end else if (closing_hold && tick) begin
+      hold_ticks <= hold_ticks + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -524,7 +549,10 @@ module link_tracker
               seen_parity <= b_ee_epoch;
             end
 
-            if (tick && bx_reset && join_seen && epoch_long) begin
+            if (stale)
+              seen_closing <= 1'b0;
+
+            if (joining) begin
               state <= LIVE;
               skipping <= !join_closing;
               if (join_closing)
@@ -572,8 +600,8 @@ module link_tracker
     end
   end
 
-  assign rejoin = state == ALIGNED && tick && bx_reset && join_seen && epoch_long && !drop;
-  assign live = state == LIVE;
+  assign rejoin = joining && !drop;
+  assign live = state == LIVE && !trailing;
   assign state_code = (state == LIVE && dropping) ? 2'd3 : state;
   // Ask for the receiver reset for the hold time only. A request held until
   // the clock is seen again would keep a receiver whose activity counter

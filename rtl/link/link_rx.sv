@@ -531,15 +531,24 @@ module link_rx
 
   assign clock_alive = idle_cycles != ($bits(idle_cycles))'(DEAD_CYCLES);
 
-  // Drop notice. The receive side raises its flag two cycles after it has
-  // written the marker, so the cause and the Gray count of EEs written are
-  // settled when the flag is seen. A stopped clock raises the notice from the
-  // core side with the count that froze with it.
-  logic notice_rx;
+  // Drop notice. The receive side raises its flag five cycles after it has
+  // written the marker, so the cause and the Gray count of EEs written have
+  // been static for more than two core cycles when the synchronized flag is
+  // seen, and their synchronizers need no bound on skew. A stopped clock
+  // raises the notice from the core side with the count that froze with it.
+  localparam int NOTICE_DELAY = 5;
+
+  logic                                notice_rx;
+  logic [$clog2(NOTICE_DELAY + 1)-1:0] halt_cycles;
 
   always_ff @(posedge rx_sclk) begin
-    if (write_reset) notice_rx <= 1'b0;
-    else notice_rx <= state == HALT;
+    if (write_reset || state != HALT) begin
+      halt_cycles <= '0;
+      notice_rx <= 1'b0;
+    end else begin
+      if (!notice_rx) halt_cycles <= halt_cycles + 1'b1;
+      notice_rx <= halt_cycles == ($bits(halt_cycles))'(NOTICE_DELAY - 1);
+    end
   end
 
   logic [3:0]               notice_sync;

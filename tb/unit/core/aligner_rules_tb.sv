@@ -9,7 +9,8 @@ module aligner_rules_tb;
   localparam int HOLD_LIMIT = 40;
   localparam int REJOIN_EPOCH = 448;
 
-  // Counter bank addresses, link l at 10 l + the index below
+  // Counter bank addresses, link l at 11 l + the index below
+  localparam int LINK_COUNTERS = 11;
   localparam int LATE_HITS = 0;
   localparam int DROPS_CLOCK = 1;
   localparam int DROPS_CODE = 2;
@@ -19,8 +20,9 @@ module aligner_rules_tb;
   localparam int DROPS_RESET = 6;
   localparam int SP_WORDS = 7;
   localparam int REJOINS = 9;
-  localparam int SP_EMPTY = 40;
-  localparam int SP_OVERFLOW = 41;
+  localparam int DROPS_OVERFLOW = 10;
+  localparam int SP_EMPTY = 44;
+  localparam int SP_OVERFLOW = 45;
 
   // Clock and reset
   logic clk = 1'b0;
@@ -222,7 +224,9 @@ module aligner_rules_tb;
     @(negedge clk);
   endtask
 
-  // Bring link l up with its clock and alignment, then let it read a closing EE
+  // Bring link l up with its clock and alignment, then let it read a closing EE.
+  // A closing EE counts for the join only at a BX reset within 16 BX, so one
+  // read long before the reset is stale and the link joins discarding words.
   task automatic align_link(input int l, input bit parity);
     clock_alive[l] = 1'b1;
     aligned[l] = 1'b1;
@@ -230,6 +234,12 @@ module aligner_rules_tb;
     if (state_of(l) != 1)
       fail($sformatf("link %0d state %0d after aligning, expected Aligned", l, state_of(l)));
     send_ee(l, ORBIT_BX - 1, parity, 1'b1);
+  endtask
+
+  // Send the closing EE of link l a few BX before the BX reset at seq, so the link feeds at once
+  task automatic join_feeding(input int l, input int seq, input int last_bxid, input bit parity);
+    run_to(seq - 5);
+    send_ee(l, last_bxid, parity, 1'b1);
   endtask
 
   // Case: the reset request after a reset or drop lasts the hold time only
@@ -293,7 +303,7 @@ module aligner_rules_tb;
     end
     if (longest == 0 || longest > HOLD_LIMIT || core_reset_request[0])
       fail($sformatf("reset request after the clock drop lasted %0d cycles, expected 1 to %0d", longest, HOLD_LIMIT));
-    read_counter(10 * 0 + DROPS_CLOCK, value);
+    read_counter(LINK_COUNTERS * 0 + DROPS_CLOCK, value);
     if (value != 1)
       fail($sformatf("DROPS_CLOCK[0] %0d, expected 1", value));
     finish_case("receiver reset request is bounded");
@@ -337,7 +347,7 @@ module aligner_rules_tb;
       end
     end
 
-    read_counter(10 * 2 + REJOINS, value);
+    read_counter(LINK_COUNTERS * 2 + REJOINS, value);
     if (value != 1)
       fail($sformatf("REJOINS[2] %0d, expected 1", value));
     finish_case(name);
@@ -351,6 +361,7 @@ module aligner_rules_tb;
     start_run();
     align_link(1, 1'b0);
     join_at = 500;
+    join_feeding(1, join_at, join_at - 1, 1'b0);
     run_to(join_at - 1);
     next_bx(1'b1);
     run_to(join_at + 20);
@@ -365,7 +376,7 @@ module aligner_rules_tb;
     send_sp(1, 40, 8'h00);
     cycles(40);
 
-    read_counter(10 * 1 + LATE_HITS, value);
+    read_counter(LINK_COUNTERS * 1 + LATE_HITS, value);
     if (value != 1)
       fail($sformatf("LATE_HITS[1] %0d, expected 1 (the SP 16 BX ahead)", value));
     read_counter(SP_EMPTY, value);
@@ -387,11 +398,12 @@ module aligner_rules_tb;
     finish_case("SP 16 or more BX ahead is a late hit");
   endtask
 
-  // Case stale_closing_rejoin: a link joins on a stale closing EE and then
-  // meets the rest of the epoch it had not finished
+  // Case stale_closing_rejoin: a closing EE read 500 BX before the BX reset
+  // is stale, so the link joins discarding words up to its next closing EE
+  // and the rest of the epoch it had not finished gives no late hit
   task automatic case_stale_closing();
     int value;
-    $display("case: stale_closing_rejoin, link 1 joins on the closing EE of the epoch before");
+    $display("case: stale_closing_rejoin, link 1 read its closing EE 500 BX before the BX reset");
     start_run();
     run_to(499);
     next_bx(1'b1);
@@ -409,19 +421,24 @@ module aligner_rules_tb;
     send_sp(1, 460, 8'h04);
     send_ee(1, 499, 1'b1, 1'b1);
     cycles(20);
-    if (state_of(1) != 0)
-      fail($sformatf("link 1 state %0d after an EE step of 500 BX, expected Down", state_of(1)));
-    run_to(1040);
-    cycles(200);
-    if (!events.exists(1000) || !events[1000].missing[1])
-      fail("event 1000 does not carry link 1 as missing");
+    if (state_of(1) != 2)
+      fail($sformatf("link 1 state %0d after the closing EE of the old epoch, expected Live", state_of(1)));
 
-    read_counter(10 * 1 + DROPS_PROTOCOL, value);
-    if (value != 1)
-      fail($sformatf("DROPS_PROTOCOL[1] %0d, expected 1", value));
-    read_counter(10 * 1 + LATE_HITS, value);
-    if (value != 3)
-      fail($sformatf("LATE_HITS[1] %0d, expected 3", value));
+    // The new epoch covers its events
+    send_sp(1, 3, 8'h08);
+    run_to(1045);
+    send_ee(1, 40, 1'b0, 1'b0);
+    run_to(1060);
+    cycles(200);
+    if (!events.exists(1003) || events[1003].missing[1] || events[1003].chip_count[2*6 +: 6] != 6'd1)
+      fail("event 1003 does not hold link 1 with its SP");
+
+    read_counter(LINK_COUNTERS * 1 + DROPS_PROTOCOL, value);
+    if (value != 0)
+      fail($sformatf("DROPS_PROTOCOL[1] %0d, expected 0", value));
+    read_counter(LINK_COUNTERS * 1 + LATE_HITS, value);
+    if (value != 0)
+      fail($sformatf("LATE_HITS[1] %0d, expected 0 (old-epoch SPs discarded uncounted)", value));
     read_counter(SP_OVERFLOW, value);
     if (value != 0)
       fail($sformatf("SP_OVERFLOW %0d, expected 0", value));
@@ -431,8 +448,9 @@ module aligner_rules_tb;
   // Case: a drop notice while the link is held behind its full cover queue
   // Link 0 covers only up to 502, so link 1's EEs fill the cover queue and
   // its EE for BXID 19 waits in the last stage. The notice goes ahead of the
-  // eleven queued EEs, the drop counts at once, and the link goes Down after
-  // its EE for BXID 30. The SPs after that EE are never read.
+  // eleven queued EEs, the drop counts at once, and after its EE for BXID 30
+  // the link counts for no later event. The two SPs after that EE are read
+  // without effect, and the marker takes the link Down.
   task automatic case_notice_held();
     int value;
     longint notice_at;
@@ -441,6 +459,8 @@ module aligner_rules_tb;
     start_run();
     align_link(0, 1'b0);
     align_link(1, 1'b0);
+    join_feeding(0, 500, 499, 1'b0);
+    send_ee(1, 499, 1'b0, 1'b1);
     run_to(499);
     next_bx(1'b1);
     cycles(4);
@@ -493,19 +513,24 @@ module aligner_rules_tb;
       if (!events.exists(s) || !events[s].missing[1] || events[s].chip_count[2*6 +: 6] != 6'd0)
         fail($sformatf("event %0d does not miss link 1", s));
 
-    read_counter(10 * 1 + DROPS_CODE, value);
+    read_counter(LINK_COUNTERS * 1 + DROPS_CODE, value);
     if (value != 1)
       fail($sformatf("DROPS_CODE[1] %0d, expected 1", value));
-    for (int k = DROPS_CLOCK; k <= DROPS_RESET; k++) begin
+    for (int k = DROPS_CLOCK; k <= DROPS_OVERFLOW; k++) begin
+      if (k > DROPS_RESET && k != DROPS_OVERFLOW)
+        continue;
       if (k == DROPS_CODE)
         continue;
-      read_counter(10 * 1 + k, value);
+      read_counter(LINK_COUNTERS * 1 + k, value);
       if (value != 0)
         fail($sformatf("drop counter %0d of link 1 is %0d, expected 0", k, value));
     end
-    read_counter(10 * 1 + SP_WORDS, value);
-    if (value != 30)
-      fail($sformatf("SP_WORDS[1] %0d, expected 30 (the SPs after the last EE unread)", value));
+    read_counter(LINK_COUNTERS * 1 + SP_WORDS, value);
+    if (value != 32)
+      fail($sformatf("SP_WORDS[1] %0d, expected 32 (every SP up to the marker read)", value));
+    read_counter(LINK_COUNTERS * 1 + LATE_HITS, value);
+    if (value != 0)
+      fail($sformatf("LATE_HITS[1] %0d, expected 0", value));
     queue_mode[1] = 1'b0;
     word_valid[1] = 1'b0;
     finish_case("drop notice ahead of a held link");
@@ -518,6 +543,8 @@ module aligner_rules_tb;
     start_run();
     align_link(2, 1'b0);
     align_link(3, 1'b0);
+    join_feeding(2, 500, 499, 1'b0);
+    send_ee(3, 499, 1'b0, 1'b1);
     run_to(499);
     next_bx(1'b1);
     run_to(510);
@@ -539,18 +566,58 @@ module aligner_rules_tb;
       fail("event 508 lost a link that covered it before its notice");
     if (!events.exists(509) || !events[509].missing[2] || !events[509].missing[3])
       fail("event 509 holds a link after its notice");
-    read_counter(10 * 2 + DROPS_RESET, value);
+    read_counter(LINK_COUNTERS * 2 + DROPS_RESET, value);
     if (value != 1)
       fail($sformatf("DROPS_RESET[2] %0d, expected 1", value));
-    read_counter(10 * 3 + DROPS_STALL, value);
+    read_counter(LINK_COUNTERS * 3 + DROPS_OVERFLOW, value);
     if (value != 1)
-      fail($sformatf("DROPS_STALL[3] %0d, expected 1 (receiver FIFO overflow)", value));
-    read_counter(10 * 2 + DROPS_CODE, value);
+      fail($sformatf("DROPS_OVERFLOW[3] %0d, expected 1", value));
+    read_counter(LINK_COUNTERS * 3 + DROPS_STALL, value);
+    if (value != 0)
+      fail($sformatf("DROPS_STALL[3] %0d, expected 0", value));
+    read_counter(LINK_COUNTERS * 2 + DROPS_CODE, value);
     if (value != 0)
       fail($sformatf("DROPS_CODE[2] %0d, expected 0", value));
     queue_mode[3:2] = '0;
     word_valid[3:2] = '0;
     finish_case("drop notices by cause");
+  endtask
+
+  // Case: a clock notice whose count is never reached, because the receive
+  // side froze before writing the rest, ends when the frozen FIFO runs empty
+  task automatic case_notice_frozen();
+    int value;
+    $display("case: clock notice, frozen FIFO runs empty before its count");
+    start_run();
+    align_link(2, 1'b0);
+    join_feeding(2, 500, 499, 1'b0);
+    run_to(499);
+    next_bx(1'b1);
+    run_to(510);
+    send_ee(2, 4, 1'b1, 1'b0);
+    queue_mode[2] = 1'b1;
+    queued[2].push_back(notice_word(3, CAUSE_CLOCK));
+    queued[2].push_back(sp_word(6, 6));
+    queued[2].push_back(ee_word(7, 1'b1));
+    queued[2].push_back(sp_word(8, 8));
+    clock_alive[2] = 1'b0;
+    cycles(10);
+    if (state_of(2) != 3 && state_of(2) != 0)
+      fail($sformatf("link 2 state %0d after its clock notice, expected 3 or 0", state_of(2)));
+    run_to(530);
+    cycles(200);
+    if (state_of(2) != 0)
+      fail($sformatf("link 2 state %0d once its frozen FIFO ran empty, expected Down", state_of(2)));
+    if (!events.exists(506) || events[506].missing[2] || events[506].chip_count[4*6 +: 6] != 6'd1)
+      fail("event 506 does not hold link 2 with its SP");
+    if (!events.exists(508) || !events[508].missing[2])
+      fail("event 508 holds link 2");
+    read_counter(LINK_COUNTERS * 2 + DROPS_CLOCK, value);
+    if (value != 1)
+      fail($sformatf("DROPS_CLOCK[2] %0d, expected 1", value));
+    queue_mode[2] = 1'b0;
+    word_valid[2] = 1'b0;
+    finish_case("clock notice with a frozen FIFO");
   endtask
 
   // Case: the first event after the release carries the epoch bit
@@ -579,6 +646,7 @@ module aligner_rules_tb;
     case_stale_closing();
     case_notice_held();
     case_notice_causes();
+    case_notice_frozen();
     case_first_epoch();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)

@@ -112,6 +112,21 @@ module aligner_tb;
     case_errors[name] = 0;
   endtask
 
+  // The close queue holds two descriptors, so at most two events wait for slots at once
+  int depth_most = 0;
+
+  always @(posedge clk)
+    if (!rst) begin
+      int total;
+      total = 0;
+      for (int k = 0; k < SLOTS; k++)
+        total += int'(slot_queue_depth[k]);
+      if (total > 2)
+        fail("slot queue depths", $sformatf("%0d events waiting for slots, at most 2 fit", total));
+      if (total > depth_most)
+        depth_most = total;
+    end
+
   function automatic void fail(input string name, input string message);
     if (case_errors[name] < 8)
       $display("  error in '%s': %s", name, message);
@@ -573,6 +588,7 @@ module aligner_tb;
     add_case("EE two BX ahead of the local counter");
     add_case("normal traffic");
     add_case("slot order and back-pressure");
+    add_case("slot queue depths");
 
     for (int l = 0; l < LINKS; l++) begin
       rx_state[l] = RX_RESET;
@@ -638,10 +654,13 @@ module aligner_tb;
       end
     end
 
+    if (depth_most == 0)
+      fail("slot queue depths", "no event ever waited for its slot under back-pressure");
+
     // Read the counters through the bank's port once the pending counts have been swept in
     repeat (200) @(negedge clk);
     drops_marker = '0;
-    for (int index = 0; index < 10 * LINKS + 5; index++) begin
+    for (int index = 0; index < 11 * LINKS + 5; index++) begin
       logic [31:0] value;
       counter_address = 6'(index);
       counter_read = 1'b1;
@@ -651,19 +670,19 @@ module aligner_tb;
       end while (!counter_valid);
       value = counter_data;
       counter_read = 1'b0;
-      if (index < 10 * LINKS) begin
-        case (index % 10)
-          0: late_hits[index / 10] = value;
-          1: drops_clock[index / 10] = value;
-          2, 3, 6: drops_marker[index / 10] += value;
-          4: drops_protocol[index / 10] = value;
-          5: drops_stall[index / 10] = value;
-          7: sp_words[index / 10] = value;
-          8: ee_words[index / 10] = value;
-          default: rejoins[index / 10] = value;
+      if (index < 11 * LINKS) begin
+        case (index % 11)
+          0: late_hits[index / 11] = value;
+          1: drops_clock[index / 11] = value;
+          2, 3, 6, 10: drops_marker[index / 11] += value;
+          4: drops_protocol[index / 11] = value;
+          5: drops_stall[index / 11] = value;
+          7: sp_words[index / 11] = value;
+          8: ee_words[index / 11] = value;
+          default: rejoins[index / 11] = value;
         endcase
       end else begin
-        case (index - 10 * LINKS)
+        case (index - 11 * LINKS)
           0: sp_empty = value;
           1: sp_overflow = value;
           2: events_closed = value;

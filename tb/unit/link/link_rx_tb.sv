@@ -294,7 +294,7 @@ module link_rx_tb;
     notices.delete();
   endtask
 
-  // Check the drop notice: one, no later than the marker, with its cause and the EEs read after it
+  // Check the drop notice: one, within the drop limit of the fault, with its cause and the EEs read after it
   task automatic check_notice(input string what, input int cause, input int marker);
     int queued_ees;
     check(notices.size() == 1, $sformatf("%s: %0d drop notices, expected 1", what, notices.size()));
@@ -304,10 +304,11 @@ module link_rx_tb;
     for (int i = 0; i < marker; i++)
       if (got[i].kind == WORD_EE && got[i].time_ps > notices[0].time_ps)
         queued_ees++;
-    check(notices[0].time_ps <= got[marker].time_ps && int'(notices[0].data[2:0]) == cause &&
+    check(fault_time >= 0 && notices[0].time_ps - fault_time <= DROP_LIMIT && int'(notices[0].data[2:0]) == cause &&
           int'(notices[0].data[25:16]) == queued_ees && int'(got[marker].data[2:0]) == cause,
-          $sformatf("%s: notice cause %0d, %0d EEs behind it, marker cause %0d (expected %0d, %0d)", what,
-                    notices[0].data[2:0], notices[0].data[25:16], got[marker].data[2:0], cause, queued_ees));
+          $sformatf("%s: notice %0d ns after the fault, cause %0d, %0d EEs behind it, marker cause %0d (expected %0d, %0d)",
+                    what, (notices[0].time_ps - fault_time) / 1000, notices[0].data[2:0],
+                    notices[0].data[25:16], got[marker].data[2:0], cause, queued_ees));
   endtask
 
   task automatic run_clean(input string what);
@@ -597,6 +598,55 @@ module link_rx_tb;
       reset_link();
       wait_aligned("relocked clock");
       run_clean("relocked clock");
+    end
+
+    // Receive clock unlocked while the aligner holds the link. The core's
+    // clock notice goes out ahead of the frozen backlog with its EE count.
+    begin
+      int count;
+      int queued_ees;
+      longint unlocked;
+      $display("case receive clock unlocked behind a backlog");
+      random_stalls = 0;
+      word_ready <= 0;
+      core_cycles(300);
+      unlocked = $time;
+      @(posedge rx_sclk);
+      rx_rst <= 1;
+      rx_unlocked <= 1;
+      fork
+        begin
+          wait (!clock_alive);
+        end
+        begin
+          #(2_000_000);
+        end
+      join_any
+      disable fork;
+      check(!clock_alive && $time - unlocked <= DROP_LIMIT,
+            $sformatf("unlocked backlog: seen dead after %0d ns", ($time - unlocked) / 1000));
+      core_cycles(20);
+      word_ready <= 1;
+      core_cycles(600);
+      count = got.size();
+      queued_ees = 0;
+      if (notices.size() != 0)
+        foreach (got[i])
+          if (got[i].kind == WORD_EE && got[i].time_ps > notices[0].time_ps)
+            queued_ees++;
+      check(notices.size() == 1 && notices[0].data[2:0] == 3'd4 && int'(notices[0].data[25:16]) == queued_ees &&
+            queued_ees > 10,
+            $sformatf("unlocked backlog: %0d clock notices, %0d EEs queued behind it", notices.size(), queued_ees));
+      check(count > 100 && got[$].kind != WORD_DROP && check_stream(count, "unlocked backlog") == count,
+            $sformatf("unlocked backlog: %0d words in order, no marker while frozen", count));
+      @(posedge rx_sclk);
+      rx_rst <= 0;
+      rx_unlocked <= 0;
+      core_cycles(100);
+      reset_link();
+      wait_aligned("relocked after a backlog");
+      run_clean("relocked after a backlog");
+      random_stalls = 1;
     end
 
     // Stopped receive clock
