@@ -46,8 +46,12 @@ struct AlignerParams {
     int fifo_edge = 448;
     int64_t last_tick = -1;         // no limit when negative
     int backstop_bx = BACKSTOP_BX;
-    Time join_window = 250 * FS_PER_NS;  // SPs at the pins this long before a join may go either side
 };
+
+// A closing EE read while aligned holds the link until a BX reset this many BX later
+constexpr int64_t CLOSING_HOLD_BX = 16;
+// A receiver fault this close behind a protocol error may be counted under either cause
+constexpr Time EITHER_CAUSE_FS = 1000 * FS_PER_NS;
 
 struct AlignedEvent {
     int64_t seq = 0;
@@ -68,6 +72,7 @@ struct LinkDrop {
     Time time = 0;
     DropCause cause = DropCause::None;
     int64_t covered = 0;
+    DropCause either = DropCause::None;  // the receiver cause that the image may count instead
 };
 
 struct AlignerCounters {
@@ -80,8 +85,6 @@ struct AlignerCounters {
     std::array<int, LINKS> ee_words{};
     int backstop_closes = 0;
     int max_fifo = 0;
-    std::array<int, LINKS> window_before{};  // join-window SPs read before the join
-    std::array<int, LINKS> window_after{};   // join-window SPs read after it as late hits
 };
 
 struct EdgeNote {

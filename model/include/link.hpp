@@ -18,7 +18,7 @@ constexpr Time NOMINAL_BIT_FS = 1666667;
 
 enum class ItemKind : uint8_t { Sp, Ee, Drop, Aligned };
 
-enum class DropCause : uint8_t { None, Code, Disparity, Alignment, Clock, Reset, Protocol, Stall };
+enum class DropCause : uint8_t { None, Code, Disparity, Alignment, Clock, Reset, Protocol, Stall, Overflow };
 
 const char* cause_name(DropCause cause);
 

@@ -102,9 +102,9 @@ struct LinkRun {
     bool dropping = false;
     size_t drop_index = 0;
     size_t drop_record = 0;
-    size_t resume = 0;
-    bool window_open = false;
-    size_t window_last = 0;
+    bool trailing = false;
+    bool holding = false;
+    int64_t hold_from = 0;
 
     int bxid(int64_t seq) const { return int(((seq - epoch) % ORBIT_BX + ORBIT_BX) % ORBIT_BX); }
 };
@@ -156,8 +156,12 @@ private:
     void drop(int l, int64_t n, DropCause cause);
     void notice(int l, int64_t n, Time end);
     void flush(int l);
-    bool late_after_join(int l, uint32_t data, int64_t n) const;
+    void release_hold(int l);
     void finish_drain(int l, int64_t n);
+    void trail(int l, int64_t n);
+    void edge_cause(int64_t n, int l) {
+        log(n, "link " + std::to_string(l) + " protocol error within 1 us of a receiver fault, either cause counts");
+    }
     void release(int chip, int64_t upto);
     void close_ready(int64_t n);
 
@@ -169,7 +173,6 @@ private:
     std::array<std::vector<size_t>, LINKS> next_drop_;
     std::array<std::vector<size_t>, LINKS> next_ee_;
     std::array<bool, LINKS> waiting_{};
-    bool window_sp_ = false;
     std::array<std::array<SortSlot, SORT_SLOTS>, CHIPS> sort_;
     std::array<int64_t, CHIPS> released_{};
     std::map<int64_t, std::array<std::vector<Sp>, CHIPS>> fifo_;
@@ -199,6 +202,7 @@ void Aligner::join_at_reset(int64_t n) {
         if (n - previous < REJOIN_EPOCH_BX) {
             log(n, "link " + std::to_string(l) + " stays aligned, previous epoch of " + std::to_string(n - previous) +
                        " BX");
+            release_hold(l);
             continue;
         }
 
@@ -216,6 +220,7 @@ void Aligner::join_at_reset(int64_t n) {
         // Join only after an EE read while aligned
         if (!link.seen_ee) {
             log(n, "link " + std::to_string(l) + " stays aligned, no EE read");
+            release_hold(l);
             continue;
         }
 
@@ -227,33 +232,25 @@ void Aligner::join_at_reset(int64_t n) {
         if (link.seen_closing) link.parity = !link.seen_parity;
         link.live_from = n;
         link.last_ee = n;
+        link.holding = false;
+        if (link.seen_closing && n - link.hold_from >= CLOSING_HOLD_BX - 1)
+            edge(n, "link " + std::to_string(l) + " joins " + std::to_string(n - link.hold_from) +
+                        " BX after its closing EE, at the end of the hold");
         ++result_.counters.joins[l];
 
-        // Flag the SPs that reach the pins inside the join window, because the
-        // image may read each of them on either side of the join. Only a link
-        // that feeds at once uses them.
-        link.window_open = false;
-        if (!link.discarding) {
-            Time edge_time = params_.bx_origin + n * BX_FS;
-            auto inside = [&](const StreamWord& item) {
-                Time pins = item.time - rx_latency_;
-                return item.kind == ItemKind::Sp && pins >= edge_time - params_.join_window && pins < edge_time;
-            };
-            for (size_t i = link.next; i-- > 0 && items_[l][i].time - rx_latency_ >= edge_time - params_.join_window;) {
-                if (!inside(items_[l][i])) continue;
-                if (late_after_join(l, items_[l][i].data, n))
-                    ++result_.counters.window_before[l];
-                else
-                    edge(n, "link " + std::to_string(l) + " SP within the join window would be stored");
-            }
-            for (size_t i = link.next; i < items_[l].size() && items_[l][i].time - rx_latency_ < edge_time; ++i) {
-                if (!inside(items_[l][i])) continue;
-                link.window_open = true;
-                link.window_last = i;
-            }
-        }
         log(n, "link " + std::to_string(l) + (link.discarding ? " live" : " live, feeding after its closing EE"));
     }
+}
+
+// A closing EE read while aligned holds the link's words until the next BX
+// reset, for at most 16 BX. It is stale after that, or after a BX reset at
+// which the link does not join, and the link then discards words up to its
+// next closing EE.
+void Aligner::release_hold(int l) {
+    LinkRun& link = links_[l];
+    if (!link.holding) return;
+    link.holding = false;
+    link.seen_closing = false;
 }
 
 void Aligner::release(int chip, int64_t upto) {
@@ -310,6 +307,9 @@ Aligner::SpUse Aligner::take_sp(int l, uint32_t data, int64_t n) {
         return SpUse::Late;
     }
 
+    // A link that counts for no later event stores nothing
+    if (link.trailing) return SpUse::Empty;
+
     Sp sp = core_sp(word, l, (params_.flip >> (CHIPS_PER_LINK * l + word.chip)) & 1);
     int chip = sp.chip;
 
@@ -332,23 +332,14 @@ Aligner::SpUse Aligner::take_sp(int l, uint32_t data, int64_t n) {
     return SpUse::Stored;
 }
 
-// Tell whether an SP read right after the join at n would be a late hit
-bool Aligner::late_after_join(int l, uint32_t data, int64_t n) const {
-    SpWord word = unpack_sp_word(data);
-    int base = ORBIT_BX - 1;
-    int distance = 1;
-    while (distance <= ORBIT_BX && ((base + distance) % ORBIT_BX) % 512 != word.bxid_low) ++distance;
-    int64_t seq = n - 1 + distance;
-    bool beyond = links_[l].next_reset >= 0 && links_[l].next_reset <= n && seq >= links_[l].next_reset;
-    return distance > EE_MAX_STEP || beyond || seq - n >= AHEAD_LIMIT;
-}
-
 // Returns false while the EE waits for the local sequence number. The
 // arrival checks run once, in the BX in which the EE reaches the head of the
 // link's queue.
 bool Aligner::take_ee(int l, const StreamWord& item, int64_t n) {
     LinkRun& link = links_[l];
     EePayload payload = unpack_ee_payload(item.data);
+
+    if (link.trailing) return true;
 
     // Skip old-epoch words until the closing EE
     if (link.discarding) {
@@ -427,6 +418,16 @@ void Aligner::drop(int l, int64_t n, DropCause cause) {
     link.state = LinkState::Down;
     ++result_.counters.drops[l];
     result_.drops.push_back({l, n, tick_time(n), cause, link.covered});
+
+    // A receiver fault close behind a protocol error may reach the aligner
+    // first as a notice, so either cause may be counted
+    if (cause == DropCause::Protocol) {
+        size_t marker = next_drop_[l][std::min(link.next, items_[l].size())];
+        if (marker < items_[l].size() && items_[l][marker].time < tick_time(n) + EITHER_CAUSE_FS) {
+            result_.drops.back().either = items_[l][marker].cause;
+            edge_cause(n, l);
+        }
+    }
     log(n, "link " + std::to_string(l) + " dropped (" + cause_name(cause) + "), covered up to " +
                std::to_string(link.covered));
     flush(l);
@@ -461,17 +462,26 @@ void Aligner::notice(int l, int64_t n, Time end) {
     link.drop_record = result_.drops.size();
     ++result_.counters.drops[l];
     result_.drops.push_back({l, n, tick_time(n), cause, link.covered});
-    log(n, "link " + std::to_string(l) + " dropped (" + cause_name(cause) + ") by its notice, covered up to " +
-               std::to_string(link.covered) + ", queued words still read");
-    if (next_ee_[l][link.next] >= marker) finish_drain(l, n);
+    log(n, "link " + std::to_string(l) + " dropped (" + cause_name(cause) + "), covered up to " +
+               std::to_string(link.covered) + " by its notice, queued words still read");
+    if (next_ee_[l][link.next] >= marker) trail(l, n);
 }
 
-// Take a dropping link Down once its last EE before the marker is processed
+// Stop counting for later events once the last EE before the marker is processed
+void Aligner::trail(int l, int64_t n) {
+    LinkRun& link = links_[l];
+    link.trailing = true;
+    result_.drops[link.drop_record].covered = link.covered;
+    log(n, "link " + std::to_string(l) + " counts for no event after " + std::to_string(link.covered));
+}
+
+// Take a dropping link Down at its marker, at the end of a frozen FIFO, or
+// at a protocol error or the backstop on its queued words
 void Aligner::finish_drain(int l, int64_t n) {
     LinkRun& link = links_[l];
     link.dropping = false;
+    link.trailing = false;
     link.state = LinkState::Down;
-    link.resume = link.drop_index + 1;
     waiting_[l] = false;
     result_.drops[link.drop_record].covered = link.covered;
     log(n, "link " + std::to_string(l) + " down after its queued words, covered up to " +
@@ -496,11 +506,7 @@ bool Aligner::process_item(int l, const StreamWord& item, int64_t n) {
         return true;
     case ItemKind::Sp:
         ++result_.counters.sp_words[l];
-        if (link.state == LinkState::Live && !link.discarding) {
-            SpUse use = take_sp(l, item.data, n);
-            if (window_sp_ && use == SpUse::Late) ++result_.counters.window_after[l];
-            else if (window_sp_) edge(n, "link " + std::to_string(l) + " SP within the join window stored");
-        }
+        if (link.state == LinkState::Live && !link.discarding) take_sp(l, item.data, n);
         return true;
     case ItemKind::Ee: {
         if (!waiting_[l]) ++result_.counters.ee_words[l];
@@ -511,6 +517,10 @@ bool Aligner::process_item(int l, const StreamWord& item, int64_t n) {
                 link.seen_ee = true;
                 link.seen_closing = payload.closing;
                 link.seen_parity = payload.epoch;
+                if (payload.closing) {
+                    link.holding = true;
+                    link.hold_from = n;
+                }
             }
             waiting_[l] = false;
             return true;
@@ -529,7 +539,7 @@ void Aligner::close_ready(int64_t n) {
         bool counted = false;
         bool open = false;
         for (const LinkRun& link : links_) {
-            if (link.state != LinkState::Live || link.live_from > s) continue;
+            if (link.state != LinkState::Live || link.trailing || link.live_from > s) continue;
             counted = true;
             if (link.covered < s) open = true;
         }
@@ -539,7 +549,7 @@ void Aligner::close_ready(int64_t n) {
         if (open) {
             for (int l = 0; l < LINKS; ++l) {
                 const LinkRun& link = links_[l];
-                if (link.state == LinkState::Live && link.live_from <= s && link.covered < s)
+                if (link.state == LinkState::Live && !link.trailing && link.live_from <= s && link.covered < s)
                     drop(l, n, DropCause::Stall);
             }
             ++result_.counters.backstop_closes;
@@ -609,20 +619,20 @@ AlignerResult Aligner::run(int64_t event_count) {
         Time end = tick_time(n + 1);
         for (int l = 0; l < LINKS; ++l) {
             LinkRun& link = links_[l];
+
+            // End a closing-EE hold after 16 BX
+            if (link.holding && link.state == LinkState::Aligned && n - link.hold_from >= CLOSING_HOLD_BX) {
+                if (timing_.bx_reset_at(n + 1))
+                    edge(n, "link " + std::to_string(l) + " closing-EE hold ends one BX before a BX reset");
+                release_hold(l);
+            }
+
             while (link.next < items_[l].size() && items_[l][link.next].time < end) {
-                if (link.next < link.resume) {
-                    link.next = link.resume;
-                    continue;
-                }
-                if (link.dropping && next_ee_[l][link.next] >= link.drop_index) {
-                    finish_drain(l, n);
-                    continue;
-                }
-                window_sp_ = link.window_open && link.next <= link.window_last;
+                if (link.state == LinkState::Aligned && link.holding) break;
+                if (link.dropping && !link.trailing && next_ee_[l][link.next] >= link.drop_index) trail(l, n);
                 if (!process_item(l, items_[l][link.next], n)) break;
                 ++link.next;
             }
-            window_sp_ = false;
             notice(l, n, end);
         }
 

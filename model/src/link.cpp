@@ -19,6 +19,7 @@ const char* cause_name(DropCause cause) {
     case DropCause::Reset: return "reset";
     case DropCause::Protocol: return "protocol";
     case DropCause::Stall: return "stall";
+    case DropCause::Overflow: return "overflow";
     }
     return "?";
 }

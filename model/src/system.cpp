@@ -337,22 +337,39 @@ SystemResult run_system(const Stimulus& stimulus, const SystemParams& params) {
     add("BACKSTOP_CLOSES", counters.backstop_closes, false);
     for (int l = 0; l < LINKS; ++l) {
         std::map<DropCause, int> causes;
-        for (const LinkDrop& drop : last.aligned.drops)
-            if (drop.link == l) ++causes[drop.cause];
+        std::map<DropCause, int> either;
+        int total = 0;
+        for (const LinkDrop& drop : last.aligned.drops) {
+            if (drop.link != l) continue;
+            ++causes[drop.cause];
+            ++total;
+            if (drop.either != DropCause::None) ++either[drop.either == DropCause::Disparity ? DropCause::Code : drop.either];
+        }
+        causes[DropCause::Code] += causes[DropCause::Disparity];
         std::string suffix = "[" + std::to_string(l) + "]";
-        int late = counters.late_hits[size_t(l)];
-        if (counters.window_before[size_t(l)] > 0 || counters.window_after[size_t(l)] > 0)
-            result.counters.push_back("LATE_HITS" + suffix + " " + std::to_string(late) + " range " +
-                                      std::to_string(late - counters.window_after[size_t(l)]) + " " +
-                                      std::to_string(late + counters.window_before[size_t(l)]));
-        else
-            add("LATE_HITS" + suffix, late, false);
-        add("DROPS_CLOCK" + suffix, causes[DropCause::Clock], false);
-        add("DROPS_CODE" + suffix, causes[DropCause::Code] + causes[DropCause::Disparity], false);
-        add("DROPS_ALIGN" + suffix, causes[DropCause::Alignment], false);
-        add("DROPS_PROTOCOL" + suffix, causes[DropCause::Protocol], false);
-        add("DROPS_STALL" + suffix, causes[DropCause::Stall], false);
-        add("DROPS_RESET" + suffix, causes[DropCause::Reset], false);
+        add("LATE_HITS" + suffix, counters.late_hits[size_t(l)], false);
+
+        // A protocol error and a receiver fault of one burst may be counted under either cause
+        int either_total = 0;
+        for (const auto& entry : either) either_total += entry.second;
+        auto drops = [&](const std::string& name, DropCause cause) {
+            int value = causes[cause];
+            int low = cause == DropCause::Protocol ? value - either_total : value;
+            int high = cause == DropCause::Protocol ? value : value + either[cause];
+            if (low == high)
+                add(name + suffix, value, false);
+            else
+                result.counters.push_back(name + suffix + " " + std::to_string(value) + " range " + std::to_string(low) +
+                                          " " + std::to_string(high));
+        };
+        drops("DROPS_CLOCK", DropCause::Clock);
+        drops("DROPS_CODE", DropCause::Code);
+        drops("DROPS_ALIGN", DropCause::Alignment);
+        drops("DROPS_PROTOCOL", DropCause::Protocol);
+        drops("DROPS_STALL", DropCause::Stall);
+        drops("DROPS_RESET", DropCause::Reset);
+        drops("DROPS_OVERFLOW", DropCause::Overflow);
+        add("DROPS_TOTAL" + suffix, total, false);
         add("REJOINS" + suffix, counters.joins[size_t(l)], false);
         add("SP_WORDS" + suffix, counters.sp_words[size_t(l)], false);
         add("EE_WORDS" + suffix, counters.ee_words[size_t(l)], false);
@@ -434,7 +451,8 @@ bool write_results(const std::string& dir, const SystemResult& result, std::stri
         std::ofstream out;
         if (!open("counters.txt", out)) return false;
         out << "# register value, timing marks a figure that depends on the clock phases, range low high the\n";
-        out << "# values allowed for SPs that reach the pins inside the join window\n";
+        out << "# values allowed where a protocol error and a receiver fault may be counted either way, and\n";
+        out << "# DROPS_TOTAL the sum of the DROPS_ counters of a link\n";
         for (const std::string& line : result.counters) out << line << "\n";
     }
 

@@ -211,28 +211,34 @@ int main() {
         check(covered && !(covered->missing & 1) && covered->chips[0].size() == 1 && covered->close_seq == seq(22),
               "the queued EE still completes its event");
         check(after && (after->missing & 1) && after->chips[0].empty(), "the event after the queued EE misses the link");
-        check(result.counters.sp_words[0] == 1, "the SP after the last EE before the marker is not read");
+        check(result.counters.sp_words[0] == 2 && result.counters.late_hits[0] == 0,
+              "the SP after the last EE before the marker is read without effect");
     }
 
-    std::printf("aligner: an SP within 250 ns before a join is flagged\n");
+    std::printf("aligner: a closing EE read while aligned holds the link until a BX reset within 16 BX\n");
     {
         Fixture fixture;
-        base(fixture);
-        fixture.params.bx_origin = 0;
-        auto& items = fixture.items[1];
-        // Aligned, closing EE read, then SPs of a stale epoch around the join at seq(10)
-        items = {aligned(5), ee(8, 1009, false, true)};
-        Time edge = seq(10) * BX_FS;
-        Time latency = 210 * FS_PER_NS;
-        for (Time offset : {-400, -200, -100, 30}) {
-            StreamWord word = sp(0, 0, 3000, 5, 5, 0x01);
-            word.time = edge + offset * FS_PER_NS + latency;
-            items.push_back(word);
-        }
-        AlignerResult result = align_events(fixture.items, fixture.timing, seq(40), fixture.params, latency);
-        check(result.counters.window_before[1] == 1 && result.counters.window_after[1] == 1,
-              "one window SP read before the join and one after it as a late hit");
-        check(result.counters.late_hits[1] == 2, "SPs read after the join of a stale epoch are late hits");
+        fixture.timing.bx_resets = {seq(30)};
+        fixture.items[1] = {aligned(5), ee(20, (LEAD + 29) % ORBIT_BX, false, true), sp(20.5, 0, 0, 10, 20, 0x01),
+                            ee(31.5, 0, true)};
+        AlignerResult result = fixture.run(40);
+        const AlignedEvent* event = find(result, 30);
+        check(event && !(event->missing & 2) && event->chips[2].size() == 1,
+              "the SP behind the closing EE waits for the join and feeds event 30");
+    }
+    {
+        Fixture fixture;
+        fixture.timing.bx_resets = {seq(40)};
+        fixture.items[1] = {aligned(5), ee(20, (LEAD + 39) % ORBIT_BX, false, true), sp(20.5, 0, 0, 10, 20, 0x01),
+                            ee(41.5, 0, true)};
+        AlignerResult result = fixture.run(60);
+        const AlignedEvent* event = find(result, 40);
+        bool discarding = false;
+        for (const std::string& line : result.log)
+            if (line.find("link 1 live") != std::string::npos && line.find("feeding") == std::string::npos) discarding = true;
+        check(discarding, "a closing EE 20 BX before the reset is stale and the link joins discarding");
+        check(event && event->chips[2].empty() && result.counters.late_hits[1] == 0,
+              "the SP behind the stale closing EE is discarded uncounted");
     }
 
     std::printf("aligner: an EE two or more BX ahead is a protocol error on arrival\n");
@@ -548,18 +554,17 @@ int main() {
         check(event && !(event->missing & 1) && event->chips[1].size() == 1, "the SP of BXID 1 reaches event 11");
     }
     {
-        // A later EE without the closing bit puts the link back to discarding.
+        // The words behind a closing EE read while aligned wait for the join,
+        // so the EE for BXID 0 that follows it counts in the new epoch.
         Fixture fixture;
         fixture.timing.bx_resets = {seq(10)};
         fixture.items[0] = {aligned(5), ee(7, 1009, false, true), ee(8.5, 0, true),
-                            sp(10.5, 0, 0, 50, 50, 0x01), ee(12, 1, true), ee(13, 1010, true, true),
-                            sp(14, 0, 3, 52, 52, 0x01), ee(15, 4, false)};
+                            sp(10.5, 0, 1, 50, 50, 0x01), ee(12, 1, true)};
         AlignerResult result = fixture.run(15);
-        const AlignedEvent* event = find(result, 13);
-        check(result.drops.empty() && event && event->chips[0].size() == 1 && event->chips[0][0].column == 52,
-              "only the last EE read while aligned counts");
-        event = find(result, 10);
-        check(event && event->chips[0].empty(), "words before the next closing EE are discarded");
+        const AlignedEvent* event = find(result, 11);
+        check(result.counters.late_hits[0] == 0 && event && !(event->missing & 1) && event->chips[0].size() == 1 &&
+                  event->chips[0][0].column == 50,
+              "words behind a closing EE read while aligned are used after the join");
     }
 
     std::printf("aligner: an EE that decides the join close to the BX reset is a timing edge\n");
