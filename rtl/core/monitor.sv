@@ -142,54 +142,39 @@ module monitor
 `endif
   end
 
-  // Pick one finished event a cycle, slots in turn
-  logic                 update_held;
-  logic [11:0]          update_bxid;
-  logic [9:0]           update_count;
-  logic                 update_taken;
-  logic                 pick_valid;
-  logic [2:0]           pick;
-  logic [2:0]           turn;
-  logic [2*SLOTS-1:0]   doubled;
+  // Visit one slot a cycle and take its oldest finished event
+  logic             update_held;
+  logic [11:0]      update_bxid;
+  logic [9:0]       update_count;
+  logic             update_taken;
+  logic [SLOTS-1:0] turn;
 
   assign update_taken = update_held && !take;
-
-  always_comb begin
-    doubled = {queue_ready, queue_ready} >> turn;
-    pick_valid = 1'b0;
-    pick = '0;
-    for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (doubled[i]) begin
-        pick_valid = 1'b1;
-        pick = turn + 3'(i);
-      end
-    end
-  end
-
-  always_comb begin
-    queue_pop = '0;
-    if (pick_valid && (!update_held || update_taken))
-      queue_pop[pick] = 1'b1;
-  end
+  assign queue_pop = turn & queue_ready & {SLOTS{!update_held || update_taken}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       update_held <= 1'b0;
-      turn <= '0;
+      turn <= SLOTS'(1);
     end else begin
-      if (queue_pop != '0) begin
+      turn <= {turn[SLOTS-2:0], turn[SLOTS-1]};
+      if (queue_pop != '0)
         update_held <= 1'b1;
-        turn <= pick + 1'b1;
-      end else if (update_taken) begin
+      else if (update_taken)
         update_held <= 1'b0;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (queue_pop != '0) begin
-      update_bxid <= head_bxid[pick];
-      update_count <= head_count[pick];
+      update_bxid <= '0;
+      update_count <= '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (turn[k]) begin
+          update_bxid <= head_bxid[k];
+          update_count <= head_count[k];
+        end
+      end
     end
   end
 

@@ -250,7 +250,8 @@ module monitor_tb;
     end while (open);
     cycles(2);
     traffic = 1'b0;
-    cycles(40);
+    // The monitor takes one finished event from each slot every eight cycles
+    cycles(8 * 32 + 20);
     accepting = 1'b1;
     finish_chance = 30;
   endtask
