@@ -348,15 +348,17 @@ A slot finishes its events in the order in which it takes them, and it
 writes an event's summary, which gives the event pulse, after the event's
 last cluster. The monitor therefore keeps, for each slot, a queue of the
 BXIDs of the events the slot has taken, and counts the cluster pulses
-between two event pulses as the clusters of the event at the head. It takes
-one finished event a cycle, slots in turn, and adds its count to the BXID's
-entry through the same three stages and forwarding as the counter bank. A
-slot holds at most 17 events between taking and finishing them (16 records
-and the event at its input). A finished event waits at most eight cycles
-while the slots take events no faster than the switch hands them out, one a
-cycle in turn, so the queue of 32 entries keeps room for bursts of finished
-events. This bound is argued, not proved. The testbench holds 24 events in
-one slot, and simulation stops on an overflow.
+between two event pulses as the clusters of the event at the head. It visits
+one slot a cycle, takes the oldest finished event of that slot, and adds its
+count to the BXID's entry through the same three stages and forwarding as the
+counter bank. A slot holds at most 17 events between taking and finishing
+them (16 records and the event at its input). A visit that finds no finished
+event leaves only those in the queue, and between two such visits the
+monitor takes one event every eight cycles while the switch hands the slot
+at most one event in eight cycles, plus one held in its buffer. The queue
+therefore holds at most about 19 entries of its 32. This bound is argued, not
+proved. The testbench holds 24 events in one slot, and simulation stops on
+an overflow.
 
 The block uses 16 DP16KD, 14 for the banks and two for the counter bank,
 whose entries are 46 bits wide.

@@ -719,8 +719,8 @@ the other bank, and the two banks are swapped at every snapshot.
 ``MON_INTERVAL`` counts the BX records that the core takes from the timing
 unit, ``MON_SPS`` the SP words of all links as ``SP_WORDS`` counts them, and
 ``MON_EVENTS`` the events closed as ``EVENTS_CLOSED`` counts them. The
-clusters of an event are counted once its slot has emitted the last of them,
-a few core cycles after, against the BXID of the event. The per-BX counts of
+clusters of an event are counted against the BXID of the event once its
+slot has emitted the last of them, at most 3 µs later. The per-BX counts of
 an interval therefore add up to its ``MON_CLUSTERS``. Every count saturates
 at 0xFFFFFFFF.
 
