@@ -6,7 +6,7 @@ NEXTPNR_DEVICE := --85k --package CABGA756 --speed 8
 SEED := $(shell cat flow/seed)
 RELEASE_SEEDS := $(SEED) 2 3 4
 
-.PHONY: synth pack pnr pnr-seeds bit crossings hold release lint copy-selftest hold-selftest
+.PHONY: synth pack pnr pnr-seeds bit crossings hold release lint copy-selftest hold-selftest floorplan-selftest
 
 $(FLOW_DIR)/$(TOP).json: $(shell cat rtl/files.f 2>/dev/null) rtl/files.f flow/synth.ys
 	@mkdir -p $(FLOW_DIR)
@@ -40,7 +40,7 @@ pnr-seeds: $(FLOW_DIR)/$(TOP).json constraints/readout.lpf flow/floorplan.py
 lint:
 	@mkdir -p $(FLOW_DIR)
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  -Wno-SYNCASYNCNET flow/lint.vlt -f rtl/files.f /usr/local/share/yosys/ecp5/cells_bb.v \
+	  -Wno-SYNCASYNCNET flow/lint.vlt rtl/eth/lint.vlt -f rtl/files.f /usr/local/share/yosys/ecp5/cells_bb.v \
 	  --top-module readout_top > $(FLOW_DIR)/lint.log 2>&1 || { grep -E "^%(Error|Warning)" $(FLOW_DIR)/lint.log | head -20; exit 1; }
 	@echo "lint: readout_top clean"
 
@@ -109,3 +109,12 @@ hold-selftest:
 	! python3 scripts/hold_summary.py $(FLOW_TEST_DIR)/hold_1/report.json $(FLOW_TEST_DIR)/hold_late.clocks.json
 	@echo "hold-selftest: the hold summary refused the late capture clock"
 	@echo "4 passed, 0 failed"
+
+# The floorplan must refuse a netlist without the units it places: the stub image has no receivers
+floorplan-selftest: $(BUILD)/pins/readout_stub.json
+	@mkdir -p $(FLOW_TEST_DIR)
+	! nextpnr-ecp5 $(NEXTPNR_DEVICE) --lpf constraints/readout.lpf --json $< --pre-place flow/floorplan.py \
+	  --placer static --log $(FLOW_TEST_DIR)/floorplan_stub.log > $(FLOW_TEST_DIR)/floorplan_stub.out 2>&1
+	grep "^floorplan: ERROR" $(FLOW_TEST_DIR)/floorplan_stub.out
+	@echo "floorplan-selftest: the floorplan refused the stub image"
+	@echo "1 passed, 0 failed"
