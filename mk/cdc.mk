@@ -6,8 +6,8 @@ CDC_CROSSING_RTL := rtl/regs/regs_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset
 
 .PHONY: cdc cdc-selftest
 
-cdc: build/flow/readout_top.json
-	python3 scripts/cdc_check.py build/flow/readout_top.json --list
+cdc: $(BUILD)/flow/readout_top.json
+	python3 scripts/cdc_check.py $(BUILD)/flow/readout_top.json --list
 
 # The check must pass a synchronized crossing and a register crossing, and refuse a direct one, also when it
 # sits beside a register crossing in another file

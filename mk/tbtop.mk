@@ -5,6 +5,7 @@ TB_TOP_REVISION ?= HEAD
 TB_TOP_BUILD ?= tb-build
 TB_TOP_SOURCES := tb/top/tb_codec_pkg.sv tb/top/tb_top_pkg.sv tb/top/tb_out_monitor.sv
 TB_TOP_PRIMS := tb/prims/ecp5_prims.sv tb/top/tb_extra_prims.sv
+TB_TOP_MODELS := tb/models/sdram_model.sv tb/models/rgmii_host_pkg.sv tb/models/rgmii_host.sv
 TB_TOP_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
 TB_TOP_RUN := scripts/run_top_cases.sh --casegen $(BUILD)/model/casegen --out $(TB_TOP_DIR)
 
@@ -22,7 +23,7 @@ tb-build: $(BUILD)/model/casegen
 	@mkdir -p $(TB_TOP_DIR)
 	@test -f rtl/files.f || { echo "tb-build: rtl/files.f is missing, so readout_top cannot be built"; exit 1; }
 	$(TB_TOP_VERILATOR) -j 3 -DTB_HOOKS -Itb/top --top-module tb_top -Mdir $(TB_TOP_DIR)/obj -o tb_top \
-	  $(TB_TOP_PRIMS) -f rtl/files.f $(TB_TOP_SOURCES) tb/top/tb_top.sv > $(TB_TOP_DIR)/verilate.log 2>&1 \
+	  $(TB_TOP_PRIMS) -f rtl/files.f $(TB_TOP_MODELS) $(TB_TOP_SOURCES) tb/top/tb_top.sv > $(TB_TOP_DIR)/verilate.log 2>&1 \
 	  || { tail -n 30 $(TB_TOP_DIR)/verilate.log; exit 1; }
 
 # The image as last committed, for runs while the working tree is being edited
@@ -33,7 +34,7 @@ tb-build-committed: $(BUILD)/model/casegen
 	git rev-parse --short $(TB_TOP_REVISION) > $(TB_TOP_DIR)/committed/revision
 	sed 's|^|$(TB_TOP_DIR)/committed/|' $(TB_TOP_DIR)/committed/rtl/files.f > $(TB_TOP_DIR)/committed/files.f
 	$(TB_TOP_VERILATOR) -j 3 -DTB_HOOKS -Itb/top --top-module tb_top -Mdir $(TB_TOP_DIR)/obj -o tb_top \
-	  $(TB_TOP_PRIMS) -f $(TB_TOP_DIR)/committed/files.f $(TB_TOP_SOURCES) tb/top/tb_top.sv \
+	  $(TB_TOP_PRIMS) -f $(TB_TOP_DIR)/committed/files.f $(TB_TOP_MODELS) $(TB_TOP_SOURCES) tb/top/tb_top.sv \
 	  > $(TB_TOP_DIR)/verilate.log 2>&1 || { tail -n 30 $(TB_TOP_DIR)/verilate.log; exit 1; }
 
 tb-build-replay: $(BUILD)/model/casegen

@@ -2,7 +2,10 @@
 
 module readout_top
   import readout_pkg::*;
-(
+#(
+  // SDRAM start-up wait in sdram cycles (100 us), shortened only by testbenches
+  parameter int SDRAM_INIT_CYCLES = 13334
+) (
   input  logic [LINKS-1:0]              fe_clk,
   input  logic [LINKS*RX_LANES-1:0]     fe_data,
   input  logic                          bx_clk,
@@ -39,27 +42,19 @@ module readout_top
   input  logic [3:0]                    board_addr
 );
 
-  // Configuration and soft resets. The register bus is not built yet, so these hold their reset values; each
-  // belongs to the domain that reads it, so none crosses a clock.
+  // Configuration, each net in the domain that reads it
   logic [CHIPS-1:0] cfg_flip;
   logic [15:0]      cfg_insert_limit;
   logic [15:0]      cfg_deadline;
   logic [15:0]      cfg_stall_limit;
+
+  // Soft resets from the SOFT_RESET register, in the eth domain
   logic [LINKS-1:0] soft_reset_rx;
   logic             soft_reset_core;
   logic             soft_reset_bx;
   logic             soft_reset_tx;
   logic             soft_reset_sdram;
-
-  assign cfg_flip = '0;
-  assign cfg_insert_limit = 16'd246;
-  assign cfg_deadline = 16'd286;
-  assign cfg_stall_limit = 16'(STALL_BX);
-  assign soft_reset_rx = '0;
-  assign soft_reset_core = 1'b0;
-  assign soft_reset_bx = 1'b0;
-  assign soft_reset_tx = 1'b0;
-  assign soft_reset_sdram = 1'b0;
+  logic             soft_reset_rgmii_rx;
 
   // Clocks and domain resets
   logic [LINKS-1:0] rx_eclk;
@@ -96,7 +91,7 @@ module readout_top
     .bx_reset_request      (soft_reset_bx),
     .tx_reset_request      (soft_reset_tx),
     .sdram_reset_request   (soft_reset_sdram),
-    .rgmii_rx_reset_request(1'b0),
+    .rgmii_rx_reset_request(soft_reset_rgmii_rx),
     .rx_eclk               (rx_eclk),
     .rx_clk                (rx_clk),
     .rx_rst                (rx_rst),
@@ -125,11 +120,13 @@ module readout_top
   // release sets which BX has s = 0. The transmitters synchronize the tx reset themselves, at the same depth.
   // Synthesis keeps each reset_sync as its own module (flow/synth.ys), because identical copies are merged
   // otherwise, and scripts/copy_check.py counts them in the netlist.
-  localparam int CORE_RESETS = LINKS + SLOTS + 1;
+  localparam int CORE_RESETS = LINKS + SLOTS + 3;
   localparam int TX_RESETS = SLOTS + 2;
   localparam int CORE_RESET_ALIGNER = LINKS + SLOTS;
+  localparam int CORE_RESET_REGISTERS = LINKS + SLOTS + 1;
+  localparam int CORE_RESET_SPY = LINKS + SLOTS + 2;
   localparam int TX_RESET_ENCODER = SLOTS;
-  localparam int TX_RESET_STATUS = SLOTS + 1;
+  localparam int TX_RESET_REGISTERS = SLOTS + 1;
 
   logic [CORE_RESETS-1:0] core_rst_unit;
   logic [TX_RESETS-1:0]   tx_rst_unit;
@@ -161,6 +158,16 @@ module readout_top
   logic [LINKS-1:0] align_error_pulse;
   logic [LINKS-1:0] overflow_pulse;
 
+  // Bring the receivers' soft resets into the core domain, where each receiver ends its stream before the reset
+  logic [LINKS-1:0] soft_reset_rx_core;
+
+  cdc_sync #(.WIDTH(LINKS)) soft_reset_rx_sync (
+    .clk(core_clk),
+    .rst(1'b0),
+    .d  (soft_reset_rx),
+    .q  (soft_reset_rx_core)
+  );
+
   // Instantiate in the order 0, 2, 1, 3, because nextpnr hands out each bank's two edge clocks in instance
   // name order and only this order puts receivers 0 and 1 on the edge clocks that feed CLKDIV_L0 and CLKDIV_L1.
   localparam int RECEIVER_ORDER [LINKS] = '{0, 2, 1, 3};
@@ -182,7 +189,7 @@ module readout_top
       .aligned              (link_aligned[LINK]),
       .clock_alive          (link_clock_alive[LINK]),
       .core_reset_request   (link_reset_request[LINK]),
-      .soft_reset           (soft_reset_rx[LINK]),
+      .soft_reset           (soft_reset_rx_core[LINK]),
       .code_error_pulse     (code_error_pulse[LINK]),
       .disparity_error_pulse(disparity_error_pulse[LINK]),
       .align_error_pulse    (align_error_pulse[LINK]),
@@ -223,6 +230,24 @@ module readout_top
     .record_reset     ()
   );
 
+  // Turn the timing unit's counts into steps for the bx registers. Each count moves by at most one a cycle.
+  logic [2:0] count_low;
+  logic [2:0] count_low_last;
+  logic       fc_unknown_pulse;
+  logic       fc_parity_pulse;
+  logic       bx_reset_pulse;
+
+  assign count_low = {bx_resets[0], fc_parity[0], fc_unknown[0]};
+
+  always_ff @(posedge bx_clk_pll) begin
+    if (bx_rst)
+      count_low_last <= '0;
+    else
+      count_low_last <= count_low;
+  end
+
+  assign {bx_reset_pulse, fc_parity_pulse, fc_unknown_pulse} = count_low ^ count_low_last;
+
   // Local sequence number in the core domain, from the records the aligner takes
   logic [15:0] core_seq;
 
@@ -241,14 +266,8 @@ module readout_top
   logic [SLOTS-1:0]          sp_ready;
   sp_t [SLOTS-1:0]           sp;
   logic [15:0]               link_state;
-  logic                      counter_read;
-  logic [5:0]                counter_address;
-  logic                      counter_valid;
-  logic [31:0]               counter_data;
-
-  // The counter bank is read by the register bus, which is not built yet.
-  assign counter_read = 1'b0;
-  assign counter_address = '0;
+  logic [255:0][4:0]         counter_step;
+  logic [SLOTS-1:0][4:0]     slot_queue_depth;
 
   aligner_switch aligner (
     .clk               (core_clk),
@@ -271,10 +290,12 @@ module readout_top
     .sp_ready          (sp_ready),
     .sp                (sp),
     .link_state        (link_state),
-    .counter_read      (counter_read),
-    .counter_address   (counter_address),
-    .counter_valid     (counter_valid),
-    .counter_data      (counter_data)
+    .counter_step      (counter_step),
+    .slot_queue_depth  (slot_queue_depth),
+    .counter_read      (1'b0),
+    .counter_address   ('0),
+    .counter_valid     (),
+    .counter_data      ()
   );
 
   // Engine slots
@@ -375,56 +396,338 @@ module readout_top
     );
   end
 
-  // SDRAM held idle until the spy capture exists: clock running, cke low, deselected, DQ released
-  ODDRX1F #(.GSR("DISABLED")) sdram_clock_out (
-    .SCLK(sdram_pin_clk),
-    .RST (1'b0),
-    .D0  (1'b1),
-    .D1  (1'b0),
-    .Q   (sdram_clk)
+  // Ethernet MAC
+  logic [3:0]  board_number;
+  logic        request_valid;
+  logic        request_ready;
+  logic [7:0]  request_data;
+  logic        request_last;
+  logic [47:0] request_mac;
+  logic [31:0] request_ip;
+  logic [15:0] request_port;
+  logic [10:0] request_length;
+  logic        response_valid;
+  logic        response_ready;
+  logic [7:0]  response_data;
+  logic        response_last;
+  logic [47:0] response_mac;
+  logic [31:0] response_ip;
+  logic [15:0] response_port;
+  logic [10:0] response_length;
+  logic        rx_frame_pulse;
+  logic        rx_error_pulse;
+  logic        tx_frame_pulse;
+  logic        frame_seen;
+
+  eth_mac mac (
+    .rgmii_rx_clk    (rgmii_rx_clk),
+    .rgmii_rx_rst    (rgmii_rx_rst),
+    .eth_rx_ctl      (eth_rx_ctl),
+    .eth_rxd         (eth_rxd),
+    .eth_txc         (eth_txc),
+    .eth_tx_ctl      (eth_tx_ctl),
+    .eth_txd         (eth_txd),
+    .eth_clk         (eth_clk),
+    .eth_rst         (eth_rst),
+    .board_number    (board_number),
+    .request_valid   (request_valid),
+    .request_ready   (request_ready),
+    .request_data    (request_data),
+    .request_last    (request_last),
+    .request_mac     (request_mac),
+    .request_ip      (request_ip),
+    .request_port    (request_port),
+    .request_length  (request_length),
+    .response_valid  (response_valid),
+    .response_ready  (response_ready),
+    .response_data   (response_data),
+    .response_last   (response_last),
+    .response_mac    (response_mac),
+    .response_ip     (response_ip),
+    .response_port   (response_port),
+    .response_length (response_length),
+    .rx_frame_pulse  (rx_frame_pulse),
+    .rx_error_pulse  (rx_error_pulse),
+    .rx_dropped_pulse(),
+    .tx_frame_pulse  (tx_frame_pulse),
+    .frame_seen      (frame_seen)
   );
 
-  assign sdram_cke = 1'b0;
-  assign sdram_cs_n = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n = 1'b1;
-  assign sdram_ba = '0;
-  assign sdram_a = '0;
-  assign sdram_dqm = '1;
-  assign sdram_dq = 'z;
-
-  // Ethernet PHY held in reset until the Ethernet unit exists
-  assign eth_txc = 1'b0;
-  assign eth_tx_ctl = 1'b0;
-  assign eth_txd = '0;
+  // PHY management unused, PHY out of reset with the eth domain
   assign eth_mdc = 1'b0;
   assign eth_mdio = 1'bz;
-  assign eth_rst_n = 1'b0;
+  assign eth_rst_n = !eth_rst;
 
-  // Status lights
-  logic [LINKS-1:0] aligned_seen;
-  logic [23:0]      heartbeat;
+  // Register bus and its crossings
+  logic        readback_valid;
+  logic        readback_ready;
+  logic [31:0] readback_data;
 
-  logic [LINKS-1:0] aligned_core;
+  logic        bx_reg_valid;
+  logic        bx_reg_write;
+  logic [15:0] bx_reg_address;
+  logic [31:0] bx_reg_wdata;
+  logic        bx_reg_done;
+  logic [2:0]  bx_reg_status;
+  logic [31:0] bx_reg_rdata;
 
-  // Register the status in its own domain, so only a flop drives the synchronizer
-  always_ff @(posedge core_clk) aligned_core <= link_aligned;
+  logic        core_reg_valid;
+  logic        core_reg_write;
+  logic [15:0] core_reg_address;
+  logic [31:0] core_reg_wdata;
+  logic        core_reg_done;
+  logic [2:0]  core_reg_status;
+  logic [31:0] core_reg_rdata;
 
-  cdc_sync #(.WIDTH(LINKS)) aligned_sync (
-    .clk(tx_clk),
-    .rst(tx_rst_unit[TX_RESET_STATUS]),
-    .d  (aligned_core),
-    .q  (aligned_seen)
+  logic        tx_reg_valid;
+  logic        tx_reg_write;
+  logic [15:0] tx_reg_address;
+  logic [31:0] tx_reg_wdata;
+  logic        tx_reg_done;
+  logic [2:0]  tx_reg_status;
+  logic [31:0] tx_reg_rdata;
+
+  logic        sdram_reg_valid;
+  logic        sdram_reg_write;
+  logic [15:0] sdram_reg_address;
+  logic [31:0] sdram_reg_wdata;
+  logic        sdram_reg_done;
+  logic [2:0]  sdram_reg_status;
+  logic [31:0] sdram_reg_rdata;
+
+  // The core and tx crossings take the same reset copy as their register block, so an access that arrives in
+  // the first cycle after the release finds the block out of reset.
+  register_bus bus (
+    .eth_clk            (eth_clk),
+    .eth_rst            (eth_rst),
+    .request_valid      (request_valid),
+    .request_ready      (request_ready),
+    .request_data       (request_data),
+    .request_last       (request_last),
+    .request_mac        (request_mac),
+    .request_ip         (request_ip),
+    .request_port       (request_port),
+    .request_length     (request_length),
+    .response_valid     (response_valid),
+    .response_ready     (response_ready),
+    .response_data      (response_data),
+    .response_last      (response_last),
+    .response_mac       (response_mac),
+    .response_ip        (response_ip),
+    .response_port      (response_port),
+    .response_length    (response_length),
+    .rx_frame_pulse     (rx_frame_pulse),
+    .rx_error_pulse     (rx_error_pulse),
+    .tx_frame_pulse     (tx_frame_pulse),
+    .board_addr         (board_addr),
+    .board_number       (board_number),
+    .readback_valid     (readback_valid),
+    .readback_ready     (readback_ready),
+    .readback_data      (readback_data),
+    .pll_locked         ({sdram_locked, rx_locked[3], rx_locked[2], timing_locked}),
+    .soft_reset_bx      (soft_reset_bx),
+    .soft_reset_core    (soft_reset_core),
+    .soft_reset_tx      (soft_reset_tx),
+    .soft_reset_rx      (soft_reset_rx),
+    .soft_reset_sdram   (soft_reset_sdram),
+    .soft_reset_rgmii_rx(soft_reset_rgmii_rx),
+    .bus_timeout        (),
+    .rx_clk             (rx_clk),
+    .rx_rst             (rx_rst),
+    .rgmii_rx_clk       (rgmii_rx_clk),
+    .rgmii_rx_rst       (rgmii_rx_rst),
+    .bx_clk             (bx_clk_pll),
+    .bx_rst             (bx_rst),
+    .bx_reg_valid       (bx_reg_valid),
+    .bx_reg_write       (bx_reg_write),
+    .bx_reg_address     (bx_reg_address),
+    .bx_reg_wdata       (bx_reg_wdata),
+    .bx_reg_done        (bx_reg_done),
+    .bx_reg_status      (bx_reg_status),
+    .bx_reg_rdata       (bx_reg_rdata),
+    .core_clk           (core_clk),
+    .core_rst           (core_rst_unit[CORE_RESET_REGISTERS]),
+    .core_reg_valid     (core_reg_valid),
+    .core_reg_write     (core_reg_write),
+    .core_reg_address   (core_reg_address),
+    .core_reg_wdata     (core_reg_wdata),
+    .core_reg_done      (core_reg_done),
+    .core_reg_status    (core_reg_status),
+    .core_reg_rdata     (core_reg_rdata),
+    .tx_clk             (tx_clk),
+    .tx_rst             (tx_rst_unit[TX_RESET_REGISTERS]),
+    .tx_reg_valid       (tx_reg_valid),
+    .tx_reg_write       (tx_reg_write),
+    .tx_reg_address     (tx_reg_address),
+    .tx_reg_wdata       (tx_reg_wdata),
+    .tx_reg_done        (tx_reg_done),
+    .tx_reg_status      (tx_reg_status),
+    .tx_reg_rdata       (tx_reg_rdata),
+    .sdram_clk          (sdram_core_clk),
+    .sdram_rst          (sdram_rst),
+    .sdram_reg_valid    (sdram_reg_valid),
+    .sdram_reg_write    (sdram_reg_write),
+    .sdram_reg_address  (sdram_reg_address),
+    .sdram_reg_wdata    (sdram_reg_wdata),
+    .sdram_reg_done     (sdram_reg_done),
+    .sdram_reg_status   (sdram_reg_status),
+    .sdram_reg_rdata    (sdram_reg_rdata)
   );
 
-  always_ff @(posedge tx_clk) begin
-    if (tx_rst_unit[TX_RESET_STATUS])
-      heartbeat <= '0;
-    else
-      heartbeat <= heartbeat + 24'd1;
+  // Timing registers
+  bx_registers timing_registers (
+    .clk                 (bx_clk_pll),
+    .rst                 (bx_rst),
+    .reg_valid           (bx_reg_valid),
+    .reg_write           (bx_reg_write),
+    .reg_address         (bx_reg_address),
+    .reg_wdata           (bx_reg_wdata),
+    .reg_done            (bx_reg_done),
+    .reg_status          (bx_reg_status),
+    .reg_rdata           (bx_reg_rdata),
+    .seq                 (bx_seq),
+    .bxid                (bx_bxid),
+    .fc_unknown_pulse    (fc_unknown_pulse),
+    .fc_parity_pulse     (fc_parity_pulse),
+    .bx_reset_pulse      (bx_reset_pulse),
+    .fc_corrected_pulse  (1'b0),
+    .flywheel_reset_pulse(1'b0)
+  );
+
+  // Core registers and monitor
+  logic [SLOTS-1:0][11:0] ev_bxid;
+  logic [SLOTS-1:0][7:0]  sp_hitmap;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_fields
+    assign ev_bxid[slot] = ev[slot].bxid;
+    assign sp_hitmap[slot] = sp[slot].hitmap;
   end
 
-  assign led = {heartbeat[23], &aligned_seen, sdram_locked, timing_locked};
+  core_registers link_registers (
+    .clk                 (core_clk),
+    .rst                 (core_rst_unit[CORE_RESET_REGISTERS]),
+    .bx_clk              (bx_clk_pll),
+    .bx_rst              (bx_rst),
+    .counter_snapshot    (counter_snapshot),
+    .reg_valid           (core_reg_valid),
+    .reg_write           (core_reg_write),
+    .reg_address         (core_reg_address),
+    .reg_wdata           (core_reg_wdata),
+    .reg_done            (core_reg_done),
+    .reg_status          (core_reg_status),
+    .reg_rdata           (core_reg_rdata),
+    .flip                (cfg_flip),
+    .stall_limit         (cfg_stall_limit),
+    .insert_limit        (cfg_insert_limit),
+    .link_state          (link_state),
+    .counter_step        (counter_step),
+    .slot_queue_depth    (slot_queue_depth),
+    .bx_record           (record_valid && record_ready),
+    .code_error_pulse    (code_error_pulse),
+    .disparity_error_pulse(disparity_error_pulse),
+    .align_error_pulse   (align_error_pulse),
+    .ev_valid            (ev_valid),
+    .ev_ready            (ev_ready),
+    .ev_bxid             (ev_bxid),
+    .sp_hitmap           (sp_hitmap),
+    .slot_busy           (slot_busy),
+    .event_pulse         (slot_event_pulse),
+    .cluster_pulse       (slot_cluster_pulse),
+    .second_cluster_pulse(slot_second_cluster_pulse),
+    .evict_pulse         (slot_evict_pulse),
+    .split_pulse         (slot_split_pulse),
+    .skip_pulse          (slot_skip_pulse)
+  );
+
+  // Encoder and output link registers
+  tx_registers output_registers (
+    .clk            (tx_clk),
+    .rst            (tx_rst_unit[TX_RESET_REGISTERS]),
+    .reg_valid      (tx_reg_valid),
+    .reg_write      (tx_reg_write),
+    .reg_address    (tx_reg_address),
+    .reg_wdata      (tx_reg_wdata),
+    .reg_done       (tx_reg_done),
+    .reg_status     (tx_reg_status),
+    .reg_rdata      (tx_reg_rdata),
+    .deadline       (cfg_deadline),
+    .truncated_pulse(truncated_pulse),
+    .event_pulse    ('0),
+    .word_step      ('0),
+    .frame_pulse    ('0),
+    .backlog        ('0)
+  );
+
+  // Spy capture and SDRAM
+  logic capture_running;
+
+  spy_unit #(
+    .INIT_CYCLES     (SDRAM_INIT_CYCLES),
+    .REFRESH_INTERVAL(1000)
+  ) spy (
+    .core_clk       (core_clk),
+    .core_rst       (core_rst_unit[CORE_RESET_SPY]),
+    .word_valid     (word_valid),
+    .word_ready     (word_ready),
+    .word           (word),
+    .bx_clk         (bx_clk_pll),
+    .bx_rst         (bx_rst),
+    .spy_trigger    (spy_trigger),
+    .sdram_core_clk (sdram_core_clk),
+    .sdram_pin_clk  (sdram_pin_clk),
+    .sdram_rst      (sdram_rst),
+    .reg_valid      (sdram_reg_valid),
+    .reg_write      (sdram_reg_write),
+    .reg_address    (sdram_reg_address),
+    .reg_wdata      (sdram_reg_wdata),
+    .reg_done       (sdram_reg_done),
+    .reg_status     (sdram_reg_status),
+    .reg_rdata      (sdram_reg_rdata),
+    .capture_running(capture_running),
+    .eth_clk        (eth_clk),
+    .eth_rst        (eth_rst),
+    .readback_valid (readback_valid),
+    .readback_ready (readback_ready),
+    .readback_data  (readback_data),
+    .sdram_clk      (sdram_clk),
+    .sdram_cke      (sdram_cke),
+    .sdram_cs_n     (sdram_cs_n),
+    .sdram_ras_n    (sdram_ras_n),
+    .sdram_cas_n    (sdram_cas_n),
+    .sdram_we_n     (sdram_we_n),
+    .sdram_ba       (sdram_ba),
+    .sdram_a        (sdram_a),
+    .sdram_dqm      (sdram_dqm),
+    .sdram_dq       (sdram_dq)
+  );
+
+  // Status lights in the eth domain
+  // Register each status in its own domain first, so only a flip-flop drives the synchronizer.
+  logic any_live;
+
+  always_ff @(posedge core_clk) begin
+    any_live <= 1'b0;
+    for (int link = 0; link < LINKS; link++)
+      if (link_state[2*link +: 2] == 2'd2)
+        any_live <= 1'b1;
+  end
+
+  logic [3:0] status_eth;
+
+  cdc_sync #(.WIDTH(3)) status_sync (
+    .clk(eth_clk),
+    .rst(eth_rst),
+    .d  ({capture_running, any_live, timing_locked}),
+    .q  ({status_eth[3], status_eth[1], status_eth[0]})
+  );
+
+  assign status_eth[2] = frame_seen;
+
+  always_ff @(posedge eth_clk) begin
+    if (eth_rst)
+      led <= '0;
+    else
+      led <= status_eth;
+  end
 
 endmodule

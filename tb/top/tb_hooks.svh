@@ -1,5 +1,33 @@
 // Hooks into readout_top
 
+  // Shorten the SDRAM start-up wait to 3 us, and hold the memory model to the same wait
+  localparam int SDRAM_INIT_CYCLES = 400;
+
+  defparam dut.SDRAM_INIT_CYCLES = SDRAM_INIT_CYCLES;
+
+  sdram_model #(.INIT_WAIT(SDRAM_INIT_CYCLES * 7.5 - 100.0)) memory (
+    .clk  (sdram_clk),
+    .cke  (sdram_cke),
+    .cs_n (sdram_cs_n),
+    .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n),
+    .we_n (sdram_we_n),
+    .ba   (sdram_ba),
+    .a    (sdram_a),
+    .dqm  (sdram_dqm),
+    .dq   (sdram_dq)
+  );
+
+  // Ethernet PHY with the register host
+  rgmii_host host (
+    .rxc   (eth_rxc),
+    .rx_ctl(eth_rx_ctl),
+    .rxd   (eth_rxd),
+    .txc   (eth_txc),
+    .tx_ctl(eth_tx_ctl),
+    .txd   (eth_txd)
+  );
+
   // Place stimulus time zero at the pin BX that the timing unit numbers s = 0. The sequence number steps to 1 on
   // the bx_clk_pll edge that lies 12.5 ns into the pin BX with s = 1, because that clock lags the pin by 180 degrees.
   task automatic find_origin();
@@ -182,12 +210,6 @@
       "DROPS_STALL":     value = step_totals['h18 + 16 * link];
       "DROPS_RESET":     value = step_totals['h19 + 16 * link];
       "REJOINS":         value = step_totals['h1C + 16 * link];
-      "DROPS_OVERFLOW":  value = step_totals['h1D + 16 * link];
-      "DROPS_TOTAL": begin
-        value = step_totals['h1D + 16 * link];
-        for (int k = 'h14; k <= 'h19; k++)
-          value += step_totals[k + 16 * link];
-      end
       "SP_EMPTY":        value = step_totals['h04];
       "SP_OVERFLOW":     value = step_totals['h05];
       "BACKSTOP_CLOSES": value = step_totals['h09];
@@ -196,8 +218,7 @@
     return 1;
   endfunction
 
-  // A line "NAME value range low high" accepts any value from low to high, where a protocol error and a receiver
-  // fault may be counted under either cause. DROPS_TOTAL is the sum of a link's drop counters.
+  // A line "NAME value range low high" accepts any value from low to high, for the SPs of the join window
   task automatic compare_counters();
     string path;
     string line;
@@ -243,7 +264,7 @@
       else if (low == high)
         check_fail_final($sformatf("counter %s: model %0d, image %0d", full, expected, got));
       else
-        check_fail_final($sformatf("counter %s: model %0d (either cause, %0d to %0d), image %0d", full, expected, low,
+        check_fail_final($sformatf("counter %s: model %0d (join window %0d to %0d), image %0d", full, expected, low,
                                    high, got));
     end
     $fclose(fd);

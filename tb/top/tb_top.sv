@@ -33,9 +33,16 @@ module tb_top;
   logic [3:0]                 sdram_dqm;
   wire  [31:0]                sdram_dq;
   logic                       eth_ref_clk = 1'b0;
+`ifdef TB_HOOKS
+  // Driven by the RGMII host model in the hooks
+  wire                        eth_rxc;
+  wire                        eth_rx_ctl;
+  wire  [3:0]                 eth_rxd;
+`else
   logic                       eth_rxc = 1'b0;
   logic                       eth_rx_ctl = 1'b0;
   logic [3:0]                 eth_rxd = '0;
+`endif
   logic                       eth_txc, eth_tx_ctl, eth_mdc, eth_rst_n;
   logic [3:0]                 eth_txd;
   wire                        eth_mdio;
@@ -98,6 +105,7 @@ module tb_top;
     eth_ref_clk = ~eth_ref_clk;
   end
 
+`ifndef TB_HOOKS
   initial begin
     #(1500000);
     forever begin
@@ -105,6 +113,7 @@ module tb_top;
       eth_rxc = ~eth_rxc;
     end
   end
+`endif
 
   // Bunch clock, rising at every multiple of 25 ns so that BX boundaries fall on its rising edges
   initial forever begin
