@@ -8,32 +8,9 @@
 
 #include "formats.hpp"
 #include "link.hpp"
+#include "timing.hpp"
 
 namespace readout {
-
-// fast commands
-constexpr int FC_BX_RESET = 0x1;
-constexpr int FC_SPY_TRIGGER = 0x2;
-constexpr int FC_SNAPSHOT = 0x3;
-constexpr int FC_FRAME_BITS = 6;
-
-struct TimingUnit {
-    std::vector<int64_t> bx_resets;  // sequence numbers of the BX with BXID 0
-    int fc_unknown = 0;
-    int fc_parity = 0;
-    int spy_triggers = 0;
-    int snapshots = 0;
-
-    int bxid(int64_t seq) const;
-    bool epoch_start(int64_t seq) const;
-    bool bx_reset_at(int64_t seq) const;
-    int64_t next_reset_after(int64_t seq) const;  // -1 if none
-    int64_t epoch_start_before(int64_t seq) const;
-};
-
-// One bit per BX, bit n sampled on the rising edge of BX n.
-TimingUnit decode_fast_commands(const std::vector<uint8_t>& bits);
-std::vector<uint8_t> fast_command_frame(int code);
 
 enum class LinkState : uint8_t { Down, Aligned, Live };
 

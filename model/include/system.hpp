@@ -27,6 +27,7 @@ struct Stimulus {
     int stall_limit = STALL_BX;
     int insert_limit = DEFAULT_INSERT_LIMIT;
     int deadline = DEFAULT_DEADLINE;
+    int flywheel = 1;
     std::vector<ResetWindow> resets;
     std::vector<Fault> faults;
     std::array<LinkStimulus, LINKS> links;

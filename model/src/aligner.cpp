@@ -1,4 +1,4 @@
-// Timing unit and event aligner
+// Event aligner
 
 #include "aligner.hpp"
 
@@ -7,69 +7,6 @@
 #include <map>
 
 namespace readout {
-
-// timing unit
-
-// The bx domain reset starts BXID at 0 on sequence number 0 without opening an epoch.
-int TimingUnit::bxid(int64_t seq) const {
-    int64_t start = 0;
-    for (int64_t reset : bx_resets) {
-        if (reset > seq) break;
-        start = reset;
-    }
-    return int((seq - start) % ORBIT_BX);
-}
-
-// The first BX after a release of the bx domain also opens an epoch.
-bool TimingUnit::epoch_start(int64_t seq) const { return seq == 0 || bx_reset_at(seq); }
-
-bool TimingUnit::bx_reset_at(int64_t seq) const {
-    return std::binary_search(bx_resets.begin(), bx_resets.end(), seq);
-}
-
-int64_t TimingUnit::next_reset_after(int64_t seq) const {
-    for (int64_t reset : bx_resets)
-        if (reset > seq) return reset;
-    return -1;
-}
-
-// The release of the bx domain at s = 0 counts as an epoch start.
-int64_t TimingUnit::epoch_start_before(int64_t seq) const {
-    int64_t start = 0;
-    for (int64_t reset : bx_resets) {
-        if (reset >= seq) break;
-        start = reset;
-    }
-    return start;
-}
-
-TimingUnit decode_fast_commands(const std::vector<uint8_t>& bits) {
-    TimingUnit timing;
-    size_t n = 0;
-    while (n < bits.size()) {
-        if (!bits[n]) {
-            ++n;
-            continue;
-        }
-        if (n + FC_FRAME_BITS > bits.size()) break;
-        int code = bits[n + 1] << 3 | bits[n + 2] << 2 | bits[n + 3] << 1 | bits[n + 4];
-        int parity = bits[n + 5];
-        if ((__builtin_popcount(unsigned(code)) + parity) & 1) ++timing.fc_parity;
-        else if (code == FC_BX_RESET) timing.bx_resets.push_back(int64_t(n) + FC_FRAME_BITS);
-        else if (code == FC_SPY_TRIGGER) ++timing.spy_triggers;
-        else if (code == FC_SNAPSHOT) ++timing.snapshots;
-        else ++timing.fc_unknown;
-        n += FC_FRAME_BITS;
-    }
-    return timing;
-}
-
-std::vector<uint8_t> fast_command_frame(int code) {
-    std::vector<uint8_t> bits = {1};
-    for (int b = 3; b >= 0; --b) bits.push_back(uint8_t((code >> b) & 1));
-    bits.push_back(uint8_t(__builtin_popcount(unsigned(code)) & 1));
-    return bits;
-}
 
 // aligner
 

@@ -69,6 +69,10 @@ bool load_case(const std::string& path, CaseDef& def, std::string& error) {
             ok = bool(words >> command.bx >> command.code);
             if (ok && (words >> parity)) command.bad_parity = parity == "bad_parity";
             def.commands.push_back(command);
+        } else if (key == "fast_command_error") {
+            int64_t bx;
+            while (words >> bx) def.line_errors.push_back(bx);
+            ok = !def.line_errors.empty();
         } else if (key == "skew_ns") {
             for (int& skew : def.skew_ns) ok = ok && bool(words >> skew);
         } else if (key == "drift_ppm") {
@@ -84,6 +88,10 @@ bool load_case(const std::string& path, CaseDef& def, std::string& error) {
             if (name == "STALL_LIMIT") def.stall_limit = value;
             else if (name == "INSERT_LIMIT") def.insert_limit = value;
             else if (name == "DEADLINE") def.deadline = value;
+            else if (name == "FLYWHEEL") {
+                def.flywheel = value;
+                ok = value == 0 || value == 1;
+            }
             else ok = false;
         } else if (key == "fault") {
             Fault fault;
@@ -176,6 +184,7 @@ Stimulus build_stimulus(const CaseDef& def, const GeneratorConfig& base, std::ve
     stimulus.stall_limit = def.stall_limit;
     stimulus.insert_limit = def.insert_limit;
     stimulus.deadline = def.deadline;
+    stimulus.flywheel = def.flywheel;
     stimulus.resets = def.resets;
 
     // Generate the events, with the front ends running past the end of the case
@@ -231,6 +240,10 @@ Stimulus build_stimulus(const CaseDef& def, const GeneratorConfig& base, std::ve
             if (command.bx >= 0 && command.bx + int64_t(i) < def.end_bx)
                 stimulus.fast_commands[size_t(command.bx) + i] = frame[i];
     }
+
+    // Invert single line bits on the board's line only, so the front ends still see every command
+    for (int64_t bx : def.line_errors)
+        if (bx >= 0 && bx < def.end_bx) stimulus.fast_commands[size_t(bx)] ^= 1;
 
     // Lane symbols from the word slots, idle after the stream ends
     for (int l = 0; l < LINKS; ++l) {

@@ -35,6 +35,7 @@ bool write_stimulus(const std::string& path, const Stimulus& stimulus) {
     out << "register STALL_LIMIT " << stimulus.stall_limit << "\n";
     out << "register INSERT_LIMIT " << stimulus.insert_limit << "\n";
     out << "register DEADLINE " << stimulus.deadline << "\n";
+    out << "register FLYWHEEL " << stimulus.flywheel << "\n";
     for (const ResetWindow& reset : stimulus.resets)
         out << "reset " << reset.domain << " " << reset.assert_time << " " << reset.release_time << "\n";
     for (const Fault& fault : stimulus.faults)
@@ -100,6 +101,7 @@ bool read_stimulus(const std::string& path, Stimulus& stimulus, std::string& err
                 else if (name == "STALL_LIMIT") stimulus.stall_limit = std::stoi(value);
                 else if (name == "INSERT_LIMIT") stimulus.insert_limit = std::stoi(value);
                 else if (name == "DEADLINE") stimulus.deadline = std::stoi(value);
+                else if (name == "FLYWHEEL") stimulus.flywheel = std::stoi(value);
                 else return fail("unknown register " + name);
             } catch (...) {
                 return fail("bad register value " + value);
@@ -246,7 +248,7 @@ SystemResult run_system(const Stimulus& stimulus, const SystemParams& params) {
             int64_t first_bx = (era.origin - stimulus.bx_origin) / BX_FS;
             for (size_t n = size_t(std::max<int64_t>(first_bx, 0)); n < stimulus.fast_commands.size(); ++n)
                 bits.push_back(stimulus.fast_commands[n]);
-            era.timing = decode_fast_commands(bits);
+            era.timing = decode_fast_commands(bits, stimulus.flywheel != 0);
 
             std::array<std::vector<StreamWord>, LINKS> items;
             for (int l = 0; l < LINKS; ++l)
@@ -326,7 +328,9 @@ SystemResult run_system(const Stimulus& stimulus, const SystemParams& params) {
     };
     add("FC_UNKNOWN", last.timing.fc_unknown, false);
     add("FC_PARITY", last.timing.fc_parity, false);
-    add("BX_RESETS", int64_t(last.timing.bx_resets.size()), false);
+    int64_t flywheel_starts = int64_t(last.timing.flywheel_starts.size());
+    add("BX_RESETS", int64_t(last.timing.bx_resets.size()) - flywheel_starts, false);
+    add("BX_FLYWHEEL", flywheel_starts, false);
     add("SP_EMPTY", counters.sp_empty, false);
     add("SP_OVERFLOW", counters.sp_overflow, false);
     add("EVICTIONS", last.summary.evictions, false);

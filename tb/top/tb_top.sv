@@ -151,6 +151,7 @@ module tb_top;
   int         stall_limit;
   int         insert_limit;
   int         deadline;
+  int         flywheel;
   bit         fast_bits [$];
   segment_t   segments [$];
   logic [9:0] codes [$];
@@ -181,6 +182,7 @@ module tb_top;
     stall_limit = DEFAULT_STALL_LIMIT;
     insert_limit = DEFAULT_INSERT_LIMIT;
     deadline = DEFAULT_DEADLINE;
+    flywheel = 1;
     while (!ended && $fgets(line, fd)) begin
       number++;
       if (line.len() <= 1 || line[0] == "#")
@@ -205,6 +207,7 @@ module tb_top;
         else if (name == "STALL_LIMIT") parsed = $sscanf(value, "%d", stall_limit);
         else if (name == "INSERT_LIMIT") parsed = $sscanf(value, "%d", insert_limit);
         else if (name == "DEADLINE") parsed = $sscanf(value, "%d", deadline);
+        else if (name == "FLYWHEEL") parsed = $sscanf(value, "%d", flywheel);
         else parsed = 0;
         if (parsed != 1) begin
           check_fail($sformatf("%s:%0d: unknown register line", path, number));
@@ -815,8 +818,8 @@ module tb_top;
     find_ee_words();
     $display("tb: stimulus of %0.3f us, %0d fast-command bits, %0d faults, %0d resets", real'(stimulus_end_fs) / 1.0e9,
              fast_bits.size(), faults.size(), resets.size());
-    $display("tb: registers FLIP %02X STALL_LIMIT %0d INSERT_LIMIT %0d DEADLINE %0d", flip, stall_limit,
-             insert_limit, deadline);
+    $display("tb: registers FLIP %02X STALL_LIMIT %0d INSERT_LIMIT %0d DEADLINE %0d FLYWHEEL %0d", flip, stall_limit,
+             insert_limit, deadline, flywheel);
 
     // Hold the board reset for a short time, then place stimulus time zero
     #(200 * FS_PER_NS);
@@ -826,7 +829,7 @@ module tb_top;
     $display("tb: stimulus time zero at %0.3f us of simulation", real'(origin_fs) / 1.0e9);
 
     if (flip != 0 || stall_limit != DEFAULT_STALL_LIMIT || insert_limit != DEFAULT_INSERT_LIMIT ||
-        deadline != DEFAULT_DEADLINE) begin
+        deadline != DEFAULT_DEADLINE || flywheel != 1) begin
       set_registers();
       if (!registers_settable)
         check_fail("the case sets registers and the image offers no way to set them");
