@@ -132,11 +132,21 @@ module reg_crossing
     .q  (request_at_domain)
   );
 
+  // An eth reset leaves an access in the domain block running, so the block is not sent another access before
+  // it answers. Its answer then goes nowhere.
+  logic orphan;
+
   always_ff @(posedge domain_clk) begin
+    if (domain_rst || (active && reg_done))
+      active <= 1'b0;
+    if (domain_rst || !active || reg_done)
+      orphan <= 1'b0;
+
     if (side_rst) begin
       request_seen <= 1'b0;
       acknowledge_toggle <= 1'b0;
-      active <= 1'b0;
+      if (active && !domain_rst && !reg_done)
+        orphan <= 1'b1;
       reg_valid <= 1'b0;
       reg_write <= 1'b0;
       reg_address <= '0;
@@ -163,16 +173,14 @@ module reg_crossing
       end
 
       // Forget the access when the domain reset asserts
-      if (active && domain_rst) begin
+      if (active && !orphan && domain_rst) begin
         answer_status <= STATUS_TIMEOUT;
         answer_rdata <= '0;
         acknowledge_toggle <= request_seen;
-        active <= 1'b0;
-      end else if (active && reg_done) begin
+      end else if (active && !orphan && reg_done) begin
         answer_status <= reg_status;
         answer_rdata <= reg_rdata;
         acknowledge_toggle <= request_seen;
-        active <= 1'b0;
       end
     end
   end

@@ -1262,6 +1262,62 @@ module register_bus_tb;
     write_expect(16'h0005, 32'h0000_01FF, OK);
     read_expect(16'h0005, OK, 32'h0000_0000);
 
+    begin_case("eth reset");
+    core_slow = 400;
+    board_addr = 4'd9;
+    write_expect(16'h0003, 32'h0000_5555, OK);
+    write_expect(16'h0006, 32'h0000_0001, OK);
+    fork
+      begin
+        start_request();
+        add_read(16'h0210);
+        send_request(32'h0000_0E70);
+      end
+      begin
+        @(posedge core_clk iff core_reg_valid);
+        #(20 * CORE_PERIOD);
+        eth_hold = 1'b1;
+        eth_cycles(20);
+        eth_hold = 1'b0;
+      end
+    join
+
+    // Send the next request from the first cycle after the release, while the core block still works on the
+    // access that crossed before the reset. A response to the request in flight would arrive first.
+
+    eth_hold = 1'b1;
+    eth_cycles(10);
+    fork
+      begin
+        @(negedge eth_rst);
+        start_request();
+        add_read(16'h0002);
+        add_read(16'h0003);
+        add_read(16'h0005);
+        add_read(16'h0006);
+        add_read(16'h0007);
+        add_read(16'h0203);
+        run_request();
+      end
+      begin
+        eth_cycles(5);
+        eth_hold = 1'b0;
+      end
+    join
+    expect_read(0, OK, 32'd9);
+    expect_read(1, OK, 32'd0);
+    expect_read(2, OK, 32'h0000_01FF);
+    expect_read(3, OK, 32'd0);
+    expect_read(4, OK, 32'd1024);
+    expect_read(5, OK, 32'd0);
+    expect_equal("board number", 32'(board_number), 32'd9);
+    if (reply_time - request_time < 200 * CORE_PERIOD)
+      fail("core access did not wait for the access that crossed before the eth reset");
+    #(400 * CORE_PERIOD);
+    if (received_sizes.size() != 0)
+      fail("request in flight across an eth reset was answered");
+    read_expect(16'h0203, OK, 32'd0);
+
     begin_case("domain port rules");
     expect_equal("bx accesses sent in reset or too early", bx_violations, 0);
     expect_equal("core accesses sent in reset or too early", core_violations, 0);
