@@ -210,6 +210,12 @@
       "DROPS_STALL":     value = step_totals['h18 + 16 * link];
       "DROPS_RESET":     value = step_totals['h19 + 16 * link];
       "REJOINS":         value = step_totals['h1C + 16 * link];
+      "DROPS_OVERFLOW":  value = step_totals['h1D + 16 * link];
+      "DROPS_TOTAL": begin
+        value = step_totals['h1D + 16 * link];
+        for (int k = 'h14; k <= 'h19; k++)
+          value += step_totals[k + 16 * link];
+      end
       "SP_EMPTY":        value = step_totals['h04];
       "SP_OVERFLOW":     value = step_totals['h05];
       "BACKSTOP_CLOSES": value = step_totals['h09];
@@ -218,7 +224,8 @@
     return 1;
   endfunction
 
-  // A line "NAME value range low high" accepts any value from low to high, for the SPs of the join window
+  // A line "NAME value range low high" accepts any value from low to high, where a protocol error and a receiver
+  // fault may be counted under either cause. DROPS_TOTAL is the sum of a link's drop counters.
   task automatic compare_counters();
     string path;
     string line;
@@ -264,7 +271,7 @@
       else if (low == high)
         check_fail_final($sformatf("counter %s: model %0d, image %0d", full, expected, got));
       else
-        check_fail_final($sformatf("counter %s: model %0d (join window %0d to %0d), image %0d", full, expected, low,
+        check_fail_final($sformatf("counter %s: model %0d (either cause, %0d to %0d), image %0d", full, expected, low,
                                    high, got));
     end
     $fclose(fd);
