@@ -56,7 +56,7 @@ module core_registers
   localparam int INDEX_EVENTS_CLOSED = 'h07;
   localparam int LINK_BASE = 'h10;
   localparam int LINK_STRIDE = 16;
-  localparam int LINK_COUNTERS = 13;
+  localparam int LINK_COUNTERS = 14;
   localparam int LINK_CODE_ERRORS = 0;
   localparam int LINK_DISPARITY_ERRORS = 1;
   localparam int LINK_ALIGN_ERRORS = 2;

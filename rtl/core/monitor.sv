@@ -438,11 +438,27 @@ module monitor
     endcase
   end
 
-  assign access_done = plain_done || blank_done || bx_read_fetch;
+  // Register the per-BX count once, because the RAM output is slow
+  logic        bx_read_done;
+  logic [31:0] bx_read_data;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      bx_read_done <= 1'b0;
+    else
+      bx_read_done <= bx_read_fetch;
+  end
+
+  always_ff @(posedge clk) begin
+    if (bx_read_fetch)
+      bx_read_data <= bank_data[bx_read_bank].count;
+  end
+
+  assign access_done = plain_done || blank_done || bx_read_done;
 
   always_comb begin
-    if (bx_read_fetch)
-      access_result = bank_data[bx_read_bank].count;
+    if (bx_read_done)
+      access_result = bx_read_data;
     else if (plain_done)
       access_result = plain_result;
     else

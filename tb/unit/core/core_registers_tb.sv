@@ -91,7 +91,7 @@ module core_registers_tb;
   // Register map
   function automatic bit bank_index(input int index);
     if (index >= 'h04 && index <= 'h09) return 1'b1;
-    if (index >= 'h10 && index < 'h50 && index % 16 <= 12) return 1'b1;
+    if (index >= 'h10 && index < 'h50 && index % 16 <= 13) return 1'b1;
     if (index >= 'h80 && index < 'hC0 && index % 8 != 5) return 1'b1;
     return 1'b0;
   endfunction
@@ -107,7 +107,7 @@ module core_registers_tb;
   // Counters whose step is never above 1
   function automatic bit single_index(input int index);
     if (index >= 'h07 && index <= 'h09) return 1'b1;
-    if (index >= 'h10 && index < 'h50 && index % 16 <= 12 && index % 16 != 3) return 1'b1;
+    if (index >= 'h10 && index < 'h50 && index % 16 <= 13 && index % 16 != 3) return 1'b1;
     if (index >= 'h80 && index < 'hC0 && index % 8 != 1 && index % 8 != 5 && index % 8 != 7) return 1'b1;
     return 1'b0;
   endfunction
