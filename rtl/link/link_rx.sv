@@ -547,7 +547,7 @@ module link_rx
       notice_rx <= 1'b0;
     end else begin
       if (!notice_rx) halt_cycles <= halt_cycles + 1'b1;
-      notice_rx <= halt_cycles == ($bits(halt_cycles))'(NOTICE_DELAY - 1);
+      notice_rx <= notice_rx || halt_cycles == ($bits(halt_cycles))'(NOTICE_DELAY - 1);
     end
   end
 
