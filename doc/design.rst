@@ -296,13 +296,107 @@ alone would be read as data or a trigger on the other.
 Ethernet and registers
 ~~~~~~~~~~~~~~~~~~~~~~
 
-This unit is planned and not built yet. It contains an RGMII interface, a
-MAC with frame check, ARP replies and IPv4/UDP for one port, and the register
-bus master. The board takes its IP and MAC addresses from ``board_addr``.
+The unit contains an RGMII interface, a MAC with frame check, ARP replies and
+IPv4/UDP for one port, and the register bus master. The MAC is built and is
+described below. The register bus master is planned and not built yet. The
+board takes its IP and MAC addresses from ``board_addr``.
 Every register access crosses to its domain by a request and acknowledge
 handshake, and an access that does not finish within the time-out ends with
 an error, so the bus never hangs. Clock status of every domain is measured
 in the eth domain and can be read without the bunch clock.
+
+Ethernet MAC
+^^^^^^^^^^^^
+
+``eth_mac`` (``rtl/eth``) receives in the rgmii rx domain and does
+everything else on ``eth_clk``. Each RGMII input passes a DELAYG into an
+IDDRX1F. The rising-edge sample gives the low nibble and RX_DV, the
+falling-edge sample the high nibble and RX_DV xor RX_ER. Each byte is held
+for one cycle so that it can be marked as the last one when RX_DV falls, and
+it enters a 32-entry Gray-pointer FIFO with a first, last and error flag. An
+RX_ER anywhere in the frame, or a byte that finds the FIFO full, sets the
+error flag of the last byte. The eth side reads a byte every cycle, so the
+FIFO only absorbs the pointer latency and the drift between the two 125 MHz
+clocks. Both sides of it are reset while either domain is in reset, and a
+frame cut by the reset is dropped without a count.
+
+The eth side strips any number of preamble bytes up to the SFD and checks the
+frame while it passes: the CRC-32 by its residue, the destination, the ARP
+request fields and the IPv4 and UDP headers. The IPv4 header must have
+version 4 and five words, no fragment offset and no MF bit, and its checksum
+must add to 0xFFFF. The UDP checksum of a request is not checked, because the
+frame check already covers the datagram. The payload of a datagram for port
+50000 is written into a 4096-byte buffer (two DP16KD) from the first free
+byte while the frame is still arriving. The datagram is committed only when
+the frame check, the frame length and the IPv4 and UDP lengths are good, so
+the bus never sees a byte of a frame that fails. A commit places its source
+addresses, start and length in a queue of four, and the request stream sends
+one committed datagram at a time. Every frame is judged two cycles after its
+last byte:
+
+==============================================  ==================  ==================
+Frame (frame check and length good)             Action              Pulse
+==============================================  ==================  ==================
+ARP request for the board's IP, to the board's  ARP reply           ``rx_frame_pulse``
+MAC or broadcast
+UDP to the board's IP and port 50000, payload   Request delivered   ``rx_frame_pulse``
+1 to 1472 bytes, IPv4 and UDP lengths agree
+The same, with too little buffer space or a     Dropped             ``rx_frame_pulse``,
+full queue                                                          ``rx_dropped_pulse``
+IPv4 to the board's IP with a bad header        Dropped             ``rx_error_pulse``
+checksum or lengths that do not fit the frame
+Any other frame to the board's MAC (other IP,   Ignored             ``rx_frame_pulse``
+port or protocol, fragment, IPv4 options)
+Broadcast not for the board's IP, or another    Ignored             none
+destination MAC
+==============================================  ==================  ==================
+
+A frame to the board's MAC or to broadcast whose frame check fails, that
+carried RX_ER, or that is shorter than 64 or longer than 1518 bytes with its
+frame check is dropped and raises ``rx_error_pulse``. Frames with a VLAN tag
+are ignored.
+
+The buffer holds two requests of the largest size, 1448 bytes, while the bus
+is busy. A datagram is admitted only if its whole payload fits at the moment
+its UDP length arrives, so a third large request that arrives while two wait
+is dropped rather than overwriting them. Delivery starts a few cycles after
+the last byte of the frame and runs at one byte per cycle while
+``request_ready`` is high.
+
+The transmitter takes each response into one of two 2048-byte buffers (two
+DP16KD), so the next response can be taken while one is sent. It counts the
+bytes up to ``response_last`` and uses that count as the length. Bytes past
+1472 are dropped. An ARP reply is held in registers, and a second request
+replaces the first one while it waits. An ARP reply goes out before a waiting
+response. Each frame is built from a 42-byte header, the payload and zero
+padding to 60 bytes, followed by the FCS:
+
+==========================  =========================================================
+Field                       Value
+==========================  =========================================================
+Ethernet destination        ``response_mac`` (ARP reply: the requester's MAC)
+IPv4 flags                  DF set, fragment offset 0. Responses are never
+                            fragmented and fit the 1500-byte MTU.
+IPv4 identification         Counts the UDP frames sent since the eth reset
+IPv4 TTL, protocol          64, UDP
+IPv4 header checksum        Added over the header words while the preamble is sent
+UDP source port, checksum   50000, 0
+Gap after a frame           13 idle bytes, then the next preamble
+==========================  =========================================================
+
+The output bytes leave through ODDRX1F cells on ``eth_clk``, low nibble on
+the rising edge, TX_EN on both edges of ``eth_tx_ctl``. ``eth_txc`` comes from
+an ODDRX1F with D0 = 1 and D1 = 0, so it is edge-aligned with the data, as
+the I/O timing document (section RGMII) requires. It keeps running through an
+eth reset, while TX_EN is held low, so a PHY sees a frame cut by the reset end.
+``frame_seen`` stays high for 2^23 cycles (67 ms) after any frame seen on the
+wire, whatever its destination and check, and drives LED 2.
+
+Out of context the unit uses 2,158 TRELLIS_COMB, 1,651 TRELLIS_FF, 36
+TRELLIS_RAMW and 4 DP16KD, and ``eth_clk`` reaches 168.6 to 181.1 MHz on
+three seeds against the 166 MHz target (``runs/eth-ooc``). ``make eth-test``
+runs the unit testbench, and ``make eth-mutants`` plants nine faults in
+copies of the unit and passes only when the testbench refuses each of them.
 
 Core registers and monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
