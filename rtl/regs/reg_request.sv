@@ -175,6 +175,7 @@ module reg_request
   logic [31:0] timer;
   logic [2:0]  target;
   logic        expired;
+  logic        target_none;
   logic        to_readback;
   logic [8:0]  send_address;
   logic [1:0]  send_byte;
@@ -185,10 +186,15 @@ module reg_request
   logic [8:0]  run_write_address;
   logic [31:0] run_write_data;
 
-  // Register the buffer word, because the block RAM output is slow
+  // Register each buffer's word before choosing between them, because the block RAM output is slow
+  logic [31:0] buffer_word [2];
+
   always_ff @(posedge clk) begin
-    word <= ram_read_data[run_buffer];
+    buffer_word[0] <= ram_read_data[0];
+    buffer_word[1] <= ram_read_data[1];
   end
+
+  assign word = buffer_word[run_buffer];
 
   // Header checks
   logic [10:0] expected_length;
@@ -284,6 +290,7 @@ module reg_request
       last_record <= 1'b0;
       block_count_good <= 1'b0;
       target_select <= '0;
+      target_none <= 1'b0;
       expired <= 1'b0;
       status <= STATUS_OK;
       value <= '0;
@@ -353,6 +360,10 @@ module reg_request
         end
 
         RUN_DATA: begin
+          target <= decode_target;
+          target_select <= decode_none ? '0 : TARGETS'(1) << decode_target;
+          target_none <= decode_none;
+          to_readback <= access_address == SPY_READ_DATA_ADDRESS;
           access_wdata <= word;
           block_count_good <= word != 32'd0 && word <= 32'(MAX_BLOCK_WORDS) && word[9:0] <= block_limit;
           value <= '0;
@@ -384,24 +395,20 @@ module reg_request
           endcase
         end
 
-        // Send one access to its target
+        // Send one access to the target decoded with its record
         RUN_DISPATCH: begin
-          target <= decode_target;
-          target_select <= decode_none ? '0 : TARGETS'(1) << decode_target;
-          to_readback <= access_address == SPY_READ_DATA_ADDRESS;
           timer <= bus_timeout - 32'd2;
           expired <= 1'b0;
-          if (decode_none) begin
+          if (target_none) begin
             status <= STATUS_NO_REGISTER;
             value <= '0;
             state <= block ? RUN_BLOCK_WORD : RUN_STATUS;
-          end else if (access_address == SPY_READ_DATA_ADDRESS && access_write) begin
+          end else if (to_readback && access_write) begin
             status <= STATUS_READ_ONLY;
             value <= '0;
             state <= RUN_STATUS;
           end else begin
-            if (access_address != SPY_READ_DATA_ADDRESS)
-              access_valid[decode_target] <= 1'b1;
+            access_valid <= to_readback ? '0 : target_select;
             state <= RUN_WAIT;
           end
         end
