@@ -134,13 +134,13 @@ for slot in range(8):
             assign("transmitter[%d]" % (slot % 2), cell_name)
 
 for cell_name in cells:
-    if cell_name.startswith("encoder.") or cell_name.startswith("tx_reset_copy[8]."):
+    if cell_name.startswith(("encoder.", "tx_reset_copy[8].", "output_registers.")):
         assign("tx_shared", cell_name)
 
 
-# Aligner and switch in one block between the receivers and the middle of the die, because the placer otherwise
-# spreads them over half of it and their own nets set the core clock
-region("aligner", 22, 6, 70, 90)
+# Aligner and switch in one block between the receivers and the middle of the die, below the memory and Ethernet
+# rows, because the placer otherwise spreads them over half of it and their own nets set the core clock
+region("aligner", 22, 22, 70, 90)
 for cell_name in cells:
     if cell_name.startswith("aligner."):
         assign("aligner", cell_name)
@@ -160,13 +160,16 @@ region("eth", 64, TOP[0], 99, TOP[1])
 expected = dict.fromkeys(members, True)
 expected["sdram"] = driven("sdram_cs_n")
 expected["eth"] = driven("eth_tx_ctl")
+# Match the spy unit and the Ethernet MAC and register bus by their instance names in readout_top
+SDRAM_INSTANCES = ("spy", "spy_unit")
+ETH_INSTANCES = ("mac", "bus", "eth", "ethernet")
 for cell_name in cells:
-    head = cell_name.split(".", 1)[0]
     if "." not in cell_name:
         continue
-    if head.startswith("spy_unit"):
+    head = cell_name.split(".", 1)[0]
+    if head in SDRAM_INSTANCES:
         assign("sdram", cell_name)
-    elif head.startswith("eth"):
+    elif head in ETH_INSTANCES:
         assign("eth", cell_name)
 
 # Keep each flip-flop with the LUT that feeds it and every carry chain whole, because nextpnr places them as one
