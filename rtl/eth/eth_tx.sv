@@ -84,7 +84,7 @@ module eth_tx (
   end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (fill_done && response_length != fill_count + 11'd1)
       $error("eth_tx: response of %0d bytes announced as %0d", fill_count + 11'd1, response_length);
   end
@@ -291,7 +291,11 @@ module eth_tx (
       kind <= BYTE_NONE;
     end else begin
       case (state)
-        SEND_PREAMBLE: kind <= index == 11'd7 ? BYTE_SFD : BYTE_PREAMBLE;
+        SEND_PREAMBLE:
+          if (index == 11'd7)
+            kind <= BYTE_SFD;
+          else
+            kind <= BYTE_PREAMBLE;
         SEND_BODY:
           if (index < 11'(HEADER_BYTES))
             kind <= BYTE_HEADER;

@@ -27,14 +27,16 @@ module rgmii_rx #(
 `endif
 
   // Capture both edges of every input
-  logic [4:0] rise;
-  logic [4:0] fall;
+  wire [4:0] rise;
+  wire [4:0] fall;
 
-  for (genvar index = 0; index < 5; index++) begin : capture
+  genvar line_bit;
+
+  for (line_bit = 0; line_bit < 5; line_bit++) begin : capture
     logic delayed;
 
     DELAYG #(.DEL_MODE("SCLK_CENTERED"), .DEL_VALUE(DELAY_SETTING)) delay (
-      .A(index < 4 ? eth_rxd[index % 4] : eth_rx_ctl),
+      .A(line_bit < 4 ? eth_rxd[line_bit % 4] : eth_rx_ctl),
       .Z(delayed)
     );
 
@@ -42,8 +44,8 @@ module rgmii_rx #(
       .D   (delayed),
       .SCLK(rgmii_rx_clk),
       .RST (rgmii_rx_rst),
-      .Q0  (rise[index]),
-      .Q1  (fall[index])
+      .Q0  (rise[line_bit]),
+      .Q1  (fall[line_bit])
     );
   end
 
