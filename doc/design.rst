@@ -398,6 +398,96 @@ three seeds against the 166 MHz target (``runs/eth-ooc``). ``make eth-test``
 runs the unit testbench, and ``make eth-mutants`` plants nine faults in
 copies of the unit and passes only when the testbench refuses each of them.
 
+Register bus
+~~~~~~~~~~~~
+
+The register bus (``register_bus``) runs in the eth domain between the MAC's
+request and response streams and the register blocks of the domains. It
+contains the request runner (``reg_request``), the eth registers
+(``eth_registers``), one crossing (``reg_crossing``) for each of the bx,
+core, tx and sdram domains, and a clock watch for the four receive domains
+and the rgmii rx domain. The bx and tx register blocks (``bx_registers``,
+``tx_registers``) and the core and spy blocks sit in their own domains at the
+top level, on the domain register ports that the bus brings out.
+
+The runner keeps two request buffers of 512 words, one DP16KD each. A request
+holds at most 2 + 2 x 180 = 362 words and a response at most 368 words
+(1472 bytes), so one buffer holds either. The stream fills a free buffer as it
+arrives, and a datagram that finds both buffers taken is dropped at its first
+byte. The runner takes the buffers in the order they were filled, checks the
+header and the length, and then runs the records one at a time. Every status
+and value is written back into the record it belongs to, and the words of a
+block read go behind the last record, so the response is sent from the same
+buffer with no copy. The other buffer meanwhile takes the next request.
+
+Each access is dispatched by the upper byte of its address:
+
+==============================  ======================================
+Addresses                       Target
+==============================  ======================================
+0x0000 to 0x00FF                eth registers, answered without a
+                                crossing
+0x0100 to 0x01FF                bx crossing
+0x0200 to 0x02FF, 0x0600 to     core crossing
+0x06FF
+0x0400 to 0x04FF                tx crossing
+0x050A                          spy readback FIFO, read by the runner
+0x0500 to 0x05FF otherwise      sdram crossing
+anything else                   NO_REGISTER from the runner
+==============================  ======================================
+
+A crossing holds the access fields in eth registers and flips a request
+toggle. The domain side sees the toggle through a two-flop synchronizer,
+captures the fields, which have been stable for at least a domain cycle, and
+sends one ``reg_valid`` pulse. When the block answers, the domain side holds
+the status and value and flips the acknowledge toggle, and the eth side
+captures them the same way. The only flip-flops that take a held field from
+the other domain are in ``reg_crossing.sv``, and the netlist crossing check
+accepts them by that file (``make cdc-selftest`` shows that a direct crossing
+in any other file is still refused).
+
+The domain side of a crossing is reset by the eth reset brought into the
+domain, never by the domain's own reset, so it can still answer while its
+domain is in reset. It answers TIMEOUT itself when a request arrives while
+the domain reset is asserted, or when the reset asserts while the block
+works on the access. An access that arrives in the first domain cycle after
+the release goes to the block normally. The eth side answers TIMEOUT at once
+while the domain clock is not alive. The runner cancels an access when
+``BUS_TIMEOUT`` runs out. The crossing then keeps the access until its late
+answer comes, and sends the next access only after that, because a block
+takes no access before it has answered the previous one. For the same reason
+an access that crossed before an eth reset keeps the domain side busy until
+the block answers it, and its answer is dropped.
+
+A clock is watched by a three-bit counter in its own domain, whose top bit
+toggles every four cycles. That bit and the domain reset cross into eth
+through a two-flop synchronizer. A 150 MHz clock therefore holds each level
+for 26.7 ns, over three eth cycles, so no toggle is missed, and the slowest
+clock (bx, 40 MHz) toggles every 100 ns, well inside the 64-cycle window of
+``CLOCK_STATUS``. The PLL locks cross through a synchronizer as well.
+
+You run the unit's checks with these targets:
+
+=====================  ===========================================================
+Target                 Content
+=====================  ===========================================================
+``make regs-lint``     ``verilator -Wall`` and a yosys elaboration of every module
+``make regs-test``     Testbench with the eth clock at 125 MHz, core 85.7, bx 40,
+                       tx 150 and sdram 133 MHz, the request stream driven
+                       directly and the response taken with random stalls
+``make regs-ooc``      Out-of-context place and route at 166 MHz, seeds 1 to 3
+``make cdc-selftest``  Crossing check on a register crossing and on a direct
+                       crossing beside one
+=====================  ===========================================================
+
+The testbench covers every status code, every header and length error, the
+largest request, block reads of a port and of the readback FIFO, a block read
+ending early, the time-out, a dropped third request, a domain in reset, a
+reset during an access, a stopped clock before and during an access, an eth
+reset during an access, and an access in the first cycle after the release
+of each domain. Monitors on the four domain ports check that no access is
+sent to a domain in reset or before the previous one was answered.
+
 Core registers and monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
