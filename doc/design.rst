@@ -886,8 +886,18 @@ pins. The receiver writes the drop marker behind the last good word, so the
 core sees the drop after the words ahead of it. The CDC FIFO is normally
 almost empty because the aligner reads 85.7 M words/s against at most
 43.6 M words/s written, and the budget allows 16 words ahead (0.19 µs). The
-FIFO holds 512 words, but the words ahead of a marker are set by how long
-the aligner has held the link, not by the depth.
+words ahead of a marker are set by how long the aligner has held the link,
+not by the depth, so the receiver also sends a drop notice that overtakes
+them (Interface document, section Link loss and rejoin). The notice is raised
+five receive cycles after the marker is written and crosses in two core
+cycles, about 0.06 µs, so a held FIFO no longer adds to the times below.
+
+The longest hold that a stalled link can cause is the age backstop, 384 BX or
+9.6 µs, in which a link at its full rate of 43.6 M words/s writes 419 words.
+The 511 usable entries of the FIFO are therefore not filled by a stall. A
+FIFO that does fill (``DROPS_OVERFLOW``) means that the aligner held a link
+for more than 11.7 µs with every link sending EEs, for example behind a full
+chip queue.
 
 =====================================  =============================================  ========
 Cause                                  Worst path                                     Time

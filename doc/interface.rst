@@ -233,13 +233,14 @@ bit, its stream already belongs to the new epoch, and it feeds events at once. T
 the epoch, because after a reset of the bx domain the local BXID is not the
 front end's until the first BX reset command.
 
-Which SPs a link that feeds at once reads before it joins depends on the
-phase of the bunch clock against the receive clocks. An SP whose last symbol
-reaches the pins less than 250 ns before the bunch clock edge that starts the
-BX reset at which its link joins may therefore be read on either side of the
-join. Read before it, the SP is discarded uncounted. Read after it, the SP is
-used like any other, usually as a late hit. An SP at the pins outside this
-window is always read on its own side of the join.
+The split between the epochs follows the link's stream, not the time at which
+its words arrive. An aligned link discards every word before its closing EE
+uncounted, whether it reads the word before or after it joins. When it reads a
+closing EE while aligned, it reads nothing more until it joins, so no word of
+the new epoch is read before the join. The closing EE counts for the join only
+at a BX reset that the core takes within 16 BX of reading it. After 16 BX, or
+after a BX reset at which the link does not join, the closing EE is stale, and
+the link goes on discarding words up to its next closing EE.
 
 A live link is dropped for one of the causes below. Each drop is counted once,
 in the register of the cause that the aligner sees first.
@@ -255,8 +256,9 @@ Counter             Seen by   Cause
 ``DROPS_RESET``     receiver  Soft reset of the receive domain
 ``DROPS_PROTOCOL``  aligner   Protocol error in an EE
 ``DROPS_STALL``     aligner   No EE for ``STALL_LIMIT`` BX (160, 4 µs) while clock
-                              and alignment hold, the age backstop, or a receiver
-                              FIFO that fills because the aligner held the link
+                              and alignment hold, or the age backstop
+``DROPS_OVERFLOW``  receiver  Receiver FIFO full, because the aligner held the link
+                              longer than the FIFO covers
 ==================  ========  =====================================================
 
 Every drop takes effect within 1 µs of its cause at the pins, however many
@@ -264,24 +266,26 @@ words the receiver FIFO holds. The receiver writes a drop marker behind the
 last good word and sends the aligner a drop notice, which overtakes the words
 queued in the FIFO. The notice carries the cause and the number of EEs queued
 ahead of the marker. From the notice on, the link is Dropped: its drop is
-counted, it has no stall time-out, and it counts for no event beyond what the
-queued EEs cover. The aligner goes on reading the queued words, so every SP
-and EE received before the fault is used, and each queued EE covers its
-events as usual. When the last of the counted EEs has been processed, the link
-goes Down, and the SPs after that EE and the marker are discarded unread. For
-a stopped clock or an unlocked PLL the write side of the FIFO is frozen, not
-reset, and the core raises the notice itself when it sees the clock stop,
-with the number of EEs frozen in the FIFO. Only after the link is Down are the
-receive domain and its FIFO reset. The receiver keeps one FIFO entry free for
-the marker.
+counted and it has no stall time-out. The aligner goes on reading the queued
+words, so every SP and EE received before the fault is used, and each queued
+EE covers its events as usual. Once the last of the counted EEs has been
+processed, the link counts for no later event. The words after that EE are
+still read up to the marker. Each of them counts as a late hit or an empty SP
+where the rules above say so, and is otherwise discarded. The link goes Down
+at the marker, or at the end of a frozen FIFO, or earlier at a protocol error
+or the backstop on its queued words. For a stopped clock or an unlocked PLL
+the write side of the FIFO is frozen, not reset, and the core raises the
+notice itself when it sees the clock stop, with the number of EEs frozen in
+the FIFO. Only after the link is Down are the receive domain and its FIFO
+reset. The receiver keeps one FIFO entry free for the marker.
 
 The link is present in exactly the events covered by EEs that it received
 before the fault, and every later event carries it in its missing mask. A
 held FIFO delays only the events that its queued EEs cover, which could not
 close before those EEs are read, because events close in sequence order.
-Note that an SP read before the notice is used even when no queued EE covers
-its event. It can then only be a late hit, an empty SP or a sort-buffer
-overflow, since the drop empties the sort slots of later events.
+Note that an SP that the aligner reads before the notice arrives is used as
+usual, and an SP of a later event that it stores is emptied from the sort
+buffer by the drop.
 
 A bit error that turns a symbol into another valid symbol is seen as a
 disparity error at the next unbalanced symbol of that lane, at the latest at
@@ -605,12 +609,12 @@ Address              Name              Access  Reset         Domain    Meaning
 0x0215 + 16 l        DROPS_CODE        RW      0             core      Drops for a code or disparity error
 0x0216 + 16 l        DROPS_ALIGN       RW      0             core      Drops for an alignment error
 0x0217 + 16 l        DROPS_PROTOCOL    RW      0             core      Drops for an EE protocol error
-0x0218 + 16 l        DROPS_STALL       RW      0             core      Drops as stalled, by the backstop or
-                                                                       for a full receiver FIFO
+0x0218 + 16 l        DROPS_STALL       RW      0             core      Drops as stalled or by the backstop
 0x0219 + 16 l        DROPS_RESET       RW      0             core      Drops for a soft reset of ``rx l``
 0x021A + 16 l        SP_WORDS          RW      0             core      SP words read from the link
 0x021B + 16 l        EE_WORDS          RW      0             core      EE words read from the link
 0x021C + 16 l        REJOINS           RW      0             core      Times the link became live
+0x021D + 16 l        DROPS_OVERFLOW    RW      0             core      Drops for a full receiver FIFO
 0x0280 + 8 k         SLOT_EVENTS       RW      0             core      Events clustered by slot ``k``
 0x0281 + 8 k         SLOT_CLUSTERS     RW      0             core      Clusters found by slot ``k``
 0x0282 + 8 k         SLOT_EVICTIONS    RW      0             core      Evictions in slot ``k``
@@ -945,11 +949,17 @@ Drop notice and stall time-out of one link         One drop, counted under the n
 Drop notice and a protocol error or the backstop   One drop, counted under the notice's cause. A protocol
 on the queued words of one link                    error or the backstop ends the reading of the queued
                                                    words there.
+Protocol error and receiver fault of one link      When the fault reaches the pins less than 1 µs after
+                                                   the EE with the protocol error, either cause may be
+                                                   counted, because a held FIFO lets the notice overtake
+                                                   the EE. The link's total of drops is one.
 Drop marker and stopped clock of one link          One drop, counted under the marker's cause when the
                                                    receiver raised its notice before the clock stopped,
                                                    and as a clock drop otherwise.
-SP and BX reset at which its link joins            An SP within the join window (`Link loss and rejoin`_)
-                                                   may be read before or after the join.
+Closing EE read while aligned and the BX reset     The closing EE counts for the join when the core takes
+16 BX later                                        the reset within 16 BX of reading it, so a reset at
+                                                   16 or 17 BX can go either way. The model flags it as a
+                                                   timing edge, and no case places one there.
 EEs of two links closing one event                 The order is free. The close time is the cycle of the
                                                    later EE.
 Drops of two links in one cycle                    The order is free. Each link is judged alone.

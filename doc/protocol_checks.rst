@@ -297,11 +297,12 @@ its skew) before a BX reset may read no EE in time and then joins at the
 following BX reset. The requirement that a link rejoins at the next BX reset
 is then met only from the reset after its first EE.
 
-Slot output FIFO size
-~~~~~~~~~~~~~~~~~~~~~
-
-The encoder reads no cluster of an event before its summary, and the slot
-writes the summary after the last cluster. A slot FIFO that cannot hold the
-largest event therefore deadlocks the slot and its output link, as the run
-with a one-cluster FIFO shows. The image's FIFO holds 1024 words against at
-most 512 clusters, which meets the rule.
+The models take the BX reset and the words of a link as ordered messages,
+but in the image the join happens on the BX record in the core, while the
+words come through the receiver. A link that read its closing EE just before
+the reset could therefore read words of the new epoch before or after its
+join, depending on the clock phases. An aligned link now reads nothing after
+a closing EE until it joins, and the closing EE counts only at a BX reset
+within 16 BX of it (Interface document, section Link loss and rejoin), so the
+split between the epochs follows the stream as in the models (case
+``stale_closing_rejoin``).

@@ -114,12 +114,10 @@ an export of that commit and has no record of its own in ``runs/``.
        within 1 µs.
      - CI
      - ``make model-cases``, ``make tb-test``
-     - fails on one listed miss: 19 of the 20 image cases pass and
-       ``stale_closing_rejoin`` fails on one counter. The self-test and the
-       front-end harness pass (``runs/tb-top``, at 7cbe05d, whose RTL and
-       testbench are those of c4d8805). ``make model-cases`` passes at
-       c4d8805, with both output links of all 20 cases read back by the
-       model's frame checker.
+     - passes at 1bdc2ba: the image self-test and all 22 image cases
+       (``runs/tb-top-drop-notice``). The front-end harness and the
+       replay self-test passed at e50706d (``runs/tb-top`` has the earlier
+       full run at 7cbe05d).
    * - Pin check
      - Every port has its pin, bank and I/O standard, and the LPF agrees with
        the top-level ports and the device database.
@@ -439,11 +437,19 @@ word at the pins, against 8 µs.
      - R9
      - passes, 7,348 checks, 5.26 µs
    * - ``stale_closing_rejoin``
-     - A link that joins on a stale closing EE is dropped for the 500 BX step
-       of the next one
+     - A link whose last EE before a BX reset is a closing EE read 500 BX
+       earlier joins discarding its old epoch, so none of its SPs counts as a
+       late hit
      - P1
-     - fails, listed miss: ``LATE_HITS[1]`` is 51 in the image against 54 in
-       the model (see `Known misses`_)
+     - passes, 6,910 checks, drop in 203 ns (``runs/tb-top-drop-notice``)
+   * - ``held_fifo_drop``
+     - A link held by the aligner, with 134 words in its receiver FIFO, is
+       dropped within 1 µs by its drop notice, and its queued EEs still
+       complete their events
+     -
+     - passes, 3,384 checks, drop in 208 ns, 5.89 µs
+       (``runs/tb-top-drop-notice``). The image before the notice took
+       4.8 µs.
    * - planned: ``reset_sdram``, ``reset_eth``, ``reset_rgmii_rx``
      - The same for the domains of the units not built yet
      -
@@ -465,7 +471,9 @@ word at the pins, against 8 µs.
      - not written
 
 Every drop reached the aligner 203 to 485 ns after its cause at the pins, and
-no event took longer than 5.26 µs. The stall drop is timed from the 160 BX
+no event took longer than 5.26 µs. With the drop notice
+(``runs/tb-top-drop-notice``) the drops took 203 to 473 ns, 208 ns behind 134
+queued words in ``held_fifo_drop``. The stall drop is timed from the 160 BX
 time-out, not from the last EE. The counterexamples of the protocol models
 are kept as written descriptions in ``tests/cases/protocol``. They are not
 yet run as top-level cases.
@@ -505,11 +513,6 @@ Known misses
 
    * - Miss
      - Cause
-   * - ``stale_closing_rejoin``
-     - Three SPs reach the pins within 70 ns of the BX at which link 1 joins.
-       The model takes the BX record 50 ns after the bunch clock edge and the
-       image 100 to 108 ns, so the image counts three fewer late hits. The
-       model does not yet flag SPs near a join as a timing edge.
    * - Unit timing
      - As in the table above.
    * - Full place and route
