@@ -57,8 +57,8 @@ module reg_request
   logic [47:0]   buffer_mac [2];
   logic [31:0]   buffer_ip [2];
   logic [15:0]   buffer_port [2];
-  logic [10:0]   buffer_length [2];
-  logic [11:0]   buffer_received [2];
+  logic [7:0]    buffer_records [2];
+  logic          buffer_shape_good [2];
 
   logic       ram_write [2];
   logic [8:0] ram_write_address [2];
@@ -72,13 +72,17 @@ module reg_request
   logic        in_frame;
   logic        fill_keep;
   logic        fill_accept;
+  logic        fill_open;
+  logic [1:0]  buffer_free;
+  logic [1:0]  buffer_free_next;
+  logic        fill_buffer_next;
   logic        fill_write;
   logic [11:0] fill_count;
   logic [31:0] fill_word;
   logic [31:0] fill_word_next;
 
   assign request_ready = 1'b1;
-  assign fill_accept = in_frame ? fill_keep : buffer_state[fill_buffer] == BUFFER_FREE;
+  assign fill_accept = in_frame ? fill_keep : fill_open;
 
   always_comb begin
     fill_word_next = (fill_count[1:0] == 2'd0) ? 32'd0 : fill_word;
@@ -125,16 +129,19 @@ module reg_request
     end
   end
 
-  // Record the source of each datagram with its buffer
+  // Record the source of each datagram with its buffer, and judge its length at the last byte: a whole
+  // number of records, 1 to 180, all received
   always_ff @(posedge clk) begin
     if (request_valid && !in_frame && fill_accept) begin
       buffer_mac[fill_buffer] <= request_mac;
       buffer_ip[fill_buffer] <= request_ip;
       buffer_port[fill_buffer] <= request_port;
-      buffer_length[fill_buffer] <= request_length;
     end
-    if (request_valid && request_last && fill_accept)
-      buffer_received[fill_buffer] <= fill_count + 12'd1;
+    if (request_valid && request_last && fill_accept) begin
+      buffer_records[fill_buffer] <= 8'((request_length - 11'd8) >> 3);
+      buffer_shape_good[fill_buffer] <= fill_count + 12'd1 == {1'b0, request_length} && request_length[2:0] == 3'd0
+                                        && request_length >= 11'd16 && request_length <= 11'(8 + 8 * MAX_RECORDS);
+    end
   end
 
   // Runner
@@ -196,16 +203,32 @@ module reg_request
 
   assign word = buffer_word[run_buffer];
 
-  // Header checks
-  logic [10:0] expected_length;
-  logic        header_good;
-  logic        header_passed;
+  // Keep a flag that the next buffer to fill is free, so a first byte is judged from one flip-flop
+  always_comb begin
+    buffer_free_next = buffer_free;
+    if (request_valid && !in_frame && fill_accept)
+      buffer_free_next[fill_buffer] = 1'b0;
+    if (state == RUN_DONE)
+      buffer_free_next[run_buffer] = 1'b1;
+    fill_buffer_next = (request_valid && request_last && fill_accept) ? !fill_buffer : fill_buffer;
+  end
 
-  assign expected_length = 11'd8 + {word[7:0], 3'b000};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_free <= '1;
+      fill_open <= 1'b1;
+    end else begin
+      buffer_free <= buffer_free_next;
+      fill_open <= buffer_free_next[fill_buffer_next];
+    end
+  end
+
+  // Header checks against the length judged at the last byte
+  logic header_good;
+  logic header_passed;
+
   assign header_good = word[31:16] == REQUEST_MARKER && word[15:8] == REQUEST_VERSION
-                       && word[7:0] != 8'd0 && word[7:0] <= 8'(MAX_RECORDS)
-                       && buffer_length[run_buffer] == expected_length
-                       && buffer_received[run_buffer] == {1'b0, expected_length};
+                       && word[7:0] == buffer_records[run_buffer] && buffer_shape_good[run_buffer];
 
   // Record checks, registered a state ahead of their use: a block read must be the last record, ask for 1
   // to 360 words and fit the response
