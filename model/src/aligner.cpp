@@ -222,8 +222,10 @@ Aligner::SpUse Aligner::take_sp(int l, uint32_t data, int64_t n) {
     while (distance <= ORBIT_BX && ((base + distance) % ORBIT_BX) % 512 != word.bxid_low) ++distance;
     int64_t seq = link.covered + distance;
 
-    // An SP beyond a BX reset that the timing unit has already taken cannot belong to this epoch
-    bool beyond = link.next_reset >= 0 && link.next_reset <= n && seq >= link.next_reset;
+    // An SP beyond a BX reset that the timing unit has already taken cannot belong to this epoch, unless the
+    // flywheel made that reset and the front end did not see one
+    bool beyond = link.next_reset >= 0 && link.next_reset <= n && seq >= link.next_reset &&
+                  !timing_.flywheel_at(link.next_reset);
     if (distance > EE_MAX_STEP || beyond) {
         ++result_.counters.late_hits[l];
         return SpUse::Late;
@@ -316,6 +318,14 @@ bool Aligner::take_ee(int l, const StreamWord& item, int64_t n) {
     if (gap >= params_.stall_bx - params_.edge_margin_bx)
         edge(n, "link " + std::to_string(l) + " EE gap of " + std::to_string(gap) + " BX near the stall limit");
     link.last_ee = n;
+
+    // Go on in the epoch through a flywheel epoch start that the front end did not see
+    while (link.next_reset >= 0 && target >= link.next_reset && !payload.closing &&
+           timing_.flywheel_at(link.next_reset)) {
+        log(n, "link " + std::to_string(l) + " goes on through the flywheel epoch start at " +
+                   std::to_string(link.next_reset));
+        link.next_reset = timing_.next_reset_after(link.next_reset);
+    }
 
     // A closing EE must cover the BX before the next local BX reset, and no EE may cover that reset
     bool reaches_reset = link.next_reset >= 0 && target >= link.next_reset;
@@ -550,7 +560,7 @@ AlignerResult Aligner::run(int64_t event_count) {
     int64_t limit = event_count + 4 * STALL_BX + 4000;
     if (params_.last_tick >= 0) limit = std::min(limit, params_.last_tick + 1);
     for (int64_t n = 0; n < limit && next_close_ < event_count_; ++n) {
-        if (timing_.bx_reset_at(n)) join_at_reset(n);
+        if (timing_.bx_reset_at(n) && !timing_.flywheel_at(n)) join_at_reset(n);
 
         // Read every word that reached the aligner during this BX
         Time end = tick_time(n + 1);

@@ -6,6 +6,7 @@ module timing_unit
   input  logic             bx_clk,
   input  logic             bx_rst,
   input  logic             fast_command_line,
+  input  logic             flywheel_enable,
   output logic [15:0]      seq_gray,
   output logic [15:0]      seq,
   output logic [11:0]      bxid,
@@ -14,6 +15,7 @@ module timing_unit
   output logic [31:0]      fc_unknown,
   output logic [31:0]      fc_parity,
   output logic [31:0]      bx_resets,
+  output logic             flywheel,
 
   input  logic             core_clk,
   input  logic             core_rst,
@@ -101,6 +103,26 @@ module timing_unit
     .parity_count    (fc_parity)
   );
 
+  // Replace a lost BX reset at the wrap that ends an orbit begun by a command
+  // on a wrap. A command sets the armed flag when it lands on a wrap and clears
+  // it otherwise, and every wrap clears it, so a timing system that does not
+  // send a BX reset every orbit never arms the flywheel.
+  logic wrap;
+  logic armed;
+  logic flywheel_start;
+
+  assign wrap = bxid == LAST_BXID;
+  assign flywheel_start = wrap && armed && flywheel_enable && !bx_reset_command;
+
+  always_ff @(posedge bx_clk) begin
+    if (unit_rst)
+      armed <= 1'b0;
+    else if (bx_reset_command)
+      armed <= wrap;
+    else if (wrap)
+      armed <= 1'b0;
+  end
+
   // BX counters, every command acts on the following BX
   // The first BX after a reset is marked as an epoch start, because its BXID
   // count starts there, although no BX reset command started it.
@@ -115,6 +137,7 @@ module timing_unit
       seq_gray <= '0;
       bxid <= '0;
       epoch_start <= 1'b1;
+      flywheel <= 1'b0;
       spy_trigger <= 1'b0;
       counter_snapshot <= 1'b0;
       bx_resets <= '0;
@@ -123,11 +146,12 @@ module timing_unit
         bx_resets <= bx_resets + 1'b1;
       seq <= seq_next;
       seq_gray <= seq_next ^ (seq_next >> 1);
-      if (bx_reset_command || bxid == LAST_BXID)
+      if (bx_reset_command || wrap)
         bxid <= '0;
       else
         bxid <= bxid + 1'b1;
-      epoch_start <= bx_reset_command;
+      epoch_start <= bx_reset_command || flywheel_start;
+      flywheel <= flywheel_start;
       spy_trigger <= spy_command;
       counter_snapshot <= snapshot_command;
     end

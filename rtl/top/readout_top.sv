@@ -47,6 +47,10 @@ module readout_top
   logic [15:0]      cfg_insert_limit;
   logic [15:0]      cfg_deadline;
   logic [15:0]      cfg_stall_limit;
+  logic             cfg_flywheel;
+
+  // Hold the flywheel enabled, its FLYWHEEL reset value, until the bx registers drive it
+  assign cfg_flywheel = 1'b1;
 
   // Soft resets from the SOFT_RESET register, in the eth domain
   logic [LINKS-1:0] soft_reset_rx;
@@ -209,11 +213,13 @@ module readout_top
   logic [31:0] fc_unknown;
   logic [31:0] fc_parity;
   logic [31:0] bx_resets;
+  logic        flywheel;
 
   timing_unit timing (
     .bx_clk           (bx_clk_pll),
     .bx_rst           (bx_rst),
     .fast_command_line(fc_data),
+    .flywheel_enable  (cfg_flywheel),
     .seq_gray         (seq_gray),
     .seq              (bx_seq),
     .bxid             (bx_bxid),
@@ -222,6 +228,7 @@ module readout_top
     .fc_unknown       (fc_unknown),
     .fc_parity        (fc_parity),
     .bx_resets        (bx_resets),
+    .flywheel         (flywheel),
     .core_clk         (core_clk),
     .core_rst         (core_rst),
     .record_valid     (record_valid),

@@ -53,8 +53,9 @@
     force dut.cfg_stall_limit = 16'(stall_limit);
     force dut.cfg_insert_limit = 16'(insert_limit);
     force dut.cfg_deadline = 16'(deadline);
+    force dut.cfg_flywheel = 1'(flywheel);
     registers_settable = 1;
-    $display("tb: registers forced on readout_top cfg_flip, cfg_stall_limit, cfg_insert_limit, cfg_deadline");
+    $display("tb: registers forced on readout_top cfg_flip, cfg_stall_limit, cfg_insert_limit, cfg_deadline, cfg_flywheel");
   endtask
 
   // Domain resets go through the soft reset requests that the register bus will drive
@@ -185,6 +186,17 @@
       end
   end
 
+  // Count the flywheel epochs here until the bx register block counts them
+  longint flywheel_epochs = 0;
+
+  always @(posedge dut.bx_clk_pll)
+    if (dut.bx_rst)
+      flywheel_epochs <= 0;
+    else if (dut.flywheel) begin
+      flywheel_epochs <= flywheel_epochs + 1;
+      $display("tb: flywheel epoch start at s = %0d, %0.3f us", dut.bx_seq, stimulus_us($time));
+    end
+
   // Compare the image's counters with the model's when the stimulus ends. The counters that depend on events still
   // in flight are left out. The aligner's counters are the sums of its counter steps since the last core reset, as
   // the core register block adds them up, indexed by register address & 0xFF.
@@ -202,6 +214,7 @@
       "FC_UNKNOWN":      value = dut.fc_unknown;
       "FC_PARITY":       value = dut.fc_parity;
       "BX_RESETS":       value = dut.bx_resets;
+      "BX_FLYWHEEL":     value = flywheel_epochs;
       "LATE_HITS":       value = step_totals['h13 + 16 * link];
       "DROPS_CLOCK":     value = step_totals['h14 + 16 * link];
       "DROPS_CODE":      value = step_totals['h15 + 16 * link];

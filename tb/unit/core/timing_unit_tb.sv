@@ -6,6 +6,7 @@ module timing_unit_tb;
 
   localparam int BX_PERIOD = 25000;
   localparam int CORE_PERIOD = 11667;
+  localparam int FC_BITS = 6;
 
   typedef enum int {
     TAG_NONE,
@@ -40,6 +41,8 @@ module timing_unit_tb;
   logic [31:0] fc_unknown;
   logic [31:0] fc_parity;
   logic [31:0] bx_resets;
+  logic        flywheel_enable = 1'b1;
+  logic        flywheel;
   logic        record_valid;
   logic        record_ready = 1'b1;
   bx_record_t  record;
@@ -49,6 +52,7 @@ module timing_unit_tb;
     .bx_clk           (bx_clk),
     .bx_rst           (bx_rst),
     .fast_command_line(line),
+    .flywheel_enable  (flywheel_enable),
     .seq_gray         (seq_gray),
     .seq              (seq),
     .bxid             (bxid),
@@ -57,6 +61,7 @@ module timing_unit_tb;
     .fc_unknown       (fc_unknown),
     .fc_parity        (fc_parity),
     .bx_resets        (bx_resets),
+    .flywheel         (flywheel),
     .core_clk         (core_clk),
     .core_rst         (core_rst),
     .record_valid     (record_valid),
@@ -152,9 +157,26 @@ module timing_unit_tb;
   logic [15:0] seq_now;
   logic        bx_restarted = 1'b0;
 
+  // Reference flywheel, with the enable that the unit sampled on the edge that started this BX
+  logic        armed_reference = 1'b0;
+  logic        enable_sampled = 1'b1;
+  int          flywheel_expected = 0;
+  int          flywheel_seen = 0;
+
+  always @(posedge bx_clk)
+    enable_sampled <= flywheel_enable;
+
+  // In the single-bit error check the line carries inverted bits, so the reference takes its commands from the
+  // decoder, and each command that the decoder takes is checked against the commands that were sent
+  bit          follow_decoder = 1'b0;
+  int          sent_act [int];
+  int          false_commands = 0;
+  int          taken_commands = 0;
+
   always @(negedge bx_clk) begin
     line_bit_t entry;
     int        now_seq;
+    bit        flywheel_due;
 
     seq_now = from_gray(seq_gray);
     now_seq = int'(seq_now);
@@ -167,16 +189,65 @@ module timing_unit_tb;
       if (now_seq == 0 && previous_seq != 65535) begin
         reference_bxid = 0;
         bx_restarted = 1'b0;
+        armed_reference = 1'b0;
+        flywheel_due = 1'b0;
         expected_epoch[now_seq] = 1'b1;
       end else begin
         if (now_seq != ((previous_seq + 1) & 32'hFFFF))
           gray_errors++;
+        expected_epoch[now_seq] = 1'b0;
+        flywheel_due = 1'b0;
+        if (now_seq == pending_reset_seq) begin
+          armed_reference = reference_bxid == ORBIT_BX - 1;
+          expected_epoch[now_seq] = 1'b1;
+        end else if (reference_bxid == ORBIT_BX - 1) begin
+          if (armed_reference && enable_sampled) begin
+            expected_epoch[now_seq] = 1'b1;
+            flywheel_due = 1'b1;
+            flywheel_expected++;
+          end
+          armed_reference = 1'b0;
+        end
         reference_bxid = (reference_bxid == ORBIT_BX - 1) ? 0 : reference_bxid + 1;
-        expected_epoch[now_seq] = now_seq == pending_reset_seq;
       end
       if (now_seq == pending_reset_seq) begin
         reference_bxid = 0;
         pending_reset_seq = -1;
+      end
+      if (flywheel)
+        flywheel_seen++;
+      if (flywheel != flywheel_due)
+        fail($sformatf("flywheel pulse %0b at seq %0d, expected %0b", flywheel, now_seq, flywheel_due));
+
+      // Check each command that the decoder takes against those sent; it acts on the next BX
+      if (follow_decoder) begin
+        int act;
+        int code;
+        act = (now_seq + 1) & 32'hFFFF;
+        code = 0;
+        if (dut.bx_reset_command) begin
+          code = 1;
+          pending_reset_seq = act;
+        end
+        if (dut.spy_command) begin
+          code = 2;
+          pending_spy_seq = act;
+          spy_expected++;
+        end
+        if (dut.snapshot_command) begin
+          code = 3;
+          pending_snapshot_seq = act;
+          snapshot_expected++;
+        end
+        if (code != 0) begin
+          taken_commands++;
+          if (!sent_act.exists(act) || sent_act[act] != code) begin
+            false_commands++;
+            fail($sformatf("command 0x%0h taken for seq %0d was not sent for that BX", code, act));
+          end
+        end
+        if (sent_act.exists((now_seq - 8) & 32'hFFFF))
+          sent_act.delete((now_seq - 8) & 32'hFFFF);
       end
       expected_bxid[now_seq] = 12'(reference_bxid);
       if (bxid != 12'(reference_bxid))
@@ -198,7 +269,10 @@ module timing_unit_tb;
       if (bits.size() != 0) begin
         entry = bits.pop_front();
         line = entry.bit_value;
-        case (entry.tag)
+        if (follow_decoder) begin
+          if (entry.tag inside {TAG_BX_RESET, TAG_SPY, TAG_SNAPSHOT})
+            sent_act[(now_seq + 2) & 32'hFFFF] = int'(entry.tag);
+        end else case (entry.tag)
           TAG_BX_RESET: pending_reset_seq = (now_seq + 2) & 32'hFFFF;
           TAG_SPY: begin
             pending_spy_seq = (now_seq + 2) & 32'hFFFF;
@@ -274,6 +348,27 @@ module timing_unit_tb;
     while (bits.size() != 0)
       @(posedge bx_clk);
     wait_bx(4);
+  endtask
+
+  // Wait for the BX in which the reference BXID is the given one, after the line driver has run
+  task automatic wait_bxid(input int value);
+    do begin
+      @(negedge bx_clk);
+      #1;
+    end while (reference_bxid != value);
+  endtask
+
+  // Send a frame whose command would act on the next wrap, so its parity bit goes out in BXID 3562
+  task automatic send_at_wrap(input logic [3:0] code, input logic bad_parity);
+    wait_line_idle();
+    wait_bxid(ORBIT_BX - 2 - FC_BITS);
+    send_frame(code, bad_parity);
+    wait_line_idle();
+  endtask
+
+  task automatic pass_wrap();
+    wait_bxid(ORBIT_BX - 1);
+    wait_bx(20);
   endtask
 
   // Scenario
@@ -417,6 +512,143 @@ module timing_unit_tb;
       fail($sformatf("first record after the reset has seq %0d, epoch %0b", first_record_seq, first_record_epoch));
     if (epoch_records - epochs_before != 2)
       fail($sformatf("frame sent in the first BX after the reset lost (%0d epoch starts)", epoch_records - epochs_before));
+
+    begin_case("BX reset on a wrap arms the flywheel, which replaces the next one when it is lost");
+    seq_before = flywheel_seen;
+    epochs_before = epoch_records;
+    send_at_wrap(4'h1, 1'b0);
+    send_at_wrap(4'h1, 1'b1);
+    wait_bx(20);
+    if (flywheel_seen - seq_before != 1 || epoch_records - epochs_before != 2)
+      fail($sformatf("%0d flywheel epochs and %0d epoch starts, expected 1 and 2", flywheel_seen - seq_before,
+                     epoch_records - epochs_before));
+
+    begin_case("a wrap after a flywheel epoch does not fire again");
+    seq_before = flywheel_seen;
+    pass_wrap();
+    if (flywheel_seen != seq_before)
+      fail("the flywheel fired without a command on the wrap before");
+
+    begin_case("two BX resets lost in a row, only the first is replaced");
+    seq_before = flywheel_seen;
+    send_at_wrap(4'h1, 1'b0);
+    send_at_wrap(4'h1, 1'b1);
+    send_at_wrap(4'h1, 1'b1);
+    wait_bx(20);
+    if (flywheel_seen - seq_before != 1)
+      fail($sformatf("%0d flywheel epochs, expected 1", flywheel_seen - seq_before));
+
+    begin_case("BX reset off the wrap does not arm");
+    seq_before = flywheel_seen;
+    wait_bxid(1000);
+    send_frame(4'h1, 1'b0);
+    send_at_wrap(4'h1, 1'b1);
+    wait_bx(20);
+    if (flywheel_seen != seq_before)
+      fail("the flywheel fired after a BX reset off the wrap");
+
+    begin_case("flywheel disabled, a lost BX reset is not replaced");
+    seq_before = flywheel_seen;
+    flywheel_enable = 1'b0;
+    send_at_wrap(4'h1, 1'b0);
+    send_at_wrap(4'h1, 1'b1);
+    wait_bx(20);
+    if (flywheel_seen != seq_before)
+      fail("the flywheel fired while disabled");
+
+    begin_case("enable written 0 to 1 mid-run with no BX reset due");
+    seq_before = flywheel_seen;
+    send_at_wrap(4'h1, 1'b0);
+    pass_wrap();
+    wait_bxid(1000);
+    flywheel_enable = 1'b1;
+    pass_wrap();
+    if (flywheel_seen != seq_before)
+      fail("the flywheel fired after the enable was written with no BX reset due");
+
+    begin_case("bx reset clears the armed flag");
+    seq_before = flywheel_seen;
+    send_at_wrap(4'h1, 1'b0);
+    wait_bxid(500);
+    @(negedge bx_clk);
+    bx_rst = 1'b1;
+    wait_bx(3);
+    @(negedge bx_clk);
+    bx_rst = 1'b0;
+    wait_unit_release();
+    wait_bx(ORBIT_BX + 20);
+    if (flywheel_seen != seq_before)
+      fail("the flywheel fired at the first wrap after a bx reset");
+
+    // Every sequence of up to three frames of codes 0x1 to 0x3 with 0 to 6 idle bits between them and 6 on each side,
+    // once for every bit of it inverted
+    begin_case("single-bit errors create or move no command");
+    begin
+      automatic int windows = 0;
+      automatic int trials = 0;
+      follow_decoder = 1'b1;
+      for (int frames = 0; frames <= 3; frames++) begin
+        automatic int code_choices = frames == 0 ? 1 : frames == 1 ? 3 : frames == 2 ? 9 : 27;
+        automatic int gap_choices = frames <= 1 ? 1 : frames == 2 ? 7 : 49;
+        for (int codes = 0; codes < code_choices; codes++)
+          for (int gaps = 0; gaps < gap_choices; gaps++) begin
+            automatic line_bit_t window [$];
+            automatic line_bit_t entry;
+            automatic int code_digits = codes;
+            automatic int gap_digits = gaps;
+            entry.tag = TAG_NONE;
+            entry.bit_value = 1'b0;
+            repeat (6) window.push_back(entry);
+            for (int f = 0; f < frames; f++) begin
+              logic [3:0] code;
+              if (f > 0) begin
+                entry.tag = TAG_NONE;
+                entry.bit_value = 1'b0;
+                repeat (gap_digits % 7) window.push_back(entry);
+                gap_digits = gap_digits / 7;
+              end
+              code = 4'(1 + code_digits % 3);
+              code_digits = code_digits / 3;
+              entry.tag = TAG_NONE;
+              entry.bit_value = 1'b1;
+              window.push_back(entry);
+              for (int i = 3; i >= 0; i--) begin
+                entry.bit_value = code[i];
+                window.push_back(entry);
+              end
+              entry.bit_value = ^code;
+              entry.tag = tag_t'(code);
+              window.push_back(entry);
+            end
+            entry.tag = TAG_NONE;
+            entry.bit_value = 1'b0;
+            repeat (6) window.push_back(entry);
+            windows++;
+            for (int flip = 0; flip < window.size(); flip++) begin
+              while (bits.size() > 64)
+                @(posedge bx_clk);
+              foreach (window[i]) begin
+                entry = window[i];
+                if (i == flip)
+                  entry.bit_value = !entry.bit_value;
+                bits.push_back(entry);
+              end
+              trials++;
+            end
+          end
+        $display("  windows of %0d frames done, %0d inverted bits so far, %0d commands taken, %0d false", frames, trials,
+                 taken_commands, false_commands);
+      end
+      wait_line_idle();
+      wait_bx(10);
+      follow_decoder = 1'b0;
+      if (windows != 1390 || trials != 49395)
+        fail($sformatf("%0d windows and %0d inverted bits, expected 1390 and 49395", windows, trials));
+      if (false_commands != 0)
+        fail($sformatf("%0d commands taken that were not sent for their BX", false_commands));
+      if (taken_commands == 0)
+        fail("no command taken at all");
+    end
 
     // Summary
     begin
