@@ -83,6 +83,7 @@ module counter_bank #(
   entry_t                  update_entry;
   logic                    from_last;
   logic                    from_older;
+  logic                    from_oldest;
 
   entry_t                  stored;
   entry_t                  base;
@@ -93,7 +94,10 @@ module counter_bank #(
   logic                    last_valid;
   logic [ADDRESS_BITS-1:0] last_address;
   entry_t                  last_result;
+  logic                    older_valid;
+  logic [ADDRESS_BITS-1:0] older_address;
   entry_t                  older_result;
+  entry_t                  oldest_result;
 
   // Take a read only when no read is on its way, so a caller may hold read
   // until read_valid
@@ -205,9 +209,10 @@ module counter_bank #(
     update_entry <= stored;
     from_last <= update_valid && update_address == fetch_address;
     from_older <= last_valid && last_address == fetch_address;
+    from_oldest <= older_valid && older_address == fetch_address;
   end
 
-  // Take the entry from the two results still on their way into the RAM,
+  // Take the entry from the three results still on their way into the RAM,
   // matched a cycle ahead
   // An index never written since the reset starts from zero, as its sum does.
   always_comb begin
@@ -215,6 +220,8 @@ module counter_bank #(
       base = last_result;
     else if (from_older)
       base = older_result;
+    else if (from_oldest)
+      base = oldest_result;
     else if (update_written)
       base = update_entry;
     else
@@ -233,16 +240,21 @@ module counter_bank #(
                       : sum[32] ? '1 : sum[31:0];
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       last_valid <= 1'b0;
-    else
+      older_valid <= 1'b0;
+    end else begin
       last_valid <= update_valid;
+      older_valid <= last_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
     last_address <= update_address;
     last_result <= result;
+    older_address <= last_address;
     older_result <= last_result;
+    oldest_result <= older_result;
   end
 
   // Answer the read with its flushed total
@@ -257,15 +269,15 @@ module counter_bank #(
     read_data <= result.total;
   end
 
-  // Keep the entries in one RAM
+  // Keep the entries in one RAM, written a cycle after the add
   // A read that meets a write of the same index is replaced by the forwarded
   // result above, so the RAM needs no collision logic of its own.
   (* no_rw_check *)
   entry_t entries [1 << ADDRESS_BITS];
 
   always_ff @(posedge clk) begin
-    if (update_valid)
-      entries[update_address] <= result;
+    if (last_valid)
+      entries[last_address] <= last_result;
   end
 
   always_ff @(posedge clk) begin

@@ -210,7 +210,7 @@ module monitor
     end
   end
 
-  // Read, add and write back in three stages
+  // Read and add in three stages, and write back a cycle later
   logic        fetch_valid;
   logic        fetch_update;
   logic        fetch_bank;
@@ -225,6 +225,7 @@ module monitor
   entry_t      add_entry;
   logic        from_last;
   logic        from_older;
+  logic        from_oldest;
 
   entry_t [1:0] bank_data;
   entry_t      previous;
@@ -235,17 +236,23 @@ module monitor
   logic        last_bank;
   logic [11:0] last_address;
   entry_t      last_result;
+  logic        older_valid;
+  logic        older_bank;
+  logic [11:0] older_address;
   entry_t      older_result;
+  entry_t      oldest_result;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_valid <= 1'b0;
       add_valid <= 1'b0;
       last_valid <= 1'b0;
+      older_valid <= 1'b0;
     end else begin
       fetch_valid <= issue;
       add_valid <= fetch_valid;
       last_valid <= add_valid;
+      older_valid <= last_valid;
     end
   end
 
@@ -262,20 +269,26 @@ module monitor
     add_entry <= bank_data[fetch_bank];
     from_last <= add_valid && add_bank == fetch_bank && add_address == fetch_address;
     from_older <= last_valid && last_bank == fetch_bank && last_address == fetch_address;
+    from_oldest <= older_valid && older_bank == fetch_bank && older_address == fetch_address;
 
     last_bank <= add_bank;
     last_address <= add_address;
     last_result <= result;
+    older_bank <= last_bank;
+    older_address <= last_address;
     older_result <= last_result;
+    oldest_result <= older_result;
   end
 
-  // Take the entry from the two results still on their way into the RAM,
+  // Take the entry from the three results still on their way into the RAM,
   // matched a cycle ahead
   always_comb begin
     if (from_last)
       previous = last_result;
     else if (from_older)
       previous = older_result;
+    else if (from_oldest)
+      previous = oldest_result;
     else
       previous = add_entry;
   end
@@ -294,7 +307,8 @@ module monitor
 
   assign bx_read_issue = bx_read_waiting && !initializing
                       && !(fetch_valid && fetch_bank != counting)
-                      && !(add_valid && add_bank != counting);
+                      && !(add_valid && add_bank != counting)
+                      && !(last_valid && last_bank != counting);
 
   // Hold both banks of per-BX counts
   logic [1:0]       bank_write;
@@ -303,10 +317,10 @@ module monitor
   logic [1:0][11:0] bank_read_address;
 
   always_comb begin
-    bank_write_address = initializing ? clear_address : add_address;
-    bank_write_entry = initializing ? '0 : result;
+    bank_write_address = initializing ? clear_address : last_address;
+    bank_write_entry = initializing ? '0 : last_result;
     for (int b = 0; b < 2; b++) begin
-      bank_write[b] = initializing || (add_valid && add_bank == 1'(b));
+      bank_write[b] = initializing || (last_valid && last_bank == 1'(b));
       bank_read_address[b] = counting == 1'(b) ? issue_address : bx_address;
     end
   end
