@@ -510,20 +510,27 @@ counter adds its steps into a free-running sum in flip-flops. The RAM keeps,
 for each index, the 32-bit saturating total and the sum at which the total
 was last brought up to date, and a sweep adds the difference to the total,
 one index a cycle. A register access takes the sweep's cycle and brings its
-own index up to date through the same three stages (issue, RAM read, add and
-write back), so a read includes every step before it. The two results still
-on their way into the RAM are forwarded to the add stage, so the RAM needs no
-collision logic. A sweep lasts 256 cycles, or at most 342 while register
-accesses come, because an access takes one cycle and is answered four cycles
-after it arrives. The sums are as wide as 342 cycles of steps need:
+own index up to date through the same stages (issue, RAM read, add, and the
+write a cycle after the add), so a read includes every step before it. The
+three results still on their way into the RAM are forwarded to the add stage,
+so the RAM needs no collision logic. The running sums are selected in two
+steps of 16, in the issue and RAM read stages.
+
+A sweep lasts 256 cycles, or at most 320 while register accesses come,
+because each access takes one cycle and is answered five cycles after it
+arrives, so the next one comes at least five cycles later. The sums are as
+wide as 320 cycles of steps need:
 
 =================================================  ============  =========  ====
 Counters                                           Largest step  Sum        Bits
 =================================================  ============  =========  ====
-Every other counter                                1             342        9
-``SP_EMPTY``, ``SP_OVERFLOW``, ``EVICTIONS``,      31            10,602     14
+Every other counter                                1             320        9
+``SP_EMPTY``, ``SP_OVERFLOW``, ``EVICTIONS``,      31            9,920      14
 ``LATE_HITS``, ``SLOT_CLUSTERS``, ``SLOT_LOST``
 =================================================  ============  =========  ====
+
+The aligner must step every other counter by at most one a cycle, and the
+counter bank stops simulation on a larger step there.
 
 The monitor counts SPs, clusters and events over snapshot intervals and
 keeps clusters per BXID in two 3564-entry RAM banks, swapped at each
@@ -541,7 +548,7 @@ last cluster. The monitor therefore keeps, for each slot, a queue of the
 BXIDs of the events the slot has taken, and counts the cluster pulses
 between two event pulses as the clusters of the event at the head. It visits
 one slot a cycle, takes the oldest finished event of that slot, and adds its
-count to the BXID's entry through the same three stages and forwarding as the
+count to the BXID's entry through the same stages and forwarding as the
 counter bank. A slot holds at most 17 events between taking and finishing
 them (16 records and the event at its input). A visit that finds no finished
 event leaves only those in the queue, and between two such visits the

@@ -305,8 +305,8 @@ module core_registers
   end
 
   // Count in the bank
-  // A sweep of 256 indices lasts at most 342 cycles, because a register
-  // access takes at most one cycle in four, so steps of up to 31 need 14 bits
+  // A sweep of 256 indices lasts at most 320 cycles, because a register
+  // access takes at most one cycle in five, so steps of up to 31 need 14 bits
   // and single steps 9.
   counter_bank #(
     .COUNTERS    (256),
