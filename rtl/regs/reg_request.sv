@@ -167,6 +167,7 @@ module reg_request
 
   run_state_t  state;
   run_state_t  after_fetch;
+  run_state_t  after_access;
   logic        run_buffer;
   logic [31:0] word;
   logic [7:0]  records;
@@ -221,6 +222,14 @@ module reg_request
       buffer_free <= buffer_free_next;
       fill_open <= buffer_free_next[fill_buffer_next];
     end
+  end
+
+  // Store a block read's word after each access, or the record's status
+  always_comb begin
+    if (block)
+      after_access = RUN_BLOCK_WORD;
+    else
+      after_access = RUN_STATUS;
   end
 
   // Header checks against the length judged at the last byte
@@ -327,10 +336,10 @@ module reg_request
       error_pulse <= 1'b0;
 
       // Mark a buffer filling at its first byte and ready at its last
-      if (request_valid && fill_accept && !in_frame)
-        buffer_state[fill_buffer] <= request_last ? BUFFER_READY : BUFFER_FILLING;
-      else if (request_valid && fill_accept && request_last)
+      if (request_valid && fill_accept && request_last)
         buffer_state[fill_buffer] <= BUFFER_READY;
+      else if (request_valid && fill_accept && !in_frame)
+        buffer_state[fill_buffer] <= BUFFER_FILLING;
 
       case (state)
         // Run the buffers in the order they were filled
@@ -425,7 +434,7 @@ module reg_request
           if (target_none) begin
             status <= STATUS_NO_REGISTER;
             value <= '0;
-            state <= block ? RUN_BLOCK_WORD : RUN_STATUS;
+            state <= after_access;
           end else if (to_readback && access_write) begin
             status <= STATUS_READ_ONLY;
             value <= '0;
@@ -442,22 +451,22 @@ module reg_request
             status <= STATUS_TIMEOUT;
             value <= '0;
             timeout_pulse <= 1'b1;
-            state <= block ? RUN_BLOCK_WORD : RUN_STATUS;
+            state <= after_access;
           end else if (to_readback && readback_valid) begin
             status <= STATUS_OK;
             value <= readback_data;
-            state <= block ? RUN_BLOCK_WORD : RUN_STATUS;
+            state <= after_access;
           end else if (!to_readback && done) begin
             status <= done_status;
             value <= done_status == STATUS_OK ? done_rdata : 32'd0;
             timeout_pulse <= done_status == STATUS_TIMEOUT;
-            state <= block ? RUN_BLOCK_WORD : RUN_STATUS;
+            state <= after_access;
           end else if (expired) begin
             status <= STATUS_TIMEOUT;
             value <= '0;
             timeout_pulse <= 1'b1;
             access_cancel[target] <= !to_readback;
-            state <= block ? RUN_BLOCK_WORD : RUN_STATUS;
+            state <= after_access;
           end else begin
             timer <= timer - 32'd1;
             expired <= timer == 32'd0;
@@ -495,7 +504,10 @@ module reg_request
           run_write <= 1'b1;
           run_write_address <= record_address;
           run_write_data <= {operation, 5'd0, status, access_address};
-          state <= (operation == OPERATION_READ) ? RUN_VALUE : RUN_NEXT;
+          if (operation == OPERATION_READ)
+            state <= RUN_VALUE;
+          else
+            state <= RUN_NEXT;
         end
 
         RUN_VALUE: begin
