@@ -105,9 +105,10 @@ an export of that commit and has no record of its own in ``runs/``.
        clock its 3.1875 ns lag.
      - CI
      - ``make models-lint``, ``models-test``, ``prims-test``
-     - passes at 7f65982: 41 of 41 model cases (SDRAM legal run with 16
-       checks and 29 illegal cases, RGMII legal run with 27 checks and 11
-       faults), and at ddfc0ad 9 cell model checks with a lag of 3.188 ns
+     - passes at bb59317: 44 of 44 model cases (SDRAM legal run with 18
+       checks and 29 illegal cases in Verilator, the legal run and 2 illegal
+       cases in Icarus, RGMII legal run with 29 checks and 11 faults), and at
+       ddfc0ad 9 cell model checks with a lag of 3.188 ns
    * - Top-level testbench
      - Every output word equals the model's on each case below, every event
        leaves within 8 µs of its last EE at the pins, every drop is seen
@@ -239,8 +240,9 @@ Model rate run              links joined at BX 200, before any epoch of 448 BX, 
                             joins (``runs/model-rate``)
 Testbench models            an illegal SDRAM case that goes through, a stop under the wrong
                             rule, a passing case that stops, a CRC-32 with a wrong polynomial
-                            (the check value fails), a stop case with no fault, and the
-                            previous PLL model, whose pin clock lagged 3.0 ns
+                            (the check value fails), a stop case with no fault, unknown write
+                            data in Verilator (goes through, two-state), and the previous PLL
+                            model, whose pin clock lagged 3.0 ns
 ==========================  ==================================================================
 
 No failing input is recorded for lint, synthesis, the model efficiency run or
@@ -298,7 +300,12 @@ two-state simulator such as Verilator the complement of the coming word, so a
 capture outside the window reads wrong data. Verilator resolves two drivers by
 OR and reads an undriven bus as 0, so there the contention rule rests on the
 command timing, and the bus comparison sees only bits that another driver
-pulls to 1. With the assumed figures tRC equals tRAS plus tRP at 7.5 ns, so
+pulls to 1. ``make models-test`` therefore also runs the SDRAM self-test
+under Icarus, where the legal run passes with unknown values in the output
+windows and the ``write_data`` and ``unknown`` cases stop the model. Under
+Icarus the memory is a hash table of 2^20 entries, which stops the run if a
+test writes more than 2^19 words. The RGMII host runs in Verilator only,
+because Icarus 13 cannot pass queues by reference. With the assumed figures tRC equals tRAS plus tRP at 7.5 ns, so
 the tRC check can never fire alone. Its case runs on a build with tRC raised
 to 75 ns. A domain reset of the SDRAM controller stops refresh, so a
 testbench that resets it sets ``tolerate_lapse``, after which a refresh or
