@@ -305,8 +305,10 @@ under Icarus, where the legal run passes with unknown values in the output
 windows and the ``write_data`` and ``unknown`` cases stop the model. Under
 Icarus the memory is a hash table of 2^20 entries, which stops the run if a
 test writes more than 2^19 words. The RGMII host runs in Verilator only,
-because Icarus 13 cannot pass queues by reference. With the assumed figures tRC equals tRAS plus tRP at 7.5 ns, so
-the tRC check can never fire alone. Its case runs on a build with tRC raised
+because Icarus 13 cannot pass queues by reference.
+
+With the assumed figures tRC equals tRAS plus tRP at 7.5 ns, so the tRC
+check can never fire alone. Its case runs on a build with tRC raised
 to 75 ns. A domain reset of the SDRAM controller stops refresh, so a
 testbench that resets it sets ``tolerate_lapse``, after which a refresh or
 tRAS lapse, or unknown write data, prints a note and empties the memory
