@@ -5,11 +5,11 @@ ETH_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 ETH_RTL := rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv \
            rtl/eth/eth_pkg.sv rtl/eth/rgmii_rx.sv rtl/eth/eth_rx.sv rtl/eth/eth_request.sv \
            rtl/eth/eth_tx.sv rtl/eth/eth_mac.sv
-ETH_SIM := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -O2
+ETH_SIM := verilator --binary --timing --timescale 1ps/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style -O2
 ETH_OOC_FREQ ?= 166
 ETH_OOC_SEEDS ?= 1 2 3
 
-.PHONY: eth-lint eth-test eth-ooc
+.PHONY: eth-lint eth-test eth-ooc eth-mutants
 
 eth-lint:
 	@echo "eth-lint: verilator"
@@ -56,3 +56,28 @@ eth-ooc:
 	done; \
 	grep -E "TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD" $(ETH_DIR)/ooc/seed1.log | head -n 4; \
 	if [ $$status -eq 0 ]; then echo "1 passed, 0 failed"; else echo "0 passed, 1 failed"; fi; exit $$status
+
+# Build the testbench on copies of the unit with one planted fault each, and pass only if every copy fails
+ETH_MUTANTS := tests/cases/eth/mutants.txt
+
+eth-mutants: $(ETH_RTL) tb/prims/ecp5_prims.sv tb/unit/eth/eth_mac_tb.sv $(ETH_MUTANTS)
+	@mkdir -p $(ETH_DIR)/mutants
+	@caught=0; missed=0; \
+	while IFS='|' read -r name file expression; do \
+	  case "$$name" in ''|'#'*) continue;; esac; \
+	  copy=$(ETH_DIR)/mutants/$$name; rm -rf $$copy; mkdir -p $$copy/rtl; cp -r rtl/eth $$copy/rtl/; \
+	  sed -i "$$expression" $$copy/rtl/eth/$$file; \
+	  if cmp -s rtl/eth/$$file $$copy/rtl/eth/$$file; then \
+	    echo "eth-mutants: $$name did not change $$file"; missed=$$((missed + 1)); continue; fi; \
+	  sources="$(filter rtl/common/%,$(ETH_RTL)) $(patsubst rtl/eth/%,$$copy/rtl/eth/%,$(filter rtl/eth/%,$(ETH_RTL)))"; \
+	  if ! $(ETH_SIM) -Mdir $$copy/obj -o eth_mac_tb --top-module eth_mac_tb $$sources \
+	       tb/prims/ecp5_prims.sv tb/unit/eth/eth_mac_tb.sv > $$copy/verilate.log 2>&1; then \
+	    echo "eth-mutants: $$name does not build"; missed=$$((missed + 1)); continue; fi; \
+	  timeout 900 $$copy/obj/eth_mac_tb > $$copy/run.txt 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -Eq '^[0-9]+ passed, 0 failed$$' $$copy/run.txt; then \
+	    echo "eth-mutants: $$name caught: $$(grep -E '^FAIL' $$copy/run.txt | head -n 3 | tr '\n' ' ')"; \
+	    caught=$$((caught + 1)); \
+	  else \
+	    echo "eth-mutants: $$name MISSED"; missed=$$((missed + 1)); fi; \
+	done < $(ETH_MUTANTS); \
+	echo "$$caught passed, $$missed failed"; test $$missed -eq 0 && test $$caught -gt 0

@@ -364,27 +364,38 @@ module eth_mac_tb;
   end
 
   // Response driver
-  Datagram answering;
-  int      answer_index = 0;
+  Datagram     popped;
+  logic        answering = 1'b0;
+  logic [7:0]  answer_bytes [$];
+  logic [47:0] answer_mac;
+  logic [31:0] answer_ip;
+  logic [15:0] answer_port;
+  int          answer_index = 0;
 
   always @(posedge eth_clk) begin
     if (response_valid && response_ready) begin
       answer_index++;
       if (response_last) begin
-        answering = null;
+        answering = 1'b0;
         answer_index = 0;
       end
     end
-    if (answering == null && responses.size() != 0 && !eth_rst)
-      answering = responses.pop_front();
-    if (answering != null && (!response_gaps || $urandom_range(0, 2) != 0)) begin
+    if (!answering && responses.size() != 0 && !eth_rst) begin
+      popped = responses.pop_front();
+      answer_bytes = popped.payload;
+      answer_mac = popped.mac;
+      answer_ip = popped.ip;
+      answer_port = popped.port;
+      answering = 1'b1;
+    end
+    if (answering && (!response_gaps || $urandom_range(0, 2) != 0)) begin
       response_valid <= 1'b1;
-      response_data <= answering.payload[answer_index];
-      response_last <= answer_index == answering.payload.size() - 1;
-      response_mac <= answering.mac;
-      response_ip <= answering.ip;
-      response_port <= answering.port;
-      response_length <= 11'(answering.payload.size());
+      response_data <= answer_bytes[answer_index];
+      response_last <= answer_index == answer_bytes.size() - 1;
+      response_mac <= answer_mac;
+      response_ip <= answer_ip;
+      response_port <= answer_port;
+      response_length <= 11'(answer_bytes.size());
     end else begin
       response_valid <= 1'b0;
     end
@@ -667,6 +678,31 @@ module eth_mac_tb;
     check_counts(0, 0, 0, 1);
     loopback = 1'b1;
 
+    begin_case("responses_back_to_back");
+    mark_counts();
+    loopback = 1'b0;
+    payloads.delete();
+    for (int k = 0; k < 3; k++) begin
+      answer = new;
+      answer.mac = HOST_MAC;
+      answer.ip = HOST_IP;
+      answer.port = HOST_PORT;
+      answer.payload = counting_payload(k == 1 ? 5 : 120, 70 + k);
+      payloads.push_back(answer.payload);
+      responses.push_back(answer);
+    end
+    wait_sent(3);
+    for (int k = 0; k < 3; k++)
+      if (sent.size() != 0) begin
+        line_frame = sent.pop_front();
+        if (k == 1)
+          check(line_frame.gap_before <= 16, $sformatf("responses not back to back, gap of %0d bytes",
+                                                       line_frame.gap_before));
+        check_udp_response(line_frame, payloads[k]);
+      end
+    check_counts(0, 0, 0, 3);
+    loopback = 1'b1;
+
     begin_case("stalls_both_ways");
     ready_mode = READY_RANDOM;
     response_gaps = 1'b1;
@@ -776,7 +812,7 @@ module eth_mac_tb;
     check(!response_ready && !request_valid, "streams ready or valid during the eth reset");
     check(!eth_tx_ctl, "transmit enable during the eth reset");
     responses.delete();
-    answering = null;
+    answering = 1'b0;
     answer_index = 0;
     repeat (20) @(negedge eth_clk);
     clear_queues();
@@ -796,7 +832,11 @@ module eth_mac_tb;
     response_ip = answer.ip;
     response_port = answer.port;
     response_length = 11'(answer.payload.size());
-    answering = answer;
+    answer_bytes = answer.payload;
+    answer_mac = answer.mac;
+    answer_ip = answer.ip;
+    answer_port = answer.port;
+    answering = 1'b1;
     #1;
     check(response_ready, "response not ready in the first cycle after the eth reset");
     wait_sent(1);
@@ -834,7 +874,7 @@ module eth_mac_tb;
 
   // Stop a hung run
   initial begin
-    #(400_000_000);
+    #(5_000_000_000);
     $fatal(1, "eth_mac_tb: timed out in case '%s'", current_case);
   end
 
