@@ -81,7 +81,7 @@ module reg_request
   logic [31:0] fill_word;
   logic [31:0] fill_word_next;
 
-  assign request_ready = 1'b1;
+  assign request_ready = !rst;
   assign fill_accept = in_frame ? fill_keep : fill_open;
 
   always_comb begin

@@ -1287,6 +1287,8 @@ module register_bus_tb;
 
     eth_hold = 1'b1;
     eth_cycles(10);
+    if (request_ready !== 1'b0)
+      fail("request stream ready while the eth domain is in reset");
     fork
       begin
         @(negedge eth_rst);
