@@ -35,22 +35,53 @@ module eth_rx (
 
   import eth_pkg::*;
 
+  // Register each byte with its compares against the fixed and board values, so the parser below only
+  // selects among ready flags
+  logic       staged_valid;
+  logic [7:0] staged_data;
+  logic       staged_first;
+  logic       staged_last;
+  logic       staged_error;
+  logic       staged_sfd;
+  logic       staged_preamble;
+  logic       staged_ones;
+  logic [5:0] staged_mac_match;
+  logic [3:0] staged_ip_match;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      staged_valid <= 1'b0;
+    else
+      staged_valid <= byte_valid;
+    staged_data <= byte_data;
+    staged_first <= byte_first;
+    staged_last <= byte_last;
+    staged_error <= byte_error;
+    staged_sfd <= byte_data == SFD;
+    staged_preamble <= byte_data == PREAMBLE;
+    staged_ones <= byte_data == 8'hFF;
+    for (int k = 0; k < 6; k++)
+      staged_mac_match[k] <= byte_data == own_mac[8 * k +: 8];
+    for (int k = 0; k < 4; k++)
+      staged_ip_match[k] <= byte_data == own_ip[8 * k +: 8];
+  end
+
   // Find the start frame delimiter
   logic hunting;
   logic in_frame;
   logic sfd;
   logic frame_byte;
 
-  assign sfd = byte_valid && byte_data == SFD && (byte_first || hunting) && !byte_last;
-  assign frame_byte = byte_valid && in_frame && !byte_first;
+  assign sfd = staged_valid && staged_sfd && (staged_first || hunting) && !staged_last;
+  assign frame_byte = staged_valid && in_frame && !staged_first;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hunting <= 1'b0;
       in_frame <= 1'b0;
-    end else if (byte_valid) begin
-      hunting <= !byte_last && byte_data == PREAMBLE && (byte_first || hunting);
-      in_frame <= sfd || (in_frame && !byte_first && !byte_last);
+    end else if (staged_valid) begin
+      hunting <= !staged_last && staged_preamble && (staged_first || hunting);
+      in_frame <= sfd || (in_frame && !staged_first && !staged_last);
     end
   end
 
@@ -58,8 +89,7 @@ module eth_rx (
   logic [10:0] position;
   logic [7:0]  previous;
   logic        header;
-
-  assign header = position < 11'd64;
+  logic        past_header;
 
   always_ff @(posedge clk) begin
     if (sfd)
@@ -67,7 +97,20 @@ module eth_rx (
     else if (frame_byte && position != '1)
       position <= position + 11'd1;
     if (frame_byte)
-      previous <= byte_data;
+      previous <= staged_data;
+  end
+
+  // Flag the first 64 bytes and the bytes after the UDP header as the position passes them
+  always_ff @(posedge clk) begin
+    if (sfd) begin
+      header <= 1'b1;
+      past_header <= 1'b0;
+    end else if (frame_byte) begin
+      if (position == 11'd63)
+        header <= 1'b0;
+      if (position == 11'(HEADER_BYTES - 1))
+        past_header <= 1'b1;
+    end
   end
 
   // Check the frame as it passes
@@ -109,52 +152,52 @@ module eth_rx (
       arp_request <= 1'b1;
       arp_to_us <= 1'b1;
     end else if (frame_byte) begin
-      crc <= crc_step(crc, byte_data);
-      line_error <= line_error || byte_error;
+      crc <= crc_step(crc, staged_data);
+      line_error <= line_error || staged_error;
       if (header) begin
         case (position[5:0])
           6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5: begin
-            if (byte_data != own_mac[8 * (5 - position[2:0]) +: 8]) dest_own <= 1'b0;
-            if (byte_data != 8'hFF) dest_broadcast <= 1'b0;
+            if (!staged_mac_match[3'd5 - position[2:0]]) dest_own <= 1'b0;
+            if (!staged_ones) dest_broadcast <= 1'b0;
           end
-          6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11: source_mac <= {source_mac[39:0], byte_data};
-          6'd12, 6'd13: ether_type <= {ether_type[7:0], byte_data};
+          6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11: source_mac <= {source_mac[39:0], staged_data};
+          6'd12, 6'd13: ether_type <= {ether_type[7:0], staged_data};
           default: ;
         endcase
 
         // IPv4 header, version 4 and five words only, not a fragment, UDP
         case (position[5:0])
-          6'd14: if (byte_data != 8'h45) ip_header <= 1'b0;
-          6'd16, 6'd17: ip_length <= {ip_length[7:0], byte_data};
-          6'd20: if (byte_data[5:0] != '0) ip_whole <= 1'b0;
-          6'd21: if (byte_data != '0) ip_whole <= 1'b0;
-          6'd23: if (byte_data != PROTOCOL_UDP) ip_udp <= 1'b0;
-          6'd26, 6'd27, 6'd28, 6'd29: source_ip <= {source_ip[23:0], byte_data};
+          6'd14: if (staged_data != 8'h45) ip_header <= 1'b0;
+          6'd16, 6'd17: ip_length <= {ip_length[7:0], staged_data};
+          6'd20: if (staged_data[5:0] != '0) ip_whole <= 1'b0;
+          6'd21: if (staged_data != '0) ip_whole <= 1'b0;
+          6'd23: if (staged_data != PROTOCOL_UDP) ip_udp <= 1'b0;
+          6'd26, 6'd27, 6'd28, 6'd29: source_ip <= {source_ip[23:0], staged_data};
           6'd30, 6'd31, 6'd32, 6'd33:
-            if (byte_data != own_ip[8 * (33 - position[5:0]) +: 8]) ip_to_us <= 1'b0;
-          6'd34, 6'd35: source_port <= {source_port[7:0], byte_data};
-          6'd36: if (byte_data != BUS_PORT[15:8]) port_match <= 1'b0;
-          6'd37: if (byte_data != BUS_PORT[7:0]) port_match <= 1'b0;
-          6'd38, 6'd39: udp_length <= {udp_length[7:0], byte_data};
+            if (!staged_ip_match[2'd1 - position[1:0]]) ip_to_us <= 1'b0;
+          6'd34, 6'd35: source_port <= {source_port[7:0], staged_data};
+          6'd36: if (staged_data != BUS_PORT[15:8]) port_match <= 1'b0;
+          6'd37: if (staged_data != BUS_PORT[7:0]) port_match <= 1'b0;
+          6'd38, 6'd39: udp_length <= {udp_length[7:0], staged_data};
           default: ;
         endcase
 
         // ARP request for our address
         case (position[5:0])
-          6'd14, 6'd20: if (byte_data != 8'h00) arp_request <= 1'b0;
-          6'd15, 6'd21: if (byte_data != 8'h01) arp_request <= 1'b0;
-          6'd18: if (byte_data != 8'd6) arp_request <= 1'b0;
-          6'd19: if (byte_data != 8'd4) arp_request <= 1'b0;
-          6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: sender_mac <= {sender_mac[39:0], byte_data};
-          6'd28, 6'd29, 6'd30, 6'd31: sender_ip <= {sender_ip[23:0], byte_data};
+          6'd14, 6'd20: if (staged_data != 8'h00) arp_request <= 1'b0;
+          6'd15, 6'd21: if (staged_data != 8'h01) arp_request <= 1'b0;
+          6'd18: if (staged_data != 8'd6) arp_request <= 1'b0;
+          6'd19: if (staged_data != 8'd4) arp_request <= 1'b0;
+          6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: sender_mac <= {sender_mac[39:0], staged_data};
+          6'd28, 6'd29, 6'd30, 6'd31: sender_ip <= {sender_ip[23:0], staged_data};
           6'd38, 6'd39, 6'd40, 6'd41:
-            if (byte_data != own_ip[8 * (41 - position[5:0]) +: 8]) arp_to_us <= 1'b0;
+            if (!staged_ip_match[2'd1 - position[1:0]]) arp_to_us <= 1'b0;
           default: ;
         endcase
 
         // Add the header words, one's complement sum
         if (position >= 11'd15 && position <= 11'd33 && position[0])
-          checksum_sum <= checksum_sum + 20'({previous, byte_data});
+          checksum_sum <= checksum_sum + 20'({previous, staged_data});
       end
     end
   end
@@ -182,7 +225,7 @@ module eth_rx (
   logic        length_sane;
   logic        write_now;
 
-  assign write_now = frame_byte && position >= 11'(HEADER_BYTES) && wanted && room && length_sane
+  assign write_now = frame_byte && past_header && wanted && room && length_sane
                      && payload_left != '0;
 
   always_ff @(posedge clk) begin
@@ -211,7 +254,7 @@ module eth_rx (
       payload_begin <= sfd;
       payload_write <= write_now;
     end
-    payload_data <= byte_data;
+    payload_data <= staged_data;
   end
 
   // Judge the frame in the cycle after its last byte, then act in the next
@@ -230,7 +273,7 @@ module eth_rx (
     if (rst)
       ended <= 1'b0;
     else
-      ended <= frame_byte && byte_last;
+      ended <= frame_byte && staged_last;
   end
 
   assign frame_length = position;
