@@ -297,9 +297,9 @@ Ethernet and registers
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The unit contains an RGMII interface, a MAC with frame check, ARP replies and
-IPv4/UDP for one port, and the register bus master. The MAC is built and is
-described below. The register bus master is planned and not built yet. The
-board takes its IP and MAC addresses from ``board_addr``.
+IPv4/UDP for one port, and the register bus master. The MAC is described
+below and the register bus in its own section. The board takes its IP and
+MAC addresses from ``board_addr``.
 Every register access crosses to its domain by a request and acknowledge
 handshake, and an access that does not finish within the time-out ends with
 an error, so the bus never hangs. Clock status of every domain is measured
@@ -392,8 +392,8 @@ eth reset, while TX_EN is held low, so a PHY sees a frame cut by the reset end.
 ``frame_seen`` stays high for 2^23 cycles (67 ms) after any frame seen on the
 wire, whatever its destination and check, and drives LED 2.
 
-Out of context the unit uses 2,158 TRELLIS_COMB, 1,651 TRELLIS_FF, 36
-TRELLIS_RAMW and 4 DP16KD, and ``eth_clk`` reaches 168.6 to 181.1 MHz on
+Out of context the unit uses 2,171 TRELLIS_COMB, 1,678 TRELLIS_FF, 36
+TRELLIS_RAMW and 4 DP16KD, and ``eth_clk`` reaches 181.7 to 185.9 MHz on
 three seeds against the 166 MHz target (``runs/eth-ooc``). ``make eth-test``
 runs the unit testbench, and ``make eth-mutants`` plants nine faults in
 copies of the unit and passes only when the testbench refuses each of them.
@@ -581,6 +581,7 @@ Link transmitter, one   900      752 COMB                                     ``
 Timing unit                      134 LUT4, 62 carry cells                     ``runs/core-ooc``
 Spy capture, SDRAM      2,800    1,669 COMB, 1,362 flip-flops, 2 DP16KD       ``runs/spy-ooc``
 Register bus                     2,540 COMB, 1,770 flip-flops, 2 DP16KD       ``runs/regs-ooc``
+Ethernet MAC                     2,171 COMB, 1,678 flip-flops, 4 DP16KD       ``runs/eth-ooc``
 ======================  =======  ===========================================  =======================
 
 The plan figures are the architecture's unit totals divided by the unit

@@ -20,22 +20,22 @@ not by this run.
 
 ## Results
 
-Final run, nextpnr-ecp5 0.11.1, at revision d11dcf4. Figures are the routed
+Final run, nextpnr-ecp5 0.11.1, at revision 8df67e3. Figures are the routed
 Fmax of each clock in MHz.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|
-| eth_clk | 166 | 181.09 | 169.61 | 168.58 |
-| rgmii_rx_clk | 166 | 253.29 | 241.20 | 243.07 |
+| eth_clk | 166 | 182.25 | 185.94 | 181.69 |
+| rgmii_rx_clk | 166 | 228.73 | 238.15 | 232.99 |
 
 | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
 |---|---|---|---|
-| 2,158 | 1,651 | 36 | 4 |
+| 2,171 | 1,678 | 36 | 4 |
 
-Synthesis alone gives 1,259 LUT4 and 256 CCU2C (`make eth-lint`). The worst
-remaining paths are routing-dominated, six LUT levels each: the parser's byte
-position decode into the source MAC register, and the request stream's read
-credit into its read pointer.
+Synthesis alone gives 1,265 LUT4 and 255 CCU2C (`make eth-lint`). The worst
+remaining paths are the transmit payload read, from a DP16KD output through
+the multiplexer between the two blocks of one buffer, and the parser's
+delimiter flag into the ARP sender address, each about 5.5 ns.
 
 ## What was changed
 
@@ -46,6 +46,8 @@ credit into its read pointer.
 | Lengths latched at the frame start | 163.61, 167.59, 162.07 |
 | Header byte chosen a cycle ahead | 168.80, 165.62, 167.14 |
 | Request RAM output registered, checksum from registered words (d11dcf4) | 181.09, 169.61, 168.58 |
+| Same logic at 3b94803, after the changes for Icarus | 166.14, 170.15, 181.29 |
+| Byte compares registered ahead of the parser (8df67e3) | 182.25, 185.94, 181.69 |
 
 The first run failed on the transmit payload: the DP16KD output (4.26 ns
 clock to output without its output register) fed the byte multiplexer
@@ -58,6 +60,14 @@ header byte and the kind of each byte are now registered a cycle ahead of the
 byte. Last, the request buffer's DP16KD output got its own register before the
 output queue, and the checksum words are taken from a register stepped by a
 counter instead of a multiplexer on the byte index.
+
+That run passed on every seed, but a placement change brought seed 1 down to
+166.14 MHz, with the parser on top: the byte position decode and the byte
+compares against the board's addresses fed every header flag. Each received
+byte is now registered together with its compares against the SFD, the
+preamble, 0xFF and every byte of the board's MAC and IP addresses, and two
+flags mark the first 64 bytes and the bytes after the UDP header, so the
+parser only selects among ready flags.
 
 Nothing in this run checks the I/O cells, the clock crossing delays or the
 full image, where the unit shares the die with the other units.
