@@ -3,8 +3,10 @@
 # Lint and unit tests first, then the model, the image in the testbench, synthesis and pack, and the
 # planted bugs, which need every check above to exist
 CI_STEPS := common-lint common-test prims-test lint core-lint engine-lint link-lint \
-            core-test engine-test link-test model-test model-cases tb-test \
-            synth pack cdc cdc-selftest planted
+            coreregs-lint regs-lint eth-lint spy-lint models-lint \
+            core-test engine-test link-test coreregs-test regs-test eth-test spy-test models-test \
+            model-test model-cases tb-test \
+            synth pack cdc cdc-selftest spy-pack planted
 
 .PHONY: ci
 ci:

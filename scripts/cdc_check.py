@@ -61,11 +61,16 @@ def main():
             if isinstance(bit, int) and (bit not in names or len(label) < len(names[bit])):
                 names[bit] = label
 
+    # A bidirectional pin is read as the pin, whatever tristate drives it from inside
     driver = {}
+    inout_bits = {}
     for name, port in module["ports"].items():
         if port["direction"] == "input":
             for bit in port["bits"]:
                 driver[bit] = ("port", name, None)
+        elif port["direction"] == "inout":
+            for bit in port["bits"]:
+                inout_bits[bit] = name
     for name, cell in cells.items():
         for pin, direction in cell.get("port_directions", {}).items():
             if direction == "output":
@@ -93,6 +98,9 @@ def main():
         seen = {bit}
         while stack:
             net = stack.pop()
+            if net in inout_bits:
+                found.add(("pin", inout_bits[net], ""))
+                continue
             if net not in driver:
                 continue
             kind, name, pin = driver[net]
