@@ -292,9 +292,15 @@ changes did not touch were also entered when the bit-exact model found them.
        toggle their epoch and the board does not, so every link takes a
        protocol error and stays out until the next BX reset.
      - Medium
-     - None yet. A Hamming-coded command frame would correct it. The fault is
-       listed in the known issues.
-     - open
+     - The timing system sends a BX reset every orbit, and a flywheel starts
+       the epoch at the wrap where one is lost. With codes 0x0 to 0x3 only,
+       one inverted bit never creates or moves a command. The flywheel was
+       reviewed in turn (findings F1 to F5 below).
+     - model test ``test_timing`` (planted fault ``fc_parity_ignored``
+       caught), ``tb/unit/core`` timing unit cases,
+       ``tests/cases/top/fc_flip_start``, ``fc_flip_code3`` to
+       ``fc_flip_code0``, ``fc_flip_parity``, ``fc_flip_idle``,
+       ``fc_flywheel_off``
    * - R8
      - The extra window row of the later release grows the engine by about
        17% by the model's LUT formula, against the tenth allowed.
@@ -332,6 +338,80 @@ changes did not touch were also entered when the bit-exact model found them.
        the worst fill wait of 0.547 µs (Design document, section Truncation
        thresholds). The default stays 286 ticks.
      - model test ``test_encoder``, top-level case ``fill_after_cut``
+
+Review of the BX reset flywheel
+-------------------------------
+
+The flywheel and the single-bit claim of finding R7 were broken on concrete
+cases before they were built, with a search over windows of frames and a
+product automaton of any stream of frames, the decoder and one inverted bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The BX reset due at ``R``, one orbit after the last one, reaches
+       neither the board nor the front ends (a bit error ahead of the fan-out,
+       or a skipped command). Without the flywheel nothing happens. With it,
+       the board starts an epoch at ``R``, and each link's first EE beyond
+       ``R - 1`` is a protocol error, so every link is dropped within about
+       64 BX and is out for an orbit.
+     - Medium
+     - Flywheel epoch starts are marked in the BX record. At such an ``R`` a
+       live link either closes its epoch or goes on in it with ``E`` and its
+       parity unchanged, and an aligned link joins only at a BX reset command
+       (Interface document, section Mapping a link to sequence numbers). The
+       model follows the rule. The aligner RTL and the record field do not
+       exist yet.
+     - open: ``tests/cases/top/fc_reset_missed_everywhere`` passes in the
+       model and fails in the image, a listed miss
+   * - F2
+     - ``FLYWHEEL`` returns to 1 at every reset of the bx, core or tx domain.
+       With a timing system that sends BX resets only now and then, the links
+       join at the next BX reset ``K`` and at ``K + 3564`` the flywheel starts
+       an epoch that the front ends never see, so every link is dropped until
+       the next command.
+     - Medium
+     - Only a BX reset command that lands on a BXID wrap, exactly one orbit
+       after the previous epoch start, arms the flywheel, so such a timing
+       system leaves it disarmed and the reset value can stay 1.
+     - model test ``test_timing``, ``tb/unit/core`` case of a BX reset off
+       the wrap, every earlier image case with unchanged model outputs
+       (``orbit_wrap`` is the only one that crosses a wrap)
+   * - F3
+     - The claim holds only while no code above 0x3 is sent. A lone frame of
+       code 0x8 whose idle bit four bits before the start is inverted decodes
+       as ``1 0001 1``, a BX reset that was never sent.
+     - Medium
+     - The timing system must send only codes 0x0 to 0x3 on this line.
+     - model test ``test_timing``: the product automaton finds false commands
+       once codes above 0x3 are allowed and none with 0x0 to 0x3
+   * - F4
+     - One inverted bit can lose every command of a back-to-back burst, not
+       one or two. A snapshot, a spy trigger and a BX reset back to back with
+       the idle bit five before the burst inverted lose all three. A test
+       window without idle bits before the first frame cannot find it.
+     - Low
+     - The claim says that commands of the burst can be lost but never
+       created or moved. The test windows have 6 idle bits on each side, and
+       the product automaton covers streams of any length.
+     - model test ``test_timing``, ``tb/unit/core`` case of every single-bit
+       error (49,395 inverted bits)
+   * - F5
+     - The armed flag had no rule at a bx reset or while ``FLYWHEEL`` is 0. A
+       flag left standing from a command long before fires at a later wrap
+       once ``FLYWHEEL`` is written 1, at a BX that no command announced.
+     - Low
+     - Every wrap and the bx domain reset clear the flag, and only a BX reset
+       command on a wrap sets it.
+     - ``tb/unit/core`` cases of ``FLYWHEEL`` written 0 to 1 mid-run, of a bx
+       reset while armed and of a wrap after a flywheel epoch
 
 Protocol model findings
 -----------------------

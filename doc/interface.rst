@@ -28,8 +28,9 @@ number, so any two events less than 32768 BX apart compare correctly. The BXID
 is only a label in the event header.
 
 An epoch is the span of BX between two BX resets. It starts at the sequence
-number ``S`` of the BX with BXID 0. The sequence number also serves as the
-clock of every age and time-out: one tick is 25 ns.
+number ``S`` of the BX with BXID 0. A BX reset is a BX reset command or an
+epoch start made by the flywheel (see `BX reset flywheel`_). The sequence
+number also serves as the clock of every age and time-out: one tick is 25 ns.
 
 The core learns of each BX from one record that carries its sequence number,
 its BXID and whether a BX reset started it. The records cross from the bx
@@ -46,17 +47,72 @@ command is a frame of six bits: a start bit of 1, a 4-bit code sent MSB first,
 and an even parity bit over the code. The command takes effect on the BX after
 the one whose bit is the parity bit. Frames may follow each other back to back.
 
-======  ==================  ==========================================================
-Code    Command             Effect
-======  ==================  ==========================================================
-0x1     BX reset            The BX after the parity bit has BXID 0 and starts a new
-                            epoch.
-0x2     Spy trigger         Starts an armed spy capture.
-0x3     Counter snapshot    Copies the monitor counters to their snapshot registers.
-other   none                Ignored and counted in ``FC_UNKNOWN``.
-======  ==================  ==========================================================
+========  ==================  ==========================================================
+Code      Command             Effect
+========  ==================  ==========================================================
+0x0       none                Ignored and counted in ``FC_UNKNOWN``.
+0x1       BX reset            The BX after the parity bit has BXID 0 and starts a new
+                              epoch.
+0x2       Spy trigger         Starts an armed spy capture.
+0x3       Counter snapshot    Copies the monitor counters to their snapshot registers.
+0x4-0xF   none                Ignored and counted in ``FC_UNKNOWN``. Never sent.
+========  ==================  ==========================================================
 
-A frame with a parity error is ignored and counted in ``FC_PARITY``.
+A frame with a parity error is ignored and counted in ``FC_PARITY``. The
+timing system must send only codes 0x0 to 0x3 on this line. Commands meant
+only for the front ends must not share it.
+
+Line errors
+~~~~~~~~~~~
+
+The decoder looks for a start bit, takes the next five bits as code and parity
+whatever they hold, and looks for the next start bit from the bit after the
+parity bit. With codes 0x0 to 0x3 only, one inverted bit anywhere on the line
+(an idle bit, or the start, a code or the parity bit of a frame) never makes a
+command that was not sent and never moves a command to another BX. It can lose
+commands. The frame that holds the inverted bit fails its parity, and an
+inverted start bit, or an idle bit that reads as a start bit, frames the
+following bits wrongly. In a burst of back-to-back frames the wrong framing
+keeps its offset to the end of the burst, so one inverted bit can lose every
+command of the burst and the frame after it. Each lost frame is counted in
+``FC_PARITY`` or ``FC_UNKNOWN``, so a count in either register means errors on
+the line. A lost spy trigger or counter snapshot is not replaced.
+
+The claim does not hold once a code above 0x3 is sent. For example, an idle
+bit inverted four bits before a frame of code 0x8 makes a BX reset that was
+never sent.
+
+BX reset flywheel
+~~~~~~~~~~~~~~~~~
+
+The timing system must send a BX reset every orbit, 3564 BX apart, so that
+each command lands on a BXID wrap, in the BX that has BXID 0 anyway. The
+flywheel replaces one such command when it is lost:
+
+* A BX reset command that lands on a wrap arms the flywheel. Any other BX
+  reset command disarms it.
+* Every wrap disarms it, and so does the reset of the bx domain.
+* At a wrap where the flywheel is armed, ``FLYWHEEL`` bit 0 is set and no BX
+  reset command takes effect, the timing unit starts an epoch exactly as the
+  command would have. The BX record marks the epoch start, the event header
+  has its epoch bit set, and ``BX_FLYWHEEL`` counts it. ``BX_RESETS`` counts
+  commands only.
+
+A lost orbit BX reset is therefore replaced in the same BX, and the board stays
+in step with the front ends, which receive the command on their own lines. Two
+BX resets lost in a row are not replaced, because the flywheel's own epoch
+start does not arm it, so the second costs every link an epoch as without the
+flywheel. After a release of the bx domain only the second BX reset command
+lands on a wrap and arms the flywheel, so a loss of either of the first two is
+not replaced.
+
+A timing system that sends BX resets only now and then lands one on a wrap
+only when it comes exactly one orbit after the previous one, so it leaves the
+flywheel disarmed, and ``FLYWHEEL`` can keep its reset value of 1. You must
+clear ``FLYWHEEL`` for a timing system that sends the BX reset at a fixed
+orbit phase but not every orbit. A write of ``FLYWHEEL`` takes effect at the
+next wrap. Setting it with no BX reset due starts no epoch, because only a
+command on the last wrap can have armed the flywheel.
 
 Front-end links
 ---------------
@@ -158,6 +214,19 @@ An EE with the closing bit is the closing EE of the epoch. It must cover
 previous EE (``d = 0``) still closes the epoch. The link moves to the next epoch:
 ``E = R``, ``C = R - 1``, and its expected epoch parity toggles. An EE that
 would move ``C`` to ``R`` or beyond is a protocol error.
+
+An epoch start ``R`` made by the flywheel is marked in the BX record, because
+the front ends may have missed the BX reset as well (a bit error ahead of the
+fan-out, or a timing system that skipped one). At such an ``R`` a live link
+either closes its epoch as above, or goes on in it. Its first EE beyond
+``R - 1`` that has no closing bit and carries the link's current parity shows
+that its front end saw no BX reset. The link then stays in its epoch with
+``E`` and its parity unchanged, and its next local BX reset becomes the next
+epoch start after ``R``. The flywheel starts epochs only at a wrap, so the
+BXID of every sequence number is the same either way. An aligned link joins
+only at a BX reset command, never at a flywheel epoch start. The aligner does
+not follow this rule yet, so today such a link is dropped with a protocol
+error (Design review document, finding F1).
 
 An SP with ``bxid_low = b`` maps to the first BX after ``C`` whose BXID modulo
 512 equals ``b``. Its distance ``d`` (1 to 3564) is counted in BXID steps
@@ -575,8 +644,8 @@ Address  Name              Access  Reset         Domain    Meaning
 0x0101   FC_UNKNOWN        RW      0             bx        Fast-command frames with an unknown code
 0x0102   FC_PARITY         RW      0             bx        Fast-command frames with a parity error
 0x0103   BX_RESETS         RW      0             bx        BX reset commands
-0x0104   FC_CORRECTED      RW      0             bx        Fast-command frames corrected
-0x0105   BX_FLYWHEEL       RW      0             bx        BX resets supplied by the flywheel
+0x0104   FLYWHEEL          RW      1             bx        Bit 0 enables the BX reset flywheel
+0x0105   BX_FLYWHEEL       RW      0             bx        Epochs started by the flywheel
 =======  ================  ======  ============  ========  ===============================================
 
 Links, aligner and slots (core domain). Link ``l`` is 0 to 3, slot ``k`` 0 to
@@ -939,6 +1008,8 @@ Spy trigger during readback, or with no armed      The trigger is ignored and co
 capture
 ``SPY_ARM`` write during readback, or              The write ends with BUSY and changes nothing.
 ``SPY_READ_ADDR`` write during a capture
+BX reset command on a wrap while the flywheel is   One epoch start, from the command, which arms the
+armed                                              flywheel again.
 BX reset while a link is rejoining                 A link that becomes Aligned in the core cycle in which
                                                    the aligner takes the BX reset waits for the next BX
                                                    reset. A live link that is still discarding words of

@@ -54,12 +54,17 @@ an export of that commit and has no record of its own in ``runs/``.
    * - Model unit tests
      - Generator rate and size mix, labeller on hand-made frames, resolver
        table for all 256 hitmaps, engine against the labeller, centroid
-       exactness, 8b/10b codec, aligner, encoder and system rules.
+       exactness, 8b/10b codec, fast-command decoder and flywheel, aligner,
+       encoder and system rules.
      - CI
      - ``make model-test``, ``model-mutants``
      - passes at c4d8805: 299 checks in seven test programs. Each of the 15
        mutants of ``make model-mutants`` is caught by the test programs it
-       names (at 155518a, the same model).
+       names (at 155518a, the same model). At da130a2 ``test_timing`` passes 81
+       checks: no single inverted bit creates or moves a command in 1390
+       windows (49,395 inverted bits) or in the 196-state product of any
+       stream with the decoder, and the product finds false commands once
+       codes above 0x3 are allowed.
    * - Model efficiency run
      - At least 99% of full-frame clusters found at the full rate over at
        least 100,000 generated events, with split and lost clusters and their
@@ -97,7 +102,9 @@ an export of that commit and has no record of its own in ``runs/``.
        6 cell model checks, timing unit 12 cases, aligner 19 and aligner
        rules 7, engine slot 34,323 checks, link units 704 checks. The spy
        unit passes 88 checks against the SDRAM model and 7 in a four-state
-       Icarus run at d7b20eb.
+       Icarus run at d7b20eb. The timing unit passes 20 cases at da130a2,
+       with the flywheel cases and every single-bit error of the 1390 windows
+       on the line.
    * - Testbench models
      - The SDRAM model accepts legal command sequences and stops the run on
        every illegal one, the RGMII host talks to a small responder and stops
@@ -393,9 +400,38 @@ word at the pins, against 8 µs.
      - 1
      - passes, 2,503 checks, 4.48 µs
    * - ``orbit_wrap``
-     - Events in order and no late hits across the wrap from 3563 to 0
+     - Events in order and no late hits across the wrap from 3563 to 0, with
+       ``FLYWHEEL`` 0 because the case sends one BX reset only
      - 3
      - passes, 8,918 checks, 3.40 µs
+   * - ``fc_flip_start``, ``fc_flip_code3``, ``fc_flip_code2``,
+       ``fc_flip_code1``, ``fc_flip_code0``, ``fc_flip_parity``
+     - One inverted bit in each field of the BX reset at BX 7128, with the
+       flywheel armed by the BX reset one orbit before. The flywheel starts the
+       epoch in the same BX, ``BX_FLYWHEEL`` is 1 and no link is dropped.
+     - R7, F2
+     - pass at da130a2, 11,122 to 11,178 checks each, 2.83 to 3.61 µs, 12 to
+       16 s each
+   * - ``fc_flip_idle``
+     - The idle bit before that BX reset inverted. Two frames of unknown code
+       are counted and the flywheel replaces the BX reset.
+     - R7, F4
+     - passes at da130a2, 11,157 checks, 2.98 µs
+   * - ``fc_flywheel_off``
+     - ``FLYWHEEL`` 0 and a lost BX reset. Every link is dropped with a
+       protocol error, as before the flywheel.
+     - R7
+     - fails at da130a2, a listed miss: the four drops come 255 to 265 ns
+       after their causes, but 43 events that every link covered before the
+       drops leave with FTYPE 1 where the model gives 0. The image without the
+       flywheel fails the same way.
+   * - ``fc_reset_missed_everywhere``
+     - The BX reset left out on the board's line and every front-end line.
+       Every link goes on in its epoch through the flywheel epoch start.
+     - F1
+     - fails at da130a2, a listed miss: the model keeps every link and the
+       image drops all four (418 failed checks), because the aligner does not
+       follow the rule yet
    * - ``early_bx_reset``
      - A BX reset in mid-orbit starts a new epoch on every link
      - 3

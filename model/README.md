@@ -191,6 +191,7 @@ A case in `tests/cases/top/` is a short text file. Comment lines describe it.
 | `one_cluster_per_sp` | Isolated single-pixel SPs at the planned SP rate instead of generated clusters |
 | `bx_reset BX...` | BX numbers that get BXID 0. The frame is sent in the six BX before. |
 | `fast_command BX CODE [bad_parity]` | Another fast-command frame starting at `BX` |
+| `fast_command_error BX...` | The fast-command bit of each `BX` reaches the board inverted. The front ends still receive every command. |
 | `skew_ns`, `drift_ppm` | Four values, one per link (defaults 0, 800, 1600, 2400 ns and 0 ppm) |
 | `flip MASK`, `register NAME VALUE` | Register settings |
 | `fault KIND LINK LANE TIME_NS [DURATION_NS]` | Symbol fault |
@@ -202,7 +203,9 @@ A case in `tests/cases/top/` is a short text file. Comment lines describe it.
 A receiver counts its 64 good alignment columns (35.2 µs) from 0.4 to 2.2 µs
 after its clock starts, and link 3 starts 2.4 µs late, so link 3 may be
 aligned only at 39.8 µs. Every case therefore sends its first BX reset at
-BX 1720 (43 µs), and traffic starts there. A link dropped at time `t` is
+BX 1720 (43 µs), and traffic starts there. The fast-command cases send it at
+BX 3564 instead, on the first BXID wrap after the release, so that it arms the
+flywheel. A link dropped at time `t` is
 aligned again by about `t + 40.3` µs (drop 0.4, receiver reset 1.95, lock 2.2
 and one alignment period 0.55, then 35.2 µs), so the BX reset at which it
 rejoins comes about 44 µs after the fault (BX 3760 for a fault at 50 µs).
