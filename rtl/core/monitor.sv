@@ -222,7 +222,7 @@ module monitor
   logic        add_bank;
   logic [11:0] add_address;
   logic [9:0]  add_count;
-  entry_t      add_entry;
+  entry_t [1:0] fetched;
   logic        from_last;
   logic        from_older;
   logic        from_oldest;
@@ -266,7 +266,7 @@ module monitor
     add_bank <= fetch_bank;
     add_address <= fetch_address;
     add_count <= fetch_count;
-    add_entry <= bank_data[fetch_bank];
+    fetched <= bank_data;
     from_last <= add_valid && add_bank == fetch_bank && add_address == fetch_address;
     from_older <= last_valid && last_bank == fetch_bank && last_address == fetch_address;
     from_oldest <= older_valid && older_bank == fetch_bank && older_address == fetch_address;
@@ -290,7 +290,7 @@ module monitor
     else if (from_oldest)
       previous = oldest_result;
     else
-      previous = add_entry;
+      previous = fetched[add_bank];
   end
 
   // An entry with the other tag is left over from two intervals ago and counts as zero
@@ -452,9 +452,8 @@ module monitor
     endcase
   end
 
-  // Register the per-BX count once, because the RAM output is slow
-  logic        bx_read_done;
-  logic [31:0] bx_read_data;
+  // Answer from the registered RAM outputs, because the RAM output is slow
+  logic bx_read_done;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -463,16 +462,11 @@ module monitor
       bx_read_done <= bx_read_fetch;
   end
 
-  always_ff @(posedge clk) begin
-    if (bx_read_fetch)
-      bx_read_data <= bank_data[bx_read_bank].count;
-  end
-
   assign access_done = plain_done || blank_done || bx_read_done;
 
   always_comb begin
     if (bx_read_done)
-      access_result = bx_read_data;
+      access_result = fetched[bx_read_bank].count;
     else if (plain_done)
       access_result = plain_result;
     else
