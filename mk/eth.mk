@@ -24,15 +24,27 @@ $(ETH_DIR)/tb/eth_mac_tb: $(ETH_RTL) tb/prims/ecp5_prims.sv tb/unit/eth/eth_mac_
 	@mkdir -p $(@D)
 	$(ETH_SIM) -Mdir $(@D) -o eth_mac_tb --top-module eth_mac_tb $^ > $(@D)/verilate.log
 
-# A run counts only if it exits cleanly and ends with "N passed, 0 failed".
-eth-test: $(ETH_DIR)/tb/eth_mac_tb
-	@echo "eth-test: eth_mac_tb"
-	@timeout 900 $< > $(ETH_DIR)/tb/run.txt 2>&1; status=$$?; cat $(ETH_DIR)/tb/run.txt; \
-	if [ $$status -eq 0 ] && grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(ETH_DIR)/tb/run.txt | tail -n 1 | grep -Eq '^[0-9]+ passed, 0 failed$$'; then \
-	  echo "1 passed, 0 failed"; \
-	else \
-	  echo "eth-test: eth_mac_tb FAILED (exit $$status)"; echo "0 passed, 1 failed"; exit 1; \
-	fi
+$(ETH_DIR)/host_tb/eth_host_tb: $(ETH_RTL) tb/prims/ecp5_prims.sv tb/models/rgmii_host_pkg.sv tb/models/rgmii_host.sv \
+                                 tb/unit/eth/eth_host_tb.sv
+	@mkdir -p $(@D)
+	$(ETH_SIM) -Mdir $(@D) -o eth_host_tb --top-module eth_host_tb $^ > $(@D)/verilate.log
+
+# A bench counts only if it exits cleanly and its last result line is "N passed, 0 failed".
+ETH_BENCHES := $(ETH_DIR)/tb/eth_mac_tb $(ETH_DIR)/host_tb/eth_host_tb
+
+eth-test: $(ETH_BENCHES)
+	@passed=0; failed=0; \
+	for bench in $(ETH_BENCHES); do \
+	  echo "eth-test: $$bench"; \
+	  timeout 900 $$bench > $$bench.out 2>&1; status=$$?; cat $$bench.out; \
+	  if [ $$status -eq 0 ] && grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$bench.out | tail -n 1 | grep -Eq ' 0 failed$$'; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "eth-test: $$bench FAILED (exit $$status)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Out-of-context place and route, three seeds side by side, one core each. The I/O cells are replaced by
 # fabric registers, because an out-of-context run cannot place them.
