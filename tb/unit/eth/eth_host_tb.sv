@@ -133,7 +133,7 @@ module eth_host_tb;
     host.reg_read(16'h0003, value, status);
     expect_that(status == STATUS_OK, "read");
 
-    $display("[%0t ns] case: 180 records", $time);
+    $display("[%0d ns] case: 180 records", $time);
     for (int index = 0; index < 180; index++)
       records.push_back(make_record(index % 2 == 0 ? OPERATION_WRITE : OPERATION_READ, 16'(index), 32'(index * 3)));
     host.request(records, results, words, ok);
