@@ -70,7 +70,8 @@ module eth_registers
     .q  (locked)
   );
 
-  // Register the access and decode its write strobes, which keeps the decode off the counter adders
+  // Register the access and decode its write and read strobes, which keeps the decode off the counter adders
+  // and the read choice
   logic        access_valid;
   logic        access_write;
   logic [7:0]  index;
@@ -80,6 +81,7 @@ module eth_registers
   /* verilator lint_off UNUSEDSIGNAL */
   logic [12:0] write_strobe;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [12:0] read_strobe;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -89,6 +91,7 @@ module eth_registers
       in_range <= 1'b0;
       wdata <= '0;
       write_strobe <= '0;
+      read_strobe <= '0;
     end else begin
       access_valid <= reg_valid;
       access_write <= reg_write;
@@ -97,6 +100,8 @@ module eth_registers
       wdata <= reg_wdata;
       for (int i = 0; i < 13; i++)
         write_strobe[i] <= reg_valid && reg_write && reg_address == 16'(i);
+      for (int i = 0; i < 13; i++)
+        read_strobe[i] <= reg_valid && !reg_write && reg_address == 16'(i);
     end
   end
 
@@ -164,10 +169,29 @@ module eth_registers
     end
   end
 
-  // Answer in the next cycle
-  logic [31:0] clock_status;
+  // Answer in the next cycle, the value chosen by one-hot read strobes so the choice is an AND-OR tree
+  logic [31:0] read_values [13];
+  logic [31:0] read_data;
 
-  assign clock_status = {locked, 3'b0, domain_in_reset, 7'b0, clock_alive};
+  assign read_values[0] = IMAGE_ID;
+  assign read_values[1] = IMAGE_VERSION;
+  assign read_values[2] = {28'd0, board_number};
+  assign read_values[3] = scratch;
+  assign read_values[4] = {locked, 3'b0, domain_in_reset, 7'b0, clock_alive};
+  assign read_values[5] = {23'd0, reset_seen};
+  assign read_values[6] = {23'd0, rgmii_rx_reset, soft_reset};
+  assign read_values[7] = bus_timeout;
+  assign read_values[8] = bus_timeouts;
+  assign read_values[9] = rx_frames;
+  assign read_values[10] = rx_errors;
+  assign read_values[11] = tx_frames;
+  assign read_values[12] = dropped;
+
+  always_comb begin
+    read_data = '0;
+    for (int i = 0; i < 13; i++)
+      read_data = read_data | (read_strobe[i] ? read_values[i] : 32'd0);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -176,30 +200,13 @@ module eth_registers
       reg_rdata <= '0;
     end else begin
       reg_done <= access_valid;
-      reg_status <= STATUS_OK;
-      reg_rdata <= '0;
+      reg_rdata <= read_data;
       if (access_valid && !in_range)
         reg_status <= STATUS_NO_REGISTER;
       else if (access_valid && access_write && (index <= 8'h02 || index == 8'h04))
         reg_status <= STATUS_READ_ONLY;
-      if (access_valid && !access_write && in_range) begin
-        case (index)
-          8'h00: reg_rdata <= IMAGE_ID;
-          8'h01: reg_rdata <= IMAGE_VERSION;
-          8'h02: reg_rdata <= {28'd0, board_number};
-          8'h03: reg_rdata <= scratch;
-          8'h04: reg_rdata <= clock_status;
-          8'h05: reg_rdata <= {23'd0, reset_seen};
-          8'h06: reg_rdata <= {23'd0, rgmii_rx_reset, soft_reset};
-          8'h07: reg_rdata <= bus_timeout;
-          8'h08: reg_rdata <= bus_timeouts;
-          8'h09: reg_rdata <= rx_frames;
-          8'h0A: reg_rdata <= rx_errors;
-          8'h0B: reg_rdata <= tx_frames;
-          8'h0C: reg_rdata <= dropped;
-          default: reg_rdata <= '0;
-        endcase
-      end
+      else
+        reg_status <= STATUS_OK;
     end
   end
 
