@@ -582,13 +582,18 @@ Timing unit                      134 LUT4, 62 carry cells                     ``
 Spy capture, SDRAM      2,800    1,669 COMB, 1,362 flip-flops, 2 DP16KD       ``runs/spy-ooc``
 Register bus                     2,540 COMB, 1,770 flip-flops, 2 DP16KD       ``runs/regs-ooc``
 Ethernet MAC                     2,171 COMB, 1,678 flip-flops, 4 DP16KD       ``runs/eth-ooc``
+Core registers          2,500    7,420 COMB, 3,195 flip-flops, 16 DP16KD,     ``runs/coreregs-ooc``
+                                 with the monitor
 ======================  =======  ===========================================  =======================
 
 The plan figures are the architecture's unit totals divided by the unit
 count, and the engine slot's is one resolver and one matrix engine. Eight
 slots take about 31,300 COMB against 32,800. The aligner and switch take
 more than four times their share, mostly in the eight sort buffers and the
-switch (``runs/core-area``).
+switch (``runs/core-area``). The core register block takes three times the
+plan's figure for the timing unit and monitor, about 2,900 COMB of it in the
+counter bank that the plan counted in the aligner's share, and about 2,000
+in the monitor (``runs/coreregs-ooc``).
 
 The whole image was last placed and routed at revision 17bf4fd
 (``runs/full-pnr-2``), before the area cuts above. It held every built unit
