@@ -49,7 +49,7 @@ an export of that commit and has no record of its own in ``runs/``.
        its reason, and Yosys (``read_slang``) accepts it.
      - CI
      - ``make common-lint``, ``lint``, ``core-lint``, ``engine-lint``,
-       ``link-lint``
+       ``link-lint``, ``coreregs-lint``
      - passes at c4d8805, every target
    * - Model unit tests
      - Generator rate and size mix, labeller on hand-made frames, resolver
@@ -97,14 +97,15 @@ an export of that commit and has no record of its own in ``runs/``.
        the cycle count of every event.
      - CI
      - ``make common-test``, ``prims-test``, ``core-test``, ``engine-test``,
-       ``link-test``, ``spy-test``
+       ``link-test``, ``spy-test``, ``coreregs-test``
      - passes at c4d8805: crossing FIFO (no transfer offered in reset),
        6 cell model checks, timing unit 12 cases, aligner 19 and aligner
        rules 7, engine slot 34,323 checks, link units 704 checks. The spy
        unit passes 88 checks against the SDRAM model and 7 in a four-state
        Icarus run at d7b20eb. The timing unit passes 20 cases at da130a2,
        with the flywheel cases and every single-bit error of the 1390 windows
-       on the line.
+       on the line. The core register block passes 12 cases and the monitor
+       10 at db9dee6.
    * - Testbench models
      - The SDRAM model accepts legal command sequences and stops the run on
        every illegal one, the RGMII host talks to a small responder and stops
@@ -170,7 +171,7 @@ an export of that commit and has no record of its own in ``runs/``.
      - Each unit alone meets about a third more than its clock (115 MHz for
        core units, 200 MHz for rx and tx) out of context.
      - release
-     - ``make core-ooc``, ``engine-ooc``, ``link-ooc``
+     - ``make core-ooc``, ``engine-ooc``, ``link-ooc``, ``coreregs-ooc``
      - fails: see `Unit timing`_ below
    * - Full place and route
      - Every clock meets setup and hold on the committed seed and on at least
@@ -529,8 +530,8 @@ Results
 Unit timing
 ~~~~~~~~~~~
 
-Only the link transmitter and the core side of the engine slot meet their
-targets on every seed. Every unit meets its own clock alone.
+Only the link transmitter, the core side of the engine slot and the core
+register block meet their targets on every seed. Every unit meets its own clock alone.
 
 ==================  ======  ===================  =====  =======================
 Unit                Target  Fmax, seeds 1 to 3   COMB   Run
@@ -541,6 +542,7 @@ Engine slot, tx     200     174.3, 166.7, 175.4         ``runs/engine-area``
 Link receiver       200     188.2, 191.1, 198.3  1393   ``runs/link-ooc``
 Link transmitter    200     289.4, 279.3, 298.5  752    ``runs/link-ooc``
 Output encoder      200     196.5, 184.8, 208.9  3855   ``runs/link-ooc``
+Core registers      115     126.3, 124.5, 123.8  7420   ``runs/coreregs-ooc``
 ==================  ======  ===================  =====  =======================
 
 Fmax is in MHz. The aligner with the switch is above the 85.71 MHz core
