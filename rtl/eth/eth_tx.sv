@@ -46,7 +46,7 @@ module eth_tx (
 
   logic [7:0] memory [4096];
 
-  // Bytes past the largest payload are dropped
+  // Drop bytes past the largest payload
   always_ff @(posedge clk) begin
     if (take && fill_count < 11'(PAYLOAD_MAX))
       memory[{fill_slot, fill_count}] <= response_data;
