@@ -5,7 +5,7 @@ import sys
 # Device grid of the LFE5U-85F: logic columns 2 to 124, rows 2 to 93
 LEFT = (2, 21)
 RIGHT = (100, 124)
-TOP = (2, 21)
+TOP = (2, 23)
 TX_SPLIT = 46
 
 
@@ -138,25 +138,21 @@ for cell_name in cells:
         assign("tx_shared", cell_name)
 
 
-# Aligner and switch in one block between the receivers and the middle of the die, below the memory and Ethernet
-# rows, because the placer otherwise spreads them over half of it and their own nets set the core clock
-region("aligner", 22, 22, 70, 90)
-for cell_name in cells:
-    if cell_name.startswith("aligner."):
-        assign("aligner", cell_name)
-
-
-# A unit on the top banks exists when its pins are driven by logic rather than tied off
+# A unit on the top banks exists when its pins are driven by logic, directly or through an output register, rather
+# than tied off
 def driven(port):
     cell = cells.get(port + "$tr_io")
     if cell is None:
         fail("no I/O cell for port %s" % port)
-    net = net_name(cell, "I")
-    return net is not None and net not in ("$PACKER_GND_NET", "$PACKER_VCC_NET")
+    for port in ("I", "IOLDO"):
+        net = net_name(cell, port)
+        if net is not None and net not in ("$PACKER_GND_NET", "$PACKER_VCC_NET"):
+            return True
+    return False
 
 
 region("sdram", 10, TOP[0], 70, TOP[1])
-region("eth", 64, TOP[0], 99, TOP[1])
+region("eth", 60, TOP[0], 99, 33)
 expected = dict.fromkeys(members, True)
 expected["sdram"] = driven("sdram_cs_n")
 expected["eth"] = driven("eth_tx_ctl")
