@@ -6,7 +6,9 @@ REGS_BUS_RTL := rtl/common/readout_pkg.sv rtl/regs/regs_pkg.sv rtl/common/cdc_sy
                 rtl/regs/reg_request.sv rtl/regs/register_bus.sv
 REGS_DOMAIN_RTL := rtl/common/readout_pkg.sv rtl/regs/regs_pkg.sv rtl/regs/bx_registers.sv rtl/regs/tx_registers.sv
 REGS_TB := tb/unit/regs/register_bus_tb.sv
-REGS_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -j 3
+# Keep each generated function whole, because Verilator 5.046 splits the testbench's long initial block
+# inside a fork and the split C++ loses the fork's join variable
+REGS_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -j 3 --output-split-cfuncs 0
 REGS_OOC_FREQ ?= 166
 REGS_OOC_SEEDS ?= 1 2 3
 REGS_OOC_LIMIT ?= 900

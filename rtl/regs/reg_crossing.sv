@@ -63,7 +63,6 @@ module reg_crossing
   logic in_flight;
   logic owner;
   logic sent;
-  logic asking;
 
   cdc_sync #(.WIDTH(1)) sync_acknowledge (
     .clk(eth_clk),
@@ -74,10 +73,10 @@ module reg_crossing
 
   assign acknowledged = acknowledge_at_eth != acknowledge_last;
   assign in_flight = request_toggle != acknowledge_at_eth;
-  assign asking = (req_valid || owner) && !req_cancel;
 
-  // An access left behind by a cancel or a stopped clock keeps the crossing until its acknowledge comes, and
-  // only then is the next request sent.
+  // Take the request in its cycle and act on it from the next, with the fields the master holds until the
+  // answer or the cancel. An access left behind by a cancel or a stopped clock keeps the crossing until its
+  // acknowledge comes, and only then is the next request sent.
   always_ff @(posedge eth_clk) begin
     if (eth_rst) begin
       request_toggle <= 1'b0;
@@ -94,28 +93,27 @@ module reg_crossing
       acknowledge_last <= acknowledge_at_eth;
       rsp_valid <= 1'b0;
 
-      if (req_valid)
+      if (req_valid) begin
+        owner <= 1'b1;
         sent <= 1'b0;
-
-      if (asking && !domain_alive) begin
+      end else if (req_cancel) begin
+        owner <= 1'b0;
+      end else if (owner && !domain_alive) begin
         owner <= 1'b0;
         rsp_valid <= 1'b1;
         rsp_status <= STATUS_TIMEOUT;
         rsp_rdata <= '0;
-      end else if (asking && sent && !req_valid && acknowledged) begin
+      end else if (owner && sent && acknowledged) begin
         owner <= 1'b0;
         rsp_valid <= 1'b1;
         rsp_status <= answer_status;
         rsp_rdata <= answer_rdata;
-      end else if (asking && (!sent || req_valid) && !in_flight) begin
-        owner <= 1'b1;
+      end else if (owner && !sent && !in_flight) begin
         sent <= 1'b1;
         request_toggle <= ~request_toggle;
         held_write <= req_write;
         held_address <= req_address;
         held_wdata <= req_wdata;
-      end else begin
-        owner <= asking;
       end
     end
   end
