@@ -395,8 +395,10 @@ wire, whatever its destination and check, and drives LED 2.
 Out of context the unit uses 2,171 TRELLIS_COMB, 1,678 TRELLIS_FF, 36
 TRELLIS_RAMW and 4 DP16KD, and ``eth_clk`` reaches 181.7 to 185.9 MHz on
 three seeds against the 166 MHz target (``runs/eth-ooc``). ``make eth-test``
-runs the unit testbench, and ``make eth-mutants`` plants nine faults in
-copies of the unit and passes only when the testbench refuses each of them.
+runs the unit testbench, 27 cases of frames built in the bench, and a second
+bench in which the RGMII host model sends ARP and register requests that are
+looped back as responses. ``make eth-mutants`` plants nine faults in copies
+of the unit and passes only when the first bench refuses each of them.
 
 Register bus
 ~~~~~~~~~~~~
