@@ -5,7 +5,7 @@ MODEL_SYSTEM_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -Imodel/include -MMD -MP
 MODEL_SYSTEM_CONFIG := model/config/generated_events.cfg
 
 MODEL_SYSTEM_OBJS := $(addprefix $(MODEL_SYSTEM_DIR)/,\
-	codec8b10b.o link.o timing.o aligner.o slot.o encoder.o rate.o system.o case.o)
+	codec8b10b.o link.o timing.o aligner.o slot.o encoder.o rate.o system.o case.o spy.o)
 MODEL_SYSTEM_TOOLS := $(addprefix $(MODEL_SYSTEM_DIR)/,readout_model rate_run casegen frame_check)
 MODEL_SYSTEM_TESTS := $(addprefix $(MODEL_SYSTEM_DIR)/,test_codec test_timing test_aligner test_encoder test_system)
 MODEL_SYSTEM_LIBS = $(MODEL_SYSTEM_OBJS) $(MODEL_ENGINE_OBJS)

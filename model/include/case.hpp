@@ -62,6 +62,7 @@ struct CaseDef {
 bool load_case(const std::string& path, CaseDef& def, std::string& error);
 
 // Builds the pin stimulus of a case from the generated events of the base configuration.
-Stimulus build_stimulus(const CaseDef& def, const GeneratorConfig& base, std::vector<Event>* events_out = nullptr);
+Stimulus build_stimulus(const CaseDef& def, const GeneratorConfig& base, std::vector<Event>* events_out = nullptr,
+                        std::array<std::vector<LinkWord>, LINKS>* words_out = nullptr);
 
 }  // namespace readout

@@ -74,6 +74,8 @@ struct Era {
     RateSummary summary;
     std::array<std::array<std::vector<uint16_t>, TX_LANES>, OUT_LINKS> lanes;
     Time link_start = 0;
+    std::array<int64_t, SLOTS> slot_splits{};
+    bool splits_exact = true;
 };
 
 struct SystemResult {

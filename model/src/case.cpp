@@ -174,7 +174,8 @@ void put_symbol(std::vector<uint16_t>& lane, uint8_t byte, bool k, bool& dispari
 
 }  // namespace
 
-Stimulus build_stimulus(const CaseDef& def, const GeneratorConfig& base, std::vector<Event>* events_out) {
+Stimulus build_stimulus(const CaseDef& def, const GeneratorConfig& base, std::vector<Event>* events_out,
+                        std::array<std::vector<LinkWord>, LINKS>* words_out) {
     Stimulus stimulus;
     stimulus.comments.push_back("case " + def.name + ", written by casegen from tests/cases/top/" + def.name + ".case");
     for (const std::string& line : def.description) stimulus.comments.push_back(line);
@@ -255,6 +256,7 @@ Stimulus build_stimulus(const CaseDef& def, const GeneratorConfig& base, std::ve
                 if (word.kind == WordKind::Ee && bx >= stall.from_bx && bx < stall.to_bx) word.kind = WordKind::Idle;
             }
         }
+        if (words_out) (*words_out)[size_t(l)] = words;
 
         LaneSegment segment;
         double scale = 1.0 + def.drift_ppm[size_t(l)] * 1e-6;

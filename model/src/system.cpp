@@ -287,6 +287,14 @@ SystemResult run_system(const Stimulus& stimulus, const SystemParams& params) {
         era.summary = output.summary;
         era.lanes = output.lanes;
 
+        // Count the evicted cluster words of each slot, which a truncated event may have cut
+        for (size_t i = 0; i < output.events.size(); ++i) {
+            const EventOutcome& outcome = output.events[i];
+            int slot = int(era.aligned.events[i].seq % SLOTS);
+            for (uint32_t cluster : outcome.clusters) era.slot_splits[size_t(slot)] += cluster & 1;
+            if (outcome.truncation_possible || unpack_header(outcome.header).truncated) era.splits_exact = false;
+        }
+
         // Decide what the testbench can compare
         std::vector<std::pair<int64_t, std::string>> edge_seqs;
         for (const EdgeNote& note : era.aligned.edges) {
@@ -386,13 +394,17 @@ SystemResult run_system(const Stimulus& stimulus, const SystemParams& params) {
         add("OUT_FRAMES" + suffix, last.summary.framing[size_t(m)].frames, true);
         add("OUT_BACKLOG_MAX" + suffix, last.summary.max_backlog[size_t(m)], true);
     }
+    // Without any event near the insert limit no SP is skipped, so no cluster is lost
+    bool no_skip = last.summary.insert_stops == 0 && last.summary.truncation_possible == 0;
     for (int s = 0; s < SLOTS; ++s) {
         std::string suffix = "[" + std::to_string(s) + "]";
         add("SLOT_EVENTS" + suffix, last.summary.slot_events[size_t(s)], false);
         add("SLOT_CLUSTERS" + suffix, last.summary.slot_clusters[size_t(s)], false);
         add("SLOT_EVICTIONS" + suffix, last.summary.slot_evictions[size_t(s)], false);
-        add("SLOT_SKIPPED" + suffix, last.summary.slot_skipped[size_t(s)], true);
+        add("SLOT_SKIPPED" + suffix, last.summary.slot_skipped[size_t(s)], !no_skip);
         add("SLOT_QUEUE_MAX" + suffix, last.summary.max_slot_queue[size_t(s)], true);
+        add("SLOT_SPLITS" + suffix, last.slot_splits[size_t(s)], !last.splits_exact);
+        add("SLOT_LOST" + suffix, 0, !no_skip);
     }
     return result;
 }

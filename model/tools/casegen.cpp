@@ -6,6 +6,7 @@
 #include <sys/stat.h>
 
 #include "case.hpp"
+#include "spy.hpp"
 
 using namespace readout;
 
@@ -40,8 +41,13 @@ int main(int argc, char** argv) {
     }
 
     std::printf("casegen: %s, %lld BX\n", def.name.c_str(), (long long)def.end_bx);
-    Stimulus stimulus = build_stimulus(def, config);
+    std::array<std::vector<LinkWord>, LINKS> link_words;
+    Stimulus stimulus = build_stimulus(def, config, nullptr, &link_words);
     mkdir(out_dir.c_str(), 0755);
+    if (!write_spy_streams(out_dir, link_words, error)) {
+        std::fprintf(stderr, "casegen: %s\n", error.c_str());
+        return 1;
+    }
     std::string stimulus_path = out_dir + "/stimulus.txt";
     if (!write_stimulus(stimulus_path, stimulus)) {
         std::fprintf(stderr, "casegen: cannot write %s\n", stimulus_path.c_str());
