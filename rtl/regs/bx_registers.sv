@@ -19,11 +19,13 @@ module bx_registers
   input  logic        fc_unknown_pulse,
   input  logic        fc_parity_pulse,
   input  logic        bx_reset_pulse,
-  input  logic        fc_corrected_pulse,
-  input  logic        flywheel_reset_pulse
+  input  logic        flywheel_reset_pulse,
+  output logic        flywheel_enable
 );
 
-  localparam int COUNTERS = 5;
+  localparam logic [7:0] FLYWHEEL_INDEX = 8'h04;
+  localparam int COUNTERS = 4;
+  localparam logic [7:0] COUNTER_INDEX [COUNTERS] = '{8'h01, 8'h02, 8'h03, 8'h05};
 
   // Decode the access
   logic [7:0] index;
@@ -32,20 +34,28 @@ module bx_registers
   assign index = reg_address[7:0];
   assign in_range = reg_address[15:8] == 8'h01 && index <= 8'h05;
 
-  // Counters 0x0101 to 0x0105
+  // Counters FC_UNKNOWN, FC_PARITY, BX_RESETS and BX_FLYWHEEL
   logic [COUNTERS-1:0]       step;
   logic [COUNTERS-1:0][31:0] count;
 
-  assign step = {flywheel_reset_pulse, fc_corrected_pulse, bx_reset_pulse, fc_parity_pulse, fc_unknown_pulse};
+  assign step = {flywheel_reset_pulse, bx_reset_pulse, fc_parity_pulse, fc_unknown_pulse};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
     end else begin
       for (int i = 0; i < COUNTERS; i++)
-        count[i] <= counter_next(count[i], reg_valid && reg_write && in_range && index == 8'(i + 1),
+        count[i] <= counter_next(count[i], reg_valid && reg_write && in_range && index == COUNTER_INDEX[i],
                                  reg_wdata, 4'(step[i]));
     end
+  end
+
+  // Flywheel enable, on from reset
+  always_ff @(posedge clk) begin
+    if (rst)
+      flywheel_enable <= 1'b1;
+    else if (reg_valid && reg_write && in_range && index == FLYWHEEL_INDEX)
+      flywheel_enable <= reg_wdata[0];
   end
 
   // Answer in the next cycle
@@ -64,8 +74,12 @@ module bx_registers
         reg_status <= STATUS_READ_ONLY;
       else if (reg_valid && !reg_write && index == 8'h00)
         reg_rdata <= {seq, 4'd0, bxid};
+      else if (reg_valid && !reg_write && index == FLYWHEEL_INDEX)
+        reg_rdata <= {31'd0, flywheel_enable};
       else if (reg_valid && !reg_write)
-        reg_rdata <= count[index[2:0] - 3'd1];
+        for (int i = 0; i < COUNTERS; i++)
+          if (index == COUNTER_INDEX[i])
+            reg_rdata <= count[i];
     end
   end
 

@@ -49,9 +49,6 @@ module readout_top
   logic [15:0]      cfg_stall_limit;
   logic             cfg_flywheel;
 
-  // Hold the flywheel enabled, its FLYWHEEL reset value, until the bx registers drive it
-  assign cfg_flywheel = 1'b1;
-
   // Soft resets from the SOFT_RESET register, in the eth domain
   logic [LINKS-1:0] soft_reset_rx;
   logic             soft_reset_core;
@@ -597,8 +594,8 @@ module readout_top
     .fc_unknown_pulse    (fc_unknown_pulse),
     .fc_parity_pulse     (fc_parity_pulse),
     .bx_reset_pulse      (bx_reset_pulse),
-    .fc_corrected_pulse  (1'b0),
-    .flywheel_reset_pulse(1'b0)
+    .flywheel_reset_pulse(flywheel),
+    .flywheel_enable     (cfg_flywheel)
   );
 
   // Core registers and monitor

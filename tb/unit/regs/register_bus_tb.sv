@@ -315,8 +315,8 @@ module register_bus_tb;
   logic        fc_unknown_pulse = 1'b0;
   logic        fc_parity_pulse = 1'b0;
   logic        bx_reset_pulse = 1'b0;
-  logic        fc_corrected_pulse = 1'b0;
   logic        flywheel_reset_pulse = 1'b0;
+  logic        flywheel_enable;
   logic [15:0] seq = 16'h1234;
   logic [11:0] bxid = 12'd3000;
 
@@ -335,8 +335,8 @@ module register_bus_tb;
     .fc_unknown_pulse    (fc_unknown_pulse),
     .fc_parity_pulse     (fc_parity_pulse),
     .bx_reset_pulse      (bx_reset_pulse),
-    .fc_corrected_pulse  (fc_corrected_pulse),
-    .flywheel_reset_pulse(flywheel_reset_pulse)
+    .flywheel_reset_pulse(flywheel_reset_pulse),
+    .flywheel_enable     (flywheel_enable)
   );
 
   logic [15:0]                 deadline;
@@ -698,6 +698,22 @@ module register_bus_tb;
     repeat (count) @(posedge eth_clk);
   endtask
 
+  // FLYWHEEL reads 1 from reset and drives the enable output. The check runs in its own process when the
+  // domain register case asks for it, because Verilator 5.046 splits the main sequence badly when it grows.
+  bit flywheel_check_start = 1'b0;
+  bit flywheel_check_done = 1'b0;
+
+  initial begin
+    wait (flywheel_check_start);
+    expect_equal("flywheel enable output", 32'(flywheel_enable), 32'd1);
+    write_expect(16'h0104, 32'd0, OK);
+    read_expect(16'h0104, OK, 32'd0);
+    expect_equal("flywheel enable output", 32'(flywheel_enable), 32'd0);
+    write_expect(16'h0104, 32'd1, OK);
+    read_expect(16'h0104, OK, 32'd1);
+    flywheel_check_done = 1'b1;
+  end
+
   // Pulse one of the bx counter inputs for one bx cycle
   task automatic pulse_bx(input int which);
     @(negedge bx_clk);
@@ -705,14 +721,12 @@ module register_bus_tb;
       0: fc_unknown_pulse = 1'b1;
       1: fc_parity_pulse = 1'b1;
       2: bx_reset_pulse = 1'b1;
-      3: fc_corrected_pulse = 1'b1;
       default: flywheel_reset_pulse = 1'b1;
     endcase
     @(negedge bx_clk);
     fc_unknown_pulse = 1'b0;
     fc_parity_pulse = 1'b0;
     bx_reset_pulse = 1'b0;
-    fc_corrected_pulse = 1'b0;
     flywheel_reset_pulse = 1'b0;
   endtask
 
@@ -878,7 +892,6 @@ module register_bus_tb;
     repeat (3) pulse_bx(0);
     pulse_bx(1);
     repeat (2) pulse_bx(2);
-    repeat (4) pulse_bx(3);
     repeat (5) pulse_bx(4);
     start_request();
     for (int i = 1; i <= 5; i++)
@@ -888,9 +901,11 @@ module register_bus_tb;
     expect_read(0, OK, 32'd3);
     expect_read(1, OK, 32'd1);
     expect_read(2, OK, 32'd2);
-    expect_read(3, OK, 32'd4);
+    expect_read(3, OK, 32'd1);
     expect_read(4, OK, 32'd5);
     expect_read(5, NO_REGISTER, 32'd0);
+    flywheel_check_start = 1'b1;
+    wait (flywheel_check_done);
     write_expect(16'h0102, 32'd100, OK);
     read_expect(16'h0102, OK, 32'd100);
     read_expect(16'h0400, OK, 32'd286);
