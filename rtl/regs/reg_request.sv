@@ -398,7 +398,6 @@ module reg_request
           to_readback <= access_address == SPY_READ_DATA_ADDRESS;
           access_wdata <= word;
           block_count_good <= word != 32'd0 && word <= 32'(MAX_BLOCK_WORDS) && word[9:0] <= block_limit;
-          value <= '0;
           state <= RUN_DECIDE;
         end
 
@@ -433,11 +432,9 @@ module reg_request
           expired <= 1'b0;
           if (target_none) begin
             status <= STATUS_NO_REGISTER;
-            value <= '0;
             state <= after_access;
           end else if (to_readback && access_write) begin
             status <= STATUS_READ_ONLY;
-            value <= '0;
             state <= RUN_STATUS;
           end else begin
             access_valid <= to_readback ? '0 : target_select;
@@ -447,23 +444,20 @@ module reg_request
 
         // Wait for the answer, the readback word or the time-out
         RUN_WAIT: begin
+          value <= to_readback ? readback_data : done_rdata;
           if (to_readback && readback_dead) begin
             status <= STATUS_TIMEOUT;
-            value <= '0;
             timeout_pulse <= 1'b1;
             state <= after_access;
           end else if (to_readback && readback_valid) begin
             status <= STATUS_OK;
-            value <= readback_data;
             state <= after_access;
           end else if (!to_readback && done) begin
             status <= done_status;
-            value <= done_status == STATUS_OK ? done_rdata : 32'd0;
             timeout_pulse <= done_status == STATUS_TIMEOUT;
             state <= after_access;
           end else if (expired) begin
             status <= STATUS_TIMEOUT;
-            value <= '0;
             timeout_pulse <= 1'b1;
             access_cancel[target] <= !to_readback;
             state <= after_access;
@@ -513,7 +507,7 @@ module reg_request
         RUN_VALUE: begin
           run_write <= 1'b1;
           run_write_address <= record_address + 9'd1;
-          run_write_data <= value;
+          run_write_data <= status == STATUS_OK ? value : 32'd0;
           state <= RUN_NEXT;
         end
 
