@@ -388,6 +388,39 @@ int main() {
         check(event && event->close_seq == seq(104), "EE of the new epoch covers s = 102");
     }
 
+    std::printf("aligner: a link goes on in its epoch through a flywheel epoch start its front end missed\n");
+    {
+        // The flywheel starts an epoch one orbit after the BX reset at 10, and the
+        // front end of link 0 saw no BX reset there. Link 1 is aligned just before it.
+        const int64_t orbit_end = 10 + ORBIT_BX;
+        for (int flywheel = 1; flywheel >= 0; --flywheel) {
+            Fixture fixture;
+            base(fixture);
+            fixture.timing.bx_resets = {seq(10), seq(orbit_end)};
+            if (flywheel) fixture.timing.flywheel_starts = {seq(orbit_end)};
+            auto& items = fixture.items[0];
+            for (int64_t bx = 70; bx < orbit_end + 240; bx += 60) {
+                if (bx > orbit_end && bx <= orbit_end + 60)
+                    items.push_back(sp(double(orbit_end + 20) + 0.2, 0, 20, 7, 7, 0x01));
+                items.push_back(ee(double(bx) + 0.5, int((bx - 10) % ORBIT_BX), true));
+            }
+            fixture.items[1] = {aligned(double(orbit_end - 100)), ee(double(orbit_end - 50), 100, false)};
+            AlignerResult result = fixture.run(orbit_end + 100);
+            if (flywheel) {
+                check(result.drops.empty(), "no drop at the flywheel epoch start");
+                const AlignedEvent* event = find(result, orbit_end + 20);
+                check(event && !(event->missing & 1) && event->chips[0].size() == 1,
+                      "the SP after the flywheel epoch start is kept in its event");
+                event = find(result, orbit_end);
+                check(event && event->epoch_start && event->bxid == 0, "the flywheel epoch start has BXID 0");
+                check(result.counters.joins[1] == 0, "an aligned link does not join at a flywheel epoch start");
+            } else {
+                check(!result.drops.empty() && result.drops[0].link == 0 && result.drops[0].cause == DropCause::Protocol,
+                      "the same stream at a BX reset command is a protocol error");
+            }
+        }
+    }
+
     std::printf("aligner: a closing EE must cover the BX before the next BX reset\n");
     {
         Fixture fixture;
