@@ -283,7 +283,14 @@ module reg_request
     end
   end
 
-  assign readback_ready = state == RUN_WAIT && to_readback && !access_write && !readback_dead;
+  // Register the readback domain's state, which comes from the clock watch across the unit
+  logic readback_stopped;
+
+  always_ff @(posedge clk) begin
+    readback_stopped <= rst || readback_dead;
+  end
+
+  assign readback_ready = state == RUN_WAIT && to_readback && !access_write && !readback_stopped;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -445,7 +452,7 @@ module reg_request
         // Wait for the answer, the readback word or the time-out
         RUN_WAIT: begin
           value <= to_readback ? readback_data : done_rdata;
-          if (to_readback && readback_dead) begin
+          if (to_readback && readback_stopped) begin
             status <= STATUS_TIMEOUT;
             timeout_pulse <= 1'b1;
             state <= after_access;
