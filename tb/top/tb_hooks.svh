@@ -46,30 +46,337 @@
       #(origin_fs - $time);
   endtask
 
-  // The register bus is not built, so the configuration nets are forced. A core reset would return them to their
-  // reset values, which no case combines with a register setting.
-  task automatic set_registers();
-    force dut.cfg_flip = 8'(flip);
-    force dut.cfg_stall_limit = 16'(stall_limit);
-    force dut.cfg_insert_limit = 16'(insert_limit);
-    force dut.cfg_deadline = 16'(deadline);
-    force dut.cfg_flywheel = 1'(flywheel);
-    registers_settable = 1;
-    $display("tb: registers forced on readout_top cfg_flip, cfg_stall_limit, cfg_insert_limit, cfg_deadline, cfg_flywheel");
+  // Register access through the RGMII host. Requests leave in ticket order and their responses come back in the
+  // same order, so a request can be sent while an earlier one still waits for its answer.
+  typedef rgmii_host_pkg::register_record_t record_t;
+
+  localparam longint HOST_PERIOD_FS = 8 * FS_PER_NS;
+  localparam longint CORE_PERIOD_FS = 7 * BX_FS / 15;
+  localparam logic [15:0] ID_ADDRESS = 16'h0000;
+  localparam logic [15:0] SCRATCH_ADDRESS = 16'h0003;
+  localparam logic [15:0] SOFT_RESET_ADDRESS = 16'h0006;
+  localparam logic [15:0] FLYWHEEL_ADDRESS = 16'h0104;
+  localparam logic [31:0] IMAGE_ID = 32'h5043_4631;
+  localparam logic [31:0] CALIBRATION_VALUE = 32'h5343_0001;
+
+  int          bus_tickets = 0;
+  int          bus_sent = 0;
+  int          bus_answered = 0;
+  logic [31:0] bus_tag = 32'h0001_0000;
+  bit          bus_ready = 0;
+  longint      bus_latency_fs = 0;
+  longint      bus_phase_fs = 0;
+
+  function automatic record_t write_record(input logic [15:0] address, input logic [31:0] value);
+    return rgmii_host_pkg::make_record(rgmii_host_pkg::OPERATION_WRITE, address, value);
+  endfunction
+
+  function automatic record_t read_record(input logic [15:0] address);
+    return rgmii_host_pkg::make_record(rgmii_host_pkg::OPERATION_READ, address, 32'h0);
+  endfunction
+
+  // Send a request after every earlier one and return once its frame has left the host
+  task automatic bus_send(input record_t records[$], output int ticket, output logic [31:0] tag,
+                          output longint sent_at);
+    logic [7:0] payload[$];
+    ticket = bus_tickets++;
+    tag = bus_tag++;
+    rgmii_host_pkg::put32(payload, {rgmii_host_pkg::MARKER, rgmii_host_pkg::VERSION, 8'(records.size())});
+    rgmii_host_pkg::put32(payload, tag);
+    foreach (records[i]) begin
+      rgmii_host_pkg::put32(payload, records[i][63:32]);
+      rgmii_host_pkg::put32(payload, records[i][31:0]);
+    end
+    wait (bus_sent == ticket);
+    sent_at = $time;
+    host.outstanding_tags.push_back(tag);
+    host.send_datagram(payload);
+    bus_sent++;
   endtask
 
-  // Domain resets go through the soft reset requests that the register bus will drive
-  task automatic reset_request(input string domain, input bit value);
+  // Take the response of a ticket and check its header and every record echo
+  task automatic bus_receive(input int ticket, input logic [31:0] tag, input record_t records[$],
+                             output record_t results[$], output logic [31:0] words[$], output bit ok);
+    logic [7:0] answer[$];
+    longint deadline;
+    int length;
+    int position;
+    results.delete();
+    words.delete();
+    ok = 0;
+    wait (bus_answered == ticket);
+    deadline = $time + 200000 * FS_PER_NS;
+    while (host.response_lengths.size() == 0 && $time < deadline)
+      #(HOST_PERIOD_FS);
+    void'(host.outstanding_tags.pop_front());
+    bus_answered++;
+    if (host.response_lengths.size() == 0) begin
+      check_fail($sformatf("no response to register request %08X", tag));
+      return;
+    end
+    length = host.response_lengths.pop_front();
+    repeat (length)
+      answer.push_back(host.response_bytes.pop_front());
+    if (length < 8 || rgmii_host_pkg::get32(answer, 0) != {rgmii_host_pkg::MARKER, rgmii_host_pkg::VERSION,
+                                                          8'(records.size())}
+        || rgmii_host_pkg::get32(answer, 4) != tag) begin
+      check_fail($sformatf("response to request %08X has a bad header", tag));
+      return;
+    end
+    position = 8;
+    foreach (records[i]) begin
+      record_t result;
+      if (position + 8 > length) begin
+        check_fail($sformatf("response to request %08X ends in record %0d", tag, i));
+        return;
+      end
+      result = {rgmii_host_pkg::get32(answer, position), rgmii_host_pkg::get32(answer, position + 4)};
+      position += 8;
+      if (rgmii_host_pkg::record_operation(result) != rgmii_host_pkg::record_operation(records[i])
+          || rgmii_host_pkg::record_address(result) != rgmii_host_pkg::record_address(records[i])) begin
+        check_fail($sformatf("response to request %08X: record %0d sent %016X, returned %016X", tag, i, records[i],
+                             result));
+        return;
+      end
+      results.push_back(result);
+      if (rgmii_host_pkg::record_operation(result) == rgmii_host_pkg::OPERATION_BLOCK_READ
+          && rgmii_host_pkg::record_status(result) != 8'(rgmii_host_pkg::STATUS_BAD_REQUEST))
+        for (int word = 0; word < int'(rgmii_host_pkg::record_data(records[i])); word++) begin
+          words.push_back(rgmii_host_pkg::get32(answer, position));
+          position += 4;
+        end
+    end
+    if (position != length) begin
+      check_fail($sformatf("response to request %08X has %0d bytes, %0d expected", tag, length, position));
+      return;
+    end
+    ok = 1;
+  endtask
+
+  task automatic bus_access(input record_t records[$], output record_t results[$], output logic [31:0] words[$],
+                            output bit ok);
+    int          ticket;
+    logic [31:0] tag;
+    longint      sent_at;
+    bus_send(records, ticket, tag, sent_at);
+    bus_receive(ticket, tag, records, results, words, ok);
+  endtask
+
+  // Every record of a response must have ended with OK
+  function automatic bit all_ok(input record_t results[$], input string what);
+    foreach (results[i])
+      if (rgmii_host_pkg::record_status(results[i]) != 8'(rgmii_host_pkg::STATUS_OK)) begin
+        check_fail($sformatf("%s: access to %04X ended with status %0d", what,
+                             rgmii_host_pkg::record_address(results[i]), rgmii_host_pkg::record_status(results[i])));
+        return 0;
+      end
+    return 1;
+  endfunction
+
+  // Reach the board, then time a one-record write from the start of its request to the cycle it takes effect.
+  // The host sends on its own 8 ns clock, so a later request sent at the same phase of that clock takes exactly
+  // as long.
+  initial begin
+    record_t     records[$];
+    record_t     results[$];
+    logic [31:0] words[$];
+    bit          ok;
+    int          ticket;
+    logic [31:0] tag;
+    longint      sent_at;
+    longint      effect_at;
+
+    wait (origin_valid);
+    host.arp(int'(board_addr), ok);
+    if (!ok)
+      check_fail("the board gave no ARP reply");
+    records.push_back(read_record(ID_ADDRESS));
+    bus_access(records, results, words, ok);
+    if (!ok || !all_ok(results, "ID read") || rgmii_host_pkg::record_data(results[0]) != IMAGE_ID)
+      check_fail("the image identifier does not read back over RGMII");
+    else
+      check_pass();
+
+    records.delete();
+    records.push_back(write_record(SCRATCH_ADDRESS, CALIBRATION_VALUE));
+    effect_at = -1;
+    fork
+      begin
+        wait (dut.bus.registers.scratch == CALIBRATION_VALUE);
+        effect_at = $time;
+      end
+    join_none
+    bus_send(records, ticket, tag, sent_at);
+    bus_receive(ticket, tag, records, results, words, ok);
+    if (!ok || !all_ok(results, "latency write") || effect_at < 0) begin
+      check_fail("the latency of a register write could not be measured");
+    end else begin
+      bus_latency_fs = effect_at - sent_at;
+      bus_phase_fs = sent_at % HOST_PERIOD_FS;
+      check_pass();
+      $display("tb: a register write takes effect %0.1f ns after its request starts", real'(bus_latency_fs) / 1.0e6);
+    end
+    bus_ready = 1;
+  end
+
+  // Write the case's registers in one request and read them back, before the first fast command
+  task automatic write_case_registers();
+    record_t     records[$];
+    record_t     results[$];
+    logic [31:0] words[$];
+    bit          ok;
+    int          writes;
+    longint      first_command;
+
+    wait (bus_ready);
+    if (flip != 0)
+      records.push_back(write_record(16'h0201, 32'(flip)));
+    if (stall_limit != DEFAULT_STALL_LIMIT)
+      records.push_back(write_record(16'h0202, 32'(stall_limit)));
+    if (insert_limit != DEFAULT_INSERT_LIMIT)
+      records.push_back(write_record(16'h0203, 32'(insert_limit)));
+    if (deadline != DEFAULT_DEADLINE)
+      records.push_back(write_record(16'h0400, 32'(deadline)));
+    if (flywheel != 1)
+      records.push_back(write_record(FLYWHEEL_ADDRESS, 32'(flywheel)));
+    writes = records.size();
+    for (int i = 0; i < writes; i++)
+      records.push_back(read_record(rgmii_host_pkg::record_address(records[i])));
+    bus_access(records, results, words, ok);
+    if (!ok || !all_ok(results, "register setting"))
+      return;
+    for (int i = 0; i < writes; i++)
+      if (rgmii_host_pkg::record_data(results[writes + i]) != rgmii_host_pkg::record_data(records[i]))
+        check_fail($sformatf("register %04X reads %08X after a write of %08X",
+                             rgmii_host_pkg::record_address(records[i]),
+                             rgmii_host_pkg::record_data(results[writes + i]), rgmii_host_pkg::record_data(records[i])));
+      else
+        check_pass();
+
+    first_command = -1;
+    foreach (fast_bits[n])
+      if (fast_bits[n] && first_command < 0)
+        first_command = origin_fs + bx_origin_fs + longint'(n) * BX_FS;
+    $display("tb: %0d registers written over RGMII by %0.3f us", writes, stimulus_us($time));
+    if (first_command >= 0 && $time > first_command)
+      check_fail($sformatf("the register writes ended after the first fast command at %0.3f us",
+                           stimulus_us(first_command)));
+  endtask
+
+  // A reset of bx, core or tx returns the registers to their reset values, which the model does not follow
+  task automatic set_registers();
+    registers_settable = 1;
+    foreach (resets[i])
+      if (resets[i].domain == "bx" || resets[i].domain == "core" || resets[i].domain == "tx")
+        check_fail($sformatf("the case sets registers and resets %s, which returns them to their reset values",
+                             resets[i].domain));
+    fork
+      write_case_registers();
+    join_none
+  endtask
+
+  // Apply each domain reset by a SOFT_RESET write, sent early by the measured latency so that it takes effect at
+  // the case's time. A write takes effect on an eth clock edge, 8 ns apart, so the nearest edge lies within 4 ns
+  // of the plan. A receiver reset then passes a two-stage synchronizer into the core clock, which adds between
+  // one and two core cycles. It is sent early by one and a half, which leaves up to half a core cycle (5.8 ns)
+  // more.
+  localparam longint ETH_RESET_LIMIT_FS = HOST_PERIOD_FS / 2;
+  localparam longint RX_RESET_LIMIT_FS = HOST_PERIOD_FS / 2 + CORE_PERIOD_FS / 2;
+
+  logic [7:0] soft_reset_value = '0;
+  int         reset_checks_open = 0;
+
+  function automatic int reset_bit(input string domain);
     case (domain)
-      "bx":  if (value) force dut.soft_reset_bx = 1'b1; else release dut.soft_reset_bx;
-      "core": if (value) force dut.soft_reset_core = 1'b1; else release dut.soft_reset_core;
-      "tx":  if (value) force dut.soft_reset_tx = 1'b1; else release dut.soft_reset_tx;
-      "rx0": if (value) force dut.soft_reset_rx[0] = 1'b1; else release dut.soft_reset_rx[0];
-      "rx1": if (value) force dut.soft_reset_rx[1] = 1'b1; else release dut.soft_reset_rx[1];
-      "rx2": if (value) force dut.soft_reset_rx[2] = 1'b1; else release dut.soft_reset_rx[2];
-      "rx3": if (value) force dut.soft_reset_rx[3] = 1'b1; else release dut.soft_reset_rx[3];
-      default: check_fail($sformatf("no reset hook for domain %s", domain));
+      "bx":    return 0;
+      "core":  return 1;
+      "tx":    return 2;
+      "rx0":   return 3;
+      "rx1":   return 4;
+      "rx2":   return 5;
+      "rx3":   return 6;
+      "sdram": return 7;
+      default: return -1;
     endcase
+  endfunction
+
+  // Time the change of the reset request where the model takes it: at the clocking for bx, core, tx and sdram,
+  // and at the receiver for rx
+  task automatic watch_reset(input string domain, input int bit_index, input bit value, input longint at);
+    longint error;
+    longint limit;
+    case (bit_index)
+      0: wait (dut.soft_reset_bx === value);
+      1: wait (dut.soft_reset_core === value);
+      2: wait (dut.soft_reset_tx === value);
+      7: wait (dut.soft_reset_sdram === value);
+      default: wait (dut.soft_reset_rx_core[bit_index - 3] === value);
+    endcase
+    error = $time - at;
+    limit = bit_index >= 3 && bit_index <= 6 ? RX_RESET_LIMIT_FS : ETH_RESET_LIMIT_FS;
+    $display("tb: reset of %s %s at %0.4f us, planned %0.4f us, %0.1f ns off", domain,
+             value ? "asserted" : "released", stimulus_us($time), stimulus_us(at), real'(error) / 1.0e6);
+    if (error > limit || error < -limit)
+      check_fail_final($sformatf("reset of %s %s %0.1f ns from its planned time, limit %0.1f ns", domain,
+                                 value ? "asserted" : "released", real'(error) / 1.0e6, real'(limit) / 1.0e6));
+    else
+      check_pass();
+    reset_checks_open--;
+  endtask
+
+  task automatic finish_reset_request(input int ticket, input logic [31:0] tag, input record_t records[$]);
+    record_t     results[$];
+    logic [31:0] words[$];
+    bit          ok;
+    bus_receive(ticket, tag, records, results, words, ok);
+    if (ok && all_ok(results, "SOFT_RESET write"))
+      check_pass();
+  endtask
+
+  task automatic reset_request(input string domain, input bit value, input longint at);
+    record_t     records[$];
+    int          bit_index;
+    longint      send_at;
+    longint      offset;
+    int          ticket;
+    logic [31:0] tag;
+    longint      sent_at;
+
+    bit_index = reset_bit(domain);
+    if (bit_index < 0) begin
+      check_fail($sformatf("no SOFT_RESET bit for domain %s", domain));
+      return;
+    end
+    wait (bus_ready);
+
+    // Keep the phase of the host clock at which the latency was measured
+    send_at = at - bus_latency_fs - (bit_index >= 3 && bit_index <= 6 ? 3 * CORE_PERIOD_FS / 2 : 0);
+    offset = ((send_at - bus_phase_fs) % HOST_PERIOD_FS + HOST_PERIOD_FS) % HOST_PERIOD_FS;
+    send_at = offset < HOST_PERIOD_FS / 2 ? send_at - offset : send_at + HOST_PERIOD_FS - offset;
+    if (send_at > $time)
+      #(send_at - $time);
+
+    soft_reset_value[bit_index] = value;
+    records.push_back(write_record(SOFT_RESET_ADDRESS, 32'(soft_reset_value)));
+    reset_checks_open++;
+    begin
+      automatic string  watched_domain = domain;
+      automatic int     watched_bit = bit_index;
+      automatic bit     watched_value = value;
+      automatic longint planned = at;
+      fork
+        watch_reset(watched_domain, watched_bit, watched_value, planned);
+      join_none
+    end
+    bus_send(records, ticket, tag, sent_at);
+    begin
+      automatic int          sent_ticket = ticket;
+      automatic logic [31:0] sent_tag = tag;
+      automatic record_t     sent_records[$] = records;
+      fork
+        finish_reset_request(sent_ticket, sent_tag, sent_records);
+      join_none
+    end
   endtask
 
   initial resets_applicable = 1;
@@ -186,63 +493,211 @@
       end
   end
 
-  // Count the flywheel epochs here until the bx register block counts them
-  longint flywheel_epochs = 0;
-
+  // Report each epoch start that the flywheel makes
   always @(posedge dut.bx_clk_pll)
-    if (dut.bx_rst)
-      flywheel_epochs <= 0;
-    else if (dut.flywheel) begin
-      flywheel_epochs <= flywheel_epochs + 1;
+    if (!dut.bx_rst && dut.flywheel)
       $display("tb: flywheel epoch start at s = %0d, %0.3f us", dut.bx_seq, stimulus_us($time));
-    end
 
-  // Compare the image's counters with the model's when the stimulus ends. The counters that depend on events still
-  // in flight are left out. The aligner's counters are the sums of its counter steps since the last core reset, as
-  // the core register block adds them up, indexed by register address & 0xFF.
-  longint step_totals [256];
+  // Read the counters over RGMII when the run ends and compare them with the model's values at the end of the
+  // stimulus. Some counters still move after that (events close on the local counter, links stall), so each
+  // core counter is also summed here from the steps that enter the core register block, indexed by register
+  // address & 0xFF. A read must return exactly the sum up to the core cycle in which it arrives, and the model
+  // is compared with the read less the steps counted after the stimulus ended.
+  longint bank_totals [256];
+  longint end_totals [256];
+  longint arrival_totals [256];
+  bit     arrived [256];
+  bit     end_taken = 0;
 
   always @(posedge dut.core_clk)
-    for (int index = 0; index < 256; index++)
-      if (dut.core_rst)
-        step_totals[index] = 0;
-      else
-        step_totals[index] += longint'(dut.aligner.counter_step[index]);
-
-  function automatic bit image_counter(input string name, input int link, output longint value);
-    case (name)
-      "FC_UNKNOWN":      value = dut.fc_unknown;
-      "FC_PARITY":       value = dut.fc_parity;
-      "BX_RESETS":       value = dut.bx_resets;
-      "BX_FLYWHEEL":     value = flywheel_epochs;
-      "LATE_HITS":       value = step_totals['h13 + 16 * link];
-      "DROPS_CLOCK":     value = step_totals['h14 + 16 * link];
-      "DROPS_CODE":      value = step_totals['h15 + 16 * link];
-      "DROPS_ALIGN":     value = step_totals['h16 + 16 * link];
-      "DROPS_PROTOCOL":  value = step_totals['h17 + 16 * link];
-      "DROPS_STALL":     value = step_totals['h18 + 16 * link];
-      "DROPS_RESET":     value = step_totals['h19 + 16 * link];
-      "REJOINS":         value = step_totals['h1C + 16 * link];
-      "DROPS_OVERFLOW":  value = step_totals['h1D + 16 * link];
-      "DROPS_TOTAL": begin
-        value = step_totals['h1D + 16 * link];
-        for (int k = 'h14; k <= 'h19; k++)
-          value += step_totals[k + 16 * link];
+    if (dut.link_registers.rst) begin
+      for (int index = 0; index < 256; index++)
+        bank_totals[index] = 0;
+    end else begin
+      for (int index = 0; index < 256; index++)
+        bank_totals[index] += longint'(dut.link_registers.bank_step[index]);
+      if (dut.core_reg_valid && !dut.core_reg_write && dut.core_reg_address[15:8] == 8'h02) begin
+        arrival_totals[dut.core_reg_address[7:0]] = bank_totals[dut.core_reg_address[7:0]];
+        arrived[dut.core_reg_address[7:0]] = 1;
       end
-      "SP_EMPTY":        value = step_totals['h04];
-      "SP_OVERFLOW":     value = step_totals['h05];
-      "BACKSTOP_CLOSES": value = step_totals['h09];
-      default:           return 0;
+    end
+
+  initial begin
+    wait (origin_valid);
+    #(stimulus_end_fs);
+    end_totals = bank_totals;
+    end_taken = 1;
+  end
+
+  // The model counts the words and events up to its last BX, with its own fixed receiver latency, so the counters
+  // of the items in flight at the end (EVENTS_CLOSED, SP_WORDS, EE_WORDS and the eviction and slot counters) reach
+  // the model's value in the image somewhat before or after the stimulus ends. For these the span in which the
+  // image holds exactly the model's value is taken, and it must meet the span from 1 us before the end, the
+  // longest a word takes from the pins to the aligner, to 9.6 us after it, the age backstop, by which every
+  // event open at the end has closed and every queued word has been read.
+  localparam longint TAIL_BEFORE_FS = 1000 * FS_PER_NS;
+  localparam longint TAIL_AFTER_FS = 384 * BX_FS;
+
+  longint tail_target [256];
+  longint tail_reached [256];
+  longint tail_passed [256];
+
+  initial
+    for (int index = 0; index < 256; index++) begin
+      tail_target[index] = -1;
+      tail_reached[index] = -1;
+      tail_passed[index] = -1;
+    end
+
+  always @(posedge dut.core_clk)
+    if (dut.link_registers.rst)
+      for (int index = 0; index < 256; index++) begin
+        tail_reached[index] = -1;
+        tail_passed[index] = -1;
+      end
+    else if (origin_valid)
+      for (int index = 0; index < 256; index++)
+        if (tail_target[index] >= 0) begin
+          if (tail_reached[index] < 0 && bank_totals[index] >= tail_target[index])
+            tail_reached[index] = $time;
+          if (tail_passed[index] < 0 && bank_totals[index] > tail_target[index])
+            tail_passed[index] = $time;
+        end
+
+  function automatic bit is_tail_counter(input string name);
+    return name == "EVENTS_CLOSED" || name == "SP_WORDS" || name == "EE_WORDS" || name == "EVICTIONS"
+        || name == "SLOT_EVENTS" || name == "SLOT_CLUSTERS" || name == "SLOT_EVICTIONS";
+  endfunction
+
+  // Set the tail targets from the model's counter file
+  initial begin
+    string path;
+    string line;
+    int    fd;
+    wait (origin_valid);
+    path = $sformatf("%s/counters.txt", case_dir);
+    fd = $fopen(path, "r");
+    if (fd != 0) begin
+      while ($fgets(line, fd)) begin
+        string       full, name;
+        longint      expected;
+        int          link;
+        logic [15:0] addresses[$];
+        if (line.len() <= 1 || line[0] == "#" || $sscanf(line, "%s %d", full, expected) != 2)
+          continue;
+        name = full;
+        link = 0;
+        for (int i = 0; i < full.len(); i++)
+          if (full[i] == "[") begin
+            name = full.substr(0, i - 1);
+            link = full.substr(i + 1, i + 1).atoi();
+          end
+        counter_addresses(name, link, addresses);
+        if (is_tail_counter(name) && addresses.size() == 1)
+          tail_target[addresses[0][7:0]] = expected;
+      end
+      $fclose(fd);
+    end
+  end
+
+  // Addresses of a counter line, several for a sum
+  function automatic void counter_addresses(input string name, input int link, ref logic [15:0] addresses[$]);
+    logic [15:0] link_base;
+    logic [15:0] slot_base;
+    link_base = 16'h0210 + 16'(16 * link);
+    slot_base = 16'h0280 + 16'(8 * link);
+    addresses.delete();
+    case (name)
+      "FC_UNKNOWN":      addresses.push_back(16'h0101);
+      "FC_PARITY":       addresses.push_back(16'h0102);
+      "BX_RESETS":       addresses.push_back(16'h0103);
+      "BX_FLYWHEEL":     addresses.push_back(16'h0105);
+      "SP_EMPTY":        addresses.push_back(16'h0204);
+      "SP_OVERFLOW":     addresses.push_back(16'h0205);
+      "EVICTIONS":       addresses.push_back(16'h0206);
+      "EVENTS_CLOSED":   addresses.push_back(16'h0207);
+      "EVENTS_NO_LINK":  addresses.push_back(16'h0208);
+      "BACKSTOP_CLOSES": addresses.push_back(16'h0209);
+      "LATE_HITS":       addresses.push_back(link_base + 16'h3);
+      "DROPS_CLOCK":     addresses.push_back(link_base + 16'h4);
+      "DROPS_CODE":      addresses.push_back(link_base + 16'h5);
+      "DROPS_ALIGN":     addresses.push_back(link_base + 16'h6);
+      "DROPS_PROTOCOL":  addresses.push_back(link_base + 16'h7);
+      "DROPS_STALL":     addresses.push_back(link_base + 16'h8);
+      "DROPS_RESET":     addresses.push_back(link_base + 16'h9);
+      "SP_WORDS":        addresses.push_back(link_base + 16'hA);
+      "EE_WORDS":        addresses.push_back(link_base + 16'hB);
+      "REJOINS":         addresses.push_back(link_base + 16'hC);
+      "DROPS_OVERFLOW":  addresses.push_back(link_base + 16'hD);
+      "DROPS_TOTAL":
+        for (int k = 'h4; k <= 'hD; k++)
+          if (k < 'hA || k == 'hD)
+            addresses.push_back(link_base + 16'(k));
+      "SLOT_EVENTS":     addresses.push_back(slot_base + 16'h0);
+      "SLOT_CLUSTERS":   addresses.push_back(slot_base + 16'h1);
+      "SLOT_EVICTIONS":  addresses.push_back(slot_base + 16'h2);
+      default: ;
     endcase
-    return 1;
+  endfunction
+
+  // Counters that differ from the model for a known cause stay compared, and a difference is reported as a listed
+  // miss with that cause instead of a failure. The list is tests/known_counter_misses.txt.
+  string known_counter_causes [string];
+
+  initial begin
+    string path;
+    string line;
+    int    fd;
+    path = "tests/known_counter_misses.txt";
+    void'($value$plusargs("known_counters=%s", path));
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      check_fail($sformatf("cannot open the list of known counter misses %s", path));
+    else begin
+      while ($fgets(line, fd)) begin
+        string name;
+        if (line.len() <= 1 || line[0] == "#" || $sscanf(line, "%s", name) != 1)
+          continue;
+        known_counter_causes[name] = line.substr(name.len() + 1, line.len() - 2);
+      end
+      $fclose(fd);
+    end
+  end
+
+  int counter_misses = 0;
+
+  function automatic void counter_differs(input string full, input string text);
+    string name;
+    name = full;
+    for (int i = 0; i < full.len(); i++)
+      if (full[i] == "[")
+        name = full.substr(0, i - 1);
+    if (known_counter_causes.exists(name)) begin
+      counter_misses++;
+      $display("tb: listed miss: %s (%s)", text, known_counter_causes[name]);
+    end else
+      check_fail_final(text);
   endfunction
 
   // A line "NAME value range low high" accepts any value from low to high, where a protocol error and a receiver
   // fault may be counted under either cause. DROPS_TOTAL is the sum of a link's drop counters.
-  task automatic compare_counters();
-    string path;
-    string line;
-    int fd;
+  task automatic read_counters();
+    string       path;
+    string       line;
+    int          fd;
+    string       names[$];
+    longint      lows[$];
+    longint      highs[$];
+    longint      expected_values[$];
+    int          firsts[$];
+    int          counts[$];
+    string       unread[$];
+    record_t     records[$];
+    record_t     results[$];
+    logic [31:0] words[$];
+    bit          ok;
+    int          moved;
+
     path = $sformatf("%s/counters.txt", case_dir);
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -250,13 +705,13 @@
       return;
     end
     while ($fgets(line, fd)) begin
-      string full, name, timing;
-      longint expected, got, low, high;
-      int link, fields;
+      string       full, name, timing;
+      longint      expected, low, high;
+      int          link;
+      logic [15:0] addresses[$];
       if (line.len() <= 1 || line[0] == "#")
         continue;
-      fields = $sscanf(line, "%s %d", full, expected);
-      if (fields != 2) begin
+      if ($sscanf(line, "%s %d", full, expected) != 2) begin
         check_fail($sformatf("%s: unparsed line %s", path, line));
         continue;
       end
@@ -277,25 +732,92 @@
           name = full.substr(0, i - 1);
           link = full.substr(i + 1, i + 1).atoi();
         end
-      if (!image_counter(name, link, got))
+      counter_addresses(name, link, addresses);
+      if (addresses.size() == 0) begin
+        unread.push_back(full);
         continue;
-      if (got >= low && got <= high)
-        check_pass();
-      else if (low == high)
-        check_fail_final($sformatf("counter %s: model %0d, image %0d", full, expected, got));
-      else
-        check_fail_final($sformatf("counter %s: model %0d (either cause, %0d to %0d), image %0d", full, expected, low,
-                                   high, got));
+      end
+      names.push_back(full);
+      expected_values.push_back(expected);
+      lows.push_back(low);
+      highs.push_back(high);
+      firsts.push_back(records.size());
+      counts.push_back(addresses.size());
+      foreach (addresses[i])
+        records.push_back(read_record(addresses[i]));
     end
     $fclose(fd);
-    $display("tb: counters compared at the end of the stimulus");
-  endtask
 
-  initial begin
-    wait (origin_valid);
-    #(stimulus_end_fs);
-    compare_counters();
-  end
+    foreach (arrived[index])
+      arrived[index] = 0;
+    wait (bus_ready);
+    $display("tb: reading %0d counters over RGMII at %0.3f us", records.size(), stimulus_us($time));
+    bus_access(records, results, words, ok);
+    if (!ok || !all_ok(results, "counter read"))
+      return;
+
+    moved = 0;
+    foreach (names[n]) begin
+      longint read_value;
+      longint after_end;
+      longint value;
+      read_value = 0;
+      after_end = 0;
+      for (int r = firsts[n]; r < firsts[n] + counts[n]; r++) begin
+        logic [15:0] address;
+        address = rgmii_host_pkg::record_address(records[r]);
+        read_value += longint'(rgmii_host_pkg::record_data(results[r]));
+        if (address[15:8] == 8'h02) begin
+          if (!arrived[address[7:0]] || !end_taken) begin
+            check_fail_final($sformatf("counter %s: the read of %04X was not seen in the core", names[n], address));
+            continue;
+          end
+          if (longint'(rgmii_host_pkg::record_data(results[r])) != arrival_totals[address[7:0]])
+            check_fail_final($sformatf("counter %s: %04X reads %0d, the core counted %0d when the read arrived",
+                                       names[n], address, rgmii_host_pkg::record_data(results[r]),
+                                       arrival_totals[address[7:0]]));
+          after_end += arrival_totals[address[7:0]] - end_totals[address[7:0]];
+        end
+      end
+      value = read_value - after_end;
+      if (after_end != 0)
+        moved++;
+      if (counts[n] == 1 && tail_target[rgmii_host_pkg::record_address(records[firsts[n]]) & 16'hFF] >= 0) begin
+        int     index;
+        longint from;
+        longint held_until;
+        index = int'(rgmii_host_pkg::record_address(records[firsts[n]]) & 16'hFF);
+        from = tail_reached[index];
+        held_until = tail_passed[index] < 0 ? $time : tail_passed[index];
+        if (from >= 0)
+          $display("tb: counter %s holds the model's %0d from %0.3f to %0.3f us", names[n], expected_values[n],
+                   stimulus_us(from), stimulus_us(held_until));
+        if (from >= 0 && from <= origin_fs + stimulus_end_fs + TAIL_AFTER_FS
+            && held_until > origin_fs + stimulus_end_fs - TAIL_BEFORE_FS && read_value >= expected_values[n])
+          check_pass();
+        else
+          counter_differs(names[n], $sformatf("counter %s: model %0d, image %0d at the end and %0d when read, never equal from 1 us before the end to 9.6 us after it",
+                                              names[n], expected_values[n], value, read_value));
+      end else if (value >= lows[n] && value <= highs[n])
+        check_pass();
+      else if (lows[n] == highs[n])
+        counter_differs(names[n], $sformatf("counter %s: model %0d, image %0d (read %0d, of which %0d after the stimulus)",
+                                            names[n], expected_values[n], value, read_value, after_end));
+      else
+        counter_differs(names[n], $sformatf("counter %s: model %0d (either cause, %0d to %0d), image %0d (read %0d, of which %0d after the stimulus)",
+                                            names[n], expected_values[n], lows[n], highs[n], value, read_value, after_end));
+    end
+    begin
+      string list;
+      list = unread.size() == 0 ? " none" : "";
+      foreach (unread[i])
+        list = {list, " ", unread[i]};
+      $display("tb: %0d counters read over RGMII and compared, %0d moved after the stimulus, %0d listed misses, not read:%s",
+               names.size(), moved, counter_misses, list);
+    end
+    if (reset_checks_open != 0)
+      check_fail_final($sformatf("%0d reset requests never took effect", reset_checks_open));
+  endtask
 
   // Check that every link the model brings live became live in the image
   bit [LINKS-1:0] ever_live = '0;

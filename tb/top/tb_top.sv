@@ -355,6 +355,24 @@ module tb_top;
       fe_clk[link] = 1'b0;
       lane_level[link] = '0;
     end
+
+    // Run the forwarded clock on after the stimulus ends, as a front end would, so that the words still in the
+    // receiver come through. The lanes stay low, which the receiver takes as code errors after the end.
+    begin
+      longint period;
+      period = 0;
+      foreach (segments[g])
+        if (int'(segments[g].link) == link)
+          period = longint'(segments[g].bit_period);
+      if (period > 0) begin
+        if (origin_fs + stimulus_end_fs > $time)
+          #(origin_fs + stimulus_end_fs - $time);
+        forever begin
+          #(period);
+          fe_clk[link] = ~fe_clk[link];
+        end
+      end
+    end
   endtask
 
   // Fast commands, one bit per BX, changing 2 ns after the bunch clock edge
@@ -396,23 +414,19 @@ module tb_top;
       #(origin_fs - $time);
   endtask
 
-  task automatic reset_request(input string domain, input bit value);
+  task automatic reset_request(input string domain, input bit value, input longint at);
+    if (at > $time)
+      #(at - $time);
+  endtask
+
+  task automatic read_counters();
   endtask
 `endif
 
-  // Domain resets from the stimulus
+  // Domain resets from the stimulus, each request returning once it is on its way
   task automatic drive_reset(input reset_t reset);
-    longint at;
-    at = origin_fs + reset.assert_at;
-    if (at > $time)
-      #(at - $time);
-    $display("tb: reset of %s asserted at %0.3f us", reset.domain, stimulus_us($time));
-    reset_request(reset.domain, 1'b1);
-    at = origin_fs + reset.release_at;
-    if (at > $time)
-      #(at - $time);
-    reset_request(reset.domain, 1'b0);
-    $display("tb: reset request of %s released at %0.3f us", reset.domain, stimulus_us($time));
+    reset_request(reset.domain, 1'b1, origin_fs + reset.assert_at);
+    reset_request(reset.domain, 1'b0, origin_fs + reset.release_at);
   endtask
 
   // Drops expected from the model log, with the time of their cause at the pins
@@ -860,6 +874,7 @@ module tb_top;
     join_none
 
     #(stimulus_end_fs + drain_ns * FS_PER_NS);
+    read_counters();
     finish_run();
   end
 
