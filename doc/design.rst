@@ -490,12 +490,12 @@ reset during an access, and an access in the first cycle after the release
 of each domain. Monitors on the four domain ports check that no access is
 sent to a domain in reset or before the previous one was answered.
 
-Out of context the eth side uses 2,540 TRELLIS_COMB, 1,770 TRELLIS_FF and 2
-DP16KD, and ``eth_clk`` reaches 172.7 to 175.5 MHz on three seeds against the
+Out of context the eth side uses 2,633 TRELLIS_COMB, 1,784 TRELLIS_FF and 2
+DP16KD, and ``eth_clk`` reaches 175.4 to 185.7 MHz on three seeds against the
 166 MHz target (``runs/regs-ooc``). The bx and tx register blocks take 475
 and 827 LUT4 in synthesis, most of them in the saturating adders of their
 32-bit counters. With the MAC, the Ethernet and register unit therefore takes
-about 4,700 COMB, nearly twice the 2,500 of the plan.
+about 4,800 COMB, nearly twice the 2,500 of the plan.
 
 Core registers and monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,7 +582,7 @@ Output encoder          3,000    3,855 COMB                                   ``
 Link transmitter, one   900      752 COMB                                     ``runs/link-ooc``
 Timing unit                      134 LUT4, 62 carry cells                     ``runs/core-ooc``
 Spy capture, SDRAM      2,800    1,669 COMB, 1,362 flip-flops, 2 DP16KD       ``runs/spy-ooc``
-Register bus                     2,540 COMB, 1,770 flip-flops, 2 DP16KD       ``runs/regs-ooc``
+Register bus                     2,633 COMB, 1,784 flip-flops, 2 DP16KD       ``runs/regs-ooc``
 Ethernet MAC                     2,171 COMB, 1,678 flip-flops, 4 DP16KD       ``runs/eth-ooc``
 Core registers          2,500    7,420 COMB, 3,195 flip-flops, 16 DP16KD,     ``runs/coreregs-ooc``
                                  with the monitor
