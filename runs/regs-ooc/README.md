@@ -6,7 +6,7 @@ routed alone on the LFE5U-85F CABGA756, speed 8, with every clock at 166 MHz.
 The eth clock must reach 166 MHz, a third above its 125 MHz. The other clocks
 only drive the domain sides of the crossings and the clock watches, and are
 judged against a third above their own frequency. All clocks meet their
-targets on the three seeds at revision 7dd676f (run I).
+targets on the three seeds at revision fc94c29 (run N).
 
 ## Command
 
@@ -35,15 +35,20 @@ or a report is missing.
 | G | word registered per buffer before the buffer choice | 169.5 | 155.0 | 156.0 | 2,526 | 1,749 |
 | H | access target decoded a state ahead | 155.8 | 164.7 | 156.8 | 2,530 | 1,750 |
 | I | length judged at the last byte, registered free flag | 172.7 | 174.2 | 175.5 | 2,540 | 1,770 |
+| J | enum choices as if and else, for Icarus | 165.3 | 169.1 | 167.6 | 2,535 | 1,770 |
+| K | request stream not ready in reset, one-hot read strobes in the eth registers | 176.1 | 172.8 | 161.6 | 2,539 | 1,783 |
+| L | crossing acts on a request from the cycle after it arrives | 176.1 | 164.9 | 181.8 | 2,666 | 1,783 |
+| M | wait value taken every cycle, failed values zeroed at write-back | 179.4 | 177.4 | 165.9 | 2,628 | 1,783 |
+| N | readback dead flag registered in the runner | 175.4 | 185.7 | 179.7 | 2,633 | 1,784 |
 
 Figures are the routed Fmax of `eth_clk` in MHz. COMB counts the logic halves
 of the slices (LUT4 and carry) as nextpnr reports them. Every run uses 2
 DP16KD. Run 0 was started by hand with the same commands before the make
 target existed, and its utilization was not kept.
 
-In run I the domain sides reach 284 MHz and more (bx, core, tx, sdram), and the
+In run N the domain sides reach 264 MHz and more (bx, core, tx, sdram), and the
 clock watches of the receive and rgmii rx domains over 700 MHz. The longest
-routed path between two clocks is 2.01 ns (tx to eth, seed 1).
+routed path between two clocks is 2.50 ns (eth to core).
 
 ## How the target was reached
 
@@ -64,8 +69,11 @@ cuts every seed off after 900 s, so such a seed counts as failed instead of
 holding the run.
 
 The later runs show a spread of about 20 MHz between seeds for small changes
-(runs F to H), so a single seed is not a reliable judge of a change. Run I is
-the first in which all three seeds meet the target, with a margin of 4% to 6%.
+(runs F to H, K to M), so a single seed is not a reliable judge of a change.
+Run I was the first in which all three seeds met the target. The changes after
+it (runs J and K) made one seed miss again by up to 4.4 MHz, and runs L to N
+took the remaining long chains off the crossing's and the runner's wait
+decisions. Run N meets the target on every seed with a margin of 6% to 12%.
 
 Not checked here: hold time, which this run does not judge,
 and the input and output ports of the unit, which are unconstrained out of
