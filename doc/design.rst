@@ -493,9 +493,10 @@ sent to a domain in reset or before the previous one was answered.
 Out of context the eth side uses 2,633 TRELLIS_COMB, 1,784 TRELLIS_FF and 2
 DP16KD, and ``eth_clk`` reaches 175.4 to 185.7 MHz on three seeds against the
 166 MHz target (``runs/regs-ooc``). The bx and tx register blocks take 407
-and 827 LUT4 in synthesis (``make regs-synth``), most of them in the saturating adders of their
-32-bit counters. With the MAC, the Ethernet and register unit therefore takes
-about 4,800 COMB, nearly twice the 2,500 of the plan.
+and 827 LUT4 in synthesis (``make regs-synth``), most of them in the
+saturating adders of their 32-bit counters. With the MAC, the Ethernet and
+register unit therefore takes about 4,800 COMB, nearly twice the 2,500 of the
+plan.
 
 Core registers and monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
