@@ -208,15 +208,7 @@ module core_registers
   logic [2:0]  direct_status;
   logic [31:0] direct_data;
 
-  logic [SLOTS-1:0][31:0] queue_max;
   logic [31:0]            queue_value;
-
-  always_comb begin
-    queue_value = '0;
-    for (int k = 0; k < SLOTS; k++)
-      if (index[5:3] == 3'(k))
-        queue_value = queue_max[k];
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -289,20 +281,46 @@ module core_registers
   end
 
   // Track each slot's longest queue, a write replacing it
-  for (genvar k = 0; k < SLOTS; k++) begin : queues
-    logic [31:0] depth;
+  // A depth never exceeds 31, so only bits 4:0 follow the depth. Bits 31:5
+  // change on a write alone and live in LUT RAM, read as zero while the
+  // slot's maximum is below 32.
+  logic [SLOTS-1:0]       queue_small;
+  logic [SLOTS-1:0][4:0]  queue_low;
+  logic [26:0]            queue_high [SLOTS];
+  logic                   data_small;
 
-    assign depth = 32'(slot_queue_depth[k]);
+  always_ff @(posedge clk) begin
+    if (reg_valid)
+      data_small <= reg_wdata[31:5] == '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_write)
+      queue_high[queue_slot] <= queue_data[31:5];
+  end
+
+  for (genvar k = 0; k < SLOTS; k++) begin : queues
+    logic       written;
+    logic       below;
+    logic [4:0] reference;
+
+    assign written = queue_write && queue_slot == 3'(k);
+    assign below = written ? data_small : queue_small[k];
+    assign reference = written ? queue_data[4:0] : queue_low[k];
 
     always_ff @(posedge clk) begin
-      if (rst)
-        queue_max[k] <= '0;
-      else if (queue_write && queue_slot == 3'(k))
-        queue_max[k] <= depth > queue_data ? depth : queue_data;
-      else if (depth > queue_max[k])
-        queue_max[k] <= depth;
+      if (rst) begin
+        queue_small[k] <= 1'b1;
+        queue_low[k] <= '0;
+      end else begin
+        if (written)
+          queue_small[k] <= data_small;
+        queue_low[k] <= below && slot_queue_depth[k] > reference ? slot_queue_depth[k] : reference;
+      end
     end
   end
+
+  assign queue_value = {queue_small[index[5:3]] ? 27'd0 : queue_high[index[5:3]], queue_low[index[5:3]]};
 
   // Count in the bank
   // A sweep of 256 indices lasts at most 320 cycles, because a register

@@ -619,6 +619,29 @@ module core_registers_tb;
     slot_queue_depth[7] = 5'd31;
     cycles(2);
     check_queue(7);
+    // Bits above the depth's five come from writes alone
+    slot_queue_depth[4] = 5'd20;
+    write_ok('h02A5, 32'h8000_0003);
+    check_queue(4);
+    write_ok('h02A5, 32'h0000_0020);
+    slot_queue_depth[4] = 5'd31;
+    cycles(2);
+    check_queue(4);
+    if (expected_queue != 32) fail("model does not hold 32");
+    write_ok('h02A5, 32'd7);
+    check_queue(4);
+    if (expected_queue != 31) fail("model does not hold 31");
+    slot_queue_depth[4] = 5'd0;
+    write_ok('h02A5, 32'hFFFF_FFE0);
+    check_queue(4);
+    // A reset clears a large maximum
+    reset_with_access(1'b0, 'h02A5, '0, status, value);
+    if (status != STATUS_OK || value != 32'd0) fail($sformatf("SLOT_QUEUE_MAX 4 reads 0x%08X after the reset", value));
+    slot_queue_depth[4] = 5'd6;
+    @(negedge clk);
+    slot_queue_depth[4] = 5'd0;
+    check_queue(4);
+    if (expected_queue != 6) fail("model does not hold 6 after the reset");
     finish();
 
     start("random traffic with every counter read");
