@@ -352,12 +352,21 @@ module event_aligner
   localparam int LINK_BASE = 'h10;
   localparam int LINK_STRIDE = 16;
 
-  logic [4:0] overflow_step;
+  // Register the overflow flags ahead of their sum, which is off the chip FIFO's free-space path
+  logic [CHIPS-1:0][1:0] overflow_last;
+  logic [4:0]            overflow_step;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      overflow_last <= '0;
+    else
+      overflow_last <= overflow;
+  end
 
   always_comb begin
     overflow_step = '0;
     for (int c = 0; c < CHIPS; c++)
-      overflow_step += 5'(overflow[c][0]) + 5'(overflow[c][1]);
+      overflow_step += 5'(overflow_last[c][0]) + 5'(overflow_last[c][1]);
   end
 
   always_ff @(posedge clk) begin

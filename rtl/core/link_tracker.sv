@@ -210,6 +210,7 @@ module link_tracker
   logic hold_intake;
   logic closing_hold;
   logic trailing;
+  logic drop;
 
   // Hold new words while an EE or marker is in flight, so that every SP maps
   // with the covered BX that the words ahead of it have left.
@@ -339,7 +340,19 @@ module link_tracker
     end
   end
 
-  assign ee_due = !b_fresh && (b_ee_repeat || (passed_target && !cover_full && (&store_idle) && !pushed));
+  // Judge the cover queue from the previous cycle's pointers. A pop only makes
+  // room, and an EE acts at least three cycles after the push of the EE
+  // before it, so the old flag can only delay an EE.
+  logic cover_full_last;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      cover_full_last <= 1'b0;
+    else
+      cover_full_last <= cover_full;
+  end
+
+  assign ee_due = !b_fresh && (b_ee_repeat || (passed_target && !cover_full_last && (&store_idle) && !pushed));
 
   always_comb begin
     b_done = 1'b1;
@@ -396,23 +409,37 @@ module link_tracker
   logic [1:0]               ee_staged;
   logic [EE_COUNT_BITS-1:0] drain_left;
 
+  logic [EE_COUNT_BITS-1:0] drain_next;
+
   assign notice_seen = word_valid && word.kind == WORD_DROP && word.data[31];
   assign drain_start = notice_seen && state == LIVE && !dropping;
-  assign trailing = dropping && drain_left == '0;
   assign ee_leaving = b_valid && b_kind == WORD_EE && b_done;
   assign ee_staged = 2'(a_valid && a_kind == WORD_EE) + 2'(b_valid && b_kind == WORD_EE);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (drain_start)
-      drain_left <= word.data[16 +: EE_COUNT_BITS] + EE_COUNT_BITS'(ee_staged) - EE_COUNT_BITS'(ee_leaving);
+      drain_next = word.data[16 +: EE_COUNT_BITS] + EE_COUNT_BITS'(ee_staged) - EE_COUNT_BITS'(ee_leaving);
     else if (ee_leaving && drain_left != '0)
-      drain_left <= drain_left - 1'b1;
+      drain_next = drain_left - 1'b1;
+    else
+      drain_next = drain_left;
+  end
+
+  // Register the trailing flag from the next count. An SP read before the
+  // notice may still be stored in the cycle after it, as an SP read before a
+  // notice always may, and every word behind the last EE reaches the last
+  // stage at least a cycle after the flag.
+  always_ff @(posedge clk) begin
+    drain_left <= drain_next;
+    if (rst || drop)
+      trailing <= 1'b0;
+    else
+      trailing <= (dropping || drain_start) && drain_next == '0;
   end
 
   // Drops in order of cause, counted once and for live links only
   logic clock_drained;
   logic stall_now;
-  logic drop;
   logic counted;
   logic [2:0] cause;
 
