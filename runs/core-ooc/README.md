@@ -17,7 +17,7 @@ The target runs `synth_ecp5 -top aligner_switch` on the sources listed in
 --out-of-context --freq 115 --placer static --seed N` for seeds 1, 2 and 3 in
 parallel, and `runs/core-ooc/ooc_summary.py` on the three reports. It fails
 while any seed misses 115 MHz. `summary.txt` and `fmax.png` in this folder
-were written by that script from the reports of run J.
+were written by that script from the reports of run M.
 
 ## Results
 
@@ -33,6 +33,9 @@ were written by that script from the reports of run J.
 | H | EE wait judged from a registered flag, round-robin mask as a prefix OR | 78.9 | 83.1 | 84.9 | 30,202 | 9,933 | 25 |
 | I | switch cursor kept in two copies with a registered grant | 80.4 | 81.0 | 82.2 | 30,155 | 10,157 | 25 |
 | J | link tracker's epoch tests registered, an EE acted on from its second cycle | 81.1 | 82.1 | 78.4 | 30,256 | 10,165 | 25 |
+| K | drop notice and causes, counter steps exported, area cuts of the sort buffers and switch (commit 1bdc2ba) | 90.5 | 98.7 | 92.6 | 21,452 | 7,863 | 24 |
+| L | overflow flags registered ahead of their sum, cover queue judged a cycle late | 93.7 | 93.8 | 90.2 | 21,636 | 7,934 | 24 |
+| M | dropped link's trailing flag registered from its next count (commit 39ffd94) | 96.4 | 95.8 | 96.5 | 21,826 | 7,938 | 24 |
 
 Fmax is in MHz, from the routed design. COMB counts the logic halves of the
 slices (LUT4 and carry), as nextpnr reports them.
@@ -110,3 +113,29 @@ descriptor RAMs of the plan) and one for the counters.
 Hold time was not examined separately. The timing unit was synthesized
 (`make core-synth`: 134 LUT4, 62 CCU2C, 262 FF, 8 LUT RAMs) but not placed
 out of context. No run places the aligner with the rest of the image.
+
+## Runs K to M
+
+Run K is the first run after the drop notice (Interface document, section
+Link loss and rejoin). Two of its seeds had their worst path from the switch's
+chip FIFO free space through the sort buffers' overflow flags into the 16-input
+sum that feeds the `SP_OVERFLOW` counter step, and one from a link's cover
+queue pointer into a chip queue's write enable. Run L registers the overflow
+flags ahead of the sum and judges the cover queue from the previous cycle,
+which is safe because an EE acts at least three cycles after the push of the
+EE before it. Its worst paths then ran from the notice's EE count through the
+trailing test into the link's intake. Run M registers the trailing flag from
+the next count, and its three seeds lie within 0.7 MHz:
+
+```
+ERROR: Max frequency for clock 'clk': 95.82 MHz (FAIL at 115.00 MHz)
+Info: 	          TRELLIS_FF:    7938/  83640     9%
+```
+
+The worst paths of run M are the known ones: a switch slot's cursor (seed 2),
+a chip queue's read pointer into a link's intake through the store-full test
+(seed 3), and a slot's fresh flag into a chip FIFO read address (seed 1), each
+about 2 ns in cells and 8 ns in routing. Runs K to M were made on exports of
+the committed tree in the build folder, run M with the two changed files on
+top of 0cb61b0.
+
