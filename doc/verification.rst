@@ -536,7 +536,7 @@ register block meet their targets on every seed. Every unit meets its own clock 
 ==================  ======  ===================  =====  =======================
 Unit                Target  Fmax, seeds 1 to 3   COMB   Run
 ==================  ======  ===================  =====  =======================
-Aligner, switch     115     97.7, 90.8, 95.6     20507  ``runs/core-area``
+Aligner, switch     115     96.4, 95.8, 96.5     21826  ``runs/core-ooc``
 Engine slot, core   115     124.5, 123.8, 122.3  3914   ``runs/engine-area``
 Engine slot, tx     200     174.3, 166.7, 175.4         ``runs/engine-area``
 Link receiver       200     188.2, 191.1, 198.3  1393   ``runs/link-ooc``
