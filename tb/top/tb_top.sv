@@ -791,7 +791,9 @@ module tb_top;
 `endif
     $display("tb:   drops checked %0d, longest %0.1f ns", drop_checks, real'(drop_max_fs) / 1.0e6);
     $display("%0d passed, %0d failed", checks_passed, checks_failed);
-    if (checks_failed != 0)
+
+    // End a failed run with $finish when asked, because Verilator writes no coverage data after $fatal
+    if (checks_failed != 0 && !$test$plusargs("finish_on_failure"))
       $fatal(1, "tb: %0d checks failed", checks_failed);
     $finish;
   endtask
