@@ -102,25 +102,27 @@ module core_registers
     return own;
   endfunction
 
-  // Counters whose step is 0 or 1 in every cycle
-  function automatic logic [255:0] single_counters();
-    logic [255:0] single;
-    single = '0;
-    for (int i = 'h07; i <= 'h09; i++)
-      single[i] = 1'b1;
+  // Largest step of each counter in one cycle
+  function automatic logic [255:0][4:0] step_limits();
+    logic [255:0][4:0] limit;
+    limit = '0;
+    for (int i = 'h04; i <= 'h09; i++)
+      limit[i] = 5'd1;
+    limit['h04] = 5'd31;
+    limit['h05] = 5'd31;
+    limit[INDEX_EVICTIONS] = 5'(SLOTS);
     for (int l = 0; l < LINKS; l++)
       for (int k = 0; k < LINK_COUNTERS; k++)
-        if (k != LINK_LATE_HITS)
-          single[LINK_BASE + LINK_STRIDE * l + k] = 1'b1;
+        limit[LINK_BASE + LINK_STRIDE * l + k] = k == LINK_LATE_HITS ? 5'd31 : 5'd1;
     for (int k = 0; k < SLOTS; k++)
       for (int j = 0; j < SLOT_STRIDE; j++)
-        if (j != SLOT_CLUSTERS && j != SLOT_QUEUE_MAX && j != SLOT_LOST)
-          single[SLOT_BASE + SLOT_STRIDE * k + j] = 1'b1;
-    return single;
+        if (j != SLOT_QUEUE_MAX)
+          limit[SLOT_BASE + SLOT_STRIDE * k + j] = j == SLOT_CLUSTERS || j == SLOT_LOST ? 5'd2 : 5'd1;
+    return limit;
   endfunction
 
   localparam logic [255:0] BANK_COUNTERS = bank_counters();
-  localparam logic [255:0] SINGLE_COUNTERS = single_counters();
+  localparam logic [255:0][4:0] STEP_LIMITS = step_limits();
   localparam logic [255:0] OWN_COUNTERS = own_counters();
 
   // Clusters an SP holds on its own: the runs in its occupied-row mask
@@ -184,7 +186,7 @@ module core_registers
   logic        bank_write;
   logic [7:0]  bank_address;
   logic [31:0] bank_data;
-  logic        bank_written;
+  logic [3:0]  bank_written;
   logic        bank_valid;
   logic [31:0] bank_result;
 
@@ -212,12 +214,12 @@ module core_registers
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      bank_written <= 1'b0;
+      bank_written <= '0;
       queue_write <= 1'b0;
       monitor_valid <= 1'b0;
       direct_done <= 1'b0;
     end else begin
-      bank_written <= bank_write;
+      bank_written <= {bank_written[2:0], bank_write};
       queue_write <= reg_valid && reg_write && is_queue_max;
       monitor_valid <= reg_valid && is_monitor && !(reg_write && monitor_read_only)
                     && !(!reg_write && monitor_write_only);
@@ -323,16 +325,15 @@ module core_registers
   assign queue_value = {queue_small[index[5:3]] ? 27'd0 : queue_high[index[5:3]], queue_low[index[5:3]]};
 
   // Count in the bank
-  // A sweep of 256 indices lasts at most 320 cycles, because a register
-  // access takes at most one cycle in five, so steps of up to 31 need 14 bits
-  // and single steps 9.
+  // Every access is answered five cycles after it arrives, so the next one
+  // comes at least five cycles later and the bank's sweep keeps four cycles
+  // in five.
   counter_bank #(
-    .COUNTERS    (256),
-    .STEP_BITS   (5),
-    .PENDING_BITS(14),
-    .USED        (BANK_COUNTERS),
-    .SINGLE      (SINGLE_COUNTERS),
-    .SINGLE_BITS (9)
+    .COUNTERS      (256),
+    .STEP_BITS     (5),
+    .USED          (BANK_COUNTERS),
+    .STEP_MAX      (STEP_LIMITS),
+    .ACCESS_SPACING(5)
   ) counters (
     .clk          (clk),
     .rst          (rst),
@@ -381,7 +382,7 @@ module core_registers
     if (rst)
       reg_done <= 1'b0;
     else
-      reg_done <= direct_done || bank_valid || bank_written || monitor_done;
+      reg_done <= direct_done || bank_valid || bank_written[3] || monitor_done;
   end
 
   always_ff @(posedge clk) begin

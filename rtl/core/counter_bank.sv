@@ -1,13 +1,14 @@
 // Event counters in block RAM
 
 module counter_bank #(
-  parameter int                  COUNTERS = 40,
-  parameter int                  STEP_BITS = 5,
-  parameter int                  PENDING_BITS = 11,
-  parameter logic [COUNTERS-1:0] USED = '1,
-  parameter logic [COUNTERS-1:0] SINGLE = '0,
-  parameter int                  SINGLE_BITS = PENDING_BITS,
-  localparam int                 ADDRESS_BITS = COUNTERS > 2 ? $clog2(COUNTERS) : 1
+  parameter int                                 COUNTERS = 40,
+  parameter int                                 STEP_BITS = 5,
+  parameter logic [COUNTERS-1:0]                USED = '1,
+  // Largest step of each counter in one cycle
+  parameter logic [COUNTERS-1:0][STEP_BITS-1:0] STEP_MAX = '1,
+  // Fewest cycles from one access to the next
+  parameter int                                 ACCESS_SPACING = 4,
+  localparam int                                ADDRESS_BITS = COUNTERS > 2 ? $clog2(COUNTERS) : 1
 ) (
   input  logic                               clk,
   input  logic                               rst,
@@ -24,15 +25,78 @@ module counter_bank #(
   input  logic [31:0]                        write_data = '0
 );
 
-  // Each used counter adds its steps into a free-running sum of PENDING_BITS.
-  // The RAM keeps, per index, the 32-bit saturating total and the sum it last
-  // took, and a sweep adds the difference to the total, one index a cycle. A
-  // read or a write takes the sweep's cycle and flushes its own index through
-  // the same three stages, so a read returns the total with every step before
-  // its cycle, and a write keeps the step of its cycle. A sweep takes COUNTERS
-  // cycles when nothing else runs, and PENDING_BITS must hold the largest step
-  // sum over a sweep stretched by the accesses. Indices in SINGLE step by at
-  // most one a cycle and sum in SINGLE_BITS.
+  // Each used counter adds its steps into a free-running sum. The RAM keeps,
+  // per counter, the 32-bit saturating total and the sum it last took, and a
+  // sweep adds the difference to the total, one counter a cycle. A read or a
+  // write takes the sweep's cycle and flushes its own counter through the
+  // same three stages, so a read returns the total with every step before its
+  // cycle, and a write keeps the step of its cycle. The used counters are
+  // numbered densely as entries, so a sweep visits only them. It lasts ENTRIES
+  // cycles when nothing else runs, and at most PERIOD cycles with one access
+  // in ACCESS_SPACING, which sizes each counter's sum to its largest step.
+  function automatic int entry_count();
+    int count;
+    count = 0;
+    for (int i = 0; i < COUNTERS; i++)
+      count += int'(USED[i]);
+    return count;
+  endfunction
+
+  localparam int ENTRIES = entry_count();
+  localparam int ENTRY_BITS = ENTRIES > 2 ? $clog2(ENTRIES) : 1;
+  localparam int PERIOD = ENTRIES + (ENTRIES + ACCESS_SPACING - 2) / (ACCESS_SPACING - 1) + 1;
+
+  function automatic int width_of(input int step_max);
+    return $clog2(step_max * PERIOD + 1);
+  endfunction
+
+  localparam int PENDING_BITS = width_of((1 << STEP_BITS) - 1);
+
+  typedef logic [(1 << ENTRY_BITS)-1:0][ADDRESS_BITS-1:0] counter_map_t;
+  typedef logic [(1 << ADDRESS_BITS)-1:0][ENTRY_BITS-1:0] entry_map_t;
+  typedef logic [(1 << ENTRY_BITS)-1:0][PENDING_BITS-1:0] mask_map_t;
+
+  // Number the used counters
+  function automatic counter_map_t counter_map();
+    counter_map_t map;
+    int           entry;
+    map = '0;
+    entry = 0;
+    for (int i = 0; i < COUNTERS; i++)
+      if (USED[i]) begin
+        map[entry] = ADDRESS_BITS'(i);
+        entry++;
+      end
+    return map;
+  endfunction
+
+  function automatic entry_map_t entry_map();
+    entry_map_t map;
+    int         entry;
+    map = '0;
+    entry = 0;
+    for (int i = 0; i < COUNTERS; i++)
+      if (USED[i]) begin
+        map[i] = ENTRY_BITS'(entry);
+        entry++;
+      end
+    return map;
+  endfunction
+
+  function automatic mask_map_t mask_map();
+    mask_map_t    map;
+    counter_map_t index;
+    map = '0;
+    index = counter_map();
+    for (int entry = 0; entry < ENTRIES; entry++)
+      map[entry] = PENDING_BITS'((1 << width_of(int'(STEP_MAX[index[entry]]))) - 1);
+    return map;
+  endfunction
+
+  localparam counter_map_t COUNTER_OF = counter_map();
+  localparam entry_map_t ENTRY_OF = entry_map();
+  localparam mask_map_t MASK_OF = mask_map();
+
   typedef enum logic [1:0] {
     OPERATION_SWEEP,
     OPERATION_READ,
@@ -46,41 +110,40 @@ module counter_bank #(
 
   // The sums are selected in two steps of up to 16, one in each of the first
   // two stages, to keep the wide multiplexer off a single cycle.
-  localparam int PART_BITS = ADDRESS_BITS < 4 ? ADDRESS_BITS : 4;
-  localparam int PARTS = 1 << (ADDRESS_BITS - PART_BITS);
-  localparam int PART_INDEX_BITS = ADDRESS_BITS > PART_BITS ? ADDRESS_BITS - PART_BITS : 1;
+  localparam int PART_BITS = ENTRY_BITS < 4 ? ENTRY_BITS : 4;
+  localparam int PARTS = 1 << (ENTRY_BITS - PART_BITS);
+  localparam int PART_INDEX_BITS = ENTRY_BITS > PART_BITS ? ENTRY_BITS - PART_BITS : 1;
 
-  logic [PENDING_BITS-1:0] pending [1 << ADDRESS_BITS];
-  logic                    written [1 << ADDRESS_BITS];
-  logic [ADDRESS_BITS-1:0] sweep;
+  logic [PENDING_BITS-1:0] pending [1 << ENTRY_BITS];
+  logic                    written [1 << ENTRY_BITS];
+  logic [ENTRY_BITS-1:0]   sweep;
 
   logic                    read_taken;
-  logic                    chosen;
   operation_t              chosen_operation;
-  logic [ADDRESS_BITS-1:0] chosen_address;
+  logic [ENTRY_BITS-1:0]   chosen_entry;
 
   logic                    issue_valid;
   operation_t              issue_operation;
-  logic [ADDRESS_BITS-1:0] issue_address;
+  logic [ENTRY_BITS-1:0]   issue_entry;
   logic [31:0]             issue_data;
 
   logic                    fetch_valid;
   operation_t              fetch_operation;
-  logic [ADDRESS_BITS-1:0] fetch_address;
+  logic [ENTRY_BITS-1:0]   fetch_entry;
   logic [PENDING_BITS-1:0] part_pending [PARTS];
   logic [PARTS-1:0]        part_written;
   logic [PART_INDEX_BITS-1:0] part_index;
-  logic                    fetch_single;
+  logic [PENDING_BITS-1:0] fetch_mask;
   logic [31:0]             fetch_data;
 
   logic                    update_valid;
   operation_t              update_operation;
-  logic [ADDRESS_BITS-1:0] update_address;
+  logic [ENTRY_BITS-1:0]   update_entry;
   logic [PENDING_BITS-1:0] update_pending;
   logic                    update_written;
-  logic                    update_single;
+  logic [PENDING_BITS-1:0] update_mask;
   logic [31:0]             update_data;
-  entry_t                  update_entry;
+  entry_t                  update_stored;
   logic                    from_last;
   logic                    from_older;
   logic                    from_oldest;
@@ -92,10 +155,10 @@ module counter_bank #(
   entry_t                  result;
 
   logic                    last_valid;
-  logic [ADDRESS_BITS-1:0] last_address;
+  logic [ENTRY_BITS-1:0]   last_entry;
   entry_t                  last_result;
   logic                    older_valid;
-  logic [ADDRESS_BITS-1:0] older_address;
+  logic [ENTRY_BITS-1:0]   older_entry;
   entry_t                  older_result;
   entry_t                  oldest_result;
 
@@ -105,28 +168,24 @@ module counter_bank #(
                    && !(fetch_valid && fetch_operation == OPERATION_READ)
                    && !(update_valid && update_operation == OPERATION_READ);
 
-  // Choose the access, or the sweep's index when it is used
+  // Choose the access, or the sweep's entry
   always_comb begin
     chosen_operation = OPERATION_SWEEP;
-    chosen_address = sweep;
-    chosen = USED[sweep];
+    chosen_entry = sweep;
     if (write) begin
       chosen_operation = OPERATION_WRITE;
-      chosen_address = write_address;
-      chosen = 1'b1;
+      chosen_entry = ENTRY_OF[write_address];
     end else if (read_taken) begin
       chosen_operation = OPERATION_READ;
-      chosen_address = read_address;
-      chosen = 1'b1;
+      chosen_entry = ENTRY_OF[read_address];
     end
   end
 
   // Sum the steps of every used counter
-  for (genvar i = 0; i < (1 << ADDRESS_BITS); i++) begin : gather
-    localparam bit IN_USE = i < COUNTERS ? USED[i % COUNTERS] : 1'b0;
-
-    if (IN_USE) begin : used
-      localparam int WIDTH = SINGLE[i % COUNTERS] ? SINGLE_BITS : PENDING_BITS;
+  for (genvar e = 0; e < (1 << ENTRY_BITS); e++) begin : gather
+    if (e < ENTRIES) begin : used
+      localparam int INDEX = int'(COUNTER_OF[e]);
+      localparam int WIDTH = width_of(int'(STEP_MAX[INDEX]));
 
       logic [WIDTH-1:0] count;
       logic             flushed;
@@ -135,28 +194,30 @@ module counter_bank #(
         if (rst)
           count <= '0;
         else
-          count <= count + WIDTH'(step[i % COUNTERS]);
+          count <= count + WIDTH'(step[INDEX]);
       end
 
       always_ff @(posedge clk) begin
         if (rst)
           flushed <= 1'b0;
-        else if (update_valid && update_address == ADDRESS_BITS'(i))
+        else if (update_valid && update_entry == ENTRY_BITS'(e))
           flushed <= 1'b1;
       end
 
-      assign pending[i] = PENDING_BITS'(count);
-      assign written[i] = flushed;
+      assign pending[e] = PENDING_BITS'(count);
+      assign written[e] = flushed;
 
 `ifndef SYNTHESIS
-      always_ff @(posedge clk) begin
-        if (!rst && SINGLE[i % COUNTERS] && step[i % COUNTERS] > STEP_BITS'(1))
-          $fatal(1, "counter_bank %m: step %0d at single-step index %0d", step[i], i);
+      if (STEP_MAX[INDEX] != '1) begin : limit
+        always_ff @(posedge clk) begin
+          if (!rst && step[INDEX] > STEP_MAX[INDEX])
+            $fatal(1, "counter_bank %m: step %0d above %0d at index %0d", step[INDEX], STEP_MAX[INDEX], INDEX);
+        end
       end
 `endif
     end else begin : unused
-      assign pending[i] = '0;
-      assign written[i] = 1'b0;
+      assign pending[e] = '0;
+      assign written[e] = 1'b0;
     end
   end
 
@@ -165,7 +226,7 @@ module counter_bank #(
     if (rst)
       sweep <= '0;
     else if (!read_taken && !write)
-      sweep <= (sweep == ADDRESS_BITS'(COUNTERS - 1)) ? '0 : sweep + 1'b1;
+      sweep <= (sweep == ENTRY_BITS'(ENTRIES - 1)) ? '0 : sweep + 1'b1;
   end
 
   // Issue, fetch and update in turn
@@ -175,7 +236,7 @@ module counter_bank #(
       fetch_valid <= 1'b0;
       update_valid <= 1'b0;
     end else begin
-      issue_valid <= chosen;
+      issue_valid <= 1'b1;
       fetch_valid <= issue_valid;
       update_valid <= fetch_valid;
     end
@@ -183,38 +244,38 @@ module counter_bank #(
 
   always_ff @(posedge clk) begin
     issue_operation <= chosen_operation;
-    issue_address <= chosen_address;
+    issue_entry <= chosen_entry;
     issue_data <= write_data;
   end
 
-  assign part_index = PART_INDEX_BITS'(fetch_address >> PART_BITS);
+  assign part_index = PART_INDEX_BITS'(fetch_entry >> PART_BITS);
 
   // Take the running sums in the issue cycle, one of each part
   always_ff @(posedge clk) begin
     for (int part = 0; part < PARTS; part++) begin
-      part_pending[part] <= pending[(part << PART_BITS) + int'(issue_address[PART_BITS-1:0])];
-      part_written[part] <= written[(part << PART_BITS) + int'(issue_address[PART_BITS-1:0])];
+      part_pending[part] <= pending[(part << PART_BITS) + int'(issue_entry[PART_BITS-1:0])];
+      part_written[part] <= written[(part << PART_BITS) + int'(issue_entry[PART_BITS-1:0])];
     end
     fetch_operation <= issue_operation;
-    fetch_address <= issue_address;
-    fetch_single <= SINGLE[issue_address];
+    fetch_entry <= issue_entry;
+    fetch_mask <= MASK_OF[issue_entry];
     fetch_data <= issue_data;
 
     update_operation <= fetch_operation;
-    update_address <= fetch_address;
+    update_entry <= fetch_entry;
     update_pending <= part_pending[part_index];
     update_written <= part_written[part_index];
-    update_single <= fetch_single;
+    update_mask <= fetch_mask;
     update_data <= fetch_data;
-    update_entry <= stored;
-    from_last <= update_valid && update_address == fetch_address;
-    from_older <= last_valid && last_address == fetch_address;
-    from_oldest <= older_valid && older_address == fetch_address;
+    update_stored <= stored;
+    from_last <= update_valid && update_entry == fetch_entry;
+    from_older <= last_valid && last_entry == fetch_entry;
+    from_oldest <= older_valid && older_entry == fetch_entry;
   end
 
   // Take the entry from the three results still on their way into the RAM,
   // matched a cycle ahead
-  // An index never written since the reset starts from zero, as its sum does.
+  // An entry never written since the reset starts from zero, as its sum does.
   always_comb begin
     if (from_last)
       base = last_result;
@@ -223,17 +284,13 @@ module counter_bank #(
     else if (from_oldest)
       base = oldest_result;
     else if (update_written)
-      base = update_entry;
+      base = update_stored;
     else
       base = '0;
   end
 
-  // A narrow sum wraps at SINGLE_BITS, so its difference is taken there too
-  always_comb begin
-    difference = update_pending - base.taken;
-    if (update_single)
-      difference = difference & PENDING_BITS'((1 << SINGLE_BITS) - 1);
-  end
+  // A narrow sum wraps at its own width, so its difference is taken there too
+  assign difference = (update_pending - base.taken) & update_mask;
   assign sum = {1'b0, base.total} + 33'(difference);
   assign result.taken = update_pending;
   assign result.total = update_operation == OPERATION_WRITE ? update_data
@@ -250,9 +307,9 @@ module counter_bank #(
   end
 
   always_ff @(posedge clk) begin
-    last_address <= update_address;
+    last_entry <= update_entry;
     last_result <= result;
-    older_address <= last_address;
+    older_entry <= last_entry;
     older_result <= last_result;
     oldest_result <= older_result;
   end
@@ -270,18 +327,18 @@ module counter_bank #(
   end
 
   // Keep the entries in one RAM, written a cycle after the add
-  // A read that meets a write of the same index is replaced by the forwarded
+  // A read that meets a write of the same entry is replaced by the forwarded
   // result above, so the RAM needs no collision logic of its own.
   (* no_rw_check *)
-  entry_t entries [1 << ADDRESS_BITS];
+  entry_t entries [1 << ENTRY_BITS];
 
   always_ff @(posedge clk) begin
     if (last_valid)
-      entries[last_address] <= last_result;
+      entries[last_entry] <= last_result;
   end
 
   always_ff @(posedge clk) begin
-    stored <= entries[issue_address];
+    stored <= entries[issue_entry];
   end
 
 `ifndef SYNTHESIS

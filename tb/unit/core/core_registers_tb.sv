@@ -112,6 +112,15 @@ module core_registers_tb;
     return 1'b0;
   endfunction
 
+  // Position of a counter in the bank's sweep, which visits only used indices
+  function automatic int entry_of(input int index);
+    int entry;
+    entry = 0;
+    for (int i = 0; i < index; i++)
+      entry += int'(bank_index(i));
+    return entry;
+  endfunction
+
   function automatic bit queue_index(input int index);
     return index >= 'h80 && index < 'hC0 && index % 8 == 5;
   endfunction
@@ -542,7 +551,7 @@ module core_registers_tb;
       index = 'h34 + ahead;
       counter_step[index] = 5'd1;
       // Let the write issue one to four cycles before the sweep's turn on the same index
-      while (int'(dut.counters.sweep) != index - ahead) @(negedge clk);
+      while (int'(dut.counters.sweep) != entry_of(index) - ahead) @(negedge clk);
       reg_valid = 1'b1;
       reg_write = 1'b1;
       reg_address = 16'('h0200 + index);
@@ -686,6 +695,59 @@ module core_registers_tb;
     end
     cycles(2);
     if (done_count != valid_count) fail($sformatf("%0d answers for %0d accesses", done_count, valid_count));
+    finish();
+
+    start("largest steps with accesses as close as the port allows");
+    // Each access is issued in the cycle of the previous answer, which
+    // stretches the bank's sweep the most, while every counter takes its
+    // largest step in every cycle.
+    quiet();
+    for (int i = 0; i < 256; i++)
+      if (bank_index(i)) write_ok('h0200 + i, 32'd0);
+    begin
+      int index;
+      int reads;
+      bit was_read;
+      reads = 0;
+      for (int n = 0; n < 4000; n++) begin
+        for (int i = 0; i < 256; i++)
+          if (bank_index(i) && !own_index(i)) counter_step[i] = single_index(i) ? 5'd1 : 5'd31;
+        code_error_pulse = '1;
+        disparity_error_pulse = '1;
+        align_error_pulse = '1;
+        slot_busy = '1;
+        event_pulse = '1;
+        cluster_pulse = '1;
+        second_cluster_pulse = '1;
+        evict_pulse = '1;
+        split_pulse = '1;
+        skip_pulse = '1;
+        sp_hitmap = '{default: 8'h55};
+        if (n == 0 || reg_done) begin
+          if (was_read && reg_done) begin
+            reads++;
+            if (reg_status != 3'd0 || longint'(reg_rdata) != expected_counter)
+              fail($sformatf("counter 0x%02X reads %0d status %0d, expected %0d", index, reg_rdata, reg_status,
+                             expected_counter));
+          end
+          do index = $urandom_range(255); while (!bank_index(index));
+          was_read = $urandom_range(7) != 0;
+          reg_valid = 1'b1;
+          reg_write = !was_read;
+          reg_address = 16'('h0200 + index);
+          reg_wdata = $urandom_range(1000);
+        end else begin
+          reg_valid = 1'b0;
+        end
+        @(negedge clk);
+      end
+      reg_valid = 1'b0;
+      quiet();
+      cycles(20);
+      $display("  %0d reads checked", reads);
+      for (int i = 0; i < 256; i++)
+        if (bank_index(i)) check_counter(i);
+    end
     finish();
 
     start("a reset while an access is pending forgets it");
