@@ -11,6 +11,8 @@ module framer
   input  logic [31:0]     word_data,
   input  logic            word_header,
   output logic            word_sent,
+  output logic            event_pulse,
+  output logic            frame_pulse,
 
   input  logic            col_request,
   output logic [6:0][8:0] column,
@@ -58,6 +60,9 @@ module framer
     if (rst) held_valid <= 1'b0;
     else held_valid <= word_push || fill_push;
   end
+
+  // Count the event headers taken
+  always_ff @(posedge clk) event_pulse <= !rst && held_valid && held_header && !held_fill;
 
   // Word FIFO, each word with its fill flag
   logic [32:0]              words [1 << WORD_DEPTH_LOG2];
@@ -228,6 +233,7 @@ module framer
   always_ff @(posedge clk) begin
     word_sent <= 1'b0;
     word_left <= 1'b0;
+    frame_pulse <= 1'b0;
     staged <= group;
     if (rst) begin
       word_read <= '0;
@@ -246,6 +252,7 @@ module framer
         if (frame_position == 4'd8) in_frame <= 1'b0;
       end
       if (start_pop) begin
+        frame_pulse <= 1'b1;
         start_read <= start_read + 3'd1;
         frame_position <= 4'd1;
         in_frame <= 1'b1;

@@ -37,7 +37,13 @@ module output_encoder
 
   output logic [OUT_LINKS-1:0] truncated_pulse,
   output logic [OUT_LINKS-1:0] order_error_pulse,
-  output logic [OUT_LINKS-1:0] underflow_pulse
+  output logic [OUT_LINKS-1:0] underflow_pulse,
+
+  // link statistics for the tx registers
+  output logic [OUT_LINKS-1:0]       event_pulse,
+  output logic [OUT_LINKS-1:0][1:0]  word_step,
+  output logic [OUT_LINKS-1:0]       frame_pulse,
+  output logic [OUT_LINKS-1:0][15:0] backlog
 );
 
   // Sequence number into the tx domain
@@ -104,6 +110,10 @@ module output_encoder
     logic [31:0]    word_data;
     logic           word_header;
     logic           word_sent;
+    logic [11:0]    link_backlog;
+
+    assign word_step[link] = {1'b0, word_sent};
+    assign backlog[link] = 16'(link_backlog);
 
     for (genvar turn = 0; turn < 4; turn++) begin : g_turn
       assign link_sum_valid[turn] = sum_valid[2 * turn + link];
@@ -131,7 +141,8 @@ module output_encoder
       .word_header(word_header),
       .word_sent(word_sent),
       .truncated_pulse(truncated_pulse[link]),
-      .order_error_pulse(order_error_pulse[link])
+      .order_error_pulse(order_error_pulse[link]),
+      .backlog(link_backlog)
     );
 
     framer u_framer (
@@ -142,6 +153,8 @@ module output_encoder
       .word_data(word_data),
       .word_header(word_header),
       .word_sent(word_sent),
+      .event_pulse(event_pulse[link]),
+      .frame_pulse(frame_pulse[link]),
       .col_request(col_request[link]),
       .column(column[link]),
       .underflow_pulse(underflow_pulse[link])

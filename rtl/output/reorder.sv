@@ -24,7 +24,8 @@ module reorder
   input  logic                 word_sent,
 
   output logic                 truncated_pulse,
-  output logic                 order_error_pulse
+  output logic                 order_error_pulse,
+  output logic [11:0]          backlog
 );
 
   // Find the oldest head once every slot has one
@@ -174,6 +175,9 @@ module reorder
     if (rst) backlog_and_header <= 12'd1;
     else backlog_and_header <= backlog_and_header + (queue_push ? 12'd1 + 12'(fsize) : 12'd0) - {11'd0, word_sent};
   end
+
+  // Report the words committed and not yet sent
+  always_ff @(posedge clk) backlog <= backlog_and_header - 12'd1;
 
   // Decided events waiting for the mover
   typedef struct packed {

@@ -366,6 +366,10 @@ module readout_top
   logic [OUT_LINKS-1:0] truncated_pulse;
   logic [OUT_LINKS-1:0] order_error_pulse;
   logic [OUT_LINKS-1:0] underflow_pulse;
+  logic [OUT_LINKS-1:0] out_event_pulse;
+  logic [OUT_LINKS-1:0][1:0] out_word_step;
+  logic [OUT_LINKS-1:0] out_frame_pulse;
+  logic [OUT_LINKS-1:0][15:0] out_backlog;
 
   output_encoder encoder (
     .clk              (tx_clk),
@@ -384,7 +388,11 @@ module readout_top
     .column           (column),
     .truncated_pulse  (truncated_pulse),
     .order_error_pulse(order_error_pulse),
-    .underflow_pulse  (underflow_pulse)
+    .underflow_pulse  (underflow_pulse),
+    .event_pulse      (out_event_pulse),
+    .word_step        (out_word_step),
+    .frame_pulse      (out_frame_pulse),
+    .backlog          (out_backlog)
   );
 
   // Output link transmitters
@@ -656,10 +664,10 @@ module readout_top
     .reg_rdata      (tx_reg_rdata),
     .deadline       (cfg_deadline),
     .truncated_pulse(truncated_pulse),
-    .event_pulse    ('0),
-    .word_step      ('0),
-    .frame_pulse    ('0),
-    .backlog        ('0)
+    .event_pulse    (out_event_pulse),
+    .word_step      (out_word_step),
+    .frame_pulse    (out_frame_pulse),
+    .backlog        (out_backlog)
   );
 
   // Spy capture and SDRAM

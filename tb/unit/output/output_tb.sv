@@ -61,6 +61,10 @@ module output_tb;
   logic [OUT_LINKS-1:0] truncated_pulse;
   logic [OUT_LINKS-1:0] order_error_pulse;
   logic [OUT_LINKS-1:0] underflow_pulse;
+  logic [OUT_LINKS-1:0] event_pulse;
+  logic [OUT_LINKS-1:0][1:0] word_step;
+  logic [OUT_LINKS-1:0] frame_pulse;
+  logic [OUT_LINKS-1:0][15:0] backlog;
   logic [13:0]          out_data;
   logic [1:0]           out_clk;
 
