@@ -197,7 +197,7 @@ module core_registers
 
   logic        queue_write;
   logic [2:0]  queue_slot;
-  logic [31:0] queue_data;
+  logic [4:0]  queue_data;
 
   logic        monitor_valid;
   logic        monitor_write;
@@ -231,7 +231,7 @@ module core_registers
   always_ff @(posedge clk) begin
     if (reg_valid) begin
       queue_slot <= index[5:3];
-      queue_data <= reg_wdata;
+      queue_data <= reg_wdata[4:0];
       monitor_write <= reg_write;
       monitor_index <= index[3:0];
       monitor_data <= {|reg_wdata[31:12], reg_wdata[11:0]};
@@ -297,8 +297,8 @@ module core_registers
   end
 
   always_ff @(posedge clk) begin
-    if (queue_write)
-      queue_high[queue_slot] <= queue_data[31:5];
+    if (reg_valid && reg_write && is_queue_max)
+      queue_high[index[5:3]] <= reg_wdata[31:5];
   end
 
   for (genvar k = 0; k < SLOTS; k++) begin : queues

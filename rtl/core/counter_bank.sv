@@ -125,7 +125,7 @@ module counter_bank #(
   logic                    issue_valid;
   operation_t              issue_operation;
   logic [ENTRY_BITS-1:0]   issue_entry;
-  logic [31:0]             issue_data;
+  logic [31:0]             held_data;
 
   logic                    fetch_valid;
   operation_t              fetch_operation;
@@ -134,7 +134,6 @@ module counter_bank #(
   logic [PARTS-1:0]        part_written;
   logic [PART_INDEX_BITS-1:0] part_index;
   logic [PENDING_BITS-1:0] fetch_mask;
-  logic [31:0]             fetch_data;
 
   logic                    update_valid;
   operation_t              update_operation;
@@ -142,7 +141,6 @@ module counter_bank #(
   logic [PENDING_BITS-1:0] update_pending;
   logic                    update_written;
   logic [PENDING_BITS-1:0] update_mask;
-  logic [31:0]             update_data;
   entry_t                  update_stored;
   logic                    from_last;
   logic                    from_older;
@@ -182,19 +180,56 @@ module counter_bank #(
   end
 
   // Sum the steps of every used counter
-  for (genvar e = 0; e < (1 << ENTRY_BITS); e++) begin : gather
-    if (e < ENTRIES) begin : used
+  // The sums of up to CHAIN counters share one adder, each with a guard bit
+  // above it, because every carry chain costs about four logic cells of its
+  // own. The guard bits add rst, which is never set while the sums count, so
+  // no carry crosses a guard, and synthesis cannot split the adder at them.
+  localparam int CHAIN = 8;
+  localparam int CHAINS = (ENTRIES + CHAIN - 1) / CHAIN;
+
+  function automatic int entry_width(input int entry);
+    return width_of(int'(STEP_MAX[COUNTER_OF[entry]]));
+  endfunction
+
+  function automatic int offset_of(input int entry);
+    int offset;
+    offset = 0;
+    for (int e = entry - entry % CHAIN; e < entry; e++)
+      offset += entry_width(e) + 1;
+    return offset;
+  endfunction
+
+  for (genvar c = 0; c < CHAINS; c++) begin : chains
+    localparam int FIRST = c * CHAIN;
+    localparam int LAST = FIRST + CHAIN < ENTRIES ? FIRST + CHAIN - 1 : ENTRIES - 1;
+    localparam int BITS = offset_of(LAST) + entry_width(LAST) + 1;
+
+    logic [BITS-1:0] counts;
+    logic [BITS-1:0] steps;
+    // The guard bits of the sum are dropped.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [BITS-1:0] sums;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign sums = counts + steps;
+
+    for (genvar e = FIRST; e <= LAST; e++) begin : member
       localparam int INDEX = int'(COUNTER_OF[e]);
-      localparam int WIDTH = width_of(int'(STEP_MAX[INDEX]));
+      localparam int WIDTH = entry_width(e);
+      localparam int OFFSET = offset_of(e);
+      localparam int STEP_WIDTH = $clog2(int'(STEP_MAX[INDEX]) + 1);
 
       logic [WIDTH-1:0] count;
       logic             flushed;
+
+      assign counts[OFFSET +: WIDTH + 1] = {1'b0, count};
+      assign steps[OFFSET +: WIDTH + 1] = {rst, WIDTH'(step[INDEX][STEP_WIDTH-1:0])};
 
       always_ff @(posedge clk) begin
         if (rst)
           count <= '0;
         else
-          count <= count + WIDTH'(step[INDEX]);
+          count <= sums[OFFSET +: WIDTH];
       end
 
       always_ff @(posedge clk) begin
@@ -215,10 +250,12 @@ module counter_bank #(
         end
       end
 `endif
-    end else begin : unused
-      assign pending[e] = '0;
-      assign written[e] = 1'b0;
     end
+  end
+
+  for (genvar e = ENTRIES; e < (1 << ENTRY_BITS); e++) begin : unused
+    assign pending[e] = '0;
+    assign written[e] = 1'b0;
   end
 
   // Advance the sweep on every cycle that no access takes
@@ -245,7 +282,13 @@ module counter_bank #(
   always_ff @(posedge clk) begin
     issue_operation <= chosen_operation;
     issue_entry <= chosen_entry;
-    issue_data <= write_data;
+  end
+
+  // Hold the written value until its update, because accesses are at least
+  // three cycles apart
+  always_ff @(posedge clk) begin
+    if (write)
+      held_data <= write_data;
   end
 
   assign part_index = PART_INDEX_BITS'(fetch_entry >> PART_BITS);
@@ -259,14 +302,12 @@ module counter_bank #(
     fetch_operation <= issue_operation;
     fetch_entry <= issue_entry;
     fetch_mask <= MASK_OF[issue_entry];
-    fetch_data <= issue_data;
 
     update_operation <= fetch_operation;
     update_entry <= fetch_entry;
     update_pending <= part_pending[part_index];
     update_written <= part_written[part_index];
     update_mask <= fetch_mask;
-    update_data <= fetch_data;
     update_stored <= stored;
     from_last <= update_valid && update_entry == fetch_entry;
     from_older <= last_valid && last_entry == fetch_entry;
@@ -293,7 +334,7 @@ module counter_bank #(
   assign difference = (update_pending - base.taken) & update_mask;
   assign sum = {1'b0, base.total} + 33'(difference);
   assign result.taken = update_pending;
-  assign result.total = update_operation == OPERATION_WRITE ? update_data
+  assign result.total = update_operation == OPERATION_WRITE ? held_data
                       : sum[32] ? '1 : sum[31:0];
 
   always_ff @(posedge clk) begin
