@@ -325,24 +325,37 @@ module monitor
     end
   end
 
+  // Build each bank from slices of at most nine bits, each two blocks of
+  // 2048 x 9 deep. A single memory of 33-bit entries would take seven blocks
+  // of 512 x 36, one block fewer, with a seven-way select on every bit.
+  localparam int SLICE_BITS = 9;
+  localparam int SLICES = ($bits(entry_t) + SLICE_BITS - 1) / SLICE_BITS;
+
   for (genvar b = 0; b < 2; b++) begin : banks
-    // A read that meets a write of the same entry is replaced by the
-    // forwarded result, so the RAM needs no collision logic of its own.
-    (* no_rw_check *)
-    entry_t memory [ORBIT_BX];
+    logic [$bits(entry_t)-1:0] write_word;
+    logic [$bits(entry_t)-1:0] read_word;
 
-    always_ff @(posedge clk) begin
-      if (bank_write[b])
-        memory[bank_write_address] <= bank_write_entry;
+    assign write_word = bank_write_entry;
+
+    for (genvar s = 0; s < SLICES; s++) begin : slices
+      localparam int WIDTH = s < SLICES - 1 ? SLICE_BITS : $bits(entry_t) - SLICE_BITS * (SLICES - 1);
+
+      // A read that meets a write of the same entry is replaced by the
+      // forwarded result, so the RAM needs no collision logic of its own.
+      (* no_rw_check *)
+      logic [WIDTH-1:0] memory [ORBIT_BX];
+
+      always_ff @(posedge clk) begin
+        if (bank_write[b])
+          memory[bank_write_address] <= write_word[SLICE_BITS*s +: WIDTH];
+      end
+
+      always_ff @(posedge clk) begin
+        read_word[SLICE_BITS*s +: WIDTH] <= memory[bank_read_address[b]];
+      end
     end
 
-    entry_t read_entry;
-
-    always_ff @(posedge clk) begin
-      read_entry <= memory[bank_read_address[b]];
-    end
-
-    assign bank_data[b] = read_entry;
+    assign bank_data[b] = entry_t'(read_word);
   end
 
   // Count the running interval, which starts when the banks are clear
