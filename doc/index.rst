@@ -11,8 +11,7 @@ Ethernet reads them back and carries the register bus.
 Start with the Design document for how the image works and with the
 Interface document for everything you can see at its ports and registers.
 The Verification document gives the state of every check and the run that
-made each figure. The spy capture, the SDRAM controller, Ethernet with the
-register bus and the monitor counters are not built yet.
+made each figure.
 
 ===================  ============================================================
 Document             Contents

@@ -773,10 +773,9 @@ Address  Name              Access  Reset         Domain    Meaning
                                                            3563 wraps to 0.
 =======  ================  ======  ============  ========  ===============================================
 
-The spy capture and the register bus are planned and not built
-yet. The receivers have no registers of their own, because their error
-pulses are counted in the core, so the link counters can be read while a
-receiver is in reset.
+The receivers have no registers of their own, because their error pulses
+are counted in the core, so the link counters can be read while a receiver is
+in reset.
 
 Monitor
 -------
