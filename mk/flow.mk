@@ -29,11 +29,14 @@ pack: $(FLOW_DIR)/$(TOP).json constraints/readout.lpf
 	@grep -E "^Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO|EHXPLLL|ECLKSYNCB|CLKDIVF|IDDRX2F|ODDRX2F):" $(FLOW_DIR)/pack.log || true
 	@echo "flow: pack done"
 
+# FLOORPLAN=none places without the regions
+FLOORPLAN ?= floorplan
+
 pnr: $(FLOW_DIR)/$(TOP).json constraints/readout.lpf flow/floorplan.py
-	flow/pnr.sh $(FLOW_DIR) $(SEED)
+	flow/pnr.sh $(FLOW_DIR) $(SEED) $(FLOORPLAN)
 
 pnr-seeds: $(FLOW_DIR)/$(TOP).json constraints/readout.lpf flow/floorplan.py
-	for seed in $(RELEASE_SEEDS); do flow/pnr.sh $(FLOW_DIR) $$seed & done; wait
+	for seed in $(RELEASE_SEEDS); do flow/pnr.sh $(FLOW_DIR) $$seed $(FLOORPLAN) & done; wait
 	python3 scripts/timing_summary.py $(addprefix $(FLOW_DIR)/seed-,$(addsuffix /report.json,$(RELEASE_SEEDS)))
 
 # Lint of the whole image, with the vendor cells as black boxes
