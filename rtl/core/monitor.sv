@@ -95,48 +95,60 @@ module monitor
   logic [SLOTS-1:0][9:0]            head_count;
   logic [SLOTS-1:0]                 queue_pop;
 
+  // Step a queue position through the 31 states of a 5-bit LFSR, which
+  // takes a LUT a bit where a binary count would take a carry chain
+  function automatic logic [QUEUE_LOG2-1:0] next_position(input logic [QUEUE_LOG2-1:0] position);
+    return {position[3:0], position[4] ^ position[2]};
+  endfunction
+
   for (genvar k = 0; k < SLOTS; k++) begin : queues
-    logic [11:0]         bxids [1 << QUEUE_LOG2];
-    logic [9:0]          counts [1 << QUEUE_LOG2];
-    logic [QUEUE_LOG2:0] tail;
-    logic [QUEUE_LOG2:0] finished;
-    logic [QUEUE_LOG2:0] head;
-    logic [9:0]          clusters;
-    logic [1:0]          found;
+    logic [11:0]           bxids [1 << QUEUE_LOG2];
+    logic [9:0]            counts [1 << QUEUE_LOG2];
+    logic [QUEUE_LOG2-1:0] tail;
+    logic [QUEUE_LOG2-1:0] finished;
+    logic [QUEUE_LOG2-1:0] head;
+    logic [9:0]            clusters;
+    logic [1:0]            found;
 
     assign found = 2'(cluster_pulse[k]) + 2'(second_cluster_pulse[k]);
 
     always_ff @(posedge clk) begin
       if (ev_taken[k])
-        bxids[tail[QUEUE_LOG2-1:0]] <= ev_bxid[k];
+        bxids[tail] <= ev_bxid[k];
       if (event_pulse[k])
-        counts[finished[QUEUE_LOG2-1:0]] <= clusters + 10'(found);
+        counts[finished] <= clusters + 10'(found);
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        tail <= '0;
-        finished <= '0;
-        head <= '0;
+        tail <= QUEUE_LOG2'(1);
+        finished <= QUEUE_LOG2'(1);
+        head <= QUEUE_LOG2'(1);
         clusters <= '0;
       end else begin
         if (ev_taken[k])
-          tail <= tail + 1'b1;
+          tail <= next_position(tail);
         if (event_pulse[k])
-          finished <= finished + 1'b1;
+          finished <= next_position(finished);
         if (queue_pop[k])
-          head <= head + 1'b1;
+          head <= next_position(head);
         clusters <= event_pulse[k] ? '0 : clusters + 10'(found);
       end
     end
 
     assign queue_ready[k] = head != finished;
-    assign head_bxid[k] = bxids[head[QUEUE_LOG2-1:0]];
-    assign head_count[k] = counts[head[QUEUE_LOG2-1:0]];
+    assign head_bxid[k] = bxids[head];
+    assign head_count[k] = counts[head];
 
 `ifndef SYNTHESIS
+    int held;
+
     always_ff @(posedge clk) begin
-      if (!rst && ev_taken[k] && tail - head == (QUEUE_LOG2 + 1)'(1 << QUEUE_LOG2))
+      if (rst)
+        held <= 0;
+      else
+        held <= held + int'(ev_taken[k]) - int'(queue_pop[k]);
+      if (!rst && ev_taken[k] && held == (1 << QUEUE_LOG2) - 1)
         $fatal(1, "monitor %m: event queue of slot %0d overflows", k);
     end
 `endif
