@@ -301,6 +301,16 @@ module core_registers
       queue_high[index[5:3]] <= reg_wdata[31:5];
   end
 
+  // Compare two depths bit by bit, which maps to a few LUTs where a
+  // comparator would take a carry chain of its own
+  function automatic logic deeper(input logic [4:0] depth, input logic [4:0] reference);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 5; i++)
+      result = (depth[i] && !reference[i]) || (depth[i] == reference[i] && result);
+    return result;
+  endfunction
+
   for (genvar k = 0; k < SLOTS; k++) begin : queues
     logic       written;
     logic       below;
@@ -317,7 +327,7 @@ module core_registers
       end else begin
         if (written)
           queue_small[k] <= data_small;
-        queue_low[k] <= below && slot_queue_depth[k] > reference ? slot_queue_depth[k] : reference;
+        queue_low[k] <= below && deeper(slot_queue_depth[k], reference) ? slot_queue_depth[k] : reference;
       end
     end
   end

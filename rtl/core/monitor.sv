@@ -101,22 +101,36 @@ module monitor
     return {position[3:0], position[4] ^ position[2]};
   endfunction
 
+  // Sum every slot's clusters in one adder with a guard bit above each
+  // slot, as the counter bank does, to share one carry chain
+  logic [SLOTS-1:0][9:0]  clusters;
+  logic [SLOTS-1:0][10:0] cluster_values;
+  logic [SLOTS-1:0][10:0] cluster_steps;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SLOTS-1:0][10:0] cluster_sums;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      cluster_values[k] = {1'b0, clusters[k]};
+      cluster_steps[k] = {rst, 8'd0, 2'(cluster_pulse[k]) + 2'(second_cluster_pulse[k])};
+    end
+  end
+
+  assign cluster_sums = cluster_values + cluster_steps;
+
   for (genvar k = 0; k < SLOTS; k++) begin : queues
     logic [11:0]           bxids [1 << QUEUE_LOG2];
     logic [9:0]            counts [1 << QUEUE_LOG2];
     logic [QUEUE_LOG2-1:0] tail;
     logic [QUEUE_LOG2-1:0] finished;
     logic [QUEUE_LOG2-1:0] head;
-    logic [9:0]            clusters;
-    logic [1:0]            found;
-
-    assign found = 2'(cluster_pulse[k]) + 2'(second_cluster_pulse[k]);
 
     always_ff @(posedge clk) begin
       if (ev_taken[k])
         bxids[tail] <= ev_bxid[k];
       if (event_pulse[k])
-        counts[finished] <= clusters + 10'(found);
+        counts[finished] <= cluster_sums[k][9:0];
     end
 
     always_ff @(posedge clk) begin
@@ -124,7 +138,7 @@ module monitor
         tail <= QUEUE_LOG2'(1);
         finished <= QUEUE_LOG2'(1);
         head <= QUEUE_LOG2'(1);
-        clusters <= '0;
+        clusters[k] <= '0;
       end else begin
         if (ev_taken[k])
           tail <= next_position(tail);
@@ -132,7 +146,7 @@ module monitor
           finished <= next_position(finished);
         if (queue_pop[k])
           head <= next_position(head);
-        clusters <= event_pulse[k] ? '0 : clusters + 10'(found);
+        clusters[k] <= event_pulse[k] ? '0 : cluster_sums[k][9:0];
       end
     end
 
