@@ -186,7 +186,6 @@ module core_registers
   logic        bank_write;
   logic [7:0]  bank_address;
   logic [31:0] bank_data;
-  logic [3:0]  bank_written;
   logic        bank_valid;
   logic [31:0] bank_result;
 
@@ -200,7 +199,7 @@ module core_registers
   logic [4:0]  queue_data;
 
   logic        monitor_valid;
-  logic        monitor_write;
+  logic        access_write;
   logic [3:0]  monitor_index;
   logic [12:0] monitor_data;
   logic        monitor_done;
@@ -214,12 +213,10 @@ module core_registers
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      bank_written <= '0;
       queue_write <= 1'b0;
       monitor_valid <= 1'b0;
       direct_done <= 1'b0;
     end else begin
-      bank_written <= {bank_written[2:0], bank_write};
       queue_write <= reg_valid && reg_write && is_queue_max;
       monitor_valid <= reg_valid && is_monitor && !(reg_write && monitor_read_only)
                     && !(!reg_write && monitor_write_only);
@@ -232,7 +229,7 @@ module core_registers
     if (reg_valid) begin
       queue_slot <= index[5:3];
       queue_data <= reg_wdata[4:0];
-      monitor_write <= reg_write;
+      access_write <= reg_write;
       monitor_index <= index[3:0];
       monitor_data <= {|reg_wdata[31:12], reg_wdata[11:0]};
     end
@@ -335,9 +332,9 @@ module core_registers
   assign queue_value = {queue_small[index[5:3]] ? 27'd0 : queue_high[index[5:3]], queue_low[index[5:3]]};
 
   // Count in the bank
-  // Every access is answered five cycles after it arrives, so the next one
-  // comes at least five cycles later and the bank's sweep keeps four cycles
-  // in five.
+  // A counter access is answered five or more cycles after it arrives, so
+  // the next one comes at least five cycles later and the bank's sweep keeps
+  // four cycles in five.
   counter_bank #(
     .COUNTERS      (256),
     .STEP_BITS     (5),
@@ -372,7 +369,7 @@ module core_registers
     .bx_rst              (bx_rst),
     .snapshot_command    (counter_snapshot),
     .access_valid        (monitor_valid),
-    .access_write        (monitor_write),
+    .access_write        (access_write),
     .access_index        (monitor_index),
     .access_data         (monitor_data),
     .access_done         (monitor_done),
@@ -392,15 +389,15 @@ module core_registers
     if (rst)
       reg_done <= 1'b0;
     else
-      reg_done <= direct_done || bank_valid || bank_written[3] || monitor_done;
+      reg_done <= direct_done || bank_valid || monitor_done;
   end
 
   always_ff @(posedge clk) begin
     reg_status <= direct_done ? direct_status : STATUS_OK;
     if (bank_valid)
-      reg_rdata <= bank_result;
+      reg_rdata <= access_write ? '0 : bank_result;
     else if (monitor_done)
-      reg_rdata <= monitor_write ? '0 : monitor_result;
+      reg_rdata <= access_write ? '0 : monitor_result;
     else if (direct_done)
       reg_rdata <= direct_data;
     else

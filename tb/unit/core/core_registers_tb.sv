@@ -750,6 +750,59 @@ module core_registers_tb;
     end
     finish();
 
+    start("accesses in the first sweep after a reset");
+    // The bank's RAM is stale after a reset until the sweep has passed each
+    // counter once, so reads and writes ahead of the sweep take other paths.
+    for (int round = 0; round < 8; round++) begin
+      int index;
+      int reads;
+      int writes;
+      bit was_read;
+      random_traffic(30);
+      @(negedge clk);
+      rst = 1'b1;
+      bx_rst = 1'b1;
+      cycles(3);
+      rst = 1'b0;
+      bx_rst = 1'b0;
+      reads = 0;
+      writes = 0;
+      was_read = 1'b0;
+      for (int n = 0; n < 400; n++) begin
+        random_traffic(30);
+        if (n == 0 || reg_done) begin
+          if (was_read && reg_done) begin
+            reads++;
+            if (reg_status != 3'd0 || longint'(reg_rdata) != expected_counter)
+              fail($sformatf("round %0d: counter 0x%02X reads %0d status %0d, expected %0d", round, index, reg_rdata,
+                             reg_status, expected_counter));
+          end else if (reg_done) begin
+            writes++;
+          end
+          do index = $urandom_range(255); while (!bank_index(index));
+          was_read = $urandom_range(2) != 0;
+          reg_valid = 1'b1;
+          reg_write = !was_read;
+          reg_address = 16'('h0200 + index);
+          reg_wdata = $urandom;
+        end else begin
+          reg_valid = 1'b0;
+        end
+        @(negedge clk);
+      end
+      reg_valid = 1'b0;
+      quiet();
+      while (!reg_done) begin
+        @(posedge clk);
+        #1;
+      end
+      @(negedge clk);
+      for (int i = 0; i < 256; i++)
+        if (bank_index(i)) check_counter(i);
+      $display("  round %0d: %0d reads and %0d writes in the first 400 cycles", round, reads, writes);
+    end
+    finish();
+
     start("a reset while an access is pending forgets it");
     quiet();
     reg_valid = 1'b1;
