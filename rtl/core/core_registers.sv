@@ -194,9 +194,6 @@ module core_registers
   assign bank_address = index;
   assign bank_data = reg_wdata;
 
-  logic        queue_write;
-  logic [2:0]  queue_slot;
-  logic [4:0]  queue_data;
 
   logic        monitor_valid;
   logic        access_write;
@@ -213,11 +210,9 @@ module core_registers
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_write <= 1'b0;
       monitor_valid <= 1'b0;
       direct_done <= 1'b0;
     end else begin
-      queue_write <= reg_valid && reg_write && is_queue_max;
       monitor_valid <= reg_valid && is_monitor && !(reg_write && monitor_read_only)
                     && !(!reg_write && monitor_write_only);
       direct_done <= reg_valid && !is_counter
@@ -227,8 +222,6 @@ module core_registers
 
   always_ff @(posedge clk) begin
     if (reg_valid) begin
-      queue_slot <= index[5:3];
-      queue_data <= reg_wdata[4:0];
       access_write <= reg_write;
       monitor_index <= index[3:0];
       monitor_data <= {|reg_wdata[31:12], reg_wdata[11:0]};
@@ -282,19 +275,20 @@ module core_registers
   // Track each slot's longest queue, a write replacing it
   // A depth never exceeds 31, so only bits 4:0 follow the depth. Bits 31:5
   // change on a write alone and live in LUT RAM, read as zero while the
-  // slot's maximum is below 32.
+  // slot's maximum is below 32. The written value is stored in the cycle of
+  // the access, so the usual rule gives the larger of it and the depth in
+  // the next cycle.
   logic [SLOTS-1:0]       queue_small;
   logic [SLOTS-1:0][4:0]  queue_low;
   logic [26:0]            queue_high [SLOTS];
+  logic                   queue_write;
   logic                   data_small;
 
-  always_ff @(posedge clk) begin
-    if (reg_valid)
-      data_small <= reg_wdata[31:5] == '0;
-  end
+  assign queue_write = reg_valid && reg_write && is_queue_max;
+  assign data_small = reg_wdata[31:5] == '0;
 
   always_ff @(posedge clk) begin
-    if (reg_valid && reg_write && is_queue_max)
+    if (queue_write)
       queue_high[index[5:3]] <= reg_wdata[31:5];
   end
 
@@ -309,22 +303,19 @@ module core_registers
   endfunction
 
   for (genvar k = 0; k < SLOTS; k++) begin : queues
-    logic       written;
-    logic       below;
-    logic [4:0] reference;
+    logic written;
 
-    assign written = queue_write && queue_slot == 3'(k);
-    assign below = written ? data_small : queue_small[k];
-    assign reference = written ? queue_data[4:0] : queue_low[k];
+    assign written = queue_write && index[5:3] == 3'(k);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         queue_small[k] <= 1'b1;
         queue_low[k] <= '0;
-      end else begin
-        if (written)
-          queue_small[k] <= data_small;
-        queue_low[k] <= below && deeper(slot_queue_depth[k], reference) ? slot_queue_depth[k] : reference;
+      end else if (written) begin
+        queue_small[k] <= data_small;
+        queue_low[k] <= reg_wdata[4:0];
+      end else if (queue_small[k] && deeper(slot_queue_depth[k], queue_low[k])) begin
+        queue_low[k] <= slot_queue_depth[k];
       end
     end
   end
