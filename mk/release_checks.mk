@@ -119,7 +119,7 @@ four-state-planted:
 
 # Full-length runs at the generated rate and at one cluster per SP, with a probe bound into the image
 RATE_DIR := $(BUILD)/rate-run
-RATE_CASES := rate_generated rate_one_cluster rate_one_cluster_short
+RATE_CASES := rate_generated rate_generated_short rate_one_cluster rate_one_cluster_short
 
 rate-run: $(BUILD)/model/casegen
 	@mkdir -p $(RATE_DIR)
