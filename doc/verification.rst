@@ -49,8 +49,10 @@ an export of that commit and has no record of its own in ``runs/``.
        its reason, and Yosys (``read_slang``) accepts it.
      - CI
      - ``make common-lint``, ``lint``, ``core-lint``, ``engine-lint``,
-       ``link-lint``, ``coreregs-lint``
-     - passes at c4d8805, every target
+       ``link-lint``, ``coreregs-lint``, ``regs-lint``, ``eth-lint``,
+       ``spy-lint``
+     - passes at c4d8805, every target. The image with every unit passes
+       ``make lint`` at 24b54e2.
    * - Model unit tests
      - Generator rate and size mix, labeller on hand-made frames, resolver
        table for all 256 hitmaps, engine against the labeller, centroid
@@ -97,7 +99,8 @@ an export of that commit and has no record of its own in ``runs/``.
        the cycle count of every event.
      - CI
      - ``make common-test``, ``prims-test``, ``core-test``, ``engine-test``,
-       ``link-test``, ``spy-test``, ``coreregs-test``
+       ``link-test``, ``spy-test``, ``coreregs-test``, ``regs-test``,
+       ``eth-test``
      - passes at c4d8805: crossing FIFO (no transfer offered in reset),
        6 cell model checks, timing unit 12 cases, aligner 19 and aligner
        rules 7, engine slot 34,323 checks, link units 704 checks. The spy
@@ -105,7 +108,10 @@ an export of that commit and has no record of its own in ``runs/``.
        Icarus run at d7b20eb. The timing unit passes 20 cases at da130a2,
        with the flywheel cases and every single-bit error of the 1390 windows
        on the line. The core register block passes 12 cases and the monitor
-       10 at db9dee6.
+       10 at db9dee6. The register bus bench passes with ``FLYWHEEL`` at
+       0x0104 and the flywheel epoch count at 0x0105 at ffb5424, and the
+       output link units with the link statistics outputs at 24b54e2 (720
+       checks).
    * - Testbench models
      - The SDRAM model accepts legal command sequences and stops the run on
        every illegal one, the RGMII host talks to a small responder and stops
@@ -120,13 +126,16 @@ an export of that commit and has no record of its own in ``runs/``.
    * - Top-level testbench
      - Every output word equals the model's on each case below, every event
        leaves within 8 µs of its last EE at the pins, every drop is seen
-       within 1 µs.
+       within 1 µs. Registers and domain resets go through RGMII only, and
+       the counters read over RGMII equal the model's (section Register
+       access in the testbench).
      - CI
      - ``make model-cases``, ``make tb-test``
-     - passes at 1bdc2ba: the image self-test and all 22 image cases
-       (``runs/tb-top-drop-notice``). The front-end harness and the
-       replay self-test passed at e50706d (``runs/tb-top`` has the earlier
-       full run at 7cbe05d).
+     - passes at 24b54e2: the image self-test and 29 image cases, two of
+       them listed misses, with the registers, resets and counters over
+       RGMII (``runs/integ-image``). The front-end harness and the replay
+       self-test pass at the same commit. ``runs/tb-top-drop-notice`` has the
+       last run with forced registers, at 1bdc2ba.
    * - Pin check
      - Every port has its pin, bank and I/O standard, and the LPF agrees with
        the top-level ports and the device database.
@@ -145,9 +154,11 @@ an export of that commit and has no record of its own in ``runs/``.
        LFE5U-85F CABGA756.
      - CI
      - ``make synth``, ``make pack``
-     - passes at c4d8805: 41,034 LUT4, 5,351 carry cells and 31,324
-       flip-flops, packed into 61,122 COMB cells (73%), 100 DP16KD and 16
-       MULT18X18D
+     - passes at bf5a611 with every unit: 51,010 LUT4, 7,508 carry cells
+       and 40,987 flip-flops, packed into 77,754 COMB cells (92%), 124
+       DP16KD, 16 MULT18X18D and 117 I/O cells (``runs/integ-image``). At
+       c4d8805, before the Ethernet, register and spy units, the image packed
+       into 61,122 COMB cells (73%).
    * - Planted bugs
      - CI fails when any of at least three bugs planted in copies of the
        design is not caught, one of them in the constraints or flow settings.
@@ -162,11 +173,13 @@ an export of that commit and has no record of its own in ``runs/``.
        passes through a synchronizer or a Gray-pointer FIFO memory.
      - CI
      - ``make cdc``, ``cdc-selftest``
-     - passes at 458f13e: 15 crossings through synchronizers and 6 through
-       Gray-pointer FIFO memories, none unsynchronized. At c4d8805 it refused
-       four legal FIFO reads whose register synthesis had named after the
-       reader, and the check now judges such reads by the memory alone.
-       ``make cdc-selftest`` refuses a direct crossing.
+     - passes at bf5a611 with every unit: 33 crossings through
+       synchronizers, 9 through Gray-pointer FIFO memories and 8 register
+       crossings with held fields, none unsynchronized
+       (``runs/integ-image``). At c4d8805 it refused four legal FIFO reads
+       whose register synthesis had named after the reader, and the check
+       now judges such reads by the memory alone. ``make cdc-selftest``
+       refuses a direct crossing.
    * - Unit timing
      - Each unit alone meets about a third more than its clock (115 MHz for
        core units, 200 MHz for rx and tx) out of context.
@@ -230,17 +243,25 @@ Pin check                   an output moved off an A pin, a port without a pin, 
                             in a 2.5 V bank, and five illegal placements (``runs/stub-pnr``)
 Top-level testbench         a changed cluster word, a wrong frame K-code, an EE moved 9 µs
                             early, an unlisted code error, a drop listed 2 µs early and a
-                            changed counter, each with its own message (``runs/tb-top``)
+                            changed counter, each with its own message (``runs/tb-top``), and
+                            a ``SOFT_RESET`` write sent without its lead (967 ns late), a
+                            counter read one above the core's count, a register write to an
+                            address with no register and a missing list of known counter
+                            misses (``runs/integ-image``)
 Unit testbenches            a wrong cluster word, a wrong cycle charge, a cut case file and a
                             plain reciprocal table (``make engine-test-bad``,
                             ``runs/engine-area``), the planted bugs below, and four faults
                             in copies of the spy unit: tRFC of 9 cycles, read data taken a
                             cycle early, zero-hitmap SPs stored and too little readback room
-                            (``runs/spy-test``)
+                            (``runs/spy-test``), and a bx register block whose ``FLYWHEEL``
+                            resets to 0 (``runs/integ-image``)
 Planted bugs                a fault that no check catches fails the run, which happened once
                             (fault 1, see `Known misses`_)
 Clock crossings             a register fed straight from another clock
-                            (``make cdc-selftest``, ``tests/cases/cdc``)
+                            (``make cdc-selftest``, ``tests/cases/cdc``), and in the image
+                            the SDRAM DQ input registers behind their tristate and a register
+                            that synthesis fed from the eth-side address outside its crossing
+                            (``runs/integ-image``)
 Protocol models             one planted fault for each property (Protocol checks document)
 Model unit tests            15 link and encoder rules planted back into copies of the model
                             (``make model-mutants`` at 155518a)
@@ -259,7 +280,7 @@ the routed crossing delays.
 Testbench models
 ----------------
 
-The top-level testbench will reach the SDRAM and the register bus through two
+The top-level testbench reaches the SDRAM and the register bus through two
 models in ``tb/models``. Each stops the run with ``$fatal`` and a message that
 names the broken rule in brackets (``[tRCD]``, ``[crc]``), which is what
 ``make models-test`` looks for when it runs every illegal case in a
@@ -516,6 +537,51 @@ word at the pins, against 8 µs.
      - e
      - not written
 
+Register access in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench reaches the image through its pins alone: the SDRAM model on
+the SDRAM pins and the RGMII host on the Ethernet pins
+(``tb/top/tb_hooks.svh``). It forces no net. Hierarchical reads are used only
+to observe, for the drop times, the reset timing and the counter steps.
+
+After the origin it asks for the board's MAC address by ARP, reads ``ID``,
+and times one write of ``SCRATCH`` from the start of its request to the cycle
+it takes effect (958 ns). The registers that a case sets (``FLIP``,
+``STALL_LIMIT``, ``INSERT_LIMIT``, ``DEADLINE``, ``FLYWHEEL``) are written in
+one request and read back, and the run fails if the request ends after the
+first fast command. A case that sets registers and also resets the bx, core
+or tx domain fails, because the reset returns them to their reset values and
+the model keeps them.
+
+Each domain reset of a case is a ``SOFT_RESET`` write, sent early by the
+measured latency and at the same phase of the host's 8 ns clock, so it takes
+effect at the case's time. The testbench times the change of the request
+where the model takes it, at the clocking for bx, core, tx and sdram and at
+the receiver for rx k. A write takes effect on an eth clock edge, so the
+bound is 4 ns. A receiver's request then passes a two-stage synchronizer into
+the core clock, which adds one to two core cycles, and it is sent early by
+one and a half, so its bound is 4 ns plus half a core cycle (9.8 ns).
+
+When the stimulus has drained, the testbench reads every counter of the
+model's counter file over RGMII in one request. The forwarded clocks run on
+after the stimulus, so the words still in the receivers come through. A read
+of a core counter must equal the sum of the steps that entered the core
+register block up to the cycle in which the read arrived, and the model is
+compared with the read less the steps counted after the stimulus ended. The
+model counts the words and events up to its last BX with its own receiver
+latency, so for ``EVENTS_CLOSED``, ``EVICTIONS``, ``SP_WORDS``,
+``EE_WORDS``, ``SLOT_EVENTS``, ``SLOT_CLUSTERS`` and ``SLOT_EVICTIONS`` the
+image must hold exactly the model's value at some time from 1 µs before the
+end of the stimulus (the longest way from the pins to the aligner) to 9.6 µs
+after it (the age backstop). The model gives no figure for ``CODE_ERRORS``,
+``DISPARITY_ERRORS``, ``ALIGN_ERRORS``, ``SLOT_BUSY``, ``SLOT_SPLITS``,
+``SLOT_LOST`` and the monitor registers, and marks ``TRUNCATED_EVENTS``, the
+output link counters, ``SLOT_SKIPPED`` and ``SLOT_QUEUE_MAX`` as depending on
+the clock phases, so these are not compared. A counter listed in
+``tests/known_counter_misses.txt`` that differs is reported as a listed miss
+with its cause.
+
 Every drop reached the aligner 203 to 485 ns after its cause at the pins, and
 no event took longer than 5.26 µs. With the drop notice
 (``runs/tb-top-drop-notice``) the drops took 203 to 473 ns, 208 ns behind 134
@@ -568,12 +634,17 @@ Known misses
        the README. Routing of a few die-crossing nets sets the clock.
    * - Hold
      - Not checked by any tool.
+   * - ``SP_WORDS``, ``EE_WORDS``
+     - The image counts the words that the aligner takes from each
+       receiver, and the model the words of its own era that reach the
+       aligner before the end. The two differ by a few words in most cases,
+       and by up to 100 after a reset of the bx, core or tx domain or behind
+       a held receiver FIFO (``runs/integ-image``). Listed in
+       ``tests/known_counter_misses.txt``.
 
 Not run
 ~~~~~~~
 
 Coverage, the gate-level smoke test, the four-state Icarus run and the long
-Verilator rate runs have not been run. The register bus, the spy capture,
-the SDRAM controller, Ethernet and the monitor counters are not built, so
-their cases are not written, and the registers of the image are forced on
-its nets in the testbench instead of written over a bus.
+Verilator rate runs have not been run. The full place and route has not been
+run on the image with every unit.

@@ -817,6 +817,33 @@
     end
     if (reset_checks_open != 0)
       check_fail_final($sformatf("%0d reset requests never took effect", reset_checks_open));
+    check_status_pins();
+  endtask
+
+  // Check the status lights and the PHY pins at the end. LED 1 and LED 3 must have lit exactly when a link was
+  // live and when a capture ran.
+  bit [3:0] led_seen = '0;
+  bit       capture_seen = 1'b0;
+
+  always @(led)
+    if (origin_valid)
+      led_seen |= led;
+
+  always @(posedge dut.sdram_core_clk)
+    if (dut.capture_running)
+      capture_seen = 1'b1;
+
+  task automatic check_status_pins();
+    if (led[0] !== 1'b1 || led[2] !== 1'b1 || eth_rst_n !== 1'b1 || eth_mdc !== 1'b0)
+      check_fail_final($sformatf("status pins at the end: led %b, eth_rst_n %b, eth_mdc %b", led, eth_rst_n,
+                                 eth_mdc));
+    else
+      check_pass();
+    if (led_seen[1] != (ever_live != 0) || led_seen[3] != capture_seen)
+      check_fail_final($sformatf("LED 1 lit %0d with links ever live %0d, LED 3 lit %0d with a capture run %0d",
+                                 led_seen[1], ever_live != 0, led_seen[3], capture_seen));
+    else
+      check_pass();
   endtask
 
   // Check that every link the model brings live became live in the image
