@@ -312,7 +312,9 @@ module register_bus
 
   assign clock_alive[DOMAIN_RX +: LINKS] = watched_alive[LINKS-1:0];
   assign clock_alive[DOMAIN_RGMII_RX] = watched_alive[LINKS];
-  assign domain_in_reset[DOMAIN_RX +: LINKS] = watched_in_reset[LINKS-1:0];
+  // A receiver's soft reset resets it from inside once its link is drained, without its reset line, so the
+  // SOFT_RESET bit itself marks the receive domain in reset
+  assign domain_in_reset[DOMAIN_RX +: LINKS] = watched_in_reset[LINKS-1:0] | soft_reset[DOMAIN_RX +: LINKS];
   assign domain_in_reset[DOMAIN_RGMII_RX] = watched_in_reset[LINKS];
 
 endmodule
