@@ -4,29 +4,28 @@ import os
 
 CLOCK_PORTS = ("CLK", "CLKA", "CLKB", "WCK", "SCLK", "CLK0")
 
-# Record the clock route delay into every clocked cell, for the hold summary
+# Record every cell's location, naming a packer-made cell, such as a carry, after a net it drives or reads
 clocked = {}
 locations = {}
 for name, cell in ctx.cells:
-    if cell.bel is not None:
-        location = ctx.getBelLocation(cell.bel)
-        owner = name
+    if cell.bel is None:
+        continue
+    location = ctx.getBelLocation(cell.bel)
+    owner = name
+    if name.startswith("$"):
+        for port, info in cell.ports:
+            if info.net is not None and not info.net.name.startswith("$"):
+                owner = info.net.name
+                break
+    locations[name] = [location.x, location.y, cell.type, owner]
 
-        # Name a packer-made cell, such as a carry, after a net it drives or reads
-        if name.startswith("$"):
-            for port, info in cell.ports:
-                if info.net is not None and not info.net.name.startswith("$"):
-                    owner = info.net.name
-                    break
-        locations[name] = [location.x, location.y, cell.type, owner]
-    clocks = {}
-    for port, info in cell.ports:
-        if port in CLOCK_PORTS and info.net is not None:
-            for user in info.net.users:
-                if user.cell is not None and user.cell.name == name and user.port == port:
-                    clocks[port] = [info.net.name, ctx.getDelayNS(ctx.getNetinfoRouteDelay(info.net, user))]
-    if clocks:
-        clocked[name] = {"type": cell.type, "clocks": clocks}
+# Record the clock route delay into every clocked cell, for the hold summary, walking each net's users once
+for net_name, net in ctx.nets:
+    for user in net.users:
+        if user.cell is None or user.port not in CLOCK_PORTS:
+            continue
+        entry = clocked.setdefault(user.cell.name, {"type": user.cell.type, "clocks": {}})
+        entry["clocks"][user.port] = [net_name, ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))]
 
 # Write both next to the report
 run_dir = os.environ["RUN_DIR"]

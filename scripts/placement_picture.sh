@@ -39,6 +39,32 @@ SCALE = 8
 
 with open(sys.argv[1]) as handle:
     cells = json.load(handle)
+
+# Read a placed netlist written by nextpnr --write as well, naming a packer-made cell after one of its nets
+if "modules" in cells:
+    modules = cells["modules"]
+    module = next((body for body in modules.values() if "top" in body.get("attributes", {})),
+                  max(modules.values(), key=lambda body: len(body.get("cells", {}))))
+    net_of = {}
+    for net, entry in module["netnames"].items():
+        for bit in entry["bits"]:
+            if isinstance(bit, int) and not net.startswith("$"):
+                net_of.setdefault(bit, net)
+    placed = {}
+    for name, cell in module["cells"].items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+        if not bel.startswith("X"):
+            continue
+        x, y = bel.split("/")[:2]
+        owner = name
+        if name.startswith("$"):
+            for bits in cell["connections"].values():
+                named = [net_of[bit] for bit in bits if bit in net_of]
+                if named:
+                    owner = named[0]
+                    break
+        placed[name] = [int(x[1:]), int(y[1:]), cell["type"], owner]
+    cells = placed
 if not cells:
     sys.exit("placement_picture: no placed cells in " + sys.argv[1])
 
