@@ -4,6 +4,7 @@
 #include <array>
 #include <cstdint>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "generator.hpp"
@@ -37,6 +38,7 @@ struct CaseDef {
     int64_t end_bx = 0;
     int64_t traffic_from = 0;
     int64_t traffic_to = 0;
+    std::vector<std::pair<int64_t, int64_t>> more_traffic;  // further windows from repeated traffic lines
     uint64_t seed = 1;
     double rate = 1.0;
     bool one_per_sp = false;

@@ -76,6 +76,8 @@ struct Era {
     Time link_start = 0;
     std::array<int64_t, SLOTS> slot_splits{};
     bool splits_exact = true;
+    int64_t truncated_low = 0;
+    int64_t truncated_high = 0;
 };
 
 struct SystemResult {

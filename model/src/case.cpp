@@ -53,8 +53,14 @@ bool load_case(const std::string& path, CaseDef& def, std::string& error) {
         } else if (key == "rate") {
             ok = bool(words >> def.rate);
         } else if (key == "traffic") {
-            ok = bool(words >> def.traffic_from >> def.traffic_to);
-            traffic_from_set = traffic_to_set = ok;
+            if (traffic_from_set) {
+                std::pair<int64_t, int64_t> window;
+                ok = bool(words >> window.first >> window.second);
+                def.more_traffic.push_back(window);
+            } else {
+                ok = bool(words >> def.traffic_from >> def.traffic_to);
+                traffic_from_set = traffic_to_set = ok;
+            }
         } else if (key == "ee_interval") {
             ok = bool(words >> def.ee_interval_bx) && def.ee_interval_bx > 0;
         } else if (key == "one_cluster_per_sp") {
@@ -202,7 +208,9 @@ Stimulus build_stimulus(const CaseDef& def, const GeneratorConfig& base, std::ve
     std::vector<Event> events(static_cast<size_t>(total_bx));
     for (int64_t bx = 0; bx < total_bx; ++bx) {
         Event& event = events[size_t(bx)];
-        if (bx >= def.traffic_from && bx < def.traffic_to) {
+        bool busy = bx >= def.traffic_from && bx < def.traffic_to;
+        for (const auto& window : def.more_traffic) busy = busy || (bx >= window.first && bx < window.second);
+        if (busy) {
             if (def.one_per_sp) {
                 for (int chip = 0; chip < CHIPS; ++chip) {
                     double mean = config.sp_rate_board / LINKS * config.chip_share[size_t(chip % CHIPS_PER_LINK)];

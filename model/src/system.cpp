@@ -295,6 +295,16 @@ SystemResult run_system(const Stimulus& stimulus, const SystemParams& params) {
             if (outcome.truncation_possible || unpack_header(outcome.header).truncated) era.splits_exact = false;
         }
 
+        // Range of the events flagged truncated by the end, where the encoder decision lies within 2 us of it
+        // or the flag depends on the clock phases
+        for (const EventOutcome& outcome : output.events) {
+            bool truncated = unpack_header(outcome.header).truncated;
+            if (truncated && !outcome.truncation_possible && outcome.decision < era.stop - 2000 * FS_PER_NS)
+                ++era.truncated_low;
+            if ((truncated || outcome.truncation_possible) && outcome.decision < era.stop + 2000 * FS_PER_NS)
+                ++era.truncated_high;
+        }
+
         // Decide what the testbench can compare
         std::vector<std::pair<int64_t, std::string>> edge_seqs;
         for (const EdgeNote& note : era.aligned.edges) {
@@ -386,7 +396,8 @@ SystemResult run_system(const Stimulus& stimulus, const SystemParams& params) {
         add("SP_WORDS" + suffix, counters.sp_words[size_t(l)], false);
         add("EE_WORDS" + suffix, counters.ee_words[size_t(l)], false);
     }
-    add("TRUNCATED_EVENTS", last.summary.truncated, true);
+    result.counters.push_back("TRUNCATED_EVENTS " + std::to_string(last.summary.truncated) + " range " +
+                              std::to_string(last.truncated_low) + " " + std::to_string(last.truncated_high));
     for (int m = 0; m < OUT_LINKS; ++m) {
         std::string suffix = "[" + std::to_string(m) + "]";
         add("OUT_EVENTS" + suffix, last.summary.out_events[size_t(m)], true);
