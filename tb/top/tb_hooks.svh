@@ -818,6 +818,7 @@
     if (reset_checks_open != 0)
       check_fail_final($sformatf("%0d reset requests never took effect", reset_checks_open));
     check_status_pins();
+    finish_bus_cases();
   endtask
 
   // Check the status lights and the PHY pins at the end. LED 1 and LED 3 must have lit exactly when a link was
@@ -887,3 +888,6 @@
     #(stimulus_end_fs);
     compare_live_links();
   end
+
+  // Register, reset and spy capture cases
+  `include "tb_bus_cases.svh"
