@@ -128,6 +128,7 @@ def run(args):
     if "lpf" not in kinds:
         sys.exit("plant_bugs: no fault in constraints or flow settings")
     files = tracked_files()
+    tracked = set(subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split("\n"))
     caught = 0
     missed = 0
     for row in rows:
@@ -136,7 +137,13 @@ def run(args):
         for name in files:
             target = os.path.join(copy, name)
             os.makedirs(os.path.dirname(target), exist_ok=True)
-            shutil.copy2(name, target)
+            # Skip an untracked file that was removed since the listing; a tracked one must still exist
+            try:
+                shutil.copy2(name, target)
+            except FileNotFoundError:
+                if name in tracked:
+                    raise
+                print("plant_bugs: %s was removed while the copy was made, left out" % name)
         path = os.path.join(copy, row["file"])
         lines, _ = code_lines(path)
         # An anchor that occurs more than once names its occurrence, counted from the top of the file
