@@ -31,8 +31,8 @@ UNITS = [
     ("engine slot 7", r"engine\[7\]\.", "#dbdb8d"),
     ("encoder", r"encoder\.", "#d62728"),
     ("transmitters", r"transmitter\[", "#e377c2"),
-    ("spy and SDRAM", r"spy", "#9467bd"),
-    ("Ethernet and registers", r"(eth|reg|register)", "#7f7f7f"),
+    ("spy and SDRAM", r"spy\.", "#9467bd"),
+    ("Ethernet and registers", r"(mac\.|bus\.|eth|timing_registers\.|link_registers\.|output_registers\.)", "#7f7f7f"),
     ("other", r"", "#404040"),
 ]
 SCALE = 8

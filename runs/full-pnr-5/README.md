@@ -16,8 +16,12 @@ no allow-fail or allow-unconstrained option). All four ended after 21 to 23
 minutes with status 1 because clocks were missed. `pnr.sh` was edited while
 the seeds ran, so the shell printed a syntax error after nextpnr had written
 its results, and the post-route dump of clock delays and cell locations did
-not exist yet. This run therefore has no hold summary and no placement
-picture.
+not exist yet. This run therefore has no hold summary. The placement picture
+(`placement.png`, from `scripts/placement_picture.sh`) comes from placing seed
+2 again with the same netlist, floorplan script and seed and `--no-route
+--write`; the placer's log lines (`HPWL after legalise: 361273`, `iteration
+#20: timing cost = 928, wirelen = 311648`) match the original run, so the
+placement is the same.
 
 ## Copies
 
@@ -88,5 +92,4 @@ that the long routes of the earlier runs had hidden.
 
 ## Not checked
 
-No hold summary and no placement picture (see above). The bitstream was not
-packed.
+No hold summary (see above). The bitstream was not packed.
