@@ -213,8 +213,9 @@ an export of that commit and has no record of its own in ``runs/``.
    * - Coverage
      - The top-level testbench covers at least 90% of the RTL's lines.
      - release
-     - planned, Verilator line coverage over all top-level cases
-     - not yet run
+     - ``make coverage``
+     - fails at c27fd66: 83.1% of 4,683 lines over the 31 image cases, and
+       89.6% without the two generated tables (``runs/coverage``)
    * - Gate-level smoke test
      - The baseline case passes on the synthesized netlist, simulated with
        the ECP5 cell models of the installed Yosys.
@@ -225,14 +226,19 @@ an export of that commit and has no record of its own in ``runs/``.
      - A short Icarus run shows no unknown value on any control output after
        reset.
      - release
-     - planned
-     - not yet run
+     - ``make four-state``, ``four-state-selftest``
+     - fails at 44c380a: in 30 µs after reset, ``link_state`` of links 2 and
+       3 stays unknown and ``out_data`` is unknown for one bit, both from
+       registers without a reset (``runs/four-state``)
    * - Long rate runs
      - Full-length Verilator runs at the full rate show the stated rates and
        bounded queues in the RTL.
      - release
-     - planned
-     - not yet run
+     - ``make rate-run``
+     - fails at 44c380a: one cluster per SP passes over 28,800 BX at
+       160.0 M SP/s in and 199.0 M words/s out, but the generated events fall
+       behind (153.6 M SP/s read, 10.5 µs latency) and every event goes wrong
+       32,768 BX after the join (``runs/rate-run``)
 
 Each check below was seen to fail on a bad input:
 
@@ -272,6 +278,13 @@ Testbench models            an illegal SDRAM case that goes through, a stop unde
                             (the check value fails), a stop case with no fault, unknown write
                             data in Verilator (goes through, two-state), and the previous PLL
                             model, whose pin clock lagged 3.0 ns
+Coverage                    a case that wrote no coverage data, an unparsed line in the
+                            merged file and a listed RTL file that does not exist
+                            (``runs/coverage``)
+Four-state run              a copy of the RTL without the reset of the request stream's
+                            output count, reported on ``request_valid`` (``runs/four-state``)
+Long rate runs              a case that ended 768 BX after its last BX reset, whose flywheel
+                            epoch start fell into the counter read (``runs/rate-run``)
 ==========================  ==================================================================
 
 No failing input is recorded for lint, synthesis, the model efficiency run or
@@ -641,10 +654,23 @@ Known misses
        and by up to 100 after a reset of the bx, core or tx domain or behind
        a held receiver FIFO (``runs/integ-image``). Listed in
        ``tests/known_counter_misses.txt``.
+   * - Coverage
+     - 83.1% of the RTL's lines against 90%. The generated tables, the spy
+       readback, register block reads and constant functions make up most
+       of the rest (``runs/coverage``).
+   * - Four-state run
+     - The receivers' clock activity counter turns unknown behind a lock
+       synchronizer without reset, and the transmitter's ``code_tail`` has no
+       reset (``runs/four-state``).
+   * - Long rate runs
+     - The image reads the generated events 3.7% slower than they arrive, so
+       latency passes 8 µs after about 1,900 BX of traffic and a sort buffer
+       overflows near BX 5,900. Every event closes with no link from 2^15 to
+       2^16 BX after the join. The causes are not located
+       (``runs/rate-run``).
 
 Not run
 ~~~~~~~
 
-Coverage, the gate-level smoke test, the four-state Icarus run and the long
-Verilator rate runs have not been run. The full place and route has not been
-run on the image with every unit.
+The unit benches are not run with coverage. The full place and route has not
+been run on the image with every unit.

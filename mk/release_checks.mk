@@ -65,7 +65,9 @@ gate-smoke: $(GATE_DIR)/readout_top_netlist.v $(BUILD)/model/casegen
 	@# Synthesis keeps the DEL_VALUE string that the packer needs, and the delay model takes a number
 	sed 's/\.DEL_VALUE("DELAY0")/.DEL_VALUE(0)/' $(GATE_DIR)/readout_top_netlist.v > $(GATE_DIR)/readout_top_sim.v
 	@echo "gate-smoke: building the netlist testbench"
+	@# Compile the netlist's 180 MB of C++ without optimization, which takes minutes instead of hours at -Os
 	$(RELEASE_VERILATOR) --top-module tb_top -Itb/top -I$(YOSYS_SHARE)/ecp5 -Mdir $(GATE_DIR)/obj -o tb_top \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  $(TB_TOP_PRIMS) $(YOSYS_SHARE)/ecp5/cells_sim.v $(YOSYS_SHARE)/simcells.v tb/release/mult18x18d_model.sv \
 	  $(GATE_DIR)/readout_top_sim.v $(RELEASE_TB) > $(GATE_DIR)/verilate.log 2>&1 \
 	  || { tail -n 30 $(GATE_DIR)/verilate.log; exit 1; }
