@@ -149,11 +149,18 @@ module counter_bank #(
   logic                    holder_hit;
   logic [PENDING_BITS-1:0] update_mask;
   entry_t                  update_stored;
+  logic                    last_match;
+  logic                    older_match;
+  logic                    oldest_match;
+  logic                    holder_match;
   logic                    from_last;
   logic                    from_older;
   logic                    from_oldest;
+  logic                    from_stored;
+  logic                    from_holder;
 
   entry_t                  stored;
+  entry_t                  held_entry;
   entry_t                  base;
   logic [PENDING_BITS-1:0] difference;
   logic [32:0]             sum;
@@ -319,29 +326,28 @@ module counter_bank #(
     update_fresh <= fetch_fresh;
     update_mask <= fetch_mask;
     update_stored <= stored;
-    from_last <= update_stores && update_entry == fetch_entry;
-    from_older <= last_valid && last_entry == fetch_entry;
-    from_oldest <= older_valid && older_entry == fetch_entry;
+    from_last <= last_match;
+    from_older <= older_match && !last_match;
+    from_oldest <= oldest_match && !last_match && !older_match;
+    from_stored <= !fetch_fresh && !last_match && !older_match && !oldest_match;
+    from_holder <= fetch_fresh && holder_match && !last_match && !older_match && !oldest_match;
+    holder_hit <= holder_match;
   end
 
   // Take the entry from the three results still on their way into the RAM,
-  // matched a cycle ahead
-  assign holder_hit = holder_valid && update_entry == holder_entry;
+  // matched a cycle ahead as the held write is, and choose it by one-hot
+  // selects to keep the choice to two LUT levels
+  // A fresh entry that no result or held write matches starts from zero.
+  assign last_match = update_stores && update_entry == fetch_entry;
+  assign older_match = last_valid && last_entry == fetch_entry;
+  assign oldest_match = older_valid && older_entry == fetch_entry;
+  assign holder_match = (holder_valid && holder_entry == fetch_entry)
+                     || (update_valid && update_fresh && update_operation == OPERATION_WRITE && update_entry == fetch_entry);
 
-  always_comb begin
-    if (from_last)
-      base = last_result;
-    else if (from_older)
-      base = older_result;
-    else if (from_oldest)
-      base = oldest_result;
-    else if (!update_fresh)
-      base = update_stored;
-    else if (holder_hit)
-      base = '{taken: holder_taken, total: held_data};
-    else
-      base = '0;
-  end
+  assign held_entry = '{taken: holder_taken, total: held_data};
+  assign base = ({$bits(entry_t){from_last}} & last_result) | ({$bits(entry_t){from_older}} & older_result)
+              | ({$bits(entry_t){from_oldest}} & oldest_result) | ({$bits(entry_t){from_stored}} & update_stored)
+              | ({$bits(entry_t){from_holder}} & held_entry);
 
   // Hold a fresh write, and store every other result but a fresh read's
   assign update_stores = update_valid && !(update_fresh && update_operation != OPERATION_SWEEP);
