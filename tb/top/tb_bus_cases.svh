@@ -897,11 +897,11 @@
       if ($sscanf(line, "%s %d %s", full, expected, mark) == 3)
         continue;
       offset = -1;
-      if (full.len() == 15 && full.substr(0, 11) == "SLOT_SPLITS[")
+      if (full == $sformatf("SLOT_SPLITS[%s]", full.substr(full.len() - 2, full.len() - 2)))
         offset = 6;
-      else if (full.len() == 12 && full.substr(0, 9) == "SLOT_LOST[")
+      else if (full == $sformatf("SLOT_LOST[%s]", full.substr(full.len() - 2, full.len() - 2)))
         offset = 7;
-      else if (full.len() == 16 && full.substr(0, 12) == "SLOT_SKIPPED[")
+      else if (full == $sformatf("SLOT_SKIPPED[%s]", full.substr(full.len() - 2, full.len() - 2)))
         offset = 3;
       if (offset < 0)
         continue;
@@ -938,8 +938,10 @@
       else
         check_pass();
     end
-    $display("tb: %0d slot split, lost and skipped counters compared, %s", names.size(),
-             over_bus ? "read over RGMII" : "from the core's counter steps");
+    if (over_bus)
+      $display("tb: %0d slot split, lost and skipped counters compared, read over RGMII", names.size());
+    else
+      $display("tb: %0d slot split, lost and skipped counters compared from the core's counter steps", names.size());
   endtask
 
 
