@@ -18,7 +18,8 @@ pins:
 $(PINS_DIR)/readout_stub.json: $(STUB_SOURCES) flow/stub.ys
 	@mkdir -p $(PINS_DIR)
 	@echo "pins: synthesizing readout_stub"
-	yosys -q -l $(PINS_DIR)/synth.log -s flow/stub.ys > /dev/null
+	yosys -q -l $(PINS_DIR)/synth.log -p "script flow/stub.ys; write_json $@; tee -q -o $(PINS_DIR)/stub_stat.txt stat" \
+	  > /dev/null
 	@grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|EHXPLLL|ECLKSYNCB|CLKDIVF|IDDRX2F|ODDRX2F|IDDRX1F|ODDRX1F)$$" $(PINS_DIR)/stub_stat.txt
 
 stub-synth: $(PINS_DIR)/readout_stub.json
