@@ -23,9 +23,9 @@ core-lint:
 core-synth:
 	@mkdir -p $(CORE_DIR)
 	TMPDIR=/tmp yosys -q -l $(CORE_DIR)/synth_aligner_switch.log \
-	  -p "read_slang --top aligner_switch $(CORE_ALIGNER_RTL); synth_ecp5 -top aligner_switch; tee -o $(CORE_DIR)/aligner_switch.stat stat"
+	  -p "read_slang --top aligner_switch $(CORE_ALIGNER_RTL); synth_ecp5 -nowidelut -top aligner_switch; tee -o $(CORE_DIR)/aligner_switch.stat stat"
 	TMPDIR=/tmp yosys -q -l $(CORE_DIR)/synth_timing_unit.log \
-	  -p "read_slang --top timing_unit $(CORE_TIMING_RTL); synth_ecp5 -top timing_unit; tee -o $(CORE_DIR)/timing_unit.stat stat"
+	  -p "read_slang --top timing_unit $(CORE_TIMING_RTL); synth_ecp5 -nowidelut -top timing_unit; tee -o $(CORE_DIR)/timing_unit.stat stat"
 	@grep -E "LUT4|CCU2C|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4" $(CORE_DIR)/aligner_switch.stat $(CORE_DIR)/timing_unit.stat
 
 $(CORE_DIR)/timing_tb/timing_unit_tb: $(CORE_TIMING_RTL) tb/unit/core/timing_unit_tb.sv rtl/core/lint.vlt
@@ -59,7 +59,7 @@ core-test: $(CORE_DIR)/timing_tb/timing_unit_tb $(CORE_DIR)/aligner_tb/aligner_t
 core-ooc:
 	@mkdir -p $(CORE_DIR)/ooc
 	TMPDIR=/tmp yosys -q -l $(CORE_DIR)/ooc/synth.log \
-	  -p "read_slang --top aligner_switch $(CORE_ALIGNER_RTL); synth_ecp5 -top aligner_switch -json $(CORE_DIR)/ooc/aligner_switch.json"
+	  -p "read_slang --top aligner_switch $(CORE_ALIGNER_RTL); synth_ecp5 -nowidelut -top aligner_switch -json $(CORE_DIR)/ooc/aligner_switch.json"
 	@rm -f $(CORE_DIR)/ooc/seed*.json
 	@for seed in $(CORE_OOC_SEEDS); do \
 	  echo "core-ooc: seed $$seed"; \

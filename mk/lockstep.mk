@@ -1,7 +1,8 @@
 # Lockstep runs of the aligner and switch against an earlier revision, outside CI
 
-LOCKSTEP_REFERENCE ?= 8ca3b35
-LOCKSTEP_CANDIDATE ?= 55d05cd
+# Reference: the aligner as it stood before run N of runs/core-ooc
+LOCKSTEP_REFERENCE ?= d94d5a7
+LOCKSTEP_CANDIDATE ?= HEAD
 
 .PHONY: lockstep
 

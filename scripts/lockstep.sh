@@ -2,29 +2,32 @@
 # Lockstep runs of the aligner and the switch of one revision against another
 
 set -u
-ref=${1:?usage: lockstep.sh REFERENCE_COMMIT CANDIDATE_COMMIT [BUILD]}
-cand=${2:?usage: lockstep.sh REFERENCE_COMMIT CANDIDATE_COMMIT [BUILD]}
+usage="usage: lockstep.sh REFERENCE_COMMIT CANDIDATE_COMMIT_OR_TREE [BUILD]"
+ref=${1:?$usage}
+cand=${2:?$usage}
 dir=${3:-build}/lockstep
 verilate="verilator --binary --timing --timescale 1ps/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style"
 
-# Extract both revisions
+# Extract both revisions, the candidate from a commit or from a checked-out tree
 rm -rf "$dir" && mkdir -p "$dir/ref" "$dir/cand" || exit 1
 git archive "$ref" rtl tb | tar -x -C "$dir/ref" || { echo "lockstep: cannot extract $ref"; exit 1; }
-git archive "$cand" rtl tb | tar -x -C "$dir/cand" || { echo "lockstep: cannot extract $cand"; exit 1; }
-echo "lockstep: reference $(git rev-parse --short "$ref"), candidate $(git rev-parse --short "$cand")"
+if [ -d "$cand" ]; then
+  cp -r "$cand/rtl" "$cand/tb" "$dir/cand/" || { echo "lockstep: cannot copy $cand"; exit 1; }
+  cand_name="tree $cand"
+else
+  git archive "$cand" rtl tb | tar -x -C "$dir/cand" || { echo "lockstep: cannot extract $cand"; exit 1; }
+  cand_name=$(git rev-parse --short "$cand")
+fi
+echo "lockstep: reference $(git rev-parse --short "$ref"), candidate $cand_name"
 
-# Rename the reference's buffers and switch, taken from the reference revision, and the aligner that connects
-# them, taken from the candidate. The link tracker, the event close and the counter bank are the candidate's in
-# both, as in the recorded runs, because the cuts did not touch them.
-core="block_ram lut_fifo chip_fifo sort_buffer event_aligner switch aligner_switch"
+# Rename every aligner and switch module of the reference, so that both
+# revisions build side by side with the candidate's packages
+core="block_ram lut_fifo counter_bank chip_fifo sort_buffer link_tracker event_close event_aligner switch aligner_switch"
 sed_script=""
 for other in $core; do sed_script="$sed_script -e s/\\b${other}\\b/${other}_reference/g"; done
 mkdir -p "$dir/renamed"
-for module in block_ram chip_fifo sort_buffer switch; do
+for module in $core; do
   sed $sed_script "$dir/ref/rtl/core/$module.sv" > "$dir/renamed/$module.sv" || exit 1
-done
-for module in lut_fifo event_aligner aligner_switch; do
-  sed $sed_script "$dir/cand/rtl/core/$module.sv" > "$dir/renamed/$module.sv" || exit 1
 done
 sed 's/\baligner_switch\b/aligner_switch_candidate/' "$dir/cand/rtl/core/aligner_switch.sv" > "$dir/renamed/aligner_switch_candidate.sv"
 
@@ -33,7 +36,7 @@ status=0
 common="$dir/cand/rtl/common/readout_pkg.sv $dir/cand/rtl/core/core_pkg.sv $dir/cand/rtl/common/cdc_sync.sv"
 candidate_core=""
 for module in block_ram lut_fifo counter_bank chip_fifo sort_buffer link_tracker event_close event_aligner switch; do
-  [ -f "$dir/cand/rtl/core/$module.sv" ] && candidate_core="$candidate_core $dir/cand/rtl/core/$module.sv"
+  candidate_core="$candidate_core $dir/cand/rtl/core/$module.sv"
 done
 for bench in aligner_tb aligner_rules_tb; do
   echo "lockstep: building $bench"

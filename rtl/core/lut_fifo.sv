@@ -18,26 +18,48 @@ module lut_fifo #(
   logic [WIDTH-1:0]    memory [1 << DEPTH_LOG2];
   logic [DEPTH_LOG2:0] write_pointer;
   logic [DEPTH_LOG2:0] read_pointer;
+  logic [DEPTH_LOG2:0] fill;
+  logic                taken;
+  logic                given;
+
+  // Take a push without testing the full flag, because the writer never
+  // pushes while the FIFO is full. This keeps the full flag off the path from
+  // the writer's decision into the RAM's write enable.
+  assign taken = push;
+  assign given = pop && head_valid;
+  assign fill = write_pointer - read_pointer;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && !flush && push && full)
+      $fatal(1, "lut_fifo %m: push while full");
+  end
+`endif
 
   always_ff @(posedge clk) begin
-    if (push && !full)
+    if (taken)
       memory[write_pointer[DEPTH_LOG2-1:0]] <= push_data;
   end
 
+  // Register both flags from the fill and this cycle's handshakes
+  // The push and pop decisions arrive late, so they only select between
+  // tests made on the registered pointers.
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      full <= 1'b0;
+      head_valid <= 1'b0;
     end else begin
-      if (push && !full)
+      if (taken)
         write_pointer <= write_pointer + 1'b1;
-      if (pop && head_valid)
+      if (given)
         read_pointer <= read_pointer + 1'b1;
+      full <= !given && (full || (taken && fill == (DEPTH_LOG2 + 1)'((1 << DEPTH_LOG2) - 1)));
+      head_valid <= taken || (head_valid && !(given && fill == (DEPTH_LOG2 + 1)'(1)));
     end
   end
 
-  assign full = (write_pointer - read_pointer) == (DEPTH_LOG2 + 1)'(1 << DEPTH_LOG2);
-  assign head_valid = write_pointer != read_pointer;
   assign head_data = memory[read_pointer[DEPTH_LOG2-1:0]];
 
 endmodule

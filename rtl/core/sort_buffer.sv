@@ -256,7 +256,6 @@ module sort_buffer
   logic       next_filled;
   logic       after_filled;
 
-  assign after_low = next_low + 1'b1;
   assign even_word = even[after_low[4:1]];
   assign odd_word = odd[next_low[4:1]];
   assign next_word = next_low[0] ? odd_word : even_word;
@@ -266,14 +265,19 @@ module sort_buffer
   assign next_filled = next_low[0] ? odd_filled : even_filled;
   assign after_filled = next_low[0] ? even_filled : odd_filled;
 
+  // Keep the pointer after next_low in a register of its own, so the bank
+  // addresses come straight from flip-flops
   always_ff @(posedge clk) begin
     if (rst || init) begin
       next_low <= init_seq[4:0] + 1'b1;
+      after_low <= init_seq[4:0] + 5'd2;
       finished <= 1'b0;
     end else begin
       finished <= releasing && last;
-      if (releasing && last)
+      if (releasing && last) begin
         next_low <= after_low;
+        after_low <= after_low + 1'b1;
+      end
     end
     for (int step = 0; step < 2; step++) begin
       logic       live;
@@ -307,8 +311,26 @@ module sort_buffer
       going <= started && window && ((releasing && last) ? behind_next : behind_now);
   end
   assign last = current_empty || release_index == current_last;
-  assign space = (write_pointer - fifo_free) < 10'(FIFO_USABLE);
-  assign written_next = written + 6'(copy && space);
+
+  // Test for room by equality with the pointer one FIFO behind the write
+  // pointer, because the free pointer never passes the write pointer, so the
+  // FIFO holds at most FIFO_USABLE entries and a subtract and compare is not
+  // needed on the switch's free pointer.
+  logic [9:0] full_pointer;
+
+  assign space = fifo_free != full_pointer;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && (write_pointer - fifo_free) > 10'(FIFO_USABLE))
+      $fatal(1, "sort_buffer %m: free pointer %0d passed write pointer %0d", fifo_free, write_pointer);
+  end
+`endif
+
+  // Keep the count plus one ready, so room only selects between registers
+  logic [5:0] written_more;
+
+  assign written_next = (copy && space) ? written_more : written;
   assign lost_next = lost || current_lost || (copy && !space);
 
   // On a drop, empty the regions that hold events after the link's covered BX
@@ -380,26 +402,32 @@ module sort_buffer
       released <= '0;
       release_index <= '0;
       written <= '0;
+      written_more <= 6'd1;
       lost <= 1'b0;
       write_pointer <= '0;
+      full_pointer <= 10'(-FIFO_USABLE);
       filled <= '0;
     end else begin
       if (store_need && seq_after(store_release, target))
         target <= store_release;
 
-      if (copy && space)
+      if (copy && space) begin
         write_pointer <= write_pointer + 1'b1;
+        full_pointer <= full_pointer + 1'b1;
+      end
 
       if (releasing) begin
         if (last) begin
           released <= released + 1'b1;
           release_index <= '0;
           written <= '0;
+          written_more <= 6'd1;
           lost <= 1'b0;
           filled[{release_end, release_slot}] <= 1'b0;
         end else begin
           release_index <= release_index + 1'b1;
           written <= written_next;
+          written_more <= (copy && space) ? written_more + 1'b1 : written_more;
           lost <= lost_next;
         end
       end

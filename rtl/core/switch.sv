@@ -56,7 +56,6 @@ module switch
 
   // Slot state
   logic [SLOTS-1:0]                 loaded;
-  logic [SLOTS-1:0]                 reading;
   logic [SLOTS-1:0]                 unread;
   logic [SLOTS-1:0]                 ev_pending;
   descriptor_t [SLOTS-1:0]          event_desc;
@@ -87,62 +86,52 @@ module switch
 
   assign target = desc.seq[2:0];
 
-  for (genvar k = 0; k < SLOTS; k++) begin : open
-    assign slot_open[k] = !loaded[k] && !ev_pending[k] && occupancy[k] == '0;
-  end
-
+  // The open flags are registered from the slots' next state, so the close's
+  // handshake reads them straight from flip-flops.
   assign desc_ready = !rst && slot_open[target];
   assign accept = desc_valid && desc_ready;
 
   logic [CHIPS-1:0] desc_nonzero;
-  logic [2:0]       desc_first;
 
   for (genvar c = 0; c < CHIPS; c++) begin : nonzero
     assign desc_nonzero[c] = desc.chip_count[c*6 +: 6] != 6'd0;
   end
 
-  assign desc_first = lowest(desc_nonzero);
-
-  // Request a read when the buffer has room
-  logic [SLOTS-1:0] request;
-
-  for (genvar k = 0; k < SLOTS; k++) begin : requests
-    assign request[k] = reading[k] && occupancy[k] < 3'(BUFFER_DEPTH);
-  end
-
   // Grant one slot per chip FIFO, round robin from the slot after the last grant
+  // Each slot's request to its chip FIFO is registered from the slot's next
+  // state, so the arbiter starts from flip-flops.
   logic [CHIPS-1:0][SLOTS-1:0] grant;
-  logic [CHIPS-1:0][SLOTS-1:0] turn_mask;
+  logic [SLOTS-1:0][CHIPS-1:0] request;
 
   for (genvar c = 0; c < CHIPS; c++) begin : arbiter
     logic [SLOTS-1:0] wanted;
-    logic [SLOTS-1:0] masked;
     logic [SLOTS-1:0] choice;
+    logic [SLOTS-1:0] last;
 
     for (genvar k = 0; k < SLOTS; k++) begin : wants
-      assign wanted[k] = request[k] && chip[k] == 3'(c);
+      assign wanted[k] = request[k][c];
     end
 
-    // Pick the first requester above the last grant, else the first of all,
-    // with one priority chain over both halves
-    logic [2*SLOTS-1:0] ranked;
-    logic [2*SLOTS-1:0] first;
-
-    assign masked = wanted & turn_mask[c];
-    assign ranked = {wanted, masked};
-
+    // Grant a requester when the slots between the last grant and it, going
+    // round, ask for nothing. A one-hot last grant keeps this two levels of
+    // AND-OR, where a mask of the slots above it needs a prefix OR on both
+    // sides of the register. Slot 7 as the last grant starts at slot 0.
     always_comb begin
-      logic seen;
-      seen = 1'b0;
-      for (int i = 0; i < 2 * SLOTS; i++) begin
-        first[i] = ranked[i] && !seen;
-        seen = seen || ranked[i];
+      for (int k = 0; k < SLOTS; k++) begin
+        logic clear;
+        logic reached;
+        clear = 1'b1;
+        reached = 1'b0;
+        for (int distance = 1; distance <= SLOTS; distance++) begin
+          reached = reached || (clear && last[(k + SLOTS - distance) % SLOTS]);
+          clear = clear && !wanted[(k + SLOTS - distance) % SLOTS];
+        end
+        choice[k] = wanted[k] && reached;
       end
     end
 
-    assign choice = first[SLOTS-1:0] | first[2*SLOTS-1:SLOTS];
     assign grant[c] = choice;
-    assign fifo_read_enable[c] = |choice;
+    assign fifo_read_enable[c] = |wanted;
 
     always_comb begin
       fifo_read_address[c] = '0;
@@ -150,18 +139,11 @@ module switch
         fifo_read_address[c] |= choice[k] ? address[k] : 9'd0;
     end
 
-    // The mask keeps every slot above the one granted last
     always_ff @(posedge clk) begin
-      if (rst) begin
-        turn_mask[c] <= '1;
-      end else if (choice != '0) begin
-        logic above;
-        above = 1'b0;
-        for (int k = 0; k < SLOTS; k++) begin
-          turn_mask[c][k] <= above;
-          above = above || choice[k];
-        end
-      end
+      if (rst)
+        last <= SLOTS'(1) << (SLOTS - 1);
+      else if (wanted != '0)
+        last <= choice;
     end
   end
 
@@ -221,15 +203,17 @@ module switch
 
   // Slot cursors and buffers
   // The step of each cursor is formed from the cursor alone, and a grant only
-  // picks it up, so the arbiter feeds no cursor arithmetic. A slot still asks
-  // for nothing in the cycle after a load, as it did when the step was held
-  // in a second copy of the cursor.
+  // picks it up, so the arbiter feeds no cursor arithmetic. A slot asks for
+  // nothing in the cycle after a load, and that cycle takes the first step:
+  // the load only sets the pending chips with one SP left, so the descriptor's
+  // first chip is found from the slot's own copy of it.
   for (genvar k = 0; k < SLOTS; k++) begin : slot
     logic       take;
     logic       pop;
     logic       push;
     sp_t        arriving;
     logic       fresh;
+    logic       advance;
 
     logic                 cursor_valid;
     logic [2:0]           cursor_chip;
@@ -243,9 +227,15 @@ module switch
     logic [CHIPS-1:0]     step_pending;
     logic [2:0]           step_first;
 
-    assign take = accept && target == 3'(k);
+    logic                 loaded_next;
+    logic                 pending_next;
+    logic [2:0]           occupancy_next;
+    logic                 valid_next;
+
+    assign take = desc_valid && target == 3'(k) && slot_open[k];
     assign pop = sp_valid[k] && sp_ready[k];
     assign push = arriving_valid[k];
+    assign advance = granted[k] || fresh;
 
     // Pick the returning SP with the chip FIFO's own grant, delayed to match
     // the read, so the selection is an AND-OR and needs no chip decoder.
@@ -270,7 +260,6 @@ module switch
     assign chip[k] = cursor_chip;
     assign address[k] = cursor_address;
     assign unread[k] = cursor_valid;
-    assign reading[k] = unread[k] && !fresh;
 
     // Step the cursor by one SP, moving to the next chip after its last SP
     assign step_first = lowest(cursor_pending);
@@ -296,10 +285,58 @@ module switch
         event_desc[k] <= desc;
     end
 
+    // Form the next state once, for the registers and for the flags
+    // registered from it
+    always_comb begin
+      loaded_next = loaded[k];
+      if (take)
+        loaded_next = 1'b1;
+      if (finish && free_slot == 3'(k))
+        loaded_next = 1'b0;
+
+      pending_next = ev_pending[k];
+      if (take)
+        pending_next = 1'b1;
+      if (ev_valid[k] && ev_ready[k])
+        pending_next = 1'b0;
+
+      occupancy_next = occupancy[k] + 3'(granted[k]) - 3'(pop);
+
+      if (take)
+        valid_next = desc_nonzero != '0;
+      else if (advance)
+        valid_next = step_valid;
+      else
+        valid_next = cursor_valid;
+    end
+
+    // Form the next request and open flag for both outcomes of the
+    // arbitration, which then only selects between them
+    logic [CHIPS-1:0] request_stepped;
+    logic [CHIPS-1:0] request_kept;
+    logic             open_stepped;
+    logic             open_kept;
+
+    always_comb begin
+      logic room_stepped;
+      logic room_kept;
+      room_stepped = occupancy[k] + 3'd1 - 3'(pop) < 3'(BUFFER_DEPTH);
+      room_kept = occupancy[k] - 3'(pop) < 3'(BUFFER_DEPTH);
+      for (int c = 0; c < CHIPS; c++) begin
+        request_stepped[c] = !take && room_stepped && step_valid && step_chip == 3'(c);
+        request_kept[c] = !take && room_kept
+                          && (fresh ? step_valid && step_chip == 3'(c) : cursor_valid && cursor_chip == 3'(c));
+      end
+      open_stepped = !loaded_next && !pending_next && occupancy[k] + 3'd1 - 3'(pop) == '0;
+      open_kept = !loaded_next && !pending_next && occupancy[k] - 3'(pop) == '0;
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         loaded[k] <= 1'b0;
         ev_pending[k] <= 1'b0;
+        slot_open[k] <= 1'b1;
+        request[k] <= '0;
         fresh <= 1'b0;
         cursor_valid <= 1'b0;
         in_flight[k] <= 1'b0;
@@ -308,31 +345,27 @@ module switch
         arriving_chip[k] <= '0;
       end else begin
         fresh <= take;
+        loaded[k] <= loaded_next;
+        ev_pending[k] <= pending_next;
+        slot_open[k] <= granted[k] ? open_stepped : open_kept;
 
-        // Load the cursor on the first chip that has SPs
+        // Ask the cursor's chip FIFO for an SP while the buffer has room
+        request[k] <= granted[k] ? request_stepped : request_kept;
+
+        // Load the pending chips, whose first one the next cycle steps to
+        cursor_valid <= valid_next;
         if (take) begin
-          loaded[k] <= 1'b1;
-          ev_pending[k] <= 1'b1;
-          cursor_valid <= desc_nonzero != '0;
-          cursor_chip <= desc_first;
-          cursor_address <= start_of(desc.chip_start, desc_first);
-          cursor_remaining <= count_of(desc.chip_count, desc_first);
-          cursor_pending <= desc_nonzero & ~(CHIPS'(1) << desc_first);
-        end else if (granted[k]) begin
-          {cursor_valid, cursor_chip, cursor_address, cursor_remaining, cursor_pending}
-            <= {step_valid, step_chip, step_address, step_remaining, step_pending};
+          cursor_remaining <= 6'd1;
+          cursor_pending <= desc_nonzero;
+        end else if (advance) begin
+          {cursor_chip, cursor_address, cursor_remaining, cursor_pending}
+            <= {step_chip, step_address, step_remaining, step_pending};
         end
-
-        if (ev_valid[k] && ev_ready[k])
-          ev_pending[k] <= 1'b0;
 
         in_flight[k] <= granted[k];
         in_flight_chip[k] <= chip[k];
         arriving_valid[k] <= in_flight[k];
         arriving_chip[k] <= in_flight_chip[k];
-
-        if (finish && free_slot == 3'(k))
-          loaded[k] <= 1'b0;
       end
     end
 
@@ -365,7 +398,7 @@ module switch
       if (rst)
         occupancy[k] <= '0;
       else
-        occupancy[k] <= occupancy[k] + 3'(granted[k]) - 3'(pop);
+        occupancy[k] <= occupancy_next;
     end
     assign sp_valid[k] = buffer_count[k] != '0 && !ev_pending[k];
     assign sp[k] = buffer[buffer_read[1:0]];
