@@ -8,7 +8,8 @@ encoder, every live link that stops being live, slot busy cycles and the
 depth of each slot queue, from the cycle when every link is live to the end
 of the stimulus. The testbench compares every output word and counter with
 the model as in the short cases. The runs were made on an export of commit
-44c380a with
+44c380a and repeated with the same figures on an export of e3c6a8f (the
+register and encoder changes between them alter no rate), with
 
 ```
 make BUILD=build/release rate-run
@@ -18,7 +19,8 @@ which builds the testbench with the probe and runs `scripts/rate_run.py` on
 the four cases in `tests/cases/release`. The script fails a case on any
 failed check, an SP rate more than 1% away from the generated 159.5 M/s,
 more than 210 M words/s out, a live link lost or an event later than 8 µs.
-Each 98,448 BX case takes about 150 s of simulation.
+Each 98,448 BX case takes about 150 to 200 s of simulation, and the whole
+target about 10 minutes.
 
 ## Results
 
@@ -29,7 +31,7 @@ generated events, and every run past 32,768 BX after the join goes wrong.
 |---|---|---|---|---|
 | BX in the case | 5,000 | 98,448 | 30,732 | 98,448 |
 | Result | fails | stops at BX 5,936 | passes | fails from BX 34,488 |
-| Checks passed, failed | 6,517, 2,008 | no result | 59,015, 0 | 159,169, 67,275 |
+| Checks passed, failed | 6,520, 2,017 | no result | 59,019, 0 | 159,173, 67,275 |
 | Measured window | 81.9 µs | none | 725.2 µs | 2,418 µs |
 | SP words read by the aligner | 12,578 | | 116,052 | 386,503 |
 | SP rate in (generated 159.5 M/s) | 153.6 M/s | | 160.0 M/s | 159.8 M/s |
