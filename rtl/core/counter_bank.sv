@@ -115,25 +115,24 @@ module counter_bank #(
   localparam int PART_INDEX_BITS = ENTRY_BITS > PART_BITS ? ENTRY_BITS - PART_BITS : 1;
 
   logic [PENDING_BITS-1:0] pending [1 << ENTRY_BITS];
+  logic                    written [1 << ENTRY_BITS];
   logic [ENTRY_BITS-1:0]   sweep;
-  logic                    first_pass;
 
   logic                    read_taken;
   operation_t              chosen_operation;
   logic [ENTRY_BITS-1:0]   chosen_entry;
-  logic                    sweep_taken;
 
   logic                    issue_valid;
   operation_t              issue_operation;
   logic [ENTRY_BITS-1:0]   issue_entry;
-  logic                    issue_fresh;
   logic [31:0]             held_data;
 
   logic                    fetch_valid;
   operation_t              fetch_operation;
   logic [ENTRY_BITS-1:0]   fetch_entry;
   logic [PENDING_BITS-1:0] part_pending [PARTS];
-  logic                    fetch_fresh;
+  logic [PARTS-1:0]        part_written;
+  logic                    fetch_written;
   logic [PART_INDEX_BITS-1:0] part_index;
   logic [PENDING_BITS-1:0] fetch_mask;
 
@@ -141,26 +140,17 @@ module counter_bank #(
   operation_t              update_operation;
   logic [ENTRY_BITS-1:0]   update_entry;
   logic [PENDING_BITS-1:0] update_pending;
-  logic                    update_fresh;
-  logic                    update_stores;
-  logic                    holder_valid;
-  logic [ENTRY_BITS-1:0]   holder_entry;
-  logic [PENDING_BITS-1:0] holder_taken;
-  logic                    holder_hit;
   logic [PENDING_BITS-1:0] update_mask;
   entry_t                  update_stored;
   logic                    last_match;
   logic                    older_match;
   logic                    oldest_match;
-  logic                    holder_match;
   logic                    from_last;
   logic                    from_older;
   logic                    from_oldest;
   logic                    from_stored;
-  logic                    from_holder;
 
   entry_t                  stored;
-  entry_t                  held_entry;
   entry_t                  base;
   logic [PENDING_BITS-1:0] difference;
   logic [32:0]             sum;
@@ -181,8 +171,6 @@ module counter_bank #(
                    && !(update_valid && update_operation == OPERATION_READ);
 
   // Choose the access, or the sweep's entry
-  assign sweep_taken = !read_taken && !write;
-
   always_comb begin
     chosen_operation = OPERATION_SWEEP;
     chosen_entry = sweep;
@@ -236,6 +224,7 @@ module counter_bank #(
       localparam int STEP_WIDTH = $clog2(int'(STEP_MAX[INDEX]) + 1);
 
       logic [WIDTH-1:0] count;
+      logic             flushed;
 
       assign counts[OFFSET +: WIDTH + 1] = {1'b0, count};
       assign steps[OFFSET +: WIDTH + 1] = {rst, WIDTH'(step[INDEX][STEP_WIDTH-1:0])};
@@ -247,7 +236,15 @@ module counter_bank #(
           count <= sums[OFFSET +: WIDTH];
       end
 
+      always_ff @(posedge clk) begin
+        if (rst)
+          flushed <= 1'b0;
+        else if (update_valid && update_entry == ENTRY_BITS'(e))
+          flushed <= 1'b1;
+      end
+
       assign pending[e] = PENDING_BITS'(count);
+      assign written[e] = flushed;
 
 `ifndef SYNTHESIS
       if (STEP_MAX[INDEX] != '1) begin : limit
@@ -262,24 +259,15 @@ module counter_bank #(
 
   for (genvar e = ENTRIES; e < (1 << ENTRY_BITS); e++) begin : unused
     assign pending[e] = '0;
+    assign written[e] = 1'b0;
   end
 
   // Advance the sweep on every cycle that no access takes
-  // The RAM holds stale entries after a reset, so the first pass of the
-  // sweep starts each entry from zero. An access in that pass to an entry
-  // that the sweep has not reached is fresh. A fresh read answers from zero
-  // and writes nothing back, and a fresh write is held until the sweep
-  // reaches its entry and starts from it, and answered only then, so no
-  // other access can come in between.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       sweep <= '0;
-      first_pass <= 1'b1;
-    end else if (sweep_taken) begin
+    else if (!read_taken && !write)
       sweep <= (sweep == ENTRY_BITS'(ENTRIES - 1)) ? '0 : sweep + 1'b1;
-      if (sweep == ENTRY_BITS'(ENTRIES - 1))
-        first_pass <= 1'b0;
-    end
   end
 
   // Issue, fetch and update in turn
@@ -298,7 +286,6 @@ module counter_bank #(
   always_ff @(posedge clk) begin
     issue_operation <= chosen_operation;
     issue_entry <= chosen_entry;
-    issue_fresh <= first_pass && chosen_entry >= sweep;
   end
 
   // Hold the written value until its update, because accesses are at least
@@ -314,59 +301,34 @@ module counter_bank #(
   always_ff @(posedge clk) begin
     for (int part = 0; part < PARTS; part++) begin
       part_pending[part] <= pending[(part << PART_BITS) + int'(issue_entry[PART_BITS-1:0])];
+      part_written[part] <= written[(part << PART_BITS) + int'(issue_entry[PART_BITS-1:0])];
     end
     fetch_operation <= issue_operation;
     fetch_entry <= issue_entry;
-    fetch_fresh <= issue_fresh;
     fetch_mask <= MASK_OF[issue_entry];
 
     update_operation <= fetch_operation;
     update_entry <= fetch_entry;
     update_pending <= part_pending[part_index];
-    update_fresh <= fetch_fresh;
     update_mask <= fetch_mask;
     update_stored <= stored;
     from_last <= last_match;
     from_older <= older_match && !last_match;
     from_oldest <= oldest_match && !last_match && !older_match;
-    from_stored <= !fetch_fresh && !last_match && !older_match && !oldest_match;
-    from_holder <= fetch_fresh && holder_match && !last_match && !older_match && !oldest_match;
-    holder_hit <= holder_match;
+    from_stored <= fetch_written && !last_match && !older_match && !oldest_match;
   end
 
   // Take the entry from the three results still on their way into the RAM,
-  // matched a cycle ahead as the held write is, and choose it by one-hot
-  // selects to keep the choice to two LUT levels
-  // A fresh entry that no result or held write matches starts from zero.
-  assign last_match = update_stores && update_entry == fetch_entry;
+  // matched a cycle ahead, and choose it by one-hot selects to keep the
+  // choice to two LUT levels
+  // An entry never written since the reset starts from zero, as its sum does.
+  assign fetch_written = part_written[part_index];
+  assign last_match = update_valid && update_entry == fetch_entry;
   assign older_match = last_valid && last_entry == fetch_entry;
   assign oldest_match = older_valid && older_entry == fetch_entry;
-  assign holder_match = (holder_valid && holder_entry == fetch_entry)
-                     || (update_valid && update_fresh && update_operation == OPERATION_WRITE && update_entry == fetch_entry);
 
-  assign held_entry = '{taken: holder_taken, total: held_data};
   assign base = ({$bits(entry_t){from_last}} & last_result) | ({$bits(entry_t){from_older}} & older_result)
-              | ({$bits(entry_t){from_oldest}} & oldest_result) | ({$bits(entry_t){from_stored}} & update_stored)
-              | ({$bits(entry_t){from_holder}} & held_entry);
-
-  // Hold a fresh write, and store every other result but a fresh read's
-  assign update_stores = update_valid && !(update_fresh && update_operation != OPERATION_SWEEP);
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      holder_valid <= 1'b0;
-    else if (update_valid && update_fresh && update_operation == OPERATION_WRITE)
-      holder_valid <= 1'b1;
-    else if (update_valid && update_operation == OPERATION_SWEEP && holder_hit)
-      holder_valid <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (update_valid && update_fresh && update_operation == OPERATION_WRITE) begin
-      holder_entry <= update_entry;
-      holder_taken <= update_pending;
-    end
-  end
+              | ({$bits(entry_t){from_oldest}} & oldest_result) | ({$bits(entry_t){from_stored}} & update_stored);
 
   // A narrow sum wraps at its own width, so its difference is taken there too
   assign difference = (update_pending - base.taken) & update_mask;
@@ -380,7 +342,7 @@ module counter_bank #(
       last_valid <= 1'b0;
       older_valid <= 1'b0;
     end else begin
-      last_valid <= update_stores;
+      last_valid <= update_valid;
       older_valid <= last_valid;
     end
   end
@@ -398,9 +360,7 @@ module counter_bank #(
     if (rst)
       read_valid <= 1'b0;
     else
-      read_valid <= update_valid && (update_operation == OPERATION_READ
-                                     || (update_operation == OPERATION_WRITE && !update_fresh)
-                                     || (update_operation == OPERATION_SWEEP && holder_hit));
+      read_valid <= update_valid && update_operation != OPERATION_SWEEP;
   end
 
   always_ff @(posedge clk) begin
