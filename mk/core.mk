@@ -12,7 +12,7 @@ CORE_OOC_FREQ ?= 115
 CORE_OOC_SEEDS ?= 1 2 3
 CORE_OOC_RUN ?= runs/core-ooc
 
-.PHONY: core-lint core-synth core-test core-ooc
+.PHONY: core-lint core-synth core-test core-backpressure core-ooc
 
 core-lint:
 	verilator --lint-only -Wall rtl/core/lint.vlt $(CORE_ALIGNER_RTL) --top-module aligner_switch
@@ -54,6 +54,30 @@ core-test: $(CORE_DIR)/timing_tb/timing_unit_tb $(CORE_DIR)/aligner_tb/aligner_t
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Aligner bench with the engines ready about one cycle in sixteen, so the slots back up, the close stalls and
+# the sort buffers run into their record window. The bench's own checks assume engines at full rate and fail
+# here, so the run passes when it reaches its result line with no assertion of the RAMs, queues or buffers.
+CORE_BACKPRESSURE_DIR := $(CORE_DIR)/backpressure
+CORE_READY_LINE := sp_ready = 8'(\$$urandom) | 8'(\$$urandom) | 8'(\$$urandom);
+CORE_READY_THIN := sp_ready = 8'(\$$urandom) \& 8'(\$$urandom) \& 8'(\$$urandom) \& 8'(\$$urandom);
+
+core-backpressure: $(CORE_ALIGNER_RTL) tb/unit/core/aligner_tb.sv rtl/core/lint.vlt
+	@mkdir -p $(CORE_BACKPRESSURE_DIR)
+	@sed "s/$(CORE_READY_LINE)/$(CORE_READY_THIN)/" tb/unit/core/aligner_tb.sv > $(CORE_BACKPRESSURE_DIR)/aligner_tb.sv
+	@grep -q "$(subst \&,&,$(CORE_READY_THIN))" $(CORE_BACKPRESSURE_DIR)/aligner_tb.sv \
+	  || { echo "core-backpressure: the engines' ready line of the aligner bench was not found"; exit 1; }
+	$(CORE_VERILATOR) -Mdir $(CORE_BACKPRESSURE_DIR)/obj -o aligner_tb --top-module aligner_tb \
+	  rtl/core/lint.vlt $(CORE_ALIGNER_RTL) $(CORE_BACKPRESSURE_DIR)/aligner_tb.sv > $(CORE_BACKPRESSURE_DIR)/verilate.log
+	@echo "core-backpressure: running the aligner bench with slow engines"; \
+	timeout 900 $(CORE_BACKPRESSURE_DIR)/obj/aligner_tb > $(CORE_BACKPRESSURE_DIR)/run.out 2>&1; \
+	grep -E "^[0-9]+ passed, [0-9]+ failed$$|Fatal" $(CORE_BACKPRESSURE_DIR)/run.out; \
+	if grep -Eq "^[0-9]+ passed, [0-9]+ failed$$" $(CORE_BACKPRESSURE_DIR)/run.out \
+	   && ! grep -Eq "block_ram|lut_fifo|sort_buffer" $(CORE_BACKPRESSURE_DIR)/run.out; then \
+	  echo "1 passed, 0 failed"; \
+	else \
+	  echo "core-backpressure: the bench stopped on an assertion or did not finish"; echo "0 passed, 1 failed"; exit 1; \
+	fi
 
 # Out-of-context place and route of the aligner with the switch, one core per seed.
 core-ooc:

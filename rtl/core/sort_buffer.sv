@@ -179,17 +179,18 @@ module sort_buffer
   // delays a release, because every limit only grows.
   logic [SEQ_BITS-1:0] limit_link;
   logic [SEQ_BITS-1:0] limit_other;
-  logic [SEQ_BITS-2:0] record_lead;
+  logic [SEQ_BITS-1:0] record_lead;
 
-  // Keep the difference without its lowest bit, which no test needs
-  assign record_lead = (SEQ_BITS - 1)'((released - close_seq) >> 1);
+  assign record_lead = released - close_seq;
 
   // The link limit is never before the target, so a flag stands in for the
-  // target as the other limit.
+  // target as the other limit. The covered BX counts only while the link is
+  // live, because the local counter has passed it when the link drops, and
+  // the covered BX of a link that stays down turns over after 32,768 BX.
   logic                limit_other_valid;
 
   always_ff @(posedge clk) begin
-    limit_link <= (link_valid && seq_after(link_covered, target)) ? link_covered : target;
+    limit_link <= (link_valid && link_live && seq_after(link_covered, target)) ? link_covered : target;
     limit_other_valid <= !link_live || force_valid;
     if (!link_live && !(force_valid && seq_after(force_seq, local_before)))
       limit_other <= local_before;
@@ -197,10 +198,13 @@ module sort_buffer
       limit_other <= force_seq;
     limit <= (limit_other_valid && seq_after(limit_other, limit_link)) ? limit_other : limit_link;
 
-    // Judge the record window for two events ahead, as the pointer moves by one a cycle
-    // The test on released + 2 - close_seq below 512 is made on the difference
-    // without the 2, which passes from -2 to 509.
-    window <= (record_lead[SEQ_BITS-2:8] == '0 && record_lead[7:0] != '1) || record_lead == '1;
+    // Judge the record window three events ahead
+    // The engine writes the record of released + 1, and the window test and
+    // the going flag are two registers old, so a release now may write up to
+    // released + 3 of the tested pointer. That record must stay within 511 of
+    // the close pointer, or it overwrites the record that the close reads
+    // next, so the lead may run from -2 to 508.
+    window <= (record_lead[SEQ_BITS-1:9] == '0 && record_lead[8:0] <= 9'd508) || record_lead[SEQ_BITS-1:1] == '1;
   end
 
   // Release events in order, one SP a cycle
@@ -408,8 +412,13 @@ module sort_buffer
       full_pointer <= 10'(-FIFO_USABLE);
       filled <= '0;
     end else begin
+      // Carry the target along with the release pointer. On a chip without
+      // SPs it would otherwise stay put while the limits run on, and turn
+      // over in their half-range comparisons 32,768 BX later.
       if (store_need && seq_after(store_release, target))
         target <= store_release;
+      else if (releasing && last && target == released)
+        target <= released + 1'b1;
 
       if (copy && space) begin
         write_pointer <= write_pointer + 1'b1;
