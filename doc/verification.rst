@@ -227,7 +227,7 @@ an export of that commit and has no record of its own in ``runs/``.
        reset.
      - release
      - ``make four-state``, ``four-state-selftest``
-     - fails at 44c380a: in 30 µs after reset, ``link_state`` of links 2 and
+     - fails at e3c6a8f: in 30 µs after reset, ``link_state`` of links 2 and
        3 stays unknown and ``out_data`` is unknown for one bit, both from
        registers without a reset (``runs/four-state``)
    * - Long rate runs
@@ -235,7 +235,7 @@ an export of that commit and has no record of its own in ``runs/``.
        bounded queues in the RTL.
      - release
      - ``make rate-run``
-     - fails at 44c380a: one cluster per SP passes over 28,800 BX at
+     - fails at e3c6a8f: one cluster per SP passes over 28,800 BX at
        160.0 M SP/s in and 199.0 M words/s out, but the generated events fall
        behind (153.6 M SP/s read, 10.5 µs latency) and every event goes wrong
        32,768 BX after the join (``runs/rate-run``)
@@ -254,6 +254,11 @@ Top-level testbench         a changed cluster word, a wrong frame K-code, an EE 
                             counter read one above the core's count, a register write to an
                             address with no register and a missing list of known counter
                             misses (``runs/integ-image``)
+Register and spy cases      a word of the model's link 1 stream changed (``spy_capture``),
+                            ``SLOT_SPLITS`` of slot 3 set to 99 (``matrix_overflow``), the
+                            ``TRUNCATED_EVENTS`` range cut to 300 (``low_deadline``), and the
+                            image before ``RESET_SEEN`` followed a receiver's soft reset
+                            (``reset_rx``). The first three are ``make tb-bus-selftest``.
 Unit testbenches            a wrong cluster word, a wrong cycle charge, a cut case file and a
                             plain reciprocal table (``make engine-test-bad``,
                             ``runs/engine-area``), the planted bugs below, and four faults
@@ -482,8 +487,9 @@ word at the pins, against 8 µs.
    * - ``low_deadline``
      - A low ``DEADLINE`` truncates events with a true FSIZE and the flag set
      - 6
-     - passes, 2,570 checks, 3.48 µs. The number of truncated events is not
-       counted.
+     - passes, 2,628 checks at 36a9112. The encoder flagged 384 events by the
+       end of the stimulus, inside the model's 0 to 436, and
+       ``TRUNCATED_EVENTS`` holds every flag (533 after the drain).
    * - ``drop_rejoin_skew``
      - A link with 2.4 µs skew is dropped and rejoins at the next BX reset
      - 7, c
@@ -502,9 +508,15 @@ word at the pins, against 8 µs.
      - passes, 2,551 checks
    * - ``reset_bx``, ``reset_core``, ``reset_tx``, ``reset_rx``
      - A reset of each domain alone in mid-traffic does what the Interface
-       document (section Resets) says
-     -
-     - pass, 4,109 to 6,409 checks, ``reset_rx`` drop in 215 ns
+       document (section Resets) says. The release write carries ten reads
+       of the domain's register behind it, and every domain is read after
+       the release. ``reset_rx`` reads every domain during the receiver's
+       reset and checks that ``RESET_SEEN`` shows the receive domain.
+     - 12
+     - pass at 36a9112, 4,180 to 6,486 checks, ``reset_rx`` drop in 215 ns.
+       The first read reaches the bx, core and tx block 27, 53 and 94
+       cycles after the release, because the bus spends about 0.6 µs on the
+       record after the write.
    * - ``reset_core_late``
      - After a core reset with no BX reset for 43 µs, every link becomes live
        at the next BX reset and finds the end of the old epoch by its
@@ -530,25 +542,78 @@ word at the pins, against 8 µs.
      - passes, 3,384 checks, drop in 208 ns, 5.89 µs
        (``runs/tb-top-drop-notice``). The image before the notice took
        4.8 µs.
-   * - planned: ``reset_sdram``, ``reset_eth``, ``reset_rgmii_rx``
-     - The same for the domains of the units not built yet
+   * - ``reset_sdram``
+     - ``SOFT_RESET`` bit 7 in mid-traffic while a capture runs. Spy register
+       reads end with TIMEOUT, the other domains answer, the events are
+       unchanged, ``SPY_STATUS`` reads 5 and then 0, and ``RESET_SEEN`` shows
+       the domain.
      -
-     - not written
-   * - planned: an access after each reset
-     - For every domain, a register access in the first cycle after its reset
-       ends completes normally. This needs the register bus, which is not
-       built yet.
+     - passes at 36a9112, 3,495 checks. The first read after a release by
+       the bus arrives in cycle 16.
+   * - ``reset_sdram_first_cycle``
+     - The sdram domain is held by its PLL with the oscillator stopped, and
+       reads are sent ahead of the restart in 8 ns steps
      - 12
-     - not written
-   * - planned: ``register_no_bunch_clock``
-     - Register accesses end with TIMEOUT while the bunch clock is stopped,
-       and the next access runs
+     - fails, a listed miss: no read arrives before cycle 4 after the
+       release, because the crossing's clock watch holds the accesses until
+       it has seen the restarted clock
+   * - ``reset_rgmii_rx``
+     - ``SOFT_RESET`` bit 8 in mid-traffic. The frame on the wire gets no
+       response, and a request whose preamble starts in the first rgmii rx
+       cycle after the release is answered.
+     -
+     - passes at 36a9112, 3,458 checks. The reset lasts 18 cycles of
+       ``eth_rxc``, 16 and the synchronizer.
+   * - ``reset_eth``
+     - ``rst_n`` is the only reset of the eth domain and resets every
+       domain, which the model does not follow in mid-traffic. A request
+       whose preamble starts in the first rgmii rx cycle after the board
+       reset is answered instead.
+     -
+     - passes at 36a9112, 2,593 checks
+   * - ``register_no_bunch_clock``
+     - After the drain the bunch clock stops. ``CLOCK_STATUS`` shows the bx,
+       core and tx clocks dead and the LRC PLL unlocked, reads of the three
+       domains end with TIMEOUT no later than a normal request, and
+       ``BUS_TIMEOUTS`` counts them. Eth and sdram reads answer, and the next
+       access runs. Once the clock returns the three domains answer with
+       their reset values. The clock is then stopped once more for each
+       domain, with reads sent ahead of the restart until one reaches the
+       block in the first cycle after the release.
      - 12
-     - not written
-   * - planned: ``spy_capture``
-     - A capture read back splits into events at the EE words
-     - e
-     - not written
+     - passes at 36a9112, 2,621 checks. The first cycle was reached for bx,
+       core and tx in the second, tenth and seventh attempt.
+   * - ``spy_capture``
+     - 200 words of link 1 at the full rate, triggered by ``SPY_TRIGGER``,
+       across a 2 µs clock stop of the link, and 100 words of link 0
+       triggered by the fast command. Both are read back by block reads and
+       compared word for word with the model's stream of the link, and split
+       into events at the EE spy form. A readback and an arm during the
+       capture end with BUSY, a trigger command and a ``SPY_TRIGGER`` write
+       during the readback count in ``SPY_IGNORED``, and ``SPY_WRITTEN``,
+       ``SPY_LOST`` and ``SPY_STATUS`` are checked. Every register of the
+       table is then read in one request after a monitor snapshot.
+     - e, 12
+     - passes at 36a9112, 8,490 checks. 435 words of link 1 are missing
+       across the drop, from BX 2026 to BX 3506. 177 registers read OK, and
+       118 core counters equal the steps counted up to their read. The
+       readback takes 110 ns a word.
+   * - ``matrix_overflow``
+     - Traffic at 1.1 times the generated rate with 64 tracks, eight in
+       every slot, evicts and splits clusters in every slot.
+       ``SLOT_SPLITS``, ``SLOT_LOST`` and ``SLOT_SKIPPED`` are read over
+       RGMII and compared with the model, with ``EVICTIONS`` and
+       ``SLOT_EVICTIONS``.
+     - 1
+     - passes at 36a9112, 2,510 checks, 259 evictions and 19 to 33 split
+       cluster words a slot. No SP is skipped, so ``SLOT_LOST`` is only
+       seen at 0.
+   * - ``long_baseline``
+     - Baseline traffic over 2,680 BX
+     -
+     - fails, a listed miss: from event 3,265 on the image sends events with
+       clusters missing or the truncated flag set, as in the long rate runs
+       (see Known misses)
 
 Register access in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -588,10 +653,11 @@ latency, so for ``EVENTS_CLOSED``, ``EVICTIONS``, ``SP_WORDS``,
 image must hold exactly the model's value at some time from 1 µs before the
 end of the stimulus (the longest way from the pins to the aligner) to 9.6 µs
 after it (the age backstop). The model gives no figure for ``CODE_ERRORS``,
-``DISPARITY_ERRORS``, ``ALIGN_ERRORS``, ``SLOT_BUSY``, ``SLOT_SPLITS``,
-``SLOT_LOST`` and the monitor registers, and marks ``TRUNCATED_EVENTS``, the
-output link counters, ``SLOT_SKIPPED`` and ``SLOT_QUEUE_MAX`` as depending on
-the clock phases, so these are not compared. A counter listed in
+``DISPARITY_ERRORS``, ``ALIGN_ERRORS``, ``SLOT_BUSY`` and the monitor
+registers, and marks the output link counters and ``SLOT_QUEUE_MAX`` as
+depending on the clock phases, so these are not compared. ``SLOT_SPLITS``,
+``SLOT_LOST``, ``SLOT_SKIPPED`` and ``TRUNCATED_EVENTS`` are compared as the
+next section describes. A counter listed in
 ``tests/known_counter_misses.txt`` that differs is reported as a listed miss
 with its cause.
 
@@ -602,6 +668,38 @@ queued words in ``held_fifo_drop``. The stall drop is timed from the 160 BX
 time-out, not from the last EE. The counterexamples of the protocol models
 are kept as written descriptions in ``tests/cases/protocol``. They are not
 yet run as top-level cases.
+
+Register, reset and spy cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register scenarios live in ``tb/top/tb_bus_cases.svh`` and are chosen by
+the case name. They use the same bus layer and observe the crossings' domain
+sides to time each access. Cycle 1 after a release is the first edge at which
+a register block sees its reset low. The crossing takes no request while its
+copy of the reset is asserted, so an access that it takes in that cycle shows
+``reg_valid`` at the edge of cycle 2, and that is the arrival the cases look
+for.
+
+An access to a domain whose clock has just stopped holds the bus for up to
+1 µs, until the clock watch calls the domain dead. The mid-traffic resets of
+the bx, core and tx domains last 1 µs, so no access is made during them, and
+``register_no_bunch_clock`` checks the accesses in reset instead. For the
+same reason the bunch clock and oscillator are restarted on their own grid,
+and each attempt moves the reads by the distance that the last one missed.
+
+A spy readback passes when its words are one run of the model's stream of
+the link (``spy_link<l>.txt``, written by ``casegen``), or two runs where the
+link was dropped, with the missing words around the fault. Every SP after an
+EE of the same epoch must carry a BXID that the EE has not covered.
+
+``SLOT_SPLITS``, ``SLOT_LOST`` and ``SLOT_SKIPPED`` are given by the model
+exactly when no event is cut by a truncation or the insert limit. They are
+read over RGMII in ``matrix_overflow`` and taken from the core's counter
+steps at the end of the stimulus in the other cases, which saves about
+0.5 µs of bus time a counter. ``TRUNCATED_EVENTS`` must hold every truncated
+flag that the encoder raised, and the flags raised by the end of the
+stimulus must lie in the model's range, whose lower bound leaves out events
+decided within 2 µs of the end or open to the clock phases.
 
 Results
 -------
@@ -647,6 +745,14 @@ Known misses
        the README. Routing of a few die-crossing nets sets the clock.
    * - Hold
      - Not checked by any tool.
+   * - ``reset_sdram_first_cycle``
+     - No read reaches the spy register block in the first sdram cycle after
+       a release. After a release by ``SOFT_RESET`` the bus spends 16 sdram
+       cycles on the next record, and after a release by the PLL the clock
+       watch holds the accesses until cycle 4 or later.
+   * - ``long_baseline``
+     - The image falls behind in traffic longer than about 1,500 BX, as in
+       the long rate runs below.
    * - ``SP_WORDS``, ``EE_WORDS``
      - The image counts the words that the aligner takes from each
        receiver, and the model the words of its own era that reach the

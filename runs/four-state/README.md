@@ -3,7 +3,8 @@
 The image runs for 30 µs in Icarus 13 after a 200 ns board reset, and the
 testbench checks, on every edge of each domain's clock once that domain has
 left reset, that no control net at the unit boundaries and no output pin is
-unknown or floating. The run was made on an export of commit 44c380a with
+unknown or floating. The run was made on an export of commit 44c380a and
+repeated with the same result on e3c6a8f, with
 
 ```
 make BUILD=build/release four-state
