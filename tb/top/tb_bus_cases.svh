@@ -1334,6 +1334,30 @@
       check_pass();
   endtask
 
+  // Monitor interval, summed from the steps that enter the monitor: it starts when the banks are clear, and a
+  // snapshot ends it, with the steps of the snapshot's own cycle counted in the next interval
+  longint monitor_running [3] = '{0, 0, 0};
+  longint monitor_taken [3] = '{-1, -1, -1};
+
+  always @(posedge dut.core_clk) begin
+    longint steps [3];
+    steps[0] = longint'(dut.link_registers.monitor_unit.bx_record);
+    steps[1] = 0;
+    for (int l = 0; l < LINKS; l++)
+      steps[1] += longint'(dut.link_registers.monitor_unit.sp_step[l]);
+    steps[2] = longint'(dut.link_registers.monitor_unit.event_step);
+    if (dut.link_registers.monitor_unit.rst) begin
+      monitor_running = '{0, 0, 0};
+    end else if (!dut.link_registers.monitor_unit.initializing) begin
+      if (dut.link_registers.monitor_unit.take) begin
+        monitor_taken = monitor_running;
+        monitor_running = steps;
+      end else
+        for (int i = 0; i < 3; i++)
+          monitor_running[i] += steps[i];
+    end
+  end
+
   // Every register of the table in one request, after a monitor snapshot. Every access must end with OK, the
   // fixed values must read as given, write-only registers must read 0, and every core counter must read exactly
   // the sum of the steps into the core register block up to the cycle in which the read arrived there.
@@ -1395,6 +1419,24 @@
             check_fail_final("MON_SNAPSHOTS reads 0 after a snapshot");
           else
             check_pass();
+        16'h0602, 16'h0603, 16'h0605: begin
+          int    which;
+          string name;
+          which = address == 16'h0602 ? 0 : address == 16'h0603 ? 1 : 2;
+          if (which == 0)
+            name = "MON_INTERVAL";
+          else if (which == 1)
+            name = "MON_SPS";
+          else
+            name = "MON_EVENTS";
+          $display("tb: %s reads %0d, the steps into the monitor over the interval sum to %0d", name, value,
+                   monitor_taken[which]);
+          if (longint'(value) != monitor_taken[which] || value == 0)
+            check_fail_final($sformatf("monitor register %04X reads %0d, the interval's steps sum to %0d", address,
+                                       value, monitor_taken[which]));
+          else
+            check_pass();
+        end
         default:
           check_pass();
       endcase
