@@ -70,7 +70,12 @@ the fourth run.
 * rx: the second decode stage still calls `encode()`; the balance tables of
   the transmitter (commit 7d6ec32) apply to it unchanged.
 * tx: without the regions, a register slice per slot in front of the reorder
-  would split the summary and cluster paths from the slots.
+  would split the summary and cluster paths from the slots. Out of context
+  (`make engine-ooc`, working tree at 21:00 UTC) the slot's tx side reaches
+  174.3, 166.7 and 175.4 MHz against 200. Its worst path is the summary
+  FIFO's block RAM read into `rd_data` (4.26 ns clock-to-out and 1.74 ns of
+  routing), inside the shared `async_fifo`, whose 64-entry summary FIFO would
+  fit in LUT RAM.
 * core and eth: the aligner, the switch and the MAC set these clocks with
   paths inside their own units.
 
