@@ -508,42 +508,63 @@ other counters of the map in a counter bank. The aligner passes the steps of
 its counters, and the block forms the rest from the receivers' error pulses
 and the slots' pulses, registered once.
 
-The counter bank holds 114 counters of a 256-index map in one RAM. Each
-counter adds its steps into a free-running sum in flip-flops. The RAM keeps,
-for each index, the 32-bit saturating total and the sum at which the total
-was last brought up to date, and a sweep adds the difference to the total,
-one index a cycle. A register access takes the sweep's cycle and brings its
-own index up to date through the same stages (issue, RAM read, add, and the
-write a cycle after the add), so a read includes every step before it. The
-three results still on their way into the RAM are forwarded to the add stage,
-so the RAM needs no collision logic. The running sums are selected in two
-steps of 16, in the issue and RAM read stages.
+The counter bank holds the 118 counters of the 256-index map, numbered densely
+as entries, in one RAM. Each counter adds its steps into a free-running sum in
+flip-flops. The RAM keeps, for each entry, the 32-bit saturating total and the
+sum at which the total was last brought up to date, and a sweep adds the
+difference to the total, one entry a cycle. A register access takes the
+sweep's cycle and brings its own entry up to date through the same stages
+(issue, RAM read, add, and the write a cycle after the add), so a read
+includes every step before it. The three results still on their way into the
+RAM are forwarded to the add stage, so the RAM needs no collision logic, and
+the entry to add to is chosen by one-hot selects resolved a stage earlier. The
+running sums are selected in two steps of 16, in the issue and RAM read
+stages.
 
-A sweep lasts 256 cycles, or at most 320 while register accesses come,
-because each access takes one cycle and is answered five cycles after it
-arrives, so the next one comes at least five cycles later. The sums are as
-wide as 320 cycles of steps need:
+A sweep lasts 118 cycles, or at most 149 while register accesses come. Every
+counter access is answered five cycles after it arrives, so the next one comes
+at least five cycles later and accesses take at most 30 of the sweep's cycles
+(one cycle is kept as margin). Each sum is as wide as 149 cycles of its
+largest step need:
 
 =================================================  ============  =========  ====
 Counters                                           Largest step  Sum        Bits
 =================================================  ============  =========  ====
-Every other counter                                1             320        9
-``SP_EMPTY``, ``SP_OVERFLOW``, ``EVICTIONS``,      31            9,920      14
-``LATE_HITS``, ``SLOT_CLUSTERS``, ``SLOT_LOST``
+Every other counter                                1             149        8
+``SLOT_CLUSTERS``, ``SLOT_LOST``                   2             298        9
+``EVICTIONS``                                      8             1,192      11
+``SP_EMPTY``, ``SP_OVERFLOW``, ``LATE_HITS``       31            4,619      13
 =================================================  ============  =========  ====
 
-The aligner must step every other counter by at most one a cycle, and the
-counter bank stops simulation on a larger step there.
+The aligner must keep to these steps, and the counter bank stops simulation
+on a larger one. An entry is 45 bits, two DP16KD.
+
+The RAM holds stale entries after a reset, so each entry has a flag in
+flip-flops, cleared by the reset and set when the entry is first written
+back, and an entry without it starts from zero. A first sweep after the
+reset that starts every entry from zero would save about 190 cells, but a
+write ahead of it would have to wait for it, up to about 125 core cycles,
+which is longer than the smallest ``BUS_TIMEOUT`` of 64 eth cycles.
+
+Up to eight running sums share one adder, each with a guard bit above it
+that adds ``rst``, because every carry chain costs about four logic cells
+besides its carry cells. No carry crosses a guard while the sums count, and
+synthesis cannot split the adder at a guard bit. The queue maxima keep bits
+4:0 in flip-flops, compared with the 5-bit depth, and bits 31:5, which only a
+write changes, in LUT RAM.
 
 The monitor counts SPs, clusters and events over snapshot intervals and
 keeps clusters per BXID in two 3564-entry RAM banks, swapped at each
 snapshot, as "Real-time luminosity and detector monitoring using FPGAs at
 LHCb experiment", section 4.1.3 (RAM counters), describes. The snapshot
 command arrives from the bx domain through a pulse synchronizer. Each bank
-entry is 32 bits of count and a tag bit, seven DP16KD a bank. At a snapshot
-the tag of the new counting bank flips, so its entries of two intervals ago
-count as zero, and a sweep rewrites them during the interval. The next
-snapshot waits for that sweep, so a bank is whole when it is read.
+entry is 32 bits of count and a tag bit. At a snapshot the tag of the new
+counting bank flips, so its entries of two intervals ago count as zero, and
+a sweep rewrites them during the interval. The next snapshot waits for that
+sweep, so a bank is whole when it is read. A bank is built from four slices
+of up to nine bits, each of two 2048 x 9 blocks, eight DP16KD a bank. A
+single memory of 33-bit entries would take seven blocks of 512 x 36 with a
+seven-way select on every bit.
 
 A slot finishes its events in the order in which it takes them, and it
 writes an event's summary, which gives the event pulse, after the event's
@@ -557,12 +578,12 @@ them (16 records and the event at its input). A visit that finds no finished
 event leaves only those in the queue, and between two such visits the
 monitor takes one event every eight cycles while the switch hands the slot
 at most one event in eight cycles, plus one held in its buffer. The queue
-therefore holds at most about 19 entries of its 32. This bound is argued, not
-proved. The testbench holds 24 events in one slot, and simulation stops on
-an overflow.
+therefore needs at most about 19 entries. It has 31, because its positions
+step through the 31 states of a 5-bit LFSR, which takes a LUT a bit where a
+binary count takes a carry chain. This bound is argued, not proved. The
+testbench holds 24 events in one slot, and simulation stops on an overflow.
 
-The block uses 16 DP16KD, 14 for the banks and two for the counter bank,
-whose entries are 46 bits wide.
+The block uses 18 DP16KD, 16 for the banks and two for the counter bank.
 
 Resources
 ---------
@@ -585,7 +606,7 @@ Timing unit                      134 LUT4, 62 carry cells                     ``
 Spy capture, SDRAM      2,800    1,669 COMB, 1,362 flip-flops, 2 DP16KD       ``runs/spy-ooc``
 Register bus                     2,633 COMB, 1,784 flip-flops, 2 DP16KD       ``runs/regs-ooc``
 Ethernet MAC                     2,171 COMB, 1,678 flip-flops, 4 DP16KD       ``runs/eth-ooc``
-Core registers          2,500    7,420 COMB, 3,195 flip-flops, 16 DP16KD,     ``runs/coreregs-ooc``
+Core registers          2,500    5,201 COMB, 2,642 flip-flops, 18 DP16KD,     ``runs/coreregs-ooc``
                                  with the monitor
 ======================  =======  ===========================================  =======================
 
@@ -593,10 +614,10 @@ The plan figures are the architecture's unit totals divided by the unit
 count, and the engine slot's is one resolver and one matrix engine. Eight
 slots take about 31,300 COMB against 32,800. The aligner and switch take
 more than four times their share, mostly in the eight sort buffers and the
-switch (``runs/core-area``). The core register block takes three times the
-plan's figure for the timing unit and monitor, about 2,900 COMB of it in the
+switch (``runs/core-area``). The core register block takes about twice the
+plan's figure for the timing unit and monitor, about 2,650 COMB of it in the
 counter bank that the plan counted in the aligner's share, and about 2,000
-in the monitor (``runs/coreregs-ooc``).
+in the monitor (``runs/coreregs-ooc``, section Area).
 
 The whole image was last placed and routed at revision 17bf4fd
 (``runs/full-pnr-2``), before the area cuts above. It held every built unit
