@@ -262,7 +262,11 @@ Events close in sequence order. Event ``s`` closes when the local sequence
 number has passed ``s`` and every live link that counts for ``s`` has covered
 ``s``. A live link counts for ``s`` when ``s`` is at or after the sequence
 number at which the link last became live. If no link counts, the event closes
-as soon as the local sequence number has passed ``s``.
+as soon as the local sequence number has passed ``s``. This rule and the
+presence rule below hold however long a link stays live or a dropped link
+stays down, also beyond 32768 BX, because the aligner does not compare the
+start or the covered end of a link's range with ``s`` by their 16-bit
+difference.
 
 The close time of the event is the sequence number at which the aligner
 processed the last EE that it waited for, or the local sequence number at

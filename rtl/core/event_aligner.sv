@@ -308,6 +308,7 @@ module event_aligner
     .ring_valid   (ring_valid),
     .ring_seq     (ring_seq),
     .live         (live),
+    .joined       (rejoin),
     .live_from    (live_from),
     .covered      (covered),
     .range_valid  (range_valid),

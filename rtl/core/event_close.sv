@@ -19,6 +19,7 @@ module event_close
   output logic [RESET_RING-1:0][SEQ_BITS-1:0] ring_seq,
 
   input  logic [LINKS-1:0]                    live,
+  input  logic [LINKS-1:0]                    joined,
   input  logic [LINKS-1:0][SEQ_BITS-1:0]      live_from,
   input  logic [LINKS-1:0][SEQ_BITS-1:0]      covered,
   input  logic [LINKS-1:0]                    range_valid,
@@ -81,6 +82,43 @@ module event_close
   logic                aged;
   logic                closed_last;
 
+  // Keep the order of the close pointer and each range end in flags
+  // A sequence number wraps every 65,536 BX and a half-range comparison turns
+  // over 32,768 BX after its reference, while a link stays live and a dropped
+  // link's range stays frozen for far longer. So the pointer passing the start
+  // of a range is caught by equality, the pointer passing the covered end of a
+  // frozen range by a half-range test made every cycle from the moment it
+  // freezes, and both are kept in flags until the link joins again.
+  logic [LINKS-1:0] from_passed;
+  logic [LINKS-1:0] old_from_passed;
+  logic [LINKS-1:0] range_over;
+  logic [LINKS-1:0] old_over;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LINKS; l++) begin
+      logic from_step;
+      logic over_now;
+      from_step = close && close_seq == live_from[l];
+      over_now = !live[l] && seq_after(close_seq, covered[l]);
+      if (rst) begin
+        from_passed[l] <= 1'b0;
+        old_from_passed[l] <= 1'b0;
+        range_over[l] <= 1'b0;
+        old_over[l] <= 1'b0;
+      end else if (joined[l]) begin
+        from_passed[l] <= 1'b0;
+        old_from_passed[l] <= from_passed[l] || from_step;
+        range_over[l] <= 1'b0;
+        old_over[l] <= range_over[l] || over_now;
+      end else begin
+        from_passed[l] <= from_passed[l] || from_step;
+        old_from_passed[l] <= old_from_passed[l] || (close && close_seq == old_from[l]);
+        range_over[l] <= range_over[l] || over_now;
+        old_over[l] <= old_over[l] || seq_after(close_seq, old_covered[l]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     logic [CHIPS-1:0] chip_now;
     logic [CHIPS-1:0] chip_next;
@@ -95,15 +133,16 @@ module event_close
       logic in_range_now;
       logic in_range_next;
 
-      counts_now = seq_at_or_after(close_seq, live_from[l]);
+      counts_now = from_passed[l] || close_seq == live_from[l];
       counts_next = counts_now || live_from[l] == close_next;
-      covers_now = seq_at_or_after(covered[l], close_seq);
+      covers_now = !range_over[l] && seq_at_or_after(covered[l], close_seq);
       covers_next = covers_now && covered[l] != close_seq;
       in_range_now = range_valid[l] && counts_now && covers_now;
       in_range_next = range_valid[l] && counts_next && covers_next;
-      old_now = seq_at_or_after(close_seq, old_from[l]) && seq_at_or_after(old_covered[l], close_seq);
-      old_next = (seq_at_or_after(close_seq, old_from[l]) || old_from[l] == close_next)
-                 && seq_at_or_after(old_covered[l], close_seq) && old_covered[l] != close_seq;
+      old_now = (old_from_passed[l] || close_seq == old_from[l])
+                && !old_over[l] && seq_at_or_after(old_covered[l], close_seq);
+      old_next = (old_from_passed[l] || close_seq == old_from[l] || old_from[l] == close_next)
+                 && !old_over[l] && seq_at_or_after(old_covered[l], close_seq) && old_covered[l] != close_seq;
 
       counts_now_flag[l] <= live[l] && counts_now;
       counts_next_flag[l] <= live[l] && counts_next;

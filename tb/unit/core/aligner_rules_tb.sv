@@ -636,6 +636,105 @@ module aligner_rules_tb;
     finish_case("epoch bit of the event with s = 0");
   endtask
 
+  // Case: links stay live past 2^15 and 2^16 BX after the join
+  // Link 0 covers every BX in blocks of 32 with one SP on each chip, link 1
+  // covers the first 1024 BX and loses its clock. Every event must hold link 0
+  // and its two SPs, and link 1 only up to its last covered BX, across both
+  // turns of the 16-bit sequence number.
+  localparam int LONG_JOIN = 500;
+  localparam int LONG_BLOCK = 32;
+  localparam int LONG_SP_AT = 20;
+  localparam int LONG_DROP_AFTER = 1024;
+  localparam int LONG_END = LONG_JOIN + 65536 + 1536;
+
+  bit long_watch = 1'b0;
+  int long_last = -1;
+  int long_seen = 0;
+  int long_bad = 0;
+
+  always @(posedge clk)
+    if (!rst && long_watch)
+      for (int k = 0; k < SLOTS; k++)
+        if (ev_valid[k]) begin
+          int unwrapped;
+          int offset;
+          bit wrong;
+          unwrapped = long_last < 0 ? int'(ev[k].seq) : long_last + int'(16'(ev[k].seq - 16'(long_last)));
+          long_last = unwrapped;
+          offset = unwrapped - LONG_JOIN;
+          wrong = 1'b0;
+          if (offset >= 0 && unwrapped < LONG_END - 2 * LONG_BLOCK) begin
+            long_seen++;
+            wrong = ev[k].missing[0] || ev[k].ftype != FTYPE_DATA;
+            if (offset % LONG_BLOCK == LONG_SP_AT)
+              wrong |= ev[k].chip_count[0 +: 6] != 6'd1 || ev[k].chip_count[6 +: 6] != 6'd1;
+            if (offset < LONG_DROP_AFTER)
+              wrong |= ev[k].missing[1];
+            else if (offset >= LONG_DROP_AFTER + LONG_BLOCK)
+              wrong |= !ev[k].missing[1];
+          end
+          if (wrong) begin
+            if (long_bad < 4)
+              fail($sformatf("event %0d (%0d BX after the join): missing %b FTYPE %0d chip counts %0d %0d",
+                             unwrapped, offset, ev[k].missing, ev[k].ftype, ev[k].chip_count[0 +: 6],
+                             ev[k].chip_count[6 +: 6]));
+            long_bad++;
+          end
+        end
+
+  function automatic rx_word_t long_sp(input int chip, input int bxid);
+    return '{kind: WORD_SP, data: {1'(chip), 9'(bxid % 512), 7'd30, 6'd12, 8'h01, 1'b1}};
+  endfunction
+
+  task automatic case_long_live();
+    $display("case: links live past 2^15 and 2^16 BX after the join");
+    start_run();
+    long_last = -1;
+    long_seen = 0;
+    long_bad = 0;
+    long_watch = 1'b1;
+    align_link(0, 1'b0);
+    align_link(1, 1'b0);
+    run_to(LONG_JOIN - 5);
+    send_ee(0, LONG_JOIN - 1, 1'b0, 1'b1);
+    send_ee(1, LONG_JOIN - 1, 1'b0, 1'b1);
+    run_to(LONG_JOIN - 1);
+    next_bx(1'b1);
+    cycles(4);
+    if (state_of(0) != 2 || state_of(1) != 2)
+      fail($sformatf("links 0 and 1 in states %0d and %0d after the BX reset, expected Live", state_of(0), state_of(1)));
+
+    queue_mode[1:0] = 2'b11;
+    for (int block = LONG_JOIN; block + LONG_BLOCK <= LONG_END; block += LONG_BLOCK) begin
+      int last_bxid;
+      last_bxid = (block + LONG_BLOCK - 1 - LONG_JOIN) % ORBIT_BX;
+      run_to(block + LONG_BLOCK + 1);
+      queued[0].push_back(long_sp(0, (block + LONG_SP_AT - LONG_JOIN) % ORBIT_BX));
+      queued[0].push_back(long_sp(1, (block + LONG_SP_AT - LONG_JOIN) % ORBIT_BX));
+      queued[0].push_back(ee_word(last_bxid, 1'b1));
+      if (block - LONG_JOIN < LONG_DROP_AFTER)
+        queued[1].push_back(ee_word(last_bxid, 1'b1));
+      if (block - LONG_JOIN + LONG_BLOCK == LONG_DROP_AFTER) begin
+        cycles(40);
+        clock_alive[1] = 1'b0;
+        aligned[1] = 1'b0;
+      end
+      if ((block - LONG_JOIN) % 16384 == 0)
+        $display("  %0d BX after the join, %0d events checked, %0d wrong", block - LONG_JOIN, long_seen, long_bad);
+    end
+    cycles(400);
+    if (state_of(0) != 2)
+      fail($sformatf("link 0 state %0d at the end, expected Live", state_of(0)));
+    if (long_seen < LONG_END - LONG_JOIN - 3 * LONG_BLOCK)
+      fail($sformatf("%0d events checked, expected at least %0d", long_seen, LONG_END - LONG_JOIN - 3 * LONG_BLOCK));
+    if (long_bad != 0)
+      fail($sformatf("%0d of %0d events wrong", long_bad, long_seen));
+    long_watch = 1'b0;
+    queue_mode[1:0] = '0;
+    word_valid[1:0] = '0;
+    finish_case("links live past 2^15 and 2^16 BX");
+  endtask
+
   initial begin
     $display("aligner rule testbench");
     case_bounded_request();
@@ -648,6 +747,7 @@ module aligner_rules_tb;
     case_notice_causes();
     case_notice_frozen();
     case_first_epoch();
+    case_long_live();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "aligner rule testbench failed");
