@@ -40,7 +40,8 @@ coverage: $(BUILD)/model/casegen
 	test $$status -eq 0
 
 # Baseline on the synthesized netlist, with the ECP5 cell models of the installed Yosys, after the same case on
-# the RTL in the same testbench build (no hooks, which reach into the RTL hierarchy)
+# the RTL in the same testbench build (no hooks, which reach into the RTL hierarchy). The block RAM model comes
+# ahead of the installed library, whose DP16KD has no behaviour, because Verilator keeps the first declaration.
 GATE_DIR := $(BUILD)/gate
 GATE_CASES := baseline
 
@@ -68,7 +69,8 @@ gate-smoke: $(GATE_DIR)/readout_top_netlist.v $(BUILD)/model/casegen
 	@# Compile the netlist's 180 MB of C++ without optimization, which takes minutes instead of hours at -Os
 	$(RELEASE_VERILATOR) --top-module tb_top -Itb/top -I$(YOSYS_SHARE)/ecp5 -Mdir $(GATE_DIR)/obj -o tb_top \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	  $(TB_TOP_PRIMS) $(YOSYS_SHARE)/ecp5/cells_sim.v $(YOSYS_SHARE)/simcells.v tb/release/mult18x18d_model.sv \
+	  $(TB_TOP_PRIMS) tb/release/dp16kd_model.sv $(YOSYS_SHARE)/ecp5/cells_sim.v $(YOSYS_SHARE)/simcells.v \
+	  tb/release/mult18x18d_model.sv \
 	  $(GATE_DIR)/readout_top_sim.v $(RELEASE_TB) > $(GATE_DIR)/verilate.log 2>&1 \
 	  || { tail -n 30 $(GATE_DIR)/verilate.log; exit 1; }
 	scripts/run_top_cases.sh --bin $(GATE_DIR)/obj/tb_top --casegen $(BUILD)/model/casegen --out $(GATE_DIR)/netlist \
