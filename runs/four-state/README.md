@@ -17,8 +17,8 @@ It fails on two nets, both traced to registers without a reset.
 
 Icarus does not read the image's SystemVerilog (unpacked array parameters,
 `inside`), so the run uses the RTL as Yosys elaborates it: `read_slang`,
-`proc` and `write_verilog`, with no optimization. Every register starts
-unknown. Note that `proc` turns an `if` into a multiplexer, and an unknown
+`proc` and `write_verilog`, with no optimization beyond removing unused
+wires. Every register starts unknown. Note that `proc` turns an `if` into a multiplexer, and an unknown
 select then gives an unknown result where an RTL simulator would take the
 `else` branch, so this run is more pessimistic than a four-state RTL run.
 The synthesis define gives the RGMII input delays the `DEL_VALUE` string that
