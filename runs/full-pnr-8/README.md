@@ -82,6 +82,9 @@ the fourth run.
 ## Not checked
 
 The hold summary, the crossing bounds and the placement picture need the
-report and the post-route dump, which the quadratic post-route script of
-this run (fixed in commit 36d9b5c) had not written when this record was
-made. No bitstream was packed.
+report and the post-route dump. The post-route script of this run walked its
+clock net's users for every cell, which takes quadratic time (fixed in commit
+36d9b5c), and it had not finished 23 minutes after routing, when both seeds
+were stopped. nextpnr writes its report after that script, so this run has
+neither a JSON report nor a routed configuration, and no bitstream was
+packed. The figures above come from the log.
