@@ -868,6 +868,45 @@
     end
   endtask
 
+  // Bank index of a slot split, lost or skipped counter line of the model's file, or -1
+  function automatic int slot_counter_index(input string full);
+    string slot;
+    if (full.len() < 4)
+      return -1;
+    slot = full.substr(full.len() - 2, full.len() - 2);
+    if (full == $sformatf("SLOT_SPLITS[%s]", slot))
+      return 'h80 + 8 * slot.atoi() + 6;
+    if (full == $sformatf("SLOT_LOST[%s]", slot))
+      return 'h80 + 8 * slot.atoi() + 7;
+    if (full == $sformatf("SLOT_SKIPPED[%s]", slot))
+      return 'h80 + 8 * slot.atoi() + 3;
+    return -1;
+  endfunction
+
+  // Follow these counters like the other tail counters, whose value the image reaches near the end
+  initial begin
+    string line;
+    int    fd;
+    wait (origin_valid);
+    fd = $fopen($sformatf("%s/counters.txt", case_dir), "r");
+    if (fd != 0) begin
+      while ($fgets(line, fd)) begin
+        string  full;
+        string  mark;
+        longint expected;
+        int     index;
+        if (line.len() <= 1 || line[0] == "#" || $sscanf(line, "%s %d", full, expected) != 2)
+          continue;
+        if ($sscanf(line, "%s %d %s", full, expected, mark) == 3)
+          continue;
+        index = slot_counter_index(full);
+        if (index >= 0)
+          tail_target[index] = expected;
+      end
+      $fclose(fd);
+    end
+  end
+
   // Counters that the end-of-run comparison does not read: slot counters the model now gives exactly and the
   // events sent truncated
   task automatic compare_slot_counters(input bit over_bus);
@@ -890,25 +929,17 @@
       string  full;
       string  mark;
       longint expected;
-      int     slot;
       int     offset;
       if (line.len() <= 1 || line[0] == "#" || $sscanf(line, "%s %d", full, expected) != 2)
         continue;
       if ($sscanf(line, "%s %d %s", full, expected, mark) == 3)
         continue;
-      offset = -1;
-      if (full == $sformatf("SLOT_SPLITS[%s]", full.substr(full.len() - 2, full.len() - 2)))
-        offset = 6;
-      else if (full == $sformatf("SLOT_LOST[%s]", full.substr(full.len() - 2, full.len() - 2)))
-        offset = 7;
-      else if (full == $sformatf("SLOT_SKIPPED[%s]", full.substr(full.len() - 2, full.len() - 2)))
-        offset = 3;
+      offset = slot_counter_index(full);
       if (offset < 0)
         continue;
-      slot = full.substr(full.len() - 2, full.len() - 2).atoi();
       names.push_back(full);
       values.push_back(expected);
-      records.push_back(read_record(16'h0280 + 16'(8 * slot + offset)));
+      records.push_back(read_record(16'h0200 + 16'(offset)));
     end
     $fclose(fd);
     if (records.size() == 0) begin
@@ -919,22 +950,30 @@
     // Read them over the bus where the case is about them, and take the core's own sums otherwise, which
     // saves about 0.5 us of bus time a counter
     if (over_bus) begin
+      foreach (arrived[index])
+        arrived[index] = 0;
       exchange("slot counter read", records, results, words, ok);
       if (!ok)
         return;
     end
+    // The image must hold the model's value at some time from TAIL_BEFORE_FS before the end of the stimulus to
+    // TAIL_AFTER_FS after it, and a read over the bus must equal the core's count when the read arrived
     foreach (names[i]) begin
       longint read_value;
-      longint at_end;
+      longint held_until;
       int     index;
       index = int'(rgmii_host_pkg::record_address(records[i]) & 16'hFF);
-      at_end = end_totals[index];
       read_value = over_bus ? longint'(rgmii_host_pkg::record_data(results[i])) : bank_totals[index];
+      held_until = tail_passed[index] < 0 ? $time : tail_passed[index];
       if (over_bus && status_of(results[i]) != OK)
         check_fail_final($sformatf("counter %s: read ended with %s", names[i], status_name(status_of(results[i]))));
-      else if (at_end != values[i] && read_value != values[i])
-        check_fail_final($sformatf("counter %s: model %0d, image %0d at the end and %0d when read", names[i], values[i],
-                                   at_end, read_value));
+      else if (over_bus && read_value != arrival_totals[index])
+        check_fail_final($sformatf("counter %s: reads %0d, the core counted %0d when the read arrived", names[i],
+                                   read_value, arrival_totals[index]));
+      else if (tail_reached[index] < 0 || tail_reached[index] > origin_fs + stimulus_end_fs + TAIL_AFTER_FS
+               || held_until <= origin_fs + stimulus_end_fs - TAIL_BEFORE_FS)
+        check_fail_final($sformatf("counter %s: model %0d, image %0d at the end and %0d when read, never equal near the end",
+                                   names[i], values[i], end_totals[index], read_value));
       else
         check_pass();
     end
