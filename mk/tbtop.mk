@@ -9,7 +9,8 @@ TB_TOP_MODELS := tb/models/sdram_model.sv tb/models/rgmii_host_pkg.sv tb/models/
 TB_TOP_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
 TB_TOP_RUN := scripts/run_top_cases.sh --casegen $(BUILD)/model/casegen --out $(TB_TOP_DIR)
 
-# Every case runs in a few seconds, so CI runs them all
+# Every case runs in a few seconds, so CI runs them all, several side by side
+TB_TOP_JOBS ?= 6
 TB_TOP_ALL_CASES := $(basename $(notdir $(wildcard tests/cases/top/*.case)))
 TB_TOP_CI_CASES := $(TB_TOP_ALL_CASES)
 
@@ -59,7 +60,7 @@ tb-frontend: tb-build-frontend $(BUILD)/model/casegen
 	scripts/run_top_cases.sh --casegen $(BUILD)/model/casegen --out $(TB_TOP_DIR)/frontend \
 	  --bin $(TB_TOP_DIR)/obj_frontend/tb_top --timeout 300 --selftest-frontend
 	scripts/run_top_cases.sh --casegen $(BUILD)/model/casegen --out $(TB_TOP_DIR)/frontend \
-	  --bin $(TB_TOP_DIR)/obj_frontend/tb_top --timeout 300 $(TB_TOP_FRONTEND_CASES)
+	  --bin $(TB_TOP_DIR)/obj_frontend/tb_top --timeout 300 --jobs $(TB_TOP_JOBS) $(TB_TOP_FRONTEND_CASES)
 
 tb-selftest: tb-build-replay
 	$(TB_TOP_RUN) --selftest --bin $(TB_TOP_DIR)/obj_replay/tb_top --timeout 120
@@ -77,7 +78,7 @@ tb-test:
 
 tb-image-test: $(TB_TOP_BUILD)
 	$(TB_TOP_RUN) --bin $(TB_TOP_DIR)/obj/tb_top --timeout 150 --selftest-image
-	$(TB_TOP_RUN) --bin $(TB_TOP_DIR)/obj/tb_top --timeout 150 $(TB_TOP_CI_CASES)
+	$(TB_TOP_RUN) --bin $(TB_TOP_DIR)/obj/tb_top --timeout 300 --jobs $(TB_TOP_JOBS) $(TB_TOP_CI_CASES)
 
 tb-case: $(TB_TOP_BUILD)
 	@test -n "$(CASE)" || { echo "tb-case: give CASE=<name>"; exit 1; }

@@ -5,7 +5,7 @@ set -u
 
 usage() {
   echo "usage: run_top_cases.sh --bin TESTBENCH --out DIR [--casegen CASEGEN] [--timeout SECONDS] [--plusargs ARGS]" >&2
-  echo "                          [--shift BX] CASE..." >&2
+  echo "                          [--shift BX] [--jobs N] CASE..." >&2
   echo "       run_top_cases.sh --selftest --bin REPLAY_TESTBENCH --out DIR [--casegen CASEGEN]" >&2
   echo "       run_top_cases.sh --selftest-frontend --bin FRONTEND_TESTBENCH --out DIR [--casegen CASEGEN]" >&2
   echo "       run_top_cases.sh --selftest-image --bin TESTBENCH --out DIR [--casegen CASEGEN]" >&2
@@ -21,6 +21,7 @@ selftest=0
 plusargs=""
 shift_bx=0
 known=tests/known_misses.txt
+jobs=1
 cases=()
 
 while [ $# -gt 0 ]; do
@@ -32,6 +33,7 @@ while [ $# -gt 0 ]; do
     --plusargs) plusargs="$2"; shift 2 ;;
     --shift) shift_bx="$2"; shift 2 ;;
     --known) known="$2"; shift 2 ;;
+    --jobs) jobs="$2"; shift 2 ;;
     --selftest) selftest=1; shift ;;
     --selftest-frontend) selftest=2; shift ;;
     --selftest-image) selftest=3; shift ;;
@@ -222,11 +224,46 @@ listed_reason() {
 }
 
 [ ${#cases[@]} -gt 0 ] || usage
+
+# Run one case into its own result file: the first line is 0 for a pass, 1 for a failure
+run_one() {
+  local name="$1"
+  local result="$out/results/$name"
+  {
+    echo "== case $name"
+    if generate "$name" && simulate "$name" "$out/cases/$name" "$out/logs/$name.log"; then
+      echo "status 0"
+    else
+      echo "status 1"
+    fi
+  } > "$result.text" 2>&1
+}
+
+# Run the cases side by side, at most jobs at a time, and report them in the order given
+mkdir -p "$out/results"
+running=0
+for name in "${cases[@]}"; do
+  rm -f "$out/results/$name.text"
+  run_one "$name" &
+  running=$((running + 1))
+  if [ "$running" -ge "$jobs" ]; then
+    wait -n
+    running=$((running - 1))
+  fi
+done
+wait
+
 misses=()
 for name in "${cases[@]}"; do
-  echo "== case $name"
+  text="$out/results/$name.text"
+  if [ ! -f "$text" ] || ! grep -q '^status [01]$' "$text"; then
+    echo "case $name: no result from its run"
+    record 1
+    continue
+  fi
+  grep -v '^status [01]$' "$text"
   reason=$(listed_reason "$name")
-  if generate "$name" && simulate "$name" "$out/cases/$name" "$out/logs/$name.log"; then
+  if grep -q '^status 0$' "$text"; then
     if [ -n "$reason" ]; then
       echo "case $name: passes but is listed as a miss in $known; remove it from the list"
       record 1
