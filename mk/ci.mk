@@ -1,15 +1,20 @@
 # Checks run on every landing
 
-# Lint and unit tests first, then the model, the image in the testbench, synthesis and pack, and the
-# planted bugs, which need every check above to exist
-CI_STEPS := common-lint common-test prims-test lint core-lint engine-lint link-lint \
-            coreregs-lint regs-lint eth-lint spy-lint models-lint \
-            core-test engine-test link-test coreregs-test regs-test eth-test spy-test models-test \
-            model-test model-cases tb-test \
-            synth pack cdc cdc-selftest spy-pack planted
+# The longest chains start first. A step that reads another step's build products follows it: the model tools
+# are built once by model-test, and the synthesized netlist once by synth.
+CI_STEPS := model-test model-cases tb-test planted synth pack cdc \
+            engine-test link-test regs-test spy-test eth-test core-test coreregs-test models-test \
+            common-test prims-test cdc-selftest spy-pack \
+            common-lint lint core-lint engine-lint link-lint coreregs-lint regs-lint eth-lint spy-lint models-lint
+CI_AFTER := model-cases:model-test tb-test:model-cases engine-test:model-test pack:synth cdc:synth
+CI_JOBS ?= 6
 
-.PHONY: ci
+.PHONY: ci ci-serial
 ci:
+	python3 scripts/ci_run.py --jobs $(CI_JOBS) --logs $(BUILD)/ci --after "$(CI_AFTER)" $(CI_STEPS)
+
+# One step after another, for a machine with few cores
+ci-serial:
 	@set -e; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: step $$step"; \

@@ -2,6 +2,7 @@
 """Planted-bug check"""
 
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -129,9 +130,10 @@ def run(args):
         sys.exit("plant_bugs: no fault in constraints or flow settings")
     files = tracked_files()
     tracked = set(subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split("\n"))
-    caught = 0
-    missed = 0
-    for row in rows:
+
+    # Plant one fault in its own copy and run its check there; the lines come back for printing in table order
+    def plant_and_check(row):
+        lines_out = []
         copy = os.path.join(args.work, "fault-%s" % row["id"])
         shutil.rmtree(copy, ignore_errors=True)
         for name in files:
@@ -143,27 +145,26 @@ def run(args):
             except FileNotFoundError:
                 if name in tracked:
                     raise
-                print("plant_bugs: %s was removed while the copy was made, left out" % name)
+                lines_out.append("plant_bugs: %s was removed while the copy was made, left out" % name)
         path = os.path.join(copy, row["file"])
         lines, _ = code_lines(path)
         # An anchor that occurs more than once names its occurrence, counted from the top of the file
         matches = [i for i, line in enumerate(lines) if line.strip() == row["anchor"]]
         occurrence = int(row.get("occurrence") or 1)
         if len(matches) < occurrence or (occurrence == 1 and len(matches) != 1):
-            print("plant_bugs: fault %s: anchor found %d times in %s" % (row["id"], len(matches), row["file"]))
-            missed += 1
-            continue
+            lines_out.append("plant_bugs: fault %s: anchor found %d times in %s" % (row["id"], len(matches), row["file"]))
+            return False, lines_out
         target = matches[occurrence - 1]
         mutated = mutate(lines[target], row["operator"])
         if mutated is None or mutated == lines[target]:
-            print("plant_bugs: fault %s: operator %s no longer applies" % (row["id"], row["operator"]))
-            missed += 1
-            continue
+            lines_out.append("plant_bugs: fault %s: operator %s no longer applies" % (row["id"], row["operator"]))
+            return False, lines_out
         lines[target] = mutated
         with open(path, "w") as handle:
             handle.write("\n".join(lines))
         os.makedirs(os.path.join(copy, "build"), exist_ok=True)
-        print("plant_bugs: fault %s: %s in %s, running %s" % (row["id"], row["operator"], row["file"], row["check"]))
+        lines_out.append("plant_bugs: fault %s: %s in %s, running %s" % (row["id"], row["operator"], row["file"],
+                                                                       row["check"]))
         started = time.time()
         try:
             # Build inside the copy, whatever build folder the calling make was given
@@ -176,13 +177,25 @@ def run(args):
             failed = True
             tail = ["time-out after %d s" % args.timeout]
         if failed:
-            caught += 1
-            print("plant_bugs: fault %s caught in %.0f s (%s)" % (row["id"], time.time() - started, tail[-1][:120]))
+            lines_out.append("plant_bugs: fault %s caught in %.0f s (%s)" % (row["id"], time.time() - started,
+                                                                          tail[-1][:120]))
         else:
-            missed += 1
-            print("plant_bugs: fault %s MISSED: %s passed with the fault in place" % (row["id"], row["check"]))
+            lines_out.append("plant_bugs: fault %s MISSED: %s passed with the fault in place" % (row["id"],
+                                                                                                row["check"]))
         if not args.keep:
             shutil.rmtree(copy, ignore_errors=True)
+        return failed, lines_out
+
+    caught = 0
+    missed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(plant_and_check, rows))
+    for was_caught, lines_out in results:
+        print("\n".join(lines_out), flush=True)
+        if was_caught:
+            caught += 1
+        else:
+            missed += 1
     print("plant_bugs: %d caught, %d missed" % (caught, missed))
     print("%d passed, %d failed" % (caught, missed))
     sys.exit(1 if missed else 0)
@@ -198,6 +211,7 @@ def main():
     run_parser.add_argument("--work", default="build/planted")
     run_parser.add_argument("--timeout", type=int, default=600)
     run_parser.add_argument("--keep", action="store_true")
+    run_parser.add_argument("--jobs", type=int, default=4, help="faults checked side by side")
     args = parser.parse_args()
     draw(args) if args.command == "draw" else run(args)
 
