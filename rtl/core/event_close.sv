@@ -52,6 +52,9 @@ module event_close
 );
 
   localparam logic [BXID_BITS-1:0] LAST_BXID = BXID_BITS'(ORBIT_BX - 1);
+  localparam int DESC_QUEUE_LOG2 = 4;
+  localparam int DESC_QUEUE = 1 << DESC_QUEUE_LOG2;
+  localparam int QUEUE_BITS = DESC_QUEUE_LOG2 + 1;
 
   logic                 started;
   logic [BXID_BITS-1:0] previous_bxid;
@@ -170,7 +173,7 @@ module event_close
   logic [LINKS-1:0] counting;
   logic             passed;
   logic             all_released;
-  logic [1:0]       queued;
+  logic [QUEUE_BITS-1:0] queued;
   logic             room;
 
   assign waiting = closed_last ? wait_next : wait_now;
@@ -178,7 +181,7 @@ module event_close
   assign counting = closed_last ? counts_next_flag : counts_now_flag;
   assign passed = closed_last ? passed_next : passed_now;
   assign all_released = closed_last ? released_next : released_now;
-  assign room = 32'(queued) + 32'(read_valid) + 32'(build_valid) < 2;
+  assign room = 32'(queued) + 32'(read_valid) + 32'(build_valid) < DESC_QUEUE;
   assign close = passed && waiting == '0 && all_released && room;
   assign record_read = close;
 
@@ -420,37 +423,62 @@ module event_close
     end
   end
 
-  // Two-entry output queue
-  descriptor_t head;
-  descriptor_t second;
-  logic        pop_desc;
+  // Descriptor queue, a head register in front of a LUT RAM backlog
+  // The close counts the events in its two pipeline stages against the queue
+  // size, so the queue must hold more than two descriptors, or the close can
+  // only run at half a close a cycle, below one event per BX. The backlog
+  // keeps one entry unused, so the queue holds DESC_QUEUE descriptors.
+  descriptor_t                 head;
+  descriptor_t                 backlog [DESC_QUEUE];
+  logic [DESC_QUEUE_LOG2-1:0]  backlog_write;
+  logic [DESC_QUEUE_LOG2-1:0]  backlog_read;
+  logic                        backlog_empty;
+  logic                        pop_desc;
+  logic                        to_head;
 
   assign pop_desc = desc_valid && desc_ready;
   assign desc_valid = queued != '0;
   assign desc = head;
+  assign backlog_empty = backlog_write == backlog_read;
+  assign to_head = build_valid && (queued == '0 || (pop_desc && backlog_empty));
 
   always_ff @(posedge clk) begin
+    if (build_valid && !to_head)
+      backlog[backlog_write] <= built;
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_head)
+      head <= built;
+    else if (pop_desc && !backlog_empty)
+      head <= backlog[backlog_read];
+
     if (rst) begin
       queued <= '0;
+      backlog_write <= '0;
+      backlog_read <= '0;
     end else begin
-      if (pop_desc)
-        head <= second;
-      if (build_valid && (queued == 2'd0 || (queued == 2'd1 && pop_desc)))
-        head <= built;
-      if (build_valid && (queued == 2'd2 || (queued == 2'd1 && !pop_desc)))
-        second <= built;
-      queued <= queued + 2'(build_valid) - 2'(pop_desc);
+      if (build_valid && !to_head)
+        backlog_write <= backlog_write + 1'b1;
+      if (pop_desc && !backlog_empty)
+        backlog_read <= backlog_read + 1'b1;
+      queued <= queued + QUEUE_BITS'(build_valid) - QUEUE_BITS'(pop_desc);
     end
   end
 
   // Count the closed events that wait for each slot
+  logic [SLOTS-1:0][4:0] waiting_events;
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLOTS; k++) begin
       if (rst)
-        queue_depth[k] <= '0;
+        waiting_events[k] <= '0;
       else
-        queue_depth[k] <= 5'(queued != '0 && head.seq[2:0] == 3'(k)) + 5'(queued == 2'd2 && second.seq[2:0] == 3'(k));
+        waiting_events[k] <= waiting_events[k] + 5'(build_valid && built.seq[2:0] == 3'(k))
+                             - 5'(pop_desc && head.seq[2:0] == 3'(k));
     end
   end
+
+  assign queue_depth = waiting_events;
 
 endmodule

@@ -112,7 +112,8 @@ module aligner_tb;
     case_errors[name] = 0;
   endtask
 
-  // The close queue holds two descriptors, so at most two events wait for slots at once
+  // The close queue holds sixteen descriptors, so at most sixteen events wait for slots at once
+  localparam int QUEUE_LIMIT = 16;
   int depth_most = 0;
 
   always @(posedge clk)
@@ -121,8 +122,8 @@ module aligner_tb;
       total = 0;
       for (int k = 0; k < SLOTS; k++)
         total += int'(slot_queue_depth[k]);
-      if (total > 2)
-        fail("slot queue depths", $sformatf("%0d events waiting for slots, at most 2 fit", total));
+      if (total > QUEUE_LIMIT)
+        fail("slot queue depths", $sformatf("%0d events waiting for slots, at most %0d fit", total, QUEUE_LIMIT));
       if (total > depth_most)
         depth_most = total;
     end
@@ -653,6 +654,12 @@ module aligner_tb;
           take_sp(k);
       end
     end
+
+    // Take the links' words away once the loop stops popping them, or the
+    // aligner reads the last offered word again on every cycle
+    @(negedge clk);
+    word_valid = '0;
+    record_valid = 1'b0;
 
     if (depth_most == 0)
       fail("slot queue depths", "no event ever waited for its slot under back-pressure");
