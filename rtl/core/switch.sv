@@ -45,12 +45,11 @@ module switch
   endfunction
 
   function automatic logic [2:0] lowest(input logic [CHIPS-1:0] mask);
-    logic [CHIPS-1:0] first;
-    logic [2:0]       index;
-    first = mask & -mask;
+    logic [2:0] index;
     index = '0;
-    for (int i = 0; i < CHIPS; i++)
-      index |= first[i] ? 3'(i) : 3'd0;
+    for (int i = CHIPS - 1; i >= 0; i--)
+      if (mask[i])
+        index = 3'(i);
     return index;
   endfunction
 
@@ -262,7 +261,13 @@ module switch
     assign unread[k] = cursor_valid;
 
     // Step the cursor by one SP, moving to the next chip after its last SP
-    assign step_first = lowest(cursor_pending);
+    // Keep the lowest pending chip in a register, set with the pending chips
+    always_ff @(posedge clk) begin
+      if (take)
+        step_first <= lowest(desc_nonzero);
+      else if (advance && cursor_remaining == 6'd1)
+        step_first <= lowest(step_pending);
+    end
 
     always_comb begin
       if (cursor_remaining == 6'd1) begin
