@@ -2,9 +2,9 @@
 
 The event aligner and the eight-way switch (`aligner_switch`) were placed and
 routed alone on the LFE5U-85F CABGA756, speed 8, at 115 MHz, a third above
-the 85.71 MHz core clock. The target is not met. The committed RTL (run J)
-reaches 78.4 to 82.1 MHz, and the best seed of any run, 84.9 MHz in run H, is
-still just below the core clock itself.
+the 85.71 MHz core clock. The target is not met. The committed RTL (run T)
+reaches 103.4 to 109.2 MHz when it is synthesized as the image is, with
+`-nowidelut`.
 
 ## Command
 
@@ -12,12 +12,13 @@ still just below the core clock itself.
 make core-ooc
 ```
 
-The target runs `synth_ecp5 -top aligner_switch` on the sources listed in
-`mk/core.mk`, then `nextpnr-ecp5 --85k --package CABGA756 --speed 8
+The target runs `synth_ecp5 -nowidelut -top aligner_switch` on the sources
+listed in `mk/core.mk`, then `nextpnr-ecp5 --85k --package CABGA756 --speed 8
 --out-of-context --freq 115 --placer static --seed N` for seeds 1, 2 and 3 in
 parallel, and `runs/core-ooc/ooc_summary.py` on the three reports. It fails
-while any seed misses 115 MHz. `summary.txt` and `fmax.png` in this folder
-were written by that script from the reports of run M.
+while any seed misses 115 MHz. Runs A to M were synthesized without
+`-nowidelut`. `summary.txt` and `fmax.png` in this folder were written by that
+script from the reports of run T.
 
 ## Results
 
@@ -36,11 +37,18 @@ were written by that script from the reports of run M.
 | K | drop notice and causes, counter steps exported, area cuts of the sort buffers and switch (commit 1bdc2ba) | 90.5 | 98.7 | 92.6 | 21,452 | 7,863 | 24 |
 | L | overflow flags registered ahead of their sum, cover queue judged a cycle late | 93.7 | 93.8 | 90.2 | 21,636 | 7,934 | 24 |
 | M | dropped link's trailing flag registered from its next count (commit 39ffd94) | 96.4 | 95.8 | 96.5 | 21,826 | 7,938 | 24 |
+| N | run M synthesized with `-nowidelut` (RTL of 42fc4fd) | 78.1 | 83.9 | 81.2 | 21,108 | 7,999 | 24 |
+| O | switch slot's open flag and chip FIFO requests registered from its next state, first cursor step in the cycle after the load, chip FIFO room by equality | 95.4 | 89.5 | 92.9 | 21,114 | 8,138 | 24 |
+| P | one-hot last grant, read enable from any request, store queue flags registered, second release pointer in a register | 104.2 | 102.2 | 97.7 | 21,192 | 8,287 | 24 |
+| Q | a slot's next request and open flag formed for both outcomes of the arbitration | 106.0 | 103.2 | 94.7 | 21,327 | 8,237 | 24 |
+| R | run Q with the record window fix, switch, sort buffers, link trackers and close kept as modules through synthesis | 98.7 | 106.6 | 108.5 | 22,676 | 8,337 | 24 |
+| S | run Q with the record window fix, store queue push taken without its full test (commits f403f11, fa845d3) | 96.2 | 106.3 | 103.3 | 21,474 | 8,237 | 24 |
+| T | lowest pending chip of each switch slot kept in a register | 104.1 | 109.2 | 103.4 | 21,720 | 8,311 | 24 |
 
 Fmax is in MHz, from the routed design. COMB counts the logic halves of the
 slices (LUT4 and carry), as nextpnr reports them.
 
-![Fmax per seed of run J against the 115 MHz target](fmax.png)
+![Fmax per seed of run T against the 115 MHz target](fmax.png)
 
 Lines from the seed 2 report of run J:
 
@@ -138,4 +146,113 @@ a chip queue's read pointer into a link's intake through the store-full test
 about 2 ns in cells and 8 ns in routing. Runs K to M were made on exports of
 the committed tree in the build folder, run M with the two changed files on
 top of 0cb61b0.
+
+## Runs N to T
+
+The image is synthesized with `-nowidelut`, and `make core-ooc` now is too.
+Without the wide multiplexers the RTL of run M loses 12 to 18 MHz (run N).
+ABC maps every cone to the depth of the deepest one in the flattened design,
+so a path that is not the worst is often mapped as a chain of LUTs up to that
+depth. Cutting one unit's paths therefore gains little until the others
+follow.
+
+In run N two seeds failed in the switch, from a slot's fresh flag and cursor
+chip through the arbiter and the chip FIFO read address (seed 2, 11.9 ns) or
+the cursor load (seed 3, 12.3 ns), and one in a link tracker (seed 1). Run O
+registers each slot's request to its chip FIFO and its open flag for the
+close, both formed from the slot's next state, so the arbiter and the
+descriptor handshake start from flip-flops. A load now only sets the pending
+chips with one SP left, and the slot's cycle after the load, in which it asks
+for nothing, takes the first step from its own copy of the descriptor, which
+takes the descriptor's first-chip search off the load. A sort buffer tests
+chip FIFO room by equality of the free pointer with a register kept 511
+entries behind the write pointer, because the free pointer never passes the
+write pointer. Simulation stops if it does.
+
+Run P grants from a one-hot last grant, which needs no prefix OR before or
+after the register, and enables a chip FIFO read whenever any slot asks for
+it, because the round robin always grants one of them. The store queue keeps
+its full and valid flags in registers, and the release engine keeps the
+second of its two read-ahead pointers in a register. Every worst path was
+then the switch's own loop, from a request through the arbiter and the
+grant into the next request (9.6 to 10.2 ns). Run Q forms the next request
+and open flag for a granted and a waiting slot and lets the grant pick one.
+Run T keeps each slot's lowest pending chip in a register.
+
+Run R kept the switch, the sort buffers, the link trackers and the close as
+modules of their own through synthesis (`setattr -mod -set keep_hierarchy`,
+flattened after mapping), so that ABC maps each to its own depth. The switch
+left the worst paths, but paths between the link trackers and the sort
+buffers grew, the area rose by 1,350 COMB and the seeds spread from 98.7 to
+108.5 MHz. The image synthesis would need the same attributes, so the flow
+was left as it is.
+
+Lines from the seed 3 report of run T:
+
+```
+Info: 	              DP16KD:      24/    208    11%
+Info: 	          TRELLIS_FF:    8311/  83640     9%
+Info: 	        TRELLIS_COMB:   21720/  83640    25%
+ERROR: Max frequency for clock 'clk': 103.41 MHz (FAIL at 115.00 MHz)
+```
+
+The worst paths of run T are 9.2 to 9.7 ns with 1.7 to 2.0 ns in cells:
+
+| Seed | From | To |
+|---|---|---|
+| 1 | close, last-cycle close flag | close, BX reset ring |
+| 2 | switch, slot request | chip FIFO read address |
+| 3 | link tracker, cover queue flag | counter step |
+
+The sort buffers, chip FIFOs and store queues no longer appear among them.
+The link tracker's last stage (EE verdict, drop causes, push decision and the
+intake enable that follows them) and the close's BX reset ring still carry
+seven to nine LUT levels across the die. They need a register stage of their
+own to reach 115 MHz.
+
+## Record window
+
+A back-pressure run found a fault that the image cases do not reach. With the
+engines ready about one cycle in sixteen, the slots fill, the close stalls,
+and every sort buffer releases up to its record window. The window test
+allowed a lead of 509 events over the close, but the release engine writes
+the record of the event after its pointer and acts on a test two registers
+old, so a chip wrote the record of event close + 512 into the record that
+the close was reading:
+
+```
+%Fatal: block_ram.sv:38: ... chip[2].buffer.records.unchecked: read and write meet at address 122
+```
+
+The window now allows a lead of -2 to 508 (commit fa845d3). `make
+core-backpressure` builds the aligner bench with that ready rate and passes
+when the bench reaches its result line with no assertion of a RAM, queue or
+sort buffer. The bench's own checks assume engines at full rate and fail in
+this run, and the target does not judge them. It stops on the collision above
+with the RTL of f403f11.
+
+## Checks
+
+Every change of runs O to T keeps every output of the aligner and switch in
+every cycle. After each step `make core-lint core-test` passed (timing unit
+20 cases, aligner 20, aligner rules 10), and `scripts/lockstep.sh` compared
+the candidate with the RTL of d94d5a7 in every cycle: the aligner bench
+(13,178 cycles, 27,251 SPs delivered), the rules bench (82,838 cycles) and
+the switch alone under random traffic (400,000 cycles, 982,550 SPs). The
+runner now takes every aligner module of the reference revision and compares
+the counter steps and slot queue depths as well, and it can take a checked-out
+tree as the candidate. It failed on a copy whose granted slot counted room
+for five SPs. A copy that started the round robin at slot 1 instead of 0
+passed, because in these benches no two slots meet on one chip FIFO before
+the first grant, so that fault is not caught.
+
+On top of c27fd66, `make tb-test` passed with the RTL of run R (self-test,
+front end and 29 image cases, the two listed misses failing as listed), and
+`make tb-image-test` passed with that of run T. For both, the 63 logs of the
+image cases and their case generator are the same line for line as those of
+c27fd66 alone, apart from paths and wall times. `make model-cases` passed 31
+cases.
+
+Hold time was not examined. No run places the aligner with the rest of the
+image.
 
