@@ -57,51 +57,6 @@ module link_tx (
 
   assign col_request = !local_rst && (phase == 3'd1 || phase == 3'd3);
 
-  // Sub-block balance as constant tables, built at elaboration from the code
-  // tables. encode() counts ones with adders, which synthesis turns into
-  // carry chains 16 levels deep, while a table of a few inputs maps to LUTs.
-  function automatic logic [31:0] six_unbalanced_table();
-    for (int x = 0; x < 32; x++) six_unbalanced_table[x] = $countones(six_bit(5'(x))) != 3;
-  endfunction
-
-  function automatic logic [15:0] four_unbalanced_table();
-    for (int index = 0; index < 16; index++)
-      four_unbalanced_table[index] = $countones(four_bit(3'(index), index >= 8)) != 2;
-  endfunction
-
-  function automatic logic [255:0] control_unbalanced_table();
-    for (int value = 0; value < 256; value++)
-      control_unbalanced_table[value] = $countones(control_code(8'(value))) != 5;
-  endfunction
-
-  localparam logic [31:0] SIX_UNBALANCED = six_unbalanced_table();
-  localparam logic [15:0] FOUR_UNBALANCED = four_unbalanced_table();
-  localparam logic [255:0] CONTROL_UNBALANCED = control_unbalanced_table();
-
-  // Encode {k, byte} at running disparity rd, as encode() does
-  function automatic logic [10:0] encode_fast(input logic [8:0] symbol, input logic rd);
-    logic [4:0] x;
-    logic [2:0] y;
-    logic [5:0] upper;
-    logic [3:0] lower;
-    logic       upper_unbalanced;
-    logic       lower_unbalanced;
-    logic       rd_middle;
-    logic       alternate;
-    x = symbol[4:0];
-    y = symbol[7:5];
-    if (symbol[8])
-      return {rd ? ~control_code(symbol[7:0]) : control_code(symbol[7:0]), rd ^ CONTROL_UNBALANCED[symbol[7:0]]};
-    upper_unbalanced = SIX_UNBALANCED[x];
-    upper = rd && (upper_unbalanced || x == 5'd7) ? ~six_bit(x) : six_bit(x);
-    rd_middle = rd ^ upper_unbalanced;
-    alternate = rd_middle ? (x == 5'd11 || x == 5'd13 || x == 5'd14)
-                          : (x == 5'd17 || x == 5'd18 || x == 5'd20);
-    lower_unbalanced = FOUR_UNBALANCED[{alternate, y}];
-    lower = rd_middle && (lower_unbalanced || y == 3'd3) ? ~four_bit(y, alternate) : four_bit(y, alternate);
-    return {upper, lower, rd_middle ^ lower_unbalanced};
-  endfunction
-
   for (genvar lane = 0; lane < 7; lane++) begin : g_lane
     logic       rd;
     logic [9:0] code;
@@ -113,8 +68,8 @@ module link_tx (
     // Encode both forms, then select with this lane's own disparity
     always_ff @(posedge clk) begin
       if (encode_due) begin
-        negative <= encode_fast(column_near[lane], 1'b0);
-        positive <= encode_fast(column_near[lane], 1'b1);
+        negative <= encode(column_near[lane], 1'b0);
+        positive <= encode(column_near[lane], 1'b1);
       end
     end
 

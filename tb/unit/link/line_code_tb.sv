@@ -20,6 +20,33 @@ module line_code_tb;
   localparam logic [7:0] CONTROLS [12] = '{8'h1C, 8'h3C, 8'h5C, 8'h7C, 8'h9C, 8'hBC,
                                           8'hDC, 8'hFC, 8'hF7, 8'hFB, 8'hFD, 8'hFE};
 
+  // Encoder counting the ones of each sub-block, which the table-based encode() must equal
+  function automatic logic [10:0] counted_encode(input logic [8:0] symbol, input logic rd);
+    logic [4:0] x;
+    logic [2:0] y;
+    logic [5:0] upper;
+    logic [3:0] lower;
+    logic       rd_middle;
+    logic       alternate;
+    logic [9:0] code;
+    x = symbol[4:0];
+    y = symbol[7:5];
+    if (symbol[8]) begin
+      code = control_code(symbol[7:0]);
+      if (rd) code = ~code;
+    end else begin
+      upper = six_bit(x);
+      if (rd && ($countones(upper) != 3 || x == 5'd7)) upper = ~upper;
+      rd_middle = rd ^ ($countones(upper) != 3);
+      alternate = rd_middle ? (x == 5'd11 || x == 5'd13 || x == 5'd14)
+                            : (x == 5'd17 || x == 5'd18 || x == 5'd20);
+      lower = four_bit(y, alternate);
+      if (rd_middle && ($countones(lower) != 2 || y == 3'd3)) lower = ~lower;
+      code = {upper, lower};
+    end
+    return {code, rd ^ ($countones(code) != 5)};
+  endfunction
+
   initial begin
     logic [10:0] encoded;
     logic [10:0] decoded;
@@ -71,6 +98,14 @@ module line_code_tb;
         end
         check(ok, $sformatf("symbol %03h at RD%s", symbol, rd ? "+" : "-"));
       end
+    end
+
+    // Compare every input, unknown control values too, with the counted encoder
+    $display("line code: all 1024 inputs against the counted encoder");
+    for (int input_value = 0; input_value < 1024; input_value++) begin
+      encoded = encode(9'(input_value >> 1), input_value[0]);
+      check(encoded == counted_encode(9'(input_value >> 1), input_value[0]),
+            $sformatf("encode of %03h at RD%s", input_value >> 1, input_value[0] ? "+" : "-"));
     end
 
     // Exactly one clean code per symbol and disparity
