@@ -127,8 +127,8 @@ RATE_CASES := rate_generated rate_generated_short rate_one_cluster rate_one_clus
 
 rate-run: $(BUILD)/model/casegen
 	@mkdir -p $(RATE_DIR)
-	@echo "rate-run: building the image testbench with the rate probe"
+	@echo "rate-run: building the image testbench with the rate and throughput probes"
 	$(RELEASE_VERILATOR) -DTB_HOOKS -Itb/top --top-module tb_top -Mdir $(RATE_DIR)/obj -o tb_top \
-	  $(TB_TOP_PRIMS) -f rtl/files.f $(TB_TOP_MODELS) $(RELEASE_TB) tb/release/rate_probe.sv \
+	  $(TB_TOP_PRIMS) -f rtl/files.f $(TB_TOP_MODELS) $(RELEASE_TB) tb/release/rate_probe.sv tb/release/throughput_probe.sv \
 	  > $(RATE_DIR)/verilate.log 2>&1 || { tail -n 30 $(RATE_DIR)/verilate.log; exit 1; }
 	scripts/rate_run.py --bin $(RATE_DIR)/obj/tb_top --casegen $(BUILD)/model/casegen --out $(RATE_DIR) $(RATE_CASES)

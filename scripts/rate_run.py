@@ -60,6 +60,16 @@ def run_case(args, name):
 
     figures = {"wall_s": wall}
     try:
+        with open(source) as case_file:
+            lengths = re.findall(r"^bx (\d+)", case_file.read(), re.M)
+        if len(lengths) != 1:
+            raise ValueError(f"{len(lengths)} bx lines in {source}")
+        figures["case_bx"] = int(lengths[0])
+        with open(os.path.join(directory, "counters.txt")) as counters:
+            sent = re.findall(r"^SP_WORDS\[\d\] (\d+)$", counters.read(), re.M)
+        if len(sent) != 4:
+            raise ValueError(f"{len(sent)} SP_WORDS lines in the model's counters")
+        figures["sp_sent"] = sum(int(value) for value in sent)
         figures["start_us"], figures["last_sp_us"], figures["last_word_us"] = (float(v) for v in probe(
             r"start_us ([\d.]+) last_sp_us ([\d.]+) last_word_us ([\d.]+)"))
         figures["sp_words"], figures["ee_words"], figures["events"] = (int(v) for v in probe(
@@ -80,7 +90,7 @@ def run_case(args, name):
         figures["latency_mean_ns"] = [float(link[9]) for link in links]
         figures["events_bad"] = sum(int(link[3]) for link in links)
         figures["events_missing"] = sum(int(link[4]) for link in links)
-    except ValueError as error:
+    except (ValueError, OSError) as error:
         return None, failures + [f"log not parsed: {error}"]
     return figures, failures
 
@@ -97,6 +107,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.01)
     parser.add_argument("--word-capacity", type=float, default=210.0, help="output capacity in M words/s")
     parser.add_argument("--latency-limit", type=float, default=8000.0, help="ns")
+    parser.add_argument("--full-length", type=int, default=98448,
+                        help="BX from which a case is judged against the generated SP rate")
     parser.add_argument("names", nargs="+")
     args = parser.parse_args()
 
@@ -118,7 +130,14 @@ def main():
             word_rate = (figures["headers"] + figures["clusters"]) / window_word / 1e6
 
             # Judge the figures against the generated rate and the stated limits
-            if abs(sp_rate - args.sp_rate) > args.tolerance * args.sp_rate:
+            # Every case must read the SPs that the model's links sent. A case
+            # shorter than the full length is not judged against the generated
+            # rate, because its window carries its own share of the busy events.
+            sent_rate = figures["sp_sent"] / window_sp / 1e6
+            if abs(figures["sp_words"] - figures["sp_sent"]) > args.tolerance * figures["sp_sent"]:
+                failures.append(f"{figures['sp_words']} SPs read, the model's links sent {figures['sp_sent']}")
+            full_length = figures["case_bx"] >= args.full_length
+            if full_length and abs(sp_rate - args.sp_rate) > args.tolerance * args.sp_rate:
                 failures.append(f"SP rate {sp_rate:.2f} M/s, generated {args.sp_rate} M/s")
             if word_rate > args.word_capacity:
                 failures.append(f"output words {word_rate:.2f} M/s above {args.word_capacity} M/s")
@@ -128,7 +147,9 @@ def main():
                 failures.append(f"latency {max(figures['latency_max_ns']):.1f} ns above {args.latency_limit} ns")
             print(f"rate_run: {name}: window {window_sp * 1e6:.1f} us from {figures['start_us']:.3f} us, "
                   f"{figures['sp_words']} SPs, {figures['events']} events", flush=True)
-            print(f"rate_run: {name}: SP rate in {sp_rate:.2f} M/s (generated {args.sp_rate})", flush=True)
+            print(f"rate_run: {name}: SP rate in {sp_rate:.2f} M/s, sent {sent_rate:.2f} M/s in the window "
+                  f"({figures['sp_sent']} SPs), generated {args.sp_rate}"
+                  + ("" if full_length else f", not judged below {args.full_length} BX"), flush=True)
             print(f"rate_run: {name}: headers and clusters out {word_rate:.2f} M words/s of {args.word_capacity}, "
                   f"{figures['headers']} headers, {figures['clusters']} clusters", flush=True)
             print(f"rate_run: {name}: live links dropped {figures['live_losses']}, slot busy "
