@@ -123,6 +123,22 @@ because after a reset of the bx domain the local BXID is not the front end's
 until the first BX reset command. Its close, drop, epoch and rejoin protocol
 is checked in Murphi (Protocol checks document).
 
+Closed events wait for the switch in a queue of 16 descriptors, a head
+register in front of a LUT RAM. The close counts the events in its own two
+pipeline stages against the queue size, so it needs at least four entries to
+close one event a cycle, while the generated events need 40 M / 85.7 M =
+0.47 closes a cycle on average. With the two entries of the first image the
+close managed at most one event in two cycles, and it fell 508 events behind
+on the generated events (``runs/rate-run``). The deeper queue also lets the
+close go on while the head descriptor waits for its slot.
+
+The close keeps the order of its pointer against the start of each link's
+range and against the covered end of a dropped link's range in flags, not by
+16-bit differences, because a link stays live, and a dropped link stays
+down, for far longer than the 32768 BX over which such a difference is
+valid. For the same reason a chip's sort target follows its release pointer,
+so that a chip without SPs never falls that far behind its limits.
+
 The aligner passes the steps of its counters to the core register block
 each cycle (see `Core registers and monitor`_). Its own 32-bit counters in
 flip-flops had formed one of the two widest logic cones of the aligner and
@@ -136,7 +152,8 @@ then serves that slot exactly the event's SPs as ``sp_t``, read by address
 from the eight chip FIFOs. Each chip FIFO gives one SP per core cycle, and
 the slots that ask for the same chip FIFO are served round robin. If slot
 ``s mod 8`` is still busy with event ``s - 8``, event ``s`` waits, and the
-chip FIFOs absorb the wait.
+chip FIFOs absorb the wait. The events behind it wait in the descriptor queue,
+because the queue hands descriptors over in sequence order.
 
 Engine slot
 ~~~~~~~~~~~
