@@ -143,9 +143,11 @@ Plan review
      - Every access ends with TIMEOUT after ``BUS_TIMEOUT``, or at once when
        the domain has no clock or is in reset, and clock status is read in the
        eth domain.
-     - planned: register accesses in ``tests/cases/top/reset_bx``,
-       ``reset_core``, ``reset_tx``, ``reset_rx``, and
-       ``register_no_bunch_clock``, which need the register bus
+     - ``tests/cases/top/register_no_bunch_clock`` and the register accesses
+       in ``reset_bx``, ``reset_core``, ``reset_tx``, ``reset_rx``,
+       ``reset_sdram``, ``reset_rgmii_rx`` and ``reset_eth`` (``make
+       tb-test``). The first sdram cycle after a release is a listed miss
+       (``reset_sdram_first_cycle``).
 
 Second review
 -------------
@@ -207,7 +209,8 @@ fix is in that document.
        readback could not be split into events.
      - Medium
      - An EE is stored with a zero hitmap field, which no valid SP has.
-     - planned: ``tests/cases/top/spy_capture`` (readback split into events)
+     - ``tests/cases/top/spy_capture`` (readback split into events, ``make
+       tb-test``)
 
 Review of the interface changes
 -------------------------------

@@ -419,7 +419,9 @@ drifting receive clocks. An event the model marks as possibly truncated is
 checked by its header, its flag and its latency at the pins instead of its
 cluster list, because truncation depends on timing.
 
-The results are those of ``make tb-test`` in ``runs/tb-top``. Latency is the
+The results are those of ``make tb-test`` in ``runs/tb-top``, and those of
+the register, reset and spy cases of ``make tb-image-test`` at c0a731e, which
+took 12.5 minutes for 43 cases run one after another. Latency is the
 longest of any event in the case, from its last EE at the pins to its last
 word at the pins, against 8 µs.
 
@@ -487,7 +489,7 @@ word at the pins, against 8 µs.
    * - ``low_deadline``
      - A low ``DEADLINE`` truncates events with a true FSIZE and the flag set
      - 6
-     - passes, 2,628 checks at 36a9112. The encoder flagged 384 events by the
+     - passes, 2,628 checks at c0a731e. The encoder flagged 384 events by the
        end of the stimulus, inside the model's 0 to 436, and
        ``TRUNCATED_EVENTS`` holds every flag (533 after the drain).
    * - ``drop_rejoin_skew``
@@ -513,7 +515,7 @@ word at the pins, against 8 µs.
        the release. ``reset_rx`` reads every domain during the receiver's
        reset and checks that ``RESET_SEEN`` shows the receive domain.
      - 12
-     - pass at 36a9112, 4,180 to 6,486 checks, ``reset_rx`` drop in 215 ns.
+     - pass at c0a731e, 4,196 to 6,502 checks, ``reset_rx`` drop in 215 ns.
        The first read reaches the bx, core and tx block 27, 53 and 94
        cycles after the release, because the bus spends about 0.6 µs on the
        record after the write.
@@ -548,21 +550,22 @@ word at the pins, against 8 µs.
        unchanged, ``SPY_STATUS`` reads 5 and then 0, and ``RESET_SEEN`` shows
        the domain.
      -
-     - passes at 36a9112, 3,495 checks. The first read after a release by
+     - passes at c0a731e, 3,511 checks. The first read after a release by
        the bus arrives in cycle 16.
    * - ``reset_sdram_first_cycle``
      - The sdram domain is held by its PLL with the oscillator stopped, and
        reads are sent ahead of the restart in 8 ns steps
      - 12
-     - fails, a listed miss: no read arrives before cycle 4 after the
-       release, because the crossing's clock watch holds the accesses until
-       it has seen the restarted clock
+     - fails at c0a731e, a listed miss: the first read arrives in cycle 12
+       at best over 14 attempts, and in cycle 4 at best over 27 in a longer
+       run, because the crossing's clock watch holds the accesses until it
+       has seen the restarted clock
    * - ``reset_rgmii_rx``
      - ``SOFT_RESET`` bit 8 in mid-traffic. The frame on the wire gets no
        response, and a request whose preamble starts in the first rgmii rx
        cycle after the release is answered.
      -
-     - passes at 36a9112, 3,458 checks. The reset lasts 18 cycles of
+     - passes at c0a731e, 3,474 checks. The reset lasts 18 cycles of
        ``eth_rxc``, 16 and the synchronizer.
    * - ``reset_eth``
      - ``rst_n`` is the only reset of the eth domain and resets every
@@ -570,7 +573,7 @@ word at the pins, against 8 µs.
        whose preamble starts in the first rgmii rx cycle after the board
        reset is answered instead.
      -
-     - passes at 36a9112, 2,593 checks
+     - passes at c0a731e, 2,609 checks
    * - ``register_no_bunch_clock``
      - After the drain the bunch clock stops. ``CLOCK_STATUS`` shows the bx,
        core and tx clocks dead and the LRC PLL unlocked, reads of the three
@@ -581,7 +584,7 @@ word at the pins, against 8 µs.
        domain, with reads sent ahead of the restart until one reaches the
        block in the first cycle after the release.
      - 12
-     - passes at 36a9112, 2,621 checks. The first cycle was reached for bx,
+     - passes at c0a731e, 2,637 checks. The first cycle was reached for bx,
        core and tx in the second, tenth and seventh attempt.
    * - ``spy_capture``
      - 200 words of link 1 at the full rate, triggered by ``SPY_TRIGGER``,
@@ -592,12 +595,16 @@ word at the pins, against 8 µs.
        capture end with BUSY, a trigger command and a ``SPY_TRIGGER`` write
        during the readback count in ``SPY_IGNORED``, and ``SPY_WRITTEN``,
        ``SPY_LOST`` and ``SPY_STATUS`` are checked. Every register of the
-       table is then read in one request after a monitor snapshot.
+       table is then read in one request after a monitor snapshot, and
+       ``MON_INTERVAL``, ``MON_SPS`` and ``MON_EVENTS`` must equal the steps
+       that entered the monitor over the interval.
      - e, 12
-     - passes at 36a9112, 8,490 checks. 435 words of link 1 are missing
+     - passes at c0a731e, 8,506 checks. 435 words of link 1 are missing
        across the drop, from BX 2026 to BX 3506. 177 registers read OK, and
        118 core counters equal the steps counted up to their read. The
-       readback takes 110 ns a word.
+       interval held 5,807 BX, 4,165 SPs and 5,785 events. The readback
+       takes 110 ns a word. ``MON_CLUSTERS`` and the per-BX counts are not
+       compared.
    * - ``matrix_overflow``
      - Traffic at 1.1 times the generated rate with 64 tracks, eight in
        every slot, evicts and splits clusters in every slot.
@@ -605,13 +612,14 @@ word at the pins, against 8 µs.
        RGMII and compared with the model, with ``EVICTIONS`` and
        ``SLOT_EVICTIONS``.
      - 1
-     - passes at 36a9112, 2,510 checks, 259 evictions and 19 to 33 split
+     - passes at c0a731e, 2,510 checks, 259 evictions and 19 to 33 split
        cluster words a slot. No SP is skipped, so ``SLOT_LOST`` is only
        seen at 0.
    * - ``long_baseline``
      - Baseline traffic over 2,680 BX
      -
-     - fails, a listed miss: from event 3,265 on the image sends events with
+     - fails at c0a731e, a listed miss, 1,572 failed checks: from event
+       3,265 on the image sends events with
        clusters missing or the truncated flag set, as in the long rate runs
        (see Known misses)
 
@@ -693,10 +701,12 @@ link was dropped, with the missing words around the fault. Every SP after an
 EE of the same epoch must carry a BXID that the EE has not covered.
 
 ``SLOT_SPLITS``, ``SLOT_LOST`` and ``SLOT_SKIPPED`` are given by the model
-exactly when no event is cut by a truncation or the insert limit. They are
-read over RGMII in ``matrix_overflow`` and taken from the core's counter
-steps at the end of the stimulus in the other cases, which saves about
-0.5 µs of bus time a counter. ``TRUNCATED_EVENTS`` must hold every truncated
+exactly when no event is cut by a truncation or the insert limit. Like the
+other tail counters, the image must hold the model's value at some time near
+the end of the stimulus. They are read over RGMII in ``matrix_overflow``,
+where each read must also equal the core's count when it arrived, and
+followed through the core's counter steps in the other cases, which saves
+about 0.5 µs of bus time a counter. ``TRUNCATED_EVENTS`` must hold every truncated
 flag that the encoder raised, and the flags raised by the end of the
 stimulus must lie in the model's range, whose lower bound leaves out events
 decided within 2 µs of the end or open to the clock phases.
