@@ -220,8 +220,10 @@ an export of that commit and has no record of its own in ``runs/``.
      - The baseline case passes on the synthesized netlist, simulated with
        the ECP5 cell models of the installed Yosys.
      - release
-     - planned
-     - not yet run
+     - ``make gate-smoke``
+     - passes at e3c6a8f: 2,385 checks on the netlist, the RTL's figures line
+       for line, with block RAM and multiplier models of the testbench's own
+       (``runs/gate-smoke``)
    * - Four-state run
      - A short Icarus run shows no unknown value on any control output after
        reset.
@@ -283,6 +285,8 @@ Testbench models            an illegal SDRAM case that goes through, a stop unde
                             (the check value fails), a stop case with no fault, unknown write
                             data in Verilator (goes through, two-state), and the previous PLL
                             model, whose pin clock lagged 3.0 ns
+Gate-level smoke test       the netlist simulated without a block RAM model, in which every
+                            DP16KD reads 0 and no frame leaves (``runs/gate-smoke``)
 Coverage                    a case that wrote no coverage data, an unparsed line in the
                             merged file and a listed RTL file that does not exist
                             (``runs/coverage``)
