@@ -76,6 +76,7 @@ package readout_pkg;
     logic [15:0] seq;
     logic [11:0] bxid;
     logic        epoch_start;
+    logic        flywheel;
   } bx_record_t;
 
   // super-pixel inside the core, after flip mirroring

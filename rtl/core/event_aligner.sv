@@ -130,6 +130,7 @@ module event_aligner
   // Links
   logic [RESET_RING-1:0]               ring_valid;
   logic [RESET_RING-1:0][SEQ_BITS-1:0] ring_seq;
+  logic [RESET_RING-1:0]               ring_flywheel;
 
   logic [CHIPS-1:0]                    store_push;
   logic [LINKS-1:0][SEQ_BITS-1:0]      store_seq;
@@ -185,9 +186,11 @@ module event_aligner
       .tick         (tick),
       .bx_reset     (bx_reset),
       .bx_reset_seq (record.seq),
+      .bx_reset_flywheel(record.flywheel),
       .epoch_long   (epoch_long),
       .ring_valid   (ring_valid),
       .ring_seq     (ring_seq),
+      .ring_flywheel(ring_flywheel),
       .store_push   (store_push[2*l +: 2]),
       .store_seq    (store_seq[l]),
       .store_entry  (store_entry[l]),
@@ -305,8 +308,10 @@ module event_aligner
     .local_seq    (local_seq),
     .bx_reset     (bx_reset),
     .bx_reset_seq (record.seq),
+    .bx_reset_flywheel(record.flywheel),
     .ring_valid   (ring_valid),
     .ring_seq     (ring_seq),
+    .ring_flywheel(ring_flywheel),
     .live         (live),
     .joined       (rejoin),
     .live_from    (live_from),

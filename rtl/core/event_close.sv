@@ -17,6 +17,8 @@ module event_close
   input  logic [SEQ_BITS-1:0]                 bx_reset_seq,
   output logic [RESET_RING-1:0]               ring_valid,
   output logic [RESET_RING-1:0][SEQ_BITS-1:0] ring_seq,
+  output logic [RESET_RING-1:0]               ring_flywheel,
+  input  logic                                bx_reset_flywheel,
 
   input  logic [LINKS-1:0]                    live,
   input  logic [LINKS-1:0]                    joined,
@@ -279,12 +281,17 @@ module event_close
     if (rst) begin
       ring_count <= '0;
       ring_seq <= '0;
+      ring_flywheel <= '0;
     end else begin
       if (shift)
-        for (int i = 0; i < RESET_RING - 1; i++)
+        for (int i = 0; i < RESET_RING - 1; i++) begin
           ring_seq[i] <= ring_seq[i+1];
-      if (bx_reset)
+          ring_flywheel[i] <= ring_flywheel[i+1];
+        end
+      if (bx_reset) begin
         ring_seq[kept[1:0]] <= bx_reset_seq;
+        ring_flywheel[kept[1:0]] <= bx_reset_flywheel;
+      end
       ring_count <= kept + 3'(bx_reset);
     end
   end

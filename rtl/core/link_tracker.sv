@@ -23,9 +23,11 @@ module link_tracker
   input  logic                            tick,
   input  logic                            bx_reset,
   input  logic [SEQ_BITS-1:0]             bx_reset_seq,
+  input  logic                            bx_reset_flywheel,
   input  logic                            epoch_long,
   input  logic [RESET_RING-1:0]           ring_valid,
   input  logic [RESET_RING-1:0][SEQ_BITS-1:0] ring_seq,
+  input  logic [RESET_RING-1:0]           ring_flywheel,
 
   output logic [1:0]                      store_push,
   output logic [SEQ_BITS-1:0]             store_seq,
@@ -144,12 +146,14 @@ module link_tracker
   // Next local BX reset after the epoch start
   logic                next_reset_valid;
   logic [SEQ_BITS-1:0] next_reset;
+  logic                next_reset_flywheel;
   logic [SEQ_BITS-1:0] epoch_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       next_reset_valid <= 1'b0;
       next_reset <= '0;
+      next_reset_flywheel <= 1'b0;
       epoch_end <= '0;
     end else begin
       next_reset_valid <= 1'b0;
@@ -157,6 +161,7 @@ module link_tracker
         if (ring_valid[i] && seq_after(ring_seq[i], epoch)) begin
           next_reset_valid <= 1'b1;
           next_reset <= ring_seq[i];
+          next_reset_flywheel <= ring_flywheel[i];
           epoch_end <= ring_seq[i] - 1'b1;
         end
       end
@@ -260,7 +265,7 @@ module link_tracker
       b_empty <= a_empty;
       b_late <= a_sp_step > 10'(EE_MAX_STEP);
       b_seq <= a_seq;
-      b_beyond <= next_reset_valid && seq_at_or_after(a_seq, next_reset);
+      b_beyond <= next_reset_valid && seq_at_or_after(a_seq, next_reset) && !next_reset_flywheel;
       b_ahead <= seq_at_or_after(a_seq, local_ahead);
       b_ee_closing <= a_ee_closing;
       b_ee_epoch <= a_ee_epoch;
@@ -308,6 +313,9 @@ module link_tracker
   logic ee_due;
   logic ee_crosses;
   logic ee_closes;
+  logic crossed_flywheel;
+  logic [SEQ_BITS-1:0] crossed_reset;
+  logic ee_through;
   logic ee_accept;
   logic ee_taken;
   logic marker_now;
@@ -334,9 +342,13 @@ module link_tracker
     if (rst) begin
       ee_crosses <= 1'b0;
       ee_closes <= 1'b0;
+      crossed_flywheel <= 1'b0;
+      crossed_reset <= '0;
     end else begin
       ee_crosses <= next_reset_valid && seq_at_or_after(b_ee_target, next_reset);
       ee_closes <= next_reset_valid && b_ee_target == epoch_end;
+      crossed_flywheel <= next_reset_flywheel;
+      crossed_reset <= next_reset;
     end
   end
 
@@ -359,6 +371,7 @@ module link_tracker
     store_wanted = 1'b0;
     ee_accept = 1'b0;
     ee_taken = 1'b0;
+    ee_through = 1'b0;
     marker_now = 1'b0;
     protocol_now = 1'b0;
     late_hit = 1'b0;
@@ -382,6 +395,12 @@ module link_tracker
       if (b_ee_epoch != parity || b_ee_bad || b_ee_early) begin
         protocol_now = 1'b1;
       end else if (!ee_due) begin
+        b_done = 1'b0;
+      end else if (ee_crosses && crossed_flywheel && !b_ee_closing) begin
+        // Its front end saw no BX reset at a flywheel epoch start, so the link
+        // goes on in its epoch. The EE waits a few cycles for the next reset
+        // and the registered tests to follow the moved epoch start.
+        ee_through = 1'b1;
         b_done = 1'b0;
       end else if (ee_crosses || (b_ee_closing && !ee_closes)) begin
         protocol_now = 1'b1;
@@ -505,7 +524,7 @@ module link_tracker
   assign join_seen = seen_ee || aligned_ee;
   assign join_closing = aligned_ee ? b_ee_closing : seen_closing;
   assign join_parity = aligned_ee ? b_ee_epoch : seen_parity;
-  assign joining = state == ALIGNED && tick && bx_reset && join_seen && epoch_long;
+  assign joining = state == ALIGNED && tick && bx_reset && !bx_reset_flywheel && join_seen && epoch_long;
 
   // Hold the FIFO after a closing EE read while aligned, so that no word of
   // the new epoch is read before the join. The EE counts for the join only at
@@ -516,7 +535,8 @@ module link_tracker
   logic [4:0] hold_ticks;
   logic       stale;
 
-  assign stale = closing_hold && tick && (bx_reset ? !joining : hold_ticks == 5'(CLOSING_HOLD_BX - 1));
+  assign stale = closing_hold && tick &&
+                 (bx_reset && !bx_reset_flywheel ? !joining : hold_ticks == 5'(CLOSING_HOLD_BX - 1));
 
   always_ff @(posedge clk) begin
     if (rst || drop || state != ALIGNED || stale) begin
@@ -621,6 +641,11 @@ module link_tracker
               covered_bxid <= LAST_BXID;
               parity <= !parity;
             end
+
+            // Take the flywheel's epoch start as the link's own, which keeps
+            // every BXID because the flywheel acts only on a wrap
+            if (ee_through)
+              epoch <= crossed_reset;
           end
         endcase
       end

@@ -106,7 +106,7 @@ module timing_unit
   // Replace a lost BX reset at the wrap that ends an orbit begun by a command
   // on a wrap. A command sets the armed flag when it lands on a wrap and clears
   // it otherwise, and every wrap clears it, so a timing system that does not
-  // send a BX reset every orbit never arms the flywheel.
+  // send a BX reset every orbit arms the flywheel only by chance.
   logic wrap;
   logic armed;
   logic flywheel_start;
@@ -163,6 +163,7 @@ module timing_unit
   assign bx_record.seq = seq;
   assign bx_record.bxid = bxid;
   assign bx_record.epoch_start = epoch_start;
+  assign bx_record.flywheel = flywheel;
 
   async_fifo #(
     .WIDTH     ($bits(bx_record_t)),

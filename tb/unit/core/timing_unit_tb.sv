@@ -140,6 +140,7 @@ module timing_unit_tb;
   // Reference BX numbering, built from the line as driven
   logic [11:0] expected_bxid [int];
   logic        expected_epoch [int];
+  logic        expected_flywheel [int];
   int          pending_reset_seq = -1;
   int          pending_spy_seq = -1;
   int          pending_snapshot_seq = -1;
@@ -214,6 +215,7 @@ module timing_unit_tb;
         reference_bxid = 0;
         pending_reset_seq = -1;
       end
+      expected_flywheel[now_seq] = flywheel_due;
       if (flywheel)
         flywheel_seen++;
       if (flywheel != flywheel_due)
@@ -320,6 +322,8 @@ module timing_unit_tb;
           fail($sformatf("seq %0d has BXID %0d, expected %0d", seq, record.bxid, expected_bxid[seq]));
         if (record.epoch_start != expected_epoch[seq])
           fail($sformatf("seq %0d epoch_start %0b, expected %0b", seq, record.epoch_start, expected_epoch[seq]));
+        if (record.flywheel != expected_flywheel[seq])
+          fail($sformatf("seq %0d flywheel mark %0b, expected %0b", seq, record.flywheel, expected_flywheel[seq]));
       end
       if (record.epoch_start)
         epoch_records++;
