@@ -17,14 +17,14 @@ It fails on two nets, both traced to registers without a reset.
 
 Icarus does not read the image's SystemVerilog (unpacked array parameters,
 `inside`), so the run uses the RTL as Yosys elaborates it: `read_slang`,
-`proc` and `write_verilog`, with no optimization beyond removing unused
-wires. Every register starts unknown. Note that `proc` turns an `if` into a multiplexer, and an unknown
-select then gives an unknown result where an RTL simulator would take the
-`else` branch, so this run is more pessimistic than a four-state RTL run.
-The synthesis define gives the RGMII input delays the `DEL_VALUE` string that
-the packer needs, and the run sets it back to the number that the delay model
-takes (`setparam`). The testbench sets every data pin 1 ns after time zero,
-so that the delay models see a change.
+`proc` and `write_verilog`, with no optimization beyond removing unused wires.
+Every register starts unknown. Note that `proc` turns an `if` into a
+multiplexer, and an unknown select then gives an unknown result where an RTL
+simulator would take the `else` branch, so this run is more pessimistic than a
+four-state RTL run. The synthesis define gives the RGMII input delays the
+`DEL_VALUE` string that the packer needs, and the run sets it back to the
+number that the delay model takes (`setparam`). The testbench sets every data
+pin 1 ns after time zero, so that the delay models see a change.
 
 The stimulus is K28.5 on every front-end lane at 600 Mb/s, a BX reset every
 200 BX, idle RGMII receive pins and the SDRAM model on the memory pins.
