@@ -370,10 +370,9 @@ product automaton of any stream of frames, the decoder and one inverted bit.
        live link either closes its epoch or goes on in it with ``E`` and its
        parity unchanged, and an aligned link joins only at a BX reset command
        (Interface document, section Mapping a link to sequence numbers). The
-       model follows the rule. The aligner RTL and the record field do not
-       exist yet.
-     - open: ``tests/cases/top/fc_reset_missed_everywhere`` passes in the
-       model and fails in the image, a listed miss
+       model and the aligner follow the rule.
+     - ``tests/cases/top/fc_reset_missed_everywhere``, which failed in the
+       image before the aligner followed the rule (every link dropped)
    * - F2
      - ``FLYWHEEL`` returns to 1 at every reset of the bx, core or tx domain.
        With a timing system that sends BX resets only now and then, the links

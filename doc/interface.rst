@@ -222,11 +222,12 @@ either closes its epoch as above, or goes on in it. Its first EE beyond
 ``R - 1`` that has no closing bit and carries the link's current parity shows
 that its front end saw no BX reset. The link then stays in its epoch with
 ``E`` and its parity unchanged, and its next local BX reset becomes the next
-epoch start after ``R``. The flywheel starts epochs only at a wrap, so the
-BXID of every sequence number is the same either way. An aligned link joins
-only at a BX reset command, never at a flywheel epoch start. The aligner does
-not follow this rule yet, so today such a link is dropped with a protocol
-error (Design review document, finding F1).
+epoch start after ``R``. Until the link has decided, an SP that maps to ``R``
+or beyond is kept and not counted as a late hit, because only a front end
+that saw no BX reset sends one before a closing EE. The flywheel starts epochs
+only at a wrap, so the BXID of every sequence number is the same either way.
+An aligned link joins only at a BX reset command, never at a flywheel epoch
+start.
 
 An SP with ``bxid_low = b`` maps to the first BX after ``C`` whose BXID modulo
 512 equals ``b``. Its distance ``d`` (1 to 3564) is counted in BXID steps

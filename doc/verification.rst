@@ -475,9 +475,8 @@ word at the pins, against 8 µs.
      - The BX reset left out on the board's line and every front-end line.
        Every link goes on in its epoch through the flywheel epoch start.
      - F1
-     - fails at da130a2, a listed miss: the model keeps every link and the
-       image drops all four (418 failed checks), because the aligner does not
-       follow the rule yet
+     - passes at d7833b8, 11,230 checks, 3.69 µs. It failed at da130a2,
+       where the aligner did not yet follow the rule and dropped every link.
    * - ``early_bx_reset``
      - A BX reset in mid-orbit starts a new epoch on every link
      - 3
