@@ -2,7 +2,11 @@
 
 module async_fifo #(
   parameter int WIDTH = 32,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  // Read only by the storage attribute below
+  /* verilator lint_off UNUSEDPARAM */
+  parameter bit LUT_STORAGE = 1'b0
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst,
@@ -32,8 +36,6 @@ module async_fifo #(
       value[i] = value[i+1] ^ gray[i];
     return value;
   endfunction
-
-  logic [WIDTH-1:0] storage [DEPTH];
 
   // pointers crossing between the domains
   logic [DEPTH_LOG2:0] wr_gray;
@@ -71,11 +73,6 @@ module async_fifo #(
   assign wr_ready = wr_open;
   assign wr_fire = wr_valid && wr_ready;
   assign wr_bin_next = wr_bin + (DEPTH_LOG2 + 1)'(wr_fire);
-
-  always_ff @(posedge wr_clk) begin
-    if (wr_fire)
-      storage[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
-  end
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
@@ -121,10 +118,25 @@ module async_fifo #(
   assign fetch = (fetch_bin != wr_bin_at_rd) && (!ram_valid || advance);
 
   always_ff @(posedge rd_clk) begin
-    if (fetch)
-      ram_data <= storage[fetch_bin[DEPTH_LOG2-1:0]];
     if (advance)
       rd_data <= ram_data;
+  end
+
+  // Storage, in LUT RAM on request, because the block RAM's clock-to-out of
+  // 4.26 ns leaves little of a 200 MHz cycle for the route to rd_data. The
+  // LUT RAM is read through the same fabric register, so both forms behave
+  // alike cycle by cycle.
+  (* ram_style = LUT_STORAGE ? "distributed" : "auto" *)
+  logic [WIDTH-1:0] storage [DEPTH];
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_fire)
+      storage[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (fetch)
+      ram_data <= storage[fetch_bin[DEPTH_LOG2-1:0]];
   end
 
   always_ff @(posedge rd_clk or posedge rd_rst) begin
