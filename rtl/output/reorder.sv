@@ -28,6 +28,36 @@ module reorder
   output logic [11:0]          backlog
 );
 
+  // Take each slot's summary head into a register here, so the long route
+  // from the slot ends in a flop and the slot's pop comes from a flop. The
+  // register refills in the second cycle after a pop, well before the
+  // rotation comes back to its slot.
+  logic [3:0]     near_valid;
+  logic [3:0]     near_pop;
+  event_summary_t near_summary [4];
+  logic [1:0]     near_open;
+
+  // Take nothing in the first two cycles after the reset, as before this
+  // register was added, because the slot FIFOs' read sides can leave their
+  // own reset a cycle later
+  always_ff @(posedge clk) begin
+    near_open <= {near_open[0], !rst};
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_near
+    assign sum_ready[index] = !near_valid[index] && near_open[1] && !rst;
+
+    always_ff @(posedge clk) begin
+      if (rst) near_valid[index] <= 1'b0;
+      else if (sum_valid[index] && sum_ready[index]) near_valid[index] <= 1'b1;
+      else if (near_pop[index]) near_valid[index] <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (sum_valid[index] && sum_ready[index]) near_summary[index] <= summary[index];
+    end
+  end
+
   // Find the oldest head once every slot has one
   function automatic logic earlier(input logic [15:0] first, input logic [15:0] second);
     return 1'((first - second) >> 15);
@@ -38,9 +68,9 @@ module reorder
   always_comb begin
     logic [1:0] low_pair;
     logic [1:0] high_pair;
-    low_pair = earlier(summary[1].seq, summary[0].seq) ? 2'd1 : 2'd0;
-    high_pair = earlier(summary[3].seq, summary[2].seq) ? 2'd3 : 2'd2;
-    oldest = earlier(summary[high_pair].seq, summary[low_pair].seq) ? high_pair : low_pair;
+    low_pair = earlier(near_summary[1].seq, near_summary[0].seq) ? 2'd1 : 2'd0;
+    high_pair = earlier(near_summary[3].seq, near_summary[2].seq) ? 2'd3 : 2'd2;
+    oldest = earlier(near_summary[high_pair].seq, near_summary[low_pair].seq) ? high_pair : low_pair;
   end
 
   // Decision pipeline. An event is taken at most every third cycle, so the
@@ -81,9 +111,9 @@ module reorder
   logic            queue_pop;
 
   always_ff @(posedge clk) begin
-    head_summary <= summary[slot];
-    head_valid <= sum_valid[slot];
-    head_match <= summary[slot].seq == expected_seq;
+    head_summary <= near_summary[slot];
+    head_valid <= near_valid[slot];
+    head_match <= near_summary[slot].seq == expected_seq;
   end
 
   always_comb begin
@@ -95,8 +125,8 @@ module reorder
                 queue_count + in_flight < 3'(QUEUE_DEPTH);
 
   always_comb begin
-    sum_ready = '0;
-    sum_ready[slot] = take && !rst;
+    near_pop = '0;
+    near_pop[slot] = take;
   end
 
   // Rotation
@@ -109,9 +139,9 @@ module reorder
       expected_seq <= '0;
     end else if (!synced) begin
       settled <= 1'b0;
-      if (&sum_valid) begin
+      if (&near_valid) begin
         slot <= oldest;
-        expected_seq <= summary[oldest].seq;
+        expected_seq <= near_summary[oldest].seq;
         synced <= 1'b1;
       end
     end else if (take) begin
