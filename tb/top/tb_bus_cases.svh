@@ -16,7 +16,6 @@
   localparam logic [15:0] BUS_TIMEOUTS_ADDRESS = 16'h0008;
   localparam logic [15:0] BX_NOW_ADDRESS = 16'h0100;
   localparam logic [15:0] FLYWHEEL_REGISTER = 16'h0104;
-  localparam logic [15:0] LINK_STATE_ADDRESS = 16'h0200;
   localparam logic [15:0] STALL_LIMIT_ADDRESS = 16'h0202;
   localparam logic [15:0] DEADLINE_ADDRESS = 16'h0400;
   localparam logic [15:0] TRUNCATED_ADDRESS = 16'h0401;
@@ -33,9 +32,6 @@
   localparam logic [15:0] SPY_READ_DATA_ADDRESS = 16'h050A;
   localparam logic [15:0] MON_SNAPSHOT_ADDRESS = 16'h0600;
 
-  localparam int DOMAIN_BIT_BX = 0;
-  localparam int DOMAIN_BIT_CORE = 1;
-  localparam int DOMAIN_BIT_TX = 2;
   localparam int DOMAIN_BIT_SDRAM = 7;
   localparam int DOMAIN_BIT_RGMII = 8;
 
@@ -312,7 +308,6 @@
   // at the same time after every restart, so each attempt moves the probe by the cycles the previous one missed.
   localparam int SDRAM_ATTEMPTS = 14;
   localparam int SDRAM_PROBE_READS = 4;
-  localparam longint SDRAM_PERIOD_FS = 7500 * FS_PER_NS / 1000;
   localparam longint OSCILLATOR_GRID_FS = 40 * FS_PER_NS;
 
   task automatic sdram_reset_case();
