@@ -631,9 +631,14 @@ module link_tracker
             if (ee_taken)
               quiet <= '0;
 
+            // Move the epoch start up to the covered BX. The search then finds
+            // the same next BX reset, because an EE that would pass one is not
+            // accepted, and it stays within 32,768 BX when no BX reset comes
+            // for longer than that.
             if (ee_accept) begin
               covered <= b_ee_target;
               covered_bxid <= b_ee_bxid;
+              epoch <= b_ee_target;
             end
 
             if (ee_taken && b_ee_closing) begin

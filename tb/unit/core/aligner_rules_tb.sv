@@ -735,6 +735,57 @@ module aligner_rules_tb;
     finish_case("links live past 2^15 and 2^16 BX");
   endtask
 
+  // Case: a BX reset reaches a link 40,000 BX after its join, with no BX reset between
+  localparam int QUIET_JOIN = 500;
+  localparam int QUIET_RESET = QUIET_JOIN + 40000;
+
+  task automatic case_long_epoch();
+    int value;
+    $display("case: BX reset 40,000 BX after the join, none between");
+    start_run();
+    align_link(0, 1'b0);
+    run_to(QUIET_JOIN - 5);
+    send_ee(0, QUIET_JOIN - 1, 1'b0, 1'b1);
+    run_to(QUIET_JOIN - 1);
+    next_bx(1'b1);
+    cycles(4);
+    queue_mode[0] = 1'b1;
+
+    // Cover the long epoch in blocks, then close it at the BX reset
+    for (int block = QUIET_JOIN; block + LONG_BLOCK < QUIET_RESET; block += LONG_BLOCK) begin
+      run_to(block + LONG_BLOCK + 1);
+      queued[0].push_back(long_sp(0, (block + LONG_SP_AT - QUIET_JOIN) % ORBIT_BX));
+      queued[0].push_back(ee_word((block + LONG_BLOCK - 1 - QUIET_JOIN) % ORBIT_BX, 1'b1));
+    end
+    run_to(QUIET_RESET - 1);
+    next_bx(1'b1);
+    run_to(QUIET_RESET + 2);
+    queued[0].push_back('{kind: WORD_EE, data: {18'd0, 1'b1, 1'b1, 12'((QUIET_RESET - 1 - QUIET_JOIN) % ORBIT_BX)}});
+    for (int block = QUIET_RESET; block < QUIET_RESET + 4 * LONG_BLOCK; block += LONG_BLOCK) begin
+      run_to(block + LONG_BLOCK + 1);
+      queued[0].push_back(long_sp(0, block + LONG_SP_AT - QUIET_RESET));
+      queued[0].push_back(ee_word(block + LONG_BLOCK - 1 - QUIET_RESET, 1'b0));
+    end
+    cycles(400);
+
+    if (state_of(0) != 2)
+      fail($sformatf("link 0 state %0d after the BX reset, expected Live", state_of(0)));
+    read_counter(LINK_COUNTERS * 0 + DROPS_PROTOCOL, value);
+    if (value != 0)
+      fail($sformatf("DROPS_PROTOCOL[0] %0d, expected 0", value));
+    for (int n = QUIET_RESET; n < QUIET_RESET + 3 * LONG_BLOCK; n++) begin
+      int key;
+      key = n % 65536;
+      if (!events.exists(key) || events[key].missing[0] || events[key].ftype != FTYPE_DATA) begin
+        fail($sformatf("event %0d after the BX reset does not hold link 0", n));
+        break;
+      end
+    end
+    queue_mode[0] = 1'b0;
+    word_valid[0] = 1'b0;
+    finish_case("BX reset 40,000 BX after the join");
+  endtask
+
   initial begin
     $display("aligner rule testbench");
     case_bounded_request();
@@ -748,6 +799,7 @@ module aligner_rules_tb;
     case_notice_frozen();
     case_first_epoch();
     case_long_live();
+    case_long_epoch();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "aligner rule testbench failed");
