@@ -58,6 +58,36 @@ module reorder
     end
   end
 
+  // Take each slot's cluster words into a two-word buffer here for the same
+  // reason. Two words keep one word a cycle flowing with the slot's ready
+  // taken from a flop.
+  logic [3:0]  near_clu_valid;
+  logic [3:0]  near_clu_pop;
+  logic [31:0] near_clu_data [4];
+
+  for (genvar index = 0; index < 4; index++) begin : g_near_cluster
+    logic [1:0]  held;
+    logic [31:0] second;
+    logic        push;
+    logic        pop;
+
+    assign clu_ready[index] = held != 2'd2 && near_open[1] && !rst;
+    assign push = clu_valid[index] && clu_ready[index];
+    assign pop = near_clu_valid[index] && near_clu_pop[index];
+    assign near_clu_valid[index] = held != 2'd0;
+
+    always_ff @(posedge clk) begin
+      if (rst) held <= '0;
+      else held <= held + 2'(push) - 2'(pop);
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop) near_clu_data[index] <= held == 2'd2 ? second : clu_data[index];
+      else if (push && held == 2'd0) near_clu_data[index] <= clu_data[index];
+      if (push && held - 2'(pop) == 2'd1) second <= clu_data[index];
+    end
+  end
+
   // Find the oldest head once every slot has one
   function automatic logic earlier(input logic [15:0] first, input logic [15:0] second);
     return 1'((first - second) >> 15);
@@ -277,24 +307,21 @@ module reorder
     word_valid = 1'b0;
     word_header = 1'b0;
     word_data = active.header;
-    clu_ready = '0;
+    near_clu_pop = '0;
     case (move)
       HEADER: begin
         word_valid = !blocked;
         word_header = 1'b1;
       end
       BODY: begin
-        word_valid = |(clu_valid & active_select);
-        word_data = clu_data[active.slot];
-        clu_ready = active_select & {4{word_ready}};
+        word_valid = |(near_clu_valid & active_select);
+        word_data = near_clu_data[active.slot];
+        near_clu_pop = active_select & {4{word_ready}};
       end
       default: ;
     endcase
     for (int index = 0; index < 4; index++)
-      if (discarding[index]) clu_ready[index] = 1'b1;
-
-    // Take nothing from the slots while in reset
-    if (rst) clu_ready = '0;
+      if (discarding[index]) near_clu_pop[index] = 1'b1;
   end
 
   // Load the next event only from idle, so the pop does not wait on the
@@ -354,7 +381,7 @@ module reorder
 
       // Drop the clusters that the header left out
       for (int index = 0; index < 4; index++) begin
-        if (discarding[index] && clu_valid[index]) begin
+        if (discarding[index] && near_clu_valid[index]) begin
           discard[index] <= discard[index] - 10'd1;
           discarding[index] <= discard[index] != 10'd1;
         end
