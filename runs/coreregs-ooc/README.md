@@ -2,8 +2,10 @@
 
 The core register block with its counter bank and monitor (`core_registers`)
 was placed and routed alone on the LFE5U-85F CABGA756, speed 8, at 115 MHz,
-a third above the 85.71 MHz core clock. The committed RTL (run 8, commit
-a140775) meets the target on all three seeds, at 123.8 to 126.3 MHz.
+a third above the 85.71 MHz core clock. The committed RTL (commit a70536a)
+takes 5,201 COMB, 2,642 flip-flops and 18 DP16KD, and meets the target on all
+three seeds, at 127.6 to 130.3 MHz. Section Area records how it came down
+from 7,420 COMB, and section Timing closure the runs that first closed it.
 
 ## Command
 
@@ -19,7 +21,119 @@ fails unless every seed reports both clocks at or above 115 MHz. A missing
 report fails too. The target failed in runs 2 to 7 on the timing, and in
 run 1 on the missing reports.
 
-## Results
+## Area
+
+The block took 7,420 COMB against the 2,500 LUTs that the unit plan gives to
+the timing unit and monitor counters. Each step below kept `make
+coreregs-test` passing, and the COMB and flip-flop counts are those of
+nextpnr's packer on the synthesized netlist (`nextpnr-ecp5 --pack-only`),
+which match the placed runs. Fmax is the routed core clock of `make
+coreregs-ooc` on seeds 1, 2 and 3, where the step was run.
+
+| Step | Commit | Change | COMB | FF | DP16KD | Fmax (MHz) |
+|---|---|---|---|---|---|---|
+| 0 | a140775 | timing closure run 8 | 7,420 | 3,195 | 16 | 126.3, 124.5, 123.8 |
+| 1 | e6524d8 | queue maxima: bits 4:0 in flip-flops, bits 31:5 in LUT RAM | 6,602 | 2,988 | 16 | not run |
+| 2 | aba060f | bank sweep over the 118 used entries, each sum sized to its largest step | 6,173 | 2,762 | 16 | not run |
+| 3 | 42fc4fd | up to eight bank sums in one adder with guard bits | 5,840 | 2,678 | 16 | 130.2, 128.2, 122.5 |
+| 4 | 80a4442 | per-BX banks in 9-bit slices of 2048 x 9 blocks | 5,563 | 2,674 | 18 | 128.1, 121.6, 122.0 |
+| 5 | 392901a | monitor queue positions in a 5-bit LFSR | 5,306 | 2,650 | 18 | not run |
+| 6 | 287324b | bitwise depth compare, one adder for the slots' clusters | 5,245 | 2,650 | 18 | 122.6, 121.5, 120.8 |
+| 7 | 679ed50 | first sweep after a reset instead of 118 written flags | 5,106 | 2,544 | 18 | not run |
+| 8 | ccb6b24 | queue maximum written in the cycle of the access | 5,086 | 2,540 | 18 | 102.2, 101.3, 101.2 |
+| 9 | 557e342 | held write matched a cycle ahead, one-hot base select | 5,013 | 2,543 | 18 | 119.4, 117.1, 127.6 |
+| 10 | a70536a | written flags back in place of the first sweep | 5,201 | 2,642 | 18 | 128.2, 130.3, 127.6 |
+
+The synthesis of step 10 gives 2,969 LUT4, 748 carry cells, 103
+TRELLIS_DPR16X4 and 2,642 flip-flops. Synthesized with hierarchy, the counter
+bank of step 9 took about 2,450 logic cells, the monitor about 1,970 and the
+rest of the block about 450, before the packer's own additions, and the flags
+of step 10 add about 190 to the bank.
+
+The largest single cause was the cost of short carry chains. nextpnr packs
+every chain with about four COMB besides its carry cells: sixteen separate
+8-bit counters take 128 carry LUTs and pack into 194 COMB, and the same
+counters summed in four adders with guard bits pack into 162. The block had
+179 chains, most of them short, and now has 29. The queue maxima compared a
+5-bit depth with a 32-bit maximum twice per slot (step 1). The bank's sums now
+share adders, each sum with a guard bit above it that adds `rst`, so no carry
+crosses it while counting and synthesis cannot split the adder (step 3), and
+the slots' cluster counts do the same (step 6). The monitor's queue pointers
+step through an LFSR, a LUT a bit, and the depth compare is written bit by bit
+(steps 5 and 6).
+
+The bank swept all 256 indices of the map for 118 counters, so every sum was
+sized for a 320-cycle sweep. A dense numbering visits only the used counters,
+in at most 149 cycles with one access in five, and each sum now takes the
+width of its own largest step, 8 bits for single steps (step 2). Bank writes
+are answered five cycles after they arrive, as reads are, so that bound
+holds for writes too.
+
+A 3564-entry bank of 33-bit entries mapped to seven 512 x 36 blocks with a
+seven-way select on every output bit. Slices of up to 9 bits map to two
+2048 x 9 blocks each, so the select is two-way, for two more DP16KD (step 4).
+A 4096 x 4 layout would save a further 72 COMB for another two DP16KD (20),
+and was left out to stay near the 16 of the plan.
+
+The bank keeps a flag per counter to start its entry from zero after a
+reset. In step 7 the first sweep after a reset did that instead: an access
+ahead of it read from zero without writing back, and a write ahead of it was
+held until the sweep reached its entry. The compare with the held write's
+entry sat in front of the add, and the core clock fell to 101.2 to 102.2 MHz
+(step 8, the critical path started at `counters.holder_entry`). Matching the
+held write a cycle ahead brought 117.8 to 122.6 MHz, and choosing the base
+entry by one-hot selects resolved a cycle ahead took a LUT level off the add
+(step 9, worst paths from `counters.from_stored` through the difference and
+the 33-bit add). The held write was then dropped, because it could wait up to
+about 125 core cycles for its answer, longer than the smallest `BUS_TIMEOUT`
+of 64 eth cycles, so a counter write just after a reset of the core domain
+could end with TIMEOUT where it had not before. Step 10 restores the flags
+and keeps the one-hot select, at 190 COMB more than step 9. Its worst path on
+seed 3 runs from the monitor's access decode into the snapshot logic.
+
+Two changes were measured and dropped: one adder for the monitor's queue
+pointers saved 3 COMB, and numbering the bank's entries by step width cost
+47. Removing the monitor's running counts, intervals and snapshot counter
+altogether saves 430 COMB, which bounds what one time-multiplexed 32-bit
+adder could gain once its narrow sums and storage are paid for, so it was not
+built. Partial sums in LUT RAM behind small local counts were estimated at
+about 14 COMB a counter against 16 now, before the logic that keeps a read
+exact, and were not built either.
+
+Lines from the seed 2 report of step 10:
+
+```
+Info: 	              DP16KD:      18/    208     8%
+Info: 	          TRELLIS_FF:    2642/  83640     3%
+Info: 	        TRELLIS_COMB:    5201/  83640     6%
+Info: 	        TRELLIS_RAMW:     103/  10455     0%
+Info: Max frequency for clock    'clk': 130.34 MHz (PASS at 115.00 MHz)
+```
+
+## Checks
+
+At step 10, `make coreregs-test` passes 14 cases of the register block's
+bench and 10 of the monitor's. Three cases are new: every counter stepped by
+its largest step with each access issued in the cycle of the previous answer,
+eight resets each followed by about 60 accesses in the first 400 cycles, and
+large writes to `SLOT_QUEUE_MAX` with a reset. The fifteen faults planted in
+copies of the earlier block were carried to the lines they now sit on, and
+eight more were planted in the new logic: sums one bit too narrow, a guard
+bit that passes the carry, the queue maximum's upper bits read without their
+mask, an OR for an AND in the depth compare, a queue ready flag against the
+wrong pointer, a bank slice never written, the second cluster pulse dropped,
+and the written flag ignored. Each of the 23 fails at least one of the two
+benches. `make core-test`, whose aligner bench reads the aligner's own
+counter bank, passes 3 of 3. `make tb-test` passed 3 of 3 steps, with 29
+image cases, on a clean checkout of ccb6b24. On a clean checkout of 8577fde,
+which holds step 10 and the newer image cases, 33 image cases pass, four
+listed misses still fail, and `reset_core` and `short_epoch_rejoin` fail on
+`SLOT_SPLITS`, where the slots' split pulses differ from the model's count.
+The same two cases fail the same way with the register block of step 0 in
+that checkout, and every read in them equals the steps that entered the
+block up to its arrival.
+
+## Timing closure
 
 | Run | Change before the run | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|
@@ -75,5 +189,8 @@ seed 2).
 ## Not checked
 
 Hold time is not reported by these runs. The block has not been placed in
-the full image, where its 7,420 COMB cells, three times the 2,500 LUTs of the
-unit plan, add to a device that was 90% full in the last full run.
+the full image. It still takes twice the 2,500 LUTs of the unit plan, and
+two DP16KD more than the plan's 16. The 149-cycle sweep bound rests on the
+register port rule that a new access waits for the answer to the previous
+one, and the monitor's queue bound of about 19 of its 31 entries is argued,
+not proved.
