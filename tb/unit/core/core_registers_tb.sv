@@ -751,8 +751,8 @@ module core_registers_tb;
     finish();
 
     start("accesses in the first sweep after a reset");
-    // The bank's RAM is stale after a reset until the sweep has passed each
-    // counter once, so reads and writes ahead of the sweep take other paths.
+    // The bank's RAM is stale after a reset, so every counter must start from
+    // zero whether an access or the sweep reaches it first.
     for (int round = 0; round < 8; round++) begin
       int index;
       int reads;
