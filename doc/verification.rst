@@ -619,12 +619,12 @@ word at the pins, against 8 µs.
        cluster words a slot. No SP is skipped, so ``SLOT_LOST`` is only
        seen at 0.
    * - ``long_baseline``
-     - Baseline traffic over 2,680 BX
+     - Baseline traffic over 2,680 BX, longer than the 1,500 BX after which
+       the image fell behind before the close's descriptor queue was
+       deepened
      -
-     - fails at c0a731e, a listed miss, 1,572 failed checks: from event
-       3,265 on the image sends events with
-       clusters missing or the truncated flag set, as in the long rate runs
-       (see Known misses)
+     - passes at 0fe4c7e, 6,597 checks. It failed at c0a731e with 1,572
+       failed checks from event 3,265 on.
 
 Register access in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -763,9 +763,6 @@ Known misses
        a release. After a release by ``SOFT_RESET`` the bus spends 16 sdram
        cycles on the next record, and after a release by the PLL the clock
        watch holds the accesses until cycle 4 or later.
-   * - ``long_baseline``
-     - The image falls behind in traffic longer than about 1,500 BX, as in
-       the long rate runs below.
    * - ``SP_WORDS``, ``EE_WORDS``
      - The image counts the words that the aligner takes from each
        receiver, and the model the words of its own era that reach the
