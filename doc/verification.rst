@@ -424,8 +424,9 @@ checked by its header, its flag and its latency at the pins instead of its
 cluster list, because truncation depends on timing.
 
 The results are those of ``make tb-test`` in ``runs/tb-top``, and those of
-the register, reset and spy cases of ``make tb-image-test`` at c0a731e, which
-took 12.5 minutes for 43 cases run one after another. Latency is the
+the register, reset and spy cases of ``make tb-image-test`` at c0a731e. The
+whole ``make tb-test`` took 6.6 minutes at 0fe4c7e with ``TB_TOP_JOBS=8``, on
+a machine shared with other runs. Latency is the
 longest of any event in the case, from its last EE at the pins to its last
 word at the pins, against 8 µs.
 
