@@ -415,6 +415,83 @@ product automaton of any stream of frames, the decoder and one inverted bit.
      - ``tb/unit/core`` cases of ``FLYWHEEL`` written 0 to 1 mid-run, of a bx
        reset while armed and of a wrap after a flywheel epoch
 
+Review of the drop notice and join rules
+----------------------------------------
+
+The drop notice, the drop causes and the join rule for ``stale_closing_rejoin``
+were broken on concrete cases before they were built. The first join rule
+accepted an SP within 250 ns of a join either way, and finding D1 replaced it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - An SP of BX ``S - 1`` from a previous epoch of 520 BX, read just after
+       its link joins at ``S``, maps to ``d = 8`` and is stored in event
+       ``S + 7``. A window in which an SP may count either way hides this,
+       because the events near the join are then not compared word for word.
+     - High
+     - The split between epochs follows the position in the link's stream. A
+       joining link discards every word before its closing EE, and a closing
+       EE read while the link is Aligned holds its FIFO until the BX reset
+       record, for at most 16 BX (Interface document, Link loss and rejoin).
+       Every event stays compared word for word.
+     - ``stale_closing_rejoin`` passes exactly and left the list of misses,
+       aligner rules case of a closing EE read 500 BX before the BX reset
+   * - D2
+     - A receive PLL unlocks with 60 words queued. If the count of EEs written
+       is reset with the domain, the core may capture a mixed Gray value, and
+       the drain either ends at once and loses the queued EEs, or waits for a
+       count that never comes and holds every event until the backstop.
+     - Medium
+     - The count freezes with the FIFO write side, counts EE words read, and
+       the drain ends at EE ``K``, at the marker, or when a frozen FIFO runs
+       empty.
+     - receiver case of a receive clock unlocked behind a backlog, aligner
+       rules case of a clock notice whose frozen FIFO runs empty before its
+       count
+   * - D3
+     - SPs written between EE ``K`` and the marker were read or not depending
+       on the phase of the receive clock, which changes ``LATE_HITS``,
+       ``SP_OVERFLOW`` or a lost flag from run to run.
+     - Medium
+     - Every word up to the marker is read, as before the notice, and the link
+       stops counting for events after its last queued EE once that EE is
+       processed.
+     - aligner rules case of a drop notice ahead of a held link,
+       ``held_fifo_drop`` (drop in 208 ns behind 134 queued words,
+       ``runs/tb-top-drop-notice``)
+   * - D4
+     - The notice flag rose two receive cycles after its cause and count were
+       loaded, leaving about 2.2 ns of the 11.7 ns core period for the skew
+       between the bits of the crossing.
+     - Medium
+     - The receiver raises the flag five receive cycles after its marker, so
+       the cause and the count are stable for more than two core cycles when
+       the flag is seen.
+     - receiver notice checks in ``make link-test``, ``make cdc``
+   * - D5
+     - A corrupted EE that is also seen as a disparity error is counted under
+       ``DROPS_PROTOCOL`` or ``DROPS_CODE`` depending on the backlog.
+     - Low
+     - Either cause may be counted (Interface document, Collisions). The
+       testbench compares each link's total of drop counters exactly and
+       each cause where the model decides it.
+     - every image case with a drop (per-link drop totals)
+   * - D6
+     - A receiver FIFO overflow was to be counted under ``DROPS_STALL``,
+       though only a throughput hold, never a stall, can fill 511 words.
+     - Low
+     - ``DROPS_OVERFLOW`` at ``0x021D + 16 l``, and the 419-word bound of a
+       backstop hold is derived in the Design document.
+     - aligner rules case of drop notices by cause
+
 Protocol model findings
 -----------------------
 
