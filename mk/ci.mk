@@ -4,7 +4,7 @@
 # are built once by model-test, and the synthesized netlist once by synth.
 CI_STEPS := model-test model-cases tb-test tb-bus-selftest planted synth pack cdc \
             engine-test link-test regs-test spy-test eth-test core-test coreregs-test models-test \
-            common-test prims-test cdc-selftest spy-pack \
+            common-test prims-test cdc-selftest spy-pack copy-selftest hold-selftest floorplan-selftest \
             common-lint lint core-lint engine-lint link-lint coreregs-lint regs-lint eth-lint spy-lint models-lint
 CI_AFTER := model-cases:model-test tb-test:model-cases tb-bus-selftest:tb-test engine-test:model-test pack:synth cdc:synth
 CI_JOBS ?= 6
