@@ -6,7 +6,7 @@ CI_STEPS := model-test model-cases tb-test tb-bus-selftest planted synth pack cd
             engine-test link-test regs-test spy-test eth-test core-test coreregs-test models-test \
             common-test prims-test cdc-selftest spy-pack copy-selftest hold-selftest floorplan-selftest \
             common-lint lint core-lint engine-lint link-lint coreregs-lint regs-lint eth-lint spy-lint models-lint
-CI_AFTER := model-cases:model-test tb-test:model-cases tb-bus-selftest:tb-test engine-test:model-test pack:synth cdc:synth
+CI_AFTER := model-cases:model-test tb-test:model-cases tb-bus-selftest:tb-test engine-test:model-test pack:synth cdc:synth floorplan-selftest:stub-pack
 CI_JOBS ?= 6
 
 .PHONY: ci ci-serial
