@@ -1,7 +1,7 @@
 # Lockstep runs of the aligner and switch against an earlier revision, outside CI
 
-# Reference: the aligner as it stood before run N of runs/core-ooc
-LOCKSTEP_REFERENCE ?= d94d5a7
+# By default the last commit is compared with its parent, for a change that must keep every output cycle
+LOCKSTEP_REFERENCE ?= HEAD~1
 LOCKSTEP_CANDIDATE ?= HEAD
 
 .PHONY: lockstep

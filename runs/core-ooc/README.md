@@ -2,9 +2,10 @@
 
 The event aligner and the eight-way switch (`aligner_switch`) were placed and
 routed alone on the LFE5U-85F CABGA756, speed 8, at 115 MHz, a third above
-the 85.71 MHz core clock. The target is not met. The committed RTL (run T)
-reaches 103.4 to 109.2 MHz when it is synthesized as the image is, with
-`-nowidelut`.
+the 85.71 MHz core clock. The target is not met. The best run, T, reaches
+103.4 to 109.2 MHz when the design is synthesized as the image is, with
+`-nowidelut`. The close's flywheel rules added later (commit da27c21) bring
+back a path of 13.4 ns on one seed (run W).
 
 ## Command
 
@@ -44,6 +45,9 @@ script from the reports of run T.
 | R | run Q with the record window fix, switch, sort buffers, link trackers and close kept as modules through synthesis | 98.7 | 106.6 | 108.5 | 22,676 | 8,337 | 24 |
 | S | run Q with the record window fix, store queue push taken without its full test (commits f403f11, fa845d3) | 96.2 | 106.3 | 103.3 | 21,474 | 8,237 | 24 |
 | T | lowest pending chip of each switch slot kept in a register | 104.1 | 109.2 | 103.4 | 21,720 | 8,311 | 24 |
+| U | run T with the close's sixteen-entry descriptor queue (commit 0156c4c) | 100.8 | 105.1 | 94.0 | 22,271 | 8,195 | 24 |
+| V | run U with the switch's oldest slot tested through a one-hot copy of its number (not kept) | 100.2 | 96.3 | 99.4 | 22,343 | 8,203 | 24 |
+| W | link intake enable from the SP test alone, on the flywheel rules of da27c21 (not kept) | 97.8 | 74.7 | 95.5 | 22,551 | 8,271 | 24 |
 
 Fmax is in MHz, from the routed design. COMB counts the logic halves of the
 slices (LUT4 and carry), as nextpnr reports them.
@@ -210,6 +214,43 @@ intake enable that follows them) and the close's BX reset ring still carry
 seven to nine LUT levels across the die. They need a register stage of their
 own to reach 115 MHz.
 
+## Runs U to W
+
+Run U is the committed RTL after the close's descriptor queue grew from two
+to sixteen entries (commit 0273bae). Its worst paths run from a sort buffer's
+store-idle flag through a link tracker's EE verdict into the close (seed 1,
+9.9 ns) or through its push decision (seed 3, 10.6 ns), and from a switch
+request through the arbiter into a chip FIFO read address (seed 2, 9.5 ns).
+
+Runs V and W test the two cuts left in reach without a new register stage,
+and neither is kept. Run V replaces the four slot multiplexers of the
+switch's free test by a one-hot slot number. It takes the switch off the
+worst paths, but the three seeds, 96.3 to 100.2 MHz, lie within the spread of
+run U. Run W takes a link's intake enable from the last stage's SP test
+alone, which is the same while the intake is not held, so that the EE verdict
+no longer feeds the 40 flip-flops of the first stage. It was made on the
+flywheel rules of da27c21, whose close now leads seed 2 at 13.4 ns, from its
+last-cycle close flag through the close decision into the BX reset ring:
+
+```
+ERROR: Max frequency for clock 'clk': 74.65 MHz (FAIL at 115.00 MHz)
+```
+
+Its other seeds fail in the link tracker's EE verdict (10.2 ns) and in the
+descriptor handshake from the close's head through a slot's open flag into
+the close's queue (10.5 ns). Both runs matched their reference in every
+cycle of the lockstep runs.
+
+The 115 MHz target is not met. The best committed run, T, reaches 103.4 to
+109.2 MHz. What limits it is the depth of three decisions that each act in the
+cycle of their inputs: the link tracker's EE verdict with its drop causes and
+intake enable, the close's decision with the BX reset ring behind it, and the
+switch's arbitration loop from a request through the grant into the next
+request. Each is seven to nine LUT levels spread across the die, and each
+needs a register stage that moves some outputs by a cycle. Every change
+recorded here was held to the same outputs in every cycle, so none of those
+stages was tried.
+
 ## Record window
 
 A back-pressure run found a fault that the image cases do not reach. With the
@@ -238,7 +279,9 @@ every cycle. After each step `make core-lint core-test` passed (timing unit
 20 cases, aligner 20, aligner rules 10), and `scripts/lockstep.sh` compared
 the candidate with the RTL of d94d5a7 in every cycle: the aligner bench
 (13,178 cycles, 27,251 SPs delivered), the rules bench (82,838 cycles) and
-the switch alone under random traffic (400,000 cycles, 982,550 SPs). The
+the switch alone under random traffic (400,000 cycles, 982,550 SPs). Run T
+was compared again on top of the close's new queue, 0273bae against
+0156c4c, with the same result. The
 runner now takes every aligner module of the reference revision and compares
 the counter steps and slot queue depths as well, and it can take a checked-out
 tree as the candidate. It failed on a copy whose granted slot counted room
