@@ -276,7 +276,9 @@ close if it waited for none. The 8 µs deadline runs from this time.
 At close, link ``l`` is present in event ``s`` exactly when link ``l`` was live
 for ``s`` and an EE from link ``l`` covering ``s`` was processed before link
 ``l`` was dropped. Every other link is set in the event's missing mask and
-contributes no SP to the event.
+contributes no SP to the event. The event has FTYPE 1 when no link is present
+in it, and FTYPE 0 otherwise, also when every link that covered it was
+dropped before the event left the close.
 
 Link loss and rejoin
 --------------------
@@ -393,7 +395,7 @@ Bits     Field       Meaning
 =======  ==========  ================================================================
 31:20    bxid        BXID of the event from the local timing unit
 19:10    fsize       Number of cluster words that follow, 0 to 1023
-9:8      ftype       0 cluster data, 1 no link counted (closed on the local
+9:8      ftype       0 cluster data, 1 no link present (closed on the local
                      counter), 2 fill word (no event), 3 reserved
 7        truncated   Clusters were cut to meet the 8 µs deadline
 6:3      missing     Bit ``l`` set when link ``l`` is not present in the event
@@ -673,7 +675,7 @@ Address              Name              Access  Reset         Domain    Meaning
                                                                        FIFO
 0x0206               EVICTIONS         RW      0             core      Matrix evictions in all slots
 0x0207               EVENTS_CLOSED     RW      0             core      Events closed
-0x0208               EVENTS_NO_LINK    RW      0             core      Events closed with no link counted
+0x0208               EVENTS_NO_LINK    RW      0             core      Events closed with no link present
 0x0209               BACKSTOP_CLOSES   RW      0             core      Events closed by the age backstop
 0x0210 + 16 l        CODE_ERRORS       RW      0             core      Symbols with a code error
 0x0211 + 16 l        DISPARITY_ERRORS  RW      0             core      Symbols with a running-disparity error

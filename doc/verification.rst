@@ -468,10 +468,16 @@ word at the pins, against 8 µs.
      - ``FLYWHEEL`` 0 and a lost BX reset. Every link is dropped with a
        protocol error, as before the flywheel.
      - R7
-     - fails at da130a2, a listed miss: the four drops come 255 to 265 ns
-       after their causes, but 43 events that every link covered before the
-       drops leave with FTYPE 1 where the model gives 0. The image without the
-       flywheel fails the same way.
+     - a listed miss at 2e77f95 with the FTYPE rule of the Interface
+       document (section Event close), 11,125 checks and every event equal.
+       The four drops come 255 to 265 ns after their causes. Every event
+       after them closes with no link, and the image closes the last 6 of
+       them after the end of the stimulus, so ``EVENTS_NO_LINK`` reads 4,055
+       at the end against the model's 4,061. The case passes (11,126
+       checks) when ``EVENTS_NO_LINK`` is judged over the same span as
+       ``EVENTS_CLOSED``. Before the rule, 43 events that every link covered
+       left with FTYPE 1 where the model gave 0, because the image closed
+       them after the last drop.
    * - ``fc_reset_missed_everywhere``
      - The BX reset left out on the board's line and every front-end line.
        Every link goes on in its epoch through the flywheel epoch start.

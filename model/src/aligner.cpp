@@ -542,7 +542,8 @@ void Aligner::close_ready(int64_t n) {
             }
         }
         fifo_.erase(s);
-        event.ftype = counted ? FTYPE_DATA : FTYPE_NO_LINK;
+        // An event that a link covered carries data, even if every link was dropped before it closed
+        event.ftype = counted || any_present ? FTYPE_DATA : FTYPE_NO_LINK;
         event.close_time = tick_time(n);
         if (any_present && waited >= 0) {
             event.close_seq = waited;

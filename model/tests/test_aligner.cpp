@@ -164,6 +164,26 @@ int main() {
         check(result.counters.joins[0] == 1, "one join");
     }
 
+    std::printf("aligner: an event that a link covered has FTYPE 0 although every link is dropped before it closes\n");
+    {
+        // Link 0 covers event 13 and is dropped at 16. Link 1 covers only up to 12 and holds event 13 open until
+        // its own drop at 17, when no link counts any more.
+        Fixture fixture;
+        base(fixture);
+        fixture.items[1] = {aligned(5), ee(8, 1006, false), ee(11, 1008, false), ee(12, 1009, false, true)};
+        fixture.items[0].push_back(ee(14, 3, true));
+        fixture.items[0].push_back(ee(16, 5, false));
+        fixture.items[1].push_back(ee(14, 2, true));
+        fixture.items[1].push_back(ee(17, 5, false));
+        AlignerResult result = fixture.run(30);
+        check(result.drops.size() == 2, "both links dropped");
+        const AlignedEvent* covered = find(result, 13);
+        check(covered && covered->missing == 0xE && covered->ftype == FTYPE_DATA,
+              "event covered by link 0 alone has FTYPE 0 and link 0 present");
+        const AlignedEvent* after = find(result, 18);
+        check(after && after->missing == 0xF && after->ftype == FTYPE_NO_LINK, "event after both drops has FTYPE 1");
+    }
+
     std::printf("aligner: old-epoch words are discarded until the closing EE\n");
     {
         Fixture fixture;

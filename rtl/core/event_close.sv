@@ -335,7 +335,9 @@ module event_close
       read_seq <= close_seq;
       read_bxid <= bxid;
       read_epoch_start <= epoch_start;
-      read_counted <= counting != '0;
+      // Give FTYPE 0 to an event that a link covered, although that link may
+      // have been dropped before the close reached the event
+      read_counted <= counting != '0 || present != '0;
       read_backstop <= backstop_pending;
       read_present <= present;
       read_times <= cover_time;
