@@ -214,8 +214,8 @@ an export of that commit and has no record of its own in ``runs/``.
      - The top-level testbench covers at least 90% of the RTL's lines.
      - release
      - ``make coverage``
-     - fails at c27fd66: 83.1% of 4,683 lines over the 31 image cases, and
-       89.6% without the two generated tables (``runs/coverage``)
+     - fails at c52ad74: 87.6% of 4,710 lines over the 39 image cases, and
+       94.5% without the two generated tables (``runs/coverage``)
    * - Gate-level smoke test
      - The baseline case passes on the synthesized netlist, simulated with
        the ECP5 cell models of the installed Yosys.
@@ -229,7 +229,7 @@ an export of that commit and has no record of its own in ``runs/``.
        reset.
      - release
      - ``make four-state``, ``four-state-selftest``
-     - fails at e3c6a8f: in 30 µs after reset, ``link_state`` of links 2 and
+     - fails at c52ad74: in 30 µs after reset, ``link_state`` of links 2 and
        3 stays unknown and ``out_data`` is unknown for one bit, both from
        registers without a reset (``runs/four-state``)
    * - Long rate runs
@@ -237,10 +237,11 @@ an export of that commit and has no record of its own in ``runs/``.
        bounded queues in the RTL.
      - release
      - ``make rate-run``
-     - fails at e3c6a8f: one cluster per SP passes over 28,800 BX at
-       160.0 M SP/s in and 199.0 M words/s out, but the generated events fall
-       behind (153.6 M SP/s read, 10.5 µs latency) and every event goes wrong
-       32,768 BX after the join (``runs/rate-run``)
+     - passes at c52ad74: 4 of 4 cases. Over 98,448 BX the generated events
+       come in at 159.7 M SP/s with 4.78 µs at most, and one cluster per SP
+       gives 199.5 M words/s out of 210 with 3.89 µs at most. At e3c6a8f the
+       generated events fell behind and every event went wrong 32,768 BX
+       after the join (``runs/rate-run``).
 
 Each check below was seen to fail on a bad input:
 
@@ -778,19 +779,12 @@ Known misses
        a held receiver FIFO (``runs/integ-image``). Listed in
        ``tests/known_counter_misses.txt``.
    * - Coverage
-     - 83.1% of the RTL's lines against 90%. The generated tables, the spy
-       readback, register block reads and constant functions make up most
-       of the rest (``runs/coverage``).
+     - 87.6% of the RTL's lines against 90%. The generated tables and the
+       constant functions make up most of the rest (``runs/coverage``).
    * - Four-state run
      - The receivers' clock activity counter turns unknown behind a lock
        synchronizer without reset, and the transmitter's ``code_tail`` has no
        reset (``runs/four-state``).
-   * - Long rate runs
-     - The image reads the generated events 3.7% slower than they arrive, so
-       latency passes 8 µs after about 1,900 BX of traffic and a sort buffer
-       overflows near BX 5,900. Every event closes with no link from 2^15 to
-       2^16 BX after the join. The causes are not located
-       (``runs/rate-run``).
 
 Not run
 ~~~~~~~
