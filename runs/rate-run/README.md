@@ -32,7 +32,7 @@ same figures. Only one cluster per SP over 28,800 BX passed. The image fell
 behind the generated events, and every run past 32,768 BX after the join
 went wrong. With the fixes below every case passes (export of 0273bae with
 the throughput probe). `make rate-run` on an export of c52ad74 gives the same
-checks and figures, 4 passed and 0 failed, in 12 minutes.
+checks and figures, 4 passed and 0 failed, in 11 minutes.
 
 | Figure | `rate_generated_short` | `rate_generated` | `rate_one_cluster_short` | `rate_one_cluster` |
 |---|---|---|---|---|
