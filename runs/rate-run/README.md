@@ -30,8 +30,8 @@ minutes.
 The first runs were made on exports of 44c380a and e3c6a8f, which gave the
 same figures. Only one cluster per SP over 28,800 BX passed. The image fell
 behind the generated events, and every run past 32,768 BX after the join
-went wrong. With the fixes below every case passes (export of 0273bae with
-the throughput probe). `make rate-run` on an export of c52ad74 gives the same
+went wrong. With the fixes below every case passes. The figures after the
+fixes are from `make rate-run` on an export of efd1e54. `make rate-run` on an export of c52ad74 gives the same
 checks and figures, 4 passed and 0 failed, in 11 minutes.
 
 | Figure | `rate_generated_short` | `rate_generated` | `rate_one_cluster_short` | `rate_one_cluster` |
@@ -48,8 +48,8 @@ checks and figures, 4 passed and 0 failed, in 11 minutes.
 | Headers and clusters out, after | 121.7 M/s | 131.7 M/s | 199.0 M/s | 199.5 M/s |
 | Live links dropped, after | 0 | 0 | 0 | 0 |
 | Latency max, before (link 0, link 1) | 10.53, 10.39 µs | | 3.61, 3.89 µs | 3.91, 3.96 µs |
-| Latency max, after | 3.74, 3.69 µs | 4.59, 4.78 µs | 3.63, 3.84 µs | 3.89, 3.89 µs |
-| Latency mean, after | 2.12, 2.09 µs | 2.13, 2.14 µs | 1.94, 2.08 µs | 2.01, 1.98 µs |
+| Latency max, after | 3.74, 3.71 µs | 4.59, 4.78 µs | 3.64, 3.86 µs | 3.89, 3.89 µs |
+| Latency mean, after | 2.13, 2.10 µs | 2.14, 2.15 µs | 1.95, 2.09 µs | 2.01, 1.99 µs |
 | Slot queue, most waiting, after | 2 | 2 | 2 | 2 |
 | Slot busy, after | 88.4 to 89.5% | 93.9 to 94.3% | 83.5 to 83.8% | 83.7 to 83.8% |
 
@@ -144,6 +144,13 @@ pointer, and a
 dropped link's covered BX no longer enters the chip's limit, since the local
 counter has passed it (fa845d3).
 
+A fourth limit of the same kind lay in the link's search for its next BX
+reset, which compared the reset ring with the link's epoch start by 16-bit
+difference. A BX reset that came 40,000 BX after the join, with none between,
+dropped the link for a protocol error at its closing EE. The epoch start now
+moves up to the covered BX with every accepted EE (6a57785), and a rule case
+that fails before the change shows it.
+
 ## Case ends
 
 The first trial of `rate_one_cluster_short` ended 768 BX after its last BX
@@ -162,6 +169,6 @@ cannot be compared. The slot busy flag is set while any event is inside the
 slot, including events whose words wait for the encoder, so its share is not
 the engine load of the model (52% to 53%). No case keeps a link down for
 more than 32,768 BX and then joins it again, so the dropped-link part of the
-sort buffer change is shown by reasoning only. The rate runs do not stop the
-BX resets, so a link live through 32,768 BX without a BX reset is covered by
+sort buffer change is shown by reasoning only. The rate runs send a BX reset
+every orbit, so a link live for more than 32,768 BX without one is covered by
 the rule bench alone.
