@@ -22,7 +22,7 @@ failed check, on an SP count at the aligner more than 1% away from the SPs
 that the model's links sent, on more than 210 M words/s out, a live link
 lost or an event later than 8 µs. A case of the full 98,448 BX also fails on
 an SP rate more than 1% away from the generated 159.5 M/s. Each 98,448 BX
-case takes about 230 to 250 s of simulation, and the whole target about 10
+case takes about 200 to 260 s of simulation, and the whole target about 11
 minutes.
 
 ## Results
@@ -31,8 +31,9 @@ The first runs were made on exports of 44c380a and e3c6a8f, which gave the
 same figures. Only one cluster per SP over 28,800 BX passed. The image fell
 behind the generated events, and every run past 32,768 BX after the join
 went wrong. With the fixes below every case passes. The figures after the
-fixes are from `make rate-run` on an export of efd1e54. `make rate-run` on an export of c52ad74 gives the same
-checks and figures, 4 passed and 0 failed, in 11 minutes.
+fixes are from `make rate-run` on an export of efd1e54, 4 passed and 0
+failed. An export of c52ad74 gives the same checks and figures in 11
+minutes.
 
 | Figure | `rate_generated_short` | `rate_generated` | `rate_one_cluster_short` | `rate_one_cluster` |
 |---|---|---|---|---|
