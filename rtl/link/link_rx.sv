@@ -77,12 +77,13 @@ module link_rx
   // every reset, because the core asks for a reset while it sees no activity
   // and would otherwise never see the clock come back, and it stops only
   // while the PLL is unlocked. The start value is the configured state, and
-  // any value works.
+  // any value works. The lock synchronizer is cleared while the PLL is
+  // unlocked, so the divider never samples an unknown lock after power-up.
   logic locked_rx;
 
   cdc_sync #(.WIDTH(1)) u_lock_sync (
     .clk(rx_sclk),
-    .rst(1'b0),
+    .rst(rx_unlocked),
     .d(!rx_unlocked),
     .q(locked_rx)
   );

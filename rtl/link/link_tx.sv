@@ -84,7 +84,10 @@ module link_tx (
 
     // Gear 10 bits down to 4, bit a first
     always_ff @(posedge clk) begin
-      if (phase == 3'd1) code_tail <= code[1:0];
+      if (local_rst)
+        code_tail <= '0;
+      else if (phase == 3'd1)
+        code_tail <= code[1:0];
       if (local_rst || !started) begin
         nibble <= '0;
       end else begin
