@@ -112,9 +112,9 @@ module switch
     end
 
     // Grant a requester when the slots between the last grant and it, going
-    // round, ask for nothing. A one-hot last grant keeps this two levels of
-    // AND-OR, where a mask of the slots above it needs a prefix OR on both
-    // sides of the register. Slot 7 as the last grant starts at slot 0.
+    // round, ask for nothing. A one-hot last grant keeps this a plain AND-OR,
+    // where a mask of the slots above it needs a prefix OR on both sides of
+    // the register. Slot 7 as the last grant starts at slot 0.
     always_comb begin
       for (int k = 0; k < SLOTS; k++) begin
         logic clear;
@@ -260,7 +260,6 @@ module switch
     assign address[k] = cursor_address;
     assign unread[k] = cursor_valid;
 
-    // Step the cursor by one SP, moving to the next chip after its last SP
     // Keep the lowest pending chip in a register, set with the pending chips
     always_ff @(posedge clk) begin
       if (take)
@@ -269,6 +268,7 @@ module switch
         step_first <= lowest(step_pending);
     end
 
+    // Step the cursor by one SP, moving to the next chip after its last SP
     always_comb begin
       if (cursor_remaining == 6'd1) begin
         step_valid = cursor_valid && cursor_pending != '0;
