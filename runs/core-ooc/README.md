@@ -155,6 +155,10 @@ top of 0cb61b0.
 
 The image is synthesized with `-nowidelut`, and `make core-ooc` now is too.
 Without the wide multiplexers the RTL of run M loses 12 to 18 MHz (run N).
+The same happened to the aligner of run K (with a later counter bank) on the
+tree of 290af8b, which gave 94.6, 94.5 and 90.1 MHz as run K was made and
+85.0, 81.4 and 86.1 MHz with `-nowidelut`.
+
 ABC maps every cone to the depth of the deepest one in the flattened design,
 so a path that is not the worst is often mapped as a chain of LUTs up to that
 depth. Cutting one unit's paths therefore gains little until the others
