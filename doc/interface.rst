@@ -687,8 +687,8 @@ Address              Name              Access  Reset         Domain    Meaning
 0x0217 + 16 l        DROPS_PROTOCOL    RW      0             core      Drops for an EE protocol error
 0x0218 + 16 l        DROPS_STALL       RW      0             core      Drops as stalled or by the backstop
 0x0219 + 16 l        DROPS_RESET       RW      0             core      Drops for a soft reset of ``rx l``
-0x021A + 16 l        SP_WORDS          RW      0             core      SP words read from the link
-0x021B + 16 l        EE_WORDS          RW      0             core      EE words read from the link
+0x021A + 16 l        SP_WORDS          RW      0             core      SP words read while Live or Dropped
+0x021B + 16 l        EE_WORDS          RW      0             core      EE words read while Live or Dropped
 0x021C + 16 l        REJOINS           RW      0             core      Times the link became live
 0x021D + 16 l        DROPS_OVERFLOW    RW      0             core      Drops for a full receiver FIFO
 0x0280 + 8 k         SLOT_EVENTS       RW      0             core      Events clustered by slot ``k``

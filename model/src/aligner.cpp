@@ -452,11 +452,11 @@ bool Aligner::process_item(int l, const StreamWord& item, int64_t n) {
         drop(l, n, item.cause);
         return true;
     case ItemKind::Sp:
-        ++result_.counters.sp_words[l];
+        if (link.state == LinkState::Live) ++result_.counters.sp_words[l];
         if (link.state == LinkState::Live && !link.discarding) take_sp(l, item.data, n);
         return true;
     case ItemKind::Ee: {
-        if (!waiting_[l]) ++result_.counters.ee_words[l];
+        if (!waiting_[l] && link.state == LinkState::Live) ++result_.counters.ee_words[l];
         if (link.state != LinkState::Live) {
             if (link.state == LinkState::Aligned) {
                 EePayload payload = unpack_ee_payload(item.data);

@@ -235,6 +235,20 @@ int main() {
               "the SP after the last EE before the marker is read without effect");
     }
 
+    std::printf("aligner: SP_WORDS and EE_WORDS count the words read while the link is live or dropped\n");
+    {
+        // An SP at 7 and the EE at 8 are read while aligned, the rest after the join at 10
+        Fixture fixture;
+        base(fixture);
+        auto& items = fixture.items[0];
+        items.insert(items.begin() + 1, sp(7, 0, 1000, 10, 20, 0x01));
+        items.push_back(sp(13, 0, 0, 10, 20, 0x01));
+        items.push_back(ee(14, 3, true));
+        AlignerResult result = fixture.run(30);
+        check(result.counters.sp_words[0] == 1 && result.counters.ee_words[0] == 3,
+              "words read while aligned are not counted");
+    }
+
     std::printf("aligner: a closing EE read while aligned holds the link until a BX reset within 16 BX\n");
     {
         Fixture fixture;

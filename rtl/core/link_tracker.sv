@@ -505,8 +505,10 @@ module link_tracker
     end
   end
 
-  assign sp_word = word_valid && word_ready && word.kind == WORD_SP;
-  assign ee_word = word_valid && word_ready && word.kind == WORD_EE;
+  // Count the words read while live, dropped included, because the join
+  // falls on a BX reset while the moment of alignment depends on the lanes
+  assign sp_word = word_valid && word_ready && word.kind == WORD_SP && state == LIVE;
+  assign ee_word = word_valid && word_ready && word.kind == WORD_EE && state == LIVE;
   // Link state
   // An aligned link joins at a BX reset only after it has read an EE, and it
   // feeds at once if that EE was its closing EE, which can reach the aligner
