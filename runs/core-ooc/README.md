@@ -48,6 +48,7 @@ script from the reports of run T.
 | U | run T with the close's sixteen-entry descriptor queue (commit 0156c4c) | 100.8 | 105.1 | 94.0 | 22,271 | 8,195 | 24 |
 | V | run U with the switch's oldest slot tested through a one-hot copy of its number (not kept) | 100.2 | 96.3 | 99.4 | 22,343 | 8,203 | 24 |
 | W | link intake enable from the SP test alone, on the flywheel rules of da27c21 (not kept) | 97.8 | 74.7 | 95.5 | 22,551 | 8,271 | 24 |
+| X | committed RTL of 67921cd | 99.3 | 77.9 | 97.9 | 22,317 | 8,271 | 24 |
 
 Fmax is in MHz, from the routed design. COMB counts the logic halves of the
 slices (LUT4 and carry), as nextpnr reports them.
@@ -218,7 +219,7 @@ intake enable that follows them) and the close's BX reset ring still carry
 seven to nine LUT levels across the die. They need a register stage of their
 own to reach 115 MHz.
 
-## Runs U to W
+## Runs U to X
 
 Run U is the committed RTL after the close's descriptor queue grew from two
 to sixteen entries (commit 0273bae). Its worst paths run from a sort buffer's
@@ -245,8 +246,14 @@ descriptor handshake from the close's head through a slot's open flag into
 the close's queue (10.5 ns). Both runs matched their reference in every
 cycle of the lockstep runs.
 
-The 115 MHz target is not met. The best committed run, T, reaches 103.4 to
-109.2 MHz. What limits it is the depth of three decisions that each act in the
+Run X places the committed RTL of 67921cd. Two seeds fail in the close, from
+its last-cycle close flag through the close decision and the BX reset ring's
+shift into the ring (12.8 and 10.2 ns, with 3.1 and 2.4 ns of routing
+between the close decision and the ring, which sits beside the link
+trackers), and one in a link tracker, from the last stage's late flag
+through the store-full test into the first stage's valid flag (10.1 ns).
+
+The 115 MHz target is not met. The best run, T, reaches 103.4 to 109.2 MHz. What limits it is the depth of three decisions that each act in the
 cycle of their inputs: the link tracker's EE verdict with its drop causes and
 intake enable, the close's decision with the BX reset ring behind it, and the
 switch's arbitration loop from a request through the grant into the next
