@@ -469,7 +469,7 @@ word at the pins, against 8 µs.
      - ``FLYWHEEL`` 0 and a lost BX reset. Every link is dropped with a
        protocol error, as before the flywheel.
      - R7
-     - a listed miss at 2e77f95 with the FTYPE rule of the Interface
+     - a listed miss at 8fbc631 with the FTYPE rule of the Interface
        document (section Event close), 11,125 checks and every event equal.
        The four drops come 255 to 265 ns after their causes. Every event
        after them closes with no link, and the image closes the last 6 of
@@ -772,11 +772,14 @@ Known misses
        cycles on the next record, and after a release by the PLL the clock
        watch holds the accesses until cycle 4 or later.
    * - ``SP_WORDS``, ``EE_WORDS``
-     - The image counts the words that the aligner takes from each
-       receiver, and the model the words of its own era that reach the
-       aligner before the end. The two differ by a few words in most cases,
-       and by up to 100 after a reset of the bx, core or tx domain or behind
-       a held receiver FIFO (``runs/integ-image``). Listed in
+     - Both count the words read while the link is Live or Dropped, so the
+       moment of alignment, which the model and the receivers place up to
+       1.6 µs apart, no longer counts. At c19507c the two differ in 5 of 39
+       cases, by 1 to 3 SP words on a link that a receiver fault or a stall
+       drops (``code_error``, ``disparity_error``, ``held_fifo_drop``,
+       ``spy_capture``) and by one EE in ``held_fifo_drop`` and
+       ``reset_bx``. Before, the words read while aligned were counted, and
+       39 cases differed by up to 100 words. Listed in
        ``tests/known_counter_misses.txt``.
    * - Coverage
      - 87.6% of the RTL's lines against 90%. The generated tables and the
