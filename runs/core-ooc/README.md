@@ -4,8 +4,8 @@ The event aligner and the eight-way switch (`aligner_switch`) were placed and
 routed alone on the LFE5U-85F CABGA756, speed 8, at 115 MHz, a third above
 the 85.71 MHz core clock. The target is not met. The best run, T, reaches
 103.4 to 109.2 MHz when the design is synthesized as the image is, with
-`-nowidelut`. The close's flywheel rules added later (commit da27c21) bring
-back a path of 13.4 ns on one seed (run W).
+`-nowidelut`. With the close's flywheel rules added later (commit da27c21),
+the committed RTL reaches 77.9 to 99.3 MHz (run X), limited by the close.
 
 ## Command
 
