@@ -78,7 +78,7 @@ module link_rx
   // and would otherwise never see the clock come back, and it stops only
   // while the PLL is unlocked. The start value is the configured state, and
   // any value works. The lock synchronizer is cleared while the PLL is
-  // unlocked, so the divider never samples an unknown lock after power-up.
+  // unlocked.
   logic locked_rx;
 
   cdc_sync #(.WIDTH(1)) u_lock_sync (

@@ -101,3 +101,20 @@ apply a domain reset alone, send a register access or join a link, so the
 datapath after a join is not covered. Within each domain the nets are sampled
 at the rising edge of its clock, so an unknown shorter than a clock period on
 an output pin can be missed between edges.
+
+## Rerun after the two reset fixes
+
+Commit a29e69e clears the receiver's lock synchronizer while its PLL is
+unlocked and the transmitter's gearbox tail at reset. The rerun on an export
+of that commit still fails with the same counts. The clock-alive bits of links
+2 and 3 are now known, and those of links 0 and 1 stay unknown, because their
+lock input is tied low and their synchronizer has no reset, so its first two
+cycles are unknown and the elaborated multiplexer keeps the activity divider
+unknown. The single unknown sample of `out_data` at 8.398 µs remains, and its
+source is not traced yet.
+
+```
+four_state: dut.link_state first unknown at 8.411 us (000011xx00000000)
+four_state: out_data unknown in 1 samples
+125395 passed, 1869 failed
+```
