@@ -4,7 +4,11 @@
 LOCKSTEP_REFERENCE ?= HEAD~1
 LOCKSTEP_CANDIDATE ?= HEAD
 
-.PHONY: lockstep
+.PHONY: lockstep lockstep-recorded
 
 lockstep:
 	scripts/lockstep.sh $(LOCKSTEP_REFERENCE) $(LOCKSTEP_CANDIDATE) $(BUILD)
+
+# The two runs recorded with the aligner area cuts, rebuilt from their revisions
+lockstep-recorded:
+	scripts/lockstep_recorded.sh 8ca3b35 55d05cd $(BUILD)

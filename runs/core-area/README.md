@@ -116,9 +116,9 @@ the close through the switch's free-slot test into a slot's cursor load.
 aligner 19, aligner rules 7). Two lockstep runs compared every output in
 every cycle against the RTL before the change. They were first run with a
 wrapper kept outside the repository. The wrapper and the switch bench are now
-in `tb/lockstep/`, and `make lockstep` (`scripts/lockstep.sh`) rebuilds both
-runs from the two revisions, the buffers and switch of `8ca3b35` against the
-aligner of `55d05cd`. That rerun gave the same figures as the first one:
+in `tb/lockstep/`, and `make lockstep-recorded`
+(`scripts/lockstep_recorded.sh`) rebuilds both runs from the two revisions,
+the buffers and switch of `8ca3b35` against the aligner of `55d05cd`. That rerun gave the same figures as the first one:
 
 * the aligner and switch, with the old sort buffer, chip FIFO, block RAM,
   queue and switch beside the new ones, under the stimulus of both aligner
