@@ -29,11 +29,7 @@ module aligner_switch
 
   output logic [15:0]            link_state,
   output logic [255:0][4:0]      counter_step,
-  output logic [SLOTS-1:0][4:0]  slot_queue_depth,
-  input  logic                   counter_read,
-  input  logic [5:0]             counter_address,
-  output logic                   counter_valid,
-  output logic [31:0]            counter_data
+  output logic [SLOTS-1:0][4:0]  slot_queue_depth
 );
 
   logic                             desc_valid;
@@ -67,11 +63,7 @@ module aligner_switch
     .stall_limit       (stall_limit),
     .link_state        (link_state),
     .counter_step      (counter_step),
-    .slot_queue_depth  (slot_queue_depth),
-    .counter_read      (counter_read),
-    .counter_address   (counter_address),
-    .counter_valid     (counter_valid),
-    .counter_data      (counter_data)
+    .slot_queue_depth  (slot_queue_depth)
   );
 
   switch #(

@@ -31,11 +31,7 @@ module event_aligner
 
   output logic [15:0]                      link_state,
   output logic [255:0][4:0]                counter_step,
-  output logic [SLOTS-1:0][4:0]            slot_queue_depth,
-  input  logic                             counter_read,
-  input  logic [5:0]                       counter_address,
-  output logic                             counter_valid,
-  output logic [31:0]                      counter_data
+  output logic [SLOTS-1:0][4:0]            slot_queue_depth
 );
 
   // Local time from the timing unit
@@ -398,38 +394,5 @@ module event_aligner
       counter_step['h09] <= 5'(closed_backstop);
     end
   end
-
-  // Own counter bank, read by address
-  // Link l uses addresses 11 l to 11 l + 10 (LATE_HITS, DROPS_CLOCK, DROPS_CODE,
-  // DROPS_ALIGN, DROPS_PROTOCOL, DROPS_STALL, DROPS_RESET, SP_WORDS, EE_WORDS,
-  // REJOINS, DROPS_OVERFLOW), then follow SP_EMPTY (44), SP_OVERFLOW (45),
-  // EVENTS_CLOSED (46), EVENTS_NO_LINK (47) and BACKSTOP_CLOSES (48).
-  localparam int LINK_COUNTERS = 11;
-  localparam int COUNTERS = LINK_COUNTERS * LINKS + 5;
-
-  logic [COUNTERS-1:0][4:0] step;
-
-  always_comb begin
-    for (int l = 0; l < LINKS; l++)
-      for (int k = 0; k < LINK_COUNTERS; k++)
-        step[LINK_COUNTERS*l + k] = counter_step[LINK_BASE + LINK_STRIDE*l + 3 + k];
-    step[LINK_COUNTERS*LINKS] = counter_step['h04];
-    step[LINK_COUNTERS*LINKS + 1] = counter_step['h05];
-    step[LINK_COUNTERS*LINKS + 2] = counter_step['h07];
-    step[LINK_COUNTERS*LINKS + 3] = counter_step['h08];
-    step[LINK_COUNTERS*LINKS + 4] = counter_step['h09];
-  end
-
-  counter_bank #(
-    .COUNTERS(COUNTERS)
-  ) counters (
-    .clk         (clk),
-    .rst         (rst),
-    .step        (step),
-    .read        (counter_read),
-    .read_address(counter_address),
-    .read_valid  (counter_valid),
-    .read_data   (counter_data)
-  );
 
 endmodule

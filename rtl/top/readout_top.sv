@@ -295,11 +295,7 @@ module readout_top
     .sp                (sp),
     .link_state        (link_state),
     .counter_step      (counter_step),
-    .slot_queue_depth  (slot_queue_depth),
-    .counter_read      (1'b0),
-    .counter_address   ('0),
-    .counter_valid     (),
-    .counter_data      ()
+    .slot_queue_depth  (slot_queue_depth)
   );
 
   // Engine slots

@@ -25,11 +25,7 @@ module aligner_switch
   output sp_t [SLOTS-1:0]        sp,
   output logic [15:0]            link_state,
   output logic [255:0][4:0]      counter_step,
-  output logic [SLOTS-1:0][4:0]  slot_queue_depth,
-  input  logic                   counter_read,
-  input  logic [5:0]             counter_address,
-  output logic                   counter_valid,
-  output logic [31:0]            counter_data
+  output logic [SLOTS-1:0][4:0]  slot_queue_depth
 );
 
   logic                    r_record_ready;
@@ -42,20 +38,18 @@ module aligner_switch
   logic [15:0]             r_link_state;
   logic [255:0][4:0]       r_counter_step;
   logic [SLOTS-1:0][4:0]   r_slot_queue_depth;
-  logic                    r_counter_valid;
-  logic [31:0]             r_counter_data;
 
   aligner_switch_candidate candidate (.*);
 
+  // A reference from before the aligner's counter bank was removed keeps its
+  // read port, which is left unconnected
   aligner_switch_reference reference (
     .clk(clk), .rst(rst), .record_valid(record_valid), .record_ready(r_record_ready), .record(record),
     .word_valid(word_valid), .word_ready(r_word_ready), .word(word), .aligned(aligned),
     .clock_alive(clock_alive), .core_reset_request(r_core_reset_request), .flip(flip),
     .stall_limit(stall_limit), .ev_valid(r_ev_valid), .ev_ready(ev_ready), .ev(r_ev),
     .sp_valid(r_sp_valid), .sp_ready(sp_ready), .sp(r_sp), .link_state(r_link_state),
-    .counter_step(r_counter_step), .slot_queue_depth(r_slot_queue_depth),
-    .counter_read(counter_read), .counter_address(counter_address),
-    .counter_valid(r_counter_valid), .counter_data(r_counter_data));
+    .counter_step(r_counter_step), .slot_queue_depth(r_slot_queue_depth));
 
   longint cycles = 0;
   longint sps = 0;
@@ -66,14 +60,12 @@ module aligner_switch
     sps <= sps + $countones(sp_valid & sp_ready);
     if (record_ready !== r_record_ready || word_ready !== r_word_ready
         || core_reset_request !== r_core_reset_request || ev_valid !== r_ev_valid
-        || sp_valid !== r_sp_valid || link_state !== r_link_state || counter_valid !== r_counter_valid)
-      $fatal(1, "lockstep: control outputs differ at cycle %0d (record_ready %b/%b word_ready %b/%b reset %b/%b ev_valid %b/%b sp_valid %b/%b link_state %h/%h counter_valid %b/%b)",
+        || sp_valid !== r_sp_valid || link_state !== r_link_state)
+      $fatal(1, "lockstep: control outputs differ at cycle %0d (record_ready %b/%b word_ready %b/%b reset %b/%b ev_valid %b/%b sp_valid %b/%b link_state %h/%h)",
              cycles, record_ready, r_record_ready, word_ready, r_word_ready, core_reset_request, r_core_reset_request,
-             ev_valid, r_ev_valid, sp_valid, r_sp_valid, link_state, r_link_state, counter_valid, r_counter_valid);
+             ev_valid, r_ev_valid, sp_valid, r_sp_valid, link_state, r_link_state);
     if (counter_step !== r_counter_step || slot_queue_depth !== r_slot_queue_depth)
       $fatal(1, "lockstep: counter steps or slot queue depths differ at cycle %0d", cycles);
-    if (counter_valid && counter_data !== r_counter_data)
-      $fatal(1, "lockstep: counter data differs at cycle %0d", cycles);
     for (int k = 0; k < SLOTS; k++) begin
       if (ev_valid[k] && ev[k] !== r_ev[k])
         $fatal(1, "lockstep: descriptor of slot %0d differs at cycle %0d", k, cycles);

@@ -53,10 +53,6 @@ module aligner_tb;
   logic [15:0]            link_state;
   logic [255:0][4:0]      counter_step;
   logic [SLOTS-1:0][4:0]  slot_queue_depth;
-  logic                   counter_read = 1'b0;
-  logic [5:0]             counter_address = '0;
-  logic                   counter_valid;
-  logic [31:0]            counter_data;
 
   // Counter values read back at the end
   logic [LINKS-1:0][31:0] late_hits;
@@ -95,11 +91,7 @@ module aligner_tb;
     .sp                (sp),
     .link_state        (link_state),
     .counter_step      (counter_step),
-    .slot_queue_depth  (slot_queue_depth),
-    .counter_read      (counter_read),
-    .counter_address   (counter_address),
-    .counter_valid     (counter_valid),
-    .counter_data      (counter_data)
+    .slot_queue_depth  (slot_queue_depth)
   );
 
   // Cases and errors
@@ -132,6 +124,38 @@ module aligner_tb;
     if (case_errors[name] < 8)
       $display("  error in '%s': %s", name, message);
     case_errors[name] = case_errors[name] + 1;
+  endfunction
+
+  // Sum the counter steps by register index, as the core register block does
+  // The aligner steps LATE_HITS to DROPS_OVERFLOW of link l at 0x13 + 16 l to
+  // 0x1D + 16 l and the globals 0x04, 0x05, 0x07, 0x08 and 0x09, and must leave
+  // every other index at zero.
+  longint step_total [256];
+
+  function automatic bit aligner_index(input int index);
+    if (index == 'h04 || index == 'h05 || (index >= 'h07 && index <= 'h09))
+      return 1'b1;
+    return index >= 'h10 && index < 'h10 + 16 * LINKS && index % 16 >= 3 && index % 16 <= 13;
+  endfunction
+
+  always @(posedge clk)
+    for (int index = 0; index < 256; index++)
+      if (rst) begin
+        step_total[index] = 0;
+      end else begin
+        if (!aligner_index(index) && counter_step[index] != '0)
+          fail("counter steps", $sformatf("index 0x%02x stepped by %0d, which the aligner does not count", index, counter_step[index]));
+        step_total[index] += longint'(counter_step[index]);
+      end
+
+  // Give a counter's total by its place in the aligner's former bank: link l's
+  // LATE_HITS to DROPS_OVERFLOW at 11 l to 11 l + 10, then SP_EMPTY,
+  // SP_OVERFLOW, EVENTS_CLOSED, EVENTS_NO_LINK and BACKSTOP_CLOSES
+  function automatic longint counter_total(input int index);
+    int globals [5] = '{'h04, 'h05, 'h07, 'h08, 'h09};
+    if (index < 11 * LINKS)
+      return step_total['h10 + 16 * (index / 11) + 3 + index % 11];
+    return step_total[globals[index - 11 * LINKS]];
   endfunction
 
   // Name the case that owns an event
@@ -664,19 +688,12 @@ module aligner_tb;
     if (depth_most == 0)
       fail("slot queue depths", "no event ever waited for its slot under back-pressure");
 
-    // Read the counters through the bank's port once the pending counts have been swept in
+    // Take the counters from the summed steps
     repeat (200) @(negedge clk);
     drops_marker = '0;
     for (int index = 0; index < 11 * LINKS + 5; index++) begin
       logic [31:0] value;
-      counter_address = 6'(index);
-      counter_read = 1'b1;
-      do begin
-        @(negedge clk);
-        #1;
-      end while (!counter_valid);
-      value = counter_data;
-      counter_read = 1'b0;
+      value = 32'(counter_total(index));
       if (index < 11 * LINKS) begin
         case (index % 11)
           0: late_hits[index / 11] = value;
@@ -697,7 +714,6 @@ module aligner_tb;
           default: backstop_closes = value;
         endcase
       end
-      @(negedge clk);
     end
 
     // Counters and drop times
