@@ -614,6 +614,7 @@ module aligner_tb;
     add_case("normal traffic");
     add_case("slot order and back-pressure");
     add_case("slot queue depths");
+    add_case("counter steps");
 
     for (int l = 0; l < LINKS; l++) begin
       rx_state[l] = RX_RESET;
