@@ -469,13 +469,11 @@ word at the pins, against 8 µs.
      - ``FLYWHEEL`` 0 and a lost BX reset. Every link is dropped with a
        protocol error, as before the flywheel.
      - R7
-     - a listed miss at 8fbc631 with the FTYPE rule of the Interface
-       document (section Event close), 11,125 checks and every event equal.
-       The four drops come 255 to 265 ns after their causes. Every event
-       after them closes with no link, and the image closes the last 6 of
-       them after the end of the stimulus, so ``EVENTS_NO_LINK`` reads 4,055
-       at the end against the model's 4,061. The case passes (11,126
-       checks) when ``EVENTS_NO_LINK`` is judged over the same span as
+     - passes with the FTYPE rule of the Interface document (section Event
+       close), 11,132 checks. The four drops come 255 to 265 ns after their
+       causes. Every event after them closes with no link, and the image
+       closes the last 6 of them after the end of the stimulus, so
+       ``EVENTS_NO_LINK`` is judged over the same span after the end as
        ``EVENTS_CLOSED``. Before the rule, 43 events that every link covered
        left with FTYPE 1 where the model gave 0, because the image closed
        them after the last drop.
@@ -667,7 +665,7 @@ of a core counter must equal the sum of the steps that entered the core
 register block up to the cycle in which the read arrived, and the model is
 compared with the read less the steps counted after the stimulus ended. The
 model counts the words and events up to its last BX with its own receiver
-latency, so for ``EVENTS_CLOSED``, ``EVICTIONS``, ``SP_WORDS``,
+latency, so for ``EVENTS_CLOSED``, ``EVENTS_NO_LINK``, ``EVICTIONS``, ``SP_WORDS``,
 ``EE_WORDS``, ``SLOT_EVENTS``, ``SLOT_CLUSTERS`` and ``SLOT_EVICTIONS`` the
 image must hold exactly the model's value at some time from 1 µs before the
 end of the stimulus (the longest way from the pins to the aligner) to 9.6 µs

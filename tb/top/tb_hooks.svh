@@ -565,8 +565,8 @@
         end
 
   function automatic bit is_tail_counter(input string name);
-    return name == "EVENTS_CLOSED" || name == "SP_WORDS" || name == "EE_WORDS" || name == "EVICTIONS"
-        || name == "SLOT_EVENTS" || name == "SLOT_CLUSTERS" || name == "SLOT_EVICTIONS";
+    return name == "EVENTS_CLOSED" || name == "EVENTS_NO_LINK" || name == "SP_WORDS" || name == "EE_WORDS"
+        || name == "EVICTIONS" || name == "SLOT_EVENTS" || name == "SLOT_CLUSTERS" || name == "SLOT_EVICTIONS";
   endfunction
 
   // Set the tail targets from the model's counter file
