@@ -59,7 +59,7 @@ module event_close
   localparam int QUEUE_BITS = DESC_QUEUE_LOG2 + 1;
 
   logic                 started;
-  logic [BXID_BITS-1:0] previous_bxid;
+  logic [BXID_BITS-1:0] following_bxid;
   logic [SEQ_BITS-1:0]  lead;
   logic                 close;
   logic                 read_valid;
@@ -99,27 +99,37 @@ module event_close
   logic [LINKS-1:0] range_over;
   logic [LINKS-1:0] old_over;
 
+  // Move the flags over a cycle after a join, off the join's own path. In
+  // that cycle the registers still hold the range that just became old, so
+  // the flags of both ranges are taken from them.
+  logic [LINKS-1:0] joined_last;
+  logic [LINKS-1:0] from_passed_now;
+  logic [LINKS-1:0] old_from_passed_now;
+  logic [LINKS-1:0] range_over_now;
+  logic [LINKS-1:0] old_over_now;
+
+  assign from_passed_now = from_passed & ~joined_last;
+  assign old_from_passed_now = (from_passed & joined_last) | (old_from_passed & ~joined_last);
+  assign range_over_now = range_over & ~joined_last;
+  assign old_over_now = (range_over & joined_last) | (old_over & ~joined_last);
+
   always_ff @(posedge clk) begin
+    if (rst)
+      joined_last <= '0;
+    else
+      joined_last <= joined;
+
     for (int l = 0; l < LINKS; l++) begin
-      logic from_step;
-      logic over_now;
-      from_step = close && close_seq == live_from[l];
-      over_now = !live[l] && seq_after(close_seq, covered[l]);
       if (rst) begin
         from_passed[l] <= 1'b0;
         old_from_passed[l] <= 1'b0;
         range_over[l] <= 1'b0;
         old_over[l] <= 1'b0;
-      end else if (joined[l]) begin
-        from_passed[l] <= 1'b0;
-        old_from_passed[l] <= from_passed[l] || from_step;
-        range_over[l] <= 1'b0;
-        old_over[l] <= range_over[l] || over_now;
       end else begin
-        from_passed[l] <= from_passed[l] || from_step;
-        old_from_passed[l] <= old_from_passed[l] || (close && close_seq == old_from[l]);
-        range_over[l] <= range_over[l] || over_now;
-        old_over[l] <= old_over[l] || seq_after(close_seq, old_covered[l]);
+        from_passed[l] <= from_passed_now[l] || (close && close_seq == live_from[l]);
+        old_from_passed[l] <= old_from_passed_now[l] || (close && close_seq == old_from[l]);
+        range_over[l] <= range_over_now[l] || (!live[l] && seq_after(close_seq, covered[l]));
+        old_over[l] <= old_over_now[l] || seq_after(close_seq, old_covered[l]);
       end
     end
   end
@@ -138,16 +148,16 @@ module event_close
       logic in_range_now;
       logic in_range_next;
 
-      counts_now = from_passed[l] || close_seq == live_from[l];
+      counts_now = from_passed_now[l] || close_seq == live_from[l];
       counts_next = counts_now || live_from[l] == close_next;
-      covers_now = !range_over[l] && seq_at_or_after(covered[l], close_seq);
+      covers_now = !range_over_now[l] && seq_at_or_after(covered[l], close_seq);
       covers_next = covers_now && covered[l] != close_seq;
       in_range_now = range_valid[l] && counts_now && covers_now;
       in_range_next = range_valid[l] && counts_next && covers_next;
-      old_now = (old_from_passed[l] || close_seq == old_from[l])
-                && !old_over[l] && seq_at_or_after(old_covered[l], close_seq);
-      old_next = (old_from_passed[l] || close_seq == old_from[l] || old_from[l] == close_next)
-                 && !old_over[l] && seq_at_or_after(old_covered[l], close_seq) && old_covered[l] != close_seq;
+      old_now = (old_from_passed_now[l] || close_seq == old_from[l])
+                && !old_over_now[l] && seq_at_or_after(old_covered[l], close_seq);
+      old_next = (old_from_passed_now[l] || close_seq == old_from[l] || old_from[l] == close_next)
+                 && !old_over_now[l] && seq_at_or_after(old_covered[l], close_seq) && old_covered[l] != close_seq;
 
       counts_now_flag[l] <= live[l] && counts_now;
       counts_next_flag[l] <= live[l] && counts_next;
@@ -233,7 +243,9 @@ module event_close
       first_open <= 1'b0;
   end
 
-  assign bxid = (epoch_start || previous_bxid == LAST_BXID) ? '0 : previous_bxid + 1'b1;
+  // Keep the BXID after the last closed one ready, so the epoch test, which
+  // arrives late from the close pointer, only selects between it and zero
+  assign bxid = epoch_start ? '0 : following_bxid;
 
   for (genvar l = 0; l < LINKS; l++) begin : pop
     assign cover_pop[l] = close && cover_valid[l] && cover_seq[l] == close_seq;
@@ -244,14 +256,14 @@ module event_close
       started <= 1'b0;
       close_seq <= '0;
       close_next <= '0;
-      previous_bxid <= '0;
+      following_bxid <= BXID_BITS'(1);
       lead <= '0;
       closed_last <= 1'b0;
     end else if (init) begin
       started <= 1'b1;
       close_seq <= init_seq;
       close_next <= init_seq + 1'b1;
-      previous_bxid <= init_bxid == '0 ? LAST_BXID : init_bxid - 1'b1;
+      following_bxid <= init_bxid;
       lead <= '0;
       closed_last <= 1'b0;
     end else begin
@@ -260,7 +272,8 @@ module event_close
       if (close) begin
         close_seq <= close_next;
         close_next <= close_next + 1'b1;
-        previous_bxid <= bxid;
+        following_bxid <= epoch_start ? BXID_BITS'(1)
+                          : (following_bxid == LAST_BXID) ? '0 : following_bxid + 1'b1;
       end
     end
   end
