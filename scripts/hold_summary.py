@@ -21,14 +21,18 @@ DATABASE_CELLS = {
 # Flip-flop ports with their own hold time in SLOGICB
 FLOP_PORTS = {"DI": ("DI0", "DI1"), "M": ("M0", "M1"), "CE": ("CE",), "LSR": ("LSR",)}
 
+# Cells whose nextpnr ports carry the database's pin names, so each port takes its own hold time
+PIN_NAMED = ("DP16KD", "MULT18X18D", "IOLOGIC", "SIOLOGIC")
+
 
 def load_hold_times(path):
     with open(path) as handle:
         database = json.load(handle)
     worst = {}
-    by_pin = {}
+    pin_hold = {}
     for kind, prefixes in DATABASE_CELLS.items():
         values = []
+        by_pin = pin_hold.setdefault(kind, {})
         for name, entries in database.items():
             if not name.startswith(prefixes):
                 continue
@@ -36,17 +40,17 @@ def load_hold_times(path):
                 if entry.get("type") == "SetupHold":
                     hold = max(entry["hold"]) / 1000.0
                     values.append(hold)
-                    if kind == "TRELLIS_FF" and isinstance(entry.get("pin"), str):
+                    if isinstance(entry.get("pin"), str):
                         by_pin[entry["pin"]] = max(by_pin.get(entry["pin"], 0.0), hold)
         if not values:
             sys.exit("hold_summary: no hold times for %s in %s" % (kind, path))
         worst[kind] = max(values)
     flop = {}
     for port, pins in FLOP_PORTS.items():
-        if not all(pin in by_pin for pin in pins):
+        if not all(pin in pin_hold["TRELLIS_FF"] for pin in pins):
             sys.exit("hold_summary: no hold time for flip-flop port %s in %s" % (port, path))
-        flop[port] = max(by_pin[pin] for pin in pins)
-    return worst, flop
+        flop[port] = max(pin_hold["TRELLIS_FF"][pin] for pin in pins)
+    return worst, flop, pin_hold
 
 
 def main():
@@ -54,10 +58,13 @@ def main():
     parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
     parser.add_argument("clock_delays", help="JSON written by flow/clock_delays.py after routing")
     parser.add_argument("--database", default=DATABASE)
+    # Primary clock skew (0.30 ns, assumed) and the spread of the shortest data routes (0.05 ns, assumed), which
+    # nextpnr leaves out, so every clock must keep this much
+    parser.add_argument("--margin", type=float, default=0.35, help="smallest worst slack accepted, ns")
     args = parser.parse_args()
 
     try:
-        worst_hold, flop_hold = load_hold_times(args.database)
+        worst_hold, flop_hold, pin_hold = load_hold_times(args.database)
         with open(args.report) as handle:
             nets = json.load(handle)["detailed_net_timings"]
         with open(args.clock_delays) as handle:
@@ -84,8 +91,12 @@ def main():
                 unknown += 1
                 print("hold_summary: %s (%s) has no clock pin on %s" % (endpoint["cell"], cell["type"], clock_net))
                 continue
-            hold = flop_hold.get(endpoint["port"], worst_hold["TRELLIS_FF"]) if cell["type"] == "TRELLIS_FF" \
-                else worst_hold[cell["type"]]
+            if cell["type"] == "TRELLIS_FF":
+                hold = flop_hold.get(endpoint["port"], worst_hold["TRELLIS_FF"])
+            elif cell["type"] in PIN_NAMED:
+                hold = pin_hold[cell["type"]].get(endpoint["port"], worst_hold[cell["type"]])
+            else:
+                hold = worst_hold[cell["type"]]
             slack = endpoint["delay"][0] - max(ports) - hold
             entry = clocks.setdefault(clock_net, [float("inf"), "", 0])
             entry[2] += 1
@@ -95,15 +106,16 @@ def main():
 
     failed = unknown
     for clock_net, (slack, where, count) in sorted(clocks.items()):
-        verdict = "ok  " if slack >= 0 else "FAIL"
-        if slack < 0:
+        verdict = "ok  " if slack >= args.margin else "FAIL"
+        if slack < args.margin:
             failed += 1
         print("hold_summary: %s %-34s worst %6.3f ns over %6d endpoints at %s" % (
             verdict, clock_net[:34], slack, count, where[:70]))
     if not clocks:
         print("hold_summary: the report has no same-clock endpoint")
         failed += 1
-    print("%d passed, %d failed" % (len(clocks) - sum(1 for value in clocks.values() if value[0] < 0), failed))
+    print("hold_summary: a clock passes with a worst slack of %.2f ns or more" % args.margin)
+    print("%d passed, %d failed" % (len(clocks) - sum(1 for value in clocks.values() if value[0] < args.margin), failed))
     sys.exit(1 if failed else 0)
 
 
