@@ -88,19 +88,22 @@ module reorder
     end
   end
 
-  // Find the oldest head once every slot has one
+  // Find the oldest head once every slot has one, over two cycles. While
+  // the rotation is out of step nothing pops the slots, and a full register
+  // takes no new summary, so the heads stay put until the search is done.
   function automatic logic earlier(input logic [15:0] first, input logic [15:0] second);
     return 1'((first - second) >> 15);
   endfunction
 
+  logic [1:0] low_pair;
+  logic [1:0] high_pair;
   logic [1:0] oldest;
+  logic [1:0] heads_still;
 
-  always_comb begin
-    logic [1:0] low_pair;
-    logic [1:0] high_pair;
-    low_pair = earlier(near_summary[1].seq, near_summary[0].seq) ? 2'd1 : 2'd0;
-    high_pair = earlier(near_summary[3].seq, near_summary[2].seq) ? 2'd3 : 2'd2;
-    oldest = earlier(near_summary[high_pair].seq, near_summary[low_pair].seq) ? high_pair : low_pair;
+  always_ff @(posedge clk) begin
+    low_pair <= earlier(near_summary[1].seq, near_summary[0].seq) ? 2'd1 : 2'd0;
+    high_pair <= earlier(near_summary[3].seq, near_summary[2].seq) ? 2'd3 : 2'd2;
+    oldest <= earlier(near_summary[high_pair].seq, near_summary[low_pair].seq) ? high_pair : low_pair;
   end
 
   // Decision pipeline. An event is taken at most every third cycle, so the
@@ -159,6 +162,12 @@ module reorder
     near_pop[slot] = take;
   end
 
+  // Count the cycles with every head present while out of step
+  always_ff @(posedge clk) begin
+    if (rst || synced || !(&near_valid)) heads_still <= '0;
+    else if (heads_still != 2'd2) heads_still <= heads_still + 2'd1;
+  end
+
   // Rotation
   always_ff @(posedge clk) begin
     order_error_pulse <= 1'b0;
@@ -169,7 +178,7 @@ module reorder
       expected_seq <= '0;
     end else if (!synced) begin
       settled <= 1'b0;
-      if (&near_valid) begin
+      if (heads_still == 2'd2) begin
         slot <= oldest;
         expected_seq <= near_summary[oldest].seq;
         synced <= 1'b1;
