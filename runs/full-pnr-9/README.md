@@ -58,6 +58,16 @@ two ends of the worst tx path lie within 10 tiles. The receive clocks gained
 16 to 22 MHz in the best seed, but the re-encode still shows on receiver 2 with about 2 ns
 of logic, because the decode stage is spread over several tiles.
 
+## Fix
+
+The oldest-head search is only needed while the rotation is out of step,
+and then nothing pops the slots, so it can take several cycles. It now runs
+over two registered stages, and the rotation takes its result once every
+head has stayed for two cycles (commit d55f8a7). Out of context the encoder
+reaches 187.3, 202.3 and 207.2 MHz against 200, where the summary registers
+alone gave 135.0, 140.0 and 141.2 MHz. The out-of-context runs before the
+summary registers did not time this path, because the summaries were ports.
+
 ## Hold
 
 Worst hold slack per clock in ns, from `scripts/hold_summary.py` as
