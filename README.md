@@ -17,19 +17,26 @@ It lints the RTL, runs the unit testbenches, the bit-exact model's unit tests
 and cases, every top-level testbench case against the model, synthesizes and
 packs the whole image, checks every clock crossing of the netlist, and plants
 the bugs of `tests/planted/table.csv` in copies of the tree, each of which a
-check must catch. It ends with a line `N passed, N failed` over its steps.
+check must catch. The steps run six at a time (`scripts/ci_run.py`, each with
+its log under `build/ci`), and `make ci-serial` runs them one after another.
+It ends with a line `N passed, N failed` over its steps.
 
-The full-size runs are make targets outside CI:
+The full-size runs and the release checks are make targets outside CI:
 
 | Target | What it does |
 |---|---|
 | `make pnr` | place and route with the committed seed (`flow/seed`) |
-| `make release` | seeds 1 to 4 side by side, the clock summary, the crossing delay bounds and the bitstream |
+| `make release` | seeds 1 to 4 side by side, the clock summary, the crossing delay bounds, the hold summary and the bitstream |
+| `make coverage` | line coverage of the RTL over every image case |
+| `make gate-smoke` | the baseline case on the synthesized netlist |
+| `make four-state` | a short four-state Icarus run of the image after reset |
+| `make rate-run` | full-length image runs at the full generated rate |
 | `make model-efficiency` | clustering efficiency of the model over 100,000 generated events |
 | `make model-rate` | queues, backlog and latency of the model at the stated clocks |
 | `make model` | the two Murphi models of the ordering protocols (needs the Debian package rumur) |
 | `make stub-pnr` | the stub image with every port pinned, placed and routed |
-| `make core-ooc`, `engine-ooc`, `link-ooc` | each unit alone, out of context, a third above its clock |
+| `make core-ooc`, `engine-ooc`, `link-ooc`, `coreregs-ooc`, `regs-ooc`, `eth-ooc`, `spy-ooc` | each unit alone, out of context, a third above its clock |
+| `make lockstep`, `lockstep-recorded` | the aligner and switch of two revisions compared in every cycle |
 
 ## Documents
 
@@ -61,12 +68,15 @@ The design is described in `doc/`, as reStructuredText:
 ## Status
 
 The figures below come from the runs named in each row, made on 2026-12-21
-at the commits their records name. The RTL of the fourth full run is commit
-c789f16, and the image has since changed only in one register on the status
-lights. The spy capture with its SDRAM controller, Ethernet with the register
-bus, and the monitor counters are not built yet. Their pins are placed and held
-safe: the SDRAM has its clock running with CKE low and the chip deselected,
-and the PHY is held in reset.
+at the commits their records name. Every unit of the requirements is in
+`readout_top`: the four link receivers, the timing unit with the fast-command
+protection, the aligner and switch, eight engine slots, the encoder and two
+transmitters, the spy capture with its SDRAM controller, Ethernet with the
+register bus, and the core registers with the monitor counters. The image
+testbench reaches it only through its pins: registers, domain resets,
+counters and spy readback go over RGMII, and the SDRAM is a device model on
+the memory pins. At commit b374286, `.ci/run` passed all 36 steps
+of `make ci` in 9 min 22 s in a clean clone with an empty HOME.
 
 ### Met
 
@@ -74,17 +84,21 @@ and the PHY is held in reset.
 |---|---|---|
 | Clusters found on the generated events at the full rate, 99% or more | 99.632% over 100,000 events with 4 matrices and 6 labels | `runs/model-efficiency` |
 | SP rate of the generated events, 160 M SP/s | 3.9869 SP per BX (159.5 M SP/s), within one standard error | `runs/model-efficiency` |
-| Every slot queue and the output backlog bounded, no healthy link stalled, every event within 8 µs (model) | slot queues at most 15 events, 0 stall drops, longest latency 3.83 µs, 7.63 µs at one cluster per SP | `runs/model-rate` |
-| Output link load at one cluster per SP within capacity | 98.1% | `runs/model-rate` |
+| Every slot queue and the output backlog bounded, every event within 8 µs (model) | slot queues at most 15 events, 0 stall drops, longest latency 3.83 µs, 7.63 µs at one cluster per SP | `runs/model-rate` |
+| Stated rates in full-length image runs | 159.7 M SP/s in over 98,448 BX with 4.78 µs worst latency; 199.5 M words/s out of 210 M at one cluster per SP with 3.89 µs; no link dropped | `runs/rate-run` |
 | Ordering protocols model-checked | close protocol and slot pipeline pass; the rejoin fault they found is fixed | `make model`, Protocol checks document |
 | Every port pinned with bank and I/O standard | 117 ports, checked against the device database | `make pins-check` |
-| Stub image with the real clocking and I/O cells placed and routed | every clock met on seeds 1 to 4, bitstream packed | `runs/stub-pnr` |
-| RTL bit-exact with the model on the top-level cases | 19 of 20 cases pass, every output word compared | `runs/tb-top` |
-| Event latency at the pins under 8 µs in the cases | longest 5.26 µs | `runs/tb-top` |
-| Link drop seen within 1 µs in the cases | longest 485 ns (lane slip) | `runs/tb-top` |
-| Every clock crossing synchronized | 15 through synchronizers, 6 through Gray-pointer FIFO memories, none unsynchronized in the synthesized netlist | `make cdc` |
-| The whole image synthesizes and packs | 41,034 LUT4, 5,351 CCU2C, 31,324 FF, 100 DP16KD, 16 MULT18X18D, 73% of COMB cells | `make synth pack`, `runs/full-pnr-3` |
-| Planted bugs caught | 5 of 5 active faults, one in the pin constraints | `make planted` |
+| RTL bit-exact with the model on the image cases | 38 of 39 cases pass, every output word, the spy readback and the counters compared; the one listed miss is below | `make tb-test`, `runs/integ-image` |
+| Link drop within 1 µs, also behind a held receiver FIFO | 203 to 473 ns, 208 ns behind 134 queued words | `runs/tb-top-drop-notice` |
+| One bit error on the fast-command line costs no link an epoch | no command created or moved over 49,395 single-bit errors and a product automaton of any stream; a lost orbit BX reset is replaced by the flywheel in all six field cases | `make model-test core-test`, cases `fc_*` |
+| Drop causes counted apart | code, alignment, clock, protocol, stall, reset and overflow drops per link | aligner rules bench, image cases |
+| Every clock crossing synchronized | 33 through synchronizers, 9 through Gray-pointer FIFO memories, 8 register crossings, none unsynchronized in the synthesized netlist | `make cdc` |
+| The whole image synthesizes and packs | 52,346 LUT4, 7,314 CCU2C, 41,989 FF, 126 DP16KD, 988 LUT RAM, 16 MULT18X18D; 78,516 logic cells packed, 93% of the device | `make synth pack` |
+| Every crossing bounded in the routed delays | 49 crossings within the shorter period of their two clocks on each of four seeds | `runs/full-pnr-9` |
+| The routed complete image packs into a bitstream | seed 1, although its clocks are not met | `runs/full-pnr-9` |
+| Smoke test on the synthesized netlist | the baseline case passes with the same figures as the RTL | `runs/gate-smoke` |
+| Planted bugs caught | 8 of 8 active faults, one in the pin constraints and three in the spy, Ethernet and register bus units | `make planted` |
+| Units alone a third above their clocks | core registers 127.6 to 130.3 MHz (115), register bus 175.4 to 185.7 (166), Ethernet MAC 181.7 to 185.9 (166), spy and SDRAM 191.4 to 194.0 (177), encoder 201.0 to 214.4 (200), transmitter 241.8 and 243.7 (200) | `runs/coreregs-ooc`, `regs-ooc`, `eth-ooc`, `spy-ooc`, `full-pnr-8` |
 
 ### Not met or not run
 
@@ -92,19 +106,22 @@ Every miss, failing test and unbuilt part is in this one list.
 
 | # | Issue | Best figure and cause |
 |---|---|---|
-| 1 | Core clock of the full image, 85.71 MHz | 81.81 MHz (`runs/full-pnr-4`, seed 4). Three attempts: unit pipelining (41 to 81 MHz, `runs/full-pnr-2`), area cuts to 73% of COMB cells (no gain, `runs/full-pnr-3`), and per-unit copies of the die-crossing nets (`runs/full-pnr-4`), which synthesis merged back into one. The worst paths are the local sequence number fanned out to the eight slots and the switch's slot cursors, each about 3 ns of logic and 9 to 10 ns of routing. |
-| 2 | tx clock of the full image, 150 MHz | 97.76 MHz (`runs/full-pnr-4`, seed 3). The worst paths are the tx reset and the framer's column register into the transmitters' disparity logic, mostly routing. |
-| 3 | rx clocks of the full image, 150 MHz | 114 to 143 MHz (`runs/full-pnr-2`, seed 1); later runs are lower. The worst path is a lane's captured bits from the I/O cell to the comma search, which the placer puts 40 to 60 tiles inside the die; a second register stayed by the pin. |
-| 4 | Hold timing | not checked: nextpnr-ecp5 prints no hold analysis, and no other timer runs on the routed image |
-| 5 | Units alone a third above their clocks | aligner with switch 90.8 to 97.7 MHz against 115 (`runs/core-area`); receiver 188 to 198 MHz and encoder 185 to 209 MHz against 200 (`runs/link-ooc`); engine slot tx side 167 to 175 MHz against 200 (`runs/engine-area`). The engine core side and the transmitter meet theirs. |
-| 6 | Area against the plan | aligner with switch about 11,300 LUT4 and 3,100 carry cells against 4,000 LUTs, 25 DP16KD against 20 (`runs/core-area`); eight engine slots about 31,300 COMB against 32,800, 72 DP16KD against 40 (`runs/engine-area`) |
-| 7 | Case `stale_closing_rejoin` | listed miss: 51 late hits in the image against 54 in the model, because the model takes the BX record 50 ns after the bunch clock edge and the image 100 to 108 ns, and three SPs fall in between (`tests/known_misses.txt`) |
-| 8 | Spy capture and SDRAM controller, Ethernet and register bus, monitor counters | not built. Registers and soft resets are nets with default values that the testbench forces. |
-| 9 | Drop causes | the drop marker carries no cause, so code, alignment and reset drops are counted together |
-| 10 | One bit error on the fast-command line | loses a BX reset, and every link then takes a protocol error until the next BX reset (Design review, R7) |
-| 11 | Extra window row of the later release within a tenth of the engine | about 17% by synthesis (`runs/engine-area`), so not met at the chosen sizes (Design review, R8) |
-| 12 | Drop within 1 µs while the aligner holds a link | with the 512-word receiver FIFO a drop marker can wait behind about 150 queued words, about 1.8 µs |
-| 13 | Deadline with fill words | an event cut at age 286 just before a pause can leave up to 0.13 µs after 8 µs (Design review, R11) |
-| 14 | A repeated SP address in one event | its pixels are counted twice in the cluster size and centroid, as the Matrix engine document states |
-| 15 | Release checks not run | line coverage, gate-level smoke test, four-state Icarus run, long Verilator rate runs |
-| 16 | I/O timing | the budgets rest on assumed figures, marked in the I/O timing document; the lane delays (DELAYF) are held at zero with no training |
+| 1 | Core clock of the complete image, 85.71 MHz | 82.95 MHz (`runs/full-pnr-9`, seed 2; 70.11 to 82.95 over four seeds). The image fills 93% of the logic cells. Attempts: unit pipelining (`runs/full-pnr-2`), area cuts to 73% (`runs/full-pnr-3`), per-unit reset and sequence copies kept apart in synthesis and counted in the netlist (`runs/full-pnr-5`, `-9`), and floorplan regions, which do not legalise above about 74% (`runs/full-pnr-6`, `-7`). The worst paths are routing across the die: a matrix engine's label-merge loop (12.3 ns of routing), a slot into the core register block, a reset copy into the aligner's counter steps, and the close's queue. |
+| 2 | tx clock of the complete image, 150 MHz | 107.10 MHz (`runs/full-pnr-9`, seed 1). The worst path is the reorder's oldest-head search, two 16-bit sequence compares in series (3.15 ns of logic, 6.91 ns of routing). The slot-to-reorder path of the eighth run is gone. |
+| 3 | rx clocks of the complete image, 150 MHz | every seed misses at least one receive clock, by 0.35 to 13 MHz; the best seed of each clock reaches 160.6 to 163.5 MHz (`runs/full-pnr-9`). The paths are the receivers' own, 1.7 to 2.0 ns of logic and 4.3 to 5.6 ns of routing. |
+| 4 | Hold | analysed from the routed reports with the 0.35 ns margin of the Pins and clocks document (`make hold`): tx misses it by 23 ps on every seed and core on seed 3, both at a block RAM read address fed from the next flip-flop, and rgmii rx by 8 ps at the `eth_rx_ctl` input register (`runs/full-pnr-9`). nextpnr printed no hold violation. Its analysis does not model the clock tree's own delay, and its delay between related clocks has the wrong sign in the self-test, so the margin is an assumed budget. |
+| 5 | Units alone a third above their clocks | aligner with switch against 115 MHz: 103.4 to 109.2 MHz at run T, 77.9 to 99.3 MHz for the RTL with the later rules (`runs/core-ooc`, now synthesized with `-nowidelut` as the image is); receiver 195.2 to 207.7 MHz against 200 (`runs/full-pnr-8`); engine slot tx side 166.7 to 175.4 MHz against 200, limited by the summary FIFO's block RAM clock-to-out (`runs/engine-area`). |
+| 6 | Area against the plan | the image fills 93% of the logic cells (78,418 TRELLIS_COMB, `runs/full-pnr-9`). Aligner with switch about 22,300 COMB against 4,000 LUTs (`runs/core-ooc`), core registers with the monitor 5,201 COMB against 2,500 (`runs/coreregs-ooc`), Ethernet with the register bus about 4,800 against 2,500 (`runs/eth-ooc`, `runs/regs-ooc`). |
+| 7 | Case `reset_sdram_first_cycle` | listed miss: no register access reaches the spy block in the first sdram cycle after a release, because the bus needs 16 sdram cycles for the next record after a `SOFT_RESET` release, and after a PLL release the clock watch holds accesses until it has seen the clock (cycle 4 at best over 27 attempts). Holding the sdram domain in reset until the watch sees its clock would make the first cycle reachable; it is not built. For bx, core and tx the first cycle is reached after a PLL release, not after a mid-traffic soft reset (`register_no_bunch_clock`). |
+| 8 | `SP_WORDS` and `EE_WORDS` | listed counter misses (`tests/known_counter_misses.txt`): 1 to 3 SP words in `code_error`, `disparity_error`, `held_fifo_drop` and `spy_capture`, one EE in `held_fifo_drop` and `reset_bx`, next to a drop; the cause is not found |
+| 9 | Line coverage, 90% | 87.6% of 4,710 RTL lines over 39 cases, 94.5% without the two generated tables (`runs/coverage`); the reciprocal entries of clusters of 33 pixels and more, and half the isolated hitmaps, are never reached |
+| 10 | Four-state run | the clock-alive bits of links 0 and 1 stay unknown in the elaborated RTL, because their lock synchronizer has no reset, and one sample of `out_data` is unknown at the first frame (`runs/four-state`) |
+| 11 | Counters compared loosely or not at all | `SLOT_SPLITS` and `SLOT_LOST` are upper bounds and `SLOT_LOST` is only compared at 0; `MON_CLUSTERS`, the per-BX counts, `CODE_ERRORS`, `DISPARITY_ERRORS`, `ALIGN_ERRORS` and `SLOT_BUSY` have no model figure; the event and word counters are judged at some time near the end of the stimulus, not at one instant (Verification document) |
+| 12 | Aligner EE cost | an EE costs the aligner about 5 core cycles; EEs every 3 to 5 BX at 60% of the rate made links fall behind in trials, although the interface allows an EE every BX |
+| 13 | Spy readback rate | about 110 ns a word over the register bus, so a full 2^24-word capture reads back in about 1.8 s against the 0.57 s of the line rate |
+| 14 | Fast-command protection after a bx reset | a loss of either of the first two BX reset commands after a reset of the bx domain is not replaced, because the flywheel is armed only by an orbit-aligned command |
+| 15 | Ethernet | the MAC's count of requests dropped for a full receive buffer is not connected to `ETH_DROPPED`, and the UDP checksum of requests is not checked (the frame check covers it) |
+| 16 | Extra window row of the later release within a tenth of the engine | about 17% by synthesis (`runs/engine-area`), so not met at the chosen sizes (Design review, R8) |
+| 17 | A repeated SP address in one event | its pixels are counted twice in the cluster size and centroid, as the Matrix engine document states |
+| 18 | I/O timing | the budgets rest on assumed figures, marked in the I/O timing document; with a tAC of 6.0 ns the SDRAM read setup margin falls to about 0.2 ns; the lane delays (DELAYF) are held at zero with no training |
+| 19 | Held receiver FIFO | the image case `held_fifo_drop` fills 134 of 512 words, not nearly full, because the 160 BX stall limit bounds the hold |
