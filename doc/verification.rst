@@ -192,24 +192,28 @@ an export of that commit and has no record of its own in ``runs/``.
        allow-unconstrained option. The bitstream packs.
      - release
      - ``make pnr-seeds``, ``make bit``
-     - fails in four runs. Best figures: core 81.81 MHz against 85.71 and tx
-       97.76 MHz against 150 (``runs/full-pnr-4`` at c789f16, seeds 2 to 4;
-       seed 1 was not waited for), rx 114 to 143 MHz against 150
-       (``runs/full-pnr-2``). Hold is not checked.
+     - fails on the complete image at 93% of the logic cells
+       (``runs/full-pnr-9`` at 85f0b38, four seeds): core 70.11 to 82.95 MHz
+       against 85.71, tx 99.37 to 107.10 against 150, and each seed misses at
+       least one receive clock (137.01 to 163.53 MHz against 150). The sdram,
+       eth, rgmii rx and bx clocks are met on every seed.
    * - Routed crossing delays
      - The worst routed path of every clock pair is shorter than the period
        of the faster clock.
      - release
      - ``make crossings``
-     - run on seed 1 of the failing image only: all 27 clock pairs within
-       bound, the longest between internal clocks 4.49 ns against 6.67 ns
-       (``runs/full-pnr-2``)
+     - 49 crossings within bound on each of the four seeds of the complete
+       image; paths from input pins are left to the I/O budgets
+       (``runs/full-pnr-9``)
    * - Hold
      - Every clock meets hold in the routed image.
      - release
-     - none
-     - not checked: nextpnr-ecp5 prints no hold analysis, and no other tool
-       is run on the routed image
+     - ``make hold``
+     - fails by 23 ps on tx (every seed) and core (seed 3) at block RAM read
+       addresses, and by 8 ps on rgmii rx at an input register, against the
+       0.35 ns margin of the Pins and clocks document; nextpnr printed no
+       hold violation (``runs/full-pnr-9``). ``make hold-selftest`` shows the
+       summary refusing a late capture clock.
    * - Coverage
      - The top-level testbench covers at least 90% of the RTL's lines.
      - release
