@@ -304,11 +304,16 @@
 
   // sdram reset in mid-traffic by SOFT_RESET bit 7, while a capture of link 0 runs. The release probe then holds
   // the domain in reset by stopping the oscillator, whose PLL then unlocks, because a release by a bus write
-  // leaves about 16 sdram cycles before the next record of the request reaches the domain. The PLL locks again
-  // at the same time after every restart, so each attempt moves the probe by the cycles the previous one missed.
+  // leaves about 16 sdram cycles before the next record of the request reaches the domain.
   localparam int SDRAM_ATTEMPTS = 14;
   localparam int SDRAM_PROBE_READS = 4;
-  localparam longint OSCILLATOR_GRID_FS = 40 * FS_PER_NS;
+  localparam longint OSCILLATOR_PERIOD_FS = 40 * FS_PER_NS;
+
+  // The sdram PLL re-aligns its VCO on every third oscillator edge, so the oscillator is stopped and restarted
+  // on a grid of three periods, and every stop and run takes a whole number of grid steps. The PLL then sees
+  // the same edge count at every restart and locks at the same time after it.
+  localparam longint OSCILLATOR_GRID_FS = 3 * OSCILLATOR_PERIOD_FS;
+  localparam longint OSCILLATOR_STOP_FS = 9 * OSCILLATOR_GRID_FS;
 
   task automatic sdram_reset_case();
     record_t     records[$];
@@ -381,7 +386,7 @@
   endtask
 
   // First sdram cycle after a PLL release. The oscillator stops, its PLL unlocks and holds the sdram domain in
-  // reset, and reads of SPY_CONTROL are sent ahead of the restart. A release by SOFT_RESET cannot serve here,
+  // reset, and reads of SPY_CONTROL are sent around the restart. A release by SOFT_RESET cannot serve here,
   // because the bus spends about 16 sdram cycles on the record after the release write.
   task automatic sdram_first_cycle_case();
     record_t     records[$];
@@ -390,69 +395,149 @@
     bit          ok;
     int          hits;
     int          best;
+    int          last_step;
     longint      probe_delay;
-    longint      sweep_base;
+    longint      oscillator_phase;
+    longint      taken_at[$];
+    bit          taken_in_reset[$];
+    bit          watching;
+    bit          driving;
 
     wait (bus_ready);
     wait_until(48000 * FS_PER_NS);
     best = 0;
-    // Release by the PLL, with the probe moved a cycle at a time
     hits = 0;
+    last_step = 0;
     probe_delay = 0;
+    oscillator_phase = 0;
     for (int attempt = 0; attempt < SDRAM_ATTEMPTS && hits == 0; attempt++) begin
+      longint stop_at;
       longint restart_at;
-      longint first_at;
+      longint send_at;
+      longint before_release;
+      longint after_release;
+      int     step;
       int     cycle;
+      int     timeouts;
+      bit     skip;
       if ($time > origin_fs + stimulus_end_fs - 10000 * FS_PER_NS)
         break;
+
+      // Stop the oscillator on the grid
+      stop_at = ($time / OSCILLATOR_GRID_FS + 1) * OSCILLATOR_GRID_FS + OSCILLATOR_PERIOD_FS / 4;
+      #(stop_at - $time);
       force osc_clk = 1'b0;
-      #(1000 * FS_PER_NS);
-      if (dut.sdram_rst !== 1'b1) begin
-        check_fail_final("the sdram domain is not in reset 1 us after the oscillator stopped");
-        release osc_clk;
-        break;
-      end
-      restart_at = ($time / OSCILLATOR_GRID_FS + 1) * OSCILLATOR_GRID_FS + OSCILLATOR_GRID_FS / 4;
-      #(restart_at - $time);
+      restart_at = stop_at + OSCILLATOR_STOP_FS + oscillator_phase;
+      send_at = restart_at + probe_delay;
       records.delete();
       for (int i = 0; i < SDRAM_PROBE_READS; i++)
         records.push_back(read_record(SPY_CONTROL_ADDRESS));
       port_arrivals[PORT_SDRAM].delete();
       port_watch[PORT_SDRAM] = 1;
-      restart_at += probe_delay < 0 ? -probe_delay : 0;
+      taken_at.delete();
+      taken_in_reset.delete();
+
+      // Keep the edge at which the domain side takes each read, and whether it was in reset then
+      watching = 1;
+      fork
+        while (watching) begin
+          @(posedge dut.bus.sdram_crossing.domain_clk);
+          if (!dut.bus.sdram_crossing.side_rst && !dut.bus.sdram_crossing.active
+              && dut.bus.sdram_crossing.request_at_domain != dut.bus.sdram_crossing.request_seen) begin
+            taken_at.push_back($time);
+            taken_in_reset.push_back(dut.bus.sdram_crossing.domain_rst);
+          end
+        end
+      join_none
+
+      // Run the oscillator from the restart in whole grid steps while the probe is sent, then stop it again for
+      // 1 us and release it onto its own grid. The PLL sees a whole number of grid steps at every restart.
+      driving = 1;
       fork
         begin
-          if (probe_delay < 0)
-            #(-probe_delay);
-          release osc_clk;
+          #(stop_at + 1000 * FS_PER_NS - $time);
+          if (dut.sdram_rst !== 1'b1)
+            check_fail_final("the sdram domain is not in reset 1 us after the oscillator stopped");
         end
         begin
-          if (probe_delay > 0)
-            #(probe_delay);
+          #(restart_at + OSCILLATOR_PERIOD_FS / 4 - $time);
+          while (driving)
+            repeat (3) begin
+              force osc_clk = 1'b1;
+              #(OSCILLATOR_PERIOD_FS / 2);
+              force osc_clk = 1'b0;
+              #(OSCILLATOR_PERIOD_FS / 2);
+            end
+        end
+        begin
+          if (send_at > $time)
+            #(send_at - $time);
           exchange("sdram release by the PLL", records, results, words, ok);
+          driving = 0;
         end
       join
+      #(1000 * FS_PER_NS);
+      #(($time / OSCILLATOR_GRID_FS + 1) * OSCILLATOR_GRID_FS + OSCILLATOR_PERIOD_FS / 4 - $time);
+      release osc_clk;
+      watching = 0;
       port_watch[PORT_SDRAM] = 0;
       if (!ok)
         break;
-      cycle = judge_probe($sformatf("sdram release by the PLL, attempt %0d, probe %0.1f ns after the restart",
+      cycle = judge_probe($sformatf("sdram release by the PLL, attempt %0d, probe %0.1f ns from the restart",
                                     attempt, real'(probe_delay) / 1.0e6), PORT_SDRAM, results, 0,
                           SDRAM_PROBE_READS, 0, 1);
       $display("tb: the sdram domain left reset %0.1f ns after the oscillator restarted, the first OK read came %0.1f ns later",
                real'(port_release_at[PORT_SDRAM] - restart_at) / 1.0e6,
                real'(port_first_at[PORT_SDRAM] - port_release_at[PORT_SDRAM]) / 1.0e6);
-      // The release moves by up to 90 ns from one restart to the next, so after the first attempt centres the
-      // probe, the later ones sweep it over the spacing of the reads in host clock steps
       if (cycle > 0 && (best == 0 || cycle < best))
         best = cycle;
-      if (cycle == EARLIEST_ARRIVAL)
+
+      // Count a hit only when an earlier read of the probe ended in reset
+      timeouts = 0;
+      foreach (results[i])
+        if (status_of(results[i]) == TIMEOUT)
+          timeouts++;
+      if (cycle == EARLIEST_ARRIVAL && timeouts > 0) begin
         hits++;
-      else if (attempt == 0 && cycle > 0)
-        sweep_base = probe_delay - ((port_first_at[PORT_SDRAM] - port_release_at[PORT_SDRAM]) / HOST_PERIOD_FS)
-                     * HOST_PERIOD_FS;
-      else if (attempt == 0)
-        sweep_base = probe_delay + 1000 * FS_PER_NS;
-      probe_delay = sweep_base - 6 * HOST_PERIOD_FS + longint'(attempt % 13) * HOST_PERIOD_FS;
+        break;
+      end
+
+      // Find the reads taken nearest the release on either side, and aim the second read when the first one
+      // was not in reset. A read taken at the first edge with the reset low reaches the block in cycle 2.
+      before_release = -1;
+      after_release = -1;
+      skip = timeouts == 0;
+      foreach (taken_at[i])
+        if (taken_in_reset[i] && taken_at[i] < port_release_at[PORT_SDRAM])
+          before_release = port_release_at[PORT_SDRAM] - taken_at[i];
+        else if (!taken_in_reset[i] && after_release < 0 && port_release_at[PORT_SDRAM] >= 0) begin
+          if (skip)
+            skip = 0;
+          else
+            after_release = taken_at[i] - port_release_at[PORT_SDRAM];
+        end
+      $display("tb: reads taken %0.1f ns before and %0.1f ns after the release", real'(before_release) / 1.0e6,
+               real'(after_release) / 1.0e6);
+
+      // Move the probe by whole host clocks towards the nearer read. The host clock is longer than the sdram
+      // clock, so a phase of the two can leave no send time that lands in the first cycle. When single steps go
+      // back and forth, restart the oscillator half a host clock later.
+      if (after_release >= 0 && (before_release < 0 || after_release <= before_release))
+        step = -int'((after_release + HOST_PERIOD_FS / 2) / HOST_PERIOD_FS);
+      else if (before_release >= 0)
+        step = int'((before_release + HOST_PERIOD_FS / 2) / HOST_PERIOD_FS);
+      else
+        step = int'(1000 * FS_PER_NS / HOST_PERIOD_FS);
+      if (step == 0)
+        step = after_release >= 0 ? -1 : 1;
+      if ((step == 1 && last_step == -1) || (step == -1 && last_step == 1)) begin
+        oscillator_phase = (oscillator_phase + HOST_PERIOD_FS / 2) % HOST_PERIOD_FS;
+        step = 0;
+      end
+      last_step = step;
+      probe_delay += longint'(step) * HOST_PERIOD_FS;
+      if (probe_delay < -OSCILLATOR_STOP_FS)
+        probe_delay = -OSCILLATOR_STOP_FS;
       #(2000 * FS_PER_NS);
     end
     if (hits == 0)
