@@ -112,7 +112,7 @@ Every miss, failing test and unbuilt part is in this one list.
 | 4 | Hold | analysed from the routed reports with the 0.35 ns margin of the Pins and clocks document (`make hold`): tx misses it by 23 ps on every seed and core on seed 3, both at a block RAM read address fed from the next flip-flop, and rgmii rx by 8 ps at the `eth_rx_ctl` input register (`runs/full-pnr-9`). nextpnr printed no hold violation. Its analysis does not model the clock tree's own delay, and its delay between related clocks has the wrong sign in the self-test, so the margin is an assumed budget. |
 | 5 | Units alone a third above their clocks | aligner with switch against 115 MHz: 103.4 to 109.2 MHz at run T, 77.9 to 99.3 MHz for the RTL with the later rules (`runs/core-ooc`, now synthesized with `-nowidelut` as the image is); receiver 195.2 to 207.7 MHz against 200 (`runs/full-pnr-8`); engine slot tx side 166.7 to 175.4 MHz against 200, limited by the summary FIFO's block RAM clock-to-out (`runs/engine-area`). |
 | 6 | Area against the plan | the image fills 93% of the logic cells (78,418 TRELLIS_COMB, `runs/full-pnr-9`). Aligner with switch about 22,300 COMB against 4,000 LUTs (`runs/core-ooc`), core registers with the monitor 5,201 COMB against 2,500 (`runs/coreregs-ooc`), Ethernet with the register bus about 4,800 against 2,500 (`runs/eth-ooc`, `runs/regs-ooc`). |
-| 7 | Case `reset_sdram_first_cycle` | listed miss: no read was placed in the first sdram cycle after a release. After a `SOFT_RESET` release the bus needs 16 sdram cycles for the next record, and after a PLL release the reset ends up to 90 ns earlier or later from one restart to the next while the probe reads are 24 sdram cycles apart, so the probe reached the block in cycle 4 at best. The crossing takes a request seen in the first cycle with the reset low, so the miss is in placing the probe. For bx, core and tx the first cycle is reached after a PLL release, not after a mid-traffic soft reset (`register_no_bunch_clock`). |
+| 7 | First cycle after a mid-traffic `SOFT_RESET` release | not reached for the bx, core, tx and sdram domains, because the bus spends 16 sdram cycles on the record after the release write, and about 0.5 µs in the other domains. The first cycle is reached after a PLL release instead (`register_no_bunch_clock` for bx, core and tx, `reset_sdram_first_cycle` for sdram). |
 | 8 | `SP_WORDS` and `EE_WORDS` | listed counter misses (`tests/known_counter_misses.txt`): 1 to 3 SP words in `code_error`, `disparity_error`, `held_fifo_drop` and `spy_capture`, one EE in `held_fifo_drop` and `reset_bx`, next to a drop; the cause is not found |
 | 9 | Line coverage, 90% | 87.6% of 4,710 RTL lines over 39 cases, 94.5% without the two generated tables (`runs/coverage`); the reciprocal entries of clusters of 33 pixels and more, and half the isolated hitmaps, are never reached |
 | 10 | Four-state run | the clock-alive bits of links 0 and 1 stay unknown in the elaborated RTL, because their lock synchronizer has no reset, and one sample of `out_data` is unknown at the first frame (`runs/four-state`) |
