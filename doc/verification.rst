@@ -567,12 +567,14 @@ word at the pins, against 8 µs.
        the bus arrives in cycle 16.
    * - ``reset_sdram_first_cycle``
      - The sdram domain is held by its PLL with the oscillator stopped, and
-       reads are sent ahead of the restart in 8 ns steps
+       four reads are sent around the restart. Each attempt moves them by
+       the distance between the release and the nearest read taken by the
+       crossing, and the oscillator restarts half a host clock later when
+       single 8 ns steps go back and forth.
      - 12
-     - fails at c0a731e, a listed miss: the first read arrives in cycle 12
-       at best over 14 attempts, and in cycle 4 at best over 27 in a longer
-       run, because the crossing's clock watch holds the accesses until it
-       has seen the restarted clock
+     - passes in ``make tb-image-test``, 7,991 checks. In the sixth attempt
+       the first read ends with TIMEOUT and the second reaches the block in
+       cycle 2 and ends with OK.
    * - ``reset_rgmii_rx``
      - ``SOFT_RESET`` bit 8 in mid-traffic. The frame on the wire gets no
        response, and a request whose preamble starts in the first rgmii rx
@@ -768,11 +770,6 @@ Known misses
        the README. Routing of a few die-crossing nets sets the clock.
    * - Hold
      - Not checked by any tool.
-   * - ``reset_sdram_first_cycle``
-     - No read reaches the spy register block in the first sdram cycle after
-       a release. After a release by ``SOFT_RESET`` the bus spends 16 sdram
-       cycles on the next record, and after a release by the PLL the clock
-       watch holds the accesses until cycle 4 or later.
    * - ``SP_WORDS``, ``EE_WORDS``
      - Both count the words read while the link is Live or Dropped, so the
        moment of alignment, which the model and the receivers place up to
