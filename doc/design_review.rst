@@ -146,8 +146,8 @@ Plan review
      - ``tests/cases/top/register_no_bunch_clock`` and the register accesses
        in ``reset_bx``, ``reset_core``, ``reset_tx``, ``reset_rx``,
        ``reset_sdram``, ``reset_rgmii_rx`` and ``reset_eth`` (``make
-       tb-test``). The first sdram cycle after a release is a listed miss
-       (``reset_sdram_first_cycle``).
+       tb-test``), and a read in the first sdram cycle after a PLL release in
+       ``reset_sdram_first_cycle``.
 
 Second review
 -------------
