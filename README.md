@@ -113,7 +113,7 @@ Every miss, failing test and unbuilt part is in this one list.
 | 5 | Units alone a third above their clocks | aligner with switch against 115 MHz: 103.4 to 109.2 MHz at run T, 77.9 to 99.3 MHz for the RTL with the later rules (`runs/core-ooc`, now synthesized with `-nowidelut` as the image is); receiver 195.2 to 207.7 MHz against 200 (`runs/full-pnr-8`); engine slot tx side 166.7 to 175.4 MHz against 200, limited by the summary FIFO's block RAM clock-to-out (`runs/engine-area`). |
 | 6 | Area against the plan | the image fills 93% of the logic cells (78,418 TRELLIS_COMB, `runs/full-pnr-9`). Aligner with switch about 22,300 COMB against 4,000 LUTs (`runs/core-ooc`), core registers with the monitor 5,201 COMB against 2,500 (`runs/coreregs-ooc`), Ethernet with the register bus about 4,800 against 2,500 (`runs/eth-ooc`, `runs/regs-ooc`). |
 | 7 | First cycle after a mid-traffic `SOFT_RESET` release | not reached for the bx, core, tx and sdram domains, because the bus spends 16 sdram cycles on the record after the release write, and about 0.5 µs in the other domains. The first cycle is reached after a PLL release instead (`register_no_bunch_clock` for bx, core and tx, `reset_sdram_first_cycle` for sdram). |
-| 8 | `SP_WORDS` and `EE_WORDS` | listed counter misses (`tests/known_counter_misses.txt`): 1 to 3 SP words in `code_error`, `disparity_error`, `held_fifo_drop` and `spy_capture`, one EE in `held_fifo_drop` and `reset_bx`, next to a drop; the cause is not found |
+| 8 | `SP_WORDS` and `EE_WORDS` | listed counter misses (`tests/known_counter_misses.txt`), 1 to 3 SP words in `code_error`, `disparity_error`, `held_fifo_drop` and `spy_capture` and one EE in `held_fifo_drop` and `reset_bx`, traced word by word: the model keeps the good words of a word group that holds a code or disparity error, which the image discards (the Interface document does not yet say which is right); at a clock stop the model delivers the group still inside the receiver; and the image reads each word 3 to 4 BX earlier against its local count than the model places it, so a join and a stall drop fall on neighbouring words. Every event word is equal. |
 | 9 | Line coverage, 90% | 87.6% of 4,710 RTL lines over 39 cases, 94.5% without the two generated tables (`runs/coverage`); the reciprocal entries of clusters of 33 pixels and more, and half the isolated hitmaps, are never reached |
 | 10 | Four-state run | the clock-alive bits of links 0 and 1 stay unknown in the elaborated RTL, because their lock synchronizer has no reset, and one sample of `out_data` is unknown at the first frame (`runs/four-state`) |
 | 11 | Counters compared loosely or not at all | `SLOT_SPLITS` and `SLOT_LOST` are upper bounds and `SLOT_LOST` is only compared at 0; `MON_CLUSTERS`, the per-BX counts, `CODE_ERRORS`, `DISPARITY_ERRORS`, `ALIGN_ERRORS` and `SLOT_BUSY` have no model figure; the event and word counters are judged at some time near the end of the stimulus, not at one instant (Verification document) |
