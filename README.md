@@ -94,8 +94,8 @@ of `make ci` in 9 min 22 s in a clean clone with an empty HOME.
 | Drop causes counted apart | code, alignment, clock, protocol, stall, reset and overflow drops per link | aligner rules bench, image cases |
 | Every clock crossing synchronized | 33 through synchronizers, 9 through Gray-pointer FIFO memories, 8 register crossings, none unsynchronized in the synthesized netlist | `make cdc` |
 | The whole image synthesizes and packs | 52,346 LUT4, 7,314 CCU2C, 41,989 FF, 126 DP16KD, 988 LUT RAM, 16 MULT18X18D; 78,516 logic cells packed, 93% of the device | `make synth pack` |
-| Every crossing bounded in the routed delays | 49 crossings within the shorter period of their two clocks on each of four seeds | `runs/full-pnr-9` |
-| The routed complete image packs into a bitstream | seed 1, although its clocks are not met | `runs/full-pnr-9` |
+| Every crossing bounded in the routed delays | 49 crossings within the shorter period of their two clocks on each of four seeds | `runs/full-pnr-9`, `-10` |
+| The routed complete image packs into a bitstream | seed 1, although its clocks are not met | `runs/full-pnr-9`, `-10` |
 | Smoke test on the synthesized netlist | the baseline case passes with the same figures as the RTL | `runs/gate-smoke` |
 | Planted bugs caught | 8 of 8 active faults, one in the pin constraints and three in the spy, Ethernet and register bus units | `make planted` |
 | Units alone a third above their clocks | core registers 127.6 to 130.3 MHz (115), register bus 175.4 to 185.7 (166), Ethernet MAC 181.7 to 185.9 (166), spy and SDRAM 191.4 to 194.0 (177), encoder 201.0 to 214.4 (200), transmitter 241.8 and 243.7 (200) | `runs/coreregs-ooc`, `regs-ooc`, `eth-ooc`, `spy-ooc`, `full-pnr-8` |
@@ -106,12 +106,12 @@ Every miss, failing test and unbuilt part is in this one list.
 
 | # | Issue | Best figure and cause |
 |---|---|---|
-| 1 | Core clock of the complete image, 85.71 MHz | 82.95 MHz (`runs/full-pnr-9`, seed 2; 70.11 to 82.95 over four seeds). The image fills 93% of the logic cells. Attempts: unit pipelining (`runs/full-pnr-2`), area cuts to 73% (`runs/full-pnr-3`), per-unit reset and sequence copies kept apart in synthesis and counted in the netlist (`runs/full-pnr-5`, `-9`), and floorplan regions, which do not legalise above about 74% (`runs/full-pnr-6`, `-7`). The worst paths are routing across the die: a matrix engine's label-merge loop (12.3 ns of routing), a slot into the core register block, a reset copy into the aligner's counter steps, and the close's queue. |
-| 2 | tx clock of the complete image, 150 MHz | 107.10 MHz (`runs/full-pnr-9`, seed 1). The worst path is the reorder's oldest-head search, two 16-bit sequence compares in series (3.15 ns of logic, 6.91 ns of routing). The slot-to-reorder path of the eighth run is gone. |
-| 3 | rx clocks of the complete image, 150 MHz | every seed misses at least one receive clock, by 0.35 to 13 MHz; the best seed of each clock reaches 160.6 to 163.5 MHz (`runs/full-pnr-9`). The paths are the receivers' own, 1.7 to 2.0 ns of logic and 4.3 to 5.6 ns of routing. |
-| 4 | Hold | analysed from the routed reports with the 0.35 ns margin of the Pins and clocks document (`make hold`): tx misses it by 23 ps on every seed and core on seed 3, both at a block RAM read address fed from the next flip-flop, and rgmii rx by 8 ps at the `eth_rx_ctl` input register (`runs/full-pnr-9`). nextpnr printed no hold violation. Its analysis does not model the clock tree's own delay, and its delay between related clocks has the wrong sign in the self-test, so the margin is an assumed budget. |
+| 1 | Core clock of the complete image, 85.71 MHz | 82.95 MHz (`runs/full-pnr-9`, seed 2); 78.03 to 80.15 MHz over the four seeds of `runs/full-pnr-10`. The image fills 93% of the logic cells. Attempts: unit pipelining (`runs/full-pnr-2`), area cuts to 73% (`runs/full-pnr-3`), per-unit reset and sequence copies kept apart in synthesis and counted in the netlist (`runs/full-pnr-5`, `-9`), and floorplan regions, which do not legalise above about 74% (`runs/full-pnr-6`, `-7`). The worst paths are routing across the die: the aligner's link tracker and the slot outputs into the counter steps of the core register block (about 10 ns of routing), and a matrix engine's label-merge loop. |
+| 2 | tx clock of the complete image, 150 MHz | 113.60 MHz (`runs/full-pnr-10`, seed 1; 106.66 to 113.60 over four seeds). The reorder's oldest-head search of the ninth run is now in two registered stages; the worst path is the tx register crossing's address into the `OUT_FRAMES` counter (3.01 ns of logic, 5.79 ns of routing). |
+| 3 | rx clocks of the complete image, 150 MHz | seed 3 of `runs/full-pnr-10` meets all four receive clocks (153.44 to 170.53 MHz), and every other seed misses one, by 0.02 to 16.6 MHz. The paths are the receivers' own decode and the fan-out of their datapath clear, mostly routing. |
+| 4 | Hold | analysed from the routed reports with the 0.35 ns margin of the Pins and clocks document (`make hold`): core and tx miss it by 23 ps on three seeds each at block RAM read addresses fed from the next flip-flop, and rgmii rx by 8 ps at the `eth_rx_ctl` input register (`runs/full-pnr-10`). nextpnr printed no hold violation. Its analysis does not model the clock tree's own delay, and its delay between related clocks has the wrong sign in the self-test, so the margin is an assumed budget. |
 | 5 | Units alone a third above their clocks | aligner with switch against 115 MHz: 103.4 to 109.2 MHz at run T, 77.9 to 99.3 MHz for the RTL with the later rules (`runs/core-ooc`, now synthesized with `-nowidelut` as the image is); receiver 195.2 to 207.7 MHz against 200 (`runs/full-pnr-8`); engine slot tx side 166.7 to 175.4 MHz against 200, limited by the summary FIFO's block RAM clock-to-out (`runs/engine-area`). |
-| 6 | Area against the plan | the image fills 93% of the logic cells (78,418 TRELLIS_COMB, `runs/full-pnr-9`). Aligner with switch about 22,300 COMB against 4,000 LUTs (`runs/core-ooc`), core registers with the monitor 5,201 COMB against 2,500 (`runs/coreregs-ooc`), Ethernet with the register bus about 4,800 against 2,500 (`runs/eth-ooc`, `runs/regs-ooc`). |
+| 6 | Area against the plan | the image fills 93% of the logic cells (78,232 TRELLIS_COMB, `runs/full-pnr-10`). Aligner with switch about 22,300 COMB against 4,000 LUTs (`runs/core-ooc`), core registers with the monitor 5,201 COMB against 2,500 (`runs/coreregs-ooc`), Ethernet with the register bus about 4,800 against 2,500 (`runs/eth-ooc`, `runs/regs-ooc`). |
 | 7 | First cycle after a mid-traffic `SOFT_RESET` release | not reached for the bx, core, tx and sdram domains, because the bus spends 16 sdram cycles on the record after the release write, and about 0.5 µs in the other domains. The first cycle is reached after a PLL release instead (`register_no_bunch_clock` for bx, core and tx, `reset_sdram_first_cycle` for sdram). |
 | 8 | `SP_WORDS` and `EE_WORDS` | listed counter misses (`tests/known_counter_misses.txt`), 1 to 3 SP words in `code_error`, `disparity_error`, `held_fifo_drop` and `spy_capture` and one EE in `held_fifo_drop` and `reset_bx`, traced word by word: the model keeps the good words of a word group that holds a code or disparity error, which the image discards (the Interface document does not yet say which is right); at a clock stop the model delivers the group still inside the receiver; and the image reads each word 3 to 4 BX earlier against its local count than the model places it, so a join and a stall drop fall on neighbouring words. Every event word is equal. |
 | 9 | Line coverage, 90% | 87.6% of 4,710 RTL lines over 39 cases, 94.5% without the two generated tables (`runs/coverage`); the reciprocal entries of clusters of 33 pixels and more, and half the isolated hitmaps, are never reached |
