@@ -193,10 +193,11 @@ an export of that commit and has no record of its own in ``runs/``.
      - release
      - ``make pnr-seeds``, ``make bit``
      - fails on the complete image at 93% of the logic cells
-       (``runs/full-pnr-9`` at 85f0b38, four seeds): core 70.11 to 82.95 MHz
-       against 85.71, tx 99.37 to 107.10 against 150, and each seed misses at
-       least one receive clock (137.01 to 163.53 MHz against 150). The sdram,
-       eth, rgmii rx and bx clocks are met on every seed.
+       (``runs/full-pnr-10`` at d55f8a7, four seeds): core 78.03 to 80.15 MHz
+       against 85.71 (82.95 at best in ``runs/full-pnr-9``), tx 106.66 to
+       113.60 against 150, and seed 3 is the only one that meets all four
+       receive clocks. The sdram, eth, rgmii rx and bx clocks are met on every
+       seed.
    * - Routed crossing delays
      - The worst routed path of every clock pair is shorter than the period
        of the faster clock.
@@ -204,15 +205,15 @@ an export of that commit and has no record of its own in ``runs/``.
      - ``make crossings``
      - 49 crossings within bound on each of the four seeds of the complete
        image; paths from input pins are left to the I/O budgets
-       (``runs/full-pnr-9``)
+       (``runs/full-pnr-9``, ``runs/full-pnr-10``)
    * - Hold
      - Every clock meets hold in the routed image.
      - release
      - ``make hold``
-     - fails by 23 ps on tx (every seed) and core (seed 3) at block RAM read
+     - fails by 23 ps on core and tx (three seeds each) at block RAM read
        addresses, and by 8 ps on rgmii rx at an input register, against the
        0.35 ns margin of the Pins and clocks document; nextpnr printed no
-       hold violation (``runs/full-pnr-9``). ``make hold-selftest`` shows the
+       hold violation (``runs/full-pnr-10``). ``make hold-selftest`` shows the
        summary refusing a late capture clock.
    * - Coverage
      - The top-level testbench covers at least 90% of the RTL's lines.
