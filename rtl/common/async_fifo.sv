@@ -29,11 +29,13 @@ module async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Decode every bit as the parity of the Gray bits from it upward, written
+  // as one reduction per bit, because the usual running XOR is mapped as a
+  // chain of one LUT per bit on the synchronized pointer's path
   function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] gray);
     logic [DEPTH_LOG2:0] value;
-    value[DEPTH_LOG2] = gray[DEPTH_LOG2];
-    for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
-      value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i <= DEPTH_LOG2; i++)
+      value[i] = ^(gray >> i);
     return value;
   endfunction
 
