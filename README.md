@@ -110,7 +110,7 @@ Every miss, failing test and unbuilt part is in this one list.
 | 2 | tx clock of the complete image, 150 MHz | 113.60 MHz (`runs/full-pnr-10`, seed 1; 106.66 to 113.60 over four seeds). The reorder's oldest-head search of the ninth run is now in two registered stages; the worst path is the tx register crossing's address into the `OUT_FRAMES` counter (3.01 ns of logic, 5.79 ns of routing). |
 | 3 | rx clocks of the complete image, 150 MHz | seed 3 of `runs/full-pnr-10` meets all four receive clocks (153.44 to 170.53 MHz), and every other seed misses one, by 0.02 to 16.6 MHz. The paths are the receivers' own decode and the fan-out of their datapath clear, mostly routing. |
 | 4 | Hold | analysed from the routed reports with the 0.35 ns margin of the Pins and clocks document (`make hold`): core and tx miss it by 23 ps on three seeds each at block RAM read addresses fed from the next flip-flop, and rgmii rx by 8 ps at the `eth_rx_ctl` input register (`runs/full-pnr-10`). nextpnr printed no hold violation. Its analysis does not model the clock tree's own delay, and its delay between related clocks has the wrong sign in the self-test, so the margin is an assumed budget. |
-| 5 | Units alone a third above their clocks | aligner with switch against 115 MHz: 103.4 to 109.2 MHz at run T, 77.9 to 99.3 MHz for the RTL with the later rules (`runs/core-ooc`, now synthesized with `-nowidelut` as the image is); receiver 195.2 to 207.7 MHz against 200 (`runs/full-pnr-8`); engine slot tx side 166.7 to 175.4 MHz against 200, limited by the summary FIFO's block RAM clock-to-out (`runs/engine-area`). |
+| 5 | Units alone a third above their clocks | aligner with switch against 115 MHz: 103.4 to 109.2 MHz at run T, 77.9 to 101.7 MHz for the RTL with the later rules (`runs/core-ooc`, now synthesized with `-nowidelut` as the image is); receiver 195.2 to 207.7 MHz against 200 (`runs/full-pnr-8`); engine slot tx side 166.7 to 175.4 MHz against 200 as committed, and 190.0 to 195.7 MHz in a trial with the summary FIFO in LUT RAM (`LUT_STORAGE` of `async_fifo`, not switched on because it adds about 4,600 logic cells to a full device), limited then by the cluster FIFO's block RAM read of 4.1 to 4.3 ns. |
 | 6 | Area against the plan | the image fills 93% of the logic cells (78,232 TRELLIS_COMB, `runs/full-pnr-10`). Aligner with switch about 22,300 COMB against 4,000 LUTs (`runs/core-ooc`), core registers with the monitor 5,201 COMB against 2,500 (`runs/coreregs-ooc`), Ethernet with the register bus about 4,800 against 2,500 (`runs/eth-ooc`, `runs/regs-ooc`). |
 | 7 | First cycle after a mid-traffic `SOFT_RESET` release | not reached for the bx, core, tx and sdram domains, because the bus spends 16 sdram cycles on the record after the release write, and about 0.5 µs in the other domains. The first cycle is reached after a PLL release instead (`register_no_bunch_clock` for bx, core and tx, `reset_sdram_first_cycle` for sdram). |
 | 8 | `SP_WORDS` and `EE_WORDS` | listed counter misses (`tests/known_counter_misses.txt`), 1 to 3 SP words in `code_error`, `disparity_error`, `held_fifo_drop` and `spy_capture` and one EE in `held_fifo_drop` and `reset_bx`, traced word by word: the model keeps the good words of a word group that holds a code or disparity error, which the image discards (the Interface document does not yet say which is right); at a clock stop the model delivers the group still inside the receiver; and the image reads each word 3 to 4 BX earlier against its local count than the model places it, so a join and a stall drop fall on neighbouring words. Every event word is equal. |
