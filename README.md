@@ -118,7 +118,7 @@ Every miss, failing test and unbuilt part is in this one list.
 | 9 | Line coverage, 90% | 87.6% of 4,710 RTL lines over 39 cases, 94.5% without the two generated tables (`runs/coverage`); the reciprocal entries of clusters of 33 pixels and more, and half the isolated hitmaps, are never reached |
 | 10 | Four-state run | the clock-alive bits of links 0 and 1 stay unknown in the elaborated RTL, because their lock synchronizer has no reset, and one sample of `out_data` is unknown at the first frame (`runs/four-state`) |
 | 11 | Counters compared loosely or not at all | `SLOT_SPLITS` and `SLOT_LOST` are upper bounds and `SLOT_LOST` is only compared at 0; `MON_CLUSTERS`, the per-BX counts, `CODE_ERRORS`, `DISPARITY_ERRORS`, `ALIGN_ERRORS` and `SLOT_BUSY` have no model figure; the event and word counters are judged at some time near the end of the stimulus, not at one instant (Verification document) |
-| 12 | Aligner EE cost | an EE costs the aligner about 5 core cycles; EEs every 3 to 5 BX at 60% of the rate made links fall behind in trials, although the interface allows an EE every BX |
+| 12 | Aligner EE cost | an EE costs the aligner about 5 core cycles; EEs every 3 to 5 BX at 60% of the rate made links fall behind in trials made before the close's descriptor queue grew from 2 to 16 entries, and the trials were not repeated since, although the interface allows an EE every BX |
 | 13 | Spy readback rate | about 110 ns a word over the register bus, so a full 2^24-word capture reads back in about 1.8 s against the 0.57 s of the line rate |
 | 14 | Fast-command protection after a bx reset | a loss of either of the first two BX reset commands after a reset of the bx domain is not replaced, because the flywheel is armed only by an orbit-aligned command |
 | 15 | Ethernet | the MAC's count of requests dropped for a full receive buffer is not connected to `ETH_DROPPED`, and the UDP checksum of requests is not checked (the frame check covers it) |
