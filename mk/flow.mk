@@ -109,7 +109,8 @@ hold-selftest:
 	  [port.__setitem__(1, port[1] + 1.0) for name, cell in cells.items() if name.startswith('seen') \
 	   for port in cell['clocks'].values()]; json.dump(cells, open(sys.argv[2], 'w'))" \
 	  $(FLOW_TEST_DIR)/hold_1/clock_delays.json $(FLOW_TEST_DIR)/hold_late.clocks.json
-	! python3 scripts/hold_summary.py $(FLOW_TEST_DIR)/hold_1/report.json $(FLOW_TEST_DIR)/hold_late.clocks.json
+	! python3 scripts/hold_summary.py $(FLOW_TEST_DIR)/hold_1/report.json $(FLOW_TEST_DIR)/hold_late.clocks.json \
+	  --placement $(FLOW_TEST_DIR)/hold_1/placement.json
 	@echo "hold-selftest: the hold summary refused the late capture clock"
 	@echo "4 passed, 0 failed"
 
