@@ -337,6 +337,12 @@ Counter             Seen by   Cause
                               longer than the FIFO covers
 ==================  ========  =====================================================
 
+The receiver passes a link's words on in word groups, the three words of one
+word time in word slots ``24 p + 3 k`` to ``24 p + 3 k + 2``. A group that
+holds a code or running-disparity error on any lane is discarded whole, also
+on the lanes below the faulty one, so the last words used are those of the
+group before it.
+
 Every drop takes effect within 1 µs of its cause at the pins, however many
 words the receiver FIFO holds. The receiver writes a drop marker behind the
 last good word and sends the aligner a drop notice, which overtakes the words

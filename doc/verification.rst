@@ -773,21 +773,19 @@ Known misses
      - Not checked by any tool.
    * - ``SP_WORDS``, ``EE_WORDS``
      - Both count the words read while the link is Live or Dropped, and both
-       follow that rule. They differ in 5 of 39 cases because they are handed
-       different words next to a drop or a join. At a code or disparity
-       error the model's receiver keeps the good words of the faulty word
-       group on the lanes below the faulty lane, and the image's receiver
-       discards the whole group (1 SP in ``code_error`` and on link 1 of
-       ``held_fifo_drop``, 2 in ``disparity_error``). At a stopped clock the
+       follow that rule. They differ in 3 of 39 cases because they are handed
+       different words next to a drop or a join. At a stopped clock the
        image's receiver freezes with one group of 3 words in its pipeline,
        which the model delivers (``spy_capture``). The image also reads each
        word 3 to 4 BX earlier against its local count than the model places
        it, so it reads 2 more SPs before the stall drop of link 0 in
        ``held_fifo_drop``, and reads before the join one EE that the model
        reads after it (links 0 and 1 of ``held_fifo_drop``, link 2 of
-       ``reset_bx``). The Interface document does not say whether the good
-       words of a faulty group are kept. Listed in
-       ``tests/known_counter_misses.txt``.
+       ``reset_bx``). Listed in ``tests/known_counter_misses.txt``. The
+       model discards a word group with a code or disparity error whole, as
+       the Interface document now requires and the image does, and
+       ``code_error``, ``disparity_error`` and link 1 of ``held_fifo_drop``
+       count their SPs exactly.
    * - Coverage
      - 87.6% of the RTL's lines against 90%. The generated tables and the
        constant functions make up most of the rest (``runs/coverage``).

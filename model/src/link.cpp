@@ -499,14 +499,15 @@ RxResult receive_link(const LinkStimulus& link, const std::vector<std::pair<Time
                     }
                 }
 
-                // Deliver words in slot order up to the first fault or gap
+                // Deliver whole word groups in slot order up to the first fault or gap. A group
+                // that holds a fault on any lane is discarded with the rest of the stream.
                 bool fault = false;
                 bool gap = false;
                 for (int k = 0; k < RX_WORDS_PER_LANE_PERIOD && !fault && !gap; ++k) {
                     Time word_end = 0;
                     for (int l = 0; l < RX_LANES; ++l)
                         if (slots[l][k].complete) word_end = std::max(word_end, slots[l][k].end);
-                    for (int l = 0; l < RX_LANES; ++l) {
+                    for (int l = 0; l < RX_LANES && !fault; ++l) {
                         const Slot& slot = slots[l][k];
                         if (!slot.complete) {
                             gap = true;
@@ -525,14 +526,16 @@ RxResult receive_link(const LinkStimulus& link, const std::vector<std::pair<Time
                             } else {
                                 restart = slot.end;
                             }
-                            break;
                         }
-                        if (aligned && !slot.check.idle) {
-                            StreamWord word = slot.check.word;
-                            word.time = word_end + params.latency;
-                            last_word = word.time;
-                            result.items.push_back(word);
-                        }
+                    }
+                    if (fault || gap || !aligned) continue;
+                    for (int l = 0; l < RX_LANES; ++l) {
+                        const Slot& slot = slots[l][k];
+                        if (slot.check.idle) continue;
+                        StreamWord word = slot.check.word;
+                        word.time = word_end + params.latency;
+                        last_word = word.time;
+                        result.items.push_back(word);
                     }
                 }
                 if (fault) break;

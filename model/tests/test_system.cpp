@@ -157,6 +157,42 @@ int main() {
         check(count_of(result, ItemKind::Aligned) == 2, "link aligns again after the reset");
     }
 
+    std::printf("system: a word group that holds a code error is discarded whole\n");
+    for (int lane : {2, 1}) {
+        // Find a group with words on every lane, well after alignment
+        Time symbol = BITS_PER_SYMBOL * NOMINAL_BIT_FS;
+        size_t first = 0;
+        for (size_t i = 2; i < words.size(); ++i)
+            if (sent.sent[i] > 50000 * FS_PER_NS && sent.sent[i - 2] == sent.sent[i] && (i < 3 || sent.sent[i - 3] != sent.sent[i])) {
+                first = i - 2;
+                break;
+            }
+        Time group = sent.sent[first];
+        LinkStimulus link;
+        link.segments.push_back(sent.segment);
+        Fault fault;
+        fault.kind = FaultKind::CodeError;
+        fault.lane = lane;
+        fault.time = group + 2 * symbol;
+        apply_fault(link, fault);
+        RxResult result = receive_link(link, {}, end, rx);
+        const StreamWord* drop = first_of(result, ItemKind::Drop);
+        std::vector<StreamWord> got;
+        for (const StreamWord& item : result.items)
+            if ((item.kind == ItemKind::Sp || item.kind == ItemKind::Ee) && drop && item.time <= drop->time)
+                got.push_back(item);
+        bool whole_before = !got.empty();
+        size_t count = 0;
+        for (size_t i = 0; i < first; ++i) {
+            if (got.empty() || sent.sent[i] < got.front().time - rx.latency - 4 * symbol) continue;
+            whole_before = whole_before && count < got.size() && got[count].data == words[i].data;
+            ++count;
+        }
+        check(first > 0 && drop && drop->cause == DropCause::Code, "code error on lane " + std::to_string(lane) + " drops the link");
+        check(whole_before && count == got.size(),
+              "lane " + std::to_string(lane) + ": every group before the faulty one arrives, and no word of the faulty group");
+    }
+
     std::printf("system: stimulus file round trip\n");
     CaseDef def;
     std::string error;
