@@ -603,12 +603,47 @@ module readout_top
   );
 
   // Core registers and monitor
-  logic [SLOTS-1:0][11:0] ev_bxid;
-  logic [SLOTS-1:0][7:0]  sp_hitmap;
+  // Every count and state that the register block takes from another unit passes a register here first, so that
+  // no unit's own logic drives a route across the die to the block. The delay is the same for every input.
+  logic [SLOTS-1:0][11:0]    tap_ev_bxid;
+  logic [SLOTS-1:0][7:0]     tap_sp_hitmap;
+  logic [SLOTS-1:0]          tap_ev_taken;
+  logic                      tap_bx_record;
+  logic [15:0]               tap_link_state;
+  logic [255:0][4:0]         tap_counter_step;
+  logic [SLOTS-1:0][4:0]     tap_slot_queue_depth;
+  logic [LINKS-1:0]          tap_code_error;
+  logic [LINKS-1:0]          tap_disparity_error;
+  logic [LINKS-1:0]          tap_align_error;
+  logic [SLOTS-1:0]          tap_slot_busy;
+  logic [SLOTS-1:0]          tap_event;
+  logic [SLOTS-1:0]          tap_cluster;
+  logic [SLOTS-1:0]          tap_second_cluster;
+  logic [SLOTS-1:0]          tap_evict;
+  logic [SLOTS-1:0]          tap_split;
+  logic [SLOTS-1:0]          tap_skip;
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_fields
-    assign ev_bxid[slot] = ev[slot].bxid;
-    assign sp_hitmap[slot] = sp[slot].hitmap;
+  // Register the taps
+  always_ff @(posedge core_clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      tap_ev_bxid[slot] <= ev[slot].bxid;
+      tap_sp_hitmap[slot] <= sp[slot].hitmap;
+    end
+    tap_ev_taken <= ev_valid & ev_ready;
+    tap_bx_record <= record_valid && record_ready;
+    tap_link_state <= link_state;
+    tap_counter_step <= counter_step;
+    tap_slot_queue_depth <= slot_queue_depth;
+    tap_code_error <= code_error_pulse;
+    tap_disparity_error <= disparity_error_pulse;
+    tap_align_error <= align_error_pulse;
+    tap_slot_busy <= slot_busy;
+    tap_event <= slot_event_pulse;
+    tap_cluster <= slot_cluster_pulse;
+    tap_second_cluster <= slot_second_cluster_pulse;
+    tap_evict <= slot_evict_pulse;
+    tap_split <= slot_split_pulse;
+    tap_skip <= slot_skip_pulse;
   end
 
   core_registers link_registers (
@@ -627,24 +662,24 @@ module readout_top
     .flip                (cfg_flip),
     .stall_limit         (cfg_stall_limit),
     .insert_limit        (cfg_insert_limit),
-    .link_state          (link_state),
-    .counter_step        (counter_step),
-    .slot_queue_depth    (slot_queue_depth),
-    .bx_record           (record_valid && record_ready),
-    .code_error_pulse    (code_error_pulse),
-    .disparity_error_pulse(disparity_error_pulse),
-    .align_error_pulse   (align_error_pulse),
-    .ev_valid            (ev_valid),
-    .ev_ready            (ev_ready),
-    .ev_bxid             (ev_bxid),
-    .sp_hitmap           (sp_hitmap),
-    .slot_busy           (slot_busy),
-    .event_pulse         (slot_event_pulse),
-    .cluster_pulse       (slot_cluster_pulse),
-    .second_cluster_pulse(slot_second_cluster_pulse),
-    .evict_pulse         (slot_evict_pulse),
-    .split_pulse         (slot_split_pulse),
-    .skip_pulse          (slot_skip_pulse)
+    .link_state          (tap_link_state),
+    .counter_step        (tap_counter_step),
+    .slot_queue_depth    (tap_slot_queue_depth),
+    .bx_record           (tap_bx_record),
+    .code_error_pulse    (tap_code_error),
+    .disparity_error_pulse(tap_disparity_error),
+    .align_error_pulse   (tap_align_error),
+    .ev_valid            (tap_ev_taken),
+    .ev_ready            ({SLOTS{1'b1}}),
+    .ev_bxid             (tap_ev_bxid),
+    .sp_hitmap           (tap_sp_hitmap),
+    .slot_busy           (tap_slot_busy),
+    .event_pulse         (tap_event),
+    .cluster_pulse       (tap_cluster),
+    .second_cluster_pulse(tap_second_cluster),
+    .evict_pulse         (tap_evict),
+    .split_pulse         (tap_split),
+    .skip_pulse          (tap_skip)
   );
 
   // Encoder and output link registers
