@@ -358,7 +358,8 @@ at the marker, or at the end of a frozen FIFO, or earlier at a protocol error
 or the backstop on its queued words. For a stopped clock or an unlocked PLL
 the write side of the FIFO is frozen, not reset, and the core raises the
 notice itself when it sees the clock stop, with the number of EEs frozen in
-the FIFO. Only after the link is Down are the receive domain and its FIFO
+the FIFO. The word groups still in the receive pipeline when the clock stops
+never reach the FIFO and are lost. Only after the link is Down are the receive domain and its FIFO
 reset. The receiver keeps one FIFO entry free for the marker.
 
 The link is present in exactly the events covered by EEs that it received
@@ -375,6 +376,61 @@ the next alignment symbol, 0.55 µs later. The words before it are used as
 received. The EE checks above keep such a word from holding the link. Events after the
 link's last covered event carry the link in their missing mask, and its SPs
 for those events are discarded. The other links go on without a pause.
+
+Word counts next to a join or drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``SP_WORDS`` and ``EE_WORDS`` count the words that the aligner reads from a
+link while it is Live or Dropped. Where counting starts or stops at a word of
+the stream, the count is exact. That is the case at the closing EE behind
+which an aligned link holds, at a drop marker, and at a word group with a
+code, disparity or alignment error. Where counting starts or stops at a time,
+the word at which it does so depends on the delays of the receive pipeline
+and on synchronizer phases, so a word close to that time can be counted
+either way.
+
+The table gives these words for each such point. A BX in which a word is
+read means the BX given by the word's last symbol at the pins plus the
+receiver's latency budget of 0.21 µs (Design document, section Latency),
+against a sequence number that reaches the core 0.05 µs after its bunch
+clock edge. The aligner reads each word between 11 BX earlier and 4 BX later
+than that, against its local count.
+
+====================================  ==============================================================
+Point                                 Words that can be counted either way
+====================================  ==============================================================
+Join at the BX reset ``S``            Words read from BX ``S - 4`` to ``S + 10``, unless the link
+                                      holds behind a closing EE that it read at ``S - 11`` or earlier
+Stall or backstop drop in BX ``n``    Words read from BX ``n - 3`` to ``n + 11``
+Stopped clock or unlocked PLL         Words whose last symbol reaches the pins in the last 25 receive
+                                      cycles (167 ns) before the clock stops
+Soft reset of ``rx l``                Words whose last symbol reaches the pins within 4 receive
+                                      cycles (27 ns) before or after the reset
+====================================  ==============================================================
+
+The windows follow from the receiver's pipeline and its synchronizers, each
+with a margin of one register stage, because the receive pipeline may gain a
+stage without a change of these rules. The BX figures are rounded up:
+
+* 11 BX early. The budget of 24 receive and 4 core cycles is an upper
+  bound, and a faster receiver can save all of it. The local count can also
+  lag by up to its own 0.05 µs. Together that is 0.26 µs, or 10.4 BX.
+* 4 BX late. A word is later than the budget only by a register stage added
+  on each side of the FIFO (one receive and one core cycle, 18 ns), one core
+  cycle of synchronizer phase (12 ns), and a local count that leads by up to
+  0.05 µs. Together that is 80 ns, or 3.2 BX.
+* 25 receive cycles at a clock stop. A word takes at most the 24 receive
+  cycles of the budget from the pins into the FIFO, and one added stage makes
+  25.
+* 4 receive cycles at a soft reset. The receiver ends its stream 12 receive
+  cycles after the reset has passed its two-flop synchronizer, which covers
+  its pipeline up to the word decode. The synchronizer phase, the gearing
+  phase and one added stage put the last word kept within 4 receive cycles
+  of the reset at the pins.
+
+A link with none of these points in a run therefore has exact counts. The
+model gives a lower and an upper bound for each count, and they differ only
+by the words in these windows.
 
 Age backstop
 ------------

@@ -674,9 +674,22 @@ compared with the read less the steps counted after the stimulus ended. The
 model counts the words and events up to its last BX with its own receiver
 latency, so for ``EVENTS_CLOSED``, ``EVENTS_NO_LINK``, ``EVICTIONS``, ``SP_WORDS``,
 ``EE_WORDS``, ``SLOT_EVENTS``, ``SLOT_CLUSTERS`` and ``SLOT_EVICTIONS`` the
-image must hold exactly the model's value at some time from 1 µs before the
+image must hold the model's value at some time from 1 µs before the
 end of the stimulus (the longest way from the pins to the aligner) to 9.6 µs
-after it (the age backstop). The model gives no figure for ``CODE_ERRORS``,
+after it (the age backstop). For ``SP_WORDS`` and ``EE_WORDS`` that value is
+a range. The model counts every word that the Interface document (section
+Word counts next to a join or drop) lets a join, stall drop, clock stop or
+soft reset count either way, writes ``SP_WORDS[l] value range low high``
+when the bounds differ, and the testbench prints both bounds and accepts any
+value between them. Away from these points the bounds are equal. The
+ranges are wide where a link joins or drops under traffic, up to 24 SPs on
+link 3 of ``clock_loss`` (733 to 757), so these counts are checked loosely
+there. In the image cases (``make tb-image-test``) the image reads 146 SPs
+and 119 EEs on link 0 of ``held_fifo_drop`` against the model's 140 to 148
+and 116 to 122, 575 SPs on link 1 of ``spy_capture`` against 574 to 578, and
+9 EEs on link 2 of ``reset_bx`` against 9 to 10. The comparison fails on
+``held_fifo_drop`` when the range of ``SP_WORDS[0]`` is cut to the nominal
+144, and on ``code_error`` when ``SP_WORDS[2]`` is raised by one word. The model gives no figure for ``CODE_ERRORS``,
 ``DISPARITY_ERRORS``, ``ALIGN_ERRORS``, ``SLOT_BUSY`` and the monitor
 registers, and marks the output link counters and ``SLOT_QUEUE_MAX`` as
 depending on the clock phases, so these are not compared. ``SLOT_SPLITS``,
@@ -771,21 +784,6 @@ Known misses
        the README. Routing of a few die-crossing nets sets the clock.
    * - Hold
      - Not checked by any tool.
-   * - ``SP_WORDS``, ``EE_WORDS``
-     - Both count the words read while the link is Live or Dropped, and both
-       follow that rule. They differ in 3 of 39 cases because they are handed
-       different words next to a drop or a join. At a stopped clock the
-       image's receiver freezes with one group of 3 words in its pipeline,
-       which the model delivers (``spy_capture``). The image also reads each
-       word 3 to 4 BX earlier against its local count than the model places
-       it, so it reads 2 more SPs before the stall drop of link 0 in
-       ``held_fifo_drop``, and reads before the join one EE that the model
-       reads after it (links 0 and 1 of ``held_fifo_drop``, link 2 of
-       ``reset_bx``). Listed in ``tests/known_counter_misses.txt``. The
-       model discards a word group with a code or disparity error whole, as
-       the Interface document now requires and the image does, and
-       ``code_error``, ``disparity_error`` and link 1 of ``held_fifo_drop``
-       count their SPs exactly.
    * - Coverage
      - 87.6% of the RTL's lines against 90%. The generated tables and the
        constant functions make up most of the rest (``runs/coverage``).

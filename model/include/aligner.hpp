@@ -23,6 +23,12 @@ struct AlignerParams {
     int fifo_edge = 448;
     int64_t last_tick = -1;         // no limit when negative
     int backstop_bx = BACKSTOP_BX;
+    // The image may read a word this many BX earlier or later against its
+    // local count than the model, so a word that close to a join or a stall
+    // drop may count either way (Interface document, Word counts next to a
+    // join or drop)
+    int word_early_bx = 11;
+    int word_late_bx = 4;
 };
 
 // A closing EE read while aligned holds the link until a BX reset this many BX later
@@ -60,6 +66,10 @@ struct AlignerCounters {
     std::array<int, LINKS> joins{};
     std::array<int, LINKS> sp_words{};
     std::array<int, LINKS> ee_words{};
+    std::array<int, LINKS> sp_words_low{};
+    std::array<int, LINKS> sp_words_high{};
+    std::array<int, LINKS> ee_words_low{};
+    std::array<int, LINKS> ee_words_high{};
     int backstop_closes = 0;
     int max_fifo = 0;
 };

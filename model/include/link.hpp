@@ -15,6 +15,7 @@ using Time = int64_t;
 constexpr Time FS_PER_NS = 1000000;
 constexpr Time BX_FS = 25 * FS_PER_NS;
 constexpr Time NOMINAL_BIT_FS = 1666667;
+constexpr Time RX_CYCLE_FS = 4 * NOMINAL_BIT_FS;
 
 enum class ItemKind : uint8_t { Sp, Ee, Drop, Aligned };
 
@@ -29,6 +30,13 @@ struct StreamWord {
     uint32_t data = 0;
     Time time = 0;
     DropCause cause = DropCause::None;
+
+    // Receive pipeline near a clock stop or soft reset. A word with may_lack
+    // may never reach the image's aligner. A drop marker counts the words
+    // after the cut that the image may still pass on.
+    bool may_lack = false;
+    int may_follow_sp = 0;
+    int may_follow_ee = 0;
 };
 
 // A stretch of symbols during which the forwarded clock runs. Lanes may differ
@@ -100,6 +108,11 @@ struct RxParams {
     Time reset_hold = 1950 * FS_PER_NS;
     Time clock_detect = 370 * FS_PER_NS;
     int deskew_symbols = 8;
+    // Word groups that the image may freeze in its pipeline at a clock stop,
+    // or keep or lose at a soft reset (Interface document, Word counts next
+    // to a join or drop)
+    Time freeze_window = 25 * RX_CYCLE_FS;
+    Time reset_window = 4 * RX_CYCLE_FS;
 };
 
 struct RxLog {

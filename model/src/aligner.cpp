@@ -67,6 +67,8 @@ public:
                 next_drop_[l][i] = items_[l][i].kind == ItemKind::Drop ? i : next_drop_[l][i + 1];
                 next_ee_[l][i] = items_[l][i].kind == ItemKind::Ee ? i : next_ee_[l][i + 1];
             }
+            read_bx_[l].assign(size, -1);
+            counted_[l].assign(size, false);
         }
     }
 
@@ -101,6 +103,7 @@ private:
     }
     void release(int chip, int64_t upto);
     void close_ready(int64_t n);
+    void word_bounds();
 
     const std::array<std::vector<StreamWord>, LINKS>& items_;
     const TimingUnit& timing_;
@@ -115,6 +118,11 @@ private:
     std::map<int64_t, std::array<std::vector<Sp>, CHIPS>> fifo_;
     std::array<int, CHIPS> fifo_count_{};
     std::map<int64_t, bool> lost_;
+    std::array<std::vector<int64_t>, LINKS> read_bx_;
+    std::array<std::vector<bool>, LINKS> counted_;
+    std::array<std::vector<int64_t>, LINKS> cuts_;
+    std::array<int, LINKS> follow_sp_{};
+    std::array<int, LINKS> follow_ee_{};
     int64_t next_close_ = 0;
     int64_t event_count_ = 0;
     AlignerResult result_;
@@ -160,6 +168,10 @@ void Aligner::join_at_reset(int64_t n) {
             release_hold(l);
             continue;
         }
+
+        // The words read next to a join count either way, unless the link holds them behind a closing EE read
+        // well before the reset
+        if (!link.seen_closing || n - link.hold_from < params_.word_early_bx) cuts_[l].push_back(n);
 
         link.state = LinkState::Live;
         link.epoch = n;
@@ -354,6 +366,10 @@ bool Aligner::take_ee(int l, const StreamWord& item, int64_t n) {
 
 void Aligner::drop(int l, int64_t n, DropCause cause) {
     LinkRun& link = links_[l];
+
+    // A stall or backstop drop falls after the words read in its BX, by the local count
+    if (cause == DropCause::Stall && link.state == LinkState::Live) cuts_[l].push_back(n + 1);
+
     if (link.dropping) {
         finish_drain(l, n);
         return;
@@ -449,14 +465,26 @@ bool Aligner::process_item(int l, const StreamWord& item, int64_t n) {
         }
         return true;
     case ItemKind::Drop:
+        if (link.state == LinkState::Live) {
+            follow_sp_[l] += item.may_follow_sp;
+            follow_ee_[l] += item.may_follow_ee;
+        }
         drop(l, n, item.cause);
         return true;
     case ItemKind::Sp:
-        if (link.state == LinkState::Live) ++result_.counters.sp_words[l];
+        read_bx_[l][link.next] = n;
+        if (link.state == LinkState::Live) {
+            ++result_.counters.sp_words[l];
+            counted_[l][link.next] = true;
+        }
         if (link.state == LinkState::Live && !link.discarding) take_sp(l, item.data, n);
         return true;
     case ItemKind::Ee: {
-        if (!waiting_[l] && link.state == LinkState::Live) ++result_.counters.ee_words[l];
+        if (!waiting_[l]) read_bx_[l][link.next] = n;
+        if (!waiting_[l] && link.state == LinkState::Live) {
+            ++result_.counters.ee_words[l];
+            counted_[l][link.next] = true;
+        }
         if (link.state != LinkState::Live) {
             if (link.state == LinkState::Aligned) {
                 EePayload payload = unpack_ee_payload(item.data);
@@ -601,7 +629,35 @@ AlignerResult Aligner::run(int64_t event_count) {
     }
     if (next_close_ < event_count_)
         log(next_close_, "events from here were not closed before the end of the run");
+    word_bounds();
     return std::move(result_);
+}
+
+// Widen SP_WORDS and EE_WORDS by the words that the image may count the other
+// way: those read within the early and late windows of a join or a stall
+// drop, those that may stay in the receive pipeline at a clock stop or soft
+// reset, and those that may still pass a soft reset
+void Aligner::word_bounds() {
+    AlignerCounters& counters = result_.counters;
+    for (int l = 0; l < LINKS; ++l) {
+        int sp_low = counters.sp_words[l], sp_high = sp_low;
+        int ee_low = counters.ee_words[l], ee_high = ee_low;
+        for (size_t i = 0; i < items_[l].size(); ++i) {
+            const StreamWord& item = items_[l][i];
+            int64_t read = read_bx_[l][i];
+            if (read < 0 || (item.kind != ItemKind::Sp && item.kind != ItemKind::Ee)) continue;
+            bool either = false;
+            for (int64_t cut : cuts_[l])
+                either = either || (read >= cut - params_.word_late_bx && read < cut + params_.word_early_bx);
+            bool ee = item.kind == ItemKind::Ee;
+            if (counted_[l][i] && (either || item.may_lack)) --(ee ? ee_low : sp_low);
+            else if (!counted_[l][i] && either) ++(ee ? ee_high : sp_high);
+        }
+        counters.sp_words_low[l] = sp_low;
+        counters.sp_words_high[l] = sp_high + follow_sp_[l];
+        counters.ee_words_low[l] = ee_low;
+        counters.ee_words_high[l] = ee_high + follow_ee_[l];
+    }
 }
 
 }  // namespace

@@ -344,6 +344,15 @@ WordCheck check_word(const std::vector<uint16_t>& lane, size_t index, bool& disp
     return out;
 }
 
+// The kind of a word whose running disparity at its start is not tracked
+WordCheck check_word_either(const std::vector<uint16_t>& lane, size_t index) {
+    bool disparity = false;
+    WordCheck out = check_word(lane, index, disparity);
+    if (!out.fault) return out;
+    disparity = true;
+    return check_word(lane, index, disparity);
+}
+
 bool is_align(uint16_t code, bool& disparity, bool& error) {
     Decoded decoded = decode_symbol(code, disparity);
     error = decoded.code_error || decoded.disparity_error;
@@ -430,10 +439,41 @@ RxResult receive_link(const LinkStimulus& link, const std::vector<std::pair<Time
                         bool by_reset = limit < clock_stop;
                         bool at_end = !by_reset && clock_stop + params.clock_detect >= end;
                         if (!at_end) {
+                            // Mark the words that the image may still hold in its pipeline at the cut
+                            Time window = by_reset ? params.reset_window : params.freeze_window;
+                            for (auto it = result.items.rbegin(); it != result.items.rend(); ++it) {
+                                if (it->kind != ItemKind::Sp && it->kind != ItemKind::Ee) break;
+                                if (it->time - params.latency <= limit - window) break;
+                                it->may_lack = true;
+                            }
+
                             StreamWord drop;
                             drop.kind = ItemKind::Drop;
                             drop.cause = by_reset ? DropCause::Reset : DropCause::Clock;
                             drop.time = std::max(last_word, limit + (by_reset ? params.latency : params.clock_detect));
+
+                            // Count the words that end just after a soft reset, which the image may still pass on
+                            if (by_reset) {
+                                for (int64_t p = std::max<int64_t>(0, period - 1); p <= period + 1; ++p) {
+                                    for (int k = 0; k < RX_WORDS_PER_LANE_PERIOD; ++k) {
+                                        Time group_end = 0;
+                                        bool whole = true;
+                                        for (int l = 0; l < RX_LANES; ++l) {
+                                            size_t index = base[l] + size_t(p * RX_PERIOD_SYMBOLS + 1 + 4 * k);
+                                            if (index + 4 > segment.lanes[l].size()) whole = false;
+                                            else group_end = std::max(group_end, segment.symbol_end(int64_t(index) + 3));
+                                        }
+                                        if (!whole || group_end <= limit || group_end > limit + window) continue;
+                                        for (int l = 0; l < RX_LANES; ++l) {
+                                            size_t index = base[l] + size_t(p * RX_PERIOD_SYMBOLS + 1 + 4 * k);
+                                            WordCheck check = check_word_either(segment.lanes[l], index);
+                                            if (check.fault || check.idle) continue;
+                                            if (check.word.kind == ItemKind::Ee) ++drop.may_follow_ee;
+                                            else ++drop.may_follow_sp;
+                                        }
+                                    }
+                                }
+                            }
                             result.items.push_back(drop);
                             note(drop.time, std::string("drop ") + cause_name(drop.cause));
                         }

@@ -393,8 +393,18 @@ SystemResult run_system(const Stimulus& stimulus, const SystemParams& params) {
         drops("DROPS_OVERFLOW", DropCause::Overflow);
         add("DROPS_TOTAL" + suffix, total, false);
         add("REJOINS" + suffix, counters.joins[size_t(l)], false);
-        add("SP_WORDS" + suffix, counters.sp_words[size_t(l)], false);
-        add("EE_WORDS" + suffix, counters.ee_words[size_t(l)], false);
+        // Words next to a join or drop may count either way
+        auto words = [&](const std::string& name, int value, int low, int high) {
+            if (low == high)
+                add(name + suffix, value, false);
+            else
+                result.counters.push_back(name + suffix + " " + std::to_string(value) + " range " + std::to_string(low) +
+                                          " " + std::to_string(high));
+        };
+        words("SP_WORDS", counters.sp_words[size_t(l)], counters.sp_words_low[size_t(l)],
+              counters.sp_words_high[size_t(l)]);
+        words("EE_WORDS", counters.ee_words[size_t(l)], counters.ee_words_low[size_t(l)],
+              counters.ee_words_high[size_t(l)]);
     }
     result.counters.push_back("TRUNCATED_EVENTS " + std::to_string(last.summary.truncated) + " range " +
                               std::to_string(last.truncated_low) + " " + std::to_string(last.truncated_high));
@@ -478,8 +488,9 @@ bool write_results(const std::string& dir, const SystemResult& result, std::stri
         std::ofstream out;
         if (!open("counters.txt", out)) return false;
         out << "# register value, timing marks a figure that depends on the clock phases, range low high the\n";
-        out << "# values allowed where a protocol error and a receiver fault may be counted either way, and\n";
-        out << "# DROPS_TOTAL the sum of the DROPS_ counters of a link\n";
+        out << "# values allowed where a protocol error and a receiver fault may be counted either way or where\n";
+        out << "# words next to a join or drop may be counted either way, and DROPS_TOTAL the sum of the DROPS_\n";
+        out << "# counters of a link\n";
         for (const std::string& line : result.counters) out << line << "\n";
     }
 

@@ -697,6 +697,81 @@ int main() {
         check(event && (event->missing & 1) && !(event->missing & 2), "later events close without link 0");
     }
 
+    std::printf("aligner: words next to a join or a stall drop give SP_WORDS and EE_WORDS a range\n");
+    {
+        // The join at 10 is not held, so the EEs at 8, 11, 12 and 14 and the SP at 13 lie within the 4 BX late
+        // and 11 BX early windows, and the words at 30 and 31 do not
+        Fixture fixture;
+        base(fixture);
+        auto& items = fixture.items[0];
+        items.push_back(sp(13, 0, 0, 10, 20, 0x01));
+        items.push_back(ee(14, 3, true));
+        items.push_back(sp(30, 0, 20, 10, 20, 0x01));
+        items.push_back(ee(31, 20, true));
+        AlignerResult result = fixture.run(40);
+        const AlignerCounters& counters = result.counters;
+        check(counters.sp_words[0] == 2 && counters.sp_words_low[0] == 1 && counters.sp_words_high[0] == 2,
+              "join: SP_WORDS 2, from 1 to 2");
+        check(counters.ee_words[0] == 4 && counters.ee_words_low[0] == 1 && counters.ee_words_high[0] == 5,
+              "join: EE_WORDS 4, from 1 to 5");
+        check(counters.sp_words_low[1] == 0 && counters.sp_words_high[1] == 0 && counters.ee_words_high[1] == 0,
+              "a link without words keeps exact zeros");
+
+        fixture.params.word_early_bx = 0;
+        fixture.params.word_late_bx = 0;
+        result = fixture.run(40);
+        check(result.counters.sp_words_low[0] == 2 && result.counters.sp_words_high[0] == 2 &&
+                  result.counters.ee_words_low[0] == 4 && result.counters.ee_words_high[0] == 4,
+              "join: with no window the bounds equal the count");
+    }
+    {
+        // A closing EE read 15 BX before the reset holds the link, so its words are counted exactly
+        Fixture fixture;
+        fixture.timing.bx_resets = {seq(30)};
+        fixture.items[1] = {aligned(5), ee(15, (LEAD + 29) % ORBIT_BX, false, true), sp(20.5, 0, 0, 10, 20, 0x01),
+                            ee(31.5, 0, true)};
+        AlignerResult result = fixture.run(40);
+        const AlignerCounters& counters = result.counters;
+        check(counters.joins[1] == 1 && counters.sp_words[1] == 1 && counters.sp_words_low[1] == 1 &&
+                  counters.sp_words_high[1] == 1 && counters.ee_words_low[1] == 1 && counters.ee_words_high[1] == 1,
+              "held join: SP_WORDS and EE_WORDS exact");
+    }
+    {
+        // The last EE at 14 makes link 0 stall at 174, after the SP read at 172 and before the one at 180
+        Fixture fixture;
+        base(fixture);
+        auto& items = fixture.items[0];
+        items.push_back(ee(14, 3, true));
+        items.push_back(sp(172, 0, 160, 10, 20, 0x01));
+        items.push_back(sp(180, 0, 168, 10, 20, 0x01));
+        items.push_back(sp(200, 0, 188, 10, 20, 0x01));
+        AlignerResult result = fixture.run(260);
+        const AlignerCounters& counters = result.counters;
+        bool stalled = result.drops.size() == 1 && result.drops[0].cause == DropCause::Stall &&
+                       result.drops[0].seq == seq(14 + STALL_BX);
+        check(stalled && counters.sp_words[0] == 1 && counters.sp_words_low[0] == 0 && counters.sp_words_high[0] == 2,
+              "stall drop: SP_WORDS 1, from 0 to 2");
+    }
+    {
+        // A word that the receiver may keep in its pipeline at a clock stop, and words that may follow a soft reset
+        Fixture fixture;
+        base(fixture);
+        auto& items = fixture.items[0];
+        items.push_back(ee(14, 3, true));
+        items.push_back(ee(40, 29, true));
+        items.push_back(sp(45, 0, 35, 10, 20, 0x01));
+        items.back().may_lack = true;
+        items.push_back(drop_marker(46, DropCause::Reset));
+        items.back().may_follow_sp = 2;
+        items.back().may_follow_ee = 1;
+        AlignerResult result = fixture.run(60);
+        const AlignerCounters& counters = result.counters;
+        check(counters.sp_words[0] == 1 && counters.sp_words_low[0] == 0 && counters.sp_words_high[0] == 3,
+              "receive pipeline: SP_WORDS 1, from 0 to 3");
+        check(counters.ee_words[0] == 4 && counters.ee_words_low[0] == 1 && counters.ee_words_high[0] == 6,
+              "receive pipeline: EE_WORDS 4, from 1 to 6");
+    }
+
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }

@@ -193,6 +193,55 @@ int main() {
               "lane " + std::to_string(lane) + ": every group before the faulty one arrives, and no word of the faulty group");
     }
 
+    std::printf("system: words near a clock stop or soft reset may stay in the receive pipeline\n");
+    {
+        LinkStimulus link;
+        link.segments.push_back(sent.segment);
+        Fault fault;
+        fault.kind = FaultKind::ClockStop;
+        fault.time = 50000 * FS_PER_NS;
+        fault.duration = 3000 * FS_PER_NS;
+        apply_fault(link, fault);
+        RxResult result = receive_link(link, {}, end, rx);
+        Time stop = link.segments[0].symbol_start(int64_t(link.segments[0].lanes[0].size()));
+        int marked = 0;
+        bool placed = true;
+        for (const StreamWord& item : result.items) {
+            if (item.kind != ItemKind::Sp && item.kind != ItemKind::Ee) continue;
+            Time pins = item.time - rx.latency;
+            if (pins > stop) continue;
+            marked += item.may_lack;
+            placed = placed && item.may_lack == (pins > stop - rx.freeze_window && pins <= stop);
+        }
+        check(marked > 0 && placed, "clock stop: exactly the words that end within 25 receive cycles of it may be lacking");
+    }
+    for (Time shift : {-FS_PER_NS, FS_PER_NS}) {
+        // Cut one group boundary just after or just before a reset
+        Time symbol = BITS_PER_SYMBOL * NOMINAL_BIT_FS;
+        size_t index = 0;
+        while (index < words.size() && sent.sent[index] < 50000 * FS_PER_NS) ++index;
+        Time group_end = sent.sent[index] + 4 * symbol;
+        Time reset = group_end + shift;
+        LinkStimulus link;
+        link.segments.push_back(sent.segment);
+        RxResult result = receive_link(link, {{reset, reset + 1000 * FS_PER_NS}}, end, rx);
+        const StreamWord* drop = first_of(result, ItemKind::Drop);
+        int lacking = 0, expect_lacking = 0, expect_following = 0;
+        for (const StreamWord& item : result.items) lacking += item.may_lack;
+        for (size_t i = 0; i < words.size(); ++i) {
+            Time word_end = sent.sent[i] + 4 * symbol;
+            if (word_end > reset - rx.reset_window && word_end <= reset) ++expect_lacking;
+            if (word_end > reset && word_end <= reset + rx.reset_window) ++expect_following;
+        }
+        int following = drop ? drop->may_follow_sp + drop->may_follow_ee : -1;
+        std::string name = shift < 0 ? "reset just before a group ends" : "reset just after a group ends";
+        check(drop && drop->cause == DropCause::Reset && expect_lacking + expect_following > 0, name + ": a reset drop");
+        check(lacking == expect_lacking && following == expect_following,
+              name + ": " + std::to_string(lacking) + " words may be lacking and " + std::to_string(following) +
+                  " may follow, " + std::to_string(expect_lacking) + " and " + std::to_string(expect_following) +
+                  " expected");
+    }
+
     std::printf("system: stimulus file round trip\n");
     CaseDef def;
     std::string error;

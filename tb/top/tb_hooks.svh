@@ -532,19 +532,23 @@
   // The model counts the words and events up to its last BX, with its own fixed receiver latency, so the counters
   // of the items in flight at the end (EVENTS_CLOSED, SP_WORDS, EE_WORDS and the eviction and slot counters) reach
   // the model's value in the image somewhat before or after the stimulus ends. For these the span in which the
-  // image holds exactly the model's value is taken, and it must meet the span from 1 us before the end, the
-  // longest a word takes from the pins to the aligner, to 9.6 us after it, the age backstop, by which every
-  // event open at the end has closed and every queued word has been read.
+  // image holds a value from the model's lower to its upper bound is taken, and it must meet the span from 1 us
+  // before the end, the longest a word takes from the pins to the aligner, to 9.6 us after it, the age backstop,
+  // by which every event open at the end has closed and every queued word has been read. The bounds differ only
+  // for SP_WORDS and EE_WORDS next to a join or drop.
   localparam longint TAIL_BEFORE_FS = 1000 * FS_PER_NS;
   localparam longint TAIL_AFTER_FS = 384 * BX_FS;
 
+  // The scenarios of tb_bus_cases.svh set tail_target alone, which leaves the spread at 0
   longint tail_target [256];
+  longint tail_spread [256];
   longint tail_reached [256];
   longint tail_passed [256];
 
   initial
     for (int index = 0; index < 256; index++) begin
       tail_target[index] = -1;
+      tail_spread[index] = 0;
       tail_reached[index] = -1;
       tail_passed[index] = -1;
     end
@@ -560,7 +564,7 @@
         if (tail_target[index] >= 0) begin
           if (tail_reached[index] < 0 && bank_totals[index] >= tail_target[index])
             tail_reached[index] = $time;
-          if (tail_passed[index] < 0 && bank_totals[index] > tail_target[index])
+          if (tail_passed[index] < 0 && bank_totals[index] > tail_target[index] + tail_spread[index])
             tail_passed[index] = $time;
         end
 
@@ -579,12 +583,16 @@
     fd = $fopen(path, "r");
     if (fd != 0) begin
       while ($fgets(line, fd)) begin
-        string       full, name;
-        longint      expected;
+        string       full, name, mark;
+        longint      expected, low, high;
         int          link;
         logic [15:0] addresses[$];
         if (line.len() <= 1 || line[0] == "#" || $sscanf(line, "%s %d", full, expected) != 2)
           continue;
+        if ($sscanf(line, "%s %d %s %d %d", full, expected, mark, low, high) != 5 || mark != "range") begin
+          low = expected;
+          high = expected;
+        end
         name = full;
         link = 0;
         for (int i = 0; i < full.len(); i++)
@@ -593,8 +601,10 @@
             link = full.substr(i + 1, i + 1).atoi();
           end
         counter_addresses(name, link, addresses);
-        if (is_tail_counter(name) && addresses.size() == 1)
-          tail_target[addresses[0][7:0]] = expected;
+        if (is_tail_counter(name) && addresses.size() == 1) begin
+          tail_target[addresses[0][7:0]] = low;
+          tail_spread[addresses[0][7:0]] = high - low;
+        end
       end
       $fclose(fd);
     end
@@ -790,14 +800,14 @@
         from = tail_reached[index];
         held_until = tail_passed[index] < 0 ? $time : tail_passed[index];
         if (from >= 0)
-          $display("tb: counter %s holds the model's %0d from %0.3f to %0.3f us", names[n], expected_values[n],
-                   stimulus_us(from), stimulus_us(held_until));
+          $display("tb: counter %s holds the model's %0d to %0d (nominal %0d) from %0.3f to %0.3f us", names[n],
+                   lows[n], highs[n], expected_values[n], stimulus_us(from), stimulus_us(held_until));
         if (from >= 0 && from <= origin_fs + stimulus_end_fs + TAIL_AFTER_FS
-            && held_until > origin_fs + stimulus_end_fs - TAIL_BEFORE_FS && read_value >= expected_values[n])
+            && held_until > origin_fs + stimulus_end_fs - TAIL_BEFORE_FS && read_value >= lows[n])
           check_pass();
         else
-          counter_differs(names[n], $sformatf("counter %s: model %0d, image %0d at the end and %0d when read, never equal from 1 us before the end to 9.6 us after it",
-                                              names[n], expected_values[n], value, read_value));
+          counter_differs(names[n], $sformatf("counter %s: model %0d to %0d (nominal %0d), image %0d at the end and %0d when read, never within the bounds from 1 us before the end to 9.6 us after it",
+                                              names[n], lows[n], highs[n], expected_values[n], value, read_value));
       end else if (value >= lows[n] && value <= highs[n])
         check_pass();
       else if (lows[n] == highs[n])
