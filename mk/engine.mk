@@ -83,7 +83,7 @@ engine-ooc:
 	printf 'ctx.addClock("clk_core", 115)\nctx.addClock("clk_tx", 200)\n' > $(ENGINE_OOC_DIR)/clocks.py
 	@for seed in $(ENGINE_OOC_SEEDS); do \
 	  echo "placing and routing seed $$seed"; \
-	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed $$seed \
+	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $$seed \
 	    --json $(ENGINE_OOC_DIR)/engine_slot.json --pre-pack $(ENGINE_OOC_DIR)/clocks.py \
 	    --report $(ENGINE_OOC_DIR)/report_$$seed.json --placed-svg $(ENGINE_OOC_DIR)/placed_$$seed.svg \
 	    > $(ENGINE_OOC_DIR)/pnr_$$seed.log 2>&1 & \
@@ -91,7 +91,7 @@ engine-ooc:
 	@echo "placing and routing the matrix engine alone, for its label-merge loop"
 	TMPDIR=/tmp yosys -q -l $(ENGINE_OOC_DIR)/loop_synth.log -p "read_slang --keep-hierarchy rtl/engine/matrix_cell.sv rtl/engine/matrix_engine.sv --top matrix_engine; synth_ecp5 -nowidelut -top matrix_engine -json $(ENGINE_OOC_DIR)/matrix_engine.json"
 	printf 'ctx.addClock("clk", 115)\n' > $(ENGINE_OOC_DIR)/loop_clock.py
-	-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed 1 \
+	-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed 1 \
 	  --json $(ENGINE_OOC_DIR)/matrix_engine.json --pre-pack $(ENGINE_OOC_DIR)/loop_clock.py \
 	  > $(ENGINE_OOC_DIR)/loop_pnr.log 2>&1
 	@grep -E "Max frequency for clock +'clk'" $(ENGINE_OOC_DIR)/loop_pnr.log | tail -n 1 | sed 's/^/matrix engine: /'

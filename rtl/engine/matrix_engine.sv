@@ -53,9 +53,6 @@ module matrix_engine #(
   logic [MATRICES-1:0]    open;
   logic [7:0]             column_base [MATRICES];
   logic [6:0]             row_base [MATRICES];
-  logic [LABELS-1:0]      tag [MATRICES][POSITIONS];
-  logic                   cell_touched [MATRICES][POSITIONS];
-  logic                   cell_stored [MATRICES][POSITIONS];
   logic [MATRIX_BITS-1:0] head;
   logic [MATRIX_BITS:0]   filled;
 
@@ -85,6 +82,12 @@ module matrix_engine #(
   logic [7:0]             new_column_base;
   logic [6:0]             new_row_base;
   logic [POSITIONS-1:0]   new_position;
+
+  function automatic logic [LABELS-1:0] lowest(input logic [LABELS-1:0] bits);
+    lowest = '0;
+    for (int index = LABELS - 1; index >= 0; index--)
+      if (bits[index]) lowest = LABELS'(1) << index;
+  endfunction
 
   function automatic logic [3:0] ones(input logic [3:0] bits);
     ones = 4'(bits[0]) + 4'(bits[1]) + 4'(bits[2]) + 4'(bits[3]);
@@ -146,41 +149,54 @@ module matrix_engine #(
   // find touched cells in every window
   logic [LABELS-1:0]    compute_part [MATRICES];
   logic [MATRICES-1:0]  compute_touched;
-  logic [MATRICES-1:0]  compute_fresh;
   logic [MATRICES-1:0]  compute_contains;
   logic [POSITIONS-1:0] compute_same [MATRICES];
-  logic [2:0]           column_near [MATRICES][3];
-  logic [2:0]           row_near [MATRICES][WINDOW_ROWS];
-  logic [3:0]           left_reach, right_reach, new_corner;
+  logic [LABELS-1:0]    held [MATRICES];
 
-  // Hold the reach of the head SP with its compare results. An SP is computed
-  // only after a cycle at the head, so the held values are its own.
+  always_comb begin
+    for (int m = 0; m < MATRICES; m++) begin
+      compute_contains[m] = open[m] && |column_at[m][3:1] && |row_at[m][WINDOW_ROWS:1];
+      for (int p = 0; p < POSITIONS; p++)
+        compute_same[m][p] = column_at[m][p % 3 + 1] && row_at[m][p / 3 + 1];
+    end
+  end
+
+  // test the SP decided last against the next SP
+  // The cells take an SP a cycle after its decision, so the compute step
+  // that follows an insert finds that SP here instead of in its cell, and
+  // counts it under the last root in the window that stores it.
+  logic [7:0]          pending_hitmap;
+  logic [MATRICES-1:0] pending_home;
+  logic [2:0]          pending_column_near, pending_row_near;
+  logic [3:0]          left_reach, right_reach, new_corner;
+  logic                pending_touched;
+  logic [7:0]          pending_column_offset;
+  logic [6:0]          pending_row_offset;
+
+  always_comb begin
+    pending_column_offset = {1'b0, sp_column} - {1'b0, in_column} + 8'd1;
+    pending_row_offset = {1'b0, sp_row} - {1'b0, in_row} + 7'd1;
+  end
+
   always_ff @(posedge clk) begin
+    for (int e = 0; e < 3; e++) begin
+      pending_column_near[e] <= pending_column_offset == 8'(e);
+      pending_row_near[e] <= pending_row_offset == 7'(e);
+    end
     left_reach <= in_hitmap[3:0] | (in_hitmap[3:0] << 1) | (in_hitmap[3:0] >> 1);
     right_reach <= in_hitmap[7:4] | (in_hitmap[7:4] << 1) | (in_hitmap[7:4] >> 1);
     new_corner <= {in_hitmap[7], in_hitmap[4], in_hitmap[3], in_hitmap[0]};
   end
 
-  always_comb begin
-    for (int m = 0; m < MATRICES; m++) begin
-      compute_contains[m] = open[m] && |column_at[m][3:1] && |row_at[m][WINDOW_ROWS:1];
-      for (int i = 0; i < 3; i++)
-        for (int dx = -1; dx <= 1; dx++)
-          column_near[m][i][dx + 1] = column_at[m][i - dx + 1];
-      for (int j = 0; j < WINDOW_ROWS; j++)
-        for (int dy = -1; dy <= 1; dy++)
-          row_near[m][j][dy + 1] = row_at[m][j - dy + 1];
-      compute_part[m] = '0;
-      compute_touched[m] = 1'b0;
-      compute_fresh[m] = 1'b0;
-      for (int p = 0; p < POSITIONS; p++) begin
-        compute_same[m][p] = column_near[m][p % 3][1] && row_near[m][p / 3][1];
-        compute_touched[m] = compute_touched[m] | cell_touched[m][p];
-        compute_fresh[m] = compute_fresh[m] | (cell_touched[m][p] && cell_stored[m][p]);
-        if (cell_touched[m][p]) compute_part[m] = compute_part[m] | tag[m][p];
-      end
-    end
-  end
+  sp_adjacency pending_adjacency (
+    .hitmap(pending_hitmap),
+    .column_near(pending_column_near),
+    .row_near(pending_row_near),
+    .new_corner(new_corner),
+    .left_reach(left_reach),
+    .right_reach(right_reach),
+    .touched(pending_touched)
+  );
 
   // anchor and clamp a new window
   logic [6:0] anchor_column;
@@ -215,11 +231,9 @@ module matrix_engine #(
   logic                 window_edge;
 
   // The cells take their root label one cycle after the decision, so labels
-  // read in that cycle are mapped through the last merge here, and a cell
-  // stored in that cycle stands for the last root.
+  // read in that cycle are mapped through the last merge here.
   logic [LABELS-1:0] relabel_from;
   logic [LABELS-1:0] relabel_to;
-  logic              relabel;
   logic [LABELS-1:0] read_labels;
 
   always_comb begin
@@ -233,8 +247,8 @@ module matrix_engine #(
     full = filled == (MATRIX_BITS + 1)'(MATRICES);
     evict = (containing == '0 && full) || (touched_matrices == '0 && used == '1);
 
-    if (touched_labels != '0) root = touched_labels & (~touched_labels + 1'b1);
-    else root = ~used & (used + 1'b1);
+    if (touched_labels != '0) root = lowest(touched_labels);
+    else root = lowest(~used);
 
     // oldest window that holds the SP, else a new one at the tail
     for (int m = 0; m < MATRICES; m++) after_head[m] = m >= int'(head);
@@ -250,7 +264,6 @@ module matrix_engine #(
   end
 
   // labels held by each window
-  logic [LABELS-1:0] held [MATRICES];
   logic [LABELS-1:0] head_labels;
   logic [LABELS-1:0] other_labels;
   logic [LABELS-1:0] orphans;
@@ -259,8 +272,6 @@ module matrix_engine #(
     other_labels = '0;
     head_labels = '0;
     for (int m = 0; m < MATRICES; m++) begin
-      held[m] = '0;
-      for (int p = 0; p < POSITIONS; p++) held[m] = held[m] | tag[m][p];
       if (m == int'(head)) head_labels = held[m];
       else if (open[m]) other_labels = other_labels | held[m];
     end
@@ -278,8 +289,8 @@ module matrix_engine #(
   assign advance = op_ready;
   assign ready = in_valid && compare_valid;
   assign flush = used != '0 && (in_end || in_chip != chip);
-  assign first_used = used & (~used + 1'b1);
-  assign first_pending = pending & (~pending + 1'b1);
+  assign first_used = lowest(used);
+  assign first_pending = lowest(pending);
   assign insert = state == DECIDE && !evict && advance;
 
   // sum the pixels of the SP, counted a cycle earlier
@@ -376,8 +387,8 @@ module matrix_engine #(
                      + 4'({in_hitmap[6], 1'b0}) + 4'({in_hitmap[3], 1'b0}) + 4'(in_hitmap[3])
                      + 4'({in_hitmap[7], 1'b0}) + 4'(in_hitmap[7]);
       part_touched <= compute_part;
-      matrix_touched <= compute_touched;
-      matrix_fresh <= compute_fresh;
+      matrix_touched <= compute_touched | (pending_touched ? pending_home : '0);
+      matrix_fresh <= pending_touched ? pending_home : '0;
       matrix_contains <= compute_contains;
       same_position <= compute_same;
       new_column_base <= {1'b0, anchor_column} - 8'd1;
@@ -425,14 +436,15 @@ module matrix_engine #(
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      relabel <= 1'b0;
       relabel_from <= '0;
       relabel_to <= '0;
+      pending_hitmap <= '0;
     end else begin
-      relabel <= insert;
+      pending_hitmap <= insert ? sp_hitmap : '0;
       if (insert) begin
         relabel_from <= touched_labels;
         relabel_to <= root;
+        pending_home <= home;
       end
     end
   end
@@ -450,41 +462,39 @@ module matrix_engine #(
     end
   end
 
-  // empty the cells at the end of a chip
-  // The cells are emptied a cycle after the ring is cleared. No decision reads
-  // a closed window, and the next SP is stored two cycles later at the earliest.
-  logic clear_late;
-
-  always_ff @(posedge clk) begin
-    if (rst) clear_late <= 1'b0;
-    else clear_late <= clear;
-  end
-
   // store the SP and relabel merged cells
   // A window is emptied when it leaves the ring, so an empty cell has a zero
-  // hitmap and no label, and a new window needs no clearing.
+  // hitmap and no label, and a new window needs no clearing. The windows
+  // act on every control a cycle late. No decision reads a closed window, so
+  // it may be emptied late, and the SP it takes meanwhile is tested above.
+  logic [LABELS-1:0] merged;
+
+  assign merged = insert ? touched_labels : '0;
+
   for (genvar m = 0; m < MATRICES; m++) begin : window
-    logic empty;
-    assign empty = rst || clear_late || (evict_pulse && m == int'(head));
-    for (genvar p = 0; p < POSITIONS; p++) begin : site
-      matrix_cell #(.LABELS(LABELS)) position (
-        .clk(clk),
-        .clear(empty),
-        .column_near(column_near[m][p % 3]),
-        .row_near(row_near[m][p / 3]),
-        .new_corner(new_corner),
-        .left_reach(left_reach),
-        .right_reach(right_reach),
-        .touched(cell_touched[m][p]),
-        .store(insert && home[m] && (containing == '0 ? new_position[p] : same_position[m][p])),
-        .store_hitmap(sp_hitmap),
-        .relabel(relabel),
-        .merged(relabel_from),
-        .root(relabel_to),
-        .label(tag[m][p]),
-        .stored(cell_stored[m][p])
-      );
+    logic                 empty;
+    logic [POSITIONS-1:0] store;
+
+    assign empty = rst || clear || (evict_pulse && m == int'(head));
+    always_comb begin
+      for (int p = 0; p < POSITIONS; p++)
+        store[p] = insert && home[m] && (containing == '0 ? new_position[p] : same_position[m][p]);
     end
+
+    matrix_window #(.LABELS(LABELS), .WINDOW_ROWS(WINDOW_ROWS)) cells (
+      .clk(clk),
+      .column_at(column_at[m]),
+      .row_at(row_at[m]),
+      .in_hitmap(in_hitmap),
+      .touched(compute_touched[m]),
+      .touched_labels(compute_part[m]),
+      .labels(held[m]),
+      .empty(empty),
+      .store(store),
+      .store_hitmap(sp_hitmap),
+      .merged(merged),
+      .root(root)
+    );
   end
 
 endmodule
