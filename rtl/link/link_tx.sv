@@ -73,8 +73,10 @@ module link_tx (
       end
     end
 
+    // Clear the code as well as the disparity, because the first gearbox tail after a reset is taken from it
     always_ff @(posedge clk) begin
       if (local_rst) begin
+        code <= '0;
         rd <= 1'b0;
       end else if (choose) begin
         code <= rd ? positive[10:1] : negative[10:1];

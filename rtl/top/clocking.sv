@@ -62,6 +62,17 @@ module readout_clocking
   logic board_reset;
   assign board_reset = !rst_n || !power_on_done;
 
+  // Receivers 0 and 1 have no PLL, so they report a lock that drops with the board reset instead. It comes
+  // through a synchronizer of its own, so it rises on an oscillator edge after the receive clocks have
+  // stopped and clears their lock synchronizers before those clocks run.
+  logic board_held;
+
+  reset_sync board_hold_sync (
+    .clk      (sequencer_clk),
+    .rst_async(board_reset),
+    .rst      (board_held)
+  );
+
   // Build receivers 0 and 1 from ECLKSYNCB and CLKDIVF
   logic [1:0] rx_stop;
   logic [1:0] rx_divider_reset;
@@ -89,7 +100,7 @@ module readout_clocking
       .ready        (rx_ready[link])
     );
 
-    assign rx_locked[link] = 1'b1;
+    assign rx_locked[link] = !board_held;
   end
 
   // Build receivers 2 and 3 on the ULC and LLC PLLs
@@ -346,9 +357,17 @@ module edge_clock_sync (
     READY
   } step_t;
 
-  logic  held;
-  step_t step;
-  logic [3:0] wait_count;
+  // Start in the reset state, which is also the configured state of these flip-flops, so the divider holds
+  // its clock from configuration on and not only from the first oscillator edge
+  /* verilator lint_off PROCASSINIT */
+  step_t      step = SETTLE;
+  logic [3:0] wait_count = '0;
+  logic       stop_control = 1'b0;
+  logic       divider_control = 1'b1;
+  logic       ready_control = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  logic held;
 
   reset_sync hold_sync (
     .clk      (clk),
@@ -371,14 +390,18 @@ module edge_clock_sync (
   // Register the controls because they reach asynchronous inputs
   always_ff @(posedge clk or posedge held) begin
     if (held) begin
-      stop <= 1'b0;
-      divider_reset <= 1'b1;
-      ready <= 1'b0;
+      stop_control <= 1'b0;
+      divider_control <= 1'b1;
+      ready_control <= 1'b0;
     end else begin
-      stop <= (step == STOP_EDGE) || (step == RELEASE_DIVIDER);
-      divider_reset <= (step == SETTLE) || (step == STOP_EDGE);
-      ready <= (step == READY);
+      stop_control <= (step == STOP_EDGE) || (step == RELEASE_DIVIDER);
+      divider_control <= (step == SETTLE) || (step == STOP_EDGE);
+      ready_control <= (step == READY);
     end
   end
+
+  assign stop = stop_control;
+  assign divider_reset = divider_control;
+  assign ready = ready_control;
 
 endmodule
