@@ -19,6 +19,7 @@ release-checks:
 
 # Line coverage of the RTL over every image case. A failing case still gives its data (+finish_on_failure).
 COVERAGE_DIR := $(BUILD)/coverage
+COVERAGE_JOBS ?= 3
 
 coverage: $(BUILD)/model/casegen
 	@mkdir -p $(COVERAGE_DIR)
@@ -29,7 +30,7 @@ coverage: $(BUILD)/model/casegen
 	  || { tail -n 30 $(COVERAGE_DIR)/verilate.log; exit 1; }
 	@status=0; \
 	scripts/coverage_run.sh --bin $(COVERAGE_DIR)/obj/tb_top --casegen $(BUILD)/model/casegen --out $(COVERAGE_DIR) \
-	  --jobs 3 $(TB_TOP_ALL_CASES) || status=1; \
+	  --jobs $(COVERAGE_JOBS) $(TB_TOP_ALL_CASES) || status=1; \
 	rm -f $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/merged.info; \
 	echo "coverage: merging $$(ls $(COVERAGE_DIR)/data/*.dat 2>/dev/null | wc -l) data files"; \
 	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/data/*.dat \

@@ -24,12 +24,14 @@ struct CaseCommand {
     bool bad_parity = false;
 };
 
-enum class SpecialKind : uint8_t { Track, Across };
+enum class SpecialKind : uint8_t { Track, Across, Band, IsolatedHitmaps };
 
+// Track and Across add pixels to the chip's event, Band and IsolatedHitmaps replace them.
 struct CaseSpecial {
     SpecialKind kind = SpecialKind::Track;
     int chip = 0;
     int64_t bx = 0;
+    int value = 0;  // pixels left out of the band's first SP, or the first hitmap of the isolated SPs
 };
 
 struct CaseDef {

@@ -124,6 +124,20 @@ bool load_case(const std::string& path, CaseDef& def, std::string& error) {
             special.kind = key == "track" ? SpecialKind::Track : SpecialKind::Across;
             ok = bool(words >> special.chip >> special.bx);
             def.specials.push_back(special);
+        } else if (key == "band") {
+            CaseSpecial special;
+            special.kind = SpecialKind::Band;
+            ok = bool(words >> special.chip >> special.bx >> special.value) && special.value >= 0 &&
+                 special.value < SP_PIXEL_COLUMNS * SP_PIXEL_ROWS;
+            def.specials.push_back(special);
+        } else if (key == "isolated_hitmaps") {
+            CaseSpecial special;
+            special.kind = SpecialKind::IsolatedHitmaps;
+            std::string first;
+            ok = bool(words >> special.chip >> special.bx >> first);
+            if (ok) special.value = int(std::stoul(first, nullptr, 16));
+            ok = ok && special.value >= 1 && special.value <= 0xFF;
+            def.specials.push_back(special);
         } else if (key == "expect_drops") {
             ok = bool(words >> def.expect_drops);
         } else if (key == "min_exact") {
@@ -152,6 +166,37 @@ std::vector<Pixel> track_pixels() {
 std::vector<Pixel> across_pixels() {
     std::vector<Pixel> pixels;
     for (int i = 0; i < 4; ++i) pixels.push_back({uint8_t(151 + i), uint8_t(30)});
+    return pixels;
+}
+
+// Two SP rows by 16 SP columns with every pixel hit, except the lowest hitmap bits of the first SP. Each SP
+// touches the one before it, so the cluster's count passes 8 k - missing after k SPs, and it reaches the
+// largest count that one chip's 32 SPs can give.
+std::vector<Pixel> band_pixels(int missing) {
+    std::vector<Pixel> pixels;
+    for (int column = 0; column < 16; ++column)
+        for (int row = 0; row < 2; ++row)
+            for (int bit = 0; bit < SP_PIXEL_COLUMNS * SP_PIXEL_ROWS; ++bit) {
+                if (column == 0 && row == 0 && bit < missing) continue;
+                int c = bit / SP_PIXEL_ROWS;
+                int r = bit % SP_PIXEL_ROWS;
+                pixels.push_back({uint8_t(2 * (20 + column) + c), uint8_t(4 * (30 + row) + r)});
+            }
+    return pixels;
+}
+
+// 32 SPs two positions apart, so none has a hit neighbour, with hitmaps first, first + 1, ... skipping zero
+std::vector<Pixel> isolated_pixels(int first) {
+    std::vector<Pixel> pixels;
+    int hitmap = first;
+    for (int index = 0; index < 32; ++index) {
+        int column = 10 + 2 * (index % 8);
+        int row = 10 + 2 * (index / 8);
+        for (int bit = 0; bit < SP_PIXEL_COLUMNS * SP_PIXEL_ROWS; ++bit)
+            if (hitmap >> bit & 1)
+                pixels.push_back({uint8_t(2 * column + bit / SP_PIXEL_ROWS), uint8_t(4 * row + bit % SP_PIXEL_ROWS)});
+        hitmap = hitmap == 0xFF ? 1 : hitmap + 1;
+    }
     return pixels;
 }
 
@@ -227,6 +272,11 @@ Stimulus build_stimulus(const CaseDef& def, const GeneratorConfig& base, std::ve
     for (const CaseSpecial& special : def.specials) {
         if (special.bx < 0 || special.bx >= total_bx) continue;
         ChipEvent& chip = events[size_t(special.bx)].chips[size_t(special.chip)];
+        if (special.kind == SpecialKind::Band || special.kind == SpecialKind::IsolatedHitmaps) {
+            chip.pixels = special.kind == SpecialKind::Band ? band_pixels(special.value) : isolated_pixels(special.value);
+            chip.sps = pixels_to_sps(chip.pixels, special.chip);
+            continue;
+        }
         std::vector<Pixel> extra = special.kind == SpecialKind::Track ? track_pixels() : across_pixels();
         std::set<std::pair<int, int>> seen;
         for (const Pixel& pixel : chip.pixels) seen.insert({pixel.column, pixel.row});
@@ -236,6 +286,25 @@ Stimulus build_stimulus(const CaseDef& def, const GeneratorConfig& base, std::ve
     }
 
     LinkStreams streams = build_link_streams(events, config, def.bx_resets);
+
+    // Send the SPs of a band in column order within the slots that they take, as a front end that reads its
+    // columns in turn would, so that each SP touches the ones before it
+    for (const CaseSpecial& special : def.specials) {
+        if (special.kind != SpecialKind::Band) continue;
+        std::vector<LinkWord*> band_words;
+        for (LinkWord& word : streams.words[size_t(special.chip / CHIPS_PER_LINK)])
+            if (word.kind == WordKind::Sp && word.bx == special.bx &&
+                unpack_sp_word(word.data).chip == special.chip % CHIPS_PER_LINK)
+                band_words.push_back(&word);
+        std::vector<uint32_t> data;
+        for (const LinkWord* word : band_words) data.push_back(word->data);
+        std::sort(data.begin(), data.end(), [](uint32_t a, uint32_t b) {
+            SpWord first = unpack_sp_word(a);
+            SpWord second = unpack_sp_word(b);
+            return std::make_pair(first.column, first.row) < std::make_pair(second.column, second.row);
+        });
+        for (size_t i = 0; i < band_words.size(); ++i) band_words[i]->data = data[i];
+    }
     if (events_out) *events_out = events;
 
     // Fast-command bits, with each BX reset frame ending the BX before its reset
