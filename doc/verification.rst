@@ -127,8 +127,9 @@ an export of that commit and has no record of its own in ``runs/``.
      - Every output word equals the model's on each case below, every event
        leaves within 8 µs of its last EE at the pins, every drop is seen
        within 1 µs. Registers and domain resets go through RGMII only, and
-       the counters read over RGMII equal the model's (section Register
-       access in the testbench).
+       the counters read over RGMII equal the model's, or lie within its
+       bounds where it gives a range (section Register access in the
+       testbench).
      - CI
      - ``make model-cases``, ``make tb-test``
      - passes at 24b54e2: the image self-test and 29 image cases, two of
