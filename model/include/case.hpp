@@ -58,6 +58,7 @@ struct CaseDef {
     std::vector<Fault> faults;
     std::vector<ResetWindow> resets;
     std::vector<CaseStall> stalls;
+    std::vector<std::pair<int, int64_t>> late_sps;  // link and BX of an SP sent after the EE that covers it
     std::vector<CaseSpecial> specials;
     int expect_drops = -1;
     int min_exact = 0;
@@ -65,7 +66,8 @@ struct CaseDef {
 
 bool load_case(const std::string& path, CaseDef& def, std::string& error);
 
-// Builds the pin stimulus of a case from the generated events of the base configuration.
+// Builds the pin stimulus of a case from the generated events of the base configuration. Throws
+// std::runtime_error when a listed change finds nothing to change.
 Stimulus build_stimulus(const CaseDef& def, const GeneratorConfig& base, std::vector<Event>* events_out = nullptr,
                         std::array<std::vector<LinkWord>, LINKS>* words_out = nullptr);
 

@@ -7,6 +7,7 @@
 #include <fstream>
 #include <set>
 #include <sstream>
+#include <stdexcept>
 
 #include "aligner.hpp"
 #include "codec8b10b.hpp"
@@ -119,6 +120,10 @@ bool load_case(const std::string& path, CaseDef& def, std::string& error) {
             CaseStall stall;
             ok = bool(words >> stall.link >> stall.from_bx >> stall.to_bx);
             def.stalls.push_back(stall);
+        } else if (key == "late_sp") {
+            std::pair<int, int64_t> late;
+            ok = bool(words >> late.first >> late.second) && late.first >= 0 && late.first < LINKS;
+            def.late_sps.push_back(late);
         } else if (key == "track" || key == "across") {
             CaseSpecial special;
             special.kind = key == "track" ? SpecialKind::Track : SpecialKind::Across;
@@ -332,6 +337,25 @@ Stimulus build_stimulus(const CaseDef& def, const GeneratorConfig& base, std::ve
                 int64_t bx = (word.arrival - config.link_skew_bit_times(l)) / BIT_TIMES_PER_BX;
                 if (word.kind == WordKind::Ee && bx >= stall.from_bx && bx < stall.to_bx) word.kind = WordKind::Idle;
             }
+        }
+
+        // Move the first SP of each listed BX to the first idle slot after the EE that covers its BX
+        for (const auto& late : def.late_sps) {
+            if (late.first != l) continue;
+            size_t from = 0;
+            while (from < words.size() && !(words[from].kind == WordKind::Sp && words[from].bx == late.second)) ++from;
+            size_t cover = from;
+            while (cover < words.size() && !(words[cover].kind == WordKind::Ee && words[cover].bx >= late.second)) ++cover;
+            size_t to = cover;
+            while (to < words.size() && words[to].kind != WordKind::Idle) ++to;
+            std::string name = "late_sp " + std::to_string(l) + " " + std::to_string(late.second);
+            if (from >= words.size()) throw std::runtime_error(name + ": the link sends no SP of that BX");
+            if (to >= words.size() || words[to].arrival - words[cover].arrival > 64 * BIT_TIMES_PER_BX)
+                throw std::runtime_error(name + ": no idle slot within 64 BX after the EE that covers it");
+            words[to].kind = WordKind::Sp;
+            words[to].data = words[from].data;
+            words[to].bx = words[from].bx;
+            words[from].kind = WordKind::Idle;
         }
         if (words_out) (*words_out)[size_t(l)] = words;
 

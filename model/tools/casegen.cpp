@@ -2,6 +2,7 @@
 
 #include <cstdio>
 #include <map>
+#include <stdexcept>
 #include <string>
 #include <sys/stat.h>
 
@@ -42,7 +43,13 @@ int main(int argc, char** argv) {
 
     std::printf("casegen: %s, %lld BX\n", def.name.c_str(), (long long)def.end_bx);
     std::array<std::vector<LinkWord>, LINKS> link_words;
-    Stimulus stimulus = build_stimulus(def, config, nullptr, &link_words);
+    Stimulus stimulus;
+    try {
+        stimulus = build_stimulus(def, config, nullptr, &link_words);
+    } catch (const std::runtime_error& e) {
+        std::fprintf(stderr, "casegen: %s\n", e.what());
+        return 1;
+    }
     mkdir(out_dir.c_str(), 0755);
     if (!write_spy_streams(out_dir, link_words, error)) {
         std::fprintf(stderr, "casegen: %s\n", error.c_str());
