@@ -163,16 +163,23 @@ module matrix_window #(
     );
   end
 
-  // gather the touched cells and every held label
+  // gather the touched cells
   always_comb begin
     touched = 1'b0;
     touched_labels = '0;
-    labels = '0;
     for (int p = 0; p < POSITIONS; p++) begin
       touched = touched | cell_touched[p];
       if (cell_touched[p]) touched_labels = touched_labels | tag[p];
-      labels = labels | tag[p];
     end
+  end
+
+  // track the labels held by the cells
+  // A stored SP replaces only a label that its insert merged, because an
+  // occupied position always touches the SP stored on it, so the labels
+  // follow the cells without reading them.
+  always_ff @(posedge clk) begin
+    if (emptying) labels <= '0;
+    else if (storing != '0 || (labels & merging) != '0) labels <= (labels & ~merging) | storing_root;
   end
 
 endmodule

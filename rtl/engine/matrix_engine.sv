@@ -63,6 +63,7 @@ module matrix_engine #(
   logic [2:0]             chip;
 
   state_t                 state;
+  logic                   evicting;
   logic [LABELS-1:0]      pending;
   logic                   flushing;
 
@@ -217,17 +218,14 @@ module matrix_engine #(
   end
 
   // decide between eviction and insertion
+  // The compute results are held for open windows only, and an eviction
+  // drops those of the head, so the decision reads them without a mask.
   logic [LABELS-1:0]    touched_labels;
-  logic [MATRICES-1:0]  touched_matrices;
-  logic [MATRICES-1:0]  containing;
   logic                 full;
   logic                 evict;
   logic [LABELS-1:0]    root;
-  logic [MATRICES-1:0]  after_head;
-  logic [MATRICES-1:0]  later;
   logic [MATRICES-1:0]  home;
-  logic [MATRICES-1:0]  tail;
-  logic [MATRIX_BITS:0] tail_sum;
+  logic                 new_window;
   logic                 window_edge;
 
   // The cells take their root label one cycle after the decision, so labels
@@ -238,29 +236,58 @@ module matrix_engine #(
 
   always_comb begin
     read_labels = '0;
-    for (int m = 0; m < MATRICES; m++)
-      if (open[m]) read_labels = read_labels | part_touched[m];
+    for (int m = 0; m < MATRICES; m++) read_labels = read_labels | part_touched[m];
     touched_labels = (read_labels & ~relabel_from)
-                   | ((read_labels & relabel_from) != '0 || (matrix_fresh & open) != '0 ? relabel_to : '0);
-    touched_matrices = matrix_touched & open;
-    containing = matrix_contains & open;
+                   | ((read_labels & relabel_from) != '0 || matrix_fresh != '0 ? relabel_to : '0);
     full = filled == (MATRIX_BITS + 1)'(MATRICES);
-    evict = (containing == '0 && full) || (touched_matrices == '0 && used == '1);
+    evict = (new_window && full) || (matrix_touched == '0 && used == '1);
 
     if (touched_labels != '0) root = lowest(touched_labels);
     else root = lowest(~used);
 
-    // oldest window that holds the SP, else a new one at the tail
-    for (int m = 0; m < MATRICES; m++) after_head[m] = m >= int'(head);
-    later = containing & after_head;
-    if (later != '0) home = later & (~later + 1'b1);
-    else home = containing & (~containing + 1'b1);
+    window_edge = (matrix_touched & ~home) != '0;
+  end
+
+  // find the window that takes the SP
+  // The oldest window that holds the SP takes it, else a new one at the tail.
+  // An eviction leaves the tail in place and drops the head from the choice.
+  logic [MATRIX_BITS:0]   tail_sum;
+  logic [MATRICES-1:0]    tail;
+  logic [MATRIX_BITS-1:0] next_head;
+  logic [MATRICES-1:0]    head_window;
+  logic [MATRICES-1:0]    home_next;
+  logic [MATRICES-1:0]    evicted_home;
+
+  function automatic logic [MATRICES-1:0] oldest(input logic [MATRICES-1:0] windows,
+                                                 input logic [MATRIX_BITS-1:0] first,
+                                                 input logic [MATRICES-1:0] otherwise);
+    logic [MATRICES-1:0] later;
+    for (int m = 0; m < MATRICES; m++) later[m] = windows[m] && m >= int'(first);
+    if (later != '0) oldest = later & (~later + 1'b1);
+    else if (windows != '0) oldest = windows & (~windows + 1'b1);
+    else oldest = otherwise;
+  endfunction
+
+  always_comb begin
     tail_sum = (MATRIX_BITS + 1)'(head) + filled;
     if (tail_sum >= (MATRIX_BITS + 1)'(MATRICES)) tail_sum = tail_sum - (MATRIX_BITS + 1)'(MATRICES);
     tail = '0;
     tail[tail_sum[MATRIX_BITS-1:0]] = 1'b1;
-    if (containing == '0) home = tail;
-    window_edge = (touched_matrices & ~home) != '0;
+    head_window = '0;
+    head_window[head] = 1'b1;
+    next_head = head == MATRIX_BITS'(MATRICES - 1) ? '0 : head + 1'b1;
+    home_next = oldest(compute_contains, head, tail);
+    evicted_home = oldest(matrix_contains & ~head_window, next_head, tail);
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == COMPUTE) begin
+      home <= home_next;
+      new_window <= compute_contains == '0;
+    end else if (evicting) begin
+      home <= evicted_home;
+      new_window <= (matrix_contains & ~head_window) == '0;
+    end
   end
 
   // labels held by each window
@@ -272,7 +299,7 @@ module matrix_engine #(
     other_labels = '0;
     head_labels = '0;
     for (int m = 0; m < MATRICES; m++) begin
-      if (m == int'(head)) head_labels = held[m];
+      if (head_window[m]) head_labels = held[m];
       else if (open[m]) other_labels = other_labels | held[m];
     end
     orphans = head_labels & ~other_labels;
@@ -338,7 +365,14 @@ module matrix_engine #(
     endcase
   end
 
-  assign evict_pulse = state == DECIDE && evict && advance;
+  assign evicting = state == DECIDE && evict && advance;
+
+  // Send the evict pulse from a register, because its counter may be placed
+  // far from the engine.
+  always_ff @(posedge clk) begin
+    if (rst) evict_pulse <= 1'b0;
+    else evict_pulse <= evicting;
+  end
 
   // sequence
   always_ff @(posedge clk) begin
@@ -386,14 +420,24 @@ module matrix_engine #(
       sp_row_weight <= 4'(in_hitmap[1]) + 4'(in_hitmap[5]) + 4'({in_hitmap[2], 1'b0})
                      + 4'({in_hitmap[6], 1'b0}) + 4'({in_hitmap[3], 1'b0}) + 4'(in_hitmap[3])
                      + 4'({in_hitmap[7], 1'b0}) + 4'(in_hitmap[7]);
-      part_touched <= compute_part;
-      matrix_touched <= compute_touched | (pending_touched ? pending_home : '0);
-      matrix_fresh <= pending_touched ? pending_home : '0;
-      matrix_contains <= compute_contains;
       same_position <= compute_same;
       new_column_base <= {1'b0, anchor_column} - 8'd1;
       new_row_base <= {1'b0, anchor_row} - 7'd1;
       new_position <= anchor_position;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == COMPUTE) begin
+      for (int m = 0; m < MATRICES; m++) part_touched[m] <= open[m] ? compute_part[m] : '0;
+      matrix_touched <= (compute_touched | (pending_touched ? pending_home : '0)) & open;
+      matrix_fresh <= pending_touched ? pending_home & open : '0;
+      matrix_contains <= compute_contains;
+    end else if (evicting) begin
+      part_touched[head] <= '0;
+      matrix_touched <= matrix_touched & ~head_window;
+      matrix_fresh <= matrix_fresh & ~head_window;
+      matrix_contains <= matrix_contains & ~head_window;
     end
   end
 
@@ -411,14 +455,14 @@ module matrix_engine #(
       used <= '0;
       edge_flag <= '0;
       evicted_flag <= '0;
-    end else if (evict_pulse) begin
+    end else if (evicting) begin
       open[head] <= 1'b0;
-      head <= head == MATRIX_BITS'(MATRICES - 1) ? '0 : head + 1'b1;
+      head <= next_head;
       filled <= filled - 1'b1;
       used <= used & ~orphans;
       evicted_flag <= evicted_flag | head_labels;
     end else if (insert) begin
-      if (containing == '0) begin
+      if (new_window) begin
         open <= open | home;
         filled <= filled + 1'b1;
       end
@@ -475,10 +519,10 @@ module matrix_engine #(
     logic                 empty;
     logic [POSITIONS-1:0] store;
 
-    assign empty = rst || clear || (evict_pulse && m == int'(head));
+    assign empty = rst || clear || (evicting && m == int'(head));
     always_comb begin
       for (int p = 0; p < POSITIONS; p++)
-        store[p] = insert && home[m] && (containing == '0 ? new_position[p] : same_position[m][p]);
+        store[p] = insert && home[m] && (new_window ? new_position[p] : same_position[m][p]);
     end
 
     matrix_window #(.LABELS(LABELS), .WINDOW_ROWS(WINDOW_ROWS)) cells (
