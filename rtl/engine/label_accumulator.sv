@@ -45,7 +45,7 @@ module label_accumulator #(
   initial accumulator[LABELS] = '0;
 
   logic                  current_valid;
-  logic [1:0]            current_kind;
+  logic                  current_insert;
   logic [LABELS-1:0]     current_label;
   logic [LABEL_BITS-1:0] current_read;
   logic [LABELS-1:0]     current_rest;
@@ -55,7 +55,10 @@ module label_accumulator #(
   total_t                stored;
   total_t                total;
   logic                  current_done;
+  logic                  current_last;
   logic [LABELS-1:0]     rest_lowest;
+  logic [LABELS-1:0]     load_rest;
+  logic [LABELS-1:0]     step_rest;
 
   function automatic logic [LABEL_BITS-1:0] lowest_index(input logic [LABELS-1:0] bits);
     lowest_index = LABEL_BITS'(LABELS);
@@ -73,11 +76,15 @@ module label_accumulator #(
   assign total.sum_column = running.sum_column + stored.sum_column;
   assign total.sum_row = running.sum_row + stored.sum_row;
   assign rest_lowest = current_rest & (~current_rest + 1'b1);
+  assign load_rest = op_touched & ~(op_touched & (~op_touched + 1'b1));
+  assign step_rest = current_rest & ~rest_lowest;
 
+  // The last step of an insert is flagged a cycle ahead, to keep the queue's
+  // read off the rest compare.
   always_comb begin
     current_done = 1'b0;
     if (current_valid) begin
-      if (current_kind == OP_INSERT) current_done = current_rest == '0;
+      if (current_insert) current_done = current_last;
       else current_done = out_space;
     end
   end
@@ -95,29 +102,31 @@ module label_accumulator #(
 
   always_ff @(posedge clk) begin
     if (op_ready && op_valid) begin
-      current_kind <= op_kind;
+      current_insert <= op_kind == OP_INSERT;
       current_label <= op_label;
       current_read <= lowest_index(op_kind == OP_INSERT ? op_touched : op_label);
-      current_rest <= op_touched & ~(op_touched & (~op_touched + 1'b1));
+      current_rest <= load_rest;
+      current_last <= load_rest == '0;
       running <= contribution;
       current_tag <= {op_kind == OP_END, op_chip, op_edge, op_evicted};
-    end else if (current_valid && current_kind == OP_INSERT && !current_done) begin
+    end else if (current_valid && current_insert && !current_done) begin
       running <= total;
       current_read <= lowest_index(current_rest);
-      current_rest <= current_rest & ~rest_lowest;
+      current_rest <= step_rest;
+      current_last <= step_rest == '0;
     end
   end
 
   // write the root label
   always_ff @(posedge clk) begin
-    if (current_valid && current_kind == OP_INSERT && current_done)
+    if (current_valid && current_insert && current_done)
       accumulator[lowest_index(current_label)] <= total;
   end
 
   // hand emitted labels to the centroid
   always_ff @(posedge clk) begin
     if (rst) out_valid <= 1'b0;
-    else out_valid <= current_valid && current_kind != OP_INSERT && out_space;
+    else out_valid <= current_valid && !current_insert && out_space;
   end
 
   always_ff @(posedge clk) begin
