@@ -132,33 +132,117 @@ module core_registers
     return 2'(rows[0]) + 2'(rows[1] && !rows[0]) + 2'(rows[2] && !rows[1]) + 2'(rows[3] && !rows[2]);
   endfunction
 
-  // Form the receiver and slot steps, registered once
-  logic [255:0][4:0] own_step;
+  // Register every input from another unit
+  // The block sits at the edge of the die, far from the units it counts for,
+  // so every input and the access itself take one register here before any
+  // logic. The delay is the same for all of them, which keeps the collision
+  // rules exact at the block's ports, and the answer comes a cycle later.
+  logic                   stage_valid;
+  logic                   stage_write;
+  logic [15:0]            stage_address;
+  logic [31:0]            stage_wdata;
+  logic [15:0]            stage_link_state;
+  logic [SLOTS-1:0][4:0]  stage_queue_depth;
+  logic                   stage_bx_record;
+  logic [LINKS-1:0]       stage_code_error;
+  logic [LINKS-1:0]       stage_disparity_error;
+  logic [LINKS-1:0]       stage_align_error;
+  logic [SLOTS-1:0]       stage_ev_taken;
+  logic [SLOTS-1:0][11:0] stage_ev_bxid;
+  logic [SLOTS-1:0][7:0]  stage_hitmap;
+  logic [SLOTS-1:0]       stage_busy;
+  logic [SLOTS-1:0]       stage_event;
+  logic [SLOTS-1:0]       stage_cluster;
+  logic [SLOTS-1:0]       stage_second_cluster;
+  logic [SLOTS-1:0]       stage_evict;
+  logic [SLOTS-1:0]       stage_split;
+  logic [SLOTS-1:0]       stage_skip;
+  logic [SLOTS-1:0]       monitor_event;
+  logic [SLOTS-1:0]       monitor_cluster;
+  logic [SLOTS-1:0]       monitor_second_cluster;
 
+  // Clear the access and the monitor's inputs in reset
   always_ff @(posedge clk) begin
-    own_step <= '0;
-    own_step[INDEX_EVICTIONS] <= 5'($countones(evict_pulse));
-    for (int l = 0; l < LINKS; l++) begin
-      own_step[LINK_BASE + LINK_STRIDE * l + LINK_CODE_ERRORS] <= 5'(code_error_pulse[l]);
-      own_step[LINK_BASE + LINK_STRIDE * l + LINK_DISPARITY_ERRORS] <= 5'(disparity_error_pulse[l]);
-      own_step[LINK_BASE + LINK_STRIDE * l + LINK_ALIGN_ERRORS] <= 5'(align_error_pulse[l]);
-    end
-    for (int k = 0; k < SLOTS; k++) begin
-      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_EVENTS] <= 5'(event_pulse[k]);
-      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_CLUSTERS] <= 5'(cluster_pulse[k]) + 5'(second_cluster_pulse[k]);
-      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_EVICTIONS] <= 5'(evict_pulse[k]);
-      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_SKIPPED] <= 5'(skip_pulse[k]);
-      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_BUSY] <= 5'(slot_busy[k]);
-      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_SPLITS] <= 5'(split_pulse[k]);
-      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_LOST] <= skip_pulse[k] ? 5'(groups_of(sp_hitmap[k])) : 5'd0;
+    if (rst) begin
+      stage_valid <= 1'b0;
+      stage_bx_record <= 1'b0;
+      stage_ev_taken <= '0;
+      monitor_event <= '0;
+      monitor_cluster <= '0;
+      monitor_second_cluster <= '0;
+    end else begin
+      stage_valid <= reg_valid;
+      stage_bx_record <= bx_record;
+      stage_ev_taken <= ev_valid & ev_ready;
+      monitor_event <= event_pulse;
+      monitor_cluster <= cluster_pulse;
+      monitor_second_cluster <= second_cluster_pulse;
     end
   end
 
+  // Keep the receiver and slot pulses of a reset's last cycle, which their
+  // counters have always taken
+  always_ff @(posedge clk) begin
+    stage_write <= reg_write;
+    stage_address <= reg_address;
+    stage_wdata <= reg_wdata;
+    stage_link_state <= link_state;
+    stage_queue_depth <= slot_queue_depth;
+    stage_ev_bxid <= ev_bxid;
+    stage_hitmap <= sp_hitmap;
+    stage_code_error <= code_error_pulse;
+    stage_disparity_error <= disparity_error_pulse;
+    stage_align_error <= align_error_pulse;
+    stage_busy <= slot_busy;
+    stage_event <= event_pulse;
+    stage_cluster <= cluster_pulse;
+    stage_second_cluster <= second_cluster_pulse;
+    stage_evict <= evict_pulse;
+    stage_split <= split_pulse;
+    stage_skip <= skip_pulse;
+  end
+
+  // Form the receiver and slot steps
+  logic [255:0][4:0] own_step;
+
+  always_comb begin
+    own_step = '0;
+    own_step[INDEX_EVICTIONS] = 5'($countones(stage_evict));
+    for (int l = 0; l < LINKS; l++) begin
+      own_step[LINK_BASE + LINK_STRIDE * l + LINK_CODE_ERRORS] = 5'(stage_code_error[l]);
+      own_step[LINK_BASE + LINK_STRIDE * l + LINK_DISPARITY_ERRORS] = 5'(stage_disparity_error[l]);
+      own_step[LINK_BASE + LINK_STRIDE * l + LINK_ALIGN_ERRORS] = 5'(stage_align_error[l]);
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_EVENTS] = 5'(stage_event[k]);
+      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_CLUSTERS] = 5'(stage_cluster[k]) + 5'(stage_second_cluster[k]);
+      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_EVICTIONS] = 5'(stage_evict[k]);
+      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_SKIPPED] = 5'(stage_skip[k]);
+      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_BUSY] = 5'(stage_busy[k]);
+      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_SPLITS] = 5'(stage_split[k]);
+      own_step[SLOT_BASE + SLOT_STRIDE * k + SLOT_LOST] = stage_skip[k] ? 5'(groups_of(stage_hitmap[k])) : 5'd0;
+    end
+  end
+
+  // Register the steps once more for the bank, a cycle behind the access
+  // bank_step keeps the timing that the ports give every step, so a read
+  // includes bank_step up to the cycle in which it reached the ports. The
+  // register is cleared in reset, as the bank's sums are.
   logic [255:0][4:0] bank_step;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [255:0][4:0] staged_step;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     for (int i = 0; i < 256; i++)
       bank_step[i] = OWN_COUNTERS[i] ? own_step[i] : counter_step[i];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      staged_step <= '0;
+    else
+      staged_step <= bank_step;
   end
 
   // Decode the access
@@ -171,9 +255,9 @@ module core_registers
   logic       monitor_read_only;
   logic       monitor_write_only;
 
-  assign index = reg_address[7:0];
-  assign core_page = reg_address[15:8] == 8'h02;
-  assign monitor_page = reg_address[15:8] == 8'h06;
+  assign index = stage_address[7:0];
+  assign core_page = stage_address[15:8] == 8'h02;
+  assign monitor_page = stage_address[15:8] == 8'h06;
   assign is_counter = core_page && BANK_COUNTERS[index];
   assign is_queue_max = core_page && index[7:6] == 2'b10 && index[2:0] == 3'(SLOT_QUEUE_MAX);
   assign is_monitor = monitor_page && index[7:4] == 4'h0
@@ -189,10 +273,10 @@ module core_registers
   logic        bank_valid;
   logic [31:0] bank_result;
 
-  assign bank_read = reg_valid && !reg_write && is_counter;
-  assign bank_write = reg_valid && reg_write && is_counter;
+  assign bank_read = stage_valid && !stage_write && is_counter;
+  assign bank_write = stage_valid && stage_write && is_counter;
   assign bank_address = index;
-  assign bank_data = reg_wdata;
+  assign bank_data = stage_wdata;
 
 
   logic        monitor_valid;
@@ -213,18 +297,18 @@ module core_registers
       monitor_valid <= 1'b0;
       direct_done <= 1'b0;
     end else begin
-      monitor_valid <= reg_valid && is_monitor && !(reg_write && monitor_read_only)
-                    && !(!reg_write && monitor_write_only);
-      direct_done <= reg_valid && !is_counter
-                  && !(is_monitor && !(reg_write && monitor_read_only) && !(!reg_write && monitor_write_only));
+      monitor_valid <= stage_valid && is_monitor && !(stage_write && monitor_read_only)
+                    && !(!stage_write && monitor_write_only);
+      direct_done <= stage_valid && !is_counter
+                  && !(is_monitor && !(stage_write && monitor_read_only) && !(!stage_write && monitor_write_only));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reg_valid) begin
-      access_write <= reg_write;
+    if (stage_valid) begin
+      access_write <= stage_write;
       monitor_index <= index[3:0];
-      monitor_data <= {|reg_wdata[31:12], reg_wdata[11:0]};
+      monitor_data <= {|stage_wdata[31:12], stage_wdata[11:0]};
     end
   end
 
@@ -233,8 +317,8 @@ module core_registers
     direct_status <= STATUS_NO_REGISTER;
     direct_data <= '0;
     if (core_page && index == 8'h00) begin
-      direct_status <= reg_write ? STATUS_READ_ONLY : STATUS_OK;
-      direct_data <= 32'(link_state);
+      direct_status <= stage_write ? STATUS_READ_ONLY : STATUS_OK;
+      direct_data <= 32'(stage_link_state);
     end else if (core_page && index == 8'h01) begin
       direct_status <= STATUS_OK;
       direct_data <= 32'(flip);
@@ -249,10 +333,10 @@ module core_registers
       direct_data <= queue_value;
     end else if (is_monitor && monitor_write_only) begin
       direct_status <= STATUS_OK;
-    end else if (is_monitor && reg_write) begin
+    end else if (is_monitor && stage_write) begin
       direct_status <= STATUS_READ_ONLY;
     end
-    if (reg_write)
+    if (stage_write)
       direct_data <= '0;
   end
 
@@ -262,13 +346,13 @@ module core_registers
       flip <= '0;
       stall_limit <= 16'(STALL_BX);
       insert_limit <= 16'd246;
-    end else if (reg_valid && reg_write && core_page) begin
+    end else if (stage_valid && stage_write && core_page) begin
       if (index == 8'h01)
-        flip <= reg_wdata[CHIPS-1:0];
+        flip <= stage_wdata[CHIPS-1:0];
       if (index == 8'h02)
-        stall_limit <= reg_wdata[15:0];
+        stall_limit <= stage_wdata[15:0];
       if (index == 8'h03)
-        insert_limit <= reg_wdata[15:0];
+        insert_limit <= stage_wdata[15:0];
     end
   end
 
@@ -284,12 +368,12 @@ module core_registers
   logic                   queue_write;
   logic                   data_small;
 
-  assign queue_write = reg_valid && reg_write && is_queue_max;
-  assign data_small = reg_wdata[31:5] == '0;
+  assign queue_write = stage_valid && stage_write && is_queue_max;
+  assign data_small = stage_wdata[31:5] == '0;
 
   always_ff @(posedge clk) begin
     if (queue_write)
-      queue_high[index[5:3]] <= reg_wdata[31:5];
+      queue_high[index[5:3]] <= stage_wdata[31:5];
   end
 
   // Compare two depths bit by bit, which maps to a few LUTs where a
@@ -313,9 +397,9 @@ module core_registers
         queue_low[k] <= '0;
       end else if (written) begin
         queue_small[k] <= data_small;
-        queue_low[k] <= reg_wdata[4:0];
-      end else if (queue_small[k] && deeper(slot_queue_depth[k], queue_low[k])) begin
-        queue_low[k] <= slot_queue_depth[k];
+        queue_low[k] <= stage_wdata[4:0];
+      end else if (queue_small[k] && deeper(stage_queue_depth[k], queue_low[k])) begin
+        queue_low[k] <= stage_queue_depth[k];
       end
     end
   end
@@ -335,7 +419,7 @@ module core_registers
   ) counters (
     .clk          (clk),
     .rst          (rst),
-    .step         (bank_step),
+    .step         (staged_step),
     .read         (bank_read),
     .read_address (bank_address),
     .read_valid   (bank_valid),
@@ -350,7 +434,7 @@ module core_registers
 
   always_comb begin
     for (int l = 0; l < LINKS; l++)
-      sp_step[l] = counter_step[LINK_BASE + LINK_STRIDE * l + LINK_SP_WORDS];
+      sp_step[l] = staged_step[LINK_BASE + LINK_STRIDE * l + LINK_SP_WORDS];
   end
 
   monitor monitor_unit (
@@ -365,14 +449,14 @@ module core_registers
     .access_data         (monitor_data),
     .access_done         (monitor_done),
     .access_result       (monitor_result),
-    .bx_record           (bx_record),
+    .bx_record           (stage_bx_record),
     .sp_step             (sp_step),
-    .event_step          (counter_step[INDEX_EVENTS_CLOSED]),
-    .ev_taken            (ev_valid & ev_ready),
-    .ev_bxid             (ev_bxid),
-    .event_pulse         (event_pulse),
-    .cluster_pulse       (cluster_pulse),
-    .second_cluster_pulse(second_cluster_pulse)
+    .event_step          (staged_step[INDEX_EVENTS_CLOSED]),
+    .ev_taken            (stage_ev_taken),
+    .ev_bxid             (stage_ev_bxid),
+    .event_pulse         (monitor_event),
+    .cluster_pulse       (monitor_cluster),
+    .second_cluster_pulse(monitor_second_cluster)
   );
 
   // Return one answer per access

@@ -110,6 +110,32 @@ Info: 	        TRELLIS_RAMW:     103/  10455     0%
 Info: Max frequency for clock    'clk': 130.34 MHz (PASS at 115.00 MHz)
 ```
 
+## Input stage
+
+On the full device the block is placed at the right edge of the die, and the
+slot pulses and the aligner's counter steps reached its own logic over single
+routes of 4.5 to 5.1 ns (runs/full-pnr-10, seeds 2 and 3, an engine slot's
+evict pulse into `own_step`). Every input from another unit now passes one
+register at the block's ports before any logic: the counter steps, the
+receiver and slot pulses, `link_state`, `slot_queue_depth`, the monitor's
+inputs and the register access itself. The delay is the same for every
+input, so the collision rules of the Interface document hold at the block's
+ports as before and an answer comes one core cycle later. `bank_step` keeps
+the timing of the ports, so a read still returns the sum of `bank_step` up to
+the cycle in which it arrived, and the bank takes it a cycle later from
+`staged_step`. The pulses of a reset's last cycle are kept, as their
+counters always took them.
+
+| Revision | Seed 1 | Seed 2 | Seed 3 | COMB | FF | DP16KD |
+|---|---|---|---|---|---|---|
+| step 10 (a70536a) | 128.2 | 130.3 | 127.6 | 5,201 | 2,642 | 18 |
+| input stage | 128.4 | 128.2 | 127.7 | 5,243 | 3,110 | 18 |
+
+The worst path of every seed stays inside the counter bank, from the
+forwarded result's select into the add (seed 3: `counters.from_last` into
+`counters.result`). `make coreregs-test` passes 14 and 10 cases with the
+benches unchanged. Made with `make coreregs-ooc` on seeds 1 and 2, then 3.
+
 ## Checks
 
 At step 10, `make coreregs-test` passes 14 cases of the register block's
