@@ -59,6 +59,7 @@ struct CaseDef {
     std::vector<ResetWindow> resets;
     std::vector<CaseStall> stalls;
     std::vector<std::pair<int, int64_t>> late_sps;  // link and BX of an SP sent after the EE that covers it
+    std::vector<std::pair<int, int64_t>> empty_sps;  // link and BX of an SP sent with a zero hitmap
     std::vector<CaseSpecial> specials;
     int expect_drops = -1;
     int min_exact = 0;

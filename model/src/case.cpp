@@ -120,10 +120,10 @@ bool load_case(const std::string& path, CaseDef& def, std::string& error) {
             CaseStall stall;
             ok = bool(words >> stall.link >> stall.from_bx >> stall.to_bx);
             def.stalls.push_back(stall);
-        } else if (key == "late_sp") {
-            std::pair<int, int64_t> late;
-            ok = bool(words >> late.first >> late.second) && late.first >= 0 && late.first < LINKS;
-            def.late_sps.push_back(late);
+        } else if (key == "late_sp" || key == "empty_sp") {
+            std::pair<int, int64_t> sp;
+            ok = bool(words >> sp.first >> sp.second) && sp.first >= 0 && sp.first < LINKS;
+            (key == "late_sp" ? def.late_sps : def.empty_sps).push_back(sp);
         } else if (key == "track" || key == "across") {
             CaseSpecial special;
             special.kind = key == "track" ? SpecialKind::Track : SpecialKind::Across;
@@ -337,6 +337,17 @@ Stimulus build_stimulus(const CaseDef& def, const GeneratorConfig& base, std::ve
                 int64_t bx = (word.arrival - config.link_skew_bit_times(l)) / BIT_TIMES_PER_BX;
                 if (word.kind == WordKind::Ee && bx >= stall.from_bx && bx < stall.to_bx) word.kind = WordKind::Idle;
             }
+        }
+
+        // Clear the hitmap of the first SP of each listed BX
+        for (const auto& empty : def.empty_sps) {
+            if (empty.first != l) continue;
+            size_t at = 0;
+            while (at < words.size() && !(words[at].kind == WordKind::Sp && words[at].bx == empty.second)) ++at;
+            if (at >= words.size())
+                throw std::runtime_error("empty_sp " + std::to_string(l) + " " + std::to_string(empty.second) +
+                                         ": the link sends no SP of that BX");
+            words[at].data &= ~uint32_t(0x1FE);
         }
 
         // Move the first SP of each listed BX to the first idle slot after the EE that covers its BX
