@@ -10,6 +10,12 @@ module lane_deskew #(
   input  logic [10:0]       lane_symbol [LANES],
   output logic              column_valid,
   output logic [10:0]       column [LANES],
+  output logic [LANES-1:0]  column_ee,
+  output logic [LANES-1:0]  column_idle,
+  output logic              column_code_error,
+  output logic              column_disparity_error,
+  output logic              column_align_all,
+  output logic              column_align_any,
   output logic              overflow
 );
 
@@ -20,6 +26,8 @@ module lane_deskew #(
   logic [10:0]      head [LANES];
   logic [LANES-1:0] head_valid;
   logic [LANES-1:0] head_align;
+  logic [LANES-1:0] head_ee;
+  logic [LANES-1:0] head_idle;
   logic [LANES-1:0] full;
   logic [LANES-1:0] pop;
   logic             take_column;
@@ -28,32 +36,52 @@ module lane_deskew #(
   // Pop columns once bonded, or drop symbols ahead of each lane's alignment symbol.
   // A lane that waits longer than its FIFO for the others gives up its
   // alignment symbol, so the lanes settle on the period that lines up.
-  always_comb begin
-    take_column = &head_valid && (bonded || &head_align);
-    for (int lane = 0; lane < LANES; lane++)
-      pop[lane] = take_column || (!bonded && head_valid[lane] && (!head_align[lane] || full[lane]));
+  // Decide in one cycle and pop in the next, which keeps the heads of all
+  // lanes off the pop of each lane. A lane delivers a symbol every 2.5
+  // cycles, so a pop every other cycle keeps up with it.
+  logic             pop_phase;
+  logic [LANES-1:0] discard;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      pop_phase <= 1'b0;
+      take_column <= 1'b0;
+      discard <= '0;
+    end else begin
+      pop_phase <= !pop_phase;
+      take_column <= !pop_phase && &head_valid && (bonded || &head_align);
+      for (int lane = 0; lane < LANES; lane++)
+        discard[lane] <= !pop_phase && !bonded && head_valid[lane] && (!head_align[lane] || full[lane]);
+    end
   end
+
+  assign pop = {LANES{take_column}} | discard;
 
   // Lane FIFOs with the head word held in a register
   logic [LANES-1:0] lane_overflow;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_fifo
-    logic [11:0]         memory [DEPTH];
+    logic [13:0]         memory [DEPTH];
     logic [DEPTH_LOG2:0] write_pointer;
     logic [DEPTH_LOG2:0] read_pointer;
     logic [DEPTH_LOG2:0] stored;
     logic                empty;
     logic                load;
-    logic [11:0]         next;
+    logic [13:0]         next;
     logic [10:0]         held;
     logic                held_valid;
     logic                held_align;
+    logic                held_ee;
+    logic                held_idle;
     logic                crowded;
     logic                lost;
 
-    // Mark alignment symbols on the way in
+    // Mark alignment, EE and idle symbols on the way in
     always_ff @(posedge clk) begin
-      if (lane_valid[lane]) memory[write_pointer[DEPTH_LOG2-1:0]] <= {lane_symbol[lane] == ALIGN, lane_symbol[lane]};
+      if (lane_valid[lane])
+        memory[write_pointer[DEPTH_LOG2-1:0]] <= {lane_symbol[lane][8:0] == readout_pkg::SYM_IDLE,
+                                                  lane_symbol[lane][8:0] == readout_pkg::SYM_EE,
+                                                  lane_symbol[lane] == ALIGN, lane_symbol[lane]};
     end
 
     // Count the stored symbols in a register of their own, so the empty test
@@ -86,6 +114,8 @@ module lane_deskew #(
         if (load) begin
           held <= next[10:0];
           held_align <= next[11];
+          held_ee <= next[12];
+          held_idle <= next[13];
           held_valid <= 1'b1;
         end else if (pop[lane]) begin
           held_valid <= 1'b0;
@@ -96,14 +126,33 @@ module lane_deskew #(
     assign head[lane] = held;
     assign head_valid[lane] = held_valid;
     assign head_align[lane] = held_align;
+    assign head_ee[lane] = held_ee;
+    assign head_idle[lane] = held_idle;
     assign full[lane] = crowded;
     assign lane_overflow[lane] = lost;
+  end
+
+  // Gather the error bits of the column
+  logic [LANES-1:0] head_code_error;
+  logic [LANES-1:0] head_disparity_error;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_code_error[lane] = head[lane][10];
+      head_disparity_error[lane] = head[lane][9];
+    end
   end
 
   always_ff @(posedge clk) begin
     column_valid <= take_column && !clear;
     overflow <= |lane_overflow && !clear;
+    column_ee <= head_ee;
+    column_idle <= head_idle;
+    column_code_error <= |head_code_error;
+    column_disparity_error <= |head_disparity_error;
     for (int lane = 0; lane < LANES; lane++) column[lane] <= head[lane];
+    column_align_all <= &head_align;
+    column_align_any <= |head_align;
     if (clear) bonded <= 1'b0;
     else if (take_column) bonded <= 1'b1;
   end

@@ -36,7 +36,6 @@ module link_rx
     $error("link_rx: LINK out of range");
   end
 
-  localparam logic [10:0] ALIGN = {2'b00, SYM_ALIGN};
   localparam int FIFO_DEPTH = 1 << FIFO_DEPTH_LOG2;
 
   // Drop causes in bits 2:0 of a drop marker, as the aligner's core_pkg has them
@@ -47,14 +46,21 @@ module link_rx
   localparam logic [2:0] CAUSE_OVERFLOW = 3'd5;
   localparam int EE_COUNT_BITS = 10;
 
-  // Reset request from the core
+  // Reset request from the core, registered on entry so that no path runs
+  // from the aligner's registers through the receiver
+  logic request_entry;
+  logic blocked;
   logic request_core;
   logic request_rx;
   logic [3:0] reset_stretch;
   logic write_reset;
   logic soft_hold;
 
-  always_ff @(posedge core_clk) request_core <= core_rst || core_reset_request || soft_hold;
+  always_ff @(posedge core_clk) request_entry <= core_reset_request;
+
+  assign blocked = core_rst || request_entry || soft_hold;
+
+  always_ff @(posedge core_clk) request_core <= blocked;
 
   reset_sync u_request_sync (
     .clk(rx_sclk),
@@ -99,7 +105,7 @@ module link_rx
   // Soft reset into the receive domain. The stream ends only after the
   // words already in the receive pipeline have come through it, so every
   // word that reached the pins before the reset is kept.
-  localparam int PIPELINE_CYCLES = 12;
+  localparam int PIPELINE_CYCLES = 16;
 
   logic soft_rx;
   logic soft_end;
@@ -117,7 +123,8 @@ module link_rx
     else if (!soft_end) soft_delay <= soft_delay + 1'b1;
   end
 
-  assign soft_end = soft_delay == ($bits(soft_delay))'(PIPELINE_CYCLES);
+  // Register the end flag, set in the cycle the count reaches the pipeline depth
+  always_ff @(posedge rx_sclk) soft_end <= soft_rx && (soft_end || soft_delay == ($bits(soft_delay))'(PIPELINE_CYCLES - 1));
 
   // Lanes
   logic       restart;
@@ -125,19 +132,25 @@ module link_rx
   logic [2:0] lane_valid;
   logic [10:0] lane_symbol [3];
 
-  // Register the clear, it fans out to every lane
-  always_ff @(posedge rx_sclk) datapath_clear <= write_reset || rx_rst || restart;
+  // Register the clear once for each lane and once for the deskew and the
+  // word logic, so no single register has to reach every lane. The copies
+  // are kept apart with keep, because synthesis merges identical registers.
+  logic [2:0] lane_clear;
+
+  (* keep *) always_ff @(posedge rx_sclk) datapath_clear <= write_reset || rx_rst || restart;
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
     logic [8:0] symbol;
     logic code_error;
     logic disparity_error;
 
+    (* keep *) always_ff @(posedge rx_sclk) lane_clear[lane] <= write_reset || rx_rst || restart;
+
     rx_lane u_lane (
       .clk(rx_sclk),
       .eclk(rx_eclk),
       .iddr_reset(rx_rst),
-      .clear(datapath_clear),
+      .clear(lane_clear[lane]),
       .serial(fe_data[lane]),
       .symbol_valid(lane_valid[lane]),
       .symbol(symbol),
@@ -152,6 +165,12 @@ module link_rx
   // symbol of a period still finds the other lanes' symbols of that period
   logic        column_valid;
   logic [10:0] column [3];
+  logic [2:0]  column_ee;
+  logic [2:0]  column_idle;
+  logic        column_code_error;
+  logic        column_disparity_error;
+  logic        column_align_all;
+  logic        column_align_any;
   logic        deskew_overflow;
 
   lane_deskew #(.LANES(3), .DEPTH_LOG2(4)) u_deskew (
@@ -161,34 +180,59 @@ module link_rx
     .lane_symbol(lane_symbol),
     .column_valid(column_valid),
     .column(column),
+    .column_ee(column_ee),
+    .column_idle(column_idle),
+    .column_code_error(column_code_error),
+    .column_disparity_error(column_disparity_error),
+    .column_align_all(column_align_all),
+    .column_align_any(column_align_any),
     .overflow(deskew_overflow)
   );
 
-  // Column checks and word assembly
+  // Column checks and word assembly. The group stage keeps the four symbols
+  // of each lane and the flags that classify them, and the decode stage
+  // below turns them into words, so neither stage has more than a few
+  // levels of logic.
   logic [5:0]  column_index;
-  logic [35:0] assembly [3];
-  logic        symbol_fault;
+  logic        index_zero;
   logic        place_fault;
-  logic [2:0]  column_align;
-  logic [1:0]  position;
+  logic [26:0] assembly [3];
+  logic [2:0]  assembly_ee [3];
+  logic [2:0]  assembly_idle [3];
 
-  always_comb begin
-    symbol_fault = 1'b0;
-    for (int lane = 0; lane < 3; lane++) begin
-      column_align[lane] = column[lane] == ALIGN;
-      symbol_fault |= column[lane][10] | column[lane][9];
-    end
-    place_fault = column_index == 0 ? !(&column_align) : |column_align;
-    position = 2'(column_index - 6'd1);
-  end
+  assign place_fault = index_zero ? !column_align_all : column_align_any;
 
   logic        group_valid;
   logic        group_fault;
   logic        group_align;
   logic [35:0] group [3];
+  logic [2:0]  group_data;
+  logic [2:0]  group_ee;
+  logic [2:0]  group_idle;
+  logic [2:0]  group_bad;
+  logic [2:0]  group_data_next;
+  logic [2:0]  group_ee_next;
+  logic [2:0]  group_idle_next;
+  logic [2:0]  group_bad_next;
   logic        fault_code;
   logic        fault_disparity;
   logic        fault_align;
+
+  // Classify each lane's four symbols: all data, an EE and three data, all idle, or none of these
+  always_comb begin
+    for (int lane = 0; lane < 3; lane++) begin
+      logic data;
+      logic ee;
+      logic idle;
+      data = !assembly[lane][26] && !assembly[lane][17] && !assembly[lane][8] && !column[lane][8];
+      ee = assembly_ee[lane][2] && !assembly[lane][17] && !assembly[lane][8] && !column[lane][8];
+      idle = &assembly_idle[lane] && column_idle[lane];
+      group_bad_next[lane] = !data && !ee && !idle;
+      group_data_next[lane] = data;
+      group_ee_next[lane] = ee;
+      group_idle_next[lane] = idle;
+    end
+  end
 
   always_ff @(posedge rx_sclk) begin
     group_valid <= 1'b0;
@@ -196,18 +240,26 @@ module link_rx
     group_align <= 1'b0;
     if (datapath_clear) begin
       column_index <= '0;
+      index_zero <= 1'b1;
     end else begin
       if (column_valid) begin
         column_index <= column_index == 6'(RX_PERIOD_SYMBOLS - 1) ? '0 : column_index + 6'd1;
+        index_zero <= column_index == 6'(RX_PERIOD_SYMBOLS - 1);
         for (int lane = 0; lane < 3; lane++) begin
-          assembly[lane] <= {assembly[lane][26:0], column[lane][8:0]};
-          group[lane] <= {assembly[lane][26:0], column[lane][8:0]};
+          assembly[lane] <= {assembly[lane][17:0], column[lane][8:0]};
+          assembly_ee[lane] <= {assembly_ee[lane][1:0], column_ee[lane]};
+          assembly_idle[lane] <= {assembly_idle[lane][1:0], column_idle[lane]};
+          group[lane] <= {assembly[lane], column[lane][8:0]};
         end
-        group_valid <= column_index != 0 && position == 2'd3;
-        group_align <= column_index == 0;
-        group_fault <= symbol_fault || place_fault;
-        fault_code <= |{column[0][10], column[1][10], column[2][10]};
-        fault_disparity <= |{column[0][9], column[1][9], column[2][9]};
+        group_data <= group_data_next;
+        group_ee <= group_ee_next;
+        group_idle <= group_idle_next;
+        group_bad <= group_bad_next;
+        group_valid <= !index_zero && column_index[1:0] == 2'd0;
+        group_align <= index_zero;
+        group_fault <= column_code_error || column_disparity_error || place_fault;
+        fault_code <= column_code_error;
+        fault_disparity <= column_disparity_error;
         fault_align <= place_fault;
       end
       if (deskew_overflow) begin
@@ -217,37 +269,21 @@ module link_rx
     end
   end
 
-  // Word decode
-  function automatic logic [34:0] classify(input logic [35:0] symbols);
-    logic [8:0] first;
-    logic       all_data;
-    logic       tail_data;
-    first = symbols[35:27];
-    tail_data = !symbols[26] && !symbols[17] && !symbols[8];
-    all_data = !first[8] && tail_data;
-
-    // Return {error, kind, data}. An idle word also has the error bit set and
-    // is removed before the bit is looked at.
-    if (all_data)
-      return {1'b0, WORD_SP, first[7:0], symbols[25:18], symbols[16:9], symbols[7:0]};
-    if (first == SYM_EE && tail_data)
-      return {1'b0, WORD_EE, 8'h00, symbols[25:18], symbols[16:9], symbols[7:0]};
-    return {1'b1, WORD_SP, 32'hFFFF_FFFF};
-  endfunction
-
-  function automatic logic is_idle(input logic [35:0] symbols);
-    return symbols == {4{SYM_IDLE}};
-  endfunction
-
-  logic [34:0] group_word [3];
+  // Word decode. A word of neither kind has the error bit set, idle words
+  // included, and idle words are removed before the bit is looked at.
+  logic [33:0] group_word [3];
   logic        word_fault;
 
   always_comb begin
-    word_fault = 1'b0;
     for (int lane = 0; lane < 3; lane++) begin
-      group_word[lane] = classify(group[lane]);
-      word_fault |= !is_idle(group[lane]) && group_word[lane][34];
+      if (group_data[lane])
+        group_word[lane] = {WORD_SP, group[lane][34:27], group[lane][25:18], group[lane][16:9], group[lane][7:0]};
+      else if (group_ee[lane])
+        group_word[lane] = {WORD_EE, 8'h00, group[lane][25:18], group[lane][16:9], group[lane][7:0]};
+      else
+        group_word[lane] = {WORD_SP, 32'hFFFF_FFFF};
     end
+    word_fault = |group_bad;
   end
 
   // Register the decoded group ahead of the link state
@@ -267,10 +303,8 @@ module link_rx
     decoded_code <= fault_code || (group_valid && word_fault);
     decoded_disparity <= fault_disparity;
     decoded_place <= fault_align;
-    for (int lane = 0; lane < 3; lane++) begin
-      decoded_keep[lane] <= !is_idle(group[lane]);
-      decoded_word[lane] <= group_word[lane][33:0];
-    end
+    decoded_keep <= ~group_idle;
+    for (int lane = 0; lane < 3; lane++) decoded_word[lane] <= group_word[lane];
   end
 
   // Link state, reset only by the core request
@@ -296,13 +330,17 @@ module link_rx
   logic [1:0]  next_lane;
 
   // Keep one slot free so that the drop marker always fits. The count is
-  // registered and the write is registered too, so up to three words can be
-  // on their way while room is judged, and three more spare slots cover
-  // them. A word is written only with room, so the FIFO never refuses a
-  // write and its ready is not needed here.
+  // registered, room is judged from it a cycle later and the write is
+  // registered too, so up to four words can be on their way while room is
+  // judged, and four more spare slots cover them. A word is written only
+  // with room, so the FIFO never refuses a write and its ready is not
+  // needed here.
+  logic [FIFO_DEPTH_LOG2:0] fifo_fill;
+
   always_ff @(posedge rx_sclk) begin
+    fifo_fill <= fifo_count;
     if (write_reset) room <= 1'b0;
-    else room <= fifo_count < (FIFO_DEPTH_LOG2 + 1)'(FIFO_DEPTH - 4);
+    else room <= fifo_fill < (FIFO_DEPTH_LOG2 + 1)'(FIFO_DEPTH - 5);
   end
 
   assign event_fault = decoded_fault;
@@ -329,7 +367,16 @@ module link_rx
     else fifo_valid <= write_now;
   end
 
-  // Count the EEs written, in Gray code for the core
+  // Take every decoded group while nothing is pending. Only the LIVE state
+  // sets pending bits, so the words are used there alone, and the load
+  // waits on no state decode.
+  always_ff @(posedge rx_sclk) begin
+    if (decoded_valid && pending == 0)
+      for (int lane = 0; lane < 3; lane++) pending_word[lane] <= decoded_word[lane];
+  end
+
+  // Count the EEs written, in Gray code for the core, from the registered
+  // write, which keeps the pending word select off the count
   logic [EE_COUNT_BITS-1:0] ee_written;
   logic [EE_COUNT_BITS-1:0] ee_written_gray;
 
@@ -337,7 +384,7 @@ module link_rx
     if (write_reset) begin
       ee_written <= '0;
       ee_written_gray <= '0;
-    end else if (write_now && write_data[33:32] == WORD_EE) begin
+    end else if (fifo_valid && fifo_data[33:32] == WORD_EE) begin
       ee_written <= ee_written + 1'b1;
       ee_written_gray <= (ee_written + 1'b1) ^ ((ee_written + 1'b1) >> 1);
     end
@@ -394,7 +441,6 @@ module link_rx
               marker_cause <= CAUSE_OVERFLOW;
             end else begin
               pending <= decoded_keep;
-              for (int lane = 0; lane < 3; lane++) pending_word[lane] <= decoded_word[lane];
             end
           end else if (pending != 0 && !room) begin
             state <= DROP;
@@ -417,14 +463,13 @@ module link_rx
 
   // Crossing into the core
   logic read_reset;
-  logic notice_pending;
-  logic [31:0] notice_word;
   logic [33:0] read_data;
-  // The read-side count is not needed, the core pops on word_valid alone
+  // The read-side count is not needed, the queue below judges its own room
   /* verilator lint_off UNUSEDSIGNAL */
   logic [FIFO_DEPTH_LOG2:0] read_count;
   /* verilator lint_on UNUSEDSIGNAL */
   logic read_valid;
+  logic read_ready;
 
   async_fifo #(.WIDTH(34), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) u_fifo (
     .wr_clk(rx_sclk),
@@ -435,16 +480,110 @@ module link_rx
     .rd_clk(core_clk),
     .rd_rst(read_reset),
     .rd_valid(read_valid),
-    .rd_ready(word_ready && !notice_pending && !core_reset_request && !core_rst && !soft_hold),
+    .rd_ready(read_ready),
     .rd_data(read_data),
     .wr_count(fifo_count),
     .rd_count(read_count)
   );
 
-  // Offer nothing from the cycle the core asks for a reset. The drop notice
-  // goes out ahead of the queued words, which keep their order behind it.
-  assign word_valid = (notice_pending || read_valid) && !core_reset_request && !core_rst && !soft_hold;
-  assign word = notice_pending ? {WORD_DROP, notice_word} : read_data;
+  // Output queue. The port shows the head slot, a word read from the FIFO
+  // joins at the back, and the drop notice goes in at the front, so it
+  // overtakes the queued words, which keep their order behind it. The FIFO
+  // is read only while at most one word is queued, so the notice always
+  // finds a slot and the read does not wait on word_ready.
+  localparam int QUEUE_SLOTS = 3;
+
+  logic [QUEUE_SLOTS-1:0] slot_valid;
+  logic [33:0]            slot_word [QUEUE_SLOTS];
+  logic                   head_notice;
+  logic                   queue_room;
+  logic [QUEUE_SLOTS-1:0] next_valid;
+  logic [33:0]            next_word [QUEUE_SLOTS];
+  logic                   next_notice;
+  logic [1:0]             queued;
+  logic                   take;
+  logic                   notice_raise;
+  logic [31:0]            notice_word;
+
+  assign read_ready = queue_room && !blocked;
+  assign take = word_valid && word_ready;
+
+  always_comb begin
+    logic placed;
+
+    next_valid = slot_valid;
+    next_word = slot_word;
+    next_notice = head_notice;
+
+    // Move up behind the word taken
+    if (take) begin
+      for (int slot = 0; slot < QUEUE_SLOTS - 1; slot++) begin
+        next_valid[slot] = slot_valid[slot + 1];
+        next_word[slot] = slot_word[slot + 1];
+      end
+      next_valid[QUEUE_SLOTS - 1] = 1'b0;
+      next_notice = 1'b0;
+    end
+
+    // Put the notice in front
+    if (notice_raise) begin
+      for (int slot = QUEUE_SLOTS - 1; slot > 0; slot--) begin
+        next_valid[slot] = next_valid[slot - 1];
+        next_word[slot] = next_word[slot - 1];
+      end
+      next_valid[0] = 1'b1;
+      next_word[0] = {WORD_DROP, notice_word};
+      next_notice = 1'b1;
+    end
+
+    // Append the word read
+    placed = 1'b0;
+    if (read_valid && read_ready) begin
+      for (int slot = 0; slot < QUEUE_SLOTS; slot++) begin
+        if (!next_valid[slot] && !placed) begin
+          next_valid[slot] = 1'b1;
+          next_word[slot] = read_data;
+          placed = 1'b1;
+        end
+      end
+    end
+
+    queued = 2'(next_valid[0]) + 2'(next_valid[1]) + 2'(next_valid[2]) - 2'(next_notice);
+  end
+
+  // Hide the head for two cycles after a drop marker or notice is taken.
+  // The core asks for the reset a cycle after it sees one, and the request
+  // takes two more cycles to block the port, so no word behind the marker
+  // or notice is offered before the reset. The aligner holds its intake for
+  // those cycles anyway.
+  logic       take_drop;
+  logic [1:0] gap;
+
+  assign take_drop = take && word.kind == WORD_DROP;
+
+  always_ff @(posedge core_clk) begin
+    if (blocked || read_reset) gap <= '0;
+    else if (take_drop) gap <= 2'd2;
+    else if (gap != 0) gap <= gap - 2'd1;
+  end
+
+  // Offer nothing from the second cycle after the core asks for a reset
+  always_ff @(posedge core_clk) begin
+    if (blocked || read_reset) begin
+      slot_valid <= '0;
+      head_notice <= 1'b0;
+      queue_room <= 1'b1;
+      word_valid <= 1'b0;
+    end else begin
+      slot_valid <= next_valid;
+      head_notice <= next_notice;
+      queue_room <= queued <= 2'd1;
+      word_valid <= next_valid[0] && !take_drop && gap <= 2'd1;
+    end
+    slot_word <= next_word;
+  end
+
+  assign word = slot_word[0];
 
   // Status into the core
   logic [2:0] status_core;
@@ -481,13 +620,13 @@ module link_rx
   logic draining;
   logic marker_taken;
 
-  assign marker_taken = word_valid && word_ready && word.kind == WORD_DROP && !word.data[31];
+  assign marker_taken = take && word.kind == WORD_DROP && !word.data[31];
 
   always_ff @(posedge core_clk) begin
     soft_last <= soft_reset && !core_rst;
     if (core_rst || !soft_reset) draining <= 1'b0;
     else if (!soft_last) draining <= streaming_core;
-    else if (marker_taken || core_reset_request) draining <= 1'b0;
+    else if (marker_taken || request_entry) draining <= 1'b0;
   end
 
   assign soft_hold = soft_reset && soft_last && !draining;
@@ -510,9 +649,10 @@ module link_rx
     end
   end
 
-  assign aligned = status_core[1] && !read_reset && !core_reset_request && !core_rst && !soft_hold;
+  always_ff @(posedge core_clk) aligned <= status_core[1] && !read_reset && !blocked;
 
-  // Clock activity check
+  // Clock activity check. The flag is set from the next count, so it
+  // changes in the same cycle as the count.
   logic activity_last;
   logic activity_seen;
   logic [$clog2(DEAD_CYCLES + 1)-1:0] idle_cycles;
@@ -528,16 +668,15 @@ module link_rx
     end else if (idle_cycles != ($bits(idle_cycles))'(DEAD_CYCLES)) begin
       idle_cycles <= idle_cycles + 1'b1;
     end
+    clock_alive <= !core_rst && (activity_seen || idle_cycles < ($bits(idle_cycles))'(DEAD_CYCLES - 1));
   end
 
-  assign clock_alive = idle_cycles != ($bits(idle_cycles))'(DEAD_CYCLES);
-
-  // Drop notice. The receive side raises its flag five cycles after it has
+  // Drop notice. The receive side raises its flag six cycles after it has
   // written the marker, so the cause and the Gray count of EEs written have
   // been static for more than two core cycles when the synchronized flag is
   // seen, and their synchronizers need no bound on skew. A stopped clock
   // raises the notice from the core side with the count that froze with it.
-  localparam int NOTICE_DELAY = 5;
+  localparam int NOTICE_DELAY = 6;
 
   logic                                notice_rx;
   logic [$clog2(NOTICE_DELAY + 1)-1:0] halt_cycles;
@@ -570,66 +709,85 @@ module link_rx
     .q(count_gray_core)
   );
 
-  always_comb begin
-    count_core[EE_COUNT_BITS-1] = count_gray_core[EE_COUNT_BITS-1];
-    for (int i = EE_COUNT_BITS - 2; i >= 0; i--)
-      count_core[i] = count_core[i+1] ^ count_gray_core[i];
+  // Decode the count into a register of its own. The count has been static
+  // for more than two core cycles when the flag is seen, so the decode
+  // still holds the final count then.
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < EE_COUNT_BITS; i++)
+      count_core[i] <= ^(count_gray_core >> i);
   end
 
-  // Count the EEs read from the FIFO, so the notice can tell how many wait behind it
+  // Count the EEs taken at the port, so the notice can tell how many wait behind it
   logic [EE_COUNT_BITS-1:0] ee_read;
-  logic [EE_COUNT_BITS-1:0] ee_read_next;
+  logic                     take_ee;
 
-  assign ee_read_next = ee_read + EE_COUNT_BITS'(word_valid && word_ready && !notice_pending && word.kind == WORD_EE);
+  assign take_ee = take && !head_notice && word.kind == WORD_EE;
 
   always_ff @(posedge core_clk) begin
     if (read_reset) ee_read <= '0;
-    else ee_read <= ee_read_next;
+    else if (take_ee) ee_read <= ee_read + 1'b1;
   end
 
-  // Send one notice per receiver reset
+  // Send one notice per receiver reset. Both counts behind the notice are
+  // formed from registers and the take only picks one, which keeps
+  // word_ready off the subtraction.
   logic                     notice_sent;
   logic [2:0]               notice_cause;
+  logic [EE_COUNT_BITS-1:0] behind_kept;
+  logic [EE_COUNT_BITS-1:0] behind_taken;
   logic [EE_COUNT_BITS-1:0] notice_count;
   logic                     clock_lost;
 
   assign clock_lost = !clock_alive && streaming_core && !core_rst;
 
-  always_ff @(posedge core_clk) begin
-    if (request_core || read_reset) begin
-      notice_pending <= 1'b0;
-      notice_sent <= 1'b0;
-    end else if (!notice_sent && (notice_sync[3] || clock_lost)) begin
-      notice_pending <= 1'b1;
-      notice_sent <= 1'b1;
-      notice_cause <= notice_sync[3] ? notice_sync[2:0] : CAUSE_CLOCK;
-      notice_count <= count_core - ee_read_next;
-    end else if (word_valid && word_ready) begin
-      notice_pending <= 1'b0;
-    end
-  end
+  // Raise the notice of a stopped clock two cycles late, so a core that
+  // asks for the reset when it sees the clock stop has blocked the port
+  // before the notice would be offered
+  logic [1:0] clock_lost_delay;
 
+  always_ff @(posedge core_clk) clock_lost_delay <= {clock_lost_delay[0], clock_lost};
+
+  assign notice_raise = !notice_sent && (notice_sync[3] || (clock_lost_delay[1] && clock_lost)) && !blocked &&
+                        !request_core && !read_reset;
+  assign notice_cause = notice_sync[3] ? notice_sync[2:0] : CAUSE_CLOCK;
+  assign behind_kept = count_core - ee_read;
+  assign behind_taken = count_core - ee_read - 1'b1;
+  assign notice_count = take_ee ? behind_taken : behind_kept;
   assign notice_word = {1'b1, 5'd0, notice_count, 13'd0, notice_cause};
 
-  // Drop causes
+  always_ff @(posedge core_clk) begin
+    if (request_core || read_reset) notice_sent <= 1'b0;
+    else if (notice_raise) notice_sent <= 1'b1;
+  end
+
+  // Drop causes, registered on the way out
+  logic [3:0] cause_pulse;
+
   pulse_sync u_code_pulse (
     .src_clk(rx_sclk), .src_rst(write_reset), .src_pulse(cause_code),
-    .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(code_error_pulse)
+    .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(cause_pulse[0])
   );
 
   pulse_sync u_disparity_pulse (
     .src_clk(rx_sclk), .src_rst(write_reset), .src_pulse(cause_disparity),
-    .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(disparity_error_pulse)
+    .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(cause_pulse[1])
   );
 
   pulse_sync u_align_pulse (
     .src_clk(rx_sclk), .src_rst(write_reset), .src_pulse(cause_align),
-    .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(align_error_pulse)
+    .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(cause_pulse[2])
   );
 
   pulse_sync u_overflow_pulse (
     .src_clk(rx_sclk), .src_rst(write_reset), .src_pulse(cause_overflow),
-    .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(overflow_pulse)
+    .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(cause_pulse[3])
   );
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      {overflow_pulse, align_error_pulse, disparity_error_pulse, code_error_pulse} <= '0;
+    else
+      {overflow_pulse, align_error_pulse, disparity_error_pulse, code_error_pulse} <= cause_pulse;
+  end
 
 endmodule

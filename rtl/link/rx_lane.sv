@@ -33,13 +33,15 @@ module rx_lane (
     .Q3(iddr_bits[0])
   );
 
-  // Carry the captured bits through two registers, so that one can sit by the I/O cell and the other by the
+  // Carry the captured bits through three registers, so that one can sit by the I/O cell and the others by the
   // comma search, which the placer puts well inside the die
   logic [3:0] pin_bits;
+  logic [3:0] early_bits;
 
   always_ff @(posedge clk) begin
     pin_bits <= iddr_bits;
-    bits <= pin_bits;
+    early_bits <= pin_bits;
+    bits <= early_bits;
   end
 
   // Find a comma at every bit offset. Each cycle completes four new 10-bit
@@ -48,28 +50,41 @@ module rx_lane (
   logic        locked;
   logic [8:0]  shift;
   logic [12:0] shift_next;
-  logic [12:0] shift_ahead;
-  logic [3:0]  comma_ahead;
-  logic [1:0]  comma_offset_ahead;
   logic [3:0]  comma;
   logic [1:0]  comma_offset;
 
   assign shift_next = {shift, bits};
 
-  // Search the windows of the next cycle, which the shift register and the
-  // pin register already hold, and register the result, so the search and
-  // the gearbox that uses it fall in different cycles. Both registers load
-  // every cycle, so the registered result is exactly the search of the
+  // Search the windows two cycles ahead, which the shift register and the
+  // three bit registers already hold, in two registered steps: the six-bit
+  // head and four-bit tail of each comma form first, then the offset. Every
+  // register loads every cycle, so the result is exactly the search of the
   // current windows.
-  assign shift_ahead = {shift_next[8:0], pin_bits};
+  localparam logic [5:0] HEAD [2] = '{COMMA[0][9:4], COMMA[1][9:4]};
 
+  logic [12:0] windows_ahead;
+  logic [1:0]  head_match [4];
+  logic [1:0]  tail_match [4];
+  logic [3:0]  comma_ahead;
+  logic [1:0]  comma_offset_ahead;
+
+  assign windows_ahead = {shift[0], bits, early_bits, pin_bits};
+
+  // Match the head and tail of each form
+  always_ff @(posedge clk) begin
+    for (int offset = 0; offset < 4; offset++)
+      for (int form = 0; form < 2; form++) begin
+        head_match[offset][form] <= windows_ahead[offset + 4 +: 6] == HEAD[form];
+        tail_match[offset][form] <= windows_ahead[offset +: 4] == COMMA[form][3:0] ||
+                                    windows_ahead[offset +: 4] == COMMA[form + 2][3:0];
+      end
+  end
+
+  // Pick the offset
   always_comb begin
     comma_offset_ahead = '0;
-    for (int offset = 0; offset < 4; offset++) begin
-      comma_ahead[offset] = 1'b0;
-      for (int index = 0; index < 4; index++)
-        comma_ahead[offset] |= shift_ahead[offset +: 10] == COMMA[index];
-    end
+    for (int offset = 0; offset < 4; offset++)
+      comma_ahead[offset] = |(head_match[offset] & tail_match[offset]);
     for (int offset = 0; offset < 4; offset++)
       if (comma_ahead[offset]) comma_offset_ahead = 2'(offset);
   end
@@ -124,40 +139,48 @@ module rx_lane (
     end
   end
 
-  // Tell a balanced code and a code with more ones than zeros apart with
-  // full adders written as gates. Synthesis builds a count of ones from
-  // carry chains, which is too slow for the disparity loop.
-  function automatic logic [1:0] code_weight(input logic [9:0] bits_in);
-    logic [2:0] sum;
-    logic [2:0] carry;
-    logic       total_sum;
-    logic       total_carry;
-    logic       last_carry;
-    logic [4:0] pairs;
-    logic       three;
-    logic       two;
-
-    for (int group = 0; group < 3; group++) begin
-      sum[group] = bits_in[3 * group] ^ bits_in[3 * group + 1] ^ bits_in[3 * group + 2];
-      carry[group] = (bits_in[3 * group] & bits_in[3 * group + 1]) | (bits_in[3 * group] & bits_in[3 * group + 2]) |
-                     (bits_in[3 * group + 1] & bits_in[3 * group + 2]);
-    end
-    total_sum = sum[0] ^ sum[1] ^ sum[2];
-    total_carry = (sum[0] & sum[1]) | (sum[0] & sum[2]) | (sum[1] & sum[2]);
-    last_carry = total_sum & bits_in[9];
-
-    // The code holds (total_sum ^ bits_in[9]) + 2 x (ones among pairs) ones
-    pairs = {carry, total_carry, last_carry};
-    three = 1'b0;
-    two = 1'b0;
-    for (int first = 0; first < 5; first++)
-      for (int second = first + 1; second < 5; second++) begin
-        two |= pairs[first] & pairs[second];
-        for (int third = second + 1; third < 5; third++)
-          three |= pairs[first] & pairs[second] & pairs[third];
-      end
-    return {three, two && !three && (total_sum ^ bits_in[9])};
+  // Count the ones in each half of the code
+  function automatic logic [2:0] ones(input logic [4:0] bits_in);
+    logic [2:0] total;
+    total = '0;
+    for (int bit_index = 0; bit_index < 5; bit_index++) total += 3'(bits_in[bit_index]);
+    return total;
   endfunction
+
+  logic       count_valid;
+  logic       count_first;
+  logic [9:0] count_code;
+  logic [2:0] high_ones;
+  logic [2:0] low_ones;
+
+  always_ff @(posedge clk) begin
+    count_valid <= code_valid && !clear;
+    count_first <= code_first;
+    count_code <= code;
+    high_ones <= ones(code[9:5]);
+    low_ones <= ones(code[4:0]);
+  end
+
+  // Classify the code a stage ahead of the disparity update, so the update
+  // is a plain load. A balanced code keeps the disparity, a code with more
+  // ones leaves it positive, and the comma that gives the lock sets it from
+  // its first bit, because its positive form starts with two ones.
+  logic       class_valid;
+  logic       class_first;
+  logic [9:0] class_code;
+  logic       rd_load;
+  logic       rd_value;
+  logic [3:0] code_ones;
+
+  assign code_ones = 4'(high_ones) + 4'(low_ones);
+
+  always_ff @(posedge clk) begin
+    class_valid <= count_valid && !clear;
+    class_first <= count_first;
+    class_code <= count_code;
+    rd_load <= count_valid && !clear && (count_first || code_ones != 4'd5);
+    rd_value <= count_first ? !count_code[9] : code_ones > 4'd5;
+  end
 
   // Decode, disparity before each code
   logic       rd;
@@ -166,23 +189,11 @@ module rx_lane (
   logic       stage_rd;
 
   always_ff @(posedge clk) begin
-    stage_valid <= 1'b0;
-    if (clear) begin
-      rd <= 1'b0;
-    end else if (code_valid) begin
-      rd <= code_weight(code)[0] ? rd : code_weight(code)[1];
-      stage_code <= code;
-      stage_valid <= 1'b1;
-
-      // Take the disparity from the comma that gives the lock, whose
-      // positive form starts with two ones
-      if (code_first) begin
-        stage_rd <= code[9];
-        rd <= !code[9];
-      end else begin
-        stage_rd <= rd;
-      end
-    end
+    stage_valid <= class_valid && !clear;
+    stage_code <= class_code;
+    stage_rd <= class_first ? class_code[9] : rd;
+    if (clear) rd <= 1'b0;
+    else if (rd_load) rd <= rd_value;
   end
 
   // Decode, candidate symbol

@@ -544,7 +544,9 @@ module link_rx_tb;
       core_cycles(300);
       core_reset_request = 1;
       quiet = 1;
-      repeat (40) begin
+      // The receiver registers the request on entry and its outputs on the way out
+      repeat (2) @(posedge core_clk);
+      repeat (38) begin
         @(posedge core_clk);
         quiet &= !word_valid && !aligned;
       end
