@@ -66,7 +66,7 @@ def run_case(args, name):
             raise ValueError(f"{len(lengths)} bx lines in {source}")
         figures["case_bx"] = int(lengths[0])
         with open(os.path.join(directory, "counters.txt")) as counters:
-            sent = re.findall(r"^SP_WORDS\[\d\] (\d+)$", counters.read(), re.M)
+            sent = re.findall(r"^SP_WORDS\[\d\] (\d+)(?: range \d+ \d+)?$", counters.read(), re.M)
         if len(sent) != 4:
             raise ValueError(f"{len(sent)} SP_WORDS lines in the model's counters")
         figures["sp_sent"] = sum(int(value) for value in sent)
