@@ -547,6 +547,28 @@ module engine_slot
     .rd_count(cluster_unread)
   );
 
+  // Send to the encoder against its credits. The encoder can be placed across
+  // the die, so every signal of the link leaves and enters through a flip-flop.
+  // A word goes out in every cycle with clu_valid or sum_valid high, and each
+  // pulse of clu_ready or sum_ready returns one credit. The counts start at
+  // zero, and the encoder grants its buffer depth after the tx reset.
+  logic       cluster_credit;
+  logic [3:0] cluster_credits;
+  logic       cluster_send;
+  logic       cluster_open;
+
+  always_ff @(posedge clk_tx) begin
+    if (rst_tx) begin
+      cluster_credit <= 1'b0;
+      cluster_credits <= '0;
+      cluster_open <= 1'b0;
+    end else begin
+      cluster_credit <= clu_ready;
+      cluster_credits <= cluster_credits + 4'(cluster_credit) - 4'(cluster_send);
+      cluster_open <= cluster_credits + 4'(cluster_credit) - 4'(cluster_send) != 4'd0;
+    end
+  end
+
   // unpack the pairs, one word per tx cycle
   // The pair is copied into fabric first, because the block RAM output is too
   // slow to steer the FIFO read at the tx clock.
@@ -555,9 +577,8 @@ module engine_slot
   logic        last_word;
   logic        pair_done;
 
-  assign clu_valid = pair_held;
-  assign clu_data = second_half ? pair_word[31:0] : pair_word[63:32];
-  assign pair_done = clu_valid && clu_ready && last_word;
+  assign cluster_send = pair_held && cluster_open;
+  assign pair_done = cluster_send && last_word;
   assign pair_pop = pair_valid && (!pair_held || pair_done);
 
   always_ff @(posedge clk_tx) begin
@@ -571,7 +592,7 @@ module engine_slot
       last_word <= !pair_head[64];
     end else if (pair_done) begin
       pair_held <= 1'b0;
-    end else if (clu_valid && clu_ready) begin
+    end else if (cluster_send) begin
       second_half <= 1'b1;
       last_word <= 1'b1;
     end
@@ -579,6 +600,12 @@ module engine_slot
 
   always_ff @(posedge clk_tx) begin
     if (pair_pop) pair_word <= pair_head[63:0];
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (rst_tx) clu_valid <= 1'b0;
+    else clu_valid <= cluster_send;
+    clu_data <= second_half ? pair_word[31:0] : pair_word[63:32];
   end
 
   // The summary follows its last pair into the tx domain a cycle later.
@@ -604,6 +631,10 @@ module engine_slot
     summary_late <= summary_word;
   end
 
+  logic           summary_head_valid;
+  event_summary_t summary_head;
+  logic           summary_send;
+
   async_fifo #(.WIDTH($bits(event_summary_t)), .DEPTH_LOG2(6)) summary_fifo (
     .wr_clk(clk_core),
     .wr_rst(rst_core),
@@ -613,10 +644,35 @@ module engine_slot
     .wr_count(summary_written),
     .rd_clk(clk_tx),
     .rd_rst(rst_tx),
-    .rd_valid(sum_valid),
-    .rd_ready(sum_ready),
-    .rd_data(summary),
+    .rd_valid(summary_head_valid),
+    .rd_ready(summary_send),
+    .rd_data(summary_head),
     .rd_count(summary_unread)
   );
+
+  // Send the summaries against their own credits
+  logic       summary_credit;
+  logic [1:0] summary_credits;
+  logic       summary_open;
+
+  assign summary_send = summary_head_valid && summary_open;
+
+  always_ff @(posedge clk_tx) begin
+    if (rst_tx) begin
+      summary_credit <= 1'b0;
+      summary_credits <= '0;
+      summary_open <= 1'b0;
+      sum_valid <= 1'b0;
+    end else begin
+      summary_credit <= sum_ready;
+      summary_credits <= summary_credits + 2'(summary_credit) - 2'(summary_send);
+      summary_open <= summary_credits + 2'(summary_credit) - 2'(summary_send) != 2'd0;
+      sum_valid <= summary_send;
+    end
+  end
+
+  always_ff @(posedge clk_tx) begin
+    summary <= summary_head;
+  end
 
 endmodule

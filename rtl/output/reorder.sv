@@ -28,63 +28,97 @@ module reorder
   output logic [11:0]          backlog
 );
 
-  // Take each slot's summary head into a register here, so the long route
-  // from the slot ends in a flop and the slot's pop comes from a flop. The
-  // register refills in the second cycle after a pop, well before the
-  // rotation comes back to its slot.
+  // The slots can be placed anywhere on the die, so they send against credits
+  // and every signal of the link starts and ends in a flip-flop. A slot sends
+  // a word in every cycle with its valid high, and each pulse of sum_ready or
+  // clu_ready returns one credit. After the reset each slot is granted one
+  // summary and CLUSTER_CREDITS cluster words from the fourth cycle on,
+  // because a slot can leave its own reset a cycle later. No word can be
+  // popped before the grant ends, so a pop never meets a grant pulse.
+  localparam int CLUSTER_CREDITS = 8;
+  localparam int POINTER_WIDTH = $clog2(CLUSTER_CREDITS);
+
+  logic [3:0] grant_step;
+  logic       summary_grant;
+  logic       cluster_grant;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_step <= '0;
+      summary_grant <= 1'b0;
+      cluster_grant <= 1'b0;
+    end else begin
+      if (grant_step != 4'(CLUSTER_CREDITS + 2)) grant_step <= grant_step + 4'd1;
+      summary_grant <= grant_step == 4'd1;
+      cluster_grant <= grant_step >= 4'd1 && grant_step < 4'(CLUSTER_CREDITS + 1);
+    end
+  end
+
+  // Take each slot's summary into a register as it arrives, then into the
+  // head register, which the credit keeps free for it
   logic [3:0]     near_valid;
   logic [3:0]     near_pop;
   event_summary_t near_summary [4];
-  logic [1:0]     near_open;
-
-  // Take nothing in the first two cycles after the reset, as before this
-  // register was added, because the slot FIFOs' read sides can leave their
-  // own reset a cycle later
-  always_ff @(posedge clk) begin
-    near_open <= {near_open[0], !rst};
-  end
+  logic [3:0]     summary_arrived;
+  event_summary_t summary_taken [4];
 
   for (genvar index = 0; index < 4; index++) begin : g_near
-    assign sum_ready[index] = !near_valid[index] && near_open[1] && !rst;
-
     always_ff @(posedge clk) begin
-      if (rst) near_valid[index] <= 1'b0;
-      else if (sum_valid[index] && sum_ready[index]) near_valid[index] <= 1'b1;
-      else if (near_pop[index]) near_valid[index] <= 1'b0;
-    end
-
-    always_ff @(posedge clk) begin
-      if (sum_valid[index] && sum_ready[index]) near_summary[index] <= summary[index];
+      if (rst) begin
+        summary_arrived[index] <= 1'b0;
+        near_valid[index] <= 1'b0;
+        sum_ready[index] <= 1'b0;
+      end else begin
+        summary_arrived[index] <= sum_valid[index];
+        if (summary_arrived[index]) near_valid[index] <= 1'b1;
+        else if (near_pop[index]) near_valid[index] <= 1'b0;
+        sum_ready[index] <= near_pop[index] || summary_grant;
+      end
+      summary_taken[index] <= summary[index];
+      if (summary_arrived[index]) near_summary[index] <= summary_taken[index];
     end
   end
 
-  // Take each slot's cluster words into a two-word buffer here for the same
-  // reason. Two words keep one word a cycle flowing with the slot's ready
-  // taken from a flop.
+  // Take each slot's cluster words into a register as they arrive, then into
+  // a buffer of CLUSTER_CREDITS words in LUT RAM, enough for the credit's
+  // round trip of six cycles at one word a cycle
   logic [3:0]  near_clu_valid;
   logic [3:0]  near_clu_pop;
   logic [31:0] near_clu_data [4];
 
   for (genvar index = 0; index < 4; index++) begin : g_near_cluster
-    logic [1:0]  held;
-    logic [31:0] second;
-    logic        push;
+    logic [31:0] store [CLUSTER_CREDITS];
+    logic        arrived;
+    logic [31:0] taken;
+    logic [POINTER_WIDTH-1:0] write_pointer;
+    logic [POINTER_WIDTH-1:0] read_pointer;
+    logic [3:0]  held;
     logic        pop;
 
-    assign clu_ready[index] = held != 2'd2 && near_open[1] && !rst;
-    assign push = clu_valid[index] && clu_ready[index];
     assign pop = near_clu_valid[index] && near_clu_pop[index];
-    assign near_clu_valid[index] = held != 2'd0;
+    assign near_clu_data[index] = store[read_pointer];
 
     always_ff @(posedge clk) begin
-      if (rst) held <= '0;
-      else held <= held + 2'(push) - 2'(pop);
+      if (rst) begin
+        arrived <= 1'b0;
+        write_pointer <= '0;
+        read_pointer <= '0;
+        held <= '0;
+        near_clu_valid[index] <= 1'b0;
+        clu_ready[index] <= 1'b0;
+      end else begin
+        arrived <= clu_valid[index];
+        write_pointer <= write_pointer + POINTER_WIDTH'(arrived);
+        read_pointer <= read_pointer + POINTER_WIDTH'(pop);
+        held <= held + 4'(arrived) - 4'(pop);
+        near_clu_valid[index] <= held + 4'(arrived) - 4'(pop) != 4'd0;
+        clu_ready[index] <= pop || cluster_grant;
+      end
+      taken <= clu_data[index];
     end
 
     always_ff @(posedge clk) begin
-      if (pop) near_clu_data[index] <= held == 2'd2 ? second : clu_data[index];
-      else if (push && held == 2'd0) near_clu_data[index] <= clu_data[index];
-      if (push && held - 2'(pop) == 2'd1) second <= clu_data[index];
+      if (arrived) store[write_pointer] <= taken;
     end
   end
 

@@ -260,10 +260,29 @@ int main(int argc, char** argv) {
     size_t summaries_written = 0;
     long evict_pulses = 0;
 
-    // output side
+    // output side: the summaries and the cluster words come as two streams
     size_t reading = 0;
-    long words_left = -1;
+    size_t cluster_event = 0;
     size_t word_index = 0;
+    auto want_words = [&](size_t event) -> size_t {
+        return events[event].aged ? 0 : events[event].clusters.size();
+    };
+    auto skip_empty = [&]() {
+        while (cluster_event < count && word_index >= want_words(cluster_event)) {
+            ++cluster_event;
+            word_index = 0;
+        }
+    };
+    skip_empty();
+
+    // The testbench is the encoder's end of the link. It grants one summary and
+    // eight cluster credits after the reset, buffers every word that arrives,
+    // and returns a credit, one a cycle, for every word it takes out.
+    const int summary_depth = 1;
+    const int cluster_depth = 8;
+    int summary_buffered = 0, cluster_buffered = 0;
+    int summary_owed = 0, cluster_owed = 0;
+    long credit_errors = 0;
     std::vector<int> bad(count, 0);
     long mismatches = 0;
 
@@ -301,8 +320,19 @@ int main(int argc, char** argv) {
 
     auto drive_tx = [&]() {
         bool open = !stalls || random() % 3 != 0;
-        slot->sum_ready = open && words_left <= 0;
-        slot->clu_ready = open && words_left > 0;
+        if (open && summary_buffered > 0) {
+            --summary_buffered;
+            ++summary_owed;
+        }
+        open = !stalls || random() % 3 != 0;
+        if (open && cluster_buffered > 0) {
+            --cluster_buffered;
+            ++cluster_owed;
+        }
+        slot->sum_ready = summary_owed > 0;
+        slot->clu_ready = cluster_owed > 0;
+        summary_owed -= slot->sum_ready;
+        cluster_owed -= slot->clu_ready;
     };
 
     // reset both domains together
@@ -317,18 +347,21 @@ int main(int argc, char** argv) {
 
     uint64_t idle = 0;
     const uint64_t limit = 2000 + 300 * uint64_t(count) + 50 * uint64_t(count) * (stalls ? 6 : 1);
-    while (reading < count && core_cycle < limit) {
+    while ((reading < count || cluster_event < count) && core_cycle < limit) {
         if (next_core <= next_tx) {
             context->time(next_core);
             if (!core_high) {
                 // reset both domains in mid-traffic, dropping the events in flight
                 if (reset_at && core_cycle == reset_at) {
                     reset_cycles = 0;
+                    if (cluster_event < reading) reading = cluster_event;
                     for (size_t index = reading; index < next_event; ++index) dropped[index] = 1;
                     std::printf("  reset at core cycle %llu drops events %zu to %zu\n",
                                 (unsigned long long)core_cycle, reading, next_event);
                     reading = next_event;
-                    words_left = -1;
+                    cluster_event = next_event;
+                    word_index = 0;
+                    skip_empty();
                     feeding = count;
                     after_reset = true;
                 }
@@ -376,10 +409,29 @@ int main(int argc, char** argv) {
         } else {
             context->time(next_tx);
             if (!tx_high) {
+                bool rst_before = slot->rst_tx;
                 slot->rst_tx = reset_cycles < 8;
+                if (slot->rst_tx) {
+                    summary_buffered = cluster_buffered = 0;
+                    summary_owed = cluster_owed = 0;
+                } else if (rst_before) {
+                    summary_owed = summary_depth;
+                    cluster_owed = cluster_depth;
+                }
                 drive_tx();
                 slot->eval();
-                if (!slot->rst_tx && slot->sum_valid && slot->sum_ready) {
+                if (!slot->rst_tx && slot->sum_valid && ++summary_buffered > summary_depth) {
+                    if (++credit_errors <= 3) std::printf("  summary sent without a credit\n");
+                    bad[reading < count ? reading : 0] = 1;
+                }
+                if (!slot->rst_tx && slot->clu_valid && ++cluster_buffered > cluster_depth) {
+                    if (++credit_errors <= 3) std::printf("  cluster word sent without a credit\n");
+                    bad[cluster_event < count ? cluster_event : 0] = 1;
+                }
+                if (!slot->rst_tx && slot->sum_valid && reading >= count) {
+                    std::printf("  summary after the last event\n");
+                    bad[0] = 1;
+                } else if (!slot->rst_tx && slot->sum_valid) {
                     uint32_t words[2] = {uint32_t(slot->summary), uint32_t(slot->summary >> 32)};
                     const Event& event = events[reading];
                     uint64_t close = (reading * 3) & 0xFFFF;
@@ -397,22 +449,17 @@ int main(int argc, char** argv) {
                     if (extract(words, 25, 10) != want_count) report(reading, "count", extract(words, 25, 10), want_count);
                     if (extract(words, 35, 12) != reading % 3564) report(reading, "bxid", extract(words, 35, 12), reading % 3564);
                     if (extract(words, 47, 16) != (reading & 0xFFFF)) report(reading, "seq", extract(words, 47, 16), reading & 0xFFFF);
-                    words_left = long(extract(words, 25, 10));
-                    word_index = 0;
-                    if (words_left == 0) {
-                        ++reading;
-                        words_left = -1;
-                    }
-                } else if (!slot->rst_tx && slot->clu_valid && slot->clu_ready) {
-                    const Event& event = events[reading];
-                    uint32_t want = word_index < event.clusters.size() ? event.clusters[word_index] : 0xFFFFFFFFu;
-                    if (slot->clu_data != want) report(reading, "cluster word", slot->clu_data, want);
+                    if (++reading % 500 == 0) std::printf("  %zu events read\n", reading);
+                }
+                if (!slot->rst_tx && slot->clu_valid && cluster_event >= count) {
+                    std::printf("  cluster word after the last event\n");
+                    bad[0] = 1;
+                } else if (!slot->rst_tx && slot->clu_valid) {
+                    const Event& event = events[cluster_event];
+                    uint32_t want = event.clusters[word_index];
+                    if (slot->clu_data != want) report(cluster_event, "cluster word", slot->clu_data, want);
                     ++word_index;
-                    if (--words_left == 0) {
-                        ++reading;
-                        words_left = -1;
-                        if (reading % 500 == 0) std::printf("  %zu events read\n", reading);
-                    }
+                    skip_empty();
                 }
                 slot->clk_tx = 1;
                 slot->eval();
@@ -425,6 +472,8 @@ int main(int argc, char** argv) {
         }
     }
 
+    if (credit_errors) std::printf("  %ld words sent without a credit\n", credit_errors);
+    if (cluster_event < reading) reading = cluster_event;
     bool finished = reading == count;
     if (!finished) std::printf("  time-out after %llu core cycles, %zu of %zu events read\n",
                                (unsigned long long)core_cycle, reading, count);

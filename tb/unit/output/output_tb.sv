@@ -85,27 +85,43 @@ module output_tb;
     );
   end
 
-  // Engine slot FIFOs
+  // Engine slot FIFOs, sending against the encoder's credits from registers
   event_summary_t slot_summary [SLOTS][SLOT_DEPTH];
   int             summary_write [SLOTS];
   int             summary_read [SLOTS];
   logic [31:0]    slot_cluster [SLOTS][CLUSTER_DEPTH];
   int             cluster_write [SLOTS];
   int             cluster_read [SLOTS];
-
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      sum_valid[slot] = summary_write[slot] != summary_read[slot];
-      summary[slot] = slot_summary[slot][summary_read[slot] % SLOT_DEPTH];
-      clu_valid[slot] = cluster_write[slot] != cluster_read[slot];
-      clu_data[slot] = slot_cluster[slot][cluster_read[slot] % CLUSTER_DEPTH];
-    end
-  end
+  int             summary_credits [SLOTS];
+  int             cluster_credits [SLOTS];
+  int             credit_errors = 0;
 
   always @(posedge tx_sclk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (sum_valid[slot] && sum_ready[slot]) summary_read[slot] <= summary_read[slot] + 1;
-      if (clu_valid[slot] && clu_ready[slot]) cluster_read[slot] <= cluster_read[slot] + 1;
+      if (rst) begin
+        summary_credits[slot] = 0;
+        cluster_credits[slot] = 0;
+        sum_valid[slot] <= 1'b0;
+        clu_valid[slot] <= 1'b0;
+      end else begin
+        summary_credits[slot] += int'(sum_ready[slot]);
+        cluster_credits[slot] += int'(clu_ready[slot]);
+        if (summary_credits[slot] > 1 || cluster_credits[slot] > 8) credit_errors++;
+        sum_valid[slot] <= 1'b0;
+        clu_valid[slot] <= 1'b0;
+        if (summary_credits[slot] > 0 && summary_write[slot] != summary_read[slot]) begin
+          sum_valid[slot] <= 1'b1;
+          summary[slot] <= slot_summary[slot][summary_read[slot] % SLOT_DEPTH];
+          summary_read[slot]++;
+          summary_credits[slot]--;
+        end
+        if (cluster_credits[slot] > 0 && cluster_write[slot] != cluster_read[slot]) begin
+          clu_valid[slot] <= 1'b1;
+          clu_data[slot] <= slot_cluster[slot][cluster_read[slot] % CLUSTER_DEPTH];
+          cluster_read[slot]++;
+          cluster_credits[slot]--;
+        end
+      end
     end
   end
 
@@ -502,7 +518,7 @@ module output_tb;
       rst <= 0;
       @(posedge tx_sclk);
       quiet &= sum_ready == 0 && clu_ready == 0;
-      check(quiet, "tx reset: no slot word taken during the reset or in the cycle after it");
+      check(quiet, "tx reset: no credit returned during the reset or in the cycle after it");
       run_events(80, 0, 4);
       reset_window = 0;
       run_events(320, 0, 4);
@@ -536,6 +552,7 @@ module output_tb;
     check(g_rx[0].sync_columns > 0 && g_rx[1].sync_columns > 0, "sync columns seen on both links");
     check(g_rx[0].clock_errors + g_rx[1].clock_errors == 0, "forwarded clocks toggle every bit");
     check(underflows == 0 && order_errors == 0, "no column underflow or order error");
+    check(credit_errors == 0, "no slot holds more credits than the encoder's buffers");
     $display("link 0: %0d frames, %0d sync columns, %0d idle symbols; link 1: %0d frames",
              g_rx[0].frames, g_rx[0].sync_columns, g_rx[0].idles, g_rx[1].frames);
 
