@@ -371,27 +371,87 @@ module event_aligner
       overflow_step += 5'(overflow_last[c][0]) + 5'(overflow_last[c][1]);
   end
 
+  // Register every step ahead of its sum, so the trackers' drop causes and
+  // the close reach the counters from flip-flops
+  logic [LINKS-1:0] late_last;
+  logic [CHIPS-1:0] chip_late_last;
+  logic [LINKS-1:0] empty_last;
+  logic [LINKS-1:0] drop_clock_last;
+  logic [LINKS-1:0] drop_code_last;
+  logic [LINKS-1:0] drop_align_last;
+  logic [LINKS-1:0] drop_protocol_last;
+  logic [LINKS-1:0] drop_stall_last;
+  logic [LINKS-1:0] drop_reset_last;
+  logic [LINKS-1:0] drop_overflow_last;
+  logic [LINKS-1:0] sp_word_last;
+  logic [LINKS-1:0] ee_word_last;
+  logic [LINKS-1:0] rejoin_last;
+  logic             closed_event_last;
+  logic             closed_no_link_last;
+  logic             closed_backstop_last;
+  logic [4:0]       overflow_total;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_last <= '0;
+      chip_late_last <= '0;
+      empty_last <= '0;
+      drop_clock_last <= '0;
+      drop_code_last <= '0;
+      drop_align_last <= '0;
+      drop_protocol_last <= '0;
+      drop_stall_last <= '0;
+      drop_reset_last <= '0;
+      drop_overflow_last <= '0;
+      sp_word_last <= '0;
+      ee_word_last <= '0;
+      rejoin_last <= '0;
+      closed_event_last <= 1'b0;
+      closed_no_link_last <= 1'b0;
+      closed_backstop_last <= 1'b0;
+      overflow_total <= '0;
+    end else begin
+      late_last <= late_hit;
+      chip_late_last <= chip_late;
+      empty_last <= empty_sp;
+      drop_clock_last <= drop_clock;
+      drop_code_last <= drop_code;
+      drop_align_last <= drop_align;
+      drop_protocol_last <= drop_protocol;
+      drop_stall_last <= drop_stall;
+      drop_reset_last <= drop_reset;
+      drop_overflow_last <= drop_overflow;
+      sp_word_last <= sp_word;
+      ee_word_last <= ee_word;
+      rejoin_last <= rejoin;
+      closed_event_last <= closed_event;
+      closed_no_link_last <= closed_no_link;
+      closed_backstop_last <= closed_backstop;
+      overflow_total <= overflow_step;
+    end
+  end
+
   always_ff @(posedge clk) begin
     counter_step <= '0;
     if (!rst) begin
       for (int l = 0; l < LINKS; l++) begin
-        counter_step[LINK_BASE + LINK_STRIDE*l + 3] <= 5'(late_hit[l]) + 5'(chip_late[2*l]) + 5'(chip_late[2*l+1]);
-        counter_step[LINK_BASE + LINK_STRIDE*l + 4] <= 5'(drop_clock[l]);
-        counter_step[LINK_BASE + LINK_STRIDE*l + 5] <= 5'(drop_code[l]);
-        counter_step[LINK_BASE + LINK_STRIDE*l + 6] <= 5'(drop_align[l]);
-        counter_step[LINK_BASE + LINK_STRIDE*l + 7] <= 5'(drop_protocol[l]);
-        counter_step[LINK_BASE + LINK_STRIDE*l + 8] <= 5'(drop_stall[l]);
-        counter_step[LINK_BASE + LINK_STRIDE*l + 9] <= 5'(drop_reset[l]);
-        counter_step[LINK_BASE + LINK_STRIDE*l + 10] <= 5'(sp_word[l]);
-        counter_step[LINK_BASE + LINK_STRIDE*l + 11] <= 5'(ee_word[l]);
-        counter_step[LINK_BASE + LINK_STRIDE*l + 12] <= 5'(rejoin[l]);
-        counter_step[LINK_BASE + LINK_STRIDE*l + 13] <= 5'(drop_overflow[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 3] <= 5'(late_last[l]) + 5'(chip_late_last[2*l]) + 5'(chip_late_last[2*l+1]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 4] <= 5'(drop_clock_last[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 5] <= 5'(drop_code_last[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 6] <= 5'(drop_align_last[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 7] <= 5'(drop_protocol_last[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 8] <= 5'(drop_stall_last[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 9] <= 5'(drop_reset_last[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 10] <= 5'(sp_word_last[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 11] <= 5'(ee_word_last[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 12] <= 5'(rejoin_last[l]);
+        counter_step[LINK_BASE + LINK_STRIDE*l + 13] <= 5'(drop_overflow_last[l]);
       end
-      counter_step['h04] <= 5'($countones(empty_sp));
-      counter_step['h05] <= overflow_step;
-      counter_step['h07] <= 5'(closed_event);
-      counter_step['h08] <= 5'(closed_no_link);
-      counter_step['h09] <= 5'(closed_backstop);
+      counter_step['h04] <= 5'($countones(empty_last));
+      counter_step['h05] <= overflow_total;
+      counter_step['h07] <= 5'(closed_event_last);
+      counter_step['h08] <= 5'(closed_no_link_last);
+      counter_step['h09] <= 5'(closed_backstop_last);
     end
   end
 

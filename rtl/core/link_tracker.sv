@@ -119,6 +119,52 @@ module link_tracker
     return difference[11:0];
   endfunction
 
+  // Queue two words at the port
+  // The port's ready leaves the tracker from a flip-flop and its words enter
+  // flip-flops first, so no path runs between the receiver and the stages
+  // below. A word is taken from the queue exactly when the port would have
+  // been read without it, one cycle later.
+  rx_word_t   intake [2];
+  logic [1:0] intake_valid;
+  logic [1:0] intake_ee;
+  logic       intake_head;
+  logic       intake_tail;
+  logic       intake_open;
+  logic       take;
+  logic       arrive;
+  rx_word_t   head_word;
+
+  assign arrive = word_valid && word_ready;
+  assign head_word = intake[intake_head];
+  assign take = intake_valid[intake_head] && intake_open;
+
+  always_ff @(posedge clk) begin
+    if (arrive) begin
+      intake[intake_tail] <= word;
+      intake_ee[intake_tail] <= word.kind == WORD_EE;
+    end
+  end
+
+  // Offer room while at most one word stays queued after this cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      intake_valid <= '0;
+      intake_head <= 1'b0;
+      intake_tail <= 1'b0;
+      word_ready <= 1'b0;
+    end else begin
+      if (arrive) begin
+        intake_valid[intake_tail] <= 1'b1;
+        intake_tail <= !intake_tail;
+      end
+      if (take) begin
+        intake_valid[intake_head] <= 1'b0;
+        intake_head <= !intake_head;
+      end
+      word_ready <= take ? !(&intake_valid && arrive) : !(&intake_valid) && !(|intake_valid && arrive);
+    end
+  end
+
   // Decode the head word
   sp_word_t    head_sp;
   logic        head_ee_closing;
@@ -129,8 +175,8 @@ module link_tracker
   logic [9:0]  head_sp_step;
   logic [BXID_BITS-1:0] head_ee_step;
 
-  assign head_sp = word.data;
-  assign {head_ee_closing, head_ee_epoch, head_ee_bxid} = word.data[13:0];
+  assign head_sp = head_word.data;
+  assign {head_ee_closing, head_ee_epoch, head_ee_bxid} = head_word.data[13:0];
   assign head_chip = head_sp.chip;
   assign head_sp_step = sp_step(covered_bxid, head_sp.bxid_low);
   assign head_ee_step = ee_step(covered_bxid, head_ee_bxid);
@@ -222,14 +268,14 @@ module link_tracker
   assign hold_intake = (a_valid && a_kind != WORD_SP) || (b_valid && b_kind != WORD_SP);
   assign b_free = !b_valid || b_done;
   assign a_move = a_valid && b_free;
-  assign word_ready = !rst && (!a_valid || a_move) && !hold_intake && !closing_hold;
+  assign intake_open = (!a_valid || a_move) && !hold_intake && !closing_hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       a_valid <= 1'b0;
       b_valid <= 1'b0;
     end else begin
-      if (word_valid && word_ready)
+      if (take)
         a_valid <= 1'b1;
       else if (a_move)
         a_valid <= 1'b0;
@@ -242,10 +288,10 @@ module link_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (word_valid && word_ready) begin
-      a_kind <= word.kind;
-      a_notice <= word.data[31];
-      a_cause <= word.data[2:0];
+    if (take) begin
+      a_kind <= head_word.kind;
+      a_notice <= head_word.data[31];
+      a_cause <= head_word.data[2:0];
       a_chip <= head_chip;
       a_entry <= head_entry;
       a_empty <= head_sp.hitmap == '0;
@@ -417,27 +463,41 @@ module link_tracker
   assign cover_push = ee_accept;
 
   // Drop notice, seen at the head of the port without a handshake, so that
-  // it counts at once even while the link is held. It gives the EEs still
-  // queued behind it. Once those and the EEs already in the two stages have
-  // been processed, the link trails: it counts for no later event, and the
-  // words up to the marker are read without effect on any event.
+  // it counts even while the link is held. It gives the EEs still queued
+  // behind it. Once those and the EEs already in the intake and the two
+  // stages have been processed, the link trails: it counts for no later
+  // event, and the words up to the marker are read without effect on any
+  // event. The notice is registered off the port and acted on a cycle
+  // later, when every word ahead of it is in the intake or the stages and
+  // none behind it is.
   logic                     notice_seen;
+  logic [2:0]               notice_cause;
+  logic [EE_COUNT_BITS-1:0] notice_count;
   logic                     drain_start;
   logic                     dropping;
   logic                     ee_leaving;
-  logic [1:0]               ee_staged;
+  logic [2:0]               ee_staged;
   logic [EE_COUNT_BITS-1:0] drain_left;
 
   logic [EE_COUNT_BITS-1:0] drain_next;
 
-  assign notice_seen = word_valid && word.kind == WORD_DROP && word.data[31];
+  always_ff @(posedge clk) begin
+    if (rst)
+      notice_seen <= 1'b0;
+    else
+      notice_seen <= word_valid && word.kind == WORD_DROP && word.data[31];
+    notice_cause <= word.data[2:0];
+    notice_count <= word.data[16 +: EE_COUNT_BITS];
+  end
+
   assign drain_start = notice_seen && state == LIVE && !dropping;
   assign ee_leaving = b_valid && b_kind == WORD_EE && b_done;
-  assign ee_staged = 2'(a_valid && a_kind == WORD_EE) + 2'(b_valid && b_kind == WORD_EE);
+  assign ee_staged = 3'(intake_valid[0] && intake_ee[0]) + 3'(intake_valid[1] && intake_ee[1])
+                   + 3'(a_valid && a_kind == WORD_EE) + 3'(b_valid && b_kind == WORD_EE);
 
   always_comb begin
     if (drain_start)
-      drain_next = word.data[16 +: EE_COUNT_BITS] + EE_COUNT_BITS'(ee_staged) - EE_COUNT_BITS'(ee_leaving);
+      drain_next = notice_count + EE_COUNT_BITS'(ee_staged) - EE_COUNT_BITS'(ee_leaving);
     else if (ee_leaving && drain_left != '0)
       drain_next = drain_left - 1'b1;
     else
@@ -445,9 +505,10 @@ module link_tracker
   end
 
   // Register the trailing flag from the next count. An SP read before the
-  // notice may still be stored in the cycle after it, as an SP read before a
-  // notice always may, and every word behind the last EE reaches the last
-  // stage at least a cycle after the flag.
+  // notice may still be stored in the cycle after the notice showed at the
+  // port, as an SP read before a notice always may, and every word behind
+  // the last EE that reaches the last stage after the notice was acted on
+  // arrives at least a cycle after the flag.
   always_ff @(posedge clk) begin
     drain_left <= drain_next;
     if (rst || drop)
@@ -462,7 +523,17 @@ module link_tracker
   logic counted;
   logic [2:0] cause;
 
-  assign clock_drained = !clock_alive && !word_valid && !a_valid && !b_valid && state != DOWN;
+  // Judge the empty port from the previous cycle, whose word is in the intake by now
+  logic port_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      port_valid <= 1'b0;
+    else
+      port_valid <= word_valid;
+  end
+
+  assign clock_drained = !clock_alive && !port_valid && intake_valid == '0 && !a_valid && !b_valid && state != DOWN;
   assign stall_now = state == LIVE && !dropping && quiet >= stall_limit;
   assign drop = marker_now || protocol_now || clock_drained || stall_now || (backstop_drop && state == LIVE)
                 || (notice_seen && state == ALIGNED);
@@ -470,7 +541,7 @@ module link_tracker
 
   always_comb begin
     if (drain_start)
-      cause = word.data[2:0];
+      cause = notice_cause;
     else if (marker_now)
       cause = b_cause;
     else if (clock_drained)
@@ -507,8 +578,8 @@ module link_tracker
 
   // Count the words read while live, dropped included, because the join
   // falls on a BX reset while the moment of alignment depends on the lanes
-  assign sp_word = word_valid && word_ready && word.kind == WORD_SP && state == LIVE;
-  assign ee_word = word_valid && word_ready && word.kind == WORD_EE && state == LIVE;
+  assign sp_word = take && head_word.kind == WORD_SP && state == LIVE;
+  assign ee_word = take && head_word.kind == WORD_EE && state == LIVE;
   // Link state
   // An aligned link joins at a BX reset only after it has read an EE, and it
   // feeds at once if that EE was its closing EE, which can reach the aligner
@@ -664,7 +735,16 @@ module link_tracker
   assign state_code = (state == LIVE && dropping) ? 2'd3 : state;
   // Ask for the receiver reset for the hold time only. A request held until
   // the clock is seen again would keep a receiver whose activity counter
-  // stops in reset from ever showing its clock.
-  assign reset_request = state == DOWN && hold != '0;
+  // stops in reset from ever showing its clock. The request is registered
+  // from the next state and hold, so it equals state == DOWN && hold != 0
+  // and leaves the tracker from a flip-flop.
+  always_ff @(posedge clk) begin
+    if (rst || drop)
+      reset_request <= 1'b1;
+    else if (state == DOWN)
+      reset_request <= hold > 5'd1;
+    else
+      reset_request <= 1'b0;
+  end
 
 endmodule

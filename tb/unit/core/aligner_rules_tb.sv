@@ -493,10 +493,11 @@ module aligner_rules_tb;
     queued[1].push_back(sp_word(31, 31));
     queued[1].push_back(sp_word(32, 32));
     queued[1].push_back('{kind: WORD_DROP, data: 32'(CAUSE_CODE)});
+    // The tracker holds the SP of BXID 20 in its intake, one word more than its two stages
     run_to(540);
     cycles(50);
-    if (queued[1].size() != 2 * 11 + 3)
-      fail($sformatf("%0d words queued on link 1 while held, expected %0d", queued[1].size(), 2 * 11 + 3));
+    if (queued[1].size() != 2 * 11 + 2)
+      fail($sformatf("%0d words queued on link 1 while held, expected %0d", queued[1].size(), 2 * 11 + 2));
 
     // Put the notice in front and time it
     queued[1].push_front(notice_word(11, CAUSE_CODE));
@@ -550,6 +551,62 @@ module aligner_rules_tb;
     queue_mode[1] = 1'b0;
     word_valid[1] = 1'b0;
     finish_case("drop notice ahead of a held link");
+  endtask
+
+  // Case: a notice while EEs wait in the held link's intake
+  // Link 1 sends EEs alone while link 0 holds the close, and the EEs that
+  // wait in the tracker must count in the drain.
+  task automatic case_notice_intake();
+    int ees;
+    $display("case: drop notice with EEs held in the intake");
+    start_run();
+    align_link(0, 1'b0);
+    align_link(1, 1'b0);
+    join_feeding(0, 500, 499, 1'b0);
+    send_ee(1, 499, 1'b0, 1'b1);
+    run_to(499);
+    next_bx(1'b1);
+    cycles(4);
+    send_ee(0, 2, 1'b1, 1'b0);
+
+    // Queue link 1's EEs for BXID 1 to 30 once the local counter has passed them, then two SPs and the marker
+    run_to(535);
+    queue_mode[1] = 1'b1;
+    for (int b = 1; b <= 30; b++)
+      queued[1].push_back(ee_word(b, 1'b1));
+    queued[1].push_back(sp_word(31, 31));
+    queued[1].push_back(sp_word(32, 32));
+    queued[1].push_back('{kind: WORD_DROP, data: 32'(CAUSE_CODE)});
+    cycles(60);
+
+    // Link 1 holds an EE in its last stage and two in its intake while the close waits for link 0
+    if (queued[1].size() != 33 - 17)
+      fail($sformatf("%0d words queued on link 1 while held, expected %0d", queued[1].size(), 33 - 17));
+
+    // Put the notice in front with the EEs still behind it
+    ees = 0;
+    foreach (queued[1][i])
+      ees += int'(queued[1][i].kind == WORD_EE);
+    queued[1].push_front(notice_word(ees, CAUSE_CODE));
+    cycles(40);
+    if (state_of(1) != 3)
+      fail($sformatf("link 1 state %0d while its queued words wait, expected 3", state_of(1)));
+
+    // Release the hold, and every queued EE completes its event
+    send_ee(0, 40, 1'b1, 1'b0);
+    run_to(560);
+    cycles(300);
+    if (state_of(1) != 0)
+      fail($sformatf("link 1 state %0d after its queued EEs, expected Down", state_of(1)));
+    for (int s = 501; s <= 530; s++)
+      if (!events.exists(s) || events[s].missing[1])
+        fail($sformatf("event %0d misses link 1, whose EE covered it", s));
+    for (int s = 531; s <= 533; s++)
+      if (!events.exists(s) || !events[s].missing[1])
+        fail($sformatf("event %0d does not miss link 1", s));
+    queue_mode[1] = 1'b0;
+    word_valid[1] = 1'b0;
+    finish_case("drop notice with EEs held in the intake");
   endtask
 
   // Case: notices with nothing left to read, one drop each, counted by cause
@@ -811,6 +868,7 @@ module aligner_rules_tb;
     case_sp_ahead();
     case_stale_closing();
     case_notice_held();
+    case_notice_intake();
     case_notice_causes();
     case_notice_frozen();
     case_first_epoch();

@@ -49,6 +49,8 @@ script from the reports of run T.
 | V | run U with the switch's oldest slot tested through a one-hot copy of its number (not kept) | 100.2 | 96.3 | 99.4 | 22,343 | 8,203 | 24 |
 | W | link intake enable from the SP test alone, on the flywheel rules of da27c21 (not kept) | 97.8 | 74.7 | 95.5 | 22,551 | 8,271 | 24 |
 | X | committed RTL of 67921cd | 99.3 | 77.9 | 97.9 | 22,317 | 8,271 | 24 |
+| Y | committed RTL of b3f7a46 | 87.5 | 101.7 | 98.1 | 20,540 | 7,299 | 24 |
+| Z | link tracker's port registered both ways, counter steps a stage later | 99.2 | 100.7 | 84.9 | 20,929 | 7,459 | 24 |
 
 Fmax is in MHz, from the routed design. COMB counts the logic halves of the
 slices (LUT4 and carry), as nextpnr reports them.
@@ -261,6 +263,35 @@ request. Each is seven to nine LUT levels spread across the die, and each
 needs a register stage that moves some outputs by a cycle. Every change
 recorded here was held to the same outputs in every cycle, so none of those
 stages was tried.
+
+## Runs Y and Z
+
+On the full device (runs/full-pnr-10, seed 1) the worst core path ran from a
+link tracker's hold count through the receiver's read logic and back into
+the tracker's drop causes and the aligner's counter steps, with about 10 ns
+of routing between the receiver at its pins and the tracker in the middle
+of the die. Run Z takes every path between the two units through a
+flip-flop at each end. The tracker registers its receiver reset request
+from the next state and hold count, so the request is the same in every
+cycle. Its port ready comes from a flip-flop, and the words enter a queue of
+two in front of the first stage, from which a word is taken exactly when the
+port would have been read before, a cycle later. The drop notice and the
+port's valid flag, which the drop causes test without a handshake, are
+registered too, and the notice's drain count takes the EEs in the queue as
+well. Every counter step passes one more register in the aligner, so no
+drop cause or close strobe feeds a route to the core register block.
+
+Run Y is the committed RTL before these changes, placed again for
+reference. Both runs fail on the close decision, from the last-cycle close
+flag through the choice of flags into `close`, and from there into the BX
+reset ring (run Y seed 1 and run Z seed 3, 11.4 and 11.8 ns, with 3.3 and 3.5 ns of
+routing on the `record_read` net) or into the close pointer's enable (run Z
+seed 2). The link tracker does not appear among the worst paths.
+
+The aligner rules bench gains a case with EEs waiting in the queue when a
+notice comes, which fails when the queue's EEs are left out of the drain
+count (events 529 and 530 then miss link 1). The held-link case now expects
+one word fewer in the receiver, because the queue holds it.
 
 ## Record window
 
