@@ -4,7 +4,7 @@ The image runs for 30 µs in Icarus 13 after a 200 ns board reset, and the
 testbench checks, on every edge of each domain's clock once that domain has
 left reset, that no control net at the unit boundaries and no output pin is
 unknown or floating. The latest run was made on an export of commit
-ad9474c with
+e9b3bcf, after the receiver's rework in 59b75df, with
 
 ```
 make BUILD=build/verif four-state
@@ -49,6 +49,7 @@ tOH and tAC by design, and `eth_mdio` because nothing drives it.
 | c52ad74 | 125,395 | 1,869 | `link_state` of links 2 and 3 (1,868 samples), `out_data` (1) |
 | a29e69e | 125,395 | 1,869 | `link_state` of links 0 and 1 (1,868 samples), `out_data` (1) |
 | ad9474c | 127,264 | 0 | none |
+| e9b3bcf | 127,264 | 0 | none |
 
 ```
 four_state: 15.2 us, domains live: rx 1111 core 1 bx 1 tx 1 sdram 1 eth 1 rgmii_rx 1, 43310 passed, 0 failed
