@@ -5,8 +5,11 @@ module async_fifo #(
   parameter int DEPTH_LOG2 = 4,
   // Read only by the storage attribute below
   /* verilator lint_off UNUSEDPARAM */
-  parameter bit LUT_STORAGE = 1'b0
+  parameter bit LUT_STORAGE = 1'b0,
   /* verilator lint_on UNUSEDPARAM */
+  // Pass the memory output through a plain register before the head register,
+  // and read the memory at most every other cycle
+  parameter bit OUTPUT_STAGE = 1'b0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst,
@@ -92,8 +95,10 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] wr_bin_at_rd;
   logic [DEPTH_LOG2:0] fetch_bin;
   logic [WIDTH-1:0]    ram_data;
+  logic [WIDTH-1:0]    ram_out;
   logic                ram_valid;
   logic                fetch;
+  logic                fetch_open;
   logic                advance;
   logic                pop;
 
@@ -117,11 +122,11 @@ module async_fifo #(
   // next to its user. A word leaves the memory's count only when it is popped.
   assign pop = rd_valid && rd_ready;
   assign advance = ram_valid && (!rd_valid || pop);
-  assign fetch = (fetch_bin != wr_bin_at_rd) && (!ram_valid || advance);
+  assign fetch = (fetch_bin != wr_bin_at_rd) && fetch_open && (!ram_valid || advance);
 
   always_ff @(posedge rd_clk) begin
     if (advance)
-      rd_data <= ram_data;
+      rd_data <= ram_out;
   end
 
   // Storage, in LUT RAM on request, because the block RAM's clock-to-out of
@@ -146,7 +151,6 @@ module async_fifo #(
       fetch_bin <= '0;
       rd_bin <= '0;
       rd_gray <= '0;
-      ram_valid <= 1'b0;
       rd_valid <= 1'b0;
     end else begin
       if (fetch)
@@ -155,14 +159,49 @@ module async_fifo #(
         rd_bin <= rd_bin + 1'b1;
         rd_gray <= to_gray(rd_bin + 1'b1);
       end
-      if (fetch)
-        ram_valid <= 1'b1;
-      else if (advance)
-        ram_valid <= 1'b0;
       if (advance)
         rd_valid <= 1'b1;
       else if (pop)
         rd_valid <= 1'b0;
+    end
+  end
+
+  if (OUTPUT_STAGE) begin : output_stage
+    // The plain register sits next to the block RAM and takes its slow output
+    // alone. It shows a word the second cycle after the fetch, and the memory
+    // output holds until the next fetch, so one fetch in two cycles keeps
+    // every word in the register until it is advanced.
+    logic fetched;
+
+    always_ff @(posedge rd_clk) begin
+      ram_out <= ram_data;
+    end
+
+    assign fetch_open = !fetched;
+
+    always_ff @(posedge rd_clk or posedge rd_rst) begin
+      if (rd_rst) begin
+        fetched <= 1'b0;
+        ram_valid <= 1'b0;
+      end else begin
+        fetched <= fetch;
+        if (fetched)
+          ram_valid <= 1'b1;
+        else if (advance)
+          ram_valid <= 1'b0;
+      end
+    end
+  end else begin : direct_output
+    assign ram_out = ram_data;
+    assign fetch_open = 1'b1;
+
+    always_ff @(posedge rd_clk or posedge rd_rst) begin
+      if (rd_rst)
+        ram_valid <= 1'b0;
+      else if (fetch)
+        ram_valid <= 1'b1;
+      else if (advance)
+        ram_valid <= 1'b0;
     end
   end
 

@@ -532,7 +532,11 @@ module engine_slot
     pair_late <= pair;
   end
 
-  async_fifo #(.WIDTH(65), .DEPTH_LOG2(9)) cluster_fifo (
+  // Both FIFOs take their block RAM output into a plain register next to the
+  // RAM, because its 4.26 ns clock-to-out leaves little of the cycle for a
+  // route. They are read at most every other cycle, which is enough for word
+  // pairs and for summaries.
+  async_fifo #(.WIDTH(65), .DEPTH_LOG2(9), .OUTPUT_STAGE(1'b1)) cluster_fifo (
     .wr_clk(clk_core),
     .wr_rst(rst_core),
     .wr_valid(pair_write_late),
@@ -635,7 +639,7 @@ module engine_slot
   event_summary_t summary_head;
   logic           summary_send;
 
-  async_fifo #(.WIDTH($bits(event_summary_t)), .DEPTH_LOG2(6)) summary_fifo (
+  async_fifo #(.WIDTH($bits(event_summary_t)), .DEPTH_LOG2(6), .OUTPUT_STAGE(1'b1)) summary_fifo (
     .wr_clk(clk_core),
     .wr_rst(rst_core),
     .wr_valid(summary_write_late),

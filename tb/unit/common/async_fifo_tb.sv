@@ -2,7 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module async_fifo_tb;
+module async_fifo_tb #(
+  parameter bit OUTPUT_STAGE = 1'b0
+);
 
   localparam int WIDTH = 16;
   localparam int WORDS = 20000;
@@ -29,7 +31,7 @@ module async_fifo_tb;
   always #3.333 wr_clk = ~wr_clk;
   always #5.833 rd_clk = ~rd_clk;
 
-  async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4)) dut (.*);
+  async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4), .OUTPUT_STAGE(OUTPUT_STAGE)) dut (.*);
 
   // neither side may offer a transfer while in reset
   int reset_errors = 0;
@@ -74,7 +76,7 @@ module async_fifo_tb;
     #200 wr_rst = 0;
     #20 rd_rst = 0;
     wait (received == WORDS);
-    $display("async_fifo: %0d words, highest fill %0d", received, fill_max);
+    $display("async_fifo: %0d words, highest fill %0d, output stage %0d", received, fill_max, OUTPUT_STAGE);
     if (fill_max > 16)
       errors++;
     if (reset_errors != 0) begin
