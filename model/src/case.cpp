@@ -293,9 +293,11 @@ Stimulus build_stimulus(const CaseDef& def, const GeneratorConfig& base, std::ve
     LinkStreams streams = build_link_streams(events, config, def.bx_resets);
 
     // Send the SPs of a band in column order within the slots that they take, as a front end that reads its
-    // columns in turn would, so that each SP touches the ones before it
+    // columns in turn would, so that each SP touches the ones before it. The order is that of the chip's own
+    // columns, which the image sees after it mirrors a flipped chip back.
     for (const CaseSpecial& special : def.specials) {
         if (special.kind != SpecialKind::Band) continue;
+        bool flipped = (def.flip >> special.chip) & 1;
         std::vector<LinkWord*> band_words;
         for (LinkWord& word : streams.words[size_t(special.chip / CHIPS_PER_LINK)])
             if (word.kind == WordKind::Sp && word.bx == special.bx &&
@@ -303,9 +305,13 @@ Stimulus build_stimulus(const CaseDef& def, const GeneratorConfig& base, std::ve
                 band_words.push_back(&word);
         std::vector<uint32_t> data;
         for (const LinkWord* word : band_words) data.push_back(word->data);
-        std::sort(data.begin(), data.end(), [](uint32_t a, uint32_t b) {
+        std::sort(data.begin(), data.end(), [flipped](uint32_t a, uint32_t b) {
             SpWord first = unpack_sp_word(a);
             SpWord second = unpack_sp_word(b);
+            if (flipped) {
+                first.column = mirror_column(first.column);
+                second.column = mirror_column(second.column);
+            }
             return std::make_pair(first.column, first.row) < std::make_pair(second.column, second.row);
         });
         for (size_t i = 0; i < band_words.size(); ++i) band_words[i]->data = data[i];
