@@ -600,6 +600,14 @@ MAC         ``02:50:43:46:00:00`` plus ``b`` in the last byte
 IPv4        ``192.168.77.(16 + b)``
 ==========  ===================================
 
+A request may carry a UDP checksum, or zero in its checksum field when none
+was computed. The board checks a non-zero checksum over the pseudo header,
+the UDP header and the payload as RFC 768 defines it, and a request whose
+checksum does not add up gets no response and is counted in
+``ETH_RX_ERRORS``. Responses are sent with a zero checksum field, which RFC
+768 allows over IPv4, so they are protected by the Ethernet frame check
+alone.
+
 A request is a list of access records, and the board answers each request
 with one datagram to the source address and port of the request. Every field
 is a 32-bit word sent most significant byte first.
@@ -695,8 +703,8 @@ Address  Name              Access  Reset         Domain    Meaning
                                                            A smaller value written is stored as 64.
 0x0008   BUS_TIMEOUTS      RW      0             eth       Accesses ended with TIMEOUT
 0x0009   ETH_RX_FRAMES     RW      0             eth       Frames received for this board
-0x000A   ETH_RX_ERRORS     RW      0             eth       Frames dropped for a bad frame check, length
-                                                           or request format
+0x000A   ETH_RX_ERRORS     RW      0             eth       Frames dropped for a bad frame check, length,
+                                                           IPv4 header, UDP checksum or request format
 0x000B   ETH_TX_FRAMES     RW      0             eth       Frames sent
 0x000C   ETH_DROPPED       RW      0             eth       Requests dropped because two were waiting
 =======  ================  ======  ============  ========  ===============================================

@@ -239,10 +239,47 @@ module eth_rx (
         wanted <= ether_type == TYPE_IPV4 && ip_header && ip_whole && ip_udp && ip_to_us && port_match;
         payload_left <= 11'(udp_length - 16'd8);
         room <= 13'(udp_length - 16'd8) <= payload_space && descriptor_space;
-      end else if (write_now) begin
+      end else if (past_header && payload_left != '0) begin
         payload_left <= payload_left - 11'd1;
       end
     end
+  end
+
+  // Add the UDP words a cycle behind their bytes: the addresses, the UDP header with its checksum and the
+  // payload. The protocol and the UDP length complete the pseudo header, and an odd last byte is padded.
+  logic        udp_add;
+  logic [15:0] udp_word;
+  logic [25:0] udp_sum;
+  logic [16:0] udp_fold;
+  logic        udp_sum_good;
+  logic        udp_no_checksum;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      udp_add <= 1'b0;
+    else
+      udp_add <= frame_byte && ((position >= 11'd27 && position <= 11'd41 && position[0])
+                                || position == 11'd40
+                                || (past_header && payload_left != '0 && (position[0] || payload_left == 11'd1)));
+    if (position == 11'd40)
+      udp_word <= udp_length;
+    else if (position[0])
+      udp_word <= {previous, staged_data};
+    else
+      udp_word <= {staged_data, 8'h00};
+  end
+
+  always_ff @(posedge clk) begin
+    if (sfd)
+      udp_sum <= 26'(PROTOCOL_UDP);
+    else if (udp_add)
+      udp_sum <= udp_sum + 26'(udp_word);
+    udp_fold <= 17'(udp_sum[15:0]) + 17'(udp_sum[25:16]);
+    udp_sum_good <= udp_fold == 17'h0FFFF || udp_fold == 17'h1FFFE;
+    if (frame_byte && position == 11'd40)
+      udp_no_checksum <= staged_data == 8'h00;
+    if (frame_byte && position == 11'd41 && staged_data != 8'h00)
+      udp_no_checksum <= 1'b0;
   end
 
   // Write the payload into the buffer as it arrives
@@ -264,6 +301,7 @@ module eth_rx (
   logic        addressed;
   logic        for_board;
   logic        ip_bad;
+  logic        udp_bad;
   logic        deliver;
   logic        room_held;
   logic        answer_arp;
@@ -291,6 +329,7 @@ module eth_rx (
       ip_bad <= ether_type == TYPE_IPV4 && ip_header && ip_to_us
                 && (!checksum_good || ip_length < 16'd20 || 17'(ip_length) + 17'd18 > 17'(frame_length)
                     || (ip_whole && ip_udp && !length_sane));
+      udp_bad <= wanted && length_sane && !udp_no_checksum && !udp_sum_good;
       deliver <= wanted && length_sane;
       room_held <= room;
       answer_arp <= ether_type == TYPE_ARP && arp_request && arp_type_good && arp_to_us;
@@ -307,10 +346,10 @@ module eth_rx (
       seen_pulse <= 1'b0;
     end else begin
       seen_pulse <= judged;
-      error_pulse <= judged && addressed && (!frame_good || (for_board && ip_bad));
-      frame_pulse <= judged && addressed && frame_good && for_board && !ip_bad;
-      commit <= judged && addressed && frame_good && for_board && !ip_bad && deliver && room_held;
-      dropped_pulse <= judged && addressed && frame_good && for_board && !ip_bad && deliver && !room_held;
+      error_pulse <= judged && addressed && (!frame_good || (for_board && (ip_bad || udp_bad)));
+      frame_pulse <= judged && addressed && frame_good && for_board && !ip_bad && !udp_bad;
+      commit <= judged && addressed && frame_good && for_board && !ip_bad && !udp_bad && deliver && room_held;
+      dropped_pulse <= judged && addressed && frame_good && for_board && !ip_bad && !udp_bad && deliver && !room_held;
       arp_valid <= judged && addressed && frame_good && answer_arp;
     end
   end

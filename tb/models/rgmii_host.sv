@@ -34,6 +34,7 @@ module rgmii_host
   bit          stop_on_error = 1'b1;
   bit          rx_clock_enable = 1'b1;
   real         response_timeout = 2000000.0;
+  udp_checksum_t send_checksum = UDP_CHECKSUM_ZERO;
 
   // Results
   int          error_count = 0;
@@ -147,7 +148,7 @@ module rgmii_host
   task automatic send_datagram(input logic [7:0] payload[$], input logic [15:0] port = BOARD_PORT);
     logic [7:0] frame[$];
     build_udp(frame, learned_mac != '0 ? learned_mac : board_mac(board), host_mac, board_ip(board), host_ip,
-              port, host_port, identification, payload);
+              port, host_port, identification, payload, send_checksum);
     identification++;
     send_frame(frame);
   endtask

@@ -109,13 +109,22 @@ package rgmii_host_pkg;
     return {get16(bytes, first), get32(bytes, first + 2)};
   endfunction
 
+  // UDP checksum to send: none (zero), the computed one, or the computed one off by one
+  typedef enum int {
+    UDP_CHECKSUM_ZERO,
+    UDP_CHECKSUM_GOOD,
+    UDP_CHECKSUM_BAD
+  } udp_checksum_t;
+
   // Build an Ethernet frame holding an IPv4 UDP datagram, without preamble and frame check
   function automatic void build_udp(ref logic [7:0] frame[$], input logic [47:0] destination_mac,
                                     input logic [47:0] source_mac, input logic [31:0] destination_ip,
                                     input logic [31:0] source_ip, input logic [15:0] destination_port,
                                     input logic [15:0] source_port, input logic [15:0] identification,
-                                    input logic [7:0] payload[$]);
+                                    input logic [7:0] payload[$],
+                                    input udp_checksum_t udp_checksum = UDP_CHECKSUM_ZERO);
     logic [15:0] checksum;
+    logic [31:0] pseudo;
     frame.delete();
     put48(frame, destination_mac);
     put48(frame, source_mac);
@@ -137,6 +146,19 @@ package rgmii_host_pkg;
     put16(frame, 16'h0000);
     foreach (payload[index])
       frame.push_back(payload[index]);
+
+    // Sum the pseudo header and the datagram, and send a computed zero as 0xFFFF
+    if (udp_checksum != UDP_CHECKSUM_ZERO) begin
+      pseudo = {16'h0, source_ip[31:16]} + {16'h0, source_ip[15:0]} + {16'h0, destination_ip[31:16]}
+               + {16'h0, destination_ip[15:0]} + 32'd17 + 32'(8 + payload.size());
+      checksum = ~ones_sum(frame, 34, 8 + payload.size(), pseudo);
+      if (checksum == 16'h0000)
+        checksum = 16'hFFFF;
+      if (udp_checksum == UDP_CHECKSUM_BAD)
+        checksum = checksum == 16'h0001 ? 16'h0002 : checksum ^ 16'h0001;
+      frame[40] = checksum[15:8];
+      frame[41] = checksum[7:0];
+    end
   endfunction
 
   // Build an ARP request or reply

@@ -14,6 +14,7 @@ module eth_mac_tb;
   localparam logic [31:0] HOST_IP = {8'd192, 8'd168, 8'd77, 8'd2};
   localparam logic [15:0] HOST_PORT = 16'd41234;
   localparam logic [47:0] BROADCAST = 48'hFF_FF_FF_FF_FF_FF;
+  localparam logic [7:0] PROTOCOL_UDP = 8'd17;
 
   typedef logic [7:0] byte_queue_t [$];
 
@@ -148,6 +149,58 @@ module eth_mac_tb;
     return ~sum[15:0];
   endfunction
 
+  // UDP sum over the pseudo header and the datagram of a frame without its frame check, Ethernet padding left
+  // out and an odd last byte padded with zero
+  function automatic logic [15:0] reference_udp_sum(input byte_queue_t data);
+    logic [31:0] sum;
+    int          length;
+    length = int'({data[38], data[39]});
+    sum = 32'(PROTOCOL_UDP) + 32'(length);
+    for (int i = 26; i < 34; i += 2)
+      sum += {data[i], data[i+1]};
+    for (int i = 34; i < 34 + length; i += 2)
+      sum += {data[i], i + 1 < 34 + length ? data[i+1] : 8'h00};
+    while (sum[31:16] != 0)
+      sum = sum[15:0] + sum[31:16];
+    return sum[15:0];
+  endfunction
+
+  typedef enum int {
+    CHECKSUM_ZERO,
+    CHECKSUM_GOOD,
+    CHECKSUM_BAD
+  } checksum_kind_t;
+
+  // Fill in the UDP checksum of a built frame: a computed zero is sent as 0xFFFF, and a bad one is off by one
+  function automatic void set_udp_checksum(ref byte_queue_t data, input checksum_kind_t kind);
+    logic [15:0] checksum;
+    data[40] = 8'h00;
+    data[41] = 8'h00;
+    if (kind == CHECKSUM_ZERO)
+      return;
+    checksum = ~reference_udp_sum(data);
+    if (checksum == 16'h0000)
+      checksum = 16'hFFFF;
+    if (kind == CHECKSUM_BAD)
+      checksum = checksum == 16'h0001 ? 16'h0002 : checksum ^ 16'h0001;
+    data[40] = checksum[15:8];
+    data[41] = checksum[7:0];
+  endfunction
+
+  // Set the last two payload bytes so that the datagram's computed checksum is zero
+  function automatic void force_zero_checksum(ref byte_queue_t data);
+    logic [15:0] sum;
+    int          last;
+    last = 34 + int'({data[38], data[39]}) - 2;
+    data[40] = 8'h00;
+    data[41] = 8'h00;
+    data[last] = 8'h00;
+    data[last + 1] = 8'h00;
+    sum = ~reference_udp_sum(data);
+    data[last] = sum[15:8];
+    data[last + 1] = sum[7:0];
+  endfunction
+
   // Frame builders
   function automatic void put(ref byte_queue_t data, input logic [63:0] value, input int count);
     for (int i = count - 1; i >= 0; i--)
@@ -169,7 +222,9 @@ module eth_mac_tb;
 
   function automatic byte_queue_t udp_frame(input logic [47:0] dest_mac, input logic [31:0] dest_ip,
                                             input logic [15:0] dest_port, input byte_queue_t payload,
-                                            input logic pad = 1'b1, input logic [15:0] fragment = 16'h4000);
+                                            input logic pad = 1'b1, input logic [15:0] fragment = 16'h4000,
+                                            input checksum_kind_t checksum_kind = CHECKSUM_ZERO,
+                                            input logic [7:0] pad_byte = 8'h00);
     byte_queue_t data;
     logic [15:0] checksum;
     put(data, dest_mac, 6);
@@ -192,8 +247,9 @@ module eth_mac_tb;
     put(data, 16'h0000, 2);
     foreach (payload[i])
       data.push_back(payload[i]);
+    set_udp_checksum(data, checksum_kind);
     while (pad && data.size() < 60)
-      data.push_back(8'h00);
+      data.push_back(pad_byte);
     return data;
   endfunction
 
@@ -558,6 +614,19 @@ module eth_mac_tb;
     check_counts(1, 0, 0, 1);
   endtask
 
+  task automatic round_trip_frame(input byte_queue_t frame, input byte_queue_t payload);
+    mark_counts();
+    send_frame(with_fcs(frame));
+    wait_delivered(1);
+    wait_sent(1);
+    repeat (20) @(posedge eth_clk);
+    if (delivered.size() != 0)
+      check_datagram(delivered.pop_front(), payload);
+    if (sent.size() != 0)
+      check_udp_response(sent.pop_front(), payload);
+    check_counts(1, 0, 0, 1);
+  endtask
+
   function automatic void clear_queues();
     delivered.delete();
     sent.delete();
@@ -660,6 +729,46 @@ module eth_mac_tb;
     check(data.size() > 1518, "long test frame is not long");
     expect_nothing(data, 0, 1);
 
+    begin_case("udp_checksum_good");
+    payload = counting_payload(100, 12);
+    round_trip_frame(udp_frame(BOARD_MAC, BOARD_IP, 16'd50000, payload, 1'b1, 16'h4000, CHECKSUM_GOOD), payload);
+    payload = counting_payload(37, 13);
+    round_trip_frame(udp_frame(BOARD_MAC, BOARD_IP, 16'd50000, payload, 1'b1, 16'h4000, CHECKSUM_GOOD), payload);
+
+    begin_case("udp_checksum_padding");
+    payload = counting_payload(5, 14);
+    round_trip_frame(udp_frame(BOARD_MAC, BOARD_IP, 16'd50000, payload, 1'b1, 16'h4000, CHECKSUM_GOOD, 8'hA5),
+                     payload);
+
+    begin_case("udp_checksum_all_ones");
+    data = udp_frame(BOARD_MAC, BOARD_IP, 16'd50000, counting_payload(64, 15));
+    force_zero_checksum(data);
+    set_udp_checksum(data, CHECKSUM_GOOD);
+    check(data[40] == 8'hFF && data[41] == 8'hFF, "test datagram's checksum is not sent as 0xFFFF");
+    payload.delete();
+    for (int i = 42; i < data.size(); i++)
+      payload.push_back(data[i]);
+    round_trip_frame(data, payload);
+
+    begin_case("udp_checksum_zero");
+    payload = counting_payload(64, 16);
+    data = udp_frame(BOARD_MAC, BOARD_IP, 16'd50000, payload, 1'b1, 16'h4000, CHECKSUM_ZERO);
+    check(data[40] == 8'h00 && data[41] == 8'h00, "test datagram's checksum is not zero");
+    round_trip_frame(data, payload);
+
+    begin_case("udp_checksum_bad");
+    data = udp_frame(BOARD_MAC, BOARD_IP, 16'd50000, counting_payload(100, 17), 1'b1, 16'h4000, CHECKSUM_BAD);
+    add_fcs(data);
+    expect_nothing(data, 0, 1);
+    data = udp_frame(BOARD_MAC, BOARD_IP, 16'd50000, counting_payload(37, 18), 1'b1, 16'h4000, CHECKSUM_BAD);
+    add_fcs(data);
+    expect_nothing(data, 0, 1);
+    data = udp_frame(BOARD_MAC, BOARD_IP, 16'd50000, counting_payload(5, 19), 1'b1, 16'h4000, CHECKSUM_GOOD,
+                     8'hA5);
+    data[43] ^= 8'h10;
+    add_fcs(data);
+    expect_nothing(data, 0, 1);
+
     begin_case("largest_request");
     round_trip(counting_payload(1448, 8));
 
@@ -754,6 +863,56 @@ module eth_mac_tb;
     end
     check(delivered.size() == 0 && sent.size() == 0, "dropped datagrams came out");
     check_counts(4, 0, 2, 2);
+
+    // A datagram with a bad checksum counts as an error and not as a drop, even with no room for it
+    begin_case("buffer_full_bad_checksum");
+    mark_counts();
+    ready_mode = READY_NEVER;
+    payloads.delete();
+    for (int k = 0; k < 4; k++) begin
+      payloads.push_back(counting_payload(1400, 80 + k));
+      send_frame(with_fcs(udp_frame(BOARD_MAC, BOARD_IP, 16'd50000, payloads[k], 1'b1, 16'h4000,
+                                    k == 2 ? CHECKSUM_BAD : CHECKSUM_GOOD)));
+    end
+    wait_line_idle();
+    repeat (100) @(posedge eth_clk);
+    check_counts(3, 1, 1, 0);
+    ready_mode = READY_ALWAYS;
+    wait_delivered(2);
+    wait_sent(2);
+    repeat (20) @(posedge eth_clk);
+    for (int k = 0; k < 2; k++) begin
+      if (delivered.size() != 0)
+        check_datagram(delivered.pop_front(), payloads[k]);
+      if (sent.size() != 0)
+        check_udp_response(sent.pop_front(), payloads[k]);
+    end
+    check(delivered.size() == 0 && sent.size() == 0, "dropped datagrams came out");
+
+    // Five small datagrams fill the queue of committed datagrams and the one being passed on, and the sixth is
+    // dropped
+    begin_case("descriptor_queue_full");
+    mark_counts();
+    ready_mode = READY_NEVER;
+    payloads.delete();
+    for (int k = 0; k < 6; k++) begin
+      payloads.push_back(counting_payload(16, 90 + k));
+      send_frame(with_fcs(udp_frame(BOARD_MAC, BOARD_IP, 16'd50000, payloads[k])));
+    end
+    wait_line_idle();
+    repeat (100) @(posedge eth_clk);
+    check_counts(6, 0, 1, 0);
+    ready_mode = READY_ALWAYS;
+    wait_delivered(5);
+    wait_sent(5);
+    repeat (20) @(posedge eth_clk);
+    for (int k = 0; k < 5; k++) begin
+      if (delivered.size() != 0)
+        check_datagram(delivered.pop_front(), payloads[k]);
+      if (sent.size() != 0)
+        check_udp_response(sent.pop_front(), payloads[k]);
+    end
+    check(delivered.size() == 0 && sent.size() == 0, "dropped datagram came out");
 
     begin_case("arp_during_response");
     mark_counts();
