@@ -79,6 +79,49 @@ the word classification, the datapath clear and the write into the CDC FIFO
 were pipelined or registered. The CDC FIFO is now one DP16KD, and the worst
 path of the previous run, inside that FIFO's full test, is gone.
 
+## Encoder with credit links to the slots
+
+The tenth and eleventh full runs (`runs/full-pnr-10`, `runs/full-pnr-11`)
+missed the tx clock on a route from the reorder into a slot: the reorder's
+cluster and summary readies were formed from its state and its reset delay
+(`near_open`), and the slot used them in the same cycle to pop its
+dual-clock FIFO. At 93% the slot can sit anywhere, so that route alone took
+7.4 to 8.3 ns.
+
+Each slot now sends its words and summaries against credits, and every
+signal between a slot and the reorder starts and ends in a flip-flop. The
+reorder takes an arriving word into a register and then into a buffer of
+eight words in LUT RAM, which covers the six-cycle round trip of a credit at
+one word a cycle. A summary goes from its arrival register into the head
+register of its slot, which the single summary credit keeps free. Each
+`clu_ready` or `sum_ready` pulse returns one credit from a register, and the
+reorder grants the buffer depths from the fourth cycle after the tx reset,
+which replaces `near_open`. Every image case matches the model with the
+credits, and the latency at the pins grows by 17 to 33 ns.
+
+The encoder was placed and routed alone with the command of `make link-ooc`
+at commit ef6c770 (before) and with the credit link of commit 56969d2
+(after). Figures are the routed Fmax of `clk`, target 200 MHz.
+
+| State | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
+|---|---|---|---|---|---|---|
+| before, ef6c770 | 187.34 | 202.31 | 207.21 | 4,164 | 2,696 | 104 |
+| credit link, 56969d2 | 203.00 | 200.08 | 202.96 | 4,310 | 3,054 | 168 |
+
+Seed 1 of the before state was set by the reorder's head compare, from
+`slot` into `head_match` (1.61 ns logic, 3.72 ns routing). The worst path
+after the change lies in the same rotation, from `head_match` through
+`take` into the enable of `expected_seq` (seed 2, 1.12 ns logic, 3.88 ns
+routing):
+
+    Info:   clk-to-q  0.40  0.40 Source g_link[0].u_reorder.head_match_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  5.00 Source g_link[0].u_reorder.expected_seq_TRELLIS_FF_Q_12.CE
+    Info: 1.12 ns logic, 3.88 ns routing
+
+Out of context the ports of the encoder are not timed, so the gain on the
+route to the slots shows only in a full run, which was not made for this
+record. The area figures are from the packer and cover both output links.
+
 ## Open
 
 The receiver misses 200 MHz by 1 to 6 percent. Its worst path now runs
@@ -89,16 +132,12 @@ test to the enable of the held symbol:
     Info:      setup  0.00  5.31 Source u_deskew.g_fifo[2].held_align_TRELLIS_FF_Q.CE
     Info: 1.71 ns logic, 3.60 ns routing
 
-The encoder misses 200 MHz on seeds 1 and 2 by 2 and 8 percent. On seed 2
-the path runs from the mover's queue read pointer through the queue's LUT RAM
-and the slot's discard flag into the registered header hold (1.61 ns logic,
-3.80 ns routing). On seed 1 it runs from the framer's registered room flag
-through the mover into the framer's input register (1.48 ns logic, 3.61 ns
-routing). Both are routing-bound.
+The encoder meets 200 MHz on all three seeds with the credit link, seed 2
+by 0.08 MHz (see above). Its worst path is routing-bound.
 
 The receive and transmit clocks run at 150 MHz, so every unit works at its
-own clock, but the receiver and the encoder lack part of the third of margin
-that the architecture asks for. The run does not time the IDDRX2F and ODDRX2F
+own clock, but the receiver lacks part of the third of margin that the
+architecture asks for. The run does not time the IDDRX2F and ODDRX2F
 cells, the edge clocks or the pins. Those belong to the full-image place and
 route.
 
