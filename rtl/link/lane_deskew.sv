@@ -37,21 +37,22 @@ module lane_deskew #(
   // A lane that waits longer than its FIFO for the others gives up its
   // alignment symbol, so the lanes settle on the period that lines up.
   // Decide in one cycle and pop in the next, which keeps the heads of all
-  // lanes off the pop of each lane. A lane delivers a symbol every 2.5
-  // cycles, so a pop every other cycle keeps up with it.
-  logic             pop_phase;
+  // lanes off the pop of each lane. No decision is taken in a cycle that
+  // pops, because the heads are about to change. A lane delivers a symbol
+  // every 2.5 cycles, so a pop every other cycle keeps up with it.
+  logic             popping;
   logic [LANES-1:0] discard;
+
+  assign popping = take_column || |discard;
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      pop_phase <= 1'b0;
       take_column <= 1'b0;
       discard <= '0;
     end else begin
-      pop_phase <= !pop_phase;
-      take_column <= !pop_phase && &head_valid && (bonded || &head_align);
+      take_column <= !popping && &head_valid && (bonded || &head_align);
       for (int lane = 0; lane < LANES; lane++)
-        discard[lane] <= !pop_phase && !bonded && head_valid[lane] && (!head_align[lane] || full[lane]);
+        discard[lane] <= !popping && !bonded && head_valid[lane] && (!head_align[lane] || full[lane]);
     end
   end
 

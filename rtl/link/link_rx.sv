@@ -105,7 +105,7 @@ module link_rx
   // Soft reset into the receive domain. The stream ends only after the
   // words already in the receive pipeline have come through it, so every
   // word that reached the pins before the reset is kept.
-  localparam int PIPELINE_CYCLES = 16;
+  localparam int PIPELINE_CYCLES = 15;
 
   logic soft_rx;
   logic soft_end;
@@ -367,6 +367,11 @@ module link_rx
     else fifo_valid <= write_now;
   end
 
+  // Flag the last good column a cycle ahead of the compare's use
+  logic columns_done;
+
+  always_ff @(posedge rx_sclk) columns_done <= good_columns == 7'(ALIGN_COLUMNS - 1);
+
   // Take every decoded group while nothing is pending. Only the LIVE state
   // sets pending bits, so the words are used there alone, and the load
   // waits on no state decode.
@@ -415,7 +420,7 @@ module link_rx
             cause_disparity <= decoded_disparity;
             cause_align <= decoded_place;
           end else if (decoded_align) begin
-            if (good_columns == 7'(ALIGN_COLUMNS - 1)) state <= LIVE;
+            if (columns_done) state <= LIVE;
             good_columns <= good_columns + 7'd1;
           end
         end

@@ -50,7 +50,7 @@ module rx_lane (
   logic        locked;
   logic [8:0]  shift;
   logic [12:0] shift_next;
-  logic [3:0]  comma;
+  logic        comma_found;
   logic [1:0]  comma_offset;
 
   assign shift_next = {shift, bits};
@@ -90,12 +90,14 @@ module rx_lane (
   end
 
   always_ff @(posedge clk) begin
-    comma <= comma_ahead;
+    comma_found <= |comma_ahead;
     comma_offset <= comma_offset_ahead;
   end
 
   // 4 to 10 gearbox. A code leaves when the bits held plus the four new ones
   // reach ten. The lock code leaves at once and the bits behind it are kept.
+  // The take flag and the offset are registered from the fill, so the code
+  // mux is selected by registers alone.
   logic [3:0] fill;
   logic       code_valid;
   logic       code_first;
@@ -112,46 +114,62 @@ module rx_lane (
     endcase
   endfunction
 
-  assign take = fill >= 4'd6;
-  assign offset = 2'(fill - 4'd6);
+  // Cut the code with one select and one load enable, both from registers
+  logic [1:0] code_select;
+  logic       code_load;
 
+  assign code_select = locked ? offset : comma_offset;
+  assign code_load = locked ? take : comma_found;
+
+  always_ff @(posedge clk) begin
+    if (code_load) code <= window(shift_next, code_select);
+  end
+
+  // After a lock or a take at most three bits are held, so no take follows at once
   always_ff @(posedge clk) begin
     shift <= shift_next[8:0];
     code_valid <= 1'b0;
     code_first <= 1'b0;
     if (clear) begin
       fill <= '0;
+      take <= 1'b0;
       locked <= 1'b0;
     end else if (!locked) begin
-      if (comma != 0) begin
+      if (comma_found) begin
         locked <= 1'b1;
         code_valid <= 1'b1;
         code_first <= 1'b1;
-        code <= window(shift_next, comma_offset);
         fill <= {2'b00, comma_offset};
+        take <= 1'b0;
       end
     end else if (take) begin
       code_valid <= 1'b1;
-      code <= window(shift_next, offset);
       fill <= fill - 4'd6;
+      take <= 1'b0;
     end else begin
       fill <= fill + 4'd4;
+      take <= fill >= 4'd2;
+      offset <= 2'(fill - 4'd2);
     end
   end
 
-  // Count the ones in each half of the code
-  function automatic logic [2:0] ones(input logic [4:0] bits_in);
-    logic [2:0] total;
-    total = '0;
-    for (int bit_index = 0; bit_index < 5; bit_index++) total += 3'(bits_in[bit_index]);
-    return total;
+  // Count the ones in each half of the code, one flag per count, from a
+  // table, so that synthesis builds neither an adder nor a carry chain
+  function automatic logic [191:0] ones_table();
+    for (int value = 0; value < 32; value++) ones_table[6 * value +: 6] = 6'b1 << $countones(5'(value));
+  endfunction
+
+  localparam logic [191:0] ONES = ones_table();
+
+  function automatic logic [5:0] ones(input logic [4:0] bits_in);
+    return ONES[6 * bits_in +: 6];
   endfunction
 
   logic       count_valid;
   logic       count_first;
   logic [9:0] count_code;
-  logic [2:0] high_ones;
-  logic [2:0] low_ones;
+  logic [5:0] high_ones;
+  logic [5:0] low_ones;
 
   always_ff @(posedge clk) begin
     count_valid <= code_valid && !clear;
@@ -170,43 +188,45 @@ module rx_lane (
   logic [9:0] class_code;
   logic       rd_load;
   logic       rd_value;
-  logic [3:0] code_ones;
+  logic       code_balanced;
+  logic       code_positive;
 
-  assign code_ones = 4'(high_ones) + 4'(low_ones);
+  always_comb begin
+    code_balanced = 1'b0;
+    code_positive = 1'b0;
+    for (int high = 0; high < 6; high++)
+      for (int low = 0; low < 6; low++) begin
+        if (high + low == 5) code_balanced |= high_ones[high] && low_ones[low];
+        if (high + low > 5) code_positive |= high_ones[high] && low_ones[low];
+      end
+  end
+
+  // Decode the candidate symbol alongside, because it needs no disparity
+  logic [8:0] class_symbol;
 
   always_ff @(posedge clk) begin
     class_valid <= count_valid && !clear;
     class_first <= count_first;
     class_code <= count_code;
-    rd_load <= count_valid && !clear && (count_first || code_ones != 4'd5);
-    rd_value <= count_first ? !count_code[9] : code_ones > 4'd5;
+    class_symbol <= candidate(count_code);
+    rd_load <= count_valid && !clear && (count_first || !code_balanced);
+    rd_value <= count_first ? !count_code[9] : code_positive;
   end
 
   // Decode, disparity before each code
   logic       rd;
   logic       stage_valid;
   logic [9:0] stage_code;
+  logic [8:0] stage_symbol;
   logic       stage_rd;
 
   always_ff @(posedge clk) begin
     stage_valid <= class_valid && !clear;
     stage_code <= class_code;
+    stage_symbol <= class_symbol;
     stage_rd <= class_first ? class_code[9] : rd;
     if (clear) rd <= 1'b0;
     else if (rd_load) rd <= rd_value;
-  end
-
-  // Decode, candidate symbol
-  logic       candidate_valid;
-  logic [9:0] candidate_code;
-  logic       candidate_rd;
-  logic [8:0] candidate_symbol;
-
-  always_ff @(posedge clk) begin
-    candidate_valid <= stage_valid && !clear;
-    candidate_code <= stage_code;
-    candidate_rd <= stage_rd;
-    candidate_symbol <= candidate(stage_code);
   end
 
   // Decode, encode the candidate again at both disparities
@@ -217,11 +237,11 @@ module rx_lane (
   logic [9:0] other;
 
   always_ff @(posedge clk) begin
-    encoded_valid <= candidate_valid && !clear;
-    encoded_code <= candidate_code;
-    encoded_symbol <= candidate_symbol;
-    same <= 10'(encode(candidate_symbol, candidate_rd) >> 1);
-    other <= 10'(encode(candidate_symbol, !candidate_rd) >> 1);
+    encoded_valid <= stage_valid && !clear;
+    encoded_code <= stage_code;
+    encoded_symbol <= stage_symbol;
+    same <= 10'(encode(stage_symbol, stage_rd) >> 1);
+    other <= 10'(encode(stage_symbol, !stage_rd) >> 1);
   end
 
   // Decode, a code that is neither encoding is a code error
