@@ -218,8 +218,8 @@ module matrix_engine #(
   end
 
   // decide between eviction and insertion
-  // The compute results are held for open windows only, and an eviction
-  // drops those of the head, so the decision reads them without a mask.
+  // The touched labels are held for open windows only, and an eviction drops
+  // those of the head, so the decision reads them without a mask.
   logic [LABELS-1:0]    touched_labels;
   logic                 full;
   logic                 evict;
@@ -240,12 +240,12 @@ module matrix_engine #(
     touched_labels = (read_labels & ~relabel_from)
                    | ((read_labels & relabel_from) != '0 || matrix_fresh != '0 ? relabel_to : '0);
     full = filled == (MATRIX_BITS + 1)'(MATRICES);
-    evict = (new_window && full) || (matrix_touched == '0 && used == '1);
+    evict = (new_window && full) || ((matrix_touched & open) == '0 && used == '1);
 
     if (touched_labels != '0) root = lowest(touched_labels);
     else root = lowest(~used);
 
-    window_edge = (matrix_touched & ~home) != '0;
+    window_edge = (matrix_touched & open & ~home) != '0;
   end
 
   // find the window that takes the SP
@@ -435,7 +435,6 @@ module matrix_engine #(
       matrix_contains <= compute_contains;
     end else if (evicting) begin
       part_touched[head] <= '0;
-      matrix_touched <= matrix_touched & ~head_window;
       matrix_fresh <= matrix_fresh & ~head_window;
       matrix_contains <= matrix_contains & ~head_window;
     end
@@ -478,8 +477,10 @@ module matrix_engine #(
     if (insert) chip <= sp_chip;
   end
 
+  // These need no clear at the end of a chip, because the windows are closed
+  // then and mask every label read until the next insert.
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst) begin
       relabel_from <= '0;
       relabel_to <= '0;
       pending_hitmap <= '0;
