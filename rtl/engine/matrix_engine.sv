@@ -200,21 +200,36 @@ module matrix_engine #(
   );
 
   // anchor and clamp a new window
-  logic [6:0] anchor_column;
-  logic [5:0] anchor_row;
-  logic [POSITIONS-1:0] anchor_position;
+  // The clamps are tested against constants, so the base of the new window
+  // and the SP's place in it take one subtraction and no compare chain.
+  logic [7:0]             anchor_column_base;
+  logic [6:0]             anchor_row_base;
+  logic [2:0]             column_place;
+  logic [WINDOW_ROWS-1:0] row_place;
+  logic                   row_bottom, row_top;
+  logic [POSITIONS-1:0]   anchor_position;
 
   always_comb begin
-    if (in_column == 7'd0) anchor_column = 7'd0;
-    else if (in_column == 7'd127) anchor_column = 7'd125;
-    else anchor_column = in_column - 7'd1;
-    if (in_row < 6'(ANCHOR_ROW)) anchor_row = 6'd0;
-    else if (in_row - 6'(ANCHOR_ROW) > 6'(64 - WINDOW_ROWS)) anchor_row = 6'(64 - WINDOW_ROWS);
-    else anchor_row = in_row - 6'(ANCHOR_ROW);
+    column_place = {in_column == 7'd127, in_column != 7'd0 && in_column != 7'd127, in_column == 7'd0};
+    row_bottom = 1'b0;
+    for (int r = 0; r < ANCHOR_ROW; r++) row_bottom = row_bottom || in_row == 6'(r);
+    row_top = 1'b0;
+    for (int r = 65 - WINDOW_ROWS + ANCHOR_ROW; r < 64; r++) row_top = row_top || in_row == 6'(r);
+    for (int j = 0; j < WINDOW_ROWS; j++) begin
+      if (j < ANCHOR_ROW) row_place[j] = in_row == 6'(j);
+      else if (j == ANCHOR_ROW) row_place[j] = !row_bottom && !row_top;
+      else row_place[j] = in_row == 6'(64 - WINDOW_ROWS + j);
+    end
     for (int j = 0; j < WINDOW_ROWS; j++)
       for (int i = 0; i < 3; i++)
-        anchor_position[j * 3 + i] = in_column - anchor_column == 7'(i)
-                                  && in_row - anchor_row == 6'(j);
+        anchor_position[j * 3 + i] = column_place[i] && row_place[j];
+
+    if (in_column == 7'd0) anchor_column_base = 8'd255;
+    else if (in_column == 7'd127) anchor_column_base = 8'd124;
+    else anchor_column_base = {1'b0, in_column} - 8'd2;
+    if (row_bottom) anchor_row_base = 7'h7f;
+    else if (row_top) anchor_row_base = 7'(63 - WINDOW_ROWS);
+    else anchor_row_base = {1'b0, in_row} - 7'(ANCHOR_ROW + 1);
   end
 
   // decide between eviction and insertion
@@ -421,8 +436,8 @@ module matrix_engine #(
                      + 4'({in_hitmap[6], 1'b0}) + 4'({in_hitmap[3], 1'b0}) + 4'(in_hitmap[3])
                      + 4'({in_hitmap[7], 1'b0}) + 4'(in_hitmap[7]);
       same_position <= compute_same;
-      new_column_base <= {1'b0, anchor_column} - 8'd1;
-      new_row_base <= {1'b0, anchor_row} - 7'd1;
+      new_column_base <= anchor_column_base;
+      new_row_base <= anchor_row_base;
       new_position <= anchor_position;
     end
   end
