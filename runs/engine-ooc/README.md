@@ -101,6 +101,10 @@ The picture shows the used logic of seed 1 (red) on the whole device (grey).
 | 11 | 4 x 6 | two-stage resolver, pixel sums split over two cycles | 105.88, 103.35, 108.73 |
 | 12 | 4 x 6 | pixel sums with two adder levels, tx pair flag registered | 122.09, 119.02, 118.51 |
 | 13 | 4 x 6 | window keys load a cycle after the window opens | 118.27, 117.97, 112.76 |
+| 14 | 4 x 6 | static placer, as the full flow places (e4ab7cc) | 119.93, 118.22, 116.29 |
+| 15 | 4 x 6 | cell controls from registers of each window (e8007a2) | 127.44, 129.75, 120.77 |
+| 16 | 4 x 6 | window label registers, held decision inputs (c0511b8) | 127.73, 123.21, 115.81 |
+| 17 | 4 x 6 | touched windows masked in the decision, anchor without compares (5536c19) | 135.83, 127.80, 121.34 |
 
 The first RTL read the SP queue straight out of a DP16KD, whose clock-to-out
 of 4.1 ns left too little of the 8.7 ns period for the window compare. Every
@@ -134,6 +138,99 @@ make engine-ooc ENGINE_FIFO=tb/unit/engine/async_fifo_timing.sv ENGINE_OOC_DIR=b
 
 With the stand-in the worst tx path is the block RAM read of the cluster
 FIFO into the slot's pair register (4.26 ns clock-to-out, 5.76 ns in all).
+
+## Core side for the full device
+
+In the tenth full run (`runs/full-pnr-10`) the worst core path of seed 4 ran
+from the matrix engine's label state through its decision into the cells of
+one window:
+
+```
+engine.used (25,88) -> ... -> op_queue.space LUT (20,86)
+  -> 3.73 ns -> engine.evict_pulse LUT (95,72)
+  -> 4.45 ns -> engine.window[1].empty LUT (9,92)
+  -> window[1].site[4].position.hitmap FF (6,93)
+```
+
+The evict pulse (`state == DECIDE && evict && advance`) cleared every cell of
+the evicted window and also stepped the eviction counter of the core
+register block at the right edge of the die, so its LUT was placed half-way
+and both routes were long. The insert reached the store enable of all 36
+cells in the same way. Out of context the same logic set the matrix engine
+alone (run 14, seed 1):
+
+```
+Info:   clk-to-q  0.40  0.40 Source matrix_contains_TRELLIS_FF_Q_1.Q
+Info:      logic  0.18  5.34 Source insert_LUT4_Z.F
+Info:      logic  0.18  8.12 Source window[2].site[0].position_store_LUT4_Z.F
+Info:      setup  0.00  8.72 Source window[2].site[0].position.hitmap_TRELLIS_FF_Q_6.CE
+Info: 2.02 ns logic, 6.70 ns routing
+```
+
+Runs 14 to 17 use `--placer static`, as the full flow does, which
+`make engine-ooc` now passes. Runs 15 to 17 take the decision off every
+route into the cells:
+
+* Each window is a block of its own (`matrix_window`) with registers for
+  every control that reaches its cells: the store of each position, the
+  clear, the merged labels, the root and the stored hitmap, all taken a cycle
+  after the decision. A window is emptied a cycle after it leaves the ring.
+  No decision reads a closed window, and an SP is stored into it a cycle
+  after its own decision, so the late clear is never seen.
+* Because a cell takes its SP a cycle late, the compute step after an insert
+  tests the next SP against the SP decided last (`pending_adjacency`) and
+  counts it under the last root in the window that stores it.
+* Each window keeps the labels of its cells in a register that follows the
+  cells, so the orphan test of an eviction no longer ORs 36 cell labels.
+* The decision reads held values. The touched labels are held for open
+  windows only and dropped for the head at an eviction, the window that
+  takes the SP is chosen in the compute step and again at an eviction, and
+  the lowest label is found without a carry chain. The base and place of a
+  new window are tested against constants instead of compare chains.
+* The accumulator flags the last step of an insert a cycle ahead, and the
+  evict pulse leaves the engine from a register.
+
+Every cycle count of `make engine-test` is unchanged on every state. The
+image cases pass on every state except `register_no_bunch_clock` from
+56969d2 on, whose tx release probe fails in the same way on 56969d2 and
+e9b3bcf without these changes.
+
+| State | Slot core, seeds 1 to 3 (MHz) | Matrix engine alone, seeds 1 to 3 (MHz) |
+|---|---|---|
+| run 14, before | 119.93, 118.22, 116.29 | 114.72, 114.46, 122.49 |
+| run 15 | 127.44, 129.75, 120.77 | 114.98 (seed 1 only) |
+| run 16 | 127.73, 123.21, 115.81 | 123.89, 128.88, 124.49 |
+| run 17 | 135.83, 127.80, 121.34 | 137.04, 129.85, 133.00 |
+| run 17, slot input stage registered (trial) | 137.91, 133.12, 132.28 | |
+
+The engine's worst path is now its compute step, from the held reach of
+the next SP through a cell's adjacency test and the window's label OR into
+`part_touched`, eight LUT levels (run 17, slot seed 1):
+
+```
+Info:   clk-to-q  0.40  0.40 Source engine.window[1].cells.left_reach_TRELLIS_FF_Q_3.Q
+Info:      logic  0.18  3.94 Source engine.window[1].cells.site[2].position.touched_LUT4_Z.F
+Info:      logic  0.18  6.30 Source engine.window[1].cells.touched_labels_LUT4_Z_2.F
+Info:      setup  0.00  7.36 Source engine.part_touched[1]_TRELLIS_FF_Q_4.DI
+Info: 1.84 ns logic, 5.53 ns routing
+```
+
+From run 16 on, the slot's core figure on most seeds is set outside the
+engine, by its input stage. The event age compare (`too_old`, two carry
+chains from `current.close_time`) passes through `skip` into the write
+pointer of the isolated or matrix SP queue (run 17, seed 3, 8.24 ns). The
+trial row took that compare from a register in a copy of `engine_slot.sv`
+that is not committed, because it moves the age test by a cycle, and shows
+the figures of the slot's own engine side.
+
+What failed or was not checked:
+
+* Seed 3 stays below 125 MHz, the margin aimed at for the full device,
+  because of the input stage above.
+* The tx side still misses 200 MHz (152.65 to 175.69 MHz in run 17). This
+  work did not change it.
+* The matrix engine alone was placed on seed 1 only in run 15.
+* No full-device run was made with these changes in this record.
 
 ## Open
 
