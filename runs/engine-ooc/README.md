@@ -203,6 +203,10 @@ e9b3bcf without these changes.
 | run 17 | 135.83, 127.80, 121.34 | 137.04, 129.85, 133.00 |
 | run 17, slot input stage registered (trial) | 137.91, 133.12, 132.28 | |
 
+The copies cost area. Out of context the matrix engine alone grows from
+838 to 1,016 flip-flops and from 2,335 to 2,394 TRELLIS_COMB between runs 14
+and 17, which is 1,424 flip-flops and 472 TRELLIS_COMB over the eight slots.
+
 The engine's worst path is now its compute step, from the held reach of
 the next SP through a cell's adjacency test and the window's label OR into
 `part_touched`, eight LUT levels (run 17, slot seed 1):
