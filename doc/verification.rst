@@ -220,8 +220,10 @@ an export of that commit and has no record of its own in ``runs/``.
      - The top-level testbench covers at least 90% of the RTL's lines.
      - release
      - ``make coverage``
-     - fails at c52ad74: 87.6% of 4,710 lines over the 39 image cases, and
-       94.5% without the two generated tables (``runs/coverage``)
+     - meets the target at a3c9398: 95.7% of 5,074 lines over the 41 image
+       cases, and 95.2% without the two generated tables. The run still
+       exits with an error there, because ``register_no_bunch_clock`` fails
+       (``runs/coverage``). It failed at c52ad74 with 87.6%.
    * - Gate-level smoke test
      - The baseline case passes on the synthesized netlist, simulated with
        the ECP5 cell models of the installed Yosys.
@@ -235,9 +237,9 @@ an export of that commit and has no record of its own in ``runs/``.
        reset.
      - release
      - ``make four-state``, ``four-state-selftest``
-     - fails at c52ad74: in 30 µs after reset, ``link_state`` of links 2 and
-       3 stays unknown and ``out_data`` is unknown for one bit, both from
-       registers without a reset (``runs/four-state``)
+     - passes at e9b3bcf: 127,264 checks in 30 µs after reset, no unknown
+       value (``runs/four-state``). It failed at c52ad74 with ``link_state``
+       and one bit of ``out_data`` unknown, from registers without a reset.
    * - Long rate runs
      - Full-length Verilator runs at the full rate show the stated rates and
        bounded queues in the RTL.
@@ -268,6 +270,9 @@ Register and spy cases      a word of the model's link 1 stream changed (``spy_c
                             ``TRUNCATED_EVENTS`` range cut to 300 (``low_deadline``), and the
                             image before ``RESET_SEEN`` followed a receiver's soft reset
                             (``reset_rx``). The first three are ``make tb-bus-selftest``.
+                            ``SP_EMPTY`` set to 3 and ``LATE_HITS[2]`` to 0
+                            (``discarded_sps``), and ``FLIP`` left at 0 in the stimulus of
+                            ``band_and_hitmaps`` (``runs/coverage``).
 Unit testbenches            a wrong cluster word, a wrong cycle charge, a cut case file and a
                             plain reciprocal table (``make engine-test-bad``,
                             ``runs/engine-area``), the planted bugs below, and four faults
@@ -294,11 +299,12 @@ Testbench models            an illegal SDRAM case that goes through, a stop unde
                             model, whose pin clock lagged 3.0 ns
 Gate-level smoke test       the netlist simulated without a block RAM model, in which every
                             DP16KD reads 0 and no frame leaves (``runs/gate-smoke``)
-Coverage                    a case that wrote no coverage data, an unparsed line in the
-                            merged file and a listed RTL file that does not exist
-                            (``runs/coverage``)
+Coverage                    the image cases before the two coverage cases (87.7%), a case
+                            that wrote no coverage data, an unparsed line in the merged file
+                            and a listed RTL file that does not exist (``runs/coverage``)
 Four-state run              a copy of the RTL without the reset of the request stream's
-                            output count, reported on ``request_valid`` (``runs/four-state``)
+                            output count, reported on ``request_valid`` alone, and the RTL
+                            before 6aa99c7 (``runs/four-state``)
 Long rate runs              a case that ended 768 BX after its last BX reset, whose flywheel
                             epoch start fell into the counter read (``runs/rate-run``)
 ==========================  ==================================================================
@@ -632,6 +638,20 @@ word at the pins, against 8 µs.
      - passes at c0a731e, 2,510 checks, 259 evictions and 19 to 33 split
        cluster words a slot. No SP is skipped, so ``SLOT_LOST`` is only
        seen at 0.
+   * - ``band_and_hitmaps``
+     - One band of 32 full SPs in each chip, whose label passes every count
+       from 1 to 256 through the centroid table, and every hitmap as an
+       isolated SP, with chips 0, 2, 5 and 7 flipped
+     -
+     - passes at a3c9398, 2,629 checks, 4.66 µs. It fails in 81 words when
+       the stimulus leaves ``FLIP`` at 0 (``runs/coverage``).
+   * - ``discarded_sps``
+     - Six SPs sent after the EE that covers their BX and four with a zero
+       hitmap are discarded and counted in ``LATE_HITS`` and ``SP_EMPTY``,
+       with ``STALL_LIMIT`` and ``INSERT_LIMIT`` written
+     -
+     - passes at a3c9398, 2,681 checks, 2.73 µs, ``LATE_HITS`` 2, 2, 1, 1
+       and ``SP_EMPTY`` 4 as in the model (``runs/coverage``)
    * - ``long_baseline``
      - Baseline traffic over 2,680 BX, longer than the 1,500 BX after which
        the image fell behind before the close's descriptor queue was
@@ -785,13 +805,6 @@ Known misses
        the README. Routing of a few die-crossing nets sets the clock.
    * - Hold
      - Not checked by any tool.
-   * - Coverage
-     - 87.6% of the RTL's lines against 90%. The generated tables and the
-       constant functions make up most of the rest (``runs/coverage``).
-   * - Four-state run
-     - The receivers' clock activity counter turns unknown behind a lock
-       synchronizer without reset, and the transmitter's ``code_tail`` has no
-       reset (``runs/four-state``).
 
 Not run
 ~~~~~~~
