@@ -766,6 +766,27 @@
   localparam int BUNCH_ATTEMPTS = 10;
   localparam int BUNCH_PROBE_READS = 6;
 
+  // The clock restart sequencer samples the PLL lock on the internal oscillator, which runs apart from the bunch
+  // clock, so the release moves by up to one oscillator period between restarts unless every restart falls on the
+  // same oscillator phase. The oscillator model's period is 8 / 310 MHz.
+  localparam real SEQUENCER_PERIOD_FS = 8.0e9 / 310.0;
+  longint sequencer_edge_at = -1;
+
+  always @(posedge dut.clocks.sequencer_clk)
+    sequencer_edge_at = $time;
+
+  function automatic real sequencer_phase(input longint at);
+    real since;
+    since = real'(at - sequencer_edge_at);
+    return since - SEQUENCER_PERIOD_FS * $floor(since / SEQUENCER_PERIOD_FS);
+  endfunction
+
+  function automatic real phase_after(input real phase, input real reference);
+    real step;
+    step = phase - reference;
+    return step - SEQUENCER_PERIOD_FS * $floor(step / SEQUENCER_PERIOD_FS);
+  endfunction
+
 
   task automatic bunch_clock_probe(input string domain, input int port, input logic [15:0] address);
     record_t     records[$];
@@ -775,6 +796,8 @@
     int          hits;
     longint      period;
     longint      bunch_probe_delay;
+    real         restart_phase;
+    longint      clock_at;
     bunch_probe_delay = 0;
     period = port == PORT_BX ? BX_FS : port == PORT_CORE ? CORE_PERIOD_FS : 4 * BX_FS / 15;
     hits = 0;
@@ -788,7 +811,17 @@
         default: wait (dut.bus.tx_crossing.domain_rst === 1'b1);
       endcase
       #(2000 * FS_PER_NS);
+
+      // Restart on the bunch grid at the oscillator phase of the first attempt, within one BX step of drift
       restart_at = ($time / BX_FS + 1) * BX_FS + BX_FS / 4;
+      clock_at = restart_at + (bunch_probe_delay < 0 ? -bunch_probe_delay : 0);
+      if (attempt == 0)
+        restart_phase = sequencer_phase(clock_at);
+      else
+        while (phase_after(sequencer_phase(clock_at), restart_phase) >= SEQUENCER_PERIOD_FS - real'(BX_FS)) begin
+          restart_at += BX_FS;
+          clock_at += BX_FS;
+        end
       #(restart_at - $time);
       records.delete();
       for (int i = 0; i < BUNCH_PROBE_READS; i++)
