@@ -497,92 +497,78 @@ module link_rx
   // is read only while at most one word is queued, so the notice always
   // finds a slot and the read does not wait on word_ready.
   localparam int QUEUE_SLOTS = 3;
-  localparam int QUEUE_BITS = QUEUE_SLOTS * 35 + 3;
 
   logic [QUEUE_SLOTS-1:0] slot_valid;
   logic [33:0]            slot_word [QUEUE_SLOTS];
   logic                   head_notice;
   logic                   queue_room;
+  logic [QUEUE_SLOTS-1:0] next_valid;
+  logic [33:0]            next_word [QUEUE_SLOTS];
+  logic                   next_notice;
+  logic [1:0]             queued;
   logic                   take;
   logic                   notice_raise;
-  logic [31:0]            notice_kept;
-  logic [31:0]            notice_taken;
-  logic [1:0]             gap;
+  logic [31:0]            notice_word;
 
   assign read_ready = queue_room && !blocked;
   assign take = word_valid && word_ready;
 
-  // Form the next queue twice from registers, once with the head taken and
-  // once with it kept, and let the take pick one. The halves are kept apart
-  // in synthesis, so word_ready passes one LUT on its way to the queue.
-  (* keep *) logic [QUEUE_BITS-1:0] queue_kept;
-  (* keep *) logic [QUEUE_BITS-1:0] queue_taken;
-  logic [QUEUE_BITS-1:0]            queue_next;
-
   always_comb begin
-    for (int taken = 0; taken < 2; taken++) begin
-      logic [QUEUE_SLOTS-1:0] valid;
-      logic [33:0]            words [QUEUE_SLOTS];
-      logic                   notice;
-      logic                   placed;
-      logic [1:0]             queued;
-      logic                   offer;
+    logic placed;
 
-      valid = slot_valid;
-      words = slot_word;
-      notice = head_notice;
+    next_valid = slot_valid;
+    next_word = slot_word;
+    next_notice = head_notice;
 
-      // Move up behind the word taken
-      if (taken == 1) begin
-        for (int slot = 0; slot < QUEUE_SLOTS - 1; slot++) begin
-          valid[slot] = slot_valid[slot + 1];
-          words[slot] = slot_word[slot + 1];
-        end
-        valid[QUEUE_SLOTS - 1] = 1'b0;
-        notice = 1'b0;
+    // Move up behind the word taken
+    if (take) begin
+      for (int slot = 0; slot < QUEUE_SLOTS - 1; slot++) begin
+        next_valid[slot] = slot_valid[slot + 1];
+        next_word[slot] = slot_word[slot + 1];
       end
-
-      // Put the notice in front
-      if (notice_raise) begin
-        for (int slot = QUEUE_SLOTS - 1; slot > 0; slot--) begin
-          valid[slot] = valid[slot - 1];
-          words[slot] = words[slot - 1];
-        end
-        valid[0] = 1'b1;
-        words[0] = {WORD_DROP, taken == 1 ? notice_taken : notice_kept};
-        notice = 1'b1;
-      end
-
-      // Append the word read
-      placed = 1'b0;
-      if (read_valid && read_ready) begin
-        for (int slot = 0; slot < QUEUE_SLOTS; slot++) begin
-          if (!valid[slot] && !placed) begin
-            valid[slot] = 1'b1;
-            words[slot] = read_data;
-            placed = 1'b1;
-          end
-        end
-      end
-
-      // Hide the head for two cycles after a drop marker or notice is taken.
-      // The core asks for the reset a cycle after it sees one, and the
-      // request takes two more cycles to block the port, so no word behind
-      // the marker or notice is offered before the reset. The aligner holds
-      // its intake for those cycles anyway.
-      queued = 2'(valid[0]) + 2'(valid[1]) + 2'(valid[2]) - 2'(notice);
-      offer = valid[0] && !(taken == 1 && word.kind == WORD_DROP) && gap <= 2'd1;
-
-      if (taken == 1) queue_taken = {offer, queued <= 2'd1, notice, valid, words[2], words[1], words[0]};
-      else queue_kept = {offer, queued <= 2'd1, notice, valid, words[2], words[1], words[0]};
+      next_valid[QUEUE_SLOTS - 1] = 1'b0;
+      next_notice = 1'b0;
     end
+
+    // Put the notice in front
+    if (notice_raise) begin
+      for (int slot = QUEUE_SLOTS - 1; slot > 0; slot--) begin
+        next_valid[slot] = next_valid[slot - 1];
+        next_word[slot] = next_word[slot - 1];
+      end
+      next_valid[0] = 1'b1;
+      next_word[0] = {WORD_DROP, notice_word};
+      next_notice = 1'b1;
+    end
+
+    // Append the word read
+    placed = 1'b0;
+    if (read_valid && read_ready) begin
+      for (int slot = 0; slot < QUEUE_SLOTS; slot++) begin
+        if (!next_valid[slot] && !placed) begin
+          next_valid[slot] = 1'b1;
+          next_word[slot] = read_data;
+          placed = 1'b1;
+        end
+      end
+    end
+
+    queued = 2'(next_valid[0]) + 2'(next_valid[1]) + 2'(next_valid[2]) - 2'(next_notice);
   end
 
-  assign queue_next = take ? queue_taken : queue_kept;
+  // Hide the head for two cycles after a drop marker or notice is taken.
+  // The core asks for the reset a cycle after it sees one, and the request
+  // takes two more cycles to block the port, so no word behind the marker
+  // or notice is offered before the reset. The aligner holds its intake for
+  // those cycles anyway.
+  logic       take_drop;
+  logic [1:0] gap;
+
+  assign take_drop = take && word.kind == WORD_DROP;
 
   always_ff @(posedge core_clk) begin
     if (blocked || read_reset) gap <= '0;
-    else if (take && word.kind == WORD_DROP) gap <= 2'd2;
+    else if (take_drop) gap <= 2'd2;
     else if (gap != 0) gap <= gap - 2'd1;
   end
 
@@ -594,9 +580,12 @@ module link_rx
       queue_room <= 1'b1;
       word_valid <= 1'b0;
     end else begin
-      {word_valid, queue_room, head_notice, slot_valid} <= queue_next[QUEUE_BITS-1 -: 6];
+      slot_valid <= next_valid;
+      head_notice <= next_notice;
+      queue_room <= queued <= 2'd1;
+      word_valid <= next_valid[0] && !take_drop && gap <= 2'd1;
     end
-    {slot_word[2], slot_word[1], slot_word[0]} <= queue_next[QUEUE_SLOTS*34-1:0];
+    slot_word <= next_word;
   end
 
   assign word = slot_word[0];
@@ -745,11 +734,13 @@ module link_rx
   end
 
   // Send one notice per receiver reset. Both counts behind the notice are
-  // formed from registers, and the queue above picks one with the take.
+  // formed from registers and the take only picks one, which keeps
+  // word_ready off the subtraction.
   logic                     notice_sent;
   logic [2:0]               notice_cause;
   logic [EE_COUNT_BITS-1:0] behind_kept;
   logic [EE_COUNT_BITS-1:0] behind_taken;
+  logic [EE_COUNT_BITS-1:0] notice_count;
   logic                     clock_lost;
 
   assign clock_lost = !clock_alive && streaming_core && !core_rst;
@@ -766,8 +757,8 @@ module link_rx
   assign notice_cause = notice_sync[3] ? notice_sync[2:0] : CAUSE_CLOCK;
   assign behind_kept = count_core - ee_read;
   assign behind_taken = count_core - ee_read - 1'b1;
-  assign notice_kept = {1'b1, 5'd0, behind_kept, 13'd0, notice_cause};
-  assign notice_taken = {1'b1, 5'd0, !head_notice && word.kind == WORD_EE ? behind_taken : behind_kept, 13'd0, notice_cause};
+  assign notice_count = take_ee ? behind_taken : behind_kept;
+  assign notice_word = {1'b1, 5'd0, notice_count, 13'd0, notice_cause};
 
   always_ff @(posedge core_clk) begin
     if (request_core || read_reset) notice_sent <= 1'b0;
