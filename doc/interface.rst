@@ -655,11 +655,31 @@ with TIMEOUT. An access that is stuck for another reason ends after
 record runs normally. A domain takes one access at a time, so a later access
 to the same domain waits, within its own ``BUS_TIMEOUT``, until the domain
 has answered the one that timed out. A block read that ends early returns zero for the words
-it did not read. Every time-out is counted in ``BUS_TIMEOUTS``. The board holds
-one request while it runs another and drops a third, counting it in
-``ETH_DROPPED``. A request that is sent twice runs twice. A datagram whose
-marker, version or length does not match its record count gets no response
-and is counted in ``ETH_RX_ERRORS``.
+it did not read. Every time-out is counted in ``BUS_TIMEOUTS``. A request that
+is sent twice runs twice. A datagram whose marker, version or length does not
+match its record count gets no response and is counted in ``ETH_RX_ERRORS``.
+
+A request for which the board has no room is dropped without a response and
+counted in ``ETH_DROPPED``. Requests wait in two places:
+
+* The MAC keeps the payloads of received requests in a 4096-byte buffer until
+  the bus master takes them, and holds at most five requests, one of them
+  being passed to the bus master. It takes a request only if its payload fits
+  in the free part of the buffer and fewer than five are held, both judged
+  when the UDP length field arrives. Two requests of the largest size (1448
+  bytes) fit, so a third that arrives while both still wait whole is
+  dropped. Note that the bus master takes a byte in every cycle in which the
+  MAC offers one, so the MAC passes requests on as fast as the line brings
+  them and, in this image, never drops one.
+* The bus master holds one request while it runs another, from the first byte
+  of the running one until its response has been sent, and drops a third.
+
+The board ignores fragments and datagrams with IPv4 options. Every other
+request to port 50000 of the board that gets no response is counted once,
+either in ``ETH_RX_ERRORS`` (frame check, length, IPv4 header checksum, UDP
+checksum or request format) or in ``ETH_DROPPED``, except a request lost to a
+reset of the eth or rgmii rx domain (see `Resets`_). A request that fails a
+check is counted as an error even when it would also have found no room.
 
 Registers
 ---------
@@ -706,7 +726,8 @@ Address  Name              Access  Reset         Domain    Meaning
 0x000A   ETH_RX_ERRORS     RW      0             eth       Frames dropped for a bad frame check, length,
                                                            IPv4 header, UDP checksum or request format
 0x000B   ETH_TX_FRAMES     RW      0             eth       Frames sent
-0x000C   ETH_DROPPED       RW      0             eth       Requests dropped because two were waiting
+0x000C   ETH_DROPPED       RW      0             eth       Requests dropped for lack of room in the MAC
+                                                           or the bus master
 =======  ================  ======  ============  ========  ===============================================
 
 A clock is alive when the eth domain has seen its divided copy toggle within
@@ -1115,4 +1136,6 @@ Drops of two links in one cycle                    The order is free. Each link 
                                                    while the links are down to avoid it.
 Register requests from two hosts                   They run in arrival order, one at a time. One request
                                                    waits, and a third is dropped.
+Drop in the MAC and in the bus master in one       Both are counted in ``ETH_DROPPED``.
+eth cycle
 =================================================  ==========================================================

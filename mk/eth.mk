@@ -29,8 +29,17 @@ $(ETH_DIR)/host_tb/eth_host_tb: $(ETH_RTL) tb/prims/ecp5_prims.sv tb/models/rgmi
 	@mkdir -p $(@D)
 	$(ETH_SIM) -Mdir $(@D) -o eth_host_tb --top-module eth_host_tb $^ > $(@D)/verilate.log
 
+# The MAC with the register bus, whose eth registers count what the MAC receives and drops
+ETH_BUS_RTL := rtl/common/readout_pkg.sv rtl/regs/regs_pkg.sv rtl/core/block_ram.sv rtl/regs/clock_watch.sv \
+               rtl/regs/reg_crossing.sv rtl/regs/eth_registers.sv rtl/regs/reg_request.sv rtl/regs/register_bus.sv
+
+$(ETH_DIR)/bus_tb/eth_bus_tb: $(ETH_RTL) $(ETH_BUS_RTL) tb/prims/ecp5_prims.sv tb/models/rgmii_host_pkg.sv \
+                               tb/models/rgmii_host.sv tb/unit/eth/eth_bus_tb.sv
+	@mkdir -p $(@D)
+	$(ETH_SIM) -Mdir $(@D) -o eth_bus_tb --top-module eth_bus_tb $^ > $(@D)/verilate.log
+
 # A bench counts only if it exits cleanly and its last result line is "N passed, 0 failed".
-ETH_BENCHES := $(ETH_DIR)/tb/eth_mac_tb $(ETH_DIR)/host_tb/eth_host_tb
+ETH_BENCHES := $(ETH_DIR)/tb/eth_mac_tb $(ETH_DIR)/host_tb/eth_host_tb $(ETH_DIR)/bus_tb/eth_bus_tb
 
 eth-test: $(ETH_BENCHES)
 	@passed=0; failed=0; \
@@ -61,7 +70,7 @@ eth-ooc:
 	done; wait
 	@status=0; for seed in $(ETH_OOC_SEEDS); do \
 	  log=$(ETH_DIR)/ooc/seed$$seed.log; \
-	  lines=$$(sed -n "/Routing complete/,$$$$p" $$log 2>/dev/null | grep "Max frequency for clock"); \
+	  lines=$$(sed -n "/Routing complete/,\$$p" $$log 2>/dev/null | grep "Max frequency for clock"); \
 	  if [ -z "$$lines" ]; then echo "eth-ooc: seed $$seed has no routed timing report"; status=1; continue; fi; \
 	  echo "$$lines" | sed -E "s/^(Info|ERROR|Warning): */seed $$seed: /"; \
 	  if echo "$$lines" | grep -q FAIL || grep -q "^ERROR" $$log; then status=1; fi; \

@@ -30,6 +30,7 @@ module eth_registers
   input  logic                rx_error_pulse,
   input  logic                request_error_pulse,
   input  logic                tx_frame_pulse,
+  input  logic                rx_dropped_pulse,
   input  logic                dropped_pulse
 );
 
@@ -165,7 +166,7 @@ module eth_registers
       rx_frames <= counter_next(rx_frames, write_strobe[9], wdata, 4'(rx_frame_pulse));
       rx_errors <= counter_next(rx_errors, write_strobe[10], wdata, 4'(rx_error_pulse) + 4'(request_error_pulse));
       tx_frames <= counter_next(tx_frames, write_strobe[11], wdata, 4'(tx_frame_pulse));
-      dropped <= counter_next(dropped, write_strobe[12], wdata, 4'(dropped_pulse));
+      dropped <= counter_next(dropped, write_strobe[12], wdata, 4'(rx_dropped_pulse) + 4'(dropped_pulse));
     end
   end
 

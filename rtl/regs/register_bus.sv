@@ -28,6 +28,7 @@ module register_bus
   // MAC status
   input  logic              rx_frame_pulse,
   input  logic              rx_error_pulse,
+  input  logic              rx_dropped_pulse,
   input  logic              tx_frame_pulse,
   input  logic [3:0]        board_addr,
   output logic [3:0]        board_number,
@@ -175,6 +176,7 @@ module register_bus
     .rx_error_pulse     (rx_error_pulse),
     .request_error_pulse(request_error_pulse),
     .tx_frame_pulse     (tx_frame_pulse),
+    .rx_dropped_pulse   (rx_dropped_pulse),
     .dropped_pulse      (dropped_pulse)
   );
 

@@ -211,6 +211,7 @@ module register_bus_tb;
   logic        rx_frame_pulse = 1'b0;
   logic        rx_error_pulse = 1'b0;
   logic        tx_frame_pulse = 1'b0;
+  logic        rx_dropped_pulse = 1'b0;
   logic [3:0]  board_addr = 4'd5;
   logic [3:0]  board_number;
   logic [3:0]  pll_locked = 4'b1010;
@@ -255,6 +256,7 @@ module register_bus_tb;
     .response_length    (response_length),
     .rx_frame_pulse     (rx_frame_pulse),
     .rx_error_pulse     (rx_error_pulse),
+    .rx_dropped_pulse   (rx_dropped_pulse),
     .tx_frame_pulse     (tx_frame_pulse),
     .board_addr         (board_addr),
     .board_number       (board_number),
@@ -1164,6 +1166,49 @@ module register_bus_tb;
     if (got)
       fail("third request answered");
     read_expect(16'h000C, OK, previous + 1);
+
+    // A drop by the MAC counts in ETH_DROPPED too, also in the cycle of a drop by the bus master
+    begin_case("mac drops counted");
+    read_value(16'h000C, previous);
+    repeat (3) begin
+      @(negedge eth_clk);
+      rx_dropped_pulse = 1'b1;
+      @(negedge eth_clk);
+      rx_dropped_pulse = 1'b0;
+    end
+    read_expect(16'h000C, OK, previous + 3);
+    core_slow = 250;
+    start_request();
+    add_read(16'h0210);
+    fork
+      send_request(32'h0000_0011);
+      begin
+        eth_cycles(40);
+        start_request();
+        add_read(16'h0003);
+        send_request(32'h0000_0012);
+        send_request(32'h0000_0013);
+      end
+      begin
+        wait (dut.master.dropped_pulse === 1'b1);
+        @(negedge eth_clk);
+        if (dut.master.dropped_pulse !== 1'b1)
+          fail("MAC drop not placed in the cycle of the bus master's drop");
+        rx_dropped_pulse = 1'b1;
+        @(negedge eth_clk);
+        rx_dropped_pulse = 1'b0;
+      end
+    join
+    receive(got);
+    if (!got || reply[1] !== 32'h0000_0011)
+      fail("first request not answered first");
+    receive(got);
+    if (!got || reply[1] !== 32'h0000_0012)
+      fail("held request not answered second");
+    receive(got, 20000);
+    if (got)
+      fail("third request answered");
+    read_expect(16'h000C, OK, previous + 5);
 
     begin_case("domain in reset");
     write_expect(16'h0007, 32'd1024, OK);
