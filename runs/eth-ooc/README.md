@@ -20,22 +20,23 @@ not by this run.
 
 ## Results
 
-Final run, nextpnr-ecp5 0.11.1, at revision 8df67e3. Figures are the routed
-Fmax of each clock in MHz.
+Final run, nextpnr-ecp5 0.11.1, on an export of revision 47503aa, which
+checks the UDP checksum of requests. Figures are the routed Fmax of each
+clock in MHz.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|
-| eth_clk | 166 | 182.25 | 185.94 | 181.69 |
-| rgmii_rx_clk | 166 | 228.73 | 238.15 | 232.99 |
+| eth_clk | 166 | 183.02 | 185.36 | 178.99 |
+| rgmii_rx_clk | 166 | 244.92 | 240.21 | 239.18 |
 
 | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
 |---|---|---|---|
-| 2,171 | 1,678 | 36 | 4 |
+| 2,295 | 1,741 | 36 | 4 |
 
-Synthesis alone gives 1,265 LUT4 and 255 CCU2C (`make eth-lint`). The worst
-remaining paths are the transmit payload read, from a DP16KD output through
-the multiplexer between the two blocks of one buffer, and the parser's
-delimiter flag into the ARP sender address, each about 5.5 ns.
+Synthesis alone gives 1,305 LUT4 and 287 CCU2C (`make eth-lint`). The worst
+paths are the transmit header byte choice (seed 1, 5.46 ns, 4.17 ns of it
+routing) and the transmit payload read (seed 3, 5.58 ns, of which 4.26 ns is
+the DP16KD clock to output).
 
 ## What was changed
 
@@ -48,6 +49,7 @@ delimiter flag into the ARP sender address, each about 5.5 ns.
 | Request RAM output registered, checksum from registered words (d11dcf4) | 181.09, 169.61, 168.58 |
 | Same logic at 3b94803, after the changes for Icarus | 166.14, 170.15, 181.29 |
 | Byte compares registered ahead of the parser (8df67e3) | 182.25, 185.94, 181.69 |
+| UDP checksum of requests checked (47503aa) | 183.02, 185.36, 178.99 |
 
 The first run failed on the transmit payload: the DP16KD output (4.26 ns
 clock to output without its output register) fed the byte multiplexer
@@ -68,6 +70,24 @@ byte is now registered together with its compares against the SFD, the
 preamble, 0xFF and every byte of the board's MAC and IP addresses, and two
 flags mark the first 64 bytes and the bytes after the UDP header, so the
 parser only selects among ready flags.
+
+The UDP checksum check adds 124 COMB and 63 flip-flops: a 26-bit sum that
+runs a cycle behind the bytes, and two fold stages before the frame is
+judged. Responses keep a zero checksum. A trial that also computed the
+response checksum, from a payload sum kept per transmit buffer and added in
+the header checksum steps, needed 2,617 COMB and 1,943 flip-flops. It first
+reached 158.0 and 156.0 MHz on seeds 1 and 2, limited by the byte count
+compare that now also fed the sum. With a registered room flag, the header
+byte chosen in two steps and the sum input registered behind the handshake it
+reached 181.7 and 189.1 MHz, but it was not kept, because its 322 COMB and
+202 flip-flops buy nothing that RFC 768 requires over IPv4 in a device that
+is nearly full.
+
+The target read the routed figures with `sed -n "/Routing complete/,$$p"`,
+where the shell turned `$$` into its own process number, so a seed whose log
+has more lines than that number was reported as having no routed timing
+report. That happened once on seed 3 of this run, and the range now ends at
+the last line.
 
 Nothing in this run checks the I/O cells, the clock crossing delays or the
 full image, where the unit shares the die with the other units.
