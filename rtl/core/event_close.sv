@@ -80,11 +80,13 @@ module event_close
   logic [LINKS-1:0]    present_next;
   logic [LINKS-1:0]    counts_now_flag;
   logic [LINKS-1:0]    counts_next_flag;
-  logic                released_now;
-  logic                released_next;
   logic                passed_now;
   logic                passed_next;
   logic                aged;
+  logic                ready_now;
+  logic                ready_next;
+  logic                idle_now;
+  logic                idle_next;
   logic                closed_last;
 
   // Keep the order of the close pointer and each range end in flags
@@ -137,6 +139,8 @@ module event_close
   always_ff @(posedge clk) begin
     logic [CHIPS-1:0] chip_now;
     logic [CHIPS-1:0] chip_next;
+    logic [LINKS-1:0] holds_now;
+    logic [LINKS-1:0] holds_next;
 
     for (int l = 0; l < LINKS; l++) begin
       logic counts_now;
@@ -161,8 +165,10 @@ module event_close
 
       counts_now_flag[l] <= live[l] && counts_now;
       counts_next_flag[l] <= live[l] && counts_next;
-      wait_now[l] <= live[l] && counts_now && !covers_now;
-      wait_next[l] <= live[l] && counts_next && !covers_next;
+      holds_now[l] = live[l] && counts_now && !covers_now;
+      holds_next[l] = live[l] && counts_next && !covers_next;
+      wait_now[l] <= holds_now[l];
+      wait_next[l] <= holds_next[l];
       present_now[l] <= in_range_now || (old_valid[l] && old_now);
       present_next[l] <= in_range_next || (old_valid[l] && old_next);
     end
@@ -171,12 +177,18 @@ module event_close
       chip_now[c] = seq_at_or_after(released[c], close_seq);
       chip_next[c] = chip_now[c] && released[c] != close_seq;
     end
-    released_now <= &chip_now;
-    released_next <= &chip_next;
 
     passed_now <= started && !lead[SEQ_BITS-1] && lead >= SEQ_BITS'(1);
     passed_next <= started && !lead[SEQ_BITS-1] && lead >= SEQ_BITS'(2);
     aged <= started && !lead[SEQ_BITS-1] && lead >= SEQ_BITS'(BACKSTOP_BX);
+
+    // Combine the close's tests ahead of the registers, the time and the
+    // chips in one flag and the links in another, so the close only selects
+    // between two pairs
+    ready_now <= started && !lead[SEQ_BITS-1] && lead >= SEQ_BITS'(1) && &chip_now;
+    ready_next <= started && !lead[SEQ_BITS-1] && lead >= SEQ_BITS'(2) && &chip_next;
+    idle_now <= holds_now == '0;
+    idle_next <= holds_next == '0;
   end
 
   // Pick the flags for the event that is oldest now
@@ -184,7 +196,6 @@ module event_close
   logic [LINKS-1:0] present;
   logic [LINKS-1:0] counting;
   logic             passed;
-  logic             all_released;
   logic [QUEUE_BITS-1:0] queued;
   logic             room;
 
@@ -192,9 +203,8 @@ module event_close
   assign present = closed_last ? present_next : present_now;
   assign counting = closed_last ? counts_next_flag : counts_now_flag;
   assign passed = closed_last ? passed_next : passed_now;
-  assign all_released = closed_last ? released_next : released_now;
   assign room = 32'(queued) + 32'(read_valid) + 32'(build_valid) < DESC_QUEUE;
-  assign close = passed && waiting == '0 && all_released && room;
+  assign close = (closed_last ? ready_next && idle_next : ready_now && idle_now) && room;
   assign record_read = close;
 
   // Force the chips to release the event once no counting link holds it,
@@ -230,8 +240,12 @@ module event_close
   // no BX reset command started it and so it is not in the ring.
   logic first_open;
   logic ring_epoch;
+  logic ring_popped;
+  logic front_match;
+  logic behind_match;
 
-  assign ring_epoch = ring_valid[0] && ring_seq[0] == close_seq;
+  // Skip the head that the last close popped, which leaves the ring a cycle later
+  assign ring_epoch = ring_popped ? ring_valid[1] && behind_match : ring_valid[0] && front_match;
   assign epoch_start = ring_epoch || first_open;
 
   always_ff @(posedge clk) begin
@@ -280,15 +294,24 @@ module event_close
 
   // Keep the BX resets that are not yet closed, oldest first
   // A fifth reset inside the close lag pushes out the oldest, which only
-  // happens when BX resets come closer than about 100 BX apart.
-  logic       ring_pop;
+  // happens when BX resets come closer than about 100 BX apart. A closed
+  // reset is shifted out in the cycle after its close, to keep the close
+  // decision off the ring, which sits beside the link trackers. The link
+  // trackers see it for that cycle, but every link that counts for the
+  // event has an epoch at or past it and skips it.
   logic [2:0] ring_count;
   logic [2:0] kept;
   logic       shift;
 
-  assign ring_pop = close && ring_epoch;
-  assign shift = ring_pop || (bx_reset && ring_count == 3'(RESET_RING));
+  assign shift = ring_popped || (bx_reset && ring_count == 3'(RESET_RING));
   assign kept = ring_count - 3'(shift);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      ring_popped <= 1'b0;
+    else
+      ring_popped <= close && ring_epoch;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -311,6 +334,34 @@ module event_close
 
   for (genvar i = 0; i < RESET_RING; i++) begin : ring_flags
     assign ring_valid[i] = 3'(i) < ring_count;
+  end
+
+  // Compare the ring's first two entries with the close pointer a cycle ahead
+  // Both pointers that the close may leave are compared, and the close only
+  // selects the result, so the epoch test starts from flip-flops.
+  logic [SEQ_BITS-1:0] front_next;
+  logic [SEQ_BITS-1:0] behind_next;
+
+  always_comb begin
+    front_next = shift ? ring_seq[1] : ring_seq[0];
+    behind_next = shift ? ring_seq[2] : ring_seq[1];
+    if (bx_reset && kept[1:0] == 2'd0)
+      front_next = bx_reset_seq;
+    if (bx_reset && kept[1:0] == 2'd1)
+      behind_next = bx_reset_seq;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      front_match <= 1'b0;
+      behind_match <= 1'b0;
+    end else if (init) begin
+      front_match <= front_next == init_seq;
+      behind_match <= behind_next == init_seq;
+    end else begin
+      front_match <= close ? front_next == close_next : front_next == close_seq;
+      behind_match <= close ? behind_next == close_next : behind_next == close_seq;
+    end
   end
 
   // Carry the closed event through the record read and a fabric register

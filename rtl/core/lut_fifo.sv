@@ -60,6 +60,18 @@ module lut_fifo #(
     end
   end
 
-  assign head_data = memory[read_pointer[DEPTH_LOG2-1:0]];
+  // Keep the head in a register, loaded from the entry behind it or from the
+  // push, so the reader's logic starts from flip-flops. The entry behind the
+  // head was written at least a cycle before it is read.
+  logic [DEPTH_LOG2-1:0] behind;
+
+  assign behind = read_pointer[DEPTH_LOG2-1:0] + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (given && fill != (DEPTH_LOG2 + 1)'(1))
+      head_data <= memory[behind];
+    else if (taken && (fill == '0 || given))
+      head_data <= push_data;
+  end
 
 endmodule

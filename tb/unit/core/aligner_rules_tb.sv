@@ -41,6 +41,7 @@ module aligner_rules_tb;
   logic [LINKS-1:0]        clock_alive = '0;
   logic [LINKS-1:0]        core_reset_request;
   logic [SLOTS-1:0]        ev_valid;
+  logic [SLOTS-1:0]        ev_ready = '1;
   descriptor_t [SLOTS-1:0] ev;
   logic [SLOTS-1:0]        sp_valid;
   sp_t [SLOTS-1:0]         sp;
@@ -63,7 +64,7 @@ module aligner_rules_tb;
     .flip              (8'd0),
     .stall_limit       (16'hFFFF),
     .ev_valid          (ev_valid),
-    .ev_ready          ('1),
+    .ev_ready          (ev_ready),
     .ev                (ev),
     .sp_valid          (sp_valid),
     .sp_ready          ('1),
@@ -609,6 +610,34 @@ module aligner_rules_tb;
     finish_case("drop notice with EEs held in the intake");
   endtask
 
+  // Case: BX resets in two consecutive BXs, their events closed back to back
+  // The engines take no event for a while, so the descriptor queue fills and
+  // the close stalls, and then it closes one event a cycle. The second
+  // reset's event closes in the cycle after the first reset leaves the ring.
+  task automatic case_reset_pair();
+    $display("case: BX resets in consecutive BXs closed back to back");
+    start_run();
+    run_to(250);
+    ev_ready = '0;
+    run_to(299);
+    next_bx(1'b1);
+    next_bx(1'b1);
+    run_to(340);
+    ev_ready = '1;
+    run_to(360);
+    cycles(100);
+    for (int s = 298; s <= 304; s++)
+      if (!events.exists(s))
+        fail($sformatf("event %0d was not handed to a slot", s));
+    if (events.exists(300) && (!events[300].epoch_start || events[300].bxid != 0))
+      fail($sformatf("event 300 epoch start %0d BXID %0d, expected 1 and 0", events[300].epoch_start, events[300].bxid));
+    if (events.exists(301) && (!events[301].epoch_start || events[301].bxid != 0))
+      fail($sformatf("event 301 epoch start %0d BXID %0d, expected 1 and 0", events[301].epoch_start, events[301].bxid));
+    if (events.exists(302) && (events[302].epoch_start || events[302].bxid != 1))
+      fail($sformatf("event 302 epoch start %0d BXID %0d, expected 0 and 1", events[302].epoch_start, events[302].bxid));
+    finish_case("BX resets in consecutive BXs closed back to back");
+  endtask
+
   // Case: notices with nothing left to read, one drop each, counted by cause
   task automatic case_notice_causes();
     int value;
@@ -869,6 +898,7 @@ module aligner_rules_tb;
     case_stale_closing();
     case_notice_held();
     case_notice_intake();
+    case_reset_pair();
     case_notice_causes();
     case_notice_frozen();
     case_first_epoch();

@@ -51,6 +51,7 @@ script from the reports of run T.
 | X | committed RTL of 67921cd | 99.3 | 77.9 | 97.9 | 22,317 | 8,271 | 24 |
 | Y | committed RTL of b3f7a46 | 87.5 | 101.7 | 98.1 | 20,540 | 7,299 | 24 |
 | Z | link tracker's port registered both ways, counter steps a stage later | 99.2 | 100.7 | 84.9 | 20,929 | 7,459 | 24 |
+| AA | ring popped a cycle after its close, close tests combined a cycle ahead, store queue head in a register | 96.6 | 103.2 | 104.1 | 21,367 | 7,768 | 24 |
 
 Fmax is in MHz, from the routed design. COMB counts the logic halves of the
 slices (LUT4 and carry), as nextpnr reports them.
@@ -292,6 +293,38 @@ The aligner rules bench gains a case with EEs waiting in the queue when a
 notice comes, which fails when the queue's EEs are left out of the drain
 count (events 529 and 530 then miss link 1). The held-link case now expects
 one word fewer in the receiver, because the queue holds it.
+
+## Run AA
+
+Run AA takes the close decision off the BX reset ring and shortens the
+decision itself, with the same outputs in every cycle. A closed reset now
+leaves the ring in the cycle after its close, and in that cycle the epoch
+test looks at the second entry. The link trackers see the closed reset for
+one cycle more, but every link that counts for the event has its epoch at or
+past it and skips it. The ring's first two entries are compared with both
+pointers that the close may leave, a cycle ahead, so the epoch test and the
+BXID start from flip-flops. The close's own tests are combined ahead of
+their registers into a time-and-chips flag and a links flag for each of the
+two events, and the close selects one pair. Each store queue keeps its head
+SP in a register, loaded from the entry behind it or from the push, so a
+sort buffer's placement starts from flip-flops.
+
+Run AA was placed with the commands of `make core-ooc` on a netlist of the
+same tree. The close and the ring left the worst paths. Seeds 1 and 3 now
+fail on the descriptor handshake, from the close's head through a switch
+slot's open flag and `desc_ready` into the close's queue and the slot
+cursors (10.4 and 9.6 ns), and seed 2 in a link tracker's EE verdict, from
+the registered target test through the drop decision into the link state
+(9.7 ns). Counting the waiting events for both outcomes of the handshake
+and selecting with it (not kept) gave 93.2 and 91.1 MHz on seeds 1 and 2,
+with the same handshake and verdict paths leading.
+
+`make lockstep` against the committed RTL matched every output of the
+aligner bench (12,422 cycles), the rules bench (302,815 cycles) and the
+switch bench. The rules bench gains a case with BX resets in two
+consecutive BXs, whose events close back to back while the engines hold
+the descriptor queue full. It reaches the epoch test's second entry and
+fails when that entry is ignored (event 301 then starts no epoch).
 
 ## Record window
 
