@@ -79,6 +79,92 @@ the word classification, the datapath clear and the write into the CDC FIFO
 were pipelined or registered. The CDC FIFO is now one DP16KD, and the worst
 path of the previous run, inside that FIFO's full test, is gone.
 
+## Receiver timing pass
+
+The tenth full run (`runs/full-pnr-10`) missed the receive clocks at
+133 to 170 MHz against 150 MHz. Its worst receive paths had 6 to 9 LUT
+levels inside the receiver and 4.6 to 5.3 ns of routing: the word decode
+from the assembly register through the group flags into `decoded_fault`, the
+running disparity fed back through the count of ones of `code`, the comma
+search from `pin_bits` into `comma_offset`, and the single `datapath_clear`
+register that reached all three lanes. Out of context the same register set
+the limit on two seeds:
+
+    Info:   clk-to-q  0.40  0.40 Source datapath_clear_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  5.15 Source g_lane[2].u_lane.candidate_symbol_TRELLIS_FF_Q_4_DI_TRELLIS_FF_Q_2.DI
+    Info: 1.29 ns logic, 3.86 ns routing
+
+On the core side the receiver formed `word_valid` in the same cycle from the
+aligner's reset request and the FIFO head, and the aligner's drain and drop
+decisions used `word_valid` in that cycle. One core path of the full run
+therefore ran from the link tracker through the receiver and back, with
+10 ns of routing.
+
+### Fix
+
+Each lane carries its bits through a third register and matches the six-bit
+head and four-bit tail of every comma form two cycles ahead, so the search
+and the offset pick fall in separate stages. The gearbox code is cut with a
+registered select and load. The ones of each code half are counted into
+one-hot flags from a table, the disparity class is registered in the next
+stage, and the running disparity is then a plain load. The candidate symbol
+is decoded in the same stage as the class. Each lane has its own copy of the
+datapath clear, kept apart in synthesis with `keep`
+(`receiver[k].rx.lane_clear` and `receiver[k].rx.datapath_clear` in the
+image netlist).
+
+The deskew marks EE and idle symbols as they enter its lane FIFOs, registers
+its column flags and decides each pop a cycle before it makes it. The group
+stage registers each lane's classification flags, and the decode stage only
+selects the word. The EE count, the FIFO room, the last alignment column and
+the end of a soft reset come from registers.
+
+On the core side the reset request is registered on entry, and `word_valid`,
+`word`, `aligned`, `clock_alive` and the drop cause pulses come from
+flip-flops. A queue of three registers follows the FIFO. The FIFO is read
+while at most one word waits, so the read does not depend on `word_ready`,
+and the drop notice enters at the front. After a drop word is taken the
+queue offers nothing for two cycles, so no word follows a marker or notice
+before the reset request can block the port. The aligner holds its intake
+for those cycles anyway, and the notice of a stopped clock is raised two
+cycles late for the same reason.
+
+The receive pipeline is three receive cycles and one core cycle longer than
+before (the third bit register, the count stage, the deskew decision and the
+queue), and the notice is raised six receive cycles after the marker
+instead of five. Every image case still matches the model, and the drops
+of the image cases are seen 238 to 508 ns after their cause at the pins,
+within the 1 µs of the Interface document.
+
+### Results
+
+`link_rx` was placed and routed with the command of `make link-ooc`,
+seeds 1 to 3, with rx_sclk at 200 MHz and core_clk at 115 MHz. The before
+state is commit 34926c2, the after state commit d9fa4bf.
+
+| State | rx_sclk (MHz) | core_clk (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
+|---|---|---|---|---|---|
+| before | 194.17, 197.82, 187.62 | 173.16, 174.28, 172.77 | 1,536 | 1,168 | 9 |
+| after | 213.77, 215.52, 209.42 | 172.77, 168.27, 172.50 | 1,948 | 1,496 | 12 |
+
+The worst receive path after the change lies inside the shared CDC FIFO,
+where the free-space flag is formed by a subtraction and a compare in series:
+
+    Info:   clk-to-q  0.40  0.40 Source u_fifo.wr_bin_TRELLIS_FF_Q_9.Q
+    Info:      setup  0.00  4.68 Source u_fifo.wr_fire_LUT4_Z_C_TRELLIS_FF_Q.DI
+    Info: 2.11 ns logic, 2.57 ns routing
+
+The same path limits seeds 2 and 3 (4.64 and 4.78 ns). A trial build with
+that difference registered ahead of the compare, in a scratch copy of the
+FIFO that is not part of this revision, reached 237.14 MHz on seed 1, where
+the FIFO's write into its Gray pointer became the limit (1.63 ns logic,
+2.59 ns routing).
+
+The receiver grows by 412 TRELLIS_COMB and 328 flip-flops, 1,648 and 1,312
+for the four links. A form of the output queue that computed its next state
+for both outcomes of the handshake took `word_ready` from five LUT levels to
+two, but it cost 419 TRELLIS_COMB more per receiver and was not kept.
+
 ## Encoder with credit links to the slots
 
 The tenth and eleventh full runs (`runs/full-pnr-10`, `runs/full-pnr-11`)
@@ -124,20 +210,17 @@ record. The area figures are from the packer and cover both output links.
 
 ## Open
 
-The receiver misses 200 MHz by 1 to 6 percent. Its worst path now runs
-inside the deskew FIFO of one lane, from the read pointer through the crowded
-test to the enable of the held symbol:
-
-    Info:   clk-to-q  0.40  0.40 Source u_deskew.g_fifo[2].read_pointer_TRELLIS_FF_Q_4.Q
-    Info:      setup  0.00  5.31 Source u_deskew.g_fifo[2].held_align_TRELLIS_FF_Q.CE
-    Info: 1.71 ns logic, 3.60 ns routing
+The receiver meets 200 MHz on every seed, but not 225 MHz, the target of
+its timing pass, because the shared CDC FIFO forms its free-space flag from
+a subtraction and a compare in series (see above). The receiver's own
+logic is not the limit on any seed. The receive lane's re-encode check and
+the link state's pending flags still have four to five LUT levels.
 
 The encoder meets 200 MHz on all three seeds with the credit link, seed 2
 by 0.08 MHz (see above). Its worst path is routing-bound.
 
 The receive and transmit clocks run at 150 MHz, so every unit works at its
-own clock, but the receiver lacks part of the third of margin that the
-architecture asks for. The run does not time the IDDRX2F and ODDRX2F
+own clock. The run does not time the IDDRX2F and ODDRX2F
 cells, the edge clocks or the pins. Those belong to the full-image place and
 route.
 
