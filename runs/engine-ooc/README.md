@@ -236,12 +236,75 @@ What failed or was not checked:
 * The matrix engine alone was placed on seed 1 only in run 15.
 * No full-device run was made with these changes in this record.
 
+## tx side with credits and a faster FIFO read
+
+The tx side of the slot is the read side of its two dual-clock FIFOs, the
+pair unpacker and the link to the encoder. In the tenth and eleventh full
+runs a tx path ran from the reorder's ready through the slot's FIFO pop
+into `second_half`, 7.4 to 8.3 ns of routing, because the slot used the
+encoder's ready in the same cycle. Three changes were made:
+
+* Credits (commit 56969d2). The slot sends a word or a summary from a
+  register whenever it holds a credit, and takes each returned credit into a
+  register before its counts, so nothing from the encoder reaches the FIFO
+  pop through logic. The encoder grants eight word credits and one summary
+  credit after the tx reset (`runs/link-ooc`).
+* Output stage (commit 925ecbd). Both FIFOs pass the block RAM output through
+  a plain register before their head register, and read the RAM at most
+  every other cycle, which is enough for word pairs and summaries.
+* Read enable from a flip-flop (commit 02147c3). The read side keeps
+  whether a written word is still to be fetched in a flip-flop, judged in
+  Gray code, so neither the decode of the synchronized write pointer nor a
+  pointer compare reaches the fetch. Before, seed 1 ran from the pointer
+  synchronizer through seven LUTs of that decode (5.64 ns) and seed 2 from
+  `fetch_bin` through the decoded compare into the fetch (5.99 ns). A trial
+  that only compared the Gray pointers left six LUT levels before the RAM's
+  clock enable (5.47 ns on seed 1) and was not kept.
+
+`make engine-ooc` (static placer, slot with four matrices and six labels),
+in MHz against 115 (core) and 200 (tx), with the packer's area:
+
+| State | tx, seeds 1 to 3 | core, seeds 1 to 3 | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|
+| before, ef6c770 | 177.37, 167.00, 193.72 | 127.44, 129.75, 120.77 | 4,004 | 2,391 |
+| credits, 56969d2 | 183.39, 180.80, 190.37 | 122.59, 122.68, 126.17 | 4,024 | 2,498 |
+| output stage, 925ecbd | 194.93, 186.19, 189.14 | 121.74, 132.33, 125.93 | 4,068 | 2,658 |
+| Gray compare trial | 182.98, 188.89, 182.95 | 125.13, 110.57, 125.96 | | |
+| read enable from a flip-flop, 02147c3 | 185.70, 191.98, 184.64 | 124.18, 119.37, 125.98 | 4,093 | 2,677 |
+
+With the last change every seed's tx figure is set by the block RAM itself,
+its 4.26 ns clock-to-out and a route of 0.95 to 1.15 ns to the register
+beside it (seed 2):
+
+```
+Info:   clk-to-q  4.26  4.26 Source cluster_fifo.storage.0.0.DOB9
+Info:    routing  0.95  5.21 Net cluster_fifo.ram_data[27] (62,70) -> (60,67)
+Info:      setup  0.00  5.21 Source cluster_fifo.ram_out_TRELLIS_FF_Q_3.M
+```
+
+That floor lies between 184 and 195 MHz with the placement, so the tx side
+cannot reach 200 MHz out of context while the FIFOs read a DP16KD without its
+output register. Synthesis does not infer that register (`REGMODE_B` stays
+`NOREG`), and an instance of the cell would need a model with the output
+register in every simulation of the image, the netlist run included.
+
+What failed or was not checked:
+
+* The tx side misses 200 MHz on every seed, by the block RAM floor above. It
+  has 1.2 to 1.5 ns of slack at the 150 MHz tx clock.
+* The core figures move with the placement of the tx changes, and seed 2 of
+  the Gray trial missed 115 MHz in the slot's input stage. No core-side
+  logic was changed by this work.
+* The eight slots grow by about 710 TRELLIS_COMB and 2,290 flip-flops in all,
+  before the encoder's own growth (`runs/link-ooc`). No full run was made
+  with these changes in this record.
+
 ## Open
 
-* The tx side misses 200 MHz on every seed (163.75 to 192.05 MHz). The worst
-  tx paths are inside the shared FIFO, and its read data comes from a DP16KD
-  without the output register, whose 4.26 ns clock-to-out leaves too little
-  of the 5 ns period for any consumer. It meets the 150 MHz tx clock itself.
+* The tx side misses 200 MHz on every seed (184.64 to 191.98 MHz at
+  02147c3). Every seed is set by a DP16KD read without the output register,
+  whose 4.26 ns clock-to-out leaves too little of the 5 ns period for even
+  the register beside it. It meets the 150 MHz tx clock itself.
 * Seed 3 misses the core clock inside the shared FIFO.
 * Hold was not reported separately, and no routed-delay check of the clock
   crossings was made.
