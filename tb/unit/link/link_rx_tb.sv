@@ -542,8 +542,14 @@ module link_rx_tb;
       bit quiet;
       $display("case core reset request in mid-traffic");
       core_cycles(300);
+
+      // Stall the port first, so the receiver holds words when the request comes
+      random_stalls = 0;
+      word_ready <= 0;
+      core_cycles(20);
       core_reset_request = 1;
       quiet = 1;
+
       // The receiver registers the request on entry and its outputs on the way out
       repeat (2) @(posedge core_clk);
       repeat (38) begin
@@ -551,6 +557,8 @@ module link_rx_tb;
         quiet &= !word_valid && !aligned;
       end
       core_reset_request = 0;
+      word_ready <= 1;
+      random_stalls = 1;
       count = got.size();
       check(count > 0 && check_stream(count, "mid-traffic reset") == count, "mid-traffic reset: words before the request in order");
       got.delete();
