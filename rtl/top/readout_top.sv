@@ -424,6 +424,7 @@ module readout_top
   logic [10:0] response_length;
   logic        rx_frame_pulse;
   logic        rx_error_pulse;
+  logic        rx_dropped_pulse;
   logic        tx_frame_pulse;
   logic        frame_seen;
 
@@ -456,7 +457,7 @@ module readout_top
     .response_length (response_length),
     .rx_frame_pulse  (rx_frame_pulse),
     .rx_error_pulse  (rx_error_pulse),
-    .rx_dropped_pulse(),
+    .rx_dropped_pulse(rx_dropped_pulse),
     .tx_frame_pulse  (tx_frame_pulse),
     .frame_seen      (frame_seen)
   );
@@ -526,6 +527,7 @@ module readout_top
     .response_length    (response_length),
     .rx_frame_pulse     (rx_frame_pulse),
     .rx_error_pulse     (rx_error_pulse),
+    .rx_dropped_pulse   (rx_dropped_pulse),
     .tx_frame_pulse     (tx_frame_pulse),
     .board_addr         (board_addr),
     .board_number       (board_number),
