@@ -326,6 +326,16 @@ consecutive BXs, whose events close back to back while the engines hold
 the descriptor queue full. It reaches the epoch test's second entry and
 fails when that entry is ignored (event 301 then starts no epoch).
 
+`make tb-test TB_TOP_JOBS=2` on an export of 9a00b80 passed its three steps
+with all 41 image cases. On the trees of runs Z and AA on top of the
+committed image of their time, 40 of 41 image cases passed and
+`register_no_bunch_clock` missed its tx release probe ("no read reached the
+tx block in cycle 2 after a release in 10 attempts"). That probe searches
+the PLL restart for a read in cycle 2 and lands there or not depending on
+the earlier traffic. The committed image of e4ab7cc, without these changes,
+misses it the same way when the case is moved by 1, 2, 3 or 5 BX (`--shift`
+of `scripts/run_top_cases.sh`), and passes unmoved.
+
 ## Record window
 
 A back-pressure run found a fault that the image cases do not reach. With the
