@@ -523,7 +523,10 @@ addresses 0x0200 to 0x02FF and 0x0600 to 0x06FF. It keeps ``FLIP``,
 ``STALL_LIMIT``, ``INSERT_LIMIT`` and the queue maxima in flip-flops and the
 other counters of the map in a counter bank. The aligner passes the steps of
 its counters, and the block forms the rest from the receivers' error pulses
-and the slots' pulses, registered once.
+and the slots' pulses. Every input from another unit passes two registers,
+one by the top level and one at the block's input, so each long route across
+the die ends in a flip-flop. The steps of every counter are delayed alike, so
+no count changes.
 
 The counter bank holds the 118 counters of the 256-index map, numbered densely
 as entries, in one RAM. Each counter adds its steps into a free-running sum in
@@ -539,9 +542,9 @@ running sums are selected in two steps of 16, in the issue and RAM read
 stages.
 
 A sweep lasts 118 cycles, or at most 149 while register accesses come. Every
-counter access is answered five cycles after it arrives, so the next one comes
-at least five cycles later and accesses take at most 30 of the sweep's cycles
-(one cycle is kept as margin). Each sum is as wide as 149 cycles of its
+counter access is answered six cycles after it reaches the block, so the next
+one comes at least six cycles later and accesses take at most 25 of the
+sweep's cycles, within the 30 that the sums allow. Each sum is as wide as 149 cycles of its
 largest step need:
 
 =================================================  ============  =========  ====
@@ -952,7 +955,9 @@ words ahead of a marker are set by how long the aligner has held the link,
 not by the depth, so the receiver also sends a drop notice that overtakes
 them (Interface document, section Link loss and rejoin). The notice is raised
 five receive cycles after the marker is written and crosses in two core
-cycles, about 0.06 µs, so a held FIFO no longer adds to the times below.
+cycles, about 0.06 µs, so a held FIFO no longer adds to the times below. The
+receiver's output and the tracker's intake are registered at both ends, which
+adds about 25 ns to every time below.
 
 The longest hold that a stalled link can cause is the age backstop, 384 BX or
 9.6 µs, in which a link at its full rate of 43.6 M words/s writes 419 words.
