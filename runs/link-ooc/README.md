@@ -160,8 +160,30 @@ FIFO that is not part of this revision, reached 237.14 MHz on seed 1, where
 the FIFO's write into its Gray pointer became the limit (1.63 ns logic,
 2.59 ns routing).
 
-The receiver grows by 412 TRELLIS_COMB and 328 flip-flops, 1,648 and 1,312
-for the four links. A form of the output queue that computed its next state
+`make link-ooc` synthesizes without `-nowidelut` and places with the heap
+placer, while the image flow uses `-nowidelut` and the static placer. The
+same states were therefore placed again with those two settings and the
+otherwise unchanged command:
+
+| State | rx_sclk (MHz) | core_clk (MHz) | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|
+| before | 176.37, 170.13, 186.01 | 175.90, 195.01, 181.65 | 1,616 | 1,168 |
+| after | 224.77, 211.28, 207.25 | 182.25, 187.44, 179.69 | 1,853 | 1,496 |
+
+With these settings the before state is limited on every seed by the fan-out
+of `datapath_clear` into the lanes (5.38 to 5.88 ns). After the change seed 3
+is limited by the FIFO's free-space flag (4.82 ns), seed 1 by the link
+state's pending flags and seed 2 by the lane's re-encode stage:
+
+    Info:   clk-to-q  0.40  0.40 Source pending_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  4.45 Source pending_TRELLIS_FF_Q_2.DI
+    Info: 1.29 ns logic, 3.15 ns routing
+    Info:   clk-to-q  0.40  0.40 Source g_lane[1].u_lane.stage_symbol_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  4.73 Source g_lane[1].u_lane.same_TRELLIS_FF_Q.DI
+    Info: 1.29 ns logic, 3.44 ns routing
+
+The receiver grows by 412 TRELLIS_COMB (237 with `-nowidelut`) and 328
+flip-flops, 1,648 (948) and 1,312 for the four links. A form of the output queue that computed its next state
 for both outcomes of the handshake took `word_ready` from five LUT levels to
 two, but it cost 419 TRELLIS_COMB more per receiver and was not kept.
 
@@ -211,10 +233,12 @@ record. The area figures are from the packer and cover both output links.
 ## Open
 
 The receiver meets 200 MHz on every seed, but not 225 MHz, the target of
-its timing pass, because the shared CDC FIFO forms its free-space flag from
-a subtraction and a compare in series (see above). The receiver's own
-logic is not the limit on any seed. The receive lane's re-encode check and
-the link state's pending flags still have four to five LUT levels.
+its timing pass. With the settings of `make link-ooc` every seed is limited
+by the shared CDC FIFO, which forms its free-space flag from a subtraction
+and a compare in series (see above). With the image flow's settings two
+seeds are limited by the receiver's own logic, the link state's pending
+flags and the lane's re-encode stage, which still have four to five LUT
+levels.
 
 The encoder meets 200 MHz on all three seeds with the credit link, seed 2
 by 0.08 MHz (see above). Its worst path is routing-bound.
