@@ -15,9 +15,11 @@ $(FLOW_DIR)/$(TOP).json: $(shell cat rtl/files.f 2>/dev/null) rtl/files.f flow/s
 	  > /dev/null || { tail -20 $(FLOW_DIR)/synth.log; exit 1; }
 	@grep -A40 "Printing statistics" $(FLOW_DIR)/synth.log | grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO|EHXPLLL" | tail -8
 
-# Register copies that must stay apart in the netlist: every reset copy and each slot's sequence number
+# Register copies that must stay apart in the netlist: every reset copy, each slot's sequence number and each
+# receiver lane's datapath clear
 COPY_NETS := core_rst_unit tx_rst_unit 'transmitter[0].tx.local_rst' 'transmitter[1].tx.local_rst' \
-             $(foreach slot,0 1 2 3 4 5 6 7,'engine[$(slot)].now_seq')
+             $(foreach slot,0 1 2 3 4 5 6 7,'engine[$(slot)].now_seq') \
+             $(foreach link,0 1 2 3,'receiver[$(link)].rx.lane_clear' 'receiver[$(link)].rx.datapath_clear')
 
 synth: $(FLOW_DIR)/$(TOP).json
 	python3 scripts/copy_check.py $< $(COPY_NETS)
