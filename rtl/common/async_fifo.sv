@@ -94,9 +94,6 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] wr_gray_at_rd;
   logic [DEPTH_LOG2:0] wr_bin_at_rd;
   logic [DEPTH_LOG2:0] fetch_bin;
-  logic [DEPTH_LOG2:0] fetch_gray;
-  logic [DEPTH_LOG2:0] fetch_gray_next;
-  logic                fetch_behind;
   logic [WIDTH-1:0]    ram_data;
   logic [WIDTH-1:0]    ram_out;
   logic                ram_valid;
@@ -119,27 +116,13 @@ module async_fifo #(
       wr_bin_at_rd <= from_gray(wr_gray_at_rd);
   end
 
-  // Keep in a flip-flop whether a written word is still to be fetched, judged
-  // in Gray code for both outcomes of this cycle's fetch, so neither the
-  // pointer decode, which feeds rd_count alone, nor a pointer compare reaches
-  // the read enable. It equals a compare of fetch_bin with wr_bin_at_rd in
-  // every cycle.
-  always_ff @(posedge rd_clk or posedge rd_rst) begin
-    if (rd_rst)
-      fetch_behind <= 1'b0;
-    else if (fetch)
-      fetch_behind <= fetch_gray_next != wr_gray_at_rd;
-    else
-      fetch_behind <= fetch_gray != wr_gray_at_rd;
-  end
-
   assign rd_count = wr_bin_at_rd - rd_bin;
 
   // Read through the block RAM's output register and one fabric register, so the head word comes from a flop
   // next to its user. A word leaves the memory's count only when it is popped.
   assign pop = rd_valid && rd_ready;
   assign advance = ram_valid && (!rd_valid || pop);
-  assign fetch = fetch_behind && fetch_open && (!ram_valid || advance);
+  assign fetch = (fetch_bin != wr_bin_at_rd) && fetch_open && (!ram_valid || advance);
 
   always_ff @(posedge rd_clk) begin
     if (advance)
@@ -166,17 +149,12 @@ module async_fifo #(
   always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin
       fetch_bin <= '0;
-      fetch_gray <= '0;
-      fetch_gray_next <= to_gray((DEPTH_LOG2 + 1)'(1));
       rd_bin <= '0;
       rd_gray <= '0;
       rd_valid <= 1'b0;
     end else begin
-      if (fetch) begin
+      if (fetch)
         fetch_bin <= fetch_bin + 1'b1;
-        fetch_gray <= fetch_gray_next;
-        fetch_gray_next <= to_gray(fetch_bin + (DEPTH_LOG2 + 1)'(2));
-      end
       if (pop) begin
         rd_bin <= rd_bin + 1'b1;
         rd_gray <= to_gray(rd_bin + 1'b1);
