@@ -242,7 +242,8 @@ The tx side of the slot is the read side of its two dual-clock FIFOs, the
 pair unpacker and the link to the encoder. In the tenth and eleventh full
 runs a tx path ran from the reorder's ready through the slot's FIFO pop
 into `second_half`, 7.4 to 8.3 ns of routing, because the slot used the
-encoder's ready in the same cycle. Three changes were made:
+encoder's ready in the same cycle. Two changes were kept and a third was
+taken back:
 
 * Credits (commit 56969d2). The slot sends a word or a summary from a
   register whenever it holds a credit, and takes each returned credit into a
@@ -252,14 +253,16 @@ encoder's ready in the same cycle. Three changes were made:
 * Output stage (commit 925ecbd). Both FIFOs pass the block RAM output through
   a plain register before their head register, and read the RAM at most
   every other cycle, which is enough for word pairs and summaries.
-* Read enable from a flip-flop (commit 02147c3). The read side keeps
-  whether a written word is still to be fetched in a flip-flop, judged in
-  Gray code, so neither the decode of the synchronized write pointer nor a
-  pointer compare reaches the fetch. Before, seed 1 ran from the pointer
-  synchronizer through seven LUTs of that decode (5.64 ns) and seed 2 from
-  `fetch_bin` through the decoded compare into the fetch (5.99 ns). A trial
-  that only compared the Gray pointers left six LUT levels before the RAM's
-  clock enable (5.47 ns on seed 1) and was not kept.
+* Read enable from a flip-flop (commit 02147c3, taken back in dcbb989). The
+  read side kept whether a written word was still to be fetched in a
+  flip-flop, judged in Gray code, so neither the decode of the synchronized
+  write pointer nor a pointer compare reached the fetch. Before, seed 1 ran
+  from the pointer synchronizer through seven LUTs of that decode (5.64 ns)
+  and seed 2 from `fetch_bin` through the decoded compare into the fetch
+  (5.99 ns). Packed on the full image it cost 749 TRELLIS_COMB over the 24
+  FIFOs, and out of context the tx side stayed at the block RAM floor, so it
+  was not kept. A trial that only compared the Gray pointers left six LUT
+  levels before the RAM's clock enable (5.47 ns on seed 1).
 
 `make engine-ooc` (static placer, slot with four matrices and six labels),
 in MHz against 115 (core) and 200 (tx), with the packer's area:
@@ -270,16 +273,16 @@ in MHz against 115 (core) and 200 (tx), with the packer's area:
 | credits, 56969d2 | 183.39, 180.80, 190.37 | 122.59, 122.68, 126.17 | 4,024 | 2,498 |
 | output stage, 925ecbd | 194.93, 186.19, 189.14 | 121.74, 132.33, 125.93 | 4,068 | 2,658 |
 | Gray compare trial | 182.98, 188.89, 182.95 | 125.13, 110.57, 125.96 | | |
-| read enable from a flip-flop, 02147c3 | 185.70, 191.98, 184.64 | 124.18, 119.37, 125.98 | 4,093 | 2,677 |
+| read enable from a flip-flop, 02147c3 (taken back) | 185.70, 191.98, 184.64 | 124.18, 119.37, 125.98 | 4,093 | 2,677 |
 
-With the last change every seed's tx figure is set by the block RAM itself,
-its 4.26 ns clock-to-out and a route of 0.95 to 1.15 ns to the register
-beside it (seed 2):
+With the output stage every seed's tx figure is set by the block RAM
+itself, its 4.26 ns clock-to-out and a route of 0.87 to 1.11 ns to the
+register beside it (seed 1 of 925ecbd):
 
 ```
-Info:   clk-to-q  4.26  4.26 Source cluster_fifo.storage.0.0.DOB9
-Info:    routing  0.95  5.21 Net cluster_fifo.ram_data[27] (62,70) -> (60,67)
-Info:      setup  0.00  5.21 Source cluster_fifo.ram_out_TRELLIS_FF_Q_3.M
+Info:   clk-to-q  4.26  4.26 Source cluster_fifo.storage.0.1.DOB10
+Info:    routing  0.87  5.13 Net cluster_fifo.ram_data[64] (75,46) -> (75,47)
+Info:      setup  0.00  5.13 Source cluster_fifo.ram_out_TRELLIS_FF_Q_46.M
 ```
 
 That floor lies between 184 and 195 MHz with the placement, so the tx side
@@ -291,18 +294,21 @@ register in every simulation of the image, the netlist run included.
 What failed or was not checked:
 
 * The tx side misses 200 MHz on every seed, by the block RAM floor above. It
-  has 1.2 to 1.5 ns of slack at the 150 MHz tx clock.
+  has 1.3 to 1.5 ns of slack at the 150 MHz tx clock.
 * The core figures move with the placement of the tx changes, and seed 2 of
   the Gray trial missed 115 MHz in the slot's input stage. No core-side
   logic was changed by this work.
-* The eight slots grow by about 710 TRELLIS_COMB and 2,290 flip-flops in all,
-  before the encoder's own growth (`runs/link-ooc`). No full run was made
-  with these changes in this record.
+* Packed on the full image of 67724dd with the FIFO of 925ecbd, the tx
+  register block, the credit link and the output stage together add 93
+  TRELLIS_COMB, 2,422 flip-flops and 64 TRELLIS_RAMW to the 80,655 COMB
+  (96%) that the image packs without them. Out of context the slot alone
+  grows by 64 COMB and 267 flip-flops. No full run was made with these
+  changes in this record.
 
 ## Open
 
-* The tx side misses 200 MHz on every seed (184.64 to 191.98 MHz at
-  02147c3). Every seed is set by a DP16KD read without the output register,
+* The tx side misses 200 MHz on every seed (186.19 to 194.93 MHz at
+  925ecbd). Every seed is set by a DP16KD read without the output register,
   whose 4.26 ns clock-to-out leaves too little of the 5 ns period for even
   the register beside it. It meets the 150 MHz tx clock itself.
 * Seed 3 misses the core clock inside the shared FIFO.
