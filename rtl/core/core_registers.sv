@@ -407,9 +407,9 @@ module core_registers
   assign queue_value = {queue_small[index[5:3]] ? 27'd0 : queue_high[index[5:3]], queue_low[index[5:3]]};
 
   // Count in the bank
-  // A counter access is answered five cycles after it arrives, so the next
-  // one comes at least five cycles later and the bank's sweep keeps four
-  // cycles in five.
+  // A counter access is answered six cycles after it arrives, so the next
+  // one comes at least six cycles later. The bank is sized for one access
+  // in five cycles, which leaves a margin.
   counter_bank #(
     .COUNTERS      (256),
     .STEP_BITS     (5),

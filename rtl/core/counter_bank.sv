@@ -29,11 +29,14 @@ module counter_bank #(
   // per counter, the 32-bit saturating total and the sum it last took, and a
   // sweep adds the difference to the total, one counter a cycle. A read or a
   // write takes the sweep's cycle and flushes its own counter through the
-  // same three stages, so a read returns the total with every step before its
+  // same four stages, so a read returns the total with every step before its
   // cycle, and a write keeps the step of its cycle. The used counters are
   // numbered densely as entries, so a sweep visits only them. It lasts ENTRIES
   // cycles when nothing else runs, and at most PERIOD cycles with one access
   // in ACCESS_SPACING, which sizes each counter's sum to its largest step.
+  // A counter of single steps keeps its sum as the state of an 8-bit de
+  // Bruijn sequence, which costs a few LUTs where an adder costs one cell a
+  // bit, and a table in block RAM turns the state back into the sum.
   function automatic int entry_count();
     int count;
     count = 0;
@@ -50,11 +53,19 @@ module counter_bank #(
     return $clog2(step_max * PERIOD + 1);
   endfunction
 
-  localparam int PENDING_BITS = width_of((1 << STEP_BITS) - 1);
+  localparam int SEQUENCE_BITS = 8;
+  localparam int PENDING_BITS = width_of((1 << STEP_BITS) - 1) > SEQUENCE_BITS
+                              ? width_of((1 << STEP_BITS) - 1) : SEQUENCE_BITS;
+
+  if (width_of(1) > SEQUENCE_BITS) begin : period_check
+    $error("counter_bank: a sweep of %0d cycles overruns the %0d-bit sequence", PERIOD, SEQUENCE_BITS);
+  end
 
   typedef logic [(1 << ENTRY_BITS)-1:0][ADDRESS_BITS-1:0] counter_map_t;
   typedef logic [(1 << ADDRESS_BITS)-1:0][ENTRY_BITS-1:0] entry_map_t;
   typedef logic [(1 << ENTRY_BITS)-1:0][PENDING_BITS-1:0] mask_map_t;
+  typedef logic [(1 << ENTRY_BITS)-1:0] flag_map_t;
+  typedef logic [(1 << SEQUENCE_BITS)-1:0][SEQUENCE_BITS-1:0] position_map_t;
 
   // Number the used counters
   function automatic counter_map_t counter_map();
@@ -83,19 +94,50 @@ module counter_bank #(
     return map;
   endfunction
 
-  function automatic mask_map_t mask_map();
-    mask_map_t    map;
+  function automatic flag_map_t sequence_map();
+    flag_map_t    map;
     counter_map_t index;
     map = '0;
     index = counter_map();
     for (int entry = 0; entry < ENTRIES; entry++)
-      map[entry] = PENDING_BITS'((1 << width_of(int'(STEP_MAX[index[entry]]))) - 1);
+      map[entry] = STEP_MAX[index[entry]] == STEP_BITS'(1);
+    return map;
+  endfunction
+
+  function automatic mask_map_t mask_map();
+    mask_map_t    map;
+    counter_map_t index;
+    flag_map_t    single;
+    map = '0;
+    index = counter_map();
+    single = sequence_map();
+    for (int entry = 0; entry < ENTRIES; entry++)
+      map[entry] = single[entry] ? PENDING_BITS'((1 << SEQUENCE_BITS) - 1)
+                 : PENDING_BITS'((1 << width_of(int'(STEP_MAX[index[entry]]))) - 1);
+    return map;
+  endfunction
+
+  // Step the sequence, which visits all 256 states from zero
+  function automatic logic [SEQUENCE_BITS-1:0] advance(input logic [SEQUENCE_BITS-1:0] state);
+    return {state[6:0], state[7] ^ state[5] ^ state[4] ^ state[3] ^ (state[6:0] == '0)};
+  endfunction
+
+  function automatic position_map_t position_map();
+    position_map_t           map;
+    logic [SEQUENCE_BITS-1:0] state;
+    state = '0;
+    for (int position = 0; position < (1 << SEQUENCE_BITS); position++) begin
+      map[state] = SEQUENCE_BITS'(position);
+      state = advance(state);
+    end
     return map;
   endfunction
 
   localparam counter_map_t COUNTER_OF = counter_map();
   localparam entry_map_t ENTRY_OF = entry_map();
+  localparam flag_map_t SEQUENCE_OF = sequence_map();
   localparam mask_map_t MASK_OF = mask_map();
+  localparam position_map_t POSITION_OF = position_map();
 
   typedef enum logic [1:0] {
     OPERATION_SWEEP,
@@ -132,9 +174,19 @@ module counter_bank #(
   logic [ENTRY_BITS-1:0]   fetch_entry;
   logic [PENDING_BITS-1:0] part_pending [PARTS];
   logic [PARTS-1:0]        part_written;
-  logic                    fetch_written;
   logic [PART_INDEX_BITS-1:0] part_index;
   logic [PENDING_BITS-1:0] fetch_mask;
+  logic                    fetch_sequence;
+  logic [PENDING_BITS-1:0] fetch_pending;
+
+  logic                    convert_valid;
+  operation_t              convert_operation;
+  logic [ENTRY_BITS-1:0]   convert_entry;
+  logic [PENDING_BITS-1:0] convert_pending;
+  logic [SEQUENCE_BITS-1:0] convert_position;
+  logic                    convert_written;
+  logic [PENDING_BITS-1:0] convert_mask;
+  logic                    convert_sequence;
 
   logic                    update_valid;
   operation_t              update_operation;
@@ -168,6 +220,7 @@ module counter_bank #(
   // until read_valid
   assign read_taken = read && !(issue_valid && issue_operation == OPERATION_READ)
                    && !(fetch_valid && fetch_operation == OPERATION_READ)
+                   && !(convert_valid && convert_operation == OPERATION_READ)
                    && !(update_valid && update_operation == OPERATION_READ);
 
   // Choose the access, or the sweep's entry
@@ -183,30 +236,90 @@ module counter_bank #(
     end
   end
 
-  // Sum the steps of every used counter
+  // Count single steps in the sequence
+  for (genvar e = 0; e < ENTRIES; e++) begin : entries_of_map
+    localparam int INDEX = int'(COUNTER_OF[e]);
+
+    logic flushed;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        flushed <= 1'b0;
+      else if (update_valid && update_entry == ENTRY_BITS'(e))
+        flushed <= 1'b1;
+    end
+
+    assign written[e] = flushed;
+
+    if (SEQUENCE_OF[e]) begin : single_steps
+      logic [SEQUENCE_BITS-1:0] state;
+
+      always_ff @(posedge clk) begin
+        if (rst)
+          state <= '0;
+        else if (step[INDEX][0])
+          state <= advance(state);
+      end
+
+      assign pending[e] = PENDING_BITS'(state);
+    end
+
+`ifndef SYNTHESIS
+    if (STEP_MAX[INDEX] != '1) begin : limit
+      always_ff @(posedge clk) begin
+        if (!rst && step[INDEX] > STEP_MAX[INDEX])
+          $fatal(1, "counter_bank %m: step %0d above %0d at index %0d", step[INDEX], STEP_MAX[INDEX], INDEX);
+      end
+    end
+`endif
+  end
+
+  // Sum the larger steps
   // The sums of up to CHAIN counters share one adder, each with a guard bit
   // above it, because every carry chain costs about four logic cells of its
   // own. The guard bits add rst, which is never set while the sums count, so
   // no carry crosses a guard, and synthesis cannot split the adder at them.
-  localparam int CHAIN = 8;
-  localparam int CHAINS = (ENTRIES + CHAIN - 1) / CHAIN;
-
-  function automatic int entry_width(input int entry);
-    return width_of(int'(STEP_MAX[COUNTER_OF[entry]]));
+  function automatic int adder_count();
+    int count;
+    count = 0;
+    for (int e = 0; e < ENTRIES; e++)
+      count += int'(!SEQUENCE_OF[e]);
+    return count;
   endfunction
 
-  function automatic int offset_of(input int entry);
+  localparam int ADDERS = adder_count();
+  localparam int CHAIN = 8;
+  localparam int CHAINS = (ADDERS + CHAIN - 1) / CHAIN;
+
+  // Entry of the adder-th counter with larger steps
+  function automatic int adder_entry(input int adder);
+    int count;
+    count = 0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (!SEQUENCE_OF[e]) begin
+        if (count == adder)
+          return e;
+        count++;
+      end
+    return 0;
+  endfunction
+
+  function automatic int adder_width(input int adder);
+    return width_of(int'(STEP_MAX[COUNTER_OF[adder_entry(adder)]]));
+  endfunction
+
+  function automatic int offset_of(input int adder);
     int offset;
     offset = 0;
-    for (int e = entry - entry % CHAIN; e < entry; e++)
-      offset += entry_width(e) + 1;
+    for (int a = adder - adder % CHAIN; a < adder; a++)
+      offset += adder_width(a) + 1;
     return offset;
   endfunction
 
   for (genvar c = 0; c < CHAINS; c++) begin : chains
     localparam int FIRST = c * CHAIN;
-    localparam int LAST = FIRST + CHAIN < ENTRIES ? FIRST + CHAIN - 1 : ENTRIES - 1;
-    localparam int BITS = offset_of(LAST) + entry_width(LAST) + 1;
+    localparam int LAST = FIRST + CHAIN < ADDERS ? FIRST + CHAIN - 1 : ADDERS - 1;
+    localparam int BITS = offset_of(LAST) + adder_width(LAST) + 1;
 
     logic [BITS-1:0] counts;
     logic [BITS-1:0] steps;
@@ -217,14 +330,14 @@ module counter_bank #(
 
     assign sums = counts + steps;
 
-    for (genvar e = FIRST; e <= LAST; e++) begin : member
-      localparam int INDEX = int'(COUNTER_OF[e]);
-      localparam int WIDTH = entry_width(e);
-      localparam int OFFSET = offset_of(e);
+    for (genvar a = FIRST; a <= LAST; a++) begin : member
+      localparam int ENTRY = adder_entry(a);
+      localparam int INDEX = int'(COUNTER_OF[ENTRY]);
+      localparam int WIDTH = adder_width(a);
+      localparam int OFFSET = offset_of(a);
       localparam int STEP_WIDTH = $clog2(int'(STEP_MAX[INDEX]) + 1);
 
       logic [WIDTH-1:0] count;
-      logic             flushed;
 
       assign counts[OFFSET +: WIDTH + 1] = {1'b0, count};
       assign steps[OFFSET +: WIDTH + 1] = {rst, WIDTH'(step[INDEX][STEP_WIDTH-1:0])};
@@ -236,24 +349,7 @@ module counter_bank #(
           count <= sums[OFFSET +: WIDTH];
       end
 
-      always_ff @(posedge clk) begin
-        if (rst)
-          flushed <= 1'b0;
-        else if (update_valid && update_entry == ENTRY_BITS'(e))
-          flushed <= 1'b1;
-      end
-
-      assign pending[e] = PENDING_BITS'(count);
-      assign written[e] = flushed;
-
-`ifndef SYNTHESIS
-      if (STEP_MAX[INDEX] != '1) begin : limit
-        always_ff @(posedge clk) begin
-          if (!rst && step[INDEX] > STEP_MAX[INDEX])
-            $fatal(1, "counter_bank %m: step %0d above %0d at index %0d", step[INDEX], STEP_MAX[INDEX], INDEX);
-        end
-      end
-`endif
+      assign pending[ENTRY] = PENDING_BITS'(count);
     end
   end
 
@@ -270,16 +366,18 @@ module counter_bank #(
       sweep <= (sweep == ENTRY_BITS'(ENTRIES - 1)) ? '0 : sweep + 1'b1;
   end
 
-  // Issue, fetch and update in turn
+  // Issue, fetch, convert and update in turn
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_valid <= 1'b0;
       fetch_valid <= 1'b0;
+      convert_valid <= 1'b0;
       update_valid <= 1'b0;
     end else begin
       issue_valid <= 1'b1;
       fetch_valid <= issue_valid;
-      update_valid <= fetch_valid;
+      convert_valid <= fetch_valid;
+      update_valid <= convert_valid;
     end
   end
 
@@ -289,7 +387,7 @@ module counter_bank #(
   end
 
   // Hold the written value until its update, because accesses are at least
-  // three cycles apart
+  // four cycles apart
   always_ff @(posedge clk) begin
     if (write)
       held_data <= write_data;
@@ -306,26 +404,50 @@ module counter_bank #(
     fetch_operation <= issue_operation;
     fetch_entry <= issue_entry;
     fetch_mask <= MASK_OF[issue_entry];
+    fetch_sequence <= SEQUENCE_OF[issue_entry];
 
-    update_operation <= fetch_operation;
-    update_entry <= fetch_entry;
-    update_pending <= part_pending[part_index];
-    update_mask <= fetch_mask;
+    convert_operation <= fetch_operation;
+    convert_entry <= fetch_entry;
+    convert_pending <= fetch_pending;
+    convert_written <= part_written[part_index];
+    convert_mask <= fetch_mask;
+    convert_sequence <= fetch_sequence;
+
+    update_operation <= convert_operation;
+    update_entry <= convert_entry;
+    update_pending <= convert_sequence ? PENDING_BITS'(convert_position) : convert_pending;
+    update_mask <= convert_mask;
     update_stored <= stored;
     from_last <= last_match;
     from_older <= older_match && !last_match;
     from_oldest <= oldest_match && !last_match && !older_match;
-    from_stored <= fetch_written && !last_match && !older_match && !oldest_match;
+    from_stored <= convert_written && !last_match && !older_match && !oldest_match;
+  end
+
+  assign fetch_pending = part_pending[part_index];
+
+  // Look up the position of a sequence state
+  // The table is read from the selected sum without a register in between,
+  // so the RAM read stays two stages ahead of the add and the forwarding
+  // below needs no fourth result.
+  (* ram_style = "block" *)
+  logic [SEQUENCE_BITS-1:0] positions [1 << SEQUENCE_BITS];
+
+  initial
+    for (int state = 0; state < (1 << SEQUENCE_BITS); state++)
+      positions[state] = POSITION_OF[state];
+
+  always_ff @(posedge clk) begin
+    convert_position <= positions[fetch_pending[SEQUENCE_BITS-1:0]];
   end
 
   // Take the entry from the three results still on their way into the RAM,
   // matched a cycle ahead, and choose it by one-hot selects to keep the
   // choice to two LUT levels
   // An entry never written since the reset starts from zero, as its sum does.
-  assign fetch_written = part_written[part_index];
-  assign last_match = update_valid && update_entry == fetch_entry;
-  assign older_match = last_valid && last_entry == fetch_entry;
-  assign oldest_match = older_valid && older_entry == fetch_entry;
+  assign last_match = update_valid && update_entry == convert_entry;
+  assign older_match = last_valid && last_entry == convert_entry;
+  assign oldest_match = older_valid && older_entry == convert_entry;
 
   assign base = ({$bits(entry_t){from_last}} & last_result) | ({$bits(entry_t){from_older}} & older_result)
               | ({$bits(entry_t){from_oldest}} & oldest_result) | ({$bits(entry_t){from_stored}} & update_stored);
@@ -379,7 +501,7 @@ module counter_bank #(
   end
 
   always_ff @(posedge clk) begin
-    stored <= entries[issue_entry];
+    stored <= entries[fetch_entry];
   end
 
 `ifndef SYNTHESIS
