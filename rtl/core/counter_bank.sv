@@ -167,6 +167,7 @@ module counter_bank #(
   logic                    issue_valid;
   operation_t              issue_operation;
   logic [ENTRY_BITS-1:0]   issue_entry;
+  logic [(1 << PART_BITS)-1:0] issue_lane;
   logic [31:0]             held_data;
 
   logic                    fetch_valid;
@@ -384,6 +385,7 @@ module counter_bank #(
   always_ff @(posedge clk) begin
     issue_operation <= chosen_operation;
     issue_entry <= chosen_entry;
+    issue_lane <= (1 << PART_BITS)'(1) << chosen_entry[PART_BITS-1:0];
   end
 
   // Hold the written value until its update, because accesses are at least
@@ -393,13 +395,28 @@ module counter_bank #(
       held_data <= write_data;
   end
 
+  // Select each part's sum by the one-hot lane
+  logic [PENDING_BITS-1:0] lane_pending [PARTS];
+  logic [PARTS-1:0]        lane_written;
+
+  always_comb begin
+    for (int part = 0; part < PARTS; part++) begin
+      lane_pending[part] = '0;
+      lane_written[part] = 1'b0;
+      for (int lane = 0; lane < (1 << PART_BITS); lane++) begin
+        lane_pending[part] = lane_pending[part] | ({PENDING_BITS{issue_lane[lane]}} & pending[(part << PART_BITS) + lane]);
+        lane_written[part] = lane_written[part] | (issue_lane[lane] & written[(part << PART_BITS) + lane]);
+      end
+    end
+  end
+
   assign part_index = PART_INDEX_BITS'(fetch_entry >> PART_BITS);
 
   // Take the running sums in the issue cycle, one of each part
   always_ff @(posedge clk) begin
     for (int part = 0; part < PARTS; part++) begin
-      part_pending[part] <= pending[(part << PART_BITS) + int'(issue_entry[PART_BITS-1:0])];
-      part_written[part] <= written[(part << PART_BITS) + int'(issue_entry[PART_BITS-1:0])];
+      part_pending[part] <= lane_pending[part];
+      part_written[part] <= lane_written[part];
     end
     fetch_operation <= issue_operation;
     fetch_entry <= issue_entry;

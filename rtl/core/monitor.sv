@@ -191,16 +191,23 @@ module monitor
     end
   end
 
+  // Select the visited slot's head by its one-hot turn
+  logic [11:0] turn_bxid;
+  logic [9:0]  turn_count;
+
+  always_comb begin
+    turn_bxid = '0;
+    turn_count = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      turn_bxid = turn_bxid | ({12{turn[k]}} & head_bxid[k]);
+      turn_count = turn_count | ({10{turn[k]}} & head_count[k]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (queue_pop != '0) begin
-      update_bxid <= '0;
-      update_count <= '0;
-      for (int k = 0; k < SLOTS; k++) begin
-        if (turn[k]) begin
-          update_bxid <= head_bxid[k];
-          update_count <= head_count[k];
-        end
-      end
+      update_bxid <= turn_bxid;
+      update_count <= turn_count;
     end
   end
 
