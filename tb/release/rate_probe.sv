@@ -100,14 +100,16 @@ module rate_probe
   longint clusters = 0;
   longint last_word_fs = 0;
 
+  // Count the words that the slots hand to the encoder. The link runs on credits, so a word moves in every cycle
+  // that its valid is high, and ready only returns a credit.
   always @(posedge tx_clk) begin
     if (measuring && in_stimulus && !tx_rst)
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (sum_valid[slot] && sum_ready[slot]) begin
+        if (sum_valid[slot]) begin
           headers++;
           last_word_fs = longint'($time);
         end
-        if (clu_valid[slot] && clu_ready[slot]) begin
+        if (clu_valid[slot]) begin
           clusters++;
           last_word_fs = longint'($time);
         end
