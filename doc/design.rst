@@ -172,14 +172,22 @@ It stops inserting SPs into an event whose age passes the insert limit. A
 slot uses nine
 DP16KD: the isolated and matrix SP queues, the matrix cluster queue, the
 resolver and reciprocal tables, and two each for the cluster and summary
-FIFOs, which are 65 and 63 bits wide (``runs/engine-ooc``).
+FIFOs, which are 65 and 63 bits wide (``runs/engine-ooc``). The tx side of
+both FIFOs takes the block RAM output into a plain register before any logic,
+because the RAM's 4.3 ns clock-to-output leaves too little of the tx period,
+and reads the RAM at most every other cycle.
 
 Encoder and reorder
 ~~~~~~~~~~~~~~~~~~~
 
 The encoder runs on the 150 MHz tx clock. Output link 0 reads slots 0, 2, 4
 and 6 in turn and link 1 reads the odd slots, so each link takes its events
-in sequence order. For every event it reads the summary first, decides once
+in sequence order. The slots and the encoder are placed apart on the die, so
+every signal between them starts and ends in a flip-flop. A slot sends a
+summary or a cluster word with a registered valid whenever it holds a credit,
+and the encoder keeps a buffer per slot for one summary and eight words and
+returns a credit, also from a flip-flop, for each one it takes. For every
+event the encoder reads the summary first, decides once
 from the age, the count and the link backlog how many clusters may leave
 (see `Truncation thresholds`_), builds the header and then passes exactly
 ``FSIZE`` cluster words, discarding the rest of a truncated event. Words are
@@ -866,13 +874,13 @@ top-level testbench measures the latency at the pins of every event.
 ==============================================  ==========================  ========
 Stage                                           Budget                      Time
 ==============================================  ==========================  ========
-Receiver, deskew and CDC FIFO                   24 rx + 4 core cycles       0.21 µs
+Receiver, deskew and CDC FIFO                   27 rx + 5 core cycles       0.24 µs
 Aligner (EE processing, release, close)         40 core cycles              0.47 µs
 Switch and slot queue                           eight events after one EE   1.20 µs
 Engine (busy event)                             57.5 core cycles            0.67 µs
-Slot FIFO crossing                              6 tx cycles                 0.04 µs
+Slot FIFO crossing and credit link              9 tx cycles                 0.06 µs
 Encoder decision and header                     8 tx cycles                 0.05 µs
-Output backlog                                  the remainder               4.85 µs
+Output backlog                                  the remainder               4.80 µs
 Frame fill (seven one-word events, 50 ns each)  7 x 50 ns                   0.35 µs
 Link transmit (frame, sync column, gearing)     78.6 + 16.7 ns + 10 tx      0.16 µs
 Total                                                                       8.00 µs
