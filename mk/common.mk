@@ -17,3 +17,6 @@ common-test:
 	$(VERILATOR_TB) --top-module async_fifo_tb -Mdir $(BUILD)/common/obj -o async_fifo_tb \
 	  rtl/common/cdc_sync.sv rtl/common/async_fifo.sv tb/unit/common/async_fifo_tb.sv > $(BUILD)/common/verilate.log
 	$(BUILD)/common/obj/async_fifo_tb
+	$(VERILATOR_TB) --top-module async_fifo_tb -GOUTPUT_STAGE=1 -Mdir $(BUILD)/common/obj_stage -o async_fifo_tb \
+	  rtl/common/cdc_sync.sv rtl/common/async_fifo.sv tb/unit/common/async_fifo_tb.sv > $(BUILD)/common/verilate_stage.log
+	$(BUILD)/common/obj_stage/async_fifo_tb
