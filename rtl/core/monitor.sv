@@ -120,17 +120,31 @@ module monitor
   assign cluster_sums = cluster_values + cluster_steps;
 
   for (genvar k = 0; k < SLOTS; k++) begin : queues
-    logic [11:0]           bxids [1 << QUEUE_LOG2];
     logic [9:0]            counts [1 << QUEUE_LOG2];
     logic [QUEUE_LOG2-1:0] tail;
     logic [QUEUE_LOG2-1:0] finished;
     logic [QUEUE_LOG2-1:0] head;
 
     always_ff @(posedge clk) begin
-      if (ev_taken[k])
-        bxids[tail] <= ev_bxid[k];
       if (event_pulse[k])
         counts[finished] <= cluster_sums[k][9:0];
+    end
+
+    // Keep the BXIDs in block RAM and read the head a cycle ahead
+    // The head moves only in the slot's own turn, once in eight cycles, so
+    // the read is never stale. An event finishes at least a cycle after it
+    // is taken, so its entry is not read in the cycle it is written and the
+    // RAM needs no collision logic.
+    (* ram_style = "block", no_rw_check *)
+    logic [11:0] bxids [1 << QUEUE_LOG2];
+
+    always_ff @(posedge clk) begin
+      if (ev_taken[k])
+        bxids[tail] <= ev_bxid[k];
+    end
+
+    always_ff @(posedge clk) begin
+      head_bxid[k] <= bxids[head];
     end
 
     always_ff @(posedge clk) begin
@@ -151,19 +165,26 @@ module monitor
     end
 
     assign queue_ready[k] = head != finished;
-    assign head_bxid[k] = bxids[head];
     assign head_count[k] = counts[head];
 
 `ifndef SYNTHESIS
     int held;
+    bit taking;
 
+    // Check the finish order only once the slot takes events, because the
+    // register block's testbench pulses the slots' events alone
     always_ff @(posedge clk) begin
-      if (rst)
+      if (rst) begin
         held <= 0;
-      else
+        taking <= 1'b0;
+      end else begin
         held <= held + int'(ev_taken[k]) - int'(queue_pop[k]);
+        taking <= taking || ev_taken[k];
+      end
       if (!rst && ev_taken[k] && held == (1 << QUEUE_LOG2) - 1)
         $fatal(1, "monitor %m: event queue of slot %0d overflows", k);
+      if (!rst && taking && event_pulse[k] && finished == tail)
+        $fatal(1, "monitor %m: slot %0d finishes an event no later than it takes it", k);
     end
 `endif
   end

@@ -541,6 +541,41 @@ module monitor_tb;
       end
     finish();
 
+    start("an event finished in the cycle after its take counts at its BXID");
+    cycles(CLEAR_CYCLES + 10);
+    clear_sent();
+    // Space the events 41 cycles apart, so each slot's eight takes meet every phase of the visits
+    for (int k = 0; k < SLOTS; k++)
+      for (int phase = 0; phase < 8; phase++) begin
+        offset = 1000 + 8 * k + phase;
+        ev_valid[k] = 1'b1;
+        ev_ready[k] = 1'b1;
+        ev_bxid[k] = 12'(offset);
+        cluster_pulse[k] = 1'b1;
+        second_cluster_pulse[k] = 1'b1;
+        @(negedge clk);
+        ev_valid[k] = 1'b0;
+        ev_ready[k] = 1'b0;
+        cluster_pulse[k] = 1'b0;
+        second_cluster_pulse[k] = 1'b0;
+        event_pulse[k] = 1'b1;
+        @(negedge clk);
+        event_pulse[k] = 1'b0;
+        sent_bx[offset] += 2;
+        sent_clusters += 2;
+        cycles(39);
+      end
+    snapshot_by_write(snapshots + 1);
+    snapshots++;
+    expect_read(MON_CLUSTERS, sent_clusters, "MON_CLUSTERS");
+    read_bx_counts(counts, total);
+    for (int b = 0; b < ORBIT_BX; b++)
+      if (counts[b] != sent_bx[b]) begin
+        fail($sformatf("BXID %0d reads %0d, expected %0d", b, counts[b], sent_bx[b]));
+        break;
+      end
+    finish();
+
     start("a reset clears the monitor and the first access completes");
     @(negedge clk);
     rst = 1'b1;
