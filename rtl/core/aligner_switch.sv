@@ -33,7 +33,7 @@ module aligner_switch
 );
 
   logic                             desc_valid;
-  logic                             desc_ready;
+  logic [SLOTS-1:0]                 slot_open;
   descriptor_t                      desc;
   logic [CHIPS-1:0]                 fifo_read;
   logic [CHIPS-1:0][8:0]            fifo_read_address;
@@ -54,7 +54,7 @@ module aligner_switch
     .core_reset_request(core_reset_request),
     .flip              (flip),
     .desc_valid        (desc_valid),
-    .desc_ready        (desc_ready),
+    .slot_open         (slot_open),
     .desc              (desc),
     .fifo_read         (fifo_read),
     .fifo_read_address (fifo_read_address),
@@ -72,7 +72,11 @@ module aligner_switch
     .clk              (clk),
     .rst              (rst),
     .desc_valid       (desc_valid),
-    .desc_ready       (desc_ready),
+    // The close forms its ready from the open flags, so the switch's own is left open
+    /* verilator lint_off PINCONNECTEMPTY */
+    .desc_ready       (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .slot_open        (slot_open),
     .desc             (desc),
     .fifo_read_enable (fifo_read),
     .fifo_read_address(fifo_read_address),

@@ -21,7 +21,7 @@ module event_aligner
   input  logic [15:0]                      stall_limit,
 
   output logic                             desc_valid,
-  input  logic                             desc_ready,
+  input  logic [SLOTS-1:0]                 slot_open,
   output descriptor_t                      desc,
 
   input  logic [CHIPS-1:0]                 fifo_read,
@@ -330,7 +330,7 @@ module event_aligner
     .record_read  (record_read),
     .record_data  (record_data),
     .desc_valid   (desc_valid),
-    .desc_ready   (desc_ready),
+    .slot_open    (slot_open),
     .desc         (desc),
     .queue_depth  (slot_queue_depth),
     .closed_event   (closed_event),

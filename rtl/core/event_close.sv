@@ -44,7 +44,7 @@ module event_close
   input  logic [CHIPS-1:0][6:0]               record_data,
 
   output logic                                desc_valid,
-  input  logic                                desc_ready,
+  input  logic [SLOTS-1:0]                    slot_open,
   output descriptor_t                         desc,
   output logic [SLOTS-1:0][4:0]               queue_depth,
 
@@ -502,18 +502,25 @@ module event_close
   // only run at half a close a cycle, below one event per BX. The backlog
   // keeps one entry unused, so the queue holds DESC_QUEUE descriptors.
   descriptor_t                 head;
+  logic [SLOTS-1:0]            head_slot;
   descriptor_t                 backlog [DESC_QUEUE];
   logic [DESC_QUEUE_LOG2-1:0]  backlog_write;
   logic [DESC_QUEUE_LOG2-1:0]  backlog_read;
   logic                        backlog_empty;
+  logic                        desc_ready;
   logic                        pop_desc;
   logic                        to_head;
+  descriptor_t                 head_next;
 
+  // Take the handshake from the switch's registered open flags and the head's
+  // slot kept one-hot beside it, so the ready is an AND-OR of flip-flops on
+  // both sides of the route and no slot number is decoded in its path.
+  assign desc_ready = !rst && (slot_open & head_slot) != '0;
   assign pop_desc = desc_valid && desc_ready;
-  assign desc_valid = queued != '0;
   assign desc = head;
   assign backlog_empty = backlog_write == backlog_read;
   assign to_head = build_valid && (queued == '0 || (pop_desc && backlog_empty));
+  assign head_next = to_head ? built : backlog[backlog_read];
 
   always_ff @(posedge clk) begin
     if (build_valid && !to_head)
@@ -521,25 +528,30 @@ module event_close
   end
 
   always_ff @(posedge clk) begin
-    if (to_head)
-      head <= built;
-    else if (pop_desc && !backlog_empty)
-      head <= backlog[backlog_read];
+    if (to_head || (pop_desc && !backlog_empty))
+      head <= head_next;
 
     if (rst) begin
+      head_slot <= '0;
       queued <= '0;
+      desc_valid <= 1'b0;
       backlog_write <= '0;
       backlog_read <= '0;
     end else begin
+      if (to_head || (pop_desc && !backlog_empty))
+        head_slot <= SLOTS'(1) << head_next.seq[2:0];
       if (build_valid && !to_head)
         backlog_write <= backlog_write + 1'b1;
       if (pop_desc && !backlog_empty)
         backlog_read <= backlog_read + 1'b1;
       queued <= queued + QUEUE_BITS'(build_valid) - QUEUE_BITS'(pop_desc);
+      desc_valid <= build_valid || queued > QUEUE_BITS'(1) || (queued == QUEUE_BITS'(1) && !pop_desc);
     end
   end
 
   // Count the closed events that wait for each slot
+  // The head leaves for slot k exactly when it is valid and both the head's
+  // one-hot slot and the slot's open flag have bit k set.
   logic [SLOTS-1:0][4:0] waiting_events;
 
   always_ff @(posedge clk) begin
@@ -548,7 +560,7 @@ module event_close
         waiting_events[k] <= '0;
       else
         waiting_events[k] <= waiting_events[k] + 5'(build_valid && built.seq[2:0] == 3'(k))
-                             - 5'(pop_desc && head.seq[2:0] == 3'(k));
+                             - 5'(desc_valid && head_slot[k] && slot_open[k]);
     end
   end
 

@@ -10,6 +10,7 @@ module switch
 
   input  logic                       desc_valid,
   output logic                       desc_ready,
+  output logic [SLOTS-1:0]           slot_open,
   input  descriptor_t                desc,
 
   output logic [CHIPS-1:0]           fifo_read_enable,
@@ -80,13 +81,12 @@ module switch
 
   // Accept a descriptor into slot s mod 8
   logic [2:0]       target;
-  logic [SLOTS-1:0] slot_open;
   logic             accept;
 
   assign target = desc.seq[2:0];
 
-  // The open flags are registered from the slots' next state, so the close's
-  // handshake reads them straight from flip-flops.
+  // The open flags are registered from the slots' next state, and the close
+  // forms its own ready from them, so the handshake starts from flip-flops.
   assign desc_ready = !rst && slot_open[target];
   assign accept = desc_valid && desc_ready;
 
