@@ -12,7 +12,7 @@ CORE_OOC_FREQ ?= 115
 CORE_OOC_SEEDS ?= 1 2 3
 CORE_OOC_RUN ?= runs/core-ooc
 
-.PHONY: core-lint core-synth core-test core-backpressure core-ooc
+.PHONY: core-lint core-synth core-test core-backpressure core-ooc core-tracker-pair
 
 core-lint:
 	verilator --lint-only -Wall rtl/core/lint.vlt $(CORE_ALIGNER_RTL) --top-module aligner_switch
@@ -94,3 +94,19 @@ core-ooc:
 	done; wait
 	python3 $(CORE_OOC_RUN)/ooc_summary.py --target $(CORE_OOC_FREQ) --synth-log $(CORE_DIR)/ooc/synth.log \
 	  --png $(CORE_DIR)/ooc/fmax.png --text $(CORE_DIR)/ooc/summary.txt $(foreach seed,$(CORE_OOC_SEEDS),$(CORE_DIR)/ooc/seed$(seed).json)
+
+# Link tracker against an earlier revision under random traffic, every output compared in every cycle
+CORE_PAIR_REFERENCE ?= HEAD
+CORE_PAIR_DIR := $(CORE_DIR)/tracker_pair
+
+core-tracker-pair: tb/unit/core/tracker_pair_tb.sv rtl/core/link_tracker.sv
+	@mkdir -p $(CORE_PAIR_DIR)
+	git show $(CORE_PAIR_REFERENCE):rtl/core/link_tracker.sv | sed 's/\blink_tracker\b/link_tracker_reference/' \
+	  > $(CORE_PAIR_DIR)/reference.sv
+	@grep -q "module link_tracker_reference" $(CORE_PAIR_DIR)/reference.sv \
+	  || { echo "core-tracker-pair: no reference tracker at $(CORE_PAIR_REFERENCE)"; echo "0 passed, 1 failed"; exit 1; }
+	$(CORE_VERILATOR) -Mdir $(CORE_PAIR_DIR)/obj -o tracker_pair_tb --top-module tracker_pair_tb rtl/core/lint.vlt \
+	  rtl/common/readout_pkg.sv rtl/core/core_pkg.sv $(CORE_PAIR_DIR)/reference.sv rtl/core/link_tracker.sv \
+	  tb/unit/core/tracker_pair_tb.sv > $(CORE_PAIR_DIR)/verilate.log
+	@timeout 600 $(CORE_PAIR_DIR)/obj/tracker_pair_tb +cycles=6000000 | tee $(CORE_PAIR_DIR)/run.out | grep "^tracker_pair\|passed"; \
+	grep -Eq '^1 passed, 0 failed$$' $(CORE_PAIR_DIR)/run.out

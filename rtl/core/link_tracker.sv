@@ -357,9 +357,6 @@ module link_tracker
   // queues, so that the release it allows never overtakes an SP of a covered
   // event.
   logic ee_due;
-  logic ee_crosses;
-  logic ee_closes;
-  logic crossed_flywheel;
   logic [SEQ_BITS-1:0] crossed_reset;
   logic ee_through;
   logic ee_accept;
@@ -384,16 +381,23 @@ module link_tracker
 
   // The epoch tests are registered too, and an EE is never acted on in its
   // first cycle in the stage, so they always belong to the EE in the stage.
+  // They are combined with the EE's closing flag ahead of the registers into
+  // a pass-through flag and a flag for an EE at odds with the next reset.
+  logic ee_goes_through;
+  logic ee_misplaced;
+
   always_ff @(posedge clk) begin
+    logic crosses;
+    logic closes;
+    crosses = next_reset_valid && seq_at_or_after(b_ee_target, next_reset);
+    closes = next_reset_valid && b_ee_target == epoch_end;
     if (rst) begin
-      ee_crosses <= 1'b0;
-      ee_closes <= 1'b0;
-      crossed_flywheel <= 1'b0;
+      ee_goes_through <= 1'b0;
+      ee_misplaced <= 1'b0;
       crossed_reset <= '0;
     end else begin
-      ee_crosses <= next_reset_valid && seq_at_or_after(b_ee_target, next_reset);
-      ee_closes <= next_reset_valid && b_ee_target == epoch_end;
-      crossed_flywheel <= next_reset_flywheel;
+      ee_goes_through <= crosses && next_reset_flywheel && !b_ee_closing;
+      ee_misplaced <= crosses || (b_ee_closing && !closes);
       crossed_reset <= next_reset;
     end
   end
@@ -442,13 +446,13 @@ module link_tracker
         protocol_now = 1'b1;
       end else if (!ee_due) begin
         b_done = 1'b0;
-      end else if (ee_crosses && crossed_flywheel && !b_ee_closing) begin
+      end else if (ee_goes_through) begin
         // Its front end saw no BX reset at a flywheel epoch start, so the link
         // goes on in its epoch. The EE waits a few cycles for the next reset
         // and the registered tests to follow the moved epoch start.
         ee_through = 1'b1;
         b_done = 1'b0;
-      end else if (ee_crosses || (b_ee_closing && !ee_closes)) begin
+      end else if (ee_misplaced) begin
         protocol_now = 1'b1;
       end else begin
         ee_taken = 1'b1;
@@ -457,7 +461,9 @@ module link_tracker
     end
   end
 
-  assign store_push = {store_wanted && b_chip && b_done, store_wanted && !b_chip && b_done};
+  // Push on the SP's own tests, which give b_done for an SP, so the EE
+  // verdict stays off the store queues
+  assign store_push = {store_wanted && b_chip && !store_full[1], store_wanted && !b_chip && !store_full[0]};
   assign store_seq = b_seq;
   assign store_entry = b_entry;
   assign cover_push = ee_accept;
@@ -623,12 +629,58 @@ module link_tracker
     end
   end
 
+  // Drop causes that can meet each state's updates
+  // While aligned only a marker, a drained clock or a notice drops the link.
+  // A live link that acts on the EE in its last stage can only drop at the
+  // stall limit or the backstop, because a marker, a drained clock and a
+  // protocol fault each rule that action out. Taking these in place of the
+  // whole drop keeps the EE verdict out of the enables of the link's ranges.
+  logic aligned_drop;
+  logic live_drop;
+
+  assign aligned_drop = marker_now || clock_drained || notice_seen;
+  assign live_drop = stall_now || backstop_drop;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= DOWN;
       hold <= 5'(RESET_HOLD - 1);
       unaligned_seen <= 1'b0;
       skipping <= 1'b0;
+    end else if (drop) begin
+      state <= DOWN;
+      hold <= 5'(RESET_HOLD - 1);
+      unaligned_seen <= 1'b0;
+      skipping <= 1'b0;
+    end else begin
+      case (state)
+        DOWN: begin
+          if (hold != '0)
+            hold <= hold - 1'b1;
+          if (!aligned)
+            unaligned_seen <= 1'b1;
+          if (hold == '0 && unaligned_seen && aligned && clock_alive)
+            state <= ALIGNED;
+        end
+
+        // Join at the BX reset and skip the old epoch up to its closing EE
+        ALIGNED: begin
+          if (joining) begin
+            state <= LIVE;
+            skipping <= !join_closing;
+          end
+        end
+
+        default: begin
+          if (b_valid && skipping && b_kind == WORD_EE && b_ee_closing)
+            skipping <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       parity <= 1'b0;
       epoch <= '0;
       live_from <= '0;
@@ -643,26 +695,15 @@ module link_tracker
       seen_closing <= 1'b0;
       seen_parity <= 1'b0;
     end else begin
-      if (drop) begin
-        state <= DOWN;
-        hold <= 5'(RESET_HOLD - 1);
-        unaligned_seen <= 1'b0;
-        skipping <= 1'b0;
-      end else begin
-        case (state)
-          DOWN: begin
-            if (hold != '0)
-              hold <= hold - 1'b1;
-            if (!aligned)
-              unaligned_seen <= 1'b1;
-            if (hold == '0 && unaligned_seen && aligned && clock_alive) begin
-              state <= ALIGNED;
-              seen_ee <= 1'b0;
-            end
-          end
+      case (state)
+        // Nothing drops a link that is down
+        DOWN: begin
+          if (hold == '0 && unaligned_seen && aligned && clock_alive)
+            seen_ee <= 1'b0;
+        end
 
-          // Join at the BX reset and skip the old epoch up to its closing EE
-          ALIGNED: begin
+        ALIGNED: begin
+          if (!aligned_drop) begin
             if (aligned_ee) begin
               seen_ee <= 1'b1;
               seen_closing <= b_ee_closing;
@@ -673,8 +714,6 @@ module link_tracker
               seen_closing <= 1'b0;
 
             if (joining) begin
-              state <= LIVE;
-              skipping <= !join_closing;
               if (join_closing)
                 parity <= !join_parity;
               live_from <= bx_reset_seq;
@@ -688,15 +727,18 @@ module link_tracker
               quiet <= '0;
             end
           end
+        end
 
-          default: begin
-            // Count BX without an EE, but not while an SP waits for a full
-            // chip queue, because the next EE may be queued behind it
-            if (tick && quiet < stall_limit && !(b_valid && b_kind == WORD_SP && !b_done))
-              quiet <= quiet + 1'b1;
+        default: begin
+          // Count BX without an EE, but not while an SP waits for a full
+          // chip queue, because the next EE may be queued behind it. The
+          // count is read only while live and cleared at the join, so a drop
+          // need not hold it.
+          if (tick && quiet < stall_limit && !(b_valid && b_kind == WORD_SP && !b_done))
+            quiet <= quiet + 1'b1;
 
+          if (!live_drop) begin
             if (b_valid && skipping && b_kind == WORD_EE && b_ee_closing) begin
-              skipping <= 1'b0;
               parity <= !b_ee_epoch;
               quiet <= '0;
             end
@@ -725,8 +767,8 @@ module link_tracker
             if (ee_through)
               epoch <= crossed_reset;
           end
-        endcase
-      end
+        end
+      endcase
     end
   end
 
