@@ -203,7 +203,10 @@ module event_close
   assign present = closed_last ? present_next : present_now;
   assign counting = closed_last ? counts_next_flag : counts_now_flag;
   assign passed = closed_last ? passed_next : passed_now;
-  assign room = 32'(queued) + 32'(read_valid) + 32'(build_valid) < DESC_QUEUE;
+  logic             room_after_close;
+  logic             room_without_close;
+
+  assign room = read_valid ? room_after_close : room_without_close;
   assign close = (closed_last ? ready_next && idle_next : ready_now && idle_now) && room;
   assign record_read = close;
 
@@ -265,6 +268,13 @@ module event_close
     assign cover_pop[l] = close && cover_valid[l] && cover_seq[l] == close_seq;
   end
 
+  // Step the lead for both outcomes of the close, which only selects
+  logic [SEQ_BITS-1:0] lead_ticked;
+  logic [SEQ_BITS-1:0] lead_after_close;
+
+  assign lead_ticked = lead + SEQ_BITS'(tick);
+  assign lead_after_close = lead + SEQ_BITS'(tick) - 1'b1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       started <= 1'b0;
@@ -282,7 +292,7 @@ module event_close
       closed_last <= 1'b0;
     end else begin
       closed_last <= close;
-      lead <= lead + SEQ_BITS'(tick) - SEQ_BITS'(close);
+      lead <= close ? lead_after_close : lead_ticked;
       if (close) begin
         close_seq <= close_next;
         close_next <= close_next + 1'b1;
@@ -546,6 +556,21 @@ module event_close
         backlog_read <= backlog_read + 1'b1;
       queued <= queued + QUEUE_BITS'(build_valid) - QUEUE_BITS'(pop_desc);
       desc_valid <= build_valid || queued > QUEUE_BITS'(1) || (queued == QUEUE_BITS'(1) && !pop_desc);
+    end
+  end
+
+  // Register the room for the next cycle's close for both outcomes of this one
+  // The close counts the queue and its two pipeline stages, and read_valid
+  // tells next cycle whether this cycle closed, so the sum leaves the close.
+  always_ff @(posedge clk) begin
+    int base;
+    base = int'(queued) + int'(build_valid) + int'(read_valid) - int'(pop_desc);
+    if (rst) begin
+      room_after_close <= 1'b1;
+      room_without_close <= 1'b1;
+    end else begin
+      room_after_close <= base + 1 < DESC_QUEUE;
+      room_without_close <= base < DESC_QUEUE;
     end
   end
 
