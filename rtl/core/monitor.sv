@@ -233,15 +233,21 @@ module monitor
   end
 
   // Issue one operation on the counting bank: an update, else a sweep step
+  logic        update_ready;
   logic        issue_update;
   logic        issue_sweep;
   logic        issue;
   logic [11:0] issue_address;
 
-  assign issue_update = update_taken && !initializing && update_count != '0;
+  assign update_ready = update_held && !initializing && update_count != '0;
+  assign issue_update = update_ready && !take;
   assign issue_sweep = sweeping && !update_taken;
   assign issue = issue_update || issue_sweep;
-  assign issue_address = issue_update ? update_bxid : clear_address;
+
+  // Address the RAM without the snapshot take, which is a long path into
+  // every bank block. A take issues nothing in its cycle, because it needs
+  // the sweep to be over, so the read it addresses is never used.
+  assign issue_address = update_ready ? update_bxid : clear_address;
 
   always_ff @(posedge clk) begin
     if (rst) begin
