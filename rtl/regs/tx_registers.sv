@@ -153,26 +153,63 @@ module tx_registers
     end
   end
 
-  // Answer a cycle after the decode
+  // Keep a copy of the deadline for reads
+  // The deadline feeds both encoders, so a read of it from the same register pulled the read multiplexer
+  // across the die (worst tx path of the twelfth full run). The copy is kept apart from the original in synthesis.
+  (* keep *) logic [15:0] deadline_read;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      deadline_read <= DEADLINE_RESET;
+    else if (write_strobe[ITEM_DEADLINE])
+      deadline_read <= decoded_wdata[15:0];
+  end
+
+  // Select the value read, one group per link and one for the rest
+  logic                         selected_valid;
+  logic                         selected_miss;
+  logic [OUT_LINKS:0][31:0]     selected;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      selected_valid <= 1'b0;
+      selected_miss <= 1'b0;
+      selected <= '0;
+    end else begin
+      selected_valid <= decoded_valid;
+      selected_miss <= decoded_valid && decoded_miss;
+      selected <= '0;
+      if (read_select[ITEM_DEADLINE])
+        selected[OUT_LINKS] <= {16'd0, deadline_read};
+      if (read_select[ITEM_TRUNCATED])
+        selected[OUT_LINKS] <= truncated_events;
+      for (int m = 0; m < OUT_LINKS; m++) begin
+        if (read_select[2 + 4 * m]) selected[m] <= out_events[m];
+        if (read_select[3 + 4 * m]) selected[m] <= out_words[m];
+        if (read_select[4 + 4 * m]) selected[m] <= out_frames[m];
+        if (read_select[5 + 4 * m]) selected[m] <= backlog_max[m];
+      end
+    end
+  end
+
+  logic [31:0] selected_any;
+
+  always_comb begin
+    selected_any = '0;
+    for (int group = 0; group <= OUT_LINKS; group++)
+      selected_any = selected_any | selected[group];
+  end
+
+  // Answer two cycles after the decode
   always_ff @(posedge clk) begin
     if (rst) begin
       reg_done <= 1'b0;
       reg_status <= STATUS_OK;
       reg_rdata <= '0;
     end else begin
-      reg_done <= decoded_valid;
-      reg_status <= decoded_valid && decoded_miss ? STATUS_NO_REGISTER : STATUS_OK;
-      reg_rdata <= '0;
-      if (read_select[ITEM_DEADLINE])
-        reg_rdata <= {16'd0, deadline};
-      if (read_select[ITEM_TRUNCATED])
-        reg_rdata <= truncated_events;
-      for (int m = 0; m < OUT_LINKS; m++) begin
-        if (read_select[2 + 4 * m]) reg_rdata <= out_events[m];
-        if (read_select[3 + 4 * m]) reg_rdata <= out_words[m];
-        if (read_select[4 + 4 * m]) reg_rdata <= out_frames[m];
-        if (read_select[5 + 4 * m]) reg_rdata <= backlog_max[m];
-      end
+      reg_done <= selected_valid;
+      reg_status <= selected_miss ? STATUS_NO_REGISTER : STATUS_OK;
+      reg_rdata <= selected_any;
     end
   end
 
