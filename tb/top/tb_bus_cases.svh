@@ -763,7 +763,7 @@
   // Release of the bx, core and tx domains after the LRC PLL locks again. The bunch clock restarts on its own BX
   // grid and the PLL and clock restart sequence then take the same time, so the first attempt measures where
   // the reads fall and the next one moves them by the difference, in host clock steps.
-  localparam int BUNCH_ATTEMPTS = 10;
+  localparam int BUNCH_ATTEMPTS = 24;
   localparam int BUNCH_PROBE_READS = 6;
 
   // The clock restart sequencer samples the PLL lock on the internal oscillator, which runs apart from the bunch
@@ -798,7 +798,13 @@
     longint      bunch_probe_delay;
     real         restart_phase;
     longint      clock_at;
+    longint      late_delay;
+    longint      early_delay;
+    bit          have_late;
+    bit          have_early;
     bunch_probe_delay = 0;
+    have_late = 0;
+    have_early = 0;
     period = port == PORT_BX ? BX_FS : port == PORT_CORE ? CORE_PERIOD_FS : 4 * BX_FS / 15;
     hits = 0;
     for (int attempt = 0; attempt < BUNCH_ATTEMPTS && hits == 0; attempt++) begin
@@ -850,13 +856,39 @@
       $display("tb: the %s domain left reset %0.1f ns after the bunch clock restarted, the first OK read came %0.1f ns later",
                domain, real'(port_release_at[port] - restart_at) / 1.0e6,
                real'(port_first_at[port] - port_release_at[port]) / 1.0e6);
-      if (cycle == EARLIEST_ARRIVAL)
+      // Step by the measured distance until the reads fall on both sides of the first cycle, then halve the
+      // interval. A step below a host clock moves the clock restart alone, because the reads leave on host edges.
+      if (cycle == EARLIEST_ARRIVAL) begin
         hits++;
-      else if (cycle > 0)
-        bunch_probe_delay -= ((port_first_at[port] - port_release_at[port] - period) / HOST_PERIOD_FS)
-                             * HOST_PERIOD_FS;
-      else
-        bunch_probe_delay += 4 * HOST_PERIOD_FS;
+      end else if (cycle > 0) begin
+        late_delay = bunch_probe_delay;
+        have_late = 1;
+        if (have_early)
+          bunch_probe_delay = (late_delay + early_delay) / 2;
+        else if ((port_first_at[port] - port_release_at[port] - period) / HOST_PERIOD_FS > 0)
+          bunch_probe_delay -= ((port_first_at[port] - port_release_at[port] - period) / HOST_PERIOD_FS)
+                               * HOST_PERIOD_FS;
+        else
+          bunch_probe_delay -= HOST_PERIOD_FS;
+      end else begin
+        early_delay = bunch_probe_delay;
+        have_early = 1;
+        if (have_late)
+          bunch_probe_delay = (late_delay + early_delay) / 2;
+        else
+          bunch_probe_delay += 4 * HOST_PERIOD_FS;
+      end
+
+      // When the interval closes on a jump over the first cycle, restart one BX step further along the
+      // oscillator phase, which moves the restart against the host clock by 1 ns, and search again
+      if (cycle != EARLIEST_ARRIVAL && have_late && have_early && late_delay - early_delay < FS_PER_NS) begin
+        restart_phase = restart_phase - (SEQUENCER_PERIOD_FS - real'(BX_FS));
+        if (restart_phase < 0.0)
+          restart_phase += SEQUENCER_PERIOD_FS;
+        bunch_probe_delay = late_delay;
+        have_late = 0;
+        have_early = 0;
+      end
     end
     if (hits == 0)
       check_fail_final($sformatf("no read reached the %s block in cycle %0d after a release in %0d attempts", domain,
