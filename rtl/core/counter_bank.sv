@@ -237,7 +237,7 @@ module counter_bank #(
     end
   end
 
-  // Count single steps in the sequence
+  // Flag written entries and count single steps in the sequence
   for (genvar e = 0; e < ENTRIES; e++) begin : entries_of_map
     localparam int INDEX = int'(COUNTER_OF[e]);
 
