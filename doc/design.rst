@@ -542,18 +542,18 @@ flip-flops. The RAM keeps, for each entry, the 32-bit saturating total and the
 sum at which the total was last brought up to date, and a sweep adds the
 difference to the total, one entry a cycle. A register access takes the
 sweep's cycle and brings its own entry up to date through the same stages
-(issue, RAM read, add, and the write a cycle after the add), so a read
-includes every step before it. The three results still on their way into the
-RAM are forwarded to the add stage, so the RAM needs no collision logic, and
-the entry to add to is chosen by one-hot selects resolved a stage earlier. The
-running sums are selected in two steps of 16, in the issue and RAM read
-stages.
+(issue, fetch, convert, add, and the write a cycle after the add), so a read
+includes every step before it. The running sums are selected in two steps,
+one of 16 by a one-hot lane at issue and one of eight at fetch, where the RAM
+is read too. The three results still on their way into the RAM are forwarded
+to the add stage, so the RAM needs no collision logic, and the entry to add
+to is chosen by one-hot selects resolved a stage earlier.
 
 A sweep lasts 118 cycles, or at most 149 while register accesses come. Every
-counter access is answered six cycles after it reaches the block, so the next
-one comes at least six cycles later and accesses take at most 25 of the
-sweep's cycles, within the 30 that the sums allow. Each sum is as wide as 149 cycles of its
-largest step need:
+counter access is answered seven cycles after it reaches the block, so the
+next one comes at least seven cycles later and accesses take at most 21 of the
+sweep's cycles, within the 30 that the sums allow. Each sum is as wide as 149
+cycles of its largest step need:
 
 =================================================  ============  =========  ====
 Counters                                           Largest step  Sum        Bits
@@ -567,6 +567,18 @@ Every other counter                                1             149        8
 The aligner must keep to these steps, and the counter bank stops simulation
 on a larger one. An entry is 45 bits, two DP16KD.
 
+The 95 counters of single steps keep their sums as the states of 8-bit de
+Bruijn sequences instead of binary counts. Each is a shift register, enabled
+by the step, whose feedback is the XOR of bits 7, 5, 4 and 3 with the
+all-zero state inserted, so it passes through all 256 states and its
+position wraps at 8 bits as a binary sum does. It takes three LUTs for the
+feedback, where a binary sum takes about nine logic cells of an adder. A
+256-entry table in one DP16KD gives the position of the selected state in
+the convert stage, and the add takes the difference of positions. The table
+is read from the selected sum without a register in between, and the RAM
+read sits in the same stage, so the three forwarded results still cover
+every write on its way into the RAM.
+
 The RAM holds stale entries after a reset, so each entry has a flag in
 flip-flops, cleared by the reset and set when the entry is first written
 back, and an entry without it starts from zero. A first sweep after the
@@ -574,12 +586,12 @@ reset that starts every entry from zero would save about 190 cells, but a
 write ahead of it would have to wait for it, up to about 125 core cycles,
 which is longer than the smallest ``BUS_TIMEOUT`` of 64 eth cycles.
 
-Up to eight running sums share one adder, each with a guard bit above it
-that adds ``rst``, because every carry chain costs about four logic cells
-besides its carry cells. No carry crosses a guard while the sums count, and
-synthesis cannot split the adder at a guard bit. The queue maxima keep bits
-4:0 in flip-flops, compared with the 5-bit depth, and bits 31:5, which only a
-write changes, in LUT RAM.
+The other 23 running sums share three adders, up to eight to one, each with
+a guard bit above it that adds ``rst``, because every carry chain costs about
+four logic cells besides its carry cells. No carry crosses a guard while the
+sums count, and synthesis cannot split the adder at a guard bit. The queue
+maxima keep bits 4:0 in flip-flops, compared with the 5-bit depth, and bits
+31:5, which only a write changes, in LUT RAM.
 
 The monitor counts SPs, clusters and events over snapshot intervals and
 keeps clusters per BXID in two 3564-entry RAM banks, swapped at each
@@ -611,7 +623,18 @@ step through the 31 states of a 5-bit LFSR, which takes a LUT a bit where a
 binary count takes a carry chain. This bound is argued, not proved. The
 testbench holds 24 events in one slot, and simulation stops on an overflow.
 
-The block uses 18 DP16KD, 16 for the banks and two for the counter bank.
+Each slot keeps its BXIDs in a DP16KD, because a 32-entry queue in LUT RAM
+takes two TRELLIS_DPR16X4 for every four bits, each four logic cells and a
+write slice. The head's BXID is read a cycle before it is needed, which is
+exact because a head moves only in its own slot's visit, once in eight
+cycles, and because a slot finishes an event at least a cycle after it takes
+it, so the entry is never read in the cycle it is written. Simulation stops
+on an event finished no later than its take. The cluster counts stay in LUT
+RAM, because a block RAM output on the way into the visit's select left the
+block below 115 MHz out of context.
+
+The block uses 27 DP16KD: 16 for the banks, eight for the BXID queues, two
+for the counter bank's entries and one for its position table.
 
 Resources
 ---------
@@ -634,7 +657,7 @@ Timing unit                      134 LUT4, 62 carry cells                     ``
 Spy capture, SDRAM      2,800    1,669 COMB, 1,362 flip-flops, 2 DP16KD       ``runs/spy-ooc``
 Register bus                     2,633 COMB, 1,784 flip-flops, 2 DP16KD       ``runs/regs-ooc``
 Ethernet MAC                     2,171 COMB, 1,678 flip-flops, 4 DP16KD       ``runs/eth-ooc``
-Core registers          2,500    5,201 COMB, 2,642 flip-flops, 18 DP16KD,     ``runs/coreregs-ooc``
+Core registers          2,500    4,262 COMB, 3,156 flip-flops, 27 DP16KD,     ``runs/coreregs-ooc``
                                  with the monitor
 ======================  =======  ===========================================  =======================
 
@@ -642,10 +665,10 @@ The plan figures are the architecture's unit totals divided by the unit
 count, and the engine slot's is one resolver and one matrix engine. Eight
 slots take about 31,300 COMB against 32,800. The aligner and switch take
 more than four times their share, mostly in the eight sort buffers and the
-switch (``runs/core-area``). The core register block takes about twice the
-plan's figure for the timing unit and monitor, about 2,650 COMB of it in the
-counter bank that the plan counted in the aligner's share, and about 2,000
-in the monitor (``runs/coreregs-ooc``, section Area).
+switch (``runs/core-area``). The core register block takes about 1.7 times
+the plan's figure for the timing unit and monitor, about 2,100 COMB of it in
+the counter bank that the plan counted in the aligner's share, and about
+1,650 in the monitor (``runs/coreregs-ooc``, section Area, second pass).
 
 The whole image was last placed and routed at revision 17bf4fd
 (``runs/full-pnr-2``), before the area cuts above. It held every built unit

@@ -2,10 +2,11 @@
 
 The core register block with its counter bank and monitor (`core_registers`)
 was placed and routed alone on the LFE5U-85F CABGA756, speed 8, at 115 MHz,
-a third above the 85.71 MHz core clock. The committed RTL (commit a70536a)
-takes 5,201 COMB, 2,642 flip-flops and 18 DP16KD, and meets the target on all
-three seeds, at 127.6 to 130.3 MHz. Section Area records how it came down
-from 7,420 COMB, and section Timing closure the runs that first closed it.
+a third above the 85.71 MHz core clock. The committed RTL (commit 98f236d)
+takes 4,262 COMB, 3,156 flip-flops, 55 LUT RAM write slices and 27 DP16KD,
+and meets the target on all three seeds, at 127.3 to 128.4 MHz. Sections
+Area and Area, second pass record how it came down from 7,420 COMB, and
+section Timing closure the runs that first closed it.
 
 ## Command
 
@@ -136,6 +137,116 @@ forwarded result's select into the add (seed 3: `counters.from_last` into
 `counters.result`). `make coreregs-test` passes 14 and 10 cases with the
 benches unchanged. Made with `make coreregs-ooc` on seeds 1 and 2, then 3.
 
+## Area, second pass
+
+With every unit in place the image filled 96% of the logic cells, and this
+block took 5,243 COMB after the input stage. Synthesized with its hierarchy
+kept, as the image flow does, the counter bank took 1,450 LUT4, 580 carry
+cells and 2 DP16KD, the monitor 1,256 LUT4, 168 carry cells, 96
+TRELLIS_DPR16X4 and 16 DP16KD, and the rest of the block 428 LUT4 and 7
+TRELLIS_DPR16X4. Following each LUT4 of that netlist to the first flip-flop
+it feeds put 747 LUT4 of the bank into the selection of its running sums, and
+260 of the monitor into taking the visited slot's head out of its 32-entry
+LUT RAM queues. Every TRELLIS_DPR16X4 packs into four COMB and a write slice.
+
+| Step | Commit | Change | COMB | FF | RAMW | DP16KD | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|---|---|
+| 0 | 7161872 | input stage | 5,243 | 3,110 | 103 | 18 | 128.4 | 128.2 | 127.7 |
+| 11 | 7b5e699 | single-step sums as de Bruijn sequences, position table | 4,774 | 3,140 | 103 | 19 | 128.6 | 125.1 | 124.7 |
+| 12 | 4c08860 | one-hot lane and turn selects | 4,612 | 3,156 | 103 | 19 | 129.0 | 124.9 | 129.4 |
+| 13 | 58f7bb3 | BXID queues in block RAM | 4,267 | 3,156 | 55 | 27 | 126.1 | 125.6 | 119.6 |
+| trial | none | cluster count queues in block RAM too | 3,913 | 3,204 | 7 | 35 | 109.6 | 116.9 | 105.8 |
+| 14 | 98f236d | bank address without the snapshot take | 4,262 | 3,156 | 55 | 27 | 127.3 | 128.4 | 128.2 |
+
+COMB, FF, RAMW and DP16KD are nextpnr's figures after placement, and the
+seeds give the routed core clock in MHz of `make coreregs-ooc`, run on seeds
+1 and 2, then 3. Synthesized with hierarchy, the counter bank of step 14
+takes 1,768 LUT4, 156 carry cells and 3 DP16KD, and the monitor 1,133 LUT4,
+168 carry cells, 48 TRELLIS_DPR16X4 and 24 DP16KD.
+
+Of the bank's 118 counters, 95 take single steps, and each took a 9-bit slice
+of a shared adder, eight bits and a guard bit. Such a counter now keeps its
+sum as the state of an 8-bit de Bruijn sequence: a shift register enabled by
+the step, with the XOR of bits 7, 5, 4 and 3 as feedback and the all-zero
+state inserted, so it passes through all 256 states. Only the feedback bit
+takes logic, three LUTs. Because the sequence has 256 states, a position
+wraps at 8 bits as the binary sum did, and the bank's difference and mask are
+unchanged. A 256-entry table in one DP16KD gives the position of the selected
+state. It is read from the selected sum in the fetch stage and registered in
+a new convert stage, and the RAM read moved to the fetch stage, so it stays
+two stages ahead of the add and the three forwarded results still cover every
+write on its way into the RAM. The written flags, sampled at issue, see
+exactly the writes that this RAM read sees. A counter access is now answered
+seven cycles after it reaches the block, one more than before, so a sweep
+takes at most 21 accesses against the 30 that the sums allow. The bank's
+carry cells fell from 580 to 156 (step 11).
+
+The first select of the sums, one of 16 in each part, takes a one-hot lane
+registered at issue, and the monitor takes the visited slot's head with its
+one-hot turn, both as AND-OR terms where priority multiplexers stood (step
+12). A one-hot decode for setting the written flags saved a further 7 LUT4
+for 56 flip-flops, and AND-OR selects of the monitor's forwarded result and
+of the plain register answers each cost 16 to 22 LUT4 more, so none of the
+three was kept.
+
+Each slot's BXIDs now sit in a DP16KD instead of six TRELLIS_DPR16X4, read at
+the head a cycle ahead of the visit (step 13). A head moves only in its own
+slot's visit, once in eight cycles, so the early read is never stale, and a
+slot finishes an event at least a cycle after it takes it, so the entry is
+never read in the cycle it is written and the RAM needs no collision logic.
+The cluster counts were moved the same way in a trial, with a forward for a
+count written at the head in the cycle of the read. It saved a further 354
+COMB for eight more DP16KD, but the block RAM output then crossed the die
+into the visit's select (seed 2: 4.26 ns clock to output, 2.40 ns of
+routing, three LUTs, 8.55 ns), and seeds 1 and 3 failed at 109.6 and 105.8
+MHz, so the counts stay in LUT RAM.
+
+The trial's seed 1, and seed 3 of step 13, were set by a path that the
+placement of the new block RAMs had stretched: the snapshot take, formed from
+the access decode, chose between the update's BXID and the sweep's address
+on its way into the counting bank (9.13 ns in the trial, 1.65 ns of logic).
+A take issues nothing in its cycle, because it needs the sweep to be over, so
+the bank is now addressed from the held update without the take, and the RAM
+read of a take's cycle is never used (step 14). Every seed is now set by the
+bank's forwarded select and add into `read_data` (7.79 to 7.85 ns).
+
+Lines from the seed 2 report of step 14:
+
+```
+Info: 	              DP16KD:      27/    208    12%
+Info: 	          TRELLIS_FF:    3156/  83640     3%
+Info: 	        TRELLIS_COMB:    4262/  83640     5%
+Info: 	        TRELLIS_RAMW:      55/  10455     0%
+Info: Max frequency for clock    'clk': 128.42 MHz (PASS at 115.00 MHz)
+```
+
+`make coreregs-test` passes 14 cases of the register block's bench and 11 of
+the monitor's at every step. The monitor bench's new case finishes events in
+the cycle after their take, eight in each slot spaced 41 cycles apart so they
+meet every phase of the visits, and checks each BXID's count. Faults planted
+in copies of the block, each failing at least one bench: the sequence
+without its inserted zero state, one wrong position in the table, the RAM
+read left in the issue stage, the lane decoded from the wrong address bits,
+a slot's head taken on its neighbour's turn, the BXID read one entry past
+the head, and the count forward left out. A BXID written a cycle late passed
+every case until the new case was added, which then fails. The monitor bench
+with its rule against finishing an event in the cycle of its take removed
+stops on the new simulation check. The new case passes on the LUT RAM
+monitor of step 12. `make tb-test` passed 3 of 3 steps with all 41 image
+cases on clean builds of 4c08860, 58f7bb3 and 98f236d
+(`TB_TOP_BUILD=tb-build-committed`, two jobs), and `spy_capture`,
+`matrix_overflow`, `held_fifo_drop` and `baseline` passed on 7b5e699.
+
+The table's contents were read back from the synthesized netlist of step 14
+(`counters.positions.0.0`, `INITVAL_00` to `INITVAL_3F`), taking each 18-bit
+line from its 20-bit slot and two 9-bit words to a line, low word first, with
+the state on `ADA10` to `ADA3`: all 256 words equal the sequence's positions,
+and an expectation built from taps 7, 6, 5 and 4 instead mismatches all 256.
+The netlist model of the DP16KD used by `make gate-smoke` covers equal port
+widths only and loads initial contents only in the 36-bit form, and the table
+is a 9-bit read on port A with port B unused at 18 bits, so that model stops
+on it. No netlist simulation of the table was made.
+
 ## Checks
 
 At step 10, `make coreregs-test` passes 14 cases of the register block's
@@ -214,9 +325,11 @@ seed 2).
 
 ## Not checked
 
-Hold time is not reported by these runs. The block has not been placed in
-the full image. It still takes twice the 2,500 LUTs of the unit plan, and
-two DP16KD more than the plan's 16. The 149-cycle sweep bound rests on the
-register port rule that a new access waits for the answer to the previous
-one, and the monitor's queue bound of about 19 of its 31 entries is argued,
-not proved.
+Hold time is not reported by these runs. The block of step 14 has not been
+placed in the full image. It still takes 4,262 COMB against the 2,500 LUTs of
+the unit plan, and 27 DP16KD against the plan's 16. The 149-cycle sweep bound
+rests on the register port rule that a new access waits for the answer to
+the previous one, and the monitor's queue bound of about 19 of its 31 entries
+is argued, not proved. The rule that a slot finishes an event at least a
+cycle after its take is checked in simulation only once the slot has taken
+an event, because the register block's bench pulses event ends alone.
