@@ -4,8 +4,9 @@ The event aligner and the eight-way switch (`aligner_switch`) were placed and
 routed alone on the LFE5U-85F CABGA756, speed 8, at 115 MHz, a third above
 the 85.71 MHz core clock. The target is not met. The best run, T, reaches
 103.4 to 109.2 MHz when the design is synthesized as the image is, with
-`-nowidelut`. With the close's flywheel rules added later (commit da27c21),
-the committed RTL reaches 77.9 to 99.3 MHz (run X), limited by the close.
+`-nowidelut`. With the close's flywheel rules added later (commit da27c21)
+and the register stages that followed, the committed RTL reaches 101.4 to
+108.6 MHz (run AF).
 
 ## Command
 
@@ -52,6 +53,11 @@ script from the reports of run T.
 | Y | committed RTL of b3f7a46 | 87.5 | 101.7 | 98.1 | 20,540 | 7,299 | 24 |
 | Z | link tracker's port registered both ways, counter steps a stage later | 99.2 | 100.7 | 84.9 | 20,929 | 7,459 | 24 |
 | AA | ring popped a cycle after its close, close tests combined a cycle ahead, store queue head in a register | 96.6 | 103.2 | 104.1 | 21,367 | 7,768 | 24 |
+| AB | close forms the descriptor ready from the switch's registered open flags and a one-hot head slot | 103.3 | 105.8 | 105.6 | 21,244 | 7,777 | 24 |
+| AC | run AB with each tracker state's updates gated by the drop causes that state can meet | 106.5 | 104.6 | 99.2 | 21,203 | 7,777 | 24 |
+| AD | run AC with the tracker's epoch tests folded into two flags and the store push on the SP's own tests | 90.5 | 100.2 | | 21,319 | 7,773 | 24 |
+| AE | run AD with the close's queue room registered for both outcomes of the close | 104.1 | 105.1 | | 21,336 | 7,775 | 24 |
+| AF | run AE with the close's lead stepped for both outcomes of the close (commit d092248) | 108.6 | 106.1 | 101.4 | 21,157 | 7,775 | 24 |
 
 Fmax is in MHz, from the routed design. COMB counts the logic halves of the
 slices (LUT4 and carry), as nextpnr reports them.
@@ -335,6 +341,88 @@ the PLL restart for a read in cycle 2 and lands there or not depending on
 the earlier traffic. The committed image of e4ab7cc, without these changes,
 misses it the same way when the case is moved by 1, 2, 3 or 5 BX (`--shift`
 of `scripts/run_top_cases.sh`), and passes unmoved.
+
+## Runs AB to AF
+
+Run AA left two kinds of worst path. The descriptor handshake ran from the
+close's head through the switch's choice of the target slot's open flag,
+back to the close as `desc_ready` and from there into the close's queue, its
+waiting-event counts and the slot cursors, crossing between the two units
+twice in one cycle. A link tracker's EE verdict ran from the registered
+target test through the verdict and the drop decision into the enables of
+the link's ranges.
+
+In run AB the switch hands its eight registered open flags to the close,
+and the close keeps the head's slot one-hot beside the head, so the ready is
+an AND-OR of flip-flops and crosses between the units once. The head leaves
+for slot k exactly when the head is valid and bit k of both vectors is set,
+which is all that a waiting-event count needs, and the head's valid flag is
+registered from the queue's next count. The switch keeps its own
+`desc_ready` for the switch bench, and the image leaves it unconnected.
+
+In run AC the tracker's ranges, epoch and parity take their updates from the
+drop causes that each state can meet. While aligned only a marker, a drained
+clock or a notice drops the link. A live link with an EE verdict in its last
+stage can only drop at the stall limit or the backstop, because a marker, a
+drained clock or a protocol fault excludes the verdict. The whole drop,
+which contains the verdict's own protocol fault, no longer feeds those
+enables. The count of BX without an EE is read only while the link is live
+and is cleared at the join, so a drop no longer holds it.
+
+Run AD folds the EE's closing flag into the registered epoch tests, which
+leaves two flags (pass through a flywheel reset, at odds with the next
+reset), and pushes an SP on its own tests and the chip queue's full flag,
+which are exactly what `b_done` gives for an SP, so the EE verdict no longer
+reaches the store queues. Its seeds fell to 90.5 and 100.2 MHz, both on the
+close, from its queue room through the close decision into the BX reset ring
+and the BXID (11.05 ns with 9.50 ns of routing). Runs AE and AF take the two
+carry chains off the close decision. The queue room, a sum of the queue
+count and the two pipeline stages, is registered for both outcomes of this
+cycle's close and picked with `read_valid` in the next, and the lead over the
+local counter is stepped for both outcomes and picked with the close.
+
+Lines from the seed 1 report of run AF:
+
+```
+Info: 	          TRELLIS_FF:    7775/  83640     9%
+Info: 	        TRELLIS_COMB:   21157/  83640    25%
+ERROR: Max frequency for clock 'clk': 108.60 MHz (FAIL at 115.00 MHz)
+```
+
+The worst paths of run AF are the switch's arbitration loop, from a slot's
+request through the round robin and the grant into a cursor's enable (seed
+1, 9.21 ns), the tracker's EE verdict into the covered BX's enable (seed 2,
+9.43 ns, 7.8 ns of it routing), and the record handshake's `tick` through a
+tracker's join into its epoch enable (seed 3, 9.86 ns). Neither the
+descriptor handshake nor the close's sums appear among them. The join acts
+in the cycle of the record that carries the BX reset, so taking it off that
+path needs a register on the record's way into the trackers, which moves
+the join by a cycle and was not tried.
+
+Every step keeps every output of the aligner and switch in every cycle.
+`scripts/lockstep.sh` compared the tree of each run with the committed RTL:
+the aligner bench (12,422 cycles, 27,235 SPs), the rules bench (302,815
+cycles) and the switch bench matched. It failed at cycle 16 of the aligner
+bench on a copy whose waiting-event count ignored the head's slot.
+`make core-tracker-pair CORE_PAIR_REFERENCE=2458944` runs the new tracker
+against the one before these changes under random traffic (6,000,000 cycles, 10,986 EEs accepted, 263 of them in
+a cycle with a backstop drop, 144 cycles with an EE passing a flywheel
+reset) and compares every output in every cycle. It failed on three
+faulty copies: the backstop left out of the live drop causes (66,133 cycles
+differ), the closing flag left out of the pass-through flag (170) and the
+chip queues' full flags swapped in the store push (418). The lockstep
+benches pass the first of them, because no backstop drop meets an EE
+verdict there.
+
+Seed 3 of run AF was placed on an export of 02cb31f, whose aligner sources
+are those of d092248, and gave the same 21,157 COMB. Seed 3 of runs AD and AE
+was not placed.
+
+`make tb-test TB_TOP_JOBS=2` on an export of 58f7bb3 with the RTL of run AF
+passed its three steps, with all 41 image cases and
+`register_no_bunch_clock` among them. `make core-test` (timing unit 20,
+aligner 21, aligner rules 14) and `make core-backpressure` pass on the same
+RTL.
 
 ## Record window
 
