@@ -160,6 +160,34 @@ the counters were read over RGMII after the stimulus, and the run failed on
 `BX_FLYWHEEL: model 0, image 1`. Every case now ends 500 BX after a BX
 reset, so the next flywheel epoch start falls after the counters are read.
 
+## Rerun with the register stages between units
+
+`make rate-run` on an export of commit 02cb31f, which has the register
+stages between units of the twelfth and thirteenth full runs (the receiver's
+registered port and longer decode, the tracker's registered intake, the
+credit link between the slots and the encoder, the slot FIFOs' output
+register), passed 4 and failed 0 in about 11 minutes. The rate probe counts
+the words handed to the encoder by their valid alone, because the slots now
+send on credits.
+
+| Figure | `rate_generated_short` | `rate_generated` | `rate_one_cluster_short` | `rate_one_cluster` |
+|---|---|---|---|---|
+| Checks passed, failed | 7,859, 0 | 194,772, 0 | 59,020, 0 | 194,458, 0 |
+| SP rate in (generated 159.5 M/s) | 153.6 M/s | 159.6 M/s | 160.0 M/s | 159.8 M/s |
+| Headers and clusters out | 121.9 M/s | 131.7 M/s | 199.1 M/s | 199.5 M/s |
+| Live links dropped | 0 | 0 | 0 | 0 |
+| Latency max (link 0, link 1) | 3.83, 3.78 µs | 4.66, 4.84 µs | 3.68, 3.93 µs | 3.96, 3.96 µs |
+| Slot queue, most waiting | 2 | 2 | 2 | 2 |
+
+The slowest event takes up to 60 ns longer than before, the added stages at
+the receiver, the tracker and the slot crossing, and every rate is unchanged.
+
+```
+rate_run: rate_generated: SP rate in 159.64 M/s, sent 159.64 M/s in the window (386033 SPs), generated 159.5
+rate_run: rate_one_cluster: headers and clusters out 199.54 M words/s of 210.0, 96535 headers, 385970 clusters
+4 passed, 0 failed
+```
+
 ## Not measured
 
 The probe counts words into the encoder, not at the pins, and fill words are
