@@ -99,7 +99,8 @@ module engine_slot
   logic         close_ready;
   logic         event_taken;
   logic         sp_taken;
-  logic         too_old;
+  logic         skipping_next;
+  logic         current_aged, taken_aged;
   logic         skip;
 
   always_comb begin
@@ -114,22 +115,34 @@ module engine_slot
   assign sp_ready = !rst_core && input_state == TAKE_SP && isolated_space && engine_space;
   assign event_taken = ev_valid && ev_ready;
   assign sp_taken = sp_valid && sp_ready;
-  assign too_old = 16'(now_seq - current.close_time) > insert_limit;
-  assign skip = skipping || too_old;
   assign skip_pulse = sp_taken && skip;
+
+  // Test the event age for the next cycle and keep the result in skip. The
+  // caller's now_seq is the local sequence number of this cycle, which the
+  // test applies one cycle later, and the close time is the next event's when
+  // one is taken. A write of insert_limit reaches the test a cycle later.
+  assign current_aged = 16'(now_seq - current.close_time) > insert_limit;
+  assign taken_aged = 16'(now_seq - ev.close_time) > insert_limit;
+
+  always_comb begin
+    skipping_next = skipping;
+    if (event_taken) skipping_next = 1'b0;
+    else if (sp_taken) skipping_next = skip;
+  end
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       input_state <= WAIT_EVENT;
       skipping <= 1'b0;
+      skip <= 1'b0;
     end else begin
+      skipping <= skipping_next;
+      skip <= skipping_next || (event_taken ? taken_aged : current_aged);
       if (event_taken) begin
         input_state <= event_sps == '0 ? CLOSE_EVENT : TAKE_SP;
-        skipping <= 1'b0;
       end else if (input_state == CLOSE_EVENT && close_ready) begin
         input_state <= WAIT_EVENT;
       end else if (sp_taken) begin
-        skipping <= skip;
         if (remaining == 9'd1) input_state <= CLOSE_EVENT;
       end
     end

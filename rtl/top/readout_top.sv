@@ -252,16 +252,6 @@ module readout_top
 
   assign {bx_reset_pulse, fc_parity_pulse, fc_unknown_pulse} = count_low ^ count_low_last;
 
-  // Local sequence number in the core domain, from the records the aligner takes
-  logic [15:0] core_seq;
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst_unit[CORE_RESET_ALIGNER])
-      core_seq <= '0;
-    else if (record_valid && record_ready)
-      core_seq <= record.seq;
-  end
-
   // Decoder, event aligner and switch
   logic [SLOTS-1:0]          ev_valid;
   logic [SLOTS-1:0]          ev_ready;
@@ -314,16 +304,16 @@ module readout_top
   logic [SLOTS-1:0]  slot_skip_pulse;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : engine
-    // Give each slot its own registered copy of the local sequence number, which only ages events. Each copy is
-    // cleared by its slot's own reset, which keeps the copies apart in synthesis, and holds the value it would
-    // have had without the clear, because core_seq is zero in the same cycles.
+    // Give each slot its own copy of the local sequence number, loaded from the records the aligner takes, which
+    // the slot registers into its age test. Each copy is cleared by its slot's own reset, which keeps the copies
+    // apart in synthesis and releases in the same cycle as the aligner's.
     logic [15:0] now_seq;
 
     always_ff @(posedge core_clk) begin
       if (core_rst_unit[LINKS + slot])
         now_seq <= '0;
-      else
-        now_seq <= core_seq;
+      else if (record_valid && record_ready)
+        now_seq <= record.seq;
     end
 
     engine_slot slot_engine (

@@ -293,6 +293,10 @@ int main(int argc, char** argv) {
                         (unsigned long long)want);
     };
 
+    // Space the close times of neighbouring events wider than the insert
+    // limit, so an SP tested against the previous event's close time is seen.
+    auto close_of = [](size_t event) -> uint64_t { return (event * 97) & 0xFFFF; };
+
     auto drive_core = [&]() {
         slot->ev_valid = 0;
         slot->sp_valid = 0;
@@ -303,7 +307,7 @@ int main(int argc, char** argv) {
             for (const Sp& sp : event.sps) ++counts[sp.chip];
             uint64_t chip_count = 0;
             for (int chip = 7; chip >= 0; --chip) chip_count = (chip_count << 6) | counts[chip];
-            uint64_t close = (next_event * 3) & 0xFFFF;
+            uint64_t close = close_of(next_event);
             pack(slot->ev.data(), 16 + 12 + 4 + 1 + 1 + 2 + 16 + 48 + 72,
                  {{16, next_event & 0xFFFF}, {12, next_event % 3564}, {4, next_event & 15}, {1, 0},
                   {1, next_event % 7 == 0}, {2, next_event & 1}, {16, close}, {48, chip_count}, {72, 0}});
@@ -313,9 +317,23 @@ int main(int argc, char** argv) {
             const Sp& sp = events[feeding].sps[next_sp];
             slot->sp = (sp.chip << 22) | (sp.column << 15) | (sp.row << 9) | (sp.hitmap << 1) | sp.isolated;
             slot->sp_valid = !stalls || random() % 3 != 0;
-            uint64_t close = (feeding * 3) & 0xFFFF;
-            slot->now_seq = uint16_t(close + (events[feeding].aged ? 100 : next_sp % 40));
         }
+    };
+
+    // The slot applies now_seq to the SPs it takes in the next cycle, so the
+    // sequence number is set after this cycle's handshakes for the SP that
+    // will be offered next.
+    auto drive_seq = [&](bool ev_fire, bool sp_fire) {
+        size_t offered = feeding, index = next_sp;
+        if (ev_fire) {
+            offered = next_event;
+            index = 0;
+            if (events[offered].sps.empty()) offered = count;
+        }
+        if (sp_fire && offered < count && ++index == events[offered].sps.size()) offered = count;
+        if (offered == count) return;
+        uint64_t close = close_of(offered);
+        slot->now_seq = uint16_t(close + (events[offered].aged ? 100 : index % 40));
     };
 
     auto drive_tx = [&]() {
@@ -380,6 +398,7 @@ int main(int argc, char** argv) {
                     ++summaries_written;
                 }
                 evict_pulses += slot->evict_pulse;
+                if (!slot->rst_core) drive_seq(ev_fire, sp_fire);
                 slot->clk_core = 1;
                 slot->eval();
                 ++core_cycle;
@@ -434,7 +453,7 @@ int main(int argc, char** argv) {
                 } else if (!slot->rst_tx && slot->sum_valid) {
                     uint32_t words[2] = {uint32_t(slot->summary), uint32_t(slot->summary >> 32)};
                     const Event& event = events[reading];
-                    uint64_t close = (reading * 3) & 0xFFFF;
+                    uint64_t close = close_of(reading);
                     bool evicted = false;
                     for (uint32_t word : event.clusters) evicted = evicted || ((word & 9) == 1);
                     size_t want_count = event.aged ? 0 : event.clusters.size();
