@@ -65,7 +65,7 @@ module counter_bank #(
   typedef logic [(1 << ADDRESS_BITS)-1:0][ENTRY_BITS-1:0] entry_map_t;
   typedef logic [(1 << ENTRY_BITS)-1:0][PENDING_BITS-1:0] mask_map_t;
   typedef logic [(1 << ENTRY_BITS)-1:0] flag_map_t;
-  typedef logic [(1 << SEQUENCE_BITS)-1:0][SEQUENCE_BITS-1:0] position_map_t;
+  typedef logic [(1 << (SEQUENCE_BITS - 2))-1:0][4*SEQUENCE_BITS-1:0] position_map_t;
 
   // Number the used counters
   function automatic counter_map_t counter_map();
@@ -122,12 +122,13 @@ module counter_bank #(
     return {state[6:0], state[7] ^ state[5] ^ state[4] ^ state[3] ^ (state[6:0] == '0)};
   endfunction
 
+  // Place four positions in a word, by the state's two low bits
   function automatic position_map_t position_map();
     position_map_t           map;
     logic [SEQUENCE_BITS-1:0] state;
     state = '0;
     for (int position = 0; position < (1 << SEQUENCE_BITS); position++) begin
-      map[state] = SEQUENCE_BITS'(position);
+      map[state[SEQUENCE_BITS-1:2]][SEQUENCE_BITS * state[1:0] +: SEQUENCE_BITS] = SEQUENCE_BITS'(position);
       state = advance(state);
     end
     return map;
@@ -184,6 +185,8 @@ module counter_bank #(
   operation_t              convert_operation;
   logic [ENTRY_BITS-1:0]   convert_entry;
   logic [PENDING_BITS-1:0] convert_pending;
+  logic [4*SEQUENCE_BITS-1:0] convert_word;
+  logic [1:0]              convert_quarter;
   logic [SEQUENCE_BITS-1:0] convert_position;
   logic                    convert_written;
   logic [PENDING_BITS-1:0] convert_mask;
@@ -446,17 +449,22 @@ module counter_bank #(
   // Look up the position of a sequence state
   // The table is read from the selected sum without a register in between,
   // so the RAM read stays two stages ahead of the add and the forwarding
-  // below needs no fourth result.
+  // below needs no fourth result. It holds four positions to a word, so
+  // synthesis takes the 36-bit form of the block, the one form whose
+  // initial contents the netlist testbench's DP16KD model loads.
   (* ram_style = "block" *)
-  logic [SEQUENCE_BITS-1:0] positions [1 << SEQUENCE_BITS];
+  logic [4*SEQUENCE_BITS-1:0] positions [1 << (SEQUENCE_BITS - 2)];
 
   initial
-    for (int state = 0; state < (1 << SEQUENCE_BITS); state++)
-      positions[state] = POSITION_OF[state];
+    for (int word = 0; word < (1 << (SEQUENCE_BITS - 2)); word++)
+      positions[word] = POSITION_OF[word];
 
   always_ff @(posedge clk) begin
-    convert_position <= positions[fetch_pending[SEQUENCE_BITS-1:0]];
+    convert_word <= positions[fetch_pending[SEQUENCE_BITS-1:2]];
+    convert_quarter <= fetch_pending[1:0];
   end
+
+  assign convert_position = convert_word[SEQUENCE_BITS * convert_quarter +: SEQUENCE_BITS];
 
   // Take the entry from the three results still on their way into the RAM,
   // matched a cycle ahead, and choose it by one-hot selects to keep the
