@@ -305,6 +305,74 @@ What failed or was not checked:
   grows by 64 COMB and 267 flip-flops. No full run was made with these
   changes in this record.
 
+## Registered event age test
+
+In the twelfth full run the worst core path of three seeds was a slot's
+event age test: the slot's copy of the sequence number, a subtraction from
+the event's close time, a compare with `insert_limit`, then `skip` into the
+write pointers of both SP queues. Out of context the same path set the
+core figure of every seed at 02cb31f (seed 3):
+
+```
+Info:   clk-to-q  0.40  0.40 Source current_TRELLIS_FF_Q_8.Q
+Info:    routing  1.63  6.53 Net sp_valid_LUT4_C_Z[3] (61,68) -> (58,45)
+Info:    routing  0.85  7.56 Net engine_queue.write (58,45) -> (55,45)
+Info:      setup  0.00  8.55 Source engine_queue.write_pointer_TRELLIS_FF_Q_9.DI
+Info: 3.03 ns logic, 5.52 ns routing
+```
+
+The slot now computes the test a cycle ahead from the next values of its
+inputs and keeps the result in the `skip` flip-flop. The top level loads
+each slot's `now_seq` copy from the records that the aligner takes, so it
+equals the local sequence number of the current cycle, which is the next
+value of the copy that the test used before. The next close time is the
+descriptor's when an event is taken and the current event's otherwise, and
+both ages are compared in parallel so that the take only selects between
+two finished results. The sticky skip of an event is folded into the same
+register. Every SP is therefore tested against exactly the age it had
+before, and only a write of `INSERT_LIMIT` reaches the test one core cycle
+later, which no case can see because the registers are written before the
+links start.
+
+Seeds 1 to 3 in MHz against 115 (core) and 200 (tx), both states placed
+with the synthesis and nextpnr commands of `make engine-ooc` (the matrix
+engine alone was not placed again):
+
+| State | core | tx | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|
+| before, 02cb31f | 124.63, 129.79, 116.95 | 181.36, 187.48, 164.20 | 4,014 | 2,658 |
+| after, f9dec02 | 136.54, 131.93, 125.87 | 170.36, 184.74, 144.61 | 4,044 | 2,659 |
+
+The age test has left every seed's list. The core figure is now set by the
+matrix engine's label-merge step, into its own registers on seeds 1 and 3
+and into the slot's operation register on seed 2, with 5.5 to 6.1 ns of
+routing.
+
+The unit bench drives `now_seq` one cycle ahead of the SP that it applies
+to, and the close times of neighbouring events are now 97 ticks apart, more
+than the bench's limit of 50. A slot that registers the test from the
+current event's close time alone fails 13 of 14 directed and 2,998 of 3,000
+random events with this bench, and passes every event with close times 3
+ticks apart, as the bench had them. `make engine-test` passes 34,324
+checks, `make tb-test` passes with all 41 image cases at
+5c192d1 with the change, `matrix_overflow`, `discarded_sps`,
+`low_deadline`, `long_baseline` and `baseline` pass again at 02cb31f, and `make synth` finds every slot's
+`now_seq` copy in its own 16 flip-flops.
+
+What failed or was not checked:
+
+* The tx side misses 200 MHz on every seed in both states. Seeds 1 and 3
+  lost 11 and 20 MHz with the new placement, on the decode of the cluster
+  FIFO's synchronized write pointer (seven LUT levels), which this change
+  does not touch. Seed 3 at 144.61 MHz is below the 150 MHz tx clock.
+* The before figures differ from those recorded for 925ecbd above (121.74,
+  132.33 and 125.93 MHz core), so the table compares two runs of this
+  round only.
+* No image case skips an SP: every `SLOT_SKIPPED` the model expects is 0.
+  The skip itself is checked only by the unit bench, whose aged events
+  skip every SP, so the sticky skip within a partly aged event is not
+  exercised.
+
 ## Open
 
 * The tx side misses 200 MHz on every seed (186.19 to 194.93 MHz at
