@@ -577,7 +577,9 @@ feedback, where a binary sum takes about nine logic cells of an adder. A
 the convert stage, and the add takes the difference of positions. The table
 is read from the selected sum without a register in between, and the RAM
 read sits in the same stage, so the three forwarded results still cover
-every write on its way into the RAM.
+every write on its way into the RAM. The table holds four positions to a
+word, so it takes the 36-bit form of the block, whose initial contents the
+netlist testbench's DP16KD model loads.
 
 The RAM holds stale entries after a reset, so each entry has a flag in
 flip-flops, cleared by the reset and set when the entry is first written
@@ -657,7 +659,7 @@ Timing unit                      134 LUT4, 62 carry cells                     ``
 Spy capture, SDRAM      2,800    1,669 COMB, 1,362 flip-flops, 2 DP16KD       ``runs/spy-ooc``
 Register bus                     2,633 COMB, 1,784 flip-flops, 2 DP16KD       ``runs/regs-ooc``
 Ethernet MAC                     2,171 COMB, 1,678 flip-flops, 4 DP16KD       ``runs/eth-ooc``
-Core registers          2,500    4,262 COMB, 3,156 flip-flops, 27 DP16KD,     ``runs/coreregs-ooc``
+Core registers          2,500    4,275 COMB, 3,156 flip-flops, 27 DP16KD,     ``runs/coreregs-ooc``
                                  with the monitor
 ======================  =======  ===========================================  =======================
 

@@ -2,9 +2,9 @@
 
 The core register block with its counter bank and monitor (`core_registers`)
 was placed and routed alone on the LFE5U-85F CABGA756, speed 8, at 115 MHz,
-a third above the 85.71 MHz core clock. The committed RTL (commit 98f236d)
-takes 4,262 COMB, 3,156 flip-flops, 55 LUT RAM write slices and 27 DP16KD,
-and meets the target on all three seeds, at 127.3 to 128.4 MHz. Sections
+a third above the 85.71 MHz core clock. The committed RTL (commit d54f55c)
+takes 4,275 COMB, 3,156 flip-flops, 55 LUT RAM write slices and 27 DP16KD,
+and meets the target on all three seeds, at 123.5 to 128.0 MHz. Sections
 Area and Area, second pass record how it came down from 7,420 COMB, and
 section Timing closure the runs that first closed it.
 
@@ -157,11 +157,12 @@ LUT RAM queues. Every TRELLIS_DPR16X4 packs into four COMB and a write slice.
 | 13 | 58f7bb3 | BXID queues in block RAM | 4,267 | 3,156 | 55 | 27 | 126.1 | 125.6 | 119.6 |
 | trial | none | cluster count queues in block RAM too | 3,913 | 3,204 | 7 | 35 | 109.6 | 116.9 | 105.8 |
 | 14 | 98f236d | bank address without the snapshot take | 4,262 | 3,156 | 55 | 27 | 127.3 | 128.4 | 128.2 |
+| 15 | d54f55c | position table four to a word | 4,275 | 3,156 | 55 | 27 | 128.0 | 125.0 | 123.5 |
 
 COMB, FF, RAMW and DP16KD are nextpnr's figures after placement, and the
 seeds give the routed core clock in MHz of `make coreregs-ooc`, run on seeds
-1 and 2, then 3. Synthesized with hierarchy, the counter bank of step 14
-takes 1,768 LUT4, 156 carry cells and 3 DP16KD, and the monitor 1,133 LUT4,
+1 and 2, then 3. Synthesized with hierarchy, the counter bank of step 15
+takes 1,783 LUT4, 156 carry cells and 3 DP16KD, and the monitor 1,133 LUT4,
 168 carry cells, 48 TRELLIS_DPR16X4 and 24 DP16KD.
 
 Of the bank's 118 counters, 95 take single steps, and each took a 9-bit slice
@@ -207,17 +208,28 @@ the access decode, chose between the update's BXID and the sweep's address
 on its way into the counting bank (9.13 ns in the trial, 1.65 ns of logic).
 A take issues nothing in its cycle, because it needs the sweep to be over, so
 the bank is now addressed from the held update without the take, and the RAM
-read of a take's cycle is never used (step 14). Every seed is now set by the
-bank's forwarded select and add into `read_data` (7.79 to 7.85 ns).
+read of a take's cycle is never used (step 14). Every seed was then set by
+the bank's forwarded select and add into `read_data` (7.79 to 7.85 ns).
 
-Lines from the seed 2 report of step 14:
+The position table first synthesized to a 9-bit read on port A with port B
+unused at 18 bits. The netlist model of the DP16KD used by `make gate-smoke`
+covers equal port widths only and loads initial contents only in the 36-bit
+form, so it stopped on that table. The table now holds four positions to a
+word, 64 words of 32 bits, which synthesis maps to the 36-bit form, and the
+word's quarter is chosen after the block by the state's two low bits, for 15
+LUT4 more (step 15). Seed 1 is set by the bank's add as before (7.81 ns),
+seed 2 by the monitor's SP step sum into `running_sps` (8.00 ns), and seed 3
+by the table's output through the quarter select into `update_pending`
+(8.10 ns).
+
+Lines from the seed 2 report of step 15:
 
 ```
 Info: 	              DP16KD:      27/    208    12%
 Info: 	          TRELLIS_FF:    3156/  83640     3%
-Info: 	        TRELLIS_COMB:    4262/  83640     5%
+Info: 	        TRELLIS_COMB:    4275/  83640     5%
 Info: 	        TRELLIS_RAMW:      55/  10455     0%
-Info: Max frequency for clock    'clk': 128.42 MHz (PASS at 115.00 MHz)
+Info: Max frequency for clock    'clk': 124.98 MHz (PASS at 115.00 MHz)
 ```
 
 `make coreregs-test` passes 14 cases of the register block's bench and 11 of
@@ -228,24 +240,28 @@ in copies of the block, each failing at least one bench: the sequence
 without its inserted zero state, one wrong position in the table, the RAM
 read left in the issue stage, the lane decoded from the wrong address bits,
 a slot's head taken on its neighbour's turn, the BXID read one entry past
-the head, and the count forward left out. A BXID written a cycle late passed
+the head, the count forward left out, and the table word's quarter taken
+from the wrong bits. A BXID written a cycle late passed
 every case until the new case was added, which then fails. The monitor bench
 with its rule against finishing an event in the cycle of its take removed
 stops on the new simulation check. The new case passes on the LUT RAM
 monitor of step 12. `make tb-test` passed 3 of 3 steps with all 41 image
-cases on clean builds of 4c08860, 58f7bb3 and 98f236d
+cases on clean builds of 4c08860, 58f7bb3, 98f236d and d54f55c
 (`TB_TOP_BUILD=tb-build-committed`, two jobs), and `spy_capture`,
 `matrix_overflow`, `held_fifo_drop` and `baseline` passed on 7b5e699.
 
-The table's contents were read back from the synthesized netlist of step 14
-(`counters.positions.0.0`, `INITVAL_00` to `INITVAL_3F`), taking each 18-bit
-line from its 20-bit slot and two 9-bit words to a line, low word first, with
-the state on `ADA10` to `ADA3`: all 256 words equal the sequence's positions,
-and an expectation built from taps 7, 6, 5 and 4 instead mismatches all 256.
-The netlist model of the DP16KD used by `make gate-smoke` covers equal port
-widths only and loads initial contents only in the 36-bit form, and the table
-is a 9-bit read on port A with port B unused at 18 bits, so that model stops
-on it. No netlist simulation of the table was made.
+The table's contents were read back from the synthesized netlist
+(`counters.positions.0.0`, `INITVAL_00` to `INITVAL_3F`). In the 9-bit form
+of step 14, taking each 18-bit line from its 20-bit slot and two 9-bit words
+to a line, low word first, with the state on `ADA10` to `ADA3`, all 256 words
+equal the sequence's positions, and an expectation built from taps 7, 6, 5
+and 4 instead mismatches all 256. In the 36-bit form of step 15, read as the
+netlist model loads it (two 18-bit lines to a word, port A's outputs low)
+through the block's output pins into `convert_word`, with the word address on
+`ADB10` to `ADB5`, all 256 positions match. A replica of the table,
+synthesized alone, reads all 256 positions correctly in Verilator with that
+model in the 36-bit form and stops it in the 9-bit form. `make gate-smoke`
+itself was not run.
 
 ## Checks
 
