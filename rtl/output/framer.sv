@@ -208,12 +208,15 @@ module framer
     low <= claimed < 6'(IDLE_LOW);
   end
 
+  // The reset is left out of the claim, because every register that a claim
+  // changes is cleared in the same cycle, and the space flag is low from the
+  // next one
   always_comb begin
     group = '{SYM_IDLE, SYM_IDLE, SYM_IDLE, SYM_IDLE};
     group_size = '0;
     word_pop = 1'b0;
     start_pop = 1'b0;
-    if (!rst && space) begin
+    if (space) begin
       if (in_frame) begin
         group = '{{1'b0, word_head[31:24]}, {1'b0, word_head[23:16]},
                   {1'b0, word_head[15:8]}, {1'b0, word_head[7:0]}};
