@@ -250,6 +250,18 @@ an export of that commit and has no record of its own in ``runs/``.
        gives 199.5 M words/s out of 210 with 3.89 µs at most. At e3c6a8f the
        generated events fell behind and every event went wrong 32,768 BX
        after the join (``runs/rate-run``).
+   * - EE rate runs
+     - The EE spacing and SP rate up to which the aligner keeps up with its
+       links, with no drop and every event within 8 µs.
+     - release
+     - ``casegen`` and ``tb_top`` by hand on ``ee_every_3bx_rate60``,
+       ``ee_every_bx_rate5`` and ``ee_every_3bx_rate40_long`` of
+       ``tests/cases/release``
+     - known miss at 02cb31f. One EE every 2.75 BX on every link holds at 30%
+       of the SP rate and one every 5.5 BX at 60%. One every 2.75 BX at 60%
+       and one every 1.37 BX at 5% fail, with all four links dropped as
+       stalled, because a backlogged link is read once every 3.8 to 3.9 core
+       cycles when its words are EEs (``runs/ee-rate``).
 
 Each check below was seen to fail on a bad input:
 
@@ -307,6 +319,8 @@ Four-state run              a copy of the RTL without the reset of the request s
                             before 6aa99c7 (``runs/four-state``)
 Long rate runs              a case that ended 768 BX after its last BX reset, whose flywheel
                             epoch start fell into the counter read (``runs/rate-run``)
+EE rate runs                the two release cases above the limit, which fail with four
+                            stall drops that the model does not have (``runs/ee-rate``)
 ==========================  ==================================================================
 
 No failing input is recorded for lint, synthesis, the model efficiency run or
@@ -659,6 +673,21 @@ word at the pins, against 8 µs.
      -
      - passes at 0fe4c7e, 6,597 checks. It failed at c0a731e with 1,572
        failed checks from event 3,265 on.
+   * - ``ee_every_3bx_rate30``
+     - One EE every 2.75 BX on every link at 30% of the SP rate, the densest
+       EEs with which the receiver FIFOs stay level
+     -
+     - passes at 02cb31f, 7,436 checks, 2.16 µs, at most 49 words in a
+       receiver FIFO (``runs/ee-rate``). The same EEs at 60% fail.
+   * - ``ee_every_6bx_rate60``
+     - One EE every 5.5 BX on every link at 60% of the SP rate
+     -
+     - passes at 02cb31f, 7,436 checks, 2.19 µs (``runs/ee-rate``)
+   * - ``ee_every_12bx_full_rate``
+     - One EE every 11 BX on every link at the full SP rate, about as many as
+       the link has word slots for
+     -
+     - passes at 02cb31f, 7,289 checks, 2.39 µs (``runs/ee-rate``)
 
 Register access in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
