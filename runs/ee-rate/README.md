@@ -126,7 +126,9 @@ that still send an EE every 2.75 BX.
 ## Cases
 
 `ee_every_3bx_rate30`, `ee_every_6bx_rate60` and `ee_every_12bx_full_rate`
-are in `tests/cases/top` and run in CI. `ee_every_3bx_rate60` and
+are in `tests/cases/top` and run in CI. On an export of aa94ef2, which
+changes the framer, the engine slot and the counter bank, they give the same
+checks and latencies. `ee_every_3bx_rate60` and
 `ee_every_bx_rate5` fail and are in `tests/cases/release`, where CI does not
 run them. They are known misses. `ee_every_3bx_rate40_long` passes, but it
 runs for 45 s and shows a rising backlog, so it is in `tests/cases/release`
