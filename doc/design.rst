@@ -949,16 +949,16 @@ close time:
 Term                                                  Time
 ====================================================  ========
 Limit                                                 8.00 µs
-Receiver stage before the close time                  0.21 µs
+Receiver stage before the close time                  0.24 µs
 Rounding of the close time                            0.025 µs
 Sequence number synchronized into tx                  0.05 µs
 Encoder to frame packer                               0.05 µs
 Frame fill                                            0.35 µs
 Link transmit                                         0.16 µs
-Left for the encoder decision                         7.155 µs
+Left for the encoder decision                         7.125 µs
 ====================================================  ========
 
-The default ``DEADLINE`` is floor(7.155 µs / 25 ns) = 286 ticks.
+The default ``DEADLINE`` is floor(7.125 µs / 25 ns) = 285 ticks.
 
 The frame fill term assumes a link that receives an event every 50 ns. Before
 a pause, the frame that holds an event's last word is completed by fill words
@@ -974,7 +974,7 @@ The insert limit is used by each slot, which stops inserting SPs into an
 event once its age exceeds it. It must leave time for the slot to finish a
 busy event (0.67 µs), to cross to the encoder (0.09 µs) and to send about 50
 words (0.2 µs), about 1 µs = 40 ticks in all. The default
-``INSERT_LIMIT`` is 286 - 40 = 246 ticks (6.15 µs).
+``INSERT_LIMIT`` is 285 - 40 = 245 ticks (6.125 µs).
 
 Link drop detection
 -------------------

@@ -331,7 +331,7 @@ changes did not touch were also entered when the bit-exact model found them.
      - model unit tests ``late_order_not_lost``, ``sp_beyond_reset_kept``
        (planted faults caught)
    * - R11
-     - An event is cut at an age of 286 ticks, its last word enters a frame,
+     - An event is cut at an age of 285 ticks, its last word enters a frame,
        and then no word follows because the bunch clock stops. The frame is
        completed by fill words only after 0.4 µs without a word, against the
        0.35 µs frame fill term of the ``DEADLINE`` budget, and takes 0.08 µs
@@ -339,7 +339,7 @@ changes did not touch were also entered when the bit-exact model found them.
      - Medium
      - The encoder cuts events 8 ticks short of ``DEADLINE``, which covers
        the worst fill wait of 0.547 µs (Design document, section Truncation
-       thresholds). The default stays 286 ticks.
+       thresholds). The default is 285 ticks.
      - model test ``test_encoder``, top-level case ``fill_after_cut``
 
 Review of the BX reset flywheel

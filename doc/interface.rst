@@ -759,7 +759,7 @@ Address              Name              Access  Reset         Domain    Meaning
 0x0201               FLIP              RW      0             core      Bit ``c`` mirrors board chip ``c``
 0x0202               STALL_LIMIT       RW      160           core      BX without an EE before a live link
                                                                        is dropped as stalled
-0x0203               INSERT_LIMIT      RW      246           core      Event age in 25 ns ticks after which
+0x0203               INSERT_LIMIT      RW      245           core      Event age in 25 ns ticks after which
                                                                        a slot inserts no more SPs
 0x0204               SP_EMPTY          RW      0             core      SPs with a zero hitmap
 0x0205               SP_OVERFLOW       RW      0             core      SPs lost to a full sort slot or chip
@@ -820,7 +820,7 @@ Encoder and output links (tx domain). Output link ``m`` is 0 or 1:
 ===================  ================  ======  ============  ========  ======================================
 Address              Name              Access  Reset         Domain    Meaning
 ===================  ================  ======  ============  ========  ======================================
-0x0400               DEADLINE          RW      286           tx        Event age in 25 ns ticks by which the
+0x0400               DEADLINE          RW      285           tx        Event age in 25 ns ticks by which the
                                                                        encoder must have passed the last word,
                                                                        8 ticks of which are kept for fill words
 0x0401               TRUNCATED_EVENTS  RW      0             tx        Events sent with the truncated flag

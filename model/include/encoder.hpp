@@ -11,11 +11,11 @@
 
 namespace readout {
 
-constexpr int DEFAULT_DEADLINE = 286;
+constexpr int DEFAULT_DEADLINE = 285;
 
 // The cut leaves this many ticks of the deadline to the worst fill wait of the event's last frame
 constexpr int FILL_CUT_TICKS = 8;
-constexpr int DEFAULT_INSERT_LIMIT = 246;
+constexpr int DEFAULT_INSERT_LIMIT = 245;
 
 // Clusters that may follow the header, from the age in ticks, the cluster
 // count and the words already waiting for the link. The deadline is cut

@@ -345,7 +345,7 @@ module core_registers
     if (rst) begin
       flip <= '0;
       stall_limit <= 16'(STALL_BX);
-      insert_limit <= 16'd246;
+      insert_limit <= 16'd245;
     end else if (stage_valid && stage_write && core_page) begin
       if (index == 8'h01)
         flip <= stage_wdata[CHIPS-1:0];

@@ -3,10 +3,10 @@
 module output_encoder
   import readout_pkg::*;
 #(
-  // 8 us less the receiver stage (0.21 us), close time rounding (25 ns), the
+  // 8 us less the receiver stage (0.24 us), close time rounding (25 ns), the
   // sequence synchronizer (50 ns), the way to the framer (50 ns), frame fill
-  // (0.35 us) and the transmitter (0.16 us) leaves 7.155 us, or 286 ticks.
-  parameter logic [15:0] DEADLINE_DEFAULT = 16'd286,
+  // (0.35 us) and the transmitter (0.16 us) leaves 7.125 us, or 285 ticks.
+  parameter logic [15:0] DEADLINE_DEFAULT = 16'd285,
   // A frame that fill words complete leaves up to 0.55 us after its last
   // event word instead of 0.35 us, so the cut stops 8 ticks short of the
   // deadline.

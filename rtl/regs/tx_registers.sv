@@ -4,7 +4,7 @@ module tx_registers
   import regs_pkg::*;
   import readout_pkg::OUT_LINKS;
 #(
-  parameter logic [15:0] DEADLINE_RESET = 16'd286
+  parameter logic [15:0] DEADLINE_RESET = 16'd285
 ) (
   input  logic                      clk,
   input  logic                      rst,

@@ -1008,7 +1008,7 @@
     if (ok) begin
       expect_record("reads after the bunch clock returned", results[0], OK, 1, 32'd1);
       expect_record("reads after the bunch clock returned", results[1], OK, 1, 32'd160);
-      expect_record("reads after the bunch clock returned", results[2], OK, 1, 32'd286);
+      expect_record("reads after the bunch clock returned", results[2], OK, 1, 32'(DEFAULT_DEADLINE));
       expect_record("reads after the bunch clock returned", results[3], OK, 1, 32'h7, 32'h7);
     end
   endtask

@@ -15,8 +15,8 @@ module tb_top;
   localparam int OUT_LINKS = 2;
   localparam int TX_LANES = 7;
   localparam int DEFAULT_STALL_LIMIT = 160;
-  localparam int DEFAULT_INSERT_LIMIT = 246;
-  localparam int DEFAULT_DEADLINE = 286;
+  localparam int DEFAULT_INSERT_LIMIT = 245;
+  localparam int DEFAULT_DEADLINE = 285;
   localparam logic [9:0] EE_LEAD_NEGATIVE = 10'h0F5;
   localparam logic [9:0] EE_LEAD_POSITIVE = 10'h30A;
 

@@ -409,7 +409,7 @@ module core_registers_tb;
     reset_with_access(1'b0, 'h0202, '0, status, value);
     if (status != STATUS_OK || value != 32'd160) fail($sformatf("STALL_LIMIT %0d status %0d", value, status));
     reset_with_access(1'b0, 'h0203, '0, status, value);
-    if (status != STATUS_OK || value != 32'd246) fail($sformatf("INSERT_LIMIT %0d status %0d", value, status));
+    if (status != STATUS_OK || value != 32'd245) fail($sformatf("INSERT_LIMIT %0d status %0d", value, status));
     reset_with_access(1'b0, 'h0211, '0, status, value);
     if (status != STATUS_OK || value != 32'd0) fail($sformatf("DISPARITY_ERRORS %0d status %0d", value, status));
     reset_with_access(1'b1, 'h0284, 32'd77, status, value);
@@ -424,7 +424,7 @@ module core_registers_tb;
     start("reset values");
     reset_with_access(1'b0, 'h0200, '0, status, value);
     if (status != STATUS_OK || value != 32'(link_state)) fail($sformatf("LINK_STATE 0x%08X", value));
-    if (flip != '0 || stall_limit != 16'd160 || insert_limit != 16'd246)
+    if (flip != '0 || stall_limit != 16'd160 || insert_limit != 16'd245)
       fail($sformatf("outputs after reset: flip %02X stall %0d insert %0d", flip, stall_limit, insert_limit));
     for (int i = 0; i < 256; i++) begin
       if (bank_index(i)) check_counter(i);

@@ -466,7 +466,7 @@ module output_tb;
     run_events(400, 0, 4);
     run_events(400, 0, 0);
     report_links("light traffic", 0);
-    check(deadline == 16'd286, "deadline register resets to 286 ticks");
+    check(deadline == 16'd285, "deadline register resets to 285 ticks");
 
     $display("case overload at eight clusters an event");
     run_events(400, 8, 8);
@@ -486,7 +486,7 @@ module output_tb;
     $display("case recovery at the default deadline");
     @(posedge tx_sclk);
     deadline_write <= 1;
-    deadline_value <= 16'd286;
+    deadline_value <= 16'd285;
     @(posedge tx_sclk);
     deadline_write <= 0;
     run_events(400, 0, 4);

@@ -84,10 +84,10 @@ You can change the receiver and sequence-number latencies on the
 
 The defaults follow the Design document, section Truncation thresholds. Of the
 8 µs from the last EE at the pins to the last word at the pins, the receiver
-takes 0.21 µs before the close, the rounding of the close time 0.025 µs, the
+takes 0.24 µs before the close, the rounding of the close time 0.025 µs, the
 sequence number into tx 0.05 µs, the encoder to the frame packer 0.05 µs, the
 frame fill 0.35 µs (seven one-word events, 50 ns apart) and the link transmit
-0.16 µs. That leaves 7.155 µs, so `DEADLINE` is 286 ticks of 25 ns. A link
+0.16 µs. That leaves 7.125 µs, so `DEADLINE` is 285 ticks of 25 ns. A link
 sends at least 2.54 words per tick, and the encoder allows
 
 ```
@@ -96,7 +96,7 @@ FSIZE = min(n, max(0, floor(5 (DEADLINE - a) / 2) - B - 1))
 
 for an event of age `a` ticks, `n` clusters and `B` words already waiting. The
 slot needs about 1 µs to finish a busy event, cross to the encoder and send
-about 50 words, so `INSERT_LIMIT` is 286 - 40 = 246 ticks.
+about 50 words, so `INSERT_LIMIT` is 285 - 40 = 245 ticks.
 
 ## Stimulus file
 
@@ -197,6 +197,7 @@ A case in `tests/cases/top/` is a short text file. Comment lines describe it.
 | `fault KIND LINK LANE TIME_NS [DURATION_NS]` | Symbol fault |
 | `reset DOMAIN ASSERT_NS RELEASE_NS` | Soft reset of one domain |
 | `stall LINK FROM TO` | The front end of `LINK` sends no EE from BX `FROM` to BX `TO` |
+| `ee_interval N` | Longest gap between EEs in BX. The links send words in groups of three about every 2.75 BX, so the gaps come out near whole multiples of that (`runs/ee-rate`). |
 | `track CHIP BX`, `across CHIP BX` | A 32-pixel track or a four-pixel row over three SP columns |
 | `band CHIP BX MISSING` | The chip's pixels of that BX are replaced by 32 full SPs, 2 SP rows by 16 SP columns, less the `MISSING` (0 to 7) lowest hitmap bits of the first SP. Its SPs are sent in column order, so each touches the ones before it. |
 | `isolated_hitmaps CHIP BX FIRST` | The chip's pixels of that BX are replaced by 32 isolated SPs with the hitmaps `FIRST`, `FIRST + 1`, ... (hexadecimal, zero skipped) |
