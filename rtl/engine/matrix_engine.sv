@@ -87,7 +87,7 @@ module matrix_engine #(
   function automatic logic [LABELS-1:0] lowest(input logic [LABELS-1:0] bits);
     lowest = '0;
     for (int index = LABELS - 1; index >= 0; index--)
-      if (bits[index]) lowest = LABELS'(1) << index;
+      if (bits[index]) lowest = LABELS'(1'b1) << index;
   endfunction
 
   function automatic logic [3:0] ones(input logic [3:0] bits);
