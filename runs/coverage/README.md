@@ -179,3 +179,19 @@ ended with `$fatal` and wrote no data (`coverage_run: case fc_flywheel_off
 wrote no coverage data`), and `coverage_report.py` stops on a line that it
 cannot parse (`unparsed line XX:garbage`) and on a listed RTL file that does
 not exist.
+
+## Rerun at 85fd4b0
+
+`make coverage COVERAGE_JOBS=4` on an export of commit 85fd4b0, with the
+register stages between units, the three EE rate cases and the new counter
+bank, gave 95.1% of 5,262 lines against 90%, 94.6% without the generated
+tables, over 44 image cases, and exited 0. The files below 90% are the
+counter bank (57.9%, most of the drop from its de Bruijn counter functions,
+which carry no line point when called), the core register block (73.0%), the
+bx register block (87.9%) and the register request block (89.1%).
+
+```
+total                                      5262   5005     95.1%
+total without generated tables             4743   4487     94.6%
+coverage_report: total 95.1% against 90%: met
+```

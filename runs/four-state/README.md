@@ -123,3 +123,9 @@ apply a domain reset alone, send a register access or join a link, so the
 datapath after a join is not covered. Within each domain the nets are sampled
 at the rising edge of its clock, so an unknown shorter than a clock period on
 an output pin can be missed between edges.
+
+## Rerun at 85fd4b0
+
+`make four-state four-state-selftest` on an export of commit 85fd4b0 passed
+with 127,264 checks and none failed, and the self-test still reported the
+planted unknown on `request_valid` (2,949 failures).
