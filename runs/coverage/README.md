@@ -186,8 +186,8 @@ not exist.
 register stages between units, the three EE rate cases and the new counter
 bank, gave 95.1% of 5,262 lines against 90%, 94.6% without the generated
 tables, over 44 image cases, and exited 0. The files below 90% are the
-counter bank (57.9%, most of the drop from its de Bruijn counter functions,
-which carry no line point when called), the core register block (73.0%), the
+counter bank (57.9%, with the new de Bruijn counters, not examined line by
+line), the core register block (73.0%), the
 bx register block (87.9%) and the register request block (89.1%).
 
 ```
