@@ -95,6 +95,13 @@ DP16KD (`mismatch at word 1: got 0`). The engine slot's own netlist fails all
 random events, once the block RAM model is added. The image netlist then
 passes.
 
+## Rerun at 85fd4b0
+
+`make gate-smoke` on an export of commit 85fd4b0, with the register stages
+between units, passed: the baseline case gave 2,385 checks and none failed on
+the RTL and on the synthesized netlist alike, and the same event counts at
+every progress line of the two logs.
+
 ## Not checked
 
 Only `baseline` is run by the target. The Ethernet and SDRAM paths are not
