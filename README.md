@@ -104,7 +104,7 @@ only this README and the run records.
 | The routed complete image packs into a bitstream | seed 1 of every full run, although core and tx are not met on it | `runs/full-pnr-12` to `-14` |
 | Line coverage, 90% | 95.1% of 5,262 RTL lines over 44 image cases, 94.6% without the generated tables, at 85fd4b0 | `runs/coverage` |
 | Four-state run after reset | 127,264 checks, no unknown control output or pin, at 85fd4b0 | `runs/four-state` |
-| Smoke test on the synthesized netlist | the baseline case passes with the same figures as the RTL (run before the register stages of this round) | `runs/gate-smoke` |
+| Smoke test on the synthesized netlist | the baseline case passes with the same figures as the RTL, at 85fd4b0 | `runs/gate-smoke` |
 | Planted bugs caught | 8 of 8 active faults, one in the pin constraints and three in the spy, Ethernet and register bus units | `make planted` |
 | Units alone a third above their clocks | receiver 207.3 to 224.8 MHz (200), engine slot core side 125.9 to 136.5 (115), core registers 123.5 to 128.0 (115), register bus 166.8 to 179.0 (166), Ethernet MAC 179.0 to 185.4 (166), spy and SDRAM 191.4 to 194.0 (177), encoder 200.1 to 203.0 (200), transmitter 244.3 and 245.9 (200) | `runs/link-ooc`, `engine-ooc`, `coreregs-ooc`, `regs-ooc`, `eth-ooc`, `spy-ooc` |
 
