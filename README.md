@@ -114,11 +114,11 @@ Every miss, failing test and unbuilt part is in this one list.
 
 | # | Issue | Best figure and cause |
 |---|---|---|
-| 1 | Core clock of the complete image, 85.71 MHz | Met on seed 4 of `runs/full-pnr-14` (88.68 MHz) and on seeds 2 and 3 of `runs/full-pnr-13` (90.51, 87.24), but not on the committed seed 1 (85.36 MHz, 0.4% short, in `runs/full-pnr-14`; 83.82 in `-13`), so the release bar of the committed seed is not met. From 73.7 to 79.6 MHz in `runs/full-pnr-11`, the register stages between units (`runs/full-pnr-12`) removed the routes across the die into the core register block and between receivers and trackers. The image fills 96% of the logic cells, and the paths left are two to four LUTs inside one unit whose cells the placer spreads (a slot's input stage, output pairing or queue read, the switch's descriptor into a slot). Earlier attempts: unit pipelining, area cuts, register copies kept apart, floorplan regions (which do not legalise above about 74%). |
-| 2 | tx clock of the complete image, 150 MHz | 149.77 MHz on seed 3 of `runs/full-pnr-14` (0.24 MHz short), 127.89 to 149.77 over its seeds 1, 3 and 4, from 100.1 to 109.3 in `runs/full-pnr-11`. The tx register block, the slot-to-encoder link (now on credits), the framer's reset and the reorder's two-stage head search are off the list; the worst path left is the reorder's head registers into its oldest-head search, 2 ns of cells and 5 to 6 ns of routing inside the reorder at 96% of the logic cells. |
+| 1 | Core clock of the complete image, 85.71 MHz | Met on seeds 2 and 4 of `runs/full-pnr-14` (86.20, 88.68 MHz) and on seeds 2 and 3 of `runs/full-pnr-13` (90.51, 87.24), but not on the committed seed 1 (85.36 MHz, 0.4% short, in `runs/full-pnr-14`; 83.82 in `-13`), so the release bar of the committed seed is not met. From 73.7 to 79.6 MHz in `runs/full-pnr-11`, the register stages between units (`runs/full-pnr-12`) removed the routes across the die into the core register block and between receivers and trackers. The image fills 96% of the logic cells, and the paths left are two to four LUTs inside one unit whose cells the placer spreads (a slot's input stage, output pairing or queue read, the switch's descriptor into a slot). Earlier attempts: unit pipelining, area cuts, register copies kept apart, floorplan regions (which do not legalise above about 74%). |
+| 2 | tx clock of the complete image, 150 MHz | 149.77 MHz on seed 3 of `runs/full-pnr-14` (0.24 MHz short), 127.89 to 149.77 over its four seeds, from 100.1 to 109.3 in `runs/full-pnr-11`. The tx register block, the slot-to-encoder link (now on credits), the framer's reset and the reorder's two-stage head search are off the list; the worst path left is the reorder's head registers into its oldest-head search, 2 ns of cells and 5 to 6 ns of routing inside the reorder at 96% of the logic cells. |
 | 3 | Units alone a third above their clocks | aligner with switch against 115 MHz: 101.4 to 108.6 MHz (`runs/core-ooc`, runs AB to AF), limited by the switch's arbitration loop, a tracker's EE verdict and the record handshake into a tracker's join; engine slot tx side against 200 MHz: 144.6 to 194.9 MHz over the last trials (`runs/engine-ooc`), set by the cluster FIFO's block RAM clock-to-output of 4.26 ns, which only the DP16KD's own output register would clear |
 | 4 | Area against the plan | the image fills 96% of the logic cells. Aligner with switch about 21,200 COMB against 4,000 LUTs (`runs/core-ooc`), core registers with the monitor 4,275 COMB against 2,500 (`runs/coreregs-ooc`), Ethernet with the register bus about 4,900 against 2,500 (`runs/eth-ooc`, `runs/regs-ooc`); the register stages between units added about 6,000 flip-flops and 1,900 logic cells (`runs/full-pnr-12`) |
-| 5 | Ethernet clock of the complete image, 125 MHz | met on every seed of runs 11 to 13 and on seeds 3 and 4 of `runs/full-pnr-14` (133.19, 129.12 MHz), missed by 0.9 MHz on its seed 1 (124.08 MHz), on the MAC parser's `udp_length` into `room` (2.70 ns cells, 5.36 ns routing) |
+| 5 | Ethernet clock of the complete image, 125 MHz | met on every seed of runs 11 to 13 and on seeds 3 and 4 of `runs/full-pnr-14` (133.19, 129.12 MHz), missed by 0.9 MHz on its seeds 1 and 2 (124.08, 124.05 MHz), on the MAC parser's `udp_length` into `room` (2.70 ns cells, 5.36 ns routing) |
 | 6 | First cycle after a mid-traffic `SOFT_RESET` release | not reached for the bx, core, tx and sdram domains, because the bus spends 16 sdram cycles on the record after the release write, and about 0.5 µs in the other domains. The first cycle is reached after a PLL release instead (`register_no_bunch_clock` for bx, core and tx, `reset_sdram_first_cycle` for sdram); the tx probe of `register_no_bunch_clock` needs up to 21 of its 24 attempts, because the reads leave on host clock edges and the clock restart is held to the internal oscillator's phase |
 | 7 | Counters compared loosely or not at all | `SLOT_SPLITS` and `SLOT_LOST` are upper bounds and `SLOT_LOST` is only compared at 0; `MON_CLUSTERS`, the per-BX counts, `CODE_ERRORS`, `DISPARITY_ERRORS`, `ALIGN_ERRORS` and `SLOT_BUSY` have no model figure; `SP_WORDS` and `EE_WORDS` are accepted within the model's bounds, up to 24 words wide where a link joins or drops under traffic; no image case skips an SP for its age, so `SLOT_SKIPPED` is compared at 0 only and the skip is checked in the engine bench alone |
 | 8 | Aligner EE cost | An EE every 2.75 BX is sustained up to 30% of the SP rate and one every 5.5 BX at 60% and more, with every event bit-exact and within 2.9 µs (`runs/ee-rate`, cases `ee_every_3bx_rate30`, `ee_every_6bx_rate60`, `ee_every_12bx_full_rate`). An EE every 1.37 BX falls behind at any SP rate, and one every 2.75 BX from 40% of the rate, because the aligner takes a waiting EE in about 3.8 core cycles against 2.14 core cycles per BX; the stall limit then drops links that are still sending. The interface allows an EE every BX. `ee_every_3bx_rate60` and `ee_every_bx_rate5` fail and are kept in `tests/cases/release`, outside CI. |
