@@ -349,8 +349,9 @@ The eth side strips any number of preamble bytes up to the SFD and checks the
 frame while it passes: the CRC-32 by its residue, the destination, the ARP
 request fields and the IPv4 and UDP headers. The IPv4 header must have
 version 4 and five words, no fragment offset and no MF bit, and its checksum
-must add to 0xFFFF. The UDP checksum of a request is not checked, because the
-frame check already covers the datagram. The payload of a datagram for port
+must add to 0xFFFF. A non-zero UDP checksum of a request for port 50000 is
+checked over the pseudo header, the UDP header and the payload, as RFC 768
+defines it, and a zero one is accepted. The payload of a datagram for port
 50000 is written into a 4096-byte buffer (two DP16KD) from the first free
 byte while the frame is still arriving. The datagram is committed only when
 the frame check, the frame length and the IPv4 and UDP lengths are good, so
@@ -369,7 +370,9 @@ UDP to the board's IP and port 50000, payload   Request delivered   ``rx_frame_p
 The same, with too little buffer space or a     Dropped             ``rx_frame_pulse``,
 full queue                                                          ``rx_dropped_pulse``
 IPv4 to the board's IP with a bad header        Dropped             ``rx_error_pulse``
-checksum or lengths that do not fit the frame
+checksum or lengths that do not fit the frame,
+or UDP to port 50000 with a non-zero checksum
+that does not add up
 Any other frame to the board's MAC (other IP,   Ignored             ``rx_frame_pulse``
 port or protocol, fragment, IPv4 options)
 Broadcast not for the board's IP, or another    Ignored             none

@@ -462,7 +462,8 @@ Bits     Field       Meaning
 7        truncated   Clusters were cut to meet the 8 µs deadline
 6:3      missing     Bit ``l`` set when link ``l`` is not present in the event
 2        lost        An SP of this event was discarded (overflow, age, late order)
-1        evicted     A cluster of this event was emitted by matrix eviction
+1        evicted     A cluster of this event carries the evicted flag, also when
+                     truncation cut it
 0        epoch       First event of an epoch (BXID 0 after a BX reset)
 =======  ==========  ================================================================
 
@@ -478,7 +479,8 @@ Bits     Field       Meaning
 3        isolated    From the isolated resolver
 2        double      One of two clusters in one isolated SP
 1        edge        The cluster's SPs were stored in more than one matrix
-0        evicted     Emitted when its last matrix was evicted
+0        evicted     Its cluster lost stored SPs to a matrix eviction (emitted at
+                     the eviction or later)
 =======  ==========  ================================================================
 
 Coordinates are in the unflipped frame of the chip. The centroid of a cluster
@@ -768,9 +770,13 @@ Address              Name              Access  Reset         Domain    Meaning
 0x0207               EVENTS_CLOSED     RW      0             core      Events closed
 0x0208               EVENTS_NO_LINK    RW      0             core      Events closed with no link present
 0x0209               BACKSTOP_CLOSES   RW      0             core      Events closed by the age backstop
-0x0210 + 16 l        CODE_ERRORS       RW      0             core      Symbols with a code error
-0x0211 + 16 l        DISPARITY_ERRORS  RW      0             core      Symbols with a running-disparity error
-0x0212 + 16 l        ALIGN_ERRORS      RW      0             core      Alignment symbols missing or misplaced
+0x0210 + 16 l        CODE_ERRORS       RW      0             core      Word groups with a code error, in
+                                                                       every link state
+0x0211 + 16 l        DISPARITY_ERRORS  RW      0             core      Word groups with a running-disparity
+                                                                       error, in every link state
+0x0212 + 16 l        ALIGN_ERRORS      RW      0             core      Word groups with an alignment symbol
+                                                                       missing or misplaced, in every link
+                                                                       state
 0x0213 + 16 l        LATE_HITS         RW      0             core      SPs for an event already covered
 0x0214 + 16 l        DROPS_CLOCK       RW      0             core      Drops for a stopped clock or PLL lock
 0x0215 + 16 l        DROPS_CODE        RW      0             core      Drops for a code or disparity error
@@ -782,7 +788,8 @@ Address              Name              Access  Reset         Domain    Meaning
 0x021B + 16 l        EE_WORDS          RW      0             core      EE words read while Live or Dropped
 0x021C + 16 l        REJOINS           RW      0             core      Times the link became live
 0x021D + 16 l        DROPS_OVERFLOW    RW      0             core      Drops for a full receiver FIFO
-0x0280 + 8 k         SLOT_EVENTS       RW      0             core      Events clustered by slot ``k``
+0x0280 + 8 k         SLOT_EVENTS       RW      0             core      Events handed to slot ``k``, FTYPE 1
+                                                                       events included
 0x0281 + 8 k         SLOT_CLUSTERS     RW      0             core      Clusters found by slot ``k``
 0x0282 + 8 k         SLOT_EVICTIONS    RW      0             core      Evictions in slot ``k``
 0x0283 + 8 k         SLOT_SKIPPED      RW      0             core      SPs skipped by the insert limit
@@ -902,10 +909,11 @@ A bank is cleared before it counts. After a reset of the core domain both
 banks are cleared in 3564 core cycles (42 µs). During that time nothing is
 counted and ``MON_BX_DATA`` reads 0, and the first interval starts when the
 banks are clear. After a snapshot the new counting bank is cleared while it
-counts, which takes 3564 core cycles or a little more under traffic. A
-snapshot that you ask for before the clear is done is held and taken when it
-ends, and every request held in that time gives the same single snapshot, so
-snapshots are at least 42 µs apart.
+counts. The clear gives up a cycle to every event that the slots finish, one
+a BX even with no SP, so it takes about 6,680 core cycles (78 µs) whenever the
+bunch clock runs. A snapshot that you ask for before the clear is done is held
+and taken when it ends, and every request held in that time gives the same
+single snapshot, so snapshots are at least 78 µs apart.
 
 Spy capture
 -----------
