@@ -2,7 +2,7 @@
 
 module label_accumulator #(
   parameter int LABELS = 6,
-  localparam int LABEL_BITS = $clog2(LABELS + 1)
+  localparam int LABEL_BITS = $clog2(LABELS)
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -38,16 +38,13 @@ module label_accumulator #(
     logic [15:0] sum_row;
   } total_t;
 
-  // The entry after the last label is never written and reads as zero, so an
-  // insert that touches no label adds nothing to the SP's own pixels.
-  total_t accumulator [LABELS + 1];
-
-  initial accumulator[LABELS] = '0;
+  total_t accumulator [LABELS];
 
   logic                  current_valid;
   logic                  current_insert;
   logic [LABELS-1:0]     current_label;
   logic [LABEL_BITS-1:0] current_read;
+  logic                  current_none;
   logic [LABELS-1:0]     current_rest;
   logic [5:0]            current_tag;
   total_t                running;
@@ -61,7 +58,7 @@ module label_accumulator #(
   logic [LABELS-1:0]     step_rest;
 
   function automatic logic [LABEL_BITS-1:0] lowest_index(input logic [LABELS-1:0] bits);
-    lowest_index = LABEL_BITS'(LABELS);
+    lowest_index = '0;
     for (int index = LABELS - 1; index >= 0; index--)
       if (bits[index]) lowest_index = LABEL_BITS'(index);
   endfunction
@@ -105,6 +102,7 @@ module label_accumulator #(
       current_insert <= op_kind == OP_INSERT;
       current_label <= op_label;
       current_read <= lowest_index(op_kind == OP_INSERT ? op_touched : op_label);
+      current_none <= (op_kind == OP_INSERT ? op_touched : op_label) == '0;
       current_rest <= load_rest;
       current_last <= load_rest == '0;
       running <= contribution;
@@ -118,9 +116,12 @@ module label_accumulator #(
   end
 
   // write the root label
+  // An insert that touches no label writes the SP's own sums, because no
+  // entry is known to be zero after a reset. The write is closed while rst
+  // is asserted, because the operation registers can hold any value then.
   always_ff @(posedge clk) begin
-    if (current_valid && current_insert && current_done)
-      accumulator[lowest_index(current_label)] <= total;
+    if (!rst && current_valid && current_insert && current_done)
+      accumulator[lowest_index(current_label)] <= current_none ? running : total;
   end
 
   // hand emitted labels to the centroid
