@@ -1,7 +1,7 @@
 # Core registers, counter bank and monitor: lint, unit tests and out-of-context timing
 
 COREREGS_DIR := $(BUILD)/coreregs
-COREREGS_RTL := rtl/common/readout_pkg.sv rtl/common/cdc_sync.sv rtl/common/pulse_sync.sv \
+COREREGS_RTL := rtl/common/readout_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv \
                 rtl/core/counter_bank.sv rtl/core/monitor.sv rtl/core/core_registers.sv
 COREREGS_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -j 3
 COREREGS_OOC_FREQ ?= 115

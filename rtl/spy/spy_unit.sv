@@ -50,30 +50,14 @@ module spy_unit
   localparam int COUNT_BITS = FIFO_DEPTH_LOG2 + 1;
 
   // Bring the fast-command trigger into the sdram domain
-  // Both sides of the pulse crossing are reset together, because a toggle cleared on one side alone would
-  // look like a trigger on the other.
-  logic trigger_bx_rst;
-  logic trigger_sdram_rst;
   logic trigger;
-
-  reset_sync trigger_reset_bx (
-    .clk      (bx_clk),
-    .rst_async(bx_rst || sdram_rst),
-    .rst      (trigger_bx_rst)
-  );
-
-  reset_sync trigger_reset_sdram (
-    .clk      (sdram_core_clk),
-    .rst_async(bx_rst || sdram_rst),
-    .rst      (trigger_sdram_rst)
-  );
 
   pulse_sync trigger_sync (
     .src_clk  (bx_clk),
-    .src_rst  (trigger_bx_rst),
+    .src_rst  (bx_rst),
     .src_pulse(spy_trigger),
     .dst_clk  (sdram_core_clk),
-    .dst_rst  (trigger_sdram_rst),
+    .dst_rst  (sdram_rst),
     .dst_pulse(trigger)
   );
 
