@@ -96,7 +96,11 @@ an export of that commit and has no record of its own in ``runs/``.
    * - Unit testbenches
      - Each unit against directed cases from the Interface and Matrix engine
        documents, and the engine slot against the model's vectors, including
-       the cycle count of every event.
+       the cycle count of every event. The engine slot is also started from
+       random values of every register and memory (the directed cases on
+       1,000 seeds), and with its accumulator loaded with a finished insert
+       of no label as a reset asserts, at power-up and in a two-cycle reset
+       with an insert in flight.
      - CI
      - ``make common-test``, ``prims-test``, ``core-test``, ``engine-test``,
        ``link-test``, ``spy-test``, ``coreregs-test``, ``regs-test``,
@@ -290,8 +294,10 @@ Unit testbenches            a wrong cluster word, a wrong cycle charge, a cut ca
                             ``runs/engine-area``), the planted bugs below, and four faults
                             in copies of the spy unit: tRFC of 9 cycles, read data taken a
                             cycle early, zero-hitmap SPs stored and too little readback room
-                            (``runs/spy-test``), and a bx register block whose ``FLYWHEEL``
-                            resets to 0 (``runs/integ-image``)
+                            (``runs/spy-test``), a bx register block whose ``FLYWHEEL``
+                            resets to 0 (``runs/integ-image``), and the label accumulator of
+                            73997dd, whose root write stays open in reset (``make engine-test``,
+                            random start of seeds 169, 318 and 883, and every upset run)
 Planted bugs                a fault that no check catches fails the run, which happened once
                             (fault 1, see `Known misses`_)
 Clock crossings             a register fed straight from another clock

@@ -12,7 +12,8 @@ ENGINE_CASES := tests/cases/engine/rtl_directed.txt tests/cases/engine/rtl_rando
 ENGINE_CASES_ROWS4 := tests/cases/engine/rtl_random_rows4.txt
 ENGINE_VECTORS := $(BUILD)/model/vectors
 ENGINE_SEEDS ?= 1 2 3
-ENGINE_VERILATOR := verilator --cc --exe --build -O2 -Wno-fatal -Wno-lint -Wno-style \
+ENGINE_RANDOM_STARTS ?= 1000
+ENGINE_VERILATOR := verilator --cc --exe --build -O2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
                     -CFLAGS "-O2 -std=c++17"
 
 .PHONY: engine-lint engine-test engine-cases engine-ooc
@@ -29,11 +30,11 @@ engine-cases:
 	  model/src/engine.cpp model/src/resolver.cpp -o $(ENGINE_DIR)/make_cases
 	$(ENGINE_DIR)/make_cases --out tests/cases/engine --matrices $(ENGINE_MATRICES) --labels $(ENGINE_LABELS)
 
-$(ENGINE_DIR)/rows%/Vengine_slot: $(ENGINE_RTL) tb/unit/engine/engine_tb.cpp
+$(ENGINE_DIR)/rows%/Vengine_slot: $(ENGINE_RTL) tb/unit/engine/engine_tb.cpp tb/unit/engine/upset.vlt
 	@mkdir -p $(@D)
 	$(ENGINE_VERILATOR) -Mdir $(@D) -GMATRICES=$(ENGINE_MATRICES) -GLABELS=$(ENGINE_LABELS) -GWINDOW_ROWS=$* \
 	  -CFLAGS "-DTB_MATRICES=$(ENGINE_MATRICES) -DTB_LABELS=$(ENGINE_LABELS) -DTB_WINDOW_ROWS=$*" \
-	  --top-module engine_slot $(ENGINE_RTL) tb/unit/engine/engine_tb.cpp > $(@D)/verilate.log
+	  --top-module engine_slot tb/unit/engine/upset.vlt $(ENGINE_RTL) tb/unit/engine/engine_tb.cpp > $(@D)/verilate.log
 
 $(ENGINE_DIR)/centroid/Vcentroid_tb: rtl/engine/centroid.sv rtl/engine/reciprocal_table.sv tb/unit/engine/centroid_tb.sv
 	@mkdir -p $(@D)
@@ -41,6 +42,8 @@ $(ENGINE_DIR)/centroid/Vcentroid_tb: rtl/engine/centroid.sv rtl/engine/reciproca
 	  rtl/engine/centroid.sv rtl/engine/reciprocal_table.sv tb/unit/engine/centroid_tb.sv > $(@D)/verilate.log
 
 # Every run must end with its own "N passed, N failed" line, or it counts as failed.
+# Later runs start every register and memory of the slot from random values,
+# or load the accumulator with a finished insert of no label as a reset asserts.
 # The model's vectors come from model-engine-vectors with the same sizes.
 $(ENGINE_VECTORS)/w3/expected.txt $(ENGINE_VECTORS)/w4/expected.txt:
 	$(MAKE) model-engine-vectors MODEL_ENGINE_MATRICES=$(ENGINE_MATRICES) MODEL_ENGINE_LABELS=$(ENGINE_LABELS)
@@ -68,6 +71,16 @@ engine-test: $(ENGINE_DIR)/rows3/Vengine_slot $(ENGINE_DIR)/rows4/Vengine_slot $
 	run $(ENGINE_DIR)/rows3/Vengine_slot $(ENGINE_VECTORS)/w3/input.txt $(ENGINE_VECTORS)/w3/expected.txt --stall --seed 7; \
 	run $(ENGINE_DIR)/rows3/Vengine_slot $(word 2,$(ENGINE_CASES)) --reset 5000; \
 	run $(ENGINE_DIR)/rows3/Vengine_slot $(ENGINE_VECTORS)/w3/input.txt $(ENGINE_VECTORS)/w3/expected.txt --stall --reset 20000; \
+	run $(ENGINE_DIR)/rows3/Vengine_slot $(word 2,$(ENGINE_CASES)) --reset 5000 --reset-cycles 2 --on-insert; \
+	run tb/unit/engine/start_sweep.sh $(ENGINE_DIR)/rows3/Vengine_slot $(word 1,$(ENGINE_CASES)) 1 $(ENGINE_RANDOM_STARTS); \
+	for seed in $(ENGINE_SEEDS); do \
+	  run $(ENGINE_DIR)/rows3/Vengine_slot $(word 2,$(ENGINE_CASES)) --stall --seed $$seed +verilator+rand+reset+2 +verilator+seed+$$seed; \
+	done; \
+	run $(ENGINE_DIR)/rows4/Vengine_slot $(ENGINE_CASES_ROWS4) +verilator+rand+reset+2 +verilator+seed+1; \
+	for cases in $(ENGINE_CASES); do run $(ENGINE_DIR)/rows3/Vengine_slot $$cases --upset; done; \
+	run $(ENGINE_DIR)/rows4/Vengine_slot $(ENGINE_CASES_ROWS4) --upset; \
+	run $(ENGINE_DIR)/rows3/Vengine_slot $(ENGINE_VECTORS)/w3/input.txt $(ENGINE_VECTORS)/w3/expected.txt --stall --seed 7 --upset; \
+	run $(ENGINE_DIR)/rows3/Vengine_slot $(word 2,$(ENGINE_CASES)) --reset 5000 --reset-cycles 2 --on-insert --upset; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

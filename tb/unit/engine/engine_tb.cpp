@@ -11,6 +11,7 @@
 #include <vector>
 
 #include "Vengine_slot.h"
+#include "Vengine_slot___024root.h"
 #include "verilated.h"
 
 namespace {
@@ -211,15 +212,25 @@ int main(int argc, char** argv) {
     bool stalls = false;
     unsigned seed = 1;
     uint64_t reset_at = 0;
+    uint64_t reset_length = 8;
+    bool reset_on_insert = false;
+    bool upset = false;
     for (int index = 1; index < argc; ++index) {
         if (!std::strcmp(argv[index], "--stall")) stalls = true;
         else if (!std::strcmp(argv[index], "--seed") && index + 1 < argc) seed = unsigned(std::atoi(argv[++index]));
         else if (!std::strcmp(argv[index], "--reset") && index + 1 < argc) reset_at = uint64_t(std::atoll(argv[++index]));
+        else if (!std::strcmp(argv[index], "--reset-cycles") && index + 1 < argc)
+            reset_length = uint64_t(std::atoll(argv[++index]));
+        else if (!std::strcmp(argv[index], "--on-insert")) reset_on_insert = true;
+        else if (!std::strcmp(argv[index], "--upset")) upset = true;
         else if (argv[index][0] != '+' && path.empty()) path = argv[index];
         else if (argv[index][0] != '+') expected_path = argv[index];
     }
-    if (path.empty()) {
-        std::fprintf(stderr, "usage: engine_tb CASES | INPUT EXPECTED [--stall] [--seed N] [--reset CYCLE]\n");
+    // The tx reset ends a core cycle ahead of the core reset, so a one-cycle
+    // reset would leave the tx domain out.
+    if (path.empty() || reset_length < 2) {
+        std::fprintf(stderr, "usage: engine_tb CASES | INPUT EXPECTED [--stall] [--seed N] [--reset CYCLE]\n"
+                             "       [--reset-cycles N (2 or more)] [--on-insert] [--upset] [+verilator+...]\n");
         std::printf("0 passed, 1 failed\n");
         return 1;
     }
@@ -238,13 +249,34 @@ int main(int argc, char** argv) {
     }
     const std::vector<Event>& events = vectors.events;
     const size_t count = events.size();
-    std::printf("%s: %zu events, %s%s\n", path.c_str(), count, stalls ? "random stalls" : "no stalls",
-                reset_at ? ", both domains reset in mid-traffic" : "");
+    std::printf("%s: %zu events, %s%s%s\n", path.c_str(), count, stalls ? "random stalls" : "no stalls",
+                reset_at ? ", both domains reset in mid-traffic" : "",
+                upset ? (reset_at ? ", accumulator upset as the mid-traffic reset asserts"
+                              : ", accumulator upset as the first reset asserts") : "");
 
     auto context = std::make_unique<VerilatedContext>();
     context->commandArgs(argc, argv);
+    if (context->randReset() == 2)
+        std::printf("  random start of every register and memory, seed %d\n", context->randSeed());
     auto slot = std::make_unique<Vengine_slot>(context.get());
     std::mt19937 random(seed);
+
+    // The accumulator's operation registers are public through upset.vlt.
+    Vengine_slot___024root& root = *slot->rootp;
+    auto accumulator_inserting = [&]() {
+        return root.engine_slot__DOT__accumulators__DOT__current_valid &&
+               root.engine_slot__DOT__accumulators__DOT__current_insert;
+    };
+
+    // Load a finished insert of no label with a full total, as an upset of the
+    // accumulator as the reset asserts could leave it.
+    auto upset_accumulator = [&]() {
+        root.engine_slot__DOT__accumulators__DOT__current_valid = 1;
+        root.engine_slot__DOT__accumulators__DOT__current_insert = 1;
+        root.engine_slot__DOT__accumulators__DOT__current_last = 1;
+        root.engine_slot__DOT__accumulators__DOT__current_label = 0;
+        root.engine_slot__DOT__accumulators__DOT__running = (uint64_t(1) << 41) - 1;
+    };
 
     const uint64_t core_period = 11667;
     const uint64_t tx_period = 6667;
@@ -362,6 +394,7 @@ int main(int argc, char** argv) {
     uint64_t reset_cycles = 0;
     std::vector<int> dropped(count, 0);
     bool after_reset = false;
+    bool reset_pending = reset_at > 0;
 
     uint64_t idle = 0;
     const uint64_t limit = 2000 + 300 * uint64_t(count) + 50 * uint64_t(count) * (stalls ? 6 : 1);
@@ -370,12 +403,14 @@ int main(int argc, char** argv) {
             context->time(next_core);
             if (!core_high) {
                 // reset both domains in mid-traffic, dropping the events in flight
-                if (reset_at && core_cycle == reset_at) {
+                if (reset_pending && core_cycle >= reset_at && (!reset_on_insert || accumulator_inserting())) {
+                    reset_pending = false;
                     reset_cycles = 0;
                     if (cluster_event < reading) reading = cluster_event;
                     for (size_t index = reading; index < next_event; ++index) dropped[index] = 1;
-                    std::printf("  reset at core cycle %llu drops events %zu to %zu\n",
-                                (unsigned long long)core_cycle, reading, next_event);
+                    std::printf("  reset of %llu cycles at core cycle %llu%s drops events %zu to %zu\n",
+                                (unsigned long long)reset_length, (unsigned long long)core_cycle,
+                                accumulator_inserting() ? ", an insert in flight," : "", reading, next_event);
                     reading = next_event;
                     cluster_event = next_event;
                     word_index = 0;
@@ -383,7 +418,8 @@ int main(int argc, char** argv) {
                     feeding = count;
                     after_reset = true;
                 }
-                if (reset_cycles < 8) {
+                if (reset_cycles < reset_length) {
+                    if (upset && reset_cycles == 0 && (!reset_at || after_reset)) upset_accumulator();
                     ++reset_cycles;
                     slot->rst_core = 1;
                 } else {
@@ -393,11 +429,13 @@ int main(int argc, char** argv) {
                 slot->eval();
                 bool ev_fire = !slot->rst_core && slot->ev_valid && slot->ev_ready;
                 bool sp_fire = !slot->rst_core && slot->sp_valid && slot->sp_ready;
-                if (slot->event_pulse) {
+                // count pulses out of reset only, because the first cycle of the
+                // reset still shows the start value of the pulse registers
+                if (!slot->rst_core && slot->event_pulse) {
                     if (summaries_written < count) summarised[summaries_written] = core_cycle;
                     ++summaries_written;
                 }
-                evict_pulses += slot->evict_pulse;
+                if (!slot->rst_core) evict_pulses += slot->evict_pulse;
                 if (!slot->rst_core) drive_seq(ev_fire, sp_fire);
                 slot->clk_core = 1;
                 slot->eval();
@@ -429,7 +467,7 @@ int main(int argc, char** argv) {
             context->time(next_tx);
             if (!tx_high) {
                 bool rst_before = slot->rst_tx;
-                slot->rst_tx = reset_cycles < 8;
+                slot->rst_tx = reset_cycles < reset_length;
                 if (slot->rst_tx) {
                     summary_buffered = cluster_buffered = 0;
                     summary_owed = cluster_owed = 0;
@@ -492,6 +530,11 @@ int main(int argc, char** argv) {
     }
 
     if (credit_errors) std::printf("  %ld words sent without a credit\n", credit_errors);
+    if (reset_pending) {
+        std::printf("  no reset: %s core cycle %llu\n",
+                    reset_on_insert ? "no insert in flight from" : "the run ended before", (unsigned long long)reset_at);
+        bad[0] = 1;
+    }
     if (cluster_event < reading) reading = cluster_event;
     bool finished = reading == count;
     if (!finished) std::printf("  time-out after %llu core cycles, %zu of %zu events read\n",
