@@ -289,6 +289,12 @@ Register and spy cases      a word of the model's link 1 stream changed (``spy_c
                             ``SP_EMPTY`` set to 3 and ``LATE_HITS[2]`` to 0
                             (``discarded_sps``), and ``FLIP`` left at 0 in the stimulus of
                             ``band_and_hitmaps`` (``runs/coverage``).
+Cause and snapshot counts   the RTL of 73997dd, whose pulse crossings were reset on one side
+                            alone: ``CODE_ERRORS[2]`` read 2 on ``code_error`` and
+                            ``DISPARITY_ERRORS[0]`` 2 on ``disparity_error``, 14 checks of
+                            ``link_rx_tb`` failed on a cause counted again by the receiver
+                            reset, and ``monitor_tb`` took a snapshot at a reset of the bx
+                            or core domain alone
 Unit testbenches            a wrong cluster word, a wrong cycle charge, a cut case file and a
                             plain reciprocal table (``make engine-test-bad``,
                             ``runs/engine-area``), the planted bugs below, and four faults
@@ -748,9 +754,13 @@ and 116 to 122, 575 SPs on link 1 of ``spy_capture`` against 574 to 578, and
 144, and on ``code_error`` when ``SP_WORDS[2]`` is raised by one word. The model gives no figure for ``CODE_ERRORS``,
 ``DISPARITY_ERRORS``, ``ALIGN_ERRORS``, ``SLOT_BUSY`` and the monitor
 registers, and marks the output link counters and ``SLOT_QUEUE_MAX`` as
-depending on the clock phases, so these are not compared. ``SLOT_SPLITS``,
-``SLOT_LOST``, ``SLOT_SKIPPED`` and ``TRUNCATED_EVENTS`` are compared as the
-next section describes. A counter listed in
+depending on the clock phases, so these are not compared. A case can still
+state a value of one of the first three that is exact for its stimulus, with
+a line such as ``counter CODE_ERRORS[2] 1`` that ``casegen`` adds to the
+counter file. ``code_error`` and ``disparity_error`` require one count for
+their one faulty symbol, so the receiver reset after the drop must not count
+it again. ``SLOT_SPLITS``, ``SLOT_LOST``, ``SLOT_SKIPPED`` and
+``TRUNCATED_EVENTS`` are compared as the next section describes. A counter listed in
 ``tests/known_counter_misses.txt`` that differs is reported as a listed miss
 with its cause.
 

@@ -143,6 +143,17 @@ bool load_case(const std::string& path, CaseDef& def, std::string& error) {
             if (ok) special.value = int(std::stoul(first, nullptr, 16));
             ok = ok && special.value >= 1 && special.value <= 0xFF;
             def.specials.push_back(special);
+        } else if (key == "counter") {
+            // casegen copies the line into the counter file, so only its form is checked here
+            std::string name;
+            long long value = -1;
+            std::string rest;
+            ok = bool(words >> name >> value) && value >= 0 && !(words >> rest);
+            bool known = false;
+            for (const char* counter : {"CODE_ERRORS", "DISPARITY_ERRORS", "ALIGN_ERRORS"})
+                for (int l = 0; l < LINKS; ++l)
+                    known = known || name == std::string(counter) + "[" + std::to_string(l) + "]";
+            if (ok && !known) return fail("counter " + name + " is not one that a case may state");
         } else if (key == "expect_drops") {
             ok = bool(words >> def.expect_drops);
         } else if (key == "min_exact") {

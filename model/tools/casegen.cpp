@@ -1,10 +1,13 @@
 // Top-level case generator
 
 #include <cstdio>
+#include <fstream>
 #include <map>
+#include <sstream>
 #include <stdexcept>
 #include <string>
 #include <sys/stat.h>
+#include <vector>
 
 #include "case.hpp"
 #include "spy.hpp"
@@ -72,6 +75,35 @@ int main(int argc, char** argv) {
     if (!write_results(out_dir, result, error)) {
         std::fprintf(stderr, "casegen: %s\n", error.c_str());
         return 1;
+    }
+
+    // Append the counts that the case states for counters the model does not figure
+    {
+        std::ifstream case_in(case_path);
+        std::ifstream model_in(out_dir + "/counters.txt");
+        std::vector<std::string> model_lines;
+        std::string line;
+        while (std::getline(model_in, line)) model_lines.push_back(line);
+        model_in.close();
+        std::ofstream out(out_dir + "/counters.txt", std::ios::app);
+        while (std::getline(case_in, line)) {
+            std::istringstream words(line);
+            std::string key, name;
+            long long value = 0;
+            if (!(words >> key) || key != "counter") continue;
+            words >> name >> value;
+            for (const std::string& model_line : model_lines)
+                if (model_line.compare(0, name.size() + 1, name + " ") == 0) {
+                    std::fprintf(stderr, "casegen: the model already gives %s\n", name.c_str());
+                    return 1;
+                }
+            out << name << " " << value << "\n";
+            std::printf("casegen: %s %lld stated by the case\n", name.c_str(), value);
+        }
+        if (!case_in.eof() || !out) {
+            std::fprintf(stderr, "casegen: cannot add the case's counters to %s/counters.txt\n", out_dir.c_str());
+            return 1;
+        }
     }
 
     // Check the case against its own expectations

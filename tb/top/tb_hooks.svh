@@ -628,6 +628,9 @@
       "EVENTS_CLOSED":   addresses.push_back(16'h0207);
       "EVENTS_NO_LINK":  addresses.push_back(16'h0208);
       "BACKSTOP_CLOSES": addresses.push_back(16'h0209);
+      "CODE_ERRORS":     addresses.push_back(link_base + 16'h0);
+      "DISPARITY_ERRORS": addresses.push_back(link_base + 16'h1);
+      "ALIGN_ERRORS":    addresses.push_back(link_base + 16'h2);
       "LATE_HITS":       addresses.push_back(link_base + 16'h3);
       "DROPS_CLOCK":     addresses.push_back(link_base + 16'h4);
       "DROPS_CODE":      addresses.push_back(link_base + 16'h5);

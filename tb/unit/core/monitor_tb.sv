@@ -277,9 +277,13 @@ module monitor_tb;
     if (count != previous + 1) fail($sformatf("MON_SNAPSHOTS %0d after one snapshot from %0d", count, previous));
   endtask
 
+  // Count the commands since the last reset, so a test can leave the crossing's toggle set
+  int commands_sent = 0;
+
   task automatic command_pulse();
     @(negedge bx_clk);
     counter_snapshot = 1'b1;
+    commands_sent++;
     @(negedge bx_clk);
     counter_snapshot = 1'b0;
   endtask
@@ -576,10 +580,50 @@ module monitor_tb;
       end
     finish();
 
+    start("a reset of the bx or core domain alone takes no snapshot");
+    cycles(CLEAR_CYCLES + 10);
+    if (commands_sent % 2 == 0) begin
+      command_pulse();
+      cycles(CLEAR_CYCLES + 10);
+    end
+    $display("  %0d commands since the last reset, bx domain reset", commands_sent);
+    read(MON_SNAPSHOTS, snapshots);
+    @(negedge bx_clk);
+    bx_rst = 1'b1;
+    repeat (4) @(negedge bx_clk);
+    bx_rst = 1'b0;
+    commands_sent = 0;
+    cycles(CLEAR_CYCLES + 10);
+    read(MON_SNAPSHOTS, count);
+    if (count != snapshots) fail($sformatf("%0d snapshots taken by the bx reset", count - snapshots));
+
+    // Check that a command still crosses, which leaves the toggle set for the core reset
+    repeat (8) @(negedge bx_clk);
+    command_pulse();
+    cycles(CLEAR_CYCLES + 10);
+    read(MON_SNAPSHOTS, value);
+    if (value != count + 1) fail($sformatf("%0d snapshots from a command after the bx reset", value - count));
+
+    $display("  %0d commands since the last reset, core domain reset", commands_sent);
+    @(negedge clk);
+    rst = 1'b1;
+    cycles(4);
+    rst = 1'b0;
+    commands_sent = 0;
+    cycles(CLEAR_CYCLES + 10);
+    read(MON_SNAPSHOTS, count);
+    if (count != 0) fail($sformatf("MON_SNAPSHOTS %0d after the core reset", count));
+    command_pulse();
+    cycles(CLEAR_CYCLES + 10);
+    read(MON_SNAPSHOTS, count);
+    if (count != 1) fail($sformatf("%0d snapshots from a command after the core reset", count));
+    finish();
+
     start("a reset clears the monitor and the first access completes");
     @(negedge clk);
     rst = 1'b1;
     bx_rst = 1'b1;
+    commands_sent = 0;
     cycles(4);
     rst = 1'b0;
     bx_rst = 1'b0;

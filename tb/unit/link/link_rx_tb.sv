@@ -59,6 +59,7 @@ module link_rx_tb;
   logic       clock_alive;
   logic       core_reset_request = 0;
   logic       soft_reset = 0;
+  logic [15:0] seq_gray = '0;
   logic       code_error_pulse;
   logic       disparity_error_pulse;
   logic       align_error_pulse;
@@ -294,6 +295,34 @@ module link_rx_tb;
     notices.delete();
   endtask
 
+  // Take the cause pulse counts before a receiver reset
+  task automatic save_pulses(output int saved [4]);
+    saved = '{pulses_code, pulses_disparity, pulses_align, pulses_overflow};
+  endtask
+
+  // Compare the cause pulse counts with those saved before a receiver reset
+  task automatic check_no_reset_pulse(input string what, input int saved [4]);
+    check(pulses_code == saved[0] && pulses_disparity == saved[1] && pulses_align == saved[2] &&
+          pulses_overflow == saved[3],
+          $sformatf("%s: no cause pulse from the receiver reset (code %0d, disparity %0d, align %0d, overflow %0d added)",
+                    what, pulses_code - saved[0], pulses_disparity - saved[1], pulses_align - saved[2],
+                    pulses_overflow - saved[3]));
+  endtask
+
+  // Drop the link by a soft reset instead of a request, as a soft reset of the rx domain after a fault does
+  task automatic soft_reset_link();
+    core_cycles(2);
+    soft_reset = 1;
+    core_cycles(20);
+    core_reset_request = 1;
+    core_cycles(32);
+    core_reset_request = 0;
+    got.delete();
+    notices.delete();
+    core_cycles(200);
+    soft_reset = 0;
+  endtask
+
   // Check the drop notice: one, within the drop limit of the fault, with its cause and the EEs read after it
   task automatic check_notice(input string what, input int cause, input int marker);
     int queued_ees;
@@ -322,7 +351,8 @@ module link_rx_tb;
 
   // Inject one fault a few periods ahead and check the drop
   task automatic drop_case(input string what, input fault_t kind, input int lane, input int word_index,
-                           input int expect_code, input int expect_disparity, input int expect_align);
+                           input int expect_code, input int expect_disparity, input int expect_align,
+                           input bit by_soft_reset = 0);
     int marker;
     int good;
     int expected_good;
@@ -331,6 +361,7 @@ module link_rx_tb;
     int base_code;
     int base_disparity;
     int base_align;
+    int saved [4];
 
     $display("case %s", what);
     base_code = pulses_code;
@@ -388,9 +419,19 @@ module link_rx_tb;
 
     fault_kind = NONE;
     fault_period = -1;
-    reset_link();
+    save_pulses(saved);
+    if (by_soft_reset) soft_reset_link();
+    else reset_link();
     wait_aligned(what);
     run_clean({what, " rejoin"});
+
+    // Count each cause once, also after the reset and the new alignment search
+    check_no_reset_pulse({what, " rejoin"}, saved);
+    check(pulses_code - base_code == expect_code && pulses_disparity - base_disparity == expect_disparity &&
+          pulses_align - base_align == expect_align,
+          $sformatf("%s: %0d code, %0d disparity, %0d alignment pulses in all (expected %0d, %0d, %0d)", what,
+                    pulses_code - base_code, pulses_disparity - base_disparity, pulses_align - base_align,
+                    expect_code, expect_disparity, expect_align));
   endtask
 
   initial begin
@@ -430,6 +471,18 @@ module link_rx_tb;
     drop_case("disparity error", DISPARITY, 0, 3, 0, 1, 0);
     drop_case("missing alignment symbol", MISSING_ALIGN, 2, 0, 0, 0, 1);
     drop_case("word slip on one lane", WORD_SLIP, 1, 2, 0, 0, 1);
+    drop_case("code error cleared by a soft reset", CODE, 2, 4, 1, 0, 0, 1);
+
+    // A second receiver reset with no fault since the last one
+    begin
+      int saved [4];
+      $display("case receiver reset with no fault since the last");
+      save_pulses(saved);
+      reset_link();
+      wait_aligned("repeated reset");
+      run_clean("repeated reset rejoin");
+      check_no_reset_pulse("repeated reset", saved);
+    end
 
     // The aligner holds the link for 3.5 us, as while an EE waits for its BX
     begin
@@ -455,7 +508,9 @@ module link_rx_tb;
       int base_disparity;
       int base_align;
       bit quiet;
+      int saved [4];
       $display("case soft reset in mid-traffic");
+      save_pulses(saved);
       base_code = pulses_code;
       base_disparity = pulses_disparity;
       base_align = pulses_align;
@@ -489,12 +544,15 @@ module link_rx_tb;
       soft_reset = 0;
       wait_aligned("soft reset");
       run_clean("soft reset rejoin");
+      check_no_reset_pulse("soft reset rejoin", saved);
     end
 
     // Reset asked for until the clock is seen, while the clocking holds the domain in reset
     begin
       bit alive;
+      int saved [4];
       $display("case reset request held with the domain in reset");
+      save_pulses(saved);
       core_cycles(100);
       core_reset_request = 1;
       @(posedge rx_sclk);
@@ -512,12 +570,20 @@ module link_rx_tb;
       notices.delete();
       wait_aligned("held reset");
       run_clean("held reset rejoin");
+
+      // The domain reset can end the live stream with an alignment pulse before the request clears the receiver
+      check(pulses_code == saved[0] && pulses_disparity == saved[1] && pulses_align - saved[2] <= 1 &&
+            pulses_overflow == saved[3],
+            $sformatf("held reset rejoin: at most the alignment pulse of the domain reset (code %0d, disparity %0d, align %0d, overflow %0d added)",
+                      pulses_code - saved[0], pulses_disparity - saved[1], pulses_align - saved[2],
+                      pulses_overflow - saved[3]));
     end
 
     // Overflow while the core stops reading
     begin
       int marker;
       int good;
+      int saved [4];
       $display("case FIFO overflow");
       random_stalls = 0;
       word_ready <= 0;
@@ -531,16 +597,20 @@ module link_rx_tb;
       check(marker >= 0 && good == marker, $sformatf("overflow: %0d words in order before the marker", good));
       check(pulses_overflow == 1, "overflow: one overflow pulse");
       random_stalls = 1;
+      save_pulses(saved);
       reset_link();
       wait_aligned("overflow");
       run_clean("overflow rejoin");
+      check_no_reset_pulse("overflow rejoin", saved);
     end
 
     // Reset request from the core in mid-traffic, with no fault
     begin
       int count;
       bit quiet;
+      int saved [4];
       $display("case core reset request in mid-traffic");
+      save_pulses(saved);
       core_cycles(300);
 
       // Stall the port first, so the receiver holds words when the request comes
@@ -570,6 +640,7 @@ module link_rx_tb;
       check(quiet, "mid-traffic reset: no word offered during and just after the reset");
       wait_aligned("mid-traffic reset");
       run_clean("mid-traffic reset rejoin");
+      check_no_reset_pulse("mid-traffic reset rejoin", saved);
     end
 
     // Receive clock unlocked while it keeps running
@@ -577,6 +648,7 @@ module link_rx_tb;
       int marker;
       int good;
       longint unlocked;
+      int saved [4];
       $display("case receive clock unlocked");
       core_cycles(300);
       unlocked = $time;
@@ -605,9 +677,11 @@ module link_rx_tb;
       check(marker >= 0 && marker == got.size() - 1, "unlocked clock: marker once the clock locks, nothing after it");
       good = check_stream(marker, "unlocked clock");
       check(marker >= 0 && good == marker, $sformatf("unlocked clock: %0d words in order before the marker", good));
+      save_pulses(saved);
       reset_link();
       wait_aligned("relocked clock");
       run_clean("relocked clock");
+      check_no_reset_pulse("relocked clock", saved);
     end
 
     // Receive clock unlocked while the aligner holds the link. The core's
@@ -616,6 +690,7 @@ module link_rx_tb;
       int count;
       int queued_ees;
       longint unlocked;
+      int saved [4];
       $display("case receive clock unlocked behind a backlog");
       random_stalls = 0;
       word_ready <= 0;
@@ -653,9 +728,11 @@ module link_rx_tb;
       rx_rst <= 0;
       rx_unlocked <= 0;
       core_cycles(100);
+      save_pulses(saved);
       reset_link();
       wait_aligned("relocked after a backlog");
       run_clean("relocked after a backlog");
+      check_no_reset_pulse("relocked after a backlog", saved);
       random_stalls = 1;
     end
 
@@ -663,6 +740,7 @@ module link_rx_tb;
     begin
       longint stopped;
       int count;
+      int saved [4];
       $display("case stopped clock");
       core_cycles(300);
       stopped = $time;
@@ -681,6 +759,7 @@ module link_rx_tb;
       core_cycles(50);
       count = got.size();
       check(count > 0 && check_stream(count, "stopped clock") == count, "stopped clock: FIFO drained in order");
+      save_pulses(saved);
       core_reset_request = 1;
       core_cycles(100);
       core_reset_request = 0;
@@ -693,6 +772,7 @@ module link_rx_tb;
       check(clock_alive, "stopped clock: alive again");
       wait_aligned("restarted clock");
       run_clean("restarted clock");
+      check_no_reset_pulse("restarted clock", saved);
     end
 
     $display("%0d passed, %0d failed", passed, failed);
