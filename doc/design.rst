@@ -104,6 +104,23 @@ discards those with an empty hitmap, applies the flip mirroring (see `Pattern
 reversal`_), and maps each SP and EE to a sequence number through the link's
 epoch. A per-chip store queue in LUT RAM sits between each link and the sort
 buffers, so a link takes its next word without waiting for a sort buffer.
+
+Each link's tracker takes an SP a core cycle and an EE in two, so it keeps up
+with an EE every BX at the full word rate of a link (2 x 40 M + 3.6 M = 83.6 M
+of 85.7 M cycles a second), and a repeated EE takes one cycle. The tracker
+maps the words behind an EE against the BX that the EE covers as soon as the
+EE leaves its first stage, so they enter while the EE waits for the local
+sequence number. Only a closing EE, a drop marker and the words of a link
+that is not feeding hold the intake. An EE does not wait for the SPs ahead of
+it to leave the store queues. Instead each sort buffer keeps two records of a
+step of its link's covered BX with the number of SPs queued ahead of it, and
+it releases up to a step only once those SPs are placed. A drop flushes the
+store queue only after every held step is placed, at most 32 cycles later,
+and the sort buffer counts the link as live until then. Each receiver writes
+the sequence number at which it decoded an EE into the word's reserved bits
+(bits 29:14 in the CDC FIFO), from the timing unit's Gray-coded count through
+a synchronizer, and this number times the EE.
+
 Each chip has two DP16KD: a 16-slot time-sort buffer of 32 SPs a slot and a
 512-entry chip FIFO of SPs in sequence order. The region counts and lost
 flags of the sort buffer are kept in LUT RAM behind one valid flag per
@@ -932,8 +949,10 @@ Truncation thresholds
 ~~~~~~~~~~~~~~~~~~~~~
 
 Both thresholds are ages in 25 ns ticks, measured from the event's close time
-(Interface document, section Event close). The close time lags the EE at the
-pins by the receiver stage and up to one tick of rounding.
+(Interface document, section Event close). The close time is taken when the
+receiver decodes the EE, so it lags the EE at the pins by at most the
+receiver stage and one tick of rounding, however long the EE then waits in
+the FIFO or the tracker.
 
 The deadline is used by the encoder. With age ``a``, cluster count ``n`` and
 ``B`` words already waiting for the link, it sets

@@ -269,9 +269,12 @@ stays down, also beyond 32768 BX, because the aligner does not compare the
 start or the covered end of a link's range with ``s`` by their 16-bit
 difference.
 
-The close time of the event is the sequence number at which the aligner
-processed the last EE that it waited for, or the local sequence number at
-close if it waited for none. The 8 µs deadline runs from this time.
+Each EE is timed by the sequence number at which its receiver decoded it, or
+by ``C + d + 1`` if it came before the local sequence number had passed its
+BX. The close time of the event is the latest such time of the EEs that it
+waited for, or the local sequence number at close if it waited for none. The
+8 µs deadline runs from this time, so it holds however long an EE waited in
+the receiver FIFO or the aligner.
 
 At close, link ``l`` is present in event ``s`` exactly when link ``l`` was live
 for ``s`` and an EE from link ``l`` covering ``s`` was processed before link
@@ -1136,7 +1139,7 @@ Closing EE read while aligned and the BX reset     The closing EE counts for the
 16 BX later                                        the reset within 16 BX of reading it, so a reset at
                                                    16 or 17 BX can go either way. The model flags it as a
                                                    timing edge, and no case places one there.
-EEs of two links closing one event                 The order is free. The close time is the cycle of the
+EEs of two links closing one event                 The order is free. The close time is the time of the
                                                    later EE.
 Drops of two links in one cycle                    The order is free. Each link is judged alone.
 ``FLIP`` write during traffic                      The new value applies from the next SP decoded, so an

@@ -132,7 +132,6 @@ module event_aligner
   logic [LINKS-1:0][SEQ_BITS-1:0]      store_seq;
   logic [LINKS-1:0][ENTRY_BITS-1:0]    store_entry;
   logic [CHIPS-1:0]                    store_full;
-  logic [CHIPS-1:0]                    store_idle;
   logic [LINKS-1:0]                    store_flush;
   logic [CHIPS-1:0]                    chip_late;
 
@@ -140,6 +139,7 @@ module event_aligner
   logic [LINKS-1:0][1:0]               state_code;
   logic [LINKS-1:0][SEQ_BITS-1:0]      live_from;
   logic [LINKS-1:0][SEQ_BITS-1:0]      covered;
+  logic [LINKS-1:0]                    cover_step;
   logic [LINKS-1:0]                    range_valid;
   logic [LINKS-1:0]                    old_valid;
   logic [LINKS-1:0][SEQ_BITS-1:0]      old_from;
@@ -191,12 +191,12 @@ module event_aligner
       .store_seq    (store_seq[l]),
       .store_entry  (store_entry[l]),
       .store_full   (store_full[2*l +: 2]),
-      .store_idle   (store_idle[2*l +: 2]),
       .store_flush  (store_flush[l]),
       .live         (live[l]),
       .state_code   (state_code[l]),
       .live_from    (live_from[l]),
       .covered      (covered[l]),
+      .cover_step   (cover_step[l]),
       .range_valid  (range_valid[l]),
       .old_valid    (old_valid[l]),
       .old_from     (old_from[l]),
@@ -252,13 +252,13 @@ module event_aligner
       .store_seq         (store_seq[c / 2]),
       .store_entry       (store_entry[c / 2]),
       .store_full        (store_full[c]),
-      .store_idle        (store_idle[c]),
       .store_flush       (store_flush[c / 2]),
       .late_hit          (chip_late[c]),
       .late_valid        (late_valid[c]),
       .late_seq          (late_seq[c]),
       .link_valid        (range_valid[c / 2]),
       .link_covered      (covered[c / 2]),
+      .link_step         (cover_step[c / 2]),
       .link_live         (live[c / 2]),
       .local_before      (local_before),
       .force_valid       (force_valid),

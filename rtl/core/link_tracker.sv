@@ -33,13 +33,13 @@ module link_tracker
   output logic [SEQ_BITS-1:0]             store_seq,
   output logic [ENTRY_BITS-1:0]           store_entry,
   input  logic [1:0]                      store_full,
-  input  logic [1:0]                      store_idle,
   output logic                            store_flush,
 
   output logic                            live,
   output logic [1:0]                      state_code,
   output logic [SEQ_BITS-1:0]             live_from,
   output logic [SEQ_BITS-1:0]             covered,
+  output logic                            cover_step,
   output logic                            range_valid,
   output logic                            old_valid,
   output logic [SEQ_BITS-1:0]             old_from,
@@ -76,7 +76,8 @@ module link_tracker
   logic                      skipping;
   logic                      parity;
   logic [SEQ_BITS-1:0]       epoch;
-  logic [BXID_BITS-1:0]      covered_bxid;
+  logic [SEQ_BITS-1:0]       map_seq;
+  logic [BXID_BITS-1:0]      map_bxid;
   logic [4:0]                hold;
   logic                      unaligned_seen;
   logic [15:0]               quiet;
@@ -170,6 +171,7 @@ module link_tracker
   logic        head_ee_closing;
   logic        head_ee_epoch;
   logic [BXID_BITS-1:0] head_ee_bxid;
+  logic [SEQ_BITS-1:0] head_ee_stamp;
   logic        head_chip;
   logic [ENTRY_BITS-1:0] head_entry;
   logic [9:0]  head_sp_step;
@@ -177,9 +179,10 @@ module link_tracker
 
   assign head_sp = head_word.data;
   assign {head_ee_closing, head_ee_epoch, head_ee_bxid} = head_word.data[13:0];
+  assign head_ee_stamp = head_word.data[14 +: SEQ_BITS];
   assign head_chip = head_sp.chip;
-  assign head_sp_step = sp_step(covered_bxid, head_sp.bxid_low);
-  assign head_ee_step = ee_step(covered_bxid, head_ee_bxid);
+  assign head_sp_step = sp_step(map_bxid, head_sp.bxid_low);
+  assign head_ee_step = ee_step(map_bxid, head_ee_bxid);
 
   // Mirror flipped chips: column 127 - column, hitmap columns swapped
   always_comb begin
@@ -227,6 +230,7 @@ module link_tracker
   logic                  a_ee_epoch;
   logic [BXID_BITS-1:0]  a_ee_bxid;
   logic [BXID_BITS-1:0]  a_ee_step;
+  logic [SEQ_BITS-1:0]   a_ee_stamp;
 
   logic                  b_valid;
   word_kind_t            b_kind;
@@ -239,13 +243,14 @@ module link_tracker
   logic [SEQ_BITS-1:0]   b_seq;
   logic                  b_ee_closing;
   logic                  b_ee_epoch;
-  logic [BXID_BITS-1:0]  b_ee_bxid;
   logic                  b_ee_repeat;
+  logic                  b_ee_plain_repeat;
   logic                  b_beyond;
   logic                  b_ahead;
   logic                  b_ee_early;
   logic                  b_ee_bad;
   logic [SEQ_BITS-1:0]   b_ee_target;
+  logic [SEQ_BITS-1:0]   b_ee_stamp;
 
   logic [SEQ_BITS-1:0] a_seq;
   logic [SEQ_BITS-1:0] a_ee_target;
@@ -253,8 +258,8 @@ module link_tracker
   logic a_move;
   logic b_done;
 
-  assign a_seq = covered + SEQ_BITS'(a_sp_step);
-  assign a_ee_target = covered + SEQ_BITS'(a_ee_step);
+  assign a_seq = map_seq + SEQ_BITS'(a_sp_step);
+  assign a_ee_target = map_seq + SEQ_BITS'(a_ee_step);
   assign a_ee_lead = a_ee_target - local_seq;
 
   logic b_free;
@@ -263,9 +268,16 @@ module link_tracker
   logic trailing;
   logic drop;
 
-  // Hold new words while an EE or marker is in flight, so that every SP maps
-  // with the covered BX that the words ahead of it have left.
-  assign hold_intake = (a_valid && a_kind != WORD_SP) || (b_valid && b_kind != WORD_SP);
+  // Hold new words while an EE or marker is in the first stage, and while the
+  // last stage holds anything but an SP or a plain EE of a feeding link. A
+  // plain EE sets the mapping BX as it leaves the first stage, so the words
+  // behind it map correctly while it waits. A closing EE, a marker and the
+  // words of a link that is not feeding change the epoch or the state, which
+  // the registered tests of the next word would miss.
+  logic plain_ee;
+
+  assign plain_ee = b_kind == WORD_EE && feeding && !b_ee_closing;
+  assign hold_intake = (a_valid && a_kind != WORD_SP) || (b_valid && b_kind != WORD_SP && !plain_ee);
   assign b_free = !b_valid || b_done;
   assign a_move = a_valid && b_free;
   assign intake_open = (!a_valid || a_move) && !hold_intake && !closing_hold;
@@ -300,6 +312,7 @@ module link_tracker
       a_ee_epoch <= head_ee_epoch;
       a_ee_bxid <= head_ee_bxid;
       a_ee_step <= head_ee_step;
+      a_ee_stamp <= head_ee_stamp;
     end
 
     if (a_move) begin
@@ -315,10 +328,11 @@ module link_tracker
       b_ahead <= seq_at_or_after(a_seq, local_ahead);
       b_ee_closing <= a_ee_closing;
       b_ee_epoch <= a_ee_epoch;
-      b_ee_bxid <= a_ee_bxid;
       b_ee_repeat <= a_ee_step == '0;
+      b_ee_plain_repeat <= a_ee_step == '0 && !a_ee_closing;
       b_ee_bad <= a_ee_bxid > LAST_BXID || a_ee_step > BXID_BITS'(EE_MAX_STEP);
       b_ee_target <= a_ee_target;
+      b_ee_stamp <= a_ee_stamp;
       b_ee_early <= !a_ee_lead[SEQ_BITS-1] && a_ee_lead >= SEQ_BITS'(EE_AHEAD_LIMIT);
     end
   end
@@ -334,9 +348,22 @@ module link_tracker
   assign cover_valid = cover_write != cover_read;
   assign {cover_seq, cover_time} = cover_memory[cover_read[COVER_QUEUE_LOG2-1:0]];
 
+  // Time an EE from its arrival at the receiver, whose sequence number the
+  // receiver writes into the word, or from the first BX after its target for
+  // an EE that came early, so a backlog ahead of the tracker ages the event.
+  // The candidate is registered in the EE's first cycle in the stage, and the
+  // time is never after the local counter.
+  logic [SEQ_BITS-1:0] cover_candidate;
+  logic [SEQ_BITS-1:0] cover_time_now;
+
+  always_ff @(posedge clk)
+    cover_candidate <= seq_after(b_ee_stamp, b_ee_target) ? b_ee_stamp : b_ee_target + 1'b1;
+
+  assign cover_time_now = seq_after(cover_candidate, local_seq) ? local_seq : cover_candidate;
+
   always_ff @(posedge clk) begin
     if (cover_push)
-      cover_memory[cover_write[COVER_QUEUE_LOG2-1:0]] <= {b_ee_target, local_seq};
+      cover_memory[cover_write[COVER_QUEUE_LOG2-1:0]] <= {b_ee_target, cover_time_now};
   end
 
   always_ff @(posedge clk) begin
@@ -353,9 +380,8 @@ module link_tracker
 
   // Act on the word in the last stage
   // An EE is checked when it arrives and processed once the local counter has
-  // passed its BX. It waits until the SPs ahead of it have left the chip
-  // queues, so that the release it allows never overtakes an SP of a covered
-  // event.
+  // passed its BX. The sort buffers hold the release it allows until the SPs
+  // queued ahead of it are placed.
   logic ee_due;
   logic [SEQ_BITS-1:0] crossed_reset;
   logic ee_through;
@@ -364,7 +390,6 @@ module link_tracker
   logic marker_now;
   logic protocol_now;
   logic store_wanted;
-  logic pushed;
   // Judge the wait from the previous cycle's counter, which only delays an EE
   logic passed_target;
   logic b_fresh;
@@ -379,12 +404,13 @@ module link_tracker
     end
   end
 
-  // The epoch tests are registered too, and an EE is never acted on in its
-  // first cycle in the stage, so they always belong to the EE in the stage.
-  // They are combined with the EE's closing flag ahead of the registers into
-  // a pass-through flag and a flag for an EE at odds with the next reset.
+  // The epoch tests are registered too, and an EE other than a plain repeat
+  // is never acted on in its first cycle in the stage, so they always belong
+  // to the EE in the stage. They are combined with the EE's closing flag
+  // ahead of the registers into a pass-through flag and a flag for an EE
+  // that fits the next reset. An EE with neither is misplaced.
   logic ee_goes_through;
-  logic ee_misplaced;
+  logic ee_clear;
 
   always_ff @(posedge clk) begin
     logic crosses;
@@ -393,18 +419,18 @@ module link_tracker
     closes = next_reset_valid && b_ee_target == epoch_end;
     if (rst) begin
       ee_goes_through <= 1'b0;
-      ee_misplaced <= 1'b0;
+      ee_clear <= 1'b0;
       crossed_reset <= '0;
     end else begin
       ee_goes_through <= crosses && next_reset_flywheel && !b_ee_closing;
-      ee_misplaced <= crosses || (b_ee_closing && !closes);
+      ee_clear <= !crosses && !(b_ee_closing && !closes);
       crossed_reset <= next_reset;
     end
   end
 
   // Judge the cover queue from the previous cycle's pointers. A pop only makes
-  // room, and an EE acts at least three cycles after the push of the EE
-  // before it, so the old flag can only delay an EE.
+  // room, and an EE acts at least two cycles after the push of the EE before
+  // it, so the old flag can only delay an EE.
   logic cover_full_last;
 
   always_ff @(posedge clk) begin
@@ -414,7 +440,13 @@ module link_tracker
       cover_full_last <= cover_full;
   end
 
-  assign ee_due = !b_fresh && (b_ee_repeat || (passed_target && !cover_full_last && (&store_idle) && !pushed));
+  // A repeated EE that does not close the epoch acts in its first cycle. It
+  // covers no BX past the covered one, which always lies before the next
+  // reset, so the registered epoch tests would both be clear for it.
+  logic repeat_now;
+
+  assign repeat_now = b_ee_plain_repeat;
+  assign ee_due = repeat_now || (!b_fresh && (b_ee_repeat || (passed_target && !cover_full_last)));
 
   always_comb begin
     b_done = 1'b1;
@@ -446,17 +478,17 @@ module link_tracker
         protocol_now = 1'b1;
       end else if (!ee_due) begin
         b_done = 1'b0;
+      end else if (repeat_now || ee_clear) begin
+        ee_taken = 1'b1;
+        ee_accept = !b_ee_repeat;
       end else if (ee_goes_through) begin
         // Its front end saw no BX reset at a flywheel epoch start, so the link
         // goes on in its epoch. The EE waits a few cycles for the next reset
         // and the registered tests to follow the moved epoch start.
         ee_through = 1'b1;
         b_done = 1'b0;
-      end else if (ee_misplaced) begin
-        protocol_now = 1'b1;
       end else begin
-        ee_taken = 1'b1;
-        ee_accept = !b_ee_repeat;
+        protocol_now = 1'b1;
       end
     end
   end
@@ -573,13 +605,10 @@ module link_tracker
 
   // Flush the chip queues a cycle after the drop, off the drop's own path
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       store_flush <= 1'b0;
-      pushed <= 1'b0;
-    end else begin
+    else
       store_flush <= drop;
-      pushed <= store_push != '0;
-    end
   end
 
   // Count the words read while live, dropped included, because the join
@@ -685,7 +714,6 @@ module link_tracker
       epoch <= '0;
       live_from <= '0;
       covered <= '0;
-      covered_bxid <= '0;
       range_valid <= 1'b0;
       old_valid <= 1'b0;
       old_from <= '0;
@@ -719,7 +747,6 @@ module link_tracker
               live_from <= bx_reset_seq;
               epoch <= bx_reset_seq;
               covered <= bx_reset_seq - 1'b1;
-              covered_bxid <= LAST_BXID;
               old_valid <= range_valid;
               old_from <= live_from;
               old_covered <= covered;
@@ -752,13 +779,11 @@ module link_tracker
             // for longer than that.
             if (ee_accept) begin
               covered <= b_ee_target;
-              covered_bxid <= b_ee_bxid;
               epoch <= b_ee_target;
             end
 
             if (ee_taken && b_ee_closing) begin
               epoch <= next_reset;
-              covered_bxid <= LAST_BXID;
               parity <= !parity;
             end
 
@@ -770,6 +795,29 @@ module link_tracker
         end
       endcase
     end
+  end
+
+  // Mapping BX, set at the join and by an EE of a feeding link as it leaves
+  // the first stage, so it runs ahead of the covered BX by the EEs in flight
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      map_seq <= '0;
+      map_bxid <= '0;
+    end else if (state == ALIGNED && !aligned_drop && joining) begin
+      map_seq <= bx_reset_seq - 1'b1;
+      map_bxid <= LAST_BXID;
+    end else if (a_move && a_kind == WORD_EE && feeding) begin
+      map_seq <= a_ee_target;
+      map_bxid <= a_ee_closing ? LAST_BXID : a_ee_bxid;
+    end
+  end
+
+  // Flag each change of the covered BX to the sort buffers
+  always_ff @(posedge clk) begin
+    if (rst)
+      cover_step <= 1'b0;
+    else
+      cover_step <= (state == ALIGNED && !aligned_drop && joining) || (state == LIVE && !live_drop && ee_accept);
   end
 
   assign rejoin = joining && !drop;

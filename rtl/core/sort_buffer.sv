@@ -14,7 +14,6 @@ module sort_buffer
   input  logic [SEQ_BITS-1:0]   store_seq,
   input  logic [ENTRY_BITS-1:0] store_entry,
   output logic                  store_full,
-  output logic                  store_idle,
   input  logic                  store_flush,
   output logic                  late_hit,
   output logic                  late_valid,
@@ -22,6 +21,7 @@ module sort_buffer
 
   input  logic                  link_valid,
   input  logic [SEQ_BITS-1:0]   link_covered,
+  input  logic                  link_step,
   input  logic                  link_live,
   input  logic [SEQ_BITS-1:0]   local_before,
   input  logic                  force_valid,
@@ -76,13 +76,15 @@ module sort_buffer
   logic [SEQ_BITS-1:0]   queue_seq;
   logic [ENTRY_BITS-1:0] queue_entry;
 
+  logic flush_now;
+
   lut_fifo #(
     .WIDTH     (SEQ_BITS + ENTRY_BITS),
     .DEPTH_LOG2(4)
   ) queue (
     .clk       (clk),
     .rst       (rst),
-    .flush     (store_flush),
+    .flush     (flush_now),
     .push      (store_push),
     .push_data ({store_seq, store_entry}),
     .full      (store_full),
@@ -126,7 +128,7 @@ module sort_buffer
   // The counts read here can only have dropped by the acting cycle, because
   // the release engine empties older events while the store adds to its own.
   always_ff @(posedge clk) begin
-    if (rst || store_flush) begin
+    if (rst || flush_now) begin
       placed <= 1'b0;
     end else begin
       placed <= queue_valid && started && !placed;
@@ -159,14 +161,110 @@ module sort_buffer
   assign store_need = placed && !place_late && !place_within;
   assign store_release = store_seq_held - SEQ_BITS'(SORT_SLOTS);
   assign queue_pop = store_done;
-  // Registered, so the link also waits a cycle after each push of its own
-  always_ff @(posedge clk) begin
-    if (rst)
-      store_idle <= 1'b1;
-    else
-      store_idle <= !queue_valid && !placed;
-  end
   assign late_hit = store_done && place_late;
+
+  // Covered BX that the release may use
+  // The link's EE does not wait for the SPs queued ahead of it, so each step
+  // of its covered BX is held here until those SPs have left the queue. The
+  // oldest held step keeps its count and a newer one replaces the second
+  // record, so the release moves on at least once per queue drain. The
+  // second record always holds the latest step, which is the link's covered
+  // BX, so only the first keeps a value. The counts follow registered pushes
+  // and pops, because the pop decision comes late. A step never follows a
+  // push by less than two cycles, so the count at a step misses no push ahead
+  // of it.
+  logic                     push_last;
+  logic                     pop_last;
+  logic [4:0]               queued;
+  logic [1:0]               held_valid;
+  logic [SEQ_BITS-1:0]      held_seq;
+  logic [1:0][4:0]          held_left;
+  logic [SEQ_BITS-1:0]      covered_safe;
+  logic                     flush_wanted;
+  logic                     live_held;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush_now) begin
+      push_last <= 1'b0;
+      pop_last <= 1'b0;
+      queued <= '0;
+    end else begin
+      push_last <= store_push;
+      pop_last <= queue_pop;
+      queued <= queued + 5'(push_last) - 5'(pop_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [1:0]               valid;
+    logic [1:0][4:0]          left;
+    logic [4:0]               ahead;
+    logic                     promoted;
+    valid = held_valid;
+    left = held_left;
+    ahead = queued - 5'(pop_last);
+
+    for (int i = 0; i < 2; i++)
+      if (valid[i] && pop_last) left[i] = left[i] - 1'b1;
+
+    promoted = 1'b0;
+    if (valid[0] && left[0] == '0) begin
+      covered_safe <= held_seq;
+      promoted = valid[1];
+      if (valid[1])
+        held_seq <= link_covered;
+      valid = {1'b0, valid[1]};
+      left[0] = left[1];
+    end
+
+    // A step in the cycle in which the second record moves up replaces it,
+    // because the covered BX of the record moving up is already gone
+    if (link_step) begin
+      if (!valid[0] && ahead == '0) begin
+        covered_safe <= link_covered;
+      end else if (!valid[0] || promoted) begin
+        valid = 2'b01;
+        held_seq <= link_covered;
+        left[0] = ahead;
+      end else begin
+        valid[1] = 1'b1;
+        left[1] = ahead;
+      end
+    end
+
+    // Flush on a drop in the cycle after every held step is placed
+    if (rst) begin
+      held_valid <= '0;
+      covered_safe <= '0;
+      flush_now <= 1'b0;
+    end else begin
+      held_valid <= valid;
+      flush_now <= !flush_now && (store_flush || flush_wanted) && !valid[0] && !link_step;
+    end
+    held_left <= left;
+  end
+
+  // Treat the link as live until its flush, so its covered SPs are released
+  // with their events
+  assign live_held = link_live || held_valid[0] || store_flush || flush_wanted;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush_now)
+      flush_wanted <= 1'b0;
+    else if (store_flush)
+      flush_wanted <= 1'b1;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && link_step && flush_wanted)
+      $fatal(1, "sort_buffer %m: covered BX stepped while a flush waits");
+    if (!rst && store_push && (store_flush || flush_wanted))
+      $fatal(1, "sort_buffer %m: SP pushed while a flush waits");
+    if (!rst && link_step && push_last)
+      $fatal(1, "sort_buffer %m: covered BX stepped a cycle after a push");
+  end
+`endif
 
   // Release limit from the SP rule, the link's EEs and the close, a cycle late
   // A chip whose link is not live takes no SPs, so it releases every event
@@ -190,9 +288,9 @@ module sort_buffer
   logic                limit_other_valid;
 
   always_ff @(posedge clk) begin
-    limit_link <= (link_valid && link_live && seq_after(link_covered, target)) ? link_covered : target;
-    limit_other_valid <= !link_live || force_valid;
-    if (!link_live && !(force_valid && seq_after(force_seq, local_before)))
+    limit_link <= (link_valid && live_held && seq_after(covered_safe, target)) ? covered_safe : target;
+    limit_other_valid <= !live_held || force_valid;
+    if (!live_held && !(force_valid && seq_after(force_seq, local_before)))
       limit_other <= local_before;
     else
       limit_other <= force_seq;
@@ -295,7 +393,7 @@ module sort_buffer
     end
   end
 
-  assign releasing = going && !store_flush && !flush_pending;
+  assign releasing = going && !flush_now && !flush_pending;
   assign copy = releasing && release_count != '0;
 
   // Decide a cycle ahead whether the engine works, for both pointer values
@@ -347,7 +445,7 @@ module sort_buffer
   logic [5:0]                flush_kept;
   logic [2*SORT_SLOTS-1:0]   flush_mask;
 
-  assign kept_distance = link_covered - released;
+  assign kept_distance = covered_safe - released;
   assign flush_pending = flush_stage != '0;
 
   always_ff @(posedge clk) begin
@@ -358,8 +456,8 @@ module sort_buffer
       flush_kept <= '0;
       flush_mask <= '0;
     end else begin
-      flush_stage <= {flush_stage[1:0], store_flush};
-      if (store_flush) begin
+      flush_stage <= {flush_stage[1:0], flush_now};
+      if (flush_now) begin
         flush_low <= released[4:0] + 1'b1;
         flush_kept <= kept_distance[SEQ_BITS-1] ? 6'd0
                     : (kept_distance > SEQ_BITS'(2 * SORT_SLOTS)) ? 6'(2 * SORT_SLOTS) : 6'(kept_distance);

@@ -16,6 +16,9 @@ module link_rx
   input  logic       rx_unlocked,
   input  logic [2:0] fe_data,
 
+  // sequence number from the timing unit, Gray code in the bx domain
+  input  logic [15:0] seq_gray,
+
   // core clock domain
   input  logic       core_clk,
   input  logic       core_rst,
@@ -269,6 +272,33 @@ module link_rx
     end
   end
 
+  // Sequence number of arrival
+  // Every EE carries the sequence number at which it was decoded in bits
+  // 29:14, in place of its reserved bits, so the core ages an event from
+  // the arrival of its EE whatever the FIFO holds. The Gray code is decoded
+  // a byte per stage.
+  logic [15:0] seq_gray_rx;
+  logic [7:0]  arrival_high;
+  logic [7:0]  arrival_low_gray;
+  logic [15:0] arrival_seq;
+
+  cdc_sync #(.WIDTH(16)) u_seq_sync (
+    .clk(rx_sclk),
+    .rst(1'b0),
+    .d  (seq_gray),
+    .q  (seq_gray_rx)
+  );
+
+  always_ff @(posedge rx_sclk) begin
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      arrival_high[bit_index] <= ^(seq_gray_rx[15:8] >> bit_index);
+      arrival_low_gray[bit_index] <= ^(seq_gray_rx[7:0] >> bit_index);
+    end
+    arrival_seq[15:8] <= arrival_high;
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      arrival_seq[bit_index] <= arrival_low_gray[bit_index] ^ arrival_high[0];
+  end
+
   // Word decode. A word of neither kind has the error bit set, idle words
   // included, and idle words are removed before the bit is looked at.
   logic [33:0] group_word [3];
@@ -279,7 +309,7 @@ module link_rx
       if (group_data[lane])
         group_word[lane] = {WORD_SP, group[lane][34:27], group[lane][25:18], group[lane][16:9], group[lane][7:0]};
       else if (group_ee[lane])
-        group_word[lane] = {WORD_EE, 8'h00, group[lane][25:18], group[lane][16:9], group[lane][7:0]};
+        group_word[lane] = {WORD_EE, 2'b00, arrival_seq, group[lane][14:9], group[lane][7:0]};
       else
         group_word[lane] = {WORD_SP, 32'hFFFF_FFFF};
     end

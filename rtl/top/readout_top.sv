@@ -169,6 +169,9 @@ module readout_top
     .q  (soft_reset_rx_core)
   );
 
+  // Sequence number from the timing unit, Gray code in the bx domain
+  logic [15:0] seq_gray;
+
   // Instantiate in the order 0, 2, 1, 3, because nextpnr hands out each bank's two edge clocks in instance
   // name order and only this order puts receivers 0 and 1 on the edge clocks that feed CLKDIV_L0 and CLKDIV_L1.
   localparam int RECEIVER_ORDER [LINKS] = '{0, 2, 1, 3};
@@ -182,6 +185,7 @@ module readout_top
       .rx_rst               (rx_rst[LINK]),
       .rx_unlocked          (!rx_locked[LINK]),
       .fe_data              (fe_data[RX_LANES*LINK +: RX_LANES]),
+      .seq_gray             (seq_gray),
       .core_clk             (core_clk),
       .core_rst             (core_rst_unit[LINK]),
       .word_valid           (word_valid[LINK]),
@@ -202,7 +206,6 @@ module readout_top
   logic        record_valid;
   logic        record_ready;
   bx_record_t  record;
-  logic [15:0] seq_gray;
   logic [15:0] bx_seq;
   logic [11:0] bx_bxid;
   logic        spy_trigger;

@@ -112,6 +112,7 @@ module tb_frontend
       .rx_sclk              (rx_clk[link]),
       .rx_rst               (rx_rst[link]),
       .fe_data              (fe_data[3*link +: 3]),
+      .seq_gray             (16'd0),
       .core_clk             (core_clk),
       .core_rst             (core_rst),
       .word_valid           (word_valid[link]),

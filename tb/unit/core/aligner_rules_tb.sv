@@ -465,11 +465,12 @@ module aligner_rules_tb;
   // Case: a drop notice while the link is held behind its full cover queue
   // Link 0 covers only up to 502, so link 1's EEs fill the cover queue and
   // its EE for BXID 19 waits in the last stage. The notice goes ahead of the
-  // eleven queued EEs, the drop counts at once, and after its EE for BXID 30
+  // ten queued EEs, the drop counts at once, and after its EE for BXID 30
   // the link counts for no later event. The two SPs after that EE are read
   // without effect, and the marker takes the link Down.
   task automatic case_notice_held();
     int value;
+    int ees;
     longint notice_at;
     longint seen_at;
     $display("case: drop notice ahead of a held link");
@@ -483,6 +484,7 @@ module aligner_rules_tb;
     cycles(4);
     if (state_of(0) != 2 || state_of(1) != 2)
       fail($sformatf("links 0 and 1 in states %0d and %0d after the join, expected Live", state_of(0), state_of(1)));
+    run_to(501);
     send_ee(0, 2, 1'b1, 1'b0);
 
     // Queue link 1's words for BXID 1 to 30, then two SPs and the marker
@@ -494,14 +496,18 @@ module aligner_rules_tb;
     queued[1].push_back(sp_word(31, 31));
     queued[1].push_back(sp_word(32, 32));
     queued[1].push_back('{kind: WORD_DROP, data: 32'(CAUSE_CODE)});
-    // The tracker holds the SP of BXID 20 in its intake, one word more than its two stages
+    // The tracker holds the EE of BXID 19 in its last stage, the SP of BXID 20
+    // in its first and two words in its intake
     run_to(540);
     cycles(50);
-    if (queued[1].size() != 2 * 11 + 2)
-      fail($sformatf("%0d words queued on link 1 while held, expected %0d", queued[1].size(), 2 * 11 + 2));
+    if (queued[1].size() != 2 * 11)
+      fail($sformatf("%0d words queued on link 1 while held, expected %0d", queued[1].size(), 2 * 11));
 
     // Put the notice in front and time it
-    queued[1].push_front(notice_word(11, CAUSE_CODE));
+    ees = 0;
+    foreach (queued[1][i])
+      ees += int'(queued[1][i].kind == WORD_EE);
+    queued[1].push_front(notice_word(ees, CAUSE_CODE));
     notice_at = $time;
     seen_at = -1;
     for (int i = 0; i < 20 && seen_at < 0; i++) begin
@@ -568,6 +574,7 @@ module aligner_rules_tb;
     run_to(499);
     next_bx(1'b1);
     cycles(4);
+    run_to(501);
     send_ee(0, 2, 1'b1, 1'b0);
 
     // Queue link 1's EEs for BXID 1 to 30 once the local counter has passed them, then two SPs and the marker
@@ -580,9 +587,10 @@ module aligner_rules_tb;
     queued[1].push_back('{kind: WORD_DROP, data: 32'(CAUSE_CODE)});
     cycles(60);
 
-    // Link 1 holds an EE in its last stage and two in its intake while the close waits for link 0
-    if (queued[1].size() != 33 - 17)
-      fail($sformatf("%0d words queued on link 1 while held, expected %0d", queued[1].size(), 33 - 17));
+    // Link 1 holds an EE in its last stage, one in its first and two in its intake while the close waits for
+    // link 0
+    if (queued[1].size() != 33 - 22)
+      fail($sformatf("%0d words queued on link 1 while held, expected %0d", queued[1].size(), 33 - 22));
 
     // Put the notice in front with the EEs still behind it
     ees = 0;

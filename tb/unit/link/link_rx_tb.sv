@@ -237,9 +237,17 @@ module link_rx_tb;
     pulses_overflow += int'(overflow_pulse);
   end
 
+  // Compare an EE on its payload, because the receiver writes its arrival
+  // sequence number over the reserved bits
+  function automatic bit same_data(input word_kind_t kind, input logic [31:0] sent_data, input logic [31:0] got_data);
+    if (kind == WORD_EE)
+      return sent_data[13:0] == got_data[13:0] && got_data[31:30] == '0;
+    return sent_data == got_data;
+  endfunction
+
   function automatic int find_sent(input got_word_t item);
     for (int i = sent.size() - 1; i >= 0; i--)
-      if (sent[i].kind == item.kind && sent[i].data == item.data) return i;
+      if (sent[i].kind == item.kind && same_data(item.kind, sent[i].data, item.data)) return i;
     return -1;
   endfunction
 
@@ -259,7 +267,7 @@ module link_rx_tb;
               $sformatf("%s: first word opens period %0d", what, sent[first].period));
       end
       if (first + matched >= sent.size()) break;
-      if (sent[first + matched].kind != got[i].kind || sent[first + matched].data != got[i].data) break;
+      if (sent[first + matched].kind != got[i].kind || !same_data(got[i].kind, sent[first + matched].data, got[i].data)) break;
       matched++;
       if (matched == limit) break;
     end

@@ -112,6 +112,7 @@ module link_start_tb;
       .rx_rst               (rx_rst[link]),
       .rx_unlocked          (!rx_locked[link]),
       .fe_data              (fe_data[link]),
+      .seq_gray             (16'd0),
       .core_clk             (core_clk),
       .core_rst             (core_rst),
       .word_valid           (word_valid),
