@@ -700,6 +700,32 @@ word at the pins, against 8 µs.
        the link has word slots for
      -
      - passes at 02cb31f, 7,289 checks, 2.39 µs (``runs/ee-rate``)
+   * - ``ee_every_2bx_rate50``
+     - One EE every 2 BX exactly on every link (``ee_every 2``) at half the
+       SP rate for 2,000 BX, which fills about 1.0 of a link's 1.09 word
+       slots per BX, with no link dropped
+     -
+     - fails at e27816e: all four links are dropped as stalled between 67.1
+       and 76.9 µs, and 2,243 checks fail. It runs in about 15 s.
+   * - ``ee_every_bx_link_full``
+     - One EE every BX on every link (``ee_every 1``) at 7.5% of the SP rate,
+       which fills the busiest link to 99.6% of its 43.6 M words/s, with no
+       link dropped
+     -
+     - fails at e27816e: the aligner reads 114 or 115 EEs of each link and no
+       more, all four links are dropped as stalled at 47.1 µs, and 3,639
+       checks fail. It runs in about 15 s.
+   * - ``ee_held_in_receiver``
+     - One EE every 2 BX on every link at 25% of the SP rate, with a gap of
+       63 BX in the EEs of link 3, so that the receiver FIFOs of the links
+       ahead of it hold their words. Every event must still leave within
+       8 µs of its last EE at the pins.
+     -
+     - fails at e27816e: two events leave 8,025 and 8,059 ns after their
+       last EE at the pins, the first with its header equal to the model's
+       and the truncated flag clear, and 96 checks fail. It runs in about
+       15 s. At 73997dd the probe of ``runs/ee-rate`` saw its receiver FIFOs
+       grow to 248 words.
 
 Register access in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -53,6 +53,7 @@ struct CaseDef {
     int insert_limit = DEFAULT_INSERT_LIMIT;
     int deadline = DEFAULT_DEADLINE;
     int ee_interval_bx = 0;  // the generator's own interval when 0
+    int ee_every_bx = 0;
     int flywheel = 1;
     std::vector<int64_t> line_errors;  // BX whose fast-command bit reaches the board inverted
     std::vector<Fault> faults;

@@ -31,6 +31,7 @@ struct GeneratorConfig {
     int track_width_max = 2;
     int hold_max_bx = 15;
     int ee_interval_bx = 64;
+    int ee_every_bx = 0;  // one EE every this many BX when above 0, in place of ee_interval_bx
     std::array<int, LINKS> link_skew_ns{};
     uint8_t flip_mask = 0;
     double sps_per_cluster = 0;

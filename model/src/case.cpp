@@ -64,6 +64,8 @@ bool load_case(const std::string& path, CaseDef& def, std::string& error) {
             }
         } else if (key == "ee_interval") {
             ok = bool(words >> def.ee_interval_bx) && def.ee_interval_bx > 0;
+        } else if (key == "ee_every") {
+            ok = bool(words >> def.ee_every_bx) && def.ee_every_bx > 0;
         } else if (key == "one_cluster_per_sp") {
             def.one_per_sp = true;
         } else if (key == "bx_reset") {
@@ -164,6 +166,7 @@ bool load_case(const std::string& path, CaseDef& def, std::string& error) {
         if (!ok) return fail("bad line: " + line);
     }
     if (def.end_bx <= 0) return fail("no bx line");
+    if (def.ee_every_bx > 0 && def.ee_interval_bx > 0) return fail("ee_every and ee_interval exclude each other");
     if (!traffic_from_set) def.traffic_from = def.bx_resets.empty() ? 0 : def.bx_resets.front();
     if (!traffic_to_set) def.traffic_to = def.end_bx;
     return true;
@@ -262,6 +265,7 @@ Stimulus build_stimulus(const CaseDef& def, const GeneratorConfig& base, std::ve
     for (int l = 0; l < LINKS; ++l) config.link_skew_ns[size_t(l)] = def.skew_ns[size_t(l)];
     for (double& mean : config.cluster_mean) mean *= def.rate;
     if (def.ee_interval_bx > 0) config.ee_interval_bx = def.ee_interval_bx;
+    config.ee_every_bx = def.ee_every_bx;
     int64_t total_bx = def.end_bx + 400;
     config.events = int(total_bx);
     Generator generator(config);

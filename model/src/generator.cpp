@@ -442,6 +442,7 @@ LinkStreams build_link_streams(const std::vector<Event>& events, const Generator
             return period * RX_PERIOD_BIT_TIMES + (1 + 4 * lane_word) * BITS_PER_SYMBOL;
         };
         int64_t last_ee_start = 0;
+        int64_t next_ee_due = int64_t(BIT_TIMES_PER_BX) * config.ee_every_bx;
         int64_t last_ee_arrival = -1;
         int64_t covered = -1;
         size_t next = 0;
@@ -458,11 +459,22 @@ LinkStreams build_link_streams(const std::vector<Event>& events, const Generator
             // within the interval. It covers every BX that has ended and whose
             // SPs have all been sent, and never the BX of a pending closing EE.
             bool ee_due = slot_start(slot + 1) - last_ee_start > ee_gap_limit;
-            int64_t cover = std::min(unsent_bx[next] - 1, start / BIT_TIMES_PER_BX - 1);
+            int64_t ended_bx = start / BIT_TIMES_PER_BX - 1;
+
+            // With a fixed EE period, EE k is due at the start of BX k N and
+            // covers at most the BX before it. The three lanes start their
+            // words together, so a short period puts several EEs in one group.
+            // A due EE that would be invalid is skipped, not sent later.
+            if (config.ee_every_bx > 0) {
+                ee_due = start >= next_ee_due;
+                ended_bx = next_ee_due / BIT_TIMES_PER_BX - 1;
+            }
+            int64_t cover = std::min(unsent_bx[next] - 1, ended_bx);
             cover = std::min(cover, last_bx);
             if (next_reset < resets.size()) cover = std::min(cover, resets[next_reset] - 2);
             bool closing_repeat = std::binary_search(resets.begin(), resets.end(), covered + 1);
             bool valid = cover > covered || (cover == covered && cover >= 0 && !closing_repeat);
+            if (config.ee_every_bx > 0 && ee_due) next_ee_due += int64_t(BIT_TIMES_PER_BX) * config.ee_every_bx;
 
             if (ee_due && valid) {
                 word.kind = WordKind::Ee;
