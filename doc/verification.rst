@@ -705,27 +705,29 @@ word at the pins, against 8 µs.
        SP rate for 2,000 BX, which fills about 1.0 of a link's 1.09 word
        slots per BX, with no link dropped
      -
-     - fails at e27816e: all four links are dropped as stalled between 67.1
-       and 76.9 µs, and 2,243 checks fail. It runs in about 15 s.
+     - passes at 30abafd, 5,439 checks, 2.01 µs, at most 50 words in a
+       receiver FIFO. It runs in about 15 s.
    * - ``ee_every_bx_link_full``
      - One EE every BX on every link (``ee_every 1``) at 7.5% of the SP rate,
        which fills the busiest link to 99.6% of its 43.6 M words/s, with no
        link dropped
      -
-     - fails at e27816e: the aligner reads 114 or 115 EEs of each link and no
-       more, all four links are dropped as stalled at 47.1 µs, and 3,639
-       checks fail. It runs in about 15 s.
+     - fails at 30abafd, 3,639 checks. The receiver FIFOs already hold 42
+       to 88 words at the join. While the links skip their old epoch, each
+       is read at about one EE every 3 core cycles and its FIFO keeps
+       growing (probe of ``runs/ee-rate``). No link reads an SP of the new
+       epoch before all four are dropped as stalled at 47.1 µs, 160 BX after
+       the join. It runs in about 15 s.
    * - ``ee_held_in_receiver``
      - One EE every 2 BX on every link at 25% of the SP rate, with a gap of
        63 BX in the EEs of link 3, so that the receiver FIFOs of the links
        ahead of it hold their words. Every event must still leave within
        8 µs of its last EE at the pins.
      -
-     - fails at e27816e: two events leave 8,025 and 8,059 ns after their
-       last EE at the pins, the first with its header equal to the model's
-       and the truncated flag clear, and 96 checks fail. It runs in about
-       15 s. At 73997dd the probe of ``runs/ee-rate`` saw its receiver FIFOs
-       grow to 248 words.
+     - passes at 30abafd, 5,435 checks, 2.48 µs. The receiver FIFOs of
+       links 0 to 2 hold up to 87, 38 and 51 words, against 50, 22 and 3 in
+       ``ee_every_2bx_rate50`` (probe of ``runs/ee-rate``). It runs in about
+       15 s.
 
 Register access in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -876,6 +878,9 @@ Known misses
        the README. Routing of a few die-crossing nets sets the clock.
    * - Hold
      - Not checked by any tool.
+   * - ``ee_every_bx_link_full``
+     - A link that is not yet feeding is read more slowly than one EE every
+       BX arrives (table of top-level cases).
 
 Not run
 ~~~~~~~
