@@ -105,13 +105,15 @@ reversal`_), and maps each SP and EE to a sequence number through the link's
 epoch. A per-chip store queue in LUT RAM sits between each link and the sort
 buffers, so a link takes its next word without waiting for a sort buffer.
 
-Each link's tracker takes an SP a core cycle and an EE in two, so it keeps up
-with an EE every BX at the full word rate of a link (2 x 40 M + 3.6 M = 83.6 M
-of 85.7 M cycles a second), and a repeated EE takes one cycle. The tracker
-maps the words behind an EE against the BX that the EE covers as soon as the
-EE leaves its first stage, so they enter while the EE waits for the local
-sequence number. Only a closing EE, a drop marker and the words of a link
-that is not feeding hold the intake. An EE does not wait for the SPs ahead of
+Each link's tracker takes a word every core cycle, SP or EE, so it reads a
+link at its full word rate (43.6 M words/s) with half of its cycles to
+spare, whatever the share of EEs. It maps every word to its sequence number
+as it reads it, against a mapping copy of the covered BX that each EE moves
+on as it is read, and registers an EE's tests as the EE enters its last
+stage, so the EE acts in its first cycle there. An EE waits only for the
+local sequence number to pass its BX and for room in the link's cover queue,
+and the words behind it wait in the stages. Only a closing EE and a drop
+marker hold the intake. An EE does not wait for the SPs ahead of
 it to leave the store queues. Instead each sort buffer keeps two records of a
 step of its link's covered BX with the number of SPs queued ahead of it, and
 it releases up to a step only once those SPs are placed. A drop flushes the

@@ -176,6 +176,8 @@ module link_tracker
   logic [ENTRY_BITS-1:0] head_entry;
   logic [9:0]  head_sp_step;
   logic [BXID_BITS-1:0] head_ee_step;
+  logic [SEQ_BITS-1:0] head_seq;
+  logic [SEQ_BITS-1:0] head_ee_target;
 
   assign head_sp = head_word.data;
   assign {head_ee_closing, head_ee_epoch, head_ee_bxid} = head_word.data[13:0];
@@ -183,6 +185,8 @@ module link_tracker
   assign head_chip = head_sp.chip;
   assign head_sp_step = sp_step(map_bxid, head_sp.bxid_low);
   assign head_ee_step = ee_step(map_bxid, head_ee_bxid);
+  assign head_seq = map_seq + SEQ_BITS'(head_sp_step);
+  assign head_ee_target = map_seq + SEQ_BITS'(head_ee_step);
 
   // Mirror flipped chips: column 127 - column, hitmap columns swapped
   always_comb begin
@@ -244,13 +248,11 @@ module link_tracker
   logic                  b_ee_closing;
   logic                  b_ee_epoch;
   logic                  b_ee_repeat;
-  logic                  b_ee_plain_repeat;
   logic                  b_beyond;
   logic                  b_ahead;
   logic                  b_ee_early;
   logic                  b_ee_bad;
   logic [SEQ_BITS-1:0]   b_ee_target;
-  logic [SEQ_BITS-1:0]   b_ee_stamp;
 
   logic [SEQ_BITS-1:0] a_seq;
   logic [SEQ_BITS-1:0] a_ee_target;
@@ -258,8 +260,6 @@ module link_tracker
   logic a_move;
   logic b_done;
 
-  assign a_seq = map_seq + SEQ_BITS'(a_sp_step);
-  assign a_ee_target = map_seq + SEQ_BITS'(a_ee_step);
   assign a_ee_lead = a_ee_target - local_seq;
 
   logic b_free;
@@ -268,16 +268,18 @@ module link_tracker
   logic trailing;
   logic drop;
 
-  // Hold new words while an EE or marker is in the first stage, and while the
-  // last stage holds anything but an SP or a plain EE of a feeding link. A
-  // plain EE sets the mapping BX as it leaves the first stage, so the words
-  // behind it map correctly while it waits. A closing EE, a marker and the
-  // words of a link that is not feeding change the epoch or the state, which
-  // the registered tests of the next word would miss.
-  logic plain_ee;
+  // Hold new words while either stage holds a closing EE or a marker. An EE
+  // of a feeding link sets the mapping BX as it is read, so the words behind
+  // it map correctly while it waits, and any other EE that does not close an
+  // epoch changes nothing that the next word depends on. A closing EE and a
+  // marker change the epoch or the state, which the registered tests of the
+  // next word would miss.
+  logic hold_first;
+  logic hold_last;
 
-  assign plain_ee = b_kind == WORD_EE && feeding && !b_ee_closing;
-  assign hold_intake = (a_valid && a_kind != WORD_SP) || (b_valid && b_kind != WORD_SP && !plain_ee);
+  assign hold_first = a_valid && (a_kind == WORD_DROP || (a_kind == WORD_EE && a_ee_closing));
+  assign hold_last = b_valid && (b_kind == WORD_DROP || (b_kind == WORD_EE && b_ee_closing));
+  assign hold_intake = hold_first || hold_last;
   assign b_free = !b_valid || b_done;
   assign a_move = a_valid && b_free;
   assign intake_open = (!a_valid || a_move) && !hold_intake && !closing_hold;
@@ -313,6 +315,8 @@ module link_tracker
       a_ee_bxid <= head_ee_bxid;
       a_ee_step <= head_ee_step;
       a_ee_stamp <= head_ee_stamp;
+      a_seq <= head_seq;
+      a_ee_target <= head_ee_target;
     end
 
     if (a_move) begin
@@ -329,10 +333,8 @@ module link_tracker
       b_ee_closing <= a_ee_closing;
       b_ee_epoch <= a_ee_epoch;
       b_ee_repeat <= a_ee_step == '0;
-      b_ee_plain_repeat <= a_ee_step == '0 && !a_ee_closing;
       b_ee_bad <= a_ee_bxid > LAST_BXID || a_ee_step > BXID_BITS'(EE_MAX_STEP);
       b_ee_target <= a_ee_target;
-      b_ee_stamp <= a_ee_stamp;
       b_ee_early <= !a_ee_lead[SEQ_BITS-1] && a_ee_lead >= SEQ_BITS'(EE_AHEAD_LIMIT);
     end
   end
@@ -341,23 +343,22 @@ module link_tracker
   logic [SEQ_BITS*2-1:0]     cover_memory [1 << COVER_QUEUE_LOG2];
   logic [COVER_QUEUE_LOG2:0] cover_write;
   logic [COVER_QUEUE_LOG2:0] cover_read;
-  logic                      cover_full;
   logic                      cover_push;
 
-  assign cover_full = (cover_write - cover_read) == (COVER_QUEUE_LOG2 + 1)'(1 << COVER_QUEUE_LOG2);
   assign cover_valid = cover_write != cover_read;
   assign {cover_seq, cover_time} = cover_memory[cover_read[COVER_QUEUE_LOG2-1:0]];
 
   // Time an EE from its arrival at the receiver, whose sequence number the
   // receiver writes into the word, or from the first BX after its target for
   // an EE that came early, so a backlog ahead of the tracker ages the event.
-  // The candidate is registered in the EE's first cycle in the stage, and the
-  // time is never after the local counter.
+  // The candidate is registered as the EE enters the last stage, and the time
+  // is never after the local counter.
   logic [SEQ_BITS-1:0] cover_candidate;
   logic [SEQ_BITS-1:0] cover_time_now;
 
   always_ff @(posedge clk)
-    cover_candidate <= seq_after(b_ee_stamp, b_ee_target) ? b_ee_stamp : b_ee_target + 1'b1;
+    if (a_move)
+      cover_candidate <= seq_after(a_ee_stamp, a_ee_target) ? a_ee_stamp : a_ee_target + 1'b1;
 
   assign cover_time_now = seq_after(cover_candidate, local_seq) ? local_seq : cover_candidate;
 
@@ -390,63 +391,60 @@ module link_tracker
   logic marker_now;
   logic protocol_now;
   logic store_wanted;
-  // Judge the wait from the previous cycle's counter, which only delays an EE
+  // Register the tests of an EE as it enters the last stage and each cycle
+  // while it waits there, so it can act in its first cycle. Both versions are
+  // formed side by side and the late move only picks one. The wait is judged
+  // from the previous cycle's counter, which only delays an EE. The epoch
+  // tests give a pass-through flag and a flag for an EE that fits the next
+  // reset, and an EE with neither is misplaced.
   logic passed_target;
-  logic b_fresh;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      passed_target <= 1'b0;
-      b_fresh <= 1'b0;
-    end else begin
-      passed_target <= local_valid && seq_after(settled_seq, b_ee_target);
-      b_fresh <= a_move;
-    end
-  end
-
-  // The epoch tests are registered too, and an EE other than a plain repeat
-  // is never acted on in its first cycle in the stage, so they always belong
-  // to the EE in the stage. They are combined with the EE's closing flag
-  // ahead of the registers into a pass-through flag and a flag for an EE
-  // that fits the next reset. An EE with neither is misplaced.
   logic ee_goes_through;
   logic ee_clear;
 
   always_ff @(posedge clk) begin
-    logic crosses;
-    logic closes;
-    crosses = next_reset_valid && seq_at_or_after(b_ee_target, next_reset);
-    closes = next_reset_valid && b_ee_target == epoch_end;
+    logic entering_passed;
+    logic entering_crosses;
+    logic entering_closes;
+    logic waiting_passed;
+    logic waiting_crosses;
+    logic waiting_closes;
+    entering_passed = local_valid && seq_after(settled_seq, a_ee_target);
+    entering_crosses = next_reset_valid && seq_at_or_after(a_ee_target, next_reset);
+    entering_closes = next_reset_valid && a_ee_target == epoch_end;
+    waiting_passed = local_valid && seq_after(settled_seq, b_ee_target);
+    waiting_crosses = next_reset_valid && seq_at_or_after(b_ee_target, next_reset);
+    waiting_closes = next_reset_valid && b_ee_target == epoch_end;
     if (rst) begin
+      passed_target <= 1'b0;
       ee_goes_through <= 1'b0;
       ee_clear <= 1'b0;
       crossed_reset <= '0;
     end else begin
-      ee_goes_through <= crosses && next_reset_flywheel && !b_ee_closing;
-      ee_clear <= !crosses && !(b_ee_closing && !closes);
+      if (a_move) begin
+        passed_target <= entering_passed;
+        ee_goes_through <= entering_crosses && next_reset_flywheel && !a_ee_closing;
+        ee_clear <= !entering_crosses && !(a_ee_closing && !entering_closes);
+      end else begin
+        passed_target <= waiting_passed;
+        ee_goes_through <= waiting_crosses && next_reset_flywheel && !b_ee_closing;
+        ee_clear <= !waiting_crosses && !(b_ee_closing && !waiting_closes);
+      end
       crossed_reset <= next_reset;
     end
   end
 
-  // Judge the cover queue from the previous cycle's pointers. A pop only makes
-  // room, and an EE acts at least two cycles after the push of the EE before
-  // it, so the old flag can only delay an EE.
-  logic cover_full_last;
+  // Judge the cover queue from the previous cycle's pointers, asking for two
+  // free entries, because the EE ahead may have pushed in that cycle
+  logic cover_room_last;
 
   always_ff @(posedge clk) begin
     if (rst)
-      cover_full_last <= 1'b0;
+      cover_room_last <= 1'b0;
     else
-      cover_full_last <= cover_full;
+      cover_room_last <= (cover_write - cover_read) < (COVER_QUEUE_LOG2 + 1)'((1 << COVER_QUEUE_LOG2) - 1);
   end
 
-  // A repeated EE that does not close the epoch acts in its first cycle. It
-  // covers no BX past the covered one, which always lies before the next
-  // reset, so the registered epoch tests would both be clear for it.
-  logic repeat_now;
-
-  assign repeat_now = b_ee_plain_repeat;
-  assign ee_due = repeat_now || (!b_fresh && (b_ee_repeat || (passed_target && !cover_full_last)));
+  assign ee_due = b_ee_repeat || (passed_target && cover_room_last);
 
   always_comb begin
     b_done = 1'b1;
@@ -478,7 +476,7 @@ module link_tracker
         protocol_now = 1'b1;
       end else if (!ee_due) begin
         b_done = 1'b0;
-      end else if (repeat_now || ee_clear) begin
+      end else if (ee_clear) begin
         ee_taken = 1'b1;
         ee_accept = !b_ee_repeat;
       end else if (ee_goes_through) begin
@@ -797,8 +795,9 @@ module link_tracker
     end
   end
 
-  // Mapping BX, set at the join and by an EE of a feeding link as it leaves
-  // the first stage, so it runs ahead of the covered BX by the EEs in flight
+  // Mapping BX, set at the join and by each EE of a feeding link as it is
+  // read, so it runs ahead of the covered BX by the EEs in flight and every
+  // word maps as it is read
   always_ff @(posedge clk) begin
     if (rst) begin
       map_seq <= '0;
@@ -806,9 +805,9 @@ module link_tracker
     end else if (state == ALIGNED && !aligned_drop && joining) begin
       map_seq <= bx_reset_seq - 1'b1;
       map_bxid <= LAST_BXID;
-    end else if (a_move && a_kind == WORD_EE && feeding) begin
-      map_seq <= a_ee_target;
-      map_bxid <= a_ee_closing ? LAST_BXID : a_ee_bxid;
+    end else if (take && head_word.kind == WORD_EE && feeding) begin
+      map_seq <= head_ee_target;
+      map_bxid <= head_ee_closing ? LAST_BXID : head_ee_bxid;
     end
   end
 

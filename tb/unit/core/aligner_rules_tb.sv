@@ -464,8 +464,8 @@ module aligner_rules_tb;
 
   // Case: a drop notice while the link is held behind its full cover queue
   // Link 0 covers only up to 502, so link 1's EEs fill the cover queue and
-  // its EE for BXID 19 waits in the last stage. The notice goes ahead of the
-  // ten queued EEs, the drop counts at once, and after its EE for BXID 30
+  // its EE for BXID 18 waits in the last stage. The notice goes ahead of the
+  // eleven queued EEs, the drop counts at once, and after its EE for BXID 30
   // the link counts for no later event. The two SPs after that EE are read
   // without effect, and the marker takes the link Down.
   task automatic case_notice_held();
@@ -496,12 +496,14 @@ module aligner_rules_tb;
     queued[1].push_back(sp_word(31, 31));
     queued[1].push_back(sp_word(32, 32));
     queued[1].push_back('{kind: WORD_DROP, data: 32'(CAUSE_CODE)});
-    // The tracker holds the EE of BXID 19 in its last stage, the SP of BXID 20
-    // in its first and two words in its intake
+    // An EE acts only while the cover queue had two free entries a cycle
+    // earlier, so with an SP between EEs the queue takes 15, and the tracker
+    // holds the EE of BXID 18 in its last stage, the SP of BXID 19 in its
+    // first and two words in its intake
     run_to(540);
     cycles(50);
-    if (queued[1].size() != 2 * 11)
-      fail($sformatf("%0d words queued on link 1 while held, expected %0d", queued[1].size(), 2 * 11));
+    if (queued[1].size() != 2 * 12)
+      fail($sformatf("%0d words queued on link 1 while held, expected %0d", queued[1].size(), 2 * 12));
 
     // Put the notice in front and time it
     ees = 0;
@@ -587,8 +589,8 @@ module aligner_rules_tb;
     queued[1].push_back('{kind: WORD_DROP, data: 32'(CAUSE_CODE)});
     cycles(60);
 
-    // Link 1 holds an EE in its last stage, one in its first and two in its intake while the close waits for
-    // link 0
+    // Back-to-back EEs fill all 16 entries of the cover queue, and link 1 holds an EE in its last stage, one in
+    // its first and two in its intake while the close waits for link 0
     if (queued[1].size() != 33 - 22)
       fail($sformatf("%0d words queued on link 1 while held, expected %0d", queued[1].size(), 33 - 22));
 

@@ -223,6 +223,7 @@ module aligner_tb;
   rx_word_t link_queue [LINKS][$];
   bit       front_on [LINKS];
   int       skew [LINKS] = '{0, 8, 0, 24};
+  bit       marker_sent = 1'b0;
   int       ee_every [LINKS] = '{32, 32, 32, 64};
   int       last_cover [LINKS];
   bit       repeat_only [LINKS];
@@ -447,8 +448,10 @@ module aligner_tb;
         front_end_step(l, f);
     end
 
-    // Drop link 1 right behind an EE that covers its newest BX
-    if (n == MARKER_BX + skew[1]) begin
+    // Drop link 1 right behind an EE that covers its newest BX, once, because
+    // its skew changes when it rejoins
+    if (n == MARKER_BX + skew[1] && !marker_sent) begin
+      marker_sent = 1'b1;
       send_ee(1, MARKER_BX, 1'b1);
       push_word(1, WORD_DROP, 32'd1);
       front_on[1] = 1'b0;
