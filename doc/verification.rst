@@ -705,29 +705,32 @@ word at the pins, against 8 µs.
        SP rate for 2,000 BX, which fills about 1.0 of a link's 1.09 word
        slots per BX, with no link dropped
      -
-     - passes at 30abafd, 5,439 checks, 2.01 µs, at most 50 words in a
+     - passes at f6ad76c, 5,439 checks, 1.99 µs, at most 51 words in a
        receiver FIFO. It runs in about 15 s.
    * - ``ee_every_bx_link_full``
      - One EE every BX on every link (``ee_every 1``) at 7.5% of the SP rate,
        which fills the busiest link to 99.6% of its 43.6 M words/s, with no
        link dropped
      -
-     - fails at 30abafd, 3,639 checks. The receiver FIFOs already hold 42
-       to 88 words at the join. While the links skip their old epoch, each
-       is read at about one EE every 3 core cycles and its FIFO keeps
-       growing (probe of ``runs/ee-rate``). No link reads an SP of the new
-       epoch before all four are dropped as stalled at 47.1 µs, 160 BX after
-       the join. It runs in about 15 s.
+     - passes at f6ad76c, 5,293 checks, 4.14 µs, with up to 271 words in a
+       receiver FIFO. It runs in about 15 s.
    * - ``ee_held_in_receiver``
      - One EE every 2 BX on every link at 25% of the SP rate, with a gap of
        63 BX in the EEs of link 3, so that the receiver FIFOs of the links
        ahead of it hold their words. Every event must still leave within
        8 µs of its last EE at the pins.
      -
-     - passes at 30abafd, 5,435 checks, 2.48 µs. The receiver FIFOs of
-       links 0 to 2 hold up to 87, 38 and 51 words, against 50, 22 and 3 in
+     - passes at f6ad76c, 5,435 checks, 2.44 µs. The receiver FIFOs of
+       links 0 to 2 hold up to 87, 41 and 51 words, against 51, 30 and 3 in
        ``ee_every_2bx_rate50`` (probe of ``runs/ee-rate``). It runs in about
        15 s.
+   * - ``ee_every_bx_rate6_long``
+     - One EE every BX on every link at 6% of the SP rate over 13,000 BX,
+       with no link dropped
+     -
+     - fails at f6ad76c, 11,649 checks. The receiver FIFOs swing between a
+       few words and 262, links 0 and 1 are dropped as stalled at 101.3 and
+       289.4 µs, and no event is later than 3.99 µs. It runs in about 45 s.
 
 Register access in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -878,9 +881,10 @@ Known misses
        the README. Routing of a few die-crossing nets sets the clock.
    * - Hold
      - Not checked by any tool.
-   * - ``ee_every_bx_link_full``
-     - A link that is not yet feeding is read more slowly than one EE every
-       BX arrives (table of top-level cases).
+   * - ``ee_every_bx_rate6_long``
+     - With one EE every BX the receiver FIFOs back up for tens of
+       microseconds and healthy links are dropped as stalled (table of
+       top-level cases).
 
 Not run
 ~~~~~~~
