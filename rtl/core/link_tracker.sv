@@ -755,11 +755,12 @@ module link_tracker
         end
 
         default: begin
-          // Count BX without an EE, but not while an SP waits for a full
-          // chip queue, because the next EE may be queued behind it. The
-          // count is read only while live and cleared at the join, so a drop
-          // need not hold it.
-          if (tick && quiet < stall_limit && !(b_valid && b_kind == WORD_SP && !b_done))
+          // Count BX without an EE, but not while a word waits in the last
+          // stage: an SP for a full chip queue may have the next EE behind
+          // it, and an EE waiting for the cover queue, held by a slower
+          // link, shows that the link is sending. The count is read only
+          // while live and cleared at the join, so a drop need not hold it.
+          if (tick && quiet < stall_limit && !(b_valid && !b_done))
             quiet <= quiet + 1'b1;
 
           if (!live_drop) begin
