@@ -255,17 +255,14 @@ an export of that commit and has no record of its own in ``runs/``.
        generated events fell behind and every event went wrong 32,768 BX
        after the join (``runs/rate-run``).
    * - EE rate runs
-     - The EE spacing and SP rate up to which the aligner keeps up with its
-       links, with no drop and every event within 8 µs.
-     - release
-     - ``casegen`` and ``tb_top`` by hand on ``ee_every_3bx_rate60``,
-       ``ee_every_bx_rate5`` and ``ee_every_3bx_rate40_long`` of
-       ``tests/cases/release``
-     - known miss at 02cb31f. One EE every 2.75 BX on every link holds at 30%
-       of the SP rate and one every 5.5 BX at 60%. One every 2.75 BX at 60%
-       and one every 1.37 BX at 5% fail, with all four links dropped as
-       stalled, because a backlogged link is read once every 3.8 to 3.9 core
-       cycles when its words are EEs (``runs/ee-rate``).
+     - The aligner keeps up with its links at every EE spacing from one EE
+       every BX, with no drop and every event within 8 µs.
+     - CI
+     - the ten ``ee_*`` cases of ``tests/cases/top`` in ``make tb-test``
+     - passes at a5d571a, every EE case with no link dropped and every event
+       within 4.91 µs (``runs/ee-rate``). At 02cb31f one EE every 2.75 BX at
+       60% and one every 1.37 BX at 5% failed with all four links dropped as
+       stalled.
 
 Each check below was seen to fail on a bad input:
 
@@ -690,7 +687,7 @@ word at the pins, against 8 µs.
        EEs with which the receiver FIFOs stay level
      -
      - passes at 02cb31f, 7,436 checks, 2.16 µs, at most 49 words in a
-       receiver FIFO (``runs/ee-rate``). The same EEs at 60% fail.
+       receiver FIFO (``runs/ee-rate``), and at f6ad76c with 1.96 µs
    * - ``ee_every_6bx_rate60``
      - One EE every 5.5 BX on every link at 60% of the SP rate
      -
@@ -728,9 +725,10 @@ word at the pins, against 8 µs.
      - One EE every BX on every link at 6% of the SP rate over 13,000 BX,
        with no link dropped
      -
-     - fails at f6ad76c, 11,649 checks. The receiver FIFOs swing between a
-       few words and 262, links 0 and 1 are dropped as stalled at 101.3 and
-       289.4 µs, and no event is later than 3.99 µs. It runs in about 45 s.
+     - passes at a5d571a, 27,390 checks, 4.91 µs. At f6ad76c it failed
+       11,649 checks: links 0 and 1 were dropped as stalled at 101.3 and
+       289.4 µs while their EEs waited for the cover queue behind a slower
+       link. It runs in about 40 s.
 
 Register access in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -876,15 +874,8 @@ Known misses
    * - Unit timing
      - As in the table above.
    * - Full place and route
-     - The core, tx and rx clocks are missed on every seed run, in four runs
-       (``runs/full-pnr-1`` to ``runs/full-pnr-4``). The best figures are in
-       the README. Routing of a few die-crossing nets sets the clock.
-   * - Hold
-     - Not checked by any tool.
-   * - ``ee_every_bx_rate6_long``
-     - With one EE every BX the receiver FIFOs back up for tens of
-       microseconds and healthy links are dropped as stalled (table of
-       top-level cases).
+     - The clocks that the latest full run misses, with their figures, are
+       in the README's list of what is not met.
 
 Not run
 ~~~~~~~

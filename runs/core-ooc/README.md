@@ -58,6 +58,10 @@ script from the reports of run T.
 | AD | run AC with the tracker's epoch tests folded into two flags and the store push on the SP's own tests | 90.5 | 100.2 | | 21,319 | 7,773 | 24 |
 | AE | run AD with the close's queue room registered for both outcomes of the close | 104.1 | 105.1 | | 21,336 | 7,775 | 24 |
 | AF | run AE with the close's lead stepped for both outcomes of the close (commit d092248) | 108.6 | 106.1 | 101.4 | 21,157 | 7,775 | 24 |
+| AG | committed RTL of 70a6245, before the EE rate change | 108.6 | 106.1 | 101.4 | 21,157 | 7,775 | 24 |
+| AH | tracker takes an EE in two cycles, sort buffers hold the covered BX steps, EE time from the receiver (draft of 588686f) | 99.5 | 99.8 | 89.7 | 22,966 | 8,599 | 24 |
+| AI | run AH with the flush and the step counts of the sort buffers registered, the epoch tests folded into one flag | 108.1 | 103.7 | 102.5 | 22,809 | 8,627 | 24 |
+| AJ | every word in one cycle: mapped as it is read, an EE's tests registered as it enters the last stage (commit f6ad76c) | 107.7 | 103.9 | 104.2 | 23,042 | 8,559 | 24 |
 
 Fmax is in MHz, from the routed design. COMB counts the logic halves of the
 slices (LUT4 and carry), as nextpnr reports them.
@@ -423,6 +427,24 @@ passed its three steps, with all 41 image cases and
 `register_no_bunch_clock` among them. `make core-test` (timing unit 20,
 aligner 21, aligner rules 14) and `make core-backpressure` pass on the same
 RTL.
+
+## Runs AG to AJ
+
+These runs follow the change that lets each link tracker take every word,
+EE included, in one core cycle (Design document, section Decoder and event
+aligner). Run AG is `make core-ooc` on an export of 70a6245, and it
+gives the cell counts and figures of run AF. In run AH the sort buffer's flush and its step
+records hung on the store queue's late pop and on the tracker's flush flag
+(seed 1: `store_flush` through `flush_now` and `releasing` into the record
+RAM, 10.05 ns; seed 2: `store_count` through `store_room` and the pop into
+the step records, 10.02 ns). Run AI takes the pushes and pops a cycle late
+in the step counts and registers the flush decision, and its worst paths are
+the tracker's verdict (seeds 1 and 3) and the close. In run AJ the worst
+paths are the close's ready flag into its ring (seed 1, 9.29 ns), the close's
+head slot into its queue room (seed 2, 9.63 ns) and the switch's arbiter
+(seed 3, 9.60 ns), as before the change. The change adds 1,885 COMB and 784
+flip-flops here. Commit a5d571a after it changes only the enable of the
+stall count and was not placed alone.
 
 ## Record window
 

@@ -155,3 +155,51 @@ runs longer than 13,000 BX of traffic, so a backlog that rises more slowly
 than in `ee_every_3bx_rate40_long` would not show. The probe counts a read
 after an SP or EE only while the link's word waits in every cycle, and a wait
 for the other links or the cover queue is counted in it.
+
+## After the tracker change
+
+The trackers of commits 588686f, f6ad76c and a5d571a take every word, EE
+included, in one core cycle. An EE no longer waits for the store queues, and its time
+is the sequence number at which its receiver decoded it (Design document,
+section Decoder and event aligner). `make tb-test` on an export of f6ad76c
+passed all 50 image cases, among them every EE case below but the last, and
+on an export of a5d571a all 51. The three cases
+that had been known misses are in `tests/cases/top` now. `ee_every N` is the
+generator's exact EE period (one EE at the start of every `N`th BX), which
+the generator gained in 30abafd.
+
+| Case | EE every | SP rate | Checks passed, failed | Longest latency (ns) | Wall time |
+|---|---|---|---|---|---|
+| `ee_every_bx_rate5` | 1.37 BX | 5% | 7,446, 0 | 1,575.4 | 19 s |
+| `ee_every_bx_link_full` | 1 BX | 7.5%, busiest link at 99.6% of its word rate | 5,293, 0 | 4,142.1 | 19 s |
+| `ee_every_2bx_rate50` | 2 BX | 50% | 5,439, 0 | 1,992.1 | 22 s |
+| `ee_held_in_receiver` | 2 BX, a 63 BX gap on link 3 | 25% | 5,435, 0 | 2,442.1 | 18 s |
+| `ee_every_3bx_rate30` | 2.75 BX | 30% | 7,436, 0 | 1,958.8 | 20 s |
+| `ee_every_3bx_rate60` | 2.75 BX | 60% | 7,414, 0 | 2,142.1 | 21 s |
+| `ee_every_3bx_rate40_long` (13,000 BX) | 2.75 BX | 40% | 27,432, 0 | 2,092.0 | 49 s |
+| `ee_every_6bx_rate60` | 5.50 BX | 60% | 7,436, 0 | 2,158.8 | 20 s |
+| `ee_every_12bx_full_rate` | 10.98 BX | 100% | 7,289, 0 | 2,375.4 | 23 s |
+| `ee_every_bx_rate6_long` (13,000 BX), at a5d571a | 1 BX | 6% | 27,390, 0 | 4,908.8 | 39 s |
+
+No case drops a link before its stimulus ends. The four drops that each log
+shows come after the stimulus, when the front ends stop. On the image of
+e27816e the three new cases failed: all four links were dropped as stalled
+(2,243 and 3,639 failed checks), and in `ee_held_in_receiver` two events
+left 8,025 and 8,059 ns after their last EE at the pins (96 failed checks).
+A first version of the change, with an EE taking two cycles, passed every
+case but `ee_every_bx_link_full`, whose links were dropped as stalled at
+about 71 to 94 µs; the skipped words of the old epoch after the join took
+three cycles an EE there.
+
+In `ee_every_bx_link_full` links 1 and 3 still held 172 and 131 words in
+their receiver FIFOs when their front ends stopped. Their trackers wait on
+full cover queues (16 EEs), because the close waits for the link whose front
+end is slowest, which repeats its EEs while its own SPs queue at 99.6% of
+the word rate. Over 13,000 BX (`ee_every_bx_rate6_long`) the same
+wait kept the stall count of f6ad76c running, and links 0 and 1 were dropped
+as stalled at 101.3 and 289.4 µs although they sent an EE every BX (11,649
+failed checks). From a5d571a a word waiting in the tracker's last stage
+stops the stall count, and the case passes. The receiver FIFO depths over
+time were measured with the probe only at f6ad76c (up to 271 words in
+`ee_every_bx_link_full` and 262 in `ee_every_bx_rate6_long`), not at
+a5d571a.
