@@ -188,6 +188,23 @@ rate_run: rate_one_cluster: headers and clusters out 199.54 M words/s of 210.0, 
 4 passed, 0 failed
 ```
 
+## After the tracker change
+
+`make rate-run` on an export of a5d571a, whose link trackers take every word
+in one core cycle and time each EE from its arrival at the receiver, passed
+4 of 4 cases in about 11 minutes.
+
+| Figure | `rate_generated_short` | `rate_generated` | `rate_one_cluster_short` | `rate_one_cluster` |
+|---|---|---|---|---|
+| Checks passed, failed | 7,859, 0 | 194,772, 0 | 59,020, 0 | 194,458, 0 |
+| SP rate at the aligner (M/s) | 153.55 | 159.64 | 160.02 | 159.84 |
+| Words out (M/s of 210) | 121.90 | 131.69 | 199.07 | 199.54 |
+| Live links dropped | 0 | 0 | 0 | 0 |
+| Longest latency, links 0 and 1 (ns) | 3,758.8, 3,708.8 | 4,508.6, 4,808.6 | 3,658.6, 3,892.0 | 3,908.3, 3,942.0 |
+
+An export of f6ad76c, which differs only in the stall count's enable, gave
+the same figures.
+
 ## Not measured
 
 The probe counts words into the encoder, not at the pins, and fill words are
