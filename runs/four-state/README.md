@@ -129,3 +129,10 @@ an output pin can be missed between edges.
 `make four-state four-state-selftest` on an export of commit 85fd4b0 passed
 with 127,264 checks and none failed, and the self-test still reported the
 planted unknown on `request_valid` (2,949 failures).
+
+## Rerun at a5d571a
+
+`make four-state` on an export of commit a5d571a, which has the label
+accumulator without its zero entry, the pulse crossings reset on both sides
+and the one-cycle link trackers, passed with 127,264 checks and none failed.
+The self-test was not rerun.
