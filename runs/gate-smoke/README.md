@@ -102,6 +102,13 @@ between units, passed: the baseline case gave 2,385 checks and none failed on
 the RTL and on the synthesized netlist alike, and the same event counts at
 every progress line of the two logs.
 
+## Rerun at a5d571a
+
+`make gate-smoke` on an export of a5d571a passed: the baseline case gave
+2,385 checks and none failed on the RTL and on the netlist, with the same
+received, matched and frame counts and the same latencies (2,775.5 and
+2,992.1 ns at most on links 0 and 1).
+
 ## Not checked
 
 Only `baseline` is run by the target. The Ethernet and SDRAM paths are not

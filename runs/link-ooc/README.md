@@ -230,6 +230,22 @@ Out of context the ports of the encoder are not timed, so the gain on the
 route to the slots shows only in a full run, which was not made for this
 record. The area figures are from the packer and cover both output links.
 
+## Arrival sequence number
+
+From 588686f each receiver brings the timing unit's Gray-coded sequence
+number into its receive domain through a two-flop synchronizer, decodes it
+a byte per stage and writes it into the reserved bits of every EE. `make
+link-ooc LINK_OOC_UNITS=link_rx` on an export of a5d571a:
+
+| Seed | rx_sclk (MHz, 200 target) | core_clk (MHz, 115 target) |
+|---|---|---|
+| 1 | 220.60 | 172.83 |
+| 2 | 211.33 | 175.75 |
+| 3 | 218.91 | 168.04 |
+
+The transmitter and the encoder were not rerun, because the change does not
+touch them.
+
 ## Open
 
 The receiver meets 200 MHz on every seed, but not 225 MHz, the target of
