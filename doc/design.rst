@@ -672,8 +672,8 @@ placement, and LUT4 counts the LUTs of synthesis alone.
 Unit                    Plan     Measured                                     Run
 ======================  =======  ===========================================  =======================
 Link receiver, one      1,200    1,393 COMB, 1 DP16KD                         ``runs/link-ooc``
-Aligner and switch      4,000    about 11,300 LUT4 and 3,100 carry cells      ``runs/core-area``
-                                 (20,507 COMB), 25 DP16KD
+Aligner and switch      4,000    13,036 LUT4 and 2,845 carry cells            ``runs/core-ooc``
+                                 (23,042 COMB), 24 DP16KD
 Engine slot, one        4,100    about 3,900 COMB, 9 DP16KD, 2 MULT18X18D     ``runs/engine-area``
 Output encoder          3,000    3,855 COMB                                   ``runs/link-ooc``
 Link transmitter, one   900      752 COMB                                     ``runs/link-ooc``
@@ -694,46 +694,38 @@ the plan's figure for the timing unit and monitor, about 2,100 COMB of it in
 the counter bank that the plan counted in the aligner's share, and about
 1,650 in the monitor (``runs/coreregs-ooc``, section Area, second pass).
 
-The whole image was last placed and routed at revision 17bf4fd
-(``runs/full-pnr-2``), before the area cuts above. It held every built unit
-and none of the spy capture, SDRAM controller, Ethernet, registers and
-monitor counters.
+The whole image at commit a5d571a takes the resources below, and its
+clocks in the fifteenth full place and route are given for the committed seed
+and the best one (``runs/full-pnr-15``).
 
 =====================  ========  ======
 Resource               Used      Device
 =====================  ========  ======
-LUT4 from synthesis    55,263
-Carry cells (CCU2C)    5,566
-TRELLIS_COMB           75,481    83,640
-TRELLIS_FF             39,615    83,640
-DP16KD                 96        208
+LUT4 from synthesis    56,410
+Carry cells (CCU2C)    7,183
+TRELLIS_COMB           82,622    83,640
+TRELLIS_FF             49,636    83,640
+DP16KD                 135       208
 MULT18X18D             16        156
 =====================  ========  ======
 
 ===================  ===========  ======  ======
-Clock                Target       Seed 1  Seed 3
+Clock                Target       Seed 1  Seed 4
 ===================  ===========  ======  ======
-core                 85.71        81.09   76.96
-tx                   150.01       94.71   88.58
-rx 0                 150.01       132.36  132.63
-rx 1                 150.01       114.30  141.70
-rx 2                 150.01       125.83  136.05
-rx 3                 150.01       142.86  139.90
-bx                   40.00        282.65  240.15
-start-up sequencer   38.75        324.78  276.24
+core                 85.72        77.35   90.35
+tx                   150.01       144.26  147.56
+rx 0                 150.01       148.21  169.58
+rx 1                 150.01       172.65  165.51
+rx 2                 150.01       171.61  159.57
+rx 3                 150.01       184.98  179.60
+sdram                133.33       151.95  147.69
+eth                  125.00       135.69  133.10
+bx                   40.00        106.73  103.42
 ===================  ===========  ======  ======
 
-Frequencies are in MHz. The image used 90% of the COMB cells, and every
-failing path was a short logic path with long routing, a wide clock enable
-or a reset that fans out across the die. The cuts since then take about
-9,700 COMB from the aligner and switch (30,256 in run J of
-``runs/core-ooc``, 20,507 after ``runs/core-area``) and about 800 from each
-engine slot (``runs/engine-area``), about 16,000 in all by the
-out-of-context figures. With them the image of revision c4d8805 synthesizes
-to 41,034 LUT4 and 5,351 carry cells and packs into 61,122 COMB cells (73%),
-31,324 flip-flops, 100 DP16KD and 16 MULT18X18D (``make synth pack`` on an
-export of that revision). It has not been placed and routed. The units not
-yet built have 7,800 LUTs in the plan.
+Frequencies are in MHz. The image fills 98% of the logic cells, and the
+failing paths are short logic paths inside one unit whose cells the placer
+spreads, with routes of 3 to 6 ns.
 
 Rates and loads
 ---------------
