@@ -373,6 +373,21 @@ What failed or was not checked:
   skip every SP, so the sticky skip within a partly aged event is not
   exercised.
 
+## Accumulator without its zero entry
+
+Commit 224f732 takes the "no label" total of the label accumulator from
+logic and closes its root write during reset. `make engine-ooc
+ENGINE_OOC_SEEDS="1 2"` on exports of 73997dd and of the change:
+
+| Clock | 73997dd seed 1 | seed 2 | 224f732 seed 1 | seed 2 |
+|---|---|---|---|---|
+| core (115 target) | 136.54 | 131.93 | 136.20 | 126.28 |
+| tx (200 target) | 170.36 | 184.74 | 186.43 | 186.36 |
+
+The worst core path stays in the matrix engine's label merge on both seeds.
+The accumulator alone, placed out of context at 115 MHz, grows from 94 to
+133 LUT4 and runs at 206.7 and 202.5 MHz against 221.1 and 220.2.
+
 ## Open
 
 * The tx side misses 200 MHz on every seed (186.19 to 194.93 MHz at
