@@ -198,12 +198,14 @@ A case in `tests/cases/top/` is a short text file. Comment lines describe it.
 | `reset DOMAIN ASSERT_NS RELEASE_NS` | Soft reset of one domain |
 | `stall LINK FROM TO` | The front end of `LINK` sends no EE from BX `FROM` to BX `TO` |
 | `ee_interval N` | Longest gap between EEs in BX. The links send words in groups of three about every 2.75 BX, so the gaps come out near whole multiples of that (`runs/ee-rate`). |
+| `ee_every N` | Every front end sends an EE at the start of every `N`th BX, `N` from 1, covering at most the BX before it; not together with `ee_interval` |
 | `track CHIP BX`, `across CHIP BX` | A 32-pixel track or a four-pixel row over three SP columns |
 | `band CHIP BX MISSING` | The chip's pixels of that BX are replaced by 32 full SPs, 2 SP rows by 16 SP columns, less the `MISSING` (0 to 7) lowest hitmap bits of the first SP. Its SPs are sent in column order, so each touches the ones before it. |
 | `isolated_hitmaps CHIP BX FIRST` | The chip's pixels of that BX are replaced by 32 isolated SPs with the hitmaps `FIRST`, `FIRST + 1`, ... (hexadecimal, zero skipped) |
 | `late_sp LINK BX` | The first SP of `BX` on `LINK` is sent in the first idle slot after the EE that covers `BX`, so it is a late hit |
 | `empty_sp LINK BX` | The first SP of `BX` on `LINK` is sent with a zero hitmap |
 | `expect_drops N`, `min_exact N` | Checks that `casegen` applies to the result |
+| `counter NAME[l] N` | `CODE_ERRORS`, `DISPARITY_ERRORS` or `ALIGN_ERRORS` of link `l` that the image must read, copied into `counters.txt`, for the counters that the model gives no figure |
 
 A receiver counts its 64 good alignment columns (35.2 µs) from 0.4 to 2.2 µs
 after its clock starts, and link 3 starts 2.4 µs late, so link 3 may be
