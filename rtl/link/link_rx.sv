@@ -459,9 +459,12 @@ module link_rx
         LIVE: begin
           if (rx_rst || event_fault || soft_end) begin
             state <= DROP;
+
+            // Raise no error pulse for the domain reset, because an unlocked PLL
+            // holds it while the receive clock still runs. Its marker has the clock cause.
             cause_code <= decoded_code && event_fault && !rx_rst;
             cause_disparity <= decoded_disparity && event_fault && !rx_rst;
-            cause_align <= (decoded_place && event_fault) || rx_rst;
+            cause_align <= decoded_place && event_fault && !rx_rst;
             if (rx_rst)
               marker_cause <= CAUSE_CLOCK;
             else if (event_fault)

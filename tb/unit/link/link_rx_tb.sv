@@ -579,12 +579,7 @@ module link_rx_tb;
       wait_aligned("held reset");
       run_clean("held reset rejoin");
 
-      // The domain reset can end the live stream with an alignment pulse before the request clears the receiver
-      check(pulses_code == saved[0] && pulses_disparity == saved[1] && pulses_align - saved[2] <= 1 &&
-            pulses_overflow == saved[3],
-            $sformatf("held reset rejoin: at most the alignment pulse of the domain reset (code %0d, disparity %0d, align %0d, overflow %0d added)",
-                      pulses_code - saved[0], pulses_disparity - saved[1], pulses_align - saved[2],
-                      pulses_overflow - saved[3]));
+      check_no_reset_pulse("held reset rejoin", saved);
     end
 
     // Overflow while the core stops reading
@@ -690,6 +685,50 @@ module link_rx_tb;
       wait_aligned("relocked clock");
       run_clean("relocked clock");
       check_no_reset_pulse("relocked clock", saved);
+    end
+
+    // Domain reset held by an unlocked PLL while the receive clock runs on
+    begin
+      int marker;
+      int saved [4];
+      $display("case domain reset from an unlocked PLL in the live state");
+      core_cycles(300);
+      check(aligned && dut.state == 2'd1, "unlocked PLL: link live before the reset");
+      save_pulses(saved);
+
+      // Hold the reset for 1.2 us, long enough for the core to see the clock stop
+      @(posedge rx_sclk);
+      rx_rst <= 1;
+      rx_unlocked <= 1;
+      core_cycles(100);
+      @(posedge rx_sclk);
+      rx_rst <= 0;
+      rx_unlocked <= 0;
+
+      // Wait for the marker written once the PLL locks again
+      fork
+        wait (got.size() != 0 && got[$].kind == WORD_DROP);
+        #(2_000_000);
+      join_any
+      disable fork;
+      core_cycles(100);
+      marker = -1;
+      foreach (got[i]) if (got[i].kind == WORD_DROP && marker < 0) marker = i;
+      check(marker >= 0 && marker == got.size() - 1 && got[marker].data[2:0] == 3'd4,
+            $sformatf("unlocked PLL: marker with the clock cause (%0d) ends the stream",
+                      marker >= 0 ? int'(got[marker].data[2:0]) : -1));
+      check(notices.size() == 1 && notices[0].data[2:0] == 3'd4,
+            $sformatf("unlocked PLL: %0d drop notices with the clock cause", notices.size()));
+      check(marker >= 0 && check_stream(marker, "unlocked PLL") == marker, "unlocked PLL: words in order before the marker");
+      check(pulses_align == saved[2],
+            $sformatf("unlocked PLL: no alignment pulse from the domain reset (%0d added)", pulses_align - saved[2]));
+      check_no_reset_pulse("unlocked PLL", saved);
+
+      // Rejoin and count nothing on the way
+      reset_link();
+      wait_aligned("unlocked PLL");
+      run_clean("unlocked PLL rejoin");
+      check_no_reset_pulse("unlocked PLL rejoin", saved);
     end
 
     // Receive clock unlocked while the aligner holds the link. The core's
