@@ -139,7 +139,9 @@ module engine_slot
       skipping <= skipping_next;
       skip <= skipping_next || (event_taken ? taken_aged : current_aged);
       if (event_taken) begin
-        input_state <= event_sps == '0 ? CLOSE_EVENT : TAKE_SP;
+        // Test the chip counts themselves, to keep the adders of the SP sum
+        // off the path from the descriptor into the state.
+        input_state <= ev.chip_count == '0 ? CLOSE_EVENT : TAKE_SP;
       end else if (input_state == CLOSE_EVENT && close_ready) begin
         input_state <= WAIT_EVENT;
       end else if (sp_taken) begin

@@ -86,7 +86,10 @@ module label_accumulator #(
     end
   end
 
-  assign op_ready = !rst && (!current_valid || current_done);
+  // Leave the reset out of the ready, because it would steer the queue's
+  // read address from the reset tree. The queue and current_valid are reset
+  // together, and the operation registers are reloaded before they are used.
+  assign op_ready = !current_valid || current_done;
 
   // load the next operation
   always_ff @(posedge clk) begin

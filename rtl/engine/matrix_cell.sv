@@ -10,10 +10,9 @@ module matrix_cell #(
   input  logic                  clear,
 
   input  logic [2:0]            column_near,
-  input  logic [2:0]            row_near,
-  input  logic [3:0]            new_corner,
-  input  logic [3:0]            left_reach,
-  input  logic [3:0]            right_reach,
+  input  logic [3:0]            left_mask,
+  input  logic [3:0]            right_mask,
+  input  logic [2:0]            middle_mask,
   output logic                  touched,
 
   input  logic                  store,
@@ -28,10 +27,9 @@ module matrix_cell #(
   sp_adjacency adjacency (
     .hitmap(hitmap),
     .column_near(column_near),
-    .row_near(row_near),
-    .new_corner(new_corner),
-    .left_reach(left_reach),
-    .right_reach(right_reach),
+    .left_mask(left_mask),
+    .right_mask(right_mask),
+    .middle_mask(middle_mask),
     .touched(touched)
   );
 
@@ -48,36 +46,58 @@ module matrix_cell #(
 
 endmodule
 
-// Adjacency of a stored SP to the new SP, by the offset of the stored SP
-// The corners of the new SP are its hitmap bits 0, 3, 4 and 7.
-module sp_adjacency (
-  input  logic [7:0] hitmap,
-  input  logic [2:0] column_near,
+// Pixel masks of a row of stored SPs
+// A stored SP touches the new SP when one of its pixels is set under the
+// mask of its column offset. The masks depend on the row offset only, so
+// each row of a window forms them once for its three cells. The corners of
+// the new SP are its hitmap bits 0, 3, 4 and 7.
+module sp_row_mask (
   input  logic [2:0] row_near,
   input  logic [3:0] new_corner,
   input  logic [3:0] left_reach,
   input  logic [3:0] right_reach,
+  output logic [3:0] left_mask,
+  output logic [3:0] right_mask,
+  output logic [2:0] middle_mask
+);
+
+  // mask the stored SP's right pixel column for a stored SP on the left
+  assign left_mask[3] = (row_near[0] & new_corner[0]) | (row_near[1] & left_reach[3]);
+  assign left_mask[2:1] = row_near[1] ? left_reach[2:1] : 2'b00;
+  assign left_mask[0] = (row_near[1] & left_reach[0]) | (row_near[2] & new_corner[1]);
+
+  // mask the stored SP's left pixel column for a stored SP on the right
+  assign right_mask[3] = (row_near[0] & new_corner[2]) | (row_near[1] & right_reach[3]);
+  assign right_mask[2:1] = row_near[1] ? right_reach[2:1] : 2'b00;
+  assign right_mask[0] = (row_near[1] & right_reach[0]) | (row_near[2] & new_corner[3]);
+
+  // mask the top pixel row, the bottom pixel row and the rest in the same column
+  assign middle_mask[0] = (row_near[0] & (new_corner[0] | new_corner[2])) | row_near[1];
+  assign middle_mask[1] = row_near[1];
+  assign middle_mask[2] = (row_near[2] & (new_corner[1] | new_corner[3])) | row_near[1];
+
+endmodule
+
+// Adjacency of a stored SP to the new SP, by the column offset of the stored SP
+module sp_adjacency (
+  input  logic [7:0] hitmap,
+  input  logic [2:0] column_near,
+  input  logic [3:0] left_mask,
+  input  logic [3:0] right_mask,
+  input  logic [2:0] middle_mask,
   output logic       touched
 );
 
-  logic       occupied;
-  logic [2:0] left_column, middle_column, right_column;
+  logic left_touch, middle_touch, right_touch;
 
-  assign occupied = hitmap != 8'h00;
+  assign left_touch = |(hitmap[7:4] & left_mask);
+  assign right_touch = |(hitmap[3:0] & right_mask);
+  assign middle_touch = ((hitmap[3] | hitmap[7]) & middle_mask[0])
+                     | ((hitmap[1] | hitmap[2] | hitmap[5] | hitmap[6]) & middle_mask[1])
+                     | ((hitmap[0] | hitmap[4]) & middle_mask[2]);
 
-  assign left_column[0] = hitmap[7] & new_corner[0];
-  assign left_column[1] = |(hitmap[7:4] & left_reach);
-  assign left_column[2] = hitmap[4] & new_corner[1];
-  assign middle_column[0] = (hitmap[3] | hitmap[7]) & (new_corner[0] | new_corner[2]);
-  assign middle_column[1] = occupied;
-  assign middle_column[2] = (hitmap[0] | hitmap[4]) & (new_corner[1] | new_corner[3]);
-  assign right_column[0] = hitmap[3] & new_corner[2];
-  assign right_column[1] = |(hitmap[3:0] & right_reach);
-  assign right_column[2] = hitmap[0] & new_corner[3];
-
-  assign touched = (column_near[0] && |(row_near & left_column))
-                || (column_near[1] && |(row_near & middle_column))
-                || (column_near[2] && |(row_near & right_column));
+  assign touched = (column_near[0] & left_touch) | (column_near[1] & middle_touch)
+                | (column_near[2] & right_touch);
 
 endmodule
 
@@ -94,7 +114,9 @@ module matrix_window #(
 
   input  logic [4:0]            column_at,
   input  logic [ROW_KEYS-1:0]   row_at,
-  input  logic [7:0]            in_hitmap,
+  input  logic [3:0]            in_left_reach,
+  input  logic [3:0]            in_right_reach,
+  input  logic [3:0]            in_corner,
   output logic                  touched,
   output logic [LABELS-1:0]     touched_labels,
   output logic [LABELS-1:0]     labels,
@@ -125,14 +147,17 @@ module matrix_window #(
 
   // hold the reach of the head SP with its compare results
   always_ff @(posedge clk) begin
-    left_reach <= in_hitmap[3:0] | (in_hitmap[3:0] << 1) | (in_hitmap[3:0] >> 1);
-    right_reach <= in_hitmap[7:4] | (in_hitmap[7:4] << 1) | (in_hitmap[7:4] >> 1);
-    new_corner <= {in_hitmap[7], in_hitmap[4], in_hitmap[3], in_hitmap[0]};
+    left_reach <= in_left_reach;
+    right_reach <= in_right_reach;
+    new_corner <= in_corner;
   end
 
   // neighbours of each position
   logic [2:0]        column_near [3];
   logic [2:0]        row_near [WINDOW_ROWS];
+  logic [3:0]        left_mask [WINDOW_ROWS];
+  logic [3:0]        right_mask [WINDOW_ROWS];
+  logic [2:0]        middle_mask [WINDOW_ROWS];
   logic              cell_touched [POSITIONS];
   logic [LABELS-1:0] tag [POSITIONS];
 
@@ -145,15 +170,26 @@ module matrix_window #(
         row_near[j][dy + 1] = row_at[j - dy + 1];
   end
 
+  for (genvar j = 0; j < WINDOW_ROWS; j++) begin : row
+    sp_row_mask masks (
+      .row_near(row_near[j]),
+      .new_corner(new_corner),
+      .left_reach(left_reach),
+      .right_reach(right_reach),
+      .left_mask(left_mask[j]),
+      .right_mask(right_mask[j]),
+      .middle_mask(middle_mask[j])
+    );
+  end
+
   for (genvar p = 0; p < POSITIONS; p++) begin : site
     matrix_cell #(.LABELS(LABELS)) position (
       .clk(clk),
       .clear(emptying),
       .column_near(column_near[p % 3]),
-      .row_near(row_near[p / 3]),
-      .new_corner(new_corner),
-      .left_reach(left_reach),
-      .right_reach(right_reach),
+      .left_mask(left_mask[p / 3]),
+      .right_mask(right_mask[p / 3]),
+      .middle_mask(middle_mask[p / 3]),
       .touched(cell_touched[p]),
       .store(storing[p]),
       .store_hitmap(storing_hitmap),

@@ -170,6 +170,7 @@ module matrix_engine #(
   logic [MATRICES-1:0] pending_home;
   logic [2:0]          pending_column_near, pending_row_near;
   logic [3:0]          left_reach, right_reach, new_corner;
+  logic [3:0]          in_left_reach, in_right_reach, in_corner;
   logic                pending_touched;
   logic [7:0]          pending_column_offset;
   logic [6:0]          pending_row_offset;
@@ -179,23 +180,40 @@ module matrix_engine #(
     pending_row_offset = {1'b0, sp_row} - {1'b0, in_row} + 7'd1;
   end
 
+  // spread the next SP's pixel columns by a row, once for every window
+  assign in_left_reach = in_hitmap[3:0] | (in_hitmap[3:0] << 1) | (in_hitmap[3:0] >> 1);
+  assign in_right_reach = in_hitmap[7:4] | (in_hitmap[7:4] << 1) | (in_hitmap[7:4] >> 1);
+  assign in_corner = {in_hitmap[7], in_hitmap[4], in_hitmap[3], in_hitmap[0]};
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 3; e++) begin
       pending_column_near[e] <= pending_column_offset == 8'(e);
       pending_row_near[e] <= pending_row_offset == 7'(e);
     end
-    left_reach <= in_hitmap[3:0] | (in_hitmap[3:0] << 1) | (in_hitmap[3:0] >> 1);
-    right_reach <= in_hitmap[7:4] | (in_hitmap[7:4] << 1) | (in_hitmap[7:4] >> 1);
-    new_corner <= {in_hitmap[7], in_hitmap[4], in_hitmap[3], in_hitmap[0]};
+    left_reach <= in_left_reach;
+    right_reach <= in_right_reach;
+    new_corner <= in_corner;
   end
 
-  sp_adjacency pending_adjacency (
-    .hitmap(pending_hitmap),
-    .column_near(pending_column_near),
+  logic [3:0]          pending_left_mask, pending_right_mask;
+  logic [2:0]          pending_middle_mask;
+
+  sp_row_mask pending_masks (
     .row_near(pending_row_near),
     .new_corner(new_corner),
     .left_reach(left_reach),
     .right_reach(right_reach),
+    .left_mask(pending_left_mask),
+    .right_mask(pending_right_mask),
+    .middle_mask(pending_middle_mask)
+  );
+
+  sp_adjacency pending_adjacency (
+    .hitmap(pending_hitmap),
+    .column_near(pending_column_near),
+    .left_mask(pending_left_mask),
+    .right_mask(pending_right_mask),
+    .middle_mask(pending_middle_mask),
     .touched(pending_touched)
   );
 
@@ -545,7 +563,9 @@ module matrix_engine #(
       .clk(clk),
       .column_at(column_at[m]),
       .row_at(row_at[m]),
-      .in_hitmap(in_hitmap),
+      .in_left_reach(in_left_reach),
+      .in_right_reach(in_right_reach),
+      .in_corner(in_corner),
       .touched(compute_touched[m]),
       .touched_labels(compute_part[m]),
       .labels(held[m]),

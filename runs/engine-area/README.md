@@ -162,3 +162,114 @@ wrong).
   build passes lint and the model's vectors, but it was not placed.
 * Hold was not reported, no four-state simulation of the slot was run, and
   the full image was not placed and routed with the smaller slots.
+
+## Row masks
+
+After the changes above the 36 matrix cells were still the largest part of
+the slot. Each cell formed its whole adjacency test from its row offset and
+the reach and corner bits of the next SP, at 21 LUT4 a cell (777 of the
+slot's 3,128 LUT4 with every module kept). The row part of that test is the
+same for the three cells of a window row, so it was paid three times.
+
+Each window row now forms eleven mask bits once (`sp_row_mask`), one per
+stored pixel column and row edge, and a cell only ANDs its hitmap with the
+mask of its column offset (`sp_adjacency`). A cell's test went from 21 to 12
+LUT4, and the masks take 10 LUT4 per row. The matrix engine also spreads the
+next SP's pixel columns once for every window, and each window keeps only its
+own registered copy (32 LUT4). Eight slots come to about 1,730 LUT4 fewer in
+the image, whose synthesis keeps every cell and window as its own block.
+
+Two changes shorten paths of the full image without a change in area. The
+accumulator's ready no longer contains the core reset, which steered the
+operation queue's LUT RAM read address from the reset tree. The queue and
+`current_valid` are reset together, and the operation registers are loaded
+again before they are read. The input state tests the descriptor's chip
+counts directly instead of the SP sum, so the sum's adders no longer lie
+between the switch's `event_desc` and the state (13 LUT4 more).
+
+You can check the new adjacency against the pixel-level definition of the
+model with an exhaustive testbench of every stored and new hitmap at each of
+the nine offsets and outside them:
+
+```
+verilator --binary -O2 -Wno-fatal -Wno-lint -Wno-style -Mdir build/engine/adjacency \
+  --top-module adjacency_tb rtl/engine/matrix_cell.sv tb/unit/engine/adjacency_tb.sv
+build/engine/adjacency/Vadjacency_tb
+```
+
+It passes 10 of 10 groups. With the new SP's bottom left corner swapped for
+its top left corner in `left_mask[3]` it fails, as it must:
+
+```
+  offset -1 -1: stored 80 new 01 gives 0
+  offset -1 -1: 16384 of 65536 wrong
+9 passed, 1 failed
+```
+
+The old and new adjacency were also proved equal for all 26 inputs, with no
+one-hot assumption, by `sat -prove` in yosys on a miter of the two (`SAT
+proof finished - no model found: SUCCESS!`). The same proof fails on the
+swapped corner.
+
+### Results
+
+Before is an export of 961d5d8, after is the same export with this change.
+Out of context from `make engine-ooc`, with every module kept from `make
+engine-area`, and with `read_slang --keep-hierarchy` and `synth_ecp5
+-nowidelut` as in the image for both window sizes.
+
+| | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 4,092 | 3,876 |
+| TRELLIS_FF | 2,660 | 2,660 |
+| TRELLIS_RAMW, DP16KD, MULT18X18D | 48, 9, 2 | 48, 9, 2 |
+| Core Fmax, seeds 1, 2, 3 (MHz) | 136.20, 126.28, 128.27 | 129.42, 133.65, 133.16 |
+| tx Fmax, seeds 1, 2, 3 (MHz) | 186.43, 186.36, 183.39 | 188.61, 186.36, 180.73 |
+| Matrix engine alone (MHz) | 137.04 (2,394 COMB) | 128.47 (2,161 COMB) |
+| LUT4, modules kept (`engine-area`) | 3,128 | 2,910 |
+| LUT4, three rows | 3,044 | 2,828 |
+| LUT4, four rows | 3,546 | 3,242 |
+| Growth for the fourth row | 16.5% | 14.6% |
+
+| Module | Blocks | LUT4 before | LUT4 after |
+|---|---|---|---|
+| sp_adjacency | 37 | 777 | 444 |
+| sp_row_mask | 13 | | 130 |
+| matrix_cell (own logic) | 36 | 468 | 468 |
+| matrix_window | 4 | 244 | 212 |
+| matrix_engine | 1 | 740 | 744 |
+| engine_slot (own logic) | 1 | 374 | 387 |
+
+The worst core path of the slot now runs from a row compare through a row
+mask and a cell into the held touched labels (seed 2), where it ran from the
+held labels into the root before:
+
+```
+Info:   clk-to-q  0.40  0.40 Source engine.row_at_TRELLIS_FF_Q_19.Q
+Info:                          Sink engine.window[3].cells.right_mask_LUT4_Z_9.B
+Info:      setup  0.00  7.48 Source engine.part_touched[3]_TRELLIS_FF_Q_2.DI
+Info: 1.84 ns logic, 5.65 ns routing
+```
+
+`make engine-lint engine-test engine-test-bad` passes with 76,334 checks
+before and after, and every line of the bench's output is the same, which
+includes the cycle count of each directed case and the events dropped by each
+reset. `make tb-test TB_TOP_JOBS=3` passes all 51 image cases.
+
+### Failed or not checked
+
+* The tx side still misses 200 MHz on every seed, in the shared
+  `async_fifo` as before. Its seed 3 figure fell by 2.66 MHz with a placement
+  that changed elsewhere.
+* The matrix engine alone is 8.57 MHz slower. Its worst path is the decision
+  from the held touched labels through the root into `used`, which the masks
+  do not touch, and the slot's own core figure rose on its worst seed.
+* Synthesized flat without kept modules, the slot grows by 38 LUT4 (2,894
+  to 2,932), because the mapper then shares the old test across cells. The
+  gain holds only while the cells and windows stay separate blocks, as
+  `flow/synth.ys` keeps them.
+* No make target builds `adjacency_tb` yet, so CI does not run it.
+* The paths from the switch's descriptor into the slot are not timed out of
+  context, so the shorter input-state path is not measured. The age test
+  from `ev.close_time` still runs through two carry chains.
+* The full image was not placed and routed with the smaller slots.
