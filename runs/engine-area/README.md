@@ -251,6 +251,17 @@ Info:      setup  0.00  7.48 Source engine.part_touched[3]_TRELLIS_FF_Q_2.DI
 Info: 1.84 ns logic, 5.65 ns routing
 ```
 
+To time the descriptor paths, the slot was also placed once (seed 1) in a
+wrapper that registers `ev`, `ev_valid`, `now_seq` and `insert_limit` on a
+third 115 MHz clock. The wrapper is not kept in the repository. The worst
+path from those registers into the slot went from 8.26 ns into the input
+state to 7.05 ns into `remaining`, whose load still takes the SP sum:
+
+```
+before: Source slot.input_state_TRELLIS_FF_Q_2.DI  3.04 ns logic, 5.21 ns routing
+after:  Source slot.remaining_TRELLIS_FF_Q_4.DI    2.81 ns logic, 4.24 ns routing
+```
+
 `make engine-lint engine-test engine-test-bad` passes with 76,334 checks
 before and after, and every line of the bench's output is the same, which
 includes the cycle count of each directed case and the events dropped by each
@@ -269,7 +280,7 @@ reset. `make tb-test TB_TOP_JOBS=3` passes all 51 image cases.
   gain holds only while the cells and windows stay separate blocks, as
   `flow/synth.ys` keeps them.
 * No make target builds `adjacency_tb` yet, so CI does not run it.
-* The paths from the switch's descriptor into the slot are not timed out of
-  context, so the shorter input-state path is not measured. The age test
-  from `ev.close_time` still runs through two carry chains.
+* The descriptor paths were timed on one seed only and in a wrapper, not
+  in the image. The age test from `ev.close_time` still runs through two
+  carry chains, and the SP sum into `remaining` through a chain.
 * The full image was not placed and routed with the smaller slots.
