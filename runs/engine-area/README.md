@@ -171,15 +171,15 @@ the reach and corner bits of the next SP, at 21 LUT4 a cell (777 of the
 slot's 3,128 LUT4 with every module kept). The row part of that test is the
 same for the three cells of a window row, so it was paid three times.
 
-Each window row now forms eleven mask bits once (`sp_row_mask`), one per
-stored pixel column and row edge, and a cell only ANDs its hitmap with the
-mask of its column offset (`sp_adjacency`). A cell's test went from 21 to 12
+Each window row now forms eleven mask bits once (`sp_row_mask`), four for a
+stored SP on either side and three for one in the same column, and a cell
+only ANDs its hitmap with the mask of its column offset (`sp_adjacency`). A cell's test went from 21 to 12
 LUT4, and the masks take 10 LUT4 per row. The matrix engine also spreads the
 next SP's pixel columns once for every window, and each window keeps only its
 own registered copy (32 LUT4). Eight slots come to about 1,730 LUT4 fewer in
 the image, whose synthesis keeps every cell and window as its own block.
 
-Two changes shorten paths of the full image without a change in area. The
+Two changes are aimed at failing core paths of the full image. The
 accumulator's ready no longer contains the core reset, which steered the
 operation queue's LUT RAM read address from the reset tree. The queue and
 `current_valid` are reset together, and the operation registers are loaded
