@@ -83,11 +83,14 @@ module link_rx
   end
 
   // Clock activity divider, top bit toggles every 16 cycles. It ignores
-  // every reset, because the core asks for a reset while it sees no activity
-  // and would otherwise never see the clock come back, and it stops only
-  // while the PLL is unlocked. The start value is the configured state, and
-  // any value works. The lock synchronizer is cleared while the PLL is
-  // unlocked.
+  // the receiver reset, because the core asks for a reset while it sees no
+  // activity and would otherwise never see the clock come back. It stops
+  // while the PLL is unlocked, and while a domain reset holds a receiver
+  // that is not hunting, because a short PLL loss leaves the clock running
+  // and the frozen write side would then end the stream only when the
+  // domain reset ends, about 2 us later. The start value is the configured
+  // state, and any value works. The lock synchronizer is cleared while the
+  // PLL is unlocked.
   logic locked_rx;
 
   cdc_sync #(.WIDTH(1)) u_lock_sync (
@@ -100,10 +103,6 @@ module link_rx
   /* verilator lint_off PROCASSINIT */
   logic [4:0] activity = '0;
   /* verilator lint_on PROCASSINIT */
-
-  always_ff @(posedge rx_sclk) begin
-    if (locked_rx) activity <= activity + 5'd1;
-  end
 
   // Soft reset into the receive domain. The stream ends only after the
   // words already in the receive pipeline have come through it, so every
@@ -633,6 +632,10 @@ module link_rx
 
   assign live_rx = state == LIVE;
   assign streaming_rx = state != HUNT;
+
+  always_ff @(posedge rx_sclk) begin
+    if (locked_rx && !(rx_rst && streaming_rx)) activity <= activity + 5'd1;
+  end
 
   cdc_sync #(.WIDTH(3)) u_status_sync (
     .clk(core_clk),

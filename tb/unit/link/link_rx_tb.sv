@@ -731,6 +731,46 @@ module link_rx_tb;
       check_no_reset_pulse("unlocked PLL rejoin", saved);
     end
 
+    // Short PLL loss, with the domain reset held after the clock is back
+    begin
+      longint unlocked;
+      int saved [4];
+      $display("case short PLL loss with the domain reset held on");
+      core_cycles(300);
+      check(aligned && dut.state == 2'd1, "short PLL loss: link live before the loss");
+      save_pulses(saved);
+
+      // Unlock for 230 ns, shorter than the dead-clock check, and hold the reset for 2.3 us
+      unlocked = $time;
+      @(posedge rx_sclk);
+      rx_rst <= 1;
+      rx_unlocked <= 1;
+      core_cycles(20);
+      @(posedge rx_sclk);
+      rx_unlocked <= 0;
+      fork
+        wait (notices.size() != 0);
+        #(2_200_000);
+      join_any
+      disable fork;
+      check(notices.size() == 1 && notices[0].data[2:0] == 3'd4 && notices[0].time_ps - unlocked <= DROP_LIMIT,
+            $sformatf("short PLL loss: clock notice %0d ns after the loss",
+                      notices.size() != 0 ? (notices[0].time_ps - unlocked) / 1000 : -1));
+      core_cycles(200);
+      @(posedge rx_sclk);
+      rx_rst <= 0;
+      core_cycles(100);
+      check(got.size() != 0 && got[$].kind == WORD_DROP && got[$].data[2:0] == 3'd4,
+            "short PLL loss: marker with the clock cause once the reset ends");
+      check_no_reset_pulse("short PLL loss", saved);
+
+      // Rejoin and count nothing on the way
+      reset_link();
+      wait_aligned("short PLL loss");
+      run_clean("short PLL loss rejoin");
+      check_no_reset_pulse("short PLL loss rejoin", saved);
+    end
+
     // Receive clock unlocked while the aligner holds the link. The core's
     // clock notice goes out ahead of the frozen backlog with its EE count.
     begin
