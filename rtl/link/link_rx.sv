@@ -84,13 +84,9 @@ module link_rx
 
   // Clock activity divider, top bit toggles every 16 cycles. It ignores
   // the receiver reset, because the core asks for a reset while it sees no
-  // activity and would otherwise never see the clock come back. It stops
-  // while the PLL is unlocked, and while a domain reset holds a receiver
-  // that is not hunting, because a short PLL loss leaves the clock running
-  // and the frozen write side would then end the stream only when the
-  // domain reset ends, about 2 us later. The start value is the configured
-  // state, and any value works. The lock synchronizer is cleared while the
-  // PLL is unlocked.
+  // activity and would otherwise never see the clock come back. The start
+  // value is the configured state, and any value works. The lock
+  // synchronizer is cleared while the PLL is unlocked.
   logic locked_rx;
 
   cdc_sync #(.WIDTH(1)) u_lock_sync (
@@ -633,6 +629,10 @@ module link_rx
   assign live_rx = state == LIVE;
   assign streaming_rx = state != HUNT;
 
+  // Stop the activity count while the PLL is unlocked, and while a domain
+  // reset holds a receiver that is not hunting. A short PLL loss leaves the
+  // clock running, and the frozen write side would otherwise end the stream
+  // only when the domain reset ends, about 2 us later.
   always_ff @(posedge rx_sclk) begin
     if (locked_rx && !(rx_rst && streaming_rx)) activity <= activity + 5'd1;
   end
