@@ -532,6 +532,13 @@ module event_close
   assign to_head = build_valid && (queued == '0 || (pop_desc && backlog_empty));
   assign head_next = to_head ? built : backlog[backlog_read];
 
+  // Decode both candidate slots ahead of the pop, which only selects one
+  logic [SLOTS-1:0] built_slot;
+  logic [SLOTS-1:0] backlog_slot;
+
+  assign built_slot = SLOTS'(1) << build_seq[2:0];
+  assign backlog_slot = SLOTS'(1) << backlog[backlog_read].seq[2:0];
+
   always_ff @(posedge clk) begin
     if (build_valid && !to_head)
       backlog[backlog_write] <= built;
@@ -549,7 +556,7 @@ module event_close
       backlog_read <= '0;
     end else begin
       if (to_head || (pop_desc && !backlog_empty))
-        head_slot <= SLOTS'(1) << head_next.seq[2:0];
+        head_slot <= to_head ? built_slot : backlog_slot;
       if (build_valid && !to_head)
         backlog_write <= backlog_write + 1'b1;
       if (pop_desc && !backlog_empty)
@@ -562,15 +569,26 @@ module event_close
   // Register the room for the next cycle's close for both outcomes of this one
   // The close counts the queue and its two pipeline stages, and read_valid
   // tells next cycle whether this cycle closed, so the sum leaves the close.
+  // The sum before the pop comes from flip-flops alone and is compared with
+  // three limits, so the switch's open flags only select between the results
+  // and do not run through the sum.
+  logic [QUEUE_BITS:0] held;
+  logic                held_below_last;
+  logic                held_below_size;
+  logic                held_at_most_size;
+
+  assign held = (QUEUE_BITS + 1)'(queued) + (QUEUE_BITS + 1)'(build_valid) + (QUEUE_BITS + 1)'(read_valid);
+  assign held_below_last = held < (QUEUE_BITS + 1)'(DESC_QUEUE - 1);
+  assign held_below_size = held < (QUEUE_BITS + 1)'(DESC_QUEUE);
+  assign held_at_most_size = held <= (QUEUE_BITS + 1)'(DESC_QUEUE);
+
   always_ff @(posedge clk) begin
-    int base;
-    base = int'(queued) + int'(build_valid) + int'(read_valid) - int'(pop_desc);
     if (rst) begin
       room_after_close <= 1'b1;
       room_without_close <= 1'b1;
     end else begin
-      room_after_close <= base + 1 < DESC_QUEUE;
-      room_without_close <= base < DESC_QUEUE;
+      room_after_close <= pop_desc ? held_below_size : held_below_last;
+      room_without_close <= pop_desc ? held_at_most_size : held_below_size;
     end
   end
 

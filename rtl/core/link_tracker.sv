@@ -390,7 +390,6 @@ module link_tracker
   logic ee_taken;
   logic marker_now;
   logic protocol_now;
-  logic store_wanted;
   // Register the tests of an EE as it enters the last stage and each cycle
   // while it waits there, so it can act in its first cycle. Both versions are
   // formed side by side and the late move only picks one. The wait is judged
@@ -446,9 +445,19 @@ module link_tracker
 
   assign ee_due = b_ee_repeat || (passed_target && cover_room_last);
 
+  // Form the last stage's hold from two flat terms on registers, a stored SP
+  // meeting a full chip queue and an EE that waits, so the intake enable and
+  // the mapping registers behind it see the queue's full flag late.
+  logic sp_stores;
+  logic ee_waits;
+
+  assign sp_stores = b_valid && feeding && b_kind == WORD_SP && !b_late && !b_beyond && !b_empty && !b_ahead
+                     && !trailing;
+  assign ee_waits = b_valid && feeding && !trailing && b_kind == WORD_EE && b_ee_epoch == parity && !b_ee_bad
+                    && !b_ee_early && (!ee_due || (!ee_clear && ee_goes_through));
+  assign b_done = !ee_waits && !(sp_stores && store_full[b_chip]);
+
   always_comb begin
-    b_done = 1'b1;
-    store_wanted = 1'b0;
     ee_accept = 1'b0;
     ee_taken = 1'b0;
     ee_through = 1'b0;
@@ -467,33 +476,29 @@ module link_tracker
         empty_sp = 1'b1;
       end else if (b_ahead) begin
         late_hit = 1'b1;
-      end else if (!trailing) begin
-        store_wanted = 1'b1;
-        b_done = !store_full[b_chip];
       end
     end else if (b_valid && feeding && !trailing && b_kind == WORD_EE) begin
       if (b_ee_epoch != parity || b_ee_bad || b_ee_early) begin
         protocol_now = 1'b1;
-      end else if (!ee_due) begin
-        b_done = 1'b0;
-      end else if (ee_clear) begin
-        ee_taken = 1'b1;
-        ee_accept = !b_ee_repeat;
-      end else if (ee_goes_through) begin
-        // Its front end saw no BX reset at a flywheel epoch start, so the link
-        // goes on in its epoch. The EE waits a few cycles for the next reset
-        // and the registered tests to follow the moved epoch start.
-        ee_through = 1'b1;
-        b_done = 1'b0;
-      end else begin
-        protocol_now = 1'b1;
+      end else if (ee_due) begin
+        if (ee_clear) begin
+          ee_taken = 1'b1;
+          ee_accept = !b_ee_repeat;
+        end else if (ee_goes_through) begin
+          // Its front end saw no BX reset at a flywheel epoch start, so the
+          // link goes on in its epoch. The EE waits a few cycles for the next
+          // reset and the registered tests to follow the moved epoch start.
+          ee_through = 1'b1;
+        end else begin
+          protocol_now = 1'b1;
+        end
       end
     end
   end
 
   // Push on the SP's own tests, which give b_done for an SP, so the EE
   // verdict stays off the store queues
-  assign store_push = {store_wanted && b_chip && !store_full[1], store_wanted && !b_chip && !store_full[0]};
+  assign store_push = {sp_stores && b_chip && !store_full[1], sp_stores && !b_chip && !store_full[0]};
   assign store_seq = b_seq;
   assign store_entry = b_entry;
   assign cover_push = ee_accept;
@@ -515,7 +520,10 @@ module link_tracker
   logic [2:0]               ee_staged;
   logic [EE_COUNT_BITS-1:0] drain_left;
 
-  logic [EE_COUNT_BITS-1:0] drain_next;
+  logic [EE_COUNT_BITS-1:0] drain_stay;
+  logic [EE_COUNT_BITS-1:0] drain_leave;
+  logic                     drained_stay;
+  logic                     drained_leave;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -531,13 +539,25 @@ module link_tracker
   assign ee_staged = 3'(intake_valid[0] && intake_ee[0]) + 3'(intake_valid[1] && intake_ee[1])
                    + 3'(a_valid && a_kind == WORD_EE) + 3'(b_valid && b_kind == WORD_EE);
 
+  // Form the next count and its zero test for both outcomes of the last
+  // stage, because the EE verdict behind ee_leaving arrives late and reads
+  // the trailing flag itself. The verdict then only selects.
+  logic [EE_COUNT_BITS-1:0] drain_total;
+
+  assign drain_total = notice_count + EE_COUNT_BITS'(ee_staged);
+
   always_comb begin
-    if (drain_start)
-      drain_next = notice_count + EE_COUNT_BITS'(ee_staged) - EE_COUNT_BITS'(ee_leaving);
-    else if (ee_leaving && drain_left != '0)
-      drain_next = drain_left - 1'b1;
-    else
-      drain_next = drain_left;
+    if (drain_start) begin
+      drain_stay = drain_total;
+      drain_leave = drain_total - 1'b1;
+      drained_stay = drain_total == '0;
+      drained_leave = drain_total == EE_COUNT_BITS'(1);
+    end else begin
+      drain_stay = drain_left;
+      drain_leave = (drain_left != '0) ? drain_left - 1'b1 : drain_left;
+      drained_stay = drain_left == '0;
+      drained_leave = drain_left <= EE_COUNT_BITS'(1);
+    end
   end
 
   // Register the trailing flag from the next count. An SP read before the
@@ -546,11 +566,11 @@ module link_tracker
   // the last EE that reaches the last stage after the notice was acted on
   // arrives at least a cycle after the flag.
   always_ff @(posedge clk) begin
-    drain_left <= drain_next;
+    drain_left <= ee_leaving ? drain_leave : drain_stay;
     if (rst || drop)
       trailing <= 1'b0;
     else
-      trailing <= (dropping || drain_start) && drain_next == '0;
+      trailing <= (dropping || drain_start) && (ee_leaving ? drained_leave : drained_stay);
   end
 
   // Drops in order of cause, counted once and for live links only
@@ -612,7 +632,7 @@ module link_tracker
   // Count the words read while live, dropped included, because the join
   // falls on a BX reset while the moment of alignment depends on the lanes
   assign sp_word = take && head_word.kind == WORD_SP && state == LIVE;
-  assign ee_word = take && head_word.kind == WORD_EE && state == LIVE;
+  assign ee_word = take && intake_ee[intake_head] && state == LIVE;
   // Link state
   // An aligned link joins at a BX reset only after it has read an EE, and it
   // feeds at once if that EE was its closing EE, which can reach the aligner
@@ -806,7 +826,7 @@ module link_tracker
     end else if (state == ALIGNED && !aligned_drop && joining) begin
       map_seq <= bx_reset_seq - 1'b1;
       map_bxid <= LAST_BXID;
-    end else if (take && head_word.kind == WORD_EE && feeding) begin
+    end else if (take && intake_ee[intake_head] && feeding) begin
       map_seq <= head_ee_target;
       map_bxid <= head_ee_closing ? LAST_BXID : head_ee_bxid;
     end

@@ -195,6 +195,15 @@ module sort_buffer
     end
   end
 
+  // Test the first count and the queue for zero on the registered values,
+  // for both values of pop_last, so the pop only selects and the decrements
+  // stay off the path into held_seq and covered_safe.
+  logic first_expires;
+  logic queue_drained;
+
+  assign first_expires = held_valid[0] && (pop_last ? held_left[0] == 5'd1 : held_left[0] == '0);
+  assign queue_drained = pop_last ? queued == 5'd1 : queued == '0;
+
   always_ff @(posedge clk) begin
     logic [1:0]               valid;
     logic [1:0][4:0]          left;
@@ -208,7 +217,7 @@ module sort_buffer
       if (valid[i] && pop_last) left[i] = left[i] - 1'b1;
 
     promoted = 1'b0;
-    if (valid[0] && left[0] == '0) begin
+    if (first_expires) begin
       covered_safe <= held_seq;
       promoted = valid[1];
       if (valid[1])
@@ -220,7 +229,7 @@ module sort_buffer
     // A step in the cycle in which the second record moves up replaces it,
     // because the covered BX of the record moving up is already gone
     if (link_step) begin
-      if (!valid[0] && ahead == '0) begin
+      if (!valid[0] && queue_drained) begin
         covered_safe <= link_covered;
       end else if (!valid[0] || promoted) begin
         valid = 2'b01;

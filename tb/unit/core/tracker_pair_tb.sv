@@ -23,7 +23,7 @@ module tracker_pair_tb;
   logic cover_pop, backstop_drop;
 
   // Outputs of both trackers, compared in every cycle
-  localparam int OUT_BITS = 157;
+  localparam int OUT_BITS = 158;
   logic [OUT_BITS-1:0] out [2];
 
   for (genvar i = 0; i < 2; i++) begin : pair
@@ -34,11 +34,11 @@ module tracker_pair_tb;
     logic store_flush, live;
     logic [1:0] state_code;
     logic [SEQ_BITS-1:0] live_from, covered, old_from, old_covered, cover_seq, cover_time;
-    logic range_valid, old_valid, cover_valid;
+    logic range_valid, old_valid, cover_valid, cover_step;
     logic late_hit, empty_sp, drop_clock, drop_code, drop_align, drop_protocol, drop_stall, drop_reset,
           drop_overflow, sp_word, ee_word, rejoin;
     assign out[i] = {word_ready, reset_request, store_push, store_seq, store_entry, store_flush, live, state_code,
-                     live_from, covered, old_from, range_valid, old_valid, old_covered, cover_valid, cover_seq, cover_time,
+                     live_from, covered, cover_step, old_from, range_valid, old_valid, old_covered, cover_valid, cover_seq, cover_time,
                      late_hit, empty_sp, drop_clock, drop_code, drop_align, drop_protocol, drop_stall, drop_reset,
                      drop_overflow, sp_word, ee_word, rejoin};
     // Build the reference under its own module name
@@ -123,7 +123,7 @@ module tracker_pair_tb;
         end else if (roll < 998) begin
           logic [12:0] bxid;
           word.kind = WORD_EE;
-          bxid = 13'(pair[1].cand_dut.dut.covered_bxid) + 13'($urandom_range(0, 6));
+          bxid = 13'(pair[1].cand_dut.dut.map_bxid) + 13'($urandom_range(0, 6));
           if (bxid >= 13'(ORBIT_BX)) bxid = bxid - 13'(ORBIT_BX);
           word.data[11:0] = bxid[11:0];
           word.data[12] = $urandom_range(0, 199) == 0 ? !pair[1].cand_dut.dut.parity : pair[1].cand_dut.dut.parity;
