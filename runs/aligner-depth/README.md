@@ -9,7 +9,8 @@ The 115 MHz target is still missed on every seed.
 ## Results
 
 Fmax is in MHz from the routed design, and COMB is the logic halves of the
-slices as nextpnr reports them. LUT4 and CCU2C are the synthesis counts.
+slices as nextpnr reports them. LUT4 and CCU2C are the synthesis counts. The
+run letters go on from those in `runs/core-ooc`.
 
 | Run | RTL | Seed 1 | Seed 2 | Seed 3 | COMB | FF | LUT4 | CCU2C |
 |---|---|---|---|---|---|---|---|---|
@@ -51,8 +52,8 @@ in place of a priority chain, and the mapping registers take their enable
 from the intake's own EE flag. Synthesis still maps the tracker's intake
 enable ten LUT levels deep, but run AN gained on every seed.
 
-In runs AK and AL the sort buffers' held-step logic was the worst path on two
-seeds, from `pop_last` through the count decrement into `held_seq`. The first
+The sort buffers' held-step logic was the worst path on seeds 1 and 2 of run
+AK and on seed 2 of run AL, from `pop_last` through the count decrement into `held_seq`. The first
 count and the queue are now tested for zero on the registered values for
 both values of `pop_last`.
 
@@ -74,9 +75,9 @@ in cells.
 In runs AL, AM and AO the switch's round robin (`last`, `request`) through
 `granted` into a slot's cursor enable or a chip FIFO read address is the worst
 path on five of the nine seeds. The arbiter, the OR of the grants and the
-cursor enable take nine to ten LUT levels. ABC maps most cones of the flat design to the
-depth of the deepest one, so each of these paths must be cut before the
-target can be met.
+cursor enable take nine to ten LUT levels. ABC maps most cones of the flat
+design to the depth of the deepest one, so each of these paths must be cut
+before the target can be met.
 
 ## Checks
 
