@@ -143,19 +143,16 @@ module framer
   logic [3:0] fill_left;
   logic       fill_start;
 
+  // The count is read only after a header has loaded it, so only the done
+  // flag is reset
   always_ff @(posedge clk) begin
-    if (rst) begin
-      event_left <= '0;
-      event_done <= 1'b1;
-    end else if (held_valid && !held_fill) begin
-      if (held_header) begin
-        event_left <= held_data[19:10];
-        event_done <= held_data[19:10] == 0;
-      end else begin
-        event_left <= event_left - 10'd1;
-        event_done <= event_left == 10'd1;
-      end
+    if (held_valid && !held_fill) begin
+      if (held_header) event_left <= held_data[19:10];
+      else event_left <= event_left - 10'd1;
     end
+
+    if (rst) event_done <= 1'b1;
+    else if (held_valid && !held_fill) event_done <= held_header ? held_data[19:10] == 0 : event_left == 10'd1;
   end
 
   assign fill_push = fill_left != 0 && room;

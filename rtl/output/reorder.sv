@@ -122,22 +122,32 @@ module reorder
     end
   end
 
-  // Find the oldest head once every slot has one, over two cycles. While
-  // the rotation is out of step nothing pops the slots, and a full register
-  // takes no new summary, so the heads stay put until the search is done.
+  // Find the oldest head once every slot has one. While the rotation is out
+  // of step nothing pops the slots, and a full register takes no new
+  // summary, so the heads stay put until the search is done.
   function automatic logic earlier(input logic [15:0] first, input logic [15:0] second);
     return 1'((first - second) >> 15);
   endfunction
 
-  logic [1:0] low_pair;
-  logic [1:0] high_pair;
+  // Compare the heads pairwise straight from their registers, so that no
+  // multiplexer sits in front of a comparison, then pick with the tie order
+  // of a tree of the low pair, the high pair and the two winners
+  logic       low_winner;
+  logic       high_winner;
+  logic [3:0] high_first;
   logic [1:0] oldest;
-  logic [1:0] heads_still;
+  logic [2:0] heads_still;
 
   always_ff @(posedge clk) begin
-    low_pair <= earlier(near_summary[1].seq, near_summary[0].seq) ? 2'd1 : 2'd0;
-    high_pair <= earlier(near_summary[3].seq, near_summary[2].seq) ? 2'd3 : 2'd2;
-    oldest <= earlier(near_summary[high_pair].seq, near_summary[low_pair].seq) ? high_pair : low_pair;
+    low_winner <= earlier(near_summary[1].seq, near_summary[0].seq);
+    high_winner <= earlier(near_summary[3].seq, near_summary[2].seq);
+    for (int high = 0; high < 2; high++)
+      for (int low = 0; low < 2; low++)
+        high_first[2 * high + low] <= earlier(near_summary[2 + high].seq, near_summary[low].seq);
+  end
+
+  always_ff @(posedge clk) begin
+    oldest <= high_first[{high_winner, low_winner}] ? {1'b1, high_winner} : {1'b0, low_winner};
   end
 
   // Decision pipeline. An event is taken at most every third cycle, so the
@@ -161,15 +171,19 @@ module reorder
   logic [15:0]     expected_seq;
   logic            synced;
 
-  // Copy the head of the current slot into registers. The copy is used only
-  // when the slot and the expected number did not change in the cycle before,
-  // and only this unit pops the slot, so the copy is never stale when used.
-  // The sequence number is compared on the way into the copy
+  // Copy the head of the current slot into registers, and compare its
+  // sequence number a cycle later. The copy is used only when the slot and
+  // the expected number did not change in the two cycles before, and only
+  // this unit pops the slot, so the copy is never stale when used. The
+  // presence flag goes through the same two stages, so a head that arrives
+  // while the rotation waits is never judged against an old number.
   /* verilator lint_off UNUSEDSIGNAL */
   event_summary_t  head_summary;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic            head_present;
   logic            head_valid;
   logic            head_match;
+  logic            settling;
   logic            settled;
   logic            take;
   logic [4:0]      stage_valid;
@@ -179,8 +193,9 @@ module reorder
 
   always_ff @(posedge clk) begin
     head_summary <= near_summary[slot];
-    head_valid <= near_valid[slot];
-    head_match <= near_summary[slot].seq == expected_seq;
+    head_present <= near_valid[slot];
+    head_valid <= head_present;
+    head_match <= head_summary.seq == expected_seq;
   end
 
   always_comb begin
@@ -199,30 +214,42 @@ module reorder
   // Count the cycles with every head present while out of step
   always_ff @(posedge clk) begin
     if (rst || synced || !(&near_valid)) heads_still <= '0;
-    else if (heads_still != 2'd2) heads_still <= heads_still + 2'd1;
+    else if (heads_still != 3'd4) heads_still <= heads_still + 3'd1;
   end
 
-  // Rotation
+  // Take the expected number from the head copy two cycles after the slot
+  // has moved to the oldest head, which saves a second multiplexer of the
+  // sequence numbers. The number is always loaded before the rotation uses
+  // it, so it has no reset.
+  always_ff @(posedge clk) begin
+    if (!synced) begin
+      if (heads_still == 3'd4) expected_seq <= head_summary.seq;
+    end else if (take) begin
+      expected_seq <= expected_seq + 16'd2;
+    end
+  end
+
+  // Rotation. A take blocks the next two cycles anyway, so the two settling
+  // cycles cost nothing at the full event rate.
   always_ff @(posedge clk) begin
     order_error_pulse <= 1'b0;
     if (rst) begin
       synced <= 1'b0;
+      settling <= 1'b0;
       settled <= 1'b0;
       slot <= '0;
-      expected_seq <= '0;
     end else if (!synced) begin
+      settling <= 1'b0;
       settled <= 1'b0;
-      if (heads_still == 2'd2) begin
-        slot <= oldest;
-        expected_seq <= near_summary[oldest].seq;
-        synced <= 1'b1;
-      end
+      if (heads_still == 3'd2) slot <= oldest;
+      if (heads_still == 3'd4) synced <= 1'b1;
     end else if (take) begin
       slot <= slot + 2'd1;
-      expected_seq <= expected_seq + 16'd2;
+      settling <= 1'b0;
       settled <= 1'b0;
     end else begin
-      settled <= 1'b1;
+      settling <= 1'b1;
+      settled <= settling;
 
       // A summary out of sequence restarts the rotation from the oldest head
       if (settled && head_valid && !head_match) begin
@@ -236,11 +263,14 @@ module reorder
   event_fields_t fields [5];
   logic [15:0]   age;
   logic [15:0]   remain;
+  logic [16:0]   overdue;
   logic [17:0]   capacity;
   logic [19:0]   available;
   logic [9:0]    fsize;
-  logic [11:0]   backlog_and_header;
+  logic [11:0]   committed;
   logic          queue_push;
+
+  assign overdue = {1'b0, deadline} - {1'b0, age};
 
   always_ff @(posedge clk) begin
     if (rst) stage_valid <= '0;
@@ -253,16 +283,20 @@ module reorder
     age <= now_seq - head_summary.close_time;
 
     // The close time can lead the synchronized sequence number by a
-    // tick, and the negative age that gives counts as zero.
-    remain <= age[15] ? deadline : age >= deadline ? 16'd0 : deadline - age;
+    // tick, and the negative age that gives counts as zero. The borrow of
+    // the one subtraction serves as the comparison of age and deadline.
+    remain <= age[15] ? deadline : overdue[16] ? 16'd0 : overdue[15:0];
 
     // The link sends at least 2.5 words per 25 ns tick
     capacity <= 18'(({3'b000, remain} + {1'b0, remain, 2'b00}) >> 1);
 
-    available <= {2'b00, capacity} - {8'h00, backlog_and_header};
+    // Subtract the backlog and the header of this event as one complement
+    available <= {2'b00, capacity} + ~{8'h00, committed};
 
-    fsize <= available[19] || available == 0 ? 10'd0 :
-             available > 20'(fields[3].count) ? fields[3].count : available[9:0];
+    // Compare only the low ten bits with the count, because any higher bit
+    // set already exceeds it and zero space gives zero clusters either way
+    fsize <= available[19] ? 10'd0 :
+             |available[18:10] || available[9:0] > fields[3].count ? fields[3].count : available[9:0];
   end
 
   assign queue_push = stage_valid[4];
@@ -272,15 +306,21 @@ module reorder
     else truncated_pulse <= queue_push && fsize != fields[4].count;
   end
 
-  // Words committed to the link and not yet sent, plus one for the header
-  // of the event being decided
+  // Count the words committed and not yet sent. The header and a sent word
+  // fold into one addend and its carry-in (all ones for a word sent alone),
+  // so the update is a single carry chain.
+  logic [11:0] backlog_step;
+  logic        backlog_carry;
+
+  assign backlog_step = queue_push ? 12'(fsize) : {12{word_sent}};
+  assign backlog_carry = queue_push && !word_sent;
+
   always_ff @(posedge clk) begin
-    if (rst) backlog_and_header <= 12'd1;
-    else backlog_and_header <= backlog_and_header + (queue_push ? 12'd1 + 12'(fsize) : 12'd0) - {11'd0, word_sent};
+    if (rst) committed <= '0;
+    else committed <= committed + backlog_step + 12'(backlog_carry);
   end
 
-  // Report the words committed and not yet sent
-  always_ff @(posedge clk) backlog <= backlog_and_header - 12'd1;
+  always_ff @(posedge clk) backlog <= committed;
 
   // Decided events waiting for the mover
   typedef struct packed {
@@ -393,50 +433,57 @@ module reorder
     blocked <= slot_busy[blocked_slot];
   end
 
+  // Keep the reset off the event registers, so it does not reach their
+  // enables. A load during the reset is harmless, because the mover is idle
+  // until the next pop reloads them.
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      active <= head;
+      active_select <= 4'(1) << head.slot;
+    end
+
+    if (queue_pop) begin
+      remaining <= head.header.fsize;
+      last <= head.empty;
+    end else if (accept && move == BODY) begin
+      remaining <= remaining - 10'd1;
+      last <= remaining == 10'd2;
+    end else if (accept) begin
+      last <= remaining == 10'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       move <= IDLE;
-      remaining <= '0;
-      last <= 1'b0;
+    end else if (queue_pop) begin
+      move <= HEADER;
+    end else if (finish) begin
+      move <= IDLE;
+    end else if (move == HEADER && accept) begin
+      move <= BODY;
+    end
+  end
+
+  // Drop the clusters that the header left out. The drop starts a cycle
+  // after the event ends, and the next event is of another slot, so nothing
+  // reads this slot in between.
+  always_ff @(posedge clk) begin
+    retire_slot <= active.slot;
+    retire_dropped <= active.dropped;
+    for (int index = 0; index < 4; index++) begin
+      if (retire && retire_slot == 2'(index)) discard[index] <= retire_dropped;
+      else if (discarding[index] && near_clu_valid[index]) discard[index] <= discard[index] - 10'd1;
+    end
+
+    if (rst) begin
       retire <= 1'b0;
       discarding <= '0;
-      for (int index = 0; index < 4; index++) discard[index] <= '0;
     end else begin
-      if (queue_pop) begin
-        active <= head;
-        active_select <= 4'(1) << head.slot;
-        move <= HEADER;
-      end else if (finish) begin
-        move <= IDLE;
-      end else if (move == HEADER && accept) begin
-        move <= BODY;
-      end
-
-      if (queue_pop) begin
-        remaining <= head.header.fsize;
-        last <= head.empty;
-      end else if (accept && move == BODY) begin
-        remaining <= remaining - 10'd1;
-        last <= remaining == 10'd2;
-      end else if (accept) begin
-        last <= remaining == 10'd1;
-      end
-
-      // Drop the clusters that the header left out
-      for (int index = 0; index < 4; index++) begin
-        if (discarding[index] && near_clu_valid[index]) begin
-          discard[index] <= discard[index] - 10'd1;
-          discarding[index] <= discard[index] != 10'd1;
-        end
-      end
-      // Start the drop a cycle after the event ends. The next event is of
-      // another slot, so nothing reads this slot in between.
       retire <= finish && active.dropped != 0;
-      retire_slot <= active.slot;
-      retire_dropped <= active.dropped;
-      if (retire) begin
-        discard[retire_slot] <= retire_dropped;
-        discarding[retire_slot] <= 1'b1;
+      for (int index = 0; index < 4; index++) begin
+        if (retire && retire_slot == 2'(index)) discarding[index] <= 1'b1;
+        else if (discarding[index] && near_clu_valid[index]) discarding[index] <= discard[index] != 10'd1;
       end
     end
   end

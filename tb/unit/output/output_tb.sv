@@ -556,6 +556,25 @@ module output_tb;
     $display("link 0: %0d frames, %0d sync columns, %0d idle symbols; link 1: %0d frames",
              g_rx[0].frames, g_rx[0].sync_columns, g_rx[0].idles, g_rx[1].frames);
 
+    // A missing sequence number leaves a later event at the head of its
+    // slot, which must restart the rotation from the oldest head once
+    $display("case sequence gap");
+    begin
+      int errors_before;
+      errors_before = order_errors;
+      run_events(40, 0, 4);
+      next_seq++;
+      run_events(200, 0, 4);
+      #(4_000_000);
+      check(order_errors == errors_before + 1,
+            $sformatf("sequence gap: %0d order errors, expected one", order_errors - errors_before));
+      check(g_rx[0].event_read == expect_write[0] && g_rx[1].event_read == expect_write[1] &&
+            g_rx[0].remaining == 0 && g_rx[1].remaining == 0,
+            $sformatf("sequence gap: link 0 recovered %0d of %0d events, link 1 %0d of %0d",
+                      g_rx[0].event_read, expect_write[0], g_rx[1].event_read, expect_write[1]));
+      report_links("sequence gap", 0);
+    end
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "output test failed");
     $finish;
