@@ -280,6 +280,7 @@ module core_registers
 
 
   logic        monitor_valid;
+  logic        monitor_snapshot;
   logic        access_write;
   logic [3:0]  monitor_index;
   logic [12:0] monitor_data;
@@ -292,11 +293,16 @@ module core_registers
 
   logic [31:0]            queue_value;
 
+  // Register the monitor access
+  // A MON_SNAPSHOT write is decoded here, a register ahead of the monitor,
+  // to keep the decode off the path through the snapshot take.
   always_ff @(posedge clk) begin
     if (rst) begin
       monitor_valid <= 1'b0;
+      monitor_snapshot <= 1'b0;
       direct_done <= 1'b0;
     end else begin
+      monitor_snapshot <= stage_valid && stage_write && monitor_page && index == 8'h00 && stage_wdata[0];
       monitor_valid <= stage_valid && is_monitor && !(stage_write && monitor_read_only)
                     && !(!stage_write && monitor_write_only);
       direct_done <= stage_valid && !is_counter
@@ -336,7 +342,7 @@ module core_registers
     end else if (is_monitor && stage_write) begin
       direct_status <= STATUS_READ_ONLY;
     end
-    if (stage_write)
+    if (rst || !stage_valid || stage_write)
       direct_data <= '0;
   end
 
@@ -449,6 +455,7 @@ module core_registers
     .access_data         (monitor_data),
     .access_done         (monitor_done),
     .access_result       (monitor_result),
+    .snapshot_write      (monitor_snapshot),
     .bx_record           (stage_bx_record),
     .sp_step             (sp_step),
     .event_step          (staged_step[INDEX_EVENTS_CLOSED]),
@@ -467,16 +474,10 @@ module core_registers
       reg_done <= direct_done || bank_valid || monitor_done;
   end
 
+  // OR the answers, each of which is zero unless it answers a read
   always_ff @(posedge clk) begin
     reg_status <= direct_done ? direct_status : STATUS_OK;
-    if (bank_valid)
-      reg_rdata <= access_write ? '0 : bank_result;
-    else if (monitor_done)
-      reg_rdata <= access_write ? '0 : monitor_result;
-    else if (direct_done)
-      reg_rdata <= direct_data;
-    else
-      reg_rdata <= '0;
+    reg_rdata <= ({32{bank_valid && !access_write}} & bank_result) | monitor_result | direct_data;
   end
 
 endmodule

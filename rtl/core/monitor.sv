@@ -15,6 +15,8 @@ module monitor
   input  logic [3:0]               access_index,
   // Bit 12 stands for every written bit above bit 11.
   input  logic [12:0]              access_data,
+  // Written 1 to MON_SNAPSHOT, decoded with access_valid
+  input  logic                     snapshot_write,
   output logic                     access_done,
   output logic [31:0]              access_result,
 
@@ -31,7 +33,6 @@ module monitor
   localparam logic [11:0] LAST_BXID = 12'(ORBIT_BX - 1);
   localparam int QUEUE_LOG2 = 5;
 
-  localparam logic [3:0] INDEX_SNAPSHOT = 4'h0;
   localparam logic [3:0] INDEX_SNAPSHOTS = 4'h1;
   localparam logic [3:0] INDEX_INTERVAL = 4'h2;
   localparam logic [3:0] INDEX_SPS = 4'h3;
@@ -73,12 +74,10 @@ module monitor
   logic        counting;
   logic [1:0]  bank_tag;
 
-  logic        snapshot_write;
   logic        snapshot_wanted;
   logic        snapshot_pending;
   logic        take;
 
-  assign snapshot_write = access_valid && access_write && access_index == INDEX_SNAPSHOT && access_data[0];
   assign snapshot_wanted = command_pulse || snapshot_write || snapshot_pending;
   assign take = snapshot_wanted && !initializing && !sweeping;
 
@@ -333,7 +332,7 @@ module monitor
 
     last_bank <= add_bank;
     last_address <= add_address;
-    last_result <= result;
+    last_result <= rst || initializing ? '0 : result;
     older_bank <= last_bank;
     older_address <= last_address;
     older_result <= last_result;
@@ -378,7 +377,7 @@ module monitor
 
   always_comb begin
     bank_write_address = initializing ? clear_address : last_address;
-    bank_write_entry = initializing ? '0 : last_result;
+    bank_write_entry = last_result;
     for (int b = 0; b < 2; b++) begin
       bank_write[b] = initializing || (last_valid && last_bank == 1'(b));
       bank_read_address[b] = counting == 1'(b) ? issue_address : bx_address;
@@ -419,20 +418,10 @@ module monitor
   end
 
   // Count the running interval, which starts when the banks are clear
-  logic [31:0] running_bx;
-  logic [31:0] running_sps;
-  logic [31:0] running_clusters;
-  logic [31:0] running_events;
   logic [31:0] step_bx;
   logic [31:0] step_sps;
   logic [31:0] step_clusters;
   logic [31:0] step_events;
-
-  logic [31:0] snapshots;
-  logic [31:0] interval_bx;
-  logic [31:0] interval_sps;
-  logic [31:0] interval_clusters;
-  logic [31:0] interval_events;
 
   always_comb begin
     step_bx = initializing ? '0 : 32'(bx_record);
@@ -445,33 +434,112 @@ module monitor
     step_events = initializing ? '0 : 32'(event_step);
   end
 
-  // Copy the interval at a snapshot, and start the next one with this cycle's updates
+  // Hold the BX count and the snapshot count at all ones
+  // Both step by one at most, so the carry out of bit 31 disables the
+  // register instead of a saturating select on every bit.
+  logic        restart;
+  logic [31:0] running_bx;
+  logic [32:0] next_bx;
+  logic [31:0] interval_bx;
+  logic [31:0] snapshots;
+  logic [32:0] next_snapshots;
+
+  assign restart = rst || take;
+  assign next_bx = {1'b0, running_bx} + 33'(step_bx);
+  assign next_snapshots = {1'b0, snapshots} + 33'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      running_bx <= '0;
-      running_sps <= '0;
-      running_clusters <= '0;
-      running_events <= '0;
-      snapshots <= '0;
       interval_bx <= '0;
+      snapshots <= '0;
+    end else if (take) begin
+      interval_bx <= running_bx;
+      if (!next_snapshots[32])
+        snapshots <= next_snapshots[31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart)
+      running_bx[31:1] <= '0;
+    else if (!next_bx[32])
+      running_bx[31:1] <= next_bx[31:1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      running_bx[0] <= 1'b0;
+    else if (take)
+      running_bx[0] <= step_bx[0];
+    else if (!next_bx[32])
+      running_bx[0] <= next_bx[0];
+  end
+
+  // Flag the SP, cluster and event counts once they carry out of bit 31
+  // A flagged count reads as all ones. Its own bits may wrap, because
+  // nothing reads them while the flag is set.
+  logic [31:0] running_sps;
+  logic [31:0] running_clusters;
+  logic [31:0] running_events;
+  logic [32:0] next_sps;
+  logic [32:0] next_clusters;
+  logic [32:0] next_events;
+  logic [2:0]  running_full;
+
+  logic [31:0] interval_sps;
+  logic [31:0] interval_clusters;
+  logic [31:0] interval_events;
+  logic [2:0]  interval_full;
+
+  assign next_sps = {1'b0, running_sps} + {1'b0, step_sps};
+  assign next_clusters = {1'b0, running_clusters} + {1'b0, step_clusters};
+  assign next_events = {1'b0, running_events} + {1'b0, step_events};
+
+  // Copy the interval at a snapshot
+  always_ff @(posedge clk) begin
+    if (rst) begin
       interval_sps <= '0;
       interval_clusters <= '0;
       interval_events <= '0;
+      interval_full <= '0;
     end else if (take) begin
-      interval_bx <= running_bx;
       interval_sps <= running_sps;
       interval_clusters <= running_clusters;
       interval_events <= running_events;
-      running_bx <= step_bx;
-      running_sps <= step_sps;
-      running_clusters <= step_clusters;
-      running_events <= step_events;
-      snapshots <= saturated(snapshots, 32'd1);
+      interval_full <= running_full;
+    end
+  end
+
+  // Start the next interval with this cycle's updates
+  // The bits above each step are cleared through the reset input of their
+  // flip-flops, so only the low bits take a select.
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      running_sps[31:7] <= '0;
+      running_clusters[31:10] <= '0;
+      running_events[31:5] <= '0;
+      running_full <= '0;
     end else begin
-      running_bx <= saturated(running_bx, step_bx);
-      running_sps <= saturated(running_sps, step_sps);
-      running_clusters <= saturated(running_clusters, step_clusters);
-      running_events <= saturated(running_events, step_events);
+      running_sps[31:7] <= next_sps[31:7];
+      running_clusters[31:10] <= next_clusters[31:10];
+      running_events[31:5] <= next_events[31:5];
+      running_full <= running_full | {next_events[32], next_clusters[32], next_sps[32]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running_sps[6:0] <= '0;
+      running_clusters[9:0] <= '0;
+      running_events[4:0] <= '0;
+    end else if (take) begin
+      running_sps[6:0] <= step_sps[6:0];
+      running_clusters[9:0] <= step_clusters[9:0];
+      running_events[4:0] <= step_events[4:0];
+    end else begin
+      running_sps[6:0] <= next_sps[6:0];
+      running_clusters[9:0] <= next_clusters[9:0];
+      running_events[4:0] <= next_events[4:0];
     end
   end
 
@@ -513,16 +581,32 @@ module monitor
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Set a flagged count to all ones in the set term of the result register
+  logic full_read;
+
+  always_comb begin
     case (access_index)
-      INDEX_SNAPSHOTS: plain_result <= snapshots;
-      INDEX_INTERVAL:  plain_result <= interval_bx;
-      INDEX_SPS:       plain_result <= interval_sps;
-      INDEX_CLUSTERS:  plain_result <= interval_clusters;
-      INDEX_EVENTS:    plain_result <= interval_events;
-      INDEX_BX_ADDR:   plain_result <= 32'(bx_address);
-      default:         plain_result <= '0;
+      INDEX_SPS:      full_read = interval_full[0];
+      INDEX_CLUSTERS: full_read = interval_full[1];
+      INDEX_EVENTS:   full_read = interval_full[2];
+      default:        full_read = 1'b0;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (full_read) begin
+      plain_result <= '1;
+    end else begin
+      case (access_index)
+        INDEX_SNAPSHOTS: plain_result <= snapshots;
+        INDEX_INTERVAL:  plain_result <= interval_bx;
+        INDEX_SPS:       plain_result <= interval_sps;
+        INDEX_CLUSTERS:  plain_result <= interval_clusters;
+        INDEX_EVENTS:    plain_result <= interval_events;
+        INDEX_BX_ADDR:   plain_result <= 32'(bx_address);
+        default:         plain_result <= '0;
+      endcase
+    end
   end
 
   // Answer from the registered RAM outputs, because the RAM output is slow
@@ -537,13 +621,18 @@ module monitor
 
   assign access_done = plain_done || blank_done || bx_read_done;
 
-  always_comb begin
-    if (bx_read_done)
-      access_result = fetched[bx_read_bank].count;
-    else if (plain_done)
-      access_result = plain_result;
+  // Answer zero to a write and between answers, so the answers can be ORed
+  logic plain_read_done;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      plain_read_done <= 1'b0;
     else
-      access_result = '0;
+      plain_read_done <= access_valid && !access_write && access_index != INDEX_BX_DATA;
   end
+
+  assign access_result = ({32{bx_read_done && !bx_read_bank}} & fetched[0].count)
+                       | ({32{bx_read_done && bx_read_bank}} & fetched[1].count)
+                       | ({32{plain_read_done}} & plain_result);
 
 endmodule

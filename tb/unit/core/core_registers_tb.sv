@@ -236,6 +236,15 @@ module core_registers_tb;
     if (reg_done) done_count++;
   end
 
+  // Check that every write is answered with zero data
+  bit answer_write = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst && reg_done && answer_write && reg_rdata != '0)
+      fail($sformatf("write answered with data 0x%08X", reg_rdata));
+    if (reg_valid) answer_write = reg_write;
+  end
+
   // Checks
   int passed = 0;
   int failed = 0;
@@ -267,6 +276,11 @@ module core_registers_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  // Address driven with reg_write low while an access waits, or the inverse
+  // of the access when negative
+  int idle_address = -1;
+  int idle_addresses [4] = '{'h0201, 'h0202, 'h0285, 'h0601};
+
   // Run one access and wait for its answer
   task automatic access(input bit write, input int address, input logic [31:0] data,
                         output int status, output logic [31:0] value);
@@ -277,8 +291,8 @@ module core_registers_tb;
     reg_wdata = data;
     @(negedge clk);
     reg_valid = 1'b0;
-    reg_write = 1'(!write);
-    reg_address = ~reg_address;
+    reg_write = idle_address < 0 ? 1'(!write) : 1'b0;
+    reg_address = idle_address < 0 ? ~reg_address : 16'(idle_address);
     reg_wdata = ~data;
     waited = 0;
     while (!reg_done && waited < 200) begin
@@ -827,6 +841,26 @@ module core_registers_tb;
     @(negedge clk);
     check_counter('h10);
     expect_read('h0202, 160, "STALL_LIMIT back to its reset value");
+    finish();
+
+    start("answers ignore the address lines while an access waits");
+    quiet();
+    write_ok('h0201, 32'h0000_00A5);
+    write_ok('h0202, 32'h0000_F0F0);
+    write_ok('h0608, 32'd1234);
+    foreach (idle_addresses[a]) begin
+      idle_address = idle_addresses[a];
+      for (int i = 0; i < 256; i++)
+        if (bank_index(i)) check_counter(i);
+      for (int k = 0; k < SLOTS; k++)
+        check_queue(k);
+      write_ok('h0608, 32'd1234);
+      expect_read('h0608, 1234, "MON_BX_ADDR");
+      expect_read('h0203, 245, "INSERT_LIMIT");
+      expect_read('h0600, 0, "MON_SNAPSHOT");
+    end
+    idle_address = -1;
+    $display("  %0d accesses with the address lines held on another register", 4 * (118 + SLOTS + 3));
     finish();
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -646,6 +646,46 @@ module monitor_tb;
     if (total != 0) fail($sformatf("per-BX counts add up to %0d after the reset", total));
     finish();
 
+    start("interval counts and MON_SNAPSHOTS saturate at all ones");
+    cycles(CLEAR_CYCLES + 10);
+    read(MON_SNAPSHOTS, snapshots);
+
+    // Load the counts just below the top, because counting there would take hours of simulation
+    @(negedge clk);
+    dut.monitor_unit.running_bx = 32'hFFFF_FFF0;
+    dut.monitor_unit.running_sps = 32'hFFFF_FFF0;
+    dut.monitor_unit.running_clusters = 32'hFFFF_FFF0;
+    dut.monitor_unit.running_events = 32'hFFFF_FFF0;
+    dut.monitor_unit.snapshots = 32'hFFFF_FFFE;
+    clear_sent();
+    traffic = 1'b1;
+    cycles(3000);
+    drain();
+    $display("  %0d BX records, %0d SPs, %0d events closed, %0d clusters from 0xFFFFFFF0", sent_records, sent_sps,
+             sent_events, sent_clusters);
+    if (sent_records < 16 || sent_sps < 16 || sent_events < 16 || sent_clusters < 16)
+      fail("too little traffic to reach the top");
+    snapshot_by_write(64'hFFFF_FFFE);
+    expect_read(MON_INTERVAL, 64'hFFFF_FFFF, "saturated MON_INTERVAL");
+    expect_read(MON_SPS, 64'hFFFF_FFFF, "saturated MON_SPS");
+    expect_read(MON_EVENTS, 64'hFFFF_FFFF, "saturated MON_EVENTS");
+    expect_read(MON_CLUSTERS, 64'hFFFF_FFFF, "saturated MON_CLUSTERS");
+
+    // Check that the next interval counts from zero and the snapshot count stays at the top
+    cycles(CLEAR_CYCLES + 10);
+    clear_sent();
+    traffic = 1'b1;
+    cycles(2000);
+    drain();
+    write(MON_SNAPSHOT, 32'd1);
+    cycles(CLEAR_CYCLES + 10);
+    expect_read(MON_SNAPSHOTS, 64'hFFFF_FFFF, "MON_SNAPSHOTS after one more snapshot");
+    expect_read(MON_INTERVAL, sent_records, "MON_INTERVAL after a saturated interval");
+    expect_read(MON_SPS, sent_sps, "MON_SPS after a saturated interval");
+    expect_read(MON_EVENTS, sent_events, "MON_EVENTS after a saturated interval");
+    expect_read(MON_CLUSTERS, sent_clusters, "MON_CLUSTERS after a saturated interval");
+    finish();
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "monitor testbench failed");
     $finish;

@@ -349,3 +349,112 @@ the previous one, and the monitor's queue bound of about 19 of its 31 entries
 is argued, not proved. The rule that a slot finishes an event at least a
 cycle after its take is checked in simulation only once the slot has taken
 an event, because the register block's bench pulses event ends alone.
+
+## Area, third pass
+
+With the image at 98% of the logic cells, the block was searched again for
+cells that can go without a change at its ports. Following each LUT4 of the
+flat netlist of 961d5d8 to the first flip-flop it feeds put 688 LUT4 into the
+counter bank's first select of its running sums, 380 into the sums themselves,
+181 into the bank's add and 139 into its written flags. The monitor's interval
+counts took 171 LUT4, its register answers 121 and the block's final answer
+select 129. The bank's share is close to what its structure needs, so this
+pass changed the monitor and the answer path only.
+
+| Revision | Seed 1 | Seed 2 | Seed 3 | COMB | FF | RAMW | DP16KD |
+|---|---|---|---|---|---|---|---|
+| 961d5d8 | 121.0 | 124.0 | 125.9 | 4,279 | 3,160 | 55 | 27 |
+| third pass | 123.3 | 125.6 | 125.2 | 4,088 | 3,168 | 55 | 27 |
+
+The seeds give the routed core clock in MHz of `make coreregs-ooc`, and COMB,
+FF, RAMW and DP16KD are nextpnr's figures after placement. The first row was
+made on an export of 961d5d8, the second on the RTL of this section.
+Synthesized with its hierarchy kept, the monitor falls from 1,133 to 954 LUT4
+and the rest of the block from 428 to 384, with the carry cells, LUT RAMs and
+block RAMs unchanged. The counter bank's RTL is unchanged, and it synthesizes
+to 1,793 LUT4 against 1,783 before.
+
+The interval counts had a saturating select on every bit, merged with the
+choice of the snapshot's new start value. `MON_INTERVAL` and `MON_SNAPSHOTS`
+step by one at most, so the carry out of bit 31 now disables their register,
+which then holds at all ones. `MON_SPS`, `MON_CLUSTERS` and `MON_EVENTS` take
+larger steps, and each sets a full flag at a carry out of bit 31. The flag is
+copied with the count at a snapshot, and a read of a flagged count sets the
+monitor's result register to all ones through its set input. The bits above
+the largest step of each count are cleared at a snapshot through the reset
+input of their flip-flops (`restart`), so only the low bits keep a select. The
+counts and the result register fell from about 290 to 190 LUT4.
+
+The block's answer was chosen by priority from three sources, with the write
+flag applied to two of them. Each source is now zero unless it answers a read.
+The plain answers are cleared through the reset input of `direct_data` in
+reset and in every cycle without an access or with a write, the bank's answer
+is gated by the write flag, and the monitor gates its own two sources. The
+three are then ORed into `reg_rdata`. Because the register port takes one
+access at a time, at most one source answers in a cycle, and `reg_rdata` is
+the same in every cycle as before. The per-BX bank's write data lost its
+select for the clear, because the add stage's result register is now held at
+zero in reset and while the banks clear, when no update can be on its way.
+Together these saved about 60 LUT4.
+
+The first `make coreregs-ooc` of these changes, with the bank's answer zeroed
+inside the bank, gave 119.7, 120.2 and 115.1 MHz, seed 3 set by the bank's add
+into its result. With the gate moved into the register block, the next run
+gave 126.5, 128.8 and 116.2 MHz, and seeds 1 and 3 were set by the
+`MON_SNAPSHOT` write's decode in the monitor, through the snapshot take into
+the visit's hold and `update_bxid` (8.61 ns on seed 3, 6.77 ns of it routing).
+The write is now decoded in the register block's access stage and passed to
+the monitor as `snapshot_write`, one register from the take (120.6, 123.1 and
+123.2 MHz). Adding `rst` to the clear of `direct_data` keeps `reg_rdata` at
+zero after a reset as before, and that revision gave the figures of the table.
+Seeds 1 and 3 are set by the bank's forwarded select and add into `read_data`
+(8.12 and 7.99 ns), and seed 2 by the BXID block RAM output into
+`update_bxid`.
+
+Lines from the seed 2 report:
+
+```
+Info: 	              DP16KD:      27/    208    12%
+Info: 	          TRELLIS_FF:    3168/  83640     3%
+Info: 	        TRELLIS_COMB:    4088/  83640     4%
+Info: 	        TRELLIS_RAMW:      55/  10455     0%
+Info: Max frequency for clock    'clk': 125.64 MHz (PASS at 115.00 MHz)
+```
+
+Two more changes were measured and dropped. Zeroing the bank's `read_data`
+outside a read answer cost 3 COMB and 32 flip-flops more than the gate in the
+register block, because the register could no longer share the add's result
+register, and it added a load to the bank's critical add. One-hot selects for
+the monitor's forwarded results cost 11 COMB more than the priority select.
+
+The bank keeps its totals in block RAM already, and its running sums cannot
+move there. Every one of the 118 counters can step in every cycle, and several
+links and slots often step their counters in the same cycle. A
+read-modify-write pipeline can take one counter a cycle per RAM port, so each
+counter needs a sum of its own between two visits of the sweep.
+
+`make coreregs-test` passes 15 cases of the register block's bench and 13 of
+the monitor's. Two cases are new. In the monitor's bench, the interval counts
+and `MON_SNAPSHOTS` are loaded just below the top, traffic carries them past
+it, and every interval count must read 0xFFFFFFFF, with the next interval
+counting from zero again and `MON_SNAPSHOTS` held at all ones. In the register
+block's bench, every counter, every queue maximum and three plain registers
+are read with the address lines held on another register and `reg_write` low
+while the access waits, and a check on every answer requires zero data for a
+write. Both new cases pass on the RTL of 961d5d8. Faults planted in copies of
+the block, each failing its bench: no full flag set (three counts read as
+wrapped values), the full flag kept across a snapshot, the snapshot count not
+held at the top, the old saturating add of `running_sps` replaced by a
+wrapping one, `direct_data` not cleared between accesses, the bank's answer
+not gated by the write flag, and the monitor's result not gated by the write
+flag. The last three passed every earlier case and failed only on the new
+checks. `make coreregs-lint` is clean and `make core-test` passes 3 of 3.
+`make tb-test TB_TOP_JOBS=3` passed 3 of 3 steps with all 51 image cases on an
+export of the final RTL.
+
+The block has not been placed in the full image with these changes, and the
+cells saved there are expected to be about the 190 COMB found here. A count
+cannot reach the top in simulation, so the new monitor case loads the counts
+through hierarchical names of the monitor's registers. The OR of the answers
+relies on the register port rule that a new access waits for the answer to the
+previous one, as the bank's sweep bound does.
