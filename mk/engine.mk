@@ -36,6 +36,11 @@ $(ENGINE_DIR)/rows%/Vengine_slot: $(ENGINE_RTL) tb/unit/engine/engine_tb.cpp tb/
 	  -CFLAGS "-DTB_MATRICES=$(ENGINE_MATRICES) -DTB_LABELS=$(ENGINE_LABELS) -DTB_WINDOW_ROWS=$*" \
 	  --top-module engine_slot tb/unit/engine/upset.vlt $(ENGINE_RTL) tb/unit/engine/engine_tb.cpp > $(@D)/verilate.log
 
+$(ENGINE_DIR)/adjacency/Vadjacency_tb: rtl/engine/matrix_cell.sv tb/unit/engine/adjacency_tb.sv
+	@mkdir -p $(@D)
+	verilator --binary -O2 -Wno-fatal -Wno-lint -Wno-style -Mdir $(@D) --top-module adjacency_tb \
+	  rtl/engine/matrix_cell.sv tb/unit/engine/adjacency_tb.sv > $(@D)/verilate.log
+
 $(ENGINE_DIR)/centroid/Vcentroid_tb: rtl/engine/centroid.sv rtl/engine/reciprocal_table.sv tb/unit/engine/centroid_tb.sv
 	@mkdir -p $(@D)
 	verilator --binary -O2 -Wno-fatal -Wno-lint -Wno-style -Mdir $(@D) --top-module centroid_tb \
@@ -49,6 +54,7 @@ $(ENGINE_VECTORS)/w3/expected.txt $(ENGINE_VECTORS)/w4/expected.txt:
 	$(MAKE) model-engine-vectors MODEL_ENGINE_MATRICES=$(ENGINE_MATRICES) MODEL_ENGINE_LABELS=$(ENGINE_LABELS)
 
 engine-test: $(ENGINE_DIR)/rows3/Vengine_slot $(ENGINE_DIR)/rows4/Vengine_slot $(ENGINE_DIR)/centroid/Vcentroid_tb \
+             $(ENGINE_DIR)/adjacency/Vadjacency_tb \
              $(ENGINE_VECTORS)/w3/expected.txt $(ENGINE_VECTORS)/w4/expected.txt
 	@passed=0; failed=0; \
 	run() { \
@@ -63,6 +69,7 @@ engine-test: $(ENGINE_DIR)/rows3/Vengine_slot $(ENGINE_DIR)/rows4/Vengine_slot $
 	  fi; \
 	}; \
 	run $(ENGINE_DIR)/centroid/Vcentroid_tb; \
+	run $(ENGINE_DIR)/adjacency/Vadjacency_tb; \
 	for cases in $(ENGINE_CASES); do run $(ENGINE_DIR)/rows3/Vengine_slot $$cases; done; \
 	for seed in $(ENGINE_SEEDS); do run $(ENGINE_DIR)/rows3/Vengine_slot $(word 2,$(ENGINE_CASES)) --stall --seed $$seed; done; \
 	for cases in $(ENGINE_CASES_ROWS4); do run $(ENGINE_DIR)/rows4/Vengine_slot $$cases; done; \
