@@ -92,38 +92,116 @@ package line_code_pkg;
       four_unbalanced_table[index] = $countones(four_bit(3'(index), index >= 8)) != 2;
   endfunction
 
-  function automatic logic [255:0] control_unbalanced_table();
-    for (int value = 0; value < 256; value++)
-      control_unbalanced_table[value] = $countones(control_code(8'(value))) != 5;
-  endfunction
-
   localparam logic [31:0] SIX_UNBALANCED = six_unbalanced_table();
   localparam logic [15:0] FOUR_UNBALANCED = four_unbalanced_table();
-  localparam logic [255:0] CONTROL_UNBALANCED = control_unbalanced_table();
 
-  // Encode {k, byte} at running disparity rd, returning {code, rd after}.
-  // An unknown control value is sent as K28.5.
-  function automatic logic [10:0] encode(input logic [8:0] symbol, input logic rd);
+  // A symbol encoded up to the running disparity. The disparity picks the
+  // code in one LUT level from these fields, so a pipeline can register
+  // them and keep its disparity loop short.
+  typedef struct packed {
+    logic [5:0] upper;
+    logic       upper_flip;
+    logic       upper_unbalanced;
+    logic [3:0] lower_minus;
+    logic [3:0] lower_plus;
+    logic       lower_unbalanced;
+  } code_parts_t;
+
+  // Terms of one symbol, from which every field of code_parts_t takes at
+  // most six inputs. A pipeline that registers them splits the encoder into
+  // two steps of about half its depth.
+  typedef struct packed {
+    logic [5:0] upper;
+    logic       upper_flip;
+    logic       upper_unbalanced;
+    logic       control;
+    logic [2:0] y;
+    logic       not_k28;
+    logic       no_k7;
+    logic       choose_plus;
+    logic       choose_minus;
+  } code_terms_t;
+
+  // 4b block after a 6b block that leaves RD+
+  function automatic logic [3:0] four_plus(input logic [2:0] y, input logic alternate);
+    return FOUR_UNBALANCED[{1'b0, y}] || y == 3'd3 ? ~four_bit(y, alternate) : four_bit(y, alternate);
+  endfunction
+
+  // Take the terms of a symbol. An unknown control value is sent as K28.5.
+  function automatic code_terms_t code_terms(input logic [8:0] symbol);
+    code_terms_t terms;
+    logic       control;
     logic [4:0] x;
     logic [2:0] y;
-    logic [5:0] upper;
-    logic [3:0] lower;
-    logic       upper_unbalanced;
-    logic       lower_unbalanced;
-    logic       rd_middle;
-    logic       alternate;
+    logic       y_seven;
+    logic       k28;
+    control = symbol[8];
     x = symbol[4:0];
     y = symbol[7:5];
-    if (symbol[8])
-      return {rd ? ~control_code(symbol[7:0]) : control_code(symbol[7:0]), rd ^ CONTROL_UNBALANCED[symbol[7:0]]};
-    upper_unbalanced = SIX_UNBALANCED[x];
-    upper = rd && (upper_unbalanced || x == 5'd7) ? ~six_bit(x) : six_bit(x);
-    rd_middle = rd ^ upper_unbalanced;
-    alternate = rd_middle ? (x == 5'd11 || x == 5'd13 || x == 5'd14)
-                          : (x == 5'd17 || x == 5'd18 || x == 5'd20);
-    lower_unbalanced = FOUR_UNBALANCED[{alternate, y}];
-    lower = rd_middle && (lower_unbalanced || y == 3'd3) ? ~four_bit(y, alternate) : four_bit(y, alternate);
-    return {upper, lower, rd_middle ^ lower_unbalanced};
+    y_seven = y == 3'd7;
+    k28 = control && x == 5'd28;
+    terms.control = control;
+    terms.y = y;
+
+    // Mark the control values, K28 and those with no K.x.7 form
+    terms.not_k28 = control && !k28;
+    terms.no_k7 = control && !(x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30);
+
+    // Take the 6b block in its RD- form, K28 for an unknown control value
+    terms.upper = control && !y_seven || y_seven && terms.no_k7 ? 6'b001111 : six_bit(x);
+    terms.upper_unbalanced = control || SIX_UNBALANCED[x];
+    terms.upper_flip = control || SIX_UNBALANCED[x] || x == 5'd7;
+
+    // Mark where the 4b block follows y, and not the A7 or K.x.7 form
+    terms.choose_plus = control ? k28 : !(x == 5'd11 || x == 5'd13 || x == 5'd14);
+    terms.choose_minus = control ? k28 : !(x == 5'd17 || x == 5'd18 || x == 5'd20);
+    return terms;
+  endfunction
+
+  // Complete the fields from the terms
+  function automatic code_parts_t code_parts_of(input code_terms_t terms);
+    code_parts_t parts;
+    logic       y_seven;
+    logic [3:0] plus_y;
+    logic [3:0] plus_k7;
+    logic [3:0] minus_y;
+    logic [3:0] minus_k7;
+    y_seven = terms.y == 3'd7;
+    parts.upper = terms.upper;
+    parts.upper_flip = terms.upper_flip;
+    parts.upper_unbalanced = terms.upper_unbalanced;
+
+    // Take the 4b block after RD+
+    plus_y = four_plus(terms.y, terms.control);
+    plus_k7 = terms.control ? four_plus(y_seven ? 3'd7 : 3'd5, 1'b1) : four_plus(terms.y, 1'b1);
+    parts.lower_plus = terms.choose_plus ? plus_y : terms.no_k7 ? four_plus(3'd5, 1'b1) : plus_k7;
+
+    // Take the 4b block after RD-, where every control form is the complement
+    minus_y = terms.control ? ~four_plus(terms.y, 1'b1) : four_bit(terms.y, 1'b0);
+    minus_k7 = terms.control ? ~four_plus(y_seven ? 3'd7 : 3'd5, 1'b1) : four_bit(terms.y, 1'b1);
+    parts.lower_minus = terms.choose_minus ? minus_y : terms.no_k7 ? ~four_plus(3'd5, 1'b1) : minus_k7;
+
+    // Only K28 keeps an unbalanced 4b block among the control forms
+    parts.lower_unbalanced = terms.not_k28 ? y_seven && !terms.no_k7 : FOUR_UNBALANCED[{1'b0, terms.y}];
+    return parts;
+  endfunction
+
+  function automatic code_parts_t code_parts(input logic [8:0] symbol);
+    return code_parts_of(code_terms(symbol));
+  endfunction
+
+  // Pick the code for disparity rd, returning {code, rd after}
+  function automatic logic [10:0] code_at(input code_parts_t parts, input logic rd);
+    logic [5:0] upper;
+    logic [3:0] lower;
+    upper = rd && parts.upper_flip ? ~parts.upper : parts.upper;
+    lower = rd ^ parts.upper_unbalanced ? parts.lower_plus : parts.lower_minus;
+    return {upper, lower, rd ^ parts.upper_unbalanced ^ parts.lower_unbalanced};
+  endfunction
+
+  // Encode {k, byte} at running disparity rd, returning {code, rd after}
+  function automatic logic [10:0] encode(input logic [8:0] symbol, input logic rd);
+    return code_at(code_parts(symbol), rd);
   endfunction
 
   // 6b to 5b, both disparity forms

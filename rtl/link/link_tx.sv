@@ -22,14 +22,15 @@ module link_tx (
     .rst      (local_rst)
   );
 
-  // Two symbols leave every five cycles. Columns are asked for in phases 1
-  // and 3 and arrive one cycle later, and a register by the lanes takes them
-  // a cycle after that, so the route from the framer ends in a flop. Both
-  // disparity forms are encoded in the next cycle and the lane's disparity
-  // picks one in the cycle after, so each code is ready in phase 0 or 2 and
-  // the disparity loop stays short.
+  // Two symbols leave every five cycles. Columns are asked for in phases 0
+  // and 2 and arrive one cycle later, and a register by the lanes takes them
+  // a cycle after that, so the route from the framer ends in a flop. The
+  // symbol is encoded up to its disparity in two registered steps, and the
+  // lane's disparity picks the code in the cycle after, so each code is
+  // ready in phase 0 or 2 and the disparity loop stays short.
   logic [2:0]      phase;
   logic            column_due;
+  logic            split_due;
   logic            encode_due;
   logic            choose;
   logic            started;
@@ -37,15 +38,17 @@ module link_tx (
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
-      phase <= 3'd2;
+      phase <= 3'd1;
       column_due <= 1'b0;
+      split_due <= 1'b0;
       encode_due <= 1'b0;
       choose <= 1'b0;
       started <= 1'b0;
     end else begin
       phase <= phase == 3'd4 ? 3'd0 : phase + 3'd1;
       column_due <= col_request;
-      encode_due <= column_due;
+      split_due <= column_due;
+      encode_due <= split_due;
       choose <= encode_due;
       if (choose) started <= 1'b1;
     end
@@ -55,22 +58,21 @@ module link_tx (
     if (column_due) column_near <= column;
   end
 
-  assign col_request = !local_rst && (phase == 3'd1 || phase == 3'd3);
+  // Start in phase 1, so the first request still comes in the second cycle after the reset
+  assign col_request = !local_rst && (phase == 3'd0 || phase == 3'd2);
 
   for (genvar lane = 0; lane < 7; lane++) begin : g_lane
-    logic       rd;
-    logic [9:0] code;
-    logic [1:0] code_tail;
-    logic [3:0] nibble;
-    logic [10:0] negative;
-    logic [10:0] positive;
+    logic        rd;
+    logic [9:0]  code;
+    logic [1:0]  code_tail;
+    logic [3:0]  nibble;
+    code_terms_t terms;
+    code_parts_t parts;
 
-    // Encode both forms, then select with this lane's own disparity
+    // Encode up to the disparity in two steps
     always_ff @(posedge clk) begin
-      if (encode_due) begin
-        negative <= encode(column_near[lane], 1'b0);
-        positive <= encode(column_near[lane], 1'b1);
-      end
+      if (split_due) terms <= code_terms(column_near[lane]);
+      if (encode_due) parts <= code_parts_of(terms);
     end
 
     // Clear the code as well as the disparity, because the first gearbox tail after a reset is taken from it
@@ -79,8 +81,7 @@ module link_tx (
         code <= '0;
         rd <= 1'b0;
       end else if (choose) begin
-        code <= rd ? positive[10:1] : negative[10:1];
-        rd <= rd ? positive[0] : negative[0];
+        {code, rd} <= code_at(parts, rd);
       end
     end
 

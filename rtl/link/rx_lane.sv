@@ -213,43 +213,52 @@ module rx_lane (
     rd_value <= count_first ? !count_code[9] : code_positive;
   end
 
-  // Decode, disparity before each code
-  logic       rd;
-  logic       stage_valid;
-  logic [9:0] stage_code;
-  logic [8:0] stage_symbol;
-  logic       stage_rd;
+  // Decode, disparity before each code, and the terms of the candidate's encoding
+  logic        rd;
+  logic        stage_valid;
+  logic [9:0]  stage_code;
+  logic [8:0]  stage_symbol;
+  logic        stage_rd;
+  code_terms_t stage_terms;
 
   always_ff @(posedge clk) begin
     stage_valid <= class_valid && !clear;
     stage_code <= class_code;
     stage_symbol <= class_symbol;
+    stage_terms <= code_terms(class_symbol);
     stage_rd <= class_first ? class_code[9] : rd;
     if (clear) rd <= 1'b0;
     else if (rd_load) rd <= rd_value;
   end
 
-  // Decode, encode the candidate again at both disparities
-  logic       encoded_valid;
-  logic [9:0] encoded_code;
-  logic [8:0] encoded_symbol;
-  logic [9:0] same;
-  logic [9:0] other;
+  // Decode, complete the candidate's encoding up to the disparity
+  logic        encoded_valid;
+  logic [9:0]  encoded_code;
+  logic [8:0]  encoded_symbol;
+  logic        encoded_rd;
+  code_parts_t encoded_parts;
 
   always_ff @(posedge clk) begin
     encoded_valid <= stage_valid && !clear;
     encoded_code <= stage_code;
     encoded_symbol <= stage_symbol;
-    same <= 10'(encode(stage_symbol, stage_rd) >> 1);
-    other <= 10'(encode(stage_symbol, !stage_rd) >> 1);
+    encoded_rd <= stage_rd;
+    encoded_parts <= code_parts_of(stage_terms);
   end
 
-  // Decode, a code that is neither encoding is a code error
+  // Decode, a code that is neither encoding is a code error, and one that is
+  // only the encoding at the other disparity is a disparity error
+  logic match_minus;
+  logic match_plus;
+
+  assign match_minus = encoded_code == 10'(code_at(encoded_parts, 1'b0) >> 1);
+  assign match_plus = encoded_code == 10'(code_at(encoded_parts, 1'b1) >> 1);
+
   always_ff @(posedge clk) begin
     symbol_valid <= encoded_valid && !clear;
     symbol <= encoded_symbol;
-    code_error <= encoded_code != same && encoded_code != other;
-    disparity_error <= encoded_code != same && encoded_code == other;
+    code_error <= !match_minus && !match_plus;
+    disparity_error <= encoded_rd ? match_minus && !match_plus : match_plus && !match_minus;
   end
 
 endmodule

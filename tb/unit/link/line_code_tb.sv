@@ -20,7 +20,7 @@ module line_code_tb;
   localparam logic [7:0] CONTROLS [12] = '{8'h1C, 8'h3C, 8'h5C, 8'h7C, 8'h9C, 8'hBC,
                                           8'hDC, 8'hFC, 8'hF7, 8'hFB, 8'hFD, 8'hFE};
 
-  // Encoder counting the ones of each sub-block, which the table-based encode() must equal
+  // Encoder counting the ones of each sub-block, which encode() must equal
   function automatic logic [10:0] counted_encode(input logic [8:0] symbol, input logic rd);
     logic [4:0] x;
     logic [2:0] y;
@@ -106,6 +106,16 @@ module line_code_tb;
       encoded = encode(9'(input_value >> 1), input_value[0]);
       check(encoded == counted_encode(9'(input_value >> 1), input_value[0]),
             $sformatf("encode of %03h at RD%s", input_value >> 1, input_value[0] ? "+" : "-"));
+    end
+
+    // Check the split form the pipelines register, every symbol at both disparities
+    $display("line code: split form of all 512 symbols against the counted encoder");
+    for (int value = 0; value < 512; value++) begin
+      code_parts_t parts;
+      parts = code_parts(9'(value));
+      for (int start = 0; start < 2; start++)
+        check(code_at(parts, start[0]) == counted_encode(9'(value), start[0]),
+              $sformatf("split form of %03h at RD%s", value, start ? "+" : "-"));
     end
 
     // Exactly one clean code per symbol and disparity
