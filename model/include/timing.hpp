@@ -14,10 +14,14 @@ constexpr int FC_FRAME_BITS = 6;
 constexpr int FC_NOTHING = -1;
 constexpr int FC_BAD_PARITY = -2;
 
+// 0 bits that must precede the first start bit after a release
+constexpr int FC_QUIET_BITS = 5;
+
 // Frame decoder, one line bit per BX
 struct FastCommandDecoder {
     int position = 0;  // 0 hunting for a start bit, 1 to 4 next code bit, 5 parity bit next
     int code = 0;
+    int quiet = -1;    // 0 bits in a row since the release, held at FC_QUIET_BITS
 
     // The code of a frame whose parity bit this is, FC_BAD_PARITY, or FC_NOTHING
     int step(uint8_t bit);

@@ -46,9 +46,16 @@ int64_t TimingUnit::epoch_start_before(int64_t seq) const {
 }
 
 // Hunting resumes at the bit after the parity bit, whatever the frame held.
+// After a release a start bit counts only once FC_QUIET_BITS 0 bits in a row
+// have been seen, because a 1 inside a frame follows at most three 0 bits of
+// it (the start bit is 1 and code 0x0 has parity 0). The count starts at -1
+// because in the image the first bit after a release is the reset value of
+// the line register.
 int FastCommandDecoder::step(uint8_t bit) {
+    bool was_quiet = quiet == FC_QUIET_BITS;
+    if (!was_quiet) quiet = bit ? 0 : quiet + 1;
     if (position == 0) {
-        if (bit) {
+        if (bit && was_quiet) {
             position = 1;
             code = 0;
         }

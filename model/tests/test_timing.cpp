@@ -56,7 +56,7 @@ static std::vector<uint8_t> reset_line(const std::vector<int64_t>& resets, int64
 static void test_frames() {
     std::printf("frames of every code\n");
     for (int code = 0; code < 16; ++code) {
-        std::vector<uint8_t> bits(4, 0);
+        std::vector<uint8_t> bits(FC_QUIET_BITS + 1, 0);
         for (uint8_t bit : fast_command_frame(code)) bits.push_back(bit);
         bits.push_back(0);
         FastCommandDecoder decoder;
@@ -69,9 +69,9 @@ static void test_frames() {
                 at = n;
             }
         }
-        check(result == code && at == 9, "code " + std::to_string(code) + " decoded on its parity bit");
+        check(result == code && at == 11, "code " + std::to_string(code) + " decoded on its parity bit");
 
-        bits[9] ^= 1;
+        bits[11] ^= 1;
         TimingUnit timing = decode_fast_commands(bits);
         check(timing.fc_parity == 1 && timing.bx_resets.empty(), "code " + std::to_string(code) + " with bad parity");
     }
@@ -136,9 +136,93 @@ static void test_single_errors_in_windows() {
     check(losses > 0, "single-bit errors do lose commands");
 }
 
+// Every window of up to three frames of codes 0x0 to 0x3 with 0 to 6 idle bits between them, released at every bit
+// of it and followed by idle bits and one frame of each code. The decoder must take exactly the frames that start after
+// the first FC_QUIET_BITS 0 bits in a row that it sees, each on its own parity bit, and count no parity error.
+static void test_release_inside_frames() {
+    std::printf("release at every bit of every window of up to three frames\n");
+    constexpr int MAX_GAP = 6;
+    constexpr int TAIL_IDLE = FC_QUIET_BITS + 1;
+    int windows = 0;
+    int releases = 0;
+    int wrong = 0;
+    int parity_errors = 0;
+    int late_locks = 0;
+    int skipped = 0;
+    for (int frames = 0; frames <= 3; ++frames) {
+        int code_choices = 1;
+        int gap_choices = 1;
+        for (int f = 0; f < frames; ++f) code_choices *= 4;
+        for (int f = 1; f < frames; ++f) gap_choices *= MAX_GAP + 1;
+        for (int codes = 0; codes < code_choices; ++codes) {
+            for (int gaps = 0; gaps < gap_choices; ++gaps) {
+                // Build the window and its tail, noting each frame's start and code
+                std::vector<uint8_t> bits;
+                std::vector<std::pair<int, int>> starts;
+                int code_digits = codes;
+                int gap_digits = gaps;
+                for (int f = 0; f < frames + 4; ++f) {
+                    int code = 0;
+                    if (f < frames) {
+                        if (f > 0) {
+                            bits.insert(bits.end(), size_t(gap_digits % (MAX_GAP + 1)), 0);
+                            gap_digits /= MAX_GAP + 1;
+                        }
+                        code = code_digits % 4;
+                        code_digits /= 4;
+                    } else {
+                        if (f == frames) bits.insert(bits.end(), size_t(TAIL_IDLE), 0);
+                        code = f - frames;
+                    }
+                    starts.push_back({int(bits.size()), code});
+                    for (uint8_t bit : fast_command_frame(code)) bits.push_back(bit);
+                }
+                int tail = starts[size_t(frames)].first;
+                bits.insert(bits.end(), size_t(TAIL_IDLE), 0);
+                ++windows;
+
+                for (int release = 0; release <= tail - TAIL_IDLE; ++release) {
+                    ++releases;
+
+                    // Find where the line has been 0 long enough, the release bit itself not counted
+                    int lock = -1;
+                    int run = 0;
+                    for (int n = release + 1; n < int(bits.size()) && lock < 0; ++n) {
+                        run = bits[size_t(n)] ? 0 : run + 1;
+                        if (run == FC_QUIET_BITS) lock = n + 1;
+                    }
+                    if (lock < 0 || lock > tail) ++late_locks;
+
+                    // Expect every frame that starts from there, on its parity bit
+                    std::set<std::pair<int, int>> expected;
+                    for (const auto& [start, code] : starts)
+                        if (lock >= 0 && start >= lock) expected.insert({start + FC_FRAME_BITS - 1, code});
+                        else if (start >= release) ++skipped;
+
+                    FastCommandDecoder decoder;
+                    std::set<std::pair<int, int>> got;
+                    for (int n = release; n < int(bits.size()); ++n) {
+                        int result = decoder.step(bits[size_t(n)]);
+                        if (result == FC_BAD_PARITY) ++parity_errors;
+                        else if (result != FC_NOTHING) got.insert({n, result});
+                    }
+                    if (got != expected && wrong++ < 4)
+                        std::printf("  %s released at bit %d decodes %zu frames, expected %zu\n", bit_text(bits).c_str(),
+                                    release, got.size(), expected.size());
+                }
+            }
+        }
+    }
+    std::printf("  %d windows, %d releases, %d frames skipped before the line was quiet\n", windows, releases, skipped);
+    check(windows == 1 + 4 + 16 * 7 + 64 * 49, "every window built");
+    check(parity_errors == 0, "no parity error counted after a release");
+    check(wrong == 0, "exactly the frames after the quiet line are taken, each on its own BX");
+    check(late_locks == 0, "the decoder frames the tail after its idle bits");
+}
+
 // Product of any stream of idle bits and frames, the decoder and at most one inverted bit. It covers streams of any
-// length. Streams that start inside a frame, as at the release of the bx domain, start with the inverted bit spent,
-// because the release is itself a framing error. Counts the transitions where the decoder takes a command of 0x1 to
+// length. The decoder starts fresh, as at the release of the bx domain, between frames or at any bit of a frame, and
+// the inverted bit may come anywhere after it. Counts the transitions where the decoder takes a command of 0x1 to
 // 0x3 that does not end on that bit.
 struct Product {
     int states = 0;
@@ -147,19 +231,20 @@ struct Product {
 
 static Product explore(int codes) {
     // sender: position 0 between frames, 1 to 5 the next bit of the frame of code
-    using State = std::tuple<int, int, int, int, bool>;
+    using State = std::tuple<int, int, int, int, int, bool>;
     std::set<State> seen;
     std::vector<State> work;
     auto add = [&](const State& state) {
         if (seen.insert(state).second) work.push_back(state);
     };
-    add(State{0, 0, 0, 0, false});
+    const FastCommandDecoder fresh;
+    add(State{0, 0, 0, 0, fresh.quiet, false});
     for (int position = 1; position < FC_FRAME_BITS; ++position)
-        for (int code = 0; code < codes; ++code) add(State{position, code, 0, 0, true});
+        for (int code = 0; code < codes; ++code) add(State{position, code, 0, 0, fresh.quiet, false});
 
     Product product;
     while (!work.empty()) {
-        auto [position, code, decoder_position, decoder_code, inverted] = work.back();
+        auto [position, code, decoder_position, decoder_code, decoder_quiet, inverted] = work.back();
         work.pop_back();
 
         // Choices of the sender: idle or start a frame between frames, else the frame's next bit
@@ -178,10 +263,11 @@ static Product explore(int codes) {
                 FastCommandDecoder decoder;
                 decoder.position = decoder_position;
                 decoder.code = decoder_code;
+                decoder.quiet = decoder_quiet;
                 int got = decoder.step(uint8_t(bit ^ invert));
                 if (is_command(got) && !(ends && got == next_code)) ++product.violations;
                 add(State{next_position, next_position == 0 ? 0 : next_code, decoder.position,
-                          decoder.position == 0 ? 0 : decoder.code, inverted || invert});
+                          decoder.position == 0 ? 0 : decoder.code, decoder.quiet, inverted || invert});
             }
         }
     }
@@ -254,6 +340,7 @@ static void test_flywheel() {
 int main() {
     test_frames();
     test_single_errors_in_windows();
+    test_release_inside_frames();
     test_single_errors_any_stream();
     test_flywheel();
     std::printf("%d passed, %d failed\n", passed, failed);

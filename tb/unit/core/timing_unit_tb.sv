@@ -7,6 +7,7 @@ module timing_unit_tb;
   localparam int BX_PERIOD = 25000;
   localparam int CORE_PERIOD = 11667;
   localparam int FC_BITS = 6;
+  localparam int QUIET_BITS = 5;
 
   typedef enum int {
     TAG_NONE,
@@ -70,6 +71,30 @@ module timing_unit_tb;
     .record_reset     (record_reset)
   );
 
+  // Decoder alone, behind its own line register as in the unit
+  logic        alone_rst = 1'b1;
+  logic        alone_drive = 1'b0;
+  logic        alone_line;
+  logic        alone_bx_reset;
+  logic        alone_spy;
+  logic        alone_snapshot;
+  logic [31:0] alone_unknown;
+  logic [31:0] alone_parity;
+
+  always_ff @(posedge bx_clk)
+    alone_line <= alone_rst ? 1'b0 : alone_drive;
+
+  fast_command decoder_alone (
+    .clk             (bx_clk),
+    .rst             (alone_rst),
+    .line            (alone_line),
+    .bx_reset        (alone_bx_reset),
+    .spy_trigger     (alone_spy),
+    .counter_snapshot(alone_snapshot),
+    .unknown_count   (alone_unknown),
+    .parity_count    (alone_parity)
+  );
+
   // Test bookkeeping
   string case_names [$];
   int    case_errors [string];
@@ -128,6 +153,12 @@ module timing_unit_tb;
     entry.bit_value = (bad_parity && honest) ? !parity : parity;
     entry.tag = tag;
     bits.push_back(entry);
+  endtask
+
+  // Send a frame that the decoder must ignore, so the reference expects nothing of it
+  task automatic send_ignored_frame(input logic [3:0] code);
+    send_frame(code, 1'b0);
+    bits[bits.size() - 1].tag = TAG_NONE;
   endtask
 
   task automatic send_idle(input int count);
@@ -487,6 +518,10 @@ module timing_unit_tb;
     records_before = records;
     epochs_before = epoch_records;
     wait_unit_release();
+
+    // Expect the frame of the first BX to be ignored, because the line has not yet been seen quiet
+    send_ignored_frame(4'h1);
+    send_idle(QUIET_BITS);
     send_frame(4'h1, 1'b0);
     wait_line_idle();
     wait_bx(40);
@@ -495,7 +530,9 @@ module timing_unit_tb;
     if (first_record_seq != 0 || !first_record_epoch)
       fail($sformatf("first record after the reset has seq %0d, epoch %0b", first_record_seq, first_record_epoch));
     if (epoch_records - epochs_before != 2)
-      fail($sformatf("%0d epoch starts after the reset, expected the release and one command", epoch_records - epochs_before));
+      fail($sformatf("%0d epoch starts after the reset, expected the release and the second command", epoch_records - epochs_before));
+    if (fc_unknown != 0 || fc_parity != 0)
+      fail($sformatf("FC_UNKNOWN %0d and FC_PARITY %0d after the reset, expected 0", fc_unknown, fc_parity));
 
     begin_case("bx reset alone in mid-traffic");
     @(negedge bx_clk);
@@ -507,6 +544,10 @@ module timing_unit_tb;
     records_before = records;
     epochs_before = epoch_records;
     wait_unit_release();
+
+    // Expect the frame of the first BX to be ignored, because the line has not yet been seen quiet
+    send_ignored_frame(4'h1);
+    send_idle(QUIET_BITS);
     send_frame(4'h1, 1'b0);
     wait_line_idle();
     wait_bx(40);
@@ -515,7 +556,9 @@ module timing_unit_tb;
     if (first_record_seq != 0 || !first_record_epoch)
       fail($sformatf("first record after the reset has seq %0d, epoch %0b", first_record_seq, first_record_epoch));
     if (epoch_records - epochs_before != 2)
-      fail($sformatf("frame sent in the first BX after the reset lost (%0d epoch starts)", epoch_records - epochs_before));
+      fail($sformatf("%0d epoch starts after the reset, expected the release and the second command", epoch_records - epochs_before));
+    if (fc_unknown != 0 || fc_parity != 0)
+      fail($sformatf("FC_UNKNOWN %0d and FC_PARITY %0d after the reset, expected 0", fc_unknown, fc_parity));
 
     begin_case("BX reset on a wrap arms the flywheel, which replaces the next one when it is lost");
     seq_before = flywheel_seen;
@@ -652,6 +695,174 @@ module timing_unit_tb;
         fail($sformatf("%0d commands taken that were not sent for their BX", false_commands));
       if (taken_commands == 0)
         fail("no command taken at all");
+    end
+
+    // Frames of 0x1 to 0x3 with 0 to 6 idle bits between them, the unit reset and released 18 times at each phase
+    begin_case("bx and core resets released inside frames count nothing and create no command");
+    begin
+      automatic int relocked = 0;
+      automatic int false_before = false_commands;
+      follow_decoder = 1'b1;
+      for (int domain = 0; domain < 2; domain++)
+        for (int phase = 0; phase < 18; phase++) begin
+          automatic string domain_name = domain == 0 ? "bx" : "core";
+          automatic int    taken_before;
+          automatic int    stale [$];
+          wait_line_idle();
+          for (int f = 0; f < 42; f++) begin
+            send_idle(f % 7);
+            send_frame(4'(1 + f % 3), 1'b0);
+          end
+          wait_bx(10 + phase);
+
+          // Reset the bx domain or the core side for three cycles
+          if (domain == 0) begin
+            @(negedge bx_clk);
+            bx_rst = 1'b1;
+            wait_bx(3);
+            @(negedge bx_clk);
+            bx_rst = 1'b0;
+          end else begin
+            @(negedge core_clk);
+            core_rst = 1'b1;
+            repeat (3) @(negedge core_clk);
+            core_rst = 1'b0;
+          end
+          wait_unit_release();
+
+          // Drop the commands noted before the reset, whose sequence numbers come round again
+          foreach (sent_act[key])
+            if (key >= 8)
+              stale.push_back(key);
+          foreach (stale[i])
+            sent_act.delete(stale[i]);
+
+          taken_before = taken_commands;
+          wait_line_idle();
+          wait_bx(10);
+          if (taken_commands > taken_before)
+            relocked++;
+          if (fc_unknown != 0 || fc_parity != 0)
+            fail($sformatf("%s reset at phase %0d: FC_UNKNOWN %0d, FC_PARITY %0d", domain_name, phase, fc_unknown,
+                           fc_parity));
+        end
+      follow_decoder = 1'b0;
+      $display("  36 releases, %0d with commands taken afterwards, %0d false commands", relocked,
+               false_commands - false_before);
+      if (relocked != 36)
+        fail($sformatf("commands taken after only %0d of 36 releases", relocked));
+      if (false_commands != false_before)
+        fail($sformatf("%0d commands taken that were not sent for their BX", false_commands - false_before));
+    end
+
+    // Every window of up to three frames of codes 0x0 to 0x3 with 0 to 6 idle bits between them, released at every
+    // bit and followed by idle bits and one frame of each code. Exactly the frames that start after the first
+    // QUIET_BITS 0 bits in a row that the decoder sees must be taken, each on its own parity bit.
+    begin_case("decoder released at every bit of every window takes only the frames after a quiet line");
+    begin
+      automatic int windows = 0;
+      automatic int releases = 0;
+      automatic int wrong = 0;
+      automatic int wrong_counts = 0;
+      automatic int taken = 0;
+      for (int frames = 0; frames <= 3; frames++) begin
+        automatic int code_choices = frames == 0 ? 1 : frames == 1 ? 4 : frames == 2 ? 16 : 64;
+        automatic int gap_choices = frames <= 1 ? 1 : frames == 2 ? 7 : 49;
+        for (int codes = 0; codes < code_choices; codes++)
+          for (int gaps = 0; gaps < gap_choices; gaps++) begin
+            automatic logic window [$];
+            automatic int   frame_start [$];
+            automatic int   frame_code [$];
+            automatic int   code_digits = codes;
+            automatic int   gap_digits = gaps;
+            automatic int   tail;
+
+            // Build the window and its tail
+            for (int f = 0; f < frames + 4; f++) begin
+              logic [3:0] code;
+              if (f < frames) begin
+                if (f > 0) begin
+                  repeat (gap_digits % 7) window.push_back(1'b0);
+                  gap_digits = gap_digits / 7;
+                end
+                code = 4'(code_digits % 4);
+                code_digits = code_digits / 4;
+              end else begin
+                if (f == frames)
+                  repeat (QUIET_BITS + 1) window.push_back(1'b0);
+                code = 4'(f - frames);
+              end
+              frame_start.push_back(window.size());
+              frame_code.push_back(int'(code));
+              window.push_back(1'b1);
+              for (int i = 3; i >= 0; i--)
+                window.push_back(code[i]);
+              window.push_back(^code);
+            end
+            tail = frame_start[frames];
+            repeat (QUIET_BITS + 1) window.push_back(1'b0);
+            windows++;
+
+            for (int release_bit = 0; release_bit <= tail - QUIET_BITS - 1; release_bit++) begin
+              automatic int expected [int];
+              automatic int unknown_due = 0;
+              automatic int lock = -1;
+              automatic int run = 0;
+              releases++;
+
+              // Find where the line has been 0 long enough, the release bit itself not counted
+              for (int n = release_bit + 1; n < window.size() && lock < 0; n++) begin
+                run = window[n] ? 0 : run + 1;
+                if (run == QUIET_BITS)
+                  lock = n + 1;
+              end
+              foreach (frame_start[f])
+                if (lock >= 0 && frame_start[f] >= lock) begin
+                  expected[frame_start[f] + FC_BITS - 1] = frame_code[f];
+                  if (frame_code[f] == 0)
+                    unknown_due++;
+                end
+              if (lock < 0 || lock > tail)
+                wrong++;
+
+              // Release with the window's bit at the last reset edge, as the unit's line register loses it
+              @(negedge bx_clk);
+              alone_rst = 1'b1;
+              alone_drive = window[release_bit];
+              @(negedge bx_clk);
+              alone_rst = 1'b0;
+              alone_drive = window[release_bit + 1];
+              for (int n = release_bit + 1; n < window.size(); n++) begin
+                int code;
+                @(negedge bx_clk);
+                code = alone_bx_reset ? 1 : alone_spy ? 2 : alone_snapshot ? 3 : -1;
+                if (code > 0)
+                  taken++;
+                if ((int'(alone_bx_reset) + int'(alone_spy) + int'(alone_snapshot)) > 1 ||
+                    code != (expected.exists(n) && expected[n] != 0 ? expected[n] : -1)) begin
+                  wrong++;
+                  if (wrong <= 4)
+                    fail($sformatf("window of %0d frames released at bit %0d: command %0d at bit %0d", frames,
+                                   release_bit, code, n));
+                end
+                alone_drive = n + 1 < window.size() ? window[n + 1] : 1'b0;
+              end
+              @(negedge bx_clk);
+              if (alone_parity != 0 || alone_unknown != 32'(unknown_due)) begin
+                wrong_counts++;
+                if (wrong_counts <= 4)
+                  fail($sformatf("window of %0d frames released at bit %0d: FC_PARITY %0d, FC_UNKNOWN %0d, expected 0 and %0d",
+                                 frames, release_bit, alone_parity, alone_unknown, unknown_due));
+              end
+            end
+          end
+        $display("  windows of %0d frames done, %0d releases so far, %0d commands taken, %0d wrong, %0d wrong counts",
+                 frames, releases, taken, wrong, wrong_counts);
+      end
+      if (windows != 3253 || releases != 80221)
+        fail($sformatf("%0d windows and %0d releases, expected 3253 and 80221", windows, releases));
+      if (wrong != 0 || wrong_counts != 0)
+        fail($sformatf("%0d wrong commands and %0d wrong counts", wrong, wrong_counts));
     end
 
     // Summary
