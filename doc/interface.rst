@@ -82,6 +82,12 @@ The claim does not hold once a code above 0x3 is sent. For example, an idle
 bit inverted four bits before a frame of code 0x8 makes a BX reset that was
 never sent.
 
+After a reset of the bx domain or of the core, the decoder takes a start bit
+only once it has seen five 0 bits in a row, not counting the first bit, which
+the line register holds at 0. A release inside a frame therefore counts
+nothing and makes no command, and a frame that starts before the line has been
+quiet that long is lost without a count.
+
 BX reset flywheel
 ~~~~~~~~~~~~~~~~~
 
