@@ -89,6 +89,23 @@ module link_tracker
 
   assign feeding = state == LIVE && !skipping;
 
+  // Compare with a constant
+  // Write value > limit as an AND-OR of the value bits, because yosys maps a
+  // compare with a constant onto a carry chain and this form onto a few LUT4s.
+  function automatic logic exceeds(input logic [15:0] value, input logic [15:0] limit);
+    logic result;
+    logic ones;
+    result = 1'b0;
+    ones = 1'b1;
+    for (int i = 15; i >= 0; i--) begin
+      if (limit[i])
+        ones = ones && value[i];
+      else
+        result = result || (ones && value[i]);
+    end
+    return result;
+  endfunction
+
   // Map a BXID to its distance from the covered BX
   // The three candidate distances are formed side by side and one is picked,
   // to keep a single carry chain between the word and the stage register.
@@ -103,7 +120,7 @@ module link_tracker
     same = {base[11:9], low};
     later = 13'(same) + 13'd512;
     behind = same <= base;
-    wraps = behind ? later > 13'(ORBIT_BX - 1) : same > 12'(ORBIT_BX - 1);
+    wraps = behind ? exceeds(16'(later), 16'(ORBIT_BX - 1)) : exceeds(16'(same), 16'(ORBIT_BX - 1));
     step_same = 10'(13'(same) - 13'(base));
     step_later = 10'(later - 13'(base));
     step_wrap = 10'(13'(ORBIT_BX) - 13'(base) + 13'(low));
@@ -200,14 +217,12 @@ module link_tracker
   logic                next_reset_valid;
   logic [SEQ_BITS-1:0] next_reset;
   logic                next_reset_flywheel;
-  logic [SEQ_BITS-1:0] epoch_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       next_reset_valid <= 1'b0;
       next_reset <= '0;
       next_reset_flywheel <= 1'b0;
-      epoch_end <= '0;
     end else begin
       next_reset_valid <= 1'b0;
       for (int i = RESET_RING - 1; i >= 0; i--) begin
@@ -215,7 +230,6 @@ module link_tracker
           next_reset_valid <= 1'b1;
           next_reset <= ring_seq[i];
           next_reset_flywheel <= ring_flywheel[i];
-          epoch_end <= ring_seq[i] - 1'b1;
         end
       end
     end
@@ -326,16 +340,16 @@ module link_tracker
       b_chip <= a_chip;
       b_entry <= a_entry;
       b_empty <= a_empty;
-      b_late <= a_sp_step > 10'(EE_MAX_STEP);
+      b_late <= exceeds(16'(a_sp_step), 16'(EE_MAX_STEP));
       b_seq <= a_seq;
       b_beyond <= next_reset_valid && seq_at_or_after(a_seq, next_reset) && !next_reset_flywheel;
       b_ahead <= seq_at_or_after(a_seq, local_ahead);
       b_ee_closing <= a_ee_closing;
       b_ee_epoch <= a_ee_epoch;
       b_ee_repeat <= a_ee_step == '0;
-      b_ee_bad <= a_ee_bxid > LAST_BXID || a_ee_step > BXID_BITS'(EE_MAX_STEP);
+      b_ee_bad <= exceeds(16'(a_ee_bxid), 16'(LAST_BXID)) || exceeds(16'(a_ee_step), 16'(EE_MAX_STEP));
       b_ee_target <= a_ee_target;
-      b_ee_early <= !a_ee_lead[SEQ_BITS-1] && a_ee_lead >= SEQ_BITS'(EE_AHEAD_LIMIT);
+      b_ee_early <= !a_ee_lead[SEQ_BITS-1] && exceeds(a_ee_lead, 16'(EE_AHEAD_LIMIT - 1));
     end
   end
 
@@ -355,10 +369,19 @@ module link_tracker
   // is never after the local counter.
   logic [SEQ_BITS-1:0] cover_candidate;
   logic [SEQ_BITS-1:0] cover_time_now;
+  logic [SEQ_BITS-1:0] a_ee_after;
+  logic [SEQ_BITS-1:0] b_ee_after;
+
+  // Test an EE for the epoch end as its target plus one against the next
+  // reset. The increment is shared with the cover time and saves a decrement
+  // of every ring entry.
+  assign a_ee_after = a_ee_target + 1'b1;
 
   always_ff @(posedge clk)
-    if (a_move)
-      cover_candidate <= seq_after(a_ee_stamp, a_ee_target) ? a_ee_stamp : a_ee_target + 1'b1;
+    if (a_move) begin
+      b_ee_after <= a_ee_after;
+      cover_candidate <= seq_after(a_ee_stamp, a_ee_target) ? a_ee_stamp : a_ee_after;
+    end
 
   assign cover_time_now = seq_after(cover_candidate, local_seq) ? local_seq : cover_candidate;
 
@@ -409,10 +432,10 @@ module link_tracker
     logic waiting_closes;
     entering_passed = local_valid && seq_after(settled_seq, a_ee_target);
     entering_crosses = next_reset_valid && seq_at_or_after(a_ee_target, next_reset);
-    entering_closes = next_reset_valid && a_ee_target == epoch_end;
+    entering_closes = next_reset_valid && a_ee_after == next_reset;
     waiting_passed = local_valid && seq_after(settled_seq, b_ee_target);
     waiting_crosses = next_reset_valid && seq_at_or_after(b_ee_target, next_reset);
-    waiting_closes = next_reset_valid && b_ee_target == epoch_end;
+    waiting_closes = next_reset_valid && b_ee_after == next_reset;
     if (rst) begin
       passed_target <= 1'b0;
       ee_goes_through <= 1'b0;
@@ -440,7 +463,7 @@ module link_tracker
     if (rst)
       cover_room_last <= 1'b0;
     else
-      cover_room_last <= (cover_write - cover_read) < (COVER_QUEUE_LOG2 + 1)'((1 << COVER_QUEUE_LOG2) - 1);
+      cover_room_last <= !exceeds(16'((COVER_QUEUE_LOG2 + 1)'(cover_write - cover_read)), 16'((1 << COVER_QUEUE_LOG2) - 2));
   end
 
   assign ee_due = b_ee_repeat || (passed_target && cover_room_last);
@@ -556,7 +579,7 @@ module link_tracker
       drain_stay = drain_left;
       drain_leave = (drain_left != '0) ? drain_left - 1'b1 : drain_left;
       drained_stay = drain_left == '0;
-      drained_leave = drain_left <= EE_COUNT_BITS'(1);
+      drained_leave = !exceeds(16'(drain_left), 16'd1);
     end
   end
 
@@ -575,6 +598,7 @@ module link_tracker
 
   // Drops in order of cause, counted once and for live links only
   logic clock_drained;
+  logic quiet_full;
   logic stall_now;
   logic counted;
   logic [2:0] cause;
@@ -590,7 +614,8 @@ module link_tracker
   end
 
   assign clock_drained = !clock_alive && !port_valid && intake_valid == '0 && !a_valid && !b_valid && state != DOWN;
-  assign stall_now = state == LIVE && !dropping && quiet >= stall_limit;
+  assign quiet_full = quiet >= stall_limit;
+  assign stall_now = state == LIVE && !dropping && quiet_full;
   assign drop = marker_now || protocol_now || clock_drained || stall_now || (backstop_drop && state == LIVE)
                 || (notice_seen && state == ALIGNED);
   assign counted = state == LIVE && !dropping && (drain_start || drop);
@@ -780,7 +805,7 @@ module link_tracker
           // it, and an EE waiting for the cover queue, held by a slower
           // link, shows that the link is sending. The count is read only
           // while live and cleared at the join, so a drop need not hold it.
-          if (tick && quiet < stall_limit && !(b_valid && !b_done))
+          if (tick && !quiet_full && !(b_valid && !b_done))
             quiet <= quiet + 1'b1;
 
           if (!live_drop) begin
@@ -852,7 +877,7 @@ module link_tracker
     if (rst || drop)
       reset_request <= 1'b1;
     else if (state == DOWN)
-      reset_request <= hold > 5'd1;
+      reset_request <= exceeds(16'(hold), 16'd1);
     else
       reset_request <= 1'b0;
   end

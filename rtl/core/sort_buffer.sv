@@ -41,6 +41,23 @@ module sort_buffer
   output logic [1:0]            overflow
 );
 
+  // Compare with a constant
+  // Write value > limit as an AND-OR of the value bits, because yosys maps a
+  // compare with a constant onto a carry chain and this form onto a few LUT4s.
+  function automatic logic exceeds(input logic [15:0] value, input logic [15:0] limit);
+    logic result;
+    logic ones;
+    result = 1'b0;
+    ones = 1'b1;
+    for (int i = 15; i >= 0; i--) begin
+      if (limit[i])
+        ones = ones && value[i];
+      else
+        result = result || (ones && value[i]);
+    end
+    return result;
+  endfunction
+
   // Each slot fills from both ends: events with bit 4 of s clear from the
   // bottom, the others from the top. A new event can then share its slot with
   // the event 16 BX older while the release engine copies that one out, and an
@@ -133,8 +150,8 @@ module sort_buffer
     end else begin
       placed <= queue_valid && started && !placed;
       place_late <= place_distance[SEQ_BITS-1] || place_distance == '0 || !seq_after(queue_seq, target);
-      place_within <= place_distance <= SEQ_BITS'(SORT_SLOTS);
-      place_beyond <= place_distance > SEQ_BITS'(2 * SORT_SLOTS);
+      place_within <= !exceeds(place_distance, 16'(SORT_SLOTS));
+      place_beyond <= exceeds(place_distance, 16'(2 * SORT_SLOTS));
       store_seq_held <= queue_seq;
       store_entry_held <= queue_entry;
       store_count <= own_filled ? own_word.count : 6'd0;
@@ -155,7 +172,7 @@ module sort_buffer
   assign store_slot = store_seq_held[3:0];
   assign store_end = store_seq_held[4];
   assign store_full_slot = store_count == 6'(SLOT_SPS);
-  assign store_room = !place_beyond && (store_full_slot || 7'(store_count) + 7'(other_count) < 7'(SLOT_SPS));
+  assign store_room = !place_beyond && (store_full_slot || !exceeds(16'(7'(store_count) + 7'(other_count)), 16'(SLOT_SPS - 1)));
   assign store_done = placed && (place_late || store_room);
   assign store_write = store_done && !place_late && !store_full_slot;
   assign store_need = placed && !place_late && !place_within;
@@ -311,7 +328,7 @@ module sort_buffer
     // released + 3 of the tested pointer. That record must stay within 511 of
     // the close pointer, or it overwrites the record that the close reads
     // next, so the lead may run from -2 to 508.
-    window <= (record_lead[SEQ_BITS-1:9] == '0 && record_lead[8:0] <= 9'd508) || record_lead[SEQ_BITS-1:1] == '1;
+    window <= (record_lead[SEQ_BITS-1:9] == '0 && !exceeds(16'(record_lead[8:0]), 16'd508)) || record_lead[SEQ_BITS-1:1] == '1;
   end
 
   // Release events in order, one SP a cycle
@@ -426,9 +443,16 @@ module sort_buffer
   // Test for room by equality with the pointer one FIFO behind the write
   // pointer, because the free pointer never passes the write pointer, so the
   // FIFO holds at most FIFO_USABLE entries and a subtract and compare is not
-  // needed on the switch's free pointer.
+  // needed on the switch's free pointer. That pointer is the write pointer
+  // plus one with its top bit inverted, so one incrementer serves both.
+  logic [9:0] write_next;
   logic [9:0] full_pointer;
 
+  if (FIFO_USABLE != 511) begin : gen_pointer_check
+    $error("sort_buffer: the full pointer assumes 511 usable FIFO entries");
+  end
+
+  assign full_pointer = {!write_next[9], write_next[8:0]};
   assign space = fifo_free != full_pointer;
 
 `ifndef SYNTHESIS
@@ -459,6 +483,7 @@ module sort_buffer
 
   always_ff @(posedge clk) begin
     logic [4:0] first_cleared;
+    logic       wrapped;
     if (rst) begin
       flush_stage <= '0;
       flush_low <= '0;
@@ -469,27 +494,18 @@ module sort_buffer
       if (flush_now) begin
         flush_low <= released[4:0] + 1'b1;
         flush_kept <= kept_distance[SEQ_BITS-1] ? 6'd0
-                    : (kept_distance > SEQ_BITS'(2 * SORT_SLOTS)) ? 6'(2 * SORT_SLOTS) : 6'(kept_distance);
+                    : exceeds(kept_distance, 16'(2 * SORT_SLOTS)) ? 6'(2 * SORT_SLOTS) : 6'(kept_distance);
       end
 
       // Clear the regions from low + kept up to low - 1, going round
-      // The two bounds are compared with each region number, because a
-      // rotated mask needs a barrel shifter of 160 multiplexers.
+      // The range is the difference of two thermometer masks, inverted when
+      // it wraps past region 31 or keeps nothing and empty when it keeps every
+      // region. Shifts of a constant map to LUTs, while a compare with each
+      // region number takes a carry chain.
       first_cleared = flush_low + flush_kept[4:0];
-      for (int region = 0; region < 2 * SORT_SLOTS; region++) begin
-        logic from_first;
-        logic before_low;
-        from_first = 5'(region) >= first_cleared;
-        before_low = 5'(region) < flush_low;
-        if (flush_kept[5])
-          flush_mask[region] <= 1'b0;
-        else if (flush_kept[4:0] == '0)
-          flush_mask[region] <= 1'b1;
-        else if (first_cleared < flush_low)
-          flush_mask[region] <= from_first && before_low;
-        else
-          flush_mask[region] <= from_first || before_low;
-      end
+      wrapped = !flush_kept[5] && first_cleared >= flush_low;
+      flush_mask <= ({2 * SORT_SLOTS{1'b1}} << first_cleared) ^ ({2 * SORT_SLOTS{1'b1}} << flush_low)
+                    ^ {2 * SORT_SLOTS{wrapped}};
     end
   end
 
@@ -516,7 +532,7 @@ module sort_buffer
       written_more <= 6'd1;
       lost <= 1'b0;
       write_pointer <= '0;
-      full_pointer <= 10'(-FIFO_USABLE);
+      write_next <= 10'd1;
       filled <= '0;
     end else begin
       // Carry the target along with the release pointer. On a chip without
@@ -528,8 +544,8 @@ module sort_buffer
         target <= released + 1'b1;
 
       if (copy && space) begin
-        write_pointer <= write_pointer + 1'b1;
-        full_pointer <= full_pointer + 1'b1;
+        write_pointer <= write_next;
+        write_next <= write_next + 1'b1;
       end
 
       if (releasing) begin
