@@ -188,10 +188,10 @@ multiplier per axis. The slot writes each event's ``event_summary_t`` (with
 its final cluster count) into a 64-entry side FIFO and the cluster words, two
 to an entry, into a 512-entry cluster FIFO, both crossing to the tx domain.
 It stops inserting SPs into an event whose age passes the insert limit. A
-slot uses nine
-DP16KD: the isolated and matrix SP queues, the matrix cluster queue, the
-resolver and reciprocal tables, and two each for the cluster and summary
-FIFOs, which are 65 and 63 bits wide (``runs/engine-ooc``). The tx side of
+slot uses eleven DP16KD: the isolated and matrix SP queues, the matrix
+cluster queue, the resolver and reciprocal tables, two for the record queue,
+and two each for the cluster and summary FIFOs, which are 65 and 63 bits wide
+(``runs/engine-ooc``, ``runs/engine-area``). The tx side of
 both FIFOs takes the block RAM output into a plain register before any logic,
 because the RAM's 4.3 ns clock-to-output leaves too little of the tx period,
 and reads the RAM at most every other cycle.

@@ -161,6 +161,11 @@ estimate to 2,608 LUTs (+17%) while it finds only 36 more clusters in
 row, and you should check it against the out-of-context run of the engine
 before the row is added.
 
+The built slot forms the adjacency masks once per window row for its three
+cells, so a cell's own adjacency test takes about 12 LUTs in place of 21, and
+the slot synthesizes to 2,828 LUT4 with three rows and 3,242 with four, 14.6%
+more (``runs/engine-area``, section Row masks).
+
 Centroid table
 ~~~~~~~~~~~~~~
 

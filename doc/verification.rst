@@ -512,6 +512,13 @@ word at the pins, against 8 µs.
        ``EVENTS_CLOSED``. Before the rule, 43 events that every link covered
        left with FTYPE 1 where the model gave 0, because the image closed
        them after the last drop.
+   * - ``fc_reset_mid_frame``
+     - A reset of the bx domain released inside a BX-reset frame. The decoder
+       takes no start bit until the line has been 0 for five bits, so neither
+       ``FC_PARITY`` nor ``FC_UNKNOWN`` counts the cut frame.
+     -
+     - passes at 4299625, 4,118 checks. It failed at 961d5d8, where the image
+       read ``FC_UNKNOWN`` 1 and the model ``FC_PARITY`` 1.
    * - ``fc_reset_missed_everywhere``
      - The BX reset left out on the board's line and every front-end line.
        Every link goes on in its epoch through the flywheel epoch start.
@@ -548,6 +555,14 @@ word at the pins, against 8 µs.
      - Each loss cause drops the link within 1 µs and marks its events missing
      - d, R3
      - pass, drops in 222, 227 and 448 ns
+   * - ``pll_loss_resume``
+     - The forwarded clock of link 2 stops for 200 ns and its receive PLL
+       loses lock. The link is dropped with cause clock within 1 µs and
+       rejoins, and ``CODE_ERRORS``, ``DISPARITY_ERRORS`` and
+       ``ALIGN_ERRORS`` of link 2 stay at 0.
+     - d
+     - passes at adea140, 6,773 checks, drop in 408 ns. It failed at 961d5d8
+       with ``ALIGN_ERRORS[2]`` 1 and the drop 2,053 ns after the stop.
    * - ``drift``
      - Receive clocks off by up to 100 ppm give the same words as the model
      -
