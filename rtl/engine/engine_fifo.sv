@@ -4,11 +4,7 @@ module engine_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH_LOG2 = 9,
   parameter bit STAGED = 1'b0,
-  parameter int SPARE = 1,
-  // Read only by the storage attribute below
-  /* verilator lint_off UNUSEDPARAM */
-  parameter bit BLOCK_STORAGE = 1'b0
-  /* verilator lint_on UNUSEDPARAM */
+  parameter int SPARE = 1
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -29,7 +25,7 @@ module engine_fifo #(
   // A read that meets this cycle's write is never used, because the head is
   // then marked empty below, so synthesis is told to leave out the bypass
   // that would keep old data on a collision.
-  (* no_rw_check, ram_style = BLOCK_STORAGE ? "block" : "auto" *)
+  (* no_rw_check *)
   logic [WIDTH-1:0] memory [DEPTH];
   logic [DEPTH_LOG2:0] write_pointer;
   logic [DEPTH_LOG2:0] read_pointer;

@@ -199,9 +199,7 @@ module engine_slot
     .count(engine_count)
   );
 
-  // Keep the records in block RAM, because their head goes only into the
-  // summary register and so has time for the RAM's slow output.
-  engine_fifo #(.WIDTH($bits(record_t)), .DEPTH_LOG2(4), .BLOCK_STORAGE(1'b1)) record_queue (
+  engine_fifo #(.WIDTH($bits(record_t)), .DEPTH_LOG2(4)) record_queue (
     .clk(clk_core),
     .rst(rst_core),
     .wr_valid(record_write),
