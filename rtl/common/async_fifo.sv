@@ -99,6 +99,7 @@ module async_fifo #(
   logic                ram_valid;
   logic                fetch;
   logic                fetch_open;
+  logic                ram_enable;
   logic                advance;
   logic                pop;
 
@@ -142,7 +143,7 @@ module async_fifo #(
   end
 
   always_ff @(posedge rd_clk) begin
-    if (fetch)
+    if (ram_enable)
       ram_data <= storage[fetch_bin[DEPTH_LOG2-1:0]];
   end
 
@@ -167,16 +168,22 @@ module async_fifo #(
   end
 
   if (OUTPUT_STAGE) begin : output_stage
-    // The plain register sits next to the block RAM and takes its slow output
-    // alone. It shows a word the second cycle after the fetch, and the memory
-    // output holds until the next fetch, so one fetch in two cycles keeps
-    // every word in the register until it is advanced.
+    // Keep the memory read enabled and addressed by fetch_bin alone, so no
+    // LUT sits between the fetch decision and the block RAM pins. The memory
+    // output then follows fetch_bin and is valid only in the cycle after a
+    // fetch, so the plain register next to the RAM loads it only when fetched
+    // is set. A read of the slot that the write port is filling is never
+    // loaded, because fetch requires the slot to be behind wr_bin_at_rd.
     logic fetched;
 
+    assign ram_enable = 1'b1;
+
     always_ff @(posedge rd_clk) begin
-      ram_out <= ram_data;
+      if (fetched)
+        ram_out <= ram_data;
     end
 
+    // Fetch at most every other cycle to hold each word in ram_out until it is advanced
     assign fetch_open = !fetched;
 
     always_ff @(posedge rd_clk or posedge rd_rst) begin
@@ -194,6 +201,7 @@ module async_fifo #(
   end else begin : direct_output
     assign ram_out = ram_data;
     assign fetch_open = 1'b1;
+    assign ram_enable = fetch;
 
     always_ff @(posedge rd_clk or posedge rd_rst) begin
       if (rd_rst)

@@ -8,6 +8,7 @@ module async_fifo_tb #(
 
   localparam int WIDTH = 16;
   localparam int WORDS = 20000;
+  localparam int SPARSE_WORDS = 4000;
 
   logic wr_clk = 0;
   logic rd_clk = 0;
@@ -27,6 +28,8 @@ module async_fifo_tb #(
   int errors = 0;
   int fill_max = 0;
   bit corrupt = 0;
+  bit sparse = 0;
+  int limit = WORDS;
 
   always #3.333 wr_clk = ~wr_clk;
   always #5.833 rd_clk = ~rd_clk;
@@ -42,6 +45,40 @@ module async_fifo_tb #(
     if (rd_rst && rd_valid)
       reset_errors++;
 
+  // Model a read-write collision in the memory. A read of a slot that has not
+  // been written, or that the write port wrote less than one write cycle
+  // before, leaves the inverted word in ram_data, so the order check fails
+  // if such a read ever reaches rd_data.
+  int collisions = 0;
+
+  if (OUTPUT_STAGE) begin : collision_model
+    realtime write_time [16];
+    logic [4:0] read_gap;
+    logic [3:0] read_slot;
+    bit read_unsafe = 0;
+
+    initial
+      foreach (write_time[slot])
+        write_time[slot] = 0.0;
+
+    always @(posedge wr_clk)
+      if (dut.wr_fire)
+        write_time[dut.wr_bin[3:0]] = $realtime;
+
+    always @(posedge rd_clk) begin
+      read_slot = dut.fetch_bin[3:0];
+      read_gap = dut.wr_bin - dut.fetch_bin;
+      read_unsafe = dut.ram_enable && !rd_rst &&
+        (read_gap == 0 || read_gap > 15 || $realtime - write_time[read_slot] < 6.666);
+    end
+
+    always @(negedge rd_clk)
+      if (read_unsafe) begin
+        dut.ram_data = ~dut.ram_data;
+        collisions++;
+      end
+  end
+
   // drive writes at random
   always @(posedge wr_clk) begin
     if (!wr_rst) begin
@@ -49,7 +86,7 @@ module async_fifo_tb #(
         sent++;
         wr_data <= wr_data + 1'b1;
       end
-      wr_valid <= (sent + (wr_valid && wr_ready) < WORDS) && ($urandom % 4 != 0);
+      wr_valid <= (sent + (wr_valid && wr_ready) < limit) && (sparse ? $urandom % 8 == 0 : $urandom % 4 != 0);
       if (wr_count > fill_max)
         fill_max = wr_count;
     end
@@ -76,7 +113,15 @@ module async_fifo_tb #(
     #200 wr_rst = 0;
     #20 rd_rst = 0;
     wait (received == WORDS);
-    $display("async_fifo: %0d words, highest fill %0d, output stage %0d", received, fill_max, OUTPUT_STAGE);
+    $display("async_fifo: %0d words, highest fill %0d, output stage %0d, %0d colliding reads", received, fill_max,
+             OUTPUT_STAGE, collisions);
+
+    // Run slow writes so that the read side often finds the FIFO empty
+    sparse = 1;
+    limit = WORDS + SPARSE_WORDS;
+    wait (received == limit);
+    $display("async_fifo: %0d words after the sparse phase, %0d colliding reads", received, collisions);
+
     if (fill_max > 16)
       errors++;
     if (reset_errors != 0) begin
