@@ -70,8 +70,9 @@ module reorder
         sum_ready[index] <= 1'b0;
       end else begin
         summary_arrived[index] <= sum_valid[index];
-        if (summary_arrived[index]) near_valid[index] <= 1'b1;
-        else if (near_pop[index]) near_valid[index] <= 1'b0;
+
+        // Write the flag as one expression, to keep the pop off the clock enable
+        near_valid[index] <= summary_arrived[index] || (near_valid[index] && !near_pop[index]);
         sum_ready[index] <= near_pop[index] || summary_grant;
       end
       summary_taken[index] <= summary[index];
@@ -230,29 +231,34 @@ module reorder
   end
 
   // Rotation. A take blocks the next two cycles anyway, so the two settling
-  // cycles cost nothing at the full event rate.
+  // cycles cost nothing at the full event rate. Only synced is delayed here,
+  // because a take in either of the last two cycles already shows in
+  // stage_valid[1:0], which is tested beside settled. The take then reaches
+  // no set or reset pin.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settling <= 1'b0;
+      settled <= 1'b0;
+    end else begin
+      settling <= synced;
+      settled <= synced && settling;
+    end
+  end
+
+  // Step the slot by adding the take, to keep the take off the clock enable
   always_ff @(posedge clk) begin
     order_error_pulse <= 1'b0;
     if (rst) begin
       synced <= 1'b0;
-      settling <= 1'b0;
-      settled <= 1'b0;
       slot <= '0;
     end else if (!synced) begin
-      settling <= 1'b0;
-      settled <= 1'b0;
       if (heads_still == 3'd2) slot <= oldest;
       if (heads_still == 3'd4) synced <= 1'b1;
-    end else if (take) begin
-      slot <= slot + 2'd1;
-      settling <= 1'b0;
-      settled <= 1'b0;
     end else begin
-      settling <= 1'b1;
-      settled <= settling;
+      slot <= slot + 2'(take);
 
       // A summary out of sequence restarts the rotation from the oldest head
-      if (settled && head_valid && !head_match) begin
+      if (settled && stage_valid[1:0] == 2'b00 && head_valid && !head_match) begin
         order_error_pulse <= 1'b1;
         synced <= 1'b0;
       end

@@ -193,6 +193,8 @@ module reg_request
   logic        run_write;
   logic [8:0]  run_write_address;
   logic [31:0] run_write_data;
+  logic        run_write_zero;
+  logic        run_write_gap_zero;
 
   // Register each buffer's word before choosing between them, because the block RAM output is slow
   logic [31:0] buffer_word [2];
@@ -478,7 +480,6 @@ module reg_request
         RUN_BLOCK_WORD: begin
           run_write <= 1'b1;
           run_write_address <= block_address;
-          run_write_data <= status == STATUS_OK ? value : 32'd0;
           block_address <= block_address + 9'd1;
           block_left <= block_left - 9'd1;
           if (block_left == 9'd1)
@@ -493,7 +494,6 @@ module reg_request
         RUN_ZERO_FILL: begin
           run_write <= 1'b1;
           run_write_address <= block_address;
-          run_write_data <= '0;
           block_address <= block_address + 9'd1;
           block_left <= block_left - 9'd1;
           if (block_left == 9'd1)
@@ -504,7 +504,6 @@ module reg_request
         RUN_STATUS: begin
           run_write <= 1'b1;
           run_write_address <= record_address;
-          run_write_data <= {operation, 5'd0, status, access_address};
           if (operation == OPERATION_READ)
             state <= RUN_VALUE;
           else
@@ -514,7 +513,6 @@ module reg_request
         RUN_VALUE: begin
           run_write <= 1'b1;
           run_write_address <= record_address + 9'd1;
-          run_write_data <= status == STATUS_OK ? value : 32'd0;
           state <= RUN_NEXT;
         end
 
@@ -569,6 +567,22 @@ module reg_request
     end
   end
 
+  // Load the write data in every cycle and clear it at the memory port, so
+  // the runner's decision reaches no reset pin. The memories take the word
+  // only in the cycle of run_write, which follows each state below.
+  always_ff @(posedge clk) begin
+    run_write_data <= state == RUN_STATUS ? {operation, value[23:19], status, access_address} : value;
+    run_write_zero <= state == RUN_ZERO_FILL
+                      || ((state == RUN_BLOCK_WORD || state == RUN_VALUE) && status != STATUS_OK);
+    run_write_gap_zero <= state == RUN_STATUS || state == RUN_ZERO_FILL
+                          || ((state == RUN_BLOCK_WORD || state == RUN_VALUE) && status != STATUS_OK);
+  end
+
+  // Clear the status word's five spare bits with the whole-word clear
+  logic [31:0] run_write_clear;
+
+  assign run_write_clear = {{8{run_write_zero}}, {5{run_write_gap_zero}}, {19{run_write_zero}}};
+
   assign response_valid = state == RUN_SEND && send_loaded;
   assign response_last = send_final && send_byte == 2'd3;
 
@@ -591,7 +605,7 @@ module reg_request
   for (genvar b = 0; b < 2; b++) begin : buffer
     assign ram_write[b] = fill_store[b] || (run_write && run_buffer == 1'(b));
     assign ram_write_address[b] = fill_store[b] ? fill_store_address : run_write_address;
-    assign ram_write_data[b] = fill_store[b] ? fill_store_data : run_write_data;
+    assign ram_write_data[b] = fill_store[b] ? fill_store_data : run_write_data & ~run_write_clear;
 
     block_ram #(
       .WIDTH     (32),

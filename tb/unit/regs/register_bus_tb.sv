@@ -638,6 +638,7 @@ module register_bus_tb;
     for (int i = 0; i < record_count; i++) begin
       expect_equal($sformatf("record %0d operation and address", i), reply[2 + 2 * i] & 32'hFF00_FFFF,
                    records[2 * i]);
+      expect_equal($sformatf("record %0d spare status bits", i), reply[2 + 2 * i] & 32'h00F8_0000, 32'd0);
       if (records[2 * i][31:24] != 8'd1)
         expect_equal($sformatf("record %0d second word", i), reply[3 + 2 * i], records[2 * i + 1]);
     end
