@@ -268,12 +268,25 @@ module event_close
     assign cover_pop[l] = close && cover_valid[l] && cover_seq[l] == close_seq;
   end
 
-  // Step the lead for both outcomes of the close, which only selects
-  logic [SEQ_BITS-1:0] lead_ticked;
-  logic [SEQ_BITS-1:0] lead_after_close;
+  // Step the lead a cycle late from registered inputs
+  // The aligner forms tick with its reset, which is routed from far away, so
+  // tick and close are registered here and the lead of this cycle is the
+  // registered lead plus the last cycle's step. The lead needs no reset,
+  // because it is read only under started, which rst clears and only init
+  // sets, and init clears the lead.
+  logic                tick_last;
+  logic                close_last;
+  logic                init_last;
+  logic [SEQ_BITS-1:0] lead_last;
 
-  assign lead_ticked = lead + SEQ_BITS'(tick);
-  assign lead_after_close = lead + SEQ_BITS'(tick) - 1'b1;
+  assign lead = init_last ? '0 : lead_last + SEQ_BITS'(tick_last) - SEQ_BITS'(close_last);
+
+  always_ff @(posedge clk) begin
+    tick_last <= tick;
+    close_last <= close;
+    init_last <= init;
+    lead_last <= lead;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -281,18 +294,15 @@ module event_close
       close_seq <= '0;
       close_next <= '0;
       following_bxid <= BXID_BITS'(1);
-      lead <= '0;
       closed_last <= 1'b0;
     end else if (init) begin
       started <= 1'b1;
       close_seq <= init_seq;
       close_next <= init_seq + 1'b1;
       following_bxid <= init_bxid;
-      lead <= '0;
       closed_last <= 1'b0;
     end else begin
       closed_last <= close;
-      lead <= close ? lead_after_close : lead_ticked;
       if (close) begin
         close_seq <= close_next;
         close_next <= close_next + 1'b1;
@@ -506,21 +516,21 @@ module event_close
     end
   end
 
-  // Descriptor queue, a head register in front of a LUT RAM backlog
+  // Descriptor queue, a head and a second register in front of a LUT RAM backlog
   // The close counts the events in its two pipeline stages against the queue
   // size, so the queue must hold more than two descriptors, or the close can
-  // only run at half a close a cycle, below one event per BX. The backlog
-  // keeps one entry unused, so the queue holds DESC_QUEUE descriptors.
+  // only run at half a close a cycle, below one event per BX. The head holds
+  // the oldest descriptor, the second register the next one and the backlog
+  // the rest, at most DESC_QUEUE - 2 of its DESC_QUEUE entries.
   descriptor_t                 head;
   logic [SLOTS-1:0]            head_slot;
+  descriptor_t                 second;
+  logic [SLOTS-1:0]            second_slot;
   descriptor_t                 backlog [DESC_QUEUE];
   logic [DESC_QUEUE_LOG2-1:0]  backlog_write;
   logic [DESC_QUEUE_LOG2-1:0]  backlog_read;
-  logic                        backlog_empty;
   logic                        desc_ready;
   logic                        pop_desc;
-  logic                        to_head;
-  descriptor_t                 head_next;
 
   // Take the handshake from the switch's registered open flags and the head's
   // slot kept one-hot beside it, so the ready is an AND-OR of flip-flops on
@@ -528,25 +538,91 @@ module event_close
   assign desc_ready = !rst && (slot_open & head_slot) != '0;
   assign pop_desc = desc_valid && desc_ready;
   assign desc = head;
-  assign backlog_empty = backlog_write == backlog_read;
-  assign to_head = build_valid && (queued == '0 || (pop_desc && backlog_empty));
-  assign head_next = to_head ? built : backlog[backlog_read];
 
-  // Decode both candidate slots ahead of the pop, which only selects one
+  // Classify the queue from flip-flops alone
+  logic queue_empty;
+  logic queue_one;
+  logic queue_two;
+  logic queue_deep;
+
+  assign queue_empty = queued == '0;
+  assign queue_one = queued == QUEUE_BITS'(1);
+  assign queue_two = queued == QUEUE_BITS'(2);
+  assign queue_deep = queued > QUEUE_BITS'(2);
+
+  // Decode the built descriptor's slot
   logic [SLOTS-1:0] built_slot;
-  logic [SLOTS-1:0] backlog_slot;
 
   assign built_slot = SLOTS'(1) << build_seq[2:0];
-  assign backlog_slot = SLOTS'(1) << backlog[backlog_read].seq[2:0];
 
+  // Prepare both outcomes of the pop
+  // Every candidate comes from registers or from the backlog read at a
+  // registered address, so the switch's open flags only select in front of
+  // the head and the second register.
+  descriptor_t      head_on_pop;
+  descriptor_t      head_on_hold;
+  logic [SLOTS-1:0] head_slot_on_pop;
+  logic [SLOTS-1:0] head_slot_on_hold;
+  descriptor_t      second_on_pop;
+  descriptor_t      second_on_hold;
+  logic [SLOTS-1:0] second_slot_on_pop;
+  logic [SLOTS-1:0] second_slot_on_hold;
+  descriptor_t      backlog_out;
+  logic [SLOTS-1:0] backlog_slot;
+
+  assign backlog_out = backlog[backlog_read];
+  assign backlog_slot = SLOTS'(1) << backlog_out.seq[2:0];
+
+  always_comb begin
+    head_on_pop = head;
+    head_slot_on_pop = head_slot;
+    if (!queue_one) begin
+      head_on_pop = second;
+      head_slot_on_pop = second_slot;
+    end else if (build_valid) begin
+      head_on_pop = built;
+      head_slot_on_pop = built_slot;
+    end
+
+    head_on_hold = head;
+    head_slot_on_hold = head_slot;
+    if (queue_empty && build_valid) begin
+      head_on_hold = built;
+      head_slot_on_hold = built_slot;
+    end
+
+    second_on_pop = second;
+    second_slot_on_pop = second_slot;
+    if (queue_deep) begin
+      second_on_pop = backlog_out;
+      second_slot_on_pop = backlog_slot;
+    end else if (queue_two && build_valid) begin
+      second_on_pop = built;
+      second_slot_on_pop = built_slot;
+    end
+
+    second_on_hold = second;
+    second_slot_on_hold = second_slot;
+    if (queue_one && build_valid) begin
+      second_on_hold = built;
+      second_slot_on_hold = built_slot;
+    end
+  end
+
+  // Write every built descriptor at the free backlog entry
+  // The write is made whether or not the descriptor stays in the backlog,
+  // which keeps the open flags off the write enable. The entry at the write
+  // pointer is never in use, because the backlog holds at most DESC_QUEUE - 2
+  // descriptors.
   always_ff @(posedge clk) begin
-    if (build_valid && !to_head)
+    if (build_valid)
       backlog[backlog_write] <= built;
   end
 
   always_ff @(posedge clk) begin
-    if (to_head || (pop_desc && !backlog_empty))
-      head <= head_next;
+    head <= pop_desc ? head_on_pop : head_on_hold;
+    second <= pop_desc ? second_on_pop : second_on_hold;
+    second_slot <= pop_desc ? second_slot_on_pop : second_slot_on_hold;
 
     if (rst) begin
       head_slot <= '0;
@@ -555,11 +631,10 @@ module event_close
       backlog_write <= '0;
       backlog_read <= '0;
     end else begin
-      if (to_head || (pop_desc && !backlog_empty))
-        head_slot <= to_head ? built_slot : backlog_slot;
-      if (build_valid && !to_head)
+      head_slot <= pop_desc ? head_slot_on_pop : head_slot_on_hold;
+      if (build_valid && (pop_desc ? queue_deep : !queue_empty && !queue_one))
         backlog_write <= backlog_write + 1'b1;
-      if (pop_desc && !backlog_empty)
+      if (pop_desc && queue_deep)
         backlog_read <= backlog_read + 1'b1;
       queued <= queued + QUEUE_BITS'(build_valid) - QUEUE_BITS'(pop_desc);
       desc_valid <= build_valid || queued > QUEUE_BITS'(1) || (queued == QUEUE_BITS'(1) && !pop_desc);
