@@ -53,11 +53,7 @@ module link_rx
   // from the aligner's registers through the receiver
   logic request_entry;
   logic blocked;
-  // Power up requesting the reset, as the core reset does, so that the write
-  // side, and the state that gates the activity count, start known
-  /* verilator lint_off PROCASSINIT */
-  logic request_core = 1'b1;
-  /* verilator lint_on PROCASSINIT */
+  logic request_core;
   logic request_rx;
   logic [3:0] reset_stretch;
   logic write_reset;
