@@ -629,18 +629,24 @@ module link_rx
   assign live_rx = state == LIVE;
   assign streaming_rx = state != HUNT;
 
-  // Stop the activity count while the PLL is unlocked, and while a domain
-  // reset holds a receiver that is not hunting. A short PLL loss leaves the
-  // clock running, and the frozen write side would otherwise end the stream
-  // only when the domain reset ends, about 2 us later.
+  // Stop the activity count while the PLL is unlocked, and hold the bit the
+  // core sees while a domain reset holds a receiver that is not hunting. A
+  // short PLL loss leaves the clock running, and the frozen write side would
+  // otherwise end the stream only when the domain reset ends, about 2 us
+  // later. The held bit is reloaded from the count whenever the hold is off,
+  // so it starts known even though the state is unknown until the first
+  // write reset.
+  logic activity_shown;
+
   always_ff @(posedge rx_sclk) begin
-    if (locked_rx && !(rx_rst && streaming_rx)) activity <= activity + 5'd1;
+    if (locked_rx) activity <= activity + 5'd1;
+    if (!(rx_rst && streaming_rx)) activity_shown <= activity[4];
   end
 
   cdc_sync #(.WIDTH(3)) u_status_sync (
     .clk(core_clk),
     .rst(1'b0),
-    .d({streaming_rx, live_rx, activity[4]}),
+    .d({streaming_rx, live_rx, activity_shown}),
     .q(status_core)
   );
 
