@@ -188,10 +188,12 @@ multiplier per axis. The slot writes each event's ``event_summary_t`` (with
 its final cluster count) into a 64-entry side FIFO and the cluster words, two
 to an entry, into a 512-entry cluster FIFO, both crossing to the tx domain.
 It stops inserting SPs into an event whose age passes the insert limit. A
-slot uses eleven DP16KD: the isolated and matrix SP queues, the matrix
-cluster queue, the resolver and reciprocal tables, two for the record queue,
-and two each for the cluster and summary FIFOs, which are 65 and 63 bits wide
-(``runs/engine-ooc``, ``runs/engine-area``). The tx side of
+slot uses nine DP16KD: the isolated and matrix SP queues, the matrix cluster
+queue, the resolver and reciprocal tables, and two each for the cluster and
+summary FIFOs, which are 65 and 63 bits wide (``runs/engine-ooc``). The
+record queue stays in LUT RAM, because with two DP16KD a slot the image
+needs 151 block RAMs and its routing stalled on five of eight seeds
+(``runs/full-pnr-16``). The tx side of
 both FIFOs takes the block RAM output into a plain register before any logic,
 because the RAM's 4.3 ns clock-to-output leaves too little of the tx period,
 and reads the RAM at most every other cycle.
@@ -671,23 +673,23 @@ placement, and LUT4 counts the LUTs of synthesis alone.
 ======================  =======  ===========================================  =======================
 Unit                    Plan     Measured                                     Run
 ======================  =======  ===========================================  =======================
-Link receiver, one      1,200    1,393 COMB, 1 DP16KD                         ``runs/link-ooc``
-Aligner and switch      4,000    13,036 LUT4 and 2,845 carry cells            ``runs/core-ooc``
-                                 (23,042 COMB), 24 DP16KD
-Engine slot, one        4,100    about 3,900 COMB, 9 DP16KD, 2 MULT18X18D     ``runs/engine-area``
-Output encoder          3,000    3,855 COMB                                   ``runs/link-ooc``
-Link transmitter, one   900      752 COMB                                     ``runs/link-ooc``
+Link receiver, one      1,200    1,876 COMB, 1 DP16KD                         ``runs/line-code-depth``
+Aligner and switch      4,000    12,814 LUT4 and 2,387 carry cells            ``runs/aligner-area``
+                                 (21,308 COMB), 24 DP16KD
+Engine slot, one        4,100    3,876 COMB, 9 DP16KD, 2 MULT18X18D           ``runs/engine-area``
+Output encoder          3,000    4,221 COMB                                   ``runs/output-depth``
+Link transmitter, one   900      713 COMB                                     ``runs/line-code-depth``
 Timing unit                      134 LUT4, 62 carry cells                     ``runs/core-ooc``
 Spy capture, SDRAM      2,800    1,669 COMB, 1,362 flip-flops, 2 DP16KD       ``runs/spy-ooc``
 Register bus                     2,633 COMB, 1,784 flip-flops, 2 DP16KD       ``runs/regs-ooc``
 Ethernet MAC                     2,171 COMB, 1,678 flip-flops, 4 DP16KD       ``runs/eth-ooc``
-Core registers          2,500    4,275 COMB, 3,156 flip-flops, 27 DP16KD,     ``runs/coreregs-ooc``
+Core registers          2,500    4,088 COMB, 3,168 flip-flops, 27 DP16KD,     ``runs/coreregs-ooc``
                                  with the monitor
 ======================  =======  ===========================================  =======================
 
 The plan figures are the architecture's unit totals divided by the unit
 count, and the engine slot's is one resolver and one matrix engine. Eight
-slots take about 31,300 COMB against 32,800. The aligner and switch take
+slots take about 31,000 COMB against 32,800. The aligner and switch take
 more than four times their share, mostly in the eight sort buffers and the
 switch (``runs/core-area``). The core register block takes about 1.7 times
 the plan's figure for the timing unit and monitor, about 2,100 COMB of it in

@@ -297,3 +297,11 @@ by each reset. `make tb-test TB_TOP_JOBS=3` passes all 51 image cases.
   in the image. The age test from `ev.close_time` still runs through two
   carry chains, and the SP sum into `remaining` through a chain.
 * The full image was not placed and routed with the smaller slots.
+
+## Record queue back in LUT RAM
+
+The record queue went back to its 13 LUT RAM blocks in 1172a3c, so the
+slot's figures are those of the row-mask column above (3,876 TRELLIS_COMB,
+9 DP16KD). With two DP16KD a slot the image needs 151 of the 208 block RAMs,
+and five of the eight seeds placed with them stalled in routing, while every
+seed without them routed (`runs/full-pnr-16`).
