@@ -856,26 +856,28 @@ Results
 Unit timing
 ~~~~~~~~~~~
 
-Only the link transmitter, the core side of the engine slot and the core
-register block meet their targets on every seed. Every unit meets its own clock alone.
+Every unit meets its own clock alone, and every unit but the aligner with
+the switch and the tx side of the engine slot meets its target a third above
+it on every seed.
 
 ==================  ======  ===================  =====  =======================
 Unit                Target  Fmax, seeds 1 to 3   COMB   Run
 ==================  ======  ===================  =====  =======================
-Aligner, switch     115     96.4, 95.8, 96.5     21826  ``runs/core-ooc``
-Engine slot, core   115     124.5, 123.8, 122.3  3914   ``runs/engine-area``
-Engine slot, tx     200     174.3, 166.7, 175.4         ``runs/engine-area``
-Link receiver       200     188.2, 191.1, 198.3  1393   ``runs/link-ooc``
-Link transmitter    200     289.4, 279.3, 298.5  752    ``runs/link-ooc``
-Output encoder      200     196.5, 184.8, 208.9  3855   ``runs/link-ooc``
-Core registers      115     126.3, 124.5, 123.8  7420   ``runs/coreregs-ooc``
+Aligner, switch     115     109.5, 99.0, 109.2          ``runs/path-cuts-16``
+Engine slot, core   115     129.4, 133.7, 133.2  3876   ``runs/engine-area``
+Engine slot, tx     200     192.0, 186.4, 187.3         ``runs/path-cuts-16``
+Link receiver       200     212.3, 210.9, 216.4  1876   ``runs/line-code-depth``
+Link transmitter    200     301.9, 297.6, 268.0  655    ``runs/line-code-depth``
+Output encoder      200     225.4, 226.3, 205.5         ``runs/path-cuts-16``
+Core registers      115     123.3, 125.6, 125.2  4088   ``runs/coreregs-ooc``
 ==================  ======  ===================  =====  =======================
 
-Fmax is in MHz. The aligner with the switch is above the 85.71 MHz core
-clock on every seed but well short of 115 MHz. The tx side of the engine
-slot misses inside the shared crossing FIFO. The receiver count is for one
-link and the encoder count for both output links. The timing unit was
-synthesized but not placed alone.
+Fmax is in MHz. A blank COMB is given in the named record with the previous
+revision of the unit. The aligner with the switch is above the 85.71 MHz
+core clock on every seed but short of 115 MHz, on the switch arbiter and a
+tracker's intake. The tx side of the engine slot misses on the block RAM's
+clock-to-output into the FIFO's output register. The receiver count is for
+one link and the encoder count for both output links.
 
 Known misses
 ~~~~~~~~~~~~
