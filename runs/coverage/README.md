@@ -195,3 +195,26 @@ total                                      5262   5005     95.1%
 total without generated tables             4743   4487     94.6%
 coverage_report: total 95.1% against 90%: met
 ```
+
+## Rerun at 59f4391
+
+`make release-checks COVERAGE_JOBS=3` on an export of commit 59f4391, with
+the three fault repairs of a5d571a, the receiver that raises no alignment
+pulse at a domain reset, the fast-command decoder that waits for an idle
+line after a reset, and the area and path cuts of the sixteenth run, gave
+95.3% of 5,424 lines over 53 image cases, 94.8% without the generated
+tables, and every case passed. The repaired units are covered in full or
+nearly: `pulse_sync` 100%, `label_accumulator` 100%, `fast_command` 100%,
+`async_fifo` 100%, the link tracker 98.9%, the sort buffer 98.5%, the close
+98.6% and the receiver 95.7%, whose lines not hit include two of its drop
+branches (lines 471 to 482).
+
+```
+total                                      5424   5169     95.3%
+total without generated tables             4905   4651     94.8%
+coverage_report: total 95.3% against 90%: met
+```
+
+The files below 90% on their own are again the counter bank (57.9%), the
+core register block (72.4%), the bx register block (87.9%) and the register
+request block (89.5%).
