@@ -136,3 +136,16 @@ planted unknown on `request_valid` (2,949 failures).
 accumulator without its zero entry, the pulse crossings reset on both sides
 and the one-cycle link trackers, passed with 127,264 checks and none failed.
 The self-test was not rerun.
+
+## Rerun at 1172a3c and 59f4391
+
+`make release-checks` on an export of 1172a3c failed the four-state run with
+4,817 of 127,264 checks: the clock-alive bits of links 2 and 3 in
+`LINK_STATE` were unknown from 8.41 µs on. The receiver's activity count had
+been stopped while a domain reset held a receiver that was not hunting, and
+the receive clock of the PLL links runs before the core's first reset
+request reaches the write side, so the count took the unknown state. The
+count now runs whenever the PLL is locked and only the bit that the core sees
+is held, reloaded whenever the hold is off (59f4391). On an export of
+59f4391 the run passed 127,264 of 127,264 checks and the self-test reported
+the planted unknown on `request_valid` (2,949 failures).

@@ -109,6 +109,14 @@ every progress line of the two logs.
 received, matched and frame counts and the same latencies (2,775.5 and
 2,992.1 ns at most on links 0 and 1).
 
+## Rerun at 59f4391
+
+`make release-checks` on an export of commit 59f4391 synthesized the image
+with the area and path cuts and ran `baseline` on the RTL and on the netlist:
+2,385 checks and none failed on each, with the same received, matched and
+frame counts and the same latencies (2,782.1 and 3,015.5 ns at most on links
+0 and 1).
+
 ## Not checked
 
 Only `baseline` is run by the target. The Ethernet and SDRAM paths are not
