@@ -218,3 +218,18 @@ more than 32,768 BX and then joins it again, so the dropped-link part of the
 sort buffer change is shown by reasoning only. The rate runs send a BX reset
 every orbit, so a link live for more than 32,768 BX without one is covered by
 the rule bench alone.
+
+## Rerun at 59f4391
+
+`make release-checks` on an export of commit 59f4391, with the area and path
+cuts of the sixteenth run, passed the rate runs 4 of 4 in about 9 minutes.
+
+| Case | SP rate in | Words out | Longest latency | Live links dropped |
+|---|---|---|---|---|
+| `rate_generated` | 159.64 M/s | 131.69 M/s | 4,831.9 ns | 0 |
+| `rate_one_cluster` | 159.84 M/s | 199.54 M/s of 210 | 3,965.0 ns | 0 |
+| `rate_generated_short` | 153.55 M/s, not judged | 121.90 M/s | 3,765.4 ns | 0 |
+| `rate_one_cluster_short` | 160.02 M/s, not judged | 199.07 M/s | 3,898.7 ns | 0 |
+
+Every event was right and none was missing, and no slot queue held more
+than two events.
