@@ -4,7 +4,8 @@ FLOW_DIR := $(BUILD)/flow
 TOP := readout_top
 NEXTPNR_DEVICE := --85k --package CABGA756 --speed 8
 SEED := $(shell cat flow/seed)
-RELEASE_SEEDS := $(SEED) 2 3 4
+# The committed seed and three others
+RELEASE_SEEDS := $(SEED) $(wordlist 1,3,$(filter-out $(SEED),2 3 4 5))
 
 .PHONY: synth pack pnr pnr-seeds bit crossings hold release lint copy-selftest hold-selftest floorplan-selftest
 
