@@ -696,38 +696,38 @@ the plan's figure for the timing unit and monitor, about 2,100 COMB of it in
 the counter bank that the plan counted in the aligner's share, and about
 1,650 in the monitor (``runs/coreregs-ooc``, section Area, second pass).
 
-The whole image at commit a5d571a takes the resources below, and its
-clocks in the fifteenth full place and route are given for the committed seed
-and the best one (``runs/full-pnr-15``).
+The whole image at commit 59f4391 takes the resources below, and its
+clocks in the seventeenth full place and route are given for the committed
+seed 4 and the next best, seed 2 (``runs/full-pnr-17``).
 
 =====================  ========  ======
 Resource               Used      Device
 =====================  ========  ======
-LUT4 from synthesis    56,410
-Carry cells (CCU2C)    7,183
-TRELLIS_COMB           82,622    83,640
-TRELLIS_FF             49,636    83,640
+LUT4 from synthesis    53,893
+Carry cells (CCU2C)    6,699
+TRELLIS_COMB           78,557    83,640
+TRELLIS_FF             49,978    83,640
 DP16KD                 135       208
 MULT18X18D             16        156
 =====================  ========  ======
 
 ===================  ===========  ======  ======
-Clock                Target       Seed 1  Seed 4
+Clock                Target       Seed 4  Seed 2
 ===================  ===========  ======  ======
-core                 85.72        77.35   90.35
-tx                   150.01       144.26  147.56
-rx 0                 150.01       148.21  169.58
-rx 1                 150.01       172.65  165.51
-rx 2                 150.01       171.61  159.57
-rx 3                 150.01       184.98  179.60
-sdram                133.33       151.95  147.69
-eth                  125.00       135.69  133.10
-bx                   40.00        106.73  103.42
+core                 85.72        93.76   86.10
+tx                   150.01       155.47  149.75
+rx 0                 150.01       169.72  196.77
+rx 1                 150.01       197.98  197.43
+rx 2                 150.01       183.96  199.12
+rx 3                 150.01       177.94  184.67
+sdram                133.33       153.35  151.33
+eth                  125.00       140.77  137.38
+bx                   40.00        113.20  114.46
 ===================  ===========  ======  ======
 
-Frequencies are in MHz. The image fills 98% of the logic cells, and the
-failing paths are short logic paths inside one unit whose cells the placer
-spreads, with routes of 3 to 6 ns.
+Frequencies are in MHz. The image fills 93% of the logic cells. Seed 4
+meets every clock, and each of the other three seeds misses one by a short
+logic path whose cells the placer spreads.
 
 Rates and loads
 ---------------
