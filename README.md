@@ -118,7 +118,7 @@ Every miss, failing test and unbuilt part is in this one list.
 | # | Issue | Best figure and cause |
 |---|---|---|
 | 1 | Every clock on one of the three other seeds | The committed seed 4 meets every clock, but seeds 2, 3 and 5 of `runs/full-pnr-17` each miss one: tx 149.75 and 149.68 MHz on seeds 2 and 5 (0.17% and 0.22% short), core 82.38 MHz on seed 3 (3.9% short), and seed 6 misses tx (146.48). The tx paths are a reorder cluster store's LUT RAM read into the framer and a slot FIFO's block RAM clock-to-output (4.1 to 4.3 ns) into its output register, which only the DP16KD's own output register would clear; the core path is the close's lead add into its limit compares. Seed 1, committed until now, stalls in routing on this netlist (stopped with 264,528 overused wires). Earlier attempts: unit pipelining, area cuts from 98% to 93% of the logic cells, register copies kept apart, floorplan regions. |
-| 2 | tx clock before this netlist | met on two seeds of six only (`runs/full-pnr-17`); 149.77 MHz at best in `runs/full-pnr-14` and 148.83 in `runs/full-pnr-16` |
+| 2 | tx clock across seeds | met on two seeds of six only (`runs/full-pnr-17`); 149.77 MHz at best in `runs/full-pnr-14` and 148.83 in `runs/full-pnr-16` |
 | 3 | Routing of some seeds | with 151 block RAMs, five of eight seeds stalled in routing (`runs/full-pnr-16`); with 135, seed 1 still stalls (`runs/full-pnr-17`). The cause is not known. |
 | 4 | Units alone a third above their clocks | aligner with switch against 115 MHz: 99.0 to 109.5 MHz at b696c12 (`runs/path-cuts-16`), limited by the switch arbiter and a tracker's intake; engine slot tx side against 200 MHz: 186.4 to 192.0 MHz, set by the cluster FIFO's block RAM clock-to-output of 4.26 ns |
 | 5 | Area against the plan | the image fills 93% of the logic cells (`runs/full-pnr-17`). Aligner with switch 21,308 COMB against 4,000 LUTs (`runs/aligner-area`), core registers with the monitor 4,088 COMB against 2,500 (`runs/coreregs-ooc`), Ethernet with the register bus about 4,900 against 2,500 (`runs/eth-ooc`, `runs/regs-ooc`) |
