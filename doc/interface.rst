@@ -783,12 +783,19 @@ Address              Name              Access  Reset         Domain    Meaning
 0x0208               EVENTS_NO_LINK    RW      0             core      Events closed with no link present
 0x0209               BACKSTOP_CLOSES   RW      0             core      Events closed by the age backstop
 0x0210 + 16 l        CODE_ERRORS       RW      0             core      Word groups with a code error, in
-                                                                       every link state
+                                                                       every link state, except from a drop
+                                                                       of the link until the core has reset
+                                                                       its receiver (about 1.4 µs, below)
 0x0211 + 16 l        DISPARITY_ERRORS  RW      0             core      Word groups with a running-disparity
-                                                                       error, in every link state
+                                                                       error, in every link state, except
+                                                                       from a drop of the link until the core
+                                                                       has reset its receiver (about 1.4 µs,
+                                                                       below)
 0x0212 + 16 l        ALIGN_ERRORS      RW      0             core      Word groups with an alignment symbol
                                                                        missing or misplaced, in every link
-                                                                       state
+                                                                       state, except from a drop of the link
+                                                                       until the core has reset its receiver
+                                                                       (about 1.4 µs, below)
 0x0213 + 16 l        LATE_HITS         RW      0             core      SPs for an event already covered
 0x0214 + 16 l        DROPS_CLOCK       RW      0             core      Drops for a stopped clock or PLL lock
 0x0215 + 16 l        DROPS_CODE        RW      0             core      Drops for a code or disparity error
@@ -821,6 +828,17 @@ write takes effect in the next core cycle, and the counts of that cycle are
 added to the written value. ``SLOT_QUEUE_MAX`` is a maximum, not a counter,
 and a write sets it to the larger of the written value and the queue depth
 of that cycle.
+
+A receiver raises its error pulses only while it hunts for alignment or the
+link is live. From a drop of its link it counts no error until the core has
+reset it and its lanes have bonded again on an alignment symbol. After a
+code error at the pins this takes the drop (0.33 µs at most, Design
+document, section Link drop detection), the link tracker's reset request of
+31 core cycles (0.36 µs), the synchronized release and the receiver's write
+reset of 16 receive clock cycles (about 0.13 µs) and up to one alignment
+period (0.55 µs), about 1.4 µs in all. These times are read from the RTL and
+from that table, not measured. The drop itself is counted in the ``DROPS_``
+register of its cause.
 
 A matrix eviction splits a cluster when SPs of the cluster that were removed
 from a matrix would have joined SPs that arrive later. Every cluster part

@@ -124,7 +124,7 @@ Every miss, failing test and unbuilt part is in this one list.
 | 5 | Area against the plan | the image fills 93% of the logic cells (`runs/full-pnr-17`). Aligner with switch 21,308 COMB against 4,000 LUTs (`runs/aligner-area`), core registers with the monitor 4,088 COMB against 2,500 (`runs/coreregs-ooc`), Ethernet with the register bus about 4,900 against 2,500 (`runs/eth-ooc`, `runs/regs-ooc`) |
 | 6 | First cycle after a mid-traffic `SOFT_RESET` release | not reached for the bx, core, tx and sdram domains, because the bus spends 16 sdram cycles on the record after the release write, and about 0.5 µs in the other domains. The first cycle is reached after a PLL release instead (`register_no_bunch_clock` for bx, core and tx, `reset_sdram_first_cycle` for sdram); the tx probe of `register_no_bunch_clock` needs up to 21 of its 24 attempts, because the reads leave on host clock edges and the clock restart is held to the internal oscillator's phase |
 | 7 | Counters compared loosely or not at all | `SLOT_SPLITS` and `SLOT_LOST` are upper bounds and `SLOT_LOST` is only compared at 0; `MON_CLUSTERS`, the per-BX counts and `SLOT_BUSY` have no model figure; `CODE_ERRORS`, `DISPARITY_ERRORS` and `ALIGN_ERRORS` are stated only in the cases `code_error` and `disparity_error`; `SP_WORDS` and `EE_WORDS` are accepted within the model's bounds, up to 24 words wide where a link joins or drops under traffic; no image case skips an SP for its age, so `SLOT_SKIPPED` is compared at 0 only and the skip is checked in the engine bench alone |
-| 8 | Error counts while a link is dropped | `CODE_ERRORS`, `DISPARITY_ERRORS` and `ALIGN_ERRORS` are defined for every link state, but a receiver that has dropped its link counts nothing until the core resets it, about 2 µs, so symbol errors in that time are missed. A clock stop on links 0 and 1, which have no PLL, shorter than the dead-clock check (about 370 to 480 ns) is not seen as a clock loss. |
+| 8 | Short clock stop on links 0 and 1 | a clock stop on links 0 and 1, which have no PLL, shorter than the dead-clock check (about 370 to 480 ns) is not seen as a clock loss |
 | 9 | Accumulator fault at the pins | the engine bench starts the slot from random values, but the image testbench does not: its own monitors and models go wrong from a random start, so no image case shows the repair of the label accumulator |
 | 10 | Links of unequal speed | the close waits for the link whose EEs come last, and the other links' trackers then wait on their 16-entry cover queues, so their words queue in the receiver FIFOs: 172 words in `ee_every_bx_link_full`, where one front end runs at 99.6% of its word rate. The FIFO holds 511 words, about 470 BX of EEs, and the age backstop drops a link that holds an event for 384 BX. |
 | 11 | EE time at a restart of the bx count | the receivers take each EE's sequence number from the timing unit's count through a Gray-code synchronizer. While a reset of the bx domain moves the count by more than one, an EE decoded in those few receive cycles can carry any number. The tracker never times an EE later than its own counter when it acts on the EE, so such an event is cut early or timed as it was before the change. No case covers it. |
