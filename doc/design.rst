@@ -84,8 +84,12 @@ core to reset it. A soft reset of a live link is applied the same way, as a
 drop with cause reset, once the receive pipeline has drained into the FIFO,
 so no EE already received is lost. The receive domain is reset inside the
 receiver, and the edge clock keeps running. The core sees the receive clock
-through an activity toggle on a divided copy of it, which ignores every
-reset, and ``aligned`` through a synchronizer.
+through an activity bit, the top bit of a count on the receive clock that
+runs while the PLL is locked and ignores the receiver's resets, and
+``aligned`` through a synchronizer. The bit that the core sees is held while
+the receive domain reset holds a receiver that is not hunting, because after
+a short PLL loss the clock runs on under that reset for about 2 µs
+(Interface document, section Link loss and rejoin).
 
 Timing unit
 ~~~~~~~~~~~
@@ -1034,9 +1038,10 @@ Protocol error in an EE                EE at the pins to EE processing          
 Stall                                  no EE for 160 BX, then processing              4.2 µs
 =====================================  =============================================  ========
 
-The activity toggle changes every 16 receive clock cycles (107 ns) while
-the clock runs, and the core calls the clock dead after 32 core cycles
-without a change. A stall is not a loss of clock or
+The activity bit changes every 16 receive clock cycles (107 ns) while the
+clock runs and the PLL is locked, and it is held while the receive domain
+reset holds a receiver that is not hunting. The core calls the clock dead
+after 32 core cycles without a change. A stall is not a loss of clock or
 alignment, so its 4 µs limit is separate from the 1 µs rule. The
 alignment case has the least margin (0.14 µs), because a fault just after an
 alignment symbol is only seen at the next one.

@@ -334,11 +334,13 @@ in the register of the cause that the aligner sees first.
 Counter             Seen by   Cause
 ==================  ========  =====================================================
 ``DROPS_CLOCK``     core      Forwarded clock stops or PLL loses lock, seen as a
-                              stopped activity counter on a divided copy of the
-                              receive clock. The counter also stops while the
-                              receive domain reset holds a receiver that is not
-                              hunting, because after a short PLL loss the clock
-                              runs on under that reset for about 2 µs.
+                              stopped activity bit, the top bit of a count on the
+                              receive clock that runs while the PLL is locked and
+                              ignores the receiver's resets. The bit that the core
+                              sees is also held while the receive domain reset
+                              holds a receiver that is not hunting, because after a
+                              short PLL loss the clock runs on under that reset for
+                              about 2 µs.
 ``DROPS_CODE``      receiver  Code or running-disparity error on any lane
 ``DROPS_ALIGN``     receiver  Alignment symbol missing or out of place on any lane
 ``DROPS_RESET``     receiver  Soft reset of the receive domain
