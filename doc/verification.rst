@@ -197,61 +197,64 @@ an export of that commit and has no record of its own in ``runs/``.
        allow-unconstrained option. The bitstream packs.
      - release
      - ``make pnr-seeds``, ``make bit``
-     - fails on the complete image at 93% of the logic cells
-       (``runs/full-pnr-10`` at d55f8a7, four seeds): core 78.03 to 80.15 MHz
-       against 85.71 (82.95 at best in ``runs/full-pnr-9``), tx 106.66 to
-       113.60 against 150, and seed 3 is the only one that meets all four
-       receive clocks. The sdram, eth, rgmii rx and bx clocks are met on every
-       seed.
+     - fails at 59f4391 (``runs/full-pnr-17``, 93% of the logic cells): the
+       committed seed 4 meets every clock (core 93.76 MHz against 85.71, tx
+       155.47 against 150, rx 169.72 at worst, sdram 153.35, eth 140.77, bx
+       113.20), but each of seeds 2, 3 and 5, the other three of ``make
+       release``, misses one: tx 149.75 and 149.68 MHz on seeds 2 and 5, core
+       82.38 on seed 3. Seed 6 misses tx (146.48), and seed 1 stalled in
+       routing. Every receive, sdram, eth and bx clock is met on every seed
+       that routed. The bitstream packs from seed 4.
    * - Routed crossing delays
      - The worst routed path of every clock pair is shorter than the period
        of the faster clock.
      - release
      - ``make crossings``
-     - 49 crossings within bound on each of the four seeds of the complete
-       image; paths from input pins are left to the I/O budgets
-       (``runs/full-pnr-9``, ``runs/full-pnr-10``)
+     - passes at 59f4391: 53 crossings within bound on each of seeds 2 to 6;
+       paths from input pins are left to the I/O budgets
+       (``runs/full-pnr-17``)
    * - Hold
      - Every clock meets hold in the routed image.
      - release
      - ``make hold``
-     - fails by 23 ps on core and tx (three seeds each) at block RAM read
-       addresses, and by 8 ps on rgmii rx at an input register, against the
-       0.35 ns margin of the Pins and clocks document; nextpnr printed no
-       hold violation (``runs/full-pnr-10``). ``make hold-selftest`` shows the
-       summary refusing a late capture clock.
+     - passes at 59f4391: 0.655 ns or more on every clock on seeds 2 to 6,
+       against the 0.35 ns margin of the Pins and clocks document; the input
+       pin path of ``eth_rx_ctl`` belongs to the RGMII budget of the I/O
+       timing document (``runs/full-pnr-17``). ``make hold-selftest`` shows
+       the summary refusing a late capture clock.
    * - Coverage
      - The top-level testbench covers at least 90% of the RTL's lines.
      - release
      - ``make coverage``
-     - meets the target at a3c9398: 95.7% of 5,074 lines over the 41 image
-       cases, and 95.2% without the two generated tables. The run still
-       exits with an error there, because ``register_no_bunch_clock`` fails
+     - meets the target at 59f4391: 95.3% of 5,424 lines over the 53 image
+       cases, 94.8% without the two generated tables, and every case passes
        (``runs/coverage``). It failed at c52ad74 with 87.6%.
    * - Gate-level smoke test
      - The baseline case passes on the synthesized netlist, simulated with
        the ECP5 cell models of the installed Yosys.
      - release
      - ``make gate-smoke``
-     - passes at e3c6a8f: 2,385 checks on the netlist, the RTL's figures line
-       for line, with block RAM and multiplier models of the testbench's own
-       (``runs/gate-smoke``)
+     - passes at 59f4391: 2,385 checks on the RTL and on the netlist, the
+       same figures line for line, with block RAM and multiplier models of the
+       testbench's own (``runs/gate-smoke``)
    * - Four-state run
      - A short Icarus run shows no unknown value on any control output after
        reset.
      - release
      - ``make four-state``, ``four-state-selftest``
-     - passes at e9b3bcf: 127,264 checks in 30 µs after reset, no unknown
+     - passes at 59f4391: 127,264 checks in 30 µs after reset, no unknown
        value (``runs/four-state``). It failed at c52ad74 with ``link_state``
-       and one bit of ``out_data`` unknown, from registers without a reset.
+       and one bit of ``out_data`` unknown, from registers without a reset,
+       and at 1172a3c with the clock-alive bits of links 2 and 3 unknown
+       (4,817 checks).
    * - Long rate runs
      - Full-length Verilator runs at the full rate show the stated rates and
        bounded queues in the RTL.
      - release
      - ``make rate-run``
-     - passes at c52ad74: 4 of 4 cases. Over 98,448 BX the generated events
-       come in at 159.7 M SP/s with 4.78 µs at most, and one cluster per SP
-       gives 199.5 M words/s out of 210 with 3.89 µs at most. At e3c6a8f the
+     - passes at 59f4391: 4 of 4 cases. Over 98,448 BX the generated events
+       come in at 159.64 M SP/s with 4.83 µs at most, and one cluster per SP
+       gives 199.54 M words/s out of 210 with 3.97 µs at most. At e3c6a8f the
        generated events fell behind and every event went wrong 32,768 BX
        after the join (``runs/rate-run``).
    * - EE rate runs
@@ -897,5 +900,8 @@ Known misses
 Not run
 ~~~~~~~
 
-The unit benches are not run with coverage. The full place and route has not
-been run on the image with every unit.
+The unit benches are not run with coverage. The full place and route of the
+complete image was run on seeds 1 to 6 at 59f4391 (``runs/full-pnr-17``);
+seed 1 did not finish routing, so it has no clock, hold or crossing figure.
+The release checks (``make release``, ``make release-checks``) do not run in
+CI.
